@@ -1,0 +1,41 @@
+include = "signoff/bauska.limits.toml"
+name = "bauska-$variant"
+design = "design.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/results/asap7/bauska/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/bauska/$variant/6_final.odb"
+gds = "build/flow/results/asap7/bauska/$variant/6_final.gds"
+
+# own models: the kit's fakeram models OR each write into the old word, or are empty stubs
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sram/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sram/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bauska.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bauska.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+reason = "scan chains are stitched after placement; in functional mode scan_en and test_mode are 0"
