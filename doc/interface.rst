@@ -24,14 +24,14 @@ Clocks and resets
 
 A core reset alone does the following:
 
-* Every request in flight and every response not yet transferred is dropped. The ring stop must drop a response message whose beats stop part way.
+* Every request in flight and every response not yet transferred is dropped. The ring stop learns of the reset from the system, not from a port. It treats the requests that the slice had taken and not answered as lost, and drops a response message whose beats stop part way.
 * The configuration registers and counters return to their reset values.
 * After the synchronized release, the init walk invalidates every tag and clears the PLRU state and the weak-line table. It takes 320 cycles. ``req_ready`` stays low until it ends, and ``STATUS.init_done`` is then set.
 * ``edram_cmd_valid`` is low and ``edram_cmd_phase`` is 0 while the core is in reset. Read beats that the eDRAM returns for commands issued before the reset are ignored.
 * A leading WRITE or FILL beat with ``req_last`` set, the tail of a message that the reset cut, is taken and dropped.
 * An AHB access that is waiting on the core, or that arrives before the init walk ends, completes with an ERROR response.
 
-A fabric reset alone abandons the AHB access in progress without a transfer into the core. The configuration and counters keep their values, and an access in the first cycle after ``hresetn`` rises is taken. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
+A fabric reset alone abandons the AHB access in progress. A write whose request had already crossed into the core may still take effect, because the core completes a request that it has seen and the result is then thrown away. A read has no side effect. The configuration and counters keep their values, and an access in the first cycle after ``hresetn`` rises is taken (it waits in its data phase until the abandoned request has finished crossing). While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
 
 Ports
 -----
@@ -247,15 +247,15 @@ Outcomes, for a request that finds no pending miss on its line:
      - none (dropped)
      - unchanged
 
-A READ or WRITE that finds a pending miss on its line waits in the miss queue behind it, and is performed after the FILL. The miss queue has 16 entries, which the pending misses and the waiting requests share.
+A READ or WRITE whose line has any entry in the miss queue (a pending miss, or an earlier request still waiting) waits in the miss queue behind it, and is performed after the FILL, in order. The miss queue has 16 entries, which the pending misses and the waiting requests share. A WRITE miss takes no entry. A request that has entered the miss queue is never answered with RETRY: if its replay finds a resource busy, it keeps its place and is replayed again.
 
 A READ or WRITE is answered with RETRY, and has no other effect, when it needs something that is not free:
 
 * a READ miss or a request to a line with a pending miss, when the miss queue is full;
-* a miss whose set has no way that is not fill-pending;
+* a miss whose set has no way that is neither fill-pending nor held (a way is held while its line has requests waiting in the miss queue);
 * a miss whose victim is dirty, when all 8 writeback slots are taken.
 
-Victim choice. The victim is the lowest-numbered invalid way of the set. If there is none, it is the way that the set's tree PLRU points to, and if that way is fill-pending, the lowest-numbered way that is not. The PLRU of a set is 7 bits, ``b[0]`` to ``b[6]``, all 0 after the init walk. The way that it points to is ``{w2, w1, w0}`` with ``w2 = b[0]``, ``w1 = b[1 + w2]`` and ``w0 = b[3 + 2*w2 + w1]``. A use of way ``{w2, w1, w0}`` sets ``b[0] = !w2``, ``b[1 + w2] = !w1`` and ``b[3 + 2*w2 + w1] = !w0``. A use is a READ or WRITE hit, a way given to a miss (READ or WRITE), and a FILL's install. Scrub does not change the PLRU.
+Victim choice. The victim is the lowest-numbered invalid way of the set. If there is none, it is the way that the set's tree PLRU points to, and if that way is fill-pending or held, the lowest-numbered way that is neither. The PLRU of a set is 7 bits, ``b[0]`` to ``b[6]``, all 0 after the init walk. The way that it points to is ``{w2, w1, w0}`` with ``w2 = b[0]``, ``w1 = b[1 + w2]`` and ``w0 = b[3 + 2*w2 + w1]``. A use of way ``{w2, w1, w0}`` sets ``b[0] = !w2``, ``b[1 + w2] = !w1`` and ``b[3 + 2*w2 + w1] = !w0``. A use is a READ or WRITE hit, a way given to a miss (READ or WRITE), and a FILL's install. Scrub does not change the PLRU.
 
 Ordering
 --------
@@ -265,6 +265,7 @@ Ordering
 * Responses to different lines may leave in any order. A clean line can overtake a line that is being corrected.
 * Two requests to different lines of one set are independent, except that they compete for the set's ways.
 * A FILL may arrive while later requests to its line wait. They are performed after the FILL's install, in order.
+* A WRITE may install a line whose older dirty copy still waits in the writeback buffer. That WB leaves first, and two WBs of one line leave in the order of their evictions.
 
 Requests that arrive while a line of the set is in the writeback buffer see the cache as it is after the eviction: a READ of the victim's line misses, and its MISS leaves after the WB.
 
@@ -375,7 +376,7 @@ The AHB slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses (``ahb_hsize`` =
      - SCRUB_RATE
      - RW
      - 0
-     - bits 15:0, cycles between scrub requests. 0 stops scrub.
+     - bits 15:0, cycles between scrub requests. 0 stops scrub, and 1 to 3 act as 4, so demand keeps at least half of the pipeline's slots.
    * - 0x00C
      - STATUS
      - RO

@@ -1,0 +1,117 @@
+Bauska-LLC design review
+========================
+
+Before design work started, the architecture was worked through with concrete cases to find faults that could be shown: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock tree and power grid, and the design's own hazards. Every fault below came with a failing case, and the fix is now part of Bauska-LLC specification or Bauska-LLC interface. Bench runs are named by their ``+test`` plusarg.
+
+Base architecture
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 38 10
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - READs offered on every edge, with ``req_ready`` low only for reset, the init walk and a correction stall. The pipeline takes one message every two cycles, so a skid buffer of depth D loses READ 2D + 1, and the third READ of a burst already misses the request-to-command bound. A WRITE that evicts a dirty line needs two eDRAM slots and widens the gap.
+     - high
+     - ``req_ready`` comes from a flop computed a cycle ahead. It falls for the cycle after each one-beat message, for the slots taken by replay, scrub or a second eDRAM command, and for the response room (DR-2). It never waits on a miss-queue entry or buffer slot.
+     - ``+test=fullrate``
+   * - DR-2
+     - ``rsp_ready`` held low. The read slots fill after eight READs, and the MISS and RETRY owed to later requests have nowhere to wait and are lost.
+     - high
+     - The response room (output skid, free read slots, queue of one-beat responses) is counted, and ``req_ready`` falls while it is down to what requests already taken may need. The ring stop drains responses without waiting on requests.
+     - ``+test=backpressure``
+   * - DR-3
+     - Core reset in mid-message. The registered ``req_ready`` stays high until the next edge and a beat is taken by logic in reset. A WRITE cut after beat 0 has its beat 1 taken after the init walk as a new message, and an RDATA cut after beat 0 is paired with the next response.
+     - high
+     - ``req_ready`` and ``rsp_valid`` drop before the logic resets (timing as amended by SR-4). Every beat carries its message's opcode and id and the last beat is marked. After a reset the slice drops a leading WRITE or FILL beat marked last, and the ring stop drops a response whose beats do not continue.
+     - ``+test=resets``
+   * - DR-4
+     - Configuration crossed to the core by a toggle that ``hresetn`` cleared. A fabric reset alone after an odd number of writes sent reset values to the core, and after an even number did nothing. A core reset alone had the mirror fault.
+     - high
+     - All registers are in the core domain. Each AHB access crosses by a four-phase handshake with ``ahb_hreadyout`` low until it is done, and a one-sided reset returns the handshake to idle without a transfer.
+     - ``+test=resets``
+   * - DR-5
+     - ``hresetn`` through a two-flop synchronizer. An AHB write in the first cycle after its release met fabric flops still in reset, completed OKAY and was lost.
+     - medium
+     - ``hresetn`` is a synchronous reset with no synchronizer, because AHB-Lite releases it synchronously to ``hclk``. It is timed as an ``hclk`` input.
+     - ``+test=resets``
+   * - DR-6
+     - The single-port 64x256 had two writers in one cycle (a victim landing and an earlier miss's FILL beats), and a READ miss with a dirty victim needed 8 port cycles in the 4 that it holds the pipeline.
+     - high
+     - The victim is chosen and read when the miss is found, in the miss's own eDRAM slot. A FILL is written to the eDRAM from its message registers in its own command slot. The buffer port schedule is part of the specification.
+     - pipeline model in Murphi (see Bauska-LLC specification, Protocol models)
+   * - DR-7
+     - Lines with errors arriving while both correction slots were busy (three lines in a row in the base, one demand line while scrub held slot 1 in the final revision). A 553-bit codeword did not fit a 512-bit buffer slot, so its check bits were dropped and it could not be corrected.
+     - high
+     - The first fix discarded such a line and read it again, which SR-1 showed to be wrong. SR-1 and SR-6 give the fix that stands.
+     - ``+test=errors``
+   * - DR-8
+     - The band under the 84 um tag row is at most about 23 um tall, about 4,000 um2 across the row. The encoder and syndrome trees alone are about 21,800 XOR2, which with the port and beat registers gives 67 to 100% local density against 48%.
+     - high
+     - The tags stand in a west and an east group, which leaves a full-height middle region for the trees' roots, the corrector and the scheduler. The south pins are placed by bit and the band holds the port registers and the trees' leaves. The floorplan is redrawn from the first synthesis's areas.
+     - placement runs under runs/, with their density and congestion maps
+   * - DR-9
+     - Each read holds its landing slot for about L + 5 cycles, so 8 read slots cap the rate once the eDRAM latency L passes 11 (at L = 15, one line every 2.5 cycles).
+     - medium
+     - The latency range of 4 to 10 cycles is part of the interface, a clean read frees its slot as its second beat enters the response register, and the pool is sized from the longest latency.
+     - ``+test=workload`` at L = 10
+   * - DR-10
+     - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
+     - medium
+     - A correction stalls only the request pipeline and the scheduler. The syndrome unit and the clean response path keep running, and a clean line of another address may overtake a corrected one.
+     - ``+test=errors``
+   * - DR-11
+     - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
+     - low
+     - The budgets are given after uncertainty and after skew (see Bauska-LLC specification, Timing budgets).
+     - routed runs under runs/, port path timing reports
+
+Second pass
+-----------
+
+A second pass over the architecture, made with the fixes above in place and the final revision in view, found six more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 38 10
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - SR-1
+     - A line with errors found both correction slots busy and was discarded. Before it was read again, a later WRITE to the line reached the eDRAM, so the earlier READ returned the later data. For a dirty victim, the only copy of the line was lost.
+     - high
+     - A line with errors is never discarded. Its raw data stays in the landing slot reserved for it, and its syndrome waits in a correction queue with one entry for each landing slot.
+     - ``+test=errors``
+   * - SR-2
+     - A WRITE that was accepted had no response, so the requester could not tell success from a RETRY still to come.
+     - high
+     - A WACK response is added and ``rsp_opcode`` widened to 3 bits. The requester keeps the data and the id until WACK or RETRY.
+     - ``+test=retry``
+   * - SR-3
+     - A FILL for a MISS sent before a core reset arrives after it, and could be installed against a new miss with the same id.
+     - high
+     - A FILL whose id and line address match no pending miss is dropped. The requester keeps such ids reserved across the reset until their FILL has been sent.
+     - ``+test=resets``
+   * - SR-4
+     - ``rst_n`` falling asynchronously changed ``req_ready`` and ``rsp_valid`` inside the ring stop's setup window.
+     - medium
+     - The assertion is synchronized as well as the release. The two outputs drop at a ``clk`` edge, and the logic resets one edge later.
+     - ``+test=resets``
+   * - SR-5
+     - An uncorrectable tag error had no defined outcome. It could return stale data, or write a dirty line back to the wrong address.
+     - high
+     - The damaged way is made invalid, never written back, and counted in TAG_UNCORRECTABLE. A READ with no other hit gets RDATA with ``rsp_err`` set, and a WRITE goes on as a miss and gets WACK with ``rsp_err`` set.
+     - ``+test=tags``
+   * - SR-6
+     - Final revision. Scrub took a correction slot from demand, so demand-correction latency still depended on scrub.
+     - medium
+     - The scrub engine gets a line buffer of its own, both correction slots stay with demand, and a scrub line that finds its buffer busy is read again by the walker, outside the miss queue. Not built yet. The rule is in the specification and the case is in the final revision's test plan.
+     - test plan in Bauska-LLC specification, Final revision (not built yet)

@@ -1,0 +1,368 @@
+Bauska-LLC specification
+========================
+
+Bauska-LLC controls one 512 KB eDRAM slice of a 2 MB last-level cache, and the chip places it four times. It looks up whole-line requests from the ring stop in 8 ways of 1,024 sets, moves one line to or from the eDRAM in every array cycle of two core cycles, and stores each line as a BCH codeword strong enough that the eDRAM can be refreshed at long intervals. A scrub walker reads every line in the background and rewrites the lines that needed correcting. The block is built flat, as one level named ``bauska``, in the ASAP7 PDK with OpenROAD-flow-scripts and our own Tcl for the floorplan, power grid, clock tree and repair.
+
+Behaviour at the ports and in the registers is specified in Bauska-LLC interface and is not repeated here. This document explains how the block is built and derives its sizes and budgets.
+
+Two revisions come from one source tree. The base revision (A0) ships first and is what most of this document describes. The final revision (B0) adds a second corrector for scrub (see Final revision). One Verilog define, set only by the final revision's design configuration, selects it. Both revisions are built by the same scripts into the same outline, pin placement, macro placement and power grid, because the four placements on the chip must not change.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - request port
+     - input skid register, assembly of two-beat WRITE and FILL messages
+   * - tag pipeline
+     - eight tag macros, SEC-DED check and correct, way compare, PLRU, read-modify-write of tags and PLRU with bypass
+   * - miss queue
+     - 16 entries, line-address compare on every lookup, id compare for FILLs, replay of waiting requests after a fill
+   * - fill and writeback buffer
+     - one 64x256 macro of 32 line slots, slot allocator
+   * - eDRAM scheduler
+     - command choice (replay, demand, fill write, victim read, corrected rewrite, scrub), array phase, write path with the BCH encoder
+   * - syndrome unit
+     - per-beat partial syndromes, zero detect, replicated stall flags
+   * - corrector
+     - correction queue, key-equation solver (inversionless Berlekamp-Massey), Chien search of ``CHIEN_POSITIONS`` positions a cycle, two correction slots
+   * - scrub
+     - line walker, rate timer, weak-line table
+   * - response port
+     - response arbiter, queue of one-beat responses, two-entry output skid buffer
+   * - AHB slave and registers
+     - AHB-Lite slave (fabric domain) and its handshake into the core, register file, counters and error injection (core domain)
+
+Request pipeline
+----------------
+
+The pipeline takes at most one message every two cycles, in step with ``edram_cmd_phase``, which matches the eDRAM port's rate of one line per array cycle. A 64-byte line every two cycles of 938 ps is 34 GB/s. The other cycle is kept for the write half of the read-modify-write that every tag and PLRU update needs, since the macros are single-port and have no write mask. A lookup that follows an update of the same word before the write has reached the macro takes the word from the update register.
+
+A READ hit is captured in the input register at the edge at which it is taken. Its address enters the tag macros at the next edge, the tag words are registered beside the macros at the second, and SEC-DED, way compare and miss-queue compare are registered at the third. The command register is loaded at the fourth edge, and the eDRAM samples it one edge later, or two when the phase forces a wait. The request-to-command bound is therefore met with no cycle to spare. On the way back, beat 0's partial syndrome is registered as beat 1 is sampled, the full syndrome and its zero flag one edge later, and beat 0 enters the response register at the third edge and is taken by the ring stop at the fourth. The read-to-response bound therefore has two cycles of margin. Both bounds are given in Bauska-LLC interface, Latency and throughput.
+
+A line with errors stalls the request pipeline and the eDRAM scheduler only. The syndrome unit and the clean response path keep running, so a clean line of another address can overtake a line being corrected. The zero flag must hold the pipeline in the cycle after it is registered, which means several hundred enables. We register it in eight copies, and each copy drives the enables of a few clock gates rather than the flop enables. Every pipeline register bank sits behind a clock gate (``ICGx1`` in a wrapper), which also gives the block its clock gating.
+
+The stage-by-stage design of the pipeline is kept in its own file and included here.
+
+.. include:: pipeline.rst
+
+Memories and buffers
+--------------------
+
+All eleven macros are the kit's single-port fakerams, with one read or one write a cycle and no write mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - organization
+   * - tags
+     - ``fakeram_256x128``
+     - bank = set bits 9:8, two macros a bank (ways 0 to 3 and ways 4 to 7), word = set bits 7:0, four 31-bit entries a word
+   * - PLRU
+     - ``fakeram7_256x32``
+     - word = set bits 7:0, four 7-bit tree-PLRU fields a word, field = set bits 9:8
+   * - weak-line table
+     - ``fakeram7_64x28``
+     - 64 entries of line index, error count and revisit state
+   * - fill and writeback buffer
+     - ``fakeram7_64x256``
+     - 32 line slots of two words
+
+The 32 buffer slots are divided by use. There are 16 fill slots, one for each miss-queue entry, taken when its MISS is sent. There are 8 writeback slots for dirty victims and 8 read slots for lines that cannot go straight to the response channel.
+
+Every eDRAM read reserves a landing slot when its command is registered, because the eDRAM cannot be stalled and its beats need somewhere to go. A demand or scrub read lands in a read slot and a dirty victim in its writeback slot. A clean line bypasses the buffer when the response channel is free and gives up its read slot as its second beat enters the response register.
+
+Read slot sizing
+~~~~~~~~~~~~~~~~
+
+Counting from the edge at which a read command is registered, the eDRAM samples it one edge later and returns beat 0 after L more cycles. A clean line's second beat enters the response register four edges after beat 0 is sampled. A read slot is therefore held for L + 5 cycles. At the full rate of one read every two cycles, (L + 5)/2 slots are in use, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - eDRAM latency L
+     - slot held (cycles)
+     - read slots in use
+   * - 4
+     - 9
+     - 5
+   * - 10
+     - 15
+     - 8
+   * - 11
+     - 16
+     - 8
+   * - 12
+     - 17
+     - 9
+
+Eight read slots keep the full rate for L up to 11. The array's range ends at 10 (see Bauska-LLC interface, eDRAM port), so one cycle of latency is spare. When ``rsp_ready`` holds lines in their slots longer, the response room lowers ``req_ready`` instead (see Ordering and progress).
+
+Ordering and progress
+---------------------
+
+The ordering rules are those of Bauska-LLC interface, Ordering. They are kept as follows.
+
+Requests to one line are performed in order through the miss queue. Every lookup compares its line address with all 16 entries, and a request that meets a pending miss joins the queue behind it and is replayed after the FILL's install. A FILL is matched by both its id and its line address, and one that matches no entry is dropped. The id check is what makes a FILL for a MISS sent before a core reset harmless, because the requester keeps such ids reserved until their FILL has been sent.
+
+Responses to one line must also leave in order, which the miss queue alone does not give. A READ's RDATA leaves at least L + 9 cycles after the READ is taken, while the WACK of a WRITE to the same line taken two cycles later could be ready within a few cycles. Every read slot, writeback slot and correction queue entry therefore records its line address, and a response to a line is held while an older response to the same line still waits in one of them. The same rule keeps a WB ahead of the MISS or WACK that caused it and of any later MISS for the victim's line.
+
+A corrected rewrite, from a demand read or from scrub, is dropped if any write to that line was issued after its read. The scheduler keeps the line index of each pending rewrite and compares it with every write command it issues.
+
+``req_ready`` never waits on a miss-queue entry or a buffer slot, because only a FILL can free those and FILLs arrive on the request channel. It waits only on reset, the init walk, a correction stall, the pipeline's own slots and the response room. The response room counts the output skid buffer, the free read slots and the free places in the queue of one-beat responses, and ``req_ready`` falls while the room is down to what requests already taken may still need. A READ or WRITE that cannot get the entry or slot it needs is answered with RETRY. We rely on the ring stop draining responses without waiting on requests.
+
+A line with errors is never discarded, since a later write may reach the eDRAM before a second read. Its 512 data bits stay in the landing slot reserved for it, and its syndrome waits in the correction queue. The check bits are not kept, because their errors are found from the syndrome and the rewrite encodes the corrected data afresh. The queue has one entry for each slot that a read can land in (the 8 read slots and the 8 writeback slots), so it cannot be full when a line arrives. Entries are served in arrival order.
+
+These rules are checked in the Murphi models (see Protocol models).
+
+Line code and corrector
+-----------------------
+
+The code is defined in Bauska-LLC interface, Line code. Its properties follow from the generator.
+
+Each of m1, m3, m5 and m7 has degree 10. The minimal polynomial of alpha^i is shorter only when i is a multiple of 33 or 341 (an element of GF(2^5) or GF(2^2)), and 1, 3, 5 and 7 are not. The four sets of conjugates are also disjoint, so g has degree 4 x 10 + 1 = 41, which is the number of check bits. The even powers alpha^2 to alpha^8 are conjugates of the odd ones, so g has alpha^1 to alpha^8 as consecutive roots and the BCH bound gives a distance of at least 9. The factor x + 1 makes every codeword even in weight, which raises the distance to at least 10 = 2 x 4 + 2, and that is what lets the decoder correct four errors and detect five. The full-length code has 1,023 positions, and shortening it to 553 drops 470 data positions that are always zero. The two beats have 560 columns, so 7 columns are spare.
+
+Encoder and syndrome
+~~~~~~~~~~~~~~~~~~~~
+
+Encoding and syndromes are linear, so each is computed as two per-beat partial results that are XORed. The syndrome is 41 bits, namely S1, S3, S5 and S7 of 10 bits each and the overall parity. Each check or syndrome bit gathers about half of its inputs, which gives about 41 x 256 two-input XORs for the encoder and 41 x 276 for the syndrome, about 21,800 before sharing and 2,900 to 3,800 um2 (XOR2xp5 to XOR2x1). Split by beat, a syndrome bit is a tree of about 140 inputs, eight XOR levels or about 240 ps at the slow corner, which leaves room in its stage for the wire along the south edge.
+
+Correction
+~~~~~~~~~~
+
+The corrector has two correction slots, so one line can be corrected while the one before it drains to the response channel and its rewrite. When a slot frees, the oldest correction queue entry's syndrome goes to the solver and its data is read from its landing slot. The solver finds the error locator in about 8 cycles. The Chien search then tests ``CHIEN_POSITIONS`` (P) of the 553 positions a cycle, and the bits it finds are flipped in the data. Loading the syndrome and applying the flips take about 2 more cycles, so a corrected line costs about 10 + 553/P cycles over a clean one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - Chien cycles
+     - corrected line (cycles)
+   * - 16
+     - 35
+     - 45
+   * - 32
+     - 18
+     - 28
+   * - 64
+     - 9
+     - 19
+
+Because every codeword has even weight, the overall parity tells whether the number of errors is odd or even. A locator whose degree disagrees with that parity, or whose roots among the 553 positions are fewer than its degree, marks the line uncorrectable. Such a line is answered with ``rsp_err`` set, counted and not rewritten.
+
+P is the sizing parameter. We plan 32 and accept 16 to 64. Each position costs about 160 instances (four constant multipliers in GF(2^10), a five-term sum and a zero detect), so P = 32 is about 5,100 instances and the range spans about 2,600 to 10,200. This is an estimate until the first synthesis. Below 16, demand correction would be slower than the final revision's 16-position scrub engine. Above 64 the fixed 10 cycles dominate, so doubling P again saves at most 4 cycles, and at 64 each locator bit already fans out to about 300 multiplier inputs. P is set after the first synthesis to bring the base nearest 48,000 placed instances (see Sizing record).
+
+Tags
+----
+
+Each tag entry holds 25 bits (tag and state) protected by 6 check bits. A Hamming code over 25 bits needs 5 check bits, since 2^5 is at least 25 + 5 + 1, and an overall parity bit adds double-error detection. Four entries use 124 of the 128 bits of a word. A lookup reads one word from each of the bank's two macros, which gives the eight ways of the set.
+
+SEC-DED and the way compare are registered in one stage. A single error is corrected in that stage and the entry is written back in the next free cycle. A double error removes the way from the compare, and the same write-back makes it invalid, so its data is never written back to the wrong address. The outcome for the request is given in Bauska-LLC interface, Tags.
+
+After a core reset the init walk writes all eight tag macros and the PLRU macro in parallel, one word a cycle for 256 cycles, and then clears the 64 entries of the weak-line table.
+
+Scrub
+-----
+
+Scrub puts one request into the request pipeline every ``SCRUB_RATE`` cycles and takes a pipeline slot for it, so ``req_ready`` falls for that slot. The request goes through the tag pipeline to learn the way's state. An invalid or fill-pending line is skipped, and a valid line is read and checked as a demand read is, without a response. A line with errors goes through the correction queue and the corrector like a demand line and stalls the pipeline in the same way. Lines with two or more errors enter the weak-line table, whose entries take every 16th scrub slot. In the base revision the one corrector therefore serves demand and scrub in arrival order. The final revision separates them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - domain
+   * - core
+     - ``clk``
+     - everything except the AHB slave
+   * - fabric
+     - ``hclk``
+     - AHB-Lite slave, asynchronous to ``clk``
+
+The two modes are functional (``scan_en`` 0, ``test_mode`` 0) and shift (both 1). Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, and power and IR drop at TT. Uncertainty is 3% of each period for setup and 8 ps for hold. OCV is 5% on cells and nets and 10% on the SRAMs, whose Liberty is typical only, so every figure that rests on SRAM timing is an estimate.
+
+The core reset goes through a two-flop synchronizer wrapper, outside the scan chains, for both its assertion and its release. The synchronizer's output clears the ``req_ready`` and ``rsp_valid`` output registers at the next edge, and a register after it drives the synchronous reset of the control flops one edge later. The outputs therefore drop at a clock edge and never inside the ring stop's setup window, and no beat is taken by logic in reset. The registered core reset is copied near each group of control flops to keep its fan-out within one stage. In ``test_mode`` the synchronizer's output is held inactive. We use synchronous resets because no ASAP7 scan flop has an asynchronous reset.
+
+``hresetn`` is a synchronous reset of the fabric flops with no synchronizer, because AHB-Lite already releases it synchronously to ``hclk``. It is timed as an ``hclk`` input.
+
+All registers, configuration included, live in the core domain. The AHB slave forwards each access by a four-phase request and acknowledge handshake through synchronizer wrappers. The address and write data are held stable in the fabric domain while the request is up, and the read data in the core domain while the acknowledge is up. Every path between the two clocks therefore ends at a synchronizer or carries one of these held buses. Each is timed with a maximum delay of one ``clk`` period, without clock latency, which keeps the held data well ahead of its synchronized request, and has no hold check. No setup check between the clocks is removed. A one-sided reset returns its half of the handshake to idle without a transfer.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+We estimate the mean instance at 0.155 um2. It sits between the two-input XORs of the codec trees (XOR2x1 is 0.17 um2) and the small gates and inverters that make up most of the rest, with scan flops (``SDFHx1``, 0.36 um2) a minority. The first synthesis replaces it with a measured figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - outline (um)
+     - count
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 8
+     - 11,235.8
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - 1
+     - 351.1
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.00
+     - 1
+     - 87.8
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 1
+     - 1,556.1
+   * - total
+     -
+     - 11
+     - 13,231
+
+Utilization is standard-cell area, tap cells included and fill and decap excluded, divided by the core area less the macro outlines. The base's 48,000 instances come to about 7,440 um2, which we round to 7,500. At 48% this needs 15,600 um2 of cell rows, so the core is 13,231 + 15,600, about 28,900 um2. At 2.5:1 with the long side south, that is about 270 x 107 um. The final revision's 8% more logic (about 8,100 um2) in the same rows gives 52%. The outline is fixed from the measured base area at RTL freeze.
+
+Macros
+~~~~~~
+
+The tag macros are 84 um tall, which leaves at most about 23 um below them. That band cannot also hold the codec trees, so the tags stand along the north edge in two groups, banks 0 and 1 at the west and banks 2 and 3 with the PLRU macro at the east. The fakerams have their pins on the west edge in R0. In each bank the ways 4 to 7 macro is placed to the west in MY and the ways 0 to 3 macro to the east in R0, so their pins face each other across one channel, which holds the bank's read registers and SEC-DED logic. The two groups take 142 um of macro width and about 40 um of pin channels, so the region between them is about 85 um wide.
+
+That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine, about 4,000 instances, goes next to the corrector, and that room is kept from the first floorplan.
+
+Pins
+~~~~
+
+All south pins stand in the eDRAM's column order, and no pin is on the east or west edge. The count follows from the port list (see Bauska-LLC interface, Ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - ``req_*``
+     - 309
+   * - ``rsp_*``
+     - 311
+   * - ``edram_*``
+     - 577
+   * - south edge
+     - 1,197
+
+Each of the 280 columns has its write and read pins side by side, and ``req_data[i]`` and ``rsp_data[i]`` stand beside the column of data bit i of a beat. That places 1,072 pins by bit, with column 0 at the west end. The other 125 pins (the opcodes, ids, addresses and handshakes of both ports) gather at the middle of the edge, between column groups 3 and 4.
+
+The pins are on M5, whose track pitch is 48 nm. Spread evenly over the 270 um width of the core they stand 0.226 um apart on average, and each is moved to its nearest track, so neighbours are 4 or 5 tracks apart (0.192 or 0.240 um). A data column then takes four pins, about 0.90 um, and a check or spare column two, about 0.45 um. We let no two pins stand closer than four tracks, so the core must stay at least 1,197 x 0.192 = 230 um wide when the outline is fixed.
+
+The north edge holds the clocks, resets, AHB and scan pins, 124 in all, with ``clk`` at the middle and the fabric's pins to its east. They are few, so their spacing sets no limit.
+
+Clock tree, power grid and scan
+-------------------------------
+
+``clk`` enters at the middle of the north edge. Its root buffer drives a trunk down to the middle of the south band, and the tree is built from there. The south port registers are the tree's skew-critical sinks and are held within the port register skew (see Timing budgets) of the mean arrival. The macros' clock pins join the register tree rather than a separate macro tree. ``hclk`` has its own small tree beside the AHB slave.
+
+Signals use M1 to M7. The grid is the cell rails on M1 and M2 and a mesh of M8 (horizontal) and M9 (vertical) straps, with no straps on M3 to M7 so that the routing layers stay whole. Via stacks join the straps to the rails and to the macros' M4 power stripes. The static IR drop is held to 2.5% of the supply on each rail (17.5 mV at 0.70 V), with 1.0 mW for each 256x128 macro and 0.5 mW for each other macro, 9.5 mW in all. The block is flat, so the whole 2.5% belongs to its one level, from the M9 straps down to the rails. SLVT cells are at most 32% of all cells.
+
+Scan has 16 chains stitched by placement. Chains 0 to 14 hold the core flops and chain 15 the fabric flops, so no chain mixes clocks. Our own odb script swaps each flop for its scan twin (``SDFHx1``, which inverts) and stitches the chains, since the flow's ``scan_replace`` fails on ASAP7. The clock gates' test enable is ``scan_en``.
+
+Timing budgets
+--------------
+
+A core stage has 938 ps less 28 ps of setup uncertainty, 910 ps. The 5% derate takes about 43 ps of a full-length path, and a flop's clock-to-output and setup take about 80 ps, which leaves about 785 ps of logic, roughly 26 XOR2 levels at the slow corner. A stage that starts at a macro loses the SRAM's clock-to-output of 218 ps typical, 240 ps with the 10% derate, so the read registers stand in the pin channels and nothing else is placed in that stage.
+
+Port delays are measured from the mean clock arrival at the port registers. The port registers may arrive up to 47 ps (5% of the period) from the mean, and port paths must absorb that too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - external delay
+     - after uncertainty
+     - after skew
+   * - ring stop to input register
+     - 375 ps
+     - 535 ps
+     - 488 ps
+   * - output register to ring stop
+     - 375 ps
+     - 535 ps
+     - 488 ps
+   * - eDRAM read data to input register
+     - 470 ps
+     - 440 ps
+     - 393 ps
+   * - output register to eDRAM command and write data
+     - 420 ps
+     - 490 ps
+     - 443 ps
+   * - AHB in and out (``hclk``, 75 ps uncertainty)
+     - 1.1 ns
+     - 1.325 ns
+     -
+
+The same skew matters for hold. With a minimum input delay of 0, a port register clocked 47 ps late needs at least 47 ps plus the 8 ps uncertainty and its hold time on the path from its pin. Hold repair will add one or two delay cells to most of the about 580 south inputs, up to 1,200 instances or 2.5% of the count, and they must be counted when P is chosen.
+
+Protocol models
+---------------
+
+The Murphi models of the protocol and the pipeline, with what they check and what they leave out, are kept in their own file and included here.
+
+.. include:: models.rst
+
+Sizing record
+-------------
+
+``CHIEN_POSITIONS`` is chosen by comparing the placed instance count of the base (``placed_cells`` on the routed database) with 48,000. This table is filled after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHIEN_POSITIONS``
+     - placed instances
+   * - 32
+     - (not yet measured)
+
+Final revision
+--------------
+
+The final revision (B0) adds a second Chien search engine of 16 positions, a key-equation solver of its own and a one-line scrub buffer in flops (the revision adds no macro), so that scrub corrections never delay demand. The new engine is enabled by ``CONTROL.scrub_engine_enable``, which resets to disabled. With it disabled the block behaves as the base revision, and the base testbench passes unchanged. The testbench takes the expected ID value from the same revision define as the design, so that it needs no edit.
+
+With the engine enabled, scrub must not take a correction slot from demand. Both correction slots and the correction queue stay with demand lines. A scrub read still reserves a landing slot, as every read does, and the scrub buffer captures its beats as they arrive if it is free. A scrub line with errors is then corrected in the scrub buffer by the scrub engine in about 10 + 553/16, or 45 cycles, without stalling the pipeline. Its rewrite goes through the scheduler's rewrite path and is dropped if a write to the line was issued after its read, as in the base. If the scrub buffer is still busy with an earlier line, the new line is dropped without a rewrite and the walker issues the same line index again in its next scrub slot. That retry is held by the walker alone and never enters the miss queue. Dropping a scrub line loses nothing, because scrub returns no data and the eDRAM still holds the line.
+
+The enable is sampled when a scrub read is issued, so a line already in flight finishes on the path it started on when the bit changes.
+
+Demand-correction latency is counted from the edge at which beat 0 of a line with errors is sampled to the edge at which the first beat of its RDATA is taken, with ``rsp_ready`` high. With the engine enabled it must equal, cycle for cycle, the figure measured with scrub stopped for the same demand traffic and errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - set-up
+     - check
+   * - base behaviour
+     - engine disabled
+     - every base testbench run passes unchanged
+   * - idle figure
+     - engine enabled, scrub stopped, demand lines with 1 to 4 errors
+     - demand-correction latency recorded for each line
+   * - continuous scrub
+     - as above, with ``SCRUB_RATE`` 4 (every other pipeline slot) and errors in every scrubbed line
+     - demand-correction latency equal to the idle figure for every line
+   * - scrub buffer busy
+     - two scrubbed lines with errors in a row
+     - the second is read again by the walker, miss-queue occupancy unchanged, each line corrected and counted once
+   * - rewrite against demand write
+     - WRITE to a line between its scrub read and the scrub rewrite
+     - rewrite dropped, later READ returns the WRITE's data
+   * - enable changed in flight
+     - ``CONTROL.scrub_engine_enable`` written while scrub lines with errors are in flight
+     - every line corrected once, on the path on which its read was issued

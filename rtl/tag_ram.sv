@@ -1,0 +1,20 @@
+// Tag macro wrapper, four 31-bit way entries a word
+module tag_ram (
+  input  logic clk,
+  input  logic enable,
+  input  logic write,
+  input  logic [7:0] address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
