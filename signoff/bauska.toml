@@ -39,3 +39,34 @@ sdc = ["constraints/bauska.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 reason = "scan chains are stitched after placement; in functional mode scan_en and test_mode are 0"
+
+# ports that the specification gives no budget: the fabric reset is timed as an AHB input
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+
+# scan ports are static in functional mode, and shift at 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+# every port is driven by a mid-size buffer and sees a short route to its neighbour
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

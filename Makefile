@@ -1,0 +1,31 @@
+# Bauska-LLC slice controller
+
+SIGNOFF_CONFIG = signoff/bauska.toml
+CI_OUT = build/signoff/ci
+
+.PHONY: all bench mutants early model ci help
+
+all: place
+
+help:
+	@echo "make bench      testbench on the RTL (signoff design,bench)"
+	@echo "make mutants    testbench against mutants"
+	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make synth | floorplan | place | cts | route | final   flow stages"
+	@echo "make early      constraints and taps on the placed database"
+	@echo "make ci         what CI runs"
+
+include flow/flow.mk
+-include model/model.mk
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+ci:
+	bash .ci/steps.sh

@@ -1,0 +1,35 @@
+# Power grid: M1 and M2 rails under an M8 and M9 mesh
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M3 to M7 carry no straps and stay free for signals. Each M9 period holds a VDD and a
+# VSS strap, and it is shorter than the tag pin channels, so that every short row
+# between macros still lies under both nets. The stock via arrays above M5 stand too
+# close for the spacing rules of V6 and V8, so each stack gets a wider cut pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.0 -pitch 5.4 -offset 1.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+
+# macros
+# The fakeram supply pins are horizontal M4 bars across the whole macro, joined by a
+# via stack wherever an M9 strap crosses one. The M8 straps run over the macros only.
+# Over the rows an M8 strap would lie along a rail and block every stack from that
+# rail to M9, which leaves the rail unconnected (PDN-0179).
+define_pdn_grid -name rams -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeram7_256x32 fakeram7_64x28 fakeram7_64x256} \
+  -halo {1.08 1.08 1.08 1.08}
+
+add_pdn_stripe -grid rams -layer M8 -width 0.8 -spacing 1.0 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid rams -layers {M8 M9} -cut_pitch 0.114
