@@ -1,0 +1,3051 @@
+// Self-checking top-level testbench of the Bauska-LLC slice
+//
+// The bench drives the ring stop, the eDRAM array and an AHB-Lite master,
+// and predicts every response from its own model of the cache rules. All of
+// its work happens at the falling edges of clk and hclk: it looks at the
+// outputs that the next rising edge will sample and sets the inputs for that
+// edge, so a transfer is known at the falling edge before the edge where it
+// happens. One run covers several scenarios chosen by +test.
+module bauska_tb;
+
+  import bauska_pkg::*;
+  import bauska_bench_code::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ports of the slice
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+
+  logic req_valid;
+  logic [1:0] req_opcode;
+  logic [7:0] req_id;
+  logic [39:0] req_addr;
+  logic [255:0] req_data;
+  logic req_last;
+  logic req_ready;
+
+  logic rsp_valid;
+  logic [2:0] rsp_opcode;
+  logic [7:0] rsp_id;
+  logic [39:0] rsp_addr;
+  logic [255:0] rsp_data;
+  logic rsp_err;
+  logic rsp_last;
+  logic rsp_ready;
+
+  logic edram_cmd_valid;
+  logic edram_cmd_write;
+  logic [12:0] edram_cmd_addr;
+  logic edram_cmd_phase;
+  logic [279:0] edram_wr_data;
+  logic edram_rd_valid;
+  logic [279:0] edram_rd_data;
+
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  bauska dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .req_valid(req_valid),
+    .req_opcode(req_opcode),
+    .req_id(req_id),
+    .req_addr(req_addr),
+    .req_data(req_data),
+    .req_last(req_last),
+    .req_ready(req_ready),
+    .rsp_valid(rsp_valid),
+    .rsp_opcode(rsp_opcode),
+    .rsp_id(rsp_id),
+    .rsp_addr(rsp_addr),
+    .rsp_data(rsp_data),
+    .rsp_err(rsp_err),
+    .rsp_last(rsp_last),
+    .rsp_ready(rsp_ready),
+    .edram_cmd_valid(edram_cmd_valid),
+    .edram_cmd_write(edram_cmd_write),
+    .edram_cmd_addr(edram_cmd_addr),
+    .edram_cmd_phase(edram_cmd_phase),
+    .edram_wr_data(edram_wr_data),
+    .edram_rd_valid(edram_rd_valid),
+    .edram_rd_data(edram_rd_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  bauska_tb_edram edram (
+    .clk(clk),
+    .cmd_valid(edram_cmd_valid),
+    .cmd_write(edram_cmd_write),
+    .cmd_addr(edram_cmd_addr),
+    .cmd_phase(edram_cmd_phase),
+    .wr_data(edram_wr_data),
+    .rd_valid(edram_rd_valid),
+    .rd_data(edram_rd_data)
+  );
+
+  bauska_tb_ahb ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata),
+    .hrdata(ahb_hrdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp)
+  );
+
+  // a single slave, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  // opcodes and classes
+  localparam logic [1:0] REQ_RESERVED = 2'd3;
+  localparam int SEND_REQUEST = 0;
+  localparam int SEND_FILL = 1;
+  localparam int SEND_RAW = 2;
+
+  localparam int CLASS_DO = 0;
+  localparam int CLASS_RETRY = 1;
+  localparam int CLASS_MAYBE = 2;
+  localparam int CLASS_UNSURE = 3;
+
+  // A message for the ring stop to send. Raw beats carry their own opcode
+  // and last flag and expect no response.
+  typedef struct {
+    int kind;
+    logic [1:0] opcode;
+    logic [7:0] id;
+    logic [39:0] address;
+    line_t data;
+    logic split;
+    logic raw_last;
+    int raw_beat;
+    int script;
+    longint due;
+  } send_t;
+
+  // expected response message
+  typedef struct {
+    logic [7:0] id;
+    logic [2:0] opcode;
+    logic [39:0] address;
+    line_t data;
+    logic err;
+    logic final_message;
+    logic optional;
+    logic measure;
+    int index;
+  } expect_t;
+
+  // per-line order of MISS, RDATA and WACK
+  typedef struct {
+    logic [31:0] line;
+    logic [7:0] id;
+    logic [2:0] opcode;
+    logic optional;
+  } order_t;
+
+  // request waiting behind a pending miss
+  typedef struct {
+    logic [7:0] id;
+    logic [31:0] line;
+    logic maybe;
+  } waiting_t;
+
+  // miss-queue and writeback-slot use, for the bounds on RETRY
+  typedef struct {
+    logic [7:0] id;
+    logic [31:0] line;
+    logic fill_taken;
+    logic maybe;
+    longint freed;
+  } resource_t;
+
+  // request taken by the slice and not yet answered
+  typedef struct {
+    logic valid;
+    logic [1:0] opcode;
+    logic [39:0] address;
+    line_t data;
+    longint taken;
+    logic retry_allowed;
+    logic retry_required;
+    logic deferred;
+    logic maybe;
+    logic lost;
+    logic miss_seen;
+    logic replay;
+    int script;
+  } outstanding_t;
+
+  // run settings
+  string test_name;
+  real period_ns;
+  int latency;
+  logic [63:0] random_state;
+  longint edge_limit;
+  logic trace;
+  logic keep_going;
+
+  // clocks
+  longint edge_count;
+
+  initial begin
+    period_ns = 0.938;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  // errors
+  int error_count;
+  string first_error;
+
+  function automatic void fail(string text);
+    if (error_count < 40)
+      $display("ERROR [edge %0d]: %s", edge_count + 1, text);
+    if (error_count == 0)
+      first_error = text;
+    error_count++;
+  endfunction
+
+  // A missed latency bound is counted, but the run goes on to its end so
+  // that the scenarios after it still run.
+  int bound_errors;
+
+  function automatic void fail_bound(string text);
+    bound_errors++;
+    fail(text);
+  endfunction
+
+  function automatic int total_errors();
+    return error_count + edram.error_count + ahb.error_count;
+  endfunction
+
+  function automatic string any_first_error();
+    if (error_count != 0)
+      return first_error;
+    if (edram.error_count != 0)
+      return edram.first_error;
+    return ahb.first_error;
+  endfunction
+
+  task automatic finish_run();
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", any_first_error(), total_errors());
+      $error("bench checks failed");
+    end
+    $finish;
+  endtask
+
+  // xorshift, so runs repeat from their seed
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic line_t random_line();
+    line_t value;
+    for (int k = 0; k < 16; k++)
+      value[32 * k +: 32] = random32();
+    return value;
+  endfunction
+
+  // addresses
+  function automatic logic [39:0] address_of(int tag, int set_index);
+    logic [39:0] value;
+    value = '0;
+    value[39:18] = tag[21:0];
+    value[17:8] = set_index[9:0];
+    return value;
+  endfunction
+
+  function automatic logic [31:0] line_of(logic [39:0] address);
+    return address[39:8];
+  endfunction
+
+  function automatic int set_of(logic [39:0] address);
+    return int'(address[17:8]);
+  endfunction
+
+  function automatic int tag_of(logic [39:0] address);
+    return int'(address[39:18]);
+  endfunction
+
+  function automatic string opcode_name(logic [2:0] opcode);
+    case (opcode)
+      RSP_RDATA: return "RDATA";
+      RSP_MISS: return "MISS";
+      RSP_WB: return "WB";
+      RSP_RETRY: return "RETRY";
+      RSP_WACK: return "WACK";
+      default: return $sformatf("opcode %0d", opcode);
+    endcase
+  endfunction
+
+  // model of the slice
+  logic [21:0] model_tag [8192];
+  logic [2:0] model_state [8192];
+  line_t model_data [8192];
+  logic [7:0] model_pending_id [8192];
+  int model_tag_errors [8192];
+  logic [279:0] model_flips0 [8192];
+  logic [279:0] model_flips1 [8192];
+  logic [6:0] model_plru [1024];
+  int replays [logic [31:0]];
+
+  // expected register values
+  logic [31:0] reg_control;
+  logic [31:0] reg_scrub_rate;
+  logic [31:0] reg_inject;
+  logic [31:0] reg_inject_tag;
+  logic [31:0] reg_inject_line [4];
+  int count_corrected_lines;
+  int count_corrected_bits;
+  int count_uncorrectable;
+  int count_tag_corrections;
+  int count_tag_uncorrectable;
+  logic [31:0] reg_last_uncorrectable;
+
+  // the ring's memory
+  line_t memory [logic [31:0]];
+
+  // scoreboard
+  outstanding_t requests [256];
+  logic id_busy [256];
+  int next_id;
+  expect_t expected [$];
+  order_t order [$];
+  waiting_t waiting [$];
+  resource_t queue_use [$];
+  resource_t writeback_use [$];
+
+  // figures
+  int worst_request_command;
+  int worst_read_response;
+  int command_checks;
+  int response_checks;
+  logic check_request_command;
+  logic check_read_response;
+  longint command_wait [8192][$];
+
+  // counts of what the run saw
+  int seen_messages [8];
+  int retries_required;
+  int retries_optional;
+  int requests_taken;
+  int requests_deferred;
+  int requests_maybe;
+
+  function automatic int line_index(int way, int set_index);
+    return way * 1024 + set_index;
+  endfunction
+
+  function automatic void model_reset();
+    for (int i = 0; i < 8192; i++) begin
+      model_tag[i] = '0;
+      model_state[i] = STATE_INVALID;
+      model_data[i] = '0;
+      model_pending_id[i] = '0;
+      model_tag_errors[i] = 0;
+      model_flips0[i] = '0;
+      model_flips1[i] = '0;
+      command_wait[i].delete();
+    end
+    for (int i = 0; i < 1024; i++)
+      model_plru[i] = '0;
+    replays.delete();
+    reg_control = '0;
+    reg_scrub_rate = '0;
+    reg_inject = '0;
+    reg_inject_tag = '0;
+    for (int i = 0; i < 4; i++)
+      reg_inject_line[i] = '0;
+    count_corrected_lines = 0;
+    count_corrected_bits = 0;
+    count_uncorrectable = 0;
+    count_tag_corrections = 0;
+    count_tag_uncorrectable = 0;
+    reg_last_uncorrectable = '0;
+  endfunction
+
+  // tree PLRU
+  function automatic int plru_way(int set_index);
+    logic [6:0] b;
+    int w2;
+    int w1;
+    int w0;
+    b = model_plru[set_index];
+    w2 = int'(b[0]);
+    w1 = int'(b[1 + w2]);
+    w0 = int'(b[3 + 2 * w2 + w1]);
+    return 4 * w2 + 2 * w1 + w0;
+  endfunction
+
+  function automatic void plru_use(int set_index, int way);
+    int w2;
+    int w1;
+    int w0;
+    w2 = (way >> 2) & 1;
+    w1 = (way >> 1) & 1;
+    w0 = way & 1;
+    model_plru[set_index][0] = !w2[0];
+    model_plru[set_index][1 + w2] = !w1[0];
+    model_plru[set_index][3 + 2 * w2 + w1] = !w0[0];
+  endfunction
+
+  // A way whose tag entry holds a double error counts as invalid from its
+  // next lookup on.
+  function automatic logic way_lost(int index);
+    return model_tag_errors[index] >= 2;
+  endfunction
+
+  function automatic int find_victim(int set_index);
+    int choice;
+    for (int way = 0; way < 8; way++)
+      if (model_state[line_index(way, set_index)] == STATE_INVALID || way_lost(line_index(way, set_index)))
+        return way;
+    choice = plru_way(set_index);
+    if (model_state[line_index(choice, set_index)] != STATE_PENDING)
+      return choice;
+    for (int way = 0; way < 8; way++)
+      if (model_state[line_index(way, set_index)] != STATE_PENDING)
+        return way;
+    return -1;
+  endfunction
+
+  function automatic int find_hit(logic [39:0] address);
+    int index;
+    for (int way = 0; way < 8; way++) begin
+      index = line_index(way, set_of(address));
+      if ((model_state[index] == STATE_CLEAN || model_state[index] == STATE_DIRTY)
+          && model_tag[index] == address[39:18] && !way_lost(index))
+        return way;
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_pending(logic [39:0] address);
+    int index;
+    for (int way = 0; way < 8; way++) begin
+      index = line_index(way, set_of(address));
+      if (model_state[index] == STATE_PENDING && model_tag[index] == address[39:18])
+        return way;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic set_lost(int set_index);
+    for (int way = 0; way < 8; way++)
+      if (way_lost(line_index(way, set_index)))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Lookup of a set: single tag errors are corrected and counted, double
+  // errors invalidate their way. Returns whether a tag was lost.
+  function automatic logic tag_lookup(int set_index);
+    logic lost;
+    int index;
+    lost = 1'b0;
+    for (int way = 0; way < 8; way++) begin
+      index = line_index(way, set_index);
+      if (model_tag_errors[index] == 1) begin
+        count_tag_corrections++;
+      end else if (model_tag_errors[index] >= 2) begin
+        count_tag_uncorrectable++;
+        model_state[index] = STATE_INVALID;
+        lost = 1'b1;
+      end
+      model_tag_errors[index] = 0;
+    end
+    return lost;
+  endfunction
+
+  // resources
+  function automatic void prune_resources(longint now);
+    for (int i = queue_use.size() - 1; i >= 0; i--)
+      if (queue_use[i].freed != 0 && now >= queue_use[i].freed + 8)
+        queue_use.delete(i);
+    for (int i = writeback_use.size() - 1; i >= 0; i--)
+      if (writeback_use[i].freed != 0 && now >= writeback_use[i].freed + 8)
+        writeback_use.delete(i);
+  endfunction
+
+  // 0 free, 1 surely full, 2 either
+  function automatic int queue_class();
+    int lower;
+    lower = 0;
+    foreach (queue_use[i])
+      if (!queue_use[i].fill_taken && !queue_use[i].maybe)
+        lower++;
+    if (queue_use.size() < 16)
+      return 0;
+    if (lower >= 16)
+      return 1;
+    return 2;
+  endfunction
+
+  function automatic int writeback_class();
+    return (writeback_use.size() < 8) ? 0 : 2;
+  endfunction
+
+  function automatic void resource_add(ref resource_t pool [$], input logic [7:0] id, logic [31:0] line, logic fill_taken, logic maybe);
+    resource_t entry;
+    entry.id = id;
+    entry.line = line;
+    entry.fill_taken = fill_taken;
+    entry.maybe = maybe;
+    entry.freed = 0;
+    pool.push_back(entry);
+  endfunction
+
+  function automatic void resource_free(ref resource_t pool [$], input logic [7:0] id, longint now);
+    foreach (pool[i])
+      if (pool[i].id == id && pool[i].freed == 0)
+        pool[i].freed = now;
+  endfunction
+
+  function automatic void resource_drop(ref resource_t pool [$], input logic [7:0] id);
+    for (int i = pool.size() - 1; i >= 0; i--)
+      if (pool[i].id == id && pool[i].freed == 0)
+        pool.delete(i);
+  endfunction
+
+  // What a READ or WRITE will do if it is taken now
+  function automatic int classify(logic [1:0] opcode, logic [39:0] address, logic lost_now);
+    int set_index;
+    int victim;
+    int queue;
+    int writeback;
+    set_index = set_of(address);
+    if (find_pending(address) >= 0 || replays.exists(line_of(address))) begin
+      queue = queue_class();
+      if (queue == 0)
+        return CLASS_DO;
+      if (queue == 1 && find_pending(address) >= 0)
+        return CLASS_RETRY;
+      return (opcode == REQ_READ) ? CLASS_MAYBE : CLASS_UNSURE;
+    end
+    if (find_hit(address) >= 0)
+      return CLASS_DO;
+    if (opcode == REQ_READ && (set_lost(set_index) || lost_now))
+      return CLASS_DO;
+    victim = find_victim(set_index);
+    if (victim < 0)
+      return CLASS_RETRY;
+    queue = (opcode == REQ_READ) ? queue_class() : 0;
+    writeback = 0;
+    if (model_state[line_index(victim, set_index)] == STATE_DIRTY && !way_lost(line_index(victim, set_index)))
+      writeback = writeback_class();
+    if (queue == 1)
+      return CLASS_RETRY;
+    if (queue != 0 || writeback != 0)
+      return CLASS_UNSURE;
+    return CLASS_DO;
+  endfunction
+
+  // expectations
+  function automatic void expect_message(logic [7:0] id, logic [2:0] opcode, logic [39:0] address, line_t data,
+                                         logic err, logic optional, logic measure, int index);
+    expect_t entry;
+    order_t place;
+    entry.id = id;
+    entry.opcode = opcode;
+    entry.address = {address[39:8], 8'h00};
+    entry.data = (opcode == RSP_RDATA || opcode == RSP_WB) ? data : '0;
+    entry.err = err;
+    entry.final_message = (opcode == RSP_RDATA || opcode == RSP_WACK);
+    entry.optional = optional;
+    entry.measure = measure;
+    entry.index = index;
+    expected.push_back(entry);
+    if (opcode != RSP_WB) begin
+      place.line = line_of(address);
+      place.id = id;
+      place.opcode = opcode;
+      place.optional = optional;
+      order.push_back(place);
+    end
+  endfunction
+
+  // Data of a read of a valid way, from the flips that the bench put into
+  // the array. Counts the outcome as the slice must.
+  function automatic void read_outcome(int index, output line_t data, output logic err, output logic clean);
+    int wrong;
+    line_t flipped;
+    wrong = coded_weight(model_flips0[index], model_flips1[index]);
+    data = model_data[index];
+    err = 1'b0;
+    clean = (wrong == 0);
+    if (wrong == 0)
+      return;
+    if (wrong <= 4) begin
+      count_corrected_lines++;
+      count_corrected_bits += wrong;
+      model_flips0[index] = '0;
+      model_flips1[index] = '0;
+      return;
+    end
+    if (wrong > 5)
+      fail($sformatf("bench put %0d wrong bits into line %0d, more than the code detects", wrong, index));
+    flipped = data_of(model_flips0[index], model_flips1[index]);
+    data = model_data[index] ^ flipped;
+    err = 1'b1;
+    count_uncorrectable++;
+    reg_last_uncorrectable = 32'h80000000 | index;
+  endfunction
+
+  // line injection armed through INJECT_LINEn, applied to the next line written
+  logic inject_line_expected;
+
+  function automatic void line_written(int index);
+    model_flips0[index] = '0;
+    model_flips1[index] = '0;
+    if (inject_line_expected) begin
+      inject_line_expected = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        if (reg_inject_line[n][15]) begin
+          int position;
+          position = int'(reg_inject_line[n][9:0]);
+          for (int beat = 0; beat < 2; beat++)
+            for (int column = 0; column < 280; column++)
+              if (column_position[beat][column] == position) begin
+                if (beat == 0)
+                  model_flips0[index][column] = !model_flips0[index][column];
+                else
+                  model_flips1[index][column] = !model_flips1[index][column];
+              end
+        end
+      end
+      reg_inject[0] = 1'b0;
+    end
+  endfunction
+
+  // tag injection armed through INJECT_TAG, applied to the next tag written
+  logic inject_tag_expected;
+
+  function automatic void tag_written(int index);
+    if (inject_tag_expected) begin
+      inject_tag_expected = 1'b0;
+      model_tag_errors[index] = $countones(reg_inject_tag[30:0]);
+      reg_inject[1] = 1'b0;
+    end
+  endfunction
+
+  // Perform a READ or WRITE that the slice has taken, in the order taken.
+  function automatic void perform(logic [7:0] id, logic maybe);
+    logic [39:0] address;
+    logic [1:0] opcode;
+    int set_index;
+    int way;
+    int index;
+    int victim_index;
+    line_t data;
+    logic err;
+    logic clean;
+    address = requests[id].address;
+    opcode = requests[id].opcode;
+    set_index = set_of(address);
+
+    if (find_pending(address) >= 0) begin
+      waiting_t entry;
+      entry.id = id;
+      entry.line = line_of(address);
+      entry.maybe = maybe;
+      waiting.push_back(entry);
+      resource_add(queue_use, id, line_of(address), 1'b0, maybe);
+      return;
+    end
+    if (replays.exists(line_of(address)))
+      resource_add(queue_use, id, line_of(address), 1'b1, maybe);
+
+    way = find_hit(address);
+    if (way >= 0) begin
+      index = line_index(way, set_index);
+      plru_use(set_index, way);
+      if (opcode == REQ_READ) begin
+        read_outcome(index, data, err, clean);
+        expect_message(id, RSP_RDATA, address, data, err, maybe, clean && !replays.exists(line_of(address)), index);
+        if (!maybe && clean && !replays.exists(line_of(address)))
+          command_wait[index].push_back(requests[id].taken);
+      end else begin
+        model_data[index] = requests[id].data;
+        model_state[index] = STATE_DIRTY;
+        line_written(index);
+        expect_message(id, RSP_WACK, address, '0, 1'b0, maybe, 1'b0, index);
+      end
+      return;
+    end
+
+    if (opcode == REQ_READ && requests[id].lost) begin
+      expect_message(id, RSP_RDATA, address, '0, 1'b1, maybe, 1'b0, 0);
+      return;
+    end
+
+    way = find_victim(set_index);
+    if (way < 0) begin
+      fail($sformatf("model: no victim in set %0d for id %0d", set_index, id));
+      return;
+    end
+    victim_index = line_index(way, set_index);
+    if (model_state[victim_index] == STATE_DIRTY && !way_lost(victim_index)) begin
+      expect_message(id, RSP_WB, address_of(int'(model_tag[victim_index]), set_index),
+                     model_data[victim_index], 1'b0, maybe, 1'b0, victim_index);
+      resource_add(writeback_use, id, {model_tag[victim_index], set_index[9:0]}, 1'b0, maybe);
+    end
+    model_tag[victim_index] = address[39:18];
+    model_tag_errors[victim_index] = 0;
+    plru_use(set_index, way);
+    tag_written(victim_index);
+    if (opcode == REQ_READ) begin
+      model_state[victim_index] = STATE_PENDING;
+      model_pending_id[victim_index] = id;
+      model_flips0[victim_index] = '0;
+      model_flips1[victim_index] = '0;
+      expect_message(id, RSP_MISS, address, '0, 1'b0, maybe, 1'b0, victim_index);
+      resource_add(queue_use, id, line_of(address), 1'b0, maybe);
+    end else begin
+      model_state[victim_index] = STATE_DIRTY;
+      model_data[victim_index] = requests[id].data;
+      line_written(victim_index);
+      expect_message(id, RSP_WACK, address, '0, requests[id].lost, maybe, 1'b0, victim_index);
+    end
+  endfunction
+
+  // FILL taken: install and perform the requests that waited on the line
+  function automatic void perform_fill(logic [7:0] id, logic [39:0] address, line_t data);
+    int way;
+    int index;
+    int set_index;
+    int held;
+    set_index = set_of(address);
+    way = find_pending(address);
+    if (way < 0)
+      return;
+    index = line_index(way, set_index);
+    if (model_pending_id[index] != id)
+      return;
+    model_state[index] = STATE_CLEAN;
+    model_data[index] = data;
+    plru_use(set_index, way);
+    line_written(index);
+    expect_message(id, RSP_RDATA, address, data, 1'b0, 1'b0, 1'b0, index);
+    foreach (queue_use[i])
+      if (queue_use[i].line == line_of(address))
+        queue_use[i].fill_taken = 1'b1;
+    held = 0;
+    for (int i = 0; i < waiting.size(); i++) begin
+      if (waiting[i].line == line_of(address)) begin
+        logic [7:0] waiting_id;
+        logic waiting_maybe;
+        waiting_id = waiting[i].id;
+        waiting_maybe = waiting[i].maybe;
+        waiting.delete(i);
+        i--;
+        held++;
+        replays[line_of(address)] = held;
+        perform_replay(waiting_id, waiting_maybe);
+      end
+    end
+  endfunction
+
+  // a request that waited on a line is now a hit
+  function automatic void perform_replay(logic [7:0] id, logic maybe);
+    logic [39:0] address;
+    int way;
+    int index;
+    line_t data;
+    logic err;
+    logic clean;
+    address = requests[id].address;
+    way = find_hit(address);
+    if (way < 0) begin
+      fail($sformatf("model: replay of id %0d does not hit", id));
+      return;
+    end
+    index = line_index(way, set_of(address));
+    plru_use(set_of(address), way);
+    requests[id].replay = 1'b1;
+    if (requests[id].opcode == REQ_READ) begin
+      read_outcome(index, data, err, clean);
+      expect_message(id, RSP_RDATA, address, data, err, maybe, 1'b0, index);
+    end else begin
+      model_data[index] = requests[id].data;
+      model_state[index] = STATE_DIRTY;
+      line_written(index);
+      expect_message(id, RSP_WACK, address, '0, 1'b0, maybe, 1'b0, index);
+    end
+  endfunction
+
+  function automatic void replay_done(logic [39:0] address);
+    logic [31:0] line;
+    line = line_of(address);
+    if (replays.exists(line)) begin
+      replays[line] = replays[line] - 1;
+      if (replays[line] <= 0)
+        replays.delete(line);
+    end
+  endfunction
+
+  // ring stop: request side
+  send_t send_queue [$];
+  send_t fill_queue [$];
+  send_t current;
+  logic current_active;
+  int current_beat;
+  logic [7:0] current_low_bits;
+  int gap_left;
+  int gap_max;
+  int fill_delay_max;
+  logic hold_fills;
+  logic serial;
+  logic allow_unsure;
+  logic split_release;
+  logic tail_after_reset;
+  int retry_delay_max;
+
+  // ring stop: response side
+  int ready_percent;
+  logic ready_forced_low;
+  logic hold_after_first_beat;
+  logic response_open;
+  logic [2:0] open_opcode;
+  logic [7:0] open_id;
+  logic [39:0] open_address;
+  logic [255:0] open_data;
+  logic open_err;
+  longint open_edge;
+  logic previous_valid;
+  logic previous_moved;
+  logic [2:0] previous_opcode;
+  logic [7:0] previous_id;
+  logic [39:0] previous_address;
+  logic [255:0] previous_data;
+  logic previous_last;
+  logic previous_err;
+  longint last_ready_low;
+  longint last_response_edge;
+
+  // core reset window
+  logic core_reset_active;
+  longint reset_fall_edge;
+  longint reset_rise_edge;
+  longint init_done_edge;
+  logic init_seen;
+  logic lost_ids [256];
+  longint first_message_after_init;
+
+  // workload stream
+  logic stream_measure;
+  longint stream_first;
+  longint stream_last;
+  int stream_lines;
+
+  // scrub hazard trigger: a WRITE sent when the array reads this line index
+  int trigger_index;
+  send_t trigger_message;
+
+  // results of the scripted sequence
+  logic [1695:0] script_words [0:511];
+  int script_length;
+  logic script_wb [0:511];
+  logic [39:0] script_wb_address [0:511];
+  line_t script_wb_data [0:511];
+  logic script_miss [0:511];
+  logic [2:0] script_final [0:511];
+  logic script_err [0:511];
+  line_t script_data [0:511];
+  logic script_done [0:511];
+
+  function automatic logic [7:0] allocate_id();
+    for (int n = 0; n < 256; n++) begin
+      int candidate;
+      candidate = (next_id + n) % 256;
+      if (!id_busy[candidate]) begin
+        next_id = (candidate + 1) % 256;
+        id_busy[candidate] = 1'b1;
+        return candidate[7:0];
+      end
+    end
+    return 8'hff;
+  endfunction
+
+  function automatic logic id_free_exists();
+    for (int n = 0; n < 256; n++)
+      if (!id_busy[n])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int outstanding_count();
+    int count;
+    count = 0;
+    for (int n = 0; n < 256; n++)
+      if (requests[n].valid)
+        count++;
+    return count;
+  endfunction
+
+  function automatic logic deferred_in_set(int set_index);
+    for (int n = 0; n < 256; n++)
+      if (requests[n].valid && requests[n].deferred && set_of(requests[n].address) == set_index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Another line of the set still has requests to replay after its FILL
+  function automatic logic replays_in_set(logic [39:0] address);
+    foreach (replays[line])
+      if (line[9:0] == address[17:8] && line != line_of(address))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic may_send(send_t message);
+    int decision;
+    if (message.kind == SEND_RAW)
+      return 1'b1;
+    if (deferred_in_set(set_of(message.address)) || replays_in_set(message.address))
+      return 1'b0;
+    if (message.kind == SEND_FILL)
+      return 1'b1;
+    if (serial && (outstanding_count() != 0 || fill_queue.size() != 0))
+      return 1'b0;
+    if (!id_free_exists())
+      return 1'b0;
+    prune_resources(edge_count + 1);
+    decision = classify(message.opcode, message.address, 1'b0);
+    if (decision == CLASS_UNSURE
+        && (!allow_unsure || find_pending(message.address) >= 0 || replays.exists(line_of(message.address))))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void send(logic [1:0] opcode, logic [39:0] address, line_t data);
+    send_t message;
+    message.kind = SEND_REQUEST;
+    message.opcode = opcode;
+    message.id = '0;
+    message.address = address;
+    message.data = data;
+    message.split = 1'b0;
+    message.raw_last = 1'b1;
+    message.raw_beat = 0;
+    message.script = -1;
+    message.due = 0;
+    send_queue.push_back(message);
+  endfunction
+
+  function automatic void send_raw(logic [1:0] opcode, logic [7:0] id, logic [39:0] address, line_t data,
+                                   int beat, logic last);
+    send_t message;
+    message.kind = SEND_RAW;
+    message.opcode = opcode;
+    message.id = id;
+    message.address = address;
+    message.data = data;
+    message.split = 1'b0;
+    message.raw_last = last;
+    message.raw_beat = beat;
+    message.script = -1;
+    message.due = 0;
+    send_queue.push_back(message);
+  endfunction
+
+  function automatic void send_fill(logic [7:0] id, logic [39:0] address, longint due);
+    send_t message;
+    message.kind = SEND_FILL;
+    message.opcode = REQ_FILL;
+    message.id = id;
+    message.address = address;
+    message.data = '0;
+    message.split = 1'b0;
+    message.raw_last = 1'b1;
+    message.raw_beat = 0;
+    message.script = -1;
+    message.due = due;
+    fill_queue.push_back(message);
+  endfunction
+
+  function automatic line_t memory_read(logic [31:0] line);
+    if (memory.exists(line))
+      return memory[line];
+    return memory_line(line);
+  endfunction
+
+  // a request or FILL is taken at this edge
+  function automatic void message_taken(send_t message, longint now);
+    logic [7:0] id;
+    int decision;
+    id = message.id;
+    if (core_reset_active) begin
+      if (message.kind == SEND_REQUEST)
+        lost_ids[id] = 1'b1;
+      return;
+    end
+    if (message.kind == SEND_RAW)
+      return;
+    if (message.kind == SEND_FILL) begin
+      perform_fill(id, message.address, message.data);
+      return;
+    end
+
+    requests_taken++;
+    requests[id].valid = 1'b1;
+    requests[id].opcode = message.opcode;
+    requests[id].address = message.address;
+    requests[id].data = message.data;
+    requests[id].taken = now;
+    requests[id].retry_allowed = 1'b0;
+    requests[id].retry_required = 1'b0;
+    requests[id].deferred = 1'b0;
+    requests[id].maybe = 1'b0;
+    requests[id].miss_seen = 1'b0;
+    requests[id].replay = 1'b0;
+    requests[id].script = message.script;
+    prune_resources(now);
+    requests[id].lost = 1'b0;
+    if (find_pending(message.address) < 0 && !replays.exists(line_of(message.address)))
+      requests[id].lost = tag_lookup(set_of(message.address));
+    decision = classify(message.opcode, message.address, requests[id].lost);
+    case (decision)
+      CLASS_DO: begin
+        perform(id, 1'b0);
+      end
+      CLASS_RETRY: begin
+        requests[id].retry_allowed = 1'b1;
+        requests[id].retry_required = 1'b1;
+        retries_required++;
+      end
+      CLASS_MAYBE: begin
+        requests[id].retry_allowed = 1'b1;
+        requests[id].maybe = 1'b1;
+        requests_maybe++;
+        perform(id, 1'b1);
+      end
+      default: begin
+        requests[id].retry_allowed = 1'b1;
+        requests[id].deferred = 1'b1;
+        requests_deferred++;
+        if (message.opcode == REQ_READ)
+          resource_add(queue_use, id, line_of(message.address), 1'b0, 1'b1);
+        if (find_victim(set_of(message.address)) >= 0)
+          if (model_state[line_index(find_victim(set_of(message.address)), set_of(message.address))] == STATE_DIRTY)
+            resource_add(writeback_use, id, 32'h0, 1'b0, 1'b1);
+      end
+    endcase
+  endfunction
+
+  // Choose and drive the request beat for this edge, and note a transfer.
+  function automatic void request_step(longint now);
+    logic moved;
+
+    if (!current_active) begin
+      if (gap_left > 0) begin
+        gap_left--;
+      end else begin
+        for (int i = 0; i < fill_queue.size(); i++) begin
+          if (!hold_fills && fill_queue[i].due <= now && may_send(fill_queue[i])) begin
+            current = fill_queue[i];
+            current.data = memory_read(line_of(current.address));
+            fill_queue.delete(i);
+            current_active = 1'b1;
+            break;
+          end
+        end
+        if (!current_active && send_queue.size() != 0 && send_queue[0].due <= now && may_send(send_queue[0])) begin
+          current = send_queue.pop_front();
+          if (current.kind == SEND_REQUEST)
+            current.id = allocate_id();
+          current_active = 1'b1;
+        end
+        if (current_active) begin
+          current_beat = (current.kind == SEND_RAW) ? current.raw_beat : 0;
+          current_low_bits = random32()[7:0];
+        end
+      end
+    end
+
+    req_valid = 1'b0;
+    req_opcode = random32()[1:0];
+    req_id = random32()[7:0];
+    req_addr = {random32()[7:0], random32()};
+    req_data = {8{random32()}};
+    req_last = random32()[0];
+    if (current_active && !(current.split && current_beat == 1 && !split_release)) begin
+      req_valid = 1'b1;
+      req_opcode = current.opcode;
+      req_id = current.id;
+      req_addr = {current.address[39:8], current_low_bits};
+      req_data = current.data[256 * current_beat +: 256];
+      if (current.kind == SEND_RAW)
+        req_last = current.raw_last;
+      else
+        req_last = (current.opcode == REQ_READ) || (current_beat == 1);
+    end
+
+    moved = req_valid && req_ready;
+    if (moved && !core_reset_active && first_message_after_init == 0)
+      first_message_after_init = now;
+    if (moved) begin
+      if (req_last || current.kind == SEND_RAW) begin
+        current_active = 1'b0;
+        gap_left = random_below(gap_max + 1);
+        if (current.kind == SEND_FILL && fill_frees[current.id]) begin
+          fill_frees[current.id] = 1'b0;
+          id_busy[current.id] = 1'b0;
+        end
+        if (trace)
+          $display("TRACE %0d taken kind %0d opcode %0d id %0d address %h", now, current.kind, current.opcode,
+                   current.id, current.address);
+        message_taken(current, now);
+      end else begin
+        current_beat++;
+      end
+    end
+  endfunction
+
+  // a complete response message
+  function automatic void response_message(logic [2:0] opcode, logic [7:0] id, logic [39:0] address,
+                                           line_t data, logic err, longint first_edge, longint now);
+    int position;
+    int place;
+    expect_t entry;
+    send_t again;
+    seen_messages[opcode]++;
+    last_response_edge = now;
+    if (trace)
+      $display("TRACE %0d response %s id %0d address %h err %0d first beat %0d", now, opcode_name(opcode), id,
+               address, err, first_edge);
+
+    if (!requests[id].valid) begin
+      fail($sformatf("%s id %0d address %h without an outstanding request", opcode_name(opcode), id, address));
+      return;
+    end
+
+    if (opcode == RSP_RETRY) begin
+      if (!requests[id].retry_allowed) begin
+        fail($sformatf("RETRY to id %0d (%s %h) where the request must be performed", id,
+                       requests[id].opcode == REQ_READ ? "READ" : "WRITE", requests[id].address));
+        return;
+      end
+      if (!requests[id].retry_required)
+        retries_optional++;
+      for (int i = expected.size() - 1; i >= 0; i--)
+        if (expected[i].id == id)
+          expected.delete(i);
+      for (int i = order.size() - 1; i >= 0; i--)
+        if (order[i].id == id)
+          order.delete(i);
+      for (int i = waiting.size() - 1; i >= 0; i--)
+        if (waiting[i].id == id)
+          waiting.delete(i);
+      resource_drop(queue_use, id);
+      resource_drop(writeback_use, id);
+      if (requests[id].replay)
+        replay_done(requests[id].address);
+      requests[id].valid = 1'b0;
+      id_busy[id] = 1'b0;
+      again.kind = SEND_REQUEST;
+      again.opcode = requests[id].opcode;
+      again.id = '0;
+      again.address = requests[id].address;
+      again.data = requests[id].data;
+      again.split = 1'b0;
+      again.raw_last = 1'b1;
+      again.raw_beat = 0;
+      again.script = requests[id].script;
+      again.due = now + 1 + random_below(retry_delay_max + 1);
+      send_queue.push_front(again);
+      return;
+    end
+
+    if (requests[id].retry_required) begin
+      fail($sformatf("%s to id %0d where only RETRY is allowed (%s %h)", opcode_name(opcode), id,
+                     requests[id].opcode == REQ_READ ? "READ" : "WRITE", requests[id].address));
+      return;
+    end
+
+    if (requests[id].deferred) begin
+      requests[id].deferred = 1'b0;
+      resource_drop(queue_use, id);
+      resource_drop(writeback_use, id);
+      perform(id, 1'b0);
+    end
+
+    position = -1;
+    foreach (expected[i])
+      if (expected[i].id == id) begin
+        position = i;
+        break;
+      end
+    if (position < 0) begin
+      fail($sformatf("%s id %0d address %h not expected", opcode_name(opcode), id, address));
+      return;
+    end
+    entry = expected[position];
+    if (entry.opcode != opcode || entry.address != address) begin
+      fail($sformatf("id %0d: expected %s address %h, seen %s address %h", id, opcode_name(entry.opcode),
+                     entry.address, opcode_name(opcode), address));
+      return;
+    end
+    if (entry.err != err)
+      fail($sformatf("id %0d %s address %h: expected rsp_err %0d, seen %0d", id, opcode_name(opcode), address,
+                     entry.err, err));
+    if (entry.data != data)
+      fail($sformatf("id %0d %s address %h: data differs\n  expected %h\n  seen     %h", id, opcode_name(opcode),
+                     address, entry.data, data));
+    expected.delete(position);
+
+    // order on the line
+    if (opcode != RSP_WB) begin
+      place = -1;
+      foreach (order[i])
+        if (order[i].line == line_of(address)) begin
+          if (order[i].id == id && order[i].opcode == opcode) begin
+            place = i;
+            break;
+          end
+          if (!order[i].optional) begin
+            fail($sformatf("%s id %0d for line %h came before %s id %0d that was taken earlier",
+                           opcode_name(opcode), id, address, opcode_name(order[i].opcode), order[i].id));
+            place = -2;
+            break;
+          end
+        end
+      if (place == -1)
+        fail($sformatf("%s id %0d for line %h is not in the line's order", opcode_name(opcode), id, address));
+      if (place >= 0) begin
+        for (int i = place - 1; i >= 0; i--)
+          if (order[i].line == line_of(address)) begin
+            requests[order[i].id].retry_required = 1'b1;
+            order.delete(i);
+            place--;
+          end
+        order.delete(place);
+      end
+    end
+
+    // a WB before any later MISS of its line
+    if (opcode == RSP_MISS)
+      foreach (expected[i])
+        if (expected[i].opcode == RSP_WB && line_of(expected[i].address) == line_of(address))
+          fail($sformatf("MISS id %0d for line %h before the WB of that line (id %0d)", id, address, expected[i].id));
+
+    if (opcode == RSP_WB) begin
+      memory[line_of(address)] = data;
+      resource_free(writeback_use, id, now);
+    end
+
+    if (opcode == RSP_MISS) begin
+      requests[id].miss_seen = 1'b1;
+      send_fill(id, address, now + 1 + random_below(fill_delay_max + 1));
+    end
+
+    // read to response
+    if (reg_control[0])
+      scrub_used = 1'b1;
+    if (opcode == RSP_RDATA && entry.measure && !scrub_used) begin
+      if (edram.read_beat0[entry.index].size() != 0) begin
+        longint beat0;
+        int cycles;
+        beat0 = edram.read_beat0[entry.index].pop_front();
+        cycles = int'(first_edge - beat0);
+        if (last_ready_low < beat0) begin
+          response_checks++;
+          if (cycles > worst_read_response)
+            worst_read_response = cycles;
+          if (check_read_response && cycles > 6)
+            fail_bound($sformatf("RDATA id %0d of a clean line left %0d cycles after its first read beat, bound 6",
+                           id, cycles));
+        end
+      end
+    end
+
+    if (stream_measure && opcode == RSP_RDATA) begin
+      if (stream_lines == 0)
+        stream_first = first_edge;
+      stream_last = now;
+      stream_lines++;
+    end
+
+    if (requests[id].script >= 0) begin
+      int s;
+      s = requests[id].script;
+      if (opcode == RSP_WB) begin
+        script_wb[s] = 1'b1;
+        script_wb_address[s] = address;
+        script_wb_data[s] = data;
+      end
+      if (opcode == RSP_MISS)
+        script_miss[s] = 1'b1;
+      if (entry.final_message) begin
+        script_final[s] = opcode;
+        script_err[s] = err;
+        script_data[s] = data;
+        script_done[s] = 1'b1;
+      end
+    end
+
+    if (entry.final_message) begin
+      resource_free(queue_use, id, now);
+      if (requests[id].replay)
+        replay_done(requests[id].address);
+      requests[id].valid = 1'b0;
+      id_busy[id] = 1'b0;
+    end
+  endfunction
+
+  // Look at the response beat for this edge and take it if ready is high.
+  function automatic void response_step(longint now);
+    logic moved;
+    logic in_window;
+
+    in_window = core_reset_active;
+    if (initial_reset) begin
+      rsp_ready = 1'b0;
+      previous_valid = 1'b0;
+      return;
+    end
+    if (ready_forced_low)
+      rsp_ready = 1'b0;
+    else if (hold_after_first_beat && response_open)
+      rsp_ready = 1'b0;
+    else
+      rsp_ready = (random_below(100) < ready_percent);
+    if (!rsp_ready)
+      last_ready_low = now;
+
+    // a beat that has not moved stays
+    if (previous_valid && !previous_moved && !in_window) begin
+      if (!rsp_valid)
+        fail("rsp_valid withdrawn before the beat moved");
+      else if (rsp_opcode != previous_opcode || rsp_id != previous_id || rsp_addr != previous_address
+               || rsp_data != previous_data || rsp_last != previous_last || rsp_err != previous_err)
+        fail("response beat changed before it moved");
+    end
+    moved = rsp_valid && rsp_ready;
+    previous_valid = rsp_valid;
+    previous_moved = moved;
+    previous_opcode = rsp_opcode;
+    previous_id = rsp_id;
+    previous_address = rsp_addr;
+    previous_data = rsp_data;
+    previous_last = rsp_last;
+    previous_err = rsp_err;
+    if (!moved)
+      return;
+
+    if (rsp_addr[7:0] != 8'h00)
+      fail($sformatf("rsp_addr %h has bits 7:0 set", rsp_addr));
+    if (!response_open) begin
+      if (rsp_opcode > RSP_WACK) begin
+        fail($sformatf("response opcode %0d", rsp_opcode));
+        return;
+      end
+      if (rsp_opcode == RSP_RDATA || rsp_opcode == RSP_WB) begin
+        if (rsp_last)
+          fail($sformatf("first beat of %s id %0d has rsp_last set", opcode_name(rsp_opcode), rsp_id));
+        response_open = 1'b1;
+        open_opcode = rsp_opcode;
+        open_id = rsp_id;
+        open_address = rsp_addr;
+        open_data = rsp_data;
+        open_err = rsp_err;
+        open_edge = now;
+      end else begin
+        if (!rsp_last)
+          fail($sformatf("%s id %0d without rsp_last", opcode_name(rsp_opcode), rsp_id));
+        if (rsp_data != '0)
+          fail($sformatf("%s id %0d with nonzero rsp_data", opcode_name(rsp_opcode), rsp_id));
+        if (rsp_err && rsp_opcode != RSP_WACK)
+          fail($sformatf("%s id %0d with rsp_err set", opcode_name(rsp_opcode), rsp_id));
+        response_message(rsp_opcode, rsp_id, rsp_addr, '0, rsp_err, now, now);
+      end
+    end else begin
+      if (rsp_opcode != open_opcode || rsp_id != open_id || rsp_addr != open_address || !rsp_last
+          || rsp_err != open_err) begin
+        fail($sformatf("second beat (%s id %0d address %h last %0d err %0d) does not continue %s id %0d address %h",
+                       opcode_name(rsp_opcode), rsp_id, rsp_addr, rsp_last, rsp_err, opcode_name(open_opcode),
+                       open_id, open_address));
+        response_open = 1'b0;
+        return;
+      end
+      response_open = 1'b0;
+      response_message(open_opcode, open_id, open_address, {rsp_data, open_data}, open_err, open_edge, now);
+    end
+  endfunction
+
+  // request-to-command figure, from the commands that the array sampled
+  function automatic void command_step();
+    while (edram.command_edge.size() != 0) begin
+      longint now;
+      int index;
+      logic write;
+      now = edram.command_edge.pop_front();
+      index = edram.command_index.pop_front();
+      write = edram.command_write.pop_front();
+      if (trace)
+        $display("TRACE %0d array %s line %0d", now, write ? "write" : "read", index);
+      if (write) begin
+        command_wait[index].delete();
+      end else begin
+        if (trigger_index == index) begin
+          trigger_index = -1;
+          send_queue.push_front(trigger_message);
+        end
+        if (command_wait[index].size() != 0) begin
+          longint taken;
+          int cycles;
+          taken = command_wait[index].pop_front();
+          cycles = int'(now - taken);
+          command_checks++;
+          if (cycles > worst_request_command)
+            worst_request_command = cycles;
+          if (check_request_command && cycles > 6)
+            fail_bound($sformatf("read command for line %0d sampled %0d cycles after its READ was taken, bound 6",
+                           index, cycles));
+        end
+      end
+    end
+  endfunction
+
+  // Reset checks: from the fifth edge after rst_n falls until the init
+  // walk ends, the slice takes no beat and sends none.
+  function automatic int array_mode(longint now);
+    if (core_reset_active && now >= reset_fall_edge + 5 && (reset_rise_edge == 0 || now <= reset_rise_edge))
+      return 0;
+    if (reset_rise_edge != 0 && now >= reset_rise_edge + 6)
+      return 1;
+    return 2;
+  endfunction
+
+  function automatic void reset_step(longint now);
+    logic quiet;
+    quiet = core_reset_active && now >= reset_fall_edge + 5;
+    if (quiet && !flushed)
+      flush_for_reset();
+    if (quiet && req_ready && (reset_rise_edge == 0 || now < reset_rise_edge + 300))
+      fail($sformatf("req_ready high at edge %0d during core reset or the init walk", now));
+    if (quiet && rsp_valid)
+      fail($sformatf("rsp_valid high at edge %0d during core reset", now));
+    if (core_reset_active && reset_rise_edge != 0 && req_ready) begin
+      int walk;
+      walk = int'(now - reset_rise_edge);
+      if (walk < 318 || walk > 330)
+        fail($sformatf("init walk ended %0d cycles after rst_n rose, expected 320 after the synchronizer", walk));
+      init_done_edge = now;
+      init_seen = 1'b1;
+      core_reset_active = 1'b0;
+    end
+  endfunction
+
+  // every falling edge of clk
+  logic bench_running;
+  logic initial_reset;
+  logic scrub_used;
+  longint stop_edge;
+  longint progress_edge;
+
+  // req_ready and rsp_valid come from flops, so they hold between edges
+  // whatever the bench drives at the falling edge or does with rst_n.
+  logic req_ready_seen;
+  logic rsp_valid_seen;
+
+  always @(negedge clk) begin
+    #(period_ns * 0.4);
+    if (bench_running && !initial_reset && (req_ready !== req_ready_seen || rsp_valid !== rsp_valid_seen))
+      fail($sformatf("req_ready or rsp_valid changed between edges (%0d %0d, seen %0d %0d at the falling edge)",
+                     req_ready, rsp_valid, req_ready_seen, rsp_valid_seen));
+  end
+
+  always @(negedge clk) begin
+    if (bench_running) begin
+      longint now;
+      now = edge_count + 1;
+      req_ready_seen = req_ready;
+      rsp_valid_seen = rsp_valid;
+      edram.step(now, array_mode(now), !core_reset_active);
+      command_step();
+      reset_step(now);
+      response_step(now);
+      request_step(now);
+      if (idle_go)
+        idle_step();
+      if (last_response_edge > progress_edge)
+        progress_edge = last_response_edge;
+      if (outstanding_count() == 0 || ready_forced_low || hold_fills || core_reset_active)
+        progress_edge = now;
+      if (now > progress_edge + 5000) begin
+        fail("no response for 5000 cycles with requests outstanding");
+        progress_edge = now;
+      end
+      if (total_errors() != bound_errors && stop_edge == 0 && !keep_going)
+        stop_edge = now + 400;
+      if (stop_edge != 0 && now >= stop_edge) begin
+        bench_running = 1'b0;
+        finish_run();
+      end
+      if (now > edge_limit) begin
+        fail($sformatf("watchdog: run passed %0d cycles", edge_limit));
+        bench_running = 1'b0;
+        finish_run();
+      end
+    end
+  end
+
+  // sequencer waits
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic logic ring_idle();
+    return send_queue.size() == 0 && fill_queue.size() == 0 && !current_active && outstanding_count() == 0
+           && !response_open;
+  endfunction
+
+  // Traffic drains in the falling-edge process, so the sequencer only waits.
+  logic idle_go;
+  int idle_phase;
+  int idle_limit;
+  longint idle_start;
+
+  task automatic wait_idle(int limit);
+    idle_limit = limit;
+    idle_start = edge_count;
+    idle_phase = 0;
+    idle_go = 1'b1;
+    while (idle_go)
+      @(negedge clk);
+  endtask
+
+  function automatic void idle_step();
+    if (idle_phase == 0) begin
+      if (ring_idle()) begin
+        idle_phase = 24;
+      end else if (edge_count - idle_start > idle_limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d requests outstanding, %0d to send, %0d FILLs",
+                       idle_limit, outstanding_count(), send_queue.size(), fill_queue.size()));
+        for (int n = 0; n < 256; n++)
+          if (requests[n].valid)
+            $display("  outstanding id %0d %s %h taken at edge %0d", n,
+                     requests[n].opcode == REQ_READ ? "READ" : "WRITE", requests[n].address, requests[n].taken);
+        send_queue.delete();
+        fill_queue.delete();
+        idle_phase = 24;
+      end
+      return;
+    end
+    idle_phase--;
+    if (idle_phase != 0)
+      return;
+    foreach (expected[i])
+      if (!expected[i].optional)
+        fail($sformatf("expected %s id %0d address %h never came", opcode_name(expected[i].opcode), expected[i].id,
+                       expected[i].address));
+    expected.delete();
+    order.delete();
+    idle_go = 1'b0;
+  endfunction
+
+  // register model
+  function automatic logic [31:0] saturated(int value);
+    return (value > 65535) ? 32'd65535 : value;
+  endfunction
+
+  function automatic logic [31:0] register_value(logic [11:0] address);
+    case (address)
+      12'h000: return 32'h000000A0;
+      12'h004: return reg_control;
+      12'h008: return reg_scrub_rate;
+      12'h00C: return 32'h1;
+      12'h010: return saturated(count_corrected_lines);
+      12'h014: return saturated(count_corrected_bits);
+      12'h018: return saturated(count_uncorrectable);
+      12'h01C: return saturated(count_tag_corrections);
+      12'h020: return saturated(count_tag_uncorrectable);
+      12'h024: return reg_last_uncorrectable;
+      12'h028: return reg_inject;
+      12'h02C: return reg_inject_tag;
+      12'h030: return reg_inject_line[0];
+      12'h034: return reg_inject_line[1];
+      12'h038: return reg_inject_line[2];
+      12'h03C: return reg_inject_line[3];
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void register_written(logic [11:0] address, logic [31:0] data);
+    logic [279:0] flips0;
+    logic [279:0] flips1;
+    case (address)
+      12'h004: reg_control = data & 32'h1;
+      12'h008: reg_scrub_rate = data & 32'hFFFF;
+      12'h010: count_corrected_lines = 0;
+      12'h014: count_corrected_bits = 0;
+      12'h018: count_uncorrectable = 0;
+      12'h01C: count_tag_corrections = 0;
+      12'h020: count_tag_uncorrectable = 0;
+      12'h028: begin
+        reg_inject = data & 32'h3;
+        inject_line_expected = data[0];
+        inject_tag_expected = data[1];
+        flips0 = '0;
+        flips1 = '0;
+        for (int n = 0; n < 4; n++)
+          if (reg_inject_line[n][15])
+            for (int beat = 0; beat < 2; beat++)
+              for (int column = 0; column < 280; column++)
+                if (column_position[beat][column] == int'(reg_inject_line[n][9:0])) begin
+                  if (beat == 0)
+                    flips0[column] = !flips0[column];
+                  else
+                    flips1[column] = !flips1[column];
+                end
+        if (data[0])
+          edram.expect_inject(flips0, flips1);
+        else
+          edram.inject_armed = 1'b0;
+      end
+      12'h02C: reg_inject_tag = data & 32'h7FFFFFFF;
+      12'h030: reg_inject_line[0] = data & 32'h83FF;
+      12'h034: reg_inject_line[1] = data & 32'h83FF;
+      12'h038: reg_inject_line[2] = data & 32'h83FF;
+      12'h03C: reg_inject_line[3] = data & 32'h83FF;
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // One process performs every AHB transfer and updates the register model
+  // when a write completes OKAY. It can also release hresetn at the falling
+  // edge where the transfer starts, so that the address phase falls in the
+  // first cycle after the reset.
+  logic ahb_go;
+  logic ahb_command_write;
+  logic [11:0] ahb_command_address;
+  logic [2:0] ahb_command_size;
+  logic [31:0] ahb_command_data;
+  logic ahb_command_release;
+  logic [31:0] ahb_command_read;
+  logic [31:0] ahb_command_expected;
+  int ahb_command_result;
+
+  initial begin
+    ahb_go = 1'b0;
+    ahb_command_result = 0;
+    ahb_command_read = '0;
+    forever begin
+      @(negedge hclk);
+      if (ahb_go) begin
+        if (ahb_command_release)
+          hresetn = 1'b1;
+        ahb.access(ahb_command_write, ahb_command_address, ahb_command_size, ahb_command_data, 1'b1,
+                   ahb_command_read, ahb_command_result);
+        ahb_command_expected = register_value(ahb_command_address);
+        if (ahb_command_result == 0 && ahb_command_write && ahb_command_size == 3'd2)
+          register_written(ahb_command_address, ahb_command_data);
+        ahb_go = 1'b0;
+      end
+    end
+  end
+
+  task automatic ahb_start(logic write, logic [11:0] address, logic [2:0] size, logic [31:0] data,
+                           logic release_reset);
+    ahb_command_write = write;
+    ahb_command_address = address;
+    ahb_command_size = size;
+    ahb_command_data = data;
+    ahb_command_release = release_reset;
+    ahb_go = 1'b1;
+  endtask
+
+  task automatic ahb_wait();
+    while (ahb_go)
+      @(negedge hclk);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    ahb_start(1'b1, address, 3'd2, data, 1'b0);
+    ahb_wait();
+    if (ahb_command_result != 0)
+      fail($sformatf("AHB write of 0x%03h: expected OKAY, seen result %0d", address, ahb_command_result));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    ahb_start(1'b0, address, 3'd2, 32'h0, 1'b0);
+    ahb_wait();
+    data = ahb_command_read;
+    if (ahb_command_result != 0)
+      fail($sformatf("AHB read of 0x%03h: expected OKAY, seen result %0d", address, ahb_command_result));
+  endtask
+
+  task automatic reg_check(logic [11:0] address, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== ahb_command_expected)
+      fail($sformatf("register 0x%03h (%s): expected 0x%08h, seen 0x%08h", address, what, ahb_command_expected, data));
+  endtask
+
+  task automatic reg_expect_error(logic write, logic [11:0] address, logic [2:0] size, logic [31:0] data, string what);
+    ahb_start(write, address, size, data, 1'b0);
+    ahb_wait();
+    if (ahb_command_result != 1)
+      fail($sformatf("AHB %s (%s) at 0x%03h size %0d: expected ERROR, seen result %0d", write ? "write" : "read", what,
+                     address, size, ahb_command_result));
+  endtask
+
+  task automatic check_counters(string when);
+    reg_check(12'h010, {"CORRECTED_LINES ", when});
+    reg_check(12'h014, {"CORRECTED_BITS ", when});
+    reg_check(12'h018, {"UNCORRECTABLE_LINES ", when});
+    reg_check(12'h01C, {"TAG_CORRECTIONS ", when});
+    reg_check(12'h020, {"TAG_UNCORRECTABLE ", when});
+    reg_check(12'h024, {"LAST_UNCORRECTABLE ", when});
+  endtask
+
+  task automatic check_all_registers(string when);
+    for (int address = 0; address <= 12'h03C; address += 4)
+      reg_check(address[11:0], when);
+    reg_check(12'h040, {"unmapped ", when});
+    reg_check(12'hFFC, {"unmapped ", when});
+  endtask
+
+  // The array must hold the model's data, with only the bench's own flips.
+  function automatic void check_array(string when);
+    int mismatches;
+    logic [279:0] beat0;
+    logic [279:0] beat1;
+    check_t check;
+    mismatches = 0;
+    for (int index = 0; index < 8192; index++) begin
+      if (model_state[index] == STATE_CLEAN || model_state[index] == STATE_DIRTY) begin
+        check = encode(model_data[index]);
+        beat0 = beat_of(model_data[index], check, 0) ^ model_flips0[index];
+        beat1 = beat_of(model_data[index], check, 1) ^ model_flips1[index];
+        if (edram.peek(index, 0) != beat0 || edram.peek(index, 1) != beat1) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("%s: line %0d in the array differs from the model\n  expected %h %h\n  seen     %h %h",
+                           when, index, beat1, beat0, edram.peek(index, 1), edram.peek(index, 0)));
+        end
+      end
+    end
+  endfunction
+
+  // inject flips into the array and the model
+  function automatic void flip_line(int index, logic [279:0] flips0, logic [279:0] flips1);
+    edram.flip(index, flips0, flips1);
+    model_flips0[index] = model_flips0[index] ^ flips0;
+    model_flips1[index] = model_flips1[index] ^ flips1;
+  endfunction
+
+  function automatic void flip_positions(int index, int first, int count, int stride);
+    logic [279:0] flips0;
+    logic [279:0] flips1;
+    flips0 = '0;
+    flips1 = '0;
+    for (int n = 0; n < count; n++) begin
+      int position;
+      position = (first + n * stride) % 553;
+      for (int beat = 0; beat < 2; beat++)
+        for (int column = 0; column < 280; column++)
+          if (column_position[beat][column] == position) begin
+            if (beat == 0)
+              flips0[column] = 1'b1;
+            else
+              flips1[column] = 1'b1;
+          end
+    end
+    flip_line(index, flips0, flips1);
+  endfunction
+
+  function automatic int index_of(logic [39:0] address);
+    int way;
+    way = find_hit(address);
+    if (way < 0)
+      return -1;
+    return line_index(way, set_of(address));
+  endfunction
+
+  // rst_n moves a third of a cycle after a falling edge, away from both edges
+  task automatic core_reset_begin();
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    flushed = 1'b0;
+    reset_fall_edge = edge_count + 1;
+    reset_rise_edge = 0;
+    init_seen = 1'b0;
+    first_message_after_init = 0;
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    reset_rise_edge = edge_count + 1;
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    core_reset_begin();
+    wait_edges(low_cycles);
+    core_reset_end();
+  endtask
+
+  task automatic wait_init();
+    longint start;
+    start = edge_count;
+    while (core_reset_active) begin
+      @(negedge clk);
+      if (edge_count - start > 2000) begin
+        fail("req_ready did not rise after the init walk");
+        core_reset_active = 1'b0;
+      end
+    end
+  endtask
+
+  // Drop what a core reset cuts: the requests in flight, the expectations,
+  // and the model. A MISS seen before the reset keeps its id until its FILL
+  // has been sent.
+  logic flushed;
+  logic fill_frees [256];
+
+  function automatic void flush_for_reset();
+    for (int n = 0; n < 256; n++) begin
+      if (requests[n].valid) begin
+        logic fill_pending;
+        fill_pending = 1'b0;
+        foreach (fill_queue[i])
+          if (fill_queue[i].id == n)
+            fill_pending = 1'b1;
+        if (current_active && current.kind == SEND_FILL && current.id == n)
+          fill_pending = 1'b1;
+        if (fill_pending)
+          fill_frees[n] = 1'b1;
+        else
+          id_busy[n] = 1'b0;
+        requests[n].valid = 1'b0;
+      end
+      if (lost_ids[n]) begin
+        lost_ids[n] = 1'b0;
+        id_busy[n] = 1'b0;
+      end
+    end
+    if (current_active && current_beat == 1 && current.kind != SEND_RAW) begin
+      if (tail_after_reset) begin
+        current.kind = SEND_RAW;
+        current.raw_beat = 1;
+        current.raw_last = 1'b1;
+      end else begin
+        current_active = 1'b0;
+      end
+      if (fill_frees[current.id]) begin
+        fill_frees[current.id] = 1'b0;
+      end
+      id_busy[current.id] = 1'b0;
+    end
+    expected.delete();
+    order.delete();
+    waiting.delete();
+    queue_use.delete();
+    writeback_use.delete();
+    response_open = 1'b0;
+    previous_valid = 1'b0;
+    inject_line_expected = 1'b0;
+    inject_tag_expected = 1'b0;
+    edram.inject_armed = 1'b0;
+    model_reset();
+    flushed = 1'b1;
+  endfunction
+
+  // random traffic over a pool of lines
+  int pool_sets [$];
+  int pool_tags [$];
+
+  function automatic void make_pool(int set_count, int tag_count, int first_set, int set_stride);
+    pool_sets.delete();
+    pool_tags.delete();
+    for (int n = 0; n < set_count; n++)
+      pool_sets.push_back((first_set + n * set_stride) % 1024);
+    for (int n = 0; n < tag_count; n++)
+      pool_tags.push_back(int'(random32() & 32'h3FFFFF));
+  endfunction
+
+  function automatic logic [39:0] pool_address();
+    logic [39:0] address;
+    address = address_of(pool_tags[random_below(pool_tags.size())], pool_sets[random_below(pool_sets.size())]);
+    address[7:0] = random32()[7:0];
+    return address;
+  endfunction
+
+  function automatic void random_traffic(int count, int write_percent);
+    for (int n = 0; n < count; n++) begin
+      if (random_below(100) < write_percent)
+        send(REQ_WRITE, pool_address(), random_line());
+      else
+        send(REQ_READ, pool_address(), '0);
+    end
+  endfunction
+
+  // scenarios
+
+  task automatic test_registers();
+    logic [31:0] data;
+    check_all_registers("after reset");
+    reg_write(12'h000, 32'hFFFFFFFF);
+    reg_write(12'h00C, 32'h0);
+    reg_write(12'h024, 32'hFFFFFFFF);
+    reg_write(12'h040, 32'h12345678);
+    reg_write(12'h004, 32'h3);
+    reg_write(12'h008, 32'hABCD1234);
+    reg_write(12'h02C, 32'hFFFFFFFF);
+    reg_write(12'h030, 32'hFFFFFFFF);
+    reg_write(12'h034, 32'h00008155);
+    reg_write(12'h038, 32'h000003FF);
+    reg_write(12'h03C, 32'h00008000);
+    reg_write(12'h010, 32'h1234);
+    check_all_registers("after writes");
+    reg_write(12'h028, 32'h3);
+    reg_check(12'h028, "INJECT armed");
+    reg_write(12'h028, 32'h0);
+    reg_check(12'h028, "INJECT disarmed");
+
+    // ERROR responses leave the registers alone
+    reg_expect_error(1'b1, 12'h008, 3'd0, 32'h1, "byte write");
+    reg_expect_error(1'b1, 12'h008, 3'd1, 32'h1, "halfword write");
+    reg_expect_error(1'b0, 12'h008, 3'd0, 32'h0, "byte read");
+    reg_expect_error(1'b1, 12'h00A, 3'd2, 32'h1, "unaligned write");
+    reg_expect_error(1'b0, 12'h006, 3'd2, 32'h0, "unaligned read");
+    reg_expect_error(1'b1, 12'h004, 3'd3, 32'h0, "doubleword write");
+    check_all_registers("after ERROR accesses");
+
+    reg_write(12'h004, 32'h0);
+    reg_write(12'h008, 32'h0);
+    reg_write(12'h02C, 32'h0);
+    for (int n = 0; n < 4; n++)
+      reg_write(12'h030 + 4 * n, 32'h0);
+    reg_read(12'h00C, data);
+    if (data[0] !== 1'b1)
+      fail("STATUS.init_done is not set after the init walk");
+  endtask
+
+  // One request at a time, against the responses that the Python model wrote.
+  task automatic test_sequence();
+    int mismatches;
+    for (int n = 0; n < 512; n++)
+      script_words[n] = '1;
+    $readmemh("tests/cases/sequence.hex", script_words);
+    script_length = 0;
+    for (int n = 0; n < 512; n++)
+      if (script_words[n] != '1)
+        script_length = n + 1;
+    if (script_length == 0)
+      fail("tests/cases/sequence.hex holds no requests");
+    for (int n = 0; n < script_length; n++) begin
+      send_t message;
+      script_wb[n] = 1'b0;
+      script_miss[n] = 1'b0;
+      script_done[n] = 1'b0;
+      script_final[n] = 3'd7;
+      message.kind = SEND_REQUEST;
+      message.opcode = script_words[n][1:0];
+      message.id = '0;
+      message.address = script_words[n][63:24];
+      message.data = script_words[n][575:64];
+      message.split = 1'b0;
+      message.raw_last = 1'b1;
+      message.raw_beat = 0;
+      message.script = n;
+      message.due = 0;
+      send_queue.push_back(message);
+    end
+    serial = 1'b1;
+    wait_idle(200000);
+    serial = 1'b0;
+    mismatches = 0;
+    for (int n = 0; n < script_length; n++) begin
+      logic [1695:0] word;
+      logic wrong;
+      word = script_words[n];
+      wrong = !script_done[n] || script_wb[n] != word[576] || script_miss[n] != word[1172]
+              || script_final[n] != word[1170:1168] || script_err[n] != word[1171]
+              || script_data[n] != word[1695:1184];
+      if (script_wb[n] && word[576])
+        wrong = wrong || script_wb_address[n][39:8] != word[655:624] || script_wb_data[n] != word[1167:656];
+      if (wrong) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("sequence step %0d (%s %h): expected WB %0d MISS %0d %s err %0d, seen WB %0d MISS %0d %s err %0d",
+                         n, word[1:0] == 0 ? "READ" : "WRITE", word[63:24], word[576], word[1172],
+                         opcode_name(word[1170:1168]), word[1171], script_wb[n], script_miss[n],
+                         opcode_name(script_final[n]), script_err[n]));
+      end
+    end
+    $display("sequence: %0d requests against the Python model, %0d differ", script_length, mismatches);
+  endtask
+
+  // Reserved opcodes and FILLs that match no pending miss are dropped.
+  task automatic test_dropped();
+    logic [39:0] address;
+    logic [39:0] other;
+    line_t data;
+    address = address_of(22'h2A5A5, 700);
+    other = address_of(22'h15A5A, 701);
+    send_raw(REQ_RESERVED, 8'd200, address, random_line(), 0, 1'b1);
+    send_raw(REQ_RESERVED, 8'd201, address, random_line(), 0, 1'b0);
+    send_raw(REQ_RESERVED, 8'd201, address, random_line(), 1, 1'b1);
+    send_raw(REQ_FILL, 8'd202, other, random_line(), 0, 1'b0);
+    send_raw(REQ_FILL, 8'd202, other, random_line(), 1, 1'b1);
+    wait_idle(2000);
+    send(REQ_READ, other, '0);
+    wait_idle(2000);
+
+    // a FILL with the right address and another id is dropped too
+    hold_fills = 1'b1;
+    send(REQ_READ, address, '0);
+    wait_edges(60);
+    data = random_line();
+    send_raw(REQ_FILL, 8'd203, address, data, 0, 1'b0);
+    send_raw(REQ_FILL, 8'd203, address, data, 1, 1'b1);
+    wait_edges(60);
+    hold_fills = 1'b0;
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    send(REQ_READ, other, '0);
+    wait_idle(2000);
+  endtask
+
+  // requests that meet on one line
+  task automatic test_one_line();
+    logic [39:0] address;
+    for (int round = 0; round < 6; round++) begin
+      address = address_of(int'(random32() & 32'h3FFFFF), 300 + round);
+      fill_delay_max = 10 + 20 * round;
+      gap_max = round % 3;
+      send(REQ_READ, address, '0);
+      send(REQ_READ, address, '0);
+      send(REQ_WRITE, address, random_line());
+      send(REQ_READ, address, '0);
+      send(REQ_WRITE, address, random_line());
+      send(REQ_READ, address, '0);
+      wait_edges(random_below(40));
+      send(REQ_READ, address, '0);
+      send(REQ_WRITE, address, random_line());
+      send(REQ_READ, address, '0);
+      address[39:18] = address[39:18] + 1;
+      send(REQ_WRITE, address, random_line());
+      send(REQ_READ, address, '0);
+      send(REQ_WRITE, address, random_line());
+      send(REQ_READ, address, '0);
+      wait_idle(4000);
+    end
+    fill_delay_max = 30;
+    gap_max = 2;
+
+    // A READ of a victim's line while its WB waits misses, and its MISS
+    // leaves after the WB.
+    for (int round = 0; round < 4; round++) begin
+      int set_index;
+      int victim;
+      set_index = 320 + round;
+      for (int way = 0; way < 8; way++)
+        send(REQ_WRITE, address_of(22'h2000 + 16 * round + way, set_index), random_line());
+      wait_idle(4000);
+      victim = find_victim(set_index);
+      ready_forced_low = (round % 2 == 0);
+      send(REQ_READ, address_of(22'h3000 + round, set_index), '0);
+      send(REQ_READ, address_of(int'(model_tag[line_index(victim, set_index)]), set_index), '0);
+      send(REQ_WRITE, address_of(22'h3100 + round, set_index), random_line());
+      wait_edges(100);
+      ready_forced_low = 1'b0;
+      wait_idle(4000);
+    end
+  endtask
+
+  // lines of one set compete for its ways
+  task automatic test_one_set(int count);
+    make_pool(1, 13, 400 + random_below(100), 1);
+    fill_delay_max = 40;
+    random_traffic(count, 40);
+    wait_idle(40000);
+    make_pool(2, 10, 600, 512);
+    random_traffic(count, 55);
+    wait_idle(40000);
+  endtask
+
+  // RETRY where the miss queue, the ways or the writeback slots run out
+  task automatic test_retry();
+    logic [39:0] address;
+    logic [39:0] pending [$];
+    int prior;
+
+    // sixteen pending misses fill the miss queue
+    hold_fills = 1'b1;
+    for (int n = 0; n < 16; n++) begin
+      address = address_of(22'h100 + n, 32 * n + 5);
+      pending.push_back(address);
+      send(REQ_READ, address, '0);
+    end
+    wait_edges(200);
+    prior = retries_required;
+    send(REQ_READ, address_of(22'h300, 900), '0);
+    send(REQ_READ, pending[3], '0);
+    send(REQ_WRITE, pending[4], random_line());
+    send(REQ_WRITE, address_of(22'h301, 901), random_line());
+    send(REQ_READ, address_of(22'h301, 901), '0);
+    wait_edges(300);
+    if (retries_required - prior < 3)
+      fail($sformatf("only %0d RETRYs while the miss queue was full", retries_required - prior));
+    hold_fills = 1'b0;
+    wait_idle(20000);
+
+    // eight pending misses in one set leave no way to give
+    hold_fills = 1'b1;
+    pending.delete();
+    for (int n = 0; n < 8; n++) begin
+      address = address_of(22'h200 + n, 77);
+      pending.push_back(address);
+      send(REQ_READ, address, '0);
+    end
+    wait_edges(100);
+    prior = retries_required;
+    send(REQ_READ, address_of(22'h2F0, 77), '0);
+    send(REQ_WRITE, address_of(22'h2F1, 77), random_line());
+    send(REQ_READ, pending[2], '0);
+    send(REQ_WRITE, pending[5], random_line());
+    wait_edges(200);
+    if (retries_required - prior < 2)
+      fail($sformatf("only %0d RETRYs while every way of set 77 was pending", retries_required - prior));
+    hold_fills = 1'b0;
+    wait_idle(20000);
+
+    // dirty victims with the response channel stopped fill the writeback slots
+    for (int set_index = 0; set_index < 12; set_index++)
+      for (int way = 0; way < 8; way++)
+        send(REQ_WRITE, address_of(22'h400 + way, 128 + set_index), random_line());
+    wait_idle(20000);
+    allow_unsure = 1'b1;
+    ready_forced_low = 1'b1;
+    prior = retries_optional;
+    for (int set_index = 0; set_index < 12; set_index++) begin
+      send(REQ_READ, address_of(22'h500, 128 + set_index), '0);
+      send(REQ_WRITE, address_of(22'h501, 128 + set_index), random_line());
+    end
+    wait_edges(600);
+    ready_forced_low = 1'b0;
+    wait_idle(20000);
+    $display("retry: %0d RETRYs where required, %0d where allowed", retries_required, retries_optional);
+    allow_unsure = 1'b0;
+
+    // random traffic near the miss-queue limit
+    allow_unsure = 1'b1;
+    make_pool(24, 3, 40, 37);
+    fill_delay_max = 300;
+    random_traffic(300, 30);
+    wait_idle(60000);
+    fill_delay_max = 30;
+    allow_unsure = 1'b0;
+  endtask
+
+  // long stops of the response channel under mixed traffic
+  task automatic test_backpressure();
+    make_pool(24, 12, 3, 41);
+    fill_delay_max = 60;
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(150, 45);
+      wait_edges(100 + random_below(200));
+      ready_forced_low = 1'b1;
+      wait_edges(200 + random_below(400));
+      ready_forced_low = 1'b0;
+      ready_percent = 30 + random_below(70);
+      wait_edges(200);
+    end
+    ready_percent = 100;
+    wait_idle(60000);
+  endtask
+
+  // messages offered on every edge, with WRITEs and READ misses that evict
+  // dirty lines
+  task automatic test_full_rate();
+    gap_max = 0;
+    ready_percent = 100;
+    fill_delay_max = 6;
+    for (int set_index = 0; set_index < 8; set_index++)
+      for (int way = 0; way < 8; way++)
+        send(REQ_WRITE, address_of(22'h700 + way, 64 * set_index + 9), random_line());
+    wait_idle(20000);
+    check_request_command = 1'b1;
+    for (int n = 0; n < 900; n++) begin
+      int choice;
+      int set_index;
+      set_index = 64 * random_below(8) + 9;
+      choice = random_below(100);
+      if (choice < 55)
+        send(REQ_READ, address_of(22'h700 + random_below(8), set_index), '0);
+      else if (choice < 78)
+        send(REQ_WRITE, address_of(22'h800 + random_below(64), set_index), random_line());
+      else
+        send(REQ_READ, address_of(22'h900 + random_below(64), set_index), '0);
+    end
+    wait_idle(60000);
+    check_request_command = 1'b0;
+  endtask
+
+  // sustained clean READ hits at the longest eDRAM latency
+  task automatic test_workload();
+    logic [39:0] lines [64];
+    real line_cycles;
+    gap_max = 0;
+    ready_percent = 100;
+    for (int n = 0; n < 64; n++) begin
+      lines[n] = address_of(22'h3000 + 7 * n, 16 * n + 3);
+      send(REQ_WRITE, lines[n], random_line());
+    end
+    wait_idle(20000);
+    check_request_command = 1'b1;
+    check_read_response = 1'b1;
+    stream_measure = 1'b1;
+    stream_lines = 0;
+    for (int round = 0; round < 24; round++)
+      for (int n = 0; n < 64; n++)
+        send(REQ_READ, lines[n], '0);
+    wait_idle(40000);
+    stream_measure = 1'b0;
+    check_request_command = 1'b0;
+    check_read_response = 1'b0;
+    line_cycles = (stream_lines == 0) ? 0.0 : real'(stream_last - stream_first + 1) / real'(stream_lines);
+    $display("FIGURE line_cycles %0.3f", line_cycles);
+    $display("FIGURE req_cmd_cycles %0d", worst_request_command);
+    $display("FIGURE rd_rsp_cycles %0d", worst_read_response);
+    if (stream_lines != 24 * 64)
+      fail($sformatf("workload saw %0d RDATA lines, expected %0d", stream_lines, 24 * 64));
+    if (line_cycles > 2.0)
+      fail($sformatf("clean READ hits leave one line every %0.3f cycles, bound 2", line_cycles));
+    if (command_checks == 0 || response_checks == 0)
+      fail("workload measured no latency");
+  endtask
+
+  // bit errors in lines read on demand
+  logic [115:0] patterns [0:31];
+
+  task automatic test_errors();
+    logic [39:0] lines [50];
+    int index;
+    int pattern_count;
+    logic [39:0] address;
+    ready_percent = 100;
+    gap_max = 0;
+    for (int n = 0; n < 50; n++) begin
+      lines[n] = address_of(22'h5000 + n, 20 * n + 1);
+      send(REQ_WRITE, lines[n], random_line());
+    end
+    wait_idle(20000);
+
+    // each pattern alone, so every count is exact
+    for (int n = 0; n < 32; n++)
+      patterns[n] = '1;
+    $readmemh("tests/cases/error_patterns.hex", patterns);
+    pattern_count = 0;
+    for (int n = 0; n < 32; n++)
+      if (patterns[n] != '1)
+        pattern_count = n + 1;
+    if (pattern_count == 0)
+      fail("tests/cases/error_patterns.hex holds no patterns");
+    for (int n = 0; n < pattern_count; n++) begin
+      logic [279:0] flips0;
+      logic [279:0] flips1;
+      int flips;
+      flips0 = '0;
+      flips1 = '0;
+      flips = int'(patterns[n][103:96]);
+      for (int k = 0; k < flips; k++) begin
+        logic [11:0] field;
+        field = patterns[n][12 * k +: 12];
+        if (field[11])
+          flips1[field[10:0]] = 1'b1;
+        else
+          flips0[field[10:0]] = 1'b1;
+      end
+      if (coded_weight(flips0, flips1) != int'(patterns[n][111:104]))
+        fail($sformatf("pattern %0d: bench counts %0d coded flips, the model %0d", n, coded_weight(flips0, flips1),
+                       patterns[n][111:104]));
+      index = index_of(lines[n]);
+      flip_line(index, flips0, flips1);
+      send(REQ_READ, lines[n], '0);
+      wait_idle(4000);
+      send(REQ_READ, lines[n], '0);
+      wait_idle(4000);
+    end
+    check_counters("after the error patterns");
+    check_array("after the error patterns");
+    for (int address_offset = 12'h010; address_offset <= 12'h020; address_offset += 4)
+      reg_write(address_offset[11:0], 32'h0);
+    check_counters("after clearing");
+
+    // an errored line followed by clean lines, each within the read bound
+    check_read_response = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      flip_positions(index_of(lines[20 + round]), 50 + 97 * round, 1 + round, 131);
+      send(REQ_READ, lines[20 + round], '0);
+      for (int n = 0; n < 8; n++)
+        send(REQ_READ, lines[30 + (n + round) % 10], '0);
+      wait_idle(4000);
+    end
+    check_read_response = 1'b0;
+
+    // three errored lines back to back, then a WRITE of the third
+    for (int round = 0; round < 3; round++) begin
+      line_t data;
+      flip_positions(index_of(lines[40 + round]), 11 + round, 2, 200);
+      flip_positions(index_of(lines[43 + round]), 300 + round, 3, 50);
+      flip_positions(index_of(lines[46 + round]), 500 + round, 4, 13);
+      send(REQ_READ, lines[40 + round], '0);
+      send(REQ_READ, lines[43 + round], '0);
+      send(REQ_READ, lines[46 + round], '0);
+      data = random_line();
+      if (round != 2) begin
+        send(REQ_WRITE, lines[46 + round], data);
+        send(REQ_READ, lines[46 + round], '0);
+      end
+      wait_idle(6000);
+    end
+    check_counters("after errored lines back to back");
+
+    // a corrected line whose rewrite meets a later WRITE
+    for (int round = 0; round < 3; round++) begin
+      flip_positions(index_of(lines[14 + round]), 7 + round * 100, round + 1, 17);
+      send(REQ_READ, lines[14 + round], '0);
+      send(REQ_WRITE, lines[14 + round], random_line());
+      wait_idle(4000);
+    end
+    check_array("after rewrites met WRITEs");
+
+    // line injection through INJECT_LINEn, by WRITE and by FILL
+    reg_write(12'h030, 32'h8000 | 3);
+    reg_write(12'h034, 32'h8000 | 41);
+    reg_write(12'h038, 32'h8000 | 552);
+    reg_write(12'h03C, 32'h0);
+    reg_write(12'h028, 32'h1);
+    send(REQ_WRITE, lines[25], random_line());
+    wait_idle(4000);
+    reg_check(12'h028, "INJECT after a line injection");
+    check_array("after line injection");
+    send(REQ_READ, lines[25], '0);
+    wait_idle(4000);
+    reg_write(12'h03C, 32'h8000 | 300);
+    reg_write(12'h028, 32'h1);
+    address = address_of(22'h6000, 25 * 20 + 1);
+    send(REQ_READ, address, '0);
+    wait_idle(4000);
+    reg_check(12'h028, "INJECT after a FILL injection");
+    send(REQ_READ, address, '0);
+    wait_idle(4000);
+    for (int n = 0; n < 4; n++)
+      reg_write(12'h030 + 4 * n, 32'h8000 | (100 + 111 * n));
+    reg_write(12'h028, 32'h1);
+    send(REQ_WRITE, lines[26], random_line());
+    wait_idle(4000);
+    flip_positions(index_of(lines[26]), 9, 1, 1);
+    send(REQ_READ, lines[26], '0);
+    wait_idle(4000);
+    check_counters("after line injection");
+    check_array("at the end of the error scenarios");
+  endtask
+
+  // tag errors through INJECT_TAG
+  task automatic test_tags();
+    logic [39:0] address;
+    logic [39:0] other;
+    line_t data;
+    ready_percent = 100;
+
+    // a single error is corrected and counted once
+    address = address_of(22'h1111, 10);
+    other = address_of(22'h1112, 10);
+    reg_write(12'h02C, 32'h00000008);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    reg_check(12'h028, "INJECT after a tag injection");
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    send(REQ_READ, other, '0);
+    wait_idle(2000);
+    check_counters("after a single tag error");
+
+    // single errors in the state and check fields
+    reg_write(12'h02C, 32'h00800000);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address_of(22'h1113, 11), random_line());
+    wait_idle(2000);
+    send(REQ_READ, address_of(22'h1113, 11), '0);
+    wait_idle(2000);
+    reg_write(12'h02C, 32'h10000000);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address_of(22'h1114, 12), random_line());
+    wait_idle(2000);
+    send(REQ_WRITE, address_of(22'h1114, 12), random_line());
+    wait_idle(2000);
+    check_counters("after single tag errors in state and check bits");
+
+    // a double error loses the line: RDATA of zero with rsp_err, never a WB
+    address = address_of(22'h2221, 20);
+    reg_write(12'h02C, 32'h00000081);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+    check_counters("after a double tag error");
+
+    // a double error beside a hit in another way
+    address = address_of(22'h3331, 30);
+    other = address_of(22'h3332, 30);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    reg_write(12'h02C, 32'h02000400);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, other, random_line());
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+    send(REQ_READ, other, '0);
+    wait_idle(2000);
+
+    // a WRITE that misses beside a double error is acknowledged with rsp_err
+    address = address_of(22'h4441, 40);
+    reg_write(12'h02C, 32'h00C00000);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    send(REQ_WRITE, address_of(22'h4442, 40), random_line());
+    wait_idle(2000);
+    send(REQ_READ, address_of(22'h4442, 40), '0);
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+
+    // a double error written by a WRITE miss into a full set of dirty lines
+    for (int way = 0; way < 8; way++)
+      send(REQ_WRITE, address_of(22'h5550 + way, 50), random_line());
+    wait_idle(4000);
+    reg_write(12'h02C, 32'h00000011);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address_of(22'h5558, 50), random_line());
+    wait_idle(2000);
+    for (int n = 0; n < 3; n++)
+      send(REQ_READ, address_of(22'h5560 + n, 50), '0);
+    wait_idle(4000);
+    check_counters("after the tag scenarios");
+    check_array("after the tag scenarios");
+  endtask
+
+  // scrub with weak lines
+  task automatic test_scrub();
+    logic [39:0] lines [48];
+    int weak_lines [$];
+    int single_lines [$];
+    int hazard;
+    int reads_before [8192];
+    int lower_lines;
+    int lower_bits;
+    int upper_lines;
+    logic [31:0] value;
+    ready_percent = 100;
+    for (int n = 0; n < 48; n++) begin
+      lines[n] = address_of(22'h7000 + n, n);
+      send(REQ_WRITE, lines[n], random_line());
+    end
+    for (int way = 1; way < 3; way++)
+      send(REQ_WRITE, address_of(22'h7100 + way, 3), random_line());
+    wait_idle(20000);
+    for (int i = 0; i < 8192; i++)
+      reads_before[i] = edram.read_count[i];
+
+    flip_positions(index_of(lines[5]), 100, 1, 1);
+    flip_positions(index_of(lines[9]), 200, 2, 90);
+    flip_positions(index_of(lines[14]), 0, 3, 41);
+    flip_positions(index_of(lines[27]), 540, 4, 3);
+    flip_positions(index_of(lines[31]), 60, 1, 1);
+    flip_line(index_of(lines[31]), 280'h1 << 256, '0);
+    weak_lines = '{9, 14, 27};
+    single_lines = '{5, 31};
+    lower_lines = 5;
+    lower_bits = 1 + 2 + 3 + 4 + 1;
+
+    // The line at index 40 gets a WRITE as soon as scrub reads it, so its
+    // corrected rewrite must be dropped.
+    hazard = 40;
+    flip_positions(index_of(lines[hazard]), 333, 2, 7);
+    lower_lines++;
+    lower_bits += 2;
+    trigger_message.kind = SEND_REQUEST;
+    trigger_message.opcode = REQ_WRITE;
+    trigger_message.id = '0;
+    trigger_message.address = lines[hazard];
+    trigger_message.data = random_line();
+    trigger_message.split = 1'b0;
+    trigger_message.raw_last = 1'b1;
+    trigger_message.raw_beat = 0;
+    trigger_message.script = -1;
+    trigger_message.due = 0;
+    trigger_index = index_of(lines[hazard]);
+
+    reg_write(12'h008, 32'd3);
+    reg_write(12'h004, 32'h1);
+    wait_edges(2500);
+    reg_write(12'h004, 32'h0);
+    wait_edges(200);
+    wait_idle(4000);
+    if (trigger_index >= 0)
+      fail("scrub never read the line of the rewrite hazard");
+
+    // the scrub's count is between the lines and the errored reads
+    upper_lines = 0;
+    for (int i = 0; i < 8192; i++)
+      upper_lines += edram.dirty_reads[i];
+    reg_read(12'h010, value);
+    if (value < lower_lines || value > upper_lines)
+      fail($sformatf("CORRECTED_LINES after scrub: expected %0d to %0d, seen %0d", lower_lines, upper_lines, value));
+    reg_read(12'h014, value);
+    if (value < lower_bits || value > 4 * upper_lines)
+      fail($sformatf("CORRECTED_BITS after scrub: expected at least %0d, seen %0d", lower_bits, value));
+    foreach (weak_lines[n])
+      if (edram.read_count[index_of(lines[weak_lines[n]])] - reads_before[index_of(lines[weak_lines[n]])] < 2)
+        fail($sformatf("weak line %0d was not revisited", index_of(lines[weak_lines[n]])));
+    foreach (single_lines[n])
+      if (edram.read_count[index_of(lines[single_lines[n]])] - reads_before[index_of(lines[single_lines[n]])] != 1)
+        fail($sformatf("line %0d with one wrong bit was read %0d times by scrub, expected once",
+                       index_of(lines[single_lines[n]]),
+                       edram.read_count[index_of(lines[single_lines[n]])] - reads_before[index_of(lines[single_lines[n]])]));
+    for (int i = 0; i < 8192; i++)
+      if (model_state[i] == STATE_INVALID && edram.read_count[i] != reads_before[i])
+        fail($sformatf("scrub read invalid line %0d", i));
+
+    // scrub's rewrites leave clean lines, and the hazard line holds the WRITE
+    for (int n = 0; n < 48; n++) begin
+      int i;
+      i = index_of(lines[n]);
+      model_flips0[i] = '0;
+      model_flips1[i] = '0;
+    end
+    check_array("after scrub");
+    reg_write(12'h010, 32'h0);
+    reg_write(12'h014, 32'h0);
+    for (int n = 0; n < 48; n++)
+      send(REQ_READ, lines[n], '0);
+    wait_idle(4000);
+    check_counters("after reading the scrubbed lines");
+
+    // A whole pass of the walk reads every valid line and leaves the PLRU
+    // alone, so the next miss in a full set evicts the way the model expects.
+    for (int way = 0; way < 8; way++)
+      send(REQ_WRITE, address_of(22'h7200 + way, 700), random_line());
+    send(REQ_READ, address_of(22'h7203, 700), '0);
+    send(REQ_WRITE, address_of(22'h7206, 700), random_line());
+    wait_idle(4000);
+    for (int i = 0; i < 8192; i++)
+      reads_before[i] = edram.read_count[i];
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h1);
+    for (int waited = 0; waited < 60; waited++) begin
+      int unread;
+      wait_edges(1000);
+      unread = 0;
+      for (int i = 0; i < 8192; i++)
+        if ((model_state[i] == STATE_CLEAN || model_state[i] == STATE_DIRTY) && edram.read_count[i] == reads_before[i])
+          unread++;
+      if (unread == 0)
+        break;
+      if (waited == 59)
+        fail($sformatf("%0d valid lines not read by scrub after 60000 cycles", unread));
+    end
+    reg_write(12'h004, 32'h0);
+    wait_idle(4000);
+    send(REQ_READ, address_of(22'h7208, 700), '0);
+    send(REQ_WRITE, address_of(22'h7209, 700), random_line());
+    wait_idle(4000);
+    check_counters("after a whole scrub pass");
+    check_array("after a whole scrub pass");
+  endtask
+
+  // each reset alone, in mid-traffic
+
+  task automatic test_resets();
+    int result;
+    logic [31:0] data;
+    logic [39:0] address;
+    logic [7:0] missed;
+    logic [31:0] old_rate;
+
+    // configuration that a fabric reset must keep
+    reg_write(12'h004, 32'h1);
+    reg_write(12'h02C, 32'h5);
+    reg_write(12'h008, 32'h0);
+    make_pool(16, 12, 5, 61);
+    fill_delay_max = 40;
+    random_traffic(200, 40);
+
+    // fabric reset in the middle of an AHB access, then an access in the
+    // first cycle after hresetn rises
+    for (int round = 0; round < 4; round++) begin
+      old_rate = reg_scrub_rate;
+      ahb_start(round[0], 12'h008, 3'd2, 32'h40 + round, 1'b0);
+      repeat (1 + round) @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (3) @(negedge hclk);
+      ahb_wait();
+      if (ahb_command_result != 2 && ahb_command_result != 0)
+        fail($sformatf("AHB access cut by hresetn ended with %0d", ahb_command_result));
+      ahb_start(1'b1, 12'h008, 3'd2, 32'h77 + round, 1'b1);
+      ahb_wait();
+      if (ahb_command_result != 0)
+        fail("AHB write in the first cycle after hresetn rose was not taken");
+      reg_check(12'h008, "SCRUB_RATE after a fabric reset");
+      reg_check(12'h004, "CONTROL after a fabric reset");
+      reg_check(12'h02C, "INJECT_TAG after a fabric reset");
+    end
+    wait_idle(40000);
+    check_counters("after fabric resets");
+
+    // A WRITE is cut between its beats by a core reset. Its tail is sent
+    // after the reset and must be dropped.
+    random_traffic(100, 50);
+    wait_edges(150);
+    begin
+      send_t message;
+      message.kind = SEND_REQUEST;
+      message.opcode = REQ_WRITE;
+      message.id = '0;
+      message.address = address_of(22'h3A3A, 77);
+      message.data = random_line();
+      message.split = 1'b1;
+      message.raw_last = 1'b1;
+      message.raw_beat = 0;
+      message.script = -1;
+      message.due = 0;
+      split_release = 1'b0;
+      send_queue.push_front(message);
+    end
+    while (!(current_active && current.split && current_beat == 1))
+      @(negedge clk);
+    tail_after_reset = 1'b1;
+    ahb_start(1'b0, 12'h00C, 3'd2, 32'h0, 1'b0);
+    wait_edges(4);
+    core_reset(6);
+    ahb_wait();
+    if (ahb_command_result != 1)
+      fail($sformatf("AHB access waiting on the core through a core reset: expected ERROR, seen %0d",
+                     ahb_command_result));
+    split_release = 1'b1;
+    reg_expect_error(1'b0, 12'h00C, 3'd2, 32'h0, "read during the init walk");
+    reg_expect_error(1'b1, 12'h004, 3'd2, 32'h1, "write during the init walk");
+    send(REQ_READ, address_of(22'h3A3B, 78), '0);
+    wait_init();
+    tail_after_reset = 1'b0;
+    wait_edges(40);
+    check_all_registers("after a core reset");
+    wait_idle(40000);
+
+    // core reset with an RDATA cut between its beats
+    address = address_of(22'h4B4B, 79);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(4000);
+    hold_after_first_beat = 1'b1;
+    send(REQ_READ, address, '0);
+    while (!response_open)
+      @(negedge clk);
+    core_reset(5);
+    hold_after_first_beat = 1'b0;
+    wait_init();
+    wait_edges(20);
+    send(REQ_READ, address, '0);
+    wait_idle(4000);
+
+    // A FILL for a MISS seen before a core reset is dropped after it. An
+    // AHB access that arrives while rst_n is low gets ERROR.
+    hold_fills = 1'b1;
+    address = address_of(22'h5C5C, 80);
+    send(REQ_READ, address, '0);
+    send(REQ_READ, address_of(22'h5C5D, 81), '0);
+    wait_edges(100);
+    core_reset_begin();
+    wait_edges(10);
+    ahb_start(1'b0, 12'h004, 3'd2, 32'h0, 1'b0);
+    wait_edges(90);
+    core_reset_end();
+    ahb_wait();
+    if (ahb_command_result != 1)
+      fail($sformatf("AHB access during the core reset: expected ERROR, seen result %0d", ahb_command_result));
+    wait_init();
+    hold_fills = 1'b0;
+    wait_idle(4000);
+    send(REQ_READ, address, '0);
+    wait_idle(4000);
+
+    // a request waiting through the reset is taken in the first cycle after
+    // the walk, and traffic resumes
+    random_traffic(120, 40);
+    wait_edges(200);
+    core_reset(4);
+    send_queue.delete();
+    send(REQ_WRITE, address_of(22'h6D6D, 82), random_line());
+    wait_init();
+    wait_edges(2);
+    if (first_message_after_init != init_done_edge)
+      fail($sformatf("the first beat offered through the reset was taken at edge %0d, the init walk ended at edge %0d",
+                     first_message_after_init, init_done_edge));
+    send(REQ_READ, address_of(22'h6D6D, 82), '0);
+    random_traffic(100, 40);
+    wait_idle(40000);
+    check_array("after the resets");
+  endtask
+
+  task automatic test_random();
+    make_pool(6, 14, random_below(1024), 171);
+    fill_delay_max = 50;
+    ready_percent = 80;
+    gap_max = 3;
+    for (int round = 0; round < 4; round++) begin
+      random_traffic(300, 20 + 15 * round);
+      wait_edges(random_below(500));
+      ready_percent = 50 + random_below(51);
+    end
+    wait_idle(60000);
+    check_array("after random traffic");
+  endtask
+
+  // Each scenario runs in its own process. Verilator inlines every task into
+  // its caller, and one process holding all of them takes minutes to compile.
+  logic test_go;
+  logic test_done;
+  logic registers_done;
+
+  initial begin
+    test_go = 1'b0;
+    test_done = 1'b0;
+    registers_done = 1'b0;
+    wait (test_go);
+    if (test_name == "basic") begin
+      test_registers();
+      registers_done = 1'b1;
+      test_sequence();
+      test_dropped();
+      test_one_line();
+      test_one_set(300);
+      check_array("at the end");
+      check_counters("at the end");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "retry") begin
+      test_retry();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "fullrate") begin
+      test_full_rate();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "errors") begin
+      test_errors();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "tags") begin
+      test_tags();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "scrub") begin
+      test_scrub();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  // bench setup and the run
+  logic [1135:0] codec_vectors [0:15];
+
+  initial begin
+    int code_errors;
+    error_count = 0;
+    bound_errors = 0;
+    first_error = "";
+    edge_count = 0;
+    bench_running = 1'b0;
+    random_state = 64'h9E3779B97F4A7C15;
+    if ($value$plusargs("seed=%d", code_errors))
+      random_state = random_state ^ (64'(code_errors) << 20) ^ 64'(code_errors);
+    test_name = "workload";
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    // eDRAM latency of each scenario unless +lat sets it
+    case (test_name)
+      "basic": latency = 4;
+      "retry": latency = 6;
+      "backpressure": latency = 8;
+      "fullrate": latency = 5;
+      "tags": latency = 7;
+      "scrub": latency = 9;
+      "resets": latency = 4;
+      "random": latency = 4 + int'(random_state % 7);
+      default: latency = 10;
+    endcase
+    if ($value$plusargs("lat=%d", latency)) begin
+    end
+    if (latency < 4 || latency > 10)
+      fail($sformatf("eDRAM latency %0d is outside the array's 4 to 10", latency));
+    edge_limit = 120000;
+    trace = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
+
+    // ports at rest
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    req_valid = 1'b0;
+    req_opcode = '0;
+    req_id = '0;
+    req_addr = '0;
+    req_data = '0;
+    req_last = 1'b0;
+    rsp_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    // bench state
+    edram.clear();
+    edram.latency = latency;
+    ahb.clear();
+    model_reset();
+    memory.delete();
+    for (int n = 0; n < 256; n++) begin
+      requests[n].valid = 1'b0;
+      requests[n].script = -1;
+      id_busy[n] = 1'b0;
+      lost_ids[n] = 1'b0;
+      fill_frees[n] = 1'b0;
+    end
+    next_id = 0;
+    expected.delete();
+    order.delete();
+    waiting.delete();
+    queue_use.delete();
+    writeback_use.delete();
+    send_queue.delete();
+    fill_queue.delete();
+    current_active = 1'b0;
+    current_beat = 0;
+    gap_left = 0;
+    gap_max = 2;
+    fill_delay_max = 30;
+    retry_delay_max = 40;
+    hold_fills = 1'b0;
+    serial = 1'b0;
+    allow_unsure = 1'b0;
+    split_release = 1'b1;
+    tail_after_reset = 1'b0;
+    ready_percent = 100;
+    ready_forced_low = 1'b0;
+    hold_after_first_beat = 1'b0;
+    response_open = 1'b0;
+    previous_valid = 1'b0;
+    previous_moved = 1'b0;
+    last_ready_low = 0;
+    last_response_edge = 0;
+    progress_edge = 0;
+    stop_edge = 0;
+    scrub_used = 1'b0;
+    idle_go = 1'b0;
+    idle_phase = 0;
+    inject_line_expected = 1'b0;
+    inject_tag_expected = 1'b0;
+    worst_request_command = 0;
+    worst_read_response = 0;
+    command_checks = 0;
+    response_checks = 0;
+    check_request_command = 1'b0;
+    check_read_response = 1'b0;
+    stream_measure = 1'b0;
+    stream_lines = 0;
+    stream_first = 0;
+    stream_last = 0;
+    trigger_index = -1;
+    retries_required = 0;
+    retries_optional = 0;
+    requests_taken = 0;
+    requests_deferred = 0;
+    requests_maybe = 0;
+    for (int n = 0; n < 8; n++)
+      seen_messages[n] = 0;
+
+    // the bench's own code against the model's vectors
+    code_errors = build_code();
+    if (code_errors != 0 || generator != 42'h2873c3b23ad)
+      fail($sformatf("the bench's generator polynomial is not binary or not x^10 + x^3 + 1 based: %h", generator));
+    for (int n = 0; n < 16; n++)
+      codec_vectors[n] = '1;
+    $readmemh("tests/cases/codec_vectors.hex", codec_vectors);
+    for (int n = 0; n < 16; n++) begin
+      line_t data;
+      if (codec_vectors[n] == '1) begin
+        fail($sformatf("tests/cases/codec_vectors.hex has no vector %0d", n));
+        break;
+      end
+      data = codec_vectors[n][511:0];
+      if (encode(data) != codec_vectors[n][552:512])
+        fail($sformatf("codec vector %0d: check bits %h, the model has %h", n, encode(data), codec_vectors[n][552:512]));
+      if (beat_of(data, encode(data), 0) != codec_vectors[n][855:576]
+          || beat_of(data, encode(data), 1) != codec_vectors[n][1135:856])
+        fail($sformatf("codec vector %0d: beats differ from the model's column map", n));
+    end
+
+    // first reset of both domains
+    core_reset_active = 1'b1;
+    flushed = 1'b0;
+    reset_fall_edge = 1;
+    reset_rise_edge = 0;
+    init_seen = 1'b0;
+    init_done_edge = 0;
+    first_message_after_init = 0;
+    initial_reset = 1'b1;
+    bench_running = 1'b1;
+    repeat (6) @(negedge hclk);
+    hresetn = 1'b1;
+    wait_edges(8);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    reset_rise_edge = edge_count + 1;
+    wait_init();
+    initial_reset = 1'b0;
+    wait_edges(10);
+
+    if (!(test_name inside {"workload", "basic", "retry", "backpressure", "fullrate", "errors", "tags", "scrub",
+                            "resets", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+    test_go = 1'b1;
+    while (!test_done)
+      @(negedge clk);
+
+    wait_idle(100000);
+    $display("run %s at L = %0d: %0d requests taken, RDATA %0d, MISS %0d, WB %0d, RETRY %0d, WACK %0d",
+             test_name, latency, requests_taken, seen_messages[0], seen_messages[1], seen_messages[2],
+             seen_messages[3], seen_messages[4]);
+    $display("RETRY free by timing for %0d requests, outcome decided at the first response for %0d",
+             requests_maybe, requests_deferred);
+    $display("worst request to command %0d cycles (%0d reads), worst read to response %0d cycles (%0d lines)",
+             worst_request_command, command_checks, worst_read_response, response_checks);
+    bench_running = 1'b0;
+    finish_run();
+  end
+
+
+endmodule
