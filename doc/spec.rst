@@ -28,7 +28,7 @@ Units
    * - syndrome unit
      - per-beat partial syndromes, zero detect, replicated stall flags
    * - corrector
-     - correction queue, key-equation solver (inversionless Berlekamp-Massey), Chien search of ``CHIEN_POSITIONS`` positions a cycle, two correction slots
+     - correction queue, key-equation solver (inversionless Berlekamp-Massey), Chien search of ``CHIEN_POSITIONS`` positions a cycle, correction patch into the landing slot
    * - scrub
      - line walker, rate timer, weak-line table
    * - response port
@@ -43,7 +43,7 @@ The pipeline takes at most one message every two cycles, in step with ``edram_cm
 
 A READ hit is captured in the input register at the edge at which it is taken. Its address enters the tag macros at the next edge, the tag words are registered beside the macros at the second, and SEC-DED, way compare and miss-queue compare are registered at the third. The command register is loaded at the fourth edge, and the eDRAM samples it one edge later, or two when the phase forces a wait. The request-to-command bound is therefore met with no cycle to spare. On the way back, beat 0's partial syndrome is registered as beat 1 is sampled, the full syndrome and its zero flag one edge later, and beat 0 enters the response register at the third edge and is taken by the ring stop at the fourth. The read-to-response bound therefore has two cycles of margin. Both bounds are given in Bauska-LLC interface, Latency and throughput.
 
-A line with errors stalls the request pipeline and the eDRAM scheduler only. The syndrome unit and the clean response path keep running, so a clean line of another address can overtake a line being corrected. The zero flag must hold the pipeline in the cycle after it is registered, which means several hundred enables. We register it in eight copies, and each copy drives the enables of a few clock gates rather than the flop enables. Every pipeline register bank sits behind a clock gate (``ICGx1`` in a wrapper), which also gives the block its clock gating.
+A line with errors stalls the request pipeline and the eDRAM scheduler only. The syndrome unit and the clean response path keep running, so a clean line of another address can overtake a line being corrected. The zero flag must hold the pipeline in the cycle after it is registered, which means several hundred enables. We register it in eight copies, and each copy drives the enables of a few clock gates rather than the flop enables. Every copy reads 1 after reset and in every cycle that brings no new syndrome, so the stall logic uses it without qualifying it by the syndrome's valid. Synthesis would merge the eight equal registers into one, so they carry a keep attribute. Every pipeline register bank sits behind a clock gate (``ICGx1`` in a wrapper), which also gives the block its clock gating.
 
 The stage-by-stage design of the pipeline is kept in its own file and included here.
 
@@ -106,17 +106,17 @@ Eight read slots keep the full rate for L up to 11. The array's range ends at 10
 Ordering and progress
 ---------------------
 
-The ordering rules are those of Bauska-LLC interface, Ordering. They are kept as follows.
+The ordering rules are those of Bauska-LLC interface, Cache behaviour and Ordering. The order of a line is the order in which its requests pass the lookup stage, replays included, and the rules below keep it. The cases named in parentheses are the counterexamples of Protocol models that led to them.
 
-Requests to one line are performed in order through the miss queue. Every lookup compares its line address with all 16 entries, and a request that meets a pending miss joins the queue behind it and is replayed after the FILL's install. A FILL is matched by both its id and its line address, and one that matches no entry is dropped. The id check is what makes a FILL for a MISS sent before a core reset harmless, because the requester keeps such ids reserved until their FILL has been sent.
+Requests to one line are performed in order through the miss queue. Every lookup compares its line address with all 16 entries, and a request that joins its line's entries is replayed after the FILL's install, in order. A FILL is matched by both its id and its line address, and one that matches no entry is dropped. The id check is what makes a FILL for a MISS sent before a core reset harmless, because the requester keeps such ids reserved until their FILL has been sent.
 
-Responses to one line must also leave in order, which the miss queue alone does not give. A READ's RDATA leaves at least L + 9 cycles after the READ is taken, while the WACK of a WRITE to the same line taken two cycles later could be ready within a few cycles. Every read slot, writeback slot and correction queue entry therefore records its line address, and a response to a line is held while an older response to the same line still waits in one of them. The same rule keeps a WB ahead of the MISS or WACK that caused it and of any later MISS for the victim's line.
+Responses to one line must also leave in order, which the miss queue alone does not give. A READ's RDATA leaves at least L + 9 cycles after the READ is taken, while the WACK of a WRITE to the same line taken two cycles later could be ready within a few cycles. Every landing slot therefore records the line address of the responses it owes. A response made at the lookup (WACK, MISS, or the RDATA of a FILL) is held while a slot still owes an older response of its line (P1, P5). A victim's writeback slot owes responses of two lines, the victim's and the evicting request's, and the MISS or WACK of the evicting request is queued right after the WB (P4). The same rule keeps the WB ahead of any later MISS for the victim's line. A clean line leaving the eDRAM is held while an older line of the same address waits in the correction queue, and leaves right after that line's RDATA (P7).
 
-A corrected rewrite, from a demand read or from scrub, is dropped if any write to that line was issued after its read. The scheduler keeps the line index of each pending rewrite and compares it with every write command it issues.
+A corrected rewrite, from a demand read or from scrub, is dropped if any write to that line was issued after its read. The scheduler keeps the eDRAM line index of each pending rewrite and compares it with every write command it issues, whether WRITE, FILL or another rewrite.
 
-``req_ready`` never waits on a miss-queue entry or a buffer slot, because only a FILL can free those and FILLs arrive on the request channel. It waits only on reset, the init walk, a correction stall, the pipeline's own slots and the response room. The response room counts the output skid buffer, the free read slots and the free places in the queue of one-beat responses, and ``req_ready`` falls while the room is down to what requests already taken may still need. A READ or WRITE that cannot get the entry or slot it needs is answered with RETRY. We rely on the ring stop draining responses without waiting on requests.
+``req_ready`` never waits on a miss-queue entry or a buffer slot, because only a FILL can free those and FILLs arrive on the request channel. It waits only on reset, the init walk, a correction stall, the pipeline's own slots and the response room. The response room counts the output skid buffer, the free read slots and the free places in the queue of one-beat responses, and ``req_ready`` falls while the room is down to what requests already taken may still need. A READ or WRITE that cannot get the entry or slot it needs is answered with RETRY. A replay never is, because the requests behind it have already been ordered after it (P2). We rely on the ring stop draining responses without waiting on requests.
 
-A line with errors is never discarded, since a later write may reach the eDRAM before a second read. Its 512 data bits stay in the landing slot reserved for it, and its syndrome waits in the correction queue. The check bits are not kept, because their errors are found from the syndrome and the rewrite encodes the corrected data afresh. The queue has one entry for each slot that a read can land in (the 8 read slots and the 8 writeback slots), so it cannot be full when a line arrives. Entries are served in arrival order.
+A line with errors is never discarded, since a later write may reach the eDRAM before a second read. Its 512 data bits stay in the landing slot reserved for it, and its syndrome waits in the correction queue. The check bits are not kept, because their errors are found from the syndrome and the rewrite encodes the corrected data afresh. The queue has one entry for each slot that a read can land in (the 8 read slots and the 8 writeback slots), so it cannot be full when a line arrives (P6). Entries are served in arrival order, and the request pipeline and the scheduler stay stalled while the queue holds any line. During that stall the scheduler still issues a pending corrected rewrite, because the corrector may be waiting for the rewrite path to free, and the stall would then never end (P3).
 
 These rules are checked in the Murphi models (see Protocol models).
 
@@ -130,19 +130,23 @@ Each of m1, m3, m5 and m7 has degree 10. The minimal polynomial of alpha^i is sh
 Encoder and syndrome
 ~~~~~~~~~~~~~~~~~~~~
 
-Encoding and syndromes are linear, so each is computed as two per-beat partial results that are XORed. The syndrome is 41 bits, namely S1, S3, S5 and S7 of 10 bits each and the overall parity. Each check or syndrome bit gathers about half of its inputs, which gives about 41 x 256 two-input XORs for the encoder and 41 x 276 for the syndrome, about 21,800 before sharing and 2,900 to 3,800 um2 (XOR2xp5 to XOR2x1). Split by beat, a syndrome bit is a tree of about 140 inputs, eight XOR levels or about 240 ps at the slow corner, which leaves room in its stage for the wire along the south edge.
+The encoder works on the whole line in the line register, one XOR tree per check bit, in the cycle after the register is loaded, and its check bits are registered. The syndrome is 41 bits, namely S1, S3, S5 and S7 of 10 bits each and the overall parity. It is linear, so it is computed as a partial result from beat 0 that is XORed with beat 1's.
+
+The two beats share one tree for their 256 data columns. The tree is built for beat 1's positions, and beat 0's data bits sit 256 positions lower, so beat 0's sum is multiplied by the constant alpha^(-256j) for S_j on its way to the partial register. Beat 1's sum, which feeds the zero flag, then goes through a plain tree with nothing after it. The check columns (21 in beat 0, 20 in beat 1) have a small tree of their own. Sharing roughly halves the syndrome logic. A syndrome bit of one beat is a tree of about 140 inputs, eight XOR levels or about 240 ps at the slow corner, which leaves room in its stage for the wire along the south edge and, in beat 0's path, for the constant multiplier.
 
 Correction
 ~~~~~~~~~~
 
-The corrector has two correction slots, so one line can be corrected while the one before it drains to the response channel and its rewrite. When a slot frees, the oldest correction queue entry's syndrome goes to the solver and its data is read from its landing slot. The solver finds the error locator in about 8 cycles. The Chien search then tests ``CHIEN_POSITIONS`` (P) of the 553 positions a cycle, and the bits it finds are flipped in the data. Loading the syndrome and applying the flips take about 2 more cycles, so a corrected line costs about 10 + 553/P cycles over a clean one.
+The corrector takes one syndrome at a time from the head of the correction queue, while the line's data waits in its landing slot. The solver finds the error locator by inversionless Berlekamp-Massey. Only S1, S3, S5 and S7 are stored, because for a binary code S2 = S1^2, S4 = S1^4 and S6 = S3^2, and a locator of degree four never needs S8. The Chien search then tests ``CHIEN_POSITIONS`` (P) of the 553 positions a cycle. The result gives the number of wrong bits and up to four positions in ascending order, which are flipped in the slot (see Read return and correction).
+
+Counting the edge at which the corrector accepts a syndrome as edge 0, its result is valid at edge 10 + ceil(553/P). A block of P positions that holds more than one root costs one more cycle for each extra root, so a line can take at most 3 cycles longer. The corrector's ready is a registered "not busy", and it accepts the next syndrome in the cycle after its result is taken.
 
 .. list-table::
    :header-rows: 1
 
    * - P
      - Chien cycles
-     - corrected line (cycles)
+     - result edge
    * - 16
      - 35
      - 45
@@ -153,9 +157,36 @@ The corrector has two correction slots, so one line can be corrected while the o
      - 9
      - 19
 
-Because every codeword has even weight, the overall parity tells whether the number of errors is odd or even. A locator whose degree disagrees with that parity, or whose roots among the 553 positions are fewer than its degree, marks the line uncorrectable. Such a line is answered with ``rsp_err`` set, counted and not rewritten.
+Because every codeword has even weight, the overall parity tells whether the number of errors is odd or even. A line is uncorrectable when the number of roots found in positions 0 to 552 differs from the locator's degree, or when the parity of the degree differs from the overall parity bit. The search keeps at most four roots, so a degree above four always fails the first test and needs no test of its own. An uncorrectable result has a count of 0 and no valid position. A syndrome of all zeros gives a count of 0 and is correctable, although the queue never holds one. What the ports and counters show for each outcome is given in Bauska-LLC interface, Line code.
 
-P is the sizing parameter. We plan 32 and accept 16 to 64. Each position costs about 160 instances (four constant multipliers in GF(2^10), a five-term sum and a zero detect), so P = 32 is about 5,100 instances and the range spans about 2,600 to 10,200. This is an estimate until the first synthesis. Below 16, demand correction would be slower than the final revision's 16-position scrub engine. Above 64 the fixed 10 cycles dominate, so doubling P again saves at most 4 cycles, and at 64 each locator bit already fans out to about 300 multiplier inputs. P is set after the first synthesis to bring the base nearest 48,000 placed instances (see Sizing record).
+P is the sizing parameter. We plan 32 and accept 16 to 64. Each position is four constant multipliers in GF(2^10), a five-term sum and a zero detect, and measures about 100 cells (see Codec size), so the range spans about 1,700 to 6,100 cells. Below 16, demand correction would be slower than the final revision's 16-position scrub engine. Above 64 the fixed 10 cycles dominate, so doubling P again saves at most 4 cycles, and at 64 each locator bit already fans out to about 300 multiplier inputs. P is set after the first synthesis to bring the base nearest 48,000 placed instances (see Sizing record).
+
+Codec size
+~~~~~~~~~~
+
+The codec modules were synthesized alone to generic cells. These counts are not placed instances, and the sizing record still waits for the first full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+   * - ``bch_encoder``
+     - 5,889
+   * - ``syndrome_unit``
+     - 3,579
+   * - ``gf_multiply``
+     - 227
+   * - ``bch_solver``
+     - 2,444
+   * - ``chien_search``, P = 16
+     - 1,728
+   * - ``chien_search``, P = 32
+     - 3,317
+   * - ``chien_search``, P = 64
+     - 6,102
+
+The syndrome unit holds 92 flops and the solver 213. The encoder and syndrome unit together come to about 9,500 cells and 1,540 um2 once mapped to ASAP7 cells. The first estimate, 41 x 256 + 41 x 276 two-input XORs, assumed no sharing at all.
 
 Tags
 ----
@@ -164,12 +195,23 @@ Each tag entry holds 25 bits (tag and state) protected by 6 check bits. A Hammin
 
 SEC-DED and the way compare are registered in one stage. A single error is corrected in that stage and the entry is written back in the next free cycle. A double error removes the way from the compare, and the same write-back makes it invalid, so its data is never written back to the wrong address. The outcome for the request is given in Bauska-LLC interface, Tags.
 
-After a core reset the init walk writes all eight tag macros and the PLRU macro in parallel, one word a cycle for 256 cycles, and then clears the 64 entries of the weak-line table.
+After a core reset the init walk writes all eight tag macros and the PLRU macro in parallel, one word a cycle for 256 cycles. It keeps the length given in Bauska-LLC interface, Clocks and resets, so its last 64 cycles write nothing. The weak-line table is emptied by resetting its pointers instead, which is enough because no entry is ever read before it has been written.
 
 Scrub
 -----
 
 Scrub puts one request into the request pipeline every ``SCRUB_RATE`` cycles and takes a pipeline slot for it, so ``req_ready`` falls for that slot. The request goes through the tag pipeline to learn the way's state. An invalid or fill-pending line is skipped, and a valid line is read and checked as a demand read is, without a response. A line with errors goes through the correction queue and the corrector like a demand line and stalls the pipeline in the same way. Lines with two or more errors enter the weak-line table, whose entries take every 16th scrub slot. In the base revision the one corrector therefore serves demand and scrub in arrival order. The final revision separates them.
+
+The rate timer is loaded with the interval each time the walker issues a request and counts down to zero, rather than comparing a free-running count with ``SCRUB_RATE``, to keep the compare out of its loop. A new rate therefore applies from the next request, and setting ``CONTROL.scrub_enable`` issues the first request at once. A request waits for its pipeline slot and is never withdrawn, even if scrub is disabled meanwhile.
+
+Weak-line table
+~~~~~~~~~~~~~~~
+
+The weak-line table is a FIFO in the 64x28 macro. An entry holds the line index (13 bits), the error count of its last read (3 bits) and a revisit count (4 bits). The oldest entry is read ahead into a head register, from which the walker takes it for a revisit. A new entry is staged for a cycle and wins the macro's single port over the head read.
+
+A revisit takes the oldest entry out. If the line still has two or more wrong bits, uncorrectable included, the entry goes back in at the tail with its revisit count raised by 1 (it stops at 15), so the table is visited in rotation. Otherwise the entry is removed, and so is the entry of a revisited line that turns out to be invalid or fill-pending. Only one revisit is out at a time. The 16th slot walks instead when a revisit is still out or the oldest entry is not yet in the head register.
+
+An entry out on revisit keeps its place, so a new weak line is entered only when the table has room for it as well. Returning entries always find their place. New lines are not searched for in the table, so a line can be entered twice, for example when the walk reaches it again while its entry waits.
 
 Clocks, resets and modes
 ------------------------
@@ -193,7 +235,34 @@ The core reset goes through a two-flop synchronizer wrapper, outside the scan ch
 
 ``hresetn`` is a synchronous reset of the fabric flops with no synchronizer, because AHB-Lite already releases it synchronously to ``hclk``. It is timed as an ``hclk`` input.
 
-All registers, configuration included, live in the core domain. The AHB slave forwards each access by a four-phase request and acknowledge handshake through synchronizer wrappers. The address and write data are held stable in the fabric domain while the request is up, and the read data in the core domain while the acknowledge is up. Every path between the two clocks therefore ends at a synchronizer or carries one of these held buses. Each is timed with a maximum delay of one ``clk`` period, without clock latency, which keeps the held data well ahead of its synchronized request, and has no hold check. No setup check between the clocks is removed. A one-sided reset returns its half of the handshake to idle without a transfer.
+All registers, configuration included, live in the core domain, and the AHB slave reaches them through a handshake (see AHB slave and registers). Every path between the two clocks ends at a synchronizer or carries a bus that is held stable while it crosses. Each is timed with a maximum delay of one ``clk`` period, without clock latency, which keeps the held data well ahead of its synchronized request, and has no hold check. No setup check between the clocks is removed.
+
+The synchronizer stages are kit flops instantiated by name, ``sync_stage0`` and ``sync_stage1`` in ``sync_bit`` and ``reset_sync_stage0`` and ``reset_sync_stage1`` in ``reset_sync``. The scan script must leave these instances out of the chains.
+
+AHB slave and registers
+-----------------------
+
+The AHB slave forwards every good access to the core register file by a four-phase handshake. The request and acknowledge levels cross by two-flop synchronizers. The address, write flag and write data are held in ``hclk`` flops while the request is up, and the read data and error flag in ``clk`` flops while the acknowledge is up. The core takes a copy of the access when the synchronized request rises, decodes it in the next cycle and performs it in the cycle after. An access takes about 8 ``hclk`` cycles.
+
+Some accesses are answered by the fabric side alone, with the two-cycle ERROR and no crossing. These are a bad size or alignment, and any access while the synchronized ``core_ready`` is 0. ``core_ready`` is a core flop that is 0 from the first cycle of a core reset to the end of the init walk. If a core reset falls in mid-access, ``core_ready`` falls, and the fabric side drops its request and answers ERROR.
+
+A fabric reset idles the AHB side at once. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the first ``hclk`` edge that samples ``hresetn`` low, and ``ahb_hrdata`` has no reset. A request that is already up still finishes its handshake, and its result is thrown away. The next access waits in its data phase until the handshake is idle. Clearing the request at once would let a late acknowledge of the old access complete the next one with stale data.
+
+The counters and the injection register follow these rules where events meet in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - counted event in the cycle of a write that clears the counter
+     - counted after the clear, so the counter holds that event alone
+   * - uncorrectable line
+     - CORRECTED_BITS unchanged, since it adds only with a corrected line
+   * - write to INJECT in the cycle of an injection done
+     - the write wins, because it arms the next line or tag written
+   * - LAST_UNCORRECTABLE
+     - cleared only by a core reset
 
 Floorplan
 ---------
@@ -238,7 +307,7 @@ Macros
 
 The tag macros are 84 um tall, which leaves at most about 23 um below them. That band cannot also hold the codec trees, so the tags stand along the north edge in two groups, banks 0 and 1 at the west and banks 2 and 3 with the PLRU macro at the east. The fakerams have their pins on the west edge in R0. In each bank the ways 4 to 7 macro is placed to the west in MY and the ways 0 to 3 macro to the east in R0, so their pins face each other across one channel, which holds the bank's read registers and SEC-DED logic. The two groups take 142 um of macro width and about 40 um of pin channels, so the region between them is about 85 um wide.
 
-That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine, about 4,000 instances, goes next to the corrector, and that room is kept from the first floorplan.
+That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine goes next to the corrector, and that room is kept from the first floorplan. Its solver and 16-position search alone measure about 4,200 cells (see Codec size), and the one-line scrub buffer adds its flops.
 
 Pins
 ~~~~
@@ -336,7 +405,7 @@ Final revision
 
 The final revision (B0) adds a second Chien search engine of 16 positions, a key-equation solver of its own and a one-line scrub buffer in flops (the revision adds no macro), so that scrub corrections never delay demand. The new engine is enabled by ``CONTROL.scrub_engine_enable``, which resets to disabled. With it disabled the block behaves as the base revision, and the base testbench passes unchanged. The testbench takes the expected ID value from the same revision define as the design, so that it needs no edit.
 
-With the engine enabled, scrub must not take a correction slot from demand. Both correction slots and the correction queue stay with demand lines. A scrub read still reserves a landing slot, as every read does, and the scrub buffer captures its beats as they arrive if it is free. A scrub line with errors is then corrected in the scrub buffer by the scrub engine in about 10 + 553/16, or 45 cycles, without stalling the pipeline. Its rewrite goes through the scheduler's rewrite path and is dropped if a write to the line was issued after its read, as in the base. If the scrub buffer is still busy with an earlier line, the new line is dropped without a rewrite and the walker issues the same line index again in its next scrub slot. That retry is held by the walker alone and never enters the miss queue. Dropping a scrub line loses nothing, because scrub returns no data and the eDRAM still holds the line.
+With the engine enabled, scrub must not take the corrector from demand. The demand corrector and the correction queue stay with demand lines. A scrub read still reserves a landing slot, as every read does, and the scrub buffer captures its beats as they arrive if it is free. A scrub line with errors is then corrected in the scrub buffer by the scrub engine in the time given for P = 16 in Correction, without stalling the pipeline. Its rewrite goes through the scheduler's rewrite path and is dropped if a write to the line was issued after its read, as in the base. If the scrub buffer is still busy with an earlier line, the new line is dropped without a rewrite and the walker issues the same line index again in its next scrub slot. That retry is held by the walker alone and never enters the miss queue. Dropping a scrub line loses nothing, because scrub returns no data and the eDRAM still holds the line.
 
 The enable is sampled when a scrub read is issued, so a line already in flight finishes on the path it started on when the bit changes.
 

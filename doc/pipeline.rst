@@ -1,0 +1,218 @@
+Stages
+~~~~~~
+
+Every message goes through the same four stages, whether it comes from the request port, from the miss queue as a replay, or from the scrub walker. A message is admitted only in a cycle where ``edram_cmd_phase`` is 1, which we call a lookup cycle. The cycle after it, with the phase at 0, belongs to the write half of the tag and PLRU read-modify-write. Counting the edge at which a READ is taken as edge 0, a hit in a lookup cycle runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+     - work in the cycle before it
+   * - 0
+     - port register (``request_port``)
+     - ring stop drives the beat
+   * - 1
+     - stage 1, and the set inside the two tag macros of the bank and the PLRU macro
+     - admission, macro address multiplexer
+   * - 2
+     - stage 2: the eight 31-bit entries, their SEC-DED syndromes and the PLRU word
+     - macro read (240 ps), bank select, syndrome trees, bypass from the update register
+   * - 3
+     - stage 3: corrected entries, error flags, hit vector, victim, miss-queue match
+     - bypass from the update register, correction from the syndromes, tag compare, victim choice, miss-queue compare
+   * - 4
+     - ``edram_cmd_*``, update register, miss queue, response queue
+     - decision: outcome, RETRY checks, new entries and their check bits, command choice
+   * - 5
+     - (the eDRAM samples the command)
+     -
+
+A READ taken at an edge that starts a phase-0 cycle waits one cycle in the port register, so the eDRAM samples its command at edge 6. Stages 1 to 3 never stall. A message that is admitted always reaches its decision three edges later, which is what lets the decision use the miss queue and slot state without checking for races.
+
+The read return has its own short pipeline. Counting the edge at which beat 0 is sampled as edge 0, beat 0 is in the read port register until edge 1, in the delay register until edge 2, and in the last stage together with the registered syndrome from edge 2. The response register takes it at edge 3 and the ring stop at edge 4. Beat 1 follows one edge behind. A late stage after the last one keeps each beat for one more cycle. The delay, last and late registers carry only the 256 data bits of each beat.
+
+Admission and req_ready
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In each lookup cycle one message is admitted, chosen in this order: a replay from the miss queue, a scrub request, then the message at the head of the request port. Nothing is admitted while any of these holds:
+
+* the core is in reset or in its init walk;
+* a correction is in progress, or a line with a nonzero syndrome reaches the last return stage in this cycle;
+* the command queue holds a command, or a corrected rewrite is ready to issue (its slot must stay free);
+* the response queue has no free place left for the message (scrub needs none).
+
+A WRITE or FILL is also held until the line register is free and at least two read slots are free. Its beat 0 stays in the port register and its beat 1 in the skid register behind it, and both move into the line register at admission. The line register is therefore never held by a message from the port that has not been admitted. The read slots rule means that the one read that can be ahead of the write in the pipeline always gets its slot, so the write never waits behind it while holding the line register. Both rules keep the line register free for corrected rewrites, which may be what the waiting reads need. A replayed WRITE is loaded into the line register before its admission, so it gives the register up to a rewrite if one is waiting, and loads again later.
+
+``req_ready`` is a flop. Its next value is computed from the occupancy of the port and skid registers after the coming edge, and it is 1 only when the skid register will be empty. It also falls for one cycle after any beat with ``req_last``, so a READ is never caught in the skid register by the next READ. With READs offered on every edge this gives ready on every other edge and one READ every two cycles. ``req_ready`` is also held low while the core is in reset or in its init walk, during a correction stall, and while a replay, a scrub request or a queued command waits for a lookup slot, so that a READ taken from the ring is not kept waiting behind them.
+
+The zero flag of the syndrome comes in eight registered copies. Each copy blocks admission for one group of enables: the tag macro enables and stage 1 gate, the port register, the line register, the miss queue, the scrub walker, the response queue reservation, the scrub flag and ``req_ready``.
+
+Tags and PLRU
+~~~~~~~~~~~~~
+
+Set bits 9 to 8 select the bank b, whose macros 2b and 2b + 1 hold ways 0 to 3 and 4 to 7. Set bits 7 to 0 address the word, which holds way 4h + k of macro 2b + h in bits 31k + 30 to 31k. Bits 127 to 124 are written as 0. The PLRU macro word holds the four 7-bit fields of sets s, s + 256, s + 512 and s + 768, field f in bits 7f + 6 to 7f.
+
+Every decision that changes a tag entry or a PLRU field loads the update register with the whole set and the whole PLRU word. The update register keeps the 25 data bits of each entry, as a lookup would see them before correction, and marks the entry that carries an injected error. The check bits and the injected error are added on the way to the macros, so the decision cycle has no encoders in it. The update register is written to the two macros of the bank and to the PLRU macro in the next phase-0 cycle. Because decisions come at least two cycles apart, that write always lands before the register is loaded again, so the update register always holds the newest copy of the set and word that it names. A lookup takes the set from it whenever the set matches (the PLRU word when bits 7 to 0 match), at two points:
+
+* at edge 2, in place of the macro output, for an update made two messages ahead, which the macro read missed;
+* at edge 3, in place of the stage 2 words, for the update of the message just ahead, which was loaded at the same edge as those words.
+
+The syndrome of every entry read from a macro is computed before stage 2. An entry taken from the update register needs no tree, because the syndrome of a codeword with an error pattern added is the syndrome of the pattern: it is zero for every entry but the injected one, whose syndrome is that of the injection mask. Whether a lookup takes the update register is decided from set compares made a cycle early, so the choice is a flop at both points. An entry with an injected error is therefore seen in the same way whether it comes from the macro or from the update register.
+
+A tag entry is bits 24 to 0 of data (tag in 21 to 0, state in 24 to 22), five Hamming check bits in 29 to 25 and an overall parity bit in 30. Data bit j sits at Hamming position 3, 5, 6, 7, 9, 10, ... (the numbers from 3 to 30 that are not powers of two, in order), and check bit i is the XOR of the data bits whose position has bit i set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check bit (entry bit)
+     - data bits
+   * - 0 (25)
+     - 0, 1, 3, 4, 6, 8, 10, 11, 13, 15, 17, 19, 21, 23
+   * - 1 (26)
+     - 0, 2, 3, 5, 6, 9, 10, 12, 13, 16, 17, 20, 21, 24
+   * - 2 (27)
+     - 1, 2, 3, 7, 8, 9, 10, 14, 15, 16, 17, 22, 23, 24
+   * - 3 (28)
+     - 4, 5, 6, 7, 8, 9, 10, 18, 19, 20, 21, 22, 23, 24
+   * - 4 (29)
+     - 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24
+   * - parity (30)
+     - all of bits 29 to 0
+
+An invalid entry with tag 0 is all zeros, so the init walk writes zero words. A syndrome of 31 with odd parity points at no bit and is taken as uncorrectable. Corrected entries are written back through the update register, and since the next lookup of the set reads them from there, each error is counted once. When one lookup finds several wrong entries, the counter pulses are given out one a cycle.
+
+Miss queue and replay
+~~~~~~~~~~~~~~~~~~~~~
+
+An entry is free, pending (a READ miss waiting for its FILL), waiting (a READ or WRITE behind a pending miss on its line) or filled (installed, its RDATA not yet sent). The entries of one line form a chain in arrival order. The pending miss heads it, each entry points to the next, and the last one carries a tail flag. A lookup compares its line with every pending or waiting entry at stage 3, and a READ or WRITE that matches is linked behind the tail. A WRITE that waits copies its data into its entry's fill slot before the line register is given back.
+
+The FILL's install marks the head filled and makes the next entry ready. A ready entry is replayed through the pipeline like a new request but skips the miss-queue check. A replayed WRITE is first loaded from its fill slot into the line register. The replay's decision frees the entry and makes the next one ready. A replayed READ that misses again (its line was evicted in between) becomes the new pending miss and keeps its chain. A filled entry is freed when its RDATA has left.
+
+A replay is never answered with RETRY, because the requests behind it are already ordered after it. A replay that misses when no way of its set is free of a pending fill, or whose dirty victim finds no writeback slot, stays in its entry with nothing sent and is replayed again later.
+
+Victim choice and the PLRU update are those of Bauska-LLC interface, Cache behaviour. A READ miss with a dirty victim reads the victim in its own command slot. A WRITE miss with a dirty victim reads the victim in its slot and queues its own write behind it.
+
+Buffer slots
+~~~~~~~~~~~~
+
+The 32 slots of the 64x256 macro are used as follows. Slot s occupies words 2s (line bits 255 to 0) and 2s + 1 (line bits 511 to 256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - use
+     - taken
+     - given up
+   * - 0 to 15
+     - data of a WRITE waiting in miss-queue entry s
+     - when the WRITE is linked behind a pending miss
+     - when its replay is decided
+   * - 16 to 23
+     - writeback slots 0 to 7, dirty victims
+     - at the decision of the miss
+     - when the WB has left and any rewrite is issued or dropped
+   * - 24 to 31
+     - read slots 0 to 7, demand and scrub reads
+     - when the read command is registered
+     - when the response has left (scrub: when the line is clean or its rewrite is done)
+
+A clean demand line that goes straight to the response register never writes its slot. A FILL's data is not copied into the buffer. Its RDATA is sent from the line register, which holds it until then. A read slot is taken at the edge that registers its command (edge t). A clean line that goes straight out gives it up at edge t + L + 4, one edge after its beat 0 reaches the last return stage, and the free slot is registered before the scheduler sees it, so the slot can be taken again at edge t + L + 6. At one read every two cycles that is (L + 6)/2 slots, so the eight read slots keep the full rate up to L = 10, the longest latency of the array.
+
+The macro has one port. Its users are served in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - user
+     - access
+   * - 1
+     - landing beat from the last return stage
+     - write, beat 0 and beat 1 in consecutive cycles
+   * - 2
+     - second word of a response read-out
+     - read
+   * - 3
+     - correction patch in progress (word 0 written, word 1 read and written)
+     - read or write
+   * - 4
+     - first word of a response read-out
+     - read
+   * - 5
+     - WRITE data into its fill slot
+     - write
+   * - 6
+     - line register load (replay or rewrite)
+     - read
+   * - 7
+     - correction patch start (word 0 read)
+     - read
+
+A landing beat is never refused, because the eDRAM cannot wait. The other users are arranged so that a landing never breaks their sequences. A response read-out starts only when the last return stage holds no beat and the delay stage holds no beat 0, so its two reads never meet a landing. A patch, once started, lets only landings in between the read and the write of a word, and a write leaves the macro output unchanged. The remaining users move one word at a time and simply wait for a free cycle.
+
+Command scheduling
+~~~~~~~~~~~~~~~~~~
+
+The command register is loaded at every edge that starts a phase-1 cycle. The candidates, in order:
+
+#. the oldest queued command that can issue and has no older queued command to the same line;
+#. the decided command, when nothing is queued and it can issue;
+#. a corrected rewrite whose line register is loaded and encoded.
+
+A read can issue only when a read slot is free (a victim read already holds its writeback slot), and a write only when the line register holds its encoded line. A decided command that cannot issue, and the write of a WRITE miss with a dirty victim, go into the command queue of four entries. Admission stops while the queue holds anything, so at most the two messages already in stages 1 to 3 add to it. A queued command may pass an older one that waits, but never one to the same line index, so a write is not held up by a read to another line that waits for a slot.
+
+A write's beat 0 is registered with the command and beat 1 at the next edge. The encoder runs on the line register in the cycle after it is loaded, and the check bits are registered, so a WRITE admitted at edge 0 has its check bits at edge 2, two edges before its command.
+
+Read return and correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each read command pushes its slot into a FIFO of reads in flight, and beat 0 of each returning line pops it, since the eDRAM returns lines in command order. At edge 2 of the return the last stage holds beat 0 with its syndrome. In that cycle:
+
+* a clean demand line or victim whose response is at the head of the response queue, with room for both beats in the output queue, goes straight to the response register and frees its slot;
+* a clean scrub line is dropped and reported to the walker;
+* any other line lands in its slot, beat 0 in this cycle and beat 1 in the next, and a clean demand line or victim that landed can still go out from the late stage in the next cycle (one cycle later than straight out, still within the read-to-response bound) if its response has reached the head by then;
+* a nonzero syndrome is pushed with the slot number into the correction queue.
+
+The correction queue has 16 entries, one for each slot a read can land in, and is served in order by ``bch_corrector``. A result is patched into the slot: each word is read, the data positions (position p is line bit p - 41) are flipped, and the word is written back. The slot then holds the corrected data, and both the response and the rewrite read it from there. An uncorrectable line is left as read and marked for ``rsp_err``. The counters are pulsed when the result is taken.
+
+A corrected line is rewritten unless a write to its line index has been issued since its read. Every write command compares its index with all busy slots and marks the matching ones superseded. The rewrite loads the line register from the slot, encodes it, and issues in a slot that no request uses. If the line was superseded meanwhile, it is dropped instead.
+
+The base revision holds admission from the cycle after a nonzero zero flag is registered until the queue is empty, the corrector is idle and the last result is patched. Lines already in flight keep returning, and clean ones keep leaving.
+
+Responses
+~~~~~~~~~
+
+Decisions push their responses into a response queue of 16 entries, in decision order. An entry is RDATA of a demand read, RDATA of a FILL, RDATA of zero data (tag lost), MISS, RETRY or WACK, and may carry a WB before it. The head is served when its data is at hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - head
+     - source
+     - beats enter the output queue
+   * - MISS, RETRY, WACK
+     - the entry
+     - at the next edge
+   * - RDATA of zero data
+     - the entry
+     - at the next two edges
+   * - RDATA of a FILL
+     - the line register
+     - at the next two edges
+   * - RDATA or WB, clean line at edge 2 of its return
+     - the last return stage
+     - at the next two edges
+   * - RDATA or WB, clean line at edge 3 of its return
+     - the late stage
+     - at the next two edges
+   * - RDATA or WB, line in its slot
+     - buffer read-out
+     - two and three edges later
+
+Demand reads are issued in decision order, so their lines return in the order of their RDATA entries, and a small FIFO of their read slots tells the head which slot is its own. What the head waits on (its slot, the slot's state, whether its line arrives next and whether it must wait for an older response) is registered a cycle ahead, so the choice in each cycle starts from flops. The same registers are kept for the entry behind the head, so after a one-beat or zero-data response or the RDATA of a FILL, which leave the demand reads as they are, the next head is served at once. After any other action the port stays idle for one cycle while the registers catch up. A line that misses its turn this way lands and leaves from the late stage. A response channel that falls further behind (a READ miss with a dirty victim owes three beats in one pipeline slot) makes later lines land and leave by buffer read-out, which waits for a pause in the returns, so lines then take longer than the read-to-response bound until the backlog clears.
+
+When the head's line is being corrected, its RDATA is set aside in the slot and the head moves on. A set-aside line is sent as soon as its patch is done, ahead of the head. The head waits while a set-aside line with the head's line address has not left, so responses to one line keep their order, and a clean line of another address overtakes the corrected one. A WB is never set aside. A head whose WB line is being corrected waits for it, which keeps the WB ahead of the MISS or WACK of its request and of any later MISS for its line. A WB is held only by the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. Both carry data read from the eDRAM in request order, so neither requester sees the other's effect.
+
+The output queue has three entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries. A message starts only when the queue, counting the beats already scheduled, has room for all its beats without any leaving, so no beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.

@@ -1,0 +1,606 @@
+// Response port. Responses are queued in decision order, and the head is
+// served when its data is at hand: from the read return stage, a buffer
+// slot, the line register (a FILL's RDATA) or the queue entry itself. A line
+// being corrected is set aside so that later lines can pass it, while any
+// later response to the same line waits until it has left. Beats enter a
+// three-deep output queue headed by the rsp_* register, and a message starts
+// only when the queue has room for all of its beats.
+module response_port (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              reset_request,
+  input  logic              scan_en,
+
+  output logic              rsp_valid,
+  output logic [2:0]        rsp_opcode,
+  output logic [7:0]        rsp_id,
+  output logic [39:0]       rsp_addr,
+  output logic [255:0]      rsp_data,
+  output logic              rsp_err,
+  output logic              rsp_last,
+  input  logic              rsp_ready,
+
+  // room, reserved at admission and taken at the decision
+  input  logic              reserve,
+  input  logic              decision_done,
+  output logic              room,
+
+  // decided responses
+  input  logic              push,
+  input  logic [2:0]        push_kind,
+  input  logic              push_err,
+  input  logic              push_wb,
+  input  logic [2:0]        push_wb_slot,
+  input  logic [7:0]        push_id,
+  input  logic [31:0]       push_line,
+  input  logic [3:0]        push_entry,
+
+  // demand reads in issue order
+  input  logic              demand_issue,
+  input  logic [2:0]        demand_slot,
+
+  // read return stage
+  input  logic              early_valid,
+  input  logic              early_first,
+  input  logic [3:0]        early_slot,
+  input  logic              line_valid,
+  input  logic              line_first,
+  input  logic [3:0]        line_slot,
+  input  logic [255:0]      line_data,
+  input  logic              line_clean,
+  output logic              bypass,
+  input  logic              late_valid,
+  input  logic              late_first,
+  input  logic [255:0]      late_data,
+
+  // slots
+  input  logic [15:0]       slot_busy,
+  input  logic [15:0][1:0]  slot_state,
+  input  logic [15:0]       slot_err,
+  input  logic [15:0]       slot_deferred,
+  input  logic [15:0]       slot_response_done,
+  input  logic [15:0][31:0] slot_line,
+  input  logic [15:0][7:0]  slot_id,
+  output logic              deferred,
+  output logic [3:0]        deferred_slot,
+  output logic              response_done,
+  output logic [3:0]        response_done_slot,
+
+  // buffer
+  input  logic              readout_blocked,
+  output logic              readout_start,
+  output logic [4:0]        readout_slot,
+  input  logic [255:0]      read_data,
+
+  // FILL data in the line register
+  input  logic [511:0]      fill_data,
+  output logic              fill_done,
+  output logic [3:0]        fill_entry
+);
+
+  localparam logic [2:0] RESPONSE_RDATA_READ = 3'd1;
+  localparam logic [2:0] RESPONSE_RDATA_FILL = 3'd2;
+  localparam logic [2:0] RESPONSE_RDATA_ZERO = 3'd3;
+  localparam logic [2:0] RESPONSE_MISS = 3'd4;
+  localparam logic [2:0] RESPONSE_RETRY = 3'd5;
+  localparam logic [2:0] RESPONSE_WACK = 3'd6;
+
+  localparam logic [2:0] OPCODE_RDATA = 3'd0;
+  localparam logic [2:0] OPCODE_MISS = 3'd1;
+  localparam logic [2:0] OPCODE_WB = 3'd2;
+  localparam logic [2:0] OPCODE_RETRY = 3'd3;
+  localparam logic [2:0] OPCODE_WACK = 3'd4;
+
+  localparam logic [1:0] DATA_CLEAN = 2'd1;
+  localparam logic [1:0] DATA_CORRECTING = 2'd2;
+  localparam logic [1:0] DATA_PATCHED = 2'd3;
+
+  localparam logic [2:0] SOURCE_RETURN = 3'd0;
+  localparam logic [2:0] SOURCE_BUFFER = 3'd1;
+  localparam logic [2:0] SOURCE_ZERO = 3'd2;
+  localparam logic [2:0] SOURCE_LINE = 3'd3;
+  localparam logic [2:0] SOURCE_LATE = 3'd4;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic        err;
+    logic        wb;
+    logic [2:0]  wb_slot;
+    logic [7:0]  id;
+    logic [31:0] line;
+    logic [3:0]  entry;
+  } response_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [2:0]  opcode;
+    logic [7:0]  id;
+    logic [31:0] line;
+    logic        err;
+    logic        last;
+    logic [2:0]  source;
+    logic        half;
+  } beat_t;
+
+  // Response queue. The head is kept in its own register, so the choice of
+  // the cycle's action starts from flops rather than from a 16-way multiplexer.
+  response_t  queue [16];
+  logic [3:0] queue_head;
+  logic [3:0] queue_tail;
+  logic [4:0] queue_count;
+  logic [4:0] reserved;
+  logic       pop;
+  logic       queue_clock;
+  response_t  head;
+  response_t  pushed;
+  response_t  following;
+  logic       head_valid;
+  logic       head_wb_done;
+  logic       head_clock;
+
+  assign pushed = {push_kind, push_err, push_wb, push_wb_slot, push_id, push_line, push_entry};
+  assign following = queue[queue_head + 4'd1];
+  assign head_valid = (queue_count != 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_head <= 4'd0;
+      queue_tail <= 4'd0;
+      queue_count <= 5'd0;
+      reserved <= 5'd0;
+    end else begin
+      queue_head <= queue_head + 4'(pop);
+      queue_tail <= queue_tail + 4'(push);
+      queue_count <= queue_count + 5'(push) - 5'(pop);
+      reserved <= reserved + 5'(reserve) - 5'(decision_done);
+    end
+  end
+
+  // One more message may be admitted while the queue, counting the places
+  // held for messages in the pipeline, has a free place. Registered, so it
+  // lags by a cycle, which only ever understates the room.
+  always_ff @(posedge clk) begin
+    if (reset)
+      room <= 1'b0;
+    else
+      room <= (queue_count + reserved + 5'(reserve)) < 5'd16;
+  end
+
+  clock_gate queue_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    queue[queue_tail] <= pushed;
+  end
+
+  clock_gate head_gate (
+    .clk         (clk),
+    .enable      (pop || (push && (queue_count == 5'd0))),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if ((queue_count == 5'd0) || (pop && (queue_count == 5'd1)))
+      head <= pushed;
+    else
+      head <= following;
+  end
+
+  // Demand reads in issue order, matching the RDATA entries of the queue
+  logic [2:0] demand [8];
+  logic [2:0] demand_head;
+  logic [2:0] demand_tail;
+  logic [3:0] demand_count;
+  logic       demand_pop;
+  logic [3:0] demand_return_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      demand_head <= 3'd0;
+      demand_tail <= 3'd0;
+      demand_count <= 4'd0;
+    end else begin
+      demand_head <= demand_head + 3'(demand_pop);
+      demand_tail <= demand_tail + 3'(demand_issue);
+      demand_count <= demand_count + 4'(demand_issue) - 4'(demand_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (demand_issue)
+      demand[demand_tail] <= demand_slot;
+  end
+
+  assign demand_return_slot = {1'b1, demand[demand_head]};
+
+  // What the head waits on, registered for the next cycle. After any action
+  // the next cycle is left idle, so these registers are never stale when
+  // they are used. A line's return or patch seen one cycle late only delays it.
+  logic       wb_part;
+  logic [3:0] head_slot;
+  logic       blocked;
+  logic       corrected_found;
+  logic [3:0] corrected_first;
+
+  assign wb_part = head.wb && !head_wb_done;
+  assign head_slot = wb_part ? {1'b0, head.wb_slot} : demand_return_slot;
+
+  // A response waits while an older one to its line is set aside. A WB is
+  // held by the line of the request that caused it, not by its own line.
+  always_comb begin
+    blocked = 1'b0;
+    for (int r = 8; r < 16; r++) begin
+      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_line[r] == head.line))
+        blocked = 1'b1;
+    end
+  end
+
+  // A line set aside whose correction is done
+  always_comb begin
+    corrected_found = 1'b0;
+    corrected_first = 4'd8;
+    for (int r = 15; r >= 8; r--) begin
+      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_state[r] == DATA_PATCHED)) begin
+        corrected_found = 1'b1;
+        corrected_first = 4'(r);
+      end
+    end
+  end
+
+  logic       hold;
+  logic       current_valid;
+  logic       current_wb_part;
+  logic [3:0] current_slot;
+  logic [1:0] current_state;
+  logic       current_line_data;
+  logic       current_arriving;
+  logic       current_late;
+  logic       info_corrected;
+  logic [3:0] info_corrected_slot;
+  logic       action;
+  logic       simple_pop;
+  logic       use_following;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold <= 1'b0;
+      current_valid <= 1'b0;
+      info_corrected <= 1'b0;
+    end else begin
+      hold <= action && !(simple_pop && !use_following);
+      current_valid <= head_valid && !blocked;
+      info_corrected <= corrected_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    current_wb_part <= wb_part;
+    current_slot <= head_slot;
+    current_state <= slot_state[head_slot];
+    current_line_data <= ((head.kind == RESPONSE_RDATA_READ) && (demand_count != 4'd0)) || wb_part;
+    current_arriving <= early_valid && early_first && (early_slot == head_slot);
+    current_late <= line_valid && line_first && (line_slot == head_slot);
+    info_corrected_slot <= corrected_first;
+  end
+
+  // The same for the entry behind the head. A one-beat, zero-data or FILL
+  // response leaves the demand reads as they are, so after one of those the
+  // next head can be served at once from these registers.
+  logic       following_blocked;
+  logic [3:0] following_slot;
+  logic       following_valid;
+  logic       following_wb_part;
+  logic [3:0] following_slot_r;
+  logic [1:0] following_state;
+  logic       following_line_data;
+  logic       following_arriving;
+  logic       following_late;
+
+  assign following_slot = following.wb ? {1'b0, following.wb_slot} : demand_return_slot;
+
+  always_comb begin
+    following_blocked = 1'b0;
+    for (int r = 8; r < 16; r++) begin
+      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_line[r] == following.line))
+        following_blocked = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      use_following <= 1'b0;
+      following_valid <= 1'b0;
+    end else begin
+      use_following <= simple_pop && !use_following;
+      following_valid <= (queue_count >= 5'd2) && !following_blocked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    following_wb_part <= following.wb;
+    following_slot_r <= following_slot;
+    following_state <= slot_state[following_slot];
+    following_line_data <= ((following.kind == RESPONSE_RDATA_READ) && (demand_count != 4'd0)) || following.wb;
+    following_arriving <= early_valid && early_first && (early_slot == following_slot);
+    following_late <= line_valid && line_first && (line_slot == following_slot);
+  end
+
+  logic       info_valid;
+  logic       info_wb_part;
+  logic [3:0] info_slot;
+  logic [1:0] info_state;
+  logic       info_line_data;
+  logic       info_arriving;
+  logic       info_late;
+
+  assign info_valid = use_following ? following_valid : current_valid;
+  assign info_wb_part = use_following ? following_wb_part : current_wb_part;
+  assign info_slot = use_following ? following_slot_r : current_slot;
+  assign info_state = use_following ? following_state : current_state;
+  assign info_line_data = use_following ? following_line_data : current_line_data;
+  assign info_arriving = use_following ? following_arriving : current_arriving;
+  assign info_late = use_following ? following_late : current_late;
+
+  // Insert schedule: beat_next enters the output queue at the coming edge,
+  // beat_later at the one after.
+  beat_t beat_next;
+  beat_t beat_later;
+  logic [1:0] occupancy;
+  logic [2:0] committed;
+
+  assign committed = 3'(occupancy) + 3'(beat_next.valid) + 3'(beat_later.valid);
+
+  // Port use: a read-out needs this cycle and the next free of landing beats.
+  logic readout_ok;
+  logic ready;
+  logic one_beat;
+  logic two_now;
+  logic clean_head_line;
+
+  assign readout_ok = !readout_blocked && !line_valid && !(early_valid && early_first) && !beat_later.valid && (committed <= 3'd1);
+  assign two_now = !beat_next.valid && !beat_later.valid && (committed <= 3'd1);
+  assign ready = !hold && info_valid;
+  assign one_beat = (head.kind == RESPONSE_MISS) || (head.kind == RESPONSE_RETRY) || (head.kind == RESPONSE_WACK);
+  assign clean_head_line = line_valid && line_first && line_clean && info_arriving;
+
+  // Choice of the cycle's action
+  logic take_bypass;
+  logic take_late;
+  logic take_corrected;
+  logic take_head_readout;
+  logic take_defer;
+  logic take_one_beat;
+  logic take_zero;
+  logic take_fill;
+
+  assign take_bypass = ready && info_line_data && clean_head_line && two_now;
+  assign take_late = ready && !take_bypass && info_line_data && info_late && late_valid && late_first && two_now;
+  assign take_corrected = !hold && !take_bypass && !take_late && info_corrected && readout_ok;
+  assign take_head_readout = ready && !take_bypass && !take_late && !take_corrected && info_line_data && ((info_state == DATA_CLEAN) || (info_state == DATA_PATCHED)) && readout_ok;
+  // A line of the head that arrives with errors is set aside at once, so the
+  // clean line behind it finds its own RDATA at the head two cycles later.
+  assign take_defer = ready && !take_bypass && !take_late && !info_wb_part && info_line_data && ((info_state == DATA_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving));
+  assign take_one_beat = ready && !take_late && !take_corrected && !info_wb_part && one_beat && !beat_next.valid && (committed <= 3'd2);
+  assign take_zero = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_ZERO) && two_now;
+  assign take_fill = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_FILL) && two_now;
+
+  assign bypass = take_bypass;
+  assign action = take_bypass || take_late || take_corrected || take_head_readout || take_defer || take_one_beat || take_zero || take_fill;
+  assign simple_pop = take_one_beat || take_zero || take_fill;
+
+  assign pop = ((take_bypass || take_late || take_head_readout) && !info_wb_part) || take_defer || take_one_beat || take_zero || take_fill;
+  assign demand_pop = (take_bypass || take_late || take_head_readout || take_defer) && !info_wb_part && (head.kind == RESPONSE_RDATA_READ);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_wb_done <= 1'b0;
+    else if (pop)
+      head_wb_done <= 1'b0;
+    else if ((take_bypass || take_late || take_head_readout) && info_wb_part)
+      head_wb_done <= 1'b1;
+  end
+
+  assign deferred = take_defer;
+  assign deferred_slot = info_slot;
+  assign response_done = take_bypass || take_late || take_corrected || take_head_readout;
+  assign response_done_slot = take_corrected ? info_corrected_slot : info_slot;
+  assign readout_start = take_corrected || take_head_readout;
+  assign readout_slot = {1'b1, take_corrected ? info_corrected_slot : info_slot};
+  assign fill_done = take_fill;
+  assign fill_entry = head.entry;
+
+  // Beat headers
+  beat_t header;
+  beat_t first_now;
+  beat_t second;
+  beat_t beat_next_d;
+  beat_t beat_later_d;
+
+  always_comb begin
+    header = '0;
+    header.valid = 1'b1;
+    header.id = head.id;
+    header.line = head.line;
+    if (take_corrected) begin
+      header.opcode = OPCODE_RDATA;
+      header.id = slot_id[info_corrected_slot];
+      header.line = slot_line[info_corrected_slot];
+      header.err = slot_err[info_corrected_slot];
+      header.source = SOURCE_BUFFER;
+    end else if (info_wb_part) begin
+      header.opcode = OPCODE_WB;
+      header.line = slot_line[info_slot];
+      header.err = slot_err[info_slot];
+      header.source = take_bypass ? SOURCE_RETURN : take_late ? SOURCE_LATE : SOURCE_BUFFER;
+    end else begin
+      case (head.kind)
+        RESPONSE_MISS: header.opcode = OPCODE_MISS;
+        RESPONSE_RETRY: header.opcode = OPCODE_RETRY;
+        RESPONSE_WACK: header.opcode = OPCODE_WACK;
+        default: header.opcode = OPCODE_RDATA;
+      endcase
+      header.err = (head.kind == RESPONSE_RDATA_READ) ? slot_err[info_slot] : head.err;
+      header.last = one_beat;
+      if (take_bypass)
+        header.source = SOURCE_RETURN;
+      else if (take_late)
+        header.source = SOURCE_LATE;
+      else if (take_zero || one_beat)
+        header.source = SOURCE_ZERO;
+      else if (take_fill)
+        header.source = SOURCE_LINE;
+      else
+        header.source = SOURCE_BUFFER;
+    end
+  end
+
+  always_comb begin
+    first_now = '0;
+    second = header;
+    second.last = 1'b1;
+    second.half = 1'b1;
+    beat_next_d = beat_later;
+    beat_later_d = '0;
+    if (take_bypass || take_late || take_zero || take_fill) begin
+      first_now = header;
+      beat_next_d = second;
+    end else if (take_one_beat) begin
+      first_now = header;
+    end else if (take_corrected || take_head_readout) begin
+      beat_next_d = header;
+      beat_later_d = second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_next <= '0;
+      beat_later <= '0;
+    end else begin
+      beat_next <= beat_next_d;
+      beat_later <= beat_later_d;
+    end
+  end
+
+  // Beat entering the output queue at the coming edge. A first beat chosen in
+  // this cycle takes its data from a source fixed by the head's kind, so the
+  // data multiplexer is steered by flops.
+  beat_t        insert;
+  logic [255:0] insert_data;
+  logic [2:0]   first_source;
+  logic [2:0]   source;
+  logic         half;
+
+  assign insert = beat_next.valid ? beat_next : first_now;
+
+  always_comb begin
+    if (!info_wb_part && (head.kind == RESPONSE_RDATA_FILL))
+      first_source = SOURCE_LINE;
+    else if (!info_wb_part && (head.kind != RESPONSE_RDATA_READ))
+      first_source = SOURCE_ZERO;
+    else if (info_late)
+      first_source = SOURCE_LATE;
+    else
+      first_source = SOURCE_RETURN;
+  end
+
+  assign source = beat_next.valid ? beat_next.source : first_source;
+  assign half = beat_next.valid && beat_next.half;
+
+  always_comb begin
+    case (source)
+      SOURCE_RETURN: insert_data = line_data;
+      SOURCE_BUFFER: insert_data = read_data;
+      SOURCE_LINE: insert_data = half ? fill_data[511:256] : fill_data[255:0];
+      SOURCE_LATE: insert_data = late_data;
+      default: insert_data = 256'd0;
+    endcase
+  end
+
+  // Output queue: entry 0 is the port register
+  logic [2:0]        entry_valid;
+  logic [2:0][2:0]   entry_opcode;
+  logic [2:0][7:0]   entry_id;
+  logic [2:0][31:0]  entry_line;
+  logic [2:0][255:0] entry_data;
+  logic [2:0]        entry_err;
+  logic [2:0]        entry_last;
+  logic              drain;
+  logic [1:0]        kept;
+  logic [2:0]        entry_load;
+  logic [2:0]        entry_from_insert;
+
+  assign drain = entry_valid[0] && rsp_ready;
+  assign occupancy = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
+  assign kept = occupancy - 2'(drain);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      entry_from_insert[k] = insert.valid && (kept == 2'(k));
+      entry_load[k] = entry_from_insert[k] || (drain && (2'(k) < kept));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_request || reset) begin
+      entry_valid <= 3'd0;
+    end else begin
+      for (int k = 0; k < 3; k++)
+        entry_valid[k] <= (2'(k) < kept) || entry_from_insert[k];
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : entries
+    logic entry_clock;
+
+    clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    if (k < 2) begin : shifted
+      always_ff @(posedge entry_clock) begin
+        if (kept == 2'(k)) begin
+          entry_opcode[k] <= insert.opcode;
+          entry_id[k] <= insert.id;
+          entry_line[k] <= insert.line;
+          entry_data[k] <= insert_data;
+          entry_err[k] <= insert.err;
+          entry_last[k] <= insert.last;
+        end else begin
+          entry_opcode[k] <= entry_opcode[k + 1];
+          entry_id[k] <= entry_id[k + 1];
+          entry_line[k] <= entry_line[k + 1];
+          entry_data[k] <= entry_data[k + 1];
+          entry_err[k] <= entry_err[k + 1];
+          entry_last[k] <= entry_last[k + 1];
+        end
+      end
+    end else begin : tail
+      always_ff @(posedge entry_clock) begin
+        entry_opcode[k] <= insert.opcode;
+        entry_id[k] <= insert.id;
+        entry_line[k] <= insert.line;
+        entry_data[k] <= insert_data;
+        entry_err[k] <= insert.err;
+        entry_last[k] <= insert.last;
+      end
+    end
+  end
+
+  assign rsp_valid = entry_valid[0];
+  assign rsp_opcode = entry_opcode[0];
+  assign rsp_id = entry_id[0];
+  assign rsp_addr = {entry_line[0], 8'd0};
+  assign rsp_data = entry_data[0];
+  assign rsp_err = entry_err[0];
+  assign rsp_last = entry_last[0];
+
+endmodule
