@@ -11,12 +11,16 @@ help:
 	@echo "make bench      testbench on the RTL (signoff design,bench)"
 	@echo "make mutants    testbench against mutants"
 	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make xprop      four-state simulation: no control output unknown after reset"
+	@echo "make scan-sim   shift through every scan chain of the placed netlist"
 	@echo "make synth | floorplan | place | cts | route | final   flow stages"
 	@echo "make early      constraints and taps on the placed database"
 	@echo "make ci         what CI runs"
 
 include flow/flow.mk
 -include model/model.mk
+include tests/xprop/xprop.mk
+include tests/scan/scan.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench

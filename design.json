@@ -30,6 +30,7 @@
     "rtl/scrub_walker.sv",
     "rtl/secded_decode.sv",
     "rtl/secded_encode.sv",
+    "rtl/secded_syndrome.sv",
     "rtl/sync_bit.sv",
     "rtl/syndrome_unit.sv",
     "rtl/tag_pipeline.sv",
