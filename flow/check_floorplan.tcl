@@ -1,7 +1,7 @@
-# Floorplan and scan targets: PLACED=placed.odb|def openroad -no_init -exit flow/check_floorplan.tcl
+# Floorplan and scan targets, from the project root: PLACED=placed.odb|def openroad -no_init -exit flow/check_floorplan.tcl
 
 set project [file normalize [file join [file dirname [info script]] ..]]
-set placed [expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "$project/build/flow/results/asap7/bauska/base/3_place.odb"}]
+set placed [expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "build/flow/results/asap7/bauska/base/3_place.odb"}]
 set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 48.0}]
 set utilization_margin 3.0
 set halo 1.08

@@ -1,7 +1,7 @@
 # Deliberate test bug for the floorplan check: one tag macro mirrored in the placed database
 
-set project [file normalize [file join [file dirname [info script]] ..]]
-set placed [expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "$project/build/flow/results/asap7/bauska/base/3_place.odb"}]
+# The path is relative, so that a fault run edits the database of its own copy of the project.
+set placed [expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "build/flow/results/asap7/bauska/base/3_place.odb"}]
 read_db $placed
 
 set tags {}

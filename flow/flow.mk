@@ -14,59 +14,83 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# ORFS tracks neither these hooks nor this configuration, so a result older than
-# either is removed first. A change of synthesis settings needs make flow-clean.
-define expire
-	@for hook in $(2); do \
-	  if [ -f $(FLOW_RESULTS)/$(1) ] && [ $(FLOW_DIR)/$$hook -nt $(FLOW_RESULTS)/$(1) ]; then \
-	    echo "$$hook changed: redo $(1)"; rm -f $(FLOW_RESULTS)/$(1); \
-	  fi; \
-	done
+# Stage restarts
+# ORFS redoes a step when an input file is newer than its result, and it does not
+# see our hooks at all. Each stage here keeps a sha256 of its inputs beside its
+# results instead. When the inputs differ from those of the last finished run, the
+# stage's results and all later ones are removed. The results that are kept then
+# get one common date, newer than any input, so ORFS only builds what is missing.
+FLOW_PROJECT = $(abspath $(FLOW_DIR)/..)
+FLOW_SDC = constraints/bauska.sdc
+FLOW_RTL := $(or $(VERILOG_FILES),$(shell cd $(FLOW_PROJECT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# Every stage also depends on config.mk and the cells left out.
+synth_inputs = $(FLOW_RTL)
+floorplan_inputs = $(FLOW_SDC) $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
+place_inputs = flow/scan_stitch.tcl
+cts_inputs =
+route_inputs =
+finish_inputs = flow/layer_rc.tcl
+
+# results from each stage on
+synth_from = clock_period.txt mem*.json [1-6]_*
+floorplan_from = [2-6]_*
+place_from = [3-6]_*
+cts_from = [4-6]_*
+route_from = [5-6]_*
+finish_from = 6_*
+
+# $(call stage,NUMBER,ORFS TARGET)
+define stage
+	@hash=$$(cd $(FLOW_PROJECT) && { echo '$(FLOW_DONT_USE)'; sha256sum flow/config.mk $($(2)_inputs); } | sha256sum | cut -c1-64); \
+	stamp=$(FLOW_RESULTS)/$(1)_inputs.sha256; \
+	if [ "$$(cat $$stamp 2>/dev/null)" != "$$hash" ]; then \
+	  [ -f $$stamp ] && echo "inputs of $(2) changed: redo it and every later stage"; \
+	  rm -f $(addprefix $(FLOW_RESULTS)/,$($(2)_from)); \
+	fi; \
+	touch -c -d @$$(date +%s.%N) $(FLOW_RESULTS)/*; \
+	$(ORFS) $(2) && echo $$hash > $$stamp
 endef
 
 .PHONY: synth floorplan place cts route final timing place-repair ci-checks flow-clean
 
-# A constraint edit alone keeps the netlist, since synthesis takes only the period
-# from it. The netlist is marked current and the run restarts at the floorplan.
-FLOW_SDC = $(abspath $(FLOW_DIR)/../constraints/bauska.sdc)
-FLOW_RTL = $(or $(VERILOG_FILES),$(abspath $(FLOW_DIR)/../rtl) $(wildcard $(FLOW_DIR)/../design.json))
-
 synth:
-	@if [ -f $(FLOW_RESULTS)/1_2_yosys.v ] && [ $(FLOW_SDC) -nt $(FLOW_RESULTS)/1_2_yosys.sdc ] \
-	    && [ -z "$$(find $(FLOW_RTL) -newer $(FLOW_RESULTS)/1_2_yosys.v)" ]; then \
-	  echo "constraints changed: keep the netlist"; \
-	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
-	  cd $(FLOW_RESULTS) && touch clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc; \
-	fi
-	$(ORFS) synth
+	$(call stage,1,synth)
 
+# A constraint edit alone keeps the netlist, since synthesis takes only the period
+# from config.mk. The netlist gets the new copy and is read in again.
 floorplan: synth
-	$(call expire,2_1_floorplan.odb,scan_swap.tcl pins.tcl config.mk)
-	$(ORFS) floorplan
+	@if ! cmp -s $(FLOW_PROJECT)/$(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \
+	  echo "constraints changed: keep the netlist"; \
+	  cp $(FLOW_PROJECT)/$(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	  rm -f $(FLOW_RESULTS)/1_synth.*; \
+	fi
+	$(call stage,2,floorplan)
 
 place: floorplan
-	$(call expire,3_3_place_gp.odb,scan_stitch.tcl)
-	$(ORFS) place
+	$(call stage,3,place)
 
 cts: place
-	$(ORFS) cts
+	$(call stage,4,cts)
 
 route: cts
-	$(ORFS) route
+	$(call stage,5,route)
 
 final: route
-	$(ORFS) finish
+	$(call stage,6,finish)
 
 # Setup repair on the placed database, for a timing preview only. The clock tree
 # starts from 3_place.odb, so the repair there follows the tree.
 place-repair: place
 	$(ORFS) TNS_END_PERCENT=5 place_repair_timing
 
-# worst paths of a finished stage, for example REPORT_STAGE=3_place
+# worst paths of a finished stage, for example REPORT_STAGE=3_place, and with
+# REPORT_SLACK=50 also those that pass by less than 50 ps
 REPORT_STAGE ?= 3_place
+REPORT_SLACK ?= 0
 
 timing:
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_timing REPORT_STAGE=$(REPORT_STAGE)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_timing REPORT_STAGE=$(REPORT_STAGE) REPORT_SLACK=$(REPORT_SLACK)
 
 # check_setup, check_placement and check_power_grid on the placed database
 ci-checks:

@@ -24,7 +24,9 @@ puts $channel [format "worst setup slack %.1f ps, total %.1f ps, worst hold slac
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # path families, worst first
-set ends [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+# REPORT_SLACK (ps) widens the report to endpoints that pass by less, once none fail.
+set limit [expr {[info exists ::env(REPORT_SLACK)] ? $::env(REPORT_SLACK) : 0}]
+set ends [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $limit]
 set families {}
 foreach end $ends {
   set start [get_property $end startpoint]
@@ -36,7 +38,8 @@ foreach end $ends {
   set entry [dict get $families $key]
   dict set families $key [lreplace $entry 1 1 [expr {[lindex $entry 1] + 1}]]
 }
-puts $channel "[llength $ends] failing endpoints in [dict size $families] start and end families\n"
+set counted [expr {$limit == 0 ? "failing endpoints" : "endpoints below $limit ps"}]
+puts $channel "[llength $ends] $counted in [dict size $families] start and end families\n"
 puts $channel [format "%9s %6s %6s  %s" "slack ps" ends levels "start family -> end family"]
 set rows {}
 dict for {key entry} $families {
@@ -56,7 +59,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts $channel [format "%9s  %s" "slack ps" "start family (its worst end family), each without the ones above"]
 for {set round 0} {$round < 12} {incr round} {
-  set worst [find_timing_paths -path_delay max -corner slow -from $allowed -group_path_count 1 -slack_max 0]
+  set worst [find_timing_paths -path_delay max -corner slow -from $allowed -group_path_count 1 -slack_max $limit]
   if {![llength $worst]} {
     break
   }

@@ -70,3 +70,11 @@ output_ns = [0.0, 0.375]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The floorplan check must catch a tag macro mirrored in the placed database.
+[[fault]]
+name = "flipped_tag_macro"
+build = "openroad -no_init -exit flow/flip_macro.tcl"
+command = "openroad -no_init -exit flow/check_floorplan.tcl"
+says = "FAIL macros"
+needs = ["build/flow/results/asap7/bauska/base/3_place.odb"]
