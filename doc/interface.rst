@@ -335,7 +335,7 @@ Outcomes of a read, by the number of wrong bits in the 553 coded columns:
 
 Errors in spare columns have no effect. A line whose codeword is corrected keeps its place in the order of its line: a later request to the line sees the corrected data. A line with wrong bits is never discarded.
 
-A corrected line takes longer than a clean one, by about 10 + 553/P cycles, where P is the number of positions that the Chien search tests a cycle (32). In the base revision the request pipeline stalls while a line is corrected, with ``req_ready`` low.
+A corrected line takes longer than a clean one, by about 10 + 553/P cycles, where P is the number of positions that the Chien search tests a cycle (16 in the base revision, so about 45 cycles). In the base revision the request pipeline stalls while a line is corrected, with ``req_ready`` low.
 
 Tags
 ----

@@ -35,30 +35,34 @@ The read return has its own short pipeline. Counting the edge at which beat 0 is
 Admission and req_ready
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In each lookup cycle one message is admitted, chosen in this order: a replay from the miss queue, a scrub request, then the message at the head of the request port. Nothing is admitted while any of these holds:
+In each lookup cycle one message is admitted, chosen in this order: the message at the head of the request port, a replay from the miss queue, then a scrub request. A message that has been taken from the ring therefore never waits behind a replay or scrub request that turned up after it. The scrub walker learns of its admission one cycle later, which keeps the weak-line table out of the admission logic, and a scrub flag set at the admission keeps the same request from being admitted twice. Nothing is admitted while any of these holds:
 
 * the core is in reset or in its init walk;
 * a correction is in progress, or a line with a nonzero syndrome reaches the last return stage in this cycle;
-* the command queue holds a command, or a corrected rewrite is ready to issue (its slot must stay free);
+* the lookup slot before this one admitted a WRITE;
+* the command queue holds two commands, or one command while the lookup slot before this one was used;
+* a corrected rewrite is ready to issue (its slot must stay free);
 * the response queue has no free place left for the message (scrub needs none).
+
+A WRITE miss with a dirty victim needs two eDRAM commands: the victim read in its own slot and then its write. The decision only learns this at stage 3, when the next message has already been admitted, so the lookup slot after every WRITE is kept empty and the queued write goes out in that slot's command cycle. The READs behind the WRITE keep their own command slots. A WRITE hit leaves the kept slot unused, which costs a stream of WRITEs nothing, because the next WRITE waits for the line register until the previous write has issued anyway. For example, with a WRITE admitted at edge 1, the slot at edge 3 is kept, the victim read is loaded into the command register at edge 4 and the write at edge 6, and a READ taken at edge 3 or 4 is admitted at edge 5 and has its command loaded at edge 8.
 
 A WRITE or FILL is also held until the line register is free and at least two read slots are free. Its beat 0 stays in the port register and its beat 1 in the skid register behind it, and both move into the line register at admission. The line register is therefore never held by a message from the port that has not been admitted. The read slots rule means that the one read that can be ahead of the write in the pipeline always gets its slot, so the write never waits behind it while holding the line register. Both rules keep the line register free for corrected rewrites, which may be what the waiting reads need. A replayed WRITE is loaded into the line register before its admission, so it gives the register up to a rewrite if one is waiting, and loads again later.
 
-``req_ready`` is a flop. Its next value is computed from the occupancy of the port and skid registers after the coming edge, and it is 1 only when the skid register will be empty. It also falls for one cycle after any beat with ``req_last``, so a READ is never caught in the skid register by the next READ. With READs offered on every edge this gives ready on every other edge and one READ every two cycles. ``req_ready`` is also held low while the core is in reset or in its init walk, during a correction stall, and while a replay, a scrub request or a queued command waits for a lookup slot, so that a READ taken from the ring is not kept waiting behind them.
+``req_ready`` is a flop. Its next value is computed from the occupancy of the port and skid registers after the coming edge, and it is 1 only when the skid register will be empty. It also falls for one cycle after any beat with ``req_last``, so a READ is never caught in the skid register by the next READ. With READs offered on every edge this gives ready on every other edge and one READ every two cycles. It stays low while a complete WRITE waits in the port and skid registers, which covers the cycle after the WRITE's admission, so no READ is taken for the kept slot. ``req_ready`` is also held low while the core is in reset or in its init walk, during a correction stall, while a replay, a scrub request or a corrected rewrite waits for a lookup slot, and while the command queue holds admission. A READ taken from the ring with none of these pending is then admitted in the first lookup cycle after it, and its command is loaded three edges later, so the eDRAM samples it 5 or 6 cycles after the READ was taken.
 
-The zero flag of the syndrome comes in eight registered copies. Each copy blocks admission for one group of enables: the tag macro enables and stage 1 gate, the port register, the line register, the miss queue, the scrub walker, the response queue reservation, the scrub flag and ``req_ready``.
+The zero flag of the syndrome comes in eight registered copies. Each copy blocks admission for one group of enables: the tag macro enables and stage 1 gate, the port register, the line register, the miss queue, the scrub walker, the response queue reservation, the scrub flag with the slot flags, and ``req_ready``.
 
 Tags and PLRU
 ~~~~~~~~~~~~~
 
 Set bits 9 to 8 select the bank b, whose macros 2b and 2b + 1 hold ways 0 to 3 and 4 to 7. Set bits 7 to 0 address the word, which holds way 4h + k of macro 2b + h in bits 31k + 30 to 31k. Bits 127 to 124 are written as 0. The PLRU macro word holds the four 7-bit fields of sets s, s + 256, s + 512 and s + 768, field f in bits 7f + 6 to 7f.
 
-Every decision that changes a tag entry or a PLRU field loads the update register with the whole set and the whole PLRU word. The update register keeps the 25 data bits of each entry, as a lookup would see them before correction, and marks the entry that carries an injected error. The check bits and the injected error are added on the way to the macros, so the decision cycle has no encoders in it. The update register is written to the two macros of the bank and to the PLRU macro in the next phase-0 cycle. Because decisions come at least two cycles apart, that write always lands before the register is loaded again, so the update register always holds the newest copy of the set and word that it names. A lookup takes the set from it whenever the set matches (the PLRU word when bits 7 to 0 match), at two points:
+Every decision that changes a tag entry or a PLRU field loads the update register with the whole set and the whole PLRU word. The update register keeps the 25 data bits of each entry, as a lookup would see them before correction, and marks the entry that carries an injected error. The check bits and the injected error are added on the way to the macros, so the decision cycle has no encoders in it. The code is linear and the stored data bits already carry the injected flips, so the injected entry is the encoding of its stored data bits with a fixed pattern XORed into the check bits: the mask's syndrome in bits 29 to 25 and the parity of all six syndrome bits in bit 30. That pattern comes from a register, so the mask never passes through an encoder on its way to the macros. The update register is written to the two macros of the bank and to the PLRU macro in the next phase-0 cycle. Because decisions come at least two cycles apart, that write always lands before the register is loaded again, so the update register always holds the newest copy of the set and word that it names. A lookup takes the set from it whenever the set matches (the PLRU word when bits 7 to 0 match), at two points:
 
 * at edge 2, in place of the macro output, for an update made two messages ahead, which the macro read missed;
 * at edge 3, in place of the stage 2 words, for the update of the message just ahead, which was loaded at the same edge as those words.
 
-The syndrome of every entry read from a macro is computed before stage 2. An entry taken from the update register needs no tree, because the syndrome of a codeword with an error pattern added is the syndrome of the pattern: it is zero for every entry but the injected one, whose syndrome is that of the injection mask. Whether a lookup takes the update register is decided from set compares made a cycle early, so the choice is a flop at both points. An entry with an injected error is therefore seen in the same way whether it comes from the macro or from the update register.
+The syndrome of every entry read from a macro is computed before stage 2. The bank's two macros are picked from the eight by a one-hot bank select that stage 1 registers in one copy for each way, so that each select flop drives the 31 bits of one entry. The west banks (0 and 1) and the east banks (2 and 3) stand at opposite ends of the block, so each side picks its own entry and has its own syndrome trees next to its macros. The side that is not selected reads as zero, whose syndrome is zero, and the two sides are simply ORed on the way to stage 2. Only the entries and their syndromes then cross the block, and not the inputs of the trees. The choice of the update register at stages 2 and 3 is made the same way, with a copy of its selects for each way. All these copies are marked keep, because synthesis would otherwise merge them into one. An entry taken from the update register needs no tree, because the syndrome of a codeword with an error pattern added is the syndrome of the pattern: it is zero for every entry but the injected one, whose syndrome is that of the injection mask. Whether a lookup takes the update register is decided from set compares made a cycle early, so the choice is a flop at both points. An entry with an injected error is therefore seen in the same way whether it comes from the macro or from the update register.
 
 A tag entry is bits 24 to 0 of data (tag in 21 to 0, state in 24 to 22), five Hamming check bits in 29 to 25 and an overall parity bit in 30. Data bit j sits at Hamming position 3, 5, 6, 7, 9, 10, ... (the numbers from 3 to 30 that are not powers of two, in order), and check bit i is the XOR of the data bits whose position has bit i set:
 
@@ -161,7 +165,7 @@ The command register is loaded at every edge that starts a phase-1 cycle. The ca
 #. the decided command, when nothing is queued and it can issue;
 #. a corrected rewrite whose line register is loaded and encoded.
 
-A read can issue only when a read slot is free (a victim read already holds its writeback slot), and a write only when the line register holds its encoded line. A decided command that cannot issue, and the write of a WRITE miss with a dirty victim, go into the command queue of four entries. Admission stops while the queue holds anything, so at most the two messages already in stages 1 to 3 add to it. A queued command may pass an older one that waits, but never one to the same line index, so a write is not held up by a read to another line that waits for a slot.
+A read can issue only when a read slot is free (a victim read already holds its writeback slot), and a write only when the line register holds its encoded line. A decided command that cannot issue, and the write of a WRITE miss with a dirty victim, go into the command queue of four entries. The write behind a victim read goes out at the next command edge, in the slot kept empty after its WRITE. Admission stops while the queue holds two commands, or one command while the previous lookup slot was used, because a queued command goes first and would push the decided command of every later slot back by one. After that check only the two messages in stages 1 to 3 can add to the queue, at most two commands each, so four entries are enough. A queued command may pass an older one that waits, but never one to the same line index, so a write is not held up by a read to another line that waits for a slot.
 
 A write's beat 0 is registered with the command and beat 1 at the next edge. The encoder runs on the line register in the cycle after it is loaded, and the check bits are registered, so a WRITE admitted at edge 0 has its check bits at edge 2, two edges before its command.
 
@@ -175,7 +179,9 @@ Each read command pushes its slot into a FIFO of reads in flight, and beat 0 of 
 * any other line lands in its slot, beat 0 in this cycle and beat 1 in the next, and a clean demand line or victim that landed can still go out from the late stage in the next cycle (one cycle later than straight out, still within the read-to-response bound) if its response has reached the head by then;
 * a nonzero syndrome is pushed with the slot number into the correction queue.
 
-The correction queue has 16 entries, one for each slot a read can land in, and is served in order by ``bch_corrector``. A result is patched into the slot: each word is read, the data positions (position p is line bit p - 41) are flipped, and the word is written back. The slot then holds the corrected data, and both the response and the rewrite read it from there. An uncorrectable line is left as read and marked for ``rsp_err``. The counters are pulsed when the result is taken.
+The zero flag is the one result that beat 1's syndrome tree must deliver in the cycle after beat 1 is sampled. Beat 0's partial syndrome and beat 1's check columns are ready early, so their XOR is formed first and compared with beat 1's data sum, bit by bit. Only one XNOR and a 41-input AND tree then follow the data tree.
+
+The correction queue has 16 entries, one for each slot a read can land in, and is served in order by ``bch_corrector``. A result is patched into the slot: each word is read, the data positions (position p is line bit p - 41) are flipped, and the word is written back. The positions that fall in a word are decoded into registers in the cycle before its write, which works on the same word, so the write data is the macro output XORed with a mask that comes from flops. The slot then holds the corrected data, and both the response and the rewrite read it from there. An uncorrectable line is left as read and marked for ``rsp_err``. The counters are pulsed when the result is taken.
 
 A corrected line is rewritten unless a write to its line index has been issued since its read. Every write command compares its index with all busy slots and marks the matching ones superseded. The rewrite loads the line register from the slot, encodes it, and issues in a slot that no request uses. If the line was superseded meanwhile, it is dropped instead.
 
@@ -215,4 +221,4 @@ Demand reads are issued in decision order, so their lines return in the order of
 
 When the head's line is being corrected, its RDATA is set aside in the slot and the head moves on. A set-aside line is sent as soon as its patch is done, ahead of the head. The head waits while a set-aside line with the head's line address has not left, so responses to one line keep their order, and a clean line of another address overtakes the corrected one. A WB is never set aside. A head whose WB line is being corrected waits for it, which keeps the WB ahead of the MISS or WACK of its request and of any later MISS for its line. A WB is held only by the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. Both carry data read from the eDRAM in request order, so neither requester sees the other's effect.
 
-The output queue has three entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries. A message starts only when the queue, counting the beats already scheduled, has room for all its beats without any leaving, so no beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.
+The output queue has three entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries. An entry that loads takes the beat behind it when that beat is there and the new beat otherwise, which the occupancy alone decides, so ``rsp_ready`` reaches the clock gates of the entries and not their 256-bit multiplexers. The opcode, error and last flags of the entries are reset, as is the write flag of the command register, so that every control port is known from reset on, while the data fields are not. A message starts only when the queue, counting the beats already scheduled, has room for all its beats without any leaving, so no beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.

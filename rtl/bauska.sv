@@ -1,6 +1,8 @@
 // Bauska-LLC eDRAM last-level-cache slice controller
-module bauska #(
-  parameter int CHIEN_POSITIONS = 32
+module bauska
+  import bauska_pkg::*;
+#(
+  parameter int CHIEN_POSITIONS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -61,12 +63,6 @@ module bauska #(
 `else
   localparam bit FINAL_REVISION = 1'b0;
 `endif
-
-  localparam logic [1:0] KIND_READ = 2'd0;
-  localparam logic [1:0] KIND_WRITE = 2'd1;
-  localparam logic [1:0] KIND_SCRUB = 2'd3;
-
-  localparam logic [1:0] PURPOSE_SCRUB = 2'd1;
 
   // The chains are stitched after synthesis, which connects these outputs.
   assign scan_out = 16'd0;
@@ -251,6 +247,7 @@ module bauska #(
   logic              rewrite_issue;
   logic              rewrite_drop;
   logic              backlog;
+  logic              backlog_deep;
   logic              return_head_valid;
   logic [3:0]        return_head_slot;
   logic              return_pop;
@@ -330,13 +327,16 @@ module bauska #(
   logic [2:0]        scrub_result_errors;
   logic              scrub_result_read;
 
-  // Admission: one message a lookup cycle, replays first, then scrub, then
-  // the request port. A line with errors stops admission in the cycle after
-  // its zero flag is registered. Each copy of the flag gates its own group of
-  // enables, so no single flag drives them all. req_ready also falls while a
-  // replay, a scrub request or a queued command waits for a slot, so that a
-  // READ taken from the ring is not kept waiting behind them.
+  // Admission: one message a lookup cycle. A message already taken from the
+  // ring goes first, then a replay, then scrub, and req_ready stays low while
+  // a replay or scrub waits, so the port empties and they get the next slot.
+  // A line with errors stops admission in the cycle after its zero flag is
+  // registered. Each copy of the flag gates its own group of enables, so no
+  // single flag drives them all.
   logic       scrub_busy;
+  logic       slot_used;
+  logic       slot_kept;
+  logic       queue_hold;
   logic       lookup_open;
   logic       replay_eligible;
   logic       scrub_eligible;
@@ -347,13 +347,18 @@ module bauska #(
   logic [7:0] errored_line;
   logic [6:0] admit;
 
-  assign lookup_open = init_done && edram_cmd_phase && !backlog && !rewrite_ready && !correction_busy;
+  // The lookup slot after a WRITE is kept empty, so that a second eDRAM
+  // command (the write behind a dirty victim's read) issues in it instead of
+  // delaying the commands of the READs behind. One queued command that will
+  // go out in an empty slot just before does not hold admission.
+  assign queue_hold = backlog_deep || (backlog && slot_used);
+  assign lookup_open = init_done && edram_cmd_phase && !queue_hold && !slot_kept && !rewrite_ready && !correction_busy;
   assign replay_eligible = replay_valid && (!replay_write || (replay_loaded && read_free_two)) && response_room;
   assign scrub_eligible = scrub_valid && !scrub_busy;
   assign port_eligible = message_valid && response_room && ((message_opcode == KIND_READ) || (port_line_free && read_free_two));
-  assign choose_replay = replay_eligible;
-  assign choose_scrub = !replay_eligible && scrub_eligible;
-  assign choose_port = !replay_eligible && !scrub_eligible && port_eligible;
+  assign choose_port = port_eligible;
+  assign choose_replay = !port_eligible && replay_eligible;
+  assign choose_scrub = !port_eligible && !replay_eligible && scrub_eligible;
 
   always_comb begin
     for (int k = 0; k < 8; k++)
@@ -387,13 +392,24 @@ module bauska #(
     end
   end
 
+  // Slot use, for the next admission
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_used <= 1'b0;
+      slot_kept <= 1'b0;
+    end else if (edram_cmd_phase) begin
+      slot_used <= admit[6];
+      slot_kept <= admit[6] && (admit_kind == KIND_WRITE);
+    end
+  end
+
   // Request port
   request_port port (
     .clk            (clk),
     .reset          (reset),
     .reset_request  (reset_request),
     .scan_en        (scan_en),
-    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !backlog && !rewrite_ready && !replay_valid && !scrub_eligible),
+    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_ready && !replay_valid && !scrub_eligible),
     .req_valid      (req_valid),
     .req_opcode     (req_opcode),
     .req_id         (req_id),
@@ -551,18 +567,24 @@ module bauska #(
     .rewrite_issue      (rewrite_issue),
     .rewrite_drop       (rewrite_drop),
     .backlog            (backlog),
+    .backlog_deep       (backlog_deep),
     .return_head_valid  (return_head_valid),
     .return_head_slot   (return_head_slot),
     .return_pop         (return_pop)
   );
 
-  // Write path
+  // Write path. Expressions with package constants are kept out of port
+  // connections, which Icarus evaluates as unknown in the four-state check.
+  logic port_line_admit;
+
+  assign port_line_admit = admit[2] && choose_port && (message_opcode != KIND_READ);
+
   write_path writer (
     .clk                    (clk),
     .reset                  (reset),
     .scan_en                (scan_en),
     .port_line_free         (port_line_free),
-    .port_admit             (admit[2] && choose_port && (message_opcode != KIND_READ)),
+    .port_admit             (port_line_admit),
     .port_low               (message_low),
     .port_high              (message_high),
     .replay_valid           (replay_valid),
@@ -759,6 +781,10 @@ module bauska #(
   assign uncorrectable_index = slot_index[result_slot];
 
   // Response port
+  logic response_decided;
+
+  assign response_decided = decision_valid && (decision_kind != KIND_SCRUB);
+
   response_port responses (
     .clk                (clk),
     .reset              (reset),
@@ -773,7 +799,7 @@ module bauska #(
     .rsp_last           (rsp_last),
     .rsp_ready          (rsp_ready),
     .reserve            (admit[5] && !choose_scrub),
-    .decision_done      (decision_valid && (decision_kind != KIND_SCRUB)),
+    .decision_done      (response_decided),
     .room               (response_room),
     .push               (response_valid),
     .push_kind          (response_kind),
@@ -823,7 +849,18 @@ module bauska #(
   logic        scrub_returned_clean;
   logic        scrub_patched;
 
-  assign scrub_ready = admit[4] && choose_scrub;
+  // The walker sees the admission a cycle late, which keeps its table out of
+  // the admission path. scrub_busy is set at once, so nothing is issued twice.
+  logic scrub_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      scrub_taken <= 1'b0;
+    else
+      scrub_taken <= admit[4] && choose_scrub;
+  end
+
+  assign scrub_ready = scrub_taken;
   assign scrub_returned_clean = returned && returned_clean && (line_purpose == PURPOSE_SCRUB);
   assign scrub_patched = patch_done && (slot_purpose[patch_slot] == PURPOSE_SCRUB);
 

@@ -29,6 +29,31 @@ package bauska_pkg;
   localparam logic [2:0] STATE_DIRTY = 3'd3;
   localparam logic [2:0] STATE_PENDING = 3'd4;
 
+  // message kinds in the tag pipeline, a request opcode or scrub
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_FILL = 2'd2;
+  localparam logic [1:0] KIND_SCRUB = 2'd3;
+
+  // response queue entries
+  localparam logic [2:0] RESPONSE_RDATA_READ = 3'd1;
+  localparam logic [2:0] RESPONSE_RDATA_FILL = 3'd2;
+  localparam logic [2:0] RESPONSE_RDATA_ZERO = 3'd3;
+  localparam logic [2:0] RESPONSE_MISS = 3'd4;
+  localparam logic [2:0] RESPONSE_RETRY = 3'd5;
+  localparam logic [2:0] RESPONSE_WACK = 3'd6;
+
+  // return slot purposes
+  localparam logic [1:0] PURPOSE_DEMAND = 2'd0;
+  localparam logic [1:0] PURPOSE_SCRUB = 2'd1;
+  localparam logic [1:0] PURPOSE_VICTIM = 2'd2;
+
+  // return slot data states
+  localparam logic [1:0] SLOT_WAIT = 2'd0;
+  localparam logic [1:0] SLOT_CLEAN = 2'd1;
+  localparam logic [1:0] SLOT_CORRECTING = 2'd2;
+  localparam logic [1:0] SLOT_PATCHED = 2'd3;
+
   // Column of data bit i (0 to 255) of a beat. A group of 35 columns holds
   // 32 data bits with a slot after data bits 10 and 21 and at its end.
   function automatic int data_column(int i);

@@ -4,7 +4,9 @@
 // queues behind the older ones (a WRITE's data write after its victim read,
 // or a read that waits for a read slot). Corrected rewrites take slots that
 // no request uses.
-module edram_scheduler (
+module edram_scheduler
+  import bauska_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   input  logic        reset_request,
@@ -45,15 +47,13 @@ module edram_scheduler (
   output logic        rewrite_issue,
   output logic        rewrite_drop,
   output logic        backlog,
+  output logic        backlog_deep,
 
   // reads in flight, in issue order
   output logic        return_head_valid,
   output logic [3:0]  return_head_slot,
   input  logic        return_pop
 );
-
-  localparam logic [1:0] PURPOSE_DEMAND = 2'd0;
-  localparam logic [1:0] PURPOSE_VICTIM = 2'd2;
 
   // Phase: 0 in reset, 1 in the first cycle after it, then toggling
   logic slot_edge;
@@ -88,6 +88,7 @@ module edram_scheduler (
   assign decided = {command_write, command_index, command_purpose, command_wb_slot, command_id, command_line};
   assign decided_second = {1'b1, command_index, PURPOSE_DEMAND, 3'd0, command_id, command_line};
   assign backlog = |queue_valid;
+  assign backlog_deep = queue_valid[1];
 
   function automatic logic issuable(command_t command, logic read_free, logic line_loaded);
     if (command.write)
@@ -220,8 +221,16 @@ module edram_scheduler (
     .gated_clk   (command_clock)
   );
 
+  // The write flag is reset, so that the port is known before the first
+  // command. The address is not.
+  always_ff @(posedge clk) begin
+    if (reset_request || reset)
+      edram_cmd_write <= 1'b0;
+    else if (issue)
+      edram_cmd_write <= issue_rewrite || issued.write;
+  end
+
   always_ff @(posedge command_clock) begin
-    edram_cmd_write <= issue_rewrite || issued.write;
     edram_cmd_addr <= issue_rewrite ? rewrite_index : issued.index;
   end
 

@@ -70,17 +70,31 @@ module line_buffer (
   assign patch_start = patch_request && !patch_active;
   assign patch_grant = patch_active && !land_valid && !(patch_write && line_present) && !readout_second && (patch_high || (!readout_start && !copy_request && !load_request));
 
-  // Patch data
-  logic [255:0] data_flip;
-  logic [23:0]  slot_flip;
+  // Patch positions, registered a cycle ahead for the beat of the coming
+  // write. The step before each write works on the same word, so the beat
+  // is already right, and the write data then decodes from flops.
+  logic [3:0]      flip_hit;
+  logic [3:0][7:0] flip_bit;
+  logic [255:0]    data_flip;
 
-  flip_mask patch_mask (
-    .beat           (patch_step[1]),
-    .position_valid (patch_position_valid),
-    .position       (patch_position),
-    .data_flip      (data_flip),
-    .slot_flip      (slot_flip)
-  );
+  for (genvar k = 0; k < 4; k++) begin : flip_positions
+    logic [9:0] offset;
+
+    assign offset = patch_position[k] - 10'd41;
+
+    always_ff @(posedge clk) begin
+      flip_hit[k] <= patch_position_valid[k] && (patch_position[k] >= 10'd41) && (offset[8] == patch_step[1]);
+      flip_bit[k] <= offset[7:0];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      data_flip[i] = 1'b0;
+      for (int k = 0; k < 4; k++)
+        data_flip[i] = data_flip[i] || (flip_hit[k] && (flip_bit[k] == 8'(i)));
+    end
+  end
 
   // Port
   logic         enable;

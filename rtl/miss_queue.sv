@@ -3,7 +3,9 @@
 // headed by the pending miss. A FILL's install makes the first waiter ready,
 // and each replay's decision makes the next one ready, so a line's requests
 // are replayed in order. Every lookup compares its line with all entries.
-module miss_queue (
+module miss_queue
+  import bauska_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -240,7 +242,7 @@ module miss_queue (
     );
 
     always_ff @(posedge entry_clock) begin
-      write <= (decision_kind == 2'd1);
+      write <= (decision_kind == KIND_WRITE);
       id <= decision_id;
       line <= decision_line;
       target_way <= way;

@@ -55,8 +55,6 @@ module read_return
   output logic [40:0]  syndrome
 );
 
-  localparam logic [1:0] PURPOSE_SCRUB = 2'd1;
-
   // Port registers
   logic         port_valid;
   logic [279:0] port_data;

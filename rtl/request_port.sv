@@ -5,7 +5,9 @@
 // req_ready is a flop computed a cycle ahead from the occupancy after the
 // coming edge, and it also falls for one cycle after every last beat,
 // because the pipeline takes at most one message every two cycles.
-module request_port (
+module request_port
+  import bauska_pkg::*;
+(
   input  logic         clk,
   input  logic         reset,
   input  logic         reset_request,
@@ -30,10 +32,6 @@ module request_port (
   input  logic         admit
 );
 
-  localparam logic [1:0] OPCODE_READ = 2'd0;
-  localparam logic [1:0] OPCODE_WRITE = 2'd1;
-  localparam logic [1:0] OPCODE_FILL = 2'd2;
-
   logic         head_valid;
   logic [1:0]   head_opcode;
   logic [7:0]   head_id;
@@ -52,8 +50,8 @@ module request_port (
   logic pop_head;
   logic pop_both;
 
-  assign two_beat = (head_opcode == OPCODE_WRITE) || (head_opcode == OPCODE_FILL);
-  assign message_valid = head_valid && ((head_opcode == OPCODE_READ) || (two_beat && !head_last && skid_valid && skid_last));
+  assign two_beat = (head_opcode == REQ_WRITE) || (head_opcode == REQ_FILL);
+  assign message_valid = head_valid && ((head_opcode == REQ_READ) || (two_beat && !head_last && skid_valid && skid_last));
   assign drop = head_valid && ((head_opcode == 2'd3) || (two_beat && head_last));
   assign pop_head = drop || (message_valid && admit && !two_beat);
   assign pop_both = message_valid && admit && two_beat;
@@ -93,12 +91,18 @@ module request_port (
     end
   end
 
-  // Ready, a cycle ahead
+  // Ready, a cycle ahead. It also stays low in the cycle after a WRITE is
+  // admitted, because the next lookup slot is kept for its possible second
+  // eDRAM command and a READ taken then would miss its command bound.
+  logic write_waiting;
+
+  assign write_waiting = message_valid && (head_opcode == REQ_WRITE);
+
   always_ff @(posedge clk) begin
     if (reset_request || reset)
       req_ready <= 1'b0;
     else
-      req_ready <= accept_enable && !skid_valid_next && !(accept && req_last);
+      req_ready <= accept_enable && !skid_valid_next && !(accept && req_last) && !write_waiting;
   end
 
   // Skid register

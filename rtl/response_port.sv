@@ -5,7 +5,9 @@
 // later response to the same line waits until it has left. Beats enter a
 // three-deep output queue headed by the rsp_* register, and a message starts
 // only when the queue has room for all of its beats.
-module response_port (
+module response_port
+  import bauska_pkg::*;
+(
   input  logic              clk,
   input  logic              reset,
   input  logic              reset_request,
@@ -77,23 +79,6 @@ module response_port (
   output logic              fill_done,
   output logic [3:0]        fill_entry
 );
-
-  localparam logic [2:0] RESPONSE_RDATA_READ = 3'd1;
-  localparam logic [2:0] RESPONSE_RDATA_FILL = 3'd2;
-  localparam logic [2:0] RESPONSE_RDATA_ZERO = 3'd3;
-  localparam logic [2:0] RESPONSE_MISS = 3'd4;
-  localparam logic [2:0] RESPONSE_RETRY = 3'd5;
-  localparam logic [2:0] RESPONSE_WACK = 3'd6;
-
-  localparam logic [2:0] OPCODE_RDATA = 3'd0;
-  localparam logic [2:0] OPCODE_MISS = 3'd1;
-  localparam logic [2:0] OPCODE_WB = 3'd2;
-  localparam logic [2:0] OPCODE_RETRY = 3'd3;
-  localparam logic [2:0] OPCODE_WACK = 3'd4;
-
-  localparam logic [1:0] DATA_CLEAN = 2'd1;
-  localparam logic [1:0] DATA_CORRECTING = 2'd2;
-  localparam logic [1:0] DATA_PATCHED = 2'd3;
 
   localparam logic [2:0] SOURCE_RETURN = 3'd0;
   localparam logic [2:0] SOURCE_BUFFER = 3'd1;
@@ -245,7 +230,7 @@ module response_port (
     corrected_found = 1'b0;
     corrected_first = 4'd8;
     for (int r = 15; r >= 8; r--) begin
-      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_state[r] == DATA_PATCHED)) begin
+      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_state[r] == SLOT_PATCHED)) begin
         corrected_found = 1'b1;
         corrected_first = 4'(r);
       end
@@ -381,10 +366,10 @@ module response_port (
   assign take_bypass = ready && info_line_data && clean_head_line && two_now;
   assign take_late = ready && !take_bypass && info_line_data && info_late && late_valid && late_first && two_now;
   assign take_corrected = !hold && !take_bypass && !take_late && info_corrected && readout_ok;
-  assign take_head_readout = ready && !take_bypass && !take_late && !take_corrected && info_line_data && ((info_state == DATA_CLEAN) || (info_state == DATA_PATCHED)) && readout_ok;
+  assign take_head_readout = ready && !take_bypass && !take_late && !take_corrected && info_line_data && ((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && readout_ok;
   // A line of the head that arrives with errors is set aside at once, so the
   // clean line behind it finds its own RDATA at the head two cycles later.
-  assign take_defer = ready && !take_bypass && !take_late && !info_wb_part && info_line_data && ((info_state == DATA_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving));
+  assign take_defer = ready && !take_bypass && !take_late && !info_wb_part && info_line_data && ((info_state == SLOT_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving));
   assign take_one_beat = ready && !take_late && !take_corrected && !info_wb_part && one_beat && !beat_next.valid && (committed <= 3'd2);
   assign take_zero = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_ZERO) && two_now;
   assign take_fill = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_FILL) && two_now;
@@ -427,22 +412,22 @@ module response_port (
     header.id = head.id;
     header.line = head.line;
     if (take_corrected) begin
-      header.opcode = OPCODE_RDATA;
+      header.opcode = RSP_RDATA;
       header.id = slot_id[info_corrected_slot];
       header.line = slot_line[info_corrected_slot];
       header.err = slot_err[info_corrected_slot];
       header.source = SOURCE_BUFFER;
     end else if (info_wb_part) begin
-      header.opcode = OPCODE_WB;
+      header.opcode = RSP_WB;
       header.line = slot_line[info_slot];
       header.err = slot_err[info_slot];
       header.source = take_bypass ? SOURCE_RETURN : take_late ? SOURCE_LATE : SOURCE_BUFFER;
     end else begin
       case (head.kind)
-        RESPONSE_MISS: header.opcode = OPCODE_MISS;
-        RESPONSE_RETRY: header.opcode = OPCODE_RETRY;
-        RESPONSE_WACK: header.opcode = OPCODE_WACK;
-        default: header.opcode = OPCODE_RDATA;
+        RESPONSE_MISS: header.opcode = RSP_MISS;
+        RESPONSE_RETRY: header.opcode = RSP_RETRY;
+        RESPONSE_WACK: header.opcode = RSP_WACK;
+        default: header.opcode = RSP_RDATA;
       endcase
       header.err = (head.kind == RESPONSE_RDATA_READ) ? slot_err[info_slot] : head.err;
       header.last = one_beat;
@@ -555,42 +540,66 @@ module response_port (
     end
   end
 
+  // The opcode, error and last flags are reset, so that the ports driven
+  // from entry 0 are known from reset on. The data fields are not.
   for (genvar k = 0; k < 3; k++) begin : entries
     logic entry_clock;
 
     clock_gate entry_gate (
       .clk         (clk),
-      .enable      (entry_load[k]),
+      .enable      (entry_load[k] || reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
+    // The source of an entry that loads follows from the occupancy alone:
+    // the beat behind it when that one is there, else the new beat. rsp_ready
+    // then only reaches the clock gates, not the wide data multiplexers.
     if (k < 2) begin : shifted
       always_ff @(posedge entry_clock) begin
-        if (kept == 2'(k)) begin
+        if (reset) begin
+          entry_opcode[k] <= 3'd0;
+          entry_err[k] <= 1'b0;
+          entry_last[k] <= 1'b0;
+        end else if (occupancy <= 2'(k + 1)) begin
           entry_opcode[k] <= insert.opcode;
-          entry_id[k] <= insert.id;
-          entry_line[k] <= insert.line;
-          entry_data[k] <= insert_data;
           entry_err[k] <= insert.err;
           entry_last[k] <= insert.last;
         end else begin
           entry_opcode[k] <= entry_opcode[k + 1];
-          entry_id[k] <= entry_id[k + 1];
-          entry_line[k] <= entry_line[k + 1];
-          entry_data[k] <= entry_data[k + 1];
           entry_err[k] <= entry_err[k + 1];
           entry_last[k] <= entry_last[k + 1];
         end
       end
+
+      always_ff @(posedge entry_clock) begin
+        if (occupancy <= 2'(k + 1)) begin
+          entry_id[k] <= insert.id;
+          entry_line[k] <= insert.line;
+          entry_data[k] <= insert_data;
+        end else begin
+          entry_id[k] <= entry_id[k + 1];
+          entry_line[k] <= entry_line[k + 1];
+          entry_data[k] <= entry_data[k + 1];
+        end
+      end
     end else begin : tail
       always_ff @(posedge entry_clock) begin
-        entry_opcode[k] <= insert.opcode;
+        if (reset) begin
+          entry_opcode[k] <= 3'd0;
+          entry_err[k] <= 1'b0;
+          entry_last[k] <= 1'b0;
+        end else begin
+          entry_opcode[k] <= insert.opcode;
+          entry_err[k] <= insert.err;
+          entry_last[k] <= insert.last;
+        end
+      end
+
+      always_ff @(posedge entry_clock) begin
         entry_id[k] <= insert.id;
         entry_line[k] <= insert.line;
         entry_data[k] <= insert_data;
-        entry_err[k] <= insert.err;
-        entry_last[k] <= insert.last;
       end
     end
   end

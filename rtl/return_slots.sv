@@ -2,7 +2,9 @@
 // 7 and read slots 8 to 15 (buffer slots 16 to 31). A slot is taken when its
 // read is issued, or for a victim when the miss is decided, and is given up
 // once its response has left and any corrected rewrite is issued or dropped.
-module return_slots (
+module return_slots
+  import bauska_pkg::*;
+(
   input  logic              clk,
   input  logic              reset,
   input  logic              scan_en,
@@ -70,14 +72,6 @@ module return_slots (
   output logic [3:0]        rewrite_slot
 );
 
-  localparam logic [1:0] DATA_WAIT = 2'd0;
-  localparam logic [1:0] DATA_CLEAN = 2'd1;
-  localparam logic [1:0] DATA_CORRECTING = 2'd2;
-  localparam logic [1:0] DATA_PATCHED = 2'd3;
-
-  localparam logic [1:0] PURPOSE_SCRUB = 2'd1;
-  localparam logic [1:0] PURPOSE_VICTIM = 2'd2;
-
   logic [15:0] allocate;
 
   always_comb begin
@@ -114,7 +108,7 @@ module return_slots (
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
-      release_slot[r] = slot_busy[r] && ((slot_state[r] == DATA_CLEAN) || (slot_state[r] == DATA_PATCHED)) && ((slot_purpose[r] == PURPOSE_SCRUB) || slot_response_done[r]) && !(need_rewrite[r] && !slot_superseded[r]) && !rewrite_busy[r];
+      release_slot[r] = slot_busy[r] && ((slot_state[r] == SLOT_CLEAN) || (slot_state[r] == SLOT_PATCHED)) && ((slot_purpose[r] == PURPOSE_SCRUB) || slot_response_done[r]) && !(need_rewrite[r] && !slot_superseded[r]) && !rewrite_busy[r];
     end
   end
 
@@ -140,7 +134,7 @@ module return_slots (
       for (int r = 0; r < 16; r++) begin
         if (allocate[r]) begin
           slot_busy[r] <= 1'b1;
-          slot_state[r] <= DATA_WAIT;
+          slot_state[r] <= SLOT_WAIT;
           slot_err[r] <= 1'b0;
           slot_deferred[r] <= 1'b0;
           slot_response_done[r] <= 1'b0;
@@ -152,7 +146,7 @@ module return_slots (
 
       // A line that goes straight to the response register is done with its slot.
       if (returned) begin
-        slot_state[returned_slot] <= returned_clean ? DATA_CLEAN : DATA_CORRECTING;
+        slot_state[returned_slot] <= returned_clean ? SLOT_CLEAN : SLOT_CORRECTING;
         if (returned_bypass) begin
           slot_response_done[returned_slot] <= 1'b1;
           slot_busy[returned_slot] <= 1'b0;
@@ -160,7 +154,7 @@ module return_slots (
       end
 
       if (patched) begin
-        slot_state[patched_slot] <= DATA_PATCHED;
+        slot_state[patched_slot] <= SLOT_PATCHED;
         slot_err[patched_slot] <= patched_uncorrectable;
         need_rewrite[patched_slot] <= patched_rewrite;
       end
@@ -192,29 +186,31 @@ module return_slots (
       .gated_clk   (content_clock)
     );
 
+    // The set bits of the index are those of the line, so only the way is kept.
     logic [1:0]  purpose;
-    logic [12:0] index;
+    logic [2:0]  way;
     logic [31:0] line;
     logic [7:0]  id;
 
     if (r < 8) begin : victim
+      assign purpose = PURPOSE_VICTIM;
+
       always_ff @(posedge content_clock) begin
-        purpose <= PURPOSE_VICTIM;
-        index <= victim_index;
+        way <= victim_index[12:10];
         line <= victim_line;
         id <= victim_id;
       end
     end else begin : read
       always_ff @(posedge content_clock) begin
         purpose <= read_purpose;
-        index <= read_index;
+        way <= read_index[12:10];
         line <= read_line;
         id <= read_id;
       end
     end
 
     assign slot_purpose[r] = purpose;
-    assign slot_index[r] = index;
+    assign slot_index[r] = {way, line[9:0]};
     assign slot_line[r] = line;
     assign slot_id[r] = id;
   end
@@ -270,7 +266,7 @@ module return_slots (
     rewrite_valid = 1'b0;
     rewrite_slot = 4'd0;
     for (int r = 15; r >= 0; r--) begin
-      if (slot_busy[r] && (slot_state[r] == DATA_PATCHED) && need_rewrite[r] && !slot_superseded[r] && !rewrite_busy[r]) begin
+      if (slot_busy[r] && (slot_state[r] == SLOT_PATCHED) && need_rewrite[r] && !slot_superseded[r] && !rewrite_busy[r]) begin
         rewrite_valid = 1'b1;
         rewrite_slot = 4'(r);
       end

@@ -69,8 +69,13 @@ module syndrome_unit
     end
   end
 
-  // partial and full syndromes
-  assign full = partial ^ data_sum ^ second_slot_sum;
+  // Partial and full syndromes. The zero test compares beat 1's data sum
+  // with the early terms, so the late tree output meets one XNOR and the
+  // AND tree, and no XOR with the partial sum in between.
+  logic [CHECK_BITS-1:0] early_sum;
+
+  assign early_sum = partial ^ second_slot_sum;
+  assign full = early_sum ^ data_sum;
 
   always_ff @(posedge clk) begin
     if (beat_valid && !second_beat)
@@ -81,16 +86,17 @@ module syndrome_unit
 
   // Eight copies of the zero flag, each driving a share of the stall enables.
   // They read 1 in every cycle without a new syndrome, so a stall needs no
-  // qualification by syndrome_valid. Synthesis merges equal registers, so the
-  // flow must keep the drivers of these wires.
+  // qualification by syndrome_valid. Synthesis merges equal registers unless
+  // the flop process itself is marked keep (a mark on the wire is not enough).
   for (genvar copy = 0; copy < 8; copy++) begin : zero_flag
-    (* keep *) logic zero;
+    logic zero;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (reset)
         zero <= 1'b1;
       else
-        zero <= full == '0 || !(beat_valid && second_beat);
+        zero <= (data_sum == early_sum) || !(beat_valid && second_beat);
     end
 
     assign syndrome_zero[copy] = zero;

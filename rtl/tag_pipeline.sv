@@ -4,7 +4,9 @@
 // edge 1, its words registered at edge 2, and SEC-DED, way compare and the
 // miss-queue compare registered at edge 3. The decision is made in the cycle
 // after edge 3, so the command register can be loaded at edge 4.
-module tag_pipeline (
+module tag_pipeline
+  import bauska_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -88,27 +90,6 @@ module tag_pipeline (
   output logic        count_tag_uncorrectable
 );
 
-  localparam logic [1:0] KIND_READ = 2'd0;
-  localparam logic [1:0] KIND_WRITE = 2'd1;
-  localparam logic [1:0] KIND_FILL = 2'd2;
-  localparam logic [1:0] KIND_SCRUB = 2'd3;
-
-  localparam logic [2:0] STATE_INVALID = 3'd0;
-  localparam logic [2:0] STATE_CLEAN = 3'd1;
-  localparam logic [2:0] STATE_DIRTY = 3'd3;
-  localparam logic [2:0] STATE_PENDING = 3'd4;
-
-  localparam logic [2:0] RESPONSE_RDATA_READ = 3'd1;
-  localparam logic [2:0] RESPONSE_RDATA_FILL = 3'd2;
-  localparam logic [2:0] RESPONSE_RDATA_ZERO = 3'd3;
-  localparam logic [2:0] RESPONSE_MISS = 3'd4;
-  localparam logic [2:0] RESPONSE_RETRY = 3'd5;
-  localparam logic [2:0] RESPONSE_WACK = 3'd6;
-
-  localparam logic [1:0] PURPOSE_DEMAND = 2'd0;
-  localparam logic [1:0] PURPOSE_SCRUB = 2'd1;
-  localparam logic [1:0] PURPOSE_VICTIM = 2'd2;
-
   // Message being decided, seen by the stage 3 bypass of the next one
   logic               stage3_valid;
   logic [31:0]        stage3_line;
@@ -116,10 +97,10 @@ module tag_pipeline (
   // Update register
   logic               update_valid;
   logic               update_loaded;
+  logic [7:0]         update_loaded_copy;
   logic [9:0]         update_set;
   logic [7:0][24:0]   update_data;
   logic [7:0]         update_inject;
-  logic [30:0]        update_inject_mask;
   logic [5:0]         update_inject_syndrome;
   logic [7:0][30:0]   update_entry;
   logic [27:0]        update_plru;
@@ -129,18 +110,23 @@ module tag_pipeline (
   // The update register holds the data bits of the entries as a lookup would
   // read them, an injected error included. The check bits are added on the
   // way to the macros, which keeps the encoders out of the decision cycle.
+  // The code is linear, so the injected entry is the encoding of its stored
+  // data bits with a fixed pattern on the check bits: the mask's syndrome in
+  // bits 29 to 25, and its parity over all six in bit 30. The mask then
+  // never passes through an encoder on the way to the macros.
+  logic [5:0] inject_check;
+
+  assign inject_check = {^update_inject_syndrome, update_inject_syndrome[4:0]};
+
   for (genvar w = 0; w < 8; w++) begin : update_encoders
-    logic [24:0] data;
     logic [30:0] encoded;
 
-    assign data = update_inject[w] ? update_data[w] ^ update_inject_mask[24:0] : update_data[w];
-
     secded_encode encoder (
-      .data  (data),
+      .data  (update_data[w]),
       .entry (encoded)
     );
 
-    assign update_entry[w] = update_inject[w] ? encoded ^ update_inject_mask : encoded;
+    assign update_entry[w] = update_inject[w] ? encoded ^ {inject_check, 25'd0} : encoded;
   end
 
   // Macros
@@ -183,8 +169,6 @@ module tag_pipeline (
   // Stage 1
   logic        stage1_valid;
   logic [1:0]  stage1_kind;
-  logic        stage1_set_new;
-  logic        stage1_set_old;
   logic        stage1_word_new;
   logic        stage1_word_old;
   logic        stage1_replay;
@@ -209,8 +193,6 @@ module tag_pipeline (
   );
 
   always_ff @(posedge stage1_clock) begin
-    stage1_set_new <= stage3_valid && (stage3_line[9:0] == admit_line[9:0]);
-    stage1_set_old <= update_valid && (update_set == admit_line[9:0]);
     stage1_word_new <= stage3_valid && (stage3_line[7:0] == admit_line[7:0]);
     stage1_word_old <= update_valid && (update_set[7:0] == admit_line[7:0]);
     stage1_kind <= admit_kind;
@@ -221,37 +203,64 @@ module tag_pipeline (
     stage1_way <= admit_way;
   end
 
+  // The bank and the update register bypass are chosen by a copy of their
+  // selects for each way, because a single select would fan out to all 248
+  // entry bits behind the macros. Each copy is kept, or synthesis would
+  // merge them back into one.
+  logic [7:0][3:0] stage1_bank;
+  logic [7:0]      stage1_set_new;
+  logic [7:0]      stage1_set_old;
+
+  for (genvar w = 0; w < 8; w++) begin : stage1_selects
+    (* keep *)
+    always_ff @(posedge stage1_clock) begin
+      stage1_bank[w] <= 4'b0001 << admit_line[9:8];
+      stage1_set_new[w] <= stage3_valid && (stage3_line[9:0] == admit_line[9:0]);
+      stage1_set_old[w] <= update_valid && (update_set == admit_line[9:0]);
+    end
+  end
+
   // Stage 2: words beside the macros with their syndromes, or the update
   // register when it holds the same set. The syndrome of a codeword with an
   // error pattern added is the syndrome of the pattern, so the update register
   // needs no tree of its own, and its choice is a flop like the one at stage 3.
+  // The west banks (0 and 1) and the east banks (2 and 3) stand at opposite
+  // ends of the block, so each side has its own trees next to its macros. The
+  // side not selected reads as zero, whose syndrome is zero, so the two sides
+  // are simply ORed.
   logic [7:0][30:0] read_entry;
   logic [7:0][5:0]  read_syndrome;
-  logic [7:0][5:0]  macro_syndrome;
+  logic [7:0][5:0]  west_syndrome;
+  logic [7:0][5:0]  east_syndrome;
   logic [7:0][5:0]  update_syndrome;
   logic [7:0][30:0] update_view;
-  logic [7:0][30:0] macro_entry;
+  logic [7:0][30:0] west_entry;
+  logic [7:0][30:0] east_entry;
+  logic [7:0]       take_update;
   logic [27:0]      read_plru;
-  logic [255:0]     bank_read;
-  logic             take_update;
   logic             take_update_word;
 
-  assign bank_read = {tag_read[{stage1_line[9:8], 1'b1}], tag_read[{stage1_line[9:8], 1'b0}]};
-  assign take_update = update_loaded ? stage1_set_new : stage1_set_old;
   assign take_update_word = update_loaded ? stage1_word_new : stage1_word_old;
 
   for (genvar w = 0; w < 8; w++) begin : syndromes
-    assign macro_entry[w] = bank_read[128 * (w / 4) + 31 * (w % 4) +: 31];
+    assign west_entry[w] = ({31{stage1_bank[w][0]}} & tag_read[w / 4][31 * (w % 4) +: 31]) | ({31{stage1_bank[w][1]}} & tag_read[2 + w / 4][31 * (w % 4) +: 31]);
+    assign east_entry[w] = ({31{stage1_bank[w][2]}} & tag_read[4 + w / 4][31 * (w % 4) +: 31]) | ({31{stage1_bank[w][3]}} & tag_read[6 + w / 4][31 * (w % 4) +: 31]);
 
-    secded_syndrome read_check (
-      .entry    (macro_entry[w]),
-      .syndrome (macro_syndrome[w])
+    secded_syndrome west_check (
+      .entry    (west_entry[w]),
+      .syndrome (west_syndrome[w])
+    );
+
+    secded_syndrome east_check (
+      .entry    (east_entry[w]),
+      .syndrome (east_syndrome[w])
     );
 
     assign update_view[w] = {6'd0, update_data[w]};
     assign update_syndrome[w] = update_inject[w] ? update_inject_syndrome : 6'd0;
-    assign read_entry[w] = take_update ? update_view[w] : macro_entry[w];
-    assign read_syndrome[w] = take_update ? update_syndrome[w] : macro_syndrome[w];
+    assign take_update[w] = update_loaded_copy[w] ? stage1_set_new[w] : stage1_set_old[w];
+    assign read_entry[w] = take_update[w] ? update_view[w] : (west_entry[w] | east_entry[w]);
+    assign read_syndrome[w] = take_update[w] ? update_syndrome[w] : (west_syndrome[w] | east_syndrome[w]);
   end
 
   assign read_plru = take_update_word ? update_plru : plru_read[27:0];
@@ -266,8 +275,6 @@ module tag_pipeline (
   logic [7:0][30:0] stage2_tag_entry;
   logic [7:0][5:0]  stage2_syndrome;
   logic [27:0]      stage2_plru;
-  logic             stage2_set_new;
-  logic             stage2_set_old;
   logic             stage2_word_new;
   logic             stage2_word_old;
   logic             stage2_clock;
@@ -296,10 +303,19 @@ module tag_pipeline (
     stage2_tag_entry <= read_entry;
     stage2_syndrome <= read_syndrome;
     stage2_plru <= read_plru;
-    stage2_set_new <= stage3_valid && (stage3_line[9:0] == stage1_line[9:0]);
-    stage2_set_old <= update_valid && (update_set == stage1_line[9:0]);
     stage2_word_new <= stage3_valid && (stage3_line[7:0] == stage1_line[7:0]);
     stage2_word_old <= update_valid && (update_set[7:0] == stage1_line[7:0]);
+  end
+
+  logic [7:0] stage2_set_new;
+  logic [7:0] stage2_set_old;
+
+  for (genvar w = 0; w < 8; w++) begin : stage2_selects
+    (* keep *)
+    always_ff @(posedge stage2_clock) begin
+      stage2_set_new[w] <= stage3_valid && (stage3_line[9:0] == stage1_line[9:0]);
+      stage2_set_old[w] <= update_valid && (update_set == stage1_line[9:0]);
+    end
   end
 
   assign compare_line = stage2_line;
@@ -323,12 +339,14 @@ module tag_pipeline (
   logic [7:0]       way_dirty;
 
   always_comb begin
-    if (update_loaded ? stage2_set_new : stage2_set_old) begin
-      check_entry = update_view;
-      check_syndrome = update_syndrome;
-    end else begin
-      check_entry = stage2_tag_entry;
-      check_syndrome = stage2_syndrome;
+    for (int w = 0; w < 8; w++) begin
+      if (update_loaded_copy[w] ? stage2_set_new[w] : stage2_set_old[w]) begin
+        check_entry[w] = update_view[w];
+        check_syndrome[w] = update_syndrome[w];
+      end else begin
+        check_entry[w] = stage2_tag_entry[w];
+        check_syndrome[w] = stage2_syndrome[w];
+      end
     end
     if (update_loaded ? stage2_word_new : stage2_word_old)
       check_plru = update_plru;
@@ -578,11 +596,28 @@ module tag_pipeline (
     used_bits[1 + used_way[2]] = !used_way[1];
     used_bits[3 + 2 * used_way[2] + used_way[1]] = !used_way[0];
     new_plru = stage3_plru;
-    new_plru[7 * set[9:8] +: 7] = used_bits;
+    // Write the field through constant slices: Yosys writes a variable
+    // part-select on the left as a select with a negative base, which a
+    // simulation of its netlist in Verilator gets wrong.
+    for (int f = 0; f < 4; f++) begin
+      if (set[9:8] == 2'(f))
+        new_plru[7 * f +: 7] = used_bits;
+    end
   end
 
-  // Update register
+  // Update register. The flag that says it was just loaded steers the
+  // bypass multiplexers of every way, so it has a kept copy for each way.
   logic update_clock;
+
+  for (genvar w = 0; w < 8; w++) begin : loaded_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        update_loaded_copy[w] <= 1'b0;
+      else
+        update_loaded_copy[w] <= tag_change || use_way;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -620,7 +655,6 @@ module tag_pipeline (
       update_inject[w] <= primary_change && tag_inject_armed && (primary_way == 3'(w));
       update_data[w] <= (primary_change && tag_inject_armed && (primary_way == 3'(w))) ? new_data[w] ^ tag_inject_mask[24:0] : new_data[w];
     end
-    update_inject_mask <= tag_inject_mask;
     update_inject_syndrome <= mask_syndrome;
     update_plru <= use_way ? new_plru : stage3_plru;
   end
