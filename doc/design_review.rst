@@ -18,12 +18,12 @@ Base architecture
    * - DR-1
      - READs offered on every edge, with ``req_ready`` low only for reset, the init walk and a correction stall. The pipeline takes one message every two cycles, so a skid buffer of depth D loses READ 2D + 1, and the third READ of a burst already misses the request-to-command bound. A WRITE that evicts a dirty line needs two eDRAM slots and widens the gap.
      - high
-     - ``req_ready`` comes from a flop computed a cycle ahead. It falls for the cycle after each one-beat message, for the slots taken by replay, scrub or a second eDRAM command, and for the response room (DR-2). It never waits on a miss-queue entry or buffer slot.
+     - ``req_ready`` comes from a flop computed a cycle ahead. It falls for the cycle after every last beat, while a replay, scrub request, queued command or rewrite waits for a slot, and when the response queue is full (DR-2). It never waits on a miss-queue entry or fill slot. The lookup slot after every WRITE is kept empty for its second eDRAM command, and ``req_ready`` is low while a complete WRITE waits in the port.
      - ``+test=fullrate``
    * - DR-2
      - ``rsp_ready`` held low. The read slots fill after eight READs, and the MISS and RETRY owed to later requests have nowhere to wait and are lost.
      - high
-     - The response room (output skid, free read slots, queue of one-beat responses) is counted, and ``req_ready`` falls while it is down to what requests already taken may need. The ring stop drains responses without waiting on requests.
+     - Every message reserves a place in the 16-entry response queue when it is admitted, and admission stops when no place is left, so ``req_ready`` falls as the port fills. The ring stop drains responses without waiting on requests.
      - ``+test=backpressure``
    * - DR-3
      - Core reset in mid-message. The registered ``req_ready`` stays high until the next edge and a beat is taken by logic in reset. A WRITE cut after beat 0 has its beat 1 taken after the init walk as a new message, and an RDATA cut after beat 0 is paired with the next response.
@@ -43,23 +43,23 @@ Base architecture
    * - DR-6
      - The single-port 64x256 had two writers in one cycle (a victim landing and an earlier miss's FILL beats), and a READ miss with a dirty victim needed 8 port cycles in the 4 that it holds the pipeline.
      - high
-     - The victim is chosen and read when the miss is found, in the miss's own eDRAM slot. A FILL is written to the eDRAM from its message registers in its own command slot. The buffer port schedule is part of the specification.
-     - pipeline model in Murphi (see Bauska-LLC specification, Protocol models)
+     - The victim is chosen and read when the miss is found, in the miss's own eDRAM slot. A FILL is written to the eDRAM from the line register in its own command slot, and its RDATA is sent from the same register, so FILL data never enters the buffer. The buffer port priority is part of the specification.
+     - ``+test=fullrate``, and the pipeline model (see Bauska-LLC specification, Protocol models)
    * - DR-7
-     - Lines with errors arriving while both correction slots were busy (three lines in a row in the base, one demand line while scrub held slot 1 in the final revision). A 553-bit codeword did not fit a 512-bit buffer slot, so its check bits were dropped and it could not be corrected.
+     - Lines with errors arriving while both of the plan's correction slots were busy (three lines in a row in the base, one demand line while scrub held slot 1 in the final revision). A 553-bit codeword did not fit a 512-bit buffer slot, so its check bits were dropped and it could not be corrected.
      - high
-     - The first fix discarded such a line and read it again, which SR-1 showed to be wrong. SR-1 and SR-6 give the fix that stands.
+     - The first fix discarded such a line and read it again, which SR-1 showed to be wrong. The base revision has one corrector and a correction queue with one entry for each landing slot. A line with errors waits in its slot, the corrector patches the result into it, and nothing is discarded. SR-6 gives the final revision's rule.
      - ``+test=errors``
    * - DR-8
      - The band under the 84 um tag row is at most about 23 um tall, about 4,000 um2 across the row. The encoder and syndrome trees alone are about 21,800 XOR2, which with the port and beat registers gives 67 to 100% local density against 48%.
      - high
      - The tags stand in a west and an east group, which leaves a full-height middle region for the trees' roots, the corrector and the scheduler. The south pins are placed by bit and the band holds the port registers and the trees' leaves. The floorplan is redrawn from the first synthesis's areas.
-     - placement runs under runs/, with their density and congestion maps
+     - placement runs 2026-12-22-place-a and 2026-12-22-place-b under runs/ and the runs that follow them, with their placement pictures, and the floorplan check
    * - DR-9
-     - Each read holds its landing slot for about L + 5 cycles, so 8 read slots cap the rate once the eDRAM latency L passes 11 (at L = 15, one line every 2.5 cycles).
+     - Each read holds its landing slot from issue until its beats leave, so 8 read slots cap the rate once the eDRAM latency L grows past what they cover (at L = 15, one line every 2.5 cycles).
      - medium
-     - The latency range of 4 to 10 cycles is part of the interface, a clean read frees its slot as its second beat enters the response register, and the pool is sized from the longest latency.
-     - ``+test=workload`` at L = 10
+     - The latency range of 4 to 10 cycles is part of the interface. A clean read frees its slot one edge after its beat 0 reaches the last return stage, so a slot is held for L + 6 cycles and 8 read slots give the full rate up to L = 10.
+     - ``+test=workload +lat=10``
    * - DR-10
      - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
      - medium
@@ -69,7 +69,7 @@ Base architecture
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low
      - The budgets are given after uncertainty and after skew (see Bauska-LLC specification, Timing budgets).
-     - routed runs under runs/, port path timing reports
+     - port path timing of 2026-12-22-place-a and 2026-12-22-place-b under runs/ (placed, ideal clocks) and of the runs that follow them. No routed timing exists yet.
 
 Second pass
 -----------
@@ -86,15 +86,15 @@ A second pass over the architecture, made with the fixes above in place and the 
      - fix or reason for none
      - covered by
    * - SR-1
-     - A line with errors found both correction slots busy and was discarded. Before it was read again, a later WRITE to the line reached the eDRAM, so the earlier READ returned the later data. For a dirty victim, the only copy of the line was lost.
+     - A line with errors found both of the plan's correction slots busy and was discarded. Before it was read again, a later WRITE to the line reached the eDRAM, so the earlier READ returned the later data. For a dirty victim, the only copy of the line was lost.
      - high
-     - A line with errors is never discarded. Its raw data stays in the landing slot reserved for it, and its syndrome waits in a correction queue with one entry for each landing slot.
+     - A line with errors is never discarded. Its raw data stays in the landing slot reserved for it, its syndrome waits in a correction queue with one entry for each landing slot, and the one corrector patches the result into the slot.
      - ``+test=errors``
    * - SR-2
      - A WRITE that was accepted had no response, so the requester could not tell success from a RETRY still to come.
      - high
      - A WACK response is added and ``rsp_opcode`` widened to 3 bits. The requester keeps the data and the id until WACK or RETRY.
-     - ``+test=retry``
+     - ``+test=basic``, ``+test=retry``
    * - SR-3
      - A FILL for a MISS sent before a core reset arrives after it, and could be installed against a new miss with the same id.
      - high
@@ -113,5 +113,5 @@ A second pass over the architecture, made with the fixes above in place and the 
    * - SR-6
      - Final revision. Scrub took a correction slot from demand, so demand-correction latency still depended on scrub.
      - medium
-     - The scrub engine gets a line buffer of its own, both correction slots stay with demand, and a scrub line that finds its buffer busy is read again by the walker, outside the miss queue. Not built yet. The rule is in the specification and the case is in the final revision's test plan.
-     - test plan in Bauska-LLC specification, Final revision (not built yet)
+     - The scrub engine gets a line buffer of its own, the demand corrector and its correction queue stay with demand, and a scrub line that finds its buffer busy is read again by the walker, outside the miss queue. Not built yet. The rule is in the specification and the case is in the final revision's test plan.
+     - no bench run yet, because the final revision is not built (test plan in Bauska-LLC specification, Final revision)

@@ -16,23 +16,23 @@ Units
    * - unit
      - contents
    * - request port
-     - input skid register, assembly of two-beat WRITE and FILL messages
+     - port and skid registers, in which both beats of a WRITE or FILL wait for admission
    * - tag pipeline
      - eight tag macros, SEC-DED check and correct, way compare, PLRU, read-modify-write of tags and PLRU with bypass
    * - miss queue
      - 16 entries, line-address compare on every lookup, id compare for FILLs, replay of waiting requests after a fill
    * - fill and writeback buffer
-     - one 64x256 macro of 32 line slots, slot allocator
+     - one 64x256 macro of 32 line slots, slot allocator, line register
    * - eDRAM scheduler
-     - command choice (replay, demand, fill write, victim read, corrected rewrite, scrub), array phase, write path with the BCH encoder
+     - command choice (replay, demand, fill write, victim read, corrected rewrite, scrub), four-entry command queue, array phase, write path with the BCH encoder
    * - syndrome unit
      - per-beat partial syndromes, zero detect, replicated stall flags
    * - corrector
-     - correction queue, key-equation solver (inversionless Berlekamp-Massey), Chien search of ``CHIEN_POSITIONS`` positions a cycle, correction patch into the landing slot
+     - correction queue of 16 entries, one key-equation solver (inversionless Berlekamp-Massey), Chien search of ``CHIEN_POSITIONS`` positions a cycle, correction patch into the landing slot
    * - scrub
      - line walker, rate timer, weak-line table
    * - response port
-     - response arbiter, queue of one-beat responses, two-entry output skid buffer
+     - response queue of 16 entries in decision order, output queue of three beats (the ``rsp_*`` register and a two-entry skid)
    * - AHB slave and registers
      - AHB-Lite slave (fabric domain) and its handshake into the core, register file, counters and error injection (core domain)
 
@@ -43,7 +43,7 @@ The pipeline takes at most one message every two cycles, in step with ``edram_cm
 
 A READ hit is captured in the input register at the edge at which it is taken. Its address enters the tag macros at the next edge, the tag words are registered beside the macros at the second, and SEC-DED, way compare and miss-queue compare are registered at the third. The command register is loaded at the fourth edge, and the eDRAM samples it one edge later, or two when the phase forces a wait. The request-to-command bound is therefore met with no cycle to spare. On the way back, beat 0's partial syndrome is registered as beat 1 is sampled, the full syndrome and its zero flag one edge later, and beat 0 enters the response register at the third edge and is taken by the ring stop at the fourth. The read-to-response bound therefore has two cycles of margin. Both bounds are given in Bauska-LLC interface, Latency and throughput.
 
-A line with errors stalls the request pipeline and the eDRAM scheduler only. The syndrome unit and the clean response path keep running, so a clean line of another address can overtake a line being corrected. The zero flag must hold the pipeline in the cycle after it is registered, which means several hundred enables. We register it in eight copies, and each copy drives the enables of a few clock gates rather than the flop enables. Every copy reads 1 after reset and in every cycle that brings no new syndrome, so the stall logic uses it without qualifying it by the syndrome's valid. Synthesis would merge the eight equal registers into one, so they carry a keep attribute. Every pipeline register bank sits behind a clock gate (``ICGx1`` in a wrapper), which also gives the block its clock gating.
+A line with errors stops admission and nothing else. Messages already admitted reach their decisions, the scheduler still issues what they decided, lines in flight keep returning and clean ones keep leaving, so a clean line of another address can overtake a line being corrected. The zero flag must hold the pipeline in the cycle after it is registered, which means several hundred enables. We register it in eight copies, and each copy drives the enables of a few clock gates rather than the flop enables. Every copy reads 1 after reset and in every cycle that brings no new syndrome, so the admission logic uses it without qualifying it by the syndrome's valid. Synthesis would merge the eight equal registers into one, so they carry a keep attribute. Every pipeline register bank sits behind a clock gate (``ICGx1`` in a wrapper), which also gives the block its clock gating.
 
 The stage-by-stage design of the pipeline is kept in its own file and included here.
 
@@ -73,14 +73,14 @@ All eleven macros are the kit's single-port fakerams, with one read or one write
      - ``fakeram7_64x256``
      - 32 line slots of two words
 
-The 32 buffer slots are divided by use. There are 16 fill slots, one for each miss-queue entry, taken when its MISS is sent. There are 8 writeback slots for dirty victims and 8 read slots for lines that cannot go straight to the response channel.
+The 32 buffer slots are divided by use. Slots 0 to 15 belong to the 16 miss-queue entries and hold the data of a WRITE that waits behind a pending miss. Slots 16 to 23 are writeback slots for dirty victims, and slots 24 to 31 are read slots for demand and scrub reads. A FILL's data is never copied into the buffer. It is written to the eDRAM from the line register, and its RDATA is sent from the same register, which holds it until then. The slot table in Buffer slots gives when each slot is taken and given up.
 
-Every eDRAM read reserves a landing slot when its command is registered, because the eDRAM cannot be stalled and its beats need somewhere to go. A demand or scrub read lands in a read slot and a dirty victim in its writeback slot. A clean line bypasses the buffer when the response channel is free and gives up its read slot as its second beat enters the response register.
+Every eDRAM read reserves a landing slot when its command is registered, because the eDRAM cannot be stalled and its beats need somewhere to go. A demand or scrub read lands in a read slot and a dirty victim in its writeback slot. A clean line whose response is due goes straight to the response register without writing its slot.
 
 Read slot sizing
 ~~~~~~~~~~~~~~~~
 
-Counting from the edge at which a read command is registered, the eDRAM samples it one edge later and returns beat 0 after L more cycles. A clean line's second beat enters the response register four edges after beat 0 is sampled. A read slot is therefore held for L + 5 cycles. At the full rate of one read every two cycles, (L + 5)/2 slots are in use, rounded up.
+Take a read command registered at edge t. The eDRAM samples it at t + 1 and beat 0 is sampled at t + L + 1. Beat 0 reaches the last return stage at t + L + 3, and a clean line that goes straight out gives its slot up at the next edge, t + L + 4. The free slot is registered before the scheduler sees it, so the slot can be taken again at t + L + 6. A read slot is therefore held for L + 6 cycles, and at the full rate of one read every two cycles, (L + 6)/2 slots are in use, rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -89,19 +89,16 @@ Counting from the edge at which a read command is registered, the eDRAM samples 
      - slot held (cycles)
      - read slots in use
    * - 4
-     - 9
+     - 10
      - 5
    * - 10
-     - 15
-     - 8
-   * - 11
      - 16
      - 8
-   * - 12
+   * - 11
      - 17
      - 9
 
-Eight read slots keep the full rate for L up to 11. The array's range ends at 10 (see Bauska-LLC interface, eDRAM port), so one cycle of latency is spare. When ``rsp_ready`` holds lines in their slots longer, the response room lowers ``req_ready`` instead (see Ordering and progress).
+Eight read slots keep the full rate for every L from 4 to 10, the array's range (see Bauska-LLC interface, eDRAM port), with no cycle of latency to spare. The workload bench run (``+test=workload``) measures the rate at L = 10. When ``rsp_ready`` is low, lines stay in their slots longer, the response queue fills and admission stops (see Ordering and progress).
 
 Ordering and progress
 ---------------------
@@ -110,13 +107,17 @@ The ordering rules are those of Bauska-LLC interface, Cache behaviour and Orderi
 
 Requests to one line are performed in order through the miss queue. Every lookup compares its line address with all 16 entries, and a request that joins its line's entries is replayed after the FILL's install, in order. A FILL is matched by both its id and its line address, and one that matches no entry is dropped. The id check is what makes a FILL for a MISS sent before a core reset harmless, because the requester keeps such ids reserved until their FILL has been sent.
 
-Responses to one line must also leave in order, which the miss queue alone does not give. A READ's RDATA leaves at least L + 9 cycles after the READ is taken, while the WACK of a WRITE to the same line taken two cycles later could be ready within a few cycles. Every landing slot therefore records the line address of the responses it owes. A response made at the lookup (WACK, MISS, or the RDATA of a FILL) is held while a slot still owes an older response of its line (P1, P5). A victim's writeback slot owes responses of two lines, the victim's and the evicting request's, and the MISS or WACK of the evicting request is queued right after the WB (P4). The same rule keeps the WB ahead of any later MISS for the victim's line. A clean line leaving the eDRAM is held while an older line of the same address waits in the correction queue, and leaves right after that line's RDATA (P7).
+Responses to one line must also leave in order, which the miss queue alone does not give. A READ's RDATA leaves at least L + 9 cycles after the READ is taken, while the WACK of a WRITE to the same line taken two cycles later is ready within a few cycles. Every message therefore reserves a place in the response queue (16 entries) when it is admitted, and its decision fills that place, so responses are queued in decision order, which is the order of the lookup. The head is sent when its data is at hand (see Responses). For example, READ A, WRITE A and READ B in consecutive slots give RDATA A, WACK A and RDATA B in that order, even though the WACK is ready long before the first RDATA (P1, P5).
 
-A corrected rewrite, from a demand read or from scrub, is dropped if any write to that line was issued after its read. The scheduler keeps the eDRAM line index of each pending rewrite and compares it with every write command it issues, whether WRITE, FILL or another rewrite.
+Only a line that is being corrected leaves this order. When the head is a demand RDATA whose line has errors, it is set aside in its slot and the head moves on, so clean lines of other addresses overtake it. A later response to the same line address waits until the set-aside line has left (P7). A WB is queued in the same entry as the MISS or WACK of the request that caused it and leaves just ahead of it (P4), which also keeps it ahead of any later MISS for the victim's line. A WB is never set aside. When its victim is being corrected, the head waits for the patch. The WB waits only on the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. This is harmless because both carry data read from the eDRAM in request order, and neither requester can see the other's effect.
 
-``req_ready`` never waits on a miss-queue entry or a buffer slot, because only a FILL can free those and FILLs arrive on the request channel. It waits only on reset, the init walk, a correction stall, the pipeline's own slots and the response room. The response room counts the output skid buffer, the free read slots and the free places in the queue of one-beat responses, and ``req_ready`` falls while the room is down to what requests already taken may still need. A READ or WRITE that cannot get the entry or slot it needs is answered with RETRY. A replay never is, because the requests behind it have already been ordered after it (P2). We rely on the ring stop draining responses without waiting on requests.
+The pipeline model checks the rule that this queue replaced, in which each landing slot held back the later responses of its line. The queue keeps every order that rule kept, since it sends in decision order and a set-aside line holds back only its own line, except for the WB that passes a corrected RDATA of its line. That case is not in the model.
 
-A line with errors is never discarded, since a later write may reach the eDRAM before a second read. Its 512 data bits stay in the landing slot reserved for it, and its syndrome waits in the correction queue. The check bits are not kept, because their errors are found from the syndrome and the rewrite encodes the corrected data afresh. The queue has one entry for each slot that a read can land in (the 8 read slots and the 8 writeback slots), so it cannot be full when a line arrives (P6). Entries are served in arrival order, and the request pipeline and the scheduler stay stalled while the queue holds any line. During that stall the scheduler still issues a pending corrected rewrite, because the corrector may be waiting for the rewrite path to free, and the stall would then never end (P3).
+A corrected rewrite, from a demand read, a victim or scrub, is dropped if any write to its eDRAM line index was issued after its read. Every write command (WRITE, FILL or another rewrite) compares its index with all busy slots and marks the matching ones superseded. The mark is made one cycle after the write issues, which is soon enough because commands issue at most every other cycle. The rewrite encodes the patched line from its slot and is dropped instead if the slot is superseded. A corrected victim is rewritten as well, unless superseded, because its eDRAM line still holds the errors.
+
+``req_ready`` never waits on a miss-queue entry or a fill slot, because only a FILL can free those and FILLs arrive on the request channel. It can wait on the line register and on read slots, which a WRITE or FILL needs for admission, but these free themselves as reads return and responses leave. What holds ``req_ready`` low is listed in Admission and req_ready. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, then admission stops and ``req_ready`` falls as the port and skid registers fill, so every message that is taken has a place for its response. A READ or WRITE that cannot get the miss-queue entry, way or writeback slot it needs is answered with RETRY. A replay never is, because the requests behind it have already been ordered after it (P2), and a replayed READ that misses again becomes the new pending miss. We rely on the ring stop draining responses without waiting on requests.
+
+A line with errors is never discarded, since a later write may reach the eDRAM before a second read. Its 512 data bits stay in the landing slot reserved for it, and its syndrome waits in the correction queue. The check bits are not kept, because their errors are found from the syndrome and the rewrite encodes the corrected data afresh. The queue has one entry for each slot that a read can land in (the 8 read slots and the 8 writeback slots), so it cannot be full when a line arrives (P6). The base revision has one corrector. It serves the queue in arrival order and patches each result into the line's landing slot, and the response and the rewrite both read the corrected data from there. Admission stays stopped from the cycle after a nonzero zero flag is registered until the queue is empty, the corrector is idle and the last result is patched. The scheduler is not stopped, so a pending corrected rewrite always issues, and the deadlock in which the corrector waited for a rewrite that a stalled scheduler would not issue cannot arise (P3).
 
 These rules are checked in the Murphi models (see Protocol models).
 
@@ -137,7 +138,7 @@ The two beats share one tree for their 256 data columns. The tree is built for b
 Correction
 ~~~~~~~~~~
 
-The corrector takes one syndrome at a time from the head of the correction queue, while the line's data waits in its landing slot. The solver finds the error locator by inversionless Berlekamp-Massey. Only S1, S3, S5 and S7 are stored, because for a binary code S2 = S1^2, S4 = S1^4 and S6 = S3^2, and a locator of degree four never needs S8. The Chien search then tests ``CHIEN_POSITIONS`` (P) of the 553 positions a cycle. The result gives the number of wrong bits and up to four positions in ascending order, which are flipped in the slot (see Read return and correction).
+The base revision has one corrector, ``bch_corrector``. It takes one syndrome at a time from the head of the correction queue, while the line's data waits in its landing slot. The solver finds the error locator by inversionless Berlekamp-Massey. Only S1, S3, S5 and S7 are stored, because for a binary code S2 = S1^2, S4 = S1^4 and S6 = S3^2, and a locator of degree four never needs S8. The Chien search then tests ``CHIEN_POSITIONS`` (P) of the 553 positions a cycle. The result gives the number of wrong bits and up to four positions in ascending order, which are patched into the slot (see Read return and correction).
 
 Counting the edge at which the corrector accepts a syndrome as edge 0, its result is valid at edge 10 + ceil(553/P). A block of P positions that holds more than one root costs one more cycle for each extra root, so a line can take at most 3 cycles longer. The corrector's ready is a registered "not busy", and it accepts the next syndrome in the cycle after its result is taken.
 
@@ -159,12 +160,12 @@ Counting the edge at which the corrector accepts a syndrome as edge 0, its resul
 
 Because every codeword has even weight, the overall parity tells whether the number of errors is odd or even. A line is uncorrectable when the number of roots found in positions 0 to 552 differs from the locator's degree, or when the parity of the degree differs from the overall parity bit. The search keeps at most four roots, so a degree above four always fails the first test and needs no test of its own. An uncorrectable result has a count of 0 and no valid position. A syndrome of all zeros gives a count of 0 and is correctable, although the queue never holds one. What the ports and counters show for each outcome is given in Bauska-LLC interface, Line code.
 
-P is the sizing parameter. We plan 32 and accept 16 to 64. Each position is four constant multipliers in GF(2^10), a five-term sum and a zero detect, and measures about 100 cells (see Codec size), so the range spans about 1,700 to 6,100 cells. Below 16, demand correction would be slower than the final revision's 16-position scrub engine. Above 64 the fixed 10 cycles dominate, so doubling P again saves at most 4 cycles, and at 64 each locator bit already fans out to about 300 multiplier inputs. P is set after the first synthesis to bring the base nearest 48,000 placed instances (see Sizing record).
+P is the sizing parameter, and the range 16 to 64 is accepted. Each position is four constant multipliers in GF(2^10), a five-term sum and a zero detect, and measures about 100 cells (see Codec size), so the range spans about 1,700 to 6,100 cells. Below 16, demand correction would be slower than the final revision's 16-position scrub engine. Above 64 the fixed 10 cycles dominate, so doubling P again saves at most 4 cycles, and at 64 each locator bit already fans out to about 300 multiplier inputs. The base sets ``CHIEN_POSITIONS`` to 16, the end of the range nearest 48,000 placed instances, so a corrected line takes 10 + ceil(553/16) = 45 cycles in the corrector (see Sizing record).
 
 Codec size
 ~~~~~~~~~~
 
-The codec modules were synthesized alone to generic cells. These counts are not placed instances, and the sizing record still waits for the first full run.
+The codec modules were synthesized alone to generic cells. These counts are not placed instances, which the Sizing record gives for the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +192,34 @@ The syndrome unit holds 92 flops and the solver 213. The encoder and syndrome un
 Tags
 ----
 
-Each tag entry holds 25 bits (tag and state) protected by 6 check bits. A Hamming code over 25 bits needs 5 check bits, since 2^5 is at least 25 + 5 + 1, and an overall parity bit adds double-error detection. Four entries use 124 of the 128 bits of a word. A lookup reads one word from each of the bank's two macros, which gives the eight ways of the set.
+Each tag entry holds 25 bits (tag and state) protected by 6 check bits. A Hamming code over 25 bits needs 5 check bits, since 2^5 is at least 25 + 5 + 1, and an overall parity bit adds double-error detection. The entry is laid out as follows, and the check matrix is the table in Tags and PLRU.
 
-SEC-DED and the way compare are registered in one stage. A single error is corrected in that stage and the entry is written back in the next free cycle. A double error removes the way from the compare, and the same write-back makes it invalid, so its data is never written back to the wrong address. The outcome for the request is given in Bauska-LLC interface, Tags.
+.. list-table::
+   :header-rows: 1
 
-After a core reset the init walk writes all eight tag macros and the PLRU macro in parallel, one word a cycle for 256 cycles. It keeps the length given in Bauska-LLC interface, Clocks and resets, so its last 64 cycles write nothing. The weak-line table is emptied by resetting its pointers instead, which is enough because no entry is ever read before it has been written.
+   * - entry bits
+     - contents
+   * - 21:0
+     - tag
+   * - 24:22
+     - state
+   * - 29:25
+     - Hamming check bits c0 to c4
+   * - 30
+     - overall parity of bits 29:0
+
+Four entries use 124 of the 128 bits of a word, and bits 127:124 are written as 0. An invalid entry is all zeros, which is a codeword. A lookup reads one word from each of the bank's two macros, which gives the eight ways of the set.
+
+SEC-DED and the way compare are registered in one stage. A single error is corrected in that stage and the entry is written back in the next free cycle. A double error, or a syndrome of 31 with odd parity, removes the way from the compare, and the same write-back makes it invalid, so its data is never written back to the wrong address. The outcome for the request is given in Bauska-LLC interface, Tags. Each wrong entry is counted once, and when one lookup finds several, the counter pulses are spread one a cycle.
+
+Tag error injection applies to the entry that a decision writes: the way given to a READ or WRITE miss, the way installed by a FILL, or the way of a WRITE hit, which always writes its entry as dirty, even when it was dirty already. A READ hit writes no entry and leaves the injection armed.
+
+After a core reset the init walk writes zero words into all eight tag macros and the PLRU macro in parallel, one word a cycle, in cycles 0 to 255 of the walk. Cycles 256 to 319 are idle, because the walk keeps the length of 320 cycles given in Bauska-LLC interface, Clocks and resets, and the weak-line table needs no cycles of its own. It empties itself on reset by clearing its pointers, which is enough because no entry is ever read before it has been written.
 
 Scrub
 -----
 
-Scrub puts one request into the request pipeline every ``SCRUB_RATE`` cycles and takes a pipeline slot for it, so ``req_ready`` falls for that slot. The request goes through the tag pipeline to learn the way's state. An invalid or fill-pending line is skipped, and a valid line is read and checked as a demand read is, without a response. A line with errors goes through the correction queue and the corrector like a demand line and stalls the pipeline in the same way. Lines with two or more errors enter the weak-line table, whose entries take every 16th scrub slot. In the base revision the one corrector therefore serves demand and scrub in arrival order. The final revision separates them.
+Scrub puts one request into the request pipeline every ``SCRUB_RATE`` cycles and takes a pipeline slot for it, so ``req_ready`` falls for that slot. The request goes through the tag pipeline to learn the way's state. An invalid or fill-pending line is skipped, and a valid line is read and checked as a demand read is, without a response. A line with errors goes through the correction queue and the corrector like a demand line and stops admission in the same way. Only one scrub request is in flight at a time, from its admission until the walker learns its outcome (skipped, clean or patched), so the results of two scrub requests never meet. Lines with two or more errors enter the weak-line table, whose entries take every 16th scrub slot. In the base revision the one corrector therefore serves demand and scrub in arrival order. The final revision separates them.
 
 The rate timer is loaded with the interval each time the walker issues a request and counts down to zero, rather than comparing a free-running count with ``SCRUB_RATE``, to keep the compare out of its loop. A new rate therefore applies from the next request, and setting ``CONTROL.scrub_enable`` issues the first request at once. A request waits for its pipeline slot and is never withdrawn, even if scrub is disabled meanwhile.
 
@@ -300,7 +319,7 @@ We estimate the mean instance at 0.155 um2. It sits between the two-input XORs o
      - 11
      - 13,231
 
-Utilization is standard-cell area, tap cells included and fill and decap excluded, divided by the core area less the macro outlines. The base's 48,000 instances come to about 7,440 um2, which we round to 7,500. At 48% this needs 15,600 um2 of cell rows, so the core is 13,231 + 15,600, about 28,900 um2. At 2.5:1 with the long side south, that is about 270 x 107 um. The final revision's 8% more logic (about 8,100 um2) in the same rows gives 52%. The outline is fixed from the measured base area at RTL freeze.
+Utilization is standard-cell area, tap cells included and fill and decap excluded, divided by the core area less the macro outlines. The base's 48,000 instances come to about 7,440 um2, which we round to 7,500. At 48% this needs 15,600 um2 of cell rows, so the core is 13,231 + 15,600, about 28,900 um2. At 2.5:1 with the long side south, that is about 270 x 107 um. The final revision's 8% more logic (about 8,100 um2) in the same rows gives 52%. The placement runs so far use a core of 288 x 115 um, drawn for the measured area of about 9,500 um2 (see Sizing record), and the outline is fixed from the measured base area at RTL freeze.
 
 Macros
 ~~~~~~
@@ -378,7 +397,12 @@ Port delays are measured from the mean clock arrival at the port registers. The 
      - 1.325 ns
      -
 
-The same skew matters for hold. With a minimum input delay of 0, a port register clocked 47 ps late needs at least 47 ps plus the 8 ps uncertainty and its hold time on the path from its pin. Hold repair will add one or two delay cells to most of the about 580 south inputs, up to 1,200 instances or 2.5% of the count, and they must be counted when P is chosen.
+The same skew matters for hold. With a minimum input delay of 0, a port register clocked 47 ps late needs at least 47 ps plus the 8 ps uncertainty and its hold time on the path from its pin. Hold repair will add one or two delay cells to most of the about 580 south inputs, up to 1,200 instances or 2.5% of the count, which the placed counts in Sizing record do not yet include.
+
+Coding rules
+------------
+
+The RTL uses no variable part-select on the left of an assignment, that is, no select whose position depends on a signal. Yosys writes such a select as one with a negative base, which Verilator then simulates wrongly, so a simulation of the synthesized netlist would disagree with the RTL. Where a field at a variable place must be written, as the 7-bit PLRU field of a set in its 32-bit word, each field is written through its own constant slice, chosen by a compare of the field number. Selects indexed by a loop variable or a parameter are constant after elaboration and are allowed, as are variable selects on the right of an assignment.
 
 Protocol models
 ---------------
@@ -390,22 +414,63 @@ The Murphi models of the protocol and the pipeline, with what they check and wha
 Sizing record
 -------------
 
-``CHIEN_POSITIONS`` is chosen by comparing the placed instance count of the base (``placed_cells`` on the routed database) with 48,000. This table is filled after the first synthesis.
+``CHIEN_POSITIONS`` was to be chosen by comparing the placed instance count of the base with the planned 48,000. The counts below are placed instances (standard cells without taps) after placement, since no routed database exists yet.
 
 .. list-table::
    :header-rows: 1
 
    * - ``CHIEN_POSITIONS``
+     - RTL
      - placed instances
    * - 32
-     - (not yet measured)
+     - control logic as it was before the DR-1 fix
+     - 69,287
+   * - 16
+     - current
+     - 66,689
+
+The two rows differ in more than P, because the control logic changed between them. The Chien search alone costs about 100 cells a position (see Codec size), so halving P saves about 1,600 cells, and even P = 16, the smallest accepted, leaves the base far from 48,000. We therefore set P to 16, the nearest value, and record that the target cannot be reached through P. The base is about 39% over its planned size (66,689 against 48,000). Earlier placement runs at P = 32, of earlier RTL, placed 69,515 and 64,479 instances (runs 2026-12-22-place-a and 2026-12-22-place-b).
+
+The largest blocks are the control blocks rather than the codec. The counts below are generic cells from a synthesis with the hierarchy kept, rounded to the hundred, and do not include the submodules listed separately. The whole block came to about 57,500 generic cells in that synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - generic cells
+   * - ``response_port``
+     - 10,200
+   * - ``tag_pipeline``, with its SEC-DED encoders and syndrome trees
+     - 8,600
+   * - ``bch_encoder``
+     - 5,800
+   * - ``miss_queue``
+     - 5,300
+   * - ``line_buffer``
+     - 4,000
+   * - ``syndrome_unit``
+     - 3,500
+   * - ``return_slots``
+     - 2,700
+   * - ``write_path``, without the encoder and the injection mask
+     - 2,600
+   * - ``flip_mask`` (line error injection)
+     - 2,500
+   * - ``bch_solver``
+     - 2,400
+   * - ``correction_queue``
+     - 2,400
+   * - ``chien_search``, P = 16
+     - 1,800
+
+The core is therefore sized from the measured area rather than from the planned count (see Area).
 
 Final revision
 --------------
 
 The final revision (B0) adds a second Chien search engine of 16 positions, a key-equation solver of its own and a one-line scrub buffer in flops (the revision adds no macro), so that scrub corrections never delay demand. The new engine is enabled by ``CONTROL.scrub_engine_enable``, which resets to disabled. With it disabled the block behaves as the base revision, and the base testbench passes unchanged. The testbench takes the expected ID value from the same revision define as the design, so that it needs no edit.
 
-With the engine enabled, scrub must not take the corrector from demand. The demand corrector and the correction queue stay with demand lines. A scrub read still reserves a landing slot, as every read does, and the scrub buffer captures its beats as they arrive if it is free. A scrub line with errors is then corrected in the scrub buffer by the scrub engine in the time given for P = 16 in Correction, without stalling the pipeline. Its rewrite goes through the scheduler's rewrite path and is dropped if a write to the line was issued after its read, as in the base. If the scrub buffer is still busy with an earlier line, the new line is dropped without a rewrite and the walker issues the same line index again in its next scrub slot. That retry is held by the walker alone and never enters the miss queue. Dropping a scrub line loses nothing, because scrub returns no data and the eDRAM still holds the line.
+With the engine enabled, scrub must not take the corrector from demand. The demand corrector and the correction queue stay with demand lines. A scrub read still reserves a landing slot, as every read does, and the scrub buffer captures its beats as they arrive if it is free. A scrub line with errors is then corrected in the scrub buffer by the scrub engine in the time given for P = 16 in Correction, without stopping admission. Its rewrite goes through the scheduler's rewrite path and is dropped if a write to the line was issued after its read, as in the base. If the scrub buffer is still busy with an earlier line, the new line is dropped without a rewrite and the walker issues the same line index again in its next scrub slot. That retry is held by the walker alone and never enters the miss queue. Dropping a scrub line loses nothing, because scrub returns no data and the eDRAM still holds the line.
 
 The enable is sampled when a scrub read is issued, so a line already in flight finishes on the path it started on when the bit changes.
 
