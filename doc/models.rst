@@ -56,7 +56,7 @@ It leaves out the pipeline (every message is one atomic step), the second beat o
 Pipeline model
 ~~~~~~~~~~~~~~
 
-One step of the model is one array cycle, two core cycles. A message enters stage A, which reads the tag word from the macro. In the same step the update register is written into the macro, after the read, so the word that stage A has read misses the update that stage B has just made. In the next step stage B takes the word, or the update register when the message ahead of it made an update, and does the way compare, the miss-queue compare, victim choice and the tag update, and issues its eDRAM commands. Stage A is fed by a replay first, then by scrub, then by the ring stop's next request. A correction in progress stalls both stages and the scheduler.
+One step of the model is one array cycle, two core cycles. A message enters stage A, which reads the tag word from the macro. In the same step the update register is written into the macro, after the read, so the word that stage A has read misses the update that stage B has just made. In the next step stage B takes the word, or the update register when the message ahead of it made an update, and does the way compare, the miss-queue compare, victim choice and the tag update, and issues its eDRAM commands. Stage A takes the message in the request port first, then a replay, then scrub. The step after every WRITE admits nothing, because the RTL keeps that lookup slot for the write behind a dirty victim's read. The ring stop cannot put a message into the port while a replay waits for its slot, which is how the model sees ``req_ready`` (see P8). A correction in progress stalls both stages and the scheduler.
 
 The eDRAM holds each line's data and whether it has bit errors, returns reads in issue order after any delay, and cannot be held off. Every read has a landing slot, reserved when it is issued: a read slot for demand and scrub reads, a writeback slot for victims. A line with errors puts its entry in the correction queue, which has one entry for each landing slot, so no line is ever discarded. The pipeline and the scheduler stall while the queue holds a line. The corrector finishes the oldest line at any later time and returns its data as read, which is the corrected data, and its rewrite is then issued unless a write to the same eDRAM line was issued after the read. Bit errors appear in any valid line at any time and are removed by a write or a rewrite.
 
@@ -86,6 +86,8 @@ Responses follow the holding rule of Ordering and progress. A response made at t
    * - data values
      - 2
 
+P8 needs three ids, because with two the id of the waiting READ and the id of the FILL are both busy whenever a replay is ready. We ran the model with three ids outside ``make model``. Without the hold it fails the bypass check in about 1 s. With the hold it fails the order check (``response overtook an earlier one of its line``) after 4.6 million states in 28 s, and the model with replays admitted first fails the same check in the same way, so that failure is older than the new admission order. It has not been explained yet and may be a limit of the reference, whose ``behind`` flag was written for two ids. Until it is, the order check with three ids is not a result.
+
 Two lines in two ways never evict, so the model uses two lines in one way, where a miss to one line evicts the other. One read slot and one writeback slot are the smallest buffer where a demand read, a victim and scrub compete for slots and where two lines wait for the corrector at once. With two read slots the model has 46 million states and needs 745 s, most of it for the liveness proof. Three lines in two ways had reached 37 million states, still exploring, when they were stopped at 300 s.
 
 It checks the same responses, data and order as the message model (the order being that of the lookup), with these properties of its own:
@@ -105,13 +107,16 @@ It checks the same responses, data and order as the message model (the order bei
    * - lookup met a pending way, FILL without its pending way, queue overflow, read of a line never written
      - assertion
      - none of these happens
+   * - replay passed over by new requests
+     - assertion
+     - a waiting replay is passed by at most one message from the port before it is admitted
    * - every request answered
      - liveness
      - as in the message model
 
-Cover points show that the update bypass, replays, the stall with a lookup waiting, dropped rewrites, two lines in the correction queue, held responses and a clean line held behind a corrected one are all reached. The model has 3,292,637 states and takes about 50 s on 4 threads. Taking out the update bypass, the drop rule or either holding rule makes it fail.
+Cover points show that the update bypass, replays, a replay passed by a port message, the kept slot after a WRITE, the stall with a lookup waiting, dropped rewrites, two lines in the correction queue, held responses and a clean line held behind a corrected one are all reached. The model has 2,018,432 states and takes about 35 s on 4 threads (it had 3,292,637 states with replays admitted first, because the kept slot and the port's priority cut the interleavings). Taking out the update bypass, the drop rule or either holding rule makes it fail.
 
-The model has one set, so the bypass never has to compare set numbers, and one way, so the PLRU is not exercised (the message model covers victim choice). The input register and the command register are folded into stages A and B, and a WRITE miss with a dirty victim issues its victim read and its write in one step, in that order. It leaves out resets (the message model has them), the eDRAM phase, the second beat of each line, ``req_ready`` and the response room, the buffer port schedule, tag errors, uncorrectable lines, the weak-line table and the final revision's scrub engine.
+The model has one set, so the bypass never has to compare set numbers, and one way, so the PLRU is not exercised (the message model covers victim choice). The input register and the command register are folded into stages A and B, and a WRITE miss with a dirty victim issues its victim read and its write in one step, in that order. The port holds one message, so the rule that ``req_ready`` stays low while a complete WRITE waits in the port has nothing to act on. It leaves out resets (the message model has them), the eDRAM phase, the second beat of each line, the line register and the two free read slots that a WRITE needs for admission, the hold of ``req_ready`` for scrub and rewrites, the response room, the buffer port schedule, tag errors, uncorrectable lines, the weak-line table and the final revision's scrub engine.
 
 Rules found by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,6 +162,10 @@ Each of the following was a counterexample to the rules as first written, in whi
      - READ A has errors and waits for the corrector. A's corrected rewrite from an earlier scrub landed just before a second READ A, whose line is clean and leaves first. Both carry the same data, but the responses of A are out of order.
      - A clean line is held while an older line of its address waits in the correction queue, and leaves right after that line's RDATA.
      - Errors in A with scrub reading A, then READ A twice in consecutive slots as its rewrite is issued. The RDATAs leave in request order.
+   * - P8
+     - Found after the port was given priority over replays, with three ids. READ A misses and READ A from a second id waits behind it. The FILL's install makes the waiting READ ready, but READ A from a third id is already in the port and goes first, and joins the miss queue behind it. The first id, now answered, sends READ A again before the next slot and it goes first too. Once the miss queue is full every further READ A is answered with RETRY and sent again, and with two ids taking turns the port is never empty at a lookup slot, so the replay never runs and nothing on line A completes.
+     - ``req_ready`` stays low while a replay waits for a lookup slot, so at most the message already taken goes ahead of it. The RTL already does this (``accept_enable`` includes the replay's valid), so it needs no change.
+     - READ A (miss, id 1) and READ A (id 2), then the FILL of A, with READ A offered on every edge from ids 3 and 4 and every RETRY sent again at once. Id 2 gets RDATA, at most two READs taken after the FILL are admitted before its replay (the one in the port and one taken as ``req_ready`` falls), and every later READ A that is not retried gets RDATA after it.
 
 Decisions
 ~~~~~~~~~
@@ -164,6 +173,7 @@ Decisions
 These choices were made while writing the models. Each is a rule of the slice unless noted.
 
 * The order of a line is the order in which its requests pass the lookup, replays included.
+* Admission takes the port's message, then a replay, then scrub. A replay keeps its progress only because ``req_ready`` stays low while it waits (P8). In the model that hold never binds with two ids and binds with three.
 * A READ or WRITE waits in the miss queue whenever its line has any entry there, pending miss or waiting request, so that new requests queue behind replays that have not run yet.
 * A WRITE miss does not take a miss-queue entry, so it is not refused when the queue is full.
 * A WRITE may install a line whose older dirty copy still waits in a writeback slot. That WB leaves first, so the memory ends with the newer data. Two WBs of one line therefore leave in eviction order.

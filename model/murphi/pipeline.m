@@ -13,6 +13,7 @@ const
   REQ_DEPTH: 1;
   RSP_DEPTH: 4;
   EDRAM_DEPTH: 2;
+  BYPASS_LIMIT: 1;
 
 type
   Line: scalarset(LINES);
@@ -33,6 +34,7 @@ type
   QueueCount: 0..LANDING_SLOTS;
   HeldIndex: 0..HELD_DEPTH-1;
   HeldCount: 0..HELD_DEPTH;
+  BypassCount: 0..BYPASS_LIMIT;
 
   TagState: enum { INVALID, CLEAN, DIRTY, PENDING };
   Op: enum { READ, WRITE, FILL, SCRUB };
@@ -151,6 +153,8 @@ var
   update_valid: boolean;
   stage_a: Slot;
   stage_b: Slot;
+  slot_kept: boolean;
+  bypassed: BypassCount;
 
   -- miss queue, landing slots and corrector
   mq: array [MqIndex] of Entry;
@@ -774,7 +778,9 @@ end;
 
 -- One array cycle. The first core cycle reads the tag macro for stage A,
 -- the second writes the update register into it. Stage B decides.
--- Entry into stage A: replay, then scrub, then a new request.
+-- Entry into stage A: the message in the request port, then a replay, then
+-- scrub. The lookup slot after every WRITE is kept empty for its second
+-- eDRAM command.
 ruleset scrub_way: WayOrNone do
   rule "clock"
     !stalled() & rsp_count <= RSP_DEPTH - 2
@@ -808,9 +814,29 @@ ruleset scrub_way: WayOrNone do
       tags := update;
     end;
 
+    -- admission
     clear_slot(stage_a);
     replay := replay_ready();
-    if replay >= 0 then
+    if slot_kept then
+      slot_kept := false;
+    elsif req_valid then
+      if replay >= 0 then
+        assert bypassed < BYPASS_LIMIT "replay passed over by new requests";
+        bypassed := bypassed + 1;
+      end;
+      stage_a.valid := true;
+      stage_a.op := req.op;
+      stage_a.id := req.id;
+      stage_a.line := req.line;
+      if req.op != READ then
+        stage_a.data := req.data;
+      end;
+      stage_a.entry := -1;
+      slot_kept := req.op = WRITE;
+      undefine req;
+      req_valid := false;
+    elsif replay >= 0 then
+      bypassed := 0;
       mq[replay].replaying := true;
       stage_a.valid := true;
       stage_a.op := (mq[replay].kind = WAIT_READ ? READ : WRITE);
@@ -820,22 +846,12 @@ ruleset scrub_way: WayOrNone do
         stage_a.data := mq[replay].data;
       end;
       stage_a.entry := replay;
+      slot_kept := mq[replay].kind = WAIT_WRITE;
     elsif scrub_way >= 0 then
       stage_a.valid := true;
       stage_a.op := SCRUB;
       stage_a.way := scrub_way;
       stage_a.entry := -1;
-    elsif req_valid then
-      stage_a.valid := true;
-      stage_a.op := req.op;
-      stage_a.id := req.id;
-      stage_a.line := req.line;
-      if req.op != READ then
-        stage_a.data := req.data;
-      end;
-      stage_a.entry := -1;
-      undefine req;
-      req_valid := false;
     end;
   end;
 end;
@@ -923,9 +939,17 @@ end;
 
 -- ring stop
 
+-- The slice holds req_ready low while a replay waits for a lookup slot,
+-- because the port goes first at admission and a stream of requests would
+-- otherwise keep the replay out forever.
+function port_open(): boolean;
+begin
+  return !req_valid & replay_ready() < 0;
+end;
+
 ruleset id: Id; line: Line do
   rule "send READ"
-    requester[id].state = IDLE & !req_valid
+    requester[id].state = IDLE & port_open()
   ==>
   begin
     req.op := READ;
@@ -941,7 +965,7 @@ end;
 
 ruleset id: Id; line: Line; data: Value do
   rule "send WRITE"
-    requester[id].state = IDLE & !req_valid
+    requester[id].state = IDLE & port_open()
   ==>
   begin
     req.op := WRITE;
@@ -958,7 +982,7 @@ end;
 
 ruleset id: Id do
   rule "send FILL"
-    requester[id].state = MISS_SEEN & !req_valid
+    requester[id].state = MISS_SEEN & port_open()
   ==>
   begin
     req.op := FILL;
@@ -1039,6 +1063,8 @@ begin
   update_valid := false;
   clear_slot(stage_a);
   clear_slot(stage_b);
+  slot_kept := false;
+  bypassed := 0;
   undefine mq;
   mq_count := 0;
   undefine landing;
@@ -1152,3 +1178,5 @@ cover "correction queue holds two lines" correction_count >= 2;
 cover "response held" held_count > 0;
 cover "clean line held behind a corrected one" exists h: HeldIndex do h < held_count & held[h].slot >= 0 end;
 cover "writeback waiting" exists i: RspIndex do i < rsp_count & rsp[i].op = WB end;
+cover "replay passed over" bypassed > 0;
+cover "slot kept after a WRITE" slot_kept & stage_a.valid & stage_a.op = WRITE;
