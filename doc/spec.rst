@@ -414,22 +414,22 @@ The Murphi models of the protocol and the pipeline, with what they check and wha
 Sizing record
 -------------
 
-``CHIEN_POSITIONS`` was to be chosen by comparing the placed instance count of the base with the planned 48,000. The counts below are placed instances (standard cells without taps) after placement, since no routed database exists yet.
+``CHIEN_POSITIONS`` is chosen by comparing the placed instance count of the base with the planned 48,000. The counts below are placed standard cells without taps, from the runs named, since no routed database exists yet.
 
 .. list-table::
    :header-rows: 1
 
    * - ``CHIEN_POSITIONS``
-     - RTL
+     - run and commit
      - placed instances
    * - 32
-     - control logic as it was before the DR-1 fix
-     - 69,287
+     - 2026-12-22-place-b, 421d344, at placement
+     - 64,479
    * - 16
-     - current
-     - 66,689
+     - 2026-12-22-place-c, 216b214, after placement repair
+     - 61,869
 
-The two rows differ in more than P, because the control logic changed between them. The Chien search alone costs about 100 cells a position (see Codec size), so halving P saves about 1,600 cells, and even P = 16, the smallest accepted, leaves the base far from 48,000. We therefore set P to 16, the nearest value, and record that the target cannot be reached through P. The base is about 39% over its planned size (66,689 against 48,000). Earlier placement runs at P = 32, of earlier RTL, placed 69,515 and 64,479 instances (runs 2026-12-22-place-a and 2026-12-22-place-b).
+The two rows differ in more than P, because the control logic changed between them. The Chien search alone costs about 100 cells a position (see Codec size), so halving P saves about 1,600 cells, and even P = 16, the smallest accepted, leaves the base far from 48,000. We therefore set P to 16, the nearest value, and record that the target cannot be reached through P. The base is about 29% over its planned size (61,869 against 48,000), and the clock tree and hold repair will add to it.
 
 The largest blocks are the control blocks rather than the codec. The counts below are generic cells from a synthesis with the hierarchy kept, rounded to the hundred, and do not include the submodules listed separately. The whole block came to about 57,500 generic cells in that synthesis.
 
