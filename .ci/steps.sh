@@ -19,8 +19,8 @@ step() {
   fi
 }
 
-# function: lock, design description, testbench and mutants on the RTL
-step "signoff function" signoff run signoff/bauska.toml --only lock,design,bench,mutants --out build/signoff/ci
+# function: lock, design description, testbench, coverage and mutants on the RTL
+step "signoff function" signoff run signoff/bauska.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # flow through placement, its checks, signoff --early and the floorplan check
 step "flow through placement" bash flow/ci_place.sh

@@ -333,14 +333,14 @@ Outcomes of a read, by the number of wrong bits in the 553 coded columns:
      -
      -
 
-Errors in spare columns have no effect. A line whose codeword is corrected keeps its place in the order of its line: a later request to the line sees the corrected data. A line with wrong bits is never discarded.
+A dirty victim is decoded as a demand read is: with 1 to 4 wrong bits its WB carries the corrected data and it is counted, and with 5 its WB carries the data as read with ``rsp_err`` set. Errors in spare columns have no effect. A line whose codeword is corrected keeps its place in the order of its line: a later request to the line sees the corrected data. A line with wrong bits is never discarded.
 
 A corrected line takes longer than a clean one, by about 10 + 553/P cycles, where P is the number of positions that the Chien search tests a cycle (16 in the base revision, so about 45 cycles). In the base revision the request pipeline stalls while a line is corrected, with ``req_ready`` low.
 
 Tags
 ----
 
-Each way's tag entry is 31 bits: the 22-bit tag in bits 21:0, the 3-bit state in bits 24:22 (invalid 0, clean 1, dirty 3, fill-pending 4) and a 6-bit SEC-DED check in bits 30:25. A lookup corrects a single wrong bit in any entry of its set, counts it in TAG_CORRECTIONS, and writes the corrected entry back, so the error is counted once. A double error cannot be corrected: the entry's way is made invalid (its data is lost and never written back), and TAG_UNCORRECTABLE counts it. If the lookup then hits in another way, it goes on as a hit. Otherwise a READ is answered with RDATA of zero data and ``rsp_err`` set, with no MISS, and a WRITE goes on as a miss and is answered with WACK with ``rsp_err`` set.
+Each way's tag entry is 31 bits: the 22-bit tag in bits 21:0, the 3-bit state in bits 24:22 (invalid 0, clean 1, dirty 3, fill-pending 4) and a 6-bit SEC-DED check in bits 30:25. A lookup corrects a single wrong bit in any entry of its set, counts it in TAG_CORRECTIONS, and writes the corrected entry back, so the error is counted once. A double error, or any pattern whose Hamming syndrome names no bit of the entry (syndrome 31), cannot be corrected: the entry's way is made invalid (its data is lost and never written back), and TAG_UNCORRECTABLE counts it. If the lookup then hits in another way, it goes on as a hit. Otherwise a READ is answered with RDATA of zero data and ``rsp_err`` set, with no MISS, and a WRITE goes on as a miss and is answered with WACK with ``rsp_err`` set.
 
 Scrub
 -----

@@ -743,6 +743,14 @@ module bauska_tb;
     end
     victim_index = line_index(way, set_index);
     if (model_state[victim_index] == STATE_DIRTY && !way_lost(victim_index)) begin
+      if (!maybe) begin
+        line_t victim_data;
+        logic victim_err;
+        logic victim_clean;
+        read_outcome(victim_index, victim_data, victim_err, victim_clean);
+        if (victim_err)
+          fail($sformatf("bench put an uncorrectable error into dirty victim %0d", victim_index));
+      end
       expect_message(id, RSP_WB, address_of(int'(model_tag[victim_index]), set_index),
                      model_data[victim_index], 1'b0, maybe, 1'b0, victim_index);
       resource_add(writeback_use, id, {model_tag[victim_index], set_index[9:0]}, 1'b0, maybe);
@@ -898,6 +906,11 @@ module bauska_tb;
   // scrub hazard trigger: a WRITE sent when the array reads this line index
   int trigger_index;
   send_t trigger_message;
+
+  // flips taken out of the array when it reads this line index
+  int heal_index;
+  logic [279:0] heal0;
+  logic [279:0] heal1;
 
   // results of the scripted sequence
   logic [1695:0] script_words [0:511];
@@ -1280,6 +1293,13 @@ module bauska_tb;
       end
     end
 
+    // a WB before the MISS or WACK of the request that evicted its line
+    if (opcode == RSP_MISS || opcode == RSP_WACK)
+      foreach (expected[i])
+        if (expected[i].opcode == RSP_WB && expected[i].id == id)
+          fail($sformatf("%s id %0d for line %h before the WB of its victim %h", opcode_name(opcode), id, address,
+                         expected[i].address));
+
     // a WB before any later MISS of its line
     if (opcode == RSP_MISS)
       foreach (expected[i])
@@ -1447,6 +1467,10 @@ module bauska_tb;
         if (trigger_index == index) begin
           trigger_index = -1;
           send_queue.push_front(trigger_message);
+        end
+        if (heal_index == index) begin
+          heal_index = -1;
+          edram.flip(index, heal0, heal1);
         end
         if (command_wait[index].size() != 0) begin
           longint taken;
@@ -2218,6 +2242,61 @@ module bauska_tb;
     end
     ready_percent = 100;
     wait_idle(60000);
+    test_all_slots();
+  endtask
+
+  // Every landing slot in use at once: dirty victims in all writeback slots
+  // and READ hits in all read slots, drained slowly, then WRITEs and READs
+  // that wait behind pending misses.
+  task automatic test_all_slots();
+    logic [39:0] address;
+    for (int set_index = 0; set_index < 12; set_index++)
+      for (int way = 0; way < 8; way++)
+        send(REQ_WRITE, address_of(22'h6100 + way, 37 * set_index + 5), random_line());
+    for (int n = 0; n < 16; n++)
+      send(REQ_WRITE, address_of(22'h6300 + n, 37 * n + 600), random_line());
+    wait_idle(20000);
+    gap_max = 0;
+    fill_delay_max = 20;
+    for (int round = 0; round < 8; round++) begin
+      ready_forced_low = (round % 2 == 0);
+      ready_percent = 10 + 10 * round;
+      for (int n = 0; n < 12; n++) begin
+        address = address_of(22'h6300 + (n + round) % 16, 37 * ((n + round) % 16) + 600);
+        if (round >= 4 && (n % 3) != 2)
+          flip_positions(index_of(address), 13 * n + 61 * round, 1 + (n + round) % 4, 37);
+        if (round >= 2 && (n + round) % 3 != 0)
+          flip_positions(line_index(find_victim(37 * n + 5), 37 * n + 5), 17 * n + 5 * round, 1 + n % 3, 41);
+        send(REQ_WRITE, address_of(22'h6400 + 16 * round + n, 37 * n + 5), random_line());
+        send(REQ_READ, address, '0);
+      end
+      wait_edges(150 + 40 * round);
+      ready_forced_low = 1'b0;
+      wait_edges(100);
+      ready_percent = 100;
+      wait_idle(20000);
+    end
+    check_array("after every landing slot was in use");
+    check_counters("after every landing slot was in use");
+
+    // WRITEs parked behind misses on several lines at once
+    fill_delay_max = 120;
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 6; n++) begin
+        address = address_of(22'h6800 + 8 * round + n, 53 * n + 200);
+        send(REQ_READ, address, '0);
+        send(REQ_WRITE, address, random_line());
+        send(REQ_READ, address, '0);
+        send(REQ_WRITE, address, random_line());
+      end
+      for (int n = 0; n < 6; n++)
+        send(REQ_READ, address_of(22'h6800 + 8 * round + n, 53 * n + 200), '0);
+      ready_percent = 40 + 30 * round;
+      wait_idle(20000);
+      ready_percent = 100;
+    end
+    fill_delay_max = 60;
+    check_array("after WRITEs parked behind misses");
   endtask
 
   // messages offered on every edge, with WRITEs and READ misses that evict
@@ -2250,6 +2329,7 @@ module bauska_tb;
   // sustained clean READ hits at the longest eDRAM latency
   task automatic test_workload();
     logic [39:0] lines [64];
+    longint commands_before;
     real line_cycles;
     gap_max = 0;
     ready_percent = 100;
@@ -2262,6 +2342,7 @@ module bauska_tb;
     check_read_response = 1'b1;
     stream_measure = 1'b1;
     stream_lines = 0;
+    commands_before = edram.commands;
     for (int round = 0; round < 24; round++)
       for (int n = 0; n < 64; n++)
         send(REQ_READ, lines[n], '0);
@@ -2273,6 +2354,9 @@ module bauska_tb;
     $display("FIGURE line_cycles %0.3f", line_cycles);
     $display("FIGURE req_cmd_cycles %0d", worst_request_command);
     $display("FIGURE rd_rsp_cycles %0d", worst_read_response);
+    if (edram.commands - commands_before != 24 * 64)
+      fail($sformatf("workload of %0d clean READ hits gave %0d eDRAM commands", 24 * 64,
+                     edram.commands - commands_before));
     if (stream_lines != 24 * 64)
       fail($sformatf("workload saw %0d RDATA lines, expected %0d", stream_lines, 24 * 64));
     if (line_cycles > 2.0)
@@ -2349,6 +2433,46 @@ module bauska_tb;
     end
     check_read_response = 1'b0;
 
+    // The array is healed as soon as the errored line is read, so the READs
+    // behind it find a clean line that must wait for the corrected RDATA.
+    for (int round = 0; round < 6; round++) begin
+      index = index_of(lines[30 + round]);
+      flip_positions(index, 77 + 50 * round, 1 + round % 4, 29);
+      heal_index = index;
+      heal0 = model_flips0[index];
+      heal1 = model_flips1[index];
+      send(REQ_READ, lines[30 + round], '0);
+      send(REQ_READ, lines[30 + round], '0);
+      if (round >= 3)
+        send(REQ_READ, lines[36 + round], '0);
+      send(REQ_READ, lines[30 + round], '0);
+      wait_idle(4000);
+      if (heal_index >= 0)
+        fail($sformatf("line %0d was never read", heal_index));
+      heal_index = -1;
+    end
+    check_counters("after clean READs behind a corrected one");
+    check_array("after clean READs behind a corrected one");
+
+    // dirty victims with wrong bits leave corrected in their WB
+    for (int round = 0; round < 4; round++) begin
+      int set_index;
+      int victim;
+      set_index = 900 + round;
+      for (int way = 0; way < 8; way++)
+        send(REQ_WRITE, address_of(22'h5800 + 16 * round + way, set_index), random_line());
+      wait_idle(4000);
+      victim = line_index(find_victim(set_index), set_index);
+      flip_positions(victim, 30 + 111 * round, 1 + round, 7 + round);
+      if (round % 2 == 0)
+        send(REQ_READ, address_of(22'h5900 + round, set_index), '0);
+      else
+        send(REQ_WRITE, address_of(22'h5900 + round, set_index), random_line());
+      wait_idle(4000);
+    end
+    check_counters("after dirty victims with wrong bits");
+    check_array("after dirty victims with wrong bits");
+
     // three errored lines back to back, then a WRITE of the third
     for (int round = 0; round < 3; round++) begin
       line_t data;
@@ -2375,6 +2499,63 @@ module bauska_tb;
       wait_idle(4000);
     end
     check_array("after rewrites met WRITEs");
+
+    // WRITEs at several distances behind an errored READ of their line,
+    // some of them behind other errored lines, to reach every read slot
+    for (int round = 0; round < 8; round++) begin
+      for (int n = 0; n < 6; n++)
+        flip_positions(index_of(lines[30 + n]), 45 + 60 * n + 7 * round, 1 + (n + round) % 4, 23);
+      for (int n = 0; n < 6; n++)
+        send(REQ_READ, lines[30 + n], '0);
+      wait_edges(4 * round);
+      for (int n = 0; n < 6; n++)
+        if ((n + round) % 2 == 0)
+          send(REQ_WRITE, lines[30 + n], random_line());
+      wait_idle(6000);
+    end
+    check_counters("after WRITEs behind errored READs");
+    check_array("after WRITEs behind errored READs");
+
+    // Three or four wrong bits in one block of Chien positions. Each set
+    // stays inside one block of 16 whether the blocks count from position 0
+    // or from 552.
+    for (int round = 0; round < 8; round++) begin
+      int positions [4];
+      int count;
+      int free_lines [8];
+      free_lines = '{13, 17, 18, 19, 24, 27, 28, 29};
+      case (round)
+        0: positions = '{320, 321, 322, 323};
+        1: positions = '{96, 97, 98, 0};
+        2: positions = '{0, 1, 2, 3};
+        3: positions = '{549, 550, 551, 552};
+        4: positions = '{112, 115, 120, 127};
+        5: positions = '{128, 135, 143, 0};
+        6: positions = '{160, 161, 170, 171};
+        default: positions = '{40, 41, 42, 43};
+      endcase
+      count = (round == 1 || round == 5) ? 3 : 4;
+      for (int k = 0; k < count; k++)
+        flip_positions(index_of(lines[free_lines[round]]), positions[k], 1, 1);
+      send(REQ_READ, lines[free_lines[round]], '0);
+      wait_idle(4000);
+      send(REQ_READ, lines[free_lines[round]], '0);
+      wait_idle(4000);
+    end
+    check_counters("after errors clustered in one block");
+
+    // three wrong bits whose S1 is zero
+    for (int round = 0; round < 2; round++) begin
+      flip_positions(index_of(lines[49]), 41, 1, 1);
+      flip_positions(index_of(lines[49]), 42 + round, 1, 1);
+      flip_positions(index_of(lines[49]), (round == 0) ? 118 : 195, 1, 1);
+      send(REQ_READ, lines[49], '0);
+      wait_idle(4000);
+      send(REQ_READ, lines[49], '0);
+      wait_idle(4000);
+    end
+    check_counters("after wrong bits with a zero S1");
+    check_array("after errors clustered in one block");
 
     // line injection through INJECT_LINEn, by WRITE and by FILL
     reg_write(12'h030, 32'h8000 | 3);
@@ -2456,6 +2637,60 @@ module bauska_tb;
     send(REQ_READ, address, '0);
     wait_idle(2000);
     check_counters("after a double tag error");
+
+    // Hamming positions 14 and 17 give syndrome 31, which names no position,
+    // so the entry must still be taken as a double error.
+    address = address_of(22'h2231, 21);
+    reg_write(12'h02C, 32'h00000A00);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+    address = address_of(22'h2232, 22);
+    reg_write(12'h02C, 32'h20000400);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+
+    // Three wrong bits whose Hamming syndrome is 31 (positions 3, 5 and 25,
+    // then 1, 2 and 28) name no single position, so the entry is lost.
+    address = address_of(22'h2233, 23);
+    reg_write(12'h02C, 32'h00080003);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+    address = address_of(22'h2234, 24);
+    reg_write(12'h02C, 32'h06400000);
+    reg_write(12'h028, 32'h2);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(2000);
+    send(REQ_READ, address, '0);
+    wait_idle(2000);
+
+    // the same triple in every way of a set, so each way's decoder sees it
+    for (int way = 0; way < 8; way++) begin
+      for (int earlier = 0; earlier < way; earlier++)
+        send(REQ_WRITE, address_of(22'h2240 + 16 * way + earlier, 25 + way), random_line());
+      wait_idle(2000);
+      reg_write(12'h02C, (way % 2 == 0) ? 32'h00080003 : 32'h06400000);
+      reg_write(12'h028, 32'h2);
+      send(REQ_WRITE, address_of(22'h2240 + 16 * way + 8, 25 + way), random_line());
+      wait_idle(2000);
+      send(REQ_READ, address_of(22'h2240 + 16 * way + 8, 25 + way), '0);
+      wait_idle(2000);
+    end
+    check_counters("after double and triple tag errors of syndrome 31");
 
     // a double error beside a hit in another way
     address = address_of(22'h3331, 30);
@@ -2977,6 +3212,7 @@ module bauska_tb;
     stream_first = 0;
     stream_last = 0;
     trigger_index = -1;
+    heal_index = -1;
     retries_required = 0;
     retries_optional = 0;
     requests_taken = 0;
