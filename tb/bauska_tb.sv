@@ -849,6 +849,38 @@ module bauska_tb;
     end
   endfunction
 
+  // responses kept for the directed checks of ordering cases
+  typedef struct {
+    logic [2:0] opcode;
+    logic [7:0] id;
+    logic [39:0] address;
+    line_t data;
+    longint at;
+    longint taken;
+  } logged_t;
+
+  logged_t response_log [$];
+  logic log_responses = 1'b0;
+  logic send_behind_replays = 1'b0;
+  longint last_fill_edge = 0;
+
+  function automatic int log_find(logic [2:0] opcode, logic [39:0] address, int id);
+    foreach (response_log[i])
+      if (response_log[i].opcode == opcode && line_of(response_log[i].address) == line_of(address)
+          && (id < 0 || response_log[i].id == id))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int log_count(logic [2:0] opcode, logic [39:0] address);
+    int count;
+    count = 0;
+    foreach (response_log[i])
+      if (response_log[i].opcode == opcode && line_of(response_log[i].address) == line_of(address))
+        count++;
+    return count;
+  endfunction
+
   // ring stop: request side
   send_t send_queue [$];
   send_t fill_queue [$];
@@ -924,12 +956,16 @@ module bauska_tb;
   line_t script_data [0:511];
   logic script_done [0:511];
 
+  // directed scenarios can narrow the ids that the ring stop hands out
+  int id_first = 0;
+  int id_count = 256;
+
   function automatic logic [7:0] allocate_id();
-    for (int n = 0; n < 256; n++) begin
+    for (int n = 0; n < id_count; n++) begin
       int candidate;
-      candidate = (next_id + n) % 256;
+      candidate = id_first + ((next_id - id_first + n) % id_count + id_count) % id_count;
       if (!id_busy[candidate]) begin
-        next_id = (candidate + 1) % 256;
+        next_id = candidate + 1;
         id_busy[candidate] = 1'b1;
         return candidate[7:0];
       end
@@ -938,7 +974,7 @@ module bauska_tb;
   endfunction
 
   function automatic logic id_free_exists();
-    for (int n = 0; n < 256; n++)
+    for (int n = id_first; n < id_first + id_count; n++)
       if (!id_busy[n])
         return 1'b1;
     return 1'b0;
@@ -972,7 +1008,9 @@ module bauska_tb;
     int decision;
     if (message.kind == SEND_RAW)
       return 1'b1;
-    if (deferred_in_set(set_of(message.address)) || replays_in_set(message.address))
+    if (deferred_in_set(set_of(message.address)))
+      return 1'b0;
+    if (replays_in_set(message.address) && !send_behind_replays)
       return 1'b0;
     if (message.kind == SEND_FILL)
       return 1'b1;
@@ -1053,6 +1091,7 @@ module bauska_tb;
     if (message.kind == SEND_RAW)
       return;
     if (message.kind == SEND_FILL) begin
+      last_fill_edge = now;
       perform_fill(id, message.address, message.data);
       return;
     end
@@ -1181,6 +1220,16 @@ module bauska_tb;
     send_t again;
     seen_messages[opcode]++;
     last_response_edge = now;
+    if (log_responses) begin
+      logged_t logged;
+      logged.opcode = opcode;
+      logged.id = id;
+      logged.address = address;
+      logged.data = data;
+      logged.at = now;
+      logged.taken = requests[id].valid ? requests[id].taken : -1;
+      response_log.push_back(logged);
+    end
     if (trace)
       $display("TRACE %0d response %s id %0d address %h err %0d first beat %0d", now, opcode_name(opcode), id,
                address, err, first_edge);
@@ -2225,6 +2274,45 @@ module bauska_tb;
     wait_idle(60000);
     fill_delay_max = 30;
     allow_unsure = 1'b0;
+
+    // case P8: waiting replay not starved by READs of its line
+    address = address_of(22'h7600, 117);
+    retry_delay_max = 0;
+    gap_max = 0;
+    hold_fills = 1'b1;
+    id_first = 1;
+    id_count = 2;
+    next_id = 1;
+    send(REQ_READ, address, '0);
+    send(REQ_READ, address, '0);
+    wait_edges(80);
+    id_first = 3;
+    id_count = 2;
+    next_id = 3;
+    response_log.delete();
+    log_responses = 1'b1;
+    for (int n = 0; n < 60; n++)
+      send(REQ_READ, address, '0);
+    wait_edges(20);
+    hold_fills = 1'b0;
+    wait_idle(20000);
+    id_first = 0;
+    id_count = 256;
+    log_responses = 1'b0;
+    begin
+      int waiting_rdata;
+      waiting_rdata = log_find(RSP_RDATA, address, 2);
+      if (waiting_rdata < 0)
+        fail("case P8: the READ waiting behind the miss (id 2) got no RDATA");
+      else
+        foreach (response_log[i])
+          if (response_log[i].opcode == RSP_RDATA && line_of(response_log[i].address) == line_of(address)
+              && response_log[i].taken > last_fill_edge && i < waiting_rdata)
+            fail($sformatf("case P8: READ from id %0d taken after the FILL got RDATA before the waiting READ",
+                           response_log[i].id));
+    end
+    retry_delay_max = 40;
+    gap_max = 2;
   endtask
 
   // long stops of the response channel under mixed traffic
@@ -2363,6 +2451,155 @@ module bauska_tb;
       fail($sformatf("clean READ hits leave one line every %0.3f cycles, bound 2", line_cycles));
     if (command_checks == 0 || response_checks == 0)
       fail("workload measured no latency");
+    test_model_cases();
+  endtask
+
+  // ordering cases found by the models, at eDRAM latency 10
+  task automatic test_model_cases();
+    logic [39:0] address;
+    logic [39:0] victim_address;
+    line_t written;
+    line_t victim_data;
+    int victim;
+    int first;
+    int second;
+    fill_delay_max = 30;
+    gap_max = 0;
+    ready_percent = 100;
+
+    // case M1: held way not chosen as victim
+    address = address_of(22'h7100, 21);
+    written = random_line();
+    hold_fills = 1'b1;
+    send(REQ_READ, address, '0);
+    wait_edges(80);
+    send(REQ_WRITE, address, written);
+    wait_edges(80);
+    response_log.delete();
+    log_responses = 1'b1;
+    send_behind_replays = 1'b1;
+    for (int n = 0; n < 8; n++)
+      send(REQ_READ, address_of(22'h7110 + n, 21), '0);
+    hold_fills = 1'b0;
+    wait_idle(8000);
+    send_behind_replays = 1'b0;
+    first = log_find(RSP_WACK, address, -1);
+    second = log_find(RSP_WB, address, -1);
+    if (first < 0)
+      fail("case M1: no WACK for the WRITE that waited behind its line's miss");
+    else if (second >= 0 && second < first)
+      fail("case M1: WB of the line came before the WACK of its waiting WRITE");
+    response_log.delete();
+    send(REQ_READ, address, '0);
+    wait_idle(4000);
+    first = log_find(RSP_RDATA, address, -1);
+    if (first < 0 || response_log[first].data != written)
+      fail("case M1: READ after the replayed WRITE did not return the written data");
+
+    // case P1: WACK held behind an older RDATA of its line
+    address = address_of(22'h7200, 37);
+    written = random_line();
+    send(REQ_WRITE, address, written);
+    wait_idle(4000);
+    response_log.delete();
+    send(REQ_READ, address, '0);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(4000);
+    first = log_find(RSP_RDATA, address, -1);
+    second = log_find(RSP_WACK, address, -1);
+    if (first < 0 || second < 0 || second < first)
+      fail("case P1: WACK of a WRITE hit left ahead of the RDATA of the READ before it");
+    else if (response_log[first].data != written)
+      fail("case P1: RDATA ahead of the WRITE did not carry the old data");
+
+    // case P2: replay keeps its place when the read slots are taken
+    for (int n = 0; n < 8; n++)
+      send(REQ_WRITE, address_of(22'h7310 + n, 69), random_line());
+    wait_idle(4000);
+    address = address_of(22'h7300, 53);
+    response_log.delete();
+    hold_fills = 1'b1;
+    send(REQ_READ, address, '0);
+    send(REQ_READ, address, '0);
+    wait_edges(80);
+    ready_forced_low = 1'b1;
+    for (int n = 0; n < 8; n++)
+      send(REQ_READ, address_of(22'h7310 + n, 69), '0);
+    wait_edges(60);
+    hold_fills = 1'b0;
+    wait_edges(100);
+    ready_forced_low = 1'b0;
+    wait_idle(4000);
+    if (log_count(RSP_RETRY, address) != 0)
+      fail("case P2: RETRY for a READ that waited behind its line's miss");
+    if (log_count(RSP_RDATA, address) != 2)
+      fail($sformatf("case P2: %0d RDATAs for the two READs of the missed line", log_count(RSP_RDATA, address)));
+
+    // case P4: WB of the victim, then both WACKs, then the MISS of the victim
+    for (int n = 0; n < 8; n++)
+      send(REQ_WRITE, address_of(22'h7410 + n, 85), random_line());
+    wait_idle(4000);
+    victim = find_victim(85);
+    victim_address = address_of(int'(model_tag[line_index(victim, 85)]), 85);
+    victim_data = model_data[line_index(victim, 85)];
+    address = address_of(22'h7400, 85);
+    response_log.delete();
+    send(REQ_WRITE, address, random_line());
+    send(REQ_WRITE, address, random_line());
+    send(REQ_READ, victim_address, '0);
+    wait_idle(4000);
+    begin
+      int writeback;
+      int miss;
+      int last_wack;
+      writeback = log_find(RSP_WB, victim_address, -1);
+      miss = log_find(RSP_MISS, victim_address, -1);
+      first = log_find(RSP_WACK, address, -1);
+      last_wack = -1;
+      foreach (response_log[i])
+        if (response_log[i].opcode == RSP_WACK && line_of(response_log[i].address) == line_of(address))
+          last_wack = i;
+      if (writeback < 0 || first < 0 || miss < 0 || log_count(RSP_WACK, address) != 2)
+        fail("case P4: a WB, two WACKs and a MISS were expected");
+      else if (!(writeback < first && first < last_wack && last_wack < miss))
+        fail("case P4: responses did not leave as WB of the victim, WACK, WACK, MISS of the victim");
+      else if (response_log[writeback].data != victim_data)
+        fail("case P4: WB of the victim did not carry its data");
+      first = log_find(RSP_RDATA, victim_address, -1);
+      if (first < 0 || response_log[first].data != victim_data)
+        fail("case P4: READ of the evicted line did not return its data");
+    end
+
+    // case P5: MISS held behind the RDATA of an evicted line
+    address = address_of(22'h7500, 101);
+    send(REQ_READ, address, '0);
+    for (int n = 0; n < 7; n++)
+      send(REQ_READ, address_of(22'h7510 + n, 101), '0);
+    wait_idle(4000);
+    response_log.delete();
+    ready_forced_low = 1'b1;
+    send(REQ_READ, address, '0);
+    for (int n = 0; n < 8; n++) begin
+      longint start;
+      if (find_hit(address) < 0)
+        break;
+      send(REQ_READ, address_of(22'h7520 + n, 101), '0);
+      start = edge_count;
+      while ((send_queue.size() != 0 || current_active) && edge_count - start < 200)
+        @(negedge clk);
+    end
+    send(REQ_READ, address, '0);
+    wait_edges(60);
+    ready_forced_low = 1'b0;
+    wait_idle(4000);
+    first = log_find(RSP_RDATA, address, -1);
+    second = log_find(RSP_MISS, address, -1);
+    if (second < 0)
+      fail("case P5: the second READ of the line did not miss");
+    else if (first < 0 || first > second)
+      fail("case P5: MISS of the second READ left before the RDATA of the first");
+    log_responses = 1'b0;
+    gap_max = 2;
   endtask
 
   // bit errors in lines read on demand
@@ -2962,6 +3199,9 @@ module bauska_tb;
     send(REQ_READ, address, '0);
     send(REQ_READ, address_of(22'h5C5D, 81), '0);
     wait_edges(100);
+    for (int n = 0; n < 256; n++)
+      if (requests[n].valid && requests[n].address == address && requests[n].miss_seen)
+        missed = n;
     core_reset_begin();
     wait_edges(10);
     ahb_start(1'b0, 12'h004, 3'd2, 32'h0, 1'b0);
@@ -2973,8 +3213,28 @@ module bauska_tb;
     wait_init();
     hold_fills = 1'b0;
     wait_idle(4000);
-    send(REQ_READ, address, '0);
-    wait_idle(4000);
+
+    // case reset: a stale FILL does not answer a new miss of its id
+    begin
+      line_t fresh;
+      fresh = random_line();
+      memory[line_of(address)] = fresh;
+      id_first = missed;
+      id_count = 1;
+      next_id = missed;
+      response_log.delete();
+      log_responses = 1'b1;
+      send(REQ_READ, address, '0);
+      wait_idle(4000);
+      log_responses = 1'b0;
+      id_first = 0;
+      id_count = 256;
+      if (log_find(RSP_MISS, address, missed) < 0)
+        fail("case reset: READ with the id of a pre-reset MISS did not miss");
+      result = log_find(RSP_RDATA, address, missed);
+      if (result < 0 || response_log[result].data != fresh)
+        fail("case reset: READ after the stale FILL did not return the new FILL's data");
+    end
 
     // a request waiting through the reset is taken in the first cycle after
     // the walk, and traffic resumes
