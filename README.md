@@ -53,6 +53,6 @@ Documents
 Status
 ------
 
-Closed: the port-level interface and the specification, the Murphi models of the messages and the pipeline (`make model`), the reference model, the whole RTL of the base revision at full size with `CHIEN_POSITIONS` at 16, the self-checking testbench (every run passes on the RTL; 99.08% of lines and 98.64% of branches covered; 26 of 30 mutants caught over all modules and 16 of 20 in control logic, at commit CIREF), the four-state reset simulation, the scan shift simulation, and the flow through placement with its floorplan check.
+Closed: the port-level interface and the specification, the Murphi models of the messages and the pipeline (`make model`), the reference model, the whole RTL of the base revision at full size with `CHIEN_POSITIONS` at 16, the self-checking testbench (every run passes on the RTL; 99.08% of lines and 98.64% of branches covered; 26 of 30 mutants caught over all modules and 16 of 20 in control logic, at commit 4b758e4), the four-state reset simulation, the scan shift simulation, and the flow through placement with its floorplan check.
 
 Open, each with its figure in signoff/pending: the mutant score, the placed size against the planned 48,000, and an unexplained ordering failure of the pipeline model with three requester ids. Not started: clock tree, routing, GDS, the whole sign-off run with its gate-level simulation, and the final revision's second Chien engine.
