@@ -54,7 +54,7 @@ Base architecture
      - The band under the 84 um tag row is at most about 23 um tall, about 4,000 um2 across the row. The encoder and syndrome trees alone are about 21,800 XOR2, which with the port and beat registers gives 67 to 100% local density against 48%.
      - high
      - The tags stand in a west and an east group, which leaves a full-height middle region for the trees' roots, the corrector and the scheduler. The south pins are placed by bit and the band holds the port registers and the trees' leaves. The floorplan is redrawn from the first synthesis's areas.
-     - placement runs 2026-12-22-place-a and 2026-12-22-place-b under runs/ and the runs that follow them, with their placement pictures, and the floorplan check
+     - placement runs 2026-12-22-place-a to 2026-12-22-place-c under runs/, with their placement pictures, and the floorplan check in CI. The density and congestion maps of a routed base do not exist yet.
    * - DR-9
      - Each read holds its landing slot from issue until its beats leave, so 8 read slots cap the rate once the eDRAM latency L grows past what they cover (at L = 15, one line every 2.5 cycles).
      - medium
@@ -63,13 +63,13 @@ Base architecture
    * - DR-10
      - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
      - medium
-     - A correction stalls only the request pipeline and the scheduler. The syndrome unit and the clean response path keep running, and a clean line of another address may overtake a corrected one.
+     - A correction stalls only admission to the request pipeline. The syndrome unit, the scheduler and the clean response path keep running, and a clean line of another address may overtake a corrected one.
      - ``+test=errors``
    * - DR-11
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low
      - The budgets are given after uncertainty and after skew (see Bauska-LLC specification, Timing budgets).
-     - port path timing of 2026-12-22-place-a and 2026-12-22-place-b under runs/ (placed, ideal clocks) and of the runs that follow them. No routed timing exists yet.
+     - port path timing of 2026-12-22-place-a to 2026-12-22-place-c under runs/ (placed, ideal clocks). No routed timing exists yet.
 
 Second pass
 -----------

@@ -349,7 +349,7 @@ All south pins stand in the eDRAM's column order, and no pin is on the east or w
 
 Each of the 280 columns has its write and read pins side by side, and ``req_data[i]`` and ``rsp_data[i]`` stand beside the column of data bit i of a beat. That places 1,072 pins by bit, with column 0 at the west end. The other 125 pins (the opcodes, ids, addresses and handshakes of both ports) gather at the middle of the edge, between column groups 3 and 4.
 
-The pins are on M5, whose track pitch is 48 nm. Spread evenly over the 270 um width of the core they stand 0.226 um apart on average, and each is moved to its nearest track, so neighbours are 4 or 5 tracks apart (0.192 or 0.240 um). A data column then takes four pins, about 0.90 um, and a check or spare column two, about 0.45 um. We let no two pins stand closer than four tracks, so the core must stay at least 1,197 x 0.192 = 230 um wide when the outline is fixed.
+The pins are on M5, whose track pitch is 48 nm. Spread evenly over the 288 um width of the present core they stand 0.241 um apart on average, and each is moved to its nearest track, so neighbours are 5 or 6 tracks apart (0.240 or 0.288 um). A data column then takes four pins, about 0.96 um, and a check or spare column two, about 0.48 um. We let no two pins stand closer than four tracks, so the core must stay at least 1,197 x 0.192 = 230 um wide when the outline is fixed.
 
 The north edge holds the clocks, resets, AHB and scan pins, 124 in all, with ``clk`` at the middle and the fabric's pins to its east. They are few, so their spacing sets no limit.
 
