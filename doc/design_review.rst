@@ -46,7 +46,7 @@ Base architecture
      - The victim is chosen and read when the miss is found, in the miss's own eDRAM slot. A FILL is written to the eDRAM from the line register in its own command slot, and its RDATA is sent from the same register, so FILL data never enters the buffer. The buffer port priority is part of the specification.
      - ``+test=fullrate``, and the pipeline model (see Bauska-LLC specification, Protocol models)
    * - DR-7
-     - Lines with errors arriving while both of the plan's correction slots were busy (three lines in a row in the base, one demand line while scrub held slot 1 in the final revision). A 553-bit codeword did not fit a 512-bit buffer slot, so its check bits were dropped and it could not be corrected.
+     - Lines with errors arriving while both correction slots of the first architecture were busy (three lines in a row in the base, one demand line while scrub held slot 1 in the final revision). A 553-bit codeword did not fit a 512-bit buffer slot, so its check bits were dropped and it could not be corrected.
      - high
      - The first fix discarded such a line and read it again, which SR-1 showed to be wrong. The base revision has one corrector and a correction queue with one entry for each landing slot. A line with errors waits in its slot, the corrector patches the result into it, and nothing is discarded. SR-6 gives the final revision's rule.
      - ``+test=errors``
@@ -86,7 +86,7 @@ A second pass over the architecture, made with the fixes above in place and the 
      - fix or reason for none
      - covered by
    * - SR-1
-     - A line with errors found both of the plan's correction slots busy and was discarded. Before it was read again, a later WRITE to the line reached the eDRAM, so the earlier READ returned the later data. For a dirty victim, the only copy of the line was lost.
+     - A line with errors found both correction slots of the first architecture busy and was discarded. Before it was read again, a later WRITE to the line reached the eDRAM, so the earlier READ returned the later data. For a dirty victim, the only copy of the line was lost.
      - high
      - A line with errors is never discarded. Its raw data stays in the landing slot reserved for it, its syndrome waits in a correction queue with one entry for each landing slot, and the one corrector patches the result into the slot.
      - ``+test=errors``

@@ -2,7 +2,7 @@
 ====================================================
 
 This was the first run of the whole RTL through synthesis, floorplan and placement, with
-the floorplan of the plan (tag pairs in a west and an east group, buffer and weak-line
+the planned floorplan (tag pairs in a west and an east group, buffer and weak-line
 table at the top of the middle region, 1,197 south pins in column order) and the
 core of 288 x 115 um. Synthesis gave 62,172 cells and 8,346 um2. The floorplan check
 passed every item, and the placed design came to about 69,000 cells at 49.7%
