@@ -87,6 +87,7 @@
       "+test=tags",
       "+test=scrub",
       "+test=resets",
+      "+test=read_response",
       "+test=random +seed=1"
     ]
   },

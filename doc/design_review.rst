@@ -64,7 +64,7 @@ Base architecture
      - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
      - medium
      - A correction stalls only admission to the request pipeline. The syndrome unit, the scheduler and the clean response path keep running, and a clean line of another address may overtake a corrected one.
-     - ``+test=errors``
+     - ``+test=errors``, and ``+test=read_response`` for a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10 (open: 7 cycles on the frozen RTL)
    * - DR-11
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low

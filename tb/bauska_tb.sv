@@ -378,9 +378,12 @@ module bauska_tb;
   int worst_read_response;
   int command_checks;
   int response_checks;
+  int responses_over;
   logic check_request_command;
   logic check_read_response;
+  int response_cycles [int];
   longint command_wait [8192][$];
+  longint array_write_edge [int];
 
   // counts of what the run saw
   int seen_messages [8];
@@ -892,6 +895,7 @@ module bauska_tb;
   int gap_max;
   int fill_delay_max;
   logic hold_fills;
+  logic hold_sends;
   logic serial;
   logic allow_unsure;
   logic split_release;
@@ -1159,7 +1163,8 @@ module bauska_tb;
             break;
           end
         end
-        if (!current_active && send_queue.size() != 0 && send_queue[0].due <= now && may_send(send_queue[0])) begin
+        if (!current_active && !hold_sends && send_queue.size() != 0 && send_queue[0].due <= now
+            && may_send(send_queue[0])) begin
           current = send_queue.pop_front();
           if (current.kind == SEND_REQUEST)
             current.id = allocate_id();
@@ -1193,6 +1198,8 @@ module bauska_tb;
     moved = req_valid && req_ready;
     if (moved && !core_reset_active && first_message_after_init == 0)
       first_message_after_init = now;
+    if (moved && release_edge != 0 && released_taken == 0)
+      released_taken = now;
     if (moved) begin
       if (req_last || current.kind == SEND_RAW) begin
         current_active = 1'b0;
@@ -1378,9 +1385,12 @@ module bauska_tb;
           response_checks++;
           if (cycles > worst_read_response)
             worst_read_response = cycles;
+          response_cycles[entry.index] = cycles;
+          if (cycles > 6)
+            responses_over++;
           if (check_read_response && cycles > 6)
-            fail_bound($sformatf("RDATA id %0d of a clean line left %0d cycles after its first read beat, bound 6",
-                           id, cycles));
+            fail_bound($sformatf("clean line %h (index %0d, RDATA id %0d) left %0d cycles after its first read beat at L = %0d, bound 6",
+                                 address, entry.index, id, cycles, edram.latency));
         end
       end
     end
@@ -1512,6 +1522,7 @@ module bauska_tb;
         $display("TRACE %0d array %s line %0d", now, write ? "write" : "read", index);
       if (write) begin
         command_wait[index].delete();
+        array_write_edge[index] = now;
       end else begin
         if (trigger_index == index) begin
           trigger_index = -1;
@@ -1596,6 +1607,7 @@ module bauska_tb;
       command_step();
       reset_step(now);
       response_step(now);
+      release_step(now);
       request_step(now);
       if (idle_go)
         idle_step();
@@ -1702,6 +1714,22 @@ module bauska_tb;
     endcase
   endfunction
 
+  // columns that the enabled INJECT_LINEn positions flip
+  function automatic void injection_flips(output logic [279:0] flips0, output logic [279:0] flips1);
+    flips0 = '0;
+    flips1 = '0;
+    for (int n = 0; n < 4; n++)
+      if (reg_inject_line[n][15])
+        for (int beat = 0; beat < 2; beat++)
+          for (int column = 0; column < 280; column++)
+            if (column_position[beat][column] == int'(reg_inject_line[n][9:0])) begin
+              if (beat == 0)
+                flips0[column] = !flips0[column];
+              else
+                flips1[column] = !flips1[column];
+            end
+  endfunction
+
   function automatic void register_written(logic [11:0] address, logic [31:0] data);
     logic [279:0] flips0;
     logic [279:0] flips1;
@@ -1717,28 +1745,20 @@ module bauska_tb;
         reg_inject = data & 32'h3;
         inject_line_expected = data[0];
         inject_tag_expected = data[1];
-        flips0 = '0;
-        flips1 = '0;
-        for (int n = 0; n < 4; n++)
-          if (reg_inject_line[n][15])
-            for (int beat = 0; beat < 2; beat++)
-              for (int column = 0; column < 280; column++)
-                if (column_position[beat][column] == int'(reg_inject_line[n][9:0])) begin
-                  if (beat == 0)
-                    flips0[column] = !flips0[column];
-                  else
-                    flips1[column] = !flips1[column];
-                end
+        injection_flips(flips0, flips1);
         if (data[0])
           edram.expect_inject(flips0, flips1);
         else
           edram.inject_armed = 1'b0;
       end
       12'h02C: reg_inject_tag = data & 32'h7FFFFFFF;
-      12'h030: reg_inject_line[0] = data & 32'h83FF;
-      12'h034: reg_inject_line[1] = data & 32'h83FF;
-      12'h038: reg_inject_line[2] = data & 32'h83FF;
-      12'h03C: reg_inject_line[3] = data & 32'h83FF;
+      12'h030, 12'h034, 12'h038, 12'h03C: begin
+        reg_inject_line[address[3:2]] = data & 32'h83FF;
+        if (inject_line_expected) begin
+          injection_flips(flips0, flips1);
+          edram.expect_inject(flips0, flips1);
+        end
+      end
       default: begin
       end
     endcase
@@ -1754,6 +1774,7 @@ module bauska_tb;
   logic [2:0] ahb_command_size;
   logic [31:0] ahb_command_data;
   logic ahb_command_release;
+  logic ahb_command_applied;
   logic [31:0] ahb_command_read;
   logic [31:0] ahb_command_expected;
   int ahb_command_result;
@@ -1770,7 +1791,7 @@ module bauska_tb;
         ahb.access(ahb_command_write, ahb_command_address, ahb_command_size, ahb_command_data, 1'b1,
                    ahb_command_read, ahb_command_result);
         ahb_command_expected = register_value(ahb_command_address);
-        if (ahb_command_result == 0 && ahb_command_write && ahb_command_size == 3'd2)
+        if (ahb_command_result == 0 && ahb_command_write && ahb_command_size == 3'd2 && !ahb_command_applied)
           register_written(ahb_command_address, ahb_command_data);
         ahb_go = 1'b0;
       end
@@ -1784,6 +1805,7 @@ module bauska_tb;
     ahb_command_size = size;
     ahb_command_data = data;
     ahb_command_release = release_reset;
+    ahb_command_applied = 1'b0;
     ahb_go = 1'b1;
   endtask
 
@@ -1820,6 +1842,56 @@ module bauska_tb;
     if (ahb_command_result != 1)
       fail($sformatf("AHB %s (%s) at 0x%03h size %0d: expected ERROR, seen result %0d", write ? "write" : "read", what,
                      address, size, ahb_command_result));
+  endtask
+
+  // Requests and FILLs held back until an AHB write completes are offered
+  // for the first clk edge after the completing hclk edge. The register
+  // model takes the write at that point, since a write is in effect when it
+  // completes and the AHB process would only see it an hclk cycle later.
+  logic release_armed;
+  logic release_okay;
+  realtime release_time;
+  longint release_edge;
+  longint released_taken;
+
+  always @(negedge hclk) begin
+    #0.01;
+    if (release_armed && release_time == 0.0 && ahb.completing) begin
+      release_time = $realtime - 0.01 + 1.25;
+      release_okay = !ahb_hresp;
+    end
+  end
+
+  function automatic void release_step(longint now);
+    if (!release_armed || release_time == 0.0 || $realtime + period_ns / 2.0 <= release_time)
+      return;
+    release_armed = 1'b0;
+    release_edge = now;
+    released_taken = 0;
+    if (release_okay && ahb_command_write && ahb_command_size == 3'd2) begin
+      register_written(ahb_command_address, ahb_command_data);
+      ahb_command_applied = 1'b1;
+    end
+    hold_sends = 1'b0;
+    hold_fills = 1'b0;
+  endfunction
+
+  task automatic reg_write_release(logic [11:0] address, logic [31:0] data, string what);
+    release_time = 0.0;
+    release_edge = 0;
+    release_armed = 1'b1;
+    reg_write(address, data);
+    if (release_armed) begin
+      fail($sformatf("%s: the AHB write of 0x%03h was not seen to complete", what, address));
+      release_armed = 1'b0;
+      hold_sends = 1'b0;
+      hold_fills = 1'b0;
+    end
+    while (released_taken == 0 && edge_count < release_edge + 4)
+      @(negedge clk);
+    if (released_taken != release_edge)
+      fail($sformatf("%s: first beat taken at edge %0d, not at edge %0d, the first clk edge after the AHB write completed",
+                     what, released_taken, release_edge));
   endtask
 
   task automatic check_counters(string when);
@@ -2916,6 +2988,183 @@ module bauska_tb;
     check_array("after WACKs behind set-aside lines");
   endtask
 
+  // Line injection at the tightest timing. Each line write is offered for
+  // the first clk edge after the AHB write that arms or changes the
+  // injection completes.
+  task automatic test_injection_timing();
+    logic [39:0] first;
+    logic [39:0] lines [6];
+    longint written_before;
+    ready_percent = 100;
+    gap_max = 0;
+    for (int n = 0; n < 6; n++)
+      lines[n] = address_of(22'h7E00 + n, 610 + 4 * n);
+
+    // armed, then two WRITEs back to back: only the first is flipped
+    reg_write(12'h030, 32'h8000 | 5);
+    reg_write(12'h034, 32'h8000 | 200);
+    reg_write(12'h038, 32'h8000 | 452);
+    reg_write(12'h03C, 32'h0);
+    hold_sends = 1'b1;
+    send(REQ_WRITE, lines[0], random_line());
+    send(REQ_WRITE, lines[1], random_line());
+    reg_write_release(12'h028, 32'h1, "WRITE after INJECT armed");
+    wait_idle(4000);
+    reg_check(12'h028, "INJECT after two WRITEs");
+    check_array("after two WRITEs behind one injection");
+
+    // positions changed while armed: the line takes the new ones
+    reg_write(12'h030, 32'h8000 | 17);
+    reg_write(12'h034, 32'h8000 | 300);
+    reg_write(12'h038, 32'h8000 | 511);
+    reg_write(12'h028, 32'h1);
+    reg_write(12'h038, 32'h0);
+    hold_sends = 1'b1;
+    send(REQ_WRITE, lines[2], random_line());
+    reg_write_release(12'h034, 32'h8000 | 44, "WRITE after INJECT_LINE1 rewritten while armed");
+    wait_idle(4000);
+    reg_check(12'h028, "INJECT after positions changed while armed");
+    check_array("after positions changed while armed");
+
+    // positions rewritten between two line writes, as soon as the first
+    // line is in the array
+    for (int n = 0; n < 4; n++)
+      reg_write(12'h030 + 4 * n, 32'h8000 | (30 + 131 * n));
+    hold_sends = 1'b1;
+    send(REQ_WRITE, lines[3], random_line());
+    written_before = edge_count;
+    reg_write_release(12'h028, 32'h1, "first of two WRITEs with rewritten positions");
+    while (!array_write_edge.exists(index_of(lines[3])) || array_write_edge[index_of(lines[3])] <= written_before)
+      @(negedge clk);
+    reg_write(12'h030, 32'h8000 | 99);
+    reg_write(12'h034, 32'h8000 | 250);
+    reg_write(12'h038, 32'h0);
+    reg_write(12'h03C, 32'h8000 | 550);
+    hold_sends = 1'b1;
+    send(REQ_WRITE, lines[4], random_line());
+    reg_write_release(12'h028, 32'h1, "second of two WRITEs with rewritten positions");
+    wait_idle(4000);
+
+    // rewritten without arming: the next line is clean
+    hold_sends = 1'b1;
+    send(REQ_WRITE, lines[5], random_line());
+    reg_write_release(12'h030, 32'h8000 | 123, "WRITE after INJECT_LINE0 rewritten unarmed");
+    wait_idle(4000);
+    reg_check(12'h028, "INJECT after rewritten positions");
+    check_array("after positions rewritten between line writes");
+
+    // a FILL as the first line written after the arming
+    first = address_of(22'h7E10, 640);
+    fill_delay_max = 0;
+    hold_fills = 1'b1;
+    send(REQ_READ, first, '0);
+    while (fill_queue.size() == 0)
+      @(negedge clk);
+    wait_edges(4);
+    reg_write(12'h030, 32'h8000 | 0);
+    reg_write(12'h034, 32'h8000 | 40);
+    reg_write(12'h038, 32'h8000 | 41);
+    reg_write(12'h03C, 32'h8000 | 552);
+    reg_write_release(12'h028, 32'h1, "FILL after INJECT armed");
+    wait_idle(4000);
+    fill_delay_max = 30;
+    reg_check(12'h028, "INJECT after a FILL");
+    check_array("after a FILL behind the injection");
+
+    // read every line back: corrected where flipped, clean elsewhere
+    for (int n = 0; n < 6; n++)
+      send(REQ_READ, lines[n], '0);
+    send(REQ_READ, first, '0);
+    wait_idle(4000);
+    for (int n = 0; n < 4; n++)
+      reg_write(12'h030 + 4 * n, 32'h0);
+    check_counters("after line injection at the tightest timing");
+    check_array("after line injection at the tightest timing");
+  endtask
+
+  // A clean READ hit behind a READ miss with a dirty victim and a READ hit
+  // with wrong bits, at every eDRAM latency, first alone and then with two
+  // more clean hits behind it. The array's latency changes only while the
+  // core is held in reset, since it is fixed while the block runs. Every
+  // clean line of the run is held to the read-to-response bound.
+  task automatic test_read_response();
+    logic [39:0] miss;
+    logic [39:0] corrected;
+    logic [39:0] clean_lines [3];
+    int set_index;
+    int victim;
+    int corrected_index;
+    int clean_index;
+    int reads_before;
+    int wb_before;
+    int miss_before;
+    ready_percent = 100;
+    gap_max = 0;
+    check_read_response = 1'b1;
+    for (int step = 0; step < 7; step++) begin
+      if (step != 0) begin
+        core_reset_begin();
+        wait_edges(6);
+        latency = 4 + step;
+        edram.latency = latency;
+        core_reset_end();
+        wait_init();
+        wait_edges(10);
+      end
+
+      for (int variant = 0; variant < 2; variant++) begin
+        // a set of dirty lines, a line to correct and clean lines
+        set_index = 200 + 16 * step + 8 * variant;
+        for (int way = 0; way < 8; way++)
+          send(REQ_WRITE, address_of(22'h7A00 + way, set_index), random_line());
+        corrected = address_of(22'h7B00 + step, set_index + 1);
+        send(REQ_WRITE, corrected, random_line());
+        for (int n = 0; n < 3; n++) begin
+          clean_lines[n] = address_of(22'h7C00 + n, set_index + 2 + n);
+          send(REQ_WRITE, clean_lines[n], random_line());
+        end
+        wait_idle(4000);
+        victim = line_index(find_victim(set_index), set_index);
+        if (model_state[victim] != STATE_DIRTY)
+          fail($sformatf("read response at L = %0d: victim %0d of set %0d is not dirty", latency, victim, set_index));
+        corrected_index = index_of(corrected);
+        clean_index = index_of(clean_lines[0]);
+        flip_positions(corrected_index, 60 + 71 * step + 13 * variant, 1 + (step + variant) % 4, 37);
+
+        // READ miss, READ of the line with wrong bits, clean READ hits
+        miss = address_of(22'h7D00 + step, set_index);
+        reads_before = edram.dirty_reads[corrected_index];
+        wb_before = seen_messages[RSP_WB];
+        miss_before = seen_messages[RSP_MISS];
+        response_cycles.delete(clean_index);
+        send(REQ_READ, miss, '0);
+        send(REQ_READ, corrected, '0);
+        send(REQ_READ, clean_lines[0], '0);
+        if (variant == 1) begin
+          send(REQ_READ, clean_lines[1], '0);
+          send(REQ_READ, clean_lines[2], '0);
+        end
+        wait_idle(4000);
+
+        if (seen_messages[RSP_WB] != wb_before + 1 || seen_messages[RSP_MISS] != miss_before + 1)
+          fail($sformatf("read response at L = %0d: READ %h gave %0d WB and %0d MISS, expected one of each", latency,
+                         miss, seen_messages[RSP_WB] - wb_before, seen_messages[RSP_MISS] - miss_before));
+        if (edram.dirty_reads[corrected_index] != reads_before + 1)
+          fail($sformatf("read response at L = %0d: line %h was not read with its wrong bits", latency, corrected));
+        if (!response_cycles.exists(clean_index))
+          fail($sformatf("read response at L = %0d: clean line %h behind the corrected line was not measured",
+                         latency, clean_lines[0]));
+        else
+          $display("read response at L = %0d, %0d clean READs: first clean line %h (index %0d) left %0d cycles after its first read beat",
+                   latency, 1 + 2 * variant, clean_lines[0], clean_index, response_cycles[clean_index]);
+        check_counters($sformatf("after the read response case at L = %0d", latency));
+        check_array($sformatf("after the read response case at L = %0d", latency));
+      end
+    end
+    check_read_response = 1'b0;
+    $display("FIGURE rd_rsp_cycles %0d", worst_read_response);
+  endtask
+
   // tag errors through INJECT_TAG
   task automatic test_tags();
     logic [39:0] address;
@@ -3420,6 +3669,7 @@ module bauska_tb;
       test_errors();
       test_victim_rewrites();
       test_set_aside_order();
+      test_injection_timing();
       test_done = 1'b1;
     end
   end
@@ -3444,6 +3694,14 @@ module bauska_tb;
     wait (test_go);
     if (test_name == "resets") begin
       test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "read_response") begin
+      test_read_response();
       test_done = 1'b1;
     end
   end
@@ -3481,6 +3739,7 @@ module bauska_tb;
       "tags": latency = 7;
       "scrub": latency = 9;
       "resets": latency = 4;
+      "read_response": latency = 4;
       "random": latency = 4 + int'(random_state % 7);
       default: latency = 10;
     endcase
@@ -3534,6 +3793,11 @@ module bauska_tb;
     fill_delay_max = 30;
     retry_delay_max = 40;
     hold_fills = 1'b0;
+    hold_sends = 1'b0;
+    release_armed = 1'b0;
+    release_time = 0.0;
+    release_edge = 0;
+    released_taken = 0;
     serial = 1'b0;
     allow_unsure = 1'b0;
     split_release = 1'b1;
@@ -3557,6 +3821,7 @@ module bauska_tb;
     worst_read_response = 0;
     command_checks = 0;
     response_checks = 0;
+    responses_over = 0;
     check_request_command = 1'b0;
     check_read_response = 1'b0;
     stream_measure = 1'b0;
@@ -3615,7 +3880,7 @@ module bauska_tb;
     wait_edges(10);
 
     if (!(test_name inside {"workload", "basic", "retry", "backpressure", "fullrate", "errors", "tags", "scrub",
-                            "resets", "random"})) begin
+                            "resets", "random", "read_response"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -3629,8 +3894,8 @@ module bauska_tb;
              seen_messages[3], seen_messages[4]);
     $display("RETRY free by timing for %0d requests, outcome decided at the first response for %0d",
              requests_maybe, requests_deferred);
-    $display("worst request to command %0d cycles (%0d reads), worst read to response %0d cycles (%0d lines)",
-             worst_request_command, command_checks, worst_read_response, response_checks);
+    $display("worst request to command %0d cycles (%0d reads), worst read to response %0d cycles (%0d lines, %0d over 6)",
+             worst_request_command, command_checks, worst_read_response, response_checks, responses_over);
     bench_running = 1'b0;
     finish_run();
   end

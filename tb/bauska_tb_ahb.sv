@@ -23,6 +23,9 @@ module bauska_tb_ahb (
   int error_count;
   string first_error;
 
+  // high from the falling edge before the edge that completes a transfer
+  logic completing;
+
   function automatic void fail(string text);
     $display("ERROR AHB: %s", text);
     if (error_count == 0)
@@ -38,6 +41,7 @@ module bauska_tb_ahb (
     hsize = 3'd2;
     hwdata = '0;
     wait_limit = 400;
+    completing = 1'b0;
     error_count = 0;
     first_error = "";
     reset_edges = 0;
@@ -98,6 +102,7 @@ module bauska_tb_ahb (
     if (!hresetn) begin
       result = ABANDONED;
     end else begin
+      completing = 1'b1;
       read_data = hrdata;
       if (hresp) begin
         result = ERROR;
@@ -108,6 +113,7 @@ module bauska_tb_ahb (
       end
     end
     @(negedge hclk);
+    completing = 1'b0;
     hwdata = '0;
   endtask
 
