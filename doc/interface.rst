@@ -455,6 +455,8 @@ Cycles are counted between sampling edges.
      - RDATA beats back to back
      - one line every 2 cycles
 
+The read-to-response bound holds whatever responses wait ahead of the line. A clean line behind a MISS, a WB or a line that is being corrected must also meet it.
+
 Scan
 ----
 

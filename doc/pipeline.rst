@@ -217,7 +217,9 @@ Decisions push their responses into a response queue of 16 entries, in decision 
      - buffer read-out
      - two and three edges later
 
-Demand reads are issued in decision order, so their lines return in the order of their RDATA entries, and a small FIFO of their read slots tells the head which slot is its own. What the head waits on (its slot, the slot's state, whether its line arrives next and whether it must wait for an older response) is registered a cycle ahead, so the choice in each cycle starts from flops. The same registers are kept for the entry behind the head, so after a one-beat or zero-data response or the RDATA of a FILL, which leave the demand reads as they are, the next head is served at once. After any other action the port stays idle for one cycle while the registers catch up. A line that misses its turn this way lands and leaves from the late stage. A response channel that falls further behind (a READ miss with a dirty victim owes three beats in one pipeline slot) makes later lines land and leave by buffer read-out, which waits for a pause in the returns, so lines then take longer than the read-to-response bound until the backlog clears.
+Demand reads are issued in decision order, so their lines return in the order of their RDATA entries, and a small FIFO of their read slots tells the head which slot is its own. What the head waits on (its slot, the slot's state, whether its line arrives next and whether it must wait for an older response) is registered a cycle ahead, so the choice in each cycle starts from flops. The slot's state is registered with the return of the current cycle already applied, so a line whose beat 0 is in the last stage counts as clean or being corrected in the next cycle, not two cycles later. The entry behind the head is held in a register of its own, and the same registers are kept for it, so after a one-beat or zero-data response or the RDATA of a FILL, which leave the demand reads as they are, the next head is served at once. After any other action the port stays idle for one cycle while the registers catch up. A line that misses its turn this way lands and leaves from the late stage.
+
+The read-to-response bound of Bauska-LLC interface, Latency and throughput, holds for these cases. For example, take a READ miss with a dirty victim, then a READ hit with wrong bits, then a clean READ hit, with beat 0 of the clean line sampled at edge 0. The WB leaves at edges 0 and 1 and the MISS at edge 2. The errored line is set aside in the cycle before edge 2, the clean line lands while the port is idle after it, and it leaves from the late stage with its first beat taken at edge 5. A line that has also passed the late stage can only leave by buffer read-out, which waits for a pause in the returns, because the macro's one port is busy with the landing beats. That happens once the responses have fallen two or more beats behind the returns, as after two READ misses with dirty victims in one stream of reads without a pause, since each of them owes three beats in a slot of two cycles. Such a line then misses the bound, which is an open fault of the RTL and not a condition of the interface.
 
 When the head's line is being corrected, its RDATA is set aside in the slot and the head moves on. A set-aside line is sent as soon as its patch is done, ahead of the head. The head waits while a set-aside line with the head's line address has not left, so responses to one line keep their order, and a clean line of another address overtakes the corrected one. A WB is never set aside. A head whose WB line is being corrected waits for it, which keeps the WB ahead of the MISS or WACK of its request and of any later MISS for its line. A WB is held only by the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. Both carry data read from the eDRAM in request order, so neither requester sees the other's effect.
 

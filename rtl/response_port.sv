@@ -107,8 +107,9 @@ module response_port
     logic        half;
   } beat_t;
 
-  // Response queue. The head is kept in its own register, so the choice of
-  // the cycle's action starts from flops rather than from a 16-way multiplexer.
+  // Response queue. The head and the entry behind it are kept in registers of
+  // their own, so the choice of the cycle's action and the order check of the
+  // next head start from flops rather than from a 16-way multiplexer.
   response_t  queue [16];
   logic [3:0] queue_head;
   logic [3:0] queue_tail;
@@ -122,9 +123,9 @@ module response_port
   logic       head_valid;
   logic       head_wb_done;
   logic       head_clock;
+  logic       following_clock;
 
   assign pushed = {push_kind, push_err, push_wb, push_wb_slot, push_id, push_line, push_entry};
-  assign following = queue[queue_head + 4'd1];
   assign head_valid = (queue_count != 5'd0);
 
   always_ff @(posedge clk) begin
@@ -174,6 +175,20 @@ module response_port
       head <= pushed;
     else
       head <= following;
+  end
+
+  clock_gate following_gate (
+    .clk         (clk),
+    .enable      (pop || (push && (queue_count == 5'd1))),
+    .test_enable (scan_en),
+    .gated_clk   (following_clock)
+  );
+
+  always_ff @(posedge following_clock) begin
+    if (push && (queue_count == (pop ? 5'd2 : 5'd1)))
+      following <= pushed;
+    else
+      following <= queue[queue_head + 4'd2];
   end
 
   // Demand reads in issue order, matching the RDATA entries of the queue
@@ -237,6 +252,17 @@ module response_port
     end
   end
 
+  // Slot states with this cycle's return applied. The return reaches the
+  // slot flags only at the coming edge, and a head registered from them
+  // would see its line as still waiting for one more cycle.
+  logic [15:0][1:0] state_ahead;
+
+  always_comb begin
+    state_ahead = slot_state;
+    if (line_valid && line_first)
+      state_ahead[line_slot] = line_clean ? SLOT_CLEAN : SLOT_CORRECTING;
+  end
+
   logic       hold;
   logic       current_valid;
   logic       current_wb_part;
@@ -266,7 +292,7 @@ module response_port
   always_ff @(posedge clk) begin
     current_wb_part <= wb_part;
     current_slot <= head_slot;
-    current_state <= slot_state[head_slot];
+    current_state <= state_ahead[head_slot];
     current_line_data <= ((head.kind == RESPONSE_RDATA_READ) && (demand_count != 4'd0)) || wb_part;
     current_arriving <= early_valid && early_first && (early_slot == head_slot);
     current_late <= line_valid && line_first && (line_slot == head_slot);
@@ -309,7 +335,7 @@ module response_port
   always_ff @(posedge clk) begin
     following_wb_part <= following.wb;
     following_slot_r <= following_slot;
-    following_state <= slot_state[following_slot];
+    following_state <= state_ahead[following_slot];
     following_line_data <= ((following.kind == RESPONSE_RDATA_READ) && (demand_count != 4'd0)) || following.wb;
     following_arriving <= early_valid && early_first && (early_slot == following_slot);
     following_late <= line_valid && line_first && (line_slot == following_slot);
