@@ -428,7 +428,7 @@ The AHB slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses (``ahb_hsize`` =
      - 0
      - bit 15 enable, bits 9:0 codeword position to flip in the next line written
 
-Error injection acts on the next write after it is armed. With ``INJECT.tag_armed`` set, the next tag entry written into a tag macro is XORed with ``INJECT_TAG`` and the bit clears. With ``INJECT.line_armed`` set, the next line written to the eDRAM (WRITE, FILL or corrected rewrite) has the codeword positions of the enabled ``INJECT_LINEn`` flipped, and the bit clears.
+Error injection acts on the next write after it is armed. With ``INJECT.tag_armed`` set, the next tag entry written into a tag macro is XORed with ``INJECT_TAG`` and the bit clears. With ``INJECT.line_armed`` set, the next line written to the eDRAM (WRITE, FILL or corrected rewrite) has the codeword positions of the enabled ``INJECT_LINEn`` flipped, and the bit clears. A position above 552 flips nothing. Like every register write, a write to ``INJECT_LINEn`` is in effect when it completes. A line whose write command is issued while that write still waits may be flipped at the old position or at the new one, so the positions are written before ``INJECT`` arms the injection.
 
 Latency and throughput
 ----------------------

@@ -167,7 +167,7 @@ The command register is loaded at every edge that starts a phase-1 cycle. The ca
 
 A read can issue only when a read slot is free (a victim read already holds its writeback slot), and a write only when the line register holds its encoded line. A decided command that cannot issue, and the write of a WRITE miss with a dirty victim, go into the command queue of four entries. The write behind a victim read goes out at the next command edge, in the slot kept empty after its WRITE. Admission stops while the queue holds two commands, or one command while the previous lookup slot was used, because a queued command goes first and would push the decided command of every later slot back by one. After that check only the two messages in stages 1 to 3 can add to the queue, at most two commands each, so four entries are enough. A queued command may pass an older one that waits, but never one to the same line index, so a write is not held up by a read to another line that waits for a slot.
 
-A write's beat 0 is registered with the command and beat 1 at the next edge. The encoder runs on the line register in the cycle after it is loaded, and the check bits are registered, so a WRITE admitted at edge 0 has its check bits at edge 2, two edges before its command.
+A write's beat 0 is registered with the command and beat 1 at the next edge. The encoder runs on the line register in the cycle after it is loaded, and the check bits are registered, so a WRITE admitted at edge 0 has its check bits at edge 2, two edges before its command. Line error injection flips the beats from a register of 553 bits, one for each codeword position, which is decoded from ``INJECT_LINE0`` to ``INJECT_LINE3`` in the cycle after one of them is written. The column of each beat is then a multiplexer and an XOR after flops. The beat is selected by eight kept copies of the beat register, one for each group of 35 columns, because synthesis would merge a single one with the return slots' equal register of the write issue, which stands away from the write data register.
 
 Read return and correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -280,6 +280,8 @@ The counters and the injection register follow these rules where events meet in 
      - CORRECTED_BITS unchanged, since it adds only with a corrected line
    * - write to INJECT in the cycle of an injection done
      - the write wins, because it arms the next line or tag written
+   * - write to INJECT_LINEn just before a line is written
+     - the write path's mask of codeword positions is loaded in the cycle after the register, so a line whose beat 0 is sent in that cycle still takes the old position (the access completes several cycles later)
    * - LAST_UNCORRECTABLE
      - cleared only by a core reset
 
@@ -491,6 +493,13 @@ The RTL is frozen at the commit that fixes the outline. The first whole pass (ru
 * the ``edram_cmd_phase`` port register drives only its pin, and a kept copy drives the block's logic, since the shared register was placed among its loads and clocked 82.7 ps after the mean of the port registers (the one port register over the skew limit).
 
 All three keep every port's behaviour and latency. They add 48 syndrome flops, 8 select flops and one phase flop, about 20 um2, to the 10,444 um2 of cells with taps that the routed base of that run measured, and the outline is drawn for that area (see Area). After the freeze, an RTL change needs a reason from a report, the review or a failing test, and is recorded here with it. The routed base of the frozen RTL (run 2026-12-23-signoff-b) has 10,147 um2 of cells with taps, 46.6% of the core less the macros, so the final revision's 8% more logic is expected at about 50%.
+
+The whole run of the frozen base (run 2026-12-23-signoff-b) missed setup at SS by 59.3 ps on 103 endpoints and called for two changes after the freeze:
+
+* the write path keeps the line injection mask in a register of 553 bits, one for each codeword position, decoded from ``INJECT_LINE0`` to ``INJECT_LINE3`` only in the cycle after one of them is written, since the decode of the four positions ran in the write beat's own cycle and missed setup by 59.3 ps on 79 endpoints (``registers.registers.inject_lines`` to ``writer.edram_wr_data``). A position above 552 now flips nothing, as Bauska-LLC interface, Registers states, where the old decode wrapped it onto a data column;
+* the write path selects the beat through eight kept copies of its beat register, one for each group of 35 columns, since synthesis had merged the register with the return slots' equal register of the write issue, so one flop steered all 280 columns through a buffer tree that ran up to 45 um north of the band (setup -11.5 ps, ``slots.issued_write`` to ``writer.edram_wr_data``).
+
+Both keep every latency of the interface. The mask and the copies add 560 flops, and the decode of all 553 positions costs about 2,700 generic cells more than the old decode of one beat's 280 columns. The registered zero flag (setup -22.6 ps, ``returns.port_data`` to ``returns.syndromes.zero_flag``) keeps its cycle. Registering each side's partial syndrome first would delay the flag, and with it the landing decision and the release of a clean read slot, by one cycle, so a read slot would be held for L + 7 cycles, and eight slots no longer keep one line every two cycles at L = 10 (see Read slot sizing). That path, the tag write data (``tags.update_data``, -16.0 ps) and the corrector's input register (``corrections.head_syndrome``, -14.5 ps) are left to placement and repair.
 
 Surviving mutants
 -----------------

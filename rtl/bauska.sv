@@ -113,6 +113,7 @@ module bauska
   logic            line_inject_armed;
   logic [3:0]      line_inject_enable;
   logic [3:0][9:0] line_inject_position;
+  logic            line_inject_update;
   logic            line_inject_done;
   logic            count_corrected_line;
   logic [2:0]      count_corrected_bits;
@@ -149,6 +150,7 @@ module bauska
     .line_inject_armed        (line_inject_armed),
     .line_inject_enable       (line_inject_enable),
     .line_inject_position     (line_inject_position),
+    .line_inject_update       (line_inject_update),
     .line_inject_done         (line_inject_done),
     .count_corrected_line     (count_corrected_line),
     .count_corrected_bits     (count_corrected_bits),
@@ -631,6 +633,7 @@ module bauska
     .line_inject_armed      (line_inject_armed),
     .line_inject_enable     (line_inject_enable),
     .line_inject_position   (line_inject_position),
+    .line_inject_update     (line_inject_update),
     .line_inject_done       (line_inject_done)
   );
 

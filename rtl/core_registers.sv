@@ -28,6 +28,7 @@ module core_registers #(
   output logic            line_inject_armed,
   output logic [3:0]      line_inject_enable,
   output logic [3:0][9:0] line_inject_position,
+  output logic            line_inject_update,
   input  logic            line_inject_done,
   input  logic            count_corrected_line,
   input  logic [2:0]      count_corrected_bits,
@@ -296,6 +297,14 @@ module core_registers #(
 
     assign line_inject_enable[n] = enable_bit;
     assign line_inject_position[n] = position;
+  end
+
+  // The write path decodes the positions into its mask in the cycle after a write.
+  always_ff @(posedge clk) begin
+    if (reset)
+      line_inject_update <= 1'b0;
+    else
+      line_inject_update <= |write_inject_line;
   end
 
   // Read selection

@@ -73,6 +73,7 @@ module write_path
   input  logic            line_inject_armed,
   input  logic [3:0]      line_inject_enable,
   input  logic [3:0][9:0] line_inject_position,
+  input  logic            line_inject_update,
   output logic            line_inject_done
 );
 
@@ -297,27 +298,55 @@ module write_path
 
   assign line_inject_done = write_second && inject;
 
-  logic          beat;
-  logic [255:0]  data_flip;
-  logic [23:0]   slot_flip;
-  logic [3:0]    inject_enable;
-  logic [255:0]  beat_data;
-  logic [279:0]  columns;
-
-  assign beat = write_second;
-  assign inject_enable = (write_second ? inject : line_inject_armed) ? line_inject_enable : 4'd0;
-  assign beat_data = beat ? high : low;
+  // Injection mask by codeword position, decoded in the cycle after an
+  // INJECT_LINEn write and loaded through every reset cycle. The write beats
+  // then take their flips from flops, and the decode stays out of their cycle.
+  logic [CODE_BITS-1:0] decoded_flip;
+  logic [CODE_BITS-1:0] flip;
+  logic                 flip_clock;
 
   flip_mask inject_mask (
-    .beat           (beat),
-    .position_valid (inject_enable),
+    .position_valid (line_inject_enable),
     .position       (line_inject_position),
-    .data_flip      (data_flip),
-    .slot_flip      (slot_flip)
+    .flip           (decoded_flip)
   );
 
+  clock_gate flip_gate (
+    .clk         (clk),
+    .enable      (reset || line_inject_update),
+    .test_enable (scan_en),
+    .gated_clk   (flip_clock)
+  );
+
+  always_ff @(posedge flip_clock) begin
+    flip <= decoded_flip;
+  end
+
+  // Beat select, a kept copy for each group of 35 columns. Without the keep,
+  // synthesis merges it with the return slots' equal register of the issue.
+  logic [7:0] beat;
+
+  for (genvar g = 0; g < 8; g++) begin : beat_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        beat[g] <= 1'b0;
+      else
+        beat[g] <= write_issue || rewrite_issue;
+    end
+  end
+
+  // Columns. Beat 0 flips when the injection is armed in the command's
+  // cycle, and beat 1 follows beat 0.
+  logic [279:0] columns;
+
   for (genvar i = 0; i < 256; i++) begin : data_columns
-    assign columns[data_column(i)] = beat_data[i] ^ data_flip[i];
+    logic low_bit;
+    logic high_bit;
+
+    assign low_bit = low[i] ^ (flip[data_position(0, i)] && line_inject_armed);
+    assign high_bit = high[i] ^ (flip[data_position(1, i)] && inject);
+    assign columns[data_column(i)] = beat[i / 32] ? high_bit : low_bit;
   end
 
   for (genvar s = 0; s < 24; s++) begin : slot_columns
@@ -328,18 +357,18 @@ module write_path
     logic check1;
 
     if (POSITION0 >= 0) begin : beat0_check
-      assign check0 = check[POSITION0];
+      assign check0 = check[POSITION0] ^ (flip[POSITION0] && line_inject_armed);
     end else begin : beat0_spare
       assign check0 = 1'b0;
     end
 
     if (POSITION1 >= 0) begin : beat1_check
-      assign check1 = check[POSITION1];
+      assign check1 = check[POSITION1] ^ (flip[POSITION1] && inject);
     end else begin : beat1_spare
       assign check1 = 1'b0;
     end
 
-    assign columns[slot_column(s)] = (beat ? check1 : check0) ^ slot_flip[s];
+    assign columns[slot_column(s)] = beat[s / 3] ? check1 : check0;
   end
 
   logic write_clock;
