@@ -368,7 +368,72 @@ We hold the mean arrival at the ``clk`` port registers to 400 ps at the slow cor
 
 The figures of the tree after these steps are kept in runs/ (2026-12-22-cts-a). At placement parasitics the ``clk`` registers arrived between 392 and 483 ps at the slow corner (mean 431 ps, standard deviation 13 ps), and the SRAMs between 386 and 442 ps.
 
-Signals use M1 to M7. The grid is the cell rails on M1 and M2 and a mesh of M8 (horizontal) and M9 (vertical) straps, with no straps on M3 to M7 so that the routing layers stay whole. Via stacks join the straps to the rails and to the macros' M4 power stripes. A rail stack has two cuts a layer, because a stack as wide as the 0.8 um strap left 0.72 um landings on M3 to M7 at every rail. Those took about a quarter of the vertical tracks on M3, M5 and M7 and broke the 0.64 um width limit of M7 (4,239 markers in run 2026-12-22-route-a). A rail draws only microamperes, so two cuts add no drop worth counting. The macro stacks have four cuts a layer, which keeps their landings under the width limits of M5 and M7. The static IR drop is held to 2.5% of the supply on each rail (17.5 mV at 0.70 V), with 1.0 mW for each 256x128 macro and 0.5 mW for each other macro, 9.5 mW in all. The block is flat, so the whole 2.5% belongs to its one level, from the M9 straps down to the rails. SLVT cells are at most 32% of all cells.
+Signals use M1 to M7. The grid is the cell rails on M1 and M2 and a mesh of M9 (vertical) and M8 (horizontal) straps, with no straps on M3 to M7 so that the routing layers stay whole. The M9 straps are 0.8 um wide with a VDD and a VSS strap in every 5.4 um, and they are the block's supply pins along their whole length. Via stacks join them to the rails and to the macros' M4 supply bars. The static IR drop is held to 2.5% of the supply on each rail (17.5 mV at 0.70 V). The block is flat, so the whole 2.5% belongs to its one level, from the M9 straps down to the rails. Sign-off adds 1.0 mW for each 256x128 macro and 0.5 mW for each other macro to the macro's own Liberty power at the workload, and in run 2026-12-23-signoff-b that came to 3.5 mW for each small macro and 4.0 mW for each tag macro (42.6 mW of the 59.5 mW in all).
+
+A rail stack has two cuts a layer, because a stack as wide as the strap left 0.72 um landings on M3 to M7 at every rail. Those took about a quarter of the vertical tracks on M3, M5 and M7 and broke the 0.64 um width limit of M7 (4,239 markers in run 2026-12-22-route-a). A rail draws only microamperes, so two cuts add no drop worth counting. A macro stack has four cuts a layer on V4 and V6 to V8, which is as wide as the 0.48 um limit of M5 allows, and one cut on V5, because the kit's M5 to M6 rule gives a 0.096 um bar no more.
+
+Every fakeram has its supply pins as horizontal M4 bars across the whole macro, 0.096 um wide and alternating VDD and VSS every 0.384 um. The solver feeds each bar at its middle, so the drop at a macro is the bar from its middle to the nearest M9 straps of its net, the stacks there, and the M9 straps. An M8 strap lies along the bars, and a stack cannot pass it, so a VDD and VSS pair of M8 straps takes the stacks of about 3.8 um of bars. The M8 straps therefore run over the tag macros only, at a 10.8 um pitch. A tag macro has 110 VDD bars under three VDD straps, and the M8 straps leave about two thirds of those 330 crossings with a stack. The 5.7 mA of a tag macro then spreads over about 210 stacks (27 uA each), and the drop stays near 1 mV. The small macros draw almost as much from far fewer bars, so they get no M8 and every bar keeps a stack under every M9 strap of its net.
+
+The weak-line table (``fakeram7_64x28``, 14.63 x 6.0 um) is the worst case. Its eight VDD bars meet VDD straps 2.9 um and 2.5 um from their middle. With the old M8 pair over it, only three of the bars had stacks, and it dropped 28.4 mV (4.06%). The table below works the new grid through at 3.5 mW, which is 5.0 mA or 0.625 mA a bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - resistance a bar
+     - drop
+   * - M4 bar, 2.9 um and 2.5 um at 5.07 ohm/um in parallel
+     - 6.8 ohm
+     - 4.3 mV
+   * - two stacks, each 2.95 + 11.8 + 2.05 + 2.05 + 1.58 ohm (V4 to V8)
+     - 10.2 ohm
+     - 6.4 mV
+   * - M9 straps, fed along their length
+     - 0
+     - 0
+   * - total
+     - 17.0 ohm
+     - 10.7 mV (1.5%)
+
+The same sum sets the largest M9 pitch that the table could take. With two straps of its net at p/2 on either side of the middle, the bar adds 5.07 p / 4 ohm to the 10.2 ohm of the stacks, and 17.5 mV at 0.625 mA allows 28 ohm, so p must stay under 14 um. The 5.4 um pitch is set by the short rows between macros, which must lie under both nets, and it leaves the table 6.8 mV of margin. At the average cell current a rail fed every 5.4 um and its stacks lose about 0.2 mV, and only the densest clusters of cells reach 2 mV.
+
+The figures below come from the flow's own PSM solver on the placed database, with the kit's resistances and the instance powers of run 2026-12-23-signoff-b. On the old grid it gives exactly that run's 4.06% (VDD) and 3.03% (VSS), and on the new one 1.51% and 1.11%. At the PLRU macro's west edge a VDD strap only grazes the bars, and pdngen leaves out those 55 stacks (PDN-0195). The sign-off check needs a routed database, so the new grid has not yet been measured by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst drop
+     - old grid VDD
+     - old grid VSS
+     - new grid VDD
+     - new grid VSS
+   * - weak-line table (64x28)
+     - 28.4 mV
+     - 21.2 mV
+     - 10.6 mV
+     - 7.8 mV
+   * - PLRU (256x32)
+     - 2.3 mV
+     - 3.3 mV
+     - 2.4 mV
+     - 2.1 mV
+   * - buffer (64x256)
+     - 1.5 mV
+     - 1.8 mV
+     - 0.9 mV
+     - 1.1 mV
+   * - tag macros
+     - 1.2 mV
+     - 1.4 mV
+     - 1.1 mV
+     - 1.4 mV
+   * - cells
+     - 2.1 mV
+     - 1.5 mV
+     - 1.6 mV
+     - 1.4 mV
+
+SLVT cells are at most 32% of all cells.
 
 Scan has 16 chains stitched by placement. Chains 0 to 14 hold the core flops and chain 15 the fabric flops, so no chain mixes clocks. Our own odb script swaps each flop for its scan twin (``SDFHx1``, which inverts) and stitches the chains, since the flow's ``scan_replace`` fails on ASAP7. The clock gates' test enable is ``scan_en``.
 

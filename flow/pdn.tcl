@@ -25,15 +25,23 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # macros
 # The fakeram supply pins are horizontal M4 bars across the whole macro, joined by a
-# via stack wherever an M9 strap crosses one. The M8 straps run over the macros only.
-# Over the rows an M8 strap would lie along a rail and block every stack from that
-# rail to M9, which leaves the rail unconnected (PDN-0179).
-define_pdn_grid -name rams -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_256x32 fakeram7_64x28 fakeram7_64x256} \
+# via stack wherever an M9 strap crosses one. An M8 strap lies along the bars and
+# takes the stacks of the bars beneath it, so M8 runs only over the tag macros, which
+# have bars to spare. Over the rows an M8 strap would lie along a rail and block
+# every stack from that rail to M9, which leaves the rail unconnected (PDN-0179).
+# Four cuts a layer keep the landings under the width limits of M5 (0.48 um) and M7.
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells {fakeram_256x128} \
   -halo {1.08 1.08 1.08 1.08}
 
-add_pdn_stripe -grid rams -layer M8 -width 0.8 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid tags -layer M8 -width 0.8 -spacing 1.0 -pitch 10.8 -offset 2.0
 
-# Four cuts a layer keep the landings under the width limits of M5 (0.48 um) and M7.
-add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
-add_pdn_connect -grid rams -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid tags -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid tags -layers {M8 M9} -cut_pitch 0.114
+
+# The small macros draw as much as a tag macro from far fewer bars, so every bar
+# keeps its stack under every M9 strap of its net.
+define_pdn_grid -name small -voltage_domains CORE -macro \
+  -cells {fakeram7_256x32 fakeram7_64x28 fakeram7_64x256} \
+  -halo {1.08 1.08 1.08 1.08}
+
+add_pdn_connect -grid small -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
