@@ -372,6 +372,10 @@ Signals use M1 to M7. The grid is the cell rails on M1 and M2 and a mesh of M8 (
 
 Scan has 16 chains stitched by placement. Chains 0 to 14 hold the core flops and chain 15 the fabric flops, so no chain mixes clocks. Our own odb script swaps each flop for its scan twin (``SDFHx1``, which inverts) and stitches the chains, since the flow's ``scan_replace`` fails on ASAP7. The clock gates' test enable is ``scan_en``.
 
+The chains are ordered by leaf clock first and by placement second. A leaf cluster is the set of flops on one clock gate's output or on the ungated clock net (99 clusters on ``clk`` and 4 on ``hclk``). The clusters follow each other from west to east by their mean x, and inside a cluster the flops are taken in columns about two flop pitches wide, down one column and up the next. The 15 core chains are equal cuts of that list. Neighbours in one cluster share their clock, so a shift path has a whole clock-to-output delay against its hold check, and only the steps from one cluster to the next and the chain ends can need a hold buffer. When the chains were cut by placement alone, 3,824 of the 5,076 hold buffers of the routed base stood on scan inputs.
+
+``scan_en`` drives 9,513 SE pins and 101 clock gate TE pins through a tree that the placement hook builds after global placement. The sinks are split by halving the longer side of their bounding box until a group has at most 32 of them, and an RVT BUFx6f is placed at the centre of each group. The Liberty of BUFx6f at SS gives an output slew of 116 ps at 46 fF and 227 ps at 92 fF, about 2.4 ps a femtofarad. An SE pin is 1.0 fF and the group's wire adds about 0.5 fF a sink (0.17 fF/um), so 32 sinks and about 10 fF of stem come to some 58 fF and 145 ps. That is under half of the 320 ps limit, which leaves room for the gap between the flow's estimate and extraction and for a slow input edge. Above the leaves each buffer drives four, because there the wire sets the slew. At 32 ohm/um and 0.17 fF/um a net of length L has about 2.8 L² fs of wire delay (L in um) (28 ps at 100 um, 250 ps at 300 um), and a fanout of four keeps each upper net within about 100 um. The tree has 301 leaves and 404 buffers in six levels under the port buffer. Its nets and buffers are marked dont_touch, so later repair leaves the tree as built.
+
 Timing budgets
 --------------
 

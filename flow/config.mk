@@ -61,6 +61,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
 
+# Every repair_design of the flow fixes slews to 20% under the limit, because in run
+# 2026-12-23-signoff-b extraction found 368.5 ps where the global route estimate had
+# left at most 318 ps, 16% more.
+export SLEW_MARGIN = 20
+
 # clock tree
 include $(FLOW_SOURCE)/clock.mk
 
