@@ -107,15 +107,14 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
-# In the flow, scan_en reaches the SE pins of 9,457 flops through a buffer tree that
-# is not a port path, so it is timed from the clock's source edge rather than from
-# the registers' mean arrival.
-# Its hold check is left out there too. Both pins are steady while the clocks run, and
-# sign-off holds them by case analysis in each mode.
+# The flow leaves scan_en and test_mode free so that hold repair sees the shift paths
+# through the SI pins. Their own paths are not timed there. Both pins are steady while
+# the clocks run, sign-off holds them by case analysis in each mode, and the scan
+# enable tree is sized for slew when the chains are stitched.
 if {$mode eq "flow"} {
   set_input_delay -clock clk -max 375 [get_ports {scan_en test_mode}]
   set_input_delay -clock clk -min 0 [get_ports {scan_en test_mode}]
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
 } else {
   set_input_delay {*}$outside -max 375 [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
