@@ -30,7 +30,7 @@ Every message goes through the same four stages, whether it comes from the reque
 
 A READ taken at an edge that starts a phase-0 cycle waits one cycle in the port register, so the eDRAM samples its command at edge 6. Stages 1 to 3 never stall. A message that is admitted always reaches its decision three edges later, which is what lets the decision use the miss queue and slot state without checking for races.
 
-The read return has its own short pipeline. Counting the edge at which beat 0 is sampled as edge 0, beat 0 is in the read port register until edge 1, in the delay register until edge 2, and in the last stage together with the registered syndrome from edge 2. The response register takes it at edge 3 and the ring stop at edge 4. Beat 1 follows one edge behind. A late stage after the last one keeps each beat for one more cycle. The delay, last and late registers carry only the 256 data bits of each beat.
+The read return has its own short pipeline. Counting the edge at which beat 0 is sampled as edge 0, beat 0 is in the read port register until edge 1, in the delay register until edge 2, and in the last stage together with the registered syndrome from edge 2. The response register takes it at edge 3 and the ring stop at edge 4. Beat 1 follows one edge behind. Two late stages after the last one keep each beat of a clean line that landed for two more cycles, the second of them in the response port beside the ``rsp_data`` registers. The delay, last and late registers carry only the 256 data bits of each beat.
 
 Admission and req_ready
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ Each read command pushes its slot into a FIFO of reads in flight, and beat 0 of 
 
 * a clean demand line or victim whose response is at the head of the response queue, with room for both beats in the output queue, goes straight to the response register and frees its slot;
 * a clean scrub line is dropped and reported to the walker;
-* any other line lands in its slot, beat 0 in this cycle and beat 1 in the next, and a clean demand line or victim that landed can still go out from the late stage in the next cycle (one cycle later than straight out, still within the read-to-response bound) if its response has reached the head by then;
+* any other line lands in its slot, beat 0 in this cycle and beat 1 in the next, and a clean demand line or victim that landed can still go out from the first late stage in the next cycle or from the second in the cycle after (one or two cycles later than straight out, still within the read-to-response bound) if its response has reached the head by then;
 * a nonzero syndrome is pushed with the slot number into the correction queue.
 
 The zero flag is the one result that beat 1's syndrome tree must deliver in the cycle after beat 1 is sampled. Beat 0's partial syndrome and beat 1's check columns are ready early, so their XOR is formed first and compared with beat 1's data sum, bit by bit. Only one XNOR and a 41-input AND tree then follow the data tree.
@@ -211,15 +211,20 @@ Decisions push their responses into a response queue of 16 entries, in decision 
      - the last return stage
      - at the next two edges
    * - RDATA or WB, clean line at edge 3 of its return
-     - the late stage
+     - the first late stage
+     - at the next two edges
+   * - RDATA or WB, clean line at edge 4 of its return
+     - the second late stage
      - at the next two edges
    * - RDATA or WB, line in its slot
      - buffer read-out
      - two and three edges later
 
-Demand reads are issued in decision order, so their lines return in the order of their RDATA entries, and a small FIFO of their read slots tells the head which slot is its own. What the head waits on (its slot, the slot's state, whether its line arrives next and whether it must wait for an older response) is registered a cycle ahead, so the choice in each cycle starts from flops. The slot's state is registered with the return of the current cycle already applied, so a line whose beat 0 is in the last stage counts as clean or being corrected in the next cycle, not two cycles later. The entry behind the head is held in a register of its own, and the same registers are kept for it, so after a one-beat or zero-data response or the RDATA of a FILL, which leave the demand reads as they are, the next head is served at once. After any other action the port stays idle for one cycle while the registers catch up. A line that misses its turn this way lands and leaves from the late stage.
+Demand reads are issued in decision order, so their lines return in the order of their RDATA entries, and a small FIFO of their read slots tells the head which slot is its own. What the head waits on (its slot, the slot's state, whether its line arrives next and whether it must wait for an older response) is registered a cycle ahead, so the choice in each cycle starts from flops. The slot's state is registered with the return of the current cycle already applied, so a line whose beat 0 is in the last stage counts as clean or being corrected in the next cycle, not two cycles later. The entry behind the head is held in a register of its own, and the same registers are kept for it, taken with the demand read after the head's when the head is RDATA of a demand read. After a one-beat or zero-data response, the RDATA of a FILL, or a line set aside, the next head is served at once from them, so a run of MISS responses costs one cycle each. The exception is an entry to the line just set aside, which waits a cycle for the flag that holds it. After any other action the port stays idle for one cycle while the registers catch up, which a two-beat message needs anyway.
 
-The read-to-response bound of Bauska-LLC interface, Latency and throughput, holds for these cases. For example, take a READ miss with a dirty victim, then a READ hit with wrong bits, then a clean READ hit, with beat 0 of the clean line sampled at edge 0. The WB leaves at edges 0 and 1 and the MISS at edge 2. The errored line is set aside in the cycle before edge 2, the clean line lands while the port is idle after it, and it leaves from the late stage with its first beat taken at edge 5. A line that has also passed the late stage can only leave by buffer read-out, which waits for a pause in the returns, because the macro's one port is busy with the landing beats. That happens once the responses have fallen two or more beats behind the returns, as after two READ misses with dirty victims in one stream of reads without a pause, since each of them owes three beats in a slot of two cycles. Such a line then misses the bound, which is an open fault of the RTL and not a condition of the interface.
+A READ miss with a dirty victim owes three beats (WB and MISS) in a lookup slot of two cycles, so in a stream of reads without a pause each one leaves the response channel one beat further behind the returns. Later clean lines land and wait in the late stages, and the second late stage covers two such beats. For example, take two READ misses with dirty victims and then two clean READ hits at eDRAM latency 4, with beat 0 of the first clean line sampled at edge 0. The WB and MISS of the first miss are taken at edges 0 to 2 and those of the second at edges 3 to 5. The first clean line lands, is taken from the second late stage in the cycle before edge 5 and has its first beat taken at edge 6. The second clean line follows at edges 8 and 9, also 6 cycles after its beat 0.
+
+A third such miss in the stream puts three beats behind, and a clean line then finds an older beat at every edge of its window, which the interface allows. It has passed both late stages by the time the channel is free, so it leaves by buffer read-out, which waits for a pause in the returns, because the macro's one port is busy with the landing beats of the lines behind it. The channel can then be idle while that line waits, which is still an open fault of the RTL.
 
 When the head's line is being corrected, its RDATA is set aside in the slot and the head moves on. A set-aside line is sent as soon as its patch is done, ahead of the head. The head waits while a set-aside line with the head's line address has not left, so responses to one line keep their order, and a clean line of another address overtakes the corrected one. A WB is never set aside. A head whose WB line is being corrected waits for it, which keeps the WB ahead of the MISS or WACK of its request and of any later MISS for its line. A WB is held only by the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. Both carry data read from the eDRAM in request order, so neither requester sees the other's effect.
 

@@ -492,7 +492,7 @@ The RTL is frozen at the commit that fixes the outline. The first whole pass (ru
 
 All three keep every port's behaviour and latency. They add 48 syndrome flops, 8 select flops and one phase flop, about 20 um2, to the 10,444 um2 of cells with taps that the routed base of that run measured, and the outline is drawn for that area (see Area). After the freeze, an RTL change needs a reason from a report, the review or a failing test, and is recorded here with it. The routed base of the frozen RTL (run 2026-12-23-signoff-b) has 10,147 um2 of cells with taps, 46.6% of the core less the macros, so the final revision's 8% more logic is expected at about 50%.
 
-Two changes to the response port followed the freeze. Neither changes a port's timing except to bring a response earlier, and neither changes the outline.
+Four changes to the response port followed the freeze. None changes a port's timing except to bring a response earlier, and none changes the outline.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +503,10 @@ Two changes to the response port followed the freeze. Neither changes a port's t
      - A clean READ hit behind a READ miss with a dirty victim and a READ hit with wrong bits left its first beat 7 cycles after its beat 0, at every eDRAM latency from 4 to 10 with ``rsp_ready`` high. The errored line's state was registered as waiting for one cycle too long, so it was set aside a cycle late, and the clean line lost the late stage and waited for buffer read-out while the response channel was idle for four cycles. It now leaves after 5 cycles (see Responses in the pipeline description).
    * - The entry behind the head of the response queue is held in its own register, loaded on every pop and on a push to a queue of one.
      - Run 2026-12-23-signoff-b missed setup by 24.4 ps from ``responses.queue_head[1]`` to ``responses.following_valid``. The path went through the buffer tree of the read pointer (about 340 ps), the 16-way queue multiplexer, and the compare of the line address against the eight read slots. The compare now starts from flops. The register adds 52 flops.
+   * - A second late stage in the response port keeps each beat of a clean line that landed for one more cycle, as a new registered source of the data multiplexer.
+     - Two READ misses with dirty victims in one stream of reads leave the channel two beats behind the returns. The first clean READ after them had passed the late stage when its turn came and waited for a buffer read-out, which the landing beats of the lines behind it blocked, so it left after 9 or 10 cycles with 3 or 4 idle channel edges in its window, and each later line 2 cycles later (up to 25 cycles in our own stream runs). These lines now leave after 6 cycles at every eDRAM latency from 4 to 10. The stage adds 264 flops (yosys on the response port alone: 2,029 to 2,293).
+   * - After a one-beat response, the next head is served at once also when that response was itself served from the registers of the entry behind, and the same holds after a line is set aside. Those registers take the demand read after the head's when the head is RDATA of a demand read.
+     - The idle cycle after two MISS responses in a row, or after a line set aside, pushed a clean line past the second late stage behind two dirty-victim misses with a plain miss or an errored line among them (9 and 10 cycles).
 
 Surviving mutants
 -----------------

@@ -85,6 +85,7 @@ module response_port
   localparam logic [2:0] SOURCE_ZERO = 3'd2;
   localparam logic [2:0] SOURCE_LINE = 3'd3;
   localparam logic [2:0] SOURCE_LATE = 3'd4;
+  localparam logic [2:0] SOURCE_LATE_SECOND = 3'd5;
 
   typedef struct packed {
     logic [2:0]  kind;
@@ -198,6 +199,7 @@ module response_port
   logic [3:0] demand_count;
   logic       demand_pop;
   logic [3:0] demand_return_slot;
+  logic [3:0] demand_second_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -217,6 +219,40 @@ module response_port
   end
 
   assign demand_return_slot = {1'b1, demand[demand_head]};
+  assign demand_second_slot = {1'b1, demand[demand_head + 3'd1]};
+
+  // Second late stage. A clean line that landed while two older beats were
+  // still owed leaves from here, since its buffer read-out would have to wait
+  // for a pause in the returns.
+  logic         late_second_valid;
+  logic         late_second_first;
+  logic [255:0] late_second_data;
+  logic [3:0]   late_slot;
+  logic         late_second_clock;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      late_second_valid <= 1'b0;
+    else
+      late_second_valid <= late_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_valid)
+      late_slot <= line_slot;
+  end
+
+  clock_gate late_second_gate (
+    .clk         (clk),
+    .enable      (late_valid),
+    .test_enable (scan_en),
+    .gated_clk   (late_second_clock)
+  );
+
+  always_ff @(posedge late_second_clock) begin
+    late_second_first <= late_first;
+    late_second_data <= late_data;
+  end
 
   // What the head waits on, registered for the next cycle. After any action
   // the next cycle is left idle, so these registers are never stale when
@@ -271,10 +307,12 @@ module response_port
   logic       current_line_data;
   logic       current_arriving;
   logic       current_late;
+  logic       current_late_second;
   logic       info_corrected;
   logic [3:0] info_corrected_slot;
   logic       action;
   logic       simple_pop;
+  logic       next_following;
   logic       use_following;
 
   always_ff @(posedge clk) begin
@@ -283,7 +321,7 @@ module response_port
       current_valid <= 1'b0;
       info_corrected <= 1'b0;
     end else begin
-      hold <= action && !(simple_pop && !use_following);
+      hold <= action && !next_following;
       current_valid <= head_valid && !blocked;
       info_corrected <= corrected_found;
     end
@@ -296,12 +334,13 @@ module response_port
     current_line_data <= ((head.kind == RESPONSE_RDATA_READ) && (demand_count != 4'd0)) || wb_part;
     current_arriving <= early_valid && early_first && (early_slot == head_slot);
     current_late <= line_valid && line_first && (line_slot == head_slot);
+    current_late_second <= late_valid && late_first && (late_slot == head_slot);
     info_corrected_slot <= corrected_first;
   end
 
-  // The same for the entry behind the head. A one-beat, zero-data or FILL
-  // response leaves the demand reads as they are, so after one of those the
-  // next head can be served at once from these registers.
+  // The same for the entry behind the head, which is used after a one-beat,
+  // zero-data or FILL response or after a line is set aside. Its demand read
+  // is the one after the head's when the head is RDATA of a demand read.
   logic       following_blocked;
   logic [3:0] following_slot;
   logic       following_valid;
@@ -311,8 +350,11 @@ module response_port
   logic       following_line_data;
   logic       following_arriving;
   logic       following_late;
+  logic       following_late_second;
+  logic       following_demand_ready;
 
-  assign following_slot = following.wb ? {1'b0, following.wb_slot} : demand_return_slot;
+  assign following_slot = following.wb ? {1'b0, following.wb_slot} : (head.kind == RESPONSE_RDATA_READ) ? demand_second_slot : demand_return_slot;
+  assign following_demand_ready = demand_count > 4'(head.kind == RESPONSE_RDATA_READ);
 
   always_comb begin
     following_blocked = 1'b0;
@@ -327,7 +369,7 @@ module response_port
       use_following <= 1'b0;
       following_valid <= 1'b0;
     end else begin
-      use_following <= simple_pop && !use_following;
+      use_following <= next_following;
       following_valid <= (queue_count >= 5'd2) && !following_blocked;
     end
   end
@@ -336,9 +378,10 @@ module response_port
     following_wb_part <= following.wb;
     following_slot_r <= following_slot;
     following_state <= state_ahead[following_slot];
-    following_line_data <= ((following.kind == RESPONSE_RDATA_READ) && (demand_count != 4'd0)) || following.wb;
+    following_line_data <= ((following.kind == RESPONSE_RDATA_READ) && following_demand_ready) || following.wb;
     following_arriving <= early_valid && early_first && (early_slot == following_slot);
     following_late <= line_valid && line_first && (line_slot == following_slot);
+    following_late_second <= late_valid && late_first && (late_slot == following_slot);
   end
 
   logic       info_valid;
@@ -348,6 +391,7 @@ module response_port
   logic       info_line_data;
   logic       info_arriving;
   logic       info_late;
+  logic       info_late_second;
 
   assign info_valid = use_following ? following_valid : current_valid;
   assign info_wb_part = use_following ? following_wb_part : current_wb_part;
@@ -356,6 +400,7 @@ module response_port
   assign info_line_data = use_following ? following_line_data : current_line_data;
   assign info_arriving = use_following ? following_arriving : current_arriving;
   assign info_late = use_following ? following_late : current_late;
+  assign info_late_second = use_following ? following_late_second : current_late_second;
 
   // Insert schedule: beat_next enters the output queue at the coming edge,
   // beat_later at the one after.
@@ -382,6 +427,7 @@ module response_port
   // Choice of the cycle's action
   logic take_bypass;
   logic take_late;
+  logic take_late_second;
   logic take_corrected;
   logic take_head_readout;
   logic take_defer;
@@ -391,34 +437,40 @@ module response_port
 
   assign take_bypass = ready && info_line_data && clean_head_line && two_now;
   assign take_late = ready && !take_bypass && info_line_data && info_late && late_valid && late_first && two_now;
-  assign take_corrected = !hold && !take_bypass && !take_late && info_corrected && readout_ok;
-  assign take_head_readout = ready && !take_bypass && !take_late && !take_corrected && info_line_data && ((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && readout_ok;
+  assign take_late_second = ready && !take_bypass && !take_late && info_line_data && info_late_second && late_second_valid && late_second_first && two_now;
+  assign take_corrected = !hold && !take_bypass && !take_late && !take_late_second && info_corrected && readout_ok;
+  assign take_head_readout = ready && !take_bypass && !take_late && !take_late_second && !take_corrected && info_line_data && ((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && readout_ok;
   // A line of the head that arrives with errors is set aside at once, so the
   // clean line behind it finds its own RDATA at the head two cycles later.
-  assign take_defer = ready && !take_bypass && !take_late && !info_wb_part && info_line_data && ((info_state == SLOT_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving));
+  assign take_defer = ready && !take_bypass && !take_late && !take_late_second && !info_wb_part && info_line_data && ((info_state == SLOT_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving));
   assign take_one_beat = ready && !take_late && !take_corrected && !info_wb_part && one_beat && !beat_next.valid && (committed <= 3'd2);
   assign take_zero = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_ZERO) && two_now;
   assign take_fill = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_FILL) && two_now;
 
   assign bypass = take_bypass;
-  assign action = take_bypass || take_late || take_corrected || take_head_readout || take_defer || take_one_beat || take_zero || take_fill;
+  assign action = take_bypass || take_late || take_late_second || take_corrected || take_head_readout || take_defer || take_one_beat || take_zero || take_fill;
   assign simple_pop = take_one_beat || take_zero || take_fill;
 
-  assign pop = ((take_bypass || take_late || take_head_readout) && !info_wb_part) || take_defer || take_one_beat || take_zero || take_fill;
-  assign demand_pop = (take_bypass || take_late || take_head_readout || take_defer) && !info_wb_part && (head.kind == RESPONSE_RDATA_READ);
+  // After a line is set aside, the entry behind it is served at once unless
+  // it belongs to the same line, since the flag that holds it is only set at
+  // the coming edge.
+  assign next_following = simple_pop || (take_defer && (following.line != head.line));
+
+  assign pop = ((take_bypass || take_late || take_late_second || take_head_readout) && !info_wb_part) || take_defer || take_one_beat || take_zero || take_fill;
+  assign demand_pop = (take_bypass || take_late || take_late_second || take_head_readout || take_defer) && !info_wb_part && (head.kind == RESPONSE_RDATA_READ);
 
   always_ff @(posedge clk) begin
     if (reset)
       head_wb_done <= 1'b0;
     else if (pop)
       head_wb_done <= 1'b0;
-    else if ((take_bypass || take_late || take_head_readout) && info_wb_part)
+    else if ((take_bypass || take_late || take_late_second || take_head_readout) && info_wb_part)
       head_wb_done <= 1'b1;
   end
 
   assign deferred = take_defer;
   assign deferred_slot = info_slot;
-  assign response_done = take_bypass || take_late || take_corrected || take_head_readout;
+  assign response_done = take_bypass || take_late || take_late_second || take_corrected || take_head_readout;
   assign response_done_slot = take_corrected ? info_corrected_slot : info_slot;
   assign readout_start = take_corrected || take_head_readout;
   assign readout_slot = {1'b1, take_corrected ? info_corrected_slot : info_slot};
@@ -447,7 +499,7 @@ module response_port
       header.opcode = RSP_WB;
       header.line = slot_line[info_slot];
       header.err = slot_err[info_slot];
-      header.source = take_bypass ? SOURCE_RETURN : take_late ? SOURCE_LATE : SOURCE_BUFFER;
+      header.source = take_bypass ? SOURCE_RETURN : take_late ? SOURCE_LATE : take_late_second ? SOURCE_LATE_SECOND : SOURCE_BUFFER;
     end else begin
       case (head.kind)
         RESPONSE_MISS: header.opcode = RSP_MISS;
@@ -461,6 +513,8 @@ module response_port
         header.source = SOURCE_RETURN;
       else if (take_late)
         header.source = SOURCE_LATE;
+      else if (take_late_second)
+        header.source = SOURCE_LATE_SECOND;
       else if (take_zero || one_beat)
         header.source = SOURCE_ZERO;
       else if (take_fill)
@@ -477,7 +531,7 @@ module response_port
     second.half = 1'b1;
     beat_next_d = beat_later;
     beat_later_d = '0;
-    if (take_bypass || take_late || take_zero || take_fill) begin
+    if (take_bypass || take_late || take_late_second || take_zero || take_fill) begin
       first_now = header;
       beat_next_d = second;
     end else if (take_one_beat) begin
@@ -517,6 +571,7 @@ module response_port
   for (genvar g = 0; g < DATA_GROUPS; g++) begin : data_groups
     logic       wb_part_now;
     logic       late_now;
+    logic       late_second_now;
     logic [2:0] first_source;
     logic [2:0] source;
     logic       half;
@@ -526,11 +581,12 @@ module response_port
       if (reset)
         group_use_following[g] <= 1'b0;
       else
-        group_use_following[g] <= simple_pop && !use_following;
+        group_use_following[g] <= next_following;
     end
 
     assign wb_part_now = group_use_following[g] ? following_wb_part : current_wb_part;
     assign late_now = group_use_following[g] ? following_late : current_late;
+    assign late_second_now = group_use_following[g] ? following_late_second : current_late_second;
 
     always_comb begin
       if (!wb_part_now && (head.kind == RESPONSE_RDATA_FILL))
@@ -539,6 +595,8 @@ module response_port
         first_source = SOURCE_ZERO;
       else if (late_now)
         first_source = SOURCE_LATE;
+      else if (late_second_now)
+        first_source = SOURCE_LATE_SECOND;
       else
         first_source = SOURCE_RETURN;
     end
@@ -552,6 +610,7 @@ module response_port
         SOURCE_BUFFER: insert_data[32 * g +: 32] = read_data[32 * g +: 32];
         SOURCE_LINE: insert_data[32 * g +: 32] = half ? fill_data[256 + 32 * g +: 32] : fill_data[32 * g +: 32];
         SOURCE_LATE: insert_data[32 * g +: 32] = late_data[32 * g +: 32];
+        SOURCE_LATE_SECOND: insert_data[32 * g +: 32] = late_second_data[32 * g +: 32];
         default: insert_data[32 * g +: 32] = 32'd0;
       endcase
     end
