@@ -372,6 +372,15 @@ Signals use M1 to M7. The grid is the cell rails on M1 and M2 and a mesh of M8 (
 
 Scan has 16 chains stitched by placement. Chains 0 to 14 hold the core flops and chain 15 the fabric flops, so no chain mixes clocks. Our own odb script swaps each flop for its scan twin (``SDFHx1``, which inverts) and stitches the chains, since the flow's ``scan_replace`` fails on ASAP7. The clock gates' test enable is ``scan_en``.
 
+ECO on the routed database
+--------------------------
+
+The last stage of the flow, ``make eco``, repairs what the routed database still misses (slew and capacitance, setup at the slow corner and hold at the fast corner) without placing or routing the block again. It starts from ``6_final.odb`` and times it with the SPEF that the finish stage extracted with OpenRCX and the platform's rules. The kit has one set of rules, so the one SPEF serves both corners, and it is the extraction that sign-off makes too: on the database of run 2026-12-23-signoff-b the two files differ only in their date line. The stage therefore needs no sign-off run before it, and it stays ahead of the one sign-off run of ``make signoff``.
+
+The stage removes the fill and decap cells and locks every placed cell. With the incremental global router open it runs ``repair_design`` with a 10% slew margin, then ``repair_timing`` for setup and for hold, each with 5 ps to spare. Only the new and resized cells are legalized, and every net on them loses its wire. The detailed router reads the other nets as routed and routes only the nets without a wire. Fill is placed again, and the stage writes ``7_eco.odb``, ``.def``, ``.v``, ``.sdc`` and a new ``.spef``, and merges ``7_eco.gds`` from the DEF as the finish stage does. Sign-off reads the database and the GDS of this stage. Its inputs, the routed database among them, are stamped like those of the other stages.
+
+Note that the router's first three passes visit every tile of the die even when only a few hundred nets are open. Each such pass takes about 27 GB, as a pass of the full route does, so the stage needs the memory of a full detailed route.
+
 Timing budgets
 --------------
 

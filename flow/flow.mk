@@ -98,5 +98,7 @@ timing:
 ci-checks:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks
 
+include $(FLOW_DIR)/eco.mk
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/results $(FLOW_WORK)/objects

@@ -1,0 +1,119 @@
+# ECO on the routed database: slew, setup and hold repair, then an incremental reroute
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+proc report_state {stage} {
+  puts "eco $stage: [clock format [clock seconds] -format %T]"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  set report $::env(REPORTS_DIR)/7_eco_$stage.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set file [open $report]
+  puts "eco $stage: [regexp -all {VIOLATED} [read $file]] pins over a slew, capacitance or fanout limit"
+  close $file
+}
+
+# parasitics of the finished route
+# The kit has one set of extraction rules, so the one SPEF serves both corners.
+set_propagated_clock [all_clocks]
+set spef $results/6_final.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# The constraints are sourced again so that the port budgets start from the mean
+# clock arrival of this layout. The load that they set is timed only after the SPEF
+# is read once more.
+set ::clock_tree_built 1
+source $::env(BAUSKA_SDC)
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_state before
+
+# fill out
+# Fill and decap cells were placed together under the FILLER_ prefix, and
+# remove_fillers takes only the fill, so the decaps would block detailed placement.
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# routed cells stay where they are
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# repair
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+report_state repaired
+
+# legalize new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+
+# nets to reroute
+# A resized or moved cell leaves the old wire ending beside its pins, so every net
+# on a changed cell loses its wire and is routed again.
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# incremental detailed route
+# Nets that kept their wire are read as routed, so the first three passes route only
+# the others. Those passes still visit every tile of the die, and each costs about
+# as much memory as a pass of the full route.
+detailed_route -output_drc $reports/7_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# fill in
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# results
+write_db $results/7_eco.odb
+write_sdc -no_timestamp $results/7_eco.sdc
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results/7_eco.def
+write_verilog $results/7_eco.v -remove_cells [find_physical_only_masters]
+
+# parasitics of the new route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/7_eco.spef
+read_spef -corner slow $results/7_eco.spef
+read_spef -corner fast $results/7_eco.spef
+report_state after
