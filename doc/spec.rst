@@ -443,6 +443,15 @@ The chains are ordered by leaf clock first and by placement second. A leaf clust
 
 ``scan_en`` drives 9,513 SE pins and 101 clock gate TE pins through a tree that the placement hook builds after global placement. The sinks are split by halving the longer side of their bounding box until a group has at most 32 of them, and an RVT BUFx6f is placed at the centre of each group. The Liberty of BUFx6f at SS gives an output slew of 116 ps at 46 fF and 227 ps at 92 fF, about 2.4 ps a femtofarad. An SE pin is 1.0 fF and the group's wire adds about 0.5 fF a sink (0.17 fF/um), so 32 sinks and about 10 fF of stem come to some 58 fF and 145 ps. That is under half of the 320 ps limit, which leaves room for the gap between the flow's estimate and extraction and for a slow input edge. Above the leaves each buffer drives four, because there the wire sets the slew. At 32 ohm/um and 0.17 fF/um a net of length L has about 2.8 L² fs of wire delay (L in um) (28 ps at 100 um, 250 ps at 300 um), and a fanout of four keeps each upper net within about 100 um. The tree has 301 leaves and 404 buffers in six levels under the port buffer. Its nets and buffers are marked dont_touch, so later repair leaves the tree as built.
 
+ECO on the routed database
+--------------------------
+
+The last stage of the flow, ``make eco``, repairs what the routed database still misses (slew and capacitance, setup at the slow corner and hold at the fast corner) without placing or routing the block again. It starts from ``6_final.odb`` and times it with the SPEF that the finish stage extracted with OpenRCX and the platform's rules. The kit has one set of rules, so the one SPEF serves both corners, and it is the extraction that sign-off makes too: on the database of run 2026-12-23-signoff-b the two files differ only in their date line. The stage therefore needs no sign-off run before it, and it stays ahead of the one sign-off run of ``make signoff``.
+
+The stage removes the fill and decap cells and locks every placed cell. With the incremental global router open it runs ``repair_design`` with a 10% slew margin, then ``repair_timing`` for setup and for hold, each with 5 ps to spare. Only the new and resized cells are legalized, and every net on them loses its wire. The detailed router reads the other nets as routed and routes only the nets without a wire. Fill is placed again, and the stage writes ``7_eco.odb``, ``.def``, ``.v``, ``.sdc`` and a new ``.spef``, and merges ``7_eco.gds`` from the DEF as the finish stage does. Sign-off reads the database and the GDS of this stage. Its inputs, the routed database among them, are stamped like those of the other stages.
+
+Note that the router's first three passes visit every tile of the die even when only a few hundred nets are open. Each such pass takes about 27 GB, as a pass of the full route does, so the stage needs the memory of a full detailed route.
+
 Timing budgets
 --------------
 
