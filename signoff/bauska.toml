@@ -1,14 +1,18 @@
-include = "signoff/bauska.limits.toml"
+include = ["signoff/bauska.limits.toml", "signoff/bauska-$variant.goals.toml"]
 name = "bauska-$variant"
-design = "design.json"
+design = "$design"
 
 [vars]
+# the final revision: -D variant=final -D design=design-final.json
 variant = "base"
+design = "design.json"
+# the routed stage that sign-off reads: the ECO's database, or 6_final where no ECO ran
+stage = "7_eco"
 
 [files]
 synth = "build/flow/results/asap7/bauska/$variant/1_2_yosys.v"
-odb = "build/flow/results/asap7/bauska/$variant/6_final.odb"
-gds = "build/flow/results/asap7/bauska/$variant/6_final.gds"
+odb = "build/flow/results/asap7/bauska/$variant/$stage.odb"
+gds = "build/flow/results/asap7/bauska/$variant/$stage.gds"
 
 # own models: the kit's fakeram models OR each write into the old word, or are empty stubs
 [[macro]]

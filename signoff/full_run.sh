@@ -42,24 +42,33 @@ step() {
 echo "commit $(git rev-parse HEAD), NUM_CORES=$NUM_CORES, started $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $summary
 make flow-clean > /dev/null
 step "flow to GDS" make final
+step "ECO on the routed database" make eco
+
+# Sign-off and our checks read the ECO's results. Where the ECO failed they read the
+# finished route instead, and the summary says so.
+stage=7_eco
+if [ ! -f $results/7_eco.gds ]; then
+  stage=6_final
+  echo "note: no ECO results, so sign-off and our checks read $stage" | tee -a $summary
+fi
 
 # sign-off
 # The verdict is the command's last line. OPEN (every failure on the pending list)
 # exits 0, so it is read from the log and not from the exit status.
-step "signoff run" bash -c 'signoff run signoff/bauska.toml --out build/signoff/full > build/signoff/full_run_signoff.log 2>&1'
+step "signoff run" bash -c "signoff run signoff/bauska.toml -D stage=$stage --out build/signoff/full > build/signoff/full_run_signoff.log 2>&1"
 tail -1 build/signoff/full_run_signoff.log | tee -a $summary
 
 # own checks
 step "four-state reset, RTL" make xprop
-step "four-state reset, final netlist" make xprop-netlist XPROP_NETLIST=$results/6_final.v
-step "scan shift, every chain of the final database" make scan-sim SCAN_ODB=$results/6_final.odb
-step "floorplan and scan targets, final database" env PLACED=$results/6_final.odb bash -c \
+step "four-state reset, final netlist" make xprop-netlist XPROP_NETLIST=$results/$stage.v
+step "scan shift, every chain of the final database" make scan-sim SCAN_ODB=$results/$stage.odb
+step "floorplan and scan targets, final database" env PLACED=$results/$stage.odb bash -c \
   'openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee build/signoff/floorplan_final.log | grep -E "^(PASS|FAIL)"; grep -q "FLOORPLAN CHECK PASS" build/signoff/floorplan_final.log'
-step "routed targets" make targets
+step "routed targets" make targets ROUTED=$results/$stage.odb SPEF=$results/$stage.spef SDC=$results/$stage.sdc
 
 # each own check must fail on a bad input
 step "four-state reset fails on a bad RTL" make xprop-fault
-step "scan shift fails on a cut chain" make scan-sim-fault SCAN_ODB=$results/6_final.odb
+step "scan shift fails on a cut chain" make scan-sim-fault SCAN_ODB=$results/$stage.odb
 step "routed targets fail on bad databases" make targets-fault
 step "floorplan check fails on bad placed databases" make floorplan-fault
 

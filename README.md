@@ -5,7 +5,7 @@ Bauska-LLC is the controller of one 512 KB eDRAM slice of a 2 MB last-level cach
 
 ![routed base revision, run 2026-12-23-signoff-b (M1 to M4 shown)](runs/2026-12-23-signoff-b_layout.png)
 
-The design is **not signed off**. The RTL of the base revision is frozen, and the outline is fixed from its routed area. `make signoff` rebuilt commit 7fe4c3a from a clean checkout to GDS and ran `signoff run` and our own checks on it (run record 2026-12-23-signoff-b). The detailed route converged to zero violations, and DRC, LVS, routing, structure and crossings pass. What is left is setup (-59.3 ps), hold (-6.0 ps), a few clock and signal slews, one port register 0.4 ps outside its skew, the IR drop at the weak-line table and the placed size, each in signoff/pending. The run's verdict was SIGNOFF FAIL because five rows of the pending list had become stale (structure, crossings, routing, DRC and LVS now pass) and runs/signoff.csv held the older figures. Both are updated since, and `signoff run` on the same database with them gives SIGNOFF OPEN (25 checks pass; open: ir, slack, clocks, electrical).
+The design is **not signed off**. The last whole run, `make signoff` on commit 7fe4c3a (run record 2026-12-23-signoff-b), routed the frozen base to GDS with zero router violations, and DRC, LVS, routing, structure and crossings pass there. Its open items were setup (-59.3 ps), hold (-6.0 ps), a few clock and signal slews, one port register 0.4 ps outside its skew, the IR drop at the weak-line table and the placed size. The changes made against them since (a registered injection mask, scan chains ordered by leaf clock, a scan enable tree, a slew margin, a new grid around the small macros, an ECO stage, two response port fixes) have been judged at global route only (run 2026-12-23-grt-c: no overflow, setup +0.03 ps and hold +10.0 ps by the flow's estimate, 2,255 hold buffers where the whole run had 5,076, IR drop 1.51% by the flow's own estimate). No whole run has read them yet, so the table below still gives the figures of 2026-12-23-signoff-b. The testbench now judges the read-to-response bound on every clean line, and it is missed behind some backlogs (see Status).
 
 Targets and results
 -------------------
@@ -23,7 +23,7 @@ Each figure names the run that made it and the commit it ran on. Sign-off figure
 | clock insertion at the clk port registers | at most 400 ps at SS (our own target) | 384.2 ps | `make targets`, 2026-12-23-signoff-b, 7fe4c3a |
 | clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | bench in the whole run, 7fe4c3a |
 | request to eDRAM command | 6 cycles | 5 (workload) | bench in the whole run, 7fe4c3a |
-| first read beat to first response beat | 6 cycles | 4 (workload); 7 in one case behind a dirty-victim miss and a corrected line (open) | bench in the whole run, 7fe4c3a |
+| first read beat to first response beat | 6 cycles | 4 (workload) in the whole run; over every clean line of every run since, 17 in the workload run and 98 at worst (open) | bench in the whole run, 7fe4c3a; bench on the RTL of this commit |
 | placed instances | about 48,000 | 68,604 (open) | 2026-12-23-signoff-b, 7fe4c3a |
 | utilization | 48% (base) | 46.6%, 10,147 um2 of cells with taps | floorplan check, 2026-12-23-signoff-b, 7fe4c3a |
 | outline | about 2.5:1, long side south | 2.45:1, die 300.186 x 122.580 um | `make targets`, 7fe4c3a |
@@ -66,4 +66,6 @@ Status
 
 Closed: the port-level interface and the specification, the Murphi models of the messages and the pipeline (`make model`, with the three-id order failure explained as a fault of the model), the reference model, the whole RTL of the base revision at full size with `CHIEN_POSITIONS` at 16, RTL freeze (Bauska-LLC specification, RTL freeze) with the outline fixed from the routed area, the self-checking testbench (every run passes on the RTL; 99.09% of lines and 98.66% of branches covered; 28 of 30 mutants caught over all modules and 17 of 20 in control logic, with the survivors' reasons in the specification), coverage and mutants in CI, the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own trunk, gate balancing and SRAM clocks, global and detailed routing, DRC, LVS, structure and crossings, `make signoff`, and the whole sign-off run of the frozen base.
 
-Open, each with its figure in signoff/pending: setup (mostly the line error-injection decode, which calls for a registered column mask), hold on seven scan inputs and one ring data input, the clock pin and signal slews, one port register's skew, IR drop at the weak-line table, the placed size against the planned 48,000, and a clean read that can take 7 cycles to respond behind a dirty-victim miss and a corrected line. No ECO has been run on the routed database yet. Not started: hand-off views, and the final revision's second Chien engine.
+Also closed since the whole run: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst) and its RTL (second 16-position Chien engine, its own solver, a one-line scrub buffer, `CONTROL.scrub_engine_enable`) is written behind the `FINAL_REVISION` define, with the base netlist shown unchanged by an equivalence proof of the synthesized base with and without it.
+
+Open, each with its figure in signoff/pending: setup and hold on the routed database, the clock pin and signal slews, one port register's skew, IR drop (the new grid is estimated at 1.51% but not yet signed off), the placed size against the planned 48,000, and the read-to-response bound: clean lines wait with the response channel idle behind three or more dirty-victim misses, behind the WB of a victim being corrected, behind a read that waits for its own line's corrected data, and behind the backlog that `rsp_ready` low leaves. The ECO stage (`make eco`) is written, but its detailed route needs the memory of a full route and has not finished a run. Not started: hand-off views, and the final revision's layout and sign-off.
