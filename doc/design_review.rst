@@ -59,12 +59,12 @@ Base architecture
      - Each read holds its landing slot from issue until its beats leave, so 8 read slots cap the rate once the eDRAM latency L grows past what they cover (at L = 15, one line every 2.5 cycles).
      - medium
      - The latency range of 4 to 10 cycles is part of the interface. A clean read frees its slot one edge after its beat 0 reaches the last return stage, so a slot is held for L + 6 cycles and 8 read slots give the full rate up to L = 10.
-     - ``+test=workload +lat=10``, which prints ``line_cycles`` 2.000 (goal ``bench_line_cycles`` 2.0 in the whole runs of 2026-12-22-route-a and 2026-12-23-signoff-b), also after lines have been held in all eight read slots
+     - ``+test=workload +lat=10``, which prints ``line_cycles`` 2.000 (goal ``bench_line_cycles`` 2.0 in the whole runs of 2026-12-22-route-a and 2026-12-23-signoff-b), also after lines have been held in all eight read slots. The same run holds every clean line to the read-to-response bound (open: 3 lines behind the backlog that ``rsp_ready`` held low leaves, up to 17 cycles).
    * - DR-10
      - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
      - medium
      - A correction stalls only admission to the request pipeline. The syndrome unit, the scheduler and the clean response path keep running, and a clean line of another address may overtake a corrected one.
-     - ``+test=errors``, and ``+test=read_response`` for a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10 (open: 7 cycles on the frozen RTL)
+     - Every bench run holds every clean line to the read-to-response bound, except in a window where ``rsp_ready`` is low or behind a late response to the same line, and prints how many lines it checked and left out. ``+test=errors`` reads clean lines behind corrected ones, and ``+test=read_response`` reads a clean line behind a READ miss with a dirty victim and a corrected line, and clean lines behind two or three READ misses with dirty victims in one stream of READs, at every eDRAM latency from 4 to 10 (open: 13 to 26 cycles behind two or three misses).
    * - DR-11
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low

@@ -380,7 +380,6 @@ module bauska_tb;
   int response_checks;
   int responses_over;
   logic check_request_command;
-  logic check_read_response;
   int response_cycles [int];
   longint command_wait [8192][$];
   longint array_write_edge [int];
@@ -392,6 +391,34 @@ module bauska_tb;
   int requests_taken;
   int requests_deferred;
   int requests_maybe;
+
+  // Demand reads and dirty victims of each line index in decision order
+  // (request id, or -1 for a victim), matched to the read commands that the
+  // array samples, and the beat 0 edge of each request's own read.
+  localparam int READ_VICTIM = -1;
+  int expected_reads [8192][$];
+  longint read_beat0_of [256];
+  int read_index_of [256];
+  logic read_unsure [256];
+  logic perform_late;
+  int extra_reads;
+
+  // clean lines left out of the read-to-response bound, by reason
+  localparam int EXCLUDE_READY = 0;
+  localparam int EXCLUDE_SAME_LINE = 1;
+  localparam int EXCLUDE_SCRUB = 2;
+  localparam int EXCLUDE_UNMATCHED = 3;
+  localparam int EXCLUDE_RESET = 4;
+  int excluded [5];
+  int over_after_ready_low;
+  string worst_line_text;
+
+  // what the response channel did at each edge
+  localparam int CHANNEL_HISTORY = 4096;
+  int channel_beat [CHANNEL_HISTORY];
+  longint ready_low_total [CHANNEL_HISTORY];
+  longint ready_low_running;
+  longint line_last_edge [logic [31:0]];
 
   function automatic int line_index(int way, int set_index);
     return way * 1024 + set_index;
@@ -407,6 +434,7 @@ module bauska_tb;
       model_flips0[i] = '0;
       model_flips1[i] = '0;
       command_wait[i].delete();
+      expected_reads[i].delete();
     end
     for (int i = 0; i < 1024; i++)
       model_plru[i] = '0;
@@ -689,6 +717,27 @@ module bauska_tb;
     end
   endfunction
 
+  // A request performed only at its first response has had its reads
+  // already, so it expects none.
+  function automatic void expect_read(int id, int index);
+    if (perform_late)
+      return;
+    expected_reads[index].push_back(id);
+    if (id >= 0) begin
+      read_beat0_of[id] = -1;
+      read_index_of[id] = index;
+      read_unsure[id] = 1'b0;
+    end
+  endfunction
+
+  function automatic void forget_read(int id);
+    foreach (expected_reads[read_index_of[id]][i])
+      if (expected_reads[read_index_of[id]][i] == id) begin
+        expected_reads[read_index_of[id]].delete(i);
+        break;
+      end
+  endfunction
+
   // Perform a READ or WRITE that the slice has taken, in the order taken.
   function automatic void perform(logic [7:0] id, logic maybe);
     logic [39:0] address;
@@ -722,7 +771,8 @@ module bauska_tb;
       plru_use(set_index, way);
       if (opcode == REQ_READ) begin
         read_outcome(index, data, err, clean);
-        expect_message(id, RSP_RDATA, address, data, err, maybe, clean && !replays.exists(line_of(address)), index);
+        expect_read(int'(id), index);
+        expect_message(id, RSP_RDATA, address, data, err, maybe, clean, index);
         if (!maybe && clean && !replays.exists(line_of(address)))
           command_wait[index].push_back(requests[id].taken);
       end else begin
@@ -753,6 +803,7 @@ module bauska_tb;
         read_outcome(victim_index, victim_data, victim_err, victim_clean);
         if (victim_err)
           fail($sformatf("bench put an uncorrectable error into dirty victim %0d", victim_index));
+        expect_read(READ_VICTIM, victim_index);
       end
       expect_message(id, RSP_WB, address_of(int'(model_tag[victim_index]), set_index),
                      model_data[victim_index], 1'b0, maybe, 1'b0, victim_index);
@@ -833,7 +884,8 @@ module bauska_tb;
     requests[id].replay = 1'b1;
     if (requests[id].opcode == REQ_READ) begin
       read_outcome(index, data, err, clean);
-      expect_message(id, RSP_RDATA, address, data, err, maybe, 1'b0, index);
+      expect_read(int'(id), index);
+      expect_message(id, RSP_RDATA, address, data, err, maybe, clean, index);
     end else begin
       model_data[index] = requests[id].data;
       model_state[index] = STATE_DIRTY;
@@ -1267,6 +1319,8 @@ module bauska_tb;
       resource_drop(writeback_use, id);
       if (requests[id].replay)
         replay_done(requests[id].address);
+      if (requests[id].opcode == REQ_READ)
+        forget_read(int'(id));
       requests[id].valid = 1'b0;
       id_busy[id] = 1'b0;
       again.kind = SEND_REQUEST;
@@ -1293,7 +1347,9 @@ module bauska_tb;
       requests[id].deferred = 1'b0;
       resource_drop(queue_use, id);
       resource_drop(writeback_use, id);
+      perform_late = 1'b1;
       perform(id, 1'b0);
+      perform_late = 1'b0;
     end
 
     position = -1;
@@ -1375,25 +1431,9 @@ module bauska_tb;
     // read to response
     if (reg_control[0])
       scrub_used = 1'b1;
-    if (opcode == RSP_RDATA && entry.measure && !scrub_used) begin
-      if (edram.read_beat0[entry.index].size() != 0) begin
-        longint beat0;
-        int cycles;
-        beat0 = edram.read_beat0[entry.index].pop_front();
-        cycles = int'(first_edge - beat0);
-        if (last_ready_low < beat0) begin
-          response_checks++;
-          if (cycles > worst_read_response)
-            worst_read_response = cycles;
-          response_cycles[entry.index] = cycles;
-          if (cycles > 6)
-            responses_over++;
-          if (check_read_response && cycles > 6)
-            fail_bound($sformatf("clean line %h (index %0d, RDATA id %0d) left %0d cycles after its first read beat at L = %0d, bound 6",
-                                 address, entry.index, id, cycles, edram.latency));
-        end
-      end
-    end
+    if (opcode == RSP_RDATA && entry.measure)
+      read_response(id, address, entry.index, first_edge);
+    line_last_edge[line_of(address)] = now;
 
     if (stream_measure && opcode == RSP_RDATA) begin
       if (stream_lines == 0)
@@ -1429,6 +1469,80 @@ module bauska_tb;
     end
   endfunction
 
+  // Read-to-response bound of a clean line. It holds with rsp_ready high
+  // whatever waits ahead, so the only lines left out are those with
+  // rsp_ready low in their window, those held by the order of their own line
+  // (the response before it on the line ended too late for this one to meet
+  // the bound), and those whose read the ports cannot identify.
+  function automatic void read_response(logic [7:0] id, logic [39:0] address, int index, longint first_edge);
+    longint beat0;
+    int cycles;
+    int reason;
+    beat0 = read_beat0_of[id];
+    reason = -1;
+    if (beat0 < 0 || read_index_of[id] != index || first_edge - beat0 >= CHANNEL_HISTORY)
+      reason = EXCLUDE_UNMATCHED;
+    else if (read_unsure[id])
+      reason = EXCLUDE_SCRUB;
+    else if (ready_low_total[first_edge % CHANNEL_HISTORY] != ready_low_total[(beat0 - 1) % CHANNEL_HISTORY])
+      reason = EXCLUDE_READY;
+    else if (line_last_edge.exists(line_of(address)) && line_last_edge[line_of(address)] > beat0 + 5)
+      reason = EXCLUDE_SAME_LINE;
+    read_beat0_of[id] = -1;
+    if (reason >= 0) begin
+      excluded[reason]++;
+      return;
+    end
+
+    cycles = int'(first_edge - beat0);
+    response_checks++;
+    response_cycles[index] = cycles;
+    if (cycles > worst_read_response) begin
+      worst_read_response = cycles;
+      worst_line_text = $sformatf("line %h (index %0d, id %0d) %0d cycles, %s", address, index, id, cycles,
+                                  channel_summary(beat0, first_edge));
+    end
+    if (cycles > 6) begin
+      responses_over++;
+      if (ready_low_total[(beat0 - 1) % CHANNEL_HISTORY] != ready_low_total[(beat0 - 33) % CHANNEL_HISTORY])
+        over_after_ready_low++;
+      fail_bound($sformatf("clean line %h (index %0d, RDATA id %0d) took %0d cycles from its first read beat to its first RDATA beat at L = %0d, bound 6: %s",
+                           address, index, id, cycles, edram.latency, channel_summary(beat0, first_edge)));
+    end
+  endfunction
+
+  // The response channel between a line's beat 0 and its first RDATA beat
+  function automatic string channel_summary(longint beat0, longint first_edge);
+    int beats [8];
+    int idle;
+    int held;
+    string text;
+    idle = 0;
+    held = 0;
+    for (int n = 0; n < 8; n++)
+      beats[n] = 0;
+    for (longint at = beat0; at < first_edge; at++) begin
+      int state;
+      state = channel_beat[at % CHANNEL_HISTORY];
+      if (state >= 0)
+        beats[state]++;
+      else if (state == -1)
+        idle++;
+      else
+        held++;
+    end
+    text = $sformatf("%0d beats of older responses (RDATA %0d, MISS %0d, WB %0d, RETRY %0d, WACK %0d), %0d idle edges",
+                     beats[RSP_RDATA] + beats[RSP_MISS] + beats[RSP_WB] + beats[RSP_RETRY] + beats[RSP_WACK],
+                     beats[RSP_RDATA], beats[RSP_MISS], beats[RSP_WB], beats[RSP_RETRY], beats[RSP_WACK], idle);
+    if (held != 0)
+      text = {text, $sformatf(", %0d edges with rsp_ready low", held)};
+    if (ready_low_total[(beat0 - 1) % CHANNEL_HISTORY] != ready_low_total[(beat0 - 33) % CHANNEL_HISTORY])
+      text = {text, ", rsp_ready low in the 32 cycles before beat 0"};
+    else
+      text = {text, ", rsp_ready high"};
+    return text;
+  endfunction
+
   // Look at the response beat for this edge and take it if ready is high.
   function automatic void response_step(longint now);
     logic moved;
@@ -1438,6 +1552,9 @@ module bauska_tb;
     if (initial_reset) begin
       rsp_ready = 1'b0;
       previous_valid = 1'b0;
+      ready_low_running++;
+      ready_low_total[now % CHANNEL_HISTORY] = ready_low_running;
+      channel_beat[now % CHANNEL_HISTORY] = -2;
       return;
     end
     if (ready_forced_low)
@@ -1448,6 +1565,10 @@ module bauska_tb;
       rsp_ready = (random_below(100) < ready_percent);
     if (!rsp_ready)
       last_ready_low = now;
+    if (!rsp_ready)
+      ready_low_running++;
+    ready_low_total[now % CHANNEL_HISTORY] = ready_low_running;
+    channel_beat[now % CHANNEL_HISTORY] = !rsp_valid ? -1 : !rsp_ready ? -2 : int'(rsp_opcode);
 
     // a beat that has not moved stays
     if (previous_valid && !previous_moved && !in_window) begin
@@ -1509,6 +1630,25 @@ module bauska_tb;
     end
   endfunction
 
+  // A read that no request expects is a scrub read, or the victim read of a
+  // request whose outcome was open at the time. The ports do not tell a
+  // scrub read from a demand read of the same line, so while scrub runs
+  // both reads of that line are left out of the bound.
+  function automatic void read_sampled(int index, longint beat0);
+    int id;
+    if (expected_reads[index].size() == 0) begin
+      extra_reads++;
+      if (scrub_used || reg_control[0])
+        for (int n = 0; n < 256; n++)
+          if (requests[n].valid && requests[n].opcode == REQ_READ && read_index_of[n] == index)
+            read_unsure[n] = 1'b1;
+      return;
+    end
+    id = expected_reads[index].pop_front();
+    if (id >= 0)
+      read_beat0_of[id] = beat0;
+  endfunction
+
   // request-to-command figure, from the commands that the array sampled
   function automatic void command_step();
     while (edram.command_edge.size() != 0) begin
@@ -1524,6 +1664,7 @@ module bauska_tb;
         command_wait[index].delete();
         array_write_edge[index] = now;
       end else begin
+        read_sampled(index, now + edram.latency);
         if (trigger_index == index) begin
           trigger_index = -1;
           send_queue.push_front(trigger_message);
@@ -2045,6 +2186,9 @@ module bauska_tb;
       end
       id_busy[current.id] = 1'b0;
     end
+    foreach (expected[i])
+      if (expected[i].opcode == RSP_RDATA && expected[i].measure)
+        excluded[EXCLUDE_RESET]++;
     expected.delete();
     order.delete();
     waiting.delete();
@@ -2499,7 +2643,6 @@ module bauska_tb;
     end
     wait_idle(20000);
     check_request_command = 1'b1;
-    check_read_response = 1'b1;
     stream_measure = 1'b1;
     stream_lines = 0;
     commands_before = edram.commands;
@@ -2509,7 +2652,6 @@ module bauska_tb;
     wait_idle(40000);
     stream_measure = 1'b0;
     check_request_command = 1'b0;
-    check_read_response = 1'b0;
     line_cycles = (stream_lines == 0) ? 0.0 : real'(stream_last - stream_first + 1) / real'(stream_lines);
     $display("FIGURE line_cycles %0.3f", line_cycles);
     $display("FIGURE req_cmd_cycles %0d", worst_request_command);
@@ -2533,7 +2675,6 @@ module bauska_tb;
     ready_forced_low = 1'b0;
     wait_idle(4000);
     check_request_command = 1'b1;
-    check_read_response = 1'b1;
     stream_measure = 1'b1;
     stream_lines = 0;
     for (int round = 0; round < 8; round++)
@@ -2542,7 +2683,6 @@ module bauska_tb;
     wait_idle(40000);
     stream_measure = 1'b0;
     check_request_command = 1'b0;
-    check_read_response = 1'b0;
     line_cycles = (stream_lines == 0) ? 0.0 : real'(stream_last - stream_first + 1) / real'(stream_lines);
     $display("after lines held in every read slot: one line every %0.3f cycles", line_cycles);
     if (stream_lines != 8 * 64)
@@ -2759,7 +2899,6 @@ module bauska_tb;
     check_counters("after clearing");
 
     // an errored line followed by clean lines, each within the read bound
-    check_read_response = 1'b1;
     for (int round = 0; round < 4; round++) begin
       flip_positions(index_of(lines[20 + round]), 50 + 97 * round, 1 + round, 131);
       send(REQ_READ, lines[20 + round], '0);
@@ -2767,7 +2906,6 @@ module bauska_tb;
         send(REQ_READ, lines[30 + (n + round) % 10], '0);
       wait_idle(4000);
     end
-    check_read_response = 1'b0;
 
     // The array is healed as soon as the errored line is read, so the READs
     // behind it find a clean line that must wait for the corrected RDATA.
@@ -3100,7 +3238,6 @@ module bauska_tb;
     int miss_before;
     ready_percent = 100;
     gap_max = 0;
-    check_read_response = 1'b1;
     for (int step = 0; step < 7; step++) begin
       if (step != 0) begin
         core_reset_begin();
@@ -3160,9 +3297,80 @@ module bauska_tb;
         check_counters($sformatf("after the read response case at L = %0d", latency));
         check_array($sformatf("after the read response case at L = %0d", latency));
       end
+      test_miss_streams(step);
     end
-    check_read_response = 1'b0;
     $display("FIGURE rd_rsp_cycles %0d", worst_read_response);
+  endtask
+
+  // Two or three READ misses with dirty victims in one stream of READs, with
+  // no clean READ between them or one or two, and four clean READs behind.
+  // Each miss owes three response beats in a two-cycle slot, so the channel
+  // falls behind the returns, and the clean lines must still meet the bound.
+  task automatic test_miss_streams(int step);
+    logic [39:0] clean_lines [10];
+    int clean_indices [10];
+    int miss_sets [3];
+    int next_clean;
+    int worst;
+    int worst_clean;
+    int wb_before;
+    int miss_before;
+    for (int n = 0; n < 10; n++) begin
+      clean_lines[n] = address_of(22'h6C00 + n, 640 + 10 * step + n);
+      send(REQ_WRITE, clean_lines[n], random_line());
+    end
+    wait_idle(4000);
+    for (int n = 0; n < 10; n++)
+      clean_indices[n] = index_of(clean_lines[n]);
+
+    for (int count = 2; count <= 3; count++)
+      for (int spacing = 0; spacing <= 2; spacing++) begin
+        int scenario;
+        scenario = 3 * (count - 2) + spacing;
+
+        // sets whose victims are dirty
+        for (int k = 0; k < count; k++) begin
+          miss_sets[k] = 480 + 20 * step + 3 * scenario + k;
+          for (int way = 0; way < 8; way++)
+            send(REQ_WRITE, address_of(22'h6A00 + way, miss_sets[k]), random_line());
+        end
+        wait_idle(4000);
+        for (int k = 0; k < count; k++)
+          if (model_state[line_index(find_victim(miss_sets[k]), miss_sets[k])] != STATE_DIRTY)
+            fail($sformatf("miss stream at L = %0d: the victim of set %0d is not dirty", latency, miss_sets[k]));
+
+        // the stream
+        for (int n = 0; n < 10; n++)
+          response_cycles.delete(clean_indices[n]);
+        wb_before = seen_messages[RSP_WB];
+        miss_before = seen_messages[RSP_MISS];
+        next_clean = 0;
+        for (int k = 0; k < count; k++) begin
+          send(REQ_READ, address_of(22'h6D00 + 4 * scenario + k, miss_sets[k]), '0);
+          if (k != count - 1)
+            for (int n = 0; n < spacing; n++)
+              send(REQ_READ, clean_lines[next_clean++], '0);
+        end
+        for (int n = 0; n < 4; n++)
+          send(REQ_READ, clean_lines[next_clean++], '0);
+        wait_idle(4000);
+
+        if (seen_messages[RSP_WB] != wb_before + count || seen_messages[RSP_MISS] != miss_before + count)
+          fail($sformatf("miss stream at L = %0d: %0d READ misses gave %0d WB and %0d MISS", latency, count,
+                         seen_messages[RSP_WB] - wb_before, seen_messages[RSP_MISS] - miss_before));
+        worst = -1;
+        worst_clean = 0;
+        for (int n = 0; n < next_clean; n++)
+          if (response_cycles.exists(clean_indices[n]) && response_cycles[clean_indices[n]] > worst) begin
+            worst = response_cycles[clean_indices[n]];
+            worst_clean = n;
+          end
+        if (worst < 0)
+          fail($sformatf("miss stream at L = %0d: no clean line of %0d was measured", latency, next_clean));
+        else
+          $display("read response at L = %0d, %0d READ misses with dirty victims %0d READs apart: worst clean line %h (index %0d) %0d cycles",
+                   latency, count, spacing, clean_lines[worst_clean], clean_indices[worst_clean], worst);
+      end
   endtask
 
   // tag errors through INJECT_TAG
@@ -3822,8 +4030,24 @@ module bauska_tb;
     command_checks = 0;
     response_checks = 0;
     responses_over = 0;
+    over_after_ready_low = 0;
+    worst_line_text = "none";
+    for (int n = 0; n < 5; n++)
+      excluded[n] = 0;
+    extra_reads = 0;
+    perform_late = 1'b0;
+    ready_low_running = 0;
+    for (int n = 0; n < CHANNEL_HISTORY; n++) begin
+      channel_beat[n] = -1;
+      ready_low_total[n] = 0;
+    end
+    line_last_edge.delete();
+    for (int n = 0; n < 256; n++) begin
+      read_beat0_of[n] = -1;
+      read_index_of[n] = -1;
+      read_unsure[n] = 1'b0;
+    end
     check_request_command = 1'b0;
-    check_read_response = 1'b0;
     stream_measure = 1'b0;
     stream_lines = 0;
     stream_first = 0;
@@ -3894,8 +4118,12 @@ module bauska_tb;
              seen_messages[3], seen_messages[4]);
     $display("RETRY free by timing for %0d requests, outcome decided at the first response for %0d",
              requests_maybe, requests_deferred);
-    $display("worst request to command %0d cycles (%0d reads), worst read to response %0d cycles (%0d lines, %0d over 6)",
-             worst_request_command, command_checks, worst_read_response, response_checks, responses_over);
+    $display("worst request to command %0d cycles (%0d reads)", worst_request_command, command_checks);
+    $display("read to response: %0d clean lines checked, %0d over 6 (%0d of them with rsp_ready low in the 32 cycles before beat 0), worst %s",
+             response_checks, responses_over, over_after_ready_low, worst_line_text);
+    $display("read to response: excluded %0d with rsp_ready low, %0d behind a late response to the same line, %0d read by scrub in the same window, %0d read not identified, %0d cut by a core reset (%0d reads no request expected)",
+             excluded[EXCLUDE_READY], excluded[EXCLUDE_SAME_LINE], excluded[EXCLUDE_SCRUB], excluded[EXCLUDE_UNMATCHED],
+             excluded[EXCLUDE_RESET], extra_reads);
     bench_running = 1'b0;
     finish_run();
   end
