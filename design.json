@@ -37,7 +37,9 @@
     "rtl/tag_ram.sv",
     "rtl/weak_line_table.sv",
     "rtl/weak_ram.sv",
-    "rtl/write_path.sv"
+    "rtl/write_path.sv",
+    "rtl/scrub_buffer.sv",
+    "rtl/scrub_corrector.sv"
   ],
   "inc": [],
   "clocks": [

@@ -113,5 +113,45 @@ A second pass over the architecture, made with the fixes above in place and the 
    * - SR-6
      - Final revision. Scrub took a correction slot from demand, so demand-correction latency still depended on scrub.
      - medium
-     - The scrub engine gets a line buffer of its own, the demand corrector and its correction queue stay with demand, and a scrub line that finds its buffer busy is read again by the walker, outside the miss queue. Not built yet. The rule is in the specification and the case is in the final revision's test plan.
-     - no bench run yet, because the final revision is not built (test plan in Bauska-LLC specification, Final revision)
+     - The scrub engine gets a line buffer of its own, and the demand corrector and its correction queue stay with demand. The first form of this fix dropped a scrub line that found the buffer busy and read it again, which FR-5 replaced, and FR-1 to FR-4 complete it.
+     - ``+test=scrub_latency``
+
+Final revision
+--------------
+
+The plan of the final revision's scrub engine was worked through in the same way before its RTL was written, and five faults were found. The fixes are in Bauska-LLC specification, Final revision, and in the Scrub, Line code and Registers sections of Bauska-LLC interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 38 10
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - FR-1
+     - The scrub rewrite had no defined data source. With the engine enabled, scrub reads line X with two errors. The raw line lands in its slot and the corrected one sits in the scrub buffer, and the rewrite loads the line register from the slot, so the encoder makes the raw data a valid codeword. X keeps two wrong bits for good, and a later READ X returns them with ``rsp_err`` 0 and no count. Copying the scrub buffer into the slot instead adds users of the buffer port, and a line register load (priority 6) beats a patch start (priority 7), so a scrub line with errors 2 cycles ahead of an errored demand line delays it by about 2 cycles.
+     - high
+     - An engine-path scrub line only reserves its slot and never writes the buffer macro. The line register gets the scrub buffer flops as a second load source, so the buffer port keeps its users. Line error injection still applies to the rewrite.
+     - ``+test=scrub_engine +lat=10`` (rewritten line read back), ``+test=scrub_latency`` (scrub lines at offsets of -60 to +60 cycles)
+   * - FR-2
+     - The acceptance figure failed a correct design and passed a faulty one. READs D1 and D2 back to back at L = 10, two errors each: with scrub stopped D2's latency is about 104 cycles, and under continuous scrub a waiting scrub request takes D2's slot, D2 arrives 2 cycles later on the same corrector schedule and measures about 102. Equality for every line therefore fails with no fault, while a real 2-cycle delay of D2 (FR-1) measures 104 in both runs and passes. With one scrub request in flight, scrub issues about every L + 10 cycles (L + 60 with errors), not in every other slot, so random traffic rarely reaches the windows where they meet.
+     - high
+     - Errored demand lines of the idle and scrub runs are paired by order with identical errors. Equality is required only of isolated lines (queue empty, corrector idle, no other demand read in flight from 150 cycles before), and queued lines are checked against the corrector's schedule. ``bench_scrub_demand_delay_cycles`` is the largest difference over the isolated pairs, and the set-up places a scrub line with errors at every offset from -60 to +60 cycles.
+     - ``+test=scrub_latency``
+   * - FR-3
+     - A scrub line held its read slot through the whole correction, since a scrub slot was freed only when the line was clean or its rewrite done. At L = 10 the full rate needs all 8 read slots, an errored scrub line holds one about 50 cycles longer, and 7 slots give one line every 2.29 cycles, so READs queue, ``req_ready`` falls and an errored demand READ reaches its corrector late. Freeing the slot at capture alone is worse: a WRITE X during the correction then marks nothing and the stale rewrite overwrites it.
+     - medium
+     - The slot is freed once the scrub buffer has both beats. The scrub buffer keeps the line index and a superseded mark, and every write index is compared with them as with a slot, from the scrub read's issue on.
+     - ``+test=scrub_engine +lat=10`` (workload with scrub errors, and rewrite dropped after a newer write)
+   * - FR-4
+     - Two correctors fed counters that take one event a cycle. Demand line D has three errors in one 16-position block (2 extra cycles) and scrub line S one error 2 cycles later, so both results land in one cycle: CORRECTED_LINES rose by 1 instead of 2 and CORRECTED_BITS by 3 or 1 instead of 4, and with two uncorrectable lines LAST_UNCORRECTABLE was undefined. A READ X in the 60 cycles after an errored scrub read of X was also counted, while the plan said each line is counted once.
+     - medium
+     - The scrub engine keeps its result for the cycle in which a demand result is taken. Demand results are at least 47 cycles apart, so the counters still take one event a cycle, every event is counted and saturation is unchanged. LAST_UNCORRECTABLE ends with the scrub line, which is counted second. Every read counts on its own. This is simpler than counting two lines and eight bits a cycle and leaves the register file as it is.
+     - ``+test=scrub_engine +lat=10`` (counters meet)
+   * - FR-5
+     - The "scrub buffer busy" path could not be reached by its test and was under-defined. The walker learns "patched" at the engine result r and admits S2 by r + 3, S2's beat 0 arrives at r + 12 at the earliest, and S1's rewrite with a free line register issues by about r + 8, so two scrub lines with errors in a row never find the buffer busy. It is busy only while the line register is held, for example by a FILL whose RDATA waits with ``rsp_ready`` low. It was then open what the walker is told about a dropped line (it clears its busy flag only on a result), that the walk index has already moved on, and that a dropped revisit has already left the head of the table.
+     - medium
+     - A scrub request stays in flight until the scrub buffer is free again, so the buffer is never busy when a scrub line arrives and the drop-and-retry rule is gone.
+     - ``+test=scrub_engine +lat=10`` (scrub buffer busy)

@@ -335,7 +335,9 @@ Outcomes of a read, by the number of wrong bits in the 553 coded columns:
 
 A dirty victim is decoded as a demand read is: with 1 to 4 wrong bits its WB carries the corrected data and it is counted, and with 5 its WB carries the data as read with ``rsp_err`` set. Errors in spare columns have no effect. A line whose codeword is corrected keeps its place in the order of its line: a later request to the line sees the corrected data. A line with wrong bits is never discarded.
 
-A corrected line takes longer than a clean one, by about 10 + 553/P cycles, where P is the number of positions that the Chien search tests a cycle (16 in the base revision, so about 45 cycles). In the base revision the request pipeline stalls while a line is corrected, with ``req_ready`` low.
+A corrected line takes longer than a clean one, by about 10 + 553/P cycles, where P is the number of positions that the Chien search tests a cycle (16 in the base revision, so about 45 cycles). The request pipeline stalls while a line is corrected, with ``req_ready`` low, except for a scrub line that the final revision's scrub engine corrects (see Scrub).
+
+Every read with wrong bits is counted, a scrub read and a demand read of the same line each on its own. In the final revision the demand corrector and the scrub engine can finish in one cycle. The counters then take the demand line first and the scrub line in the next cycle, so both are counted in full and LAST_UNCORRECTABLE ends with the scrub line's index.
 
 Tags
 ----
@@ -348,6 +350,8 @@ Scrub
 With ``CONTROL.scrub_enable`` set and a nonzero ``SCRUB_RATE``, scrub puts one request into the pipeline every ``SCRUB_RATE`` cycles. It walks the line index from 0 to 8,191 and wraps. An invalid or fill-pending line is skipped without an eDRAM read. A valid line is read and decoded as a demand read is, with no response. A line with corrected bits is written back corrected, unless a write of that line was issued after its read, and counted as a demand line is. A line with two or more wrong bits (corrected or not) is entered into the weak-line table of 64 entries, and every 16th scrub slot revisits the oldest entry of the table instead of walking. A revisit that finds fewer than two wrong bits removes the entry. When the table is full, a new weak line is not entered.
 
 Scrub never changes the PLRU or the order of demand requests to a line.
+
+In the final revision with ``CONTROL.scrub_engine_enable`` set, a scrub line with errors is corrected by the scrub engine and never stops the request pipeline, so ``req_ready`` does not fall for its correction. One scrub request is in flight at a time, and one whose line has errors stays in flight until its rewrite has been written or dropped. A rewrite is dropped if any write of that line was issued after the scrub read, including a write issued while the line was being corrected. A line read with the bit clear is corrected as in the base revision, so a change of the bit applies from the next scrub read.
 
 Registers
 ---------
@@ -371,7 +375,7 @@ The AHB slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses (``ahb_hsize`` =
      - CONTROL
      - RW
      - 0
-     - bit 0 scrub_enable, bit 1 scrub_engine_enable (final revision only, reads 0 in the base)
+     - bit 0 scrub_enable, bit 1 scrub_engine_enable (final revision only, reads 0 in the base). The engine bit is sampled as each scrub read is issued.
    * - 0x008
      - SCRUB_RATE
      - RW
@@ -454,6 +458,10 @@ Cycles are counted between sampling edges.
      - READ hits offered on every edge, ``rsp_ready`` high
      - RDATA beats back to back
      - one line every 2 cycles
+   * - demand correction under scrub (final revision)
+     - edge at which beat 0 of a demand line with errors is sampled
+     - edge at which the first beat of its RDATA is taken
+     - equal under continuous scrub with the engine enabled and with scrub stopped, for a line that is isolated as Bauska-LLC specification, Final revision defines
 
 Scan
 ----

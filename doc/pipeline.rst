@@ -120,7 +120,7 @@ The 32 slots of the 64x256 macro are used as follows. Slot s occupies words 2s (
    * - 24 to 31
      - read slots 0 to 7, demand and scrub reads
      - when the read command is registered
-     - when the response has left (scrub: when the line is clean or its rewrite is done)
+     - when the response has left (scrub: when the line is clean or its rewrite is done, and on the final revision's engine path when both beats are in the scrub buffer)
 
 A clean demand line that goes straight to the response register never writes its slot. A FILL's data is not copied into the buffer. Its RDATA is sent from the line register, which holds it until then. A read slot is taken at the edge that registers its command (edge t). A clean line that goes straight out gives it up at edge t + L + 4, one edge after its beat 0 reaches the last return stage, and the free slot is registered before the scheduler sees it, so the slot can be taken again at edge t + L + 6. At one read every two cycles that is (L + 6)/2 slots, so the eight read slots keep the full rate up to L = 10, the longest latency of the array.
 
@@ -176,8 +176,9 @@ Each read command pushes its slot into a FIFO of reads in flight, and beat 0 of 
 
 * a clean demand line or victim whose response is at the head of the response queue, with room for both beats in the output queue, goes straight to the response register and frees its slot;
 * a clean scrub line is dropped and reported to the walker;
+* in the final revision, a scrub line with errors whose read was issued with the scrub engine enabled goes to the scrub buffer and gives its slot up (see Final revision);
 * any other line lands in its slot, beat 0 in this cycle and beat 1 in the next, and a clean demand line or victim that landed can still go out from the late stage in the next cycle (one cycle later than straight out, still within the read-to-response bound) if its response has reached the head by then;
-* a nonzero syndrome is pushed with the slot number into the correction queue.
+* a nonzero syndrome of a line that lands is pushed with the slot number into the correction queue.
 
 The zero flag is the one result that beat 1's syndrome tree must deliver in the cycle after beat 1 is sampled. Beat 0's partial syndrome and beat 1's check columns are ready early, so their XOR is formed first and compared with beat 1's data sum, bit by bit. Only one XNOR and a 41-input AND tree then follow the data tree.
 

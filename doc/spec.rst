@@ -516,35 +516,99 @@ Sign-off's mutant run on the frozen RTL catches 28 of 30 mutants over all module
 Final revision
 --------------
 
-The final revision (B0) adds a second Chien search engine of 16 positions, a key-equation solver of its own and a one-line scrub buffer in flops (the revision adds no macro), so that scrub corrections never delay demand. The new engine is enabled by ``CONTROL.scrub_engine_enable``, which resets to disabled. With it disabled the block behaves as the base revision, and the base testbench passes unchanged. The testbench takes the expected ID value from the same revision define as the design, so that it needs no edit.
+The final revision (B0) adds a scrub corrector: a key-equation solver and a Chien search of 16 positions of its own, and a scrub buffer that holds the data bits of one line in flops (the revision adds no macro). Scrub lines with errors are corrected there, outside the request pipeline, so a demand correction never waits behind scrub. The scrub engine is enabled by ``CONTROL.scrub_engine_enable``, which resets to disabled. With it disabled the block behaves as the base revision, and the base testbench passes unchanged. The testbench takes the expected ID and the CONTROL bits that read back from the same revision define as the design.
 
-With the engine enabled, scrub must not take the corrector from demand. The demand corrector and the correction queue stay with demand lines. A scrub read still reserves a landing slot, as every read does, and the scrub buffer captures its beats as they arrive if it is free. A scrub line with errors is then corrected in the scrub buffer by the scrub engine in the time given for P = 16 in Correction, without stopping admission. Its rewrite goes through the scheduler's rewrite path and is dropped if a write to the line was issued after its read, as in the base. If the scrub buffer is still busy with an earlier line, the new line is dropped without a rewrite and the walker issues the same line index again in its next scrub slot. That retry is held by the walker alone and never enters the miss queue. Dropping a scrub line loses nothing, because scrub returns no data and the eDRAM still holds the line.
+Scrub engine path
+~~~~~~~~~~~~~~~~~
 
-The enable is sampled when a scrub read is issued, so a line already in flight finishes on the path it started on when the bit changes.
+The enable is sampled when a scrub read is issued, and the line finishes on the path it started on. An engine-path scrub read reserves a read slot like every read, because the eDRAM cannot wait, but its line never writes the buffer macro. A clean line is dropped and reported to the walker, as in the base. For a line with errors, in the cycle in which beat 0 reaches the last return stage:
 
-Demand-correction latency is counted from the edge at which beat 0 of a line with errors is sampled to the edge at which the first beat of its RDATA is taken, with ``rsp_ready`` high. With the engine enabled it must equal, cycle for cycle, the figure measured with scrub stopped for the same demand traffic and errors.
+* beat 0 is captured in the scrub buffer, and beat 1 at the next edge;
+* the syndrome starts the scrub engine and is not pushed into the correction queue;
+* the slot is marked clean, so it is given up as soon as both beats are in the scrub buffer;
+* neither beat counts as a landing or as a beat in the last stage for the buffer port, so it delays no patch, copy or read-out;
+* the line stops no admission, because eight registered copies of its engine-path flag mask the eight zero flag copies, one each.
+
+The scrub buffer keeps the line index of its read and a superseded mark. Every write command (WRITE, FILL or rewrite) issued after the scrub read is compared with that index one cycle after it issues, as for a slot, and sets the mark on a match. The compare starts at the scrub read's issue, so a write before the capture counts as well, and it goes on after the slot has been given up.
+
+The scrub engine's result is valid 45 cycles after the capture (10 + ceil(553/16) plus the extra-root cycles, see Correction). Its positions are then flipped in the buffer over four cycles, one a cycle through one decoder. A line with corrected bits that is not superseded then asks for the line register, which has the scrub buffer as a second load source. That load takes no cycle of the buffer macro, so the buffer port table keeps its users. A rewrite from a slot goes first when both wait. The line is encoded and issued through the scheduler's rewrite path like any corrected rewrite, and it is dropped if the mark is set by the time it would issue. Line error injection applies to it as to any line written. An uncorrectable or superseded scrub line frees the buffer without a rewrite.
+
+Only one scrub request is in flight at a time, and on the engine path it stays in flight until the scrub buffer is free. The walker learns the outcome when the engine result is taken, and the weak-line table is updated then, but the next scrub request is admitted only after the rewrite has issued or been dropped. The scrub buffer is therefore never busy when a scrub line arrives, and no scrub line is dropped or read again. A scrub request waiting for the buffer is not eligible for admission, so it does not hold ``req_ready`` low. The walk index, the slot count and the revisit of the weak-line table behave as in the base.
+
+Counters
+~~~~~~~~
+
+The demand corrector and the scrub engine can both have a result due in one cycle, while the counters take one line event a cycle (see AHB slave and registers). The scrub engine then keeps its result for one more cycle. Demand results are at least 47 cycles apart, so a scrub result waits at most one cycle, and the counters see every event in order and saturate as before. When both lines are uncorrectable, LAST_UNCORRECTABLE ends with the index of the scrub line, which was counted second. Every read is counted on its own. For example, a READ of a line whose scrub rewrite has not reached the eDRAM yet sees the same errors and counts them again.
+
+Demand-correction latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demand-correction latency of a line is counted from the edge at which beat 0 of a demand line with errors is sampled to the edge at which the first beat of its RDATA is taken, with ``rsp_ready`` high. It is compared between two runs of the same demand sequence, the idle run with scrub stopped and the scrub run under continuous scrub with the engine enabled. The errored demand lines of the two runs are paired by their order, and both lines of a pair carry the same error positions.
+
+Equality is required only for isolated lines. A line is isolated when the correction queue is empty and the corrector idle as its beat 0 arrives, and no other demand read is in flight from 150 cycles before that edge until its RDATA has left. A line queued behind another errored line is not, because scrub slots move its admission and its beat 0 while the corrector still takes it when the line ahead is done. Take READs D1 and D2 back to back at L = 10, each with two errors. With scrub stopped, D2's latency is about 104 cycles. Under scrub, a waiting scrub request takes D2's slot, D2 arrives 2 cycles later and is corrected on the same schedule, so its latency is about 102 with no fault. A queued line is therefore checked against the corrector's schedule instead. The corrector accepts an isolated line's syndrome 4 cycles after its beat 0, and a line that waits in the queue is accepted at edge a = max(b + 4, a' + C' + 2). Here b is the line's beat-0 edge, a' the accept edge of the errored line ahead and C' that line's corrector cycles (45 plus its extra-root cycles). The first RDATA beat of a queued line must be taken at a - 4 plus the isolated latency of its error pattern.
+
+``bench_scrub_demand_delay_cycles`` is the largest difference, in either direction, between the scrub-run and idle-run latencies of an isolated pair, over all pairs. The final revision's goal holds it at 0.
+
+Continuous scrub means ``CONTROL`` with both bits set, ``SCRUB_RATE`` at 4 and errors in every scrubbed line. Because one scrub request is in flight at a time, that gives a scrub read about every L + 10 cycles for a clean line and about every L + 60 for a line with errors, not one in every other pipeline slot. A scrub line and an isolated demand line meet only in narrow windows, so the scrub run places a scrubbed line with errors at every offset from 60 cycles before to 60 cycles after each isolated demand line's beat 0.
+
+Size
+~~~~
+
+A flattened synthesis without ABC (generic cells, the same script for both) gives 67,098 cells for the final revision against 60,046 for the base, 7,052 or 11.7% more. The scrub engine (solver, 16-position search and result registers) is about 4,300 of them. The scrub buffer's 512 flops with their capture multiplexers and flip logic come to about 1,900, the line register's second source to 512 multiplexers, and the control, index compare and flag copies to about 200. With the define absent, the base netlist is unchanged.
+
+Tests
+~~~~~
+
+The testbench has twelve runs: the ten of the base and two for the scrub engine. The base runs are also run on the final revision with the engine disabled.
 
 .. list-table::
    :header-rows: 1
 
    * - case
+     - run
      - set-up
      - check
    * - base behaviour
-     - engine disabled
-     - every base testbench run passes unchanged
-   * - idle figure
-     - engine enabled, scrub stopped, demand lines with 1 to 4 errors
-     - demand-correction latency recorded for each line
-   * - continuous scrub
-     - as above, with ``SCRUB_RATE`` 4 (every other pipeline slot) and errors in every scrubbed line
-     - demand-correction latency equal to the idle figure for every line
+     - the ten base runs
+     - final revision, engine disabled
+     - every run passes unchanged, ID reads 0xB0 and ``CONTROL`` bit 1 reads back
+   * - rewritten line read back
+     - ``+test=scrub_engine +lat=10``
+     - WRITE X with two ``INJECT_LINE`` positions, scrub with the engine until X is rewritten, scrub stopped, then READ X
+     - RDATA with the written data and ``rsp_err`` 0, CORRECTED_LINES + 1 and CORRECTED_BITS + 2 from the scrub read alone, none from the READ
+   * - rewrite dropped after a newer write
+     - ``+test=scrub_engine +lat=10``
+     - WRITE X after X's scrub read issues, once before its beat 0, once while the engine corrects it (its slot already free) and once while its rewrite waits for the line register
+     - no write of X after the WRITE's, and READ X returns the WRITE's data
    * - scrub buffer busy
-     - two scrubbed lines with errors in a row
-     - the second is read again by the walker, miss-queue occupancy unchanged, each line corrected and counted once
-   * - rewrite against demand write
-     - WRITE to a line between its scrub read and the scrub rewrite
-     - rewrite dropped, later READ returns the WRITE's data
-   * - enable changed in flight
-     - ``CONTROL.scrub_engine_enable`` written while scrub lines with errors are in flight
-     - every line corrected once, on the path on which its read was issued
+     - ``+test=scrub_engine +lat=10``
+     - a FILL holds the line register (its RDATA waits with ``rsp_ready`` low) while scrub line S1 waits for its rewrite, and the next scrub slot is a revisit S2 of a line with errors, then ``rsp_ready`` rises
+     - S2's read issues only after S1's rewrite, no scrub request is lost, S2's entry is back in the table with its count + 1, later revisits go on, the walk reads every index in order, and miss-queue occupancy is unchanged
+   * - engine switched in mid-traffic
+     - ``+test=scrub_engine +lat=10``
+     - random demand traffic with errors, continuous scrub, ``CONTROL.scrub_engine_enable`` written several times while scrub lines with errors are in flight
+     - every scrub line corrected and counted once, on the path of its read's issue (base-path lines stall admission, engine-path lines do not), and every response as the reference model gives it
+   * - counters meet
+     - ``+test=scrub_engine +lat=10``
+     - demand line D with three errors in one 16-position block (0 to 3 extra-root cycles) and scrub line S with one error, timed so that both results are due in one cycle, then both lines with five errors
+     - CORRECTED_LINES + 2 and CORRECTED_BITS + 4, then UNCORRECTABLE_LINES + 2 and LAST_UNCORRECTABLE with S's index
+   * - workload with scrub errors
+     - ``+test=scrub_engine +lat=10``
+     - the workload traffic with ``SCRUB_RATE`` 256 and the engine enabled, errors in every scrubbed line, then in none
+     - ``line_cycles`` 2.000 and the same request-to-command figure in both
+   * - core reset during a scrub correction
+     - ``+test=scrub_engine +lat=10``
+     - ``rst_n`` low alone while the engine corrects a line, and again while its rewrite waits, with demand traffic
+     - no write of that line after the reset, ``CONTROL`` and the counters at 0, and a READ offered and an AHB write made in the first cycle after the reset ends are served once the init walk is done (the AHB write before it gets ERROR)
+   * - fabric reset during a scrub correction
+     - ``+test=scrub_engine +lat=10``
+     - ``hresetn`` low alone while the engine corrects a line
+     - the correction, its count and its rewrite complete, ``CONTROL`` keeps both bits, and an AHB access in the first ``hclk`` cycle after ``hresetn`` rises is taken
+   * - demand corrections, idle
+     - ``+test=scrub_latency``
+     - engine enabled, scrub stopped, isolated demand READs with 1 to 4 errors (extra roots included) and back-to-back pairs with two errors each, at L = 4 and, after a core reset, at L = 10
+     - each line's latency recorded, and queued lines on the corrector's schedule
+   * - demand corrections under continuous scrub
+     - ``+test=scrub_latency``
+     - the same demand sequence under continuous scrub, with a scrubbed line with errors at each offset from -60 to +60 cycles of each isolated line's beat 0
+     - every isolated pair equal, queued lines on the corrector's schedule, and ``FIGURE scrub_demand_delay_cycles`` printed

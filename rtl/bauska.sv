@@ -328,6 +328,28 @@ module bauska
   logic [2:0]        scrub_result_errors;
   logic              scrub_result_read;
 
+  // Scrub engine path of the final revision, and the base connections it takes over
+  logic              scrub_hold;
+  logic [7:0]        engine_line_copy;
+  logic              scrub_engine_result;
+  logic [2:0]        scrub_engine_errors;
+  logic              queue_push;
+  logic              slot_returned_clean;
+  logic              return_early_valid;
+  logic              return_line_valid;
+  logic              buffer_land_valid;
+  logic              buffer_load_request;
+  logic              line_rewrite_valid;
+  logic [12:0]       line_rewrite_index;
+  logic              line_rewrite_superseded;
+  logic              line_load_grant;
+  logic [255:0]      line_load_data;
+  logic              slot_rewrite_taken;
+  logic              slot_rewrite_finished;
+  logic              demand_corrected_line;
+  logic [2:0]        demand_corrected_bits;
+  logic              demand_uncorrectable_line;
+
   // Admission: one message a lookup cycle. A message already taken from the
   // ring goes first, then a replay, then scrub, and req_ready stays low while
   // a replay or scrub waits, so the port empties and they get the next slot.
@@ -355,7 +377,7 @@ module bauska
   assign queue_hold = backlog_deep || (backlog && slot_used);
   assign lookup_open = init_done && array_phase && !queue_hold && !slot_kept && !rewrite_ready && !correction_busy;
   assign replay_eligible = replay_valid && (!replay_write || (replay_loaded && read_free_two)) && response_room;
-  assign scrub_eligible = scrub_valid && !scrub_busy;
+  assign scrub_eligible = scrub_valid && !scrub_busy && !scrub_hold;
   assign port_eligible = message_valid && response_room && ((message_opcode == KIND_READ) || (port_line_free && read_free_two));
   assign choose_port = port_eligible;
   assign choose_replay = !port_eligible && replay_eligible;
@@ -363,7 +385,7 @@ module bauska
 
   always_comb begin
     for (int k = 0; k < 8; k++)
-      errored_line[k] = !line_clean_copy[k];
+      errored_line[k] = !line_clean_copy[k] && !engine_line_copy[k];
     for (int k = 0; k < 7; k++)
       admit[k] = lookup_open && !errored_line[k] && (choose_replay || choose_scrub || choose_port);
   end
@@ -594,14 +616,14 @@ module bauska
     .replay_entry           (replay_entry),
     .replay_loaded          (replay_loaded),
     .replay_admit           (admit[2] && choose_replay),
-    .rewrite_valid          (rewrite_valid),
+    .rewrite_valid          (line_rewrite_valid),
     .rewrite_slot           (rewrite_slot),
     .rewrite_taken          (rewrite_taken),
     .rewrite_ready          (rewrite_ready),
-    .rewrite_index          (rewrite_index),
+    .rewrite_index          (line_rewrite_index),
     .slot_index             (slot_index),
     .slot_superseded        (slot_superseded),
-    .rewrite_superseded     (rewrite_superseded),
+    .rewrite_superseded     (line_rewrite_superseded),
     .rewrite_finished       (rewrite_finished),
     .rewrite_finished_slot  (rewrite_finished_slot),
     .decision_write         (line_write),
@@ -619,8 +641,8 @@ module bauska
     .load_request           (load_request),
     .load_slot              (load_slot),
     .load_beat              (load_beat),
-    .load_grant             (load_grant),
-    .buffer_data            (buffer_data),
+    .load_grant             (line_load_grant),
+    .buffer_data            (line_load_data),
     .line_data              (held_line),
     .fill_response_done     (fill_done),
     .line_ready             (line_ready),
@@ -691,7 +713,7 @@ module bauska
     .read_id               (read_id),
     .returned              (returned),
     .returned_slot         (line_slot),
-    .returned_clean        (returned_clean),
+    .returned_clean        (slot_returned_clean),
     .returned_bypass       (bypass),
     .patched               (patch_done),
     .patched_slot          (patch_slot),
@@ -701,9 +723,9 @@ module bauska
     .deferred_slot         (deferred_slot),
     .response_done         (response_done),
     .response_done_slot    (response_done_slot),
-    .rewrite_taken         (rewrite_taken),
+    .rewrite_taken         (slot_rewrite_taken),
     .rewrite_taken_slot    (rewrite_slot),
-    .rewrite_finished      (rewrite_finished),
+    .rewrite_finished      (slot_rewrite_finished),
     .rewrite_finished_slot (rewrite_finished_slot),
     .write_issued          (write_issue || rewrite_issue),
     .write_index           (edram_write_index),
@@ -730,8 +752,8 @@ module bauska
   line_buffer buffer (
     .clk                  (clk),
     .reset                (reset),
-    .line_present         (line_valid),
-    .land_valid           (land_valid),
+    .line_present         (return_line_valid),
+    .land_valid           (buffer_land_valid),
     .land_slot            (land_slot),
     .land_beat            (land_beat),
     .land_data            (line_data),
@@ -743,7 +765,7 @@ module bauska
     .copy_beat            (copy_beat),
     .copy_data            (copy_data),
     .copy_grant           (copy_grant),
-    .load_request         (load_request),
+    .load_request         (buffer_load_request),
     .load_slot            (load_slot),
     .load_beat            (load_beat),
     .load_grant           (load_grant),
@@ -762,7 +784,7 @@ module bauska
     .clk                      (clk),
     .reset                    (reset),
     .scan_en                  (scan_en),
-    .push                     (syndrome_push),
+    .push                     (queue_push),
     .push_slot                (line_slot),
     .push_syndrome            (syndrome),
     .patch_request            (patch_request),
@@ -773,14 +795,12 @@ module bauska
     .patch_uncorrectable      (patch_uncorrectable),
     .patch_rewrite            (patch_rewrite),
     .busy                     (correction_busy),
-    .count_corrected_line     (count_corrected_line),
-    .count_corrected_bits     (count_corrected_bits),
-    .count_uncorrectable_line (count_uncorrectable_line),
+    .count_corrected_line     (demand_corrected_line),
+    .count_corrected_bits     (demand_corrected_bits),
+    .count_uncorrectable_line (demand_uncorrectable_line),
     .result_slot              (result_slot),
     .result_errors            (result_errors)
   );
-
-  assign uncorrectable_index = slot_index[result_slot];
 
   // Response port
   logic response_decided;
@@ -813,10 +833,10 @@ module bauska
     .push_entry         (miss_queue_fill_entry),
     .demand_issue       (demand_issue),
     .demand_slot        (read_slot),
-    .early_valid        (early_valid),
+    .early_valid        (return_early_valid),
     .early_first        (early_first),
     .early_slot         (early_slot),
-    .line_valid         (line_valid),
+    .line_valid         (return_line_valid),
     .line_first         (line_first),
     .line_slot          (line_slot),
     .line_data          (line_data),
@@ -875,7 +895,7 @@ module bauska
         scrub_busy <= 1'b1;
       else if (scrub_result_valid)
         scrub_busy <= 1'b0;
-      scrub_result_valid <= (decision_valid && scrub_skip) || scrub_returned_clean || scrub_patched;
+      scrub_result_valid <= (decision_valid && scrub_skip) || scrub_returned_clean || scrub_patched || scrub_engine_result;
     end
   end
 
@@ -885,7 +905,7 @@ module bauska
       scrub_held_revisit <= scrub_revisit;
     end
     scrub_result_read <= !scrub_skip;
-    scrub_result_errors <= scrub_patched ? result_errors : 3'd0;
+    scrub_result_errors <= scrub_engine_result ? scrub_engine_errors : scrub_patched ? result_errors : 3'd0;
   end
 
   assign scrub_result_index = scrub_held_index;
@@ -907,5 +927,109 @@ module bauska
     .result_errors  (scrub_result_errors),
     .result_read    (scrub_result_read)
   );
+
+  // Scrub engine (final revision). With the engine enabled, a scrub line with
+  // errors is corrected in the scrub buffer and never lands, queues or stalls.
+  if (FINAL_REVISION) begin : scrub_engine
+    logic engine_early;
+    logic engine_line;
+    logic demand_taken;
+    logic rewrite_request;
+    logic rewrite_owned;
+    logic [12:0] engine_index;
+    logic engine_superseded;
+    logic engine_corrected_line;
+    logic [2:0] engine_corrected_bits;
+    logic engine_uncorrectable_line;
+
+    assign demand_taken = demand_corrected_line || demand_uncorrectable_line;
+
+    scrub_corrector #(
+      .CHIEN_POSITIONS (16)
+    ) corrector (
+      .clk                      (clk),
+      .reset                    (reset),
+      .scan_en                  (scan_en),
+      .engine_enable            (scrub_engine_enable),
+      .read_allocate            (read_allocate),
+      .read_purpose             (read_purpose),
+      .read_index               (read_index),
+      .write_issued             (write_issue || rewrite_issue),
+      .write_index              (edram_write_index),
+      .early_valid              (early_valid),
+      .early_slot               (early_slot),
+      .slot_purpose             (slot_purpose),
+      .syndrome_push            (syndrome_push),
+      .syndrome                 (syndrome),
+      .line_data                (line_data),
+      .engine_early             (engine_early),
+      .engine_line              (engine_line),
+      .engine_line_copy         (engine_line_copy),
+      .busy                     (scrub_hold),
+      .demand_taken             (demand_taken),
+      .result_taken             (scrub_engine_result),
+      .result_errors            (scrub_engine_errors),
+      .count_corrected_line     (engine_corrected_line),
+      .count_corrected_bits     (engine_corrected_bits),
+      .count_uncorrectable_line (engine_uncorrectable_line),
+      .line_index               (engine_index),
+      .slot_rewrite_valid       (rewrite_valid),
+      .rewrite_request          (rewrite_request),
+      .rewrite_taken            (rewrite_taken),
+      .rewrite_finished         (rewrite_finished),
+      .rewrite_owned            (rewrite_owned),
+      .rewrite_superseded       (engine_superseded),
+      .load_request             (load_request),
+      .load_beat                (load_beat),
+      .buffer_grant             (load_grant),
+      .load_grant               (line_load_grant),
+      .buffer_data              (buffer_data),
+      .load_data                (line_load_data)
+    );
+
+    // return path: the line gives its slot up and stays off the buffer port
+    assign queue_push = syndrome_push && !engine_line;
+    assign slot_returned_clean = returned_clean || engine_line;
+    assign return_early_valid = early_valid && !engine_early;
+    assign return_line_valid = line_valid && !engine_line;
+    assign buffer_land_valid = land_valid && !engine_line;
+
+    // line register: slot rewrites first, then the scrub buffer
+    assign line_rewrite_valid = rewrite_valid || rewrite_request;
+    assign slot_rewrite_taken = rewrite_taken && rewrite_valid;
+    assign slot_rewrite_finished = rewrite_finished && !rewrite_owned;
+    assign rewrite_index = rewrite_owned ? engine_index : line_rewrite_index;
+    assign rewrite_superseded = rewrite_owned ? engine_superseded : line_rewrite_superseded;
+    assign buffer_load_request = load_request && !rewrite_owned;
+
+    // Counters take one result a cycle. The scrub engine holds its result for
+    // the cycle in which the demand corrector's is taken.
+    assign count_corrected_line = demand_corrected_line || engine_corrected_line;
+    assign count_corrected_bits = demand_taken ? demand_corrected_bits : engine_corrected_bits;
+    assign count_uncorrectable_line = demand_uncorrectable_line || engine_uncorrectable_line;
+    assign uncorrectable_index = demand_uncorrectable_line ? slot_index[result_slot] : engine_index;
+  end else begin : base_connections
+    assign scrub_hold = 1'b0;
+    assign engine_line_copy = '0;
+    assign scrub_engine_result = 1'b0;
+    assign scrub_engine_errors = 3'd0;
+    assign queue_push = syndrome_push;
+    assign slot_returned_clean = returned_clean;
+    assign return_early_valid = early_valid;
+    assign return_line_valid = line_valid;
+    assign buffer_land_valid = land_valid;
+    assign line_rewrite_valid = rewrite_valid;
+    assign slot_rewrite_taken = rewrite_taken;
+    assign slot_rewrite_finished = rewrite_finished;
+    assign rewrite_index = line_rewrite_index;
+    assign rewrite_superseded = line_rewrite_superseded;
+    assign buffer_load_request = load_request;
+    assign line_load_grant = load_grant;
+    assign line_load_data = buffer_data;
+    assign count_corrected_line = demand_corrected_line;
+    assign count_corrected_bits = demand_corrected_bits;
+    assign count_uncorrectable_line = demand_uncorrectable_line;
+    assign uncorrectable_index = slot_index[result_slot];
+  end
 
 endmodule

@@ -347,7 +347,14 @@ module bauska_tb;
   logic [6:0] model_plru [1024];
   int replays [logic [31:0]];
 
-  // expected register values
+  // expected register values, by the revision that the design is built as
+`ifdef FINAL_REVISION
+  localparam logic [31:0] REVISION_ID = 32'h000000B0;
+  localparam logic [31:0] CONTROL_BITS = 32'h3;
+`else
+  localparam logic [31:0] REVISION_ID = 32'h000000A0;
+  localparam logic [31:0] CONTROL_BITS = 32'h1;
+`endif
   logic [31:0] reg_control;
   logic [31:0] reg_scrub_rate;
   logic [31:0] reg_inject;
@@ -1682,7 +1689,7 @@ module bauska_tb;
 
   function automatic logic [31:0] register_value(logic [11:0] address);
     case (address)
-      12'h000: return 32'h000000A0;
+      12'h000: return REVISION_ID;
       12'h004: return reg_control;
       12'h008: return reg_scrub_rate;
       12'h00C: return 32'h1;
@@ -1706,7 +1713,7 @@ module bauska_tb;
     logic [279:0] flips0;
     logic [279:0] flips1;
     case (address)
-      12'h004: reg_control = data & 32'h1;
+      12'h004: reg_control = data & CONTROL_BITS;
       12'h008: reg_scrub_rate = data & 32'hFFFF;
       12'h010: count_corrected_lines = 0;
       12'h014: count_corrected_bits = 0;
