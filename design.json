@@ -86,7 +86,6 @@
       "+test=backpressure",
       "+test=retry",
       "+test=errors",
-      "+test=tags",
       "+test=scrub",
       "+test=resets",
       "+test=read_response",

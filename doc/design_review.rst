@@ -59,12 +59,12 @@ Base architecture
      - Each read holds its landing slot from issue until its beats leave, so 8 read slots cap the rate once the eDRAM latency L grows past what they cover (at L = 15, one line every 2.5 cycles).
      - medium
      - The latency range of 4 to 10 cycles is part of the interface. A clean read frees its slot one edge after its beat 0 reaches the last return stage, so a slot is held for L + 6 cycles and 8 read slots give the full rate up to L = 10.
-     - ``+test=workload +lat=10``, which prints ``line_cycles`` 2.000 (goal ``bench_line_cycles`` 2.0 in the whole runs of 2026-12-22-route-a and 2026-12-23-signoff-b), also after lines have been held in all eight read slots. The same run holds every clean line to the read-to-response bound (open: 3 lines behind the backlog that ``rsp_ready`` held low leaves, up to 17 cycles).
+     - ``+test=workload +lat=10``, which prints ``line_cycles`` 2.000 (goal ``bench_line_cycles`` 2.0 in the whole runs of 2026-12-22-route-a and 2026-12-23-signoff-b), also after lines have been held in all eight read slots. A clean line of its READ streams over the read-to-response bound fails the run. The run's ``rd_rsp_cycles`` (goal ``bench_rd_rsp_cycles`` 6) is 17, from 3 lines behind the backlog that ``rsp_ready`` held low leaves (open).
    * - DR-10
      - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
      - medium
      - A correction stalls only admission to the request pipeline. The syndrome unit, the scheduler and the clean response path keep running, and a clean line of another address may overtake a corrected one.
-     - Every bench run holds every clean line to the read-to-response bound, except in a window where ``rsp_ready`` is low or behind a late response to the same line, and prints how many lines it checked and left out. ``+test=errors`` reads clean lines behind corrected ones, and ``+test=read_response`` reads a clean line behind a READ miss with a dirty victim and a corrected line, and clean lines behind two or three READ misses with dirty victims in one stream of READs, at every eDRAM latency from 4 to 10 (open: 13 to 26 cycles behind two or three misses).
+     - Every bench run measures every clean line against the read-to-response bound outside the interface's exceptions and prints ``rd_rsp_cycles``, the worst line (goal ``bench_max_rd_rsp_cycles`` 6 over all runs). ``+test=errors`` fails on a clean line over the bound behind a corrected one, and ``+test=read_response`` on a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10. Open, 82 lines in 5 of the 10 runs: 14 to 16 cycles behind three READ misses with dirty victims in one stream (63 lines, ``+test=read_response``, every L), 15 to 19 behind dirty-victim misses at full rate (4, ``+test=fullrate``), 61 behind a clean line that waits for its own line's correction (3, ``+test=errors``), 35 to 98 behind the WB of a dirty victim that is being corrected, some after a backlog of ``rsp_ready`` (9, ``+test=backpressure``), and 16 and 17 behind such a backlog (3, ``+test=workload``).
    * - DR-11
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low
@@ -109,7 +109,7 @@ A second pass over the architecture, made with the fixes above in place and the 
      - An uncorrectable tag error had no defined outcome. It could return stale data, or write a dirty line back to the wrong address.
      - high
      - The damaged way is made invalid, never written back, and counted in TAG_UNCORRECTABLE. A READ with no other hit gets RDATA with ``rsp_err`` set, and a WRITE goes on as a miss and gets WACK with ``rsp_err`` set.
-     - ``+test=tags``
+     - ``+test=retry``
    * - SR-6
      - Final revision. Scrub took a correction slot from demand, so demand-correction latency still depended on scrub.
      - medium
@@ -144,12 +144,12 @@ The plan of the final revision's scrub engine was worked through in the same way
      - A scrub line held its read slot through the whole correction, since a scrub slot was freed only when the line was clean or its rewrite done. At L = 10 the full rate needs all 8 read slots, an errored scrub line holds one about 50 cycles longer, and 7 slots give one line every 2.29 cycles, so READs queue, ``req_ready`` falls and an errored demand READ reaches its corrector late. Freeing the slot at capture alone is worse: a WRITE X during the correction then marks nothing and the stale rewrite overwrites it.
      - medium
      - The slot is freed once the scrub buffer has both beats. The scrub buffer keeps the line index and a superseded mark, and every write index is compared with them as with a slot, from the scrub read's issue on.
-     - ``+test=scrub_engine +lat=10`` (workload with scrub errors, and rewrite dropped after a newer write)
+     - ``+test=scrub_engine +lat=10`` (rewrite dropped after a newer write, with WRITEs during the correction after the slot is free). The workload with scrub errors is not yet a bench run (open).
    * - FR-4
      - Two correctors fed counters that take one event a cycle. Demand line D has three errors in one 16-position block (2 extra cycles) and scrub line S one error 2 cycles later, so both results land in one cycle: CORRECTED_LINES rose by 1 instead of 2 and CORRECTED_BITS by 3 or 1 instead of 4, and with two uncorrectable lines LAST_UNCORRECTABLE was undefined. A READ X in the 60 cycles after an errored scrub read of X was also counted, while the plan said each line is counted once.
      - medium
      - The scrub engine keeps its result for the cycle in which a demand result is taken. Demand results are at least 47 cycles apart, so the counters still take one event a cycle, every event is counted and saturation is unchanged. LAST_UNCORRECTABLE ends with the scrub line, which is counted second. Every read counts on its own. This is simpler than counting two lines and eight bits a cycle and leaves the register file as it is.
-     - ``+test=scrub_engine +lat=10`` (counters meet)
+     - not yet a bench run (open). ``+test=scrub_engine +lat=10`` checks that every scrub line is counted once.
    * - FR-5
      - The "scrub buffer busy" path could not be reached by its test and was under-defined. The walker learns "patched" at the engine result r and admits S2 by r + 3, S2's beat 0 arrives at r + 12 at the earliest, and S1's rewrite with a free line register issues by about r + 8, so two scrub lines with errors in a row never find the buffer busy. It is busy only while the line register is held, for example by a FILL whose RDATA waits with ``rsp_ready`` low. It was then open what the walker is told about a dropped line (it clears its busy flag only on a result), that the walk index has already moved on, and that a dropped revisit has already left the head of the table.
      - medium

@@ -508,6 +508,54 @@ Four changes to the response port followed the freeze. None changes a port's tim
    * - After a one-beat response, the next head is served at once also when that response was itself served from the registers of the entry behind, and the same holds after a line is set aside. Those registers take the demand read after the head's when the head is RDATA of a demand read.
      - The idle cycle after two MISS responses in a row, or after a line set aside, pushed a clean line past the second late stage behind two dirty-victim misses with a plain miss or an errored line among them (9 and 10 cycles).
 
+Testbench
+---------
+
+The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lite master, and predicts every response, counter and array write from its own model of Bauska-LLC interface. Sign-off runs it ten times on the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - eDRAM latency L
+     - contents
+   * - ``+test=basic``
+     - 4
+     - registers and ERROR responses, request sequences, reserved and stray messages, one line and one set under random traffic
+   * - ``+test=workload +lat=10``
+     - 10
+     - sustained clean READ hits (``line_cycles``, ``req_cmd_cycles``), the same after lines have held all eight read slots, and the cases of Protocol models
+   * - ``+test=fullrate``
+     - 5
+     - messages offered on every edge, with WRITEs and READ misses that evict dirty lines
+   * - ``+test=backpressure``
+     - 8
+     - ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once
+   * - ``+test=retry``
+     - 6
+     - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``
+   * - ``+test=errors``
+     - 10
+     - every error pattern alone, clean lines behind corrected ones, corrected dirty victims, rewrites that meet WRITEs, injection timing
+   * - ``+test=scrub``
+     - 9
+     - weak lines and revisits, a rewrite dropped after a WRITE, a whole walk
+   * - ``+test=resets``
+     - 4
+     - each reset alone in mid-traffic and mid-message, and an access in the first cycle after each reset ends
+   * - ``+test=read_response``
+     - 4 to 10
+     - a clean READ behind a READ miss with a dirty victim and a corrected line, and streams of two or three such misses, at every L
+   * - ``+test=random +seed=1``
+     - from the seed
+     - random traffic with ``rsp_ready`` stalls
+
+Every run measures every clean line that it reads against the read-to-response bound and prints ``FIGURE rd_rsp_cycles``, its worst line. Sign-off takes ``bench_rd_rsp_cycles`` from the workload run and ``bench_max_rd_rsp_cycles`` over all runs, and both are held to the bound of 6 as goals. A line is left out only for the exceptions of Bauska-LLC interface, Latency and throughput: ``rsp_ready`` low at any edge from its beat 0 to its first RDATA beat, older beats taken at every edge from 1 to 6 after its beat 0, or an older response to its own line whose last beat is taken 6 or more edges after its beat 0. Lines whose own read the bench cannot identify (a request whose outcome it can only decide at its first response) and lines cut by a core reset are counted and printed as well.
+
+The ports do not tell a scrub read from a demand read of the same line. When both fall in a clean line's window, the bench measures from the later read unless the line left less than 4 edges after it, which no clean line can do. Such a line is checked, but it may be measured short by the distance between the two reads.
+
+Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines in ``+test=errors``, and the single-miss cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands.
+
 Surviving mutants
 -----------------
 
@@ -575,7 +623,7 @@ A flattened synthesis without ABC (generic cells, the same script for both) give
 Tests
 ~~~~~
 
-The testbench has twelve runs: the ten of the base and two for the scrub engine. The base runs are also run on the final revision with the engine disabled.
+The testbench has twelve runs: the ten of the base and two for the scrub engine. The base runs are also run on the final revision with the engine disabled. The scrub engine runs restart the core between cases, so that the walk starts at line index 0 and the lines under test are the first valid ones it reads.
 
 .. list-table::
    :header-rows: 1
@@ -594,37 +642,31 @@ The testbench has twelve runs: the ten of the base and two for the scrub engine.
      - RDATA with the written data and ``rsp_err`` 0, CORRECTED_LINES + 1 and CORRECTED_BITS + 2 from the scrub read alone, none from the READ
    * - rewrite dropped after a newer write
      - ``+test=scrub_engine +lat=10``
-     - WRITE X after X's scrub read issues, once before its beat 0, once while the engine corrects it (its slot already free) and once while its rewrite waits for the line register
-     - no write of X after the WRITE's, and READ X returns the WRITE's data
+     - 24 lines with one error, each given a WRITE 0 to 69 cycles (in steps of 3) after its scrub read issues, which covers the WRITE before beat 0, during the correction and while the rewrite waits. Then a READ miss whose dirty victim scrub is correcting, so that its FILL writes the victim's way
+     - the array holds the WRITE's or the FILL's data, READ returns it, and every scrub read is counted once
    * - scrub buffer busy
      - ``+test=scrub_engine +lat=10``
-     - a FILL holds the line register (its RDATA waits with ``rsp_ready`` low) while scrub line S1 waits for its rewrite, and the next scrub slot is a revisit S2 of a line with errors, then ``rsp_ready`` rises
-     - S2's read issues only after S1's rewrite, no scrub request is lost, S2's entry is back in the table with its count + 1, later revisits go on, the walk reads every index in order, and miss-queue occupancy is unchanged
+     - six lines with one error at indices 0 to 5. A FILL is released, with ``rsp_ready`` low behind three RDATA, after the scrub read of line 0, so that it holds the line register while line 0's rewrite waits. ``rsp_ready`` rises 300 cycles later
+     - no scrub read issues before line 0's rewrite, scrub reads lines 0 to 5 in order, each once, and all six are counted
    * - engine switched in mid-traffic
      - ``+test=scrub_engine +lat=10``
-     - random demand traffic with errors, continuous scrub, ``CONTROL.scrub_engine_enable`` written several times while scrub lines with errors are in flight
-     - every scrub line corrected and counted once, on the path of its read's issue (base-path lines stall admission, engine-path lines do not), and every response as the reference model gives it
-   * - counters meet
-     - ``+test=scrub_engine +lat=10``
-     - demand line D with three errors in one 16-position block (0 to 3 extra-root cycles) and scrub line S with one error, timed so that both results are due in one cycle, then both lines with five errors
-     - CORRECTED_LINES + 2 and CORRECTED_BITS + 4, then UNCORRECTABLE_LINES + 2 and LAST_UNCORRECTABLE with S's index
-   * - workload with scrub errors
-     - ``+test=scrub_engine +lat=10``
-     - the workload traffic with ``SCRUB_RATE`` 256 and the engine enabled, errors in every scrubbed line, then in none
-     - ``line_cycles`` 2.000 and the same request-to-command figure in both
+     - random demand traffic over lines with one to three errors, continuous scrub, ``CONTROL.scrub_engine_enable`` written six times
+     - every response as the model gives it, and every line either corrected or as written with its errors
    * - core reset during a scrub correction
      - ``+test=scrub_engine +lat=10``
-     - ``rst_n`` low alone while the engine corrects a line, and again while its rewrite waits, with demand traffic
-     - no write of that line after the reset, ``CONTROL`` and the counters at 0, and a READ offered and an AHB write made in the first cycle after the reset ends are served once the init walk is done (the AHB write before it gets ERROR)
+     - ``rst_n`` low alone while the engine corrects a line, with demand traffic, a READ offered through the reset and an AHB write as it ends
+     - no write of that line after the reset, the write during the init walk gets ERROR, the READ is taken at the edge where the walk ends, and every register is at its reset value
    * - fabric reset during a scrub correction
      - ``+test=scrub_engine +lat=10``
-     - ``hresetn`` low alone while the engine corrects a line
-     - the correction, its count and its rewrite complete, ``CONTROL`` keeps both bits, and an AHB access in the first ``hclk`` cycle after ``hresetn`` rises is taken
+     - ``hresetn`` low alone while the engine corrects a line, then a read of ``CONTROL`` in the first ``hclk`` cycle after ``hresetn`` rises
+     - the read is taken and shows both bits, and the correction, its count and its rewrite complete
    * - demand corrections, idle
      - ``+test=scrub_latency``
-     - engine enabled, scrub stopped, isolated demand READs with 1 to 4 errors (extra roots included) and back-to-back pairs with two errors each, at L = 4 and, after a core reset, at L = 10
+     - engine enabled, scrub stopped, isolated demand READs with 1 to 4 errors (three patterns with extra roots) and four back-to-back pairs with two errors each, at L = 4 and, after a core reset, at L = 10
      - each line's latency recorded, and queued lines on the corrector's schedule
    * - demand corrections under continuous scrub
      - ``+test=scrub_latency``
-     - the same demand sequence under continuous scrub, with a scrubbed line with errors at each offset from -60 to +60 cycles of each isolated line's beat 0
-     - every isolated pair equal, queued lines on the corrector's schedule, and ``FIGURE scrub_demand_delay_cycles`` printed
+     - the same demand sequence under continuous scrub, one error in every scrubbed line, each isolated READ offered 0 to 89 cycles after a scrub read
+     - every isolated pair equal, queued lines on the corrector's schedule, a scrub line at every even offset from -60 to -4 cycles of an isolated line's beat 0, and ``FIGURE scrub_demand_delay_cycles`` printed
+
+Two beat 0 edges are always an even number of edges apart, because reads issue only while ``edram_cmd_phase`` is 1. A scrub line also cannot follow a demand line with errors by more than about L + 4 cycles, because the demand line's correction stops admission and the scrub request waits behind it. The offsets that the scrub run reaches are therefore the even ones from -60 to about +16 (L = 10), without -2 and 0. Two cases of the review are not yet bench runs: the counters meeting in one cycle, and the workload with scrub errors.

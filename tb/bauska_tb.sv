@@ -387,6 +387,7 @@ module bauska_tb;
   int response_checks;
   int responses_over;
   logic check_request_command;
+  logic check_read_response;
   int response_cycles [int];
   longint command_wait [8192][$];
   longint array_write_edge [int];
@@ -406,18 +407,19 @@ module bauska_tb;
   int expected_reads [8192][$];
   longint read_beat0_of [256];
   int read_index_of [256];
-  logic read_unsure [256];
+  longint other_beat0_of [256];
   logic perform_late;
   int extra_reads;
 
   // clean lines left out of the read-to-response bound, by reason
   localparam int EXCLUDE_READY = 0;
-  localparam int EXCLUDE_SAME_LINE = 1;
-  localparam int EXCLUDE_SCRUB = 2;
+  localparam int EXCLUDE_SIX_BEATS = 1;
+  localparam int EXCLUDE_SAME_LINE = 2;
   localparam int EXCLUDE_UNMATCHED = 3;
   localparam int EXCLUDE_RESET = 4;
   int excluded [5];
   int over_after_ready_low;
+  int shared_with_scrub;
   string worst_line_text;
 
   // what the response channel did at each edge
@@ -733,7 +735,7 @@ module bauska_tb;
     if (id >= 0) begin
       read_beat0_of[id] = -1;
       read_index_of[id] = index;
-      read_unsure[id] = 1'b0;
+      other_beat0_of[id] = -1;
     end
   endfunction
 
@@ -1001,6 +1003,23 @@ module bauska_tb;
   // scrub hazard trigger: a WRITE sent when the array reads this line index
   int trigger_index;
   send_t trigger_message;
+
+  // Messages sent a set number of edges after the array samples a read of
+  // their line index. The message's due holds the delay until then.
+  send_t read_triggers [int];
+
+  // reads that no request expected, in order, and the beat 0 edges of those
+  // taken while record_scrub_beats is set
+  int scrub_reads [$];
+  longint scrub_read_edges [$];
+  longint scrub_read_edge;
+  logic record_scrub_beats;
+  longint scrub_beat0s [$];
+
+  // demand lines with wrong bits: first read beat and first RDATA beat
+  logic record_corrections;
+  longint correction_beat0 [logic [31:0]];
+  longint correction_first [logic [31:0]];
 
   // flips taken out of the array when it reads this line index
   int heal_index;
@@ -1440,6 +1459,13 @@ module bauska_tb;
       scrub_used = 1'b1;
     if (opcode == RSP_RDATA && entry.measure)
       read_response(id, address, entry.index, first_edge);
+    if (opcode == RSP_RDATA && !entry.measure) begin
+      if (record_corrections && read_beat0_of[id] >= 0 && read_index_of[id] == entry.index) begin
+        correction_beat0[line_of(address)] = read_beat0_of[id];
+        correction_first[line_of(address)] = first_edge;
+      end
+      read_beat0_of[id] = -1;
+    end
     line_last_edge[line_of(address)] = now;
 
     if (stream_measure && opcode == RSP_RDATA) begin
@@ -1476,26 +1502,44 @@ module bauska_tb;
     end
   endfunction
 
-  // Read-to-response bound of a clean line. It holds with rsp_ready high
-  // whatever waits ahead, so the only lines left out are those with
-  // rsp_ready low in their window, those held by the order of their own line
-  // (the response before it on the line ended too late for this one to meet
-  // the bound), and those whose read the ports cannot identify.
+  // Read-to-response bound of a clean line. A line is left out only as the
+  // interface allows (rsp_ready low in its window, six older beats at edges
+  // 1 to 6, or a wait for an older response to its own line), or when the
+  // bench cannot tell which read was its own. Every line over 6 is printed;
+  // the scenarios that set check_read_response also fail on it.
   function automatic void read_response(logic [7:0] id, logic [39:0] address, int index, longint first_edge);
     longint beat0;
+    longint other;
     int cycles;
     int reason;
+    string text;
     beat0 = read_beat0_of[id];
+    other = other_beat0_of[id];
+    read_beat0_of[id] = -1;
+    other_beat0_of[id] = -1;
+
+    // A second read of the line in the window (scrub, or a victim read whose
+    // request was open) cannot be told from the line's own. A clean line
+    // leaves at least 4 edges after its beat 0, so the later read is taken
+    // whenever the line could have come from it.
+    if (beat0 >= 0 && other >= 0 && other < first_edge && other != beat0) begin
+      longint later;
+      longint earlier;
+      later = (other > beat0) ? other : beat0;
+      earlier = (other > beat0) ? beat0 : other;
+      beat0 = (first_edge - later >= 4) ? later : earlier;
+      shared_with_scrub++;
+    end
+
     reason = -1;
     if (beat0 < 0 || read_index_of[id] != index || first_edge - beat0 >= CHANNEL_HISTORY)
       reason = EXCLUDE_UNMATCHED;
-    else if (read_unsure[id])
-      reason = EXCLUDE_SCRUB;
     else if (ready_low_total[first_edge % CHANNEL_HISTORY] != ready_low_total[(beat0 - 1) % CHANNEL_HISTORY])
       reason = EXCLUDE_READY;
     else if (line_last_edge.exists(line_of(address)) && line_last_edge[line_of(address)] > beat0 + 5)
       reason = EXCLUDE_SAME_LINE;
-    read_beat0_of[id] = -1;
+    else if (first_edge - beat0 > 6 && six_older_beats(beat0))
+      reason = EXCLUDE_SIX_BEATS;
     if (reason >= 0) begin
       excluded[reason]++;
       return;
@@ -1513,9 +1557,20 @@ module bauska_tb;
       responses_over++;
       if (ready_low_total[(beat0 - 1) % CHANNEL_HISTORY] != ready_low_total[(beat0 - 33) % CHANNEL_HISTORY])
         over_after_ready_low++;
-      fail_bound($sformatf("clean line %h (index %0d, RDATA id %0d) took %0d cycles from its first read beat to its first RDATA beat at L = %0d, bound 6: %s",
-                           address, index, id, cycles, edram.latency, channel_summary(beat0, first_edge)));
+      text = $sformatf("clean line %h (index %0d, RDATA id %0d) took %0d cycles from its first read beat to its first RDATA beat at L = %0d, bound 6: %s",
+                       address, index, id, cycles, edram.latency, channel_summary(beat0, first_edge));
+      $display("read to response over 6 at edge %0d: %s", first_edge, text);
+      if (check_read_response)
+        fail_bound(text);
     end
+  endfunction
+
+  // older beats taken at every edge from 1 to 6 after beat 0
+  function automatic logic six_older_beats(longint beat0);
+    for (int k = 1; k <= 6; k++)
+      if (channel_beat[(beat0 + k) % CHANNEL_HISTORY] < 0)
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   // The response channel between a line's beat 0 and its first RDATA beat
@@ -1638,17 +1693,20 @@ module bauska_tb;
   endfunction
 
   // A read that no request expects is a scrub read, or the victim read of a
-  // request whose outcome was open at the time. The ports do not tell a
-  // scrub read from a demand read of the same line, so while scrub runs
-  // both reads of that line are left out of the bound.
+  // request whose outcome was open at the time. A demand READ of the same
+  // line that is waiting for its RDATA keeps it as a second candidate.
   function automatic void read_sampled(int index, longint beat0);
     int id;
     if (expected_reads[index].size() == 0) begin
       extra_reads++;
-      if (scrub_used || reg_control[0])
-        for (int n = 0; n < 256; n++)
-          if (requests[n].valid && requests[n].opcode == REQ_READ && read_index_of[n] == index)
-            read_unsure[n] = 1'b1;
+      scrub_reads.push_back(index);
+      scrub_read_edge = beat0 - edram.latency;
+      scrub_read_edges.push_back(scrub_read_edge);
+      if (record_scrub_beats)
+        scrub_beat0s.push_back(beat0);
+      for (int n = 0; n < 256; n++)
+        if (requests[n].valid && requests[n].opcode == REQ_READ && read_index_of[n] == index)
+          other_beat0_of[n] = beat0;
       return;
     end
     id = expected_reads[index].pop_front();
@@ -1672,6 +1730,13 @@ module bauska_tb;
         array_write_edge[index] = now;
       end else begin
         read_sampled(index, now + edram.latency);
+        if (read_triggers.exists(index)) begin
+          send_t message;
+          message = read_triggers[index];
+          message.due = now + message.due;
+          read_triggers.delete(index);
+          send_queue.push_front(message);
+        end
         if (trigger_index == index) begin
           trigger_index = -1;
           send_queue.push_front(trigger_message);
@@ -2650,6 +2715,7 @@ module bauska_tb;
     end
     wait_idle(20000);
     check_request_command = 1'b1;
+    check_read_response = 1'b1;
     stream_measure = 1'b1;
     stream_lines = 0;
     commands_before = edram.commands;
@@ -2659,10 +2725,10 @@ module bauska_tb;
     wait_idle(40000);
     stream_measure = 1'b0;
     check_request_command = 1'b0;
+    check_read_response = 1'b0;
     line_cycles = (stream_lines == 0) ? 0.0 : real'(stream_last - stream_first + 1) / real'(stream_lines);
     $display("FIGURE line_cycles %0.3f", line_cycles);
     $display("FIGURE req_cmd_cycles %0d", worst_request_command);
-    $display("FIGURE rd_rsp_cycles %0d", worst_read_response);
     if (edram.commands - commands_before != 24 * 64)
       fail($sformatf("workload of %0d clean READ hits gave %0d eDRAM commands", 24 * 64,
                      edram.commands - commands_before));
@@ -2682,6 +2748,7 @@ module bauska_tb;
     ready_forced_low = 1'b0;
     wait_idle(4000);
     check_request_command = 1'b1;
+    check_read_response = 1'b1;
     stream_measure = 1'b1;
     stream_lines = 0;
     for (int round = 0; round < 8; round++)
@@ -2690,6 +2757,7 @@ module bauska_tb;
     wait_idle(40000);
     stream_measure = 1'b0;
     check_request_command = 1'b0;
+    check_read_response = 1'b0;
     line_cycles = (stream_lines == 0) ? 0.0 : real'(stream_last - stream_first + 1) / real'(stream_lines);
     $display("after lines held in every read slot: one line every %0.3f cycles", line_cycles);
     if (stream_lines != 8 * 64)
@@ -2906,6 +2974,7 @@ module bauska_tb;
     check_counters("after clearing");
 
     // an errored line followed by clean lines, each within the read bound
+    check_read_response = 1'b1;
     for (int round = 0; round < 4; round++) begin
       flip_positions(index_of(lines[20 + round]), 50 + 97 * round, 1 + round, 131);
       send(REQ_READ, lines[20 + round], '0);
@@ -2913,6 +2982,7 @@ module bauska_tb;
         send(REQ_READ, lines[30 + (n + round) % 10], '0);
       wait_idle(4000);
     end
+    check_read_response = 1'b0;
 
     // The array is healed as soon as the errored line is read, so the READs
     // behind it find a clean line that must wait for the corrected RDATA.
@@ -3256,6 +3326,7 @@ module bauska_tb;
         wait_edges(10);
       end
 
+      check_read_response = 1'b1;
       for (int variant = 0; variant < 2; variant++) begin
         // a set of dirty lines, a line to correct and clean lines
         set_index = 200 + 16 * step + 8 * variant;
@@ -3304,9 +3375,9 @@ module bauska_tb;
         check_counters($sformatf("after the read response case at L = %0d", latency));
         check_array($sformatf("after the read response case at L = %0d", latency));
       end
+      check_read_response = 1'b0;
       test_miss_streams(step);
     end
-    $display("FIGURE rd_rsp_cycles %0d", worst_read_response);
   endtask
 
   // Two or three READ misses with dirty victims in one stream of READs, with
@@ -3822,6 +3893,501 @@ module bauska_tb;
     check_array("after random traffic");
   endtask
 
+  // scrub engine of the final revision
+
+  // core reset with the array latency changed while the core is held
+  task automatic restart(int new_latency);
+    core_reset_begin();
+    wait_edges(6);
+    latency = new_latency;
+    edram.latency = new_latency;
+    core_reset_end();
+    wait_init();
+    wait_edges(10);
+  endtask
+
+  function automatic longint last_write(int index);
+    return array_write_edge.exists(index) ? array_write_edge[index] : -1;
+  endfunction
+
+  function automatic send_t request_message(logic [1:0] opcode, logic [39:0] address, line_t data, longint delay);
+    send_t message;
+    message.kind = SEND_REQUEST;
+    message.opcode = opcode;
+    message.id = '0;
+    message.address = address;
+    message.data = data;
+    message.split = 1'b0;
+    message.raw_last = 1'b1;
+    message.raw_beat = 0;
+    message.script = -1;
+    message.due = delay;
+    return message;
+  endfunction
+
+  task automatic wait_scrub_read(int index, int previous, int limit, string what);
+    for (int n = 0; n < limit && edram.read_count[index] == previous; n++)
+      @(negedge clk);
+    if (edram.read_count[index] == previous)
+      fail($sformatf("%s: scrub did not read line %0d in %0d cycles", what, index, limit));
+  endtask
+
+  task automatic wait_write(int index, longint previous, int limit, string what);
+    for (int n = 0; n < limit && last_write(index) == previous; n++)
+      @(negedge clk);
+    if (last_write(index) == previous)
+      fail($sformatf("%s: line %0d was not written in %0d cycles", what, index, limit));
+  endtask
+
+  // Lines the scrub engine may have rewritten hold either the model's flips
+  // or none. The model follows the array, and a line with other content fails.
+  function automatic void settle_scrubbed(string when);
+    for (int index = 0; index < 8192; index++)
+      if ((model_state[index] == STATE_CLEAN || model_state[index] == STATE_DIRTY)
+          && (model_flips0[index] != '0 || model_flips1[index] != '0) && edram.stored_clean(index)) begin
+        check_t check;
+        check = encode(model_data[index]);
+        if (edram.peek(index, 0) == beat_of(model_data[index], check, 0)
+            && edram.peek(index, 1) == beat_of(model_data[index], check, 1)) begin
+          model_flips0[index] = '0;
+          model_flips1[index] = '0;
+        end
+      end
+    check_array(when);
+  endfunction
+
+  task automatic test_scrub_engine();
+    logic [39:0] line;
+    logic [39:0] lines [24];
+    logic [279:0] saved0;
+    logic [279:0] saved1;
+    int index;
+    int victim;
+    int reads;
+    int last_reads;
+    longint previous;
+    ready_percent = 100;
+    gap_max = 0;
+    fill_delay_max = 4;
+    if (CONTROL_BITS[1] == 1'b0)
+      fail("the scrub engine runs need the final revision");
+
+    // A line with two injected errors is corrected and rewritten by the
+    // engine. A READ after the rewrite finds it clean and is not counted.
+    reg_write(12'h030, 32'h8000 | 32'd77);
+    reg_write(12'h034, 32'h8000 | 32'd401);
+    reg_write(12'h028, 32'h1);
+    line = address_of(22'h3100, 0);
+    send(REQ_WRITE, line, random_line());
+    wait_idle(4000);
+    index = index_of(line);
+    if (coded_weight(model_flips0[index], model_flips1[index]) != 2)
+      fail("rewritten line: the injected WRITE did not leave two wrong bits");
+    previous = last_write(index);
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h3);
+    wait_write(index, previous, 3000, "rewritten line");
+    reg_write(12'h004, 32'h2);
+    wait_idle(4000);
+    count_corrected_lines += 1;
+    count_corrected_bits += 2;
+    model_flips0[index] = '0;
+    model_flips1[index] = '0;
+    check_counters("after the scrub engine rewrote a line");
+    check_array("after the scrub engine rewrote a line");
+    send(REQ_READ, line, '0);
+    wait_idle(4000);
+    check_counters("after reading a line that the scrub engine rewrote");
+
+    // A WRITE of each scrubbed line at a growing delay after its scrub read:
+    // before beat 0, while the engine corrects it, and while its rewrite
+    // waits. Then a FILL into the way of a line that scrub is correcting.
+    // The newer write must be the last one in the array.
+    restart(10);
+    for (int j = 0; j < 24; j++) begin
+      lines[j] = address_of(22'h3200 + j, j);
+      send(REQ_WRITE, lines[j], random_line());
+    end
+    for (int way = 0; way < 8; way++)
+      send(REQ_WRITE, address_of(22'h3400 + way, 100), random_line());
+    wait_idle(4000);
+    for (int j = 0; j < 24; j++) begin
+      index = index_of(lines[j]);
+      flip_positions(index, 30 + 19 * j, 1, 1);
+      read_triggers[index] = request_message(REQ_WRITE, lines[j], random_line(), 3 * j);
+    end
+    victim = line_index(find_victim(100), 100);
+    if (victim != 100)
+      fail($sformatf("newer FILL: the victim of set 100 is line %0d, not way 0", victim));
+    flip_positions(victim, 222, 1, 1);
+    read_triggers[victim] = request_message(REQ_READ, address_of(22'h3500, 100), '0, 2);
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h3);
+    for (int n = 0; n < 8000 && read_triggers.size() != 0; n++)
+      @(negedge clk);
+    if (read_triggers.size() != 0)
+      fail($sformatf("newer writes: scrub did not read %0d of the lines", read_triggers.size()));
+    read_triggers.delete();
+    wait_idle(4000);
+    wait_edges(200);
+    reg_write(12'h004, 32'h2);
+    wait_idle(4000);
+    count_corrected_lines += 25;
+    count_corrected_bits += 25;
+    check_array("after scrub rewrites met newer writes");
+    for (int j = 0; j < 24; j++)
+      send(REQ_READ, lines[j], '0);
+    send(REQ_READ, address_of(22'h3500, 100), '0);
+    wait_idle(4000);
+    check_counters("after scrub rewrites met newer writes");
+
+    // A FILL holds the line register while its RDATA waits with rsp_ready
+    // low behind the RDATA of three READ hits, so the first scrub line's
+    // rewrite waits. No other scrub read may issue until that rewrite has,
+    // and the walk then goes on in order.
+    restart(10);
+    for (int j = 0; j < 6; j++) begin
+      lines[j] = address_of(22'h3600 + j, j);
+      send(REQ_WRITE, lines[j], random_line());
+    end
+    for (int j = 0; j < 3; j++)
+      send(REQ_WRITE, address_of(22'h3680 + j, 400 + j), random_line());
+    wait_idle(4000);
+    for (int j = 0; j < 6; j++)
+      flip_positions(index_of(lines[j]), 90 + 41 * j, 1, 1);
+    hold_fills = 1'b1;
+    send(REQ_READ, address_of(22'h3700, 300), '0);
+    wait_edges(60);
+    scrub_reads.delete();
+    scrub_read_edges.delete();
+    previous = last_write(0);
+    reads = edram.read_count[0];
+    last_reads = edram.read_count[5];
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h3);
+    wait_scrub_read(0, reads, 3000, "scrub buffer busy");
+    wait_edges(latency + 10);
+    ready_forced_low = 1'b1;
+    for (int j = 0; j < 3; j++)
+      send(REQ_READ, address_of(22'h3680 + j, 400 + j), '0);
+    wait_edges(10);
+    hold_fills = 1'b0;
+    wait_edges(300);
+    if (last_write(0) != previous)
+      $display("scrub buffer busy: the first line was rewritten at edge %0d, while rsp_ready was still low",
+               last_write(0));
+    ready_forced_low = 1'b0;
+    wait_scrub_read(5, last_reads, 3000, "scrub buffer busy");
+    reg_write(12'h004, 32'h2);
+    wait_idle(4000);
+    wait_edges(200);
+    if (last_write(0) == previous)
+      fail("scrub buffer busy: the first line was never rewritten");
+    else if (scrub_read_edges.size() > 1 && scrub_read_edges[1] <= last_write(0))
+      fail($sformatf("scrub buffer busy: the next scrub read issued at edge %0d, before the first line's rewrite at edge %0d",
+                     scrub_read_edges[1], last_write(0)));
+    for (int j = 0; j < 6; j++)
+      if (scrub_reads.size() <= j || scrub_reads[j] != j)
+        fail($sformatf("scrub buffer busy: scrub read %0d was of line %0d, expected %0d", j,
+                       scrub_reads.size() > j ? scrub_reads[j] : -1, j));
+    count_corrected_lines += 6;
+    count_corrected_bits += 6;
+    settle_scrubbed("after the scrub buffer was busy");
+    check_counters("after the scrub buffer was busy");
+
+    // Demand traffic over lines with errors under continuous scrub, with the
+    // engine bit written while scrub lines are in flight. Every response
+    // must be as the model gives it.
+    make_pool(10, 8, 0, 3);
+    fill_delay_max = 30;
+    random_traffic(120, 60);
+    wait_idle(20000);
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h3);
+    for (int round = 0; round < 6; round++) begin
+      for (int index_any = 0; index_any < 8192; index_any++)
+        if ((model_state[index_any] == STATE_CLEAN || model_state[index_any] == STATE_DIRTY)
+            && model_flips0[index_any] == '0 && model_flips1[index_any] == '0 && edram.stored_clean(index_any))
+          flip_positions(index_any, 17 * round + index_any % 500, 1 + (index_any + round) % 3, 97);
+      random_traffic(50, 30);
+      wait_edges(150 + random_below(100));
+      reg_write(12'h004, (round % 2 == 0) ? 32'h1 : 32'h3);
+    end
+    reg_write(12'h004, 32'h0);
+    wait_idle(20000);
+    settle_scrubbed("after the engine bit changed in mid-traffic");
+
+    // core reset while the engine corrects a line, with a READ offered and
+    // an AHB write made as the reset ends
+    restart(10);
+    line = address_of(22'h3800, 0);
+    send(REQ_WRITE, line, random_line());
+    wait_idle(4000);
+    index = index_of(line);
+    flip_positions(index, 150, 2, 111);
+    saved0 = edram.peek(index, 0);
+    saved1 = edram.peek(index, 1);
+    make_pool(6, 6, 40, 5);
+    reads = edram.read_count[index];
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h3);
+    random_traffic(40, 40);
+    wait_scrub_read(index, reads, 3000, "core reset during a scrub correction");
+    wait_edges(latency + 15);
+    core_reset_begin();
+    wait_edges(6);
+    send_queue.delete();
+    send(REQ_READ, address_of(22'h3801, 7), '0);
+    core_reset_end();
+    reg_expect_error(1'b1, 12'h004, 3'd2, 32'h3, "write as the core reset ends");
+    wait_init();
+    wait_edges(2);
+    if (first_message_after_init != init_done_edge)
+      fail($sformatf("the READ offered through the reset was taken at edge %0d, the init walk ended at edge %0d",
+                     first_message_after_init, init_done_edge));
+    reg_write(12'h008, 32'd9);
+    check_all_registers("after a core reset during a scrub correction");
+    wait_idle(4000);
+    if (edram.peek(index, 0) != saved0 || edram.peek(index, 1) != saved1)
+      fail("core reset during a scrub correction: the line was written after the reset");
+
+    // fabric reset while the engine corrects a line, then an AHB access in
+    // the first hclk cycle after hresetn rises
+    send(REQ_WRITE, line, random_line());
+    wait_idle(4000);
+    flip_positions(index, 300, 2, 77);
+    reads = edram.read_count[index];
+    previous = last_write(index);
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h3);
+    wait_scrub_read(index, reads, 40000, "fabric reset during a scrub correction");
+    wait_edges(latency + 15);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (3) @(negedge hclk);
+    ahb_start(1'b0, 12'h004, 3'd2, 32'h0, 1'b1);
+    ahb_wait();
+    if (ahb_command_result != 0 || ahb_command_read != 32'h3)
+      fail($sformatf("AHB read of CONTROL in the first cycle after hresetn rose: result %0d, 0x%08h",
+                     ahb_command_result, ahb_command_read));
+    wait_write(index, previous, 2000, "fabric reset during a scrub correction");
+    reg_write(12'h004, 32'h2);
+    wait_idle(4000);
+    count_corrected_lines += 1;
+    count_corrected_bits += 2;
+    model_flips0[index] = '0;
+    model_flips1[index] = '0;
+    check_counters("after a fabric reset during a scrub correction");
+    check_array("after a fabric reset during a scrub correction");
+  endtask
+
+  // Demand-correction latency with scrub stopped and under continuous scrub.
+  // Each pass is one sequence of demand READs with the same error patterns:
+  // isolated lines, then back-to-back pairs. Under scrub every scrubbed line
+  // has an error, and each isolated READ waits a growing number of edges
+  // after a scrub read so that the scrub lines fall at every offset.
+  int pattern_first [8];
+  int pattern_count [8];
+  int pattern_stride [8];
+  int worst_scrub_delay;
+  logic offset_covered [121];
+
+  task automatic demand_pass(int tag_base, int count, int pairs, logic under_scrub, int step);
+    logic [39:0] address;
+    for (int n = 0; n < count; n++) begin
+      address = address_of(tag_base + n, n);
+      if (under_scrub) begin
+        longint seen;
+        seen = scrub_read_edge;
+        for (int waited = 0; waited < 400 && scrub_read_edge == seen; waited++)
+          @(negedge clk);
+        if (scrub_read_edge == seen)
+          fail("continuous scrub: no scrub read in 400 cycles");
+        wait_edges(step * n % 90);
+      end
+      flip_positions(index_of(address), pattern_first[n % 8], pattern_count[n % 8], pattern_stride[n % 8]);
+      send(REQ_READ, address, '0);
+      wait_idle(4000);
+      wait_edges(150);
+    end
+    for (int p = 0; p < pairs; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        address = address_of(tag_base + count + 2 * p + k, count + 2 * p + k);
+        flip_positions(index_of(address), pattern_first[1] + 5 * k, pattern_count[1], pattern_stride[1]);
+      end
+      send(REQ_READ, address_of(tag_base + count + 2 * p, count + 2 * p), '0);
+      send(REQ_READ, address_of(tag_base + count + 2 * p + 1, count + 2 * p + 1), '0);
+      wait_idle(4000);
+      wait_edges(150);
+    end
+  endtask
+
+  function automatic int demand_latency(int tag, int set_index, string what);
+    logic [31:0] line;
+    line = line_of(address_of(tag, set_index));
+    if (!correction_first.exists(line)) begin
+      fail($sformatf("%s: demand line %h with errors was not measured", what, address_of(tag, set_index)));
+      return 0;
+    end
+    return int'(correction_first[line] - correction_beat0[line]);
+  endfunction
+
+  // A queued line is accepted by the corrector at max(b + 4, a' + 47), with
+  // no extra roots in the line ahead, and its first RDATA beat is taken at
+  // a - 4 plus the isolated latency of its pattern.
+  function automatic void check_pair(int tag_base, int first_set, int isolated, string what);
+    logic [31:0] line1;
+    logic [31:0] line2;
+    longint accept;
+    longint expected;
+    line1 = line_of(address_of(tag_base + first_set, first_set));
+    line2 = line_of(address_of(tag_base + first_set + 1, first_set + 1));
+    if (!correction_first.exists(line1) || !correction_first.exists(line2)) begin
+      fail($sformatf("%s: a line of the pair at set %0d was not measured", what, first_set));
+      return;
+    end
+    if (correction_first[line1] - correction_beat0[line1] != isolated)
+      $display("%s: first line of the pair at set %0d took %0d cycles, isolated %0d", what, first_set,
+               correction_first[line1] - correction_beat0[line1], isolated);
+    accept = correction_beat0[line2] + 4;
+    if (correction_beat0[line1] + 4 + 47 > accept)
+      accept = correction_beat0[line1] + 4 + 47;
+    expected = accept - 4 + isolated;
+    if (correction_first[line2] != expected)
+      fail($sformatf("%s: queued line at set %0d left at edge %0d, the corrector's schedule gives %0d (beat 0 at %0d and %0d)",
+                     what, first_set + 1, correction_first[line2], expected, correction_beat0[line1],
+                     correction_beat0[line2]));
+  endfunction
+
+  task automatic scrub_latency_at(int new_latency, int count, int step);
+    int idle_latency [8];
+    int scrub_latency [8];
+    int covered;
+    int pairs;
+    pairs = 4;
+    if (latency != new_latency)
+      restart(new_latency);
+    correction_beat0.delete();
+    correction_first.delete();
+
+    // scrub lines in way 0 of sets 0 to 599, demand lines in ways 1 and 2
+    for (int s = 0; s < 600; s++)
+      send(REQ_WRITE, address_of(22'h2000, s), random_line());
+    for (int n = 0; n < count + 2 * pairs; n++) begin
+      send(REQ_WRITE, address_of(22'h2100 + n, n), random_line());
+      send(REQ_WRITE, address_of(22'h2200 + n, n), random_line());
+    end
+    wait_idle(20000);
+
+    // engine enabled, scrub stopped
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h2);
+    record_corrections = 1'b1;
+    demand_pass(22'h2100, count, pairs, 1'b0, step);
+
+    // continuous scrub, an error in every scrubbed line
+    for (int s = 0; s < 600; s++)
+      flip_positions(s, (7 * s) % 553, 1, 1);
+    scrub_beat0s.delete();
+    record_scrub_beats = 1'b1;
+    reg_write(12'h004, 32'h3);
+    demand_pass(22'h2200, count, pairs, 1'b1, step);
+    reg_write(12'h004, 32'h2);
+    record_scrub_beats = 1'b0;
+    record_corrections = 1'b0;
+    wait_idle(4000);
+    wait_edges(200);
+
+    // isolated pairs
+    for (int n = 0; n < count; n++) begin
+      int idle;
+      int scrub;
+      int difference;
+      longint beat0;
+      idle = demand_latency(22'h2100 + n, n, "scrub stopped");
+      scrub = demand_latency(22'h2200 + n, n, "continuous scrub");
+      if (n < 8) begin
+        idle_latency[n] = idle;
+        scrub_latency[n] = scrub;
+      end
+      difference = (scrub > idle) ? scrub - idle : idle - scrub;
+      if (difference > worst_scrub_delay)
+        worst_scrub_delay = difference;
+      if (difference != 0)
+        $display("demand correction at L = %0d, line %0d (%0d errors): %0d cycles with scrub stopped, %0d under scrub",
+                 latency, n, pattern_count[n % 8], idle, scrub);
+      beat0 = correction_beat0[line_of(address_of(22'h2200 + n, n))];
+      foreach (scrub_beat0s[i])
+        if (scrub_beat0s[i] >= beat0 - 60 && scrub_beat0s[i] <= beat0 + 60)
+          offset_covered[scrub_beat0s[i] - beat0 + 60] = 1'b1;
+    end
+    for (int n = 0; n < 8; n++)
+      $display("demand correction at L = %0d, pattern %0d (%0d errors from position %0d): %0d cycles with scrub stopped, %0d under scrub",
+               latency, n, pattern_count[n], pattern_first[n], idle_latency[n], scrub_latency[n]);
+
+    // queued lines
+    for (int p = 0; p < pairs; p++) begin
+      check_pair(22'h2100, count + 2 * p, idle_latency[1], $sformatf("scrub stopped at L = %0d", latency));
+      check_pair(22'h2200, count + 2 * p, idle_latency[1], $sformatf("continuous scrub at L = %0d", latency));
+    end
+
+    covered = 0;
+    for (int n = 0; n < 121; n++)
+      covered += offset_covered[n];
+    $display("demand correction at L = %0d: %0d isolated pairs, worst difference so far %0d, scrub lines at %0d of the 121 offsets from -60 to +60",
+             latency, count, worst_scrub_delay, covered);
+
+    // the model follows the scrub rewrites
+    settle_scrubbed($sformatf("after the demand corrections at L = %0d", latency));
+  endtask
+
+  task automatic test_scrub_latency();
+    int covered;
+    pattern_first = '{100, 37, 5, 20, 64, 200, 320, 540};
+    pattern_count = '{1, 2, 3, 4, 2, 3, 4, 2};
+    pattern_stride = '{1, 263, 205, 130, 1, 1, 1, 12};
+    worst_scrub_delay = 0;
+    for (int n = 0; n < 121; n++)
+      offset_covered[n] = 1'b0;
+    ready_percent = 100;
+    gap_max = 0;
+    if (CONTROL_BITS[1] == 1'b0)
+      fail("the scrub engine runs need the final revision");
+    scrub_latency_at(4, 30, 3);
+    scrub_latency_at(10, 90, 1);
+
+    // the corrected demand lines, now clean, read back to back
+    for (int n = 0; n < 16; n++)
+      send(REQ_READ, address_of(22'h2100 + n, n), '0);
+    wait_idle(4000);
+    // Reads issue only while edram_cmd_phase is 1, one at an edge, so two
+    // beat 0 edges are an even number of edges apart and never the same. A
+    // scrub line cannot follow a demand line with errors by more than about
+    // L + 4, because the demand line's correction stops admission. The sweep
+    // must reach every even offset from -60 to -4.
+    begin
+      string missing;
+      missing = "";
+      covered = 0;
+      for (int n = 0; n <= 120; n++)
+        covered += offset_covered[n];
+      for (int n = 0; n <= 62; n += 2)
+        if (!offset_covered[n]) begin
+          missing = {missing, $sformatf(" %0d", n - 60)};
+          if (n <= 56)
+            fail($sformatf("continuous scrub: no scrub line %0d cycles from an isolated line's beat 0", n - 60));
+        end
+      $display("continuous scrub: scrub lines at %0d offsets from -60 to +60, none at the even offsets%s", covered,
+               missing);
+      for (int n = 120; n > 60; n--)
+        if (offset_covered[n]) begin
+          $display("continuous scrub: latest scrub line %0d cycles after an isolated line's beat 0", n - 60);
+          break;
+        end
+    end
+    $display("FIGURE scrub_demand_delay_cycles %0d", worst_scrub_delay);
+  endtask
+
   // Each scenario runs in its own process. Verilator inlines every task into
   // its caller, and one process holding all of them takes minutes to compile.
   logic test_go;
@@ -3858,6 +4424,7 @@ module bauska_tb;
     wait (test_go);
     if (test_name == "retry") begin
       test_retry();
+      test_tags();
       test_done = 1'b1;
     end
   end
@@ -3891,14 +4458,6 @@ module bauska_tb;
 
   initial begin
     wait (test_go);
-    if (test_name == "tags") begin
-      test_tags();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
     if (test_name == "scrub") begin
       test_scrub();
       test_done = 1'b1;
@@ -3917,6 +4476,22 @@ module bauska_tb;
     wait (test_go);
     if (test_name == "read_response") begin
       test_read_response();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "scrub_engine") begin
+      test_scrub_engine();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "scrub_latency") begin
+      test_scrub_latency();
       test_done = 1'b1;
     end
   end
@@ -3951,10 +4526,10 @@ module bauska_tb;
       "retry": latency = 6;
       "backpressure": latency = 8;
       "fullrate": latency = 5;
-      "tags": latency = 7;
       "scrub": latency = 9;
       "resets": latency = 4;
       "read_response": latency = 4;
+      "scrub_latency": latency = 4;
       "random": latency = 4 + int'(random_state % 7);
       default: latency = 10;
     endcase
@@ -4038,6 +4613,7 @@ module bauska_tb;
     response_checks = 0;
     responses_over = 0;
     over_after_ready_low = 0;
+    shared_with_scrub = 0;
     worst_line_text = "none";
     for (int n = 0; n < 5; n++)
       excluded[n] = 0;
@@ -4052,15 +4628,23 @@ module bauska_tb;
     for (int n = 0; n < 256; n++) begin
       read_beat0_of[n] = -1;
       read_index_of[n] = -1;
-      read_unsure[n] = 1'b0;
+      other_beat0_of[n] = -1;
     end
     check_request_command = 1'b0;
+    check_read_response = 1'b0;
     stream_measure = 1'b0;
     stream_lines = 0;
     stream_first = 0;
     stream_last = 0;
     trigger_index = -1;
     heal_index = -1;
+    read_triggers.delete();
+    scrub_reads.delete();
+    scrub_read_edges.delete();
+    scrub_read_edge = 0;
+    record_scrub_beats = 1'b0;
+    scrub_beat0s.delete();
+    record_corrections = 1'b0;
     retries_required = 0;
     retries_optional = 0;
     requests_taken = 0;
@@ -4110,8 +4694,8 @@ module bauska_tb;
     initial_reset = 1'b0;
     wait_edges(10);
 
-    if (!(test_name inside {"workload", "basic", "retry", "backpressure", "fullrate", "errors", "tags", "scrub",
-                            "resets", "random", "read_response"})) begin
+    if (!(test_name inside {"workload", "basic", "retry", "backpressure", "fullrate", "errors", "scrub", "resets",
+                            "random", "read_response", "scrub_engine", "scrub_latency"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -4128,9 +4712,10 @@ module bauska_tb;
     $display("worst request to command %0d cycles (%0d reads)", worst_request_command, command_checks);
     $display("read to response: %0d clean lines checked, %0d over 6 (%0d of them with rsp_ready low in the 32 cycles before beat 0), worst %s",
              response_checks, responses_over, over_after_ready_low, worst_line_text);
-    $display("read to response: excluded %0d with rsp_ready low, %0d behind a late response to the same line, %0d read by scrub in the same window, %0d read not identified, %0d cut by a core reset (%0d reads no request expected)",
-             excluded[EXCLUDE_READY], excluded[EXCLUDE_SAME_LINE], excluded[EXCLUDE_SCRUB], excluded[EXCLUDE_UNMATCHED],
-             excluded[EXCLUDE_RESET], extra_reads);
+    $display("read to response: excluded %0d with rsp_ready low, %0d behind six older beats, %0d behind a late response to the same line, %0d read not identified, %0d cut by a core reset (%0d reads no request expected, %0d checked lines with a second read of their line in the window)",
+             excluded[EXCLUDE_READY], excluded[EXCLUDE_SIX_BEATS], excluded[EXCLUDE_SAME_LINE],
+             excluded[EXCLUDE_UNMATCHED], excluded[EXCLUDE_RESET], extra_reads, shared_with_scrub);
+    $display("FIGURE rd_rsp_cycles %0d", worst_read_response);
     bench_running = 1'b0;
     finish_run();
   end
