@@ -595,6 +595,54 @@ Four changes to the response port followed the freeze. None changes a port's tim
    * - After a one-beat response, the next head is served at once also when that response was itself served from the registers of the entry behind, and the same holds after a line is set aside. Those registers take the demand read after the head's when the head is RDATA of a demand read.
      - The idle cycle after two MISS responses in a row, or after a line set aside, pushed a clean line past the second late stage behind two dirty-victim misses with a plain miss or an errored line among them (9 and 10 cycles).
 
+Testbench
+---------
+
+The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lite master, and predicts every response, counter and array write from its own model of Bauska-LLC interface. Sign-off runs it ten times on the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - eDRAM latency L
+     - contents
+   * - ``+test=basic``
+     - 4
+     - registers and ERROR responses, request sequences, reserved and stray messages, one line and one set under random traffic
+   * - ``+test=workload +lat=10``
+     - 10
+     - sustained clean READ hits (``line_cycles``, ``req_cmd_cycles``), the same after lines have held all eight read slots, and the cases of Protocol models
+   * - ``+test=fullrate``
+     - 5
+     - messages offered on every edge, with WRITEs and READ misses that evict dirty lines
+   * - ``+test=backpressure``
+     - 8
+     - ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once
+   * - ``+test=retry``
+     - 6
+     - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``
+   * - ``+test=errors``
+     - 10
+     - every error pattern alone, clean lines behind corrected ones, corrected dirty victims, rewrites that meet WRITEs, injection timing
+   * - ``+test=scrub``
+     - 9
+     - weak lines and revisits, a rewrite dropped after a WRITE, a whole walk
+   * - ``+test=resets``
+     - 4
+     - each reset alone in mid-traffic and mid-message, and an access in the first cycle after each reset ends
+   * - ``+test=read_response``
+     - 4 to 10
+     - a clean READ behind a READ miss with a dirty victim and a corrected line, and streams of two or three such misses, at every L
+   * - ``+test=random +seed=1``
+     - from the seed
+     - random traffic with ``rsp_ready`` stalls
+
+Every run measures every clean line that it reads against the read-to-response bound and prints ``FIGURE rd_rsp_cycles``, its worst line. Sign-off takes ``bench_rd_rsp_cycles`` from the workload run and ``bench_max_rd_rsp_cycles`` over all runs, and both are held to the bound of 6 as goals. A line is left out only for the exceptions of Bauska-LLC interface, Latency and throughput: ``rsp_ready`` low at any edge from its beat 0 to its first RDATA beat, older beats taken at every edge from 1 to 6 after its beat 0, or an older response to its own line whose last beat is taken 6 or more edges after its beat 0. Lines whose own read the bench cannot identify (a request whose outcome it can only decide at its first response) and lines cut by a core reset are counted and printed as well.
+
+The ports do not tell a scrub read from a demand read of the same line. When both fall in a clean line's window, the bench measures from the later read unless the line left less than 4 edges after it, which no clean line can do. Such a line is checked, but it may be measured short by the distance between the two reads.
+
+Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines in ``+test=errors``, and the single-miss cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands.
+
 Surviving mutants
 -----------------
 
@@ -619,35 +667,93 @@ Sign-off's mutant run on the frozen RTL catches 28 of 30 mutants over all module
 Final revision
 --------------
 
-The final revision (B0) adds a second Chien search engine of 16 positions, a key-equation solver of its own and a one-line scrub buffer in flops (the revision adds no macro), so that scrub corrections never delay demand. The new engine is enabled by ``CONTROL.scrub_engine_enable``, which resets to disabled. With it disabled the block behaves as the base revision, and the base testbench passes unchanged. The testbench takes the expected ID value from the same revision define as the design, so that it needs no edit.
+The final revision (B0) adds a scrub corrector: a key-equation solver and a Chien search of 16 positions of its own, and a scrub buffer that holds the data bits of one line in flops (the revision adds no macro). Scrub lines with errors are corrected there, outside the request pipeline, so a demand correction never waits behind scrub. The scrub engine is enabled by ``CONTROL.scrub_engine_enable``, which resets to disabled. With it disabled the block behaves as the base revision, and the base testbench passes unchanged. The testbench takes the expected ID and the CONTROL bits that read back from the same revision define as the design.
 
-With the engine enabled, scrub must not take the corrector from demand. The demand corrector and the correction queue stay with demand lines. A scrub read still reserves a landing slot, as every read does, and the scrub buffer captures its beats as they arrive if it is free. A scrub line with errors is then corrected in the scrub buffer by the scrub engine in the time given for P = 16 in Correction, without stopping admission. Its rewrite goes through the scheduler's rewrite path and is dropped if a write to the line was issued after its read, as in the base. If the scrub buffer is still busy with an earlier line, the new line is dropped without a rewrite and the walker issues the same line index again in its next scrub slot. That retry is held by the walker alone and never enters the miss queue. Dropping a scrub line loses nothing, because scrub returns no data and the eDRAM still holds the line.
+Scrub engine path
+~~~~~~~~~~~~~~~~~
 
-The enable is sampled when a scrub read is issued, so a line already in flight finishes on the path it started on when the bit changes.
+The enable is sampled when a scrub read is issued, and the line finishes on the path it started on. An engine-path scrub read reserves a read slot like every read, because the eDRAM cannot wait, but its line never writes the buffer macro. A clean line is dropped and reported to the walker, as in the base. For a line with errors, in the cycle in which beat 0 reaches the last return stage:
 
-Demand-correction latency is counted from the edge at which beat 0 of a line with errors is sampled to the edge at which the first beat of its RDATA is taken, with ``rsp_ready`` high. With the engine enabled it must equal, cycle for cycle, the figure measured with scrub stopped for the same demand traffic and errors.
+* beat 0 is captured in the scrub buffer, and beat 1 at the next edge;
+* the syndrome starts the scrub engine and is not pushed into the correction queue;
+* the slot is marked clean, so it is given up as soon as both beats are in the scrub buffer;
+* neither beat counts as a landing or as a beat in the last stage for the buffer port, so it delays no patch, copy or read-out;
+* the line stops no admission, because eight registered copies of its engine-path flag mask the eight zero flag copies, one each.
+
+The scrub buffer keeps the line index of its read and a superseded mark. Every write command (WRITE, FILL or rewrite) issued after the scrub read is compared with that index one cycle after it issues, as for a slot, and sets the mark on a match. The compare starts at the scrub read's issue, so a write before the capture counts as well, and it goes on after the slot has been given up.
+
+The scrub engine's result is valid 45 cycles after the capture (10 + ceil(553/16) plus the extra-root cycles, see Correction). Its positions are then flipped in the buffer over four cycles, one a cycle through one decoder. A line with corrected bits that is not superseded then asks for the line register, which has the scrub buffer as a second load source. That load takes no cycle of the buffer macro, so the buffer port table keeps its users. A rewrite from a slot goes first when both wait. The line is encoded and issued through the scheduler's rewrite path like any corrected rewrite, and it is dropped if the mark is set by the time it would issue. Line error injection applies to it as to any line written. An uncorrectable or superseded scrub line frees the buffer without a rewrite.
+
+Only one scrub request is in flight at a time, and on the engine path it stays in flight until the scrub buffer is free. The walker learns the outcome when the engine result is taken, and the weak-line table is updated then, but the next scrub request is admitted only after the rewrite has issued or been dropped. The scrub buffer is therefore never busy when a scrub line arrives, and no scrub line is dropped or read again. A scrub request waiting for the buffer is not eligible for admission, so it does not hold ``req_ready`` low. The walk index, the slot count and the revisit of the weak-line table behave as in the base.
+
+Counters
+~~~~~~~~
+
+The demand corrector and the scrub engine can both have a result due in one cycle, while the counters take one line event a cycle (see AHB slave and registers). The scrub engine then keeps its result for one more cycle. Demand results are at least 47 cycles apart, so a scrub result waits at most one cycle, and the counters see every event in order and saturate as before. When both lines are uncorrectable, LAST_UNCORRECTABLE ends with the index of the scrub line, which was counted second. Every read is counted on its own. For example, a READ of a line whose scrub rewrite has not reached the eDRAM yet sees the same errors and counts them again.
+
+Demand-correction latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demand-correction latency of a line is counted from the edge at which beat 0 of a demand line with errors is sampled to the edge at which the first beat of its RDATA is taken, with ``rsp_ready`` high. It is compared between two runs of the same demand sequence, the idle run with scrub stopped and the scrub run under continuous scrub with the engine enabled. The errored demand lines of the two runs are paired by their order, and both lines of a pair carry the same error positions.
+
+Equality is required only for isolated lines. A line is isolated when the correction queue is empty and the corrector idle as its beat 0 arrives, and no other demand read is in flight from 150 cycles before that edge until its RDATA has left. A line queued behind another errored line is not, because scrub slots move its admission and its beat 0 while the corrector still takes it when the line ahead is done. Take READs D1 and D2 back to back at L = 10, each with two errors. With scrub stopped, D2's latency is about 104 cycles. Under scrub, a waiting scrub request takes D2's slot, D2 arrives 2 cycles later and is corrected on the same schedule, so its latency is about 102 with no fault. A queued line is therefore checked against the corrector's schedule instead. The corrector accepts an isolated line's syndrome 4 cycles after its beat 0, and a line that waits in the queue is accepted at edge a = max(b + 4, a' + C' + 2). Here b is the line's beat-0 edge, a' the accept edge of the errored line ahead and C' that line's corrector cycles (45 plus its extra-root cycles). The first RDATA beat of a queued line must be taken at a - 4 plus the isolated latency of its error pattern.
+
+``bench_scrub_demand_delay_cycles`` is the largest difference, in either direction, between the scrub-run and idle-run latencies of an isolated pair, over all pairs. The final revision's goal holds it at 0.
+
+Continuous scrub means ``CONTROL`` with both bits set, ``SCRUB_RATE`` at 4 and errors in every scrubbed line. Because one scrub request is in flight at a time, that gives a scrub read about every L + 10 cycles for a clean line and about every L + 60 for a line with errors, not one in every other pipeline slot. A scrub line and an isolated demand line meet only in narrow windows, so the scrub run places a scrubbed line with errors at every offset from 60 cycles before to 60 cycles after each isolated demand line's beat 0.
+
+Size
+~~~~
+
+A flattened synthesis without ABC (generic cells, the same script for both) gives 67,098 cells for the final revision against 60,046 for the base, 7,052 or 11.7% more. The scrub engine (solver, 16-position search and result registers) is about 4,300 of them. The scrub buffer's 512 flops with their capture multiplexers and flip logic come to about 1,900, the line register's second source to 512 multiplexers, and the control, index compare and flag copies to about 200. With the define absent, the base netlist is unchanged.
+
+Tests
+~~~~~
+
+The testbench has twelve runs: the ten of the base and two for the scrub engine. The base runs are also run on the final revision with the engine disabled. The scrub engine runs restart the core between cases, so that the walk starts at line index 0 and the lines under test are the first valid ones it reads.
 
 .. list-table::
    :header-rows: 1
 
    * - case
+     - run
      - set-up
      - check
    * - base behaviour
-     - engine disabled
-     - every base testbench run passes unchanged
-   * - idle figure
-     - engine enabled, scrub stopped, demand lines with 1 to 4 errors
-     - demand-correction latency recorded for each line
-   * - continuous scrub
-     - as above, with ``SCRUB_RATE`` 4 (every other pipeline slot) and errors in every scrubbed line
-     - demand-correction latency equal to the idle figure for every line
+     - the ten base runs
+     - final revision, engine disabled
+     - every run passes unchanged, ID reads 0xB0 and ``CONTROL`` bit 1 reads back
+   * - rewritten line read back
+     - ``+test=scrub_engine +lat=10``
+     - WRITE X with two ``INJECT_LINE`` positions, scrub with the engine until X is rewritten, scrub stopped, then READ X
+     - RDATA with the written data and ``rsp_err`` 0, CORRECTED_LINES + 1 and CORRECTED_BITS + 2 from the scrub read alone, none from the READ
+   * - rewrite dropped after a newer write
+     - ``+test=scrub_engine +lat=10``
+     - 24 lines with one error, each given a WRITE 0 to 69 cycles (in steps of 3) after its scrub read issues, which covers the WRITE before beat 0, during the correction and while the rewrite waits. Then a READ miss whose dirty victim scrub is correcting, so that its FILL writes the victim's way
+     - the array holds the WRITE's or the FILL's data, READ returns it, and every scrub read is counted once
    * - scrub buffer busy
-     - two scrubbed lines with errors in a row
-     - the second is read again by the walker, miss-queue occupancy unchanged, each line corrected and counted once
-   * - rewrite against demand write
-     - WRITE to a line between its scrub read and the scrub rewrite
-     - rewrite dropped, later READ returns the WRITE's data
-   * - enable changed in flight
-     - ``CONTROL.scrub_engine_enable`` written while scrub lines with errors are in flight
-     - every line corrected once, on the path on which its read was issued
+     - ``+test=scrub_engine +lat=10``
+     - six lines with one error at indices 0 to 5. A FILL is released, with ``rsp_ready`` low behind three RDATA, after the scrub read of line 0, so that it holds the line register while line 0's rewrite waits. ``rsp_ready`` rises 300 cycles later
+     - no scrub read issues before line 0's rewrite, scrub reads lines 0 to 5 in order, each once, and all six are counted
+   * - engine switched in mid-traffic
+     - ``+test=scrub_engine +lat=10``
+     - random demand traffic over lines with one to three errors, continuous scrub, ``CONTROL.scrub_engine_enable`` written six times
+     - every response as the model gives it, and every line either corrected or as written with its errors
+   * - core reset during a scrub correction
+     - ``+test=scrub_engine +lat=10``
+     - ``rst_n`` low alone while the engine corrects a line, with demand traffic, a READ offered through the reset and an AHB write as it ends
+     - no write of that line after the reset, the write during the init walk gets ERROR, the READ is taken at the edge where the walk ends, and every register is at its reset value
+   * - fabric reset during a scrub correction
+     - ``+test=scrub_engine +lat=10``
+     - ``hresetn`` low alone while the engine corrects a line, then a read of ``CONTROL`` in the first ``hclk`` cycle after ``hresetn`` rises
+     - the read is taken and shows both bits, and the correction, its count and its rewrite complete
+   * - demand corrections, idle
+     - ``+test=scrub_latency``
+     - engine enabled, scrub stopped, isolated demand READs with 1 to 4 errors (three patterns with extra roots) and four back-to-back pairs with two errors each, at L = 4 and, after a core reset, at L = 10
+     - each line's latency recorded, and queued lines on the corrector's schedule
+   * - demand corrections under continuous scrub
+     - ``+test=scrub_latency``
+     - the same demand sequence under continuous scrub, one error in every scrubbed line, each isolated READ offered 0 to 89 cycles after a scrub read
+     - every isolated pair equal, queued lines on the corrector's schedule, a scrub line at every even offset from -60 to -4 cycles of an isolated line's beat 0, and ``FIGURE scrub_demand_delay_cycles`` printed
+
+Two beat 0 edges are always an even number of edges apart, because reads issue only while ``edram_cmd_phase`` is 1. A scrub line also cannot follow a demand line with errors by more than about L + 4 cycles, because the demand line's correction stops admission and the scrub request waits behind it. The offsets that the scrub run reaches are therefore the even ones from -60 to about +16 (L = 10), without -2 and 0. Two cases of the review are not yet bench runs: the counters meeting in one cycle, and the workload with scrub errors.
