@@ -22,6 +22,9 @@ step() {
 # function: lock, design description, testbench, coverage and mutants on the RTL
 step "signoff function" signoff run signoff/bauska.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# the final revision: lock, design description and testbench with its define
+step "signoff function, final revision" signoff run signoff/bauska.toml -D variant=final -D design=design-final.json --only lock,design,bench --out build/signoff/ci-final
+
 # flow through placement, its checks, signoff --early and the floorplan check
 step "flow through placement" bash flow/ci_place.sh
 
