@@ -66,6 +66,6 @@ Status
 
 Closed: the port-level interface and the specification, the Murphi models of the messages and the pipeline (`make model`, with the three-id order failure explained as a fault of the model), the reference model, the whole RTL of the base revision at full size with `CHIEN_POSITIONS` at 16, RTL freeze (Bauska-LLC specification, RTL freeze) with the outline fixed from the routed area, the self-checking testbench (every run passes on the RTL; 99.09% of lines and 98.66% of branches covered; 28 of 30 mutants caught over all modules and 17 of 20 in control logic, with the survivors' reasons in the specification), coverage and mutants in CI, the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own trunk, gate balancing and SRAM clocks, global and detailed routing, DRC, LVS, structure and crossings, `make signoff`, and the whole sign-off run of the frozen base.
 
-Also closed since the whole run: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst) and its RTL (second 16-position Chien engine, its own solver, a one-line scrub buffer, `CONTROL.scrub_engine_enable`) is written behind the `FINAL_REVISION` define, with the base netlist shown unchanged by an equivalence proof of the synthesized base with and without it.
+Also closed since the whole run: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst) and its RTL (second 16-position Chien engine, its own solver, a one-line scrub buffer, `CONTROL.scrub_engine_enable`) is written behind the `FINAL_REVISION` define, with the base netlist shown unchanged by an equivalence proof of the synthesized base with and without it. Its bench (design-final.json: the ten base runs and two with the engine enabled) passes, with a demand-correction delay under continuous scrub of 0 cycles against the idle figure, and catches 27 of 30 mutants over all modules and 18 of 20 in control logic.
 
 Open, each with its figure in signoff/pending: setup and hold on the routed database, the clock pin and signal slews, one port register's skew, IR drop (the new grid is estimated at 1.51% but not yet signed off), the placed size against the planned 48,000, and the read-to-response bound: clean lines wait with the response channel idle behind three or more dirty-victim misses, behind the WB of a victim being corrected, behind a read that waits for its own line's corrected data, and behind the backlog that `rsp_ready` low leaves. The ECO stage (`make eco`) is written, but its detailed route needs the memory of a full route and has not finished a run. Not started: hand-off views, and the final revision's layout and sign-off.
