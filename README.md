@@ -44,7 +44,7 @@ The tools come with the machine image: the `signoff` command (the project's sign
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants on the RTL, then the flow through placement with its checks, `signoff run --early` and the floorplan check |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants on the RTL, lock, design and bench of the final revision, then the flow through placement with its checks, `signoff run --early` and the floorplan check |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the messages and the pipeline (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into build/flow; a stage is redone when the content of its inputs changes |
@@ -64,7 +64,7 @@ Documents
 Status
 ------
 
-Closed: the port-level interface and the specification, the Murphi models of the messages and the pipeline (`make model`, with the three-id order failure explained as a fault of the model), the reference model, the whole RTL of the base revision at full size with `CHIEN_POSITIONS` at 16, RTL freeze (Bauska-LLC specification, RTL freeze) with the outline fixed from the routed area, the self-checking testbench (every run passes on the RTL; 99.09% of lines and 98.66% of branches covered; 28 of 30 mutants caught over all modules and 17 of 20 in control logic, with the survivors' reasons in the specification), coverage and mutants in CI, the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own trunk, gate balancing and SRAM clocks, global and detailed routing, DRC, LVS, structure and crossings, `make signoff`, and the whole sign-off run of the frozen base.
+Closed: the port-level interface and the specification, the Murphi models of the messages and the pipeline (`make model`, with the three-id order failure explained as a fault of the model), the reference model, the whole RTL of the base revision at full size with `CHIEN_POSITIONS` at 16, RTL freeze (Bauska-LLC specification, RTL freeze) with the outline fixed from the routed area, the self-checking testbench (every run passes on the RTL; 99.11% of lines and 98.71% of branches covered; 28 of 30 mutants caught over all modules and 17 of 20 in control logic, in CI on the commit of this README, with the survivors' reasons in the specification), coverage and mutants in CI, the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own trunk, gate balancing and SRAM clocks, global and detailed routing, DRC, LVS, structure and crossings, `make signoff`, and the whole sign-off run of the frozen base.
 
 Also closed since the whole run: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst) and its RTL (second 16-position Chien engine, its own solver, a one-line scrub buffer, `CONTROL.scrub_engine_enable`) is written behind the `FINAL_REVISION` define, with the base netlist shown unchanged by an equivalence proof of the synthesized base with and without it. Its bench (design-final.json: the ten base runs and two with the engine enabled) passes, with a demand-correction delay under continuous scrub of 0 cycles against the idle figure, and catches 27 of 30 mutants over all modules and 18 of 20 in control logic.
 
