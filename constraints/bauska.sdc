@@ -108,13 +108,15 @@ set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # The flow leaves scan_en and test_mode free so that hold repair sees the shift paths
-# through the SI pins. Their own paths are not timed there. Both pins are steady while
-# the clocks run, sign-off holds them by case analysis in each mode, and the scan
-# enable tree is sized for slew when the chains are stitched.
+# through the SI pins. Both pins change only for shift, where the period is 10 ns and
+# the tester takes 2 ns of it, so their paths get the other 8 ns rather than a core
+# cycle, which the 8-level scan enable tree does not fit. Sign-off holds both by case
+# analysis in each mode, and the tree is sized for slew when the chains are stitched.
 if {$mode eq "flow"} {
   set_input_delay -clock clk -max 375 [get_ports {scan_en test_mode}]
   set_input_delay -clock clk -min 0 [get_ports {scan_en test_mode}]
-  set_false_path -from [get_ports {scan_en test_mode}]
+  set_max_delay 8000 -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 } else {
   set_input_delay {*}$outside -max 375 [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
