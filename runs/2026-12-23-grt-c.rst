@@ -61,6 +61,11 @@ are no routed wires yet, so there is no routing map.
 .. image:: 2026-12-23-grt-c_density.png
    :width: 100%
 
+This run left the scan_en and test_mode paths untimed in the flow by a false path.
+CI's constraint check then counted 10,491 unconstrained endpoints (the SE pins), so
+the flow's constraints now give those paths the 8 ns that shift leaves after the
+tester's 2 ns instead. Neither form lets them near the repair's critical paths.
+
 Global routing left no overflow (32.4% of the resources used, M2 the fullest at
 48.4%). The flow's own report after its repair at global route::
 
