@@ -18,12 +18,15 @@ help:
 	@echo "make ci         what CI runs"
 	@echo "make signoff    clean rebuild to GDS, signoff run and own checks (hours)"
 	@echo "make floorplan-fault   floorplan check on bad placed databases"
+	@echo "make views [VARIANT=base|final] [STAGE=7_eco|6_final]   hand-off views in build/views/VARIANT"
+	@echo "make views-pins    LEF pins of the two revisions compared; views-pins-fault on a moved pin"
 
 include flow/flow.mk
 -include model/model.mk
 include tests/xprop/xprop.mk
 include tests/scan/scan.mk
 include flow/targets.mk
+include flow/views.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -1,0 +1,248 @@
+Bauska-LLC integration notes
+============================
+
+Bauska-LLC is handed to the chip as a hard block named ``bauska``, 300.186 x 122.58 um, with its GDS, an abstract LEF, Liberty at three corners, the routed netlist, its parasitics and its constraints by mode. The chip places four copies, one for each 512 KB eDRAM slice of the last-level cache. Both revisions (A0 and B0) are built into the same outline, pins, macro placement and power grid, so the chip floorplan does not change between them. The block is not signed off yet. The figures below name the run that gave them, and the open items are listed at the end.
+
+Placement and pins
+------------------
+
+Every copy uses the same GDS and abstract. The pins stand on the north and south edges only, on M5, each on its own track at the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - contents
+   * - south
+     - 1,197
+     - ring stop request and response, eDRAM command, write and read data
+   * - north
+     - 124
+     - ``clk`` at the middle, ``rst_n``, ``scan_en`` and ``test_mode`` to its west, ``hclk``, ``hresetn`` and the AHB pins to its east, and the 16 scan chain ends
+   * - east, west
+     - 0
+     -
+
+The south pins follow the eDRAM's column order, with column 0 at the west end. Each of the 280 columns has its write and read pins side by side, and ``req_data[i]`` and ``rsp_data[i]`` stand beside the column that holds data bit i of a beat (see Bauska-LLC interface, Line code). The control pins of the ring and the eDRAM stand in the middle of the edge. Each copy must therefore face its south edge to its own eDRAM array, with the array's column 0 at the block's west end. R0 serves an array below the block, and MX an array above it. MY and R180 reverse the column order and cannot be used.
+
+The block routes signals on M2 to M7 and its power grid on M8 and M9, and the abstract obstructs M1 to M9 over the full height and the core's width, which leaves only 2.16 um at the east and west edges, so no chip wire crosses the block. The supply pins are the M9 straps, 0.8 um wide and running the height of the core, with one VDD and one VSS strap in every 5.4 um. The chip joins them to its own grid (see Power).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - function
+     - requirement
+   * - ``clk``
+     - core clock, 938 ps (1.066 GHz)
+     - arrives at the block's registers as given under Port timing
+   * - ``hclk``
+     - fabric clock, 2.5 ns (400 MHz), asynchronous to ``clk``
+     - AHB pins are sampled and driven on its rising edge
+   * - ``rst_n``
+     - core reset, active low, asynchronous to ``clk``
+     - low for at least 4 ``clk`` cycles
+   * - ``hresetn``
+     - fabric reset, active low
+     - asserted and released synchronously to ``hclk``, as AHB-Lite requires
+
+Each reset can be asserted alone, and the other domain keeps running.
+
+A core reset alone is seen 2 or 3 ``clk`` cycles after ``rst_n`` falls. At the next ``clk`` edge ``req_ready`` and ``rsp_valid`` go low, and a cycle later the core logic is in reset. Every request in flight and every response not yet sent is dropped, and the ring stop learns of this from the system and not from a pin. The configuration and counters return to their reset values. After the release the block invalidates every tag in a 320-cycle init walk, with ``req_ready`` low, and then sets ``STATUS.init_done``. ``edram_cmd_valid`` stays low and ``edram_cmd_phase`` 0 while the core is in reset, and read beats of commands issued before the reset are ignored. AHB accesses complete with ERROR until the walk ends.
+
+A fabric reset alone abandons the AHB access in progress. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while ``hresetn`` is low. The configuration and counters keep their values, a write that had already reached the core may still take effect, and an access in the first ``hclk`` cycle after the release is taken.
+
+In functional operation ``scan_en`` and ``test_mode`` must be held at 0.
+
+Port timing
+-----------
+
+Every signal pin is registered inside the block. The port budgets are external delays counted from the mean clock arrival at the block's own registers. The chip must meet the other side of each budget with its own registers clocked at that same mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+   * - ring stop (``req_*``, ``rsp_*``)
+     - ``clk``
+     - 375 ps, 0
+     - 375 ps, 0
+   * - eDRAM read (``edram_rd_*``)
+     - ``clk``
+     - 470 ps, 0
+     -
+   * - eDRAM command and write data (``edram_cmd_*``, ``edram_wr_data``)
+     - ``clk``
+     -
+     - 420 ps, 0
+   * - AHB and ``hresetn``
+     - ``hclk``
+     - 1.1 ns, 0
+     - 1.1 ns, 0
+   * - scan chains 0 to 14, functional and shift
+     - ``clk``
+     - 375 ps and 2 ns, 0
+     - 375 ps and 2 ns, 0
+   * - scan chain 15, functional and shift
+     - ``hclk``
+     - 375 ps and 2 ns, 0
+     - 375 ps and 2 ns, 0
+
+Every data input is modelled as driven by a BUFx4 and every output as loaded with 4 fF. Sign-off puts a BUFx4 on the clock pins as well, and the hand-off SDC does not, since the Liberty would count its delay into every arc. The setup uncertainty is 3% of the period and the hold uncertainty 8 ps, and the block's port registers stand within 47 ps (5% of the period) of the mean arrival. Run 2026-12-23-signoff-b found one of 1,509 at 47.3 ps.
+
+The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The block's own target is at most 400 ps at the slow corner for the ``clk`` port registers, and the chip balances its four copies to that figure. ``make targets`` measured 384.2 ps there in run 2026-12-23-signoff-b, with a BUFx4 on the ``clk`` pin. The hand-off views measure every register with an ideal edge at the pin (run 2026-12-23-views-a, on the same database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean arrival, early and late
+     - ``clk`` insertion, first and last sink
+     - ``hclk`` mean arrival, early and late
+     - ``hclk`` insertion, first and last sink
+   * - slow (SS)
+     - 337.3 ps, 387.7 ps
+     - 266.5 ps, 423.6 ps
+     - 137.4 ps, 157.4 ps
+     - 135.6 ps, 171.0 ps
+   * - typical (TT)
+     - 257.0 ps, 295.4 ps
+     - 209.9 ps, 318.7 ps
+     - 104.8 ps, 119.8 ps
+     - 102.4 ps, 134.1 ps
+   * - fast (FF)
+     - 211.7 ps, 243.1 ps
+     - 177.0 ps, 260.5 ps
+     - 86.4 ps, 98.7 ps
+     - 83.6 ps, 113.6 ps
+
+The mean arrivals include the block's 5% derate, early and late, and their midpoints (362.5 ps, 276.2 ps and 227.4 ps for ``clk``) equal the figures of sign-off's own helper on the same database. The insertion is the rising edge without derate, as the Liberty gives it on its clock pins, over every sink of the tree, clock gates and SRAM clock pins included.
+
+``rst_n`` needs no timing at the chip beyond its pulse width, since it meets only the reset synchronizer. Inside the block its path is bounded by one core period. The paths between ``clk`` and ``hclk`` are all inside the block and are bounded there in the same way.
+
+Power
+-----
+
+The static IR drop limit is 2.5% of the supply on each rail, and the whole of it belongs to the block, from its M9 straps down to the cell rails. The chip's own drop to the straps comes on top, and no run here gives the chip's share. The block's figures take every strap as held at the supply along its whole length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, VDD and VSS
+     - 4.06% and 3.03%, at the weak-line table, over the limit (estimate)
+     - 2026-12-23-signoff-b, sign-off's check
+   * - the same on the grid that followed
+     - 1.51% and 1.11% (estimate, the flow's own analysis, not sign-off's)
+     - 2026-12-23-grt-c
+   * - power on the workload at 938 ps, TT
+     - 59.5 mW for one copy, 42.6 mW of it in the eleven SRAMs (estimate)
+     - 2026-12-23-signoff-b
+
+The SRAMs' share rests on the kit's typical Liberty with 1.0 mW added for each tag macro and 0.5 mW for each other macro, as the specification assumes, so the power and both drops are estimates.
+
+Test
+----
+
+The block has 16 scan chains. In shift mode ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 100 MHz. ``test_mode`` holds the core reset synchronizer's output inactive, and ``scan_en`` also drives the test enable of every clock gate, so all registers shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 14
+     - ``clk``
+     - 628 or 629
+   * - 15
+     - ``hclk``
+     - 92
+
+The scan flops (``SDFHx1``) invert, so each chain passes a bit inverted or not according to its length. The two reset synchronizer stages are in no chain. The tester has 2 ns of the 10 ns shift period on each side. ``make scan-sim`` shifted through all 9,513 scan flops of the routed base in run 2026-12-23-signoff-b. No test patterns are delivered.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (A0)
+     - final (B0)
+   * - Verilog define
+     - none
+     - ``FINAL_REVISION``, set by the final design description (design-final.json)
+   * - ``ID`` (0x000)
+     - 0x000000A0
+     - 0x000000B0
+   * - ``CONTROL.scrub_engine_enable`` (bit 1 of 0x004)
+     - reads 0
+     - resets to 0, and 1 sends scrub lines with errors to the second engine
+   * - layout
+     - routed (run 2026-12-23-signoff-b)
+     - not yet laid out
+
+With ``CONTROL.scrub_engine_enable`` at 0 the final revision behaves as the base, so chip software that never sets it sees no difference. The bit is sampled as each scrub read is issued, so it can be changed at any time. ``make views-pins`` compares the two revisions' LEF pins by name, layer and shape, and fails on any difference.
+
+Views
+-----
+
+``make views`` writes the views of one revision into build/views/VARIANT. ``VARIANT`` is base or final, and ``STAGE`` is ``7_eco``, or ``6_final`` where no ECO has run (the default follows what exists). ``VIEWS_FROM`` can name another results folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``bauska.gds``
+     - the stage's GDS, cells merged
+   * - ``bauska.lef``
+     - abstract from ``write_abstract_lef``, pins and obstructions
+   * - ``bauska.v``
+     - the routed netlist
+   * - ``bauska.spef``, ``bauska_slow.spef``, ``bauska_typical.spef``, ``bauska_fast.spef``
+     - the stage's extraction. The kit has one set of extraction rules, so the three corner names are links to one file.
+   * - ``bauska_func.sdc``, ``bauska_shift.sdc``
+     - the constraints of each mode, standing alone. Each holds the mean arrivals of all three corners as numbers and needs ``VIEW_CORNER`` (slow, typical or fast) set before it is read.
+   * - ``bauska_slow.lib``, ``bauska_typical.lib``, ``bauska_fast.lib``
+     - timing model of the functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session with only that corner's libraries and with no driving cell on the clock pins
+
+Timing views
+~~~~~~~~~~~~
+
+On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, with the same constraints, it shows more slack than the block has (run 2026-12-23-views-a, which gives the table by interface). The three causes are that the model carries no OCV derate, that its input arcs already contain the delay of the BUFx4 that the constraints put on each data pin, and that its clock to output is the latest path, which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of that run, ``rst_n`` aside, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup margin
+     - hold margin
+   * - slow
+     - 32 ps
+     - 64 ps
+   * - typical
+     - 23 ps
+     - 45 ps
+   * - fast
+     - 19 ps
+     - 34 ps
+
+With those margins the two hold misses of the block at FF (``scan_in[14]`` -6.0 ps and ``req_data[182]`` -3.1 ps, run 2026-12-23-signoff-b) also show through the model.
+
+Estimates and open items
+------------------------
+
+The SRAMs have a typical Liberty only, which stands in at every corner with a 10% derate inside the block. Every figure that rests on it is an estimate, namely the block's internal setup and hold at SS and FF on paths through the macros, the power, and both IR drops. No port path passes through a macro, so the port budgets and the Liberty arcs do not rest on it.
+
+The block is not signed off. Run 2026-12-23-signoff-b left setup at -59.3 ps, hold at -6.0 ps, clock pin and signal slews, one port register's skew and the IR drop open, and the changes made since have been judged at global route only. The views above come from that run's routed database. The final revision has no layout, so its views, and the pin comparison between the revisions, have not been made. Antennas are not judged, since sign-off has no antenna rules for the kit.

@@ -52,6 +52,7 @@ The tools come with the machine image: the `signoff` command (the project's sign
 | `make targets` | the routed targets that sign-off does not measure: placed instances, SLVT share, outline, clock insertion |
 | `make xprop`, `make scan-sim` | four-state reset simulation, scan shift through every chain |
 | `make xprop-fault`, `scan-sim-fault`, `targets-fault`, `floorplan-fault` | each own check run on a bad input, which it must fail |
+| `make views`, `views-pins` | hand-off views of a routed revision in build/views/VARIANT (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode), and the two revisions' LEF pins compared |
 
 Documents
 ---------
