@@ -1,6 +1,6 @@
-The ordering and replay rules of the slice were model-checked in Murphi before the request pipeline's RTL was written. There are two models under ``model/murphi``. The first, ``messages.m``, treats the slice as one atomic step per message and checks the messages between the ring stop and the slice. The second, ``pipeline.m``, follows the tag pipeline one array cycle at a time, with the tables that it reads and later writes. Both are built by rumur into a C checker and run by ``make model``, outside CI. A model fails when an invariant, an assertion, a liveness property or a cover point fails, or when it runs past its time limit (300 s).
+The ordering and replay rules of the slice were model-checked in Murphi before the request pipeline's RTL was written. There are three models under ``model/murphi``. The first, ``messages.m``, treats the slice as one atomic step per message and checks the messages between the ring stop and the slice. The second, ``pipeline.m``, follows the tag pipeline one array cycle at a time, with the tables that it reads and later writes. The third, ``scrub.m``, follows the final revision's scrub engine path one core cycle at a time. Each is built by rumur into a C checker and run by ``make model``, outside CI. A model fails when an invariant, an assertion, a liveness property or a cover point fails, or when it runs past its time limit (300 s).
 
-Both models use the same reference. A READ is given its expected data at the point where it takes its place in the order of its line, which is the lookup (or, in the message model, the moment the slice takes it). A WRITE updates the reference at the same point. The ring stop holds the memory, sends FILLs with the memory's current data, writes WB data into the memory, and checks every response against the state of the id that it answers. A response that the id's state does not expect is an error.
+All three models use the same reference. A READ is given its expected data at the point where it takes its place in the order of its line, which is the lookup (or, in the message model, the moment the slice takes it). A WRITE updates the reference at the same point. The ring stop holds the memory, sends FILLs with the memory's current data, writes WB data into the memory, and checks every response against the state of the id that it answers. A response that the id's state does not expect is an error.
 
 Message model
 ~~~~~~~~~~~~~
@@ -116,7 +116,85 @@ It checks the same responses, data and order as the message model (the order bei
 
 Cover points show that the update bypass, replays, a replay passed by a port message, the kept slot after a WRITE, the stall with a lookup waiting, dropped rewrites, two lines in the correction queue, held responses and a clean line held behind a corrected one are all reached. The model has 2,018,432 states and takes about 35 s on 4 threads (it had 3,292,637 states with replays admitted first, because the kept slot and the port's priority cut the interleavings). Taking out the update bypass, the drop rule or either holding rule makes it fail.
 
-The model has one set, so the bypass never has to compare set numbers, and one way, so the PLRU is not exercised (the message model covers victim choice). The input register and the command register are folded into stages A and B, and a WRITE miss with a dirty victim issues its victim read and its write in one step, in that order. The port holds one message, so the rule that ``req_ready`` stays low while a complete WRITE waits in the port has nothing to act on. It leaves out resets (the message model has them), the eDRAM phase, the second beat of each line, the line register and the two free read slots that a WRITE needs for admission, the hold of ``req_ready`` for scrub and rewrites, the response room, the buffer port schedule, tag errors, uncorrectable lines, the weak-line table and the final revision's scrub engine.
+The model has one set, so the bypass never has to compare set numbers, and one way, so the PLRU is not exercised (the message model covers victim choice). The input register and the command register are folded into stages A and B, and a WRITE miss with a dirty victim issues its victim read and its write in one step, in that order. The port holds one message, so the rule that ``req_ready`` stays low while a complete WRITE waits in the port has nothing to act on. It leaves out resets (the message model has them), the eDRAM phase, the second beat of each line, the line register and the two free read slots that a WRITE needs for admission, the hold of ``req_ready`` for scrub and rewrites, the response room, the buffer port schedule, tag errors, uncorrectable lines, the weak-line table and the final revision's scrub engine, which the scrub engine model covers.
+
+Scrub engine model
+~~~~~~~~~~~~~~~~~~
+
+The third model adds the final revision's scrub engine to a pipeline that is stepped one core cycle at a time, with ``edram_cmd_phase`` as a state bit. A message is admitted in a phase-1 cycle, passes three stage registers and is decided in the phase-0 cycle three edges later, and the command register is loaded at the edge that starts the next phase-1 cycle. The scheduler issues the oldest queued command that can issue, then the decided command when nothing is queued, then a corrected rewrite that is loaded and encoded. Admission holds for the kept slot after a WRITE, a ready rewrite, a correction, a line with errors in the last return stage (unless it is on the engine path), the command queue and the response room, and a WRITE or FILL also waits for the line register and two free read slots. These are the holds of Admission and req_ready, and nothing else stalls.
+
+Every scrub read takes the engine path (``CONTROL.scrub_engine_enable`` is held at 1). For a scrub line with errors, beat 0 enters the scrub buffer at the edge after it reaches the last return stage, beat 1 at the next edge, and the read slot is given up at that second edge. The engine then finishes at any later cycle. A corrected line asks for the line register, which a slot rewrite gets first, and is issued through the scheduler's rewrite path or dropped. Every write command loads a registered index at its issue edge, and the superseded marks of the busy slots and of the scrub buffer are set from it at the next edge. The scrub buffer's mark is cleared at the scrub read's issue, so a write that comes before the capture counts too. The next scrub request is admitted only when the walker has its result and the engine is idle again.
+
+Demand reads and victims with errors go through one corrector in arrival order, finish at any later cycle, and are rewritten from their slot unless superseded. Responses leave in decision order, and the head waits for its data. The eDRAM returns reads in order at any later cycle, with at least one cycle between lines, which covers every latency from 4 to 10 cycles. Bit errors appear in any valid line at any time. A core reset alone may fall once while the engine holds a line of the first scrub request. It clears the slice as in the message model, and the eDRAM lines are forgotten, so an assertion fires if any line is read before it is written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - size in the model
+   * - sets, ways, lines
+     - 1, 1, 2
+   * - ids
+     - 2
+   * - miss-queue entries
+     - 1
+   * - read slots (demand and scrub reads)
+     - 2
+   * - writeback slots
+     - 1
+   * - scrub lines in flight
+     - 1
+   * - command queue, response queue
+     - 3, 2
+   * - data values
+     - 2 (symmetric)
+
+One way and two lines are the smallest size at which a scrub rewrite meets both a WRITE to its line and a FILL of another line into the same way, since a READ miss of the second line evicts the first. Two read slots are the fewest that admit a WRITE at all. The miss queue of one entry makes a request that meets the pending miss, or a READ that misses while the entry is taken, get RETRY, which is the rule for a full queue, so the model has no waiting requests or replays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - kind
+     - what it states
+   * - cached data is newest
+     - invariant
+     - a valid way's eDRAM line holds the newest data of its line once its write has issued
+   * - newest data has one owner
+     - invariant
+     - a line not dirty in the tags and not owed by a victim's slot has its newest data in memory
+   * - READ returned stale data
+     - assertion
+     - RDATA, from a slot or from a FILL, carries the reference data of its READ
+   * - response overtook an earlier one of its line
+     - assertion
+     - RDATA and WACK of one line leave in the order of the lookup
+   * - scrub rewrite over a newer write, rewrite over a newer write
+     - assertion
+     - a rewrite that issues has seen no write to its line index since its read
+   * - scrub rewrite dropped with no newer write, rewrite dropped with no newer write
+     - assertion
+     - a rewrite is dropped only when such a write was issued
+   * - scrub buffer busy when its line arrives
+     - assertion
+     - a scrub line with errors always finds the scrub buffer free
+   * - read of a line never written, queue overflows, unexpected responses, FILL matches no pending miss
+     - assertion
+     - none of these happens
+   * - every request answered
+     - liveness
+     - from every state, a state is reachable in which every id is idle and the scrub request has finished
+
+Cover points show that the scrub rewrite issues, that the scrub line is superseded by a WRITE, by a FILL and by a slot rewrite, that a write comes before the capture and after the slot is given up, that a slot rewrite and the scrub rewrite wait together, that a FILL whose RDATA waits holds the line register while the scrub rewrite waits, that a demand read runs during a scrub correction, and that a FILL from before the reset is dropped. The model has 2,380,417 states and takes 101 s on 2 threads, about 60 s of it for the liveness proof. The whole of ``make model`` took 205 s on 2 threads. Taking out the scrub buffer's mark, or clearing it at the capture instead of at the read's issue, fails the rewrite check within a second, and admitting the next scrub request before the scrub buffer is free fails the busy check.
+
+No check failed against the specification. The first runs failed on two faults of the model's reference, each fixed in the model: a request admitted but not yet decided was counted as ahead of one decided before it, and an id kept in use by a FILL from before the reset was counted as ahead of new requests. We had to decide the following:
+
+* The engine's mark can only be set before the scrub rewrite takes the line register, because every write command (WRITE, FILL and rewrite) issues from the line register, which the rewrite then holds. The drop is therefore always made before the claim, and the check at the issue never acts on the engine path. The model keeps both, as the specification states them.
+* A rewrite claims the line register in the cycle after the register is free, so the mark of the write that freed it is already set.
+* A scrub request is raised by the rate timer only while it could be admitted, which leaves the slice's behaviour unchanged and cuts the states from 4.2 to 2.4 million.
+* The reset may fall only in the first scrub request. Later states of runs with a reset are then the same as those of runs without one, so liveness is still checked where the reset cannot help.
+
+The model leaves out the tag macros and the update register (a decision reads the newest tags, which the pipeline model shows the bypass gives), the PLRU, waiting requests and replays, the set-aside of a corrected RDATA, the second beat of every message and of writes, the skid register and the one-cycle lead of ``req_ready``, back-pressure on the response channel other than a waiting FILL RDATA, the buffer macro's port schedule (a rewrite's load takes one cycle), the four patch cycles of the scrub engine (folded into its duration), uncorrectable lines, the weak-line table, the counters, error injection, and scrub with the engine disabled or switched while a scrub read is out.
 
 Rules found by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@
 MODEL_DIR := build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
-MODEL_NAMES := messages pipeline
+MODEL_NAMES := messages pipeline scrub
 MODEL_SOURCES := $(addprefix $(MODEL_DIR)/,$(addsuffix .c,$(MODEL_NAMES)))
 MODEL_BINARIES := $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
 MODEL_LOGS := $(addsuffix .log,$(MODEL_BINARIES))
