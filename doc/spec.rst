@@ -682,7 +682,7 @@ The enable is sampled when a scrub read is issued, and the line finishes on the 
 
 The scrub buffer keeps the line index of its read and a superseded mark. Every write command (WRITE, FILL or rewrite) issued after the scrub read is compared with that index one cycle after it issues, as for a slot, and sets the mark on a match. The compare starts at the scrub read's issue, so a write before the capture counts as well, and it goes on after the slot has been given up.
 
-The scrub engine's result is valid 45 cycles after the capture (10 + ceil(553/16) plus the extra-root cycles, see Correction). Its positions are then flipped in the buffer over four cycles, one a cycle through one decoder. A line with corrected bits that is not superseded then asks for the line register, which has the scrub buffer as a second load source. That load takes no cycle of the buffer macro, so the buffer port table keeps its users. A rewrite from a slot goes first when both wait. The line is encoded and issued through the scheduler's rewrite path like any corrected rewrite, and it is dropped if the mark is set by the time it would issue. Line error injection applies to it as to any line written. An uncorrectable or superseded scrub line frees the buffer without a rewrite.
+The scrub engine's result is valid 45 cycles after the capture (10 + ceil(553/16) plus the extra-root cycles, see Correction). Its positions are then flipped in the buffer over four cycles, one a cycle through one decoder. A line with corrected bits that is not superseded then asks for the line register, which has the scrub buffer as a second load source. That load takes no cycle of the buffer macro, so the buffer port table keeps its users. A rewrite from a slot goes first when both wait. The line is encoded and issued through the scheduler's rewrite path like any corrected rewrite, and it is dropped if the mark is set by the time it would issue. Line error injection applies to it as to any line written. An uncorrectable or superseded scrub line frees the buffer without a rewrite. Every write command is issued from the line register, which the scrub rewrite holds from its load until it issues, so the mark is always set before the rewrite takes the line register. The check at the issue therefore never drops an engine-path rewrite in the present design and only guards against a change to that rule. The scrub engine model (see Protocol models) checks this path with a WRITE, a FILL and a slot rewrite to the same line.
 
 Only one scrub request is in flight at a time, and on the engine path it stays in flight until the scrub buffer is free. The walker learns the outcome when the engine result is taken, and the weak-line table is updated then, but the next scrub request is admitted only after the rewrite has issued or been dropped. The scrub buffer is therefore never busy when a scrub line arrives, and no scrub line is dropped or read again. A scrub request waiting for the buffer is not eligible for admission, so it does not hold ``req_ready`` low. The walk index, the slot count and the revisit of the weak-line table behave as in the base.
 

@@ -46,7 +46,7 @@ The tools come with the machine image: the `signoff` command (the project's sign
 |---|---|
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants on the RTL, lock, design and bench of the final revision, then the flow through placement with its checks, `signoff run --early` and the floorplan check |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
-| `make model` | the Murphi models of the messages and the pipeline (outside CI) |
+| `make model` | the Murphi models of the messages, the pipeline and the final revision's scrub engine path (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into build/flow; a stage is redone when the content of its inputs changes |
 | `make signoff` | a clean checkout of HEAD rebuilt to GDS in build/release, then `signoff run` and our own checks, with their bad-input cases (hours, outside CI) |
 | `make targets` | the routed targets that sign-off does not measure: placed instances, SLVT share, outline, clock insertion |
