@@ -643,6 +643,31 @@ The ports do not tell a scrub read from a demand read of the same line. When bot
 
 Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines in ``+test=errors``, and the single-miss cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands.
 
+Final revision runs
+~~~~~~~~~~~~~~~~~~~
+
+On the final revision, ``+test=scrub_engine +lat=10`` goes on after the cases of Final revision, Tests with three more. The first two start with a core reset, so the walk starts at line index 0, and all run at L = 10 with ``SCRUB_RATE`` at 4. In the last two the line counters are cleared before each case, so every case is judged on its own counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - set-up
+     - check
+   * - workload with scrub errors
+     - 120 lines in way 0 of sets 0 to 119 with one wrong bit each, both ``CONTROL`` bits set, and the 1,536 clean READ hits of the workload offered on every edge over 64 lines that the walk does not reach
+     - from the stream's first read command to its last, the array samples one command every two cycles, scrub reads and rewrites counted as lines (``FIGURE line_cycles``). Every array cycle without a command must follow a scrub read or a rewrite by at most two array cycles.
+   * - demand and scrub results in one cycle
+     - 56 cases. Each scrubs a clean walk line and then the scrub line S, and a READ of the demand line D is sent 4 to 17 cycles after the clean line's read, so that S's beat 0 moves from 10 edges after D's to 4 edges before it. D has three wrong bits in one block of 16 and S one (the review's case) or two in one block, or both are uncorrectable, with no extra root or one in D's locator.
+     - after every case CORRECTED_LINES has risen by 2 and CORRECTED_BITS by 4 or 5, or UNCORRECTABLE_LINES by 2 with LAST_UNCORRECTABLE holding the line whose result comes later, and the scrub line when both come in one cycle. S's beat 0 reaches every even offset from -4 to +8 edges of D's except -2 and 0.
+   * - READ soon after a scrub read
+     - a walk line with two wrong bits, and a READ of it sent 0, 10, 20, 30 and 40 cycles after its scrub read, before the scrub rewrite
+     - both reads find the wrong bits in the array, and CORRECTED_LINES rises by 2 and CORRECTED_BITS by 4
+
+The bench takes the result edges from the schedule in Final revision and Correction. The demand corrector accepts an isolated line 4 edges after its beat 0, the engine captures its line 3 edges after beat 0, and each result comes 45 cycles later plus its extra-root cycles. Both results therefore land in one cycle when S's beat 0 is 2 edges after D's and D's locator has one extra root more than S's. That happens with two wrong bits of S in one block, and in the uncorrectable kind whose demand locator has two roots in one block. The review's own case (three wrong bits against one, 2 edges apart) puts the scrub result one cycle ahead of the demand result. The positions come from the reference model's decoder, and each gives the same extra roots whether the blocks are counted from position 0 or from 552.
+
+Scrub reads and rewrites take array cycles that demand reads would otherwise use, so the workload with scrub errors is judged on the commands of the array, not on the RDATA of the stream. A read slot held through a correction (FR-3 in Bauska-LLC design review) leaves array cycles idle between demand reads, which the check on idle cycles catches.
+
 Surviving mutants
 -----------------
 

@@ -1021,6 +1021,12 @@ module bauska_tb;
   longint correction_beat0 [logic [31:0]];
   longint correction_first [logic [31:0]];
 
+  // every command that the array samples while record_commands is set
+  logic record_commands;
+  longint recorded_edges [$];
+  int recorded_indices [$];
+  logic recorded_writes [$];
+
   // flips taken out of the array when it reads this line index
   int heal_index;
   logic [279:0] heal0;
@@ -1725,6 +1731,11 @@ module bauska_tb;
       write = edram.command_write.pop_front();
       if (trace)
         $display("TRACE %0d array %s line %0d", now, write ? "write" : "read", index);
+      if (record_commands) begin
+        recorded_edges.push_back(now);
+        recorded_indices.push_back(index);
+        recorded_writes.push_back(write);
+      end
       if (write) begin
         command_wait[index].delete();
         array_write_edge[index] = now;
@@ -4388,10 +4399,389 @@ module bauska_tb;
     $display("FIGURE scrub_demand_delay_cycles %0d", worst_scrub_delay);
   endtask
 
+  // Clean READ hits at the full rate under continuous scrub with the engine,
+  // with one wrong bit in every scrubbed line. Scrub reads and rewrites take
+  // array cycles of their own, so the rate counts every command that the
+  // array samples from the stream's first read to its last.
+  task automatic test_scrub_workload();
+    logic [39:0] lines [64];
+    logic stream_index [int];
+    int dirty_before [120];
+    int reads;
+    longint first;
+    longint last;
+    int commands;
+    int scrub_count;
+    int rewrite_count;
+    int dirty_count;
+    real line_cycles;
+    real rdata_cycles;
+    int idle_after_rewrite;
+    int idle_after_scrub;
+    int idle_elsewhere;
+    restart(10);
+    ready_percent = 100;
+    gap_max = 0;
+
+    // scrubbed lines in way 0 of sets 0 to 119, stream lines beyond the walk
+    for (int s = 0; s < 120; s++)
+      send(REQ_WRITE, address_of(22'h3C00, s), random_line());
+    for (int n = 0; n < 64; n++) begin
+      lines[n] = address_of(22'h3D00 + n, 512 + 7 * n);
+      send(REQ_WRITE, lines[n], random_line());
+    end
+    wait_idle(20000);
+    for (int n = 0; n < 64; n++)
+      stream_index[index_of(lines[n])] = 1'b1;
+    for (int s = 0; s < 120; s++) begin
+      if (index_of(address_of(22'h3C00, s)) != s)
+        fail($sformatf("workload under scrub: scrubbed line %0d is not in way 0", s));
+      dirty_before[s] = edram.dirty_reads[s];
+      flip_positions(s, 50 + 13 * s, 1, 1);
+    end
+    reads = edram.read_count[0];
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h3);
+    wait_scrub_read(0, reads, 2000, "workload under scrub");
+
+    recorded_edges.delete();
+    recorded_indices.delete();
+    recorded_writes.delete();
+    record_commands = 1'b1;
+    check_read_response = 1'b1;
+    stream_measure = 1'b1;
+    stream_lines = 0;
+    for (int round = 0; round < 24; round++)
+      for (int n = 0; n < 64; n++)
+        send(REQ_READ, lines[n], '0);
+    wait_idle(40000);
+    stream_measure = 1'b0;
+    check_read_response = 1'b0;
+    record_commands = 1'b0;
+    reg_write(12'h004, 32'h2);
+    wait_idle(4000);
+    wait_edges(200);
+
+    // every command from the stream's first read to its last
+    first = -1;
+    last = -1;
+    foreach (recorded_edges[i])
+      if (!recorded_writes[i] && stream_index.exists(recorded_indices[i])) begin
+        if (first < 0)
+          first = recorded_edges[i];
+        last = recorded_edges[i];
+      end
+    commands = 0;
+    scrub_count = 0;
+    rewrite_count = 0;
+    foreach (recorded_edges[i])
+      if (recorded_edges[i] >= first && recorded_edges[i] <= last) begin
+        commands++;
+        if (recorded_writes[i])
+          rewrite_count++;
+        else if (!stream_index.exists(recorded_indices[i]))
+          scrub_count++;
+      end
+    line_cycles = (commands == 0) ? 0.0 : real'(last - first + 2) / real'(commands);
+
+    // Each array cycle without a command is put down to the scrub read or
+    // rewrite in the two array cycles before it, if there is one.
+    idle_after_rewrite = 0;
+    idle_after_scrub = 0;
+    idle_elsewhere = 0;
+    begin
+      int next;
+      int previous;
+      next = 0;
+      previous = -1;
+      for (longint at = first; at <= last; at += 2) begin
+        while (next < recorded_edges.size() && recorded_edges[next] < at)
+          next++;
+        if (next < recorded_edges.size() && recorded_edges[next] == at) begin
+          previous = next;
+          continue;
+        end
+        if (previous >= 0 && at - recorded_edges[previous] <= 4 && recorded_writes[previous])
+          idle_after_rewrite++;
+        else if (previous >= 0 && at - recorded_edges[previous] <= 4 && !stream_index.exists(recorded_indices[previous]))
+          idle_after_scrub++;
+        else
+          idle_elsewhere++;
+      end
+    end
+    rdata_cycles = (stream_lines == 0) ? 0.0 : real'(stream_last - stream_first + 1) / real'(stream_lines);
+    $display("workload under scrub at L = %0d: %0d demand reads, %0d scrub reads and %0d rewrites in %0d cycles, one line every %0.3f cycles (the demand RDATA alone every %0.3f)",
+             latency, commands - scrub_count - rewrite_count, scrub_count, rewrite_count, last - first + 2,
+             line_cycles, rdata_cycles);
+    $display("workload under scrub: %0d array cycles without a command, %0d just after a rewrite, %0d just after a scrub read, %0d elsewhere",
+             idle_after_rewrite + idle_after_scrub + idle_elsewhere, idle_after_rewrite, idle_after_scrub,
+             idle_elsewhere);
+    $display("FIGURE line_cycles %0.3f", line_cycles);
+    if (stream_lines != 24 * 64 || commands - scrub_count - rewrite_count != 24 * 64)
+      fail($sformatf("workload under scrub: %0d RDATA lines and %0d demand reads for %0d READs", stream_lines,
+                     commands - scrub_count - rewrite_count, 24 * 64));
+    if (scrub_count < 20 || rewrite_count + 1 < scrub_count)
+      fail($sformatf("workload under scrub: %0d scrub reads and %0d rewrites in the stream, too few errored scrub lines",
+                     scrub_count, rewrite_count));
+    if (line_cycles > 2.0)
+      fail_bound($sformatf("with errored scrub lines under continuous scrub, the array takes one line every %0.3f cycles, bound 2 (%0d idle array cycles: %0d just after a rewrite, %0d just after a scrub read, %0d elsewhere)",
+                           line_cycles, idle_after_rewrite + idle_after_scrub + idle_elsewhere, idle_after_rewrite,
+                           idle_after_scrub, idle_elsewhere));
+    if (idle_elsewhere != 0)
+      fail_bound($sformatf("workload under scrub: %0d idle array cycles that follow no scrub read or rewrite",
+                           idle_elsewhere));
+
+    // one count for each scrub read of a line with its wrong bit
+    dirty_count = 0;
+    for (int s = 0; s < 120; s++)
+      dirty_count += edram.dirty_reads[s] - dirty_before[s];
+    count_corrected_lines += dirty_count;
+    count_corrected_bits += dirty_count;
+    settle_scrubbed("after the workload under scrub");
+    check_counters("after the workload under scrub");
+  endtask
+
+  // Counter events of the demand corrector and the scrub engine close
+  // together. Each case scrubs two lines of the walk, a clean one and then
+  // the case's scrub line S, and a READ of the demand line D is sent a set
+  // delay after the clean line's read, so that over the delays S's beat 0
+  // sweeps past D's. Positions and extra-root cycles (blocks of 16 counted
+  // from either end) come from the reference model's decoder.
+  localparam int MEET_DELAYS = 14;
+  int walk_next;
+  logic meet_offsets [4][41];
+  int meet_same_cycle [4];
+
+  function automatic void flip_list(int index, int positions [$]);
+    foreach (positions[k])
+      flip_positions(index, positions[k], 1, 1);
+  endfunction
+
+  // After a case: a corrected scrub line must hold its data clean, and an
+  // uncorrectable one is healed so that a revisit finds it clean.
+  function automatic void scrub_line_done(int index, logic uncorrectable, int positions [$], string what);
+    check_t check;
+    if (uncorrectable) begin
+      flip_list(index, positions);
+      return;
+    end
+    check = encode(model_data[index]);
+    if (edram.peek(index, 0) != beat_of(model_data[index], check, 0)
+        || edram.peek(index, 1) != beat_of(model_data[index], check, 1))
+      fail($sformatf("%s: scrub line %0d was not rewritten with its corrected data", what, index));
+    model_flips0[index] = '0;
+    model_flips1[index] = '0;
+  endfunction
+
+  function automatic void walk_advance();
+    foreach (scrub_reads[i])
+      if (scrub_reads[i] >= walk_next && scrub_reads[i] < 240)
+        walk_next = scrub_reads[i] + 1;
+  endfunction
+
+  // each case is judged on its own counts
+  task automatic clear_line_counters();
+    reg_write(12'h010, 32'h0);
+    reg_write(12'h014, 32'h0);
+    reg_write(12'h018, 32'h0);
+  endtask
+
+  task automatic meet_case(int kind, int delay, int number);
+    int demand_positions [$];
+    int scrub_positions [$];
+    int demand_roots;
+    int scrub_roots;
+    int pacer;
+    int target;
+    int reads;
+    int delta;
+    logic uncorrectable;
+    logic [39:0] demand_address;
+    longint scrub_beat0;
+    longint demand_beat0;
+    longint demand_result;
+    longint scrub_result;
+    string what;
+    case (kind)
+      0: begin
+        demand_positions = '{320, 321, 322};
+        scrub_positions = '{150};
+        demand_roots = 2;
+        scrub_roots = 0;
+      end
+      1: begin
+        demand_positions = '{320, 321, 322};
+        scrub_positions = '{96, 97};
+        demand_roots = 2;
+        scrub_roots = 1;
+      end
+      2: begin
+        demand_positions = '{29, 255, 367, 476, 542};
+        scrub_positions = '{115, 160, 252, 380, 480};
+        demand_roots = 0;
+        scrub_roots = 0;
+      end
+      default: begin
+        // the locator has roots at 365 and 366 only
+        demand_positions = '{56, 121, 196, 454, 456};
+        scrub_positions = '{115, 160, 252, 380, 480};
+        demand_roots = 1;
+        scrub_roots = 0;
+      end
+    endcase
+    uncorrectable = (kind >= 2);
+    pacer = walk_next;
+    target = walk_next + 1;
+    demand_address = address_of(22'h3E00, 600 + number);
+    what = $sformatf("counters meet, case %0d (kind %0d, delay %0d)", number, kind, delay);
+
+    clear_line_counters();
+    flip_list(target, scrub_positions);
+    flip_list(index_of(demand_address), demand_positions);
+    read_triggers[pacer] = request_message(REQ_READ, demand_address, '0, delay);
+    scrub_reads.delete();
+    scrub_beat0s.delete();
+    reads = edram.read_count[target];
+    reg_write(12'h004, 32'h3);
+    wait_scrub_read(target, reads, 3000, what);
+    reg_write(12'h004, 32'h2);
+    wait_idle(4000);
+    wait_edges(150);
+    read_triggers.delete();
+    walk_advance();
+
+    scrub_beat0 = -1;
+    foreach (scrub_reads[i])
+      if (scrub_reads[i] == target && i < scrub_beat0s.size())
+        scrub_beat0 = scrub_beat0s[i];
+    if (scrub_beat0 < 0 || !correction_beat0.exists(line_of(demand_address))) begin
+      fail($sformatf("%s: the scrub read or the demand read was not seen", what));
+      return;
+    end
+    demand_beat0 = correction_beat0[line_of(demand_address)];
+    delta = int'(scrub_beat0 - demand_beat0);
+    if (delta >= -20 && delta <= 20)
+      meet_offsets[kind][delta + 20] = 1'b1;
+
+    // Results by the corrector's schedule: the demand corrector accepts at
+    // beat 0 + 4, the engine captures at beat 0 + 3, and both take 45 cycles
+    // plus their extra roots. The scrub line is counted second.
+    demand_result = demand_beat0 + 4 + 45 + demand_roots;
+    scrub_result = scrub_beat0 + 3 + 45 + scrub_roots;
+    if (uncorrectable) begin
+      count_uncorrectable += 1;
+      if (scrub_result >= demand_result)
+        reg_last_uncorrectable = 32'h80000000 | target;
+      else
+        reg_last_uncorrectable = 32'h80000000 | index_of(demand_address);
+    end else begin
+      count_corrected_lines += 1;
+      count_corrected_bits += scrub_positions.size();
+    end
+    if (demand_result == scrub_result)
+      meet_same_cycle[kind]++;
+    if (trace || demand_result == scrub_result)
+      $display("%s: scrub beat 0 %0d edges after the demand line's, both results at edge %0d", what, delta,
+               demand_result);
+    check_counters(what);
+    scrub_line_done(target, uncorrectable, scrub_positions, what);
+    if (uncorrectable)
+      flip_list(index_of(demand_address), demand_positions);
+  endtask
+
+  // A READ of a line a set delay after the scrub read that found its two
+  // wrong bits, before the scrub rewrite reaches the array. Both reads count.
+  task automatic read_after_scrub(int delay);
+    int target;
+    int reads;
+    int dirty;
+    int positions [$];
+    string what;
+    target = walk_next;
+    positions = '{60 + delay, 400};
+    what = $sformatf("READ %0d cycles after the scrub read of its line", delay);
+    clear_line_counters();
+    flip_list(target, positions);
+    read_triggers[target] = request_message(REQ_READ, address_of(22'h3B00, target), '0, delay);
+    scrub_reads.delete();
+    scrub_beat0s.delete();
+    dirty = edram.dirty_reads[target];
+    reads = edram.read_count[target];
+    reg_write(12'h004, 32'h3);
+    wait_scrub_read(target, reads, 3000, what);
+    reg_write(12'h004, 32'h2);
+    wait_idle(4000);
+    wait_edges(150);
+    read_triggers.delete();
+    walk_advance();
+    if (edram.dirty_reads[target] - dirty != 2)
+      fail($sformatf("%s: %0d reads of line %0d found its wrong bits, expected the scrub read and the READ", what,
+                     edram.dirty_reads[target] - dirty, target));
+    count_corrected_lines += 1;
+    count_corrected_bits += 2;
+    check_counters(what);
+    scrub_line_done(target, 1'b0, positions, what);
+  endtask
+
+  task automatic test_counters_meet();
+    int number;
+    string missing;
+    restart(10);
+    ready_percent = 100;
+    gap_max = 0;
+    for (int s = 0; s < 240; s++)
+      send(REQ_WRITE, address_of(22'h3B00, s), random_line());
+    for (int n = 0; n < 60; n++)
+      send(REQ_WRITE, address_of(22'h3E00, 600 + n), random_line());
+    wait_idle(20000);
+    for (int s = 0; s < 240; s++)
+      if (index_of(address_of(22'h3B00, s)) != s)
+        fail($sformatf("counters meet: walk line %0d is not in way 0", s));
+    for (int kind = 0; kind < 4; kind++) begin
+      meet_same_cycle[kind] = 0;
+      for (int n = 0; n < 41; n++)
+        meet_offsets[kind][n] = 1'b0;
+    end
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h2);
+    correction_beat0.delete();
+    correction_first.delete();
+    record_corrections = 1'b1;
+    record_scrub_beats = 1'b1;
+    walk_next = 0;
+    number = 0;
+    for (int kind = 0; kind < 4; kind++)
+      for (int delay = 4; delay < 4 + MEET_DELAYS; delay++) begin
+        meet_case(kind, delay, number);
+        number++;
+      end
+    for (int delay = 0; delay <= 40; delay += 10)
+      read_after_scrub(delay);
+    record_corrections = 1'b0;
+    record_scrub_beats = 1'b0;
+
+    // The sweep must bring S's beat 0 to every even offset from -4 to +8
+    // edges of D's that two reads can have, which holds the cycle where both
+    // results land. A scrub read cannot come 2 edges ahead of a demand read
+    // or with it (see Bauska-LLC specification, Final revision).
+    for (int kind = 0; kind < 4; kind++) begin
+      missing = "";
+      for (int offset = -4; offset <= 8; offset += 2)
+        if (offset != -2 && offset != 0 && !meet_offsets[kind][offset + 20])
+          missing = {missing, $sformatf(" %0d", offset)};
+      if (missing != "")
+        fail($sformatf("counters meet, kind %0d: no scrub line at offsets%s from the demand line's beat 0", kind, missing));
+      $display("counters meet, kind %0d: %0d cases, %0d with both results in one cycle", kind, MEET_DELAYS,
+               meet_same_cycle[kind]);
+    end
+    settle_scrubbed("after the counter cases");
+  endtask
+
   // Each scenario runs in its own process. Verilator inlines every task into
   // its caller, and one process holding all of them takes minutes to compile.
   logic test_go;
   logic test_done;
+  logic engine_cases_done;
   logic registers_done;
 
   initial begin
@@ -4484,6 +4874,17 @@ module bauska_tb;
     wait (test_go);
     if (test_name == "scrub_engine") begin
       test_scrub_engine();
+      engine_cases_done = 1'b1;
+    end
+  end
+
+  initial begin
+    engine_cases_done = 1'b0;
+    wait (test_go);
+    if (test_name == "scrub_engine") begin
+      wait (engine_cases_done);
+      test_scrub_workload();
+      test_counters_meet();
       test_done = 1'b1;
     end
   end
@@ -4645,6 +5046,7 @@ module bauska_tb;
     record_scrub_beats = 1'b0;
     scrub_beat0s.delete();
     record_corrections = 1'b0;
+    record_commands = 1'b0;
     retries_required = 0;
     retries_optional = 0;
     requests_taken = 0;
