@@ -793,4 +793,4 @@ The testbench has twelve runs: the ten of the base and two for the scrub engine.
      - the same demand sequence under continuous scrub, one error in every scrubbed line, each isolated READ offered 0 to 89 cycles after a scrub read
      - every isolated pair equal, queued lines on the corrector's schedule, a scrub line at every even offset from -60 to -4 cycles of an isolated line's beat 0, and ``FIGURE scrub_demand_delay_cycles`` printed
 
-Two beat 0 edges are always an even number of edges apart, because reads issue only while ``edram_cmd_phase`` is 1. A scrub line also cannot follow a demand line with errors by more than about L + 4 cycles, because the demand line's correction stops admission and the scrub request waits behind it. The offsets that the scrub run reaches are therefore the even ones from -60 to about +16 (L = 10), without -2 and 0. Two cases of the review are not yet bench runs: the counters meeting in one cycle, and the workload with scrub errors.
+Two beat 0 edges are always an even number of edges apart, because reads issue only while ``edram_cmd_phase`` is 1. A scrub line also cannot follow a demand line with errors by more than about L + 4 cycles, because the demand line's correction stops admission and the scrub request waits behind it. The offsets that the scrub run reaches are therefore the even ones from -60 to about +16 (L = 10), without -2 and 0. The counters meeting in one cycle and the workload with scrub errors are phases of ``+test=scrub_engine +lat=10`` (see Testbench, Final revision runs). The workload with scrub errors fails its rate check, at one line every 2.152 cycles, and is listed as open.
