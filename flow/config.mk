@@ -10,10 +10,16 @@ export WORK_HOME ?= $(PROJECT_HOME)/build/flow
 export NUM_CORES ?= 8
 
 # Sources come from design.json in its order, else the package first and then every rtl/*.sv.
+# The flow variant final reads design-final.json and takes its defines as well.
 DESIGN_JSON := $(PROJECT_HOME)/design.json
+ifneq ($(filter-out base,$(FLOW_VARIANT)),)
+  DESIGN_JSON := $(PROJECT_HOME)/design-$(FLOW_VARIANT).json
+endif
 ifneq ($(wildcard $(DESIGN_JSON)),)
   RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+  RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_JSON))
   export VERILOG_FILES ?= $(addprefix $(PROJECT_HOME)/,$(RTL_FILES))
+  export VERILOG_DEFINES = $(addprefix -D,$(RTL_DEFINES))
 else
   export VERILOG_FILES ?= $(PROJECT_HOME)/rtl/bauska_pkg.sv \
                           $(filter-out %/bauska_pkg.sv,$(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv)))

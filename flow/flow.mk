@@ -3,7 +3,14 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(abspath $(FLOW_DIR)/../build/flow)
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bauska/base
+
+# Revision
+# VARIANT=final builds the final revision from design-final.json, with its defines,
+# in a flow variant of its own. Both revisions share config.mk and every hook, so
+# they get the same outline, pins, macros and grid.
+VARIANT ?= base
+FLOW_DESIGN = $(if $(filter base,$(VARIANT)),design.json,design-$(VARIANT).json)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bauska/$(VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 is left out
 # because it has no scan twin.
@@ -12,6 +19,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(VARIANT) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Stage restarts
@@ -22,11 +30,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # get one common date, newer than any input, so ORFS only builds what is missing.
 FLOW_PROJECT = $(abspath $(FLOW_DIR)/..)
 FLOW_SDC = constraints/bauska.sdc
-FLOW_RTL := $(or $(VERILOG_FILES),$(shell cd $(FLOW_PROJECT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_RTL := $(or $(VERILOG_FILES),$(shell cd $(FLOW_PROJECT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN)))
+FLOW_DEFINES := $(shell cd $(FLOW_PROJECT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(FLOW_DESIGN))
 
-# Every stage also depends on config.mk and the cells left out. The settings of the
-# clock tree and of routing stand in files of their own, so that a change there keeps
-# the placed database.
+# Every stage also depends on config.mk, the cells left out and the revision's
+# defines. The settings of the clock tree and of routing stand in files of their own,
+# so that a change there keeps the placed database.
 synth_inputs = $(FLOW_RTL)
 floorplan_inputs = $(FLOW_SDC) $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
 place_inputs = flow/scan_stitch.tcl
@@ -44,7 +53,7 @@ finish_from = 6_*
 
 # $(call stage,NUMBER,ORFS TARGET)
 define stage
-	@hash=$$(cd $(FLOW_PROJECT) && { echo '$(FLOW_DONT_USE)'; sha256sum flow/config.mk $($(2)_inputs); } | sha256sum | cut -c1-64); \
+	@hash=$$(cd $(FLOW_PROJECT) && { echo '$(FLOW_DONT_USE)'; $(if $(FLOW_DEFINES),echo '$(FLOW_DEFINES)';) sha256sum flow/config.mk $($(2)_inputs); } | sha256sum | cut -c1-64); \
 	stamp=$(FLOW_RESULTS)/$(1)_inputs.sha256; \
 	if [ "$$(cat $$stamp 2>/dev/null)" != "$$hash" ]; then \
 	  [ -f $$stamp ] && echo "inputs of $(2) changed: redo it and every later stage"; \

@@ -1,6 +1,6 @@
 #!/bin/bash
-# make signoff: the base rebuilt from a clean checkout of HEAD to GDS, then the
-# sign-off command and our own checks on it. Usage: full_run.sh [--here]
+# make signoff: both revisions rebuilt from a clean checkout of HEAD to GDS, then the
+# sign-off command and our own checks on each. Usage: full_run.sh [--here]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,7 +24,6 @@ export NUM_CORES=${NUM_CORES:-8}
 mkdir -p build/signoff
 summary=build/signoff/full_run.txt
 : > $summary
-results=build/flow/results/asap7/bauska/base
 
 step() {
   local name=$1
@@ -38,39 +37,74 @@ step() {
   fi
 }
 
-# flow
+# One revision: flow to GDS, ECO, sign-off and our checks. The base runs first, and
+# the final revision only once the base is done, so that one detailed route runs at a
+# time (each takes about 27 GB).
+declare -A stages
+revision() {
+  local variant=$1 design=$2
+  local results=build/flow/results/asap7/bauska/$variant
+  local label="" suffix="" targets="" utilization=""
+  if [ $variant != base ]; then
+    label="$variant: "
+    suffix=_$variant
+    targets=PLACED_TARGET=52000
+    utilization=UTILIZATION_TARGET=52
+  fi
+
+  # flow
+  step "${label}flow to GDS" make final VARIANT=$variant
+  step "${label}ECO on the routed database" make eco VARIANT=$variant
+
+  # Sign-off and our checks read the ECO's results. Where the ECO failed they read the
+  # finished route instead, and the summary says so.
+  local stage=7_eco
+  if [ ! -f $results/7_eco.gds ]; then
+    stage=6_final
+    echo "note: ${label}no ECO results, so sign-off and our checks read $stage" | tee -a $summary
+  fi
+  stages[$variant]=$stage
+
+  # sign-off
+  # The verdict is the command's last line. OPEN (every failure on the pending list)
+  # exits 0, so it is read from the log and not from the exit status.
+  local log=build/signoff/full_run_signoff$suffix.log
+  step "${label}signoff run" bash -c "signoff run signoff/bauska.toml -D variant=$variant -D design=$design -D stage=$stage --out build/signoff/full$suffix > $log 2>&1"
+  tail -1 $log | tee -a $summary
+
+  # own checks
+  # The routed final revision is held to its own utilization and size, 52% and 52,000.
+  if [ $variant = base ]; then
+    step "four-state reset, RTL" make xprop
+  fi
+  step "${label}four-state reset, final netlist" bash tests/xprop/run.sh --netlist $results/$stage.v --out build/xprop/netlist$suffix
+  step "${label}scan shift, every chain of the final database" bash tests/scan/run.sh --odb $results/$stage.odb --out build/scan$suffix
+  local floorplan_log=build/signoff/floorplan_final$suffix.log
+  step "${label}floorplan and scan targets, final database" env PLACED=$results/$stage.odb $utilization bash -c \
+    "openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $floorplan_log | grep -E '^(PASS|FAIL)'; grep -q 'FLOORPLAN CHECK PASS' $floorplan_log"
+  step "${label}routed targets" make targets ROUTED=$results/$stage.odb SPEF=$results/$stage.spef SDC=$results/$stage.sdc $targets
+}
+
 echo "commit $(git rev-parse HEAD), NUM_CORES=$NUM_CORES, started $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $summary
 make flow-clean > /dev/null
-step "flow to GDS" make final
-step "ECO on the routed database" make eco
+revision base design.json
+revision final design-final.json
 
-# Sign-off and our checks read the ECO's results. Where the ECO failed they read the
-# finished route instead, and the summary says so.
-stage=7_eco
-if [ ! -f $results/7_eco.gds ]; then
-  stage=6_final
-  echo "note: no ECO results, so sign-off and our checks read $stage" | tee -a $summary
-fi
-
-# sign-off
-# The verdict is the command's last line. OPEN (every failure on the pending list)
-# exits 0, so it is read from the log and not from the exit status.
-step "signoff run" bash -c "signoff run signoff/bauska.toml -D stage=$stage --out build/signoff/full > build/signoff/full_run_signoff.log 2>&1"
-tail -1 build/signoff/full_run_signoff.log | tee -a $summary
-
-# own checks
-step "four-state reset, RTL" make xprop
-step "four-state reset, final netlist" make xprop-netlist XPROP_NETLIST=$results/$stage.v
-step "scan shift, every chain of the final database" make scan-sim SCAN_ODB=$results/$stage.odb
-step "floorplan and scan targets, final database" env PLACED=$results/$stage.odb bash -c \
-  'openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee build/signoff/floorplan_final.log | grep -E "^(PASS|FAIL)"; grep -q "FLOORPLAN CHECK PASS" build/signoff/floorplan_final.log'
-step "routed targets" make targets ROUTED=$results/$stage.odb SPEF=$results/$stage.spef SDC=$results/$stage.sdc
+# one floorplan
+# Pins, macros and the power grid of the final revision must equal the base's, in the
+# floorplan and in the databases that sign-off read.
+step "same floorplan in both revisions" make identity
+step "same pins, macros and grid in both signed-off databases" make identity \
+  IDENTITY_BASE=build/flow/results/asap7/bauska/base/${stages[base]}.odb \
+  IDENTITY_FINAL=build/flow/results/asap7/bauska/final/${stages[final]}.odb
 
 # each own check must fail on a bad input
+results=build/flow/results/asap7/bauska/base
 step "four-state reset fails on a bad RTL" make xprop-fault
-step "scan shift fails on a cut chain" make scan-sim-fault SCAN_ODB=$results/$stage.odb
+step "scan shift fails on a cut chain" make scan-sim-fault SCAN_ODB=$results/${stages[base]}.odb
 step "routed targets fail on bad databases" make targets-fault
 step "floorplan check fails on bad placed databases" make floorplan-fault
+step "identity check fails on a moved pin" make identity-fault
 
 echo "finished $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $summary
 ! grep -q "^FAIL" $summary

@@ -47,11 +47,13 @@ The tools come with the machine image: the `signoff` command (the project's sign
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants on the RTL, lock, design and bench of the final revision, then the flow through placement with its checks, `signoff run --early` and the floorplan check |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the messages and the pipeline (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into build/flow; a stage is redone when the content of its inputs changes |
-| `make signoff` | a clean checkout of HEAD rebuilt to GDS in build/release, then `signoff run` and our own checks, with their bad-input cases (hours, outside CI) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages of the base revision into build/flow/results/asap7/bauska/base; a stage is redone when the content of its inputs changes |
+| `make final VARIANT=final` (or any stage) | the same stages for the final revision, from design-final.json and its defines, into build/flow/results/asap7/bauska/final |
+| `make identity` | the final revision's floorplan against the base's: pins, macros and the power grid must be the same |
+| `make signoff` | a clean checkout of HEAD with both revisions rebuilt to GDS in build/release, one after the other, then `signoff run` and our own checks on each, the identity check, and the bad-input cases (hours, outside CI) |
 | `make targets` | the routed targets that sign-off does not measure: placed instances, SLVT share, outline, clock insertion |
 | `make xprop`, `make scan-sim` | four-state reset simulation, scan shift through every chain |
-| `make xprop-fault`, `scan-sim-fault`, `targets-fault`, `floorplan-fault` | each own check run on a bad input, which it must fail |
+| `make xprop-fault`, `scan-sim-fault`, `targets-fault`, `floorplan-fault`, `identity-fault` | each own check run on a bad input, which it must fail |
 
 Documents
 ---------
