@@ -63,7 +63,7 @@ define stage
 	$(ORFS) $(2) && echo $$hash > $$stamp
 endef
 
-.PHONY: synth floorplan place cts route final timing place-repair ci-checks flow-clean
+.PHONY: synth floorplan place cts route grt final timing place-repair ci-checks flow-clean
 
 synth:
 	$(call stage,1,synth)
@@ -86,6 +86,11 @@ cts: place
 
 route: cts
 	$(call stage,5,route)
+
+# Global route alone, to judge a change short of the detailed route. It leaves no
+# stamp, so a later make route does the whole stage again.
+grt: cts
+	$(ORFS) grt
 
 final: route
 	$(call stage,6,finish)
