@@ -37,10 +37,10 @@ Size and timing
 
 The final is 14% larger than the base in cells and 13% in area. The outline was
 drawn for 8% more logic, although the specification's Size section already counted
-11.7% more cells in a generic synthesis. At global route it fills 54.6% of the free core, against the
-52% that the outline was drawn for. That is still within the floorplan check's 3
-points, and global routing left no overflow (35.4% of the resources used, M2 the
-fullest at 52.1%).
+11.7% more cells in a generic synthesis. At global route it fills 54.6% of the free
+core, against the 52% that the outline was drawn for. That is still within the
+floorplan check's 3 points, and global routing left no overflow (35.4% of the
+resources used, M2 the fullest at 52.1%).
 
 =====================================  ===================  ===================
                                        base, 3_place        final
@@ -105,8 +105,9 @@ is meant for the bank's read registers. The scrub buffer stays with the line dat
 the middle region. The worst path after placement starts at the step register
 (x 128, y 30), goes west to the result multiplexers beside the engine (x 51 to 58),
 back to the middle (x 100, y 80), west again and north to a flip flop of the scrub
-buffer in bank 1's pin channel (x 65, y 102), about 350 um in all. Both correctors are large clusters with few
-outside connections, and the placer spreads them where the south band has room.
+buffer in bank 1's pin channel (x 65, y 102), about 350 um in all. Both correctors
+are large clusters with few outside connections, and the placer spreads them where
+the south band has room.
 The density map shows no empty middle region. The middle is filled at 50 to 60%
 like the rest of the core, so the kept room is spread over the whole block and is
 not a place.
@@ -114,21 +115,39 @@ not a place.
 .. image:: 2026-12-23-final-place-a_density.png
    :width: 100%
 
-We propose a region for the engine's solver and search (``scrub_engine.corrector.engine``
-and its step register) at the west end of the middle region, x 88 to 128 um and
-y 36 to 73 um. That is east of the west tag group and under the buffer macro, with
-the scrub buffer's cells on its east side and the syndrome source
-(``returns.syndromes``, x 167 to 183, y 5 to 15) below. The engine's 692 um2 would fill
-its 1,480 um2 to 47%. We expect the demand corrector to go back to its corner as in the
-base and leave bank 0's channel. This has not been run. It moves datapath cells out of
-that area (``port.message``, ``writer``), so its slack and the density around it must
-be judged at placement before it goes into the flow.
+We propose a region for the engine's solver and search
+(``scrub_engine.corrector.engine``) at the west end of the middle region, x 88 to
+128 um and y 36 to 73 um. That is east of the west tag group and beside the buffer
+macro, with the scrub buffer's cells and the step register on its east side and the
+syndrome source (``returns.syndromes``, x 167 to 183, y 5 to 15) to the south-east.
+The engine's 692 um2 would fill its 1,480 um2 to 47%. We expected the demand
+corrector to go back to its corner as in the base and leave bank 0's channel.
+
+One trial of this was placed outside the flow, from the same 3_2_place_iop.odb, with
+an inclusive region of x 88 to 128 um and y 20 to 73 um (taller than proposed, 2,120
+um2) holding the 5,204 cells of the solver and search. The engine stayed in it
+(x 92 to 118, y 27 to 66), and its path into the scrub buffer no longer failed. The
+rest of the placement moved, though. The demand corrector went to the south band at
+x 183 to 222 and the correction queue to the west corner, and setup after resizing
+got worse::
+
+    worst setup slack -66.3 ps, total -2153.9 ps, worst hold slack -11.4 ps (ideal clocks)
+     slack ps   ends levels  start family -> end family
+        -66.3     63     17  responses.head[] -> responses.rsp_data[]
+        -65.3     49     17  responses.head[] -> responses.entry_data[]
+        -19.1      8     17  returns.port_data[] -> returns.syndromes.zero_flag[].zero
+
+Detailed placement then failed its region check on 2 cells (DPL-0033). So a region
+for the engine alone is not the fix. The placer decides where both correctors go from
+the whole netlist, and the next trial should fence the demand corrector and the scrub
+engine together. That region must be drawn with the response port's paths in view,
+since they moved first.
 
 Not run
 -------
 
-Detailed routing, extraction, the ECO and every sign-off check on the final. The
-routed utilization and size are therefore estimates from global route. The
-placed-instance count is far above the planned 52,000, as the base's is above
-48,000. The four-state reset check on the final's RTL was not run, because its
-script reads design.json only.
+Detailed routing, extraction, the ECO and every sign-off check on the final, and the
+region trial beyond detailed placement. The routed utilization and size are
+therefore estimates from global route. The placed-instance count is far above the
+planned 52,000, as the base's is above 48,000. The four-state reset check on the
+final's RTL was not run, because its script reads design.json only.
