@@ -98,6 +98,11 @@ step "same pins, macros and grid in both signed-off databases" make identity \
   IDENTITY_BASE=build/flow/results/asap7/bauska/base/${stages[base]}.odb \
   IDENTITY_FINAL=build/flow/results/asap7/bauska/final/${stages[final]}.odb
 
+# hand-off views
+step "hand-off views, base" make views VARIANT=base STAGE=${stages[base]}
+step "hand-off views, final" make views VARIANT=final STAGE=${stages[final]}
+step "same LEF pins in both revisions" make views-pins
+
 # each own check must fail on a bad input
 results=build/flow/results/asap7/bauska/base
 step "four-state reset fails on a bad RTL" make xprop-fault
@@ -105,6 +110,7 @@ step "scan shift fails on a cut chain" make scan-sim-fault SCAN_ODB=$results/${s
 step "routed targets fail on bad databases" make targets-fault
 step "floorplan check fails on bad placed databases" make floorplan-fault
 step "identity check fails on a moved pin" make identity-fault
+step "LEF pin check fails on a moved pin" make views-pins-fault
 
 echo "finished $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $summary
 ! grep -q "^FAIL" $summary
