@@ -362,9 +362,17 @@ Clock tree, power grid and scan
 
 ``clk`` enters at the middle of the north edge. A BUFx24 root buffer stands just under the pin, below the fill and writeback buffer macro, and drives a trunk straight down to a second BUFx24 in the middle of the south band, under the tag macros, where most registers are. The tree is built from that buffer with LVT BUFx12 only, on wire estimated as M5, which is the layer the tree is routed on (19 ohm/um against the platform's default of 51). The port registers are the tree's skew-critical sinks and are held within the port register skew (see Timing budgets) of the mean arrival. Note that there are 1,479 of them and not 1,196, because the request data and address pins each feed two registers (the message and skid registers). ``hclk`` has its own small tree beside the AHB slave.
 
+The tree builder clusters sinks by distance only on nets of several hundred sinks. On the smaller gates it divides the registers by count, up to 15 to a leaf, and places each leaf buffer at a branch point of its own topology, so a leaf can spread over 150 um or stand 45 um away from a tight group of flops. On the tree of run 2026-12-23-grt-c the worst register clock pin saw 101.7 ps at the typical corner with placement parasitics (``corrections.patch_slot``), against the 60 ps that sign-off allows. Before any balancing, every clock net with a register clock pin over 40 ps at the slow corner therefore has its registers cut in halves across the longer side until no part spans more than 30 um (half-perimeter), and each part gets a copy of the leaf buffer at its centre. Buffers and gates on the same net stay where they are, because the tree builder balanced the branch nets above the leaves. When those were cut as well, the registers under ``port.skid_clock`` spread over 81 ps instead of 18 ps.
+
+Both settings come from the placement estimate against a routed tree. In run 2026-12-23-signoff-b the routed typical slew at a register clock pin was 0.68 to 1.22 times its estimate at the slow corner after the tree (415 pins over 30 ps), so 40 ps at the slow corner stays under 49 ps routed, 11 ps inside the limit. On the tree of run 2026-12-23-grt-c every BUFx12 leaf whose registers and driver span at most 30 um reached at most 27.5 ps at the slow corner, and leaves of 40 to 70 um reached 42 to 77 ps, so a part of 30 um stays well under the threshold.
+
 The tree builder balances the clock gates against the ungated registers by its own estimate of each gate's subtree and misses by up to 110 ps. After it, each gate whose registers arrive more than 12 ps from the target (the mean of all ``clk`` registers less 10 ps) is moved to the ungated tree net, within 50 um, whose arrival brings it nearest to the target, and the ungated registers are moved as one group. Synthesis maps every gate to ``ICGx1``, which is resized before the tree to ``ICGx5`` (12 sinks or more) or ``ICGx2``.
 
 The SRAMs' clock pins are taken off the net before the tree, so that the tree builder does not give them a tree of their own, and each gets a BUFx12 beside its pin afterwards. Its source is the ungated tree net that lands it nearest 40 ps ahead of the registers' mean arrival at the slow corner. The fakeram inputs need 50 ps of hold, while their read data is registered beside the macro with time to spare, so an early SRAM clock saves several hold buffers on each input. Hold repair may use the HB delay cells.
+
+The port registers are balanced last, on the final shape of the tree, because every step before moves them. Sign-off holds each register on a port path within 5% of the period (46.9 ps) of the mean arrival of all ``clk`` registers, at every corner, and it counts the first and last flop of each scan chain as well (1,504 registers in all). In run 2026-12-23-signoff-b a port register's offset from the mean moved by -14.5 to +11.6 ps (standard deviation 4.1 ps) from the estimate after the tree to the extracted routed database. The flow therefore aims to hold them within 30 ps at the slow corner, about 15 ps inside the limit. The gates whose registers are mostly port registers move first. Each is hung, straight or through a BUFx12 beside it, on the ungated tree net that brings the middle of its port registers' span nearest to the mean. A port register still more than 30 ps off then moves alone within its own gate's tree, to a leaf whose buffer is within 20 um, or to a BUFx12 of its own on a net whose driver is within 30 um. Leaves that the moved gates and SRAM buffers have slowed are cut once more before this step, so that it sees the final tree.
+
+An input register whose clock arrives after the mean loses hold, because the minimum input delay is 0 and its path from the pin is short. For example, ``req_data[182]`` into ``port.message_high[182]`` missed hold by 3.1 ps at the fast corner in run 2026-12-23-signoff-b, and on the tree of run 2026-12-23-grt-c its bank (``port.message_high``) arrived 8 to 27 ps after the mean at the slow corner. Balanced, the bank arrives 6 to 25 ps before the mean, and the path keeps 35 ps of hold slack at the fast corner after the tree, against 19 ps before.
 
 We hold the mean arrival at the ``clk`` port registers to 400 ps at the slow corner. The chip balances its four slices to that figure, and the 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry. ``make targets`` measures it on the routed database with its extracted parasitics.
 

@@ -18,14 +18,14 @@ proc driver_of {net} {
 }
 
 proc ungated {net} {
-  while {[$net getName] ne $::clock_tree_net} {
+  while {$net ne "NULL" && [$net getName] ne $::clock_tree_net} {
     set driver [driver_of $net]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
   }
-  return 1
+  return [expr {$net ne "NULL"}]
 }
 
 proc clock_taps {} {
@@ -47,6 +47,180 @@ proc clock_taps {} {
   }
   return $taps
 }
+
+# leaf slew
+# The tree builder clusters sinks by distance only on nets of several hundred sinks.
+# Below that it splits a gate's registers by count, 15 to a leaf, and places the leaf
+# buffer at a branch point of its own topology. On small gates a leaf then spread over
+# up to 150 um, or sat 45 um away from a tight group of flops, and its far pins saw
+# 100 ps at the typical corner. Each clock net with a register clock pin over 40 ps
+# at the slow corner has its registers cut in halves across the longer side until no
+# part spans more than 30 um, and each part gets a copy of the driver at its centre.
+# A part that is already that compact and still slow is halved again. Other loads
+# stay on the driver where it is, because the tree builder balanced the branch nets
+# above the leaves, and moving their buffers shifted whole subtrees by up to 70 ps.
+set units [$::block getDbUnitsPerMicron]
+set ::split_count 0
+
+proc center_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [location [[$iterm getInst] getBBox]] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+proc place_at {inst point} {
+  set master [$inst getMaster]
+  lassign $point x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc slowest_load {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc halves_of {iterms} {
+  set xs [lmap iterm $iterms { lindex [location [[$iterm getInst] getBBox]] 0 }]
+  set ys [lmap iterm $iterms { lindex [location [[$iterm getInst] getBBox]] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set order [lsort -integer -indices [expr {$width >= $height ? $xs : $ys}]]
+  set half [expr {[llength $iterms] / 2}]
+  set near [lmap index [lrange $order 0 $half-1] { lindex $iterms $index }]
+  set far [lmap index [lrange $order $half end] { lindex $iterms $index }]
+  return [list [expr {$width + $height}] $near $far]
+}
+
+proc parts_of {iterms span} {
+  if {[llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  lassign [halves_of $iterms] extent near far
+  if {$extent <= $span} {
+    return [list $iterms]
+  }
+  return [concat [parts_of $near $span] [parts_of $far $span]]
+}
+
+proc split_slow_nets {limit span} {
+  set split 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in {clk_trunk clk_tree}} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [[$driver findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set others {}
+    foreach iterm [load_pins $net] {
+      if {[is_register_clock $iterm]} {
+        lappend registers $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {![llength $registers]} {
+      continue
+    }
+    set worst [slowest_load $registers]
+    if {$worst <= $limit} {
+      continue
+    }
+
+    # A compact group near its driver is halved. One whose driver stands off gets a
+    # driver at its centre.
+    lassign [location [$driver getBBox]] driver_x driver_y
+    set parts [parts_of $registers $span]
+    if {[llength $parts] == 1 && [llength $registers] >= 2} {
+      lassign [center_of $registers] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $span / 2} {
+        set parts [lrange [halves_of $registers] 1 2]
+      }
+    }
+
+    set kept ""
+    if {![llength $others]} {
+      set index 0
+      foreach part $parts {
+        lassign [center_of $part] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$kept eq "" || $distance < $kept_distance} {
+          set kept $index
+          set kept_distance $distance
+        }
+        incr index
+      }
+    }
+    set source [[$driver findITerm A] getNet]
+    set index 0
+    foreach part $parts {
+      if {$index eq $kept} {
+        place_at $driver [center_of $part]
+      } else {
+        set copy [odb::dbInst_create $::block [$driver getMaster] clkbuf_split_$::split_count]
+        set copy_net [odb::dbNet_create $::block clknet_split_$::split_count]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $source
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $part {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        place_at $copy [center_of $part]
+        incr ::split_count
+      }
+      incr index
+    }
+    puts [format "clock_repair: %s (%d registers, %d other loads, %.1f ps) in %d parts" \
+      [$net getName] [llength $registers] [llength $others] $worst [llength $parts]]
+    incr split
+  }
+  estimate_parasitics -placement
+  return $split
+}
+
+proc repair_leaf_slew {} {
+  foreach pass {1 2 3 4} {
+    set split [split_slow_nets 40.0 [expr {30 * $::units_per_micron}]]
+    puts "clock_repair: slew pass $pass split $split nets"
+    if {!$split} {
+      break
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set ::units_per_micron $units
+repair_leaf_slew
 
 # clock gate balancing
 # The tree builder balances each gate by its own estimate of the tree below it, and
@@ -90,6 +264,26 @@ proc gate_groups {} {
     }
   }
   return $groups
+}
+
+# tree buffers left without a load
+proc remove_idle_buffers {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$::block getInsts] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [$output getNet]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && [$net getSigType] eq "CLOCK"} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
 }
 
 set register_mean [mean_clock_arrival clk slow]
@@ -136,23 +330,7 @@ foreach pass {1 2} {
     puts [format "clock_repair: pass %d, %s (%d registers at %.1f ps) to %s" $pass $gate_name [llength $times] $mean [$best getName]]
   }
 
-  # tree buffers left without a load
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$::block getInsts] {
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set net [$output getNet]
-      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && [$net getSigType] eq "CLOCK"} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-      }
-    }
-  }
+  remove_idle_buffers
   estimate_parasitics -placement
   puts "clock_repair: pass $pass moved $moved gates against a target of [format %.1f $gate_target] ps"
 }
@@ -218,6 +396,242 @@ foreach entry $::ram_clock_pins {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# leaf slew after the moves
+# Moved gates and SRAM buffers load the tap nets, and a leaf among them can be slow again.
+repair_leaf_slew
+
+# port registers
+# Sign-off holds every register on a port path within 5% of the period (46.9 ps) of
+# the mean arrival, at every corner. In run 2026-12-23-signoff-b a port register's
+# offset from the mean moved by -14.5 to +11.6 ps from this estimate to the extracted
+# routed database, so here they are held within 30 ps at the slow corner. The gates that clock mostly
+# port registers come first. Each is hung, straight or through a BUFx12 of its own
+# beside it, on the ungated tap that brings the middle of its port registers' span
+# nearest to the mean. Port registers on other gates, and the ones still outside 30 ps,
+# then move one by one within their own gate's tree: to a leaf whose buffer is within
+# 20 um, or to a BUFx12 of their own on a net whose driver is within 30 um.
+proc port_registers {} {
+  set inputs {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input" && ![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend inputs $port
+    }
+  }
+  set found {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -from $inputs] {
+    if {![$end is_path_delay] && [$end is_check]} {
+      dict set found [get_full_name [[$end target_clk_path] pin]] 1
+    }
+  }
+  set outputs {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -to [all_outputs]] {
+    if {[$end is_output_delay]} {
+      lappend outputs [$end pin]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    dict set found [get_full_name $pin] 1
+  }
+  return $found
+}
+
+# {register offset} at the slow corner for every clk port register, and the mean
+proc port_offsets {ports} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set offsets {}
+  dict for {pin corners} $pins {
+    if {[dict exists $ports [get_full_name $pin]]} {
+      lappend offsets [list [sta::sta_to_db_inst [$pin instance]] [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]]
+    }
+  }
+  return [list $mean $offsets]
+}
+
+proc hang {pin net buffered index} {
+  $pin disconnect
+  if {!$buffered} {
+    $pin connect $net
+    return
+  }
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_port_$index]
+  set buffer_net [odb::dbNet_create $::block clknet_port_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  place_at $buffer [location [[$pin getInst] getBBox]]
+}
+
+set ports [port_registers]
+set port_buffers 0
+
+# gates of port registers
+foreach pass {1 2} {
+  lassign [port_offsets $ports] mean offsets
+  set groups {}
+  set counts {}
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {pin corners} $pins {
+    set gate [gate_of [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]]
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+      dict incr counts [$gate getName]
+    }
+  }
+  foreach entry $offsets {
+    lassign $entry register offset
+    set gate [gate_of [[$register findITerm CLK] getNet]]
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+      dict lappend groups [$gate getName] $offset
+    }
+  }
+  set taps [clock_taps]
+  set added {}
+  dict for {gate_name times} $groups {
+    if {[llength $times] < 8 || 2 * [llength $times] < [dict get $counts $gate_name]} {
+      continue
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    if {abs($middle) <= 5.0} {
+      continue
+    }
+    set gate [$::block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    set current [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+    set wanted [expr {$current - $middle}]
+    lassign [location [$gate getBBox]] gate_x gate_y
+    set best ""
+    set best_error [expr {abs($middle) - 4.0}]
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units)}]
+      if {$distance > 50.0 || [dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 3} {
+        continue
+      }
+      foreach buffered {0 1} {
+        set error [expr {abs($arrival + 0.5 * $distance + ($buffered ? 25.0 : 0.0) - $wanted)}]
+        if {$error < $best_error} {
+          set best [list $net $buffered]
+          set best_error $error
+        }
+      }
+    }
+    if {$best eq "" || $best eq [list [$clock_pin getNet] 0]} {
+      continue
+    }
+    lassign $best net buffered
+    hang $clock_pin $net $buffered $port_buffers
+    incr port_buffers $buffered
+    dict incr added [$net getName]
+    puts [format "clock_repair: port pass %d, %s (%d port registers, %+.1f to %+.1f ps) to %s%s, %.1f ps expected off" $pass $gate_name \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [$net getName] [expr {$buffered ? " through a buffer" : ""}] $best_error]
+  }
+  remove_idle_buffers
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# single port registers
+proc gate_nets {gate} {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return [clock_taps]
+  }
+  set nets {}
+  set waiting [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $waiting]} {
+    set net [lindex $waiting end]
+    set waiting [lrange $waiting 0 end-1]
+    if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} {
+      continue
+    }
+    set pin [expr {$driver eq $gate ? "GCLK" : "Y"}]
+    set arrival [get_property [get_pins [$driver getName]/$pin] arrival_max_rise]
+    lappend nets [list $net $arrival {*}[location [$driver getBBox]]]
+    foreach iterm [load_pins $net] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend waiting [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+foreach pass {1 2} {
+  lassign [port_offsets $ports] mean offsets
+  lassign [::clock_arrival::measure clk] name pins means
+  set leaf_times {}
+  dict for {pin corners} $pins {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    dict lappend leaf_times [$net getName] [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+  }
+  set moved 0
+  set added {}
+  foreach entry [lsort -real -decreasing -index 1 [lmap entry $offsets { list [lindex $entry 0] [expr {abs([lindex $entry 1])}] [lindex $entry 1] }]] {
+    lassign $entry register size offset
+    if {$size <= 30.0} {
+      break
+    }
+    set clock_pin [$register findITerm CLK]
+    set gate [gate_of [$clock_pin getNet]]
+    if {$gate eq ""} {
+      continue
+    }
+    lassign [location [$register getBBox]] register_x register_y
+    set best ""
+    set best_error [expr {$size - 6.0}]
+    foreach candidate [gate_nets $gate] {
+      lassign $candidate net arrival x y
+      if {$net eq [$clock_pin getNet]} {
+        continue
+      }
+      set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / double($units)}]
+      set name [$net getName]
+      if {$distance <= 20.0 && [dict exists $leaf_times $name] && [llength [dict get $leaf_times $name]] < 20} {
+        set times [dict get $leaf_times $name]
+        set error [expr {abs([tcl::mathop::+ {*}$times] / [llength $times])}]
+        if {$error < $best_error} {
+          set best [list $net 0]
+          set best_error $error
+        }
+      }
+      set taken [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+      if {$distance <= 30.0 && $taken < 4} {
+        set error [expr {abs($arrival + 25.0 + 0.5 * $distance - $mean)}]
+        if {$error < $best_error} {
+          set best [list $net 1]
+          set best_error $error
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock_repair: %s (%+.1f ps) kept" [$register getName] $offset]
+      continue
+    }
+    lassign $best net buffered
+    hang $clock_pin $net $buffered $port_buffers
+    incr port_buffers $buffered
+    dict incr added [$net getName]
+    incr moved
+    puts [format "clock_repair: %s (%+.1f ps) to %s%s, %.1f ps expected off" [$register getName] $offset [$net getName] \
+      [expr {$buffered ? " through a buffer" : ""}] $best_error]
+  }
+  remove_idle_buffers
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock_repair: port pass $pass moved $moved registers"
+}
+
+lassign [port_offsets $ports] mean offsets
+set sizes [lmap entry $offsets { expr {abs([lindex $entry 1])} }]
+puts [format "clock_repair: %d port registers, mean %.1f ps, worst %.1f ps from it, %d port buffers" \
+  [llength $offsets] $mean [tcl::mathfunc::max {*}$sizes] $port_buffers]
+set slews [lmap pin [all_registers -clock_pins] { get_property $pin slew_max }]
+puts [format "clock_repair: worst register clock pin slew %.1f ps" [tcl::mathfunc::max {*}$slews]]
 
 # constraints on the built tree
 # Port delays count from the registers' mean clock arrival, which exists only now.
