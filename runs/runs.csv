@@ -9,3 +9,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-23-signoff-b,2026-12-23,7fe4c3a,6_final,-59.3,-2023,-6.0,0,0,10004,68604,46.6,make signoff from a clean checkout; detailed route converged to 0 violations in 9 passes (105 min); figures from signoff run (setup SS func; TNS as sum of misses; hold FF); drc 0 in 81 of 403 windows; LVS clean; SIGNOFF FAIL only on stale pending rows and the record; open: slack clocks electrical ir
 2026-12-23-grt-c,2026-12-23,01c7a9f,5_1_grt,0.03,0,10.0,0,,10574,69748,48.6,closure changes in the working folder on 8 threads; WNS TNS hold from the flow after global-route repair (flow mode); 2255 hold buffers against 5076 in signoff-b; not routed or signed off
 2026-12-23-final-place-a,2026-12-23,3f8ab9f,5_1_grt,0.08,0,9.8,0,,11879,79372,54.6,final revision (VARIANT=final) in the working folder on 3 threads; WNS TNS hold from the flow after global-route repair (flow mode); at 3_place -39.2 ps and -3904 ps (scrub engine step to scrub buffer) with 74337 cells and 51.4%; 23 slew misses to 336.9 ps on one net; floorplan identical to the base; not routed or signed off
+2026-12-23-cts-d,2026-12-23,e516e00,5_1_grt,,,7.7,0,,,,,clock hook: leaf split by distance then port register balancing last; placement of grt-c; clock pin slew 32.9 ps at TT and port skew +33.3 ps at SS at the tree (44.6 ps and +36.3 ps at global route); hold WNS from the tree stage; not detail-routed
