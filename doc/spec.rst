@@ -376,7 +376,7 @@ An input register whose clock arrives after the mean loses hold, because the min
 
 We hold the mean arrival at the ``clk`` port registers to 400 ps at the slow corner. The chip balances its four slices to that figure, and the 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry. ``make targets`` measures it on the routed database with its extracted parasitics.
 
-The figures of the tree after these steps are kept in runs/ (2026-12-22-cts-a). At placement parasitics the ``clk`` registers arrived between 392 and 483 ps at the slow corner (mean 431 ps, standard deviation 13 ps), and the SRAMs between 386 and 442 ps.
+The figures of the tree after these steps are kept in runs/ (2026-12-23-cts-d). At placement parasitics the worst register clock pin sees 32.9 ps at the typical corner, the port registers stay within +33.3 ps of the mean at the slow corner, and the mean arrival is 420.1 ps there. That is 20 ps over our own 400 ps, and the routed figure of ``make targets`` decides it.
 
 Signals use M1 to M7. The grid is the cell rails on M1 and M2 and a mesh of M9 (vertical) and M8 (horizontal) straps, with no straps on M3 to M7 so that the routing layers stay whole. The M9 straps are 0.8 um wide with a VDD and a VSS strap in every 5.4 um, and they are the block's supply pins along their whole length. Via stacks join them to the rails and to the macros' M4 supply bars. The static IR drop is held to 2.5% of the supply on each rail (17.5 mV at 0.70 V). The block is flat, so the whole 2.5% belongs to its one level, from the M9 straps down to the rails. Sign-off adds 1.0 mW for each 256x128 macro and 0.5 mW for each other macro to the macro's own Liberty power at the workload, and in run 2026-12-23-signoff-b that came to 3.5 mW for each small macro and 4.0 mW for each tag macro (42.6 mW of the 59.5 mW in all).
 
