@@ -330,7 +330,7 @@ Macros
 
 The tag macros are 84 um tall, which leaves at most about 23 um below them. That band cannot also hold the codec trees, so the tags stand along the north edge in two groups, banks 0 and 1 at the west and banks 2 and 3 with the PLRU macro at the east. The fakerams have their pins on the west edge in R0. In each bank the ways 4 to 7 macro is placed to the west in MY and the ways 0 to 3 macro to the east in R0, so their pins face each other across one channel, which holds the bank's read registers and SEC-DED logic. The two groups take 142 um of macro width and about 40 um of pin channels, so the region between them is about 85 um wide.
 
-That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine goes next to the corrector, and that room is kept from the first floorplan. Its solver and 16-position search alone measure about 4,200 cells (see Codec size), and the one-line scrub buffer adds its flops.
+That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine goes next to the corrector, and that room is kept from the first floorplan. The placer does not follow this plan on its own. In every placement so far it put the demand corrector in the south-west corner, and in the final revision the scrub engine's search takes that corner and pushes the corrector north into bank 0's pin channel, while the scrub buffer sits with the line data in the middle (run 2026-12-23-final-place-a). One trial outside the flow fenced the engine into x 88 to 128 um, y 20 to 73 um. The engine stayed there and its paths met timing, but the response port's paths fell to -66.3 ps, so no fence is in the flow yet. The next trial fences both correctors together. Its solver and 16-position search alone measure about 4,200 cells (see Codec size), and the one-line scrub buffer adds its flops.
 
 Pins
 ~~~~
