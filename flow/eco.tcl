@@ -95,8 +95,46 @@ foreach inst [$block getInsts] {
 # Nets that kept their wire are read as routed, so the first three passes route only
 # the others. Those passes still visit every tile of the die, and each costs about
 # as much memory as a pass of the full route.
-detailed_route -output_drc $reports/7_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router can stop with DRT-1231 on a pin that a kept wire leaves without an
+# access point (scheduler.return_head[0] SE in run 2026-12-23-signoff-c, in its third
+# pass). The wires of every net on that pin's cell are then destroyed as well and the
+# route runs again, at most three times. The global route of the first attempt still
+# holds guides for every net, and nothing is written to the database until a route ends.
+proc destroy_cell_wires {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set attempt 1
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/7_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt == 3 || ![llength $pins]} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  foreach {line pin} $pins {
+    set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name for pin $pin"
+    }
+    puts "eco: attempt $attempt stopped on $pin, so the wires on [$inst getName] are routed again"
+    destroy_cell_wires $inst
+  }
+  incr attempt
+}
 
 # fill in
 filler_placement $::env(FILL_CELLS)
