@@ -144,7 +144,7 @@ The plan of the final revision's scrub engine was worked through in the same way
      - A scrub line held its read slot through the whole correction, since a scrub slot was freed only when the line was clean or its rewrite done. At L = 10 the full rate needs all 8 read slots, an errored scrub line holds one about 50 cycles longer, and 7 slots give one line every 2.29 cycles, so READs queue, ``req_ready`` falls and an errored demand READ reaches its corrector late. Freeing the slot at capture alone is worse: a WRITE X during the correction then marks nothing and the stale rewrite overwrites it.
      - medium
      - The slot is freed once the scrub buffer has both beats. The scrub buffer keeps the line index and a superseded mark, and every write index is compared with them as with a slot, from the scrub read's issue on.
-     - ``+test=scrub_engine +lat=10`` (rewrite dropped after a newer write, with WRITEs during the correction after the slot is free, and the workload with scrub errors at L = 10). No array cycle of the workload is idle away from a scrub read or a rewrite, so no read slot is held through a correction. The array still takes one line every 2.152 cycles against 2, because each errored scrub line leaves three array cycles idle, one after its read and two after its rewrite, and that check fails the run (open).
+     - ``+test=scrub_engine +lat=10`` (rewrite dropped after a newer write, with WRITEs during the correction after the slot is free, and the workload with scrub errors at L = 10). No array cycle of the workload is idle away from a scrub read or a rewrite, so no read slot is held through a correction. An engine rewrite held admission for three lookup slots and now holds one, so no array cycle is idle after a rewrite. The array still takes one line every 2.048 cycles against 2, because the lookup slot after each scrub admission has no READ (Bauska-LLC specification, Testbench, Final revision runs), and that check fails the run (open).
    * - FR-4
      - Two correctors fed counters that take one event a cycle. Demand line D has three errors in one 16-position block (2 extra cycles) and scrub line S one error 2 cycles later, so both results land in one cycle: CORRECTED_LINES rose by 1 instead of 2 and CORRECTED_BITS by 3 or 1 instead of 4, and with two uncorrectable lines LAST_UNCORRECTABLE was undefined. A READ X in the 60 cycles after an errored scrub read of X was also counted, while the plan said each line is counted once.
      - medium

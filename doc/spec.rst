@@ -605,6 +605,8 @@ Eight changes to the response port followed the freeze. None changes a port's ti
 
 The last four changes add 666 flops to the response port (yosys on the response port alone: 2,293 to 2,959) and about 4,900 generic cells (10,898 to 15,843), most of them the compares of the head's and the following entry's lines with the set-aside slots, which now take in the writeback slots and their kept tags. Their timing is as follows. The compares end in the head's registered state, as before, and start from the head register, the register of the entry behind it and the slot flags, so the path that missed setup by 24.4 ps before the register of the entry behind was added still starts from flops. It gains the 8-way multiplexer of a WB's victim line and one level of OR, since 24 compares are ORed where there were 8. The choice of the cycle's action gains one AND-OR term (the set-aside of a clean or held line), all of whose inputs are flops. The header of a set-aside entry is taken from 16 slots instead of 8, one more multiplexer level, but it now goes only to the insert schedule registers and no longer through the header of the head, so the path from the head register to the ``rsp_*`` registers loses one level, and the ``rsp_data`` multiplexer is unchanged.
 
+The final revision changed once after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike.
+
 Over the ten base runs the worst clean line now leaves 30 cycles after its beat 0 (``+test=backpressure``), against 98 before, and the workload run's worst is 4 cycles, against 17. Two cases remain over the bound. A backlog that ``rsp_ready`` low leaves in the buffer drains only in the pauses of the returns, because the macro's one port takes the landing beats first, so a clean line far behind it in the queue waits with idle edges in its window (up to 30 cycles). In a stream of READ misses with dirty victims and hits that owes more beats than the channel carries, each set-aside that follows a one-beat response leaves one channel edge idle, so a clean line meets a few idle edges among older beats (up to 19 cycles in ``+test=fullrate``).
 
 Testbench
@@ -680,6 +682,8 @@ The bench takes the result edges from the schedule in Final revision and Correct
 
 Scrub reads and rewrites take array cycles that demand reads would otherwise use, so the workload with scrub errors is judged on the commands of the array, not on the RDATA of the stream. A read slot held through a correction (FR-3 in Bauska-LLC design review) leaves array cycles idle between demand reads, which the check on idle cycles catches.
 
+The run leaves one array cycle idle after each scrub read (1,536 demand reads, 39 scrub reads and 39 rewrites in 3,306 cycles, one line every 2.048 cycles). The scrub request holds ``req_ready`` low until ``scrub_busy`` is registered, one cycle after its admission, and ``req_ready`` for the next lookup slot is computed in the admission cycle itself, so that slot has no READ. This is the rule of Admission and req_ready, and the counters case above relies on it, since a demand read then never follows a scrub read by 2 edges. Reopening ``req_ready`` in the admission cycle removes the idle cycle only if the engine-path slot is also given up one edge after its beat 0 reaches the last stage, as a clean line that goes straight out gives up its own. Otherwise the read slot runs short at L = 10. It also brings the demand read to 2 edges after the scrub read, so the counters case no longer reaches the offset of -4 with its delays of 4 to 17 cycles. The rate check therefore fails and is listed as open.
+
 Surviving mutants
 -----------------
 
@@ -719,7 +723,7 @@ The enable is sampled when a scrub read is issued, and the line finishes on the 
 
 The scrub buffer keeps the line index of its read and a superseded mark. Every write command (WRITE, FILL or rewrite) issued after the scrub read is compared with that index one cycle after it issues, as for a slot, and sets the mark on a match. The compare starts at the scrub read's issue, so a write before the capture counts as well, and it goes on after the slot has been given up.
 
-The scrub engine's result is valid 45 cycles after the capture (10 + ceil(553/16) plus the extra-root cycles, see Correction). Its positions are then flipped in the buffer over four cycles, one a cycle through one decoder. A line with corrected bits that is not superseded then asks for the line register, which has the scrub buffer as a second load source. That load takes no cycle of the buffer macro, so the buffer port table keeps its users. A rewrite from a slot goes first when both wait. The line is encoded and issued through the scheduler's rewrite path like any corrected rewrite, and it is dropped if the mark is set by the time it would issue. Line error injection applies to it as to any line written. An uncorrectable or superseded scrub line frees the buffer without a rewrite. Every write command is issued from the line register, which the scrub rewrite holds from its load until it issues, so the mark is always set before the rewrite takes the line register. The check at the issue therefore never drops an engine-path rewrite in the present design and only guards against a change to that rule. The scrub engine model (see Protocol models) checks this path with a WRITE, a FILL and a slot rewrite to the same line.
+The scrub engine's result is valid 45 cycles after the capture (10 + ceil(553/16) plus the extra-root cycles, see Correction). Its positions are then flipped in the buffer over four cycles, one a cycle through one decoder. A line with corrected bits that is not superseded then asks for the line register, which has the scrub buffer as a second load source. That load takes no cycle of the buffer macro, so the buffer port table keeps its users. A rewrite from a slot goes first when both wait. The line is encoded and issued through the scheduler's rewrite path like any corrected rewrite, and it is dropped if the mark is set by the time it would issue. Once it is encoded, it holds admission and ``req_ready`` for one lookup cycle only. That lookup slot reaches the scheduler without a decided command, so the rewrite issues in it, and the lookup slot between them is used as usual. If a queued command takes the empty slot instead, the next lookup slot is held again. A rewrite from a slot still holds admission until it has issued, as in the base. Line error injection applies to it as to any line written. An uncorrectable or superseded scrub line frees the buffer without a rewrite. Every write command is issued from the line register, which the scrub rewrite holds from its load until it issues, so the mark is always set before the rewrite takes the line register. The check at the issue therefore never drops an engine-path rewrite in the present design and only guards against a change to that rule. The scrub engine model (see Protocol models) checks this path with a WRITE, a FILL and a slot rewrite to the same line.
 
 Only one scrub request is in flight at a time, and on the engine path it stays in flight until the scrub buffer is free. The walker learns the outcome when the engine result is taken, and the weak-line table is updated then, but the next scrub request is admitted only after the rewrite has issued or been dropped. The scrub buffer is therefore never busy when a scrub line arrives, and no scrub line is dropped or read again. A scrub request waiting for the buffer is not eligible for admission, so it does not hold ``req_ready`` low. The walk index, the slot count and the revisit of the weak-line table behave as in the base.
 
@@ -793,4 +797,4 @@ The testbench has twelve runs: the ten of the base and two for the scrub engine.
      - the same demand sequence under continuous scrub, one error in every scrubbed line, each isolated READ offered 0 to 89 cycles after a scrub read
      - every isolated pair equal, queued lines on the corrector's schedule, a scrub line at every even offset from -60 to -4 cycles of an isolated line's beat 0, and ``FIGURE scrub_demand_delay_cycles`` printed
 
-Two beat 0 edges are always an even number of edges apart, because reads issue only while ``edram_cmd_phase`` is 1. A scrub line also cannot follow a demand line with errors by more than about L + 4 cycles, because the demand line's correction stops admission and the scrub request waits behind it. The offsets that the scrub run reaches are therefore the even ones from -60 to about +16 (L = 10), without -2 and 0. The counters meeting in one cycle and the workload with scrub errors are phases of ``+test=scrub_engine +lat=10`` (see Testbench, Final revision runs). The workload with scrub errors fails its rate check, at one line every 2.152 cycles, and is listed as open.
+Two beat 0 edges are always an even number of edges apart, because reads issue only while ``edram_cmd_phase`` is 1. A scrub line also cannot follow a demand line with errors by more than about L + 4 cycles, because the demand line's correction stops admission and the scrub request waits behind it. The offsets that the scrub run reaches are therefore the even ones from -60 to about +16 (L = 10), without -2 and 0. The counters meeting in one cycle and the workload with scrub errors are phases of ``+test=scrub_engine +lat=10`` (see Testbench, Final revision runs). The workload with scrub errors fails its rate check, at one line every 2.048 cycles, and is listed as open (see Testbench, Final revision runs).

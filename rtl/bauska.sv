@@ -351,6 +351,7 @@ module bauska
   logic              demand_corrected_line;
   logic [2:0]        demand_corrected_bits;
   logic              demand_uncorrectable_line;
+  logic              rewrite_waiting;
 
   // Admission: one message a lookup cycle. A message already taken from the
   // ring goes first, then a replay, then scrub, and req_ready stays low while
@@ -377,7 +378,7 @@ module bauska
   // delaying the commands of the READs behind. One queued command that will
   // go out in an empty slot just before does not hold admission.
   assign queue_hold = backlog_deep || (backlog && slot_used);
-  assign lookup_open = init_done && array_phase && !queue_hold && !slot_kept && !rewrite_ready && !correction_busy;
+  assign lookup_open = init_done && array_phase && !queue_hold && !slot_kept && !rewrite_waiting && !correction_busy;
   assign replay_eligible = replay_valid && (!replay_write || (replay_loaded && read_free_two)) && response_room;
   assign scrub_eligible = scrub_valid && !scrub_busy && !scrub_hold;
   assign port_eligible = message_valid && response_room && ((message_opcode == KIND_READ) || (port_line_free && read_free_two));
@@ -434,7 +435,7 @@ module bauska
     .reset          (reset),
     .reset_request  (reset_request),
     .scan_en        (scan_en),
-    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_ready && !replay_valid && !scrub_eligible),
+    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && !scrub_eligible),
     .req_valid      (req_valid),
     .req_opcode     (req_opcode),
     .req_id         (req_id),
@@ -1011,6 +1012,26 @@ module bauska
     assign count_corrected_bits = demand_taken ? demand_corrected_bits : engine_corrected_bits;
     assign count_uncorrectable_line = demand_uncorrectable_line || engine_uncorrectable_line;
     assign uncorrectable_index = demand_uncorrectable_line ? slot_index[result_slot] : engine_index;
+
+    // An engine rewrite holds admission and req_ready for one lookup slot
+    // only. That slot reaches the scheduler empty, so the rewrite issues
+    // there. If a queued command takes it instead, the next lookup slot is
+    // held again.
+    logic rewrite_slot_kept;
+    logic rewrite_issued;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        rewrite_slot_kept <= 1'b0;
+        rewrite_issued <= 1'b0;
+      end else begin
+        rewrite_issued <= rewrite_issue;
+        if (array_phase)
+          rewrite_slot_kept <= rewrite_owned && rewrite_waiting;
+      end
+    end
+
+    assign rewrite_waiting = rewrite_ready && !(rewrite_owned && (rewrite_slot_kept || rewrite_issued));
   end else begin : base_connections
     assign scrub_hold = 1'b0;
     assign engine_line_copy = '0;
@@ -1033,6 +1054,7 @@ module bauska
     assign count_corrected_bits = demand_corrected_bits;
     assign count_uncorrectable_line = demand_uncorrectable_line;
     assign uncorrectable_index = slot_index[result_slot];
+    assign rewrite_waiting = rewrite_ready;
   end
 
 endmodule
