@@ -92,6 +92,9 @@ proc clock_order {insts} {
   return $order
 }
 
+# The flow buffers its ports before the chains exist, so each scan input gets its
+# own buffer at the pin here (run 2026-12-23-signoff-c had three scan inputs wired
+# straight to a flop).
 proc port_net {name} {
   global block
   set bterm [$block findBTerm $name]
@@ -100,7 +103,18 @@ proc port_net {name} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
-  return $net
+  set stem [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${stem}_buffer"]
+  set chain_net [odb::dbNet_create $block "${stem}_chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $chain_net
 }
 
 proc output_net {inst} {

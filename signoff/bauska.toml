@@ -100,6 +100,11 @@ names = ["edram_rd_data[256]", "edram_rd_data[268]", "edram_rd_data[279]"]
 reason = "spare eDRAM columns, written as zero and not decoded"
 
 [[allow]]
+what = "constant_output"
+names = ["edram_wr_data[256]", "edram_wr_data[268]", "edram_wr_data[279]"]
+reason = "the same spare eDRAM columns, spare in both beats, written as zero; line error injection covers codeword positions 0 to 552 only, so nothing drives them"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[31]"]
 reason = "the slave tells only active (NONSEQ, SEQ) from idle transfers, and no register has a bit 31"
