@@ -10,3 +10,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-23-grt-c,2026-12-23,01c7a9f,5_1_grt,0.03,0,10.0,0,,10574,69748,48.6,closure changes in the working folder on 8 threads; WNS TNS hold from the flow after global-route repair (flow mode); 2255 hold buffers against 5076 in signoff-b; not routed or signed off
 2026-12-23-final-place-a,2026-12-23,3f8ab9f,5_1_grt,0.08,0,9.8,0,,11879,79372,54.6,final revision (VARIANT=final) in the working folder on 3 threads; WNS TNS hold from the flow after global-route repair (flow mode); at 3_place -39.2 ps and -3904 ps (scrub engine step to scrub buffer) with 74337 cells and 51.4%; 23 slew misses to 336.9 ps on one net; floorplan identical to the base; not routed or signed off
 2026-12-23-cts-d,2026-12-23,e516e00,5_1_grt,,,7.7,0,,,,,clock hook: leaf split by distance then port register balancing last; placement of grt-c; clock pin slew 32.9 ps at TT and port skew +33.3 ps at SS at the tree (44.6 ps and +36.3 ps at global route); hold WNS from the tree stage; not detail-routed
+2026-12-23-signoff-c,2026-12-23,6f5bc0b,6_final,-44.4,-695,-2.7,0,0,10399,69697,48.4,make signoff from a clean checkout on 8 threads; detailed route 8 passes (134 min, 29.4 GB) to 0 violations; ECO stage stopped on DRT-1231 so sign-off read 6_final; IR 1.51%/1.11% pass; clock pin slew 133.4 ps and port skew 69.7 ps; SIGNOFF FAIL (structure, ir pending row, record)
+2026-12-23-grt-e,2026-12-23,0d1fddb,5_1_grt,-3.5,-17.4,8.0,0,,11517,76380,52.9,response queue set-aside RTL and clock hook of cts-d in the working folder on 4 threads; WNS TNS hold from the flow after global-route repair; clock pin slew 56.6 ps TT and port skew -58.1 ps SS (responses.waits) by script on global-route parasitics; not detail-routed
