@@ -19,7 +19,7 @@ hold buffers                                   2,255                 2,270 at th
 overflow                                       0                     0
 clock pin slew, TT / SS (script)               107.0 / 114.1 ps      56.6 / 62.0 ps
 port register skew, TT / SS (script)           +43.8 / +45.2 ps      -43.8 / -58.1 ps
-mean clk arrival at SS (script)                418 ps                450.9 ps
+mean clk arrival at SS (script)                428.8 ps              450.9 ps
 =============================================  ====================  ====================
 
 The worst setup path runs from ``tags.update_data[92]`` through the SEC-DED encoder
@@ -28,11 +28,11 @@ to the write data of ``tags.tags[0]``. It ends in a 198 ps wire across the tag r
     tags.update_data[92]$_DFF_P_/CLK  ->  ... 8 XNOR2 ...  ->  place10974 (BUFx10)
     tags.tags[0].macro.macro/wd_in[123]   slew 445.9 ps, wire 197.8 ps      -3.5 ps
 
-The set-aside logic added about 6,600 cells and 4.3 points of utilization, and 1,500
-more registers deepen the tree by 33 ps. The new ``responses.waits`` registers sit on
-output port paths, and their gate is hung 58 ps ahead of the mean at SS. The port
-balancing step found no net in reach for them, so three port registers are over the
-46.9 ps limit at SS. The clock pin slew is within 60 ps at TT, where sign-off judges
+The set-aside logic added about 6,600 cells and 4.3 points of utilization. With its
+738 more registers the mean arrival at SS rose from 434.5 ps (the cts-d tree at global
+route) to 450.9 ps. The new ``responses.waits`` registers sit on output port paths, and
+they arrive 58 ps ahead of the mean at SS, so three port registers are over the
+46.9 ps limit there. Why the port balancing step left them is not yet read. The clock pin slew is within 60 ps at TT, where sign-off judges
 it.
 
 Not run
