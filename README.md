@@ -3,39 +3,43 @@ Bauska-LLC
 
 Bauska-LLC is the controller of one 512 KB eDRAM slice of a 2 MB last-level cache, placed four times on the chip. It looks up whole-line requests from the ring stop in 8 ways of 1,024 sets, moves one 64-byte line to or from the eDRAM every two core cycles, and stores every line as a 553-bit BCH codeword that corrects four errors and detects five, so the eDRAM can refresh at long intervals. A scrub walker reads every line in the background and rewrites lines that needed correcting. The block is built flat in the ASAP7 PDK at 1.066 GHz with OpenROAD-flow-scripts and our own Tcl for the floorplan, pins, macros, power grid and scan.
 
-![routed base revision, run 2026-12-23-signoff-b (M1 to M4 shown)](runs/2026-12-23-signoff-b_layout.png)
+![routed base revision, run 2026-12-23-signoff-c](runs/2026-12-23-signoff-c_layout.png)
 
-The design is **not signed off**. The last whole run, `make signoff` on commit 7fe4c3a (run record 2026-12-23-signoff-b), routed the frozen base to GDS with zero router violations, and DRC, LVS, routing, structure and crossings pass there. Its open items were setup (-59.3 ps), hold (-6.0 ps), a few clock and signal slews, one port register 0.4 ps outside its skew, the IR drop at the weak-line table and the placed size. The changes made against them since (a registered injection mask, scan chains ordered by leaf clock, a scan enable tree, a slew margin, a new grid around the small macros, an ECO stage, two response port fixes) have been judged at global route only (run 2026-12-23-grt-c: no overflow, setup +0.03 ps and hold +10.0 ps by the flow's estimate, 2,255 hold buffers where the whole run had 5,076, IR drop 1.51% by the flow's own estimate). No whole run has read them yet, so the table below still gives the figures of 2026-12-23-signoff-b. The testbench now judges the read-to-response bound on every clean line, and it is missed behind some backlogs (see Status).
+The design is **not signed off**. The last whole run, `make signoff` on commit 6f5bc0b (run record 2026-12-23-signoff-c), routed the base to GDS with zero router violations. DRC, LVS, routing, the power grid and static IR drop (1.51% and 1.11%), equivalence, crossings, the bench, coverage, mutants and the gate-level bench pass there. Setup (-44.4 ps, 68 endpoints), hold (-2.7 ps, 3 endpoints), the clock pin slew, the port register skew, two signal slews and three unbuffered scan inputs are open, and the ECO stage stopped in its detailed route. The clock hook, the scan input buffers, the ECO retry and the response queue's set-aside logic came after that run. They are judged at the clock tree and at global route only (runs 2026-12-23-cts-d and 2026-12-23-grt-e). The final revision is built by the same scripts into the same floorplan and has reached global route (run 2026-12-23-final-place-a), but it has not been routed or signed off.
 
 Targets and results
 -------------------
 
-Each figure names the run that made it and the commit it ran on. Sign-off figures come from `signoff run` in the whole run 2026-12-23-signoff-b (commit 7fe4c3a); bench figures from the same run on the RTL.
+Sign-off figures come from `signoff run` in the whole run 2026-12-23-signoff-c (commit 6f5bc0b). Bench figures marked "this commit" come from `signoff run --only lock,design,bench` on the RTL of the commit that carries this README.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock, setup at SS | 938 ps | WNS -59.3 ps, 103 of 20,533 endpoints (79 of them from the line error-injection registers into the eDRAM write data) | 2026-12-23-signoff-b, 7fe4c3a |
-| hold at FF | 8 ps uncertainty | -6.0 ps, 8 endpoints (seven scan inputs and `req_data[182]`, -3.1 ps) | 2026-12-23-signoff-b, 7fe4c3a |
-| fabric clock | 2.5 ns, asynchronous | met (no hclk path among the misses) | 2026-12-23-signoff-b, 7fe4c3a |
-| port budgets | ring 375 ps, eDRAM 470 in and 420 out, AHB 1.1 ns | no port path misses setup; `req_data[182]` misses hold by 3.1 ps at FF | 2026-12-23-signoff-b, 7fe4c3a |
-| port register skew | within 47 ps of the mean arrival | 1 of 1,509 over: 47.3 ps (`tags.stage2_tag_entry[115]`) | 2026-12-23-signoff-b, 7fe4c3a |
-| clock pin slew | 60 ps (sign-off) | 82.9 ps, 14 of 9,521 pins over | 2026-12-23-signoff-b, 7fe4c3a |
-| clock insertion at the clk port registers | at most 400 ps at SS (our own target) | 384.2 ps | `make targets`, 2026-12-23-signoff-b, 7fe4c3a |
-| clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | bench in the whole run, 7fe4c3a |
-| request to eDRAM command | 6 cycles | 5 (workload) | bench in the whole run, 7fe4c3a |
-| first read beat to first response beat | 6 cycles | 4 (workload) in the whole run; over every clean line of every run since, 17 in the workload run and 98 at worst (open) | bench in the whole run, 7fe4c3a; bench on the RTL of this commit |
-| placed instances | about 48,000 | 68,604 (open) | 2026-12-23-signoff-b, 7fe4c3a |
-| utilization | 48% (base) | 46.6%, 10,147 um2 of cells with taps | floorplan check, 2026-12-23-signoff-b, 7fe4c3a |
-| outline | about 2.5:1, long side south | 2.45:1, die 300.186 x 122.580 um | `make targets`, 7fe4c3a |
-| pins | south: ring and eDRAM in column order; north: AHB, clocks, reset, scan | 1,197 south pins in column order, 124 north | floorplan check, 7fe4c3a |
-| scan | 16 chains, clock gating | 16 chains (15 of 628 or 629 flops on clk, 92 on hclk), shift simulation passes through all 9,513 scan flops of the final database | `make scan-sim`, 2026-12-23-signoff-b, 7fe4c3a |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7; 0 router violations, 0 shorts, 0 opens | 2026-12-23-signoff-b, 7fe4c3a |
-| DRC, LVS | clean | DRC 0 on 81 of 403 windows; LVS clean (no device extraction in the kit) | 2026-12-23-signoff-b, 7fe4c3a |
-| antennas | clean | not judged: sign-off has no antenna rules for the kit | 2026-12-23-signoff-b, 7fe4c3a |
-| SLVT share | at most 32% of cells | 10.7% | `make targets`, 7fe4c3a |
-| static IR drop | 2.5% per rail | VDD 4.06%, VSS 3.03% at the weak-line table (estimate: SRAM power from the specification's figures) | 2026-12-23-signoff-b, 7fe4c3a |
-| power | | 59.5 mW on the workload at 938 ps (estimate, typical-only SRAM views) | 2026-12-23-signoff-b, 7fe4c3a |
-| equivalence, gate-level bench | pass | equiv, rtl and gatesim (20 of 20) pass | 2026-12-23-signoff-b, 7fe4c3a |
+| target | specification | base revision | run, commit | final revision |
+|---|---|---|---|---|
+| core clock, setup at SS | 938 ps | WNS -44.4 ps, 68 of 22,287 endpoints (landing write into the buffer macro, tag update into a far tag macro) | 2026-12-23-signoff-c, 6f5bc0b | -3.5 ps at global route of the base with the present RTL (2026-12-23-grt-e); final +0.08 ps at global route (2026-12-23-final-place-a), not routed |
+| hold at FF | 8 ps uncertainty | -2.7 ps, 3 endpoints (worst from `scan_in[2]`, two inside the tag pipeline) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| fabric clock | 2.5 ns, asynchronous | met | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| port budgets | ring 375 ps, eDRAM 470 in and 420 out, AHB 1.1 ns | no port path misses setup; `scan_in[2]` misses hold by 2.7 ps at FF | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| port register skew | within 46.9 ps of the mean arrival | 69.7 ps (`writer.high[91]`, 2 of 1,502 over); +33.3 ps at the tree with the new clock hook (2026-12-23-cts-d) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| clock pin slew | 60 ps at TT (sign-off) | 133.4 ps, 44 pins over; 32.9 ps at the tree with the new clock hook (2026-12-23-cts-d) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| signal slew | 320 ps at SS | 351.4 ps on 2 pins | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| clock insertion at the clk port registers | at most 400 ps at SS (our own target) | 408.6 ps | `make targets`, 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | bench, this commit | 2.000 (engine off); 2.048 with scrub errors under continuous scrub (open) |
+| request to eDRAM command | 6 cycles | 5 | bench, this commit | 5 |
+| first read beat to first response beat | 6 cycles | 4 in the workload run; 30 at worst over all runs (open) | bench, this commit | 4; 30 at worst |
+| demand correction under continuous scrub | equal to the idle figure | | | 0 cycles more (`bench_scrub_demand_delay_cycles`) |
+| placed instances | about 48,000 (base), 52,000 (final) | 69,697 routed; 76,380 at global route with the present RTL (open) | 2026-12-23-signoff-c, 6f5bc0b; 2026-12-23-grt-e | 79,372 at global route |
+| utilization | 48% (base), 52% (final) | 48.4% routed; 52.9% at global route with the present RTL | floorplan check, 2026-12-23-signoff-c; 2026-12-23-grt-e | 54.6% at global route |
+| outline | about 2.5:1, long side south | 2.45:1, die 300.186 x 122.580 um | `make targets`, 6f5bc0b | same outline, pins, macros and grid (`make identity`) |
+| pins | south: ring and eDRAM in column order; north: AHB, clocks, reset, scan | 1,197 south pins in column order, 124 north | floorplan check, 6f5bc0b | identical |
+| scan | 16 chains, clock gating | 16 chains (15 of 686 or 687 flops on clk, 92 on hclk), shift simulation passes through every chain of the final database | `make scan-sim`, 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7; 0 router violations | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| DRC, LVS | clean | DRC 0, LVS clean | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| antennas | clean | not judged: sign-off has no antenna rules for the kit | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| SLVT share | at most 32% of cells | 8.9% | `make targets`, 6f5bc0b | not routed |
+| static IR drop | 2.5% per rail | VDD 1.51%, VSS 1.11% at the weak-line table (estimate: SRAM power from the specification's figures) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| power | | 60.3 mW on the workload at 938 ps (estimate, typical-only SRAM views) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| equivalence, gate-level bench | pass | equiv, rtl and gatesim (20 of 20) pass | 2026-12-23-signoff-c, 6f5bc0b | base netlist unchanged by the final's define (identical netlists) |
+
+The requirements estimate 48,000 placed instances for the base. The routed base has 69,697 with `CHIEN_POSITIONS` at its floor of 16, because the control logic, 9,513 scan flops and the repair, clock and hold buffers were not in that estimate (see the specification's Sizing record). The planned size has not yet been corrected to the measured base.
 
 Using the repository
 --------------------
@@ -62,13 +66,24 @@ Documents
 - doc/interface.rst: ports, messages, cache rules, line code, registers, latency (the port-level specification)
 - doc/spec.rst: the specification of the internals, floorplan and clocking, with doc/pipeline.rst and doc/models.rst
 - doc/design_review.rst: the review findings and what covers each
+- doc/integration.rst: integration notes for the chip (placements, clocks and resets, budgets, power, test, views)
 - runs/: the table of flow runs and a record of each run that decided something
 
 Status
 ------
 
-Closed: the port-level interface and the specification, the Murphi models of the messages and the pipeline (`make model`, with the three-id order failure explained as a fault of the model), the reference model, the whole RTL of the base revision at full size with `CHIEN_POSITIONS` at 16, RTL freeze (Bauska-LLC specification, RTL freeze) with the outline fixed from the routed area, the self-checking testbench (every run passes on the RTL; 99.11% of lines and 98.71% of branches covered; 28 of 30 mutants caught over all modules and 17 of 20 in control logic, in CI on the commit of this README, with the survivors' reasons in the specification), coverage and mutants in CI, the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own trunk, gate balancing and SRAM clocks, global and detailed routing, DRC, LVS, structure and crossings, `make signoff`, and the whole sign-off run of the frozen base.
+Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI (figures of CI on this commit are in the run log of the landing; the last recorded ones are 99.11% of lines, 98.71% of branches, 28 of 30 mutants over all modules and 17 of 20 in control logic), the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own trunk, gate balancing and SRAM clocks, global and detailed routing, DRC, LVS, crossings, the power grid and static IR drop (1.51% and 1.11% at sign-off, run 2026-12-23-signoff-c), and `make signoff` from a clean checkout.
 
-Also closed since the whole run: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst) and its RTL (second 16-position Chien engine, its own solver, a one-line scrub buffer, `CONTROL.scrub_engine_enable`) is written behind the `FINAL_REVISION` define, with the base netlist shown unchanged by an equivalence proof of the synthesized base with and without it. Its bench (design-final.json: the ten base runs and two with the engine enabled) passes, with a demand-correction delay under continuous scrub of 0 cycles against the idle figure, and catches 27 of 30 mutants over all modules and 18 of 20 in control logic.
+Also closed: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst), and its RTL sits behind the `FINAL_REVISION` define with the base netlist unchanged. Both revisions are built by the same scripts (`make final VARIANT=final`), and `make identity` shows the final's pins, macros and grid equal to the base's, and fails on a moved pin. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners each from a session of its own, netlist, SPEF, SDC by mode), and `make views-pins` compares the two revisions' LEF pins. doc/integration.rst gives the integration notes.
 
-Open, each with its figure in signoff/pending: setup and hold on the routed database, the clock pin and signal slews, one port register's skew, IR drop (the new grid is estimated at 1.51% but not yet signed off), the placed size against the planned 48,000, and the read-to-response bound: clean lines wait with the response channel idle behind three or more dirty-victim misses, behind the WB of a victim being corrected, behind a read that waits for its own line's corrected data, and behind the backlog that `rsp_ready` low leaves. The ECO stage (`make eco`) is written, but its detailed route needs the memory of a full route and has not finished a run. Not started: hand-off views, and the final revision's layout and sign-off.
+Open, each with its figure and cause in signoff/pending:
+
+- setup (-44.4 ps) and hold (-2.7 ps) on the routed base, which the ECO stage repaired in its own timing but could not reroute (DRT-1231; the stage now retries on the failing cell);
+- the clock pin slew and port register skew of run signoff-c, which the new clock hook brings within limits at the tree; the response queue's new registers put three port registers at -58.1 ps at global route (run 2026-12-23-grt-e);
+- two signal slews, and three scan inputs without a buffer (the stitch now adds one);
+- our own clock insertion target (408.6 ps against 400 ps) and the placed size (69,697 routed, 76,380 with the present RTL, against the planned 48,000, not yet corrected);
+- the read-to-response bound at its worst (30 cycles after `rsp_ready` has been low, 19 in a dense stream of dirty-victim misses; the workload run gives 4);
+- the final revision: one idle array cycle after each scrub read, so the workload with scrub errors runs at 2.048 cycles a line against 2, its utilization at global route (54.6%, and more with the present response queue) against 52%, the scrub engine not placed beside the corrector, and its routing, sign-off and views;
+- the sign-off record (runs/signoff.csv still holds run signoff-b), and release 1.0.
+
+The Liberty views are optimistic against the block's own timing by up to 63 ps on hold at the slow corner, because the timing model drops the 5% derate and counts the data inputs' driving cell. doc/integration.rst gives the margins to add (run 2026-12-23-views-a).
