@@ -77,11 +77,15 @@ $(VIEWS_DIR)/bauska_%.sdc: $(VIEWS_ARRIVALS) flow/views_sdc.tcl
 	tclsh flow/views_sdc.tcl $* $@ "the $(VARIANT) revision's $(STAGE)" $(VIEWS_ARRIVALS)
 
 # Liberty of each corner, and its comparison with the block
-$(VIEWS_DIR)/bauska_%.lib: $(VIEWS_DIR)/bauska_func.sdc flow/views_timing.tcl flow/views_compare.tcl
-	$(call views_session,$*,liberty,$(VIEWS_DIR)/bauska_func.sdc,$@.new) \
+# Both are timed from a copy of the functional constraints without driving cells.
+$(VIEWS_WORK)/model_func.sdc: $(VIEWS_ARRIVALS) flow/views_sdc.tcl
+	VIEW_NO_DRIVERS=1 tclsh flow/views_sdc.tcl func $@ "the $(VARIANT) revision's $(STAGE)" $(VIEWS_ARRIVALS)
+
+$(VIEWS_DIR)/bauska_%.lib: $(VIEWS_WORK)/model_func.sdc flow/views_timing.tcl flow/views_compare.tcl
+	$(call views_session,$*,liberty,$(VIEWS_WORK)/model_func.sdc,$@.new) \
 	  VIEW_BLOCK=$(VIEWS_WORK)/block_$*.tsv VIEW_REPORT=$(VIEWS_WORK)/block_$*.rpt VIEW_WRAPPER=$(VIEWS_WORK)/wrapper.v \
 	  openroad -no_init -no_splash -exit flow/views_timing.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
-	VIEW_CORNER=$* VIEW_MODEL=$@.new VIEW_SDC=$(VIEWS_DIR)/bauska_func.sdc VIEW_LIBS="$(call views_libs,$*)" \
+	VIEW_CORNER=$* VIEW_MODEL=$@.new VIEW_SDC=$(VIEWS_WORK)/model_func.sdc VIEW_LIBS="$(call views_libs,$*)" \
 	  VIEW_BLOCK=$(VIEWS_WORK)/block_$*.tsv VIEW_WRAPPER=$(VIEWS_WORK)/wrapper.v VIEW_OUT=$(VIEWS_WORK)/compare_$*.txt \
 	  sta -no_init -no_splash -exit flow/views_compare.tcl > $(VIEWS_WORK)/compare_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/compare_$*.log; exit 1; }
 	mv $@.new $@

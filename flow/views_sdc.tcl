@@ -93,7 +93,7 @@ set_timing_derate -cell_delay -late 1.10 $rams
 # drivers and loads
 # clk and hclk get no driving cell, because a timing model written with one counts
 # its delay into every arc of the clock.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+@DRIVERS@
 set_load 4 [all_outputs]
 
 # ring stop and eDRAM ports
@@ -178,6 +178,15 @@ set hclk_period [dict get $values HCLK_PERIOD]
 dict set values CLK_SETUP [format %g [expr {0.03 * $clk_period}]]
 dict set values HCLK_SETUP [format %g [expr {0.03 * $hclk_period}]]
 dict set values MODE $mode
+
+# The copy that the timing models are written from (VIEW_NO_DRIVERS=1) has no driving
+# cell at all, so that a data input's arc does not hold the delay of a BUFx4 that the
+# chip times again as its own driver.
+if {[info exists ::env(VIEW_NO_DRIVERS)] && $::env(VIEW_NO_DRIVERS) eq "1"} {
+  dict set values DRIVERS "# This copy is for timing models and sets no driving cell."
+} else {
+  dict set values DRIVERS "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[all_inputs -no_clocks\]"
+}
 dict set values NOTE $note
 dict set values TABLE $table
 
