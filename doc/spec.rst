@@ -532,6 +532,9 @@ Sizing record
    * - 16
      - 2026-12-23-signoff-b, 7fe4c3a, routed on the fixed outline, frozen RTL
      - 68,604
+   * - 16
+     - 2026-12-23-signoff-c, 6f5bc0b, routed, with the registered injection mask and the scan chains ordered by clock
+     - 69,697
 
 The two rows differ in more than P, because the control logic changed between them. The Chien search alone costs about 100 cells a position (see Codec size), so halving P saves about 1,600 cells, and even P = 16, the smallest accepted, leaves the base far from 48,000. We therefore set P to 16, the nearest value, and record that the target cannot be reached through P. The base is about 29% over its planned size at placement (61,869 against 48,000). The routed base has 71,883 cells and 10,444 um2 of standard-cell area with taps, 52.5% of the core less the macros, because the clock tree added about 1,000 cells and hold repair about 5,000. The first whole pass ran on a die of 292.356 x 119.340 um. At the routed area a 48% base needs about 21,760 um2 of rows, a core of about 35,000 um2, and the outline is fixed from that at RTL freeze (see Area and RTL freeze).
 
