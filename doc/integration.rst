@@ -220,7 +220,7 @@ Views
 Timing views
 ~~~~~~~~~~~~
 
-On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, with the same constraints, it shows more slack than the block has (run 2026-12-23-views-a, which gives the table by interface). The three causes are that the model carries no OCV derate, that its input arcs already contain the delay of the BUFx4 that the constraints put on each data pin, and that its clock to output is the latest path, which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of that run, ``rst_n`` aside, rounded up.
+On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of run 2026-12-23-signoff-c's views, ``rst_n`` aside, rounded up (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a).
 
 .. list-table::
    :header-rows: 1
@@ -229,16 +229,16 @@ On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off
      - setup margin
      - hold margin
    * - slow
-     - 32 ps
-     - 64 ps
+     - 35 ps
+     - 37 ps
    * - typical
-     - 23 ps
-     - 45 ps
+     - 25 ps
+     - 26 ps
    * - fast
+     - 20 ps
      - 19 ps
-     - 34 ps
 
-With those margins the two hold misses of the block at FF (``scan_in[14]`` -6.0 ps and ``req_data[182]`` -3.1 ps, run 2026-12-23-signoff-b) also show through the model.
+Timed without a driving cell, the block itself misses hold at ``req_data[193]`` by 15.1 ps at the slow corner, and passes with the BUFx4 that sign-off's constraints assume. A chip that drives the ring inputs with less delay than a BUFx4 must check those hold paths.
 
 Estimates and open items
 ------------------------

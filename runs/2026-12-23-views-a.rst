@@ -132,3 +132,25 @@ functional mode only. The SPEF is the stage's own extraction, which the ECO stag
 description in the specification shows to equal sign-off's, and it was not extracted
 again. The GDS and the abstract were not compared with each other beyond the pin
 check.
+
+Views of run 2026-12-23-signoff-c without driving cells
+--------------------------------------------------------
+
+The timing models are now written from a copy of the functional constraints without
+any driving cell, and the comparison times both the block and the model with that
+copy. ``make views`` on the routed database of run 2026-12-23-signoff-c
+(``6_final``, since its ECO stage failed) gave these largest differences, model less
+block, ``rst_n`` aside:
+
+=========  =============  =============
+corner     setup          hold
+=========  =============  =============
+slow       34.2 ps        36.8 ps
+typical    24.8 ps        25.4 ps
+fast       19.4 ps        19.0 ps
+=========  =============  =============
+
+Hold improved from 63 ps to 37 ps at the slow corner. Setup stayed about the same,
+so the derate is the main cause there. Without a driving cell the block misses hold
+at ``req_data[193]`` by 15.1 ps at the slow corner, which the BUFx4 of sign-off's
+constraints covers.

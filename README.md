@@ -86,4 +86,4 @@ Open, each with its figure and cause in signoff/pending:
 - the final revision: one idle array cycle after each scrub read, so the workload with scrub errors runs at 2.048 cycles a line against 2, its utilization at global route (54.6%, and more with the present response queue) against 52%, the scrub engine not placed beside the corrector, and its routing, sign-off and views;
 - the sign-off record (runs/signoff.csv still holds run signoff-b), and release 1.0.
 
-The Liberty views are optimistic against the block's own timing by up to 63 ps on hold at the slow corner, because the timing model drops the 5% derate and counts the data inputs' driving cell. doc/integration.rst gives the margins to add (run 2026-12-23-views-a).
+The Liberty views are optimistic against the block's own timing by up to 34 ps of setup and 37 ps of hold at the slow corner, mostly because the timing model drops the 5% derate. doc/integration.rst gives the margins to add (views of run 2026-12-23-signoff-c).
