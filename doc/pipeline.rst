@@ -221,28 +221,12 @@ Decisions push their responses into a response queue of 16 entries, in decision 
      - buffer read-out
      - two and three edges later
 
-Demand reads are issued in decision order, so their lines return in the order of their RDATA entries, and a small FIFO of their read slots tells the head which slot is its own. What the head waits on (its slot, the slot's state, whether its line arrives next and whether an older response holds it) is registered a cycle ahead, so the choice in each cycle starts from flops. The slot's state is registered with the return of the current cycle already applied, so a line whose beat 0 is in the last stage counts as clean or being corrected in the next cycle, not two cycles later. The entry behind the head is held in a register of its own, and the same registers are kept for it, taken with the demand read after the head's when the head is RDATA of a demand read. After a one-beat or zero-data response, the RDATA of a FILL, or an RDATA set aside, the next head is served at once from them, so a run of MISS responses costs one cycle each. The exception is an entry to the line just set aside, which waits a cycle for the flag that holds it. After any other action the port stays idle for one cycle while the registers catch up, which a two-beat message needs anyway. A one-beat response chosen while the second beat of a read-out has still to enter the output queue follows that beat directly, so a WB read out of the buffer and its MISS leave without a gap.
-
-The head is set aside when its data is not at hand, and the head moves on, so that later responses whose data is at hand are not held behind it. This happens in three cases:
-
-* its line (an RDATA, or the victim of a WB) is being corrected;
-* its clean line has passed both late stages and waits for a buffer read-out, while landing beats or a patch hold the buffer port and the output queue could take the line;
-* it is an RDATA held by a set-aside response to its own line.
-
-A set-aside RDATA stays in its read slot. A set-aside WB entry stays in its writeback slot together with the MISS or WACK that follows it, whose opcode, error flag and tag are kept in a small register for each writeback slot (the set is the victim's). Set-aside entries are sent ahead of the head as soon as their data is at hand, that is, when the slot holds a clean or patched line and the buffer port is free for a read-out. A WB entry sends its WB from the buffer and then its MISS or WACK as a one-beat message, and its slot counts as done only after that.
-
-The order rules hold through three checks against every set-aside slot that has not finished:
-
-* a response waits while a set-aside RDATA of its line, or a set-aside WB entry whose victim line or request line is its line, has not left;
-* a WB also waits while a set-aside WACK of its victim's line has not left, but not for a set-aside RDATA of its own line (see Ordering and progress);
-* a held RDATA is set aside with a mask of the set-aside responses that hold it, and it is sent only after all of them have left.
-
-These checks are registered with the rest of the head's state, so they add no level to the choice of the cycle's action. For example, take READ A with two wrong bits, READ A again and a clean READ B at eDRAM latency 10. The first RDATA of A is set aside when its line arrives. The second is held by it and is set aside as well, with the first one's slot in its mask, so RDATA B leaves 4 cycles after its beat 0, and both RDATA of A leave in order once their corrections are patched. Before the set-aside of held lines, RDATA B waited for both corrections and left 61 cycles after its beat 0.
+Demand reads are issued in decision order, so their lines return in the order of their RDATA entries, and a small FIFO of their read slots tells the head which slot is its own. What the head waits on (its slot, the slot's state, whether its line arrives next and whether it must wait for an older response) is registered a cycle ahead, so the choice in each cycle starts from flops. The slot's state is registered with the return of the current cycle already applied, so a line whose beat 0 is in the last stage counts as clean or being corrected in the next cycle, not two cycles later. The entry behind the head is held in a register of its own, and the same registers are kept for it, taken with the demand read after the head's when the head is RDATA of a demand read. After a one-beat or zero-data response, the RDATA of a FILL, or a line set aside, the next head is served at once from them, so a run of MISS responses costs one cycle each. The exception is an entry to the line just set aside, which waits a cycle for the flag that holds it. After any other action the port stays idle for one cycle while the registers catch up, which a two-beat message needs anyway.
 
 A READ miss with a dirty victim owes three beats (WB and MISS) in a lookup slot of two cycles, so in a stream of reads without a pause each one leaves the response channel one beat further behind the returns. Later clean lines land and wait in the late stages, and the second late stage covers two such beats. For example, take two READ misses with dirty victims and then two clean READ hits at eDRAM latency 4, with beat 0 of the first clean line sampled at edge 0. The WB and MISS of the first miss are taken at edges 0 to 2 and those of the second at edges 3 to 5. The first clean line lands, is taken from the second late stage in the cycle before edge 5 and has its first beat taken at edge 6. The second clean line follows at edges 8 and 9, also 6 cycles after its beat 0.
 
-A third such miss puts three beats behind. The first clean line after it then finds an older beat at every edge of its window, which the interface allows. It has passed both late stages when its turn comes, and its read-out would wait for a pause in the returns, because the landing beats of the lines behind it keep the macro's one port busy. It is set aside instead, the clean lines behind it leave from the late stages within 6 cycles of their beat 0, and the line set aside is read out at the first pause.
+A third such miss in the stream puts three beats behind, and a clean line then finds an older beat at every edge of its window, which the interface allows. It has passed both late stages by the time the channel is free, so it leaves by buffer read-out, which waits for a pause in the returns, because the macro's one port is busy with the landing beats of the lines behind it. The channel can then be idle while that line waits, which is still an open fault of the RTL.
 
-The same happens after ``rsp_ready`` has been low. The lines that landed meanwhile are set aside one a cycle while the returns hold the port, a clean line that arrives behind them goes straight out, and the backlog drains from the buffer in the pauses of the returns. Read-outs can start every two cycles, because the output queue has room for a whole message while two beats of the one before it are still owed. When the returns leave no pause, the backlog drains more slowly than the channel could take it, and a clean line far behind it in the queue can still wait with idle edges in its window. A set-aside also costs the channel one edge when a one-beat response goes just before it, so in a stream of misses and hits that owes more beats than the channel can carry, a clean line can find a few idle edges among the older beats of its window. These two cases are what remains over the read-to-response bound (see RTL freeze).
+When the head's line is being corrected, its RDATA is set aside in the slot and the head moves on. A set-aside line is sent as soon as its patch is done, ahead of the head. The head waits while a set-aside line with the head's line address has not left, so responses to one line keep their order, and a clean line of another address overtakes the corrected one. A WB is never set aside. A head whose WB line is being corrected waits for it, which keeps the WB ahead of the MISS or WACK of its request and of any later MISS for its line. A WB is held only by the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. Both carry data read from the eDRAM in request order, so neither requester sees the other's effect.
 
-The output queue has four entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries. An entry that loads takes the beat behind it when that beat is there and the new beat otherwise, which the occupancy alone decides, so ``rsp_ready`` reaches the clock gates of the entries and not their 256-bit multiplexers. The source of a new beat (return path, buffer, line register, late stage or zero) is decoded in eight groups of 32 bits, each from its own kept copy of the flop that says whether the following response is served. In run 2026-12-22-route-a a single decode steered all 256 bits along the south edge, where the data pins stand beside their columns, and its buffer tree and wire cost 83 ps of setup. The opcode, error and last flags of the entries are reset, as is the write flag of the command register, so that every control port is known from reset on, while the data fields are not. A message starts only when the queue, counting the beats already scheduled, has room for all its beats without any leaving, so no beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.
+The output queue has three entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries. An entry that loads takes the beat behind it when that beat is there and the new beat otherwise, which the occupancy alone decides, so ``rsp_ready`` reaches the clock gates of the entries and not their 256-bit multiplexers. The source of a new beat (return path, buffer, line register, late stage or zero) is decoded in eight groups of 32 bits, each from its own kept copy of the flop that says whether the following response is served. In run 2026-12-22-route-a a single decode steered all 256 bits along the south edge, where the data pins stand beside their columns, and its buffer tree and wire cost 83 ps of setup. The opcode, error and last flags of the entries are reset, as is the write flag of the command register, so that every control port is known from reset on, while the data fields are not. A message starts only when the queue, counting the beats already scheduled, has room for all its beats without any leaving, so no beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.

@@ -32,7 +32,7 @@ Units
    * - scrub
      - line walker, rate timer, weak-line table
    * - response port
-     - response queue of 16 entries in decision order, set-aside entries in their slots, output queue of four beats (the ``rsp_*`` register and a three-entry skid)
+     - response queue of 16 entries in decision order, output queue of three beats (the ``rsp_*`` register and a two-entry skid)
    * - AHB slave and registers
      - AHB-Lite slave (fabric domain) and its handshake into the core, register file, counters and error injection (core domain)
 
@@ -109,9 +109,9 @@ Requests to one line are performed in order through the miss queue. Every lookup
 
 Responses to one line must also leave in order, which the miss queue alone does not give. A READ's RDATA leaves at least L + 9 cycles after the READ is taken, while the WACK of a WRITE to the same line taken two cycles later is ready within a few cycles. Every message therefore reserves a place in the response queue (16 entries) when it is admitted, and its decision fills that place, so responses are queued in decision order, which is the order of the lookup. The head is sent when its data is at hand (see Responses). For example, READ A, WRITE A and READ B in consecutive slots give RDATA A, WACK A and RDATA B in that order, even though the WACK is ready long before the first RDATA (P1, P5).
 
-Only a response whose data is not at hand leaves this order. When the head's line is being corrected, when its clean line waits in the buffer for a read-out that the returns keep from the port, or when it is an RDATA held by an older response to its own line, it is set aside in its slot and the head moves on, so responses to other lines overtake it. A later response to the same line waits until the set-aside one has left (P7), and a held RDATA that is set aside keeps a mask of the set-aside responses it waits for, so responses to one line still leave in order. A WB is queued in the same entry as the MISS or WACK of the request that caused it and leaves just ahead of it (P4). When the WB is set aside, its MISS or WACK is set aside with it in the writeback slot and is sent right after it. Until then, a later response waits if its line is the victim's line or the line of the request, which keeps the WB ahead of any later MISS for the victim's line, and a later WB waits if its victim's line is that of a set-aside WACK. The WB waits only on the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. This is harmless because both carry data read from the eDRAM in request order, and neither requester can see the other's effect.
+Only a line that is being corrected leaves this order. When the head is a demand RDATA whose line has errors, it is set aside in its slot and the head moves on, so clean lines of other addresses overtake it. A later response to the same line address waits until the set-aside line has left (P7). A WB is queued in the same entry as the MISS or WACK of the request that caused it and leaves just ahead of it (P4), which also keeps it ahead of any later MISS for the victim's line. A WB is never set aside. When its victim is being corrected, the head waits for the patch. The WB waits only on the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. This is harmless because both carry data read from the eDRAM in request order, and neither requester can see the other's effect.
 
-The pipeline model checks the rule that this queue replaced, in which each landing slot held back the later responses of its line. The queue keeps every order that rule kept, since it sends in decision order and a set-aside entry holds back the later responses of its lines, except for the WB that passes a corrected RDATA of its line. That case is not in the model, and neither are the set-aside of a WB entry and of a held RDATA, which the testbench covers (see Testbench).
+The pipeline model checks the rule that this queue replaced, in which each landing slot held back the later responses of its line. The queue keeps every order that rule kept, since it sends in decision order and a set-aside line holds back only its own line, except for the WB that passes a corrected RDATA of its line. That case is not in the model.
 
 A corrected rewrite, from a demand read, a victim or scrub, is dropped if any write to its eDRAM line index was issued after its read. Every write command (WRITE, FILL or another rewrite) compares its index with all busy slots and marks the matching ones superseded. The mark is made one cycle after the write issues, which is soon enough because commands issue at most every other cycle. The rewrite encodes the patched line from its slot and is dropped instead if the slot is superseded. A corrected victim is rewritten as well, unless superseded, because its eDRAM line still holds the errors.
 
@@ -616,7 +616,7 @@ The whole run of the frozen base (run 2026-12-23-signoff-b) missed setup at SS b
 
 Both keep every latency of the interface. The mask and the copies add 560 flops, and the decode of all 553 positions costs about 2,700 generic cells more than the old decode of one beat's 280 columns. The registered zero flag (setup -22.6 ps, ``returns.port_data`` to ``returns.syndromes.zero_flag``) keeps its cycle. Registering each side's partial syndrome first would delay the flag, and with it the landing decision and the release of a clean read slot, by one cycle, so a read slot would be held for L + 7 cycles, and eight slots no longer keep one line every two cycles at L = 10 (see Read slot sizing). That path, the tag write data (``tags.update_data``, -16.0 ps) and the corrector's input register (``corrections.head_syndrome``, -14.5 ps) are left to placement and repair.
 
-Eight changes to the response port followed the freeze. None changes a port's timing except to bring a response earlier, none changes a rule of Bauska-LLC interface, and none changes the outline.
+Four changes to the response port followed the freeze. None changes a port's timing except to bring a response earlier, and none changes the outline.
 
 .. list-table::
    :header-rows: 1
@@ -631,20 +631,10 @@ Eight changes to the response port followed the freeze. None changes a port's ti
      - Two READ misses with dirty victims in one stream of reads leave the channel two beats behind the returns. The first clean READ after them had passed the late stage when its turn came and waited for a buffer read-out, which the landing beats of the lines behind it blocked, so it left after 9 or 10 cycles with 3 or 4 idle channel edges in its window, and each later line 2 cycles later (up to 25 cycles in our own stream runs). These lines now leave after 6 cycles at every eDRAM latency from 4 to 10. The stage adds 264 flops (yosys on the response port alone: 2,029 to 2,293).
    * - After a one-beat response, the next head is served at once also when that response was itself served from the registers of the entry behind, and the same holds after a line is set aside. Those registers take the demand read after the head's when the head is RDATA of a demand read.
      - The idle cycle after two MISS responses in a row, or after a line set aside, pushed a clean line past the second late stage behind two dirty-victim misses with a plain miss or an errored line among them (9 and 10 cycles).
-   * - A clean head that has passed both late stages is set aside in its slot when the returns hold the buffer port and the output queue could take it. Set-aside entries are sent when their slot holds a clean or patched line, not only a patched one.
-     - Three READ misses with dirty victims in one stream put the channel three beats behind the returns, and the first clean line after them waited for a read-out that the landing beats of the lines behind it kept from the port. The channel stayed idle while every later line waited behind it (14 to 16 cycles in ``+test=read_response`` at every eDRAM latency, up to 19 in ``+test=fullrate``). The same wait followed a period of ``rsp_ready`` low, when the lines that had landed meanwhile held the head (16 and 17 cycles in ``+test=workload``). No flop is added.
-   * - An RDATA held by a set-aside response to its own line is set aside as well, with a mask of the slots it waits for, and it is sent only after they have left.
-     - A READ of a line with wrong bits followed by a second READ of the same line held the queue's head until both corrections were done, and a clean READ of another line behind them left 61 cycles after its beat 0 in ``+test=errors``. The held flags and masks of the head and of the entry behind it, and one mask for each read slot, add 162 flops.
-   * - A WB entry whose victim is being corrected, or whose clean victim waits in the buffer as above, is set aside in its writeback slot with the MISS or WACK that follows it. That response's opcode, error flag and tag are kept for each writeback slot, and later responses to the victim's line or to the request's line wait for it.
-     - The head waited for the patch of a corrected victim, so the clean lines behind it left 35 to 98 cycles after their beat 0 in ``+test=backpressure``, and 61 to 63 in the corrected-victim case of ``+test=read_response``. The kept fields add 200 flops.
-   * - The output queue has four entries instead of three, and a one-beat response chosen behind a read-out follows its second beat from the insert schedule.
-     - A read-out could start only every three cycles, because the queue had to hold a whole message and the two beats owed before it, so a backlog left by ``rsp_ready`` low drained at two beats in three cycles. A MISS or WACK after a read-out cost one more idle edge. A clean line behind such a backlog left up to 34 cycles after its beat 0 in ``+test=backpressure``. The entry adds 302 flops.
 
-The last four changes add 666 flops to the response port (yosys on the response port alone: 2,293 to 2,959) and about 4,900 generic cells (10,898 to 15,843), most of them the compares of the head's and the following entry's lines with the set-aside slots, which now take in the writeback slots and their kept tags. Their timing is as follows. The compares end in the head's registered state, as before, and start from the head register, the register of the entry behind it and the slot flags, so the path that missed setup by 24.4 ps before the register of the entry behind was added still starts from flops. It gains the 8-way multiplexer of a WB's victim line and one level of OR, since 24 compares are ORed where there were 8. The choice of the cycle's action gains one AND-OR term (the set-aside of a clean or held line), all of whose inputs are flops. The header of a set-aside entry is taken from 16 slots instead of 8, one more multiplexer level, but it now goes only to the insert schedule registers and no longer through the header of the head, so the path from the head register to the ``rsp_*`` registers loses one level, and the ``rsp_data`` multiplexer is unchanged.
+A third attempt at the read-to-response bound was built and is not in the design. It set aside a clean line held behind the buffer port, an RDATA waiting for its own line and the WB of a victim being corrected with the MISS or WACK that follows it, and gave the output queue a fourth entry. It brought the workload run's worst clean line from 17 to 4 cycles and the worst over all runs from 98 to 30, but it added 666 flops and about 6,600 placed cells, mostly compares of the head's and the following entry's lines with every slot. The base then filled 49.8% of the free core at placement against the floorplan target of 42.8% within 3 points, and 52.9% at global route, which leaves the final revision near 59% in the locked outline (run 2026-12-23-grt-e). The bound therefore stays open at 17 and 98 cycles. A smaller form (compares against the writeback slots only, or a registered set-aside decision) is the next step.
 
 The final revision changed once after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike.
-
-Over the ten base runs the worst clean line now leaves 30 cycles after its beat 0 (``+test=backpressure``), against 98 before, and the workload run's worst is 4 cycles, against 17. Two cases remain over the bound. A backlog that ``rsp_ready`` low leaves in the buffer drains only in the pauses of the returns, because the macro's one port takes the landing beats first, so a clean line far behind it in the queue waits with idle edges in its window (up to 30 cycles). In a stream of READ misses with dirty victims and hits that owes more beats than the channel carries, each set-aside that follows a one-beat response leaves one channel edge idle, so a clean line meets a few idle edges among older beats (up to 19 cycles in ``+test=fullrate``).
 
 Testbench
 ---------
@@ -683,7 +673,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - each reset alone in mid-traffic and mid-message, and an access in the first cycle after each reset ends
    * - ``+test=read_response``
      - 4 to 10
-     - a clean READ behind a READ miss with a dirty victim and a corrected line, streams of two or three such misses, and clean READs behind a READ miss whose dirty victim is corrected, at every L
+     - a clean READ behind a READ miss with a dirty victim and a corrected line, and streams of two or three such misses, at every L
    * - ``+test=random +seed=1``
      - from the seed
      - random traffic with ``rsp_ready`` stalls
@@ -692,7 +682,7 @@ Every run measures every clean line that it reads against the read-to-response b
 
 The ports do not tell a scrub read from a demand read of the same line. When both fall in a clean line's window, the bench measures from the later read unless the line left less than 4 edges after it, which no clean line can do. Such a line is checked, but it may be measured short by the distance between the two reads.
 
-Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines in ``+test=errors``, and the cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands.
+Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines in ``+test=errors``, and the single-miss cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands.
 
 Final revision runs
 ~~~~~~~~~~~~~~~~~~~

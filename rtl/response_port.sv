@@ -1,12 +1,10 @@
 // Response port. Responses are queued in decision order, and the head is
 // served when its data is at hand: from the read return stage, a buffer
-// slot, the line register (a FILL's RDATA) or the queue entry itself. A head
-// whose data is not at hand (a line being corrected, a line that waits for an
-// older response to its own line, or one left in the buffer while the returns
-// hold the buffer port) is set aside in its slot, so that later lines can
-// pass it, while any later response to the same line waits until it has
-// left. Beats enter a four-deep output queue headed by the rsp_* register,
-// and a message starts only when the queue has room for all of its beats.
+// slot, the line register (a FILL's RDATA) or the queue entry itself. A line
+// being corrected is set aside so that later lines can pass it, while any
+// later response to the same line waits until it has left. Beats enter a
+// three-deep output queue headed by the rsp_* register, and a message starts
+// only when the queue has room for all of its beats.
 module response_port
   import bauska_pkg::*;
 (
@@ -262,76 +260,30 @@ module response_port
   logic       wb_part;
   logic [3:0] head_slot;
   logic       blocked;
+  logic       corrected_found;
+  logic [3:0] corrected_first;
 
   assign wb_part = head.wb && !head_wb_done;
   assign head_slot = wb_part ? {1'b0, head.wb_slot} : demand_return_slot;
 
-  // Set-aside entries. A read slot holds a set-aside RDATA. A writeback slot
-  // holds a set-aside WB with the MISS or WACK that follows it, whose line
-  // is the victim's set with the tag kept here.
-  logic [15:0]      pending;
-  logic [7:0][21:0] aside_tag;
-  logic [7:0]       aside_wack;
-  logic [7:0]       aside_err;
-  logic [7:0]       aside_wb_sent;
-  logic [7:0][31:0] aside_line;
-
+  // A response waits while an older one to its line is set aside. A WB is
+  // held by the line of the request that caused it, not by its own line.
   always_comb begin
-    for (int r = 0; r < 16; r++)
-      pending[r] = slot_busy[r] && slot_deferred[r] && !slot_response_done[r];
-    for (int k = 0; k < 8; k++)
-      aside_line[k] = {aside_tag[k], slot_line[k][9:0]};
-  end
-
-  // A response waits while an older response to its line is set aside: an
-  // RDATA of the line, or a WB entry whose victim or request line it is. A
-  // WB waits as well for a set-aside WACK of its victim's line. It does not
-  // wait for a set-aside RDATA of its own line.
-  logic [15:0] head_holders;
-  logic [31:0] head_victim;
-
-  assign head_victim = slot_line[{1'b0, head.wb_slot}];
-
-  always_comb begin
-    head_holders = '0;
-    for (int r = 0; r < 16; r++) begin
-      if (pending[r] && (slot_line[r] == head.line))
-        head_holders[r] = 1'b1;
-    end
-    for (int k = 0; k < 8; k++) begin
-      if (pending[k] && ((aside_line[k] == head.line) || (wb_part && (aside_line[k] == head_victim))))
-        head_holders[k] = 1'b1;
+    blocked = 1'b0;
+    for (int r = 8; r < 16; r++) begin
+      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_line[r] == head.line))
+        blocked = 1'b1;
     end
   end
 
-  assign blocked = |head_holders;
-
-  // A set-aside entry whose data is at hand, or whose WB has left. An RDATA
-  // also waits for the set-aside responses to its line that it was held by.
-  logic [7:0][15:0] waits;
-  logic [15:0]      aside_ready;
-  logic             aside_found;
-  logic [3:0]       aside_first;
-  logic             aside_follow;
-
+  // A line set aside whose correction is done
   always_comb begin
-    for (int r = 0; r < 16; r++)
-      aside_ready[r] = pending[r] && ((slot_state[r] == SLOT_CLEAN) || (slot_state[r] == SLOT_PATCHED));
-    for (int k = 0; k < 8; k++) begin
-      aside_ready[k] = pending[k] && (aside_wb_sent[k] || (slot_state[k] == SLOT_CLEAN) || (slot_state[k] == SLOT_PATCHED));
-      aside_ready[8 + k] = aside_ready[8 + k] && (waits[k] == 16'd0);
-    end
-  end
-
-  always_comb begin
-    aside_found = 1'b0;
-    aside_first = 4'd0;
-    aside_follow = 1'b0;
-    for (int r = 15; r >= 0; r--) begin
-      if (aside_ready[r]) begin
-        aside_found = 1'b1;
-        aside_first = 4'(r);
-        aside_follow = (r < 8) && aside_wb_sent[r % 8];
+    corrected_found = 1'b0;
+    corrected_first = 4'd8;
+    for (int r = 15; r >= 8; r--) begin
+      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_state[r] == SLOT_PATCHED)) begin
+        corrected_found = 1'b1;
+        corrected_first = 4'(r);
       end
     end
   end
@@ -356,11 +308,8 @@ module response_port
   logic       current_arriving;
   logic       current_late;
   logic       current_late_second;
-  logic       current_held;
-  logic [15:0] current_holders;
-  logic       info_aside;
-  logic [3:0] info_aside_slot;
-  logic       info_aside_follow;
+  logic       info_corrected;
+  logic [3:0] info_corrected_slot;
   logic       action;
   logic       simple_pop;
   logic       next_following;
@@ -370,13 +319,11 @@ module response_port
     if (reset) begin
       hold <= 1'b0;
       current_valid <= 1'b0;
-      current_held <= 1'b0;
-      info_aside <= 1'b0;
+      info_corrected <= 1'b0;
     end else begin
       hold <= action && !next_following;
       current_valid <= head_valid && !blocked;
-      current_held <= head_valid && blocked;
-      info_aside <= aside_found;
+      info_corrected <= corrected_found;
     end
   end
 
@@ -388,57 +335,42 @@ module response_port
     current_arriving <= early_valid && early_first && (early_slot == head_slot);
     current_late <= line_valid && line_first && (line_slot == head_slot);
     current_late_second <= late_valid && late_first && (late_slot == head_slot);
-    current_holders <= head_holders;
-    info_aside_slot <= aside_first;
-    info_aside_follow <= aside_follow;
+    info_corrected_slot <= corrected_first;
   end
 
   // The same for the entry behind the head, which is used after a one-beat,
   // zero-data or FILL response or after a line is set aside. Its demand read
   // is the one after the head's when the head is RDATA of a demand read.
-  logic [15:0] following_holders;
-  logic [31:0] following_victim;
-  logic        following_blocked;
-  logic [3:0]  following_slot;
-  logic        following_valid;
-  logic        following_held;
-  logic [15:0] following_holders_r;
-  logic        following_wb_part;
-  logic [3:0]  following_slot_r;
-  logic [1:0]  following_state;
-  logic        following_line_data;
-  logic        following_arriving;
-  logic        following_late;
-  logic        following_late_second;
-  logic        following_demand_ready;
+  logic       following_blocked;
+  logic [3:0] following_slot;
+  logic       following_valid;
+  logic       following_wb_part;
+  logic [3:0] following_slot_r;
+  logic [1:0] following_state;
+  logic       following_line_data;
+  logic       following_arriving;
+  logic       following_late;
+  logic       following_late_second;
+  logic       following_demand_ready;
 
   assign following_slot = following.wb ? {1'b0, following.wb_slot} : (head.kind == RESPONSE_RDATA_READ) ? demand_second_slot : demand_return_slot;
   assign following_demand_ready = demand_count > 4'(head.kind == RESPONSE_RDATA_READ);
-  assign following_victim = slot_line[{1'b0, following.wb_slot}];
 
   always_comb begin
-    following_holders = '0;
-    for (int r = 0; r < 16; r++) begin
-      if (pending[r] && (slot_line[r] == following.line))
-        following_holders[r] = 1'b1;
-    end
-    for (int k = 0; k < 8; k++) begin
-      if (pending[k] && ((aside_line[k] == following.line) || (following.wb && (aside_line[k] == following_victim))))
-        following_holders[k] = 1'b1;
+    following_blocked = 1'b0;
+    for (int r = 8; r < 16; r++) begin
+      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_line[r] == following.line))
+        following_blocked = 1'b1;
     end
   end
-
-  assign following_blocked = |following_holders;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       use_following <= 1'b0;
       following_valid <= 1'b0;
-      following_held <= 1'b0;
     end else begin
       use_following <= next_following;
       following_valid <= (queue_count >= 5'd2) && !following_blocked;
-      following_held <= (queue_count >= 5'd2) && following_blocked;
     end
   end
 
@@ -450,7 +382,6 @@ module response_port
     following_arriving <= early_valid && early_first && (early_slot == following_slot);
     following_late <= line_valid && line_first && (line_slot == following_slot);
     following_late_second <= late_valid && late_first && (late_slot == following_slot);
-    following_holders_r <= following_holders;
   end
 
   logic       info_valid;
@@ -461,8 +392,6 @@ module response_port
   logic       info_arriving;
   logic       info_late;
   logic       info_late_second;
-  logic       info_held;
-  logic [15:0] info_holders;
 
   assign info_valid = use_following ? following_valid : current_valid;
   assign info_wb_part = use_following ? following_wb_part : current_wb_part;
@@ -472,50 +401,34 @@ module response_port
   assign info_arriving = use_following ? following_arriving : current_arriving;
   assign info_late = use_following ? following_late : current_late;
   assign info_late_second = use_following ? following_late_second : current_late_second;
-  assign info_held = use_following ? following_held : current_held;
-  assign info_holders = use_following ? following_holders_r : current_holders;
 
   // Insert schedule: beat_next enters the output queue at the coming edge,
-  // beat_later at the one after. A one-beat response chosen while beat_next
-  // is taken follows it from beat_next, so it needs no bubble behind a
-  // read-out.
+  // beat_later at the one after.
   beat_t beat_next;
   beat_t beat_later;
-  logic [2:0] occupancy;
+  logic [1:0] occupancy;
   logic [2:0] committed;
 
-  assign committed = occupancy + 3'(beat_next.valid) + 3'(beat_later.valid);
+  assign committed = 3'(occupancy) + 3'(beat_next.valid) + 3'(beat_later.valid);
 
   // Port use: a read-out needs this cycle and the next free of landing beats.
-  // A follow-up after a set-aside WB enters the output queue a cycle late,
-  // from beat_next, so that its data is zero without a new source.
   logic readout_ok;
-  logic port_busy;
-  logic follow_ok;
   logic ready;
   logic one_beat;
   logic two_now;
   logic clean_head_line;
-  logic data_waits;
 
-  assign port_busy = readout_blocked || line_valid || (early_valid && early_first);
-  assign readout_ok = !port_busy && !beat_later.valid && (committed <= 3'd2);
-  assign follow_ok = !beat_next.valid && !beat_later.valid && (committed <= 3'd3);
-  assign two_now = !beat_next.valid && !beat_later.valid && (committed <= 3'd2);
+  assign readout_ok = !readout_blocked && !line_valid && !(early_valid && early_first) && !beat_later.valid && (committed <= 3'd1);
+  assign two_now = !beat_next.valid && !beat_later.valid && (committed <= 3'd1);
   assign ready = !hold && info_valid;
   assign one_beat = (head.kind == RESPONSE_MISS) || (head.kind == RESPONSE_RETRY) || (head.kind == RESPONSE_WACK);
   assign clean_head_line = line_valid && line_first && line_clean && info_arriving;
-
-  // The head's data is not at hand: its line is being corrected, or it has
-  // passed both late stages and its read-out waits for a pause in the
-  // returns while the output queue could take it.
-  assign data_waits = (info_state == SLOT_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving) || (((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && port_busy && two_now);
 
   // Choice of the cycle's action
   logic take_bypass;
   logic take_late;
   logic take_late_second;
-  logic take_aside;
+  logic take_corrected;
   logic take_head_readout;
   logic take_defer;
   logic take_one_beat;
@@ -525,25 +438,23 @@ module response_port
   assign take_bypass = ready && info_line_data && clean_head_line && two_now;
   assign take_late = ready && !take_bypass && info_line_data && info_late && late_valid && late_first && two_now;
   assign take_late_second = ready && !take_bypass && !take_late && info_line_data && info_late_second && late_second_valid && late_second_first && two_now;
-  assign take_aside = !hold && !take_bypass && !take_late && !take_late_second && info_aside && (info_aside_follow ? follow_ok : readout_ok);
-  assign take_head_readout = ready && !take_bypass && !take_late && !take_late_second && !take_aside && info_line_data && ((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && readout_ok;
-  // A head whose data is not at hand is set aside at once, so the line
-  // behind it finds its own data at the head two cycles later. So is an
-  // RDATA held by a set-aside response to its own line.
-  assign take_defer = (ready && !take_bypass && !take_late && !take_late_second && info_line_data && data_waits) || (!hold && info_held && (head.kind == RESPONSE_RDATA_READ) && info_line_data);
-  assign take_one_beat = ready && !take_late && !take_aside && !info_wb_part && one_beat && !beat_later.valid && (committed <= 3'd3);
-  assign take_zero = ready && !take_late && !take_aside && !info_wb_part && (head.kind == RESPONSE_RDATA_ZERO) && two_now;
-  assign take_fill = ready && !take_late && !take_aside && !info_wb_part && (head.kind == RESPONSE_RDATA_FILL) && two_now;
+  assign take_corrected = !hold && !take_bypass && !take_late && !take_late_second && info_corrected && readout_ok;
+  assign take_head_readout = ready && !take_bypass && !take_late && !take_late_second && !take_corrected && info_line_data && ((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && readout_ok;
+  // A line of the head that arrives with errors is set aside at once, so the
+  // clean line behind it finds its own RDATA at the head two cycles later.
+  assign take_defer = ready && !take_bypass && !take_late && !take_late_second && !info_wb_part && info_line_data && ((info_state == SLOT_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving));
+  assign take_one_beat = ready && !take_late && !take_corrected && !info_wb_part && one_beat && !beat_next.valid && (committed <= 3'd2);
+  assign take_zero = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_ZERO) && two_now;
+  assign take_fill = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_FILL) && two_now;
 
   assign bypass = take_bypass;
-  assign action = take_bypass || take_late || take_late_second || take_aside || take_head_readout || take_defer || take_one_beat || take_zero || take_fill;
+  assign action = take_bypass || take_late || take_late_second || take_corrected || take_head_readout || take_defer || take_one_beat || take_zero || take_fill;
   assign simple_pop = take_one_beat || take_zero || take_fill;
 
-  // After an RDATA is set aside, the entry behind it is served at once
-  // unless it belongs to the same line, since the flag that holds it is only
-  // set at the coming edge. A WB entry set aside holds two lines, and the
-  // cycle after it is left idle.
-  assign next_following = simple_pop || (take_defer && !info_wb_part && (following.line != head.line));
+  // After a line is set aside, the entry behind it is served at once unless
+  // it belongs to the same line, since the flag that holds it is only set at
+  // the coming edge.
+  assign next_following = simple_pop || (take_defer && (following.line != head.line));
 
   assign pop = ((take_bypass || take_late || take_late_second || take_head_readout) && !info_wb_part) || take_defer || take_one_beat || take_zero || take_fill;
   assign demand_pop = (take_bypass || take_late || take_late_second || take_head_readout || take_defer) && !info_wb_part && (head.kind == RESPONSE_RDATA_READ);
@@ -557,76 +468,19 @@ module response_port
       head_wb_done <= 1'b1;
   end
 
-  // A set-aside WB is done with its slot only after its follow-up has left.
-  logic aside_wb;
-
-  assign aside_wb = (info_aside_slot < 4'd8) && !info_aside_follow;
-
   assign deferred = take_defer;
   assign deferred_slot = info_slot;
-  assign response_done = take_bypass || take_late || take_late_second || (take_aside && !aside_wb) || take_head_readout;
-  assign response_done_slot = take_aside ? info_aside_slot : info_slot;
-  assign readout_start = (take_aside && !info_aside_follow) || take_head_readout;
-  assign readout_slot = {1'b1, take_aside ? info_aside_slot : info_slot};
-
-  // Set-aside WB entries
-  for (genvar k = 0; k < 8; k++) begin : aside_entries
-    logic        aside_clock;
-    logic [21:0] tag;
-    logic        wack;
-    logic        err;
-
-    clock_gate aside_gate (
-      .clk         (clk),
-      .enable      (take_defer && info_wb_part && (info_slot == 4'(k))),
-      .test_enable (scan_en),
-      .gated_clk   (aside_clock)
-    );
-
-    always_ff @(posedge aside_clock) begin
-      tag <= head.line[31:10];
-      wack <= (head.kind == RESPONSE_WACK);
-      err <= head.err;
-    end
-
-    assign aside_tag[k] = tag;
-    assign aside_wack[k] = wack;
-    assign aside_err[k] = err;
-
-    always_ff @(posedge clk) begin
-      if (reset)
-        aside_wb_sent[k] <= 1'b0;
-      else if (take_defer && info_wb_part && (info_slot == 4'(k)))
-        aside_wb_sent[k] <= 1'b0;
-      else if (take_aside && aside_wb && (info_aside_slot == 4'(k)))
-        aside_wb_sent[k] <= 1'b1;
-    end
-  end
-
-  // The set-aside responses that a held RDATA waits for. Each bit clears
-  // once its response has left.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      waits <= '0;
-    end else begin
-      for (int r = 0; r < 8; r++) begin
-        if (take_defer && (info_slot == 4'(8 + r)))
-          waits[r] <= info_holders & pending;
-        else
-          waits[r] <= waits[r] & pending;
-      end
-    end
-  end
-
+  assign response_done = take_bypass || take_late || take_late_second || take_corrected || take_head_readout;
+  assign response_done_slot = take_corrected ? info_corrected_slot : info_slot;
+  assign readout_start = take_corrected || take_head_readout;
+  assign readout_slot = {1'b1, take_corrected ? info_corrected_slot : info_slot};
   assign fill_done = take_fill;
   assign fill_entry = head.entry;
 
   // Beat headers
   beat_t header;
-  beat_t aside_header;
   beat_t first_now;
   beat_t second;
-  beat_t aside_second;
   beat_t beat_next_d;
   beat_t beat_later_d;
 
@@ -635,7 +489,13 @@ module response_port
     header.valid = 1'b1;
     header.id = head.id;
     header.line = head.line;
-    if (info_wb_part) begin
+    if (take_corrected) begin
+      header.opcode = RSP_RDATA;
+      header.id = slot_id[info_corrected_slot];
+      header.line = slot_line[info_corrected_slot];
+      header.err = slot_err[info_corrected_slot];
+      header.source = SOURCE_BUFFER;
+    end else if (info_wb_part) begin
       header.opcode = RSP_WB;
       header.line = slot_line[info_slot];
       header.err = slot_err[info_slot];
@@ -664,32 +524,11 @@ module response_port
     end
   end
 
-  // A set-aside RDATA or WB from its slot, or the MISS or WACK after a WB
-  always_comb begin
-    aside_header = '0;
-    aside_header.valid = 1'b1;
-    aside_header.opcode = (info_aside_slot < 4'd8) ? RSP_WB : RSP_RDATA;
-    aside_header.id = slot_id[info_aside_slot];
-    aside_header.line = slot_line[info_aside_slot];
-    aside_header.err = slot_err[info_aside_slot];
-    aside_header.source = SOURCE_BUFFER;
-    if (info_aside_follow) begin
-      aside_header.opcode = aside_wack[info_aside_slot[2:0]] ? RSP_WACK : RSP_MISS;
-      aside_header.line = aside_line[info_aside_slot[2:0]];
-      aside_header.err = aside_err[info_aside_slot[2:0]];
-      aside_header.last = 1'b1;
-      aside_header.source = SOURCE_ZERO;
-    end
-  end
-
   always_comb begin
     first_now = '0;
     second = header;
     second.last = 1'b1;
     second.half = 1'b1;
-    aside_second = aside_header;
-    aside_second.last = 1'b1;
-    aside_second.half = 1'b1;
     beat_next_d = beat_later;
     beat_later_d = '0;
     if (take_bypass || take_late || take_late_second || take_zero || take_fill) begin
@@ -697,13 +536,7 @@ module response_port
       beat_next_d = second;
     end else if (take_one_beat) begin
       first_now = header;
-      if (beat_next.valid)
-        beat_next_d = header;
-    end else if (take_aside) begin
-      beat_next_d = aside_header;
-      if (!info_aside_follow)
-        beat_later_d = aside_second;
-    end else if (take_head_readout) begin
+    end else if (take_corrected || take_head_readout) begin
       beat_next_d = header;
       beat_later_d = second;
     end
@@ -783,51 +616,42 @@ module response_port
     end
   end
 
-  // Output queue: entry 0 is the port register. Four entries let a buffer
-  // read-out start while two beats of the message before it are still owed,
-  // so read-outs can follow each other every two cycles.
-  localparam int OUTPUT_ENTRIES = 4;
-
-  logic [OUTPUT_ENTRIES-1:0]        entry_valid;
-  logic [OUTPUT_ENTRIES-1:0][2:0]   entry_opcode;
-  logic [OUTPUT_ENTRIES-1:0][7:0]   entry_id;
-  logic [OUTPUT_ENTRIES-1:0][31:0]  entry_line;
-  logic [OUTPUT_ENTRIES-1:0][255:0] entry_data;
-  logic [OUTPUT_ENTRIES-1:0]        entry_err;
-  logic [OUTPUT_ENTRIES-1:0]        entry_last;
-  logic                             drain;
-  logic [2:0]                       kept;
-  logic [OUTPUT_ENTRIES-1:0]        entry_load;
-  logic [OUTPUT_ENTRIES-1:0]        entry_from_insert;
+  // Output queue: entry 0 is the port register
+  logic [2:0]        entry_valid;
+  logic [2:0][2:0]   entry_opcode;
+  logic [2:0][7:0]   entry_id;
+  logic [2:0][31:0]  entry_line;
+  logic [2:0][255:0] entry_data;
+  logic [2:0]        entry_err;
+  logic [2:0]        entry_last;
+  logic              drain;
+  logic [1:0]        kept;
+  logic [2:0]        entry_load;
+  logic [2:0]        entry_from_insert;
 
   assign drain = entry_valid[0] && rsp_ready;
-  assign kept = occupancy - 3'(drain);
+  assign occupancy = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
+  assign kept = occupancy - 2'(drain);
 
   always_comb begin
-    occupancy = 3'd0;
-    for (int k = 0; k < OUTPUT_ENTRIES; k++)
-      occupancy = occupancy + 3'(entry_valid[k]);
-  end
-
-  always_comb begin
-    for (int k = 0; k < OUTPUT_ENTRIES; k++) begin
-      entry_from_insert[k] = insert.valid && (kept == 3'(k));
-      entry_load[k] = entry_from_insert[k] || (drain && (3'(k) < kept));
+    for (int k = 0; k < 3; k++) begin
+      entry_from_insert[k] = insert.valid && (kept == 2'(k));
+      entry_load[k] = entry_from_insert[k] || (drain && (2'(k) < kept));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_request || reset) begin
-      entry_valid <= '0;
+      entry_valid <= 3'd0;
     end else begin
-      for (int k = 0; k < OUTPUT_ENTRIES; k++)
-        entry_valid[k] <= (3'(k) < kept) || entry_from_insert[k];
+      for (int k = 0; k < 3; k++)
+        entry_valid[k] <= (2'(k) < kept) || entry_from_insert[k];
     end
   end
 
   // The opcode, error and last flags are reset, so that the ports driven
   // from entry 0 are known from reset on. The data fields are not.
-  for (genvar k = 0; k < OUTPUT_ENTRIES; k++) begin : entries
+  for (genvar k = 0; k < 3; k++) begin : entries
     logic entry_clock;
 
     clock_gate entry_gate (
@@ -840,13 +664,13 @@ module response_port
     // The source of an entry that loads follows from the occupancy alone:
     // the beat behind it when that one is there, else the new beat. rsp_ready
     // then only reaches the clock gates, not the wide data multiplexers.
-    if (k < OUTPUT_ENTRIES - 1) begin : shifted
+    if (k < 2) begin : shifted
       always_ff @(posedge entry_clock) begin
         if (reset) begin
           entry_opcode[k] <= 3'd0;
           entry_err[k] <= 1'b0;
           entry_last[k] <= 1'b0;
-        end else if (occupancy <= 3'(k + 1)) begin
+        end else if (occupancy <= 2'(k + 1)) begin
           entry_opcode[k] <= insert.opcode;
           entry_err[k] <= insert.err;
           entry_last[k] <= insert.last;
@@ -858,7 +682,7 @@ module response_port
       end
 
       always_ff @(posedge entry_clock) begin
-        if (occupancy <= 3'(k + 1)) begin
+        if (occupancy <= 2'(k + 1)) begin
           entry_id[k] <= insert.id;
           entry_line[k] <= insert.line;
           entry_data[k] <= insert_data;
