@@ -41,3 +41,11 @@ Not run
 No detailed route or sign-off. The final revision gains the same set-aside cells, so
 its 54.6% in run 2026-12-23-final-place-a will rise to about 59%. The next floorplan
 decision has to weigh that.
+
+Decision
+--------
+
+CI's floorplan check on the same RTL found the base at 49.8% of the free core after
+placement, against its target of 42.8% within 3 points. The set-aside changes were
+therefore taken out of the design. The clock hook stays. The specification's RTL
+freeze section records the attempt and its cost.

@@ -5,7 +5,7 @@ Bauska-LLC is the controller of one 512 KB eDRAM slice of a 2 MB last-level cach
 
 ![routed base revision, run 2026-12-23-signoff-c](runs/2026-12-23-signoff-c_layout.png)
 
-The design is **not signed off**. The last whole run, `make signoff` on commit 6f5bc0b (run record 2026-12-23-signoff-c), routed the base to GDS with zero router violations. DRC, LVS, routing, the power grid and static IR drop (1.51% and 1.11%), equivalence, crossings, the bench, coverage, mutants and the gate-level bench pass there. Setup (-44.4 ps, 68 endpoints), hold (-2.7 ps, 3 endpoints), the clock pin slew, the port register skew, two signal slews and three unbuffered scan inputs are open, and the ECO stage stopped in its detailed route. The clock hook, the scan input buffers, the ECO retry and the response queue's set-aside logic came after that run. They are judged at the clock tree and at global route only (runs 2026-12-23-cts-d and 2026-12-23-grt-e). The final revision is built by the same scripts into the same floorplan and has reached global route (run 2026-12-23-final-place-a), but it has not been routed or signed off.
+The design is **not signed off**. The last whole run, `make signoff` on commit 6f5bc0b (run record 2026-12-23-signoff-c), routed the base to GDS with zero router violations. DRC, LVS, routing, the power grid and static IR drop (1.51% and 1.11%), equivalence, crossings, the bench, coverage, mutants and the gate-level bench pass there. Setup (-44.4 ps, 68 endpoints), hold (-2.7 ps, 3 endpoints), the clock pin slew, the port register skew, two signal slews and three unbuffered scan inputs are open, and the ECO stage stopped in its detailed route. The clock hook, the scan input buffers and the ECO retry came after that run. The clock hook is judged at the clock tree and at global route only (run 2026-12-23-cts-d). The final revision is built by the same scripts into the same floorplan and has reached global route (run 2026-12-23-final-place-a), but it has not been routed or signed off.
 
 Targets and results
 -------------------
@@ -14,7 +14,7 @@ Sign-off figures come from `signoff run` in the whole run 2026-12-23-signoff-c (
 
 | target | specification | base revision | run, commit | final revision |
 |---|---|---|---|---|
-| core clock, setup at SS | 938 ps | WNS -44.4 ps, 68 of 22,287 endpoints (landing write into the buffer macro, tag update into a far tag macro) | 2026-12-23-signoff-c, 6f5bc0b | -3.5 ps at global route of the base with the present RTL (2026-12-23-grt-e); final +0.08 ps at global route (2026-12-23-final-place-a), not routed |
+| core clock, setup at SS | 938 ps | WNS -44.4 ps, 68 of 22,287 endpoints (landing write into the buffer macro, tag update into a far tag macro) | 2026-12-23-signoff-c, 6f5bc0b | +0.08 ps at global route (2026-12-23-final-place-a), not routed |
 | hold at FF | 8 ps uncertainty | -2.7 ps, 3 endpoints (worst from `scan_in[2]`, two inside the tag pipeline) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
 | fabric clock | 2.5 ns, asynchronous | met | 2026-12-23-signoff-c, 6f5bc0b | not routed |
 | port budgets | ring 375 ps, eDRAM 470 in and 420 out, AHB 1.1 ns | no port path misses setup; `scan_in[2]` misses hold by 2.7 ps at FF | 2026-12-23-signoff-c, 6f5bc0b | not routed |
@@ -24,10 +24,10 @@ Sign-off figures come from `signoff run` in the whole run 2026-12-23-signoff-c (
 | clock insertion at the clk port registers | at most 400 ps at SS (our own target) | 408.6 ps | `make targets`, 2026-12-23-signoff-c, 6f5bc0b | not routed |
 | clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | bench, this commit | 2.000 (engine off); 2.048 with scrub errors under continuous scrub (open) |
 | request to eDRAM command | 6 cycles | 5 | bench, this commit | 5 |
-| first read beat to first response beat | 6 cycles | 4 in the workload run; 30 at worst over all runs (open) | bench, this commit | 4; 30 at worst |
+| first read beat to first response beat | 6 cycles | 17 in the workload run; 98 at worst over all runs (open) | bench, this commit | 17; 194 at worst |
 | demand correction under continuous scrub | equal to the idle figure | | | 0 cycles more (`bench_scrub_demand_delay_cycles`) |
-| placed instances | about 48,000 (base), 52,000 (final) | 69,697 routed; 76,380 at global route with the present RTL (open) | 2026-12-23-signoff-c, 6f5bc0b; 2026-12-23-grt-e | 79,372 at global route |
-| utilization | 48% (base), 52% (final) | 48.4% routed; 52.9% at global route with the present RTL | floorplan check, 2026-12-23-signoff-c; 2026-12-23-grt-e | 54.6% at global route |
+| placed instances | about 48,000 (base), 52,000 (final) | 69,697 routed (open) | 2026-12-23-signoff-c, 6f5bc0b | 79,372 at global route |
+| utilization | 48% (base), 52% (final) | 48.4% routed | floorplan check, 2026-12-23-signoff-c, 6f5bc0b | 54.6% at global route |
 | outline | about 2.5:1, long side south | 2.45:1, die 300.186 x 122.580 um | `make targets`, 6f5bc0b | same outline, pins, macros and grid (`make identity`) |
 | pins | south: ring and eDRAM in column order; north: AHB, clocks, reset, scan | 1,197 south pins in column order, 124 north | floorplan check, 6f5bc0b | identical |
 | scan | 16 chains, clock gating | 16 chains (15 of 686 or 687 flops on clk, 92 on hclk), shift simulation passes through every chain of the final database | `make scan-sim`, 2026-12-23-signoff-c, 6f5bc0b | not routed |
@@ -79,11 +79,11 @@ Also closed: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_
 Open, each with its figure and cause in signoff/pending:
 
 - setup (-44.4 ps) and hold (-2.7 ps) on the routed base, which the ECO stage repaired in its own timing but could not reroute (DRT-1231; the stage now retries on the failing cell);
-- the clock pin slew and port register skew of run signoff-c, which the new clock hook brings within limits at the tree; the response queue's new registers put three port registers at -58.1 ps at global route (run 2026-12-23-grt-e);
+- the clock pin slew and port register skew of run signoff-c, which the new clock hook brings within limits at the tree and at global route, not yet routed;
 - two signal slews, and three scan inputs without a buffer (the stitch now adds one);
-- our own clock insertion target (408.6 ps against 400 ps) and the placed size (69,697 routed, 76,380 with the present RTL, against the planned 48,000, not yet corrected);
-- the read-to-response bound at its worst (30 cycles after `rsp_ready` has been low, 19 in a dense stream of dirty-victim misses; the workload run gives 4);
-- the final revision: one idle array cycle after each scrub read, so the workload with scrub errors runs at 2.048 cycles a line against 2, its utilization at global route (54.6%, and more with the present response queue) against 52%, the scrub engine not placed beside the corrector, and its routing, sign-off and views;
+- our own clock insertion target (408.6 ps against 400 ps) and the placed size (69,697 routed against the planned 48,000, not yet corrected);
+- the read-to-response bound (17 cycles in the workload run, 98 at worst): clean lines wait with the channel idle behind three or more dirty-victim misses, behind the WB of a victim being corrected, behind a read waiting for its own line's corrected data, and behind the backlog that `rsp_ready` low leaves. A third fix met it (4 and 30) but cost about 6,600 cells and broke the base's placed utilization target, so it is not in the design;
+- the final revision: one idle array cycle after each scrub read, so the workload with scrub errors runs at 2.048 cycles a line against 2, its utilization at global route (54.6%) against 52%, the scrub engine not placed beside the corrector, and its routing, sign-off and views;
 - the sign-off record (runs/signoff.csv still holds run signoff-b), and release 1.0.
 
 The Liberty views are optimistic against the block's own timing by up to 34 ps of setup and 37 ps of hold at the slow corner, mostly because the timing model drops the 5% derate. doc/integration.rst gives the margins to add (views of run 2026-12-23-signoff-c).
