@@ -572,7 +572,7 @@ The largest blocks are the control blocks rather than the codec. The counts belo
 
 The core is therefore sized from the measured area rather than from the planned count (see Area).
 
-The routed base of run 2026-12-23-signoff-c (commit 6f5bc0b) is counted by origin below, by ``make size-table``, which sorts the routed DEF's instances by the names that each tool gives its cells. Fill and decap cells are left out. With the hold buffers down from 5,076 to 2,155 by gate-ordered scan chains, the base has 69,697 placed cells, of which 58,372 come from synthesis. The response queue's set-aside logic, added after that run (see RTL freeze), brings the base to 76,380 cells at global route (run 2026-12-23-grt-e). The planned size is corrected to the routed count of the present RTL once a whole run has measured it, and the final's to that figure plus its scrub engine. Until then the routed targets hold the base to the planned 48,000 and fail.
+The routed base of run 2026-12-23-signoff-c (commit 6f5bc0b) is counted by origin below, by ``make size-table``, which sorts the routed DEF's instances by the names that each tool gives its cells. Fill and decap cells are left out. With the hold buffers down from 5,076 to 2,155 by gate-ordered scan chains, the base has 69,697 placed cells, of which 58,372 come from synthesis. A response queue change tried after that run would have added about 6,600 cells and is not in the design (see RTL freeze). The planned size is corrected to the routed count of the present RTL once a whole run of it has passed the ECO stage, and the final's to that figure plus its scrub engine. Until then the routed targets hold the base to the planned 48,000 and fail.
 
 .. list-table::
    :header-rows: 1
