@@ -125,8 +125,12 @@ while 1 {
     error "eco: detailed route failed on attempt $attempt: $message"
   }
   foreach {line pin} $pins {
-    set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    # The message quotes the name as the database keeps it, with its brackets escaped.
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: no cell $name for pin $pin"
     }

@@ -83,7 +83,15 @@ The ECO's detailed route stopped in its third pass::
 
 That took 58 minutes and 32.1 GB. The ECO stage now catches DRT-1231, routes the
 wires on that pin's cell again, and reruns the route, at most three attempts. A
-second ECO run on this database with that change was started after this run.
+second ECO run on this database, with that change and the same 8 threads, stopped on
+the same pin at the same point of pass 2, so the failure repeats exactly. Its catch
+worked, but it looked the cell up without the escapes that the database keeps in its
+name, found none and stopped::
+
+    Error: eco.tcl, 137 eco: no cell scheduler.return_head[0]$_SDFF_PP0_ for pin scheduler.return_head\[0\]$_SDFF_PP0_/SE
+
+The lookup now tries the name as quoted first, which finds the cell in this run's
+database (checked in an openroad session). The retry itself has not run yet.
 
 ``structure`` failed on three constant outputs, ``edram_wr_data[256]``, ``[268]`` and
 ``[279]``. These are the spare columns of both beats. Since the injection mask was
