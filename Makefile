@@ -17,6 +17,7 @@ help:
 	@echo "make early      constraints and taps on the placed database"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    both revisions rebuilt to GDS, signoff run and own checks (hours)"
+	@echo "                REVISIONS=base leaves the final revision out, and the run is partial"
 	@echo "make floorplan-fault   floorplan check on bad placed databases"
 	@echo "make views [VARIANT=base|final] [STAGE=7_eco|6_final]   hand-off views in build/views/VARIANT"
 	@echo "make views-pins    LEF pins of the two revisions compared; views-pins-fault on a moved pin"

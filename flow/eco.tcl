@@ -70,7 +70,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+
+# A new cell that abuts a kept one can leave the kept cell's pin without an access
+# point, which the router only finds when it rips up that pin's net (DRT-1231). One
+# site of padding beside each new or resized cell keeps the old cells' pin access.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 
 # nets to reroute
 # A resized or moved cell leaves the old wire ending beside its pins, so every net

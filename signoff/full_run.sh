@@ -1,6 +1,7 @@
 #!/bin/bash
 # make signoff: both revisions rebuilt from a clean checkout of HEAD to GDS, then the
 # sign-off command and our own checks on each. Usage: full_run.sh [--here]
+# REVISIONS=base limits the run to the base, which the summary then marks as partial.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -21,6 +22,7 @@ if [ "${1:-}" != "--here" ]; then
 fi
 
 export NUM_CORES=${NUM_CORES:-8}
+revisions=${REVISIONS:-base final}
 mkdir -p build/signoff
 summary=build/signoff/full_run.txt
 : > $summary
@@ -69,7 +71,8 @@ revision() {
   # The verdict is the command's last line. OPEN (every failure on the pending list)
   # exits 0, so it is read from the log and not from the exit status.
   local log=build/signoff/full_run_signoff$suffix.log
-  step "${label}signoff run" bash -c "signoff run signoff/bauska.toml -D variant=$variant -D design=$design -D stage=$stage --out build/signoff/full$suffix > $log 2>&1"
+  # --record writes this run's figures to runs/signoff.csv of the checkout.
+  step "${label}signoff run" bash -c "signoff run signoff/bauska.toml -D variant=$variant -D design=$design -D stage=$stage --record --out build/signoff/full$suffix > $log 2>&1"
   tail -1 $log | tee -a $summary
 
   # own checks
@@ -88,20 +91,38 @@ revision() {
 echo "commit $(git rev-parse HEAD), NUM_CORES=$NUM_CORES, started $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $summary
 make flow-clean > /dev/null
 revision base design.json
-revision final design-final.json
+case " $revisions " in
+  *" final "*)
+    revision final design-final.json
+    ;;
+  *)
+    # A run without the final revision can't judge the checks that need both, so they
+    # fail here rather than drop out of the summary.
+    # Its floorplan is still built, for the identity check and its fault case.
+    echo "FAIL final revision: not in this run (REVISIONS=$revisions)" | tee -a $summary
+    echo "FAIL same pins, macros and grid in both signed-off databases: not run" | tee -a $summary
+    echo "FAIL hand-off views of the final and the LEF pin check: not run" | tee -a $summary
+    step "final: floorplan" make floorplan VARIANT=final
+    stages[final]=none
+    ;;
+esac
 
 # one floorplan
 # Pins, macros and the power grid of the final revision must equal the base's, in the
 # floorplan and in the databases that sign-off read.
 step "same floorplan in both revisions" make identity
-step "same pins, macros and grid in both signed-off databases" make identity \
-  IDENTITY_BASE=build/flow/results/asap7/bauska/base/${stages[base]}.odb \
-  IDENTITY_FINAL=build/flow/results/asap7/bauska/final/${stages[final]}.odb
+if [ "${stages[final]}" != none ]; then
+  step "same pins, macros and grid in both signed-off databases" make identity \
+    IDENTITY_BASE=build/flow/results/asap7/bauska/base/${stages[base]}.odb \
+    IDENTITY_FINAL=build/flow/results/asap7/bauska/final/${stages[final]}.odb
+fi
 
 # hand-off views
 step "hand-off views, base" make views VARIANT=base STAGE=${stages[base]}
-step "hand-off views, final" make views VARIANT=final STAGE=${stages[final]}
-step "same LEF pins in both revisions" make views-pins
+if [ "${stages[final]}" != none ]; then
+  step "hand-off views, final" make views VARIANT=final STAGE=${stages[final]}
+  step "same LEF pins in both revisions" make views-pins
+fi
 
 # each own check must fail on a bad input
 results=build/flow/results/asap7/bauska/base
