@@ -309,6 +309,7 @@ module bauska
   logic [2:0]        result_errors;
 
   logic              readout_blocked;
+  logic              output_hold;
   logic              readout_start;
   logic [4:0]        readout_slot;
   logic [255:0]      buffer_data;
@@ -764,6 +765,7 @@ module bauska
     .readout_start        (readout_start),
     .readout_slot         (readout_slot),
     .readout_blocked      (readout_blocked),
+    .output_hold          (output_hold),
     .copy_request         (copy_request),
     .copy_slot            (copy_slot),
     .copy_beat            (copy_beat),
@@ -861,6 +863,7 @@ module bauska
     .response_done      (response_done),
     .response_done_slot (response_done_slot),
     .readout_blocked    (readout_blocked),
+    .output_hold        (output_hold),
     .readout_start      (readout_start),
     .readout_slot       (readout_slot),
     .read_data          (buffer_data),

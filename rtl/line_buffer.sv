@@ -18,6 +18,7 @@ module line_buffer (
   input  logic            readout_start,
   input  logic [4:0]      readout_slot,
   output logic            readout_blocked,
+  input  logic            output_hold,
 
   // line register copied into a fill slot
   input  logic            copy_request,
@@ -66,9 +67,9 @@ module line_buffer (
   assign patch_write = patch_step[0];
   assign readout_grant = readout_start && !land_valid && !readout_second && !patch_high;
   assign copy_grant = copy_request && !line_present && !readout_second && !patch_high && !readout_start;
-  assign load_grant = load_request && !land_valid && !readout_second && !patch_high && !readout_start && !copy_request;
+  assign load_grant = load_request && !land_valid && !readout_second && !patch_high && !readout_start && !copy_request && !output_hold;
   assign patch_start = patch_request && !patch_active;
-  assign patch_grant = patch_active && !land_valid && !(patch_write && line_present) && !readout_second && (patch_high || (!readout_start && !copy_request && !load_request));
+  assign patch_grant = patch_active && !land_valid && !(patch_write && line_present) && !readout_second && !output_hold && (patch_high || (!readout_start && !copy_request && !load_request));
 
   // Patch positions, registered a cycle ahead for the beat of the coming
   // write. The step before each write works on the same word, so the beat

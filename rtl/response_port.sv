@@ -1,10 +1,10 @@
 // Response port. Responses are queued in decision order, and the head is
 // served when its data is at hand: from the read return stage, a buffer
-// slot, the line register (a FILL's RDATA) or the queue entry itself. A line
-// being corrected is set aside so that later lines can pass it, while any
-// later response to the same line waits until it has left. Beats enter a
-// three-deep output queue headed by the rsp_* register, and a message starts
-// only when the queue has room for all of its beats.
+// slot, the line register (a FILL's RDATA) or the queue entry itself. A head
+// RDATA whose data is not at hand is set aside in its slot so that later
+// lines can pass it, and any later response to the same line waits until it
+// has left. A waiting head of another kind lets entries of other sets pass.
+// Beats enter a three-deep output queue headed by the rsp_* register.
 module response_port
   import bauska_pkg::*;
 (
@@ -72,6 +72,7 @@ module response_port
   input  logic              readout_blocked,
   output logic              readout_start,
   output logic [4:0]        readout_slot,
+  output logic              output_hold,
   input  logic [255:0]      read_data,
 
   // FILL data in the line register
@@ -94,7 +95,6 @@ module response_port
     logic [2:0]  wb_slot;
     logic [7:0]  id;
     logic [31:0] line;
-    logic [3:0]  entry;
   } response_t;
 
   typedef struct packed {
@@ -115,8 +115,12 @@ module response_port
   logic [3:0] queue_head;
   logic [3:0] queue_tail;
   logic [4:0] queue_count;
+  logic [3:0] skip;
+  logic [4:0] live;
   logic [4:0] reserved;
   logic       pop;
+  logic       pop_head;
+  logic       pop_following;
   logic       queue_clock;
   response_t  head;
   response_t  pushed;
@@ -126,19 +130,26 @@ module response_port
   logic       head_clock;
   logic       following_clock;
 
-  assign pushed = {push_kind, push_err, push_wb, push_wb_slot, push_id, push_line, push_entry};
+  assign pushed = {push_kind, push_err, push_wb, push_wb_slot, push_id, push_line};
   assign head_valid = (queue_count != 5'd0);
+
+  // Entries that have passed a waiting head leave their places behind it
+  // until the head itself leaves, so skip counts them and live counts the
+  // entries still to be sent.
+  assign live = queue_count - 5'(skip);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head <= 4'd0;
       queue_tail <= 4'd0;
       queue_count <= 5'd0;
+      skip <= 4'd0;
       reserved <= 5'd0;
     end else begin
-      queue_head <= queue_head + 4'(pop);
+      queue_head <= queue_head + (pop_head ? 4'd1 + skip : 4'd0);
       queue_tail <= queue_tail + 4'(push);
-      queue_count <= queue_count + 5'(push) - 5'(pop);
+      queue_count <= queue_count + 5'(push) - (pop_head ? 5'd1 + 5'(skip) : 5'd0);
+      skip <= pop_head ? 4'd0 : skip + 4'(pop_following);
       reserved <= reserved + 5'(reserve) - 5'(decision_done);
     end
   end
@@ -151,6 +162,13 @@ module response_port
       room <= 1'b0;
     else
       room <= (queue_count + reserved + 5'(reserve)) < 5'd16;
+  end
+
+  // The line register holds one FILL until its RDATA has left, so at most one
+  // RDATA of a FILL waits, and its miss-queue entry is kept here.
+  always_ff @(posedge clk) begin
+    if (push && (push_kind == RESPONSE_RDATA_FILL))
+      fill_entry <= push_entry;
   end
 
   clock_gate queue_gate (
@@ -166,13 +184,13 @@ module response_port
 
   clock_gate head_gate (
     .clk         (clk),
-    .enable      (pop || (push && (queue_count == 5'd0))),
+    .enable      (pop_head || (push && (queue_count == 5'd0))),
     .test_enable (scan_en),
     .gated_clk   (head_clock)
   );
 
   always_ff @(posedge head_clock) begin
-    if ((queue_count == 5'd0) || (pop && (queue_count == 5'd1)))
+    if ((queue_count == 5'd0) || (pop_head && (live == 5'd1)))
       head <= pushed;
     else
       head <= following;
@@ -180,16 +198,16 @@ module response_port
 
   clock_gate following_gate (
     .clk         (clk),
-    .enable      (pop || (push && (queue_count == 5'd1))),
+    .enable      (pop || (push && (live == 5'd1))),
     .test_enable (scan_en),
     .gated_clk   (following_clock)
   );
 
   always_ff @(posedge following_clock) begin
-    if (push && (queue_count == (pop ? 5'd2 : 5'd1)))
+    if (push && (live == (pop ? 5'd2 : 5'd1)))
       following <= pushed;
     else
-      following <= queue[queue_head + 4'd2];
+      following <= queue[queue_head + 4'd2 + skip];
   end
 
   // Demand reads in issue order, matching the RDATA entries of the queue
@@ -258,10 +276,16 @@ module response_port
   // the next cycle is left idle, so these registers are never stale when
   // they are used. A line's return or patch seen one cycle late only delays it.
   logic       wb_part;
+  logic       port_busy;
   logic [3:0] head_slot;
   logic       blocked;
-  logic       corrected_found;
-  logic [3:0] corrected_first;
+  logic [7:0] pending;
+  logic [7:0] head_holders;
+  logic       held_valid;
+  logic [2:0] held_slot;
+  logic [7:0] held_waits;
+  logic       aside_found;
+  logic [3:0] aside_first;
 
   assign wb_part = head.wb && !head_wb_done;
   assign head_slot = wb_part ? {1'b0, head.wb_slot} : demand_return_slot;
@@ -269,21 +293,23 @@ module response_port
   // A response waits while an older one to its line is set aside. A WB is
   // held by the line of the request that caused it, not by its own line.
   always_comb begin
-    blocked = 1'b0;
-    for (int r = 8; r < 16; r++) begin
-      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_line[r] == head.line))
-        blocked = 1'b1;
+    for (int r = 0; r < 8; r++) begin
+      pending[r] = slot_busy[8 + r] && slot_deferred[8 + r] && !slot_response_done[8 + r];
+      head_holders[r] = pending[r] && (slot_line[8 + r] == head.line);
     end
   end
 
-  // A line set aside whose correction is done
+  assign blocked = |head_holders;
+
+  // A set-aside line whose data is at hand and which waits for no older
+  // set-aside line of its own address
   always_comb begin
-    corrected_found = 1'b0;
-    corrected_first = 4'd8;
-    for (int r = 15; r >= 8; r--) begin
-      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_state[r] == SLOT_PATCHED)) begin
-        corrected_found = 1'b1;
-        corrected_first = 4'(r);
+    aside_found = 1'b0;
+    aside_first = 4'd8;
+    for (int r = 7; r >= 0; r--) begin
+      if (pending[r] && ((slot_state[8 + r] == SLOT_CLEAN) || (slot_state[8 + r] == SLOT_PATCHED)) && !(held_valid && (held_slot == 3'(r)) && ((held_waits & pending) != 8'd0))) begin
+        aside_found = 1'b1;
+        aside_first = 4'(8 + r);
       end
     end
   end
@@ -308,22 +334,27 @@ module response_port
   logic       current_arriving;
   logic       current_late;
   logic       current_late_second;
-  logic       info_corrected;
-  logic [3:0] info_corrected_slot;
+  logic       current_held;
+  logic       info_aside;
+  logic [3:0] info_aside_slot;
   logic       action;
   logic       simple_pop;
   logic       next_following;
   logic       use_following;
+  logic       passing;
+  response_t  served;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hold <= 1'b0;
       current_valid <= 1'b0;
-      info_corrected <= 1'b0;
+      current_held <= 1'b0;
+      info_aside <= 1'b0;
     end else begin
       hold <= action && !next_following;
       current_valid <= head_valid && !blocked;
-      info_corrected <= corrected_found;
+      current_held <= head_valid && blocked;
+      info_aside <= aside_found;
     end
   end
 
@@ -335,7 +366,7 @@ module response_port
     current_arriving <= early_valid && early_first && (early_slot == head_slot);
     current_late <= line_valid && line_first && (line_slot == head_slot);
     current_late_second <= late_valid && late_first && (late_slot == head_slot);
-    info_corrected_slot <= corrected_first;
+    info_aside_slot <= aside_first;
   end
 
   // The same for the entry behind the head, which is used after a one-beat,
@@ -344,6 +375,7 @@ module response_port
   logic       following_blocked;
   logic [3:0] following_slot;
   logic       following_valid;
+  logic       following_held;
   logic       following_wb_part;
   logic [3:0] following_slot_r;
   logic [1:0] following_state;
@@ -358,19 +390,41 @@ module response_port
 
   always_comb begin
     following_blocked = 1'b0;
-    for (int r = 8; r < 16; r++) begin
-      if (slot_busy[r] && slot_deferred[r] && !slot_response_done[r] && (slot_line[r] == following.line))
+    for (int r = 0; r < 8; r++) begin
+      if (pending[r] && (slot_line[8 + r] == following.line))
         following_blocked = 1'b1;
     end
   end
 
+  // A head other than a demand RDATA that waits, for its victim's patch, for
+  // a pause in the returns to read its victim out, or for a set-aside line of
+  // its own address, lets the entries behind it pass. A victim that can still
+  // leave from a late stage keeps its place. An entry passes only when it is
+  // no WB and lies in another set, so it shares no line with the head's
+  // request or victim.
+  logic same_set;
+  logic same_line;
+  logic stuck;
+  logic victim_read_out;
+  logic passing_next;
+
+  assign same_set = (following.line[9:0] == head.line[9:0]);
+  assign same_line = same_set && (following.line[31:10] == head.line[31:10]);
+  assign victim_read_out = ((state_ahead[head_slot] == SLOT_CLEAN) || (state_ahead[head_slot] == SLOT_PATCHED)) && !(line_valid && line_first && (line_slot == head_slot)) && !(late_valid && late_first && (late_slot == head_slot));
+  assign stuck = head_valid && (head.kind != RESPONSE_RDATA_READ) && (blocked || (wb_part && ((state_ahead[head_slot] == SLOT_CORRECTING) || (port_busy && victim_read_out))));
+  assign passing_next = stuck && (live >= 5'd2) && !following.wb && !same_set && !following_blocked && !pop;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       use_following <= 1'b0;
+      passing <= 1'b0;
       following_valid <= 1'b0;
+      following_held <= 1'b0;
     end else begin
-      use_following <= next_following;
-      following_valid <= (queue_count >= 5'd2) && !following_blocked;
+      use_following <= next_following || passing_next;
+      passing <= passing_next;
+      following_valid <= (live >= 5'd2) && !following_blocked;
+      following_held <= (live >= 5'd2) && following_blocked;
     end
   end
 
@@ -392,6 +446,7 @@ module response_port
   logic       info_arriving;
   logic       info_late;
   logic       info_late_second;
+  logic       info_held;
 
   assign info_valid = use_following ? following_valid : current_valid;
   assign info_wb_part = use_following ? following_wb_part : current_wb_part;
@@ -401,15 +456,23 @@ module response_port
   assign info_arriving = use_following ? following_arriving : current_arriving;
   assign info_late = use_following ? following_late : current_late;
   assign info_late_second = use_following ? following_late_second : current_late_second;
+  assign info_held = use_following ? following_held : current_held;
 
   // Insert schedule: beat_next enters the output queue at the coming edge,
-  // beat_later at the one after.
+  // beat_later at the one after. A beat that finds the output queue full
+  // waits in beat_next. Only the second word of a read-out and a one-beat
+  // response can be there then, and the macro is not read while such a word
+  // may still wait, so its output still holds the word.
   beat_t beat_next;
   beat_t beat_later;
   logic [1:0] occupancy;
+  logic [1:0] kept;
   logic [2:0] committed;
+  logic       insert_waits;
 
   assign committed = 3'(occupancy) + 3'(beat_next.valid) + 3'(beat_later.valid);
+  assign insert_waits = beat_next.valid && (kept == 2'd3);
+  assign output_hold = beat_next.valid && beat_next.half && (beat_next.source == SOURCE_BUFFER) && (occupancy == 2'd3);
 
   // Port use: a read-out needs this cycle and the next free of landing beats.
   logic readout_ok;
@@ -417,20 +480,29 @@ module response_port
   logic one_beat;
   logic two_now;
   logic clean_head_line;
+  logic data_waits;
 
-  assign readout_ok = !readout_blocked && !line_valid && !(early_valid && early_first) && !beat_later.valid && (committed <= 3'd1);
+  assign port_busy = readout_blocked || line_valid || (early_valid && early_first);
+  assign readout_ok = !port_busy && !beat_later.valid && (committed <= 3'd2);
   assign two_now = !beat_next.valid && !beat_later.valid && (committed <= 3'd1);
   assign ready = !hold && info_valid;
-  assign one_beat = (head.kind == RESPONSE_MISS) || (head.kind == RESPONSE_RETRY) || (head.kind == RESPONSE_WACK);
+  assign served = passing ? following : head;
+  assign one_beat = (served.kind == RESPONSE_MISS) || (served.kind == RESPONSE_RETRY) || (served.kind == RESPONSE_WACK);
   assign clean_head_line = line_valid && line_first && line_clean && info_arriving;
+
+  // The head's line is being corrected, or it has passed both late stages
+  // and its read-out waits for a pause in the returns while the output
+  // queue could take it.
+  assign data_waits = (info_state == SLOT_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving) || (((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && port_busy && two_now);
 
   // Choice of the cycle's action
   logic take_bypass;
   logic take_late;
   logic take_late_second;
-  logic take_corrected;
+  logic take_aside;
   logic take_head_readout;
   logic take_defer;
+  logic take_held;
   logic take_one_beat;
   logic take_zero;
   logic take_fill;
@@ -438,44 +510,71 @@ module response_port
   assign take_bypass = ready && info_line_data && clean_head_line && two_now;
   assign take_late = ready && !take_bypass && info_line_data && info_late && late_valid && late_first && two_now;
   assign take_late_second = ready && !take_bypass && !take_late && info_line_data && info_late_second && late_second_valid && late_second_first && two_now;
-  assign take_corrected = !hold && !take_bypass && !take_late && !take_late_second && info_corrected && readout_ok;
-  assign take_head_readout = ready && !take_bypass && !take_late && !take_late_second && !take_corrected && info_line_data && ((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && readout_ok;
-  // A line of the head that arrives with errors is set aside at once, so the
-  // clean line behind it finds its own RDATA at the head two cycles later.
-  assign take_defer = ready && !take_bypass && !take_late && !take_late_second && !info_wb_part && info_line_data && ((info_state == SLOT_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving));
-  assign take_one_beat = ready && !take_late && !take_corrected && !info_wb_part && one_beat && !beat_next.valid && (committed <= 3'd2);
-  assign take_zero = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_ZERO) && two_now;
-  assign take_fill = ready && !take_late && !take_corrected && !info_wb_part && (head.kind == RESPONSE_RDATA_FILL) && two_now;
+  // A one-beat response of the head goes ahead of a set-aside line, whose
+  // data waits in the buffer anyway.
+  assign take_aside = !hold && !take_bypass && !take_late && !take_late_second && !take_one_beat && info_aside && readout_ok;
+  assign take_head_readout = ready && !take_bypass && !take_late && !take_late_second && !take_aside && info_line_data && ((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && readout_ok;
+  // A head RDATA whose data is not at hand is set aside at once, so the line
+  // behind it finds its own data at the head two cycles later.
+  assign take_defer = ready && !take_bypass && !take_late && !take_late_second && !take_aside && !info_wb_part && info_line_data && data_waits;
+  // So is an RDATA held by a set-aside line of its own address, one at a
+  // time. It leaves after every set-aside line that held it.
+  assign take_held = !hold && !held_valid && info_held && info_line_data && !info_wb_part && (served.kind == RESPONSE_RDATA_READ) && !take_bypass && !take_late && !take_late_second && !take_aside;
+  assign take_one_beat = ready && !info_wb_part && one_beat && !beat_later.valid && (occupancy <= 2'd2) && (committed <= 3'd3);
+  assign take_zero = ready && !take_late && !take_aside && !info_wb_part && (served.kind == RESPONSE_RDATA_ZERO) && two_now;
+  assign take_fill = ready && !take_late && !take_aside && !info_wb_part && (served.kind == RESPONSE_RDATA_FILL) && two_now;
 
   assign bypass = take_bypass;
-  assign action = take_bypass || take_late || take_late_second || take_corrected || take_head_readout || take_defer || take_one_beat || take_zero || take_fill;
+  assign action = take_bypass || take_late || take_late_second || take_aside || take_head_readout || take_defer || take_held || take_one_beat || take_zero || take_fill;
   assign simple_pop = take_one_beat || take_zero || take_fill;
 
   // After a line is set aside, the entry behind it is served at once unless
   // it belongs to the same line, since the flag that holds it is only set at
-  // the coming edge.
-  assign next_following = simple_pop || (take_defer && (following.line != head.line));
+  // the coming edge. An entry that passes is followed by an idle cycle, since
+  // only the head and the entry behind it have registered state.
+  assign next_following = !passing && (simple_pop || ((take_defer || take_held) && !same_line));
 
-  assign pop = ((take_bypass || take_late || take_late_second || take_head_readout) && !info_wb_part) || take_defer || take_one_beat || take_zero || take_fill;
-  assign demand_pop = (take_bypass || take_late || take_late_second || take_head_readout || take_defer) && !info_wb_part && (head.kind == RESPONSE_RDATA_READ);
+  assign pop_head = pop && !passing;
+  assign pop_following = pop && passing;
+  assign pop = ((take_bypass || take_late || take_late_second || take_head_readout) && !info_wb_part) || take_defer || take_held || take_one_beat || take_zero || take_fill;
+  assign demand_pop = (take_bypass || take_late || take_late_second || take_head_readout || take_defer || take_held) && !info_wb_part && (served.kind == RESPONSE_RDATA_READ);
+
+  // Set-aside lines that the held RDATA waits for. A bit clears once its
+  // line has left, and the register is free once the held RDATA has left.
+  always_ff @(posedge clk) begin
+    if (reset)
+      held_valid <= 1'b0;
+    else if (take_held)
+      held_valid <= 1'b1;
+    else if (!pending[held_slot])
+      held_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_held) begin
+      held_slot <= info_slot[2:0];
+      held_waits <= head_holders & pending;
+    end else begin
+      held_waits <= held_waits & pending;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
       head_wb_done <= 1'b0;
-    else if (pop)
+    else if (pop_head)
       head_wb_done <= 1'b0;
     else if ((take_bypass || take_late || take_late_second || take_head_readout) && info_wb_part)
       head_wb_done <= 1'b1;
   end
 
-  assign deferred = take_defer;
+  assign deferred = take_defer || take_held;
   assign deferred_slot = info_slot;
-  assign response_done = take_bypass || take_late || take_late_second || take_corrected || take_head_readout;
-  assign response_done_slot = take_corrected ? info_corrected_slot : info_slot;
-  assign readout_start = take_corrected || take_head_readout;
-  assign readout_slot = {1'b1, take_corrected ? info_corrected_slot : info_slot};
+  assign response_done = take_bypass || take_late || take_late_second || take_aside || take_head_readout;
+  assign response_done_slot = take_aside ? info_aside_slot : info_slot;
+  assign readout_start = take_aside || take_head_readout;
+  assign readout_slot = {1'b1, take_aside ? info_aside_slot : info_slot};
   assign fill_done = take_fill;
-  assign fill_entry = head.entry;
 
   // Beat headers
   beat_t header;
@@ -487,13 +586,13 @@ module response_port
   always_comb begin
     header = '0;
     header.valid = 1'b1;
-    header.id = head.id;
-    header.line = head.line;
-    if (take_corrected) begin
+    header.id = served.id;
+    header.line = served.line;
+    if (take_aside) begin
       header.opcode = RSP_RDATA;
-      header.id = slot_id[info_corrected_slot];
-      header.line = slot_line[info_corrected_slot];
-      header.err = slot_err[info_corrected_slot];
+      header.id = slot_id[info_aside_slot];
+      header.line = slot_line[info_aside_slot];
+      header.err = slot_err[info_aside_slot];
       header.source = SOURCE_BUFFER;
     end else if (info_wb_part) begin
       header.opcode = RSP_WB;
@@ -501,13 +600,13 @@ module response_port
       header.err = slot_err[info_slot];
       header.source = take_bypass ? SOURCE_RETURN : take_late ? SOURCE_LATE : take_late_second ? SOURCE_LATE_SECOND : SOURCE_BUFFER;
     end else begin
-      case (head.kind)
+      case (served.kind)
         RESPONSE_MISS: header.opcode = RSP_MISS;
         RESPONSE_RETRY: header.opcode = RSP_RETRY;
         RESPONSE_WACK: header.opcode = RSP_WACK;
         default: header.opcode = RSP_RDATA;
       endcase
-      header.err = (head.kind == RESPONSE_RDATA_READ) ? slot_err[info_slot] : head.err;
+      header.err = (served.kind == RESPONSE_RDATA_READ) ? slot_err[info_slot] : served.err;
       header.last = one_beat;
       if (take_bypass)
         header.source = SOURCE_RETURN;
@@ -531,12 +630,19 @@ module response_port
     second.half = 1'b1;
     beat_next_d = beat_later;
     beat_later_d = '0;
-    if (take_bypass || take_late || take_late_second || take_zero || take_fill) begin
+    if (insert_waits) begin
+      beat_next_d = beat_next;
+      beat_later_d = beat_later;
+    end else if (take_bypass || take_late || take_late_second || take_zero || take_fill) begin
       first_now = header;
       beat_next_d = second;
     end else if (take_one_beat) begin
-      first_now = header;
-    end else if (take_corrected || take_head_readout) begin
+      // behind a beat still to enter, it follows from beat_next
+      if (beat_next.valid)
+        beat_next_d = header;
+      else
+        first_now = header;
+    end else if (take_aside || take_head_readout) begin
       beat_next_d = header;
       beat_later_d = second;
     end
@@ -581,7 +687,7 @@ module response_port
       if (reset)
         group_use_following[g] <= 1'b0;
       else
-        group_use_following[g] <= next_following;
+        group_use_following[g] <= next_following || passing_next;
     end
 
     assign wb_part_now = group_use_following[g] ? following_wb_part : current_wb_part;
@@ -589,9 +695,9 @@ module response_port
     assign late_second_now = group_use_following[g] ? following_late_second : current_late_second;
 
     always_comb begin
-      if (!wb_part_now && (head.kind == RESPONSE_RDATA_FILL))
+      if (!wb_part_now && (served.kind == RESPONSE_RDATA_FILL))
         first_source = SOURCE_LINE;
-      else if (!wb_part_now && (head.kind != RESPONSE_RDATA_READ))
+      else if (!wb_part_now && (served.kind != RESPONSE_RDATA_READ))
         first_source = SOURCE_ZERO;
       else if (late_now)
         first_source = SOURCE_LATE;
@@ -625,7 +731,6 @@ module response_port
   logic [2:0]        entry_err;
   logic [2:0]        entry_last;
   logic              drain;
-  logic [1:0]        kept;
   logic [2:0]        entry_load;
   logic [2:0]        entry_from_insert;
 
