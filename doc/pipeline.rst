@@ -154,7 +154,7 @@ The macro has one port. Its users are served in this order of priority:
      - correction patch start (word 0 read)
      - read
 
-A landing beat is never refused, because the eDRAM cannot wait. The other users are arranged so that a landing never breaks their sequences. A response read-out starts only when the last return stage holds no beat and the delay stage holds no beat 0, so its two reads never meet a landing. A patch, once started, lets only landings in between the read and the write of a word, and a write leaves the macro output unchanged. The remaining users move one word at a time and simply wait for a free cycle.
+A landing beat is never refused, because the eDRAM cannot wait. The other users are arranged so that a landing never breaks their sequences. A response read-out starts only when the last return stage holds no beat and the delay stage holds no beat 0, so its two reads never meet a landing. A patch, once started, lets only landings in between the read and the write of a word, and a write leaves the macro output unchanged. The remaining users move one word at a time and simply wait for a free cycle. While the second word of a response read-out waits for room in the output queue (see Responses), no user reads the macro, because its output still holds that word.
 
 Command scheduling
 ~~~~~~~~~~~~~~~~~~
@@ -225,8 +225,18 @@ Demand reads are issued in decision order, so their lines return in the order of
 
 A READ miss with a dirty victim owes three beats (WB and MISS) in a lookup slot of two cycles, so in a stream of reads without a pause each one leaves the response channel one beat further behind the returns. Later clean lines land and wait in the late stages, and the second late stage covers two such beats. For example, take two READ misses with dirty victims and then two clean READ hits at eDRAM latency 4, with beat 0 of the first clean line sampled at edge 0. The WB and MISS of the first miss are taken at edges 0 to 2 and those of the second at edges 3 to 5. The first clean line lands, is taken from the second late stage in the cycle before edge 5 and has its first beat taken at edge 6. The second clean line follows at edges 8 and 9, also 6 cycles after its beat 0.
 
-A third such miss in the stream puts three beats behind, and a clean line then finds an older beat at every edge of its window, which the interface allows. It has passed both late stages by the time the channel is free, so it leaves by buffer read-out, which waits for a pause in the returns, because the macro's one port is busy with the landing beats of the lines behind it. The channel can then be idle while that line waits, which is still an open fault of the RTL.
+A third such miss in the stream puts three beats behind, and the first clean line after it finds an older beat at every edge of its window, which the interface allows. It has passed both late stages by the time the channel is free, and a read-out would wait for a pause in the returns, because the macro's one port is busy with the landing beats of the lines behind it. It is therefore set aside, so the clean lines behind it leave from the late stages within 6 cycles of their beat 0, and it is read out at the first pause.
 
-When the head's line is being corrected, its RDATA is set aside in the slot and the head moves on. A set-aside line is sent as soon as its patch is done, ahead of the head. The head waits while a set-aside line with the head's line address has not left, so responses to one line keep their order, and a clean line of another address overtakes the corrected one. A WB is never set aside. A head whose WB line is being corrected waits for it, which keeps the WB ahead of the MISS or WACK of its request and of any later MISS for its line. A WB is held only by the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. Both carry data read from the eDRAM in request order, so neither requester sees the other's effect.
+A head RDATA is set aside in its slot, and the head moves on, in three cases:
 
-The output queue has three entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries. An entry that loads takes the beat behind it when that beat is there and the new beat otherwise, which the occupancy alone decides, so ``rsp_ready`` reaches the clock gates of the entries and not their 256-bit multiplexers. The source of a new beat (return path, buffer, line register, late stage or zero) is decoded in eight groups of 32 bits, each from its own kept copy of the flop that says whether the following response is served. In run 2026-12-22-route-a a single decode steered all 256 bits along the south edge, where the data pins stand beside their columns, and its buffer tree and wire cost 83 ps of setup. The opcode, error and last flags of the entries are reset, as is the write flag of the command register, so that every control port is known from reset on, while the data fields are not. A message starts only when the queue, counting the beats already scheduled, has room for all its beats without any leaving, so no beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.
+* its line is being corrected, or arrives with errors;
+* its clean or patched line has passed both late stages, the returns or a patch hold the buffer port, and the output queue could take the line;
+* it waits for a set-aside RDATA of its own line address.
+
+A set-aside line is sent ahead of the head as soon as its slot holds a clean or patched line and a read-out can start. The head waits while a set-aside line with the head's line address has not left, so responses to one line keep their order, and a line of another address overtakes it. An RDATA of the third case keeps a mask of the set-aside lines that held it, and it is sent only after all of them have left. One such RDATA is set aside at a time, and a second one waits at the head. For example, take READ A with two wrong bits, READ A again, a clean READ B and READ A once more. The first RDATA of A is set aside when its line arrives, the second is set aside with the first one's slot in its mask, RDATA B leaves 4 cycles after its beat 0, and the last RDATA of A waits at the head until both have left. Before the RDATA of the third case was set aside, RDATA B waited for the correction and left 61 cycles after its beat 0.
+
+A WB is never set aside. A head whose WB line is being corrected waits for it, which keeps the WB ahead of the MISS or WACK of its request and of any later MISS for its line. A WB is held only by the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. Both carry data read from the eDRAM in request order, so neither requester sees the other's effect.
+
+A head that waits and is no demand RDATA lets the entries behind it pass. It waits when it is a WB whose victim is being corrected, a WB whose victim has passed the late stages while the returns hold the buffer port, or a response held by a set-aside line. The decision is registered, and an entry passes only when it is no WB and lies in another set than the head, so it shares a line with neither the head's request nor its victim. The entry behind the head is served from its own registers, with the head left in place, and each entry that passes is followed by an idle cycle while the next one is loaded into those registers. The places of the entries that passed stay counted until the head leaves, when they are freed together with it. The demand reads of the passing entries are the oldest in the read FIFO, because the waiting head has none, so the FIFO keeps its order. For example, a READ miss whose dirty victim has two wrong bits, followed by three clean READ hits of other sets, gave clean lines 63 cycles after their beat 0 while the WB waited for its patch. The hits now pass it and leave after 4 cycles. A second WB behind the waiting head stops the passing, so clean lines behind two WBs whose victims are being corrected still wait for the first patch.
+
+The output queue has three entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries and keeps a waiting beat in the insert schedule (see below). An entry that loads takes the beat behind it when that beat is there and the new beat otherwise, which the occupancy alone decides, so ``rsp_ready`` reaches the clock gates of the entries and the header flops of the insert schedule, and not the 256-bit multiplexers. The source of a new beat (return path, buffer, line register, late stage or zero) is decoded in eight groups of 32 bits, each from its own kept copy of the flop that says whether the following response is served. In run 2026-12-22-route-a a single decode steered all 256 bits along the south edge, where the data pins stand beside their columns, and its buffer tree and wire cost 83 ps of setup. The opcode, error and last flags of the entries are reset, as is the write flag of the command register, so that every control port is known from reset on, while the data fields are not. A message from the return path, the late stages, the line register or zero data starts only when the queue, counting the beats already scheduled, has room for both its beats without any leaving, because those sources do not hold their data. A read-out needs room only for its first word. Its second word may wait in the insert schedule while the queue is full, since the macro is not read again until it has entered, and so may a one-beat response. A read-out can therefore start while the second beat of the message before it is still to enter, so read-outs follow each other every two cycles, and a MISS or WACK follows the second word of its WB read-out without a gap. No beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.

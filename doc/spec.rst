@@ -32,7 +32,7 @@ Units
    * - scrub
      - line walker, rate timer, weak-line table
    * - response port
-     - response queue of 16 entries in decision order, output queue of three beats (the ``rsp_*`` register and a two-entry skid)
+     - response queue of 16 entries in decision order, set-aside lines in their read slots, output queue of three beats (the ``rsp_*`` register and a two-entry skid)
    * - AHB slave and registers
      - AHB-Lite slave (fabric domain) and its handshake into the core, register file, counters and error injection (core domain)
 
@@ -109,9 +109,13 @@ Requests to one line are performed in order through the miss queue. Every lookup
 
 Responses to one line must also leave in order, which the miss queue alone does not give. A READ's RDATA leaves at least L + 9 cycles after the READ is taken, while the WACK of a WRITE to the same line taken two cycles later is ready within a few cycles. Every message therefore reserves a place in the response queue (16 entries) when it is admitted, and its decision fills that place, so responses are queued in decision order, which is the order of the lookup. The head is sent when its data is at hand (see Responses). For example, READ A, WRITE A and READ B in consecutive slots give RDATA A, WACK A and RDATA B in that order, even though the WACK is ready long before the first RDATA (P1, P5).
 
-Only a line that is being corrected leaves this order. When the head is a demand RDATA whose line has errors, it is set aside in its slot and the head moves on, so clean lines of other addresses overtake it. A later response to the same line address waits until the set-aside line has left (P7). A WB is queued in the same entry as the MISS or WACK of the request that caused it and leaves just ahead of it (P4), which also keeps it ahead of any later MISS for the victim's line. A WB is never set aside. When its victim is being corrected, the head waits for the patch. The WB waits only on the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. This is harmless because both carry data read from the eDRAM in request order, and neither requester can see the other's effect.
+Only responses whose data is not at hand leave this order. When the head is a demand RDATA whose line is being corrected, whose clean line the returns keep from the buffer port, or which waits for a set-aside RDATA of its own line, it is set aside in its slot and the head moves on, so lines of other addresses overtake it. A later response to the same line address waits until the set-aside line has left (P7). An RDATA that was set aside while it waited leaves only after every set-aside line that held it, so the responses to one line still leave in order.
 
-The pipeline model checks the rule that this queue replaced, in which each landing slot held back the later responses of its line. The queue keeps every order that rule kept, since it sends in decision order and a set-aside line holds back only its own line, except for the WB that passes a corrected RDATA of its line. That case is not in the model.
+A WB is queued in the same entry as the MISS or WACK of the request that caused it and leaves just ahead of it (P4), which also keeps it ahead of any later MISS for the victim's line. A WB is never set aside. When its victim is being corrected, the head waits for the patch. The WB waits only on the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. This is harmless because both carry data read from the eDRAM in request order, and neither requester can see the other's effect.
+
+A head that is no demand RDATA and waits (a WB whose victim is being corrected or waits for a pause in the returns, or a response held by a set-aside line of its own address) lets the entries behind it pass, one by one, as long as each is no WB and lies in another set. Such an entry shares no line with the head's request or its victim, so no order of Bauska-LLC interface, Ordering is at stake. The first entry that is a WB or lies in the head's set waits for the head.
+
+The pipeline model checks the rule that this queue replaced, in which each landing slot held back the later responses of its line. The queue keeps every order that rule kept, since it sends in decision order and a set-aside line holds back only its own line, except for the WB that passes a corrected RDATA of its line and the entries of other sets that pass a waiting head. Neither case is in the model.
 
 A corrected rewrite, from a demand read, a victim or scrub, is dropped if any write to its eDRAM line index was issued after its read. Every write command (WRITE, FILL or another rewrite) compares its index with all busy slots and marks the matching ones superseded. The mark is made one cycle after the write issues, which is soon enough because commands issue at most every other cycle. The rewrite encodes the patched line from its slot and is dropped instead if the slot is superseded. A corrected victim is rewritten as well, unless superseded, because its eDRAM line still holds the errors.
 
@@ -616,7 +620,7 @@ The whole run of the frozen base (run 2026-12-23-signoff-b) missed setup at SS b
 
 Both keep every latency of the interface. The mask and the copies add 560 flops, and the decode of all 553 positions costs about 2,700 generic cells more than the old decode of one beat's 280 columns. The registered zero flag (setup -22.6 ps, ``returns.port_data`` to ``returns.syndromes.zero_flag``) keeps its cycle. Registering each side's partial syndrome first would delay the flag, and with it the landing decision and the release of a clean read slot, by one cycle, so a read slot would be held for L + 7 cycles, and eight slots no longer keep one line every two cycles at L = 10 (see Read slot sizing). That path, the tag write data (``tags.update_data``, -16.0 ps) and the corrector's input register (``corrections.head_syndrome``, -14.5 ps) are left to placement and repair.
 
-Four changes to the response port followed the freeze. None changes a port's timing except to bring a response earlier, and none changes the outline.
+Nine changes to the response port followed the freeze. None changes a port's timing except to bring a response earlier, none changes a rule of Bauska-LLC interface, and none changes the outline.
 
 .. list-table::
    :header-rows: 1
@@ -631,8 +635,65 @@ Four changes to the response port followed the freeze. None changes a port's tim
      - Two READ misses with dirty victims in one stream of reads leave the channel two beats behind the returns. The first clean READ after them had passed the late stage when its turn came and waited for a buffer read-out, which the landing beats of the lines behind it blocked, so it left after 9 or 10 cycles with 3 or 4 idle channel edges in its window, and each later line 2 cycles later (up to 25 cycles in our own stream runs). These lines now leave after 6 cycles at every eDRAM latency from 4 to 10. The stage adds 264 flops (yosys on the response port alone: 2,029 to 2,293).
    * - After a one-beat response, the next head is served at once also when that response was itself served from the registers of the entry behind, and the same holds after a line is set aside. Those registers take the demand read after the head's when the head is RDATA of a demand read.
      - The idle cycle after two MISS responses in a row, or after a line set aside, pushed a clean line past the second late stage behind two dirty-victim misses with a plain miss or an errored line among them (9 and 10 cycles).
+   * - A clean or patched head RDATA that has passed both late stages is set aside in its slot while the returns or a patch hold the buffer port and the output queue could take it. Set-aside lines are sent when their slot holds a clean line as well as a patched one.
+     - Three READ misses with dirty victims in one stream put the channel three beats behind the returns. The first clean line after them waited for a read-out that the landing beats of the lines behind it kept from the port, and the channel stayed idle while every later line waited behind it (14 to 16 cycles in ``+test=read_response`` at every eDRAM latency). The same wait followed a period of ``rsp_ready`` low, when the lines that had landed meanwhile held the head (16 and 17 cycles in ``+test=workload``). The later lines now leave from the late stages (6 and 4 cycles). No flop is added.
+   * - An RDATA held by a set-aside RDATA of its own line address is set aside as well, one at a time, with a mask of the set-aside lines it waits for.
+     - A READ of a line with wrong bits followed by more READs of the same line held the head until the correction was done, and a clean READ of another line among them left 61 cycles after its beat 0 in ``+test=errors`` (now 4). The held slot, its mask and two held flags add 14 flops.
+   * - A head that is no demand RDATA and waits (a WB whose victim is being corrected or has passed the late stages while the returns hold the buffer port, or a response held by a set-aside line) lets the entries behind it pass while they are no WB and lie in another set. A skip count keeps the places of the entries that passed until the head leaves.
+     - The head waited for the patch of a corrected victim, so clean lines behind it left up to 98 cycles after their beat 0 in ``+test=backpressure``, and 63 in the corrected-victim case that ``+test=read_response`` now holds (now 4). The passing flag and the skip count add 5 flops, and the beat header takes the kind, id and line of the passing entry through one more multiplexer.
+   * - The second word of a read-out and a one-beat response may wait in the insert schedule while the output queue is full, and the buffer macro is not read meanwhile. A read-out then needs room for its first word only.
+     - After ``rsp_ready`` had been low, the backlog in the buffer drained at five beats in seven cycles, because a read-out waited until the whole message before it had entered the queue, and a MISS or WACK waited for the second word of its WB. Clean lines that arrived behind the backlog found idle edges in their windows (35 and 36 cycles in ``+test=backpressure``). Read-outs now follow each other every two cycles, and the one-beat response follows its WB at once. No flop is added.
+   * - The miss-queue entry of a FILL's RDATA is kept in one register instead of in every place of the response queue.
+     - The line register holds one FILL until its RDATA has left, so only one such entry can wait. The change removes 68 flops, which pays for the changes above, since the placed base had no area left under its utilization target (see below).
 
-A third attempt at the read-to-response bound was built and is not in the design. It set aside a clean line held behind the buffer port, an RDATA waiting for its own line and the WB of a victim being corrected with the MISS or WACK that follows it, and gave the output queue a fourth entry. It brought the workload run's worst clean line from 17 to 4 cycles and the worst over all runs from 98 to 30, but it added 666 flops and about 6,600 placed cells, mostly compares of the head's and the following entry's lines with every slot. The base then filled 49.8% of the free core at placement against the floorplan target of 42.8% within 3 points, and 52.9% at global route, which leaves the final revision near 59% in the locked outline (run 2026-12-23-grt-e). The bound therefore stays open at 17 and 98 cycles. A smaller form (compares against the writeback slots only, or a registered set-aside decision) is the next step.
+A third attempt at the read-to-response bound was built and is not in the design. It set aside a clean line held behind the buffer port, an RDATA waiting for its own line and the WB of a victim being corrected with the MISS or WACK that follows it, and gave the output queue a fourth entry. It brought the workload run's worst clean line from 17 to 4 cycles and the worst over all runs from 98 to 30, but it added 666 flops and about 6,600 placed cells, mostly compares of the head's and the following entry's lines with every slot. The base then filled 49.8% of the free core at placement against the floorplan target of 42.8% within 3 points, and 52.9% at global route, which leaves the final revision near 59% in the locked outline (run 2026-12-23-grt-e). The bound therefore stayed open at 17 and 98 cycles, and the last five changes in the table above are the smaller form that followed.
+
+The last five changes take the response port from 2,293 to 2,239 flops and from 10,759 to 10,820 generic cells (yosys on the response port alone), and add two gates to the buffer port. Their compares are the eight read-slot compares of the head and of the entry behind it, which were already there, and one set compare of those two entries. The placed base before them filled 9,955 um2 of cells with taps, 45.75% of the free core, against the floorplan check's limit of 45.78% (42.8% within 3 points), so it had about 6 um2 to spare. With the changes the placed base has 9,919 um2, 45.6% of the free core, and 65,109 placed instances against 65,411 before (both placed with three threads, and the floorplan check passes).
+
+The worst clean line of each base run against the read-to-response bound, before and after these changes (``FIGURE rd_rsp_cycles``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``+test=basic``
+     - 6
+     - 6
+   * - ``+test=workload +lat=10`` (``bench_rd_rsp_cycles``)
+     - 17
+     - 4
+   * - ``+test=fullrate``
+     - 19
+     - 23
+   * - ``+test=backpressure``
+     - 98
+     - 51
+   * - ``+test=retry``
+     - 4
+     - 4
+   * - ``+test=errors``
+     - 61
+     - 4
+   * - ``+test=scrub``
+     - 4
+     - 4
+   * - ``+test=resets``
+     - 5
+     - 5
+   * - ``+test=read_response``
+     - 16
+     - 6
+   * - ``+test=random +seed=1``
+     - 5
+     - 9
+
+Three cases remain over the bound, each in a run that only records its figure:
+
+* Two WBs whose victims are being corrected, one behind the other (``+test=backpressure``, 51 cycles). The second WB stops the entries that pass the first, so a clean line behind both waits for the first patch. Passing the second as well needs a second skip count with registers for the entry behind it, or the MISS or WACK of every waiting WB kept outside the queue (24 bits for each writeback slot), and the base has no area left for either.
+* A clean line behind a stream of READ misses with dirty victims that owes more beats than the channel carries (``+test=fullrate``, 23 cycles, with 20 older beats and 3 idle edges in the window). A line set aside just after a one-beat response leaves one edge idle, because only the head and the entry behind it have registered state, so the entry after them cannot be served in the cycle of the set-aside. One idle edge in the window loses the exception of six older beats. The worst line is later than before, but the channel carries more beats: 2 lines are over the bound, against 4 before.
+* A backlog that ``rsp_ready`` low leaves in the buffer, while the returns of the lines behind it keep the buffer port busy (``+test=random +seed=1``, 9 cycles, and 17 and 23 cycles in ``+test=backpressure``). The backlog drains only in the pauses of the returns. The random run's line is a different one from before, since the changes move the order in which its responses leave.
 
 The final revision changed once after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike.
 
@@ -664,7 +725,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``
    * - ``+test=errors``
      - 10
-     - every error pattern alone, clean lines behind corrected ones, corrected dirty victims, rewrites that meet WRITEs, injection timing
+     - every error pattern alone, clean lines behind corrected ones, a clean READ among READs that wait for their line's corrected RDATA, corrected dirty victims, rewrites that meet WRITEs, injection timing
    * - ``+test=scrub``
      - 9
      - weak lines and revisits, a rewrite dropped after a WRITE, a whole walk
@@ -673,7 +734,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - each reset alone in mid-traffic and mid-message, and an access in the first cycle after each reset ends
    * - ``+test=read_response``
      - 4 to 10
-     - a clean READ behind a READ miss with a dirty victim and a corrected line, and streams of two or three such misses, at every L
+     - a clean READ behind a READ miss with a dirty victim and a corrected line, streams of two or three such misses, and clean READs behind a READ miss whose dirty victim is corrected, at every L
    * - ``+test=random +seed=1``
      - from the seed
      - random traffic with ``rsp_ready`` stalls
@@ -682,7 +743,7 @@ Every run measures every clean line that it reads against the read-to-response b
 
 The ports do not tell a scrub read from a demand read of the same line. When both fall in a clean line's window, the bench measures from the later read unless the line left less than 4 edges after it, which no clean line can do. Such a line is checked, but it may be measured short by the distance between the two reads.
 
-Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines in ``+test=errors``, and the single-miss cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands.
+Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines and the clean READ among READs of a corrected line in ``+test=errors``, and the cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands.
 
 Final revision runs
 ~~~~~~~~~~~~~~~~~~~
