@@ -1,6 +1,6 @@
 # Clock tree settings, included by config.mk
 
-# Our own hooks build the trunk and take the SRAM clock pins off before the tree, and
+# Our own hooks place the root buffer and take the SRAM clock pins off before the tree, and
 # hang the SRAMs on it, source the constraints again and repair after it.
 export PRE_CTS_TCL = $(FLOW_SOURCE)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SOURCE)/clock_repair.tcl

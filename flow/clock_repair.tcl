@@ -130,7 +130,7 @@ proc parts_of {iterms span} {
 proc split_slow_nets {limit span} {
   set split 0
   foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getName] in {clk_trunk clk_tree}} {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] eq "clk_tree"} {
       continue
     }
     set driver [driver_of $net]
@@ -229,7 +229,7 @@ repair_leaf_slew
 # scan and port paths. Each gate whose registers arrive more than 12 ps from the
 # target moves to the ungated tree net, within 50 um, whose arrival brings them
 # nearest to it. A tap takes at most three moved gates, to keep its slew.
-# The head of an ungated register is the highest tree buffer below the trunk that the
+# The head of an ungated register is the highest tree buffer below the root that the
 # tree builder did not add for delay.
 proc gate_of {net} {
   set head ""

@@ -1,4 +1,4 @@
-# Clock trunk and SRAM clock pins, before the tree is built
+# Clock root, clock gate sizes and SRAM clock pins, before the tree is built
 
 # Hooks are sourced inside a procedure, so shared state lives in the global namespace.
 set ::block [ord::get_db_block]
@@ -40,32 +40,28 @@ foreach inst [$::block getInsts] {
 }
 puts "clock_trunk: $upsized clock gates resized"
 
-# trunk
+# root
 # The root buffer stands under the clk pin in the middle of the north edge, below the
-# buffer macro that lies there, so the port's wire crosses the macro on M5. The root
-# drives a trunk straight down to a second buffer in the middle of the south band,
-# under the tag macros, where most sinks are (the 1,196 port registers among them).
-# The tree is built from that buffer.
+# buffer macro that lies there, so the port's wire crosses the macro on M5. It drives
+# the tree net itself. The tree builder puts its first buffer at the centre of its
+# sinks (about 10 um east of the root) wherever the driver stands, so a trunk down to a
+# second BUFx24 in the south band only sent the clock 51 um down and back up, which
+# cost 47 ps at the slow corner.
 set core [$::block getCoreArea]
 set clock_port [$::block findBTerm clk]
 set clock_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
-set trunk_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set root_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
 
 set root_y [expr {[$core yMax] - 2 * $units}]
-set band_top [$core yMax]
 foreach inst [$::block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  if {[$box xMin] <= $trunk_x && $trunk_x <= [$box xMax]} {
+  if {[$box xMin] <= $root_x && $root_x <= [$box xMax]} {
     set root_y [expr {min($root_y, [$box yMin] - 3 * $units)}]
   }
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set band_top [expr {min($band_top, [$box yMin])}]
-  }
 }
-set band_y [expr {([$core yMin] + $band_top) / 2}]
 
 proc only_load {net} {
   foreach iterm [$net getITerms] {
@@ -77,23 +73,13 @@ proc only_load {net} {
 }
 
 # insert_buffer appends a number to the names that it is given, and it may leave the
-# loads on either net, so each new buffer is found again as the only load of the net
-# ahead of it.
-set root_location [list [expr {$trunk_x / double($units)}] [expr {$root_y / double($units)}]]
+# loads on either net, so the new buffer is found again as the only load of the port's net.
+set root_location [list [expr {$root_x / double($units)}] [expr {$root_y / double($units)}]]
 insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx24_ASAP7_75t_L \
-  -location $root_location -buffer_name clk_root -net_name clk_trunk
+  -location $root_location -buffer_name clk_root -net_name clk_tree
 set root [only_load [$clock_port getNet]]
-set trunk_net [[$root findITerm Y] getNet]
-
-set band_location [list [expr {$trunk_x / double($units)}] [expr {$band_y / double($units)}]]
-insert_buffer -net [$trunk_net getName] -buffer_cell BUFx24_ASAP7_75t_L \
-  -location $band_location -buffer_name clk_band -net_name clk_tree
-set trunk_net [[$root findITerm Y] getNet]
-set band [only_load $trunk_net]
-set tree_net [[$band findITerm Y] getNet]
+set tree_net [[$root findITerm Y] getNet]
 $root rename clk_root
-$band rename clk_band
-$trunk_net rename clk_trunk
 $tree_net rename clk_tree
 set ::clock_tree_net clk_tree
-puts "clock_trunk: [$root getName] at $root_location um, [$band getName] at $band_location um, tree net $::clock_tree_net"
+puts "clock_trunk: [$root getName] at $root_location um, tree net $::clock_tree_net"
