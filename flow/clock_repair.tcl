@@ -28,11 +28,16 @@ proc ungated {net} {
   return [expr {$net ne "NULL"}]
 }
 
-proc clock_taps {} {
+# With branches 0, the branch nets of the ungated register tree are left out.
+set ::register_branches {}
+proc clock_taps {{branches 0}} {
   set taps {}
   foreach net [$::block getNets] {
     set name [$net getName]
     if {[$net getSigType] ne "CLOCK" && ![string match clk* $name] && ![string match delaynet* $name]} {
+      continue
+    }
+    if {!$branches && [dict exists $::register_branches $name]} {
       continue
     }
     set driver [driver_of $net]
@@ -286,6 +291,50 @@ proc remove_idle_buffers {} {
   }
 }
 
+# register tree branches
+# The tree builder gives the ungated registers a tree of their own, seven buffers deep.
+# Its branch nets were taken as taps for moved gates and SRAM buffers (one SRAM buffer
+# over 166 um of wire), and that load delayed all 1,206 ungated registers by 55 ps
+# after they had been balanced, to 61 ps after the mean. Gates and SRAM buffers
+# therefore take no net that drives tree buffers with only registers below them.
+# Single port registers may still move onto them.
+proc gates_below {net} {
+  set name [$net getName]
+  if {[dict exists $::gates_below $name]} {
+    return [dict get $::gates_below $name]
+  }
+  set found 0
+  foreach iterm [load_pins $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set found 1
+    } elseif {[string match BUF* [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL" && [gates_below $output]} {
+        set found 1
+      }
+    }
+  }
+  dict set ::gates_below $name $found
+  return $found
+}
+
+set ::gates_below {}
+foreach tap [clock_taps 1] {
+  set net [lindex $tap 0]
+  set buffers 0
+  foreach iterm [load_pins $net] {
+    set output [[$iterm getInst] findITerm Y]
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$output getNet] ne "NULL"} {
+      incr buffers
+    }
+  }
+  if {$buffers && ![gates_below $net]} {
+    dict set ::register_branches [$net getName] 1
+  }
+}
+puts "clock_repair: [dict size $::register_branches] branch nets of the ungated register tree are no taps"
+
 set register_mean [mean_clock_arrival clk slow]
 if {$register_mean <= 0.0} {
   error "clock_repair: no propagated arrival at the clk registers"
@@ -537,7 +586,7 @@ foreach pass {1 2} {
 # single port registers
 proc gate_nets {gate} {
   if {![string match ICG* [[$gate getMaster] getName]]} {
-    return [clock_taps]
+    return [clock_taps 1]
   }
   set nets {}
   set waiting [list [[$gate findITerm GCLK] getNet]]
