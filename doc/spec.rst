@@ -360,15 +360,15 @@ The north edge holds the clocks, resets, AHB and scan pins, 124 in all, with ``c
 Clock tree, power grid and scan
 -------------------------------
 
-``clk`` enters at the middle of the north edge. A BUFx24 root buffer stands just under the pin, below the fill and writeback buffer macro, and drives a trunk straight down to a second BUFx24 in the middle of the south band, under the tag macros, where most registers are. The tree is built from that buffer with LVT BUFx12 only, on wire estimated as M5, which is the layer the tree is routed on (19 ohm/um against the platform's default of 51). The port registers are the tree's skew-critical sinks and are held within the port register skew (see Timing budgets) of the mean arrival. Note that there are 1,479 of them and not 1,196, because the request data and address pins each feed two registers (the message and skid registers). ``hclk`` has its own small tree beside the AHB slave.
+``clk`` enters at the middle of the north edge. A BUFx24 root buffer stands just under the pin, below the fill and writeback buffer macro, and drives the tree net itself. The tree is built with LVT BUFx12 only, on wire estimated as M5, which is the layer the tree is routed on (19 ohm/um against the platform's default of 51). The tree builder puts its first buffer at the centre of its sinks, about 10 um east of the root, wherever the driver of the net stands. Up to run 2026-12-23-cts-d the root drove a trunk straight down to a second BUFx24 in the middle of the south band, so the clock ran 51 um down and the same way back up, and the band buffer with that wire cost 47 ps at the slow corner. The port registers are the tree's skew-critical sinks and are held within the port register skew (see Timing budgets) of the mean arrival. Note that there are 1,479 of them and not 1,196, because the request data and address pins each feed two registers (the message and skid registers). ``hclk`` has its own small tree beside the AHB slave.
 
 The tree builder clusters sinks by distance only on nets of several hundred sinks. On the smaller gates it divides the registers by count, up to 15 to a leaf, and places each leaf buffer at a branch point of its own topology, so a leaf can spread over 150 um or stand 45 um away from a tight group of flops. On the tree of run 2026-12-23-grt-c the worst register clock pin saw 101.7 ps at the typical corner with placement parasitics (``corrections.patch_slot``), against the 60 ps that sign-off allows. Before any balancing, every clock net with a register clock pin over 40 ps at the slow corner therefore has its registers cut in halves across the longer side until no part spans more than 30 um (half-perimeter), and each part gets a copy of the leaf buffer at its centre. Buffers and gates on the same net stay where they are, because the tree builder balanced the branch nets above the leaves. When those were cut as well, the registers under ``port.skid_clock`` spread over 81 ps instead of 18 ps.
 
 Both settings come from the placement estimate against a routed tree. In run 2026-12-23-signoff-b the routed typical slew at a register clock pin was 0.68 to 1.22 times its estimate at the slow corner after the tree (415 pins over 30 ps), so 40 ps at the slow corner stays under 49 ps routed, 11 ps inside the limit. On the tree of run 2026-12-23-grt-c every BUFx12 leaf whose registers and driver span at most 30 um reached at most 27.5 ps at the slow corner, and leaves of 40 to 70 um reached 42 to 77 ps, so a part of 30 um stays well under the threshold.
 
-The tree builder balances the clock gates against the ungated registers by its own estimate of each gate's subtree and misses by up to 110 ps. After it, each gate whose registers arrive more than 12 ps from the target (the mean of all ``clk`` registers less 10 ps) is moved to the ungated tree net, within 50 um, whose arrival brings it nearest to the target, and the ungated registers are moved as one group. Synthesis maps every gate to ``ICGx1``, which is resized before the tree to ``ICGx5`` (12 sinks or more) or ``ICGx2``.
+The tree builder balances the clock gates against the ungated registers by its own estimate of each gate's subtree and misses by up to 110 ps. After it, each gate whose registers arrive more than 12 ps from the target (the mean of all ``clk`` registers less 10 ps) is moved to the ungated tree net, within 50 um, whose arrival brings it nearest to the target, and the ungated registers are moved as one group. Gates are never hung on a branch net of the ungated registers' own tree, that is, on a net that drives tree buffers with only registers below them. That tree is seven buffers deep. In the first trial of run 2026-12-23-cts-e ten gates and three SRAM buffers (one of them on 166 um of wire) were hung on its branches after the ungated group had been balanced, and their load took all 1,206 ungated registers from 380 ps to 435 ps, 61 ps after the mean. Synthesis maps every gate to ``ICGx1``, which is resized before the tree to ``ICGx5`` (12 sinks or more) or ``ICGx2``.
 
-The SRAMs' clock pins are taken off the net before the tree, so that the tree builder does not give them a tree of their own, and each gets a BUFx12 beside its pin afterwards. Its source is the ungated tree net that lands it nearest 40 ps ahead of the registers' mean arrival at the slow corner. The fakeram inputs need 50 ps of hold, while their read data is registered beside the macro with time to spare, so an early SRAM clock saves several hold buffers on each input. Hold repair may use the HB delay cells.
+The SRAMs' clock pins are taken off the net before the tree, so that the tree builder does not give them a tree of their own, and each gets a BUFx12 beside its pin afterwards. Its source is the ungated tree net, again without the branches of the register tree, that lands it nearest 40 ps ahead of the registers' mean arrival at the slow corner. The fakeram inputs need 50 ps of hold, while their read data is registered beside the macro with time to spare, so an early SRAM clock saves several hold buffers on each input. Hold repair may use the HB delay cells.
 
 The port registers are balanced last, on the final shape of the tree, because every step before moves them. Sign-off holds each register on a port path within 5% of the period (46.9 ps) of the mean arrival of all ``clk`` registers, at every corner, and it counts the first and last flop of each scan chain as well (1,504 registers in all). In run 2026-12-23-signoff-b a port register's offset from the mean moved by -14.5 to +11.6 ps (standard deviation 4.1 ps) from the estimate after the tree to the extracted routed database. The flow therefore aims to hold them within 30 ps at the slow corner, about 15 ps inside the limit. The gates whose registers are mostly port registers move first. Each is hung, straight or through a BUFx12 beside it, on the ungated tree net that brings the middle of its port registers' span nearest to the mean. A port register still more than 30 ps off then moves alone within its own gate's tree, to a leaf whose buffer is within 20 um, or to a BUFx12 of its own on a net whose driver is within 30 um. Leaves that the moved gates and SRAM buffers have slowed are cut once more before this step, so that it sees the final tree.
 
@@ -376,7 +376,44 @@ An input register whose clock arrives after the mean loses hold, because the min
 
 We hold the mean arrival at the ``clk`` port registers to 400 ps at the slow corner. The chip balances its four slices to that figure, and the 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry. ``make targets`` measures it on the routed database with its extracted parasitics.
 
-The figures of the tree after these steps are kept in runs/ (2026-12-23-cts-d). At placement parasitics the worst register clock pin sees 32.9 ps at the typical corner, the port registers stay within +33.3 ps of the mean at the slow corner, and the mean arrival is 420.1 ps there. That is 20 ps over our own 400 ps, and the routed figure of ``make targets`` decides it.
+A path from the pin to a port register passes 8 to 10 cells, and at the slow corner a BUFx12 with its wire costs about 38 ps (25 to 65 ps for nine in ten of them), so the depth of the tree sets the figure. The table gives the mean of each stage over the 1,476 port registers of run 2026-12-23-cts-e at the slow corner, with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells on a path
+     - mean delay
+   * - ``clk`` pin to the root (BUFx4 driver, 50 um of wire over the buffer macro)
+     -
+     - 25.4 ps
+   * - root buffer (BUFx24)
+     - 1
+     - 35.0 ps
+   * - tree above the clock gates
+     - 2.6
+     - 92.1 ps
+   * - delay buffers of the tree builder's balancing
+     - 0.8
+     - 29.8 ps
+   * - clock gate (ICGx5 or ICGx2)
+     - 1.0
+     - 33.4 ps
+   * - tree below the clock gates
+     - 3.0
+     - 133.4 ps
+   * - port and leaf buffers of the clock hook, wire into the register
+     - 0.4
+     - 15.9 ps
+   * - total
+     - 8.8
+     - 365.1 ps
+
+The tree builder pads every branch to its slowest gated branch, here the 45 registers of ``corrections.head_gate``, which are spread over 208 um of the south band and arrive at 371 ps without padding. Its delay buffers add 62 ps to the mean of all registers before the clock hook moves any gate. From the tree to global route the mean rose by 14 ps in run 2026-12-23-cts-e, and by the same in run 2026-12-23-cts-d, so the tree is held about 20 ps under the target to leave room for that and for extraction.
+
+The tree stays LVT. If more room is needed, SLVT buffers are the next step. The Liberty gives BUFx12 in SLVT 31.4 ps against 37.2 ps in LVT at the slow corner (20 ps input slew, 23 fF), 16% faster, or about 45 ps on a path. The 1,438 clock buffers and 104 gates would take the SLVT share from 8.6% to about 10.8% of the cells, well inside the 32% limit, at the cost of their higher leakage.
+
+The figures of the tree after these steps are kept in runs/ (2026-12-23-cts-e). At placement parasitics the worst register clock pin sees 32.4 ps at the typical corner, the port registers stay within 25.9 ps of the mean at the slow corner, and their mean arrival is 365.1 ps there. At global route these are 42.8 ps, 28.3 ps and 379.0 ps. The routed figure of ``make targets`` decides the target.
 
 Signals use M1 to M7. The grid is the cell rails on M1 and M2 and a mesh of M9 (vertical) and M8 (horizontal) straps, with no straps on M3 to M7 so that the routing layers stay whole. The M9 straps are 0.8 um wide with a VDD and a VSS strap in every 5.4 um, and they are the block's supply pins along their whole length. Via stacks join them to the rails and to the macros' M4 supply bars. The static IR drop is held to 2.5% of the supply on each rail (17.5 mV at 0.70 V). The block is flat, so the whole 2.5% belongs to its one level, from the M9 straps down to the rails. Sign-off adds 1.0 mW for each 256x128 macro and 0.5 mW for each other macro to the macro's own Liberty power at the workload, and in run 2026-12-23-signoff-b that came to 3.5 mW for each small macro and 4.0 mW for each tag macro (42.6 mW of the 59.5 mW in all).
 

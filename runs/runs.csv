@@ -12,3 +12,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-23-cts-d,2026-12-23,e516e00,5_1_grt,,,7.7,0,,,,,clock hook: leaf split by distance then port register balancing last; placement of grt-c; clock pin slew 32.9 ps at TT and port skew +33.3 ps at SS at the tree (44.6 ps and +36.3 ps at global route); hold WNS from the tree stage; not detail-routed
 2026-12-23-signoff-c,2026-12-23,6f5bc0b,6_final,-44.4,-695,-2.7,0,0,10399,69697,48.4,make signoff from a clean checkout on 8 threads; detailed route 8 passes (134 min, 29.4 GB) to 0 violations; ECO stage stopped on DRT-1231 so sign-off read 6_final; IR 1.51%/1.11% pass; clock pin slew 133.4 ps and port skew 69.7 ps; SIGNOFF FAIL (structure, ir pending row, record)
 2026-12-23-grt-e,2026-12-23,0d1fddb,5_1_grt,-3.5,-17.4,8.0,0,,11517,76380,52.9,response queue set-aside RTL and clock hook of cts-d in the working folder on 4 threads; WNS TNS hold from the flow after global-route repair; clock pin slew 56.6 ps TT and port skew -58.1 ps SS (responses.waits) by script on global-route parasitics; not detail-routed
+2026-12-23-cts-e,2026-12-23,b618fb8,5_1_grt,-0.63,-1.05,10.0,0,,10619,70206,,clock root drives the tree without the trunk to a band buffer and gates take no branch of the ungated register tree; placement of make signoff on c30fce0 on 2 threads; mean clk port register arrival at SS 415.7 to 365.1 ps at the tree and 379.0 ps at global route by script; clock pin slew 32.4 ps TT and port skew -25.9 ps SS at the tree (42.8 ps and -28.3 ps at global route); WNS TNS hold from the flow after global-route repair; not detail-routed
