@@ -155,3 +155,43 @@ The plan of the final revision's scrub engine was worked through in the same way
      - medium
      - A scrub request stays in flight until the scrub buffer is free again, so the buffer is never busy when a scrub line arrives and the drop-and-retry rule is gone.
      - ``+test=scrub_engine +lat=10`` (scrub buffer busy)
+
+Clock structure without a trunk
+-------------------------------
+
+The clock tree was changed after the first whole runs: the root buffer under the ``clk`` pin drives the tree net itself, without the trunk to the south band that the plan had (Bauska-LLC specification, Clock tree, power grid and scan). The changed plan was worked through in the same way, with the figures of run 2026-12-23-cts-e at the tree and at global route, and five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 38 10
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - CR-1
+     - The chip was told to balance its four copies to 400 ps, while ``make targets`` only held the mean at most 400 ps and the tree reads 379.0 ps at global route. With the chip's registers clocked at 400 ps, every ring input loses 21 ps of its 375 ps, and every output 21 ps of hold at the chip's receiving register. The block's own sign-off cannot see this, because its budgets start from its own mean.
+     - high
+     - The target is one value with a tolerance, 380 ps within 20 ps at the slow corner, checked on both sides by ``make targets``, and the chip balances to the routed figure that the integration notes give. The typical and fast figures come with the views of the release run.
+     - ``make targets`` (insertion_clk_slow) on each routed revision
+   * - CR-2
+     - The clock figures of the integration notes (384.2 ps and the early and late table) come from the signoff-b database, which still had the trunk. The tree without it is about 47 ps earlier, so a chip balanced to the published table would be off by tens of picoseconds.
+     - medium
+     - The notes mark the table as superseded until a routed run of the present tree replaces it with ``make views``. Open until then.
+     - ``make views`` on the next routed base
+   * - CR-3
+     - The SRAM clocks are meant to land 40 ps ahead of the mean, but land 43 to 77 ps ahead at global route, because the SRAM step runs before the port register passes (which move the mean by 8.6 ps), and the taps that it may use are now 87 to 184 um away, where the wire estimate is poor. ``tags[3]`` is clocked 77.4 ps ahead, and its ``ce_in`` was the last endpoint of global route repair (+0.15 ps).
+     - medium
+     - Not fixed yet. The SRAM step should run after the port passes, against the final mean, with the tap within about 50 um, and log each macro against a window of 40 ps within 10 ps. The tag macros' input setup at the slow corner is read in the next routed run meanwhile.
+     - open
+   * - CR-4
+     - The documents use several references for the mean (the port registers' mean for the budgets, the register nearest the mean of all ``clk`` registers in the constraints, the block's own registers in the integration notes), which differ by about 3 ps at global route, and give the count of port registers five ways (1,476 to 1,509).
+     - low
+     - Not fixed yet. The constraints' reference (the mean of all ``clk`` registers) should be the one reference, with the count given once from the present RTL.
+     - open
+   * - CR-5
+     - A clock gate's CLK pin arrives about 183 ps before its registers, so the enables of the gates, among them the eight copies of the registered zero flag, have about 600 ps of logic rather than the 785 ps that Timing budgets gives every core stage. No failing path has been shown.
+     - low
+     - The budget table should get a row for the gate enables. Sign-off times every gate enable at both corners, so a miss would show there. Open in the documents.
+     - sign-off timing (gate enable endpoints)

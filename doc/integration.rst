@@ -97,7 +97,7 @@ Every signal pin is registered inside the block. The port budgets are external d
 
 Every data input is modelled as driven by a BUFx4 and every output as loaded with 4 fF. Sign-off puts a BUFx4 on the clock pins as well, and the hand-off SDC does not, since the Liberty would count its delay into every arc. The setup uncertainty is 3% of the period and the hold uncertainty 8 ps, and the block's port registers stand within 47 ps (5% of the period) of the mean arrival. Run 2026-12-23-signoff-b found one of 1,509 at 47.3 ps.
 
-The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The block's own target is at most 400 ps at the slow corner for the ``clk`` port registers, and the chip balances its four copies to that figure. ``make targets`` measured 384.2 ps there in run 2026-12-23-signoff-b, with a BUFx4 on the ``clk`` pin. The hand-off views measure every register with an ideal edge at the pin (run 2026-12-23-views-a, on the same database).
+The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The block's own target is 380 ps within 20 ps at the slow corner for the ``clk`` port registers, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. ``make targets`` measured 384.2 ps there in run 2026-12-23-signoff-b, with a BUFx4 on the ``clk`` pin. The hand-off views measure every register with an ideal edge at the pin (run 2026-12-23-views-a, on the same database). Both figures come from a tree with a trunk to the south band, which the flow no longer builds. The tree without the trunk reads 379.0 ps at global route (run 2026-12-23-cts-e) and has not been routed, so the table below is superseded and stands only as an example of its form until a routed run of the present tree replaces it.
 
 .. list-table::
    :header-rows: 1

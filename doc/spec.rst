@@ -378,7 +378,7 @@ The port registers are balanced last, on the final shape of the tree, because ev
 
 An input register whose clock arrives after the mean loses hold, because the minimum input delay is 0 and its path from the pin is short. For example, ``req_data[182]`` into ``port.message_high[182]`` missed hold by 3.1 ps at the fast corner in run 2026-12-23-signoff-b, and on the tree of run 2026-12-23-grt-c its bank (``port.message_high``) arrived 8 to 27 ps after the mean at the slow corner. Balanced, the bank arrives 6 to 25 ps before the mean, and the path keeps 35 ps of hold slack at the fast corner after the tree, against 19 ps before.
 
-We hold the mean arrival at the ``clk`` port registers to 400 ps at the slow corner. The chip balances its four slices to that figure, and the 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry. ``make targets`` measures it on the routed database with its extracted parasitics.
+We hold the mean arrival at the ``clk`` port registers to 380 ps within 20 ps at the slow corner. The chip balances its four slices to the routed figure that doc/integration.rst gives, so the check is two-sided: a tree that comes out early costs the chip's inputs and outputs as much as one that comes out late. The 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry, and the tolerance is set to that. ``make targets`` measures it on the routed database with its extracted parasitics.
 
 A path from the pin to a port register passes 8 to 10 cells, and at the slow corner a BUFx12 with its wire costs about 38 ps (25 to 65 ps for nine in ten of them), so the depth of the tree sets the figure. The table gives the mean of each stage over the 1,476 port registers of run 2026-12-23-cts-e at the slow corner, with placement parasitics.
 

@@ -228,15 +228,18 @@ proc reached {ports direction} {
 set port_registers [lsort -unique [concat [reached $inputs forward] [reached $outputs backward]]]
 
 # insertion delay
-set insertion_limit 400.0
+# The chip balances its four copies to the stated mean arrival, so it is held on both
+# sides: 380 ps within 20 ps at the slow corner.
+set insertion_target 380.0
+set insertion_tolerance 20.0
 if {[llength $port_registers]} {
   set total 0.0
   foreach register $port_registers {
     set total [expr {$total + [dict get $arrival $register]}]
   }
   set insertion [expr {$total / [llength $port_registers]}]
-  verdict insertion_clk_slow [expr {$insertion <= $insertion_limit}] \
-    [format "%.1f ps mean arrival at %d port registers, at most %.0f ps" $insertion [llength $port_registers] $insertion_limit]
+  verdict insertion_clk_slow [expr {abs($insertion - $insertion_target) <= $insertion_tolerance}] \
+    [format "%.1f ps mean arrival at %d port registers, %.0f ps within %.0f ps" $insertion [llength $port_registers] $insertion_target $insertion_tolerance]
 } else {
   verdict insertion_clk_slow 0 "not measured: no clk port register with a propagated arrival"
 }
