@@ -169,6 +169,8 @@ module bauska_tb;
     logic optional;
     logic measure;
     int index;
+    logic decided_late;
+    logic replayed;
   } expect_t;
 
   // per-line order of MISS, RDATA and WACK
@@ -419,6 +421,7 @@ module bauska_tb;
   localparam int EXCLUDE_RESET = 4;
   int excluded [5];
   int over_after_ready_low;
+  int passings_seen;
   int shared_with_scrub;
   string worst_line_text;
 
@@ -652,6 +655,8 @@ module bauska_tb;
     entry.optional = optional;
     entry.measure = measure;
     entry.index = index;
+    entry.decided_late = perform_late;
+    entry.replayed = requests[id].replay;
     expected.push_back(entry);
     if (opcode != RSP_WB) begin
       place.line = line_of(address);
@@ -1302,6 +1307,36 @@ module bauska_tb;
     end
   endfunction
 
+  // Only a demand RDATA is set aside. Any other response still expected
+  // from an earlier decision is a waiting head that this one passed, which
+  // a WB never does, nor an entry in the head's set. Replayed and deferred
+  // requests are left out, because the bench does not know when the slice
+  // decided them.
+  function automatic logic set_aside_kind(expect_t entry);
+    return entry.opcode == RSP_RDATA && !requests[entry.id].miss_seen && !requests[entry.id].lost;
+  endfunction
+
+  function automatic void check_passing(expect_t entry, int position);
+    logic passed;
+    passed = 1'b0;
+    for (int i = 0; i < position; i++) begin
+      expect_t head;
+      head = expected[i];
+      if (head.id == entry.id || head.optional || head.decided_late || head.replayed || set_aside_kind(head))
+        continue;
+      passed = 1'b1;
+      if (entry.opcode == RSP_WB)
+        fail($sformatf("WB id %0d (victim %h) passed %s id %0d for line %h, which was decided earlier", entry.id,
+                       entry.address, opcode_name(head.opcode), head.id, head.address));
+      else if (set_of(entry.address) == set_of(head.address))
+        fail($sformatf("%s id %0d for line %h passed %s id %0d for line %h of the same set, which was decided earlier",
+                       opcode_name(entry.opcode), entry.id, entry.address, opcode_name(head.opcode), head.id,
+                       head.address));
+    end
+    if (passed)
+      passings_seen++;
+  endfunction
+
   // a complete response message
   function automatic void response_message(logic [2:0] opcode, logic [7:0] id, logic [39:0] address,
                                            line_t data, logic err, longint first_edge, longint now);
@@ -1406,6 +1441,8 @@ module bauska_tb;
     if (entry.data != data)
       fail($sformatf("id %0d %s address %h: data differs\n  expected %h\n  seen     %h", id, opcode_name(opcode),
                      address, entry.data, data));
+    if (!entry.decided_late)
+      check_passing(entry, position);
     expected.delete(position);
 
     // order on the line
@@ -2997,12 +3034,18 @@ module bauska_tb;
 
     // The array is healed as soon as the errored line is read, so the READs
     // behind it find a clean line that must wait for the corrected RDATA.
+    // From round 3 a clean READ of another line sits among them and must
+    // meet the read bound.
+    check_read_response = 1'b1;
     for (int round = 0; round < 6; round++) begin
+      int clean_index;
       index = index_of(lines[30 + round]);
+      clean_index = index_of(lines[36 + round]);
       flip_positions(index, 77 + 50 * round, 1 + round % 4, 29);
       heal_index = index;
       heal0 = model_flips0[index];
       heal1 = model_flips1[index];
+      response_cycles.delete(clean_index);
       send(REQ_READ, lines[30 + round], '0);
       send(REQ_READ, lines[30 + round], '0);
       if (round >= 3)
@@ -3012,7 +3055,16 @@ module bauska_tb;
       if (heal_index >= 0)
         fail($sformatf("line %0d was never read", heal_index));
       heal_index = -1;
+      if (round >= 3) begin
+        if (!response_cycles.exists(clean_index))
+          fail($sformatf("clean line %h among READs of corrected line %h was not measured", lines[36 + round],
+                         lines[30 + round]));
+        else
+          $display("clean READ among READs of a corrected line, round %0d: line %h left %0d cycles after its first read beat",
+                   round, lines[36 + round], response_cycles[clean_index]);
+      end
     end
+    check_read_response = 1'b0;
     check_counters("after clean READs behind a corrected one");
     check_array("after clean READs behind a corrected one");
 
@@ -3388,7 +3440,64 @@ module bauska_tb;
       end
       check_read_response = 1'b0;
       test_miss_streams(step);
+      test_corrected_victim(step);
     end
+  endtask
+
+  // A READ miss whose dirty victim has wrong bits, with clean READ hits and
+  // a READ miss of other sets behind it. The WB and its MISS wait for the
+  // patch, the entries behind them pass, and every clean line must meet the
+  // read bound.
+  task automatic test_corrected_victim(int step);
+    logic [39:0] clean_lines [4];
+    int clean_indices [4];
+    int set_index;
+    int victim;
+    int wb_before;
+    int miss_before;
+    int worst;
+    set_index = 720 + 8 * step;
+    for (int n = 0; n < 4; n++)
+      clean_lines[n] = address_of(22'h5C00 + n, set_index + 1 + n);
+    for (int way = 0; way < 8; way++)
+      send(REQ_WRITE, address_of(22'h5A00 + way, set_index), random_line());
+    foreach (clean_lines[n])
+      send(REQ_WRITE, clean_lines[n], random_line());
+    wait_idle(4000);
+    victim = line_index(find_victim(set_index), set_index);
+    if (model_state[victim] != STATE_DIRTY)
+      fail($sformatf("corrected victim at L = %0d: victim %0d of set %0d is not dirty", latency, victim, set_index));
+    flip_positions(victim, 90 + 37 * step, 2 + step % 3, 41);
+    for (int n = 0; n < 4; n++) begin
+      clean_indices[n] = index_of(clean_lines[n]);
+      response_cycles.delete(clean_indices[n]);
+    end
+
+    check_read_response = 1'b1;
+    wb_before = seen_messages[RSP_WB];
+    miss_before = seen_messages[RSP_MISS];
+    send(REQ_READ, address_of(22'h5D00 + step, set_index), '0);
+    send(REQ_READ, clean_lines[0], '0);
+    send(REQ_READ, clean_lines[1], '0);
+    send(REQ_READ, address_of(22'h5E00 + step, set_index + 5), '0);
+    send(REQ_READ, clean_lines[2], '0);
+    send(REQ_READ, clean_lines[3], '0);
+    wait_idle(4000);
+    check_read_response = 1'b0;
+
+    if (seen_messages[RSP_WB] != wb_before + 1 || seen_messages[RSP_MISS] != miss_before + 2)
+      fail($sformatf("corrected victim at L = %0d: %0d WB and %0d MISS, expected 1 and 2", latency,
+                     seen_messages[RSP_WB] - wb_before, seen_messages[RSP_MISS] - miss_before));
+    worst = -1;
+    for (int n = 0; n < 4; n++)
+      if (!response_cycles.exists(clean_indices[n]))
+        fail($sformatf("corrected victim at L = %0d: clean line %h was not measured", latency, clean_lines[n]));
+      else if (response_cycles[clean_indices[n]] > worst)
+        worst = response_cycles[clean_indices[n]];
+    $display("read response at L = %0d, READ miss with a corrected dirty victim: worst clean line %0d cycles", latency,
+             worst);
+    check_counters($sformatf("after the corrected victim case at L = %0d", latency));
+    check_array($sformatf("after the corrected victim case at L = %0d", latency));
   endtask
 
   // Two or three READ misses with dirty victims in one stream of READs, with
@@ -3431,6 +3540,10 @@ module bauska_tb;
         // the stream
         for (int n = 0; n < 10; n++)
           response_cycles.delete(clean_indices[n]);
+        // FILLs wait until the stream has left, since a FILL taken among its
+        // READs adds a line to the channel and makes it another case.
+        check_read_response = 1'b1;
+        hold_fills = 1'b1;
         wb_before = seen_messages[RSP_WB];
         miss_before = seen_messages[RSP_MISS];
         next_clean = 0;
@@ -3442,7 +3555,10 @@ module bauska_tb;
         end
         for (int n = 0; n < 4; n++)
           send(REQ_READ, clean_lines[next_clean++], '0);
+        wait_edges(100);
+        hold_fills = 1'b0;
         wait_idle(4000);
+        check_read_response = 1'b0;
 
         if (seen_messages[RSP_WB] != wb_before + count || seen_messages[RSP_MISS] != miss_before + count)
           fail($sformatf("miss stream at L = %0d: %0d READ misses gave %0d WB and %0d MISS", latency, count,
@@ -5014,6 +5130,7 @@ module bauska_tb;
     response_checks = 0;
     responses_over = 0;
     over_after_ready_low = 0;
+    passings_seen = 0;
     shared_with_scrub = 0;
     worst_line_text = "none";
     for (int n = 0; n < 5; n++)
@@ -5117,6 +5234,7 @@ module bauska_tb;
     $display("read to response: excluded %0d with rsp_ready low, %0d behind six older beats, %0d behind a late response to the same line, %0d read not identified, %0d cut by a core reset (%0d reads no request expected, %0d checked lines with a second read of their line in the window)",
              excluded[EXCLUDE_READY], excluded[EXCLUDE_SIX_BEATS], excluded[EXCLUDE_SAME_LINE],
              excluded[EXCLUDE_UNMATCHED], excluded[EXCLUDE_RESET], extra_reads, shared_with_scrub);
+    $display("responses that passed a waiting response of an earlier decision: %0d", passings_seen);
     $display("FIGURE rd_rsp_cycles %0d", worst_read_response);
     bench_running = 1'b0;
     finish_run();
