@@ -734,7 +734,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - each reset alone in mid-traffic and mid-message, and an access in the first cycle after each reset ends
    * - ``+test=read_response``
      - 4 to 10
-     - a clean READ behind a READ miss with a dirty victim and a corrected line, streams of two or three such misses, and clean READs behind a READ miss whose dirty victim is corrected, at every L
+     - a clean READ behind a READ miss with a dirty victim and a corrected line, streams of two or three such misses with their FILLs held until the stream has left, and clean READs and a READ miss of other sets behind a READ miss whose dirty victim is corrected, at every L
    * - ``+test=random +seed=1``
      - from the seed
      - random traffic with ``rsp_ready`` stalls
@@ -743,7 +743,9 @@ Every run measures every clean line that it reads against the read-to-response b
 
 The ports do not tell a scrub read from a demand read of the same line. When both fall in a clean line's window, the bench measures from the later read unless the line left less than 4 edges after it, which no clean line can do. Such a line is checked, but it may be measured short by the distance between the two reads.
 
-Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines and the clean READ among READs of a corrected line in ``+test=errors``, and the cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands.
+Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines and the clean READ among READs of a corrected line in ``+test=errors``, and the cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands. The directed cases of ``+test=read_response`` and ``+test=errors`` each also fail when their clean lines are not measured at all.
+
+Every run checks that the responses to one line leave in the order of their decisions, so an RDATA held by a set-aside RDATA of its line must leave after it. Every run also checks the passing of a waiting head. Only a demand RDATA is set aside, so a response that leaves while any other response of an earlier decision is still owed has passed a waiting head, and it must be no WB and lie in another set than that head. MISS, WACK and WB responses, and the RDATA of a FILL or of a READ whose tag could not be corrected, count as heads. A replayed request is not taken as a head, and a request whose outcome the bench decides only at its first response is taken as neither, because the bench does not know when the slice decided them. Each run prints how many responses passed a waiting head.
 
 Final revision runs
 ~~~~~~~~~~~~~~~~~~~
