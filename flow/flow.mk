@@ -20,7 +20,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(VARIANT) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(if $(region_hook),PRE_GLOBAL_PLACE_TCL=$(FLOW_PROJECT)/$(region_hook))
 
 # Stage restarts
 # ORFS redoes a step when an input file is newer than its result, and it does not
@@ -33,12 +34,20 @@ FLOW_SDC = constraints/bauska.sdc
 FLOW_RTL := $(or $(VERILOG_FILES),$(shell cd $(FLOW_PROJECT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN)))
 FLOW_DEFINES := $(shell cd $(FLOW_PROJECT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(FLOW_DESIGN))
 
+# CORRECTOR_REGION=1 fences the final revision's correction queue and correctors
+# before global placement. The fence cost more repair at global route than it saved
+# (run 2026-12-23-final-place-b), so the final is placed without it unless asked.
+# The hook is given on the command line, not in config.mk, so no other stage input
+# changes.
+CORRECTOR_REGION ?=
+region_hook = $(if $(CORRECTOR_REGION),$(if $(filter FINAL_REVISION,$(FLOW_DEFINES)),flow/corrector_region.tcl))
+
 # Every stage also depends on config.mk, the cells left out and the revision's
 # defines. The settings of the clock tree and of routing stand in files of their own,
 # so that a change there keeps the placed database.
 synth_inputs = $(FLOW_RTL)
 floorplan_inputs = $(FLOW_SDC) $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
-place_inputs = flow/scan_stitch.tcl
+place_inputs = flow/scan_stitch.tcl $(region_hook)
 cts_inputs = $(FLOW_SDC) $(addprefix flow/,clock.mk clock_trunk.tcl clock_repair.tcl)
 route_inputs = flow/route.mk flow/grt_layers.tcl
 finish_inputs = flow/route.mk flow/layer_rc.tcl

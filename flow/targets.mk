@@ -19,5 +19,5 @@ SIZE_WORK = $(abspath build/sizing)
 SIZE_DEF ?= $(FLOW_RESULTS)/6_final.def
 size-table:
 	$(MAKE) synth FLOW_WORK=$(SIZE_WORK) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
-	python3 flow/size_table.py --hier $(SIZE_WORK)/results/asap7/bauska/base/1_2_yosys.v \
+	python3 flow/size_table.py --hier $(SIZE_WORK)/results/asap7/bauska/$(VARIANT)/1_2_yosys.v \
 	  --flat $(FLOW_RESULTS)/1_2_yosys.v --def $(SIZE_DEF) --run "$(RUN)"
