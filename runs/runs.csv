@@ -12,3 +12,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-23-cts-d,2026-12-23,e516e00,5_1_grt,,,7.7,0,,,,,clock hook: leaf split by distance then port register balancing last; placement of grt-c; clock pin slew 32.9 ps at TT and port skew +33.3 ps at SS at the tree (44.6 ps and +36.3 ps at global route); hold WNS from the tree stage; not detail-routed
 2026-12-23-signoff-c,2026-12-23,6f5bc0b,6_final,-44.4,-695,-2.7,0,0,10399,69697,48.4,make signoff from a clean checkout on 8 threads; detailed route 8 passes (134 min, 29.4 GB) to 0 violations; ECO stage stopped on DRT-1231 so sign-off read 6_final; IR 1.51%/1.11% pass; clock pin slew 133.4 ps and port skew 69.7 ps; SIGNOFF FAIL (structure, ir pending row, record)
 2026-12-23-grt-e,2026-12-23,0d1fddb,5_1_grt,-3.5,-17.4,8.0,0,,11517,76380,52.9,response queue set-aside RTL and clock hook of cts-d in the working folder on 4 threads; WNS TNS hold from the flow after global-route repair; clock pin slew 56.6 ps TT and port skew -58.1 ps SS (responses.waits) by script on global-route parasitics; not detail-routed
+2026-12-23-final-place-b,2026-12-23,f69d148,5_1_grt,-48.4,-389.5,5.1,0,,12120,81643,55.7,final revision with the corrector fence (queue and both correctors in the south band under the west tag group) on 3 threads; WNS TNS from the flow after global-route repair and hold with global-route parasitics; at 3_place -43.7 ps and -454.2 ps; same commit without the fence at global route -52.5 ps and -161.0 ps with 79079 cells and 54.5%; fence kept out of the default flow (CORRECTOR_REGION=1); not routed or signed off
