@@ -330,7 +330,7 @@ Macros
 
 The tag macros are 84 um tall, which leaves at most about 23 um below them. That band cannot also hold the codec trees, so the tags stand along the north edge in two groups, banks 0 and 1 at the west and banks 2 and 3 with the PLRU macro at the east. The fakerams have their pins on the west edge in R0. In each bank the ways 4 to 7 macro is placed to the west in MY and the ways 0 to 3 macro to the east in R0, so their pins face each other across one channel, which holds the bank's read registers and SEC-DED logic. The two groups take 142 um of macro width and about 40 um of pin channels, so the region between them is about 85 um wide.
 
-That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine goes next to the corrector, and that room is kept from the first floorplan. The placer does not follow this plan on its own. In every placement so far it put the demand corrector in the south-west corner, and in the final revision the scrub engine's search takes that corner and pushes the corrector north into bank 0's pin channel, while the scrub buffer sits with the line data in the middle (run 2026-12-23-final-place-a). One trial outside the flow fenced the engine into x 88 to 128 um, y 20 to 73 um. The engine stayed there and its paths met timing, but the response port's paths fell to -66.3 ps, so no fence is in the flow yet. The next trial fences both correctors together. Its solver and 16-position search alone measure about 4,200 cells (see Codec size), and the one-line scrub buffer adds its flops.
+That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine was to go next to the corrector, in room kept from the first floorplan, but at the final's 54.5% that room is spread over the whole block and is not a place. Left to itself, the placer puts the scrub engine's solver and search in the south-west corner, the demand corrector beside it and up bank 0's pin channel, the correction queue in the south-east corner and the scrub buffer with the line data in the middle region (runs 2026-12-23-final-place-a and 2026-12-23-final-place-b). Both correctors meet the rest of the block through narrow buses, 41 syndrome bits in and about 45 result bits out, so a fence could hold them almost anywhere. The placer's fences are exclusive, though, and may not be filled beyond the placement density of 0.56, so the queue and both correctors need about 3,700 um2 that no other cell may use, and every such area in this floorplan holds something that needs its place. In the middle region a fence pushes out the line data, and in the south band it takes the rows of the syndrome trees' leaves and the buffers of the west columns' port data. At global route the best fence (the queue and both correctors without their result registers, in the south band from the west edge to x 137.6 um and above the 22 rows at the pins) missed setup by 48.4 ps with 389.5 ps in total and 2,564 more cells, against 52.5 ps and 161.0 ps without it. The final is therefore placed without a fence. The flow's corrector region script builds that fence only for ``make place VARIANT=final CORRECTOR_REGION=1``, and the base's placement does not change either way.
 
 Pins
 ~~~~
