@@ -417,7 +417,7 @@ The tree builder pads every branch to its slowest gated branch, here the 45 regi
 
 The tree stays LVT. If more room is needed, SLVT buffers are the next step. The Liberty gives BUFx12 in SLVT 31.4 ps against 37.2 ps in LVT at the slow corner (20 ps input slew, 23 fF), 16% faster, or about 45 ps on a path. The 1,438 clock buffers and 104 gates would take the SLVT share from 8.6% to about 10.8% of the cells, well inside the 32% limit, at the cost of their higher leakage.
 
-The figures of the tree after these steps are kept in runs/ (2026-12-23-cts-e). At placement parasitics the worst register clock pin sees 32.4 ps at the typical corner, the port registers stay within 25.9 ps of the mean at the slow corner, and their mean arrival is 365.1 ps there. At global route these are 42.8 ps, 28.3 ps and 379.0 ps. The routed figure of ``make targets`` decides the target.
+The figures of the tree after these steps are kept in runs/ (2026-12-23-cts-e). At placement parasitics the worst register clock pin sees 32.4 ps at the typical corner, the port registers stay within 25.9 ps of the mean at the slow corner, and their mean arrival is 365.1 ps there. At global route these are 42.8 ps, 28.3 ps and 379.0 ps. The routed figure of ``make targets`` decides the target. The hook of run cts-d, which still had the trunk, was routed in run 2026-12-23-signoff-d: sign-off found 41.0 ps of clock pin slew at the typical corner and 29.4 ps of port register skew at the slow corner (44.6 ps and 36.3 ps at global route), and ``make targets`` 403.3 ps of mean arrival.
 
 Signals use M1 to M7. The grid is the cell rails on M1 and M2 and a mesh of M9 (vertical) and M8 (horizontal) straps, with no straps on M3 to M7 so that the routing layers stay whole. The M9 straps are 0.8 um wide with a VDD and a VSS strap in every 5.4 um, and they are the block's supply pins along their whole length. Via stacks join them to the rails and to the macros' M4 supply bars. The static IR drop is held to 2.5% of the supply on each rail (17.5 mV at 0.70 V). The block is flat, so the whole 2.5% belongs to its one level, from the M9 straps down to the rails. Sign-off adds 1.0 mW for each 256x128 macro and 0.5 mW for each other macro to the macro's own Liberty power at the workload, and in run 2026-12-23-signoff-b that came to 3.5 mW for each small macro and 4.0 mW for each tag macro (42.6 mW of the 59.5 mW in all).
 
@@ -576,6 +576,9 @@ Sizing record
    * - 16
      - 2026-12-23-signoff-c, 6f5bc0b, routed, with the registered injection mask and the scan chains ordered by clock
      - 69,697
+   * - 16
+     - 2026-12-23-signoff-d, c30fce0, routed, with the split clock leaves and the scan input buffers
+     - 70,239
 
 The two rows differ in more than P, because the control logic changed between them. The Chien search alone costs about 100 cells a position (see Codec size), so halving P saves about 1,600 cells, and even P = 16, the smallest accepted, leaves the base far from 48,000. We therefore set P to 16, the nearest value, and record that the target cannot be reached through P. The base is about 29% over its planned size at placement (61,869 against 48,000). The routed base has 71,883 cells and 10,444 um2 of standard-cell area with taps, 52.5% of the core less the macros, because the clock tree added about 1,000 cells and hold repair about 5,000. The first whole pass ran on a die of 292.356 x 119.340 um. At the routed area a 48% base needs about 21,760 um2 of rows, a core of about 35,000 um2, and the outline is fixed from that at RTL freeze (see Area and RTL freeze).
 

@@ -3,43 +3,43 @@ Bauska-LLC
 
 Bauska-LLC is the controller of one 512 KB eDRAM slice of a 2 MB last-level cache, placed four times on the chip. It looks up whole-line requests from the ring stop in 8 ways of 1,024 sets, moves one 64-byte line to or from the eDRAM every two core cycles, and stores every line as a 553-bit BCH codeword that corrects four errors and detects five, so the eDRAM can refresh at long intervals. A scrub walker reads every line in the background and rewrites lines that needed correcting. The block is built flat in the ASAP7 PDK at 1.066 GHz with OpenROAD-flow-scripts and our own Tcl for the floorplan, pins, macros, power grid and scan.
 
-![routed base revision, run 2026-12-23-signoff-c](runs/2026-12-23-signoff-c_layout.png)
+![routed base revision, run 2026-12-23-signoff-d](runs/2026-12-23-signoff-d_layout.png)
 
-The design is **not signed off**. The last whole run, `make signoff` on commit 6f5bc0b (run record 2026-12-23-signoff-c), routed the base to GDS with zero router violations. DRC, LVS, routing, the power grid and static IR drop (1.51% and 1.11%), equivalence, crossings, the bench, coverage, mutants and the gate-level bench pass there. Setup (-44.4 ps, 68 endpoints), hold (-2.7 ps, 3 endpoints), the clock pin slew, the port register skew, two signal slews and three unbuffered scan inputs are open, and the ECO stage stopped in its detailed route. The clock hook, the scan input buffers and the ECO retry came after that run. The clock hook is judged at the clock tree and at global route only (run 2026-12-23-cts-d). The final revision is built by the same scripts into the same floorplan and has reached global route (run 2026-12-23-final-place-a), but it has not been routed or signed off.
+The design is **not signed off**. The last whole run, `make signoff REVISIONS=base` on commit c30fce0 (run record 2026-12-23-signoff-d), routed the base to GDS with zero router violations. DRC, LVS, routing, the power grid, static IR drop (1.51% and 1.11%), equivalence, crossings, the clock pin slew (41.0 ps), the port register skew (29.4 ps), hold (+4.0 ps), the bench, coverage, mutants and the gate-level bench pass there. Setup (-48.1 ps, 116 endpoints, all in the response port's output queue), three signal slews and the read-to-response bound are open, and the ECO stage, which repaired setup and slew in its own timing, did not finish its route. The response port changes and the clock root without a trunk came after that run and are judged on the bench and at global route only. The final revision is built by the same scripts into the same floorplan and has reached global route (run 2026-12-23-final-place-b), but it has not been routed or signed off.
 
 Targets and results
 -------------------
 
-Sign-off figures come from `signoff run` in the whole run 2026-12-23-signoff-c (commit 6f5bc0b). Bench figures marked "this commit" come from `signoff run --only lock,design,bench` on the RTL of the commit that carries this README.
+Sign-off figures come from `signoff run` in the whole run 2026-12-23-signoff-d (commit c30fce0). Bench figures marked "this commit" come from `signoff run --only lock,design,bench` on the RTL of the commit that carries this README.
 
 | target | specification | base revision | run, commit | final revision |
 |---|---|---|---|---|
-| core clock, setup at SS | 938 ps | WNS -44.4 ps, 68 of 22,287 endpoints (landing write into the buffer macro, tag update into a far tag macro) | 2026-12-23-signoff-c, 6f5bc0b | +0.08 ps at global route (2026-12-23-final-place-a), not routed |
-| hold at FF | 8 ps uncertainty | -2.7 ps, 3 endpoints (worst from `scan_in[2]`, two inside the tag pipeline) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| fabric clock | 2.5 ns, asynchronous | met | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| port budgets | ring 375 ps, eDRAM 470 in and 420 out, AHB 1.1 ns | no port path misses setup; `scan_in[2]` misses hold by 2.7 ps at FF | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| port register skew | within 46.9 ps of the mean arrival | 69.7 ps (`writer.high[91]`, 2 of 1,502 over); +33.3 ps at the tree with the new clock hook (2026-12-23-cts-d) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| clock pin slew | 60 ps at TT (sign-off) | 133.4 ps, 44 pins over; 32.9 ps at the tree with the new clock hook (2026-12-23-cts-d) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| signal slew | 320 ps at SS | 351.4 ps on 2 pins | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| clock insertion at the clk port registers | at most 400 ps at SS (our own target) | 408.6 ps | `make targets`, 2026-12-23-signoff-c, 6f5bc0b | not routed |
+| core clock, setup at SS | 938 ps | WNS -48.1 ps, 116 of 22,287 endpoints (`responses.head[50]` into the output queue data); the changed response port reads +0.44 ps at global route | 2026-12-23-signoff-d, c30fce0 | -52.5 ps at global route (2026-12-23-final-place-b, c30fce0), not routed |
+| hold at FF | 8 ps uncertainty | +4.0 ps | 2026-12-23-signoff-d, c30fce0 | +7.8 ps at global route, not routed |
+| fabric clock | 2.5 ns, asynchronous | met | 2026-12-23-signoff-d, c30fce0 | not routed |
+| port budgets | ring 375 ps, eDRAM 470 in and 420 out, AHB 1.1 ns | met at SS and FF | 2026-12-23-signoff-d, c30fce0 | not routed |
+| port register skew | within 46.9 ps of the mean arrival | 29.4 ps at SS, 30.6 at TT, 32.2 at FF | 2026-12-23-signoff-d, c30fce0 | not routed |
+| clock pin slew | 60 ps at TT (sign-off) | 41.0 ps | 2026-12-23-signoff-d, c30fce0 | not routed |
+| signal slew | 320 ps at SS | 343.7 ps on 3 pins (open) | 2026-12-23-signoff-d, c30fce0 | not routed |
+| clock insertion at the clk port registers | 380 ps within 20 ps at SS (our own target) | 403.3 ps with the trunk; 379.0 ps at global route without it (2026-12-23-cts-e) | `make targets`, 2026-12-23-signoff-d, c30fce0 | not routed |
 | clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | bench, this commit | 2.000 (engine off); 2.048 with scrub errors under continuous scrub (open) |
 | request to eDRAM command | 6 cycles | 5 | bench, this commit | 5 |
-| first read beat to first response beat | 6 cycles | 17 in the workload run; 98 at worst over all runs (open) | bench, this commit | 17; 194 at worst |
+| first read beat to first response beat | 6 cycles | 4 in the workload run; 51 at worst over all runs (open) | bench, this commit | 4; 51 at worst |
 | demand correction under continuous scrub | equal to the idle figure | | | 0 cycles more (`bench_scrub_demand_delay_cycles`) |
-| placed instances | about 48,000 (base), 52,000 (final) | 69,697 routed (open) | 2026-12-23-signoff-c, 6f5bc0b | 79,372 at global route |
-| utilization | 48% (base), 52% (final) | 48.4% routed | floorplan check, 2026-12-23-signoff-c, 6f5bc0b | 54.6% at global route |
-| outline | about 2.5:1, long side south | 2.45:1, die 300.186 x 122.580 um | `make targets`, 6f5bc0b | same outline, pins, macros and grid (`make identity`) |
-| pins | south: ring and eDRAM in column order; north: AHB, clocks, reset, scan | 1,197 south pins in column order, 124 north | floorplan check, 6f5bc0b | identical |
-| scan | 16 chains, clock gating | 16 chains (15 of 686 or 687 flops on clk, 92 on hclk), shift simulation passes through every chain of the final database | `make scan-sim`, 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7; 0 router violations | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| DRC, LVS | clean | DRC 0, LVS clean | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| antennas | clean | not judged: sign-off has no antenna rules for the kit | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| SLVT share | at most 32% of cells | 8.9% | `make targets`, 6f5bc0b | not routed |
-| static IR drop | 2.5% per rail | VDD 1.51%, VSS 1.11% at the weak-line table (estimate: SRAM power from the specification's figures) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| power | | 60.3 mW on the workload at 938 ps (estimate, typical-only SRAM views) | 2026-12-23-signoff-c, 6f5bc0b | not routed |
-| equivalence, gate-level bench | pass | equiv, rtl and gatesim (20 of 20) pass | 2026-12-23-signoff-c, 6f5bc0b | base netlist unchanged by the final's define (identical netlists) |
+| placed instances | about 48,000 (base), 52,000 (final) | 70,239 routed (open) | 2026-12-23-signoff-d, c30fce0 | 79,079 at global route |
+| utilization | 48% (base), 52% (final) | 48.8% routed | floorplan check, 2026-12-23-signoff-d, c30fce0 | 54.5% at global route |
+| outline | about 2.5:1, long side south | 2.45:1, die 300.186 x 122.580 um | `make targets`, c30fce0 | same outline, pins, macros and grid (`make identity`) |
+| pins | south: ring and eDRAM in column order; north: AHB, clocks, reset, scan | 1,197 south pins in column order, 124 north | floorplan check, c30fce0 | identical |
+| scan | 16 chains, clock gating | 16 chains (15 of 686 or 687 flops on clk, 92 on hclk), shift simulation passes through every chain of the final database | `make scan-sim`, 2026-12-23-signoff-d, c30fce0 | not routed |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7; 0 router violations | 2026-12-23-signoff-d, c30fce0 | not routed |
+| DRC, LVS | clean | DRC 0, LVS clean | 2026-12-23-signoff-d, c30fce0 | not routed |
+| antennas | clean | not judged: sign-off has no antenna rules for the kit | 2026-12-23-signoff-d, c30fce0 | not routed |
+| SLVT share | at most 32% of cells | 8.8% | `make targets`, c30fce0 | not routed |
+| static IR drop | 2.5% per rail | VDD 1.51%, VSS 1.11% at the weak-line table (estimate: SRAM power from the specification's figures) | 2026-12-23-signoff-d, c30fce0 | not routed |
+| power | | 60.7 mW on the workload at 938 ps (estimate, typical-only SRAM views) | 2026-12-23-signoff-d, c30fce0 | not routed |
+| equivalence, gate-level bench | pass | equiv, rtl and gatesim (20 of 20) pass | 2026-12-23-signoff-d, c30fce0 | base netlist unchanged by the final's define (identical netlists) |
 
-The requirements estimate 48,000 placed instances for the base. The routed base has 69,697 with `CHIEN_POSITIONS` at its floor of 16, because the control logic, 9,513 scan flops and the repair, clock and hold buffers were not in that estimate (see the specification's Sizing record). The planned size has not yet been corrected to the measured base.
+The requirements estimate 48,000 placed instances for the base. The routed base has 70,239 with `CHIEN_POSITIONS` at its floor of 16, because the control logic, about 10,400 scan flops and the repair, clock and hold buffers were not in that estimate (see the specification's Sizing record). The planned size has not yet been corrected to the measured base, which waits for a whole run of the present RTL that passes the ECO stage.
 
 Using the repository
 --------------------
@@ -54,7 +54,7 @@ The tools come with the machine image: the `signoff` command (the project's sign
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages of the base revision into build/flow/results/asap7/bauska/base; a stage is redone when the content of its inputs changes |
 | `make final VARIANT=final` (or any stage) | the same stages for the final revision, from design-final.json and its defines, into build/flow/results/asap7/bauska/final |
 | `make identity` | the final revision's floorplan against the base's: pins, macros and the power grid must be the same |
-| `make signoff` | a clean checkout of HEAD with both revisions rebuilt to GDS in build/release, one after the other, then `signoff run` and our own checks on each, the identity check, and the bad-input cases (hours, outside CI) |
+| `make signoff` | a clean checkout of HEAD with both revisions rebuilt to GDS in build/release, one after the other, then `signoff run --record` and our own checks on each, the identity check, the views and the bad-input cases (hours, outside CI); `REVISIONS=base` leaves the final out and marks the checks that need it as not run |
 | `make targets` | the routed targets that sign-off does not measure: placed instances, SLVT share, outline, clock insertion |
 | `make xprop`, `make scan-sim` | four-state reset simulation, scan shift through every chain |
 | `make xprop-fault`, `scan-sim-fault`, `targets-fault`, `floorplan-fault`, `identity-fault` | each own check run on a bad input, which it must fail |
@@ -72,18 +72,18 @@ Documents
 Status
 ------
 
-Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI (a clean-clone CI run of commit 016c6c4, whose code this README's commit shares: 99.11% of lines, 98.71% of branches, 28 of 30 mutants over all modules and 17 of 20 in control logic), the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own trunk, gate balancing and SRAM clocks, global and detailed routing, DRC, LVS, crossings, the power grid and static IR drop (1.51% and 1.11% at sign-off, run 2026-12-23-signoff-c), and `make signoff` from a clean checkout.
+Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI (a clean-clone CI run of commit 4908bf5, whose code this README's commit shares: 99.13% of lines, 98.74% of branches, 28 of 30 mutants over all modules and 17 of 20 in control logic), the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing (clock pin slew and port skew pass at sign-off), hold at both corners, global and detailed routing, DRC, LVS, crossings, the power grid and static IR drop, and `make signoff` from a clean checkout with `--record` (runs/signoff.csv holds run 2026-12-23-signoff-d).
 
-Also closed: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst), and its RTL sits behind the `FINAL_REVISION` define with the base netlist unchanged. Both revisions are built by the same scripts (`make final VARIANT=final`), and `make identity` shows the final's pins, macros and grid equal to the base's, and fails on a moved pin. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners each from a session of its own, netlist, SPEF, SDC by mode), and `make views-pins` compares the two revisions' LEF pins. doc/integration.rst gives the integration notes.
+Also closed: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst), and its RTL sits behind the `FINAL_REVISION` define with the base netlist unchanged. Both revisions are built by the same scripts (`make final VARIANT=final`), and `make identity` shows the final's pins, macros and grid equal to the base's, and fails on a moved pin. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners each from a session of its own, netlist, SPEF, SDC by mode), and `make views-pins` compares the two revisions' LEF pins. doc/integration.rst gives the integration notes. The clock root without a trunk was reviewed as well (CR-1 to CR-5).
 
 Open, each with its figure and cause in signoff/pending:
 
-- setup (-44.4 ps) and hold (-2.7 ps) on the routed base, which the ECO stage repaired in its own timing but could not reroute (DRT-1231; the stage now retries on the failing cell);
-- the clock pin slew and port register skew of run signoff-c, which the new clock hook brings within limits at the tree and at global route, not yet routed;
-- two signal slews, and three scan inputs without a buffer (the stitch now adds one);
-- our own clock insertion target (408.6 ps against 400 ps) and the placed size (69,697 routed against the planned 48,000, not yet corrected);
-- the read-to-response bound (17 cycles in the workload run, 98 at worst): clean lines wait with the channel idle behind three or more dirty-victim misses, behind the WB of a victim being corrected, behind a read waiting for its own line's corrected data, and behind the backlog that `rsp_ready` low leaves. A third fix met it (4 and 30) but cost about 6,600 cells and broke the base's placed utilization target, so it is not in the design;
-- the final revision: one idle array cycle after each scrub read, so the workload with scrub errors runs at 2.048 cycles a line against 2, its utilization at global route (54.6%) against 52%, the scrub engine not placed beside the corrector, and its routing, sign-off and views;
-- the sign-off record (runs/signoff.csv still holds run signoff-b), and release 1.0.
+- setup on the routed base (-48.1 ps in the response port's output queue, whose RTL has changed since), which the ECO stage repaired in its own timing (+5.5 ps) but could not reroute: its route stopped on DRT-1231 in pass 2 again, on another pin, and its retry was killed for lack of memory because a second sign-off run had been started beside it;
+- three signal slews (343.7 ps at SS), which the same ECO repair cleared in its timing;
+- our own clock insertion target (403.3 ps routed with the trunk, 379.0 ps at global route without it, against 380 ps within 20 ps) and the placed size (70,239 routed against the planned 48,000, not yet corrected);
+- the read-to-response bound: the response port change brought the workload run from 17 to 4 cycles and the worst over all runs from 98 to 51. Still over it: a clean line behind two WBs whose victims are both being corrected, a set-aside just after a one-beat response (23 in the full-rate run), a backlog after `rsp_ready` low (9 and 23), and, by reasoning only, a clean line in the same set as a waiting head. Passing a waiting head is not in the pipeline model;
+- design review of the clock change: SRAM clock offsets (CR-3), one reference for the mean arrival (CR-4) and a gate-enable budget (CR-5) are open, and the integration notes' clock table is superseded until a routed run of the present tree replaces it (CR-2);
+- the final revision: one idle array cycle after each scrub read, so the workload with scrub errors runs at 2.048 cycles a line against 2, its utilization at global route (54.5%) against 52%, setup at global route (-52.5 ps on commit c30fce0), the scrub engine not placed beside the corrector (no fenced placement did better than none, run final-place-b), and its routing, sign-off and views;
+- release 1.0.
 
 The Liberty views are optimistic against the block's own timing by up to 34 ps of setup and 37 ps of hold at the slow corner, mostly because the timing model drops the 5% derate. doc/integration.rst gives the margins to add (views of run 2026-12-23-signoff-c).
