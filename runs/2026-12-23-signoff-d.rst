@@ -106,6 +106,9 @@ four-state reset, RTL and final netlist                pass
 scan shift through every chain of the final database   pass
 floorplan and scan targets                             pass (48.8%)
 routed targets                                         fail
+same floorplan in both revisions (``make identity``)   pass
+hand-off views of the base                             built
+each own check on its bad input                        pass, except targets-fault
 =====================================================  ============
 
 ``placed_instances`` fails with 70,239 cells against the planned 48,000. The planned
@@ -113,8 +116,19 @@ size is corrected only after a whole run of the present RTL passes the ECO stage
 ``insertion_clk_slow`` measured 403.3 ps at the 1,476 port registers against the
 target of this commit (at most 400 ps). The target is now 380 ps within 20 ps (design
 review CR-1), and the clock root now drives the tree without the trunk, which reads
-379.0 ps at global route (run 2026-12-23-cts-e). The summary gives the identity check,
-the views of the base and the bad-input cases after these.
+379.0 ps at global route (run 2026-12-23-cts-e). The identity check compared the final's floorplan, built for
+it, with the base's.
+
+``targets-fault`` missed two of its four cases. The SLVT case could not build its bad
+database, because ``swapMaster`` refuses the scan enable buffers, which the flow marks
+dont_touch::
+
+    [ERROR ODB-0368] Attempt to change master of dont_touch instance scan_enable_buffer_1_295
+
+The fault script now leaves dont_touch cells alone. Run again on this run's database
+after the run, the bad copy has 40.0% of its cells on SLVT and the check fails it.
+The insertion case counts as missed because ``insertion_clk_slow`` fails on the good
+database too (the bad copy reads 794.3 ps). The outline and count cases were caught.
 
 Changes judged after this run
 -----------------------------

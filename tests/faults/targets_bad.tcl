@@ -30,6 +30,10 @@ if {$fault eq "slvt"} {
     if {$slvt >= $wanted} {
       break
     }
+    # The scan enable tree is kept as built (dont_touch), and swapMaster refuses it.
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     set name [[$inst getMaster] getName]
     if {![regsub {_(L|R)$} $name {_SL} twin]} {
       continue
