@@ -72,7 +72,7 @@ Documents
 Status
 ------
 
-Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI (a clean-clone CI run of commit 4908bf5, whose code this README's commit shares: 99.13% of lines, 98.74% of branches, 28 of 30 mutants over all modules and 17 of 20 in control logic), the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing (clock pin slew and port skew pass at sign-off), hold at both corners, global and detailed routing, DRC, LVS, crossings, the power grid and static IR drop, and `make signoff` from a clean checkout with `--record` (runs/signoff.csv holds run 2026-12-23-signoff-d).
+Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI (a clean-clone CI run of commit 4908bf5, whose RTL, bench and flow through placement this README's commit shares: 99.13% of lines, 98.74% of branches, 28 of 30 mutants over all modules and 17 of 20 in control logic), the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing (clock pin slew and port skew pass at sign-off), hold at both corners, global and detailed routing, DRC, LVS, crossings, the power grid and static IR drop, and `make signoff` from a clean checkout with `--record` (runs/signoff.csv holds run 2026-12-23-signoff-d).
 
 Also closed: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst), and its RTL sits behind the `FINAL_REVISION` define with the base netlist unchanged. Both revisions are built by the same scripts (`make final VARIANT=final`), and `make identity` shows the final's pins, macros and grid equal to the base's, and fails on a moved pin. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners each from a session of its own, netlist, SPEF, SDC by mode), and `make views-pins` compares the two revisions' LEF pins. doc/integration.rst gives the integration notes. The clock root without a trunk was reviewed as well (CR-1 to CR-5).
 
