@@ -378,7 +378,9 @@ The port registers are balanced last, on the final shape of the tree, because ev
 
 An input register whose clock arrives after the mean loses hold, because the minimum input delay is 0 and its path from the pin is short. For example, ``req_data[182]`` into ``port.message_high[182]`` missed hold by 3.1 ps at the fast corner in run 2026-12-23-signoff-b, and on the tree of run 2026-12-23-grt-c its bank (``port.message_high``) arrived 8 to 27 ps after the mean at the slow corner. Balanced, the bank arrives 6 to 25 ps before the mean, and the path keeps 35 ps of hold slack at the fast corner after the tree, against 19 ps before.
 
-We hold the mean arrival at the ``clk`` port registers to 380 ps within 20 ps at the slow corner. The chip balances its four slices to the routed figure that doc/integration.rst gives, so the check is two-sided: a tree that comes out early costs the chip's inputs and outputs as much as one that comes out late. The 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry, and the tolerance is set to that. ``make targets`` measures it on the routed database with its extracted parasitics.
+We hold the mean arrival at the ``clk`` port registers to 355 ps within 20 ps at the slow corner. The chip balances its four slices to the routed figure that doc/integration.rst gives, so the check is two-sided: a tree that comes out early costs the chip's inputs and outputs as much as one that comes out late. The 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry, and the tolerance is set to that. ``make targets`` measures it on the routed database with its extracted parasitics.
+
+The target was 380 ps while the root still drove a trunk. Without it the tree is about 47 ps earlier, and the routed extraction reads it faster than the global route estimate, so the first routed tree without the trunk came to 352.5 ps against 379.0 ps at global route (runs 2026-12-24-signoff-e and 2026-12-23-cts-e). After the tree both revisions now read the same figure, 364.0 ps for the final (run 2026-12-24-final-grt-b) against 366.7 ps for the base in run signoff-e, so one target serves both. We did not add delay to the tree to reach the old figure, because every picosecond of clock path also carries the 5% derate. The chip is given the new figure, and doc/integration.rst gives the routed arrivals it balances to.
 
 A path from the pin to a port register passes 8 to 10 cells, and at the slow corner a BUFx12 with its wire costs about 38 ps (25 to 65 ps for nine in ten of them), so the depth of the tree sets the figure. The table gives the mean of each stage over the 1,476 port registers of run 2026-12-23-cts-e at the slow corner, with placement parasitics.
 

@@ -230,8 +230,8 @@ set port_registers [lsort -unique [concat [reached $inputs forward] [reached $ou
 
 # insertion delay
 # The chip balances its four copies to the stated mean arrival, so it is held on both
-# sides: 380 ps within 20 ps at the slow corner.
-set insertion_target 380.0
+# sides: 355 ps within 20 ps at the slow corner.
+set insertion_target 355.0
 set insertion_tolerance 20.0
 if {[llength $port_registers]} {
   set total 0.0

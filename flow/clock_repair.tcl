@@ -17,8 +17,17 @@ proc driver_of {net} {
   return ""
 }
 
+# A clock net loop would keep the walks up the tree going forever.
+proc loop_guard {steps net} {
+  if {$steps > 64} {
+    error "clock_repair: clock loop through net [$net getName]"
+  }
+}
+
 proc ungated {net} {
+  set steps 0
   while {$net ne "NULL" && [$net getName] ne $::clock_tree_net} {
+    loop_guard [incr steps] $net
     set driver [driver_of $net]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
       return 0
@@ -235,16 +244,65 @@ repair_leaf_slew
 # target moves to the ungated tree net, within 50 um, whose arrival brings them
 # nearest to it. A tap takes at most three moved gates, to keep its slew.
 # The head of an ungated register is the highest tree buffer below the root that the
-# tree builder did not add for delay.
+# tree builder did not add for delay and that clocks no gate. Once the head had been
+# moved onto the net under the root buffer, that buffer became the head of the next
+# pass, which then hung it on its own output net and left a loop (run
+# 2026-12-24-signoff-f). A head is never hung on a net below itself either.
+proc drives {inst net} {
+  set steps 0
+  while {$net ne "NULL" && [$net getName] ne $::clock_tree_net} {
+    loop_guard [incr steps] $net
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    if {$driver eq $inst} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc gate_clock_nets {} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set steps 0
+    while {$net ne "NULL" && [$net getName] ne $::clock_tree_net && ![dict exists $nets [$net getName]]} {
+      loop_guard [incr steps] $net
+      dict set nets [$net getName] 1
+      set driver [driver_of $net]
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $nets
+}
+
 proc gate_of {net} {
   set head ""
+  set steps 0
   while {$net ne "NULL" && [$net getName] ne $::clock_tree_net} {
+    loop_guard [incr steps] $net
     set driver [driver_of $net]
     if {$driver eq ""} {
       return ""
     }
     if {[string match ICG* [[$driver getMaster] getName]]} {
       return $driver
+    }
+    if {[dict exists $::gate_clock_nets [$net getName]]} {
+      return $head
     }
     if {![string match delaybuf* [$driver getName]]} {
       set head $driver
@@ -259,6 +317,7 @@ proc gate_of {net} {
 }
 
 proc gate_groups {} {
+  set ::gate_clock_nets [gate_clock_nets]
   lassign [::clock_arrival::measure clk] name pins means
   set groups {}
   dict for {pin corners} $pins {
@@ -361,6 +420,9 @@ foreach pass {1 2} {
       lassign $tap net arrival x y
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units)}]
       if {$distance > 50.0 || [dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 3} {
+        continue
+      }
+      if {![string match ICG* [[$gate getMaster] getName]] && [drives $gate $net]} {
         continue
       }
       set error [expr {abs($arrival + 0.5 * $distance - $wanted)}]
@@ -519,6 +581,7 @@ set port_buffers 0
 
 # gates of port registers
 foreach pass {1 2} {
+  set ::gate_clock_nets [gate_clock_nets]
   lassign [port_offsets $ports] mean offsets
   set groups {}
   set counts {}
@@ -610,6 +673,7 @@ proc gate_nets {gate} {
 }
 
 foreach pass {1 2} {
+  set ::gate_clock_nets [gate_clock_nets]
   lassign [port_offsets $ports] mean offsets
   lassign [::clock_arrival::measure clk] name pins means
   set leaf_times {}
