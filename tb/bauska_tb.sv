@@ -4901,10 +4901,13 @@ module bauska_tb;
   // delay after the clean line's read, so that over the delays S's beat 0
   // sweeps past D's. Positions and extra-root cycles (blocks of 16 counted
   // from either end) come from the reference model's decoder.
-  localparam int MEET_DELAYS = 14;
+  localparam int MEET_FIRST_DELAY = 4;
+  localparam int MEET_MAX_DELAYS = 24;
   int walk_next;
   logic meet_offsets [4][41];
   int meet_same_cycle [4];
+  int meet_cases [4];
+  string meet_reached [4];
 
   function automatic void flip_list(int index, int positions [$]);
     foreach (positions[k])
@@ -4940,7 +4943,7 @@ module bauska_tb;
     reg_write(12'h018, 32'h0);
   endtask
 
-  task automatic meet_case(int kind, int delay, int number);
+  task automatic meet_case(int kind, int delay, int number, output logic seen, output int delta);
     int demand_positions [$];
     int scrub_positions [$];
     int demand_roots;
@@ -4948,7 +4951,6 @@ module bauska_tb;
     int pacer;
     int target;
     int reads;
-    int delta;
     logic uncorrectable;
     logic [39:0] demand_address;
     longint scrub_beat0;
@@ -4988,6 +4990,8 @@ module bauska_tb;
     target = walk_next + 1;
     demand_address = address_of(22'h3E00, 600 + number);
     what = $sformatf("counters meet, case %0d (kind %0d, delay %0d)", number, kind, delay);
+    seen = 1'b0;
+    delta = 0;
 
     clear_line_counters();
     flip_list(target, scrub_positions);
@@ -5014,8 +5018,11 @@ module bauska_tb;
     end
     demand_beat0 = correction_beat0[line_of(demand_address)];
     delta = int'(scrub_beat0 - demand_beat0);
-    if (delta >= -20 && delta <= 20)
+    seen = 1'b1;
+    if (delta >= -20 && delta <= 20 && !meet_offsets[kind][delta + 20]) begin
       meet_offsets[kind][delta + 20] = 1'b1;
+      meet_reached[kind] = {meet_reached[kind], $sformatf(" %0d (delay %0d)", delta, delay)};
+    end
 
     // Results by the corrector's schedule: the demand corrector accepts at
     // beat 0 + 4, the engine captures at beat 0 + 3, and both take 45 cycles
@@ -5079,13 +5086,15 @@ module bauska_tb;
 
   task automatic test_counters_meet();
     int number;
+    int delta;
+    logic seen;
     string missing;
     restart(10);
     ready_percent = 100;
     gap_max = 0;
     for (int s = 0; s < 240; s++)
       send(REQ_WRITE, address_of(22'h3B00, s), random_line());
-    for (int n = 0; n < 60; n++)
+    for (int n = 0; n < 4 * MEET_MAX_DELAYS; n++)
       send(REQ_WRITE, address_of(22'h3E00, 600 + n), random_line());
     wait_idle(20000);
     for (int s = 0; s < 240; s++)
@@ -5093,6 +5102,8 @@ module bauska_tb;
         fail($sformatf("counters meet: walk line %0d is not in way 0", s));
     for (int kind = 0; kind < 4; kind++) begin
       meet_same_cycle[kind] = 0;
+      meet_cases[kind] = 0;
+      meet_reached[kind] = "";
       for (int n = 0; n < 41; n++)
         meet_offsets[kind][n] = 1'b0;
     end
@@ -5104,10 +5115,17 @@ module bauska_tb;
     record_scrub_beats = 1'b1;
     walk_next = 0;
     number = 0;
+    // Sweep the delay up until D's read comes at least 4 edges after S's.
+    // Where that happens depends on whether a demand READ can follow a scrub
+    // read by 2 edges, which the interface leaves open, so the sweep goes by
+    // the offsets that it sees rather than by a fixed list of delays.
     for (int kind = 0; kind < 4; kind++)
-      for (int delay = 4; delay < 4 + MEET_DELAYS; delay++) begin
-        meet_case(kind, delay, number);
+      for (int delay = MEET_FIRST_DELAY; delay < MEET_FIRST_DELAY + MEET_MAX_DELAYS; delay++) begin
+        meet_case(kind, delay, number, seen, delta);
         number++;
+        meet_cases[kind]++;
+        if (seen && delta <= -4)
+          break;
       end
     for (int delay = 0; delay <= 40; delay += 10)
       read_after_scrub(delay);
@@ -5115,18 +5133,20 @@ module bauska_tb;
     record_scrub_beats = 1'b0;
 
     // The sweep must bring S's beat 0 to every even offset from -4 to +8
-    // edges of D's that two reads can have, which holds the cycle where both
-    // results land. A scrub read cannot come 2 edges ahead of a demand read
-    // or with it (see Bauska-LLC specification, Final revision).
+    // edges of D's, which holds the cycle where both results land. Two reads
+    // cannot share an array cycle, so 0 never occurs. An offset of -2 needs a
+    // demand READ 2 edges after a scrub read, which the RTL may or may not
+    // allow, so it is printed when reached and not required.
     for (int kind = 0; kind < 4; kind++) begin
       missing = "";
       for (int offset = -4; offset <= 8; offset += 2)
         if (offset != -2 && offset != 0 && !meet_offsets[kind][offset + 20])
           missing = {missing, $sformatf(" %0d", offset)};
       if (missing != "")
-        fail($sformatf("counters meet, kind %0d: no scrub line at offsets%s from the demand line's beat 0", kind, missing));
-      $display("counters meet, kind %0d: %0d cases, %0d with both results in one cycle", kind, MEET_DELAYS,
-               meet_same_cycle[kind]);
+        fail($sformatf("counters meet, kind %0d: no scrub line at offsets%s from the demand line's beat 0 in %0d cases",
+                       kind, missing, meet_cases[kind]));
+      $display("counters meet, kind %0d: %0d cases, %0d with both results in one cycle, scrub line at offsets%s",
+               kind, meet_cases[kind], meet_same_cycle[kind], meet_reached[kind]);
     end
     settle_scrubbed("after the counter cases");
   endtask
