@@ -149,7 +149,7 @@ The plan of the final revision's scrub engine was worked through in the same way
      - Two correctors fed counters that take one event a cycle. Demand line D has three errors in one 16-position block (2 extra cycles) and scrub line S one error 2 cycles later, so both results land in one cycle: CORRECTED_LINES rose by 1 instead of 2 and CORRECTED_BITS by 3 or 1 instead of 4, and with two uncorrectable lines LAST_UNCORRECTABLE was undefined. A READ X in the 60 cycles after an errored scrub read of X was also counted, while the plan said each line is counted once.
      - medium
      - The scrub engine keeps its result for the cycle in which a demand result is taken. Demand results are at least 47 cycles apart, so the counters still take one event a cycle, every event is counted and saturation is unchanged. LAST_UNCORRECTABLE ends with the scrub line, which is counted second. Every read counts on its own. This is simpler than counting two lines and eight bits a cycle and leaves the register file as it is.
-     - ``+test=scrub_engine +lat=10`` (demand and scrub results in one cycle: 56 cases with the counters read after each, 8 of them with both results in one cycle by the specification's schedule, and a READ soon after a scrub read, which counts on its own). The same run checks that every scrub line is counted once.
+     - ``+test=scrub_engine +lat=10`` (demand and scrub results in one cycle: 52 cases with the counters read after each, 8 of them with both results in one cycle by the specification's schedule, and a READ soon after a scrub read, which counts on its own). The same run checks that every scrub line is counted once.
    * - FR-5
      - The "scrub buffer busy" path could not be reached by its test and was under-defined. The walker learns "patched" at the engine result r and admits S2 by r + 3, S2's beat 0 arrives at r + 12 at the earliest, and S1's rewrite with a free line register issues by about r + 8, so two scrub lines with errors in a row never find the buffer busy. It is busy only while the line register is held, for example by a FILL whose RDATA waits with ``rsp_ready`` low. It was then open what the walker is told about a dropped line (it clears its busy flag only on a result), that the walk index has already moved on, and that a dropped revisit has already left the head of the table.
      - medium

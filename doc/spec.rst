@@ -971,8 +971,8 @@ On the final revision, ``+test=scrub_engine +lat=10`` goes on after the cases of
      - 120 lines in way 0 of sets 0 to 119 with one wrong bit each, both ``CONTROL`` bits set, and the 1,536 clean READ hits of the workload offered on every edge over 64 lines that the walk does not reach
      - from the stream's first read command to its last, the array samples one command every two cycles, scrub reads and rewrites counted as lines (``FIGURE line_cycles``). Every array cycle without a command must follow a scrub read or a rewrite by at most two array cycles.
    * - demand and scrub results in one cycle
-     - 56 cases. Each scrubs a clean walk line and then the scrub line S, and a READ of the demand line D is sent 4 to 17 cycles after the clean line's read, so that S's beat 0 moves from 10 edges after D's to 4 edges before it. D has three wrong bits in one block of 16 and S one (the review's case) or two in one block, or both are uncorrectable, with no extra root or one in D's locator.
-     - after every case CORRECTED_LINES has risen by 2 and CORRECTED_BITS by 4 or 5, or UNCORRECTABLE_LINES by 2 with LAST_UNCORRECTABLE holding the line whose result comes later, and the scrub line when both come in one cycle. S's beat 0 reaches every even offset from -4 to +8 edges of D's except -2 and 0.
+     - Each case scrubs a clean walk line and then the scrub line S, and a READ of the demand line D is sent a delay after the clean line's read. The delay starts at 4 cycles and grows by one a case until S's beat 0 is 4 or more edges before D's, so S's beat 0 moves from 10 edges after D's to 4 edges before it. Each kind stops there or after 24 cases (13 in the present design). D has three wrong bits in one block of 16 and S one (the review's case) or two in one block, or both are uncorrectable, with no extra root or one in D's locator.
+     - after every case CORRECTED_LINES has risen by 2 and CORRECTED_BITS by 4 or 5, or UNCORRECTABLE_LINES by 2 with LAST_UNCORRECTABLE holding the line whose result comes later, and the scrub line when both come in one cycle. S's beat 0 reaches every even offset from -4 to +8 edges of D's except -2 and 0. An offset of -2 needs a demand read 2 edges after a scrub read, which the interface neither promises nor rules out, so it is checked when it occurs but not required.
    * - READ soon after a scrub read
      - a walk line with two wrong bits, and a READ of it sent 0, 10, 20, 30 and 40 cycles after its scrub read, before the scrub rewrite
      - both reads find the wrong bits in the array, and CORRECTED_LINES rises by 2 and CORRECTED_BITS by 4
