@@ -17,3 +17,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-23-signoff-d,2026-12-23,c30fce0,6_final,-48.1,-1717,4.0,0,0,10474,70239,48.8,"make signoff REVISIONS=base from a clean checkout on 8 threads; detailed route 9 passes (148 min, 29.0 GB) to 0 violations; clock pin slew 41.0 ps TT and port skew 29.4 ps SS pass; ECO repair +5.5/+6.0 ps with 106 cells but its route stopped on DRT-1231 in pass 2 and the retry was killed for lack of memory, so sign-off read 6_final; SIGNOFF FAIL (clocks and record on stale pending rows; open slack, electrical, goals)"
 2026-12-24-final-grt-a,2026-12-24,13af177,5_1_grt,3.87,0,10.0,0,,11911,79551,54.7,"final revision on 3 threads with the scrub corrector's busy flag and rewrite request registered and a 5 ps setup margin at global route (both later committed); WNS TNS hold from the flow after global-route repair; on 13af177 unchanged -1.59 ps and -2.16 ps at global route with 78894 cells and 54.4%, and -39.1 ps at 3_place (engine state through admission to the tag macros); with the RTL change alone -0.52 ps at global route and -64.2 ps at 3_place (engine flip decoder, repaired after the tree); base of the same commit +0.45 ps; floorplan identical to the base; not routed or signed off"
 2026-12-24-signoff-e,2026-12-24,13af177,7_eco,3.1,0,0.8,0,0,10426,69805,48.6,"make signoff REVISIONS=base from a clean checkout of 13af177 on 8 threads, moved to c9fef83 (ECO stage only) before its ECO step; detailed route 14 passes (157 min, 29.7 GB) to 0 violations; routed -33.0 ps, hold +0.8, 11 slews; ECO 579 Vt swaps to SLVT, no reroute, +3.1 ps; setup, hold, slew, clocks, DRC, LVS, IR pass; SIGNOFF FAIL (gatesim at random initial contents, slack and electrical on stale pending rows; open goals)"
+2026-12-24-final-grt-b,2026-12-24,a8b732f,5_1_grt,4.18,0,9.8,0,,11816,78749,54.3,"final revision on 4 threads beside the base's whole run; WNS TNS hold from the flow after global-route repair; port registers' mean clock arrival 364.0 ps after the tree (409.7 ps in final-grt-a) and 357.4 ps at global route with placement parasitics; floorplan as the base's; not routed or signed off"
+2026-12-24-signoff-f,2026-12-24,a8b732f,4_1_cts,,,,,,,,,"make signoff REVISIONS=base stopped after 55 min in the clock hook, which had hung the root buffer on its own output net in the second gate pass and then walked that loop; fixed in the next commit"
