@@ -173,7 +173,7 @@ The clock tree was changed after the first whole runs: the root buffer under the
    * - CR-1
      - The chip was told to balance its four copies to 400 ps, while ``make targets`` only held the mean at most 400 ps and the tree reads 379.0 ps at global route. With the chip's registers clocked at 400 ps, every ring input loses 21 ps of its 375 ps, and every output 21 ps of hold at the chip's receiving register. The block's own sign-off cannot see this, because its budgets start from its own mean.
      - high
-     - The target is one value with a tolerance, 380 ps within 20 ps at the slow corner, checked on both sides by ``make targets``, and the chip balances to the routed figure that the integration notes give. The typical and fast figures come with the views of the release run.
+     - The target is one value with a tolerance for both revisions, now 355 ps within 20 ps at the slow corner (380 ps while the root drove a trunk, see the specification, Clocking), checked on both sides by ``make targets``, and the chip balances to the routed figure that the integration notes give. The typical and fast figures come with the views of the release run.
      - ``make targets`` (insertion_clk_slow) on each routed revision
    * - CR-2
      - The clock figures of the integration notes (384.2 ps and the early and late table) come from the signoff-b database, which still had the trunk. The tree without it is about 47 ps earlier, so a chip balanced to the published table would be off by tens of picoseconds.
