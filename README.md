@@ -72,7 +72,7 @@ Documents
 Status
 ------
 
-Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI (a clean-clone CI run of commit faa3f0a, whose RTL, bench and flow this README's commit shares, passed: 99.53% of lines, 98.90% of branches, 28 of 30 mutants over all modules and 17 of 20 in control logic, and placed utilization 45.7%), the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing, setup and hold at both corners on the routed base after the ECO stage, the signal slews, global and detailed routing, DRC, LVS, crossings, the power grid and static IR drop, the planned size corrected to the routed base, and `make signoff` from a clean checkout with `--record` (runs/signoff.csv holds run 2026-12-24-signoff-e).
+Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI (a clean-clone CI run of commit faa3f0a, whose RTL this README's commit shares, passed with 99.53% of lines, 98.90% of branches, 28 of 30 mutants over all modules and 17 of 20 in control logic, and placed utilization 45.7%; the final revision's counters case and the clock hook changed since), the four-state reset simulation on the RTL and the final netlist, the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing, setup and hold at both corners on the routed base after the ECO stage, the signal slews, global and detailed routing, DRC, LVS, crossings, the power grid and static IR drop, the planned size corrected to the routed base, and `make signoff` from a clean checkout with `--record` (runs/signoff.csv holds run 2026-12-24-signoff-e).
 
 Also closed: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst), and its RTL sits behind the `FINAL_REVISION` define with the base netlist unchanged. Both revisions are built by the same scripts (`make final VARIANT=final`), and `make identity` shows the final's pins, macros and grid equal to the base's, and fails on a moved pin. The final meets setup at global route. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners each from a session of its own, netlist, SPEF, SDC by mode), and `make views-pins` compares the two revisions' LEF pins. doc/integration.rst gives the integration notes. The clock root without a trunk was reviewed as well (CR-1 to CR-5, of which CR-1 and CR-5 are fixed).
 
