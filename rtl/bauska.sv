@@ -354,6 +354,14 @@ module bauska
   logic              demand_uncorrectable_line;
   logic              rewrite_waiting;
 
+  // These two and their connections are built under the define alone. A name
+  // added to the base's branch, even as a plain alias, reorders the base's
+  // synthesis and changes its netlist.
+`ifdef FINAL_REVISION
+  logic              scrub_waiting;
+  logic              slot_returned_done;
+`endif
+
   // Admission: one message a lookup cycle. A message already taken from the
   // ring goes first, then a replay, then scrub, and req_ready stays low while
   // a replay or scrub waits, so the port empties and they get the next slot.
@@ -436,7 +444,11 @@ module bauska
     .reset          (reset),
     .reset_request  (reset_request),
     .scan_en        (scan_en),
+`ifdef FINAL_REVISION
+    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && !scrub_waiting),
+`else
     .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && !scrub_eligible),
+`endif
     .req_valid      (req_valid),
     .req_opcode     (req_opcode),
     .req_id         (req_id),
@@ -719,7 +731,11 @@ module bauska
     .returned              (returned),
     .returned_slot         (line_slot),
     .returned_clean        (slot_returned_clean),
+`ifdef FINAL_REVISION
+    .returned_bypass       (slot_returned_done),
+`else
     .returned_bypass       (bypass),
+`endif
     .patched               (patch_done),
     .patched_slot          (patch_slot),
     .patched_uncorrectable (patch_uncorrectable),
@@ -997,6 +1013,7 @@ module bauska
     // return path: the line gives its slot up and stays off the buffer port
     assign queue_push = syndrome_push && !engine_line;
     assign slot_returned_clean = returned_clean || engine_line;
+    assign slot_returned_done = bypass || engine_line;
     assign return_early_valid = early_valid && !engine_early;
     assign return_line_valid = line_valid && !engine_line;
     assign buffer_land_valid = land_valid && !engine_line;
@@ -1035,6 +1052,14 @@ module bauska
     end
 
     assign rewrite_waiting = rewrite_ready && !(rewrite_owned && (rewrite_slot_kept || rewrite_issued));
+
+    // With the engine enabled, a scrub request stops holding req_ready in the
+    // cycle it is admitted, so the next lookup slot can take a READ. The
+    // other conditions of its admission are terms of accept_enable already.
+    logic scrub_admitted;
+
+    assign scrub_admitted = scrub_engine_enable && array_phase && !slot_kept && !port_eligible;
+    assign scrub_waiting = scrub_eligible && !scrub_admitted;
   end else begin : base_connections
     assign scrub_hold = 1'b0;
     assign engine_line_copy = '0;
