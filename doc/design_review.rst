@@ -143,13 +143,13 @@ The plan of the final revision's scrub engine was worked through in the same way
    * - FR-3
      - A scrub line held its read slot through the whole correction, since a scrub slot was freed only when the line was clean or its rewrite done. At L = 10 the full rate needs all 8 read slots, an errored scrub line holds one about 50 cycles longer, and 7 slots give one line every 2.29 cycles, so READs queue, ``req_ready`` falls and an errored demand READ reaches its corrector late. Freeing the slot at capture alone is worse: a WRITE X during the correction then marks nothing and the stale rewrite overwrites it.
      - medium
-     - The slot is freed once the scrub buffer has both beats. The scrub buffer keeps the line index and a superseded mark, and every write index is compared with them as with a slot, from the scrub read's issue on.
-     - ``+test=scrub_engine +lat=10`` (rewrite dropped after a newer write, with WRITEs during the correction after the slot is free, and the workload with scrub errors at L = 10). No array cycle of the workload is idle away from a scrub read or a rewrite, so no read slot is held through a correction. An engine rewrite held admission for three lookup slots and now holds one, so no array cycle is idle after a rewrite. The array still takes one line every 2.048 cycles against 2, because the lookup slot after each scrub admission has no READ (Bauska-LLC specification, Testbench, Final revision runs), and that check fails the run (open).
+     - The slot is freed at the edge after beat 0 reaches the last return stage, as for a clean line that goes straight out, since beat 1 needs only the return stages. The scrub buffer keeps the line index and a superseded mark, and every write index is compared with them as with a slot, from the scrub read's issue on.
+     - ``+test=scrub_engine +lat=10`` (rewrite dropped after a newer write, with WRITEs during the correction after the slot is free, and the workload with scrub errors at L = 10). No array cycle of the workload is idle away from a scrub read or a rewrite, so no read slot is held through a correction. An engine rewrite held admission for three lookup slots and now holds one, so no array cycle is idle after a rewrite. The lookup slot after each scrub admission now takes a READ as well, and the array takes one line every 2.000 cycles (Bauska-LLC specification, Testbench, Final revision runs).
    * - FR-4
      - Two correctors fed counters that take one event a cycle. Demand line D has three errors in one 16-position block (2 extra cycles) and scrub line S one error 2 cycles later, so both results land in one cycle: CORRECTED_LINES rose by 1 instead of 2 and CORRECTED_BITS by 3 or 1 instead of 4, and with two uncorrectable lines LAST_UNCORRECTABLE was undefined. A READ X in the 60 cycles after an errored scrub read of X was also counted, while the plan said each line is counted once.
      - medium
      - The scrub engine keeps its result for the cycle in which a demand result is taken. Demand results are at least 47 cycles apart, so the counters still take one event a cycle, every event is counted and saturation is unchanged. LAST_UNCORRECTABLE ends with the scrub line, which is counted second. Every read counts on its own. This is simpler than counting two lines and eight bits a cycle and leaves the register file as it is.
-     - ``+test=scrub_engine +lat=10`` (demand and scrub results in one cycle: 52 cases with the counters read after each, 8 of them with both results in one cycle by the specification's schedule, and a READ soon after a scrub read, which counts on its own). The same run checks that every scrub line is counted once.
+     - ``+test=scrub_engine +lat=10`` (demand and scrub results in one cycle: 60 cases with the counters read after each, 8 of them with both results in one cycle by the specification's schedule, and a READ soon after a scrub read, which counts on its own). The same run checks that every scrub line is counted once.
    * - FR-5
      - The "scrub buffer busy" path could not be reached by its test and was under-defined. The walker learns "patched" at the engine result r and admits S2 by r + 3, S2's beat 0 arrives at r + 12 at the earliest, and S1's rewrite with a free line register issues by about r + 8, so two scrub lines with errors in a row never find the buffer busy. It is busy only while the line register is held, for example by a FILL whose RDATA waits with ``rsp_ready`` low. It was then open what the walker is told about a dropped line (it clears its busy flag only on a result), that the walk index has already moved on, and that a dropped revisit has already left the head of the table.
      - medium

@@ -123,7 +123,7 @@ Scrub engine model
 
 The third model adds the final revision's scrub engine to a pipeline that is stepped one core cycle at a time, with ``edram_cmd_phase`` as a state bit. A message is admitted in a phase-1 cycle, passes three stage registers and is decided in the phase-0 cycle three edges later, and the command register is loaded at the edge that starts the next phase-1 cycle. The scheduler issues the oldest queued command that can issue, then the decided command when nothing is queued, then a corrected rewrite that is loaded and encoded. Admission holds for the kept slot after a WRITE, a ready rewrite, a correction, a line with errors in the last return stage (unless it is on the engine path), the command queue and the response room, and a WRITE or FILL also waits for the line register and two free read slots. These are the holds of Admission and req_ready, and nothing else stalls.
 
-Every scrub read takes the engine path (``CONTROL.scrub_engine_enable`` is held at 1). For a scrub line with errors, beat 0 enters the scrub buffer at the edge after it reaches the last return stage, beat 1 at the next edge, and the read slot is given up at that second edge. The engine then finishes at any later cycle. A corrected line asks for the line register, which a slot rewrite gets first, and is issued through the scheduler's rewrite path or dropped. Every write command loads a registered index at its issue edge, and the superseded marks of the busy slots and of the scrub buffer are set from it at the next edge. The scrub buffer's mark is cleared at the scrub read's issue, so a write that comes before the capture counts too. The next scrub request is admitted only when the walker has its result and the engine is idle again.
+Every scrub read takes the engine path (``CONTROL.scrub_engine_enable`` is held at 1). For a scrub line with errors, beat 0 enters the scrub buffer at the edge after it reaches the last return stage, beat 1 at the next edge, and the read slot is given up at the first of these edges. The engine then finishes at any later cycle. A corrected line asks for the line register, which a slot rewrite gets first, and is issued through the scheduler's rewrite path or dropped. Every write command loads a registered index at its issue edge, and the superseded marks of the busy slots and of the scrub buffer are set from it at the next edge. The scrub buffer's mark is cleared at the scrub read's issue, so a write that comes before the capture counts too. The next scrub request is admitted only when the walker has its result and the engine is idle again.
 
 Demand reads and victims with errors go through one corrector in arrival order, finish at any later cycle, and are rewritten from their slot unless superseded. Responses leave in decision order, and the head waits for its data. The eDRAM returns reads in order at any later cycle, with at least one cycle between lines, which covers every latency from 4 to 10 cycles. Bit errors appear in any valid line at any time. A core reset alone may fall once while the engine holds a line of the first scrub request. It clears the slice as in the message model, and the eDRAM lines are forgotten, so an assertion fires if any line is read before it is written again.
 

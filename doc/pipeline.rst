@@ -48,7 +48,7 @@ A WRITE miss with a dirty victim needs two eDRAM commands: the victim read in it
 
 A WRITE or FILL is also held until the line register is free and at least two read slots are free. Its beat 0 stays in the port register and its beat 1 in the skid register behind it, and both move into the line register at admission. The line register is therefore never held by a message from the port that has not been admitted. The read slots rule means that the one read that can be ahead of the write in the pipeline always gets its slot, so the write never waits behind it while holding the line register. Both rules keep the line register free for corrected rewrites, which may be what the waiting reads need. A replayed WRITE is loaded into the line register before its admission, so it gives the register up to a rewrite if one is waiting, and loads again later.
 
-``req_ready`` is a flop. Its next value is computed from the occupancy of the port and skid registers after the coming edge, and it is 1 only when the skid register will be empty. It also falls for one cycle after any beat with ``req_last``, so a READ is never caught in the skid register by the next READ. With READs offered on every edge this gives ready on every other edge and one READ every two cycles. It stays low while a complete WRITE waits in the port and skid registers, which covers the cycle after the WRITE's admission, so no READ is taken for the kept slot. ``req_ready`` is also held low while the core is in reset or in its init walk, during a correction stall, while a replay, a scrub request or a corrected rewrite waits for a lookup slot, and while the command queue holds admission. A READ taken from the ring with none of these pending is then admitted in the first lookup cycle after it, and its command is loaded three edges later, so the eDRAM samples it 5 or 6 cycles after the READ was taken.
+``req_ready`` is a flop. Its next value is computed from the occupancy of the port and skid registers after the coming edge, and it is 1 only when the skid register will be empty. It also falls for one cycle after any beat with ``req_last``, so a READ is never caught in the skid register by the next READ. With READs offered on every edge this gives ready on every other edge and one READ every two cycles. It stays low while a complete WRITE waits in the port and skid registers, which covers the cycle after the WRITE's admission, so no READ is taken for the kept slot. ``req_ready`` is also held low while the core is in reset or in its init walk, during a correction stall, while a replay, a scrub request or a corrected rewrite waits for a lookup slot, and while the command queue holds admission. A scrub request holds it until ``scrub_busy`` is registered, one cycle after its admission, so in the base revision the lookup slot after a scrub admission carries no READ. With ``CONTROL.scrub_engine_enable`` set, the final revision ends the hold in the admission cycle itself, so a READ can take that slot and its command follows the scrub read by 2 edges. A READ taken from the ring with none of these pending is then admitted in the first lookup cycle after it, and its command is loaded three edges later, so the eDRAM samples it 5 or 6 cycles after the READ was taken.
 
 The zero flag of the syndrome comes in eight registered copies. Each copy blocks admission for one group of enables: the tag macro enables and stage 1 gate, the port register, the line register, the miss queue, the scrub walker, the response queue reservation, the scrub flag with the slot flags, and ``req_ready``.
 

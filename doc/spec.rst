@@ -906,7 +906,7 @@ Two cases remain over the bound, each in a run that only records its figure:
 * Two WBs whose victims are being corrected, one behind the other (``+test=backpressure``, 51 cycles, two lines). The second WB stops the entries that pass the first, so a clean line behind both waits for the first patch. Passing the second as well needs a second skip count with registers for the entry after the one behind the head (its kind, id and line, its slot state and stage flags, and its eight read-slot compares, as the entry behind the head costs now), or the MISS or WACK of every waiting WB kept outside the queue (24 bits for each writeback slot, 192 flops). The floorplan check holds the placed base to 42.8% within 3 points, so at most 45.78% of the free core, and the placed base fills 45.7%. That leaves about 20 um2, or about fifty scan flops with no logic, and neither form fits.
 * A backlog that ``rsp_ready`` low leaves in the buffer while the lines behind it keep landing (``+test=backpressure``, two lines of 23 cycles, against 23 and 17 before). The backlog is the WBs of WRITE misses with dirty victims and the RDATA of reads that landed while ``rsp_ready`` was low, all read out of the buffer, and a new line lands every 4 cycles. A landing holds the macro port for two cycles, and a read-out, which needs two free cycles in a row, cannot start in the cycle before it either, so one read-out starts every 4 cycles, and with the one-beat WACKs the older responses fill little more than half the channel. The newer clean lines stand too far back in the queue to leave from the late stages, so older responses cannot keep the channel busy here and newer ones cannot take their place. Only holding admission until the backlog has drained would keep the new lines off the port, and that changes when ``req_ready`` falls. Admission held from a stalled ``rsp_ready`` until the queue was down to 4 entries still left one line over the bound in this run (5 idle edges in its window), so the rule of ``req_ready`` stays as it is.
 
-The final revision changed twice after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change.
+The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
 
 Testbench
 ---------
@@ -973,7 +973,7 @@ On the final revision, ``+test=scrub_engine +lat=10`` goes on after the cases of
      - 120 lines in way 0 of sets 0 to 119 with one wrong bit each, both ``CONTROL`` bits set, and the 1,536 clean READ hits of the workload offered on every edge over 64 lines that the walk does not reach
      - from the stream's first read command to its last, the array samples one command every two cycles, scrub reads and rewrites counted as lines (``FIGURE line_cycles``). Every array cycle without a command must follow a scrub read or a rewrite by at most two array cycles.
    * - demand and scrub results in one cycle
-     - Each case scrubs a clean walk line and then the scrub line S, and a READ of the demand line D is sent a delay after the clean line's read. The delay starts at 4 cycles and grows by one a case until S's beat 0 is 4 or more edges before D's, so S's beat 0 moves from 10 edges after D's to 4 edges before it. Each kind stops there or after 24 cases (13 in the present design). D has three wrong bits in one block of 16 and S one (the review's case) or two in one block, or both are uncorrectable, with no extra root or one in D's locator.
+     - Each case scrubs a clean walk line and then the scrub line S, and a READ of the demand line D is sent a delay after the clean line's read. The delay starts at 4 cycles and grows by one a case until S's beat 0 is 4 or more edges before D's, so S's beat 0 moves from 10 edges after D's to 4 edges before it. Each kind stops there or after 24 cases (15 in the present design). D has three wrong bits in one block of 16 and S one (the review's case) or two in one block, or both are uncorrectable, with no extra root or one in D's locator.
      - after every case CORRECTED_LINES has risen by 2 and CORRECTED_BITS by 4 or 5, or UNCORRECTABLE_LINES by 2 with LAST_UNCORRECTABLE holding the line whose result comes later, and the scrub line when both come in one cycle. S's beat 0 reaches every even offset from -4 to +8 edges of D's except -2 and 0. An offset of -2 needs a demand read 2 edges after a scrub read, which the interface neither promises nor rules out, so it is checked when it occurs but not required.
    * - READ soon after a scrub read
      - a walk line with two wrong bits, and a READ of it sent 0, 10, 20, 30 and 40 cycles after its scrub read, before the scrub rewrite
@@ -983,7 +983,7 @@ The bench takes the result edges from the schedule in Final revision and Correct
 
 Scrub reads and rewrites take array cycles that demand reads would otherwise use, so the workload with scrub errors is judged on the commands of the array, not on the RDATA of the stream. A read slot held through a correction (FR-3 in Bauska-LLC design review) leaves array cycles idle between demand reads, which the check on idle cycles catches.
 
-The run leaves one array cycle idle after each scrub read (1,536 demand reads, 39 scrub reads and 39 rewrites in 3,306 cycles, one line every 2.048 cycles). The scrub request holds ``req_ready`` low until ``scrub_busy`` is registered, one cycle after its admission, and ``req_ready`` for the next lookup slot is computed in the admission cycle itself, so that slot has no READ. This is the rule of Admission and req_ready, and the counters case above relies on it, since a demand read then never follows a scrub read by 2 edges. Reopening ``req_ready`` in the admission cycle removes the idle cycle only if the engine-path slot is also given up one edge after its beat 0 reaches the last stage, as a clean line that goes straight out gives up its own. Otherwise the read slot runs short at L = 10. It also brings the demand read to 2 edges after the scrub read, so the counters case no longer reaches the offset of -4 with its delays of 4 to 17 cycles. The rate check therefore fails and is listed as open.
+The run keeps every array cycle busy (1,536 demand reads, 39 scrub reads and 39 rewrites in 3,228 cycles, one line every 2.000 cycles). While a scrub request held ``req_ready`` low until ``scrub_busy`` was registered, the lookup slot after each scrub admission had no READ, and the run took 3,306 cycles (one line every 2.048). A demand read can now follow a scrub read by 2 edges, so the counters case reaches the offset of -2 and takes two more delays to reach -4 (delays 4 to 18, 15 cases a kind).
 
 Surviving mutants
 -----------------
@@ -1018,7 +1018,7 @@ The enable is sampled when a scrub read is issued, and the line finishes on the 
 
 * beat 0 is captured in the scrub buffer, and beat 1 at the next edge;
 * the syndrome starts the scrub engine and is not pushed into the correction queue;
-* the slot is marked clean, so it is given up as soon as both beats are in the scrub buffer;
+* the slot is marked clean and given up at the next edge, as a clean line that goes straight out gives up its own, because beat 1 needs only the return stages;
 * neither beat counts as a landing or as a beat in the last stage for the buffer port, so it delays no patch, copy or read-out;
 * the line stops no admission, because eight registered copies of its engine-path flag mask the eight zero flag copies, one each.
 
@@ -1027,6 +1027,8 @@ The scrub buffer keeps the line index of its read and a superseded mark. Every w
 The scrub engine's result is valid 45 cycles after the capture (10 + ceil(553/16) plus the extra-root cycles, see Correction). Its positions are then flipped in the buffer over four cycles, one a cycle through one decoder. A line with corrected bits that is not superseded then asks for the line register, which has the scrub buffer as a second load source. That load takes no cycle of the buffer macro, so the buffer port table keeps its users. A rewrite from a slot goes first when both wait. The line is encoded and issued through the scheduler's rewrite path like any corrected rewrite, and it is dropped if the mark is set by the time it would issue. Once it is encoded, it holds admission and ``req_ready`` for one lookup cycle only. That lookup slot reaches the scheduler without a decided command, so the rewrite issues in it, and the lookup slot between them is used as usual. If a queued command takes the empty slot instead, the next lookup slot is held again. A rewrite from a slot still holds admission until it has issued, as in the base. Line error injection applies to it as to any line written. An uncorrectable or superseded scrub line frees the buffer without a rewrite. Every write command is issued from the line register, which the scrub rewrite holds from its load until it issues, so the mark is always set before the rewrite takes the line register. The check at the issue therefore never drops an engine-path rewrite in the present design and only guards against a change to that rule. The scrub engine model (see Protocol models) checks this path with a WRITE, a FILL and a slot rewrite to the same line.
 
 Only one scrub request is in flight at a time, and on the engine path it stays in flight until the scrub buffer is free. The walker learns the outcome when the engine result is taken, and the weak-line table is updated then, but the next scrub request is admitted only after the rewrite has issued or been dropped. The scrub buffer is therefore never busy when a scrub line arrives, and no scrub line is dropped or read again. A scrub request waiting for the buffer is not eligible for admission, so it does not hold ``req_ready`` low. The walk index, the slot count and the revisit of the weak-line table behave as in the base.
+
+With the engine enabled, a scrub request stops holding ``req_ready`` in the cycle of its admission (see Admission and req_ready), so the lookup slot after it takes a READ as usual. At L = 10 the full rate needs all eight read slots, and that READ finds one only because the engine-path slot is given up at the edge after its beat 0 reaches the last stage. Given up one edge later, the slot left the workload with scrub errors at one line every 2.050 cycles.
 
 Counters
 ~~~~~~~~
@@ -1098,4 +1100,4 @@ The testbench has twelve runs: the ten of the base and two for the scrub engine.
      - the same demand sequence under continuous scrub, one error in every scrubbed line, each isolated READ offered 0 to 89 cycles after a scrub read
      - every isolated pair equal, queued lines on the corrector's schedule, a scrub line at every even offset from -60 to -4 cycles of an isolated line's beat 0, and ``FIGURE scrub_demand_delay_cycles`` printed
 
-Two beat 0 edges are always an even number of edges apart, because reads issue only while ``edram_cmd_phase`` is 1. A scrub line also cannot follow a demand line with errors by more than about L + 4 cycles, because the demand line's correction stops admission and the scrub request waits behind it. The offsets that the scrub run reaches are therefore the even ones from -60 to about +16 (L = 10), without -2 and 0. The counters meeting in one cycle and the workload with scrub errors are phases of ``+test=scrub_engine +lat=10`` (see Testbench, Final revision runs). The workload with scrub errors fails its rate check, at one line every 2.048 cycles, and is listed as open (see Testbench, Final revision runs).
+Two beat 0 edges are always an even number of edges apart, because reads issue only while ``edram_cmd_phase`` is 1. A scrub line also cannot follow a demand line with errors by more than about L + 4 cycles, because the demand line's correction stops admission and the scrub request waits behind it. The offsets that the scrub run reaches are therefore the even ones from -60 to about +16 (L = 10), without 0. The counters meeting in one cycle and the workload with scrub errors are phases of ``+test=scrub_engine +lat=10`` (see Testbench, Final revision runs).

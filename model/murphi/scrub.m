@@ -100,7 +100,6 @@ type
     tracking: boolean;
     way: WayIndex;
     data: Value;
-    slot: SlotIndex;
     beats: BeatCount;
     owned: boolean;
     superseded: boolean;
@@ -853,12 +852,12 @@ ruleset returning: boolean; corrected: boolean; engine_done: boolean; loaded: bo
       in_flight_count := in_flight_count - 1;
       undefine in_flight[in_flight_count];
       if engine_line then
-        -- beat 0 into the scrub buffer, beat 1 at the next edge
+        -- beat 0 into the scrub buffer and the slot given up, beat 1 at the next edge
         assert engine.state = IDLE "scrub buffer busy when its line arrives";
         engine.state := CORRECT;
         engine.data := slots[returned].data;
-        engine.slot := returned;
         engine.beats := 1;
+        clear_slot(returned);
       elsif slots[returned].faulty then
         slots[returned].stage := LANDED;
         queue[queue_count] := returned;
@@ -871,10 +870,8 @@ ruleset returning: boolean; corrected: boolean; engine_done: boolean; loaded: bo
         slots[returned].stage := READY;
       end;
     elsif engine.state = CORRECT & engine.beats = 1 then
-      -- both beats in the scrub buffer: the slot is given up
+      -- beat 1 into the scrub buffer
       engine.beats := 2;
-      clear_slot(engine.slot);
-      undefine engine.slot;
     end;
     beat_one := returned >= 0;
 
