@@ -22,7 +22,7 @@ Sign-off figures come from `signoff run` in the whole run 2026-12-24-signoff-e. 
 | clock pin slew | 60 ps at TT (sign-off) | 43.5 ps | 2026-12-24-signoff-e, 13af177 (ECO c9fef83) | not routed |
 | signal slew | 320 ps at SS | 313.5 ps | 2026-12-24-signoff-e, 13af177 (ECO c9fef83) | not routed |
 | clock insertion at the clk port registers | 355 ps within 20 ps at SS (our own target; 380 ps while the root drove a trunk) | 352.5 ps | `make targets`, 2026-12-24-signoff-e, 13af177 (ECO c9fef83) | 357.4 ps at global route with placement parasitics (2026-12-24-final-grt-b), not routed |
-| clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | bench, this commit | 2.000 (engine off); 2.048 with scrub errors under continuous scrub (open) |
+| clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | bench, this commit | 2.000 (engine off), and 2.000 with scrub errors under continuous scrub (final's RTL bench, this commit) |
 | request to eDRAM command | 6 cycles | 5 | bench, this commit | 5 |
 | first read beat to first response beat | 6 cycles | 4 in the workload run; 51 at worst over all runs, in the backpressure run (open) | bench, this commit | 4; 51 at worst |
 | demand correction under continuous scrub | equal to the idle figure | | | 0 cycles more (`bench_scrub_demand_delay_cycles`) |
@@ -82,7 +82,7 @@ Open, each with its figure and cause in signoff/pending:
 - the read-to-response bound over every run: the workload run is at 4 cycles, and every run but backpressure is within 6. In the backpressure run a clean line behind two WBs whose victims are both being corrected waits 51 cycles, and a backlog that `rsp_ready` low leaves in the buffer while new lines keep landing gives 23. Passing a waiting head is not in the pipeline model;
 - our own clock insertion target was moved to 355 ps within 20 ps, the figure of the tree without the trunk (specification, Clocking). After the tree both revisions' port registers now read within 3 ps of each other (364.0 ps final, 362.7 ps base of run signoff-g), and the routed figures of the present tree are not measured yet;
 - design review of the clock change: SRAM clock offsets (CR-3; the worst routed path before the ECO ended at the buffer macro, clocked 61 ps ahead of the mean), one reference for the mean arrival (CR-4), and the final revision's clock table in the integration notes, which waits for its routed tree (CR-2; the base's table now comes from the views of run 2026-12-24-signoff-e);
-- the final revision: one idle array cycle after each scrub read, so the workload with scrub errors runs at 2.048 cycles a line against 2, its utilization at global route (54.3%) against 52%, the scrub engine not placed beside the corrector (no fenced placement did better than none, run final-place-b), and its routing, sign-off and views;
+- the final revision: its Murphi model of the scrub engine path, changed for the earlier scrub slot release and not run since, its utilization at global route (54.3%) against 52%, the scrub engine not placed beside the corrector (no fenced placement did better than none, run final-place-b), and its routing, sign-off and views;
 - release 1.0.
 
 The Liberty views are optimistic against the block's own timing by up to 22.4 ps of setup and 17.8 ps of hold at the slow corner (views of run 2026-12-24-signoff-e), mostly because the timing model drops the 5% derate. doc/integration.rst gives the margins to add.
