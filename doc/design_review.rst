@@ -59,12 +59,12 @@ Base architecture
      - Each read holds its landing slot from issue until its beats leave, so 8 read slots cap the rate once the eDRAM latency L grows past what they cover (at L = 15, one line every 2.5 cycles).
      - medium
      - The latency range of 4 to 10 cycles is part of the interface. A clean read frees its slot one edge after its beat 0 reaches the last return stage, so a slot is held for L + 6 cycles and 8 read slots give the full rate up to L = 10.
-     - ``+test=workload +lat=10``, which prints ``line_cycles`` 2.000 (goal ``bench_line_cycles`` 2.0 in the whole runs of 2026-12-22-route-a and 2026-12-23-signoff-b), also after lines have been held in all eight read slots. A clean line of its READ streams over the read-to-response bound fails the run. The run's ``rd_rsp_cycles`` (goal ``bench_rd_rsp_cycles`` 6) is 17, from 3 lines behind the backlog that ``rsp_ready`` held low leaves (open).
+     - ``+test=workload +lat=10``, which prints ``line_cycles`` 2.000 (goal ``bench_line_cycles`` 2.0 in the whole runs of 2026-12-22-route-a and 2026-12-23-signoff-b), also after lines have been held in all eight read slots. A clean line of its READ streams over the read-to-response bound fails the run. The run's ``rd_rsp_cycles`` (goal ``bench_rd_rsp_cycles`` 6) is 4 on commit e5f6d12 (``signoff run --only lock,design,bench``, both revisions); it was 17 before the fourth and fifth changes to the response port (specification, RTL freeze). The bound over every run stays open (``bauska:goals`` in signoff/pending).
    * - DR-10
      - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
      - medium
      - A correction stalls only admission to the request pipeline. The syndrome unit, the scheduler and the clean response path keep running, and a clean line of another address may overtake a corrected one.
-     - Every bench run measures every clean line against the read-to-response bound outside the interface's exceptions and prints ``rd_rsp_cycles``, the worst line (goal ``bench_max_rd_rsp_cycles`` 6 over all runs). ``+test=errors`` fails on a clean line over the bound behind a corrected one, and ``+test=read_response`` on a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10. Open, 82 lines in 5 of the 10 runs: 14 to 16 cycles behind three READ misses with dirty victims in one stream (63 lines, ``+test=read_response``, every L), 15 to 19 behind dirty-victim misses at full rate (4, ``+test=fullrate``), 61 behind a clean line that waits for its own line's correction (3, ``+test=errors``), 35 to 98 behind the WB of a dirty victim that is being corrected, some after a backlog of ``rsp_ready`` (9, ``+test=backpressure``), and 16 and 17 behind such a backlog (3, ``+test=workload``).
+     - Every bench run measures every clean line against the read-to-response bound outside the interface's exceptions and prints ``rd_rsp_cycles``, the worst line (goal ``bench_max_rd_rsp_cycles`` 6 over all runs). ``+test=errors`` fails on a clean line over the bound behind a corrected one, and ``+test=read_response`` on a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10. Open, in one run: after the fourth and fifth changes to the response port (specification, RTL freeze) every run but ``+test=backpressure`` is within 6 cycles, with the workload at 4 (``signoff run --only lock,design,bench`` on commit e5f6d12). In the backpressure run two lines wait 51 cycles behind two WBs whose victims are both being corrected, and two lines 23 cycles behind a backlog that ``rsp_ready`` low leaves in the buffer while new lines keep landing (``bauska:goals`` in signoff/pending). Before those changes 82 lines in 5 of the 10 runs were over the bound, the worst at 98 cycles.
    * - DR-11
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low

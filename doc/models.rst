@@ -185,7 +185,7 @@ One way and two lines are the smallest size at which a scrub rewrite meets both 
      - liveness
      - from every state, a state is reachable in which every id is idle and the scrub request has finished
 
-Cover points show that the scrub rewrite issues, that the scrub line is superseded by a WRITE, by a FILL and by a slot rewrite, that a write comes before the capture and after the slot is given up, that a slot rewrite and the scrub rewrite wait together, that a FILL whose RDATA waits holds the line register while the scrub rewrite waits, that a demand read runs during a scrub correction, and that a FILL from before the reset is dropped. The model has 2,380,417 states and takes 101 s on 2 threads, about 60 s of it for the liveness proof. These figures come from the model before the scrub slot was given up at beat 0's edge. The model was changed to that rule and has not been run since. The whole of ``make model`` took 205 s on 2 threads. Taking out the scrub buffer's mark, or clearing it at the capture instead of at the read's issue, fails the rewrite check within a second, and admitting the next scrub request before the scrub buffer is free fails the busy check.
+Cover points show that the scrub rewrite issues, that the scrub line is superseded by a WRITE, by a FILL and by a slot rewrite, that a write comes before the capture and after the slot is given up, that a slot rewrite and the scrub rewrite wait together, that a FILL whose RDATA waits holds the line register while the scrub rewrite waits, that a demand read runs during a scrub correction, and that a FILL from before the reset is dropped. With the scrub slot given up at beat 0's edge, the model has 2,353,303 states and took 76 s on 3 threads (``make model MODEL_THREADS=3`` on commit e5f6d12, 2026-12-24; it had 2,380,417 states and took 101 s on 2 threads under the earlier rule, where the slot was given up with beat 1). In the same run the message model took 30 s and the pipeline model 44 s, with the state counts given above. ``make model-faults`` builds three faulty copies of this model and requires each to fail its named assertion. Taking out the scrub buffer's mark, or clearing it again at the capture, fails the rewrite check ("scrub rewrite over a newer write") within a second. Admitting the next scrub request before the scrub buffer is free fails the busy check ("scrub buffer busy when its line arrives"). On commit e5f6d12 all three were caught. In that run, a copy that relaxed only the admission's guard found no error. The rate timer's own guard (the scrub request rule) still waits for an idle engine, so the faulty copy now relaxes both. A copy that cleared the mark only at the capture, and not at the read's issue, stopped on a read of an undefined mark before it reached the rewrite check, so the copy clears it at both.
 
 No check failed against the specification. The first runs failed on two faults of the model's reference, each fixed in the model: a request admitted but not yet decided was counted as ahead of one decided before it, and an id kept in use by a FILL from before the reset was counted as ahead of new requests. We had to decide the following:
 

@@ -27,3 +27,9 @@ $(MODEL_LOGS): $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
 	grep -q "No error found" $@.part || { tail -n 60 $@.part; echo "model $* failed"; exit 1; }
 	mv $@.part $@
 	grep -A3 "State Space Explored" $@
+
+# faulty copies of the scrub engine model, each of which must fail its named check
+.PHONY: model-faults
+model-faults:
+	@command -v rumur > /dev/null || { echo "rumur is not installed (apt package rumur)"; exit 1; }
+	MODEL_THREADS=$(MODEL_THREADS) python3 model/scrub_faults.py $(MODEL_DIR)/faults

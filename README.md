@@ -51,6 +51,7 @@ The tools come with the machine image: the `signoff` command (the project's sign
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants on the RTL, lock, design and bench of the final revision, then the flow through placement with its checks, `signoff run --early` and the floorplan check |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the messages, the pipeline and the final revision's scrub engine path (outside CI) |
+| `make model-faults` | three faulty copies of the scrub engine model, each of which must fail its named assertion (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages of the base revision into build/flow/results/asap7/bauska/base; a stage is redone when the content of its inputs changes |
 | `make final VARIANT=final` (or any stage) | the same stages for the final revision, from design-final.json and its defines, into build/flow/results/asap7/bauska/final |
 | `make identity` | the final revision's floorplan against the base's: pins, macros and the power grid must be the same |
@@ -82,7 +83,7 @@ Open, each with its figure and cause in signoff/pending:
 - the read-to-response bound over every run: the workload run is at 4 cycles, and every run but backpressure is within 6. In the backpressure run a clean line behind two WBs whose victims are both being corrected waits 51 cycles, and a backlog that `rsp_ready` low leaves in the buffer while new lines keep landing gives 23. Passing a waiting head is not in the pipeline model;
 - our own clock insertion target was moved to 355 ps within 20 ps, the figure of the tree without the trunk (specification, Clocking). After the tree both revisions' port registers now read within 3 ps of each other (364.0 ps final, 362.7 ps base of run signoff-g), and the routed figures of the present tree are not measured yet;
 - design review of the clock change: SRAM clock offsets (CR-3; the worst routed path before the ECO ended at the buffer macro, clocked 61 ps ahead of the mean), one reference for the mean arrival (CR-4), and the final revision's clock table in the integration notes, which waits for its routed tree (CR-2; the base's table now comes from the views of run 2026-12-24-signoff-e);
-- the final revision: its Murphi model of the scrub engine path, changed for the earlier scrub slot release and not run since, its utilization at global route (54.3%) against 52%, the scrub engine not placed beside the corrector (no fenced placement did better than none, run final-place-b), and its routing, sign-off and views;
+- the final revision: its utilization at global route (54.3%) against 52%, the scrub engine not placed beside the corrector (no fenced placement did better than none, run final-place-b), and its routing, sign-off and views;
 - release 1.0.
 
 The Liberty views are optimistic against the block's own timing by up to 22.4 ps of setup and 17.8 ps of hold at the slow corner (views of run 2026-12-24-signoff-e), mostly because the timing model drops the 5% derate. doc/integration.rst gives the margins to add.
