@@ -188,8 +188,8 @@ The clock tree was changed after the first whole runs: the root buffer under the
    * - CR-4
      - The documents use several references for the mean (the port registers' mean for the budgets, the register nearest the mean of all ``clk`` registers in the constraints, the block's own registers in the integration notes), which differ by about 3 ps at global route, and give the count of port registers five ways (1,476 to 1,509).
      - low
-     - Not fixed yet. The constraints' reference (the mean of all ``clk`` registers) should be the one reference, with the count given once from the present RTL.
-     - open
+     - The mean over every ``clk`` register, which the constraints reach through the register nearest to it, is now the one reference (specification, Timing budgets). ``make targets`` measures the insertion target over it and no longer counts port registers, and the specification gives the count of registers on port paths once, from the clock hook on commit e5f6d12 (1,608). Figures of earlier runs keep the reference and count that they were taken with, which the text names.
+     - ``make targets`` (insertion_clk_slow) on the routed base of run 2026-12-24-signoff-h
    * - CR-5
      - A clock gate's CLK pin arrives about 183 ps before its registers, so the enables of the gates, among them the eight copies of the registered zero flag, have about 600 ps of logic rather than the 785 ps that Timing budgets gives every core stage. No failing path has been shown.
      - low

@@ -97,7 +97,7 @@ Every signal pin is registered inside the block. The port budgets are external d
 
 Every data input is modelled as driven by a BUFx4 and every output as loaded with 4 fF. Sign-off puts a BUFx4 on the clock pins as well, and the hand-off SDC does not, since the Liberty would count its delay into every arc. The setup uncertainty is 3% of the period and the hold uncertainty 8 ps, and the block's port registers stand within 47 ps (5% of the period) of the mean arrival. Run 2026-12-23-signoff-b found one of 1,509 at 47.3 ps.
 
-The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The block's own target is 355 ps within 20 ps at the slow corner for the ``clk`` port registers, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In run 2026-12-24-signoff-e, the first routed run of the tree without a trunk, ``make targets`` measured 352.5 ps at the 1,574 port registers with a BUFx4 on the ``clk`` pin. The table gives the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from the views of the same run. After the tree the final revision's port registers read 364.0 ps (run 2026-12-24-final-grt-b) against the base's 366.7 ps, but the final has not been routed, so the chip can take this table for the base revision only.
+The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The mean is taken over every ``clk`` register, which is the reference of the block's constraints and sign-off. The block's own target for it is 355 ps within 20 ps at the slow corner, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In run 2026-12-24-signoff-e, the first routed run of the tree without a trunk, ``make targets`` measured 352.5 ps with a BUFx4 on the ``clk`` pin, then as the mean over the 1,574 port registers alone. The table gives the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from the views of the same run. After the tree the final revision's port registers read 364.0 ps (run 2026-12-24-final-grt-b) against the base's 366.7 ps, but the final has not been routed, so the chip can take this table for the base revision only.
 
 .. list-table::
    :header-rows: 1

@@ -374,13 +374,13 @@ The tree builder balances the clock gates against the ungated registers by its o
 
 The SRAMs' clock pins are taken off the net before the tree, so that the tree builder does not give them a tree of their own, and each gets a BUFx12 beside its pin afterwards. Its source is the ungated tree net, again without the branches of the register tree, that lands it nearest 40 ps ahead of the registers' mean arrival at the slow corner. The fakeram inputs need 50 ps of hold, while their read data is registered beside the macro with time to spare, so an early SRAM clock saves several hold buffers on each input. Hold repair may use the HB delay cells.
 
-The port registers are balanced last, on the final shape of the tree, because every step before moves them. Sign-off holds each register on a port path within 5% of the period (46.9 ps) of the mean arrival of all ``clk`` registers, at every corner, and it counts the first and last flop of each scan chain as well (1,504 registers in all). In run 2026-12-23-signoff-b a port register's offset from the mean moved by -14.5 to +11.6 ps (standard deviation 4.1 ps) from the estimate after the tree to the extracted routed database. The flow therefore aims to hold them within 30 ps at the slow corner, about 15 ps inside the limit. The gates whose registers are mostly port registers move first. Each is hung, straight or through a BUFx12 beside it, on the ungated tree net that brings the middle of its port registers' span nearest to the mean. A port register still more than 30 ps off then moves alone within its own gate's tree, to a leaf whose buffer is within 20 um, or to a BUFx12 of its own on a net whose driver is within 30 um. Leaves that the moved gates and SRAM buffers have slowed are cut once more before this step, so that it sees the final tree.
+The port registers are balanced last, on the final shape of the tree, because every step before moves them. Sign-off holds each register on a port path within 5% of the period (46.9 ps) of the mean arrival of all ``clk`` registers, at every corner, and it counts the first and last flop of each scan chain as well. The clock hook finds them from the timing paths of every port that is not a clock, 1,608 registers on commit e5f6d12. In run 2026-12-23-signoff-b a port register's offset from the mean moved by -14.5 to +11.6 ps (standard deviation 4.1 ps) from the estimate after the tree to the extracted routed database. The flow therefore aims to hold them within 30 ps at the slow corner, about 15 ps inside the limit. The gates whose registers are mostly port registers move first. Each is hung, straight or through a BUFx12 beside it, on the ungated tree net that brings the middle of its port registers' span nearest to the mean. A port register still more than 30 ps off then moves alone within its own gate's tree, to a leaf whose buffer is within 20 um, or to a BUFx12 of its own on a net whose driver is within 30 um. Leaves that the moved gates and SRAM buffers have slowed are cut once more before this step, so that it sees the final tree.
 
 An input register whose clock arrives after the mean loses hold, because the minimum input delay is 0 and its path from the pin is short. For example, ``req_data[182]`` into ``port.message_high[182]`` missed hold by 3.1 ps at the fast corner in run 2026-12-23-signoff-b, and on the tree of run 2026-12-23-grt-c its bank (``port.message_high``) arrived 8 to 27 ps after the mean at the slow corner. Balanced, the bank arrives 6 to 25 ps before the mean, and the path keeps 35 ps of hold slack at the fast corner after the tree, against 19 ps before.
 
-We hold the mean arrival at the ``clk`` port registers to 355 ps within 20 ps at the slow corner. The chip balances its four slices to the routed figure that doc/integration.rst gives, so the check is two-sided: a tree that comes out early costs the chip's inputs and outputs as much as one that comes out late. The 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry, and the tolerance is set to that. ``make targets`` measures it on the routed database with its extracted parasitics.
+We hold the mean arrival over every ``clk`` register to 355 ps within 20 ps at the slow corner. The chip balances its four slices to the routed figure that doc/integration.rst gives, so the check is two-sided: a tree that comes out early costs the chip's inputs and outputs as much as one that comes out late. The 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry, and the tolerance is set to that. ``make targets`` measures it on the routed database with its extracted parasitics.
 
-The target was 380 ps while the root still drove a trunk. Without it the tree is about 47 ps earlier, and the routed extraction reads it faster than the global route estimate, so the first routed tree without the trunk came to 352.5 ps against 379.0 ps at global route (runs 2026-12-24-signoff-e and 2026-12-23-cts-e). After the tree both revisions now read the same figure, 364.0 ps for the final (run 2026-12-24-final-grt-b) against 366.7 ps for the base in run signoff-e, so one target serves both. We did not add delay to the tree to reach the old figure, because every picosecond of clock path also carries the 5% derate. The chip is given the new figure, and doc/integration.rst gives the routed arrivals it balances to.
+The target was 380 ps while the root still drove a trunk. Without it the tree is about 47 ps earlier, and the routed extraction reads it faster than the global route estimate, so the first routed tree without the trunk came to 352.5 ps against 379.0 ps at global route (runs 2026-12-24-signoff-e and 2026-12-23-cts-e). Both of those figures were means over the port registers alone (1,574 in run signoff-e), which ``make targets`` measured until commit e5f6d12. The other figures here are over every ``clk`` register, and at the tree of run 2026-12-24-signoff-h the two means were 359.3 ps over the 1,582 port registers and 362.7 ps over all 10,265. After the tree both revisions now read the same figure, 364.0 ps for the final (run 2026-12-24-final-grt-b) against 366.7 ps for the base in run signoff-e, so one target serves both. We did not add delay to the tree to reach the old figure, because every picosecond of clock path also carries the 5% derate. The chip is given the new figure, and doc/integration.rst gives the routed arrivals it balances to.
 
 A path from the pin to a port register passes 8 to 10 cells, and at the slow corner a BUFx12 with its wire costs about 38 ps (25 to 65 ps for nine in ten of them), so the depth of the tree sets the figure. The table gives the mean of each stage over the 1,476 port registers of run 2026-12-23-cts-e at the slow corner, with placement parasitics.
 
@@ -512,7 +512,7 @@ A core stage has 938 ps less 28 ps of setup uncertainty, 910 ps. The 5% derate t
 
 A clock gate's enable is captured at the gate's own CLK pin, which the tree reaches about 183 ps before the registers behind the gate. An enable path therefore has about 600 ps of logic rather than 785 ps, and the paths from the eight copies of the zero flag are among them. Sign-off times every gate enable at both corners, so a miss would show there.
 
-Port delays are measured from the mean clock arrival at the port registers. The port registers may arrive up to 47 ps (5% of the period) from the mean, and port paths must absorb that too.
+Port delays are measured from the mean clock arrival over every ``clk`` register, which the constraints reach at each corner through the register nearest to it. This mean is the one reference of the block's clock figures: the port budgets, the port register window, the insertion target and the integration notes all count from it. The port registers may arrive up to 47 ps (5% of the period) from the mean, and port paths must absorb that too.
 
 .. list-table::
    :header-rows: 1

@@ -170,79 +170,19 @@ if {$broken} {
   finish
 }
 
-# port registers
-# A port register is reached from an input port, or reaches an output port, through
-# combinational logic only. Test ports, clocks and rst_n have no port budget.
-set inputs {}
-set outputs {}
-foreach port [get_ports *] {
-  if {[regexp {^(clk|hclk|rst_n|test_mode|scan_.*)$} [get_full_name $port]]} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    lappend inputs $port
-  } else {
-    lappend outputs $port
-  }
-}
-
-# Other sequential cells (clock gates, latches, registers of hclk) and macros end a
-# search as a register does.
-proc reached {ports direction} {
-  global block arrival
-  set found {}
-  set nets {}
-  foreach port $ports {
-    lappend nets [[$block findBTerm [get_full_name $port]] getNet]
-  }
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
-      continue
-    }
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      if {($direction eq "forward" && ![$iterm isInputSignal]) || ($direction eq "backward" && ![$iterm isOutputSignal])} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[dict exists $arrival [$inst getName]]} {
-        dict set found [$inst getName] 1
-        continue
-      }
-      if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]} {
-        continue
-      }
-      foreach next [$inst getITerms] {
-        if {($direction eq "forward" && [$next isOutputSignal]) || ($direction eq "backward" && [$next isInputSignal])} {
-          lappend nets [$next getNet]
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-set port_registers [lsort -unique [concat [reached $inputs forward] [reached $outputs backward]]]
-
 # insertion delay
-# The chip balances its four copies to the stated mean arrival, so it is held on both
+# The chip balances its four copies to the mean arrival over every clk register, the
+# reference that sign-off and the port budgets count from, so it is held on both
 # sides: 355 ps within 20 ps at the slow corner.
 set insertion_target 355.0
 set insertion_tolerance 20.0
-if {[llength $port_registers]} {
-  set total 0.0
-  foreach register $port_registers {
-    set total [expr {$total + [dict get $arrival $register]}]
-  }
-  set insertion [expr {$total / [llength $port_registers]}]
+if {[dict size $arrival]} {
+  set insertion [sta::time_sta_ui [dict get $means slow]]
   verdict insertion_clk_slow [expr {abs($insertion - $insertion_target) <= $insertion_tolerance}] \
-    [format "%.1f ps mean arrival at %d port registers, %.0f ps within %.0f ps" $insertion [llength $port_registers] $insertion_target $insertion_tolerance]
+    [format "%.1f ps mean arrival at %d clk registers, %.0f ps within %.0f ps" \
+      $insertion [dict size $arrival] $insertion_target $insertion_tolerance]
 } else {
-  verdict insertion_clk_slow 0 "not measured: no clk port register with a propagated arrival"
+  verdict insertion_clk_slow 0 "not measured: no clk register with a propagated arrival"
 }
 
 finish
