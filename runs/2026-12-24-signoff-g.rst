@@ -1,5 +1,5 @@
 2026-12-24-signoff-g: make signoff of b85ac1b stopped in the detailed route
-==========================================================================
+===========================================================================
 
 ``make signoff REVISIONS=base NUM_CORES=8`` was started on a clean checkout of
 b85ac1b, which has the fixed clock hook of run 2026-12-24-signoff-f. The tree stage
