@@ -113,15 +113,15 @@ be written by ``--record`` from the next whole run of the present commit.
 Own checks
 ----------
 
-===================================================  ======
-check                                                result
-===================================================  ======
-four-state reset, RTL and final netlist              pass
-scan shift through every chain of the final database pass
-floorplan and scan targets                           pass
-routed targets                                       fail
-each own check on its bad input                      pass, except targets-fault
-===================================================  ======
+====================================================  ==========================
+check                                                 result
+====================================================  ==========================
+four-state reset, RTL and final netlist               pass
+scan shift through every chain of the final database  pass
+floorplan and scan targets                            pass
+routed targets                                        fail
+each own check on its bad input                       pass, except targets-fault
+====================================================  ==========================
 
 The routed targets failed on two of their items. ``placed_instances`` has 69,697
 cells against 48,000 within 5%, since the planned size has not been corrected yet.
