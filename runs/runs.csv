@@ -20,3 +20,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-24-final-grt-b,2026-12-24,a8b732f,5_1_grt,4.18,0,9.8,0,,11816,78749,54.3,"final revision on 4 threads beside the base's whole run; WNS TNS hold from the flow after global-route repair; port registers' mean clock arrival 364.0 ps after the tree (409.7 ps in final-grt-a) and 357.4 ps at global route with placement parasitics; floorplan as the base's; not routed or signed off"
 2026-12-24-signoff-f,2026-12-24,a8b732f,4_1_cts,,,,,,,,,"make signoff REVISIONS=base stopped after 55 min in the clock hook, which had hung the root buffer on its own output net in the second gate pass and then walked that loop; fixed in the next commit"
 2026-12-24-signoff-g,2026-12-24,b85ac1b,5_1_grt,0.05,0,9.1,0,,,74914,48.7,"make signoff REVISIONS=base; global route clean (setup +0.05 ps, hold +9.1 ps, no overflow); the session ended during the detailed route (37 GB), so no routed figure"
+2026-12-24-final-grt-c,2026-12-24,e5f6d12,5_1_grt,4.69,0,9.9,0,,11842,79049,54.4,"final revision with the FR-3 change on 4 threads beside the base whole run; WNS TNS hold from the flow after global-route repair; worst path into the write path clock gate enable; mean clock arrival 363.9 ps over every clk register with placement parasitics; not routed or signed off"
