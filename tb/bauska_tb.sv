@@ -1036,6 +1036,10 @@ module bauska_tb;
   longint correction_beat0 [logic [31:0]];
   longint correction_first [logic [31:0]];
 
+  // edge at which each line's last request was taken, while record_takes is set
+  logic record_takes;
+  longint taken_edge [logic [31:0]];
+
   // every command that the array samples while record_commands is set
   logic record_commands;
   longint recorded_edges [$];
@@ -1201,6 +1205,8 @@ module bauska_tb;
     end
 
     requests_taken++;
+    if (record_takes)
+      taken_edge[line_of(message.address)] = now;
     requests[id].valid = 1'b1;
     requests[id].opcode = message.opcode;
     requests[id].address = message.address;
@@ -4706,6 +4712,134 @@ module bauska_tb;
     settle_scrubbed($sformatf("after the demand corrections at L = %0d", latency));
   endtask
 
+  // With the engine bit clear, a scrub line with errors is corrected by the
+  // demand corrector and stalls admission, as in the base revision. A demand
+  // line read just behind it waits for its correction in the queue, and a
+  // READ offered during that correction is taken only after it.
+  task automatic engine_disabled_case(int target, logic [39:0] behind, logic queued, int delay, int isolated);
+    int positions [$];
+    int reads;
+    longint scrub_beat0;
+    longint scrub_result;
+    longint demand_beat0;
+    longint accept;
+    longint expected_first;
+    string kind;
+    string what;
+    kind = queued ? "demand READ with errors" : "clean READ";
+    what = $sformatf("engine disabled, scrub line %0d with a %s %0d edges after its read", target, kind, delay);
+    positions = '{150 + 60 * target};
+    flip_list(target, positions);
+    read_triggers[target] = request_message(REQ_READ, behind, '0, delay);
+    scrub_reads.delete();
+    scrub_beat0s.delete();
+    reads = edram.read_count[target];
+    reg_write(12'h004, 32'h1);
+    wait_scrub_read(target, reads, 3000, what);
+    reg_write(12'h004, 32'h0);
+    wait_idle(4000);
+    wait_edges(150);
+    read_triggers.delete();
+    count_corrected_lines += 1;
+    count_corrected_bits += 1;
+    check_counters(what);
+    scrub_line_done(target, 1'b0, positions, what);
+
+    scrub_beat0 = -1;
+    foreach (scrub_reads[i])
+      if (scrub_reads[i] == target && i < scrub_beat0s.size())
+        scrub_beat0 = scrub_beat0s[i];
+    if (scrub_beat0 < 0) begin
+      fail($sformatf("%s: the scrub read was not seen", what));
+      return;
+    end
+
+    // one wrong bit, so no extra root: the corrector takes the scrub line at
+    // beat 0 + 4 and its result is valid 45 cycles later
+    scrub_result = scrub_beat0 + 4 + 45;
+    if (!queued) begin
+      if (!taken_edge.exists(line_of(behind))) begin
+        fail($sformatf("%s: the READ was not taken", what));
+        return;
+      end
+      $display("%s: scrub beat 0 at edge %0d, READ taken at edge %0d", what, scrub_beat0, taken_edge[line_of(behind)]);
+      if (taken_edge[line_of(behind)] <= scrub_result)
+        fail($sformatf("%s: the READ was taken at edge %0d, %0d edges after the scrub line's beat 0, during the scrub line's correction (result at edge %0d)",
+                       what, taken_edge[line_of(behind)], taken_edge[line_of(behind)] - scrub_beat0, scrub_result));
+      return;
+    end
+    if (!correction_beat0.exists(line_of(behind))) begin
+      fail($sformatf("%s: the demand line was not measured", what));
+      return;
+    end
+    demand_beat0 = correction_beat0[line_of(behind)];
+    if (demand_beat0 <= scrub_beat0 || demand_beat0 + 4 >= scrub_result + 2)
+      fail($sformatf("%s: the demand line's beat 0 came at edge %0d, not during the scrub line's correction (beat 0 at %0d)",
+                     what, demand_beat0, scrub_beat0));
+    accept = demand_beat0 + 4;
+    if (scrub_result + 2 > accept)
+      accept = scrub_result + 2;
+    expected_first = accept - 4 + isolated;
+    $display("%s: scrub beat 0 at edge %0d, demand beat 0 at %0d, its RDATA at %0d", what, scrub_beat0, demand_beat0,
+             correction_first[line_of(behind)]);
+    if (correction_first[line_of(behind)] != expected_first)
+      fail($sformatf("%s: its RDATA left at edge %0d, %0d cycles after its beat 0, but behind the scrub line in the correction queue it leaves at edge %0d (scrub beat 0 at %0d, demand beat 0 at %0d)",
+                     what, correction_first[line_of(behind)], correction_first[line_of(behind)] - demand_beat0,
+                     expected_first, scrub_beat0, demand_beat0));
+  endtask
+
+  task automatic test_engine_disabled();
+    int isolated;
+    int next_line;
+    restart(10);
+    for (int s = 0; s < 8; s++)
+      send(REQ_WRITE, address_of(22'h2600, s), random_line());
+    for (int n = 0; n < 3; n++)
+      send(REQ_WRITE, address_of(22'h2700 + n, 600 + n), random_line());
+    send(REQ_WRITE, address_of(22'h2800, 700), random_line());
+    wait_idle(4000);
+    for (int s = 0; s < 8; s++)
+      if (index_of(address_of(22'h2600, s)) != s)
+        fail($sformatf("engine disabled: walk line %0d is not in way 0", s));
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h0);
+    correction_beat0.delete();
+    correction_first.delete();
+    record_corrections = 1'b1;
+
+    // the demand pattern alone, scrub stopped
+    flip_positions(index_of(address_of(22'h2700, 600)), pattern_first[1], pattern_count[1], pattern_stride[1]);
+    send(REQ_READ, address_of(22'h2700, 600), '0);
+    wait_idle(4000);
+    wait_edges(100);
+    isolated = demand_latency(22'h2700, 600, "engine disabled, scrub stopped");
+
+    // The walk starts at line 0, and each case scrubs the next line that it
+    // has not read.
+    record_scrub_beats = 1'b1;
+    record_takes = 1'b1;
+    taken_edge.delete();
+    next_line = 0;
+    for (int k = 0; k < 3; k++) begin
+      logic [39:0] behind;
+      if (k < 2) begin
+        behind = address_of(22'h2701 + k, 601 + k);
+        flip_positions(index_of(behind), pattern_first[1], pattern_count[1], pattern_stride[1]);
+      end else begin
+        behind = address_of(22'h2800, 700);
+      end
+      engine_disabled_case(next_line, behind, k < 2, (k < 2) ? 2 * k : latency + 8, isolated);
+      foreach (scrub_reads[i])
+        if (scrub_reads[i] >= next_line && scrub_reads[i] < 8)
+          next_line = scrub_reads[i] + 1;
+    end
+    record_takes = 1'b0;
+    record_scrub_beats = 1'b0;
+    record_corrections = 1'b0;
+    check_array("after the scrub lines with the engine disabled");
+    $display("engine disabled: demand pattern alone %0d cycles, three scrub lines with errors checked", isolated);
+  endtask
+
   task automatic test_scrub_latency();
     int covered;
     pattern_first = '{100, 37, 5, 20, 64, 200, 320, 540};
@@ -4750,6 +4884,7 @@ module bauska_tb;
           break;
         end
     end
+    test_engine_disabled();
     $display("FIGURE scrub_demand_delay_cycles %0d", worst_scrub_delay);
   endtask
 
@@ -5423,6 +5558,8 @@ module bauska_tb;
     scrub_beat0s.delete();
     record_corrections = 1'b0;
     record_commands = 1'b0;
+    record_takes = 1'b0;
+    taken_edge.delete();
     retries_required = 0;
     retries_optional = 0;
     requests_taken = 0;
