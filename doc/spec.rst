@@ -1006,6 +1006,14 @@ Sign-off's mutant run on the frozen RTL catches 28 of 30 mutants over all module
    * - ``early_slot == following_slot`` stuck at 0
      - the entry behind the head then leaves by the late stage, 5 cycles after its beat 0 instead of 4, within the read-to-response bound
 
+The final revision's mutant run (``signoff run signoff/bauska.toml -D variant=final -D design=design-final.json --only mutants`` on commit e5f6d12) caught 27 of 30 mutants over all modules and 18 of 20 in control logic. Four of its five survivors are in the table above (weak-line table bit 18, ``push_first``, ``parked[1]`` and ``early_slot == following_slot``). The fifth was ``engine_read`` stuck at 1 in the scrub corrector, which sends every scrub line with errors to the scrub engine even while the engine is disabled. Data, counters and order then stay as the interface gives them, so no base run saw it, but the disabled final no longer behaves as the base: a scrub correction stops no admission, and a demand correction no longer waits behind one. The case of scrub lines with the engine disabled (see Final revision, Tests) was added for it, and on that mutant ``+test=scrub_latency`` now fails with
+
+.. code-block:: text
+
+   ERROR [edge 87200]: engine disabled, scrub line 0 with a demand READ with errors 0 edges after its read: its RDATA left at edge 86898, 59 cycles after its beat 0, but behind the scrub line in the correction queue it leaves at edge 86939 (scrub beat 0 at 86833, demand beat 0 at 86839)
+
+Later in the same case the clean READ is taken 8 edges after its scrub line's beat 0, where the design takes it after 57. With the case in, the final's run on commit e9e04a5 (``--only lock,design,bench,mutants``) catches 28 of 30 and 18 of 20, and the four survivors above remain. The base's ten runs pass unchanged on the same commit (``--only lock,design,bench``). In both runs the lock check found nothing to compare and was not applied.
+
 Final revision
 --------------
 
@@ -1099,5 +1107,9 @@ The testbench has twelve runs: the ten of the base and two for the scrub engine.
      - ``+test=scrub_latency``
      - the same demand sequence under continuous scrub, one error in every scrubbed line, each isolated READ offered 0 to 89 cycles after a scrub read
      - every isolated pair equal, queued lines on the corrector's schedule, a scrub line at every even offset from -60 to -4 cycles of an isolated line's beat 0, and ``FIGURE scrub_demand_delay_cycles`` printed
+   * - scrub lines with the engine disabled
+     - ``+test=scrub_latency``
+     - after a core reset at L = 10, ``CONTROL.scrub_enable`` set alone and three walk lines with one error each. A READ of a line with two errors is sent as the array samples the first scrub read and 2 cycles after the second, and a clean READ is offered 8 cycles after the third scrub line's beat 0
+     - each demand line leaves on the corrector's schedule with the scrub line ahead of it in the queue (the scrub line accepted at its beat 0 + 4), and the clean READ is taken only after the scrub line's result, 49 cycles after its beat 0
 
 Two beat 0 edges are always an even number of edges apart, because reads issue only while ``edram_cmd_phase`` is 1. A scrub line also cannot follow a demand line with errors by more than about L + 4 cycles, because the demand line's correction stops admission and the scrub request waits behind it. The offsets that the scrub run reaches are therefore the even ones from -60 to about +16 (L = 10), without 0. The counters meeting in one cycle and the workload with scrub errors are phases of ``+test=scrub_engine +lat=10`` (see Testbench, Final revision runs).
