@@ -1012,7 +1012,7 @@ The final revision's mutant run (``signoff run signoff/bauska.toml -D variant=fi
 
    ERROR [edge 87200]: engine disabled, scrub line 0 with a demand READ with errors 0 edges after its read: its RDATA left at edge 86898, 59 cycles after its beat 0, but behind the scrub line in the correction queue it leaves at edge 86939 (scrub beat 0 at 86833, demand beat 0 at 86839)
 
-Later in the same case the clean READ is taken 8 edges after its scrub line's beat 0, where the design takes it after 57. With the case in, the final's run on commit e9e04a5 (``--only lock,design,bench,mutants``) catches 28 of 30 and 18 of 20, and the four survivors above remain. The base's ten runs pass unchanged on the same commit (``--only lock,design,bench``). In both runs the lock check found nothing to compare and was not applied.
+Later in the same case the clean READ is taken 8 edges after its scrub line's beat 0, where the design takes it after 57. With the case in, the final's run on commit e9e04a5 (``--only lock,design,bench,mutants``) catches 28 of 30 and 18 of 20, and the four survivors above remain. The base's ten runs pass unchanged on the same commit (``--only lock,design,bench``).
 
 Final revision
 --------------
