@@ -21,7 +21,6 @@ if [ "${1:-}" != "--here" ]; then
   exec bash signoff/full_run.sh --here
 fi
 
-export NUM_CORES=${NUM_CORES:-8}
 revisions=${REVISIONS:-base final}
 mkdir -p build/signoff
 summary=build/signoff/full_run.txt
@@ -39,12 +38,11 @@ step() {
   fi
 }
 
-# One revision: flow to GDS, ECO, sign-off and our checks. The base runs first, and
-# the final revision only once the base is done, so that one detailed route runs at a
-# time (each takes about 27 GB).
-declare -A stages
+# One revision: flow to GDS, ECO, sign-off and our checks. The two revisions run side
+# by side on 8 and 7 threads. Their detailed routes take turns, base first, because
+# each needs up to 37 GB; the final's other stages fill the cores meanwhile.
 revision() {
-  local variant=$1 design=$2
+  local variant=$1 design=$2 cores=$3
   local results=build/flow/results/asap7/bauska/$variant
   local label="" suffix="" targets="" utilization=""
   if [ $variant != base ]; then
@@ -53,9 +51,13 @@ revision() {
     targets=PLACED_TARGET=79500
     utilization=UTILIZATION_TARGET=52
   fi
+  summary=build/signoff/full_run_$variant.txt
+  : > $summary
+  export NUM_CORES=$cores
 
   # flow
-  step "${label}flow to GDS" make final VARIANT=$variant
+  step "${label}flow to global route" make grt VARIANT=$variant
+  step "${label}flow to GDS" flock build/signoff/route.lock make final VARIANT=$variant
   step "${label}ECO on the routed database" make eco VARIANT=$variant
 
   # Sign-off and our checks read the ECO's results. Where the ECO failed they read the
@@ -65,14 +67,14 @@ revision() {
     stage=6_final
     echo "note: ${label}no ECO results, so sign-off and our checks read $stage" | tee -a $summary
   fi
-  stages[$variant]=$stage
 
   # sign-off
   # The verdict is the command's last line. OPEN (every failure on the pending list)
   # exits 0, so it is read from the log and not from the exit status.
   local log=build/signoff/full_run_signoff$suffix.log
-  # --record writes this run's figures to runs/signoff.csv of the checkout.
-  step "${label}signoff run" bash -c "signoff run signoff/bauska.toml -D variant=$variant -D design=$design -D stage=$stage --record --out build/signoff/full$suffix > $log 2>&1"
+  # --record writes this run's figures to runs/signoff.csv of the checkout, one
+  # revision at a time.
+  step "${label}signoff run" flock build/signoff/record.lock bash -c "signoff run signoff/bauska.toml -D variant=$variant -D design=$design -D stage=$stage --record --out build/signoff/full$suffix > $log 2>&1"
   tail -1 $log | tee -a $summary
 
   # own checks
@@ -88,12 +90,35 @@ revision() {
   step "${label}routed targets" make targets ROUTED=$results/$stage.odb SPEF=$results/$stage.spef SDC=$results/$stage.sdc $targets
 }
 
-echo "commit $(git rev-parse HEAD), NUM_CORES=$NUM_CORES, started $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $summary
+# the stage that sign-off read, after the revision has finished
+signed_stage() {
+  local results=build/flow/results/asap7/bauska/$1
+  if [ -f $results/7_eco.gds ]; then
+    echo 7_eco
+  else
+    echo 6_final
+  fi
+}
+
+echo "commit $(git rev-parse HEAD), started $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $summary
 make flow-clean > /dev/null
-revision base design.json
+( revision base design.json 8 ) > build/signoff/full_run_base.log 2>&1 &
+base_job=$!
 case " $revisions " in
   *" final "*)
-    revision final design-final.json
+    ( revision final design-final.json 7 ) > build/signoff/full_run_final.log 2>&1 &
+    final_job=$!
+    wait $final_job
+    ;;
+esac
+wait $base_job
+cat build/signoff/full_run_base.txt >> $summary
+declare -A stages
+stages[base]=$(signed_stage base)
+case " $revisions " in
+  *" final "*)
+    cat build/signoff/full_run_final.txt >> $summary
+    stages[final]=$(signed_stage final)
     ;;
   *)
     # A run without the final revision can't judge the checks that need both, so they
@@ -102,11 +127,11 @@ case " $revisions " in
     echo "FAIL final revision: not in this run (REVISIONS=$revisions)" | tee -a $summary
     echo "FAIL same pins, macros and grid in both signed-off databases: not run" | tee -a $summary
     echo "FAIL hand-off views of the final and the LEF pin check: not run" | tee -a $summary
-    step "final: floorplan" make floorplan VARIANT=final
+    step "final: floorplan" make floorplan VARIANT=final NUM_CORES=8
     stages[final]=none
     ;;
 esac
-
+export NUM_CORES=8
 # one floorplan
 # Pins, macros and the power grid of the final revision must equal the base's, in the
 # floorplan and in the databases that sign-off read.
