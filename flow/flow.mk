@@ -103,10 +103,14 @@ cts: place
 route: cts
 	$(call stage,5,route)
 
-# Global route alone, to judge a change short of the detailed route. It leaves no
-# stamp, so a later make route does the whole stage again.
+# Global route alone, to judge a change short of the detailed route. It shares the
+# route stage's stamp, so a later make route keeps it and goes on from there.
+grt_inputs = $(route_inputs)
+grt_settings = $(route_settings)
+grt_from = $(route_from)
+
 grt: cts
-	$(ORFS) $(route_settings) grt
+	$(call stage,5,grt)
 
 final: route
 	$(call stage,6,finish)
