@@ -183,7 +183,7 @@ The clock tree was changed after the first whole runs: the root buffer under the
    * - CR-3
      - The SRAM clocks are meant to land 40 ps ahead of the mean, but land 43 to 77 ps ahead at global route, because the SRAM step runs before the port register passes (which move the mean by 8.6 ps), and the taps that it may use are now 87 to 184 um away, where the wire estimate is poor. ``tags[3]`` is clocked 77.4 ps ahead, and its ``ce_in`` was the last endpoint of global route repair (+0.15 ps).
      - medium
-     - Not fixed yet. The SRAM step should run after the port passes, against the final mean, with the tap within about 50 um, and log each macro against a window of 40 ps within 10 ps. In run 2026-12-24-signoff-e the worst routed setup path before the ECO stage (-33.0 ps) ended at the buffer macro, clocked 61 ps ahead of the registers' mean, and the ECO's Vt swaps met it. Such a step was tried in run 2026-12-24-cts-f. No tag macro has a tap within 50 um, and a relay placed beside a tap up to 200 um away drove the long wire instead. It put all eleven macros inside the window at the tree, but at global route three on relay wires of 178 to 198 um moved 23 to 35 ps against the rest, four ended outside and setup was 0.7 ps worse, so it was taken back. The long SRAM clock wires need repeaters, about one every 60 um.
+     - Not fixed yet. The SRAM step should run after the port passes, against the final mean, with the tap within about 50 um, and log each macro against a window of 40 ps within 10 ps. In run 2026-12-24-signoff-e the worst routed setup path before the ECO stage (-33.0 ps) ended at the buffer macro, clocked 61 ps ahead of the registers' mean, and the ECO's Vt swaps met it. Such a step was tried in run 2026-12-24-cts-f. No tag macro has a tap within 50 um, so a relay beside a tap up to 200 um away drives the clock on, through BUFx12 repeaters at most 60 um apart. All eleven macros land inside the window at the tree and within 5 ps of it at global route, and the tree's own repair ends at +0.2 ps instead of -27.6 ps. Global route still ends 1.0 ps worse in setup, at the address input of ``tags.tags[0]`` clocked 53 ps ahead, so the change was taken back. Aiming the tag macros nearer 35 ps ahead is the next step.
      - open (run 2026-12-24-cts-f)
    * - CR-4
      - The documents use several references for the mean (the port registers' mean for the budgets, the register nearest the mean of all ``clk`` registers in the constraints, the block's own registers in the integration notes), which differ by about 3 ps at global route, and give the count of port registers five ways (1,476 to 1,509).

@@ -81,7 +81,7 @@ Open, each with its figure and cause in signoff/pending:
 - the gate-level bench: in run 2026-12-24-signoff-e, with random initial contents, two runs tripped the bench's order checks on messages to two different lines (seed 1 and all ones; the RTL bench did the same, so the netlist agreed with the RTL). Those checks were stricter than the interface. The bench of this commit checks the interface's ordering rules, and its runs pass on this commit's RTL with random contents in RTL simulation; the gate-level run waits for the next whole run;
 - the read-to-response bound over every run: the workload run is at 4 cycles, and every run but backpressure is within 6. In the backpressure run a clean line behind two WBs whose victims are both being corrected waits 51 cycles, and a backlog that `rsp_ready` low leaves in the buffer while new lines keep landing gives 23. Passing a waiting head is not in the pipeline model;
 - our own clock insertion target was moved to 355 ps within 20 ps, the figure of the tree without the trunk (specification, Clocking). After the tree both revisions' port registers now read within 3 ps of each other (364.0 ps final, 362.7 ps base of run signoff-g), and the routed figures of the present tree are not measured yet;
-- design review of the clock change: SRAM clock offsets (CR-3; the worst routed path before the ECO ended at the buffer macro, clocked 61 ps ahead of the mean, and relays on the long SRAM clock wires held the window at the tree but not at global route, run 2026-12-24-cts-f), one reference for the mean arrival (CR-4), and the final revision's clock table in the integration notes, which waits for its routed tree (CR-2; the base's table now comes from the views of run 2026-12-24-signoff-e);
+- design review of the clock change: SRAM clock offsets (CR-3; the worst routed path before the ECO ended at the buffer macro, clocked 61 ps ahead of the mean, and repeated relays on the long SRAM clock wires held the window at the tree and near it at global route but left setup 1.0 ps worse there, run 2026-12-24-cts-f), one reference for the mean arrival (CR-4), and the final revision's clock table in the integration notes, which waits for its routed tree (CR-2; the base's table now comes from the views of run 2026-12-24-signoff-e);
 - the final revision: its Murphi model of the scrub engine path, changed for the earlier scrub slot release and not run since, its utilization at global route (54.3%) against 52%, the scrub engine not placed beside the corrector (no fenced placement did better than none, run final-place-b), and its routing, sign-off and views;
 - release 1.0.
 
