@@ -1,5 +1,5 @@
 2026-12-24-final-route-a: the final revision's detailed route beside the base's
-==============================================================================
+===============================================================================
 
 The final revision's global route database of run 2026-12-24-final-grt-c (e5f6d12)
 was taken on to the detailed route with ``make final VARIANT=final NUM_CORES=6``,
