@@ -409,13 +409,15 @@ module response_port
   logic stuck;
   logic victim_read_out;
   logic passing_next;
+  logic [31:0] victim_slot_line;
 
+  assign victim_slot_line = slot_line[{1'b0, head.wb_slot}];
   assign same_set = (following.line[9:0] == head.line[9:0]);
   assign same_line = same_set && (following.line[31:10] == head.line[31:10]);
   // Only the low 8 bits of the victim's tag are compared, because the full
   // compare did not fit under the placed utilization limit. A false match
   // only keeps the entry in its place.
-  assign victim_line = head.wb && same_set && (following.line[17:10] == slot_line[{1'b0, head.wb_slot}][17:10]);
+  assign victim_line = head.wb && same_set && (following.line[17:10] == victim_slot_line[17:10]);
   assign victim_read_out = ((state_ahead[head_slot] == SLOT_CLEAN) || (state_ahead[head_slot] == SLOT_PATCHED)) && !(line_valid && line_first && (line_slot == head_slot)) && !(late_valid && late_first && (late_slot == head_slot));
   assign stuck = head_valid && (head.kind != RESPONSE_RDATA_READ) && (blocked || (wb_part && ((state_ahead[head_slot] == SLOT_CORRECTING) || (port_busy && victim_read_out))));
   // The cycle after the WB beats of a MISS or WACK carries no new beat, so a
