@@ -97,27 +97,25 @@ Every signal pin is registered inside the block. The port budgets are external d
 
 Every data input is modelled as driven by a BUFx4 and every output as loaded with 4 fF. Sign-off puts a BUFx4 on the clock pins as well, and the hand-off SDC does not, since the Liberty would count its delay into every arc. The setup uncertainty is 3% of the period and the hold uncertainty 8 ps, and the block's port registers stand within 47 ps (5% of the period) of the mean arrival. Run 2026-12-23-signoff-b found one of 1,509 at 47.3 ps.
 
-The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The mean is taken over every ``clk`` register, which is the reference of the block's constraints and sign-off. The block's own target for it is 355 ps within 20 ps at the slow corner, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In run 2026-12-24-signoff-e, the first routed run of the tree without a trunk, ``make targets`` measured 352.5 ps with a BUFx4 on the ``clk`` pin, then as the mean over the 1,574 port registers alone. The table gives the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from the views of the same run. After the tree the final revision's port registers read 364.0 ps (run 2026-12-24-final-grt-b) against the base's 366.7 ps, but the final has not been routed, so the chip can take this table for the base revision only.
+The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The mean is taken over every ``clk`` register, which is the reference of the block's constraints and sign-off. The block's own target for it is 355 ps within 20 ps at the slow corner, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In run 2026-12-24-signoff-h (commit e5f6d12, after its ECO stage) ``make targets`` measured 346.1 ps with a BUFx4 on the ``clk`` pin, which is also sign-off's own mean there, and its 1,608 port registers stood within 33.4 ps of it. The table gives the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from the views of the same run. The final revision has not been routed yet, so the chip can take this table for the base revision only. After the tree the final's mean is 363.9 ps against the base's 362.7 ps at the same stage (runs 2026-12-24-final-grt-c and 2026-12-24-signoff-h).
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` mean arrival, early and late (10,250 registers)
+     - ``clk`` mean arrival, early and late (10,265 registers)
      - ``hclk`` mean arrival, early and late (96 registers)
    * - slow (SS)
-     - 310.4 ps, 356.1 ps
-     - 137.3 ps, 157.5 ps
+     - 300.3 ps, 345.8 ps
+     - 134.3 ps, 153.8 ps
    * - typical (TT)
-     - 236.2 ps, 270.7 ps
-     - 104.1 ps, 119.2 ps
+     - 227.2 ps, 261.5 ps
+     - 102.0 ps, 116.7 ps
    * - fast (FF)
-     - 194.1 ps, 222.2 ps
-     - 85.6 ps, 97.8 ps
+     - 186.0 ps, 213.8 ps
+     - 83.8 ps, 95.7 ps
 
-The first and last sink of each tree were not measured in this run.
-
-The mean arrivals include the block's 5% derate, early and late, and their midpoints (362.5 ps, 276.2 ps and 227.4 ps for ``clk``) equal the figures of sign-off's own helper on the same database. The insertion is the rising edge without derate, as the Liberty gives it on its clock pins, over every sink of the tree, clock gates and SRAM clock pins included.
+The mean arrivals include the block's 5% derate, early and late, and their midpoints (323.1 ps, 244.3 ps and 199.9 ps for ``clk``) equal the figures of sign-off's own helper on the same database with an ideal edge at the pin. The insertion is the rising edge without derate, as the Liberty gives it on its clock pins, over every sink of the tree, clock gates and SRAM clock pins included.
 
 ``rst_n`` needs no timing at the chip beyond its pulse width, since it meets only the reset synchronizer. Inside the block its path is bounded by one core period. The paths between ``clk`` and ``hclk`` are all inside the block and are bounded there in the same way.
 
@@ -214,7 +212,7 @@ Views
 Timing views
 ~~~~~~~~~~~~
 
-On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of run 2026-12-23-signoff-c's views, ``rst_n`` aside, rounded up (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a).
+On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of the views of runs 2026-12-23-signoff-c and 2026-12-24-signoff-h, ``rst_n`` aside, rounded up (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a).
 
 .. list-table::
    :header-rows: 1
@@ -226,17 +224,17 @@ On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off
      - 35 ps
      - 37 ps
    * - typical
-     - 25 ps
+     - 28 ps
      - 26 ps
    * - fast
-     - 20 ps
+     - 24 ps
      - 19 ps
 
-Timed without a driving cell, the block itself misses hold at ``req_data[193]`` by 15.1 ps at the slow corner, and passes with the BUFx4 that sign-off's constraints assume. A chip that drives the ring inputs with less delay than a BUFx4 must check those hold paths.
+Timed without a driving cell, the block itself misses hold at ``req_data[178]`` by 4.9 ps at the slow corner (run 2026-12-24-signoff-h; 15.1 ps at ``req_data[193]`` in run signoff-c), and passes with the BUFx4 that sign-off's constraints assume. A chip that drives the ring inputs with less delay than a BUFx4 must check those hold paths.
 
 Estimates and open items
 ------------------------
 
 The SRAMs have a typical Liberty only, which stands in at every corner with a 10% derate inside the block. Every figure that rests on it is an estimate, namely the block's internal setup and hold at SS and FF on paths through the macros, the power, and both IR drops. No port path passes through a macro, so the port budgets and the Liberty arcs do not rest on it.
 
-The block is not signed off. Run 2026-12-23-signoff-b left setup at -59.3 ps, hold at -6.0 ps, clock pin and signal slews, one port register's skew and the IR drop open, and the changes made since have been judged at global route only. The views above come from that run's routed database. The final revision has no layout, so its views, and the pin comparison between the revisions, have not been made. Antennas are not judged, since sign-off has no antenna rules for the kit.
+The block is not signed off. Run 2026-12-24-signoff-h (commit e5f6d12) left setup at -9.5 ps on 7 endpoints into the registered zero-syndrome flag and 6 signal slews up to 407 ps at SS open, both after the ECO stage's incremental route. Hold, the clocks, the port register skew, DRC, LVS, IR drop and the gate-level bench pass there. The views above come from that run's database after its ECO stage. The final revision has no routed layout, so its views, and the pin comparison between the revisions, have not been made. Antennas are not judged, since sign-off has no antenna rules for the kit.

@@ -378,7 +378,7 @@ The port registers are balanced last, on the final shape of the tree, because ev
 
 An input register whose clock arrives after the mean loses hold, because the minimum input delay is 0 and its path from the pin is short. For example, ``req_data[182]`` into ``port.message_high[182]`` missed hold by 3.1 ps at the fast corner in run 2026-12-23-signoff-b, and on the tree of run 2026-12-23-grt-c its bank (``port.message_high``) arrived 8 to 27 ps after the mean at the slow corner. Balanced, the bank arrives 6 to 25 ps before the mean, and the path keeps 35 ps of hold slack at the fast corner after the tree, against 19 ps before.
 
-We hold the mean arrival over every ``clk`` register to 355 ps within 20 ps at the slow corner. The chip balances its four slices to the routed figure that doc/integration.rst gives, so the check is two-sided: a tree that comes out early costs the chip's inputs and outputs as much as one that comes out late. The 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry, and the tolerance is set to that. ``make targets`` measures it on the routed database with its extracted parasitics.
+We hold the mean arrival over every ``clk`` register to 355 ps within 20 ps at the slow corner. The chip balances its four slices to the routed figure that doc/integration.rst gives, so the check is two-sided: a tree that comes out early costs the chip's inputs and outputs as much as one that comes out late. The 5% derate on a 400 ps clock path is 20 ps, which the chip's own skew budget can carry, and the tolerance is set to that. ``make targets`` measures it on the routed database with its extracted parasitics. On the routed base of run 2026-12-24-signoff-h it read 346.1 ps, which is also sign-off's own mean there.
 
 The target was 380 ps while the root still drove a trunk. Without it the tree is about 47 ps earlier, and the routed extraction reads it faster than the global route estimate, so the first routed tree without the trunk came to 352.5 ps against 379.0 ps at global route (runs 2026-12-24-signoff-e and 2026-12-23-cts-e). Both of those figures were means over the port registers alone (1,574 in run signoff-e), which ``make targets`` measured until commit e5f6d12. The other figures here are over every ``clk`` register, and at the tree of run 2026-12-24-signoff-h the two means were 359.3 ps over the 1,582 port registers and 362.7 ps over all 10,265. After the tree both revisions now read the same figure, 364.0 ps for the final (run 2026-12-24-final-grt-b) against 366.7 ps for the base in run signoff-e, so one target serves both. We did not add delay to the tree to reach the old figure, because every picosecond of clock path also carries the 5% derate. The chip is given the new figure, and doc/integration.rst gives the routed arrivals it balances to.
 
@@ -907,6 +907,8 @@ Two cases remain over the bound, each in a run that only records its figure:
 * A backlog that ``rsp_ready`` low leaves in the buffer while the lines behind it keep landing (``+test=backpressure``, two lines of 23 cycles, against 23 and 17 before). The backlog is the WBs of WRITE misses with dirty victims and the RDATA of reads that landed while ``rsp_ready`` was low, all read out of the buffer, and a new line lands every 4 cycles. A landing holds the macro port for two cycles, and a read-out, which needs two free cycles in a row, cannot start in the cycle before it either, so one read-out starts every 4 cycles, and with the one-beat WACKs the older responses fill little more than half the channel. The newer clean lines stand too far back in the queue to leave from the late stages, so older responses cannot keep the channel busy here and newer ones cannot take their place. Only holding admission until the backlog has drained would keep the new lines off the port, and that changes when ``req_ready`` falls. Admission held from a stalled ``rsp_ready`` until the queue was down to 4 entries still left one line over the bound in this run (5 idle edges in its window), so the rule of ``req_ready`` stays as it is.
 
 The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
+
+One change after the freeze is for a tool and not for the function. Icarus, which runs the four-state reset simulation, does not elaborate an indexed part select of a slot's line with a struct member in the index, so the victim compare of the response port reads the WB slot's line through a named wire first. The four-state simulation of the RTL failed to compile in run 2026-12-24-signoff-h and passes with it, and the RTL bench passes. Yosys maps the new form with 194 fewer cells (64,399 against 64,593), so the base netlist is no longer that of run signoff-h, and the next whole run judges it.
 
 Testbench
 ---------
