@@ -146,7 +146,7 @@ No detailed route, extraction or sign-off read any of these trees. Why
 guides run on M1 to M5, and a global-route estimate made in a session of its own from
 the saved guides read no wire at all, so it was not used. A first global route of the
 BUFx12-only relays stopped after its repair (setup +0.11 ps, 197 hold buffers) when
-a measuring script crashed the session, so it has no final figures. The repeated
+a measuring script crashed its OpenROAD process, so it has no final figures. The repeated
 relays tap the root net and the first tree levels, so the SRAM clock paths share less
 of the tree with the registers that feed them and get less pessimism removed by
 common path, which was not measured. The comments of fbe48e5 differ from the run's

@@ -4,7 +4,7 @@
 The final revision's global route database of run 2026-12-24-final-grt-c (e5f6d12)
 was taken on to the detailed route with ``make final VARIANT=final NUM_CORES=6``,
 beside the base's whole run (2026-12-24-signoff-h), which was then in its own
-detailed route on 8 threads. The aim was a routed final in the same session, and to
+detailed route on 8 threads. The aim was a routed final beside the base's run, and to
 see whether the router's memory falls when glibc keeps fewer heaps
 (``MALLOC_ARENA_MAX=2``). If it fell by half, both revisions' routes could run side
 by side in one ``make signoff``.

@@ -10,7 +10,7 @@ finished, and the ungated group stayed under its own head::
 Global route had no overflow, +0.05 ps of setup and +9.1 ps of hold after its repair,
 with 74,914 standard cells at 48.7% of the free core. The detailed route started at
 13:34 UTC and held 37 GB at 14:23 UTC, more than the 29.7 GB peak of run
-2026-12-24-signoff-e. The session ended while the detailed route was still running, and the run's folder
+2026-12-24-signoff-e. The run was stopped while the detailed route was still running, and the run's folder
 did not survive, so there is no routed figure from it.
 
 Not run: the detailed route to its end, the ECO stage, sign-off and our own checks.

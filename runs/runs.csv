@@ -19,7 +19,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-24-signoff-e,2026-12-24,13af177,7_eco,3.1,0,0.8,0,0,10426,69805,48.6,"make signoff REVISIONS=base from a clean checkout of 13af177 on 8 threads, moved to c9fef83 (ECO stage only) before its ECO step; detailed route 14 passes (157 min, 29.7 GB) to 0 violations; routed -33.0 ps, hold +0.8, 11 slews; ECO 579 Vt swaps to SLVT, no reroute, +3.1 ps; setup, hold, slew, clocks, DRC, LVS, IR pass; SIGNOFF FAIL (gatesim at random initial contents, slack and electrical on stale pending rows; open goals)"
 2026-12-24-final-grt-b,2026-12-24,a8b732f,5_1_grt,4.18,0,9.8,0,,11816,78749,54.3,"final revision on 4 threads beside the base's whole run; WNS TNS hold from the flow after global-route repair; port registers' mean clock arrival 364.0 ps after the tree (409.7 ps in final-grt-a) and 357.4 ps at global route with placement parasitics; floorplan as the base's; not routed or signed off"
 2026-12-24-signoff-f,2026-12-24,a8b732f,4_1_cts,,,,,,,,,"make signoff REVISIONS=base stopped after 55 min in the clock hook, which had hung the root buffer on its own output net in the second gate pass and then walked that loop; fixed in the next commit"
-2026-12-24-signoff-g,2026-12-24,b85ac1b,5_1_grt,0.05,0,9.1,0,,,74914,48.7,"make signoff REVISIONS=base; global route clean (setup +0.05 ps, hold +9.1 ps, no overflow); the session ended during the detailed route (37 GB), so no routed figure"
+2026-12-24-signoff-g,2026-12-24,b85ac1b,5_1_grt,0.05,0,9.1,0,,,74914,48.7,"make signoff REVISIONS=base; global route clean (setup +0.05 ps, hold +9.1 ps, no overflow); stopped during the detailed route (37 GB), so no routed figure"
 2026-12-24-final-grt-c,2026-12-24,e5f6d12,5_1_grt,4.69,0,9.9,0,,11842,79049,54.4,"final revision with the FR-3 change on 4 threads beside the base whole run; WNS TNS hold from the flow after global-route repair; worst path into the write path clock gate enable; mean clock arrival 363.9 ps over every clk register with placement parasitics; not routed or signed off"
 2026-12-24-cts-f,2026-12-24,3109d13,5_1_grt,-0.91,-0.91,10.0,0,,10570,74715,48.6,"base on 4 threads from the placed base of run signoff-g (e5f6d12), clock hook of 3109d13: SRAM clocks aimed after the port gate passes through a relay beside a tap and BUFx12 repeaters at most 60 um apart; all 11 SRAMs 32.8 to 49.1 ps ahead of the mean at the tree (9 of 11 outside 30 to 50 ps unchanged) and 36.1 to 54.9 ps at global route; setup +0.21 ps after the tree's repair (-27.61 unchanged), 1,810 hold buffers (2,034); setup -0.91 ps at global route against +0.05 unchanged, at tags[0]'s address input; single relays of fbe48e5 -0.65 ps with 4 SRAMs at -62.1 to +3.8 ps; both taken back; not routed or signed off"
 2026-12-24-final-route-a,2026-12-24,e5f6d12,5_2_route,,,,0,,,83950,,"final revision detailed route on 6 threads with MALLOC_ARENA_MAX=2 beside the base route; 22.9 GB after 52 min (base 26 GB at the same point), stopped in the first pass when the base ECO reroute needed the memory; no routed result"
