@@ -74,7 +74,7 @@ Documents
 Status
 ------
 
-Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path, run on e5f6d12, with three faulty copies of the scrub model that `make model-faults` requires to fail), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI, the four-state reset simulation on the final netlist (and on the RTL of this commit), the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing, hold at every corner, the clock checks and our insertion target on the routed base, global and detailed routing, DRC, LVS, crossings, the power grid and static IR drop, the gate-level bench at four initial contents, the planned size corrected to the routed base, and `make signoff` from a clean checkout (run 2026-12-24-signoff-h). A clean-clone run of `.ci/run` on commit 6045392, whose code this commit shares except the one select of the response port, passed in 34 minutes on 6 threads beside a whole run.
+Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path, run on e5f6d12, with three faulty copies of the scrub model that `make model-faults` requires to fail), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI, the four-state reset simulation on the final netlist (and on the RTL of this commit), the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing, hold at every corner, the clock checks and our insertion target on the routed base, global and detailed routing, DRC, LVS, crossings, the power grid and static IR drop, the gate-level bench at four initial contents, the planned size corrected to the routed base, and `make signoff` from a clean checkout (run 2026-12-24-signoff-h). A clean-clone run of `.ci/run` on commit 3508338, whose code this commit shares (only documents and run records changed since), passed 3 of 3 steps in 28 minutes on 8 threads.
 
 Also closed: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst), and its RTL sits behind the `FINAL_REVISION` define. Both revisions are built by the same scripts (`make final VARIANT=final`), and `make identity` shows the final's pins, macros and grid equal to the base's, and fails on a moved pin. The final meets setup at global route. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners each from a session of its own, netlist, SPEF, SDC by mode), and `make views-pins` compares the two revisions' LEF pins. doc/integration.rst gives the integration notes. The clock root without a trunk was reviewed as well (CR-1 to CR-5, of which CR-1, CR-4 and CR-5 are fixed).
 
