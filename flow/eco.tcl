@@ -65,9 +65,20 @@ if {$reroute} {
     }
   }
 
+  # parasitics of the nets that the repair changes
+  # Without an estimate the resizer times each net that it changes with no wire at
+  # all. In run 2026-12-24-signoff-h it repaired setup to +5.5 ps that way, and the
+  # route of those nets gave all of it back and left six slews over the limit. The
+  # placement estimate gives every changed net its Steiner wire, and the extracted
+  # parasitics are read again over it for the nets that stay as they are.
+  estimate_parasitics -placement
+  read_parasitics $spef
+
   # repair
+  # Nets that the repair leaves alone keep their extracted slew, which is sign-off's,
+  # so the slew margin is small. With the flow's 20% it buffered 50 nets that pass.
   global_route -start_incremental
-  repair_design -slew_margin 10
+  repair_design -slew_margin 5
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5
   report_state repaired
@@ -165,6 +176,20 @@ if {$reroute} {
   # fill in
   filler_placement $::env(FILL_CELLS)
   global_connect
+
+  # parasitics of the new route
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $results/7_eco_rerouted.spef
+  write_spef $spef
+  read_parasitics $spef
+  report_state rerouted
+
+  # Vt swaps on the rerouted database
+  # The route of the repaired nets can still come out longer than their estimate.
+  # Swaps keep every wire, so what they mend needs no second route.
+  source [file join [file dirname [info script]] eco_swap.tcl]
+  report_state reswapped
 }
 
 # results
@@ -175,10 +200,11 @@ deleteRoutingObstructions
 write_def $results/7_eco.def
 write_verilog $results/7_eco.v -remove_cells [find_physical_only_masters]
 
-# parasitics of the new route
-define_process_corner -ext_model_index 0 X
+# parasitics of the result
+if {!$reroute} {
+  define_process_corner -ext_model_index 0 X
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/7_eco.spef
-read_spef -corner slow $results/7_eco.spef
-read_spef -corner fast $results/7_eco.spef
+read_parasitics $results/7_eco.spef
 report_state after
