@@ -24,3 +24,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-24-cts-f,2026-12-24,3109d13,5_1_grt,-0.91,-0.91,10.0,0,,10570,74715,48.6,"base on 4 threads from the placed base of run signoff-g (e5f6d12), clock hook of 3109d13: SRAM clocks aimed after the port gate passes through a relay beside a tap and BUFx12 repeaters at most 60 um apart; all 11 SRAMs 32.8 to 49.1 ps ahead of the mean at the tree (9 of 11 outside 30 to 50 ps unchanged) and 36.1 to 54.9 ps at global route; setup +0.21 ps after the tree's repair (-27.61 unchanged), 1,810 hold buffers (2,034); setup -0.91 ps at global route against +0.05 unchanged, at tags[0]'s address input; single relays of fbe48e5 -0.65 ps with 4 SRAMs at -62.1 to +3.8 ps; both taken back; not routed or signed off"
 2026-12-24-final-route-a,2026-12-24,e5f6d12,5_2_route,,,,0,,,83950,,"final revision detailed route on 6 threads with MALLOC_ARENA_MAX=2 beside the base route; 22.9 GB after 52 min (base 26 GB at the same point), stopped in the first pass when the base ECO reroute needed the memory; no routed result"
 2026-12-24-signoff-h,2026-12-24,e5f6d12,7_eco,-9.45,-64.7,5.56,0,0,10446,70027,48.7,"make signoff REVISIONS=base on a clean checkout; SIGNOFF FAIL on setup (zero flag, 7 endpoints) and 6 signal slews after the ECO stage incremental route, gatesim only on its stale pending row; detailed route 148 min 29.6 GB, ECO 88 min; mean clk arrival 346.1 ps"
+2026-12-24-eco-a,2026-12-24,a56d0fe,7_eco,6.00,0,4.11,,,,,,"the ECO stage of a56d0fe up to its route, on the routed base of signoff-h (e5f6d12) with its SPEF: 25 rounds of Vt swaps (236 cells) took setup from -32.52 to +6.00 ps with 0 pins over a limit, so no repair or route was needed; the repair with the placement estimate, tried after 12 rounds, was not routed; no database written, not signed off"
