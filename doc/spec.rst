@@ -941,7 +941,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - every error pattern alone, clean lines behind corrected ones, a clean READ among READs that wait for their line's corrected RDATA, corrected dirty victims, rewrites that meet WRITEs, injection timing
    * - ``+test=scrub``
      - 9
-     - weak lines and revisits, a rewrite dropped after a WRITE, a whole walk
+     - weak lines and revisits, a rewrite dropped after a WRITE, a whole walk, scrub corrections under READ traffic
    * - ``+test=resets``
      - 4
      - each reset alone in mid-traffic and mid-message, and an access in the first cycle after each reset ends
@@ -957,6 +957,8 @@ Every run measures every clean line that it reads against the read-to-response b
 The ports do not tell a scrub read from a demand read of the same line. When both fall in a clean line's window, the bench measures from the later read unless the line left less than 4 edges after it, which no clean line can do. Such a line is checked, but it may be measured short by the distance between the two reads.
 
 Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines and the clean READ among READs of a corrected line in ``+test=errors``, and the cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands. The directed cases of ``+test=read_response`` and ``+test=errors`` each also fail when their clean lines are not measured at all.
+
+In ``+test=scrub`` every scrub read of a line with errors must find ``req_ready`` low at every edge from 4 to 49 edges after its beat 0, which runs from the first ready computed after the line's zero flag to the corrector's earliest result (the line taken at beat 0 + 4, its result 45 cycles later), and the run's last case offers READ hits on every edge while the walk reads four lines with one wrong bit each. The ready at beat 0 + 3 was computed before the flag and the patch after the result has no fixed length, so neither is checked.
 
 Every run checks that the responses to one line leave in the order of their decisions, so an RDATA held by a set-aside RDATA of its line must leave after it. Every run also checks the passing of a waiting head. Only a demand RDATA is set aside, so a response that leaves while any other response of an earlier decision is still owed has passed a waiting head. A WB may pass any head but a WB of its own line, because WBs of one line leave in eviction order. Any other response may pass any head but one of its own line, and a WB head stands for the line of the request that caused it, whose MISS or WACK it precedes. Heads of other lines may be passed, because responses to different lines may leave in any order (Bauska-LLC interface, Ordering). A WB against the MISS or WACK of its own request and against a later MISS of its victim's line is checked when those leave. MISS, WACK and WB responses, and the RDATA of a FILL or of a READ whose tag could not be corrected, count as heads. A replayed request, or one taken while earlier requests to its line are still being replayed, is not taken as a head, and a request whose outcome the bench decides only at its first response is taken as neither, because the bench does not know when the slice decided them. Each run prints how many responses passed a waiting head.
 

@@ -1031,6 +1031,19 @@ module bauska_tb;
   logic record_scrub_beats;
   longint scrub_beat0s [$];
 
+  // scrub corrections that must hold req_ready low, while check_scrub_stall is set
+  typedef struct {
+    int index;
+    longint beat0;
+    logic failed;
+  } stall_t;
+  logic check_scrub_stall;
+  stall_t stall_windows [$];
+  int stall_lines;
+  int stall_lines_failed;
+  int stall_edges;
+  int stall_offered;
+
   // demand lines with wrong bits: first read beat and first RDATA beat
   logic record_corrections;
   longint correction_beat0 [logic [31:0]];
@@ -1803,6 +1816,13 @@ module bauska_tb;
       scrub_read_edges.push_back(scrub_read_edge);
       if (record_scrub_beats)
         scrub_beat0s.push_back(beat0);
+      if (check_scrub_stall && !reg_control[1] && !edram.stored_clean(index)) begin
+        stall_t window;
+        window.index = index;
+        window.beat0 = beat0;
+        window.failed = 1'b0;
+        stall_windows.push_back(window);
+      end
       for (int n = 0; n < 256; n++)
         if (requests[n].valid && requests[n].opcode == REQ_READ && read_index_of[n] == index)
           other_beat0_of[n] = beat0;
@@ -1861,6 +1881,41 @@ module bauska_tb;
             fail_bound($sformatf("read command for line %0d sampled %0d cycles after its READ was taken, bound 6",
                            index, cycles));
         end
+      end
+    end
+  endfunction
+
+  // A scrub line with errors stops admission as a demand line does, from the
+  // cycle after its zero flag is registered at beat 0 + 2 until its result is
+  // patched. req_ready for beat 0 + 3 was computed before the flag, and the
+  // patch after the result has no fixed length, so only beat 0 + 4 to the
+  // result edge is checked. The corrector takes the line at beat 0 + 4 at the
+  // earliest, and its result comes 45 cycles later.
+  function automatic void scrub_stall_step(longint now);
+    logic counted;
+    if (core_reset_active)
+      stall_windows.delete();
+    while (stall_windows.size() != 0 && now > stall_windows[0].beat0 + 4 + 45) begin
+      stall_lines++;
+      if (stall_windows[0].failed)
+        stall_lines_failed++;
+      stall_windows.delete(0);
+    end
+    counted = 1'b0;
+    foreach (stall_windows[i]) begin
+      if (now < stall_windows[i].beat0 + 4)
+        continue;
+      if (!counted) begin
+        stall_edges++;
+        if (req_valid)
+          stall_offered++;
+        counted = 1'b1;
+      end
+      if (req_ready && !stall_windows[i].failed) begin
+        stall_windows[i].failed = 1'b1;
+        fail($sformatf("req_ready high at edge %0d, %0d edges after beat 0 of scrub line %0d with errors (beat 0 at edge %0d): its correction must hold req_ready low from edge %0d to its result at edge %0d",
+                       now, now - stall_windows[i].beat0, stall_windows[i].index, stall_windows[i].beat0,
+                       stall_windows[i].beat0 + 4, stall_windows[i].beat0 + 4 + 45));
       end
     end
   endfunction
@@ -1926,6 +1981,7 @@ module bauska_tb;
       response_step(now);
       release_step(now);
       request_step(now);
+      scrub_stall_step(now);
       if (idle_go)
         idle_step();
       if (last_response_edge > progress_edge)
@@ -3978,6 +4034,7 @@ module bauska_tb;
     int upper_lines;
     logic [31:0] value;
     ready_percent = 100;
+    check_scrub_stall = 1'b1;
     for (int n = 0; n < 48; n++) begin
       lines[n] = address_of(22'h7000 + n, n);
       send(REQ_WRITE, lines[n], random_line());
@@ -4093,6 +4150,86 @@ module bauska_tb;
     wait_idle(4000);
     check_counters("after a whole scrub pass");
     check_array("after a whole scrub pass");
+    test_scrub_stall();
+    check_scrub_stall = 1'b0;
+    $display("scrub corrections: req_ready low from beat 0 + 4 to the result in %0d of %0d lines",
+             stall_lines - stall_lines_failed, stall_lines);
+  endtask
+
+  // Scrub lines with errors while READ hits are offered on every edge. The
+  // walk starts at line index 0 after the restart, so lines 1, 2, 5 and 7 of
+  // way 0 are the first with errors that it reads, 1 and 2 back to back.
+  task automatic test_scrub_stall();
+    int targets [$];
+    int positions [$];
+    int reads_before [8];
+    int lines_before;
+    int edges_before;
+    int offered_before;
+    int reader;
+    int old_gap;
+    logic [39:0] readers [4];
+    logic done;
+    restart(latency);
+    for (int s = 0; s < 8; s++)
+      send(REQ_WRITE, address_of(22'h7400, s), random_line());
+    for (int n = 0; n < 4; n++) begin
+      readers[n] = address_of(22'h7500 + n, 800 + n);
+      send(REQ_WRITE, readers[n], random_line());
+    end
+    wait_idle(4000);
+    for (int s = 0; s < 8; s++)
+      if (index_of(address_of(22'h7400, s)) != s)
+        fail($sformatf("scrub stall: walk line %0d is not in way 0", s));
+    targets = '{1, 2, 5, 7};
+    foreach (targets[n]) begin
+      flip_positions(targets[n], 90 + 113 * n, 1, 1);
+      reads_before[n] = edram.read_count[targets[n]];
+    end
+    lines_before = stall_lines;
+    edges_before = stall_edges;
+    offered_before = stall_offered;
+
+    // READs queued ahead of the register writes keep the ring busy
+    old_gap = gap_max;
+    gap_max = 0;
+    reader = 0;
+    for (int n = 0; n < 24; n++)
+      send(REQ_READ, readers[reader++ % 4], '0);
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h1);
+    done = 1'b0;
+    for (int waited = 0; waited < 4000 && !done; waited++) begin
+      if (send_queue.size() < 4)
+        send(REQ_READ, readers[reader++ % 4], '0);
+      @(negedge clk);
+      done = stall_windows.size() == 0;
+      foreach (targets[n])
+        if (edram.read_count[targets[n]] == reads_before[n])
+          done = 1'b0;
+    end
+    if (!done)
+      fail("scrub stall: scrub did not read every line with errors in 4000 cycles");
+    reg_write(12'h004, 32'h0);
+    wait_idle(4000);
+    gap_max = old_gap;
+
+    if (stall_lines - lines_before < targets.size())
+      fail($sformatf("scrub stall: %0d scrub corrections checked, expected %0d", stall_lines - lines_before,
+                     targets.size()));
+    if (stall_offered - offered_before != stall_edges - edges_before)
+      fail($sformatf("scrub stall: a READ was offered at only %0d of the %0d edges checked",
+                     stall_offered - offered_before, stall_edges - edges_before));
+    count_corrected_lines += targets.size();
+    count_corrected_bits += targets.size();
+    check_counters("after the scrub corrections under READ traffic");
+    foreach (targets[n]) begin
+      positions = '{90 + 113 * n};
+      scrub_line_done(targets[n], 1'b0, positions, "scrub stall");
+    end
+    check_array("after the scrub corrections under READ traffic");
+    $display("scrub stall: %0d scrub corrections under READ traffic, a READ offered at %0d of %0d edges checked",
+             stall_lines - lines_before, stall_offered - offered_before, stall_edges - edges_before);
   endtask
 
   // each reset alone, in mid-traffic
@@ -5556,6 +5693,12 @@ module bauska_tb;
     scrub_read_edge = 0;
     record_scrub_beats = 1'b0;
     scrub_beat0s.delete();
+    check_scrub_stall = 1'b0;
+    stall_windows.delete();
+    stall_lines = 0;
+    stall_lines_failed = 0;
+    stall_edges = 0;
+    stall_offered = 0;
     record_corrections = 1'b0;
     record_commands = 1'b0;
     record_takes = 1'b0;
