@@ -76,7 +76,8 @@ builder's own result moved with the placement. The clock hook balances the gates
 to the tree's own mean and does not aim at our target. At global route the
 estimate reads the tree slower than extraction does (signoff-h: 362.7 ps at the
 tree, 346.1 ps routed), so the routed figure of signoff-i decides whether the
-target is met. Aiming the hook at the target itself would take this spread out.
+target is met. A spread of 22 ps between two commits is as wide as the target's
+tolerance, so the tree's insertion is not yet under the hook's control.
 
 .. image:: 2026-12-24-final-grt-d_density.png
    :width: 100%
