@@ -39,8 +39,9 @@ step() {
 }
 
 # One revision: flow to GDS, ECO, sign-off and our checks. The two revisions run side
-# by side on 8 and 7 threads. Their detailed routes take turns, base first, because
-# each needs up to 37 GB; the final's other stages fill the cores meanwhile.
+# by side on 8 and 7 threads. Their detailed routes and ECO stages take turns, base
+# first, because each needs up to 37 GB; the final's other stages fill the cores
+# meanwhile.
 revision() {
   local variant=$1 design=$2 cores=$3
   local results=build/flow/results/asap7/bauska/$variant
@@ -56,9 +57,15 @@ revision() {
   export NUM_CORES=$cores
 
   # flow
+  # The detailed route and the ECO stage hold the lock together. The ECO's timing of
+  # both corners takes about 23 GB even without a route (run 2026-12-24-eco-a), so it
+  # can't run beside the other revision's detailed route either.
   step "${label}flow to global route" make grt VARIANT=$variant
-  step "${label}flow to GDS" flock build/signoff/route.lock make final VARIANT=$variant
+  exec {route_lock}> build/signoff/route.lock
+  flock $route_lock
+  step "${label}flow to GDS" make final VARIANT=$variant
   step "${label}ECO on the routed database" make eco VARIANT=$variant
+  flock --unlock $route_lock
 
   # Sign-off and our checks read the ECO's results. Where the ECO failed they read the
   # finished route instead, and the summary says so.
