@@ -715,7 +715,7 @@ The whole run of the frozen base (run 2026-12-23-signoff-b) missed setup at SS b
 * the write path keeps the line injection mask in a register of 553 bits, one for each codeword position, decoded from ``INJECT_LINE0`` to ``INJECT_LINE3`` only in the cycle after one of them is written, since the decode of the four positions ran in the write beat's own cycle and missed setup by 59.3 ps on 79 endpoints (``registers.registers.inject_lines`` to ``writer.edram_wr_data``). A position above 552 now flips nothing, as Bauska-LLC interface, Registers states, where the old decode wrapped it onto a data column;
 * the write path selects the beat through eight kept copies of its beat register, one for each group of 35 columns, since synthesis had merged the register with the return slots' equal register of the write issue, so one flop steered all 280 columns through a buffer tree that ran up to 45 um north of the band (setup -11.5 ps, ``slots.issued_write`` to ``writer.edram_wr_data``).
 
-Both keep every latency of the interface. The mask and the copies add 560 flops, and the decode of all 553 positions costs about 2,700 generic cells more than the old decode of one beat's 280 columns. The registered zero flag (setup -22.6 ps, ``returns.port_data`` to ``returns.syndromes.zero_flag``) keeps its cycle. Registering each side's partial syndrome first would delay the flag, and with it the landing decision and the release of a clean read slot, by one cycle, so a read slot would be held for L + 7 cycles, and eight slots no longer keep one line every two cycles at L = 10 (see Read slot sizing). That path, the tag write data (``tags.update_data``, -16.0 ps) and the corrector's input register (``corrections.head_syndrome``, -14.5 ps) are left to placement and repair.
+Both keep every latency of the interface. The mask and the copies add 560 flops, and the decode of all 553 positions costs about 2,700 generic cells more than the old decode of one beat's 280 columns. The registered zero flag (setup -22.6 ps, ``returns.port_data`` to ``returns.syndromes.zero_flag``) keeps its cycle. Registering each side's partial syndrome first would delay the flag, and with it the landing decision and the release of a clean read slot, by one cycle, so a read slot would be held for L + 7 cycles, and eight slots no longer keep one line every two cycles at L = 10 (see Read slot sizing). That path, the tag write data (``tags.update_data``, -16.0 ps) and the corrector's input register (``corrections.head_syndrome``, -14.5 ps) are left to placement and repair. The placer had put seven of the eight copies about 40 um north of the compare's last gate, beside the clock gates that they stall. The placement hook therefore moves every copy onto that gate after global placement, so the compare's result reaches the copies at once and their outputs get the next cycle to reach the gates. At global route the paths into the copies went from -48.7 to -0.4 ps with the placement estimate, and the paths out of them kept 1.5 ps (run 2026-12-25-flag-a). A fence around the copies and the compare made the global placer diverge.
 
 Thirteen changes to the response port followed the freeze. None changes a port's timing except to bring a response earlier, none changes a rule of Bauska-LLC interface, and none changes the outline.
 

@@ -54,7 +54,7 @@ route_settings = $(if $(filter FINAL_REVISION,$(FLOW_DEFINES)),SETUP_SLACK_MARGI
 # so that a change there keeps the placed database.
 synth_inputs = $(FLOW_RTL)
 floorplan_inputs = $(FLOW_SDC) $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
-place_inputs = flow/scan_stitch.tcl $(region_hook)
+place_inputs = flow/scan_stitch.tcl flow/flag_place.tcl $(region_hook)
 cts_inputs = $(FLOW_SDC) $(addprefix flow/,clock.mk clock_trunk.tcl clock_repair.tcl)
 route_inputs = flow/route.mk flow/grt_layers.tcl
 finish_inputs = flow/route.mk flow/layer_rc.tcl

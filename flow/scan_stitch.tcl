@@ -1,5 +1,8 @@
 # Scan stitching by placement
 
+# zero flag copies first, so that the chains see where they stand
+source [file join [file dirname [info script]] flag_place.tcl]
+
 # Hooks are sourced inside a procedure, so the block is kept in the global namespace.
 set ::block [ord::get_db_block]
 
