@@ -6,7 +6,7 @@
 # here the routed database is one of them. The stage is redone when the stamp
 # differs or a result is missing.
 ECO_RESULTS = $(addprefix $(FLOW_RESULTS)/7_eco.,odb def v spef gds)
-ECO_INPUTS = flow/config.mk flow/eco.tcl flow/eco_swap.tcl flow/eco.mk
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco.mk
 ECO_THREADS = 8
 
 # The GDS is merged from the ECO's DEF as the flow's finish stage merges its own.

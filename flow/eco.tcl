@@ -178,10 +178,18 @@ if {$reroute} {
   global_connect
 
   # parasitics of the new route
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # extract_parasitics drops the router's patches from the database in memory. In run
+  # 2026-12-24-signoff-i that left the written results without them and failed
+  # sign-off's routing, DRC and LVS. The rerouted database is therefore extracted in a
+  # session of its own, and this one keeps its patches for the swaps and the results.
+  set rerouted $results/7_eco_rerouted.odb
   set spef $results/7_eco_rerouted.spef
-  write_spef $spef
+  write_db $rerouted
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set ::env(ECO_DB) $rerouted
+  set ::env(ECO_SPEF) $spef
+  exec $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
   read_parasitics $spef
   report_state rerouted
 
@@ -201,9 +209,8 @@ write_def $results/7_eco.def
 write_verilog $results/7_eco.v -remove_cells [find_physical_only_masters]
 
 # parasitics of the result
-if {!$reroute} {
-  define_process_corner -ext_model_index 0 X
-}
+# Written after the results, since the extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/7_eco.spef
 read_parasitics $results/7_eco.spef

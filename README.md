@@ -14,28 +14,28 @@ Sign-off figures come from `signoff run` in the whole run 2026-12-24-signoff-h o
 
 | target | specification | base revision | run, commit | final revision |
 |---|---|---|---|---|
-| core clock, setup at SS | 938 ps | -9.5 ps, 7 endpoints (`returns.port_data` to a zero flag copy; open) | 2026-12-24-signoff-h, e5f6d12 | +4.69 ps at global route (2026-12-24-final-grt-c, e5f6d12), not routed |
-| hold at FF | 8 ps uncertainty | +5.6 ps | 2026-12-24-signoff-h, e5f6d12 | +9.9 ps at global route, not routed |
+| core clock, setup at SS | 938 ps | -9.5 ps, 7 endpoints (`returns.port_data` to a zero flag copy; open) | 2026-12-24-signoff-h, e5f6d12 | +1.66 ps at global route (2026-12-24-final-grt-d, a56d0fe), not routed |
+| hold at FF | 8 ps uncertainty | +5.6 ps | 2026-12-24-signoff-h, e5f6d12 | +9.98 ps at global route, not routed |
 | fabric clock | 2.5 ns, asynchronous | met | 2026-12-24-signoff-h, e5f6d12 | not routed |
 | port budgets | ring 375 ps, eDRAM 470 in and 420 out, AHB 1.1 ns | met at SS, TT and FF | 2026-12-24-signoff-h, e5f6d12 | not routed |
 | port register skew | within 46.9 ps of the mean arrival | 33.4 ps at SS, 25.5 at TT, 24.1 at FF (1,608 registers) | 2026-12-24-signoff-h, e5f6d12 | not routed |
 | clock pin slew | 60 ps at TT (sign-off) | 37.0 ps | 2026-12-24-signoff-h, e5f6d12 | not routed |
 | signal slew | 320 ps at SS | 407.4 ps on 6 pins (open) | 2026-12-24-signoff-h, e5f6d12 | not routed |
-| mean clock arrival over every clk register | 355 ps within 20 ps at SS (our own target) | 346.1 ps | `make targets` and sign-off, 2026-12-24-signoff-h, e5f6d12 | 363.9 ps at global route with placement parasitics (2026-12-24-final-grt-c, e5f6d12) |
+| mean clock arrival over every clk register | 355 ps within 20 ps at SS (our own target) | 346.1 ps | `make targets` and sign-off, 2026-12-24-signoff-h, e5f6d12 | 387.1 ps at global route with placement parasitics, over the target (2026-12-24-final-grt-d, a56d0fe) |
 | clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | bench, this commit | 2.000 (engine off), and 2.000 with scrub errors under continuous scrub (final's RTL bench, this commit) |
 | request to eDRAM command | 6 cycles | 5 | bench, this commit | 5 |
 | first read beat to first response beat | 6 cycles | 4 in the workload run; 51 at worst over all runs, in the backpressure run (open) | bench, this commit | 4; 51 at worst |
 | demand correction under continuous scrub | equal to the idle figure | | | 0 cycles more (`bench_scrub_demand_delay_cycles`) |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.53% lines, 98.90% branches, 28 of 30 and 17 of 20 mutants | 2026-12-24-signoff-h, e5f6d12 | 99.56%, 99.01%, 27 of 30 and 18 of 20 on e5f6d12; 28 of 30 and 18 of 20 with the engine-disabled scrub case (e9e04a5) |
-| placed instances | about 48,000 (base), 52,000 (final); planned 69,800 and 79,500 (see below) | 70,027 routed | 2026-12-24-signoff-h, e5f6d12 | 79,049 at global route (2026-12-24-final-grt-c, e5f6d12) |
-| utilization | 48% (base), 52% (final) | 48.7% routed | floorplan check, 2026-12-24-signoff-h, e5f6d12 | 54.4% at global route (2026-12-24-final-grt-c, e5f6d12) |
+| placed instances | about 48,000 (base), 52,000 (final); planned 69,800 and 79,500 (see below) | 70,027 routed | 2026-12-24-signoff-h, e5f6d12 | 79,778 at global route (2026-12-24-final-grt-d, a56d0fe) |
+| utilization | 48% (base), 52% (final) | 48.7% routed | floorplan check, 2026-12-24-signoff-h, e5f6d12 | 54.8% at global route (2026-12-24-final-grt-d, a56d0fe) |
 | outline | about 2.5:1, long side south | 2.45:1, die 300.186 x 122.580 um | `make targets`, 2026-12-24-signoff-h, e5f6d12 | same outline, pins, macros and grid (`make identity`) |
 | pins | south: ring and eDRAM in column order; north: AHB, clocks, reset, scan | 1,197 south pins in column order, 124 north | floorplan check, 2026-12-24-signoff-h, e5f6d12 | identical |
 | scan | 16 chains, clock gating | 16 chains (15 of 684 or 685 flops on clk, 92 on hclk), shift simulation passes through every chain of the ECO database | `make scan-sim`, 2026-12-24-signoff-h, e5f6d12 | not routed |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7; 0 router violations | 2026-12-24-signoff-h, e5f6d12 | not routed |
 | DRC, LVS | clean | DRC 0, LVS clean | 2026-12-24-signoff-h, e5f6d12 | not routed |
 | antennas | clean | not judged: sign-off has no antenna rules for the kit | 2026-12-24-signoff-h, e5f6d12 | not routed |
-| SLVT share | at most 32% of cells | 11.3% | `make targets`, 2026-12-24-signoff-h, e5f6d12 | 9.2% at global route |
+| SLVT share | at most 32% of cells | 11.3% | `make targets`, 2026-12-24-signoff-h, e5f6d12 | 8.8% at global route |
 | static IR drop | 2.5% per rail | VDD 1.51%, VSS 1.11% at the weak-line table (estimate: SRAM power from the specification's figures) | 2026-12-24-signoff-h, e5f6d12 | not routed |
 | power | | 60.7 mW on the workload at 938 ps (estimate, typical-only SRAM views) | 2026-12-24-signoff-h, e5f6d12 | not routed |
 | equivalence, gate-level bench | pass | equiv and rtl pass; gatesim passes every run at four initial contents | 2026-12-24-signoff-h, e5f6d12 | base netlist unchanged by the final's define |
@@ -56,7 +56,7 @@ The tools come with the machine image: the `signoff` command (the project's sign
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages of the base revision into build/flow/results/asap7/bauska/base; a stage is redone when the content of its inputs changes |
 | `make final VARIANT=final` (or any stage) | the same stages for the final revision, from design-final.json and its defines, into build/flow/results/asap7/bauska/final |
 | `make identity` | the final revision's floorplan against the base's: pins, macros and the power grid must be the same |
-| `make signoff` | a clean checkout of HEAD with both revisions rebuilt to GDS in build/release, side by side on 8 and 7 threads with their detailed routes taking turns, then `signoff run --record` and our own checks on each, the identity check, the views and the bad-input cases (hours, outside CI); `REVISIONS=base` leaves the final out and marks the checks that need it as not run |
+| `make signoff` | a clean checkout of HEAD with both revisions rebuilt to GDS in build/release, side by side on 8 and 7 threads with their detailed routes and ECO stages taking turns, then `signoff run --record` and our own checks on each, the identity check, the views and the bad-input cases (hours, outside CI); `REVISIONS=base` leaves the final out and marks the checks that need it as not run |
 | `make targets` | the routed targets that sign-off does not measure: placed instances, SLVT share, outline, clock insertion |
 | `make xprop`, `make scan-sim` | four-state reset simulation, scan shift through every chain |
 | `make xprop-fault`, `scan-sim-fault`, `targets-fault`, `floorplan-fault`, `identity-fault` | each own check run on a bad input, which it must fail |
@@ -87,6 +87,6 @@ Open, each with its figure and cause in signoff/pending:
 - the length of a whole run: each detailed route takes about 150 minutes and 30 GB, so `make signoff` of both revisions, whose routes take turns, takes about 7 hours;
 - release 1.0.
 
-Weaknesses known and not yet covered: no base bench run checks that a scrub correction holds `req_ready` low, which the interface states (the final's engine-disabled case does); the base netlist of this commit differs from that of run signoff-h by the response port's select rewrite (194 fewer cells), and has been judged on the RTL bench and the four-state simulation only.
+Weaknesses known and not yet covered: the base netlist of this commit differs from that of run signoff-h by the response port's select rewrite (194 fewer cells), and has been judged on the RTL bench and the four-state simulation only.
 
 The Liberty views are optimistic against the block's own timing by up to 32.1 ps of setup and 32.4 ps of hold at the slow corner (views of run 2026-12-24-signoff-h), mostly because the timing model drops the 5% derate. doc/integration.rst gives the margins to add.
