@@ -501,7 +501,7 @@ The last stage of the flow, ``make eco``, repairs what the routed database still
 
 The stage first swaps cells to SLVT, which needs no new placement or route, because every LVT and RVT cell of the kit has an SLVT twin of the same layout. Each round takes every cell on a path with less than 5 ps of setup slack and the driver of every pin over its slew limit, leaves out clock buffers and gates (a faster one would move every register below it), registers except slew drivers, and any cell whose outputs have less than 15 ps of hold slack, swaps the rest and reads the SPEF again. The SPEF is read again because ``replace_cell`` drops the parasitics of the nets on the cell, and the timing that follows reads setup up to a nanosecond wrong. Each round sees the worst path of each endpoint only, so a few more cells come up once the last round's swaps have sped that path up. Rounds stop when no cell is left to swap, after 30 at most. On the routed base of run 2026-12-24-signoff-h, 25 rounds (236 cells) took setup from -32.5 to +6.0 ps (run 2026-12-24-eco-a). If setup, hold and the electrical limits are then met, the route is kept as it is and the stage goes straight to its results.
 
-Otherwise the stage removes the fill and decap cells and locks every placed cell. The resizer must time a net that it changes with some wire. The kit has no wire load model, so the stage sets the placement estimate first and reads the SPEF again over it. A changed net then gets its Steiner wire, and every other net keeps its extracted values. Without this, the repair of run 2026-12-24-signoff-h timed its new buffers with no wire, and their route gave back all 15 ps that it had gained and left six slews over the limit. With the incremental global router open it runs ``repair_design`` with a 5% slew margin (the nets that it leaves alone carry sign-off's own extracted slew), then ``repair_timing`` for setup and for hold, each with 5 ps to spare. Only the new and resized cells are legalized, and every net on them loses its wire. The detailed router reads the other nets as routed and routes only the nets without a wire. Fill is placed again, the new route is extracted, and the swap rounds run once more on it, since a routed net can still come out longer than its estimate and a swap needs no route. The stage then writes ``7_eco.odb``, ``.def``, ``.v``, ``.sdc`` and a new ``.spef``, and merges ``7_eco.gds`` from the DEF as the finish stage does. Sign-off reads the database and the GDS of this stage. Its inputs, the routed database among them, are stamped like those of the other stages.
+Otherwise the stage removes the fill and decap cells and locks every placed cell. The resizer must time a net that it changes with some wire. The kit has no wire load model, so the stage sets the placement estimate first and reads the SPEF again over it. A changed net then gets its Steiner wire, and every other net keeps its extracted values. Without this, the repair of run 2026-12-24-signoff-h timed its new buffers with no wire, and their route gave back all 15 ps that it had gained and left six slews over the limit. With the incremental global router open it runs ``repair_design`` with a 5% slew margin (the nets that it leaves alone carry sign-off's own extracted slew), then ``repair_timing`` for setup and for hold, each with 5 ps to spare. Only the new and resized cells are legalized, and every net on them loses its wire. The detailed router reads the other nets as routed and routes only the nets without a wire. Fill is placed again, the new route is extracted, and the swap rounds run once more on it, since a routed net can still come out longer than its estimate and a swap needs no route. That extraction runs on a written copy of the database in a session of its own, and the stage's results are written before its last extraction, because ``extract_parasitics`` drops the router's patches from the database in memory. Run 2026-12-24-signoff-i wrote its results after an extraction and failed routing, DRC and LVS for it. The stage then writes ``7_eco.odb``, ``.def``, ``.v``, ``.sdc`` and a new ``.spef``, and merges ``7_eco.gds`` from the DEF as the finish stage does. Sign-off reads the database and the GDS of this stage. Its inputs, the routed database among them, are stamped like those of the other stages.
 
 Note that the router's first three passes visit every tile of the die even when only a few hundred nets are open. Each such pass takes about 27 GB, as a pass of the full route does, so the stage needs the memory of a full detailed route. Without the route it needs about 23 GB, most of it for the two corners' parasitics (run 2026-12-24-eco-a).
 
