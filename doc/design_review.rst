@@ -193,5 +193,5 @@ The clock tree was changed after the first whole runs: the root buffer under the
    * - CR-5
      - A clock gate's CLK pin arrives about 183 ps before its registers, so the enables of the gates, among them the eight copies of the registered zero flag, have about 600 ps of logic rather than the 785 ps that Timing budgets gives every core stage. No failing path has been shown.
      - low
-     - Timing budgets now gives the gate enables their own budget of about 600 ps. Sign-off times every gate enable at both corners, so a miss would show there.
+     - Timing budgets now gives the gate enables their own budget of about 600 ps. Sign-off times every gate enable at both corners, so a miss would show there. The zero flag copies now stand beside their compare in the south band, so their paths to the gates are longer, and at global route they kept 1.5 ps with the placement estimate (run 2026-12-25-flag-a); no routed run has them yet.
      - sign-off timing (gate enable endpoints)

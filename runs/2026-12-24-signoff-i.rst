@@ -2,7 +2,7 @@
 ============================================================
 
 ``make signoff REVISIONS=base NUM_CORES=8`` ran on a clean checkout of a56d0fe from
-21:46 UTC, with the ECO stage of run eco-a. Sign-off gave SIGNOFF FAIL on routing,
+21:46 to 03:35 UTC, with the ECO stage of run eco-a. Sign-off gave SIGNOFF FAIL on routing,
 DRC and LVS, all three from one fault of the ECO stage, which dropped the router's
 patches before it wrote its results. Setup, hold, slew and every clock check pass,
 so the slack and electrical items failed only on their stale pending rows. Our goal
@@ -110,8 +110,17 @@ Own checks
 ----------
 
 Passed: the four-state reset on the RTL and on the final netlist, the scan shift
-through every chain of the ECO database, the floorplan and scan targets (48.6%), and
-the routed targets (69,966 cells against 69,800, SLVT 9.0%, outline 2.45:1, 368.5 ps
-over every ``clk`` register against 355 ps within 20 ps).
+through every chain of the ECO database, the floorplan and scan targets (48.6%), the
+routed targets (69,966 cells against 69,800, SLVT 9.0%, outline 2.45:1, 368.5 ps over
+every ``clk`` register against 355 ps within 20 ps), the final's floorplan and the
+identity check, the hand-off views of the base, and the bad-input cases of the
+four-state reset, the scan shift, the routed targets, the floorplan check, the
+identity check and the LEF pin check. The run finished at 03:35 UTC.
+
+The Liberty views of the base, against the routed block's own timing, are optimistic
+by up to 30.6 ps of setup and 35.9 ps of hold at the slow corner (``rst_n`` aside),
+which the margins of the integration notes cover. They come from the ECO database,
+which lacks the router's patches.
 
 Not run: the final revision (``REVISIONS=base``), its views and the LEF pin check.
+The summary lists these three as FAIL, as a run without the final must.

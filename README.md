@@ -89,4 +89,4 @@ Open, each with its figure and cause in signoff/pending:
 
 Weaknesses known and not yet covered: the clock tree of a56d0fe came out about 20 ps later than that of e5f6d12 (368.5 ps routed against 346.1), with one select changed in the RTL, so its insertion is not yet under the clock hook's control; the ECO stage needed 83 hold buffers for the SRAM address inputs (hold -20.4 ps at `tags.tags[5]` before it), whose cause has not been read yet.
 
-The Liberty views are optimistic against the block's own timing by up to 32.1 ps of setup and 32.4 ps of hold at the slow corner (views of run 2026-12-24-signoff-h), mostly because the timing model drops the 5% derate. doc/integration.rst gives the margins to add.
+The Liberty views are optimistic against the block's own timing by up to 30.6 ps of setup and 35.9 ps of hold at the slow corner (views of run 2026-12-24-signoff-i, whose ECO database lacks the router's patches), mostly because the timing model drops the 5% derate. doc/integration.rst gives the margins to add.
