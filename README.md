@@ -74,7 +74,7 @@ Documents
 Status
 ------
 
-Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path, run on e5f6d12, with three faulty copies of the scrub model that `make model-faults` requires to fail), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI, the four-state reset simulation on the final netlist (and on the RTL of this commit), the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing, setup, hold, slew, the clock checks and our insertion target on the routed base after the ECO stage, global and detailed routing, crossings, the power grid and static IR drop, the gate-level bench at four initial contents, the planned size corrected to the routed base, `make signoff` from a clean checkout (run 2026-12-24-signoff-i), and a bench check that a base scrub correction holds `req_ready` low. A clean-clone run of `.ci/run` on commit c2f7519 passed 3 of 3 steps in 24 minutes on 6 threads. One on 2dd43be, which adds the zero flag placement, passed the flow through placement and the final's steps, and lost the base's coverage compile to the machine's memory while the whole run's ECO stage held 41 GB.
+Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path, run on e5f6d12, with three faulty copies of the scrub model that `make model-faults` requires to fail), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI, the four-state reset simulation on the final netlist (and on the RTL of this commit), the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing, setup, hold, slew, the clock checks and our insertion target on the routed base after the ECO stage, global and detailed routing, crossings, the power grid and static IR drop, the gate-level bench at four initial contents, the planned size corrected to the routed base, `make signoff` from a clean checkout (run 2026-12-24-signoff-i), and a bench check that a base scrub correction holds `req_ready` low. A clean-clone run of `.ci/run` on commit 0ef983c, with the zero flag placement and the ECO stage's extraction fix, passed 3 of 3 steps in 24 minutes on 6 threads. Only documents changed after it.
 
 Also closed: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst), and its RTL sits behind the `FINAL_REVISION` define. Both revisions are built by the same scripts (`make final VARIANT=final`), and `make identity` shows the final's pins, macros and grid equal to the base's, and fails on a moved pin. The final meets setup at global route. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners each from a session of its own, netlist, SPEF, SDC by mode), and `make views-pins` compares the two revisions' LEF pins. doc/integration.rst gives the integration notes. The clock root without a trunk was reviewed as well (CR-1 to CR-5, of which CR-1, CR-4 and CR-5 are fixed).
 
@@ -87,6 +87,6 @@ Open, each with its figure and cause in signoff/pending:
 - the length of a whole run: each detailed route takes about 150 minutes and 30 GB and an ECO stage with a route about 100 minutes and 42 GB, so `make signoff` of both revisions, whose routes and ECO stages take turns, takes about 8 hours;
 - release 1.0.
 
-Weaknesses known and not yet covered: the clock tree of a56d0fe came out about 20 ps later than that of e5f6d12 (368.5 ps routed against 346.1), with one select changed in the RTL, so its insertion is not yet under the clock hook's control; the ECO stage needed 83 hold buffers for the SRAM address inputs (hold -20.4 ps at `tags.tags[5]` before it), whose cause has not been read yet.
+Weaknesses known and not yet covered: the clock tree of a56d0fe came out about 20 ps later than that of e5f6d12 (368.5 ps routed against 346.1), with one select changed in the RTL, so its insertion is not yet under the clock hook's control; the ECO stage needed 83 hold buffers for 85 hold endpoints of the routed database (the worst -20.4 ps, at the address of `tags.tags[5]`), whose cause has not been read yet.
 
 The Liberty views are optimistic against the block's own timing by up to 30.6 ps of setup and 35.9 ps of hold at the slow corner (views of run 2026-12-24-signoff-i, whose ECO database lacks the router's patches), mostly because the timing model drops the 5% derate. doc/integration.rst gives the margins to add.
