@@ -7,7 +7,8 @@
 # differs or a result is missing.
 ECO_RESULTS = $(addprefix $(FLOW_RESULTS)/7_eco.,odb def v spef gds)
 ECO_INPUTS = flow/config.mk flow/eco.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco.mk
-ECO_THREADS = 8
+# pinned, like the detailed route's, since the incremental route's result depends on it
+ECO_THREADS = 14
 
 # The GDS is merged from the ECO's DEF as the flow's finish stage merges its own.
 eco: final

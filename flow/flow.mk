@@ -49,6 +49,15 @@ region_hook = $(if $(CORRECTOR_REGION),$(if $(filter FINAL_REVISION,$(FLOW_DEFIN
 # stage hashes stay as they are.
 route_settings = $(if $(filter FINAL_REVISION,$(FLOW_DEFINES)),SETUP_SLACK_MARGIN=5)
 
+# The detailed route runs on 14 threads whatever the other stages get. On the same
+# global route, 14 threads took the router's first two passes in 16 and 25 minutes
+# against 27 and 38 on 8, at the same CPU time and 1.5 GB more memory (run
+# 2026-12-25-drt14-a). The count is pinned, since the router's result depends on it.
+# It stays out of the stage's stamp, which the global route shares, so a global
+# route made on fewer threads is kept; make grt before make route, as make signoff
+# does, so that only the detailed route runs on 14.
+route_threads = 14
+
 # Every stage also depends on config.mk, the cells left out and the revision's
 # defines. The settings of the clock tree and of routing stand in files of their own,
 # so that a change there keeps the placed database.
@@ -76,7 +85,7 @@ define stage
 	  rm -f $(addprefix $(FLOW_RESULTS)/,$($(2)_from)); \
 	fi; \
 	touch -c -d @$$(date +%s.%N) $(FLOW_RESULTS)/*; \
-	$(ORFS) $($(2)_settings) $(2) && echo $$hash > $$stamp
+	$(ORFS) $($(2)_settings) $(if $($(2)_threads),NUM_CORES=$($(2)_threads)) $(2) && echo $$hash > $$stamp
 endef
 
 .PHONY: synth floorplan place cts route grt final timing place-repair ci-checks flow-clean

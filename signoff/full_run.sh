@@ -38,9 +38,10 @@ step() {
   fi
 }
 
-# One revision: flow to GDS, ECO, sign-off and our checks. The two revisions run side
-# by side on 8 and 7 threads. Their detailed routes and ECO stages take turns, base
-# first, because each needs up to 37 GB; the final's other stages fill the cores
+# One revision: flow to GDS, ECO, sign-off, our checks and its views. The two revisions
+# run side by side on 8 and 7 threads, and the detailed route and the ECO stage on 14
+# (flow.mk and eco.mk). Their detailed routes, ECO stages and sign-off runs take turns,
+# base first, because each needs up to 37 GB; the final's other stages fill the cores
 # meanwhile.
 revision() {
   local variant=$1 design=$2 cores=$3
@@ -65,7 +66,6 @@ revision() {
   flock $route_lock
   step "${label}flow to GDS" make final VARIANT=$variant
   step "${label}ECO on the routed database" make eco VARIANT=$variant
-  flock --unlock $route_lock
 
   # Sign-off and our checks read the ECO's results. Where the ECO failed they read the
   # finished route instead, and the summary says so.
@@ -81,7 +81,10 @@ revision() {
   local log=build/signoff/full_run_signoff$suffix.log
   # --record writes this run's figures to runs/signoff.csv of the checkout, one
   # revision at a time.
+  # The sign-off run still holds the route lock: its DRC and LVS take up to 21 GB
+  # (run 2026-12-25-signoff-j), too much beside the other revision's detailed route.
   step "${label}signoff run" flock build/signoff/record.lock bash -c "signoff run signoff/bauska.toml -D variant=$variant -D design=$design -D stage=$stage --record --out build/signoff/full$suffix > $log 2>&1"
+  flock --unlock $route_lock
   tail -1 $log | tee -a $summary
 
   # own checks
@@ -95,6 +98,9 @@ revision() {
   step "${label}floorplan and scan targets, final database" env PLACED=$results/$stage.odb $utilization bash -c \
     "openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $floorplan_log | grep -E '^(PASS|FAIL)'; grep -q 'FLOORPLAN CHECK PASS' $floorplan_log"
   step "${label}routed targets" make targets ROUTED=$results/$stage.odb SPEF=$results/$stage.spef SDC=$results/$stage.sdc $targets
+
+  # hand-off views, while the other revision routes
+  step "hand-off views, $variant" make views VARIANT=$variant STAGE=$stage
 }
 
 # the stage that sign-off read, after the revision has finished
@@ -149,10 +155,8 @@ if [ "${stages[final]}" != none ]; then
     IDENTITY_FINAL=build/flow/results/asap7/bauska/final/${stages[final]}.odb
 fi
 
-# hand-off views
-step "hand-off views, base" make views VARIANT=base STAGE=${stages[base]}
+# hand-off views, built by each revision above
 if [ "${stages[final]}" != none ]; then
-  step "hand-off views, final" make views VARIANT=final STAGE=${stages[final]}
   step "same LEF pins in both revisions" make views-pins
 fi
 
