@@ -334,7 +334,7 @@ Macros
 
 The tag macros are 84 um tall, which leaves at most about 23 um below them. That band cannot also hold the codec trees, so the tags stand along the north edge in two groups, banks 0 and 1 at the west and banks 2 and 3 with the PLRU macro at the east. The fakerams have their pins on the west edge in R0. In each bank the ways 4 to 7 macro is placed to the west in MY and the ways 0 to 3 macro to the east in R0, so their pins face each other across one channel, which holds the bank's read registers and SEC-DED logic. The two groups take 142 um of macro width and about 40 um of pin channels, so the region between them is about 85 um wide.
 
-That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine was to go next to the corrector, in room kept from the first floorplan, but at the final's 54.5% that room is spread over the whole block and is not a place. Left to itself, the placer puts the scrub engine's solver and search in the south-west corner, the demand corrector beside it and up bank 0's pin channel, the correction queue in the south-east corner and the scrub buffer with the line data in the middle region (runs 2026-12-23-final-place-a and 2026-12-23-final-place-b). Both correctors meet the rest of the block through narrow buses, 41 syndrome bits in and about 45 result bits out, so a fence could hold them almost anywhere. The placer's fences are exclusive, though, and may not be filled beyond the placement density of 0.56, so the queue and both correctors need about 3,700 um2 that no other cell may use, and every such area in this floorplan holds something that needs its place. In the middle region a fence pushes out the line data, and in the south band it takes the rows of the syndrome trees' leaves and the buffers of the west columns' port data. At global route the best fence (the queue and both correctors without their result registers, in the south band from the west edge to x 137.6 um and above the 22 rows at the pins) missed setup by 48.4 ps with 389.5 ps in total and 2,564 more cells, against 52.5 ps and 161.0 ps without it. The final is therefore placed without a fence. The flow's corrector region script builds that fence only for ``make place VARIANT=final CORRECTOR_REGION=1``, and the base's placement does not change either way. At global route the final's setup repair aims 5 ps above zero, and the base's at zero. The hold repair, legalization and incremental route that follow it took back up to 1.7 ps and left the final just under zero without that margin, and with it the final ends at +3.9 ps (run 2026-12-24-final-grt-a). The flow's repair at global route mends slew first and timing after, and the setup and hold repair and the incremental routes that follow can bring slews back: run 2026-12-25-signoff-j ended its global route with 20 pins over the 320 ps limit (up to 351 ps, 27 loads of one BUFx3 over 144 um), which the detailed route kept and which made the ECO stage place and route again. A last ``repair_design`` with the same 20% slew margin therefore runs on the final global route, and the nets that it changes are routed again (run 2026-12-25-slew-a: 3 nets and 5 buffers on the placement with the SRAM chains, timing unchanged).
+That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine was to go next to the corrector, in room kept from the first floorplan, but at the final's 54.5% that room is spread over the whole block and is not a place. Left to itself, the placer puts the scrub engine's solver and search in the south-west corner, the demand corrector beside it and up bank 0's pin channel, the correction queue in the south-east corner and the scrub buffer with the line data in the middle region (runs 2026-12-23-final-place-a and 2026-12-23-final-place-b). Both correctors meet the rest of the block through narrow buses, 41 syndrome bits in and about 45 result bits out, so a fence could hold them almost anywhere. The placer's fences are exclusive, though, and may not be filled beyond the placement density of 0.56, so the queue and both correctors need about 3,700 um2 that no other cell may use, and every such area in this floorplan holds something that needs its place. In the middle region a fence pushes out the line data, and in the south band it takes the rows of the syndrome trees' leaves and the buffers of the west columns' port data. At global route the best fence (the queue and both correctors without their result registers, in the south band from the west edge to x 137.6 um and above the 22 rows at the pins) missed setup by 48.4 ps with 389.5 ps in total and 2,564 more cells, against 52.5 ps and 161.0 ps without it. The final is therefore placed without a fence. The flow's corrector region script builds that fence only for ``make place VARIANT=final CORRECTOR_REGION=1``, and the base's placement does not change either way. At global route the final's setup repair aims 5 ps above zero, and the base's at zero. The hold repair, legalization and incremental route that follow it took back up to 1.7 ps and left the final just under zero without that margin, and with it the final ends at +3.9 ps (run 2026-12-24-final-grt-a). The flow's repair at global route mends slew first and timing after, and the setup and hold repair and the incremental routes that follow can bring slews back: run 2026-12-25-signoff-j ended its global route with 20 pins over the 320 ps limit (up to 351 ps, 27 loads of one BUFx3 over 144 um), which the detailed route kept and which made the ECO stage place and route again. A last ``repair_design`` with the same 20% slew margin therefore runs on the final global route where a pin is still over a limit, and the nets that it changes are routed again. It runs only then, since it buffers every net inside the margin without regard to timing: with no pin over a limit it mended 3 nets with 5 buffers on the base and left timing unchanged (run 2026-12-25-slew-a), but on the final revision it put two BUFx16f wire buffers on a tag macro's address net and took setup from +3.54 ps to -24.97 ps (run 2026-12-25-signoff-k).
 
 Pins
 ~~~~
