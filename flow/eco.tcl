@@ -116,6 +116,34 @@ if {$reroute} {
       }
     }
   }
+
+  # cells named by an earlier attempt of this stage
+  # The router can stop with DRT-1231 on a pin that a kept wire leaves without an
+  # access point (scheduler.return_head[0] SE in run 2026-12-23-signoff-c,
+  # misses.entries[0].id[5] D in run 2026-12-25-signoff-k). The stage then ends, and
+  # eco.mk runs it again in a new session with the wires of that pin's cell routed
+  # again as well. A second route in the same session is not a retry: in signoff-k it
+  # kept the 778 violations that the stopped pass had left, and its later passes
+  # never reached them.
+  set retry_file $results/7_eco_reroute_cells.txt
+  if {[file exists $retry_file]} {
+    set file [open $retry_file]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name to route again"
+      }
+      puts "eco: the wires on $name are routed again, since an earlier attempt stopped on its pin"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
   global_route -end_incremental -allow_congestion
 
   foreach inst [$block getInsts] {
@@ -128,35 +156,18 @@ if {$reroute} {
   # Nets that kept their wire are read as routed, so the first three passes route only
   # the others. Those passes still visit every tile of the die, and each costs about
   # as much memory as a pass of the full route.
-  # The router can stop with DRT-1231 on a pin that a kept wire leaves without an
-  # access point (scheduler.return_head[0] SE in run 2026-12-23-signoff-c, in its third
-  # pass). The wires of every net on that pin's cell are then destroyed as well and the
-  # route runs again, at most three times. The global route of the first attempt still
-  # holds guides for every net, and nothing is written to the database until a route ends.
-  proc destroy_cell_wires {inst} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-
-  set attempt 1
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $reports/7_eco_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/7_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 3 || ![llength $pins]} {
-      error "eco: detailed route failed on attempt $attempt: $message"
+    if {![llength $pins]} {
+      error "eco: detailed route failed: $message"
     }
+    set file [open $retry_file a]
     foreach {line pin} $pins {
       # The message quotes the name as the database keeps it, with its brackets escaped.
       set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
@@ -167,10 +178,23 @@ if {$reroute} {
       if {$inst eq "NULL"} {
         error "eco: no cell $name for pin $pin"
       }
-      puts "eco: attempt $attempt stopped on $pin, so the wires on [$inst getName] are routed again"
-      destroy_cell_wires $inst
+      puts "eco: the route stopped on $pin, so a new attempt routes the wires on [$inst getName] again"
+      puts $file [$inst getName]
     }
-    incr attempt
+    close $file
+    error "eco: detailed route stopped on a pin without an access point"
+  }
+
+  # The route must end clean. The router's last count is read from its own output,
+  # and a route without one fails like a route with violations left.
+  set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+  if {![llength $counts]} {
+    error "eco: no violation count in the detailed route's output"
+  }
+  set left [lindex $counts end]
+  puts "eco: the incremental route ended with $left violations"
+  if {$left != 0} {
+    error "eco: the incremental route ended with $left violations, see 7_eco_drc.rpt"
   }
 
   # fill in
