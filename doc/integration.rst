@@ -97,7 +97,7 @@ Every signal pin is registered inside the block. The port budgets are external d
 
 Every data input is modelled as driven by a BUFx4 and every output as loaded with 4 fF. Sign-off puts a BUFx4 on the clock pins as well, and the hand-off SDC does not, since the Liberty would count its delay into every arc. The setup uncertainty is 3% of the period and the hold uncertainty 8 ps, and the block's port registers stand within 47 ps (5% of the period) of the mean arrival. Run 2026-12-23-signoff-b found one of 1,509 at 47.3 ps.
 
-The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The mean is taken over every ``clk`` register, which is the reference of the block's constraints and sign-off. The block's own target for it is 355 ps within 20 ps at the slow corner, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In run 2026-12-25-signoff-j (commit cfb6a11, after its ECO stage) ``make targets`` measured 373.7 ps with a BUFx4 on the ``clk`` pin, which is also sign-off's own mean there, and its 1,608 port registers stood within 34.4 ps of it. Runs 2026-12-24-signoff-h (commit e5f6d12) and signoff-i (a56d0fe) had 346.1 ps and 368.5 ps, so the tree moves by up to 28 ps from one build to the next, and the chip must take the figure of the release run. The table gives the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from the views of run signoff-j. The final revision has not been routed yet, so the chip can take this table for the base revision only. After the tree the final's registers have a mean of 381.8 ps against the base's 384.8 ps at the same stage with the SRAM repeater chains (runs 2026-12-25-final-sram-a and sramclk-a).
+The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The mean is taken over every ``clk`` register, which is the reference of the block's constraints and sign-off. The block's own target for it is 355 ps within 20 ps at the slow corner, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In run 2026-12-25-signoff-k (commit f8e1166, after its ECO stage) ``make targets`` measured 371.7 ps with a BUFx4 on the ``clk`` pin, which is also sign-off's own mean there, and its 1,608 port registers stood within 32.9 ps of it. Runs 2026-12-24-signoff-h (commit e5f6d12), signoff-i (a56d0fe) and 2026-12-25-signoff-j (cfb6a11) had 346.1 ps, 368.5 ps and 373.7 ps, so the tree moves by up to 28 ps from one build to the next, and the chip must take the figure of the release run. The table gives the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from the base views of run signoff-k. The final revision has not been routed yet, so the chip can take this table for the base revision only. After the tree the final's registers have a mean of 381.8 ps against the base's 384.8 ps at the same stage with the SRAM repeater chains (runs 2026-12-25-final-sram-a and sramclk-a).
 
 .. list-table::
    :header-rows: 1
@@ -106,16 +106,16 @@ The budgets therefore rest on the mean arrival inside the block, which the chip 
      - ``clk`` mean arrival, early and late (10,265 registers)
      - ``hclk`` mean arrival, early and late (96 registers)
    * - slow (SS)
-     - 326.4 ps, 374.6 ps
-     - 135.8 ps, 155.6 ps
+     - 324.2 ps, 372.8 ps
+     - 136.5 ps, 156.3 ps
    * - typical (TT)
-     - 246.4 ps, 282.6 ps
-     - 103.0 ps, 117.8 ps
+     - 245.2 ps, 281.7 ps
+     - 103.6 ps, 118.4 ps
    * - fast (FF)
-     - 201.3 ps, 230.6 ps
-     - 84.4 ps, 96.5 ps
+     - 200.6 ps, 230.2 ps
+     - 84.9 ps, 97.1 ps
 
-The mean arrivals include the block's 5% derate, early and late. Their midpoints for ``clk`` are 350.5 ps, 264.5 ps and 216.0 ps. In run signoff-h the midpoints equalled the figures of sign-off's own helper on the same database with an ideal edge at the pin, which was not compared in runs signoff-i and signoff-j. The insertion is the rising edge without derate, as the Liberty gives it on its clock pins, over every sink of the tree, clock gates and SRAM clock pins included.
+The mean arrivals include the block's 5% derate, early and late. Their midpoints for ``clk`` are 348.5 ps, 263.5 ps and 215.4 ps. In runs signoff-h and signoff-k the midpoints equalled the figures of sign-off's own helper on the same database with an ideal edge at the pin, which was not compared in runs signoff-i and signoff-j. The insertion is the rising edge without derate, as the Liberty gives it on its clock pins, over every sink of the tree, clock gates and SRAM clock pins included.
 
 ``rst_n`` needs no timing at the chip beyond its pulse width, since it meets only the reset synchronizer. Inside the block its path is bounded by one core period. The paths between ``clk`` and ``hclk`` are all inside the block and are bounded there in the same way.
 
@@ -212,7 +212,7 @@ Views
 Timing views
 ~~~~~~~~~~~~
 
-On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of the views of runs 2026-12-23-signoff-c and 2026-12-24-signoff-h, ``rst_n`` aside, rounded up, and cover those of runs 2026-12-24-signoff-i (30.6 ps of setup and 35.9 ps of hold at slow, 26.3 and 24.6 at typical, 21.6 and 18.4 at fast) and 2026-12-25-signoff-j (32.5 and 35.2 at slow, 23.4 and 24.5 at typical, 22.3 and 18.8 at fast) (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a).
+On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of the views of runs 2026-12-23-signoff-c and 2026-12-24-signoff-h, ``rst_n`` aside, rounded up, and cover those of runs 2026-12-24-signoff-i (30.6 ps of setup and 35.9 ps of hold at slow, 26.3 and 24.6 at typical, 21.6 and 18.4 at fast) and 2026-12-25-signoff-j (32.5 and 35.2 at slow, 23.4 and 24.5 at typical, 22.3 and 18.8 at fast). The fast corner's hold margin was raised from 19 to 20 ps for run 2026-12-25-signoff-k, whose base views gained 32.2 and 35.0 ps at slow, 23.2 and 24.3 at typical and 22.9 and 19.3 at fast (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a).
 
 .. list-table::
    :header-rows: 1
@@ -228,9 +228,9 @@ On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off
      - 26 ps
    * - fast
      - 24 ps
-     - 19 ps
+     - 20 ps
 
-Timed without a driving cell, the block itself missed hold at the ring inputs by 9.1 ps at the slow corner, 5.4 ps at typical and 5.7 ps at fast in run 2026-12-25-signoff-j (``req_data[180]``); it passed by 3.1 ps at slow in run signoff-i and missed by 4.9 ps in run signoff-h and by 15.1 ps in run signoff-c. It passes with the BUFx4 that sign-off's constraints assume. A chip that drives the ring inputs with less delay than a BUFx4 must check those hold paths.
+Timed without a driving cell, the block itself passed hold at the ring inputs by 0.1 ps at the slow corner (``req_data[213]``), 7.1 ps at typical and 7.5 ps at fast in run 2026-12-25-signoff-k, and missed by 9.1 ps at the slow corner, 5.4 ps at typical and 5.7 ps at fast in run 2026-12-25-signoff-j (``req_data[180]``); it passed by 3.1 ps at slow in run signoff-i and missed by 4.9 ps in run signoff-h and by 15.1 ps in run signoff-c. It passes with the BUFx4 that sign-off's constraints assume. A chip that drives the ring inputs with less delay than a BUFx4 must check those hold paths.
 
 Estimates and open items
 ------------------------
