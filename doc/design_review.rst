@@ -183,8 +183,8 @@ The clock tree was changed after the first whole runs: the root buffer under the
    * - CR-3
      - The SRAM clocks are meant to land 40 ps ahead of the mean, but land 43 to 77 ps ahead at global route, because the SRAM step runs before the port register passes (which move the mean by 8.6 ps), and the taps that it may use are now 87 to 184 um away, where the wire estimate is poor. ``tags[3]`` is clocked 77.4 ps ahead, and its ``ce_in`` was the last endpoint of global route repair (+0.15 ps).
      - medium
-     - The SRAM step runs after the port gate passes, against the final mean, and aims each macro by measured rounds into a window of 40 ps within 10 ps. No tag macro has a tap within 50 um, so a relay beside a tap up to 200 um away drives the clock on through BUFx12 repeaters at most 60 um apart. This was first tried in run 2026-12-24-cts-f and taken back for 1.0 ps of setup at global route (``tags.tags[0]``'s address). The routed base of run 2026-12-24-signoff-i then showed what the single feeds cost: ``tags.tags[5]``'s 156 um feed took 31 ps more routed than estimated, the macro was clocked level with the registers at the fast corner, and 56 of its inputs missed hold by up to 20.4 ps, which cost the ECO stage 83 hold buffers and a route. The chains are now in the flow. On the placement of cfb6a11 (run 2026-12-25-sramclk-a) all eleven SRAMs land 35 to 49 ps ahead at the tree and 37 to 46 ps ahead at the fast corner after global route, which ends at +0.04 ps of setup (-2.95 ps with the single feeds) and adds 247 hold buffers instead of 378. No detailed route of the chains has been run yet.
-     - open until a routed run (run 2026-12-25-sramclk-a)
+     - The SRAM step runs after the port gate passes, against the final mean, and aims each macro by measured rounds into a window of 40 ps within 10 ps. No tag macro has a tap within 50 um, so a relay beside a tap up to 200 um away drives the clock on through BUFx12 repeaters at most 60 um apart. This was first tried in run 2026-12-24-cts-f and taken back for 1.0 ps of setup at global route (``tags.tags[0]``'s address). The routed base of run 2026-12-24-signoff-i then showed what the single feeds cost: ``tags.tags[5]``'s 156 um feed took 31 ps more routed than estimated, the macro was clocked level with the registers at the fast corner, and 56 of its inputs missed hold by up to 20.4 ps, which cost the ECO stage 83 hold buffers and a route. The chains are now in the flow. On the placement of cfb6a11 (run 2026-12-25-sramclk-a) all eleven SRAMs land 35 to 49 ps ahead at the tree and 37 to 46 ps ahead at the fast corner after global route, which ends at +0.04 ps of setup (-2.95 ps with the single feeds) and adds 247 hold buffers instead of 378. On the detailed route of the base in run 2026-12-25-signoff-k, with the router's SPEF, the eleven SRAMs are 28 to 46 ps ahead of the register mean at the fast corner (``tags.tags[2]`` the least, ``tags.tags[7]`` the most) and 5 to 36 ps ahead at the slow corner, the route left hold at +0.33 ps with no miss at an SRAM, and sign-off passed hold at +5.6 ps after the ECO stage.
+     - routed base of run 2026-12-25-signoff-k (sign-off hold, and the SRAM arrivals on its detailed route)
    * - CR-4
      - The documents use several references for the mean (the port registers' mean for the budgets, the register nearest the mean of all ``clk`` registers in the constraints, the block's own registers in the integration notes), which differ by about 3 ps at global route, and give the count of port registers five ways (1,476 to 1,509).
      - low

@@ -35,3 +35,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-25-signoff-j,2026-12-25,cfb6a11,7_eco,6.34,0,4.10,0,0,10446,69943,48.6,"make signoff REVISIONS=base on a clean checkout, 04:16 to 09:10 UTC; SIGNOFF FAIL only because the pending rows for routing, DRC and LVS had nothing left under them (every item passed; DRC on 81 of 403 sampled windows), open on the read-to-response bound; detailed route 139 min 29.0 GB in 9 passes; ECO 68 min: 198 swaps, 10 slew buffers (21 pins on one BUFx3 net left over by global route) and 6 hold buffers, incremental route in 5 passes; mean clk arrival 373.7 ps"
 2026-12-25-slew-a,2026-12-25,670612d,5_1_grt,0.04,0,10.01,0,,,74718,,"sramclk-a's placement and tree with a last repair_design (20% slew margin) after the flow's repair at global route, 4 threads: 0 pins over 320 ps before it, 3 nets over the margin mended with 5 buffers, setup and hold unchanged; the case of signoff-j (20 pins over at the end of global route) not rerun; not routed"
 2026-12-25-drt14-a,2026-12-25,670612d,5_2_route,,,,,,,,,"detailed route of layers-a's global route on 14 threads beside the sign-off of signoff-j, stopped after two passes: pass 1 30,208 violations in 16.2 min (CPU 3.48 h, 24.7 GB, peak 27.9), pass 2 4,877 in 25.2 min (CPU 5.05 h, peak 31.5 GB), against 36,082 in 27.3 min and 8,057 in 38.5 min on 8 threads in signoff-j; M2 shorts 3,137 to 1,574; not finished"
+2026-12-25-signoff-k,2026-12-25,f8e1166,7_eco,5.56,0,5.63,0,0,10435,69815,48.6,"make signoff on a clean checkout, base: SIGNOFF OPEN on the read-to-response goal alone, every item passed (DRC on 81 of 403 sampled windows); first whole run with the SRAM repeater chains, the ECO hold swaps and the last slew repair at global route; detailed route on 14 threads 99 min 33.2 GB in 9 passes; ECO 69 min: routed -14.79 ps setup, +0.33 ps hold (no SRAM hold miss), 44 pins over a limit (40 on one 107-load BUFx10 net); 219 swaps, 5 slew buffers, 4 hold buffers, incremental route stopped once on DRT-1231 and retried in the same session with 778 stale markers that sign-off did not find; mean clk arrival 371.7 ps; the final revision's part was stopped at global route (-24.97 ps from the last slew repair) and went on from bddcf2c"
