@@ -69,7 +69,7 @@ Base architecture
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low
      - The budgets are given after uncertainty and after skew (see Bauska-LLC specification, Timing budgets).
-     - the routed port paths in the whole run 2026-12-23-signoff-b, timed from the registers' mean arrival with the 28 ps uncertainty on a converged route. No port path misses setup at any corner. One ring input, ``req_data[182]``, misses hold at FF by 3.1 ps, and one of 1,509 port registers (``tags.stage2_tag_entry[115]``, 47.3 ps) lies 0.4 ps outside the 47 ps skew. Both are open in signoff/pending.
+     - the routed port paths in the whole run 2026-12-25-signoff-k, timed from the registers' mean arrival with the 28 ps uncertainty after the ECO stage: no port path misses setup or hold at any corner, and the 1,608 port registers stand within 30.5, 31.7 and 32.9 ps of the mean at SS, TT and FF. In the first whole run with these budgets (2026-12-23-signoff-b) one ring input, ``req_data[182]``, missed hold at FF by 3.1 ps, and one of 1,509 port registers (``tags.stage2_tag_entry[115]``, 47.3 ps) lay 0.4 ps outside the 47 ps skew; both were mended in the clock hooks.
 
 Second pass
 -----------
