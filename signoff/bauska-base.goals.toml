@@ -1,5 +1,3 @@
-# base revision: the read-to-response bound over every run of the bench, not only the
-# workload's (bench_max_ takes the worst run)
-[[goal]]
-figure = "bench_max_rd_rsp_cycles"
-max = 6
+# base revision: no goal of its own beyond signoff/bauska-bounds.goals.toml, which both
+# revisions include. The file stays, since the configuration includes the goals file
+# of each revision by name.

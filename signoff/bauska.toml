@@ -1,4 +1,4 @@
-include = ["signoff/bauska.limits.toml", "signoff/bauska-$variant.goals.toml"]
+include = ["signoff/bauska.limits.toml", "signoff/bauska-$variant.goals.toml", "signoff/bauska-bounds.goals.toml"]
 name = "bauska-$variant"
 design = "$design"
 
