@@ -178,8 +178,8 @@ The clock tree was changed after the first whole runs: the root buffer under the
    * - CR-2
      - The clock figures of the integration notes (384.2 ps and the early and late table) come from the signoff-b database, which still had the trunk. The tree without it is about 47 ps earlier, so a chip balanced to the published table would be off by tens of picoseconds.
      - medium
-     - The notes now give the mean arrivals of the routed tree without a trunk from the views of run 2026-12-24-signoff-h, for the base revision. The final revision's table waits for its routed tree.
-     - ``make views`` on the next routed base
+     - The notes now give the mean arrivals of the routed tree without a trunk from the views of each routed revision, the base's and the final's of run 2026-12-25-signoff-k (before that, the base's of run 2026-12-24-signoff-h).
+     - ``make views`` on both revisions of run 2026-12-25-signoff-k
    * - CR-3
      - The SRAM clocks are meant to land 40 ps ahead of the mean, but land 43 to 77 ps ahead at global route, because the SRAM step runs before the port register passes (which move the mean by 8.6 ps), and the taps that it may use are now 87 to 184 um away, where the wire estimate is poor. ``tags[3]`` is clocked 77.4 ps ahead, and its ``ce_in`` was the last endpoint of global route repair (+0.15 ps).
      - medium

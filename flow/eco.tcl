@@ -122,9 +122,10 @@ if {$reroute} {
   # access point (scheduler.return_head[0] SE in run 2026-12-23-signoff-c,
   # misses.entries[0].id[5] D in run 2026-12-25-signoff-k). The stage then ends, and
   # eco.mk runs it again in a new session with the wires of that pin's cell routed
-  # again as well. A second route in the same session is not a retry: in signoff-k it
-  # kept the 778 violations that the stopped pass had left, and its later passes
-  # never reached them.
+  # again as well. A second route in the same session is not a retry: in signoff-k its
+  # count stayed at the 778 markers that the stopped pass had left, its later passes
+  # never reached them, and sign-off found none of them in the result, so the count no
+  # longer said anything about the route.
   set retry_file $results/7_eco_reroute_cells.txt
   if {[file exists $retry_file]} {
     set file [open $retry_file]

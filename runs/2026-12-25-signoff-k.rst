@@ -13,7 +13,9 @@ The final revision's global route in this run ended at -24.97 ps, where the same
 placement gave +3.54 ps before (run final-sram-a). Its part of the run was stopped
 while it waited for the route lock, the cause was fixed (commit bddcf2c), and the final
 went on from the same placement and tree in a checkout of its own (see Final revision).
-The run's summary therefore fails the checks that need both revisions.
+There it gave SIGNOFF OPEN on the same goal alone, with every item passing. The run's
+summary fails the checks that need both revisions, since the final's part left it;
+they were run in the final's checkout and passed.
 
 Base revision
 -------------
@@ -149,6 +151,82 @@ setup and +10.02 ps of hold, no pin over a limit and no last repair. The ECO sta
 from commit 1d6d59d, which changes only that stage.
 
 Its detailed route began at 14:28 UTC on 14 threads, once the base's sign-off run had
-released the route lock.
+released the route lock, and took 93 minutes and 33.3 GB at its peak in 9 passes::
+
+    38940  8342  7007  392  41  15  2  2  0
+
+The routed database read -26.38 ps of setup, +2.53 ps of hold and no pin over a limit.
+Two rounds of Vt swaps (386 cells) took setup to +7.44 ps, so the stage needed no
+repair and no route, and took 12 minutes::
+
+    eco: setup 7.443046209130457 ps, hold 2.5279778371727826 ps, 0 electrical violations after the swaps, reroute 0
+
+On the detailed route the eleven SRAMs are 28 to 41 ps ahead of the register mean at
+the fast corner (``walker.table_fifo.ram`` the most, ``tags.tags[4]`` the least) and 7
+to 28 ps ahead at the slow corner.
+
+The first sign-off run of the final (commit 1d6d59d) passed every item of the layout,
+timing and electrical checks and failed two::
+
+    fail pending/*: nothing fails under the pending row bauska:goals: remove the row
+    error flipped_tag_macro: the command fails without the fault: FAIL input build/flow/results/asap7/bauska/base/3_place.odb does not exist
+
+The first is a gap in the configuration: the final's goals file (the locked one) holds
+the read-to-response bound only through the workload's figure, and the bound over every
+run was a goal of the base's file alone, so the final's 51 cycles in the backpressure
+run were not judged and the shared pending row had nothing under it. Commit 72a24b5
+moves that goal into a file that both revisions include. The second comes from the
+checkout of the final's part, which had no base results; the fault case reads the
+base's placed database, as it does in ``make signoff``. The base's ``3_place.odb`` of
+this run was copied there, and sign-off ran again on the same database from commit
+72a24b5 (``--out build/signoff/full_final_b``)::
+
+    SIGNOFF OPEN bauska-final (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The final is open only on the read-to-response bound (51 cycles in the backpressure
+run), under the same pending row as the base. runs/signoff.csv holds the base's
+figures from the run and the final's from this second sign-off run, each written by
+``--record``.
+
+=====================================  =============================
+item                                   final, 2026-12-25-signoff-k
+=====================================  =============================
+database signed off                    7_eco (swaps only)
+setup at SS                            +7.4 ps (pass)
+hold at FF                             +2.5 ps (pass)
+signal slew at SS                      305.8 ps (pass)
+clock pin slew at TT                   49.3 ps (pass)
+port register skew, SS TT FF           27.0, 21.9, 22.8 ps (pass)
+routing: opens, shorts, rules          0, 0, 0 (pass)
+DRC deck, 258 rules                    pass, 81 of 403 windows
+LVS (metal traced to pins)             0 missing, 0 opens (pass)
+static IR drop, VDD and VSS            1.51%, 1.11% (pass)
+power on the workload                  62.1 mW
+coverage, lines and branches           99.56%, 99.01% (pass)
+mutants, all and control               28 of 30, 18 of 20 (pass)
+scrub demand delay                     0 cycles (pass)
+read-to-response bound                 51 cycles (open)
+=====================================  =============================
+
+The worst setup path runs from ``tags.stage3_hit[3]`` to ``tags.update_data[82]``; the
+worst hold path at FF from ``misses.entry_tail[0]`` to ``tags.miss_queue_link[0]``.
+64,859 markers in the rules that the stock blocks break too were not judged by
+sign-off, and were not read here.
+
+Our checks on the final passed: the four-state reset on its netlist, the scan shift of
+every chain (16 chains, 748 or 749 flops on ``clk`` and 92 on ``hclk``), the floorplan
+and scan targets (54.7% utilization against 52% within 3 points), and the routed
+targets (79,425 placed cells, -0.1% from 79,500; SLVT 9.3%; mean ``clk`` arrival 368.5
+ps). Its views were built, and against the block's own timing they gained at most 32.7
+ps of setup and 34.1 ps of hold at slow, 23.1 and 23.6 at typical and 18.4 and 17.8 at
+fast, inside the integration notes' margins. In the final's checkout ``make identity``
+compared the two signed-off databases (1,323 pins, 11 macros and 184,417 grid shapes
+alike), and ``make views-pins`` the two revisions' LEF (1,323 pins and the size alike).
+These are the checks that the run's own summary fails as not run, since the final's
+part left its checkout.
+
+The layout and maps of the final (``2026-12-25-signoff-k-final_layout.png``,
+``_density.png``, ``_routing.png``) are of its ECO database: mean density 49.2%, 6
+bins over 80%, none over 100%; routing at most 65.7% of a bin's tracks.
 
 Not run: a second draw of DRC windows.
