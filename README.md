@@ -74,7 +74,7 @@ Documents
 Status
 ------
 
-Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path, run on e5f6d12, with three faulty copies of the scrub model that `make model-faults` requires to fail), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI, the four-state reset simulation on the final netlist (and on the RTL of this commit), the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing, setup, hold, slew, the clock checks and our insertion target on the routed base after the ECO stage, global and detailed routing, crossings, the power grid and static IR drop, the gate-level bench at four initial contents, the planned size corrected to the routed base, `make signoff` from a clean checkout (runs 2026-12-25-signoff-j and signoff-k; the base of signoff-k gave SIGNOFF OPEN on the listed goal alone), routing, DRC and LVS of the ECO stage's results (runs signoff-j and signoff-k, after the extraction fix), the SRAM clock offsets on the routed base (CR-3: 28 to 46 ps ahead of the register mean at the fast corner and no hold miss at an SRAM, run signoff-k), and a bench check that a base scrub correction holds `req_ready` low. A clean-clone run of `.ci/run` on commit b7e8ea5 passed 3 of 3 steps in 26 minutes on 3 threads. After it the records, the documents and the sign-off configuration's goal files changed; the configuration was read by `signoff run --only design` for both revisions, and the full CI was not run again.
+Closed: the port-level interface and the specification, the Murphi models (`make model`: messages, pipeline, and the final revision's scrub engine path, run on e5f6d12, with three faulty copies of the scrub model that `make model-faults` requires to fail), the reference model, the whole RTL of both revisions at full size with `CHIEN_POSITIONS` at 16, RTL freeze with the outline fixed from the routed area, the self-checking testbench with coverage and mutants in CI, the four-state reset simulation on the final netlist (and on the RTL of this commit), the scan shift simulation on the final database, the clock tree with our own root, leaf splitting, gate balancing, SRAM clocks and port register balancing, setup, hold, slew, the clock checks and our insertion target on the routed base after the ECO stage, global and detailed routing, crossings, the power grid and static IR drop, the gate-level bench at four initial contents, the planned size corrected to the routed base, `make signoff` from a clean checkout (runs 2026-12-25-signoff-j and signoff-k; the base of signoff-k gave SIGNOFF OPEN on the listed goal alone), routing, DRC and LVS of the ECO stage's results (runs signoff-j and signoff-k, after the extraction fix), the SRAM clock offsets on the routed base (CR-3: 28 to 46 ps ahead of the register mean at the fast corner and no hold miss at an SRAM, run signoff-k), and a bench check that a base scrub correction holds `req_ready` low. A clean-clone run of `.ci/run` on commit d0a124a passed 3 of 3 steps in 21 minutes on 12 threads. Only this README changed after it.
 
 Also closed: the final revision's plan was reviewed (FR-1 to FR-5 in doc/design_review.rst), and its RTL sits behind the `FINAL_REVISION` define. Both revisions are built by the same scripts (`make final VARIANT=final`), and `make identity` shows the final's pins, macros and grid equal to the base's, and fails on a moved pin. The final was routed to GDS and through its ECO stage in run 2026-12-25-signoff-k, where it passed every layout, timing and electrical item of sign-off and every own check, and the two signed-off databases have the same pins, macros and grid. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners each from a session of its own, netlist, SPEF, SDC by mode), and `make views-pins` compares the two revisions' LEF pins. doc/integration.rst gives the integration notes. The clock root without a trunk was reviewed as well (CR-1 to CR-5: CR-1, CR-4 and CR-5 are fixed, CR-2 by the views of both revisions and CR-3 by both revisions' detailed routes in run signoff-k).
 
@@ -82,7 +82,7 @@ Open (the first with its row in signoff/pending, the rest our own):
 
 - the read-to-response bound over every run: the workload run is at 4 cycles, and every run but backpressure is within 6. In the backpressure run a clean line behind two WBs whose victims are both being corrected waits 51 cycles, and a backlog that `rsp_ready` low leaves in the buffer while new lines keep landing gives 23. Passing a waiting head is not in the pipeline model;
 - the final revision: its routed utilization (54.7% in run 2026-12-25-signoff-k, within the floorplan check's 3 points) against 52%, the scrub engine not placed beside the corrector (no fenced placement did better than none, run final-place-b), and a sign-off of both revisions from one clean `make signoff`: in run signoff-k the final's part ran from commit bddcf2c on the run's placement and was signed off from commit 72a24b5;
-- the length of a whole run: the detailed route and the ECO stage now run on 14 threads. In run 2026-12-25-signoff-k the base's detailed route took 99 minutes and 33.2 GB (139 minutes on 8 threads in signoff-j) and its ECO stage, which had to route again, 69 minutes; the final's took 93 minutes and 12 minutes without a route. With the revisions' routes, ECO stages and sign-off runs taking turns, `make signoff` of both revisions needs about 6.5 hours, which leaves little of a working session;
+- the length of a whole run: the detailed route and the ECO stage now run on 14 threads. In run 2026-12-25-signoff-k the base's detailed route took 99 minutes and 33.2 GB (139 minutes on 8 threads in signoff-j) and its ECO stage, which had to route again, 69 minutes; the final's detailed route 93 minutes and its ECO stage, without a route, 12 minutes. With the revisions' routes, ECO stages and sign-off runs taking turns, `make signoff` of both revisions needs about 6.5 hours, which leaves little of a working session;
 - release 1.0.
 
 Weaknesses known and not yet covered: the routed insertion has moved from 346.1 ps (e5f6d12) to 368.5 ps (a56d0fe), 373.7 ps (cfb6a11) and 371.7 ps (f8e1166), inside our 355 ps within 20 ps but not under the clock hook's control; in run signoff-k the detailed route left 44 pins over the slew limit, 40 of them on one BUFx10 branch of a repair buffer tree with 107 loads in 15 x 9 um, which the global route's estimate had kept under the repair's 20% margin, so the ECO stage placed and routed again (in signoff-j a BUFx3 net with 27 loads did the same); the ECO stage's retry of a route stopped on a pin without an access point now runs in a new session and the stage fails on any violation that the router counts (commit 1d6d59d), which no run of the base has used yet; the DRC deck ran on 81 of the die's 403 windows, and the others have not been drawn.
