@@ -97,7 +97,7 @@ Every signal pin is registered inside the block. The port budgets are external d
 
 Every data input is modelled as driven by a BUFx4 and every output as loaded with 4 fF. Sign-off puts a BUFx4 on the clock pins as well, and the hand-off SDC does not, since the Liberty would count its delay into every arc. The setup uncertainty is 3% of the period and the hold uncertainty 8 ps, and the block's port registers stand within 47 ps (5% of the period) of the mean arrival. Run 2026-12-23-signoff-b found one of 1,509 at 47.3 ps.
 
-The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The mean is taken over every ``clk`` register, which is the reference of the block's constraints and sign-off. The block's own target for it is 355 ps within 20 ps at the slow corner, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In run 2026-12-25-signoff-k (commit f8e1166, after its ECO stage) ``make targets`` measured 371.7 ps with a BUFx4 on the ``clk`` pin, which is also sign-off's own mean there, and its 1,608 port registers stood within 32.9 ps of it. Runs 2026-12-24-signoff-h (commit e5f6d12), signoff-i (a56d0fe) and 2026-12-25-signoff-j (cfb6a11) had 346.1 ps, 368.5 ps and 373.7 ps, so the tree moves by up to 28 ps from one build to the next, and the chip must take the figure of the release run. The table gives the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from the base views of run signoff-k. The final revision's registers, routed in the same run (its part from commit bddcf2c on the same placement, see the run record), have a mean of 368.5 ps after its ECO stage, and the second table gives its arrivals from its own views. A chip that takes the final takes the second table.
+The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The mean is taken over every ``clk`` register, which is the reference of the block's constraints and sign-off. The block's own target for it is 355 ps within 20 ps at the slow corner, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In the release run 2026-12-25-signoff-l (commit f11ac9b, after the ECO stage) ``make targets`` measured 372.4 ps for the base with a BUFx4 on the ``clk`` pin, which is also sign-off's own mean there, and its 1,608 port registers stood within 33.2 ps of it. The final revision of the same run measured 368.5 ps, with its port registers within 27.0 ps. Runs 2026-12-24-signoff-h (commit e5f6d12), signoff-i (a56d0fe), 2026-12-25-signoff-j (cfb6a11) and signoff-k (f8e1166) had 346.1 ps, 368.5 ps, 373.7 ps and 371.7 ps for the base, so the tree moves by up to 28 ps from one build to the next, and the chip must take the figure of the release run. The tables give the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from each revision's views of run signoff-l. A chip that takes the final takes the second table.
 
 .. list-table::
    :header-rows: 1
@@ -106,13 +106,13 @@ The budgets therefore rest on the mean arrival inside the block, which the chip 
      - ``clk`` mean arrival, early and late (10,265 registers)
      - ``hclk`` mean arrival, early and late (96 registers)
    * - slow (SS)
-     - 324.2 ps, 372.8 ps
-     - 136.5 ps, 156.3 ps
+     - 324.8 ps, 373.6 ps
+     - 136.2 ps, 156.0 ps
    * - typical (TT)
-     - 245.2 ps, 281.7 ps
-     - 103.6 ps, 118.4 ps
+     - 245.8 ps, 282.4 ps
+     - 103.4 ps, 118.3 ps
    * - fast (FF)
-     - 200.6 ps, 230.2 ps
+     - 201.2 ps, 230.8 ps
      - 84.9 ps, 97.1 ps
 
 .. list-table::
@@ -131,7 +131,7 @@ The budgets therefore rest on the mean arrival inside the block, which the chip 
      - 198.9 ps, 228.1 ps
      - 83.1 ps, 94.9 ps
 
-The mean arrivals include the block's 5% derate, early and late. Their midpoints for ``clk`` are 348.5 ps, 263.5 ps and 215.4 ps. In runs signoff-h and signoff-k the midpoints equalled the figures of sign-off's own helper on the same database with an ideal edge at the pin, which was not compared in runs signoff-i and signoff-j. The insertion is the rising edge without derate, as the Liberty gives it on its clock pins, over every sink of the tree, clock gates and SRAM clock pins included.
+The mean arrivals include the block's 5% derate, early and late. The base's midpoints for ``clk`` are 349.2 ps, 264.1 ps and 216.0 ps, and in run signoff-l they equalled the figures of sign-off's own helper on the same database with an ideal edge at the pin, at every corner and for both revisions. The insertion is the rising edge without derate, as the Liberty gives it on its clock pins, over every sink of the tree, clock gates and SRAM clock pins included.
 
 ``rst_n`` needs no timing at the chip beyond its pulse width, since it meets only the reset synchronizer. Inside the block its path is bounded by one core period. The paths between ``clk`` and ``hclk`` are all inside the block and are bounded there in the same way.
 
@@ -154,10 +154,10 @@ The static IR drop limit is 2.5% of the supply on each rail, and the whole of it
      - 2026-12-23-grt-c
    * - the same at sign-off, both revisions
      - 1.51% and 1.11%, at the weak-line table (estimate)
-     - 2026-12-25-signoff-k, sign-off's check
+     - 2026-12-25-signoff-l, sign-off's check
    * - power on the workload at 938 ps, TT
      - base 60.7 mW for one copy, 42.6 mW of it in the eleven SRAMs; final 62.1 mW (estimate)
-     - 2026-12-25-signoff-k
+     - 2026-12-25-signoff-l
 
 The SRAMs' share rests on the kit's typical Liberty with 1.0 mW added for each tag macro and 0.5 mW for each other macro, as the specification assumes, so the power and both drops are estimates.
 
@@ -179,7 +179,7 @@ The block has 16 scan chains. In shift mode ``scan_en`` and ``test_mode`` are bo
      - ``hclk``
      - 92
 
-The scan flops (``SDFHx1``) invert, so each chain passes a bit inverted or not according to its length. The two reset synchronizer stages are in no chain. The tester has 2 ns of the 10 ns shift period on each side. ``make scan-sim`` shifted through all 9,513 scan flops of the routed base in run 2026-12-23-signoff-b. No test patterns are delivered.
+The scan flops (``SDFHx1``) invert, so each chain passes a bit inverted or not according to its length. The two reset synchronizer stages are in no chain. The tester has 2 ns of the 10 ns shift period on each side. In run 2026-12-25-signoff-l ``make scan-sim`` shifted through every chain of each revision's database after its ECO stage. No test patterns are delivered.
 
 Revisions
 ---------
@@ -200,8 +200,8 @@ Revisions
      - reads 0
      - resets to 0, and 1 sends scrub lines with errors to the second engine
    * - layout
-     - routed (run 2026-12-23-signoff-b)
-     - not yet laid out
+     - routed, SIGNOFF OPEN on the read bound alone (run 2026-12-25-signoff-l)
+     - routed in the same outline, SIGNOFF OPEN on the read bound alone (run 2026-12-25-signoff-l)
 
 With ``CONTROL.scrub_engine_enable`` at 0 the final revision behaves as the base, so chip software that never sets it sees no difference. The bit is sampled as each scrub read is issued, so it can be changed at any time. ``make views-pins`` compares the two revisions' LEF pins by name, layer and shape, and fails on any difference.
 
@@ -231,7 +231,7 @@ Views
 Timing views
 ~~~~~~~~~~~~
 
-On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of the views of runs 2026-12-23-signoff-c and 2026-12-24-signoff-h, ``rst_n`` aside, rounded up, and cover those of runs 2026-12-24-signoff-i (30.6 ps of setup and 35.9 ps of hold at slow, 26.3 and 24.6 at typical, 21.6 and 18.4 at fast) and 2026-12-25-signoff-j (32.5 and 35.2 at slow, 23.4 and 24.5 at typical, 22.3 and 18.8 at fast). The fast corner's hold margin was raised from 19 to 20 ps for run 2026-12-25-signoff-k, whose base views gained 32.2 and 35.0 ps at slow, 23.2 and 24.3 at typical and 22.9 and 19.3 at fast, and whose final views gained 32.7 and 34.1, 23.1 and 23.6, and 18.4 and 17.8 (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a).
+On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of the views of runs 2026-12-23-signoff-c and 2026-12-24-signoff-h, ``rst_n`` aside, rounded up, and cover those of runs 2026-12-24-signoff-i (30.6 ps of setup and 35.9 ps of hold at slow, 26.3 and 24.6 at typical, 21.6 and 18.4 at fast) and 2026-12-25-signoff-j (32.5 and 35.2 at slow, 23.4 and 24.5 at typical, 22.3 and 18.8 at fast). The fast corner's hold margin was raised from 19 to 20 ps for run 2026-12-25-signoff-k, whose base views gained 32.2 and 35.0 ps at slow, 23.2 and 24.3 at typical and 22.9 and 19.3 at fast. In the release run 2026-12-25-signoff-l the base views gained 32.0 and 35.1 ps at slow, 23.0 and 24.6 at typical and 22.4 and 19.5 at fast, and the final views 32.7 and 34.1, 23.1 and 23.6, and 18.4 and 17.8, all inside the table (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a).
 
 .. list-table::
    :header-rows: 1
@@ -249,11 +249,11 @@ On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off
      - 24 ps
      - 20 ps
 
-Timed without a driving cell, the block itself passed hold at the ring inputs by 0.1 ps at the slow corner (``req_data[213]``), 7.1 ps at typical and 7.5 ps at fast in the base of run 2026-12-25-signoff-k, and by 6.0, 4.7 and 1.7 ps in its final, and missed by 9.1 ps at the slow corner, 5.4 ps at typical and 5.7 ps at fast in run 2026-12-25-signoff-j (``req_data[180]``); it passed by 3.1 ps at slow in run signoff-i and missed by 4.9 ps in run signoff-h and by 15.1 ps in run signoff-c. It passes with the BUFx4 that sign-off's constraints assume. A chip that drives the ring inputs with less delay than a BUFx4 must check those hold paths.
+Timed without a driving cell, the base of the release run 2026-12-25-signoff-l missed hold at the ring input ``req_data[213]`` by 2.0 ps at the slow corner and passed by 4.9 ps at typical and 4.6 ps at fast, and its final passed by 6.0, 4.7 and 1.7 ps (``req_data[161]``). Earlier runs ranged from a miss of 15.1 ps at slow (run signoff-c) to a pass of 7.5 ps at fast (signoff-k), so the figure moves with each build. It passes with the BUFx4 that sign-off's constraints assume. A chip that drives the ring inputs with less delay than a BUFx4 must check those hold paths.
 
 Estimates and open items
 ------------------------
 
 The SRAMs have a typical Liberty only, which stands in at every corner with a 10% derate inside the block. Every figure that rests on it is an estimate, namely the block's internal setup and hold at SS and FF on paths through the macros, the power, and both IR drops. No port path passes through a macro, so the port budgets and the Liberty arcs do not rest on it.
 
-The block is not signed off. In run 2026-12-25-signoff-k the base gave SIGNOFF OPEN, with every item passing at sign-off and only the read-to-response bound open, and the final, routed from commit bddcf2c on the run's placement after its global route had been repaired, passed every item of sign-off's layout, timing and electrical checks as well (see the README for its verdict). IR drop and the gate-level bench pass. The views above come from each revision's database after its ECO stage, and the two revisions' LEF pins are alike (``make views-pins``). Antennas are not judged, since sign-off has no antenna rules for the kit.
+The block is not signed off. In the release run 2026-12-25-signoff-l (commit f11ac9b) both revisions gave SIGNOFF OPEN, with every layout, timing and electrical item passing at sign-off and only the read-to-response bound open. IR drop and the gate-level bench pass. The views above come from each revision's database after its ECO stage, and the two revisions' LEF pins are alike (``make views-pins``). Antennas are not judged, since sign-off has no antenna rules for the kit.

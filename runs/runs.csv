@@ -37,3 +37,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-25-drt14-a,2026-12-25,670612d,5_2_route,,,,,,,,,"detailed route of layers-a's global route on 14 threads beside the sign-off of signoff-j, stopped after two passes: pass 1 30,208 violations in 16.2 min (CPU 3.48 h, 24.7 GB, peak 27.9), pass 2 4,877 in 25.2 min (CPU 5.05 h, peak 31.5 GB), against 36,082 in 27.3 min and 8,057 in 38.5 min on 8 threads in signoff-j; M2 shorts 3,137 to 1,574; not finished"
 2026-12-25-signoff-k,2026-12-25,f8e1166,7_eco,5.56,0,5.63,0,0,10435,69815,48.6,"make signoff on a clean checkout, base: SIGNOFF OPEN on the read-to-response goal alone, every item passed (DRC on 81 of 403 sampled windows); first whole run with the SRAM repeater chains, the ECO hold swaps and the last slew repair at global route; detailed route on 14 threads 99 min 33.2 GB in 9 passes; ECO 69 min: routed -14.79 ps setup, +0.33 ps hold (no SRAM hold miss), 44 pins over a limit (40 on one 107-load BUFx10 net); 219 swaps, 5 slew buffers, 4 hold buffers, incremental route stopped once on DRT-1231 and retried in the same session with 778 stale markers that sign-off did not find; mean clk arrival 371.7 ps; the final revision's part was stopped at global route (-24.97 ps from the last slew repair) and went on from bddcf2c"
 2026-12-25-signoff-k-final,2026-12-25,bddcf2c,7_eco,7.44,0,2.53,0,0,11759,79425,54.7,"final revision of run signoff-k, from the run's placement and tree at bddcf2c (the run's own final global route, at f8e1166, ended at -24.97 ps after the last slew repair buffered a tag address net; stopped); global route 15 min on 7 threads, +3.54 ps; detailed route on 14 threads 93 min 33.3 GB in 9 passes; ECO (1d6d59d) 12 min: routed -26.38 ps setup, +2.53 ps hold, 0 pins over a limit, 386 swaps, no route; sign-off from 72a24b5: SIGNOFF OPEN on the read-to-response goal alone (a first sign-off from 1d6d59d failed on the final's goals file and on the fault case's missing base database); identity and LEF pins alike with the base's; mean clk arrival 368.5 ps"
+2026-12-25-signoff-l,2026-12-25,f11ac9b,7_eco,5.75,0,4.98,0,0,10434,69812,48.6,"release run: make signoff on a clean checkout of both revisions, 17:57 to 23:12 UTC; base SIGNOFF OPEN on the read-to-response goal alone, every item passed (DRC on 81 of 403 sampled windows); global route +0.04 ps with no last repair; detailed route on 14 threads 70 min 32.2 GB in 8 passes; ECO 59 min: routed -18.05 ps setup, -0.12 ps hold, 32 pins over the slew limit on about twenty nets; 220 swaps, 8 slew buffers, 3 hold buffers; the incremental route stopped on DRT-1231 and the second attempt in a new session routed to 0 in 7 passes; mean clk arrival 372.4 ps"
+2026-12-25-signoff-l-final,2026-12-25,f11ac9b,7_eco,7.44,0,2.53,0,0,11759,79425,54.7,"final revision of the release run signoff-l: SIGNOFF OPEN on the read-to-response goal alone; global route +3.54 ps; detailed route on 14 threads 79 min 33.8 GB in 9 passes after waiting for the base's route lock; ECO 11 min: routed -26.38 ps, 386 swaps, no route; ECO DEF and netlist the same byte for byte as signoff-k-final's; identity, LEF pins and every bad-input case pass; mean clk arrival 368.5 ps"
