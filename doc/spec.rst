@@ -699,6 +699,8 @@ The routed base of run 2026-12-24-signoff-e (commit 13af177, the ECO stage of co
 
 The planned size is therefore corrected to the measured base, 69,800 placed cells, and the final revision's to that figure plus its scrub engine. The final had 9,746 cells more than the base at global route on the same RTL (run 2026-12-24-final-grt-a, 79,551 against 69,805), so its planned size is 79,500. ``make targets`` holds each routed revision to its figure within 5%. The requirements' estimate of 48,000 and 52,000 left out the control logic, the 10,634 flops of the scan design and the buffers of the physical design, and the design is neither padded nor cut to meet it.
 
+The final revision's utilization is 54.7% routed, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%.
+
 RTL freeze
 ----------
 

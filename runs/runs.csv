@@ -39,3 +39,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-25-signoff-k-final,2026-12-25,bddcf2c,7_eco,7.44,0,2.53,0,0,11759,79425,54.7,"final revision of run signoff-k, from the run's placement and tree at bddcf2c (the run's own final global route, at f8e1166, ended at -24.97 ps after the last slew repair buffered a tag address net; stopped); global route 15 min on 7 threads, +3.54 ps; detailed route on 14 threads 93 min 33.3 GB in 9 passes; ECO (1d6d59d) 12 min: routed -26.38 ps setup, +2.53 ps hold, 0 pins over a limit, 386 swaps, no route; sign-off from 72a24b5: SIGNOFF OPEN on the read-to-response goal alone (a first sign-off from 1d6d59d failed on the final's goals file and on the fault case's missing base database); identity and LEF pins alike with the base's; mean clk arrival 368.5 ps"
 2026-12-25-signoff-l,2026-12-25,f11ac9b,7_eco,5.75,0,4.98,0,0,10434,69812,48.6,"release run: make signoff on a clean checkout of both revisions, 17:57 to 23:12 UTC; base SIGNOFF OPEN on the read-to-response goal alone, every item passed (DRC on 81 of 403 sampled windows); global route +0.04 ps with no last repair; detailed route on 14 threads 70 min 32.2 GB in 8 passes; ECO 59 min: routed -18.05 ps setup, -0.12 ps hold, 32 pins over the slew limit on about twenty nets; 220 swaps, 8 slew buffers, 3 hold buffers; the incremental route stopped on DRT-1231 and the second attempt in a new session routed to 0 in 7 passes; mean clk arrival 372.4 ps"
 2026-12-25-signoff-l-final,2026-12-25,f11ac9b,7_eco,7.44,0,2.53,0,0,11759,79425,54.7,"final revision of the release run signoff-l: SIGNOFF OPEN on the read-to-response goal alone; global route +3.54 ps; detailed route on 14 threads 79 min 33.8 GB in 9 passes after waiting for the base's route lock; ECO 11 min: routed -26.38 ps, 386 swaps, no route; ECO DEF and netlist the same byte for byte as signoff-k-final's; identity, LEF pins and every bad-input case pass; mean clk arrival 368.5 ps"
+2026-12-25-final-area-a1,2026-12-25,ce1fc69,5_1_grt,2.24,0,10.02,0,,11799,78550,54.2,"final revision with a serial scrub solver (one multiplier, locator in 39 cycles) from the working copy, on 3 threads; 995.6 um2 over the base at synthesis against 1,197.1 and 50.7% at placement against 51.6% for the same commit unchanged; WNS from the flow after global-route repair; codec unit test passes, final bench 10 of 12 runs (two check the 45-cycle engine schedule); not adopted; not routed or signed off"
+2026-12-25-final-area-a2,2026-12-25,ce1fc69,5_1_grt,5.12,0,10.02,0,,11810,78744,54.3,"final revision with the scrub engine's Chien search evaluated by alpha^(-k) steps in chains of 8 offsets, from the working copy, on 3 threads; 1,160.5 um2 over the base at synthesis and 51.3% at placement; WNS from the flow after global-route repair; not adopted; not routed or signed off"
+2026-12-25-final-area-a3,2026-12-25,ce1fc69,3_place,-24.09,-565.5,-10.67,,,11643,79200,53.5,"final revision synthesized with ABC_AREA=1 for the whole block, on 3 threads; 1,573.1 um2 over the base at synthesis against 1,197.1, so larger; stopped after placement"

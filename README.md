@@ -88,7 +88,7 @@ Closed:
 Open (the first with its row in signoff/pending, the rest our own):
 
 - the read-to-response bound over every run: the workload run is at 4 cycles, and every run but backpressure is within 6. In the backpressure run a clean line behind two WBs whose victims are both being corrected waits 51 cycles, and a backlog that `rsp_ready` low leaves in the buffer while new lines keep landing gives 23. The fifth change to the response port is the last that fitted the base's placed area, and passing a waiting head is not in the pipeline model;
-- the final revision's utilization, 54.7% routed against 52%, within the floorplan check's 3 points: its cells cover 12.7% more area than the base's, where the plan assumed 8%. At placement run 2026-12-23-final-place-b counted 692 um2 in the scrub engine and 405 um2 in its one-line buffer, most of the 1,325 um2 that the final adds. No change was tried to bring it down;
+- the final revision's utilization, 54.7% routed against 52%, within the floorplan check's 3 points: its cells cover 12.7% more area than the base's, where the plan assumed 8%. The scrub engine's solver and search come to 7.0% of the base's logic, and its one-line buffer and rewrite path add 5.3 points that the plan did not count. Three trials (run 2026-12-25-final-area-a) took the final to 54.2% with a serial scrub solver, 54.3% with a stepped Chien evaluation, and made it larger with the flow's area mapping. Together the first two would leave it near 53.6%. The serial solver moves the scrub result from 45 to 84 cycles, which the specification and two bench runs rest on, so it is left for the next drop of the final and is not in release 1.0;
 - the scrub engine is not placed beside the corrector: each of four fences for the two correctors (run 2026-12-23-final-place-b) lost setup at placement against none (-3.8 to -45.6 ps against +30.1 ps), so the flow places them without a fence;
 - `signoff run --release`, which waits for the read bound.
 
