@@ -85,7 +85,7 @@ Closed:
 - the hand-off views of both revisions (`make views`, each Liberty corner written in a session of its own), the LEF pin check (`make views-pins`) and the integration notes (doc/integration.rst), which agree with the release run;
 - CI: a clean-clone run of `.ci/run` on commit d0a124a passed 3 of 3 steps in 21 minutes on 12 threads, and no flow or test file changed after it.
 
-Open (the first with its row in signoff/pending, the rest our own):
+Open (the first two have rows in signoff/pending, the second under a key of our own):
 
 - the read-to-response bound over every run: the workload run is at 4 cycles, and every run but backpressure is within 6. In the backpressure run a clean line behind two WBs whose victims are both being corrected waits 51 cycles, and a backlog that `rsp_ready` low leaves in the buffer while new lines keep landing gives 23. The fifth change to the response port is the last that fitted the base's placed area, and passing a waiting head is not in the pipeline model;
 - the final revision's utilization, 54.7% routed against 52%, within the floorplan check's 3 points: its cells cover 12.7% more area than the base's, where the plan assumed 8%. The scrub engine's solver and search come to 7.0% of the base's logic, and its one-line buffer and rewrite path add 5.3 points that the plan did not count. Three trials (run 2026-12-25-final-area-a) took the final to 54.2% with a serial scrub solver, 54.3% with a stepped Chien evaluation, and made it larger with the flow's area mapping. Together the first two would leave it near 53.6%. The serial solver moves the scrub result from 45 to 84 cycles, which the specification and two bench runs rest on, so it is left for the next drop of the final and is not in release 1.0;
