@@ -119,9 +119,9 @@ area of 24,545 um2, 588 um2 under the reference.
 Trial 1 saved 201 um2 at synthesis and 195 um2 at placement, and kept 103 um2 of it at
 global route, where its clock tree and repair added 92 um2 more than the reference's.
 Its worst endpoints were away from the scrub engine (``writer.write_gate.gate/ENA``
-at global route). The codec unit test (``tests/unit/codec_tb.sv`` at 16 positions, on
-the cases that the reference model writes) passed all 8,543 checks with the serial
-solver, at 84 to 87 cycles a line against 45 to 48. The final's testbench on trial 1
+at global route). The codec unit test (``tests/unit/codec_tb.sv`` with its corrector set to 16
+positions and the serial solver, on the cases that the reference model writes) passed
+all 8,543 checks, at 84 to 87 cycles a line against 45 to 48. The final's testbench on trial 1
 passed 10 of its 12 runs. The two that failed check the scrub engine's 45-cycle
 schedule, which the specification gives::
 
