@@ -83,7 +83,7 @@ Closed:
 - the clock tree with our own root, leaf splitting, gate balancing, SRAM repeater chains and port register balancing, with the clock review CR-1 to CR-5 closed;
 - `make signoff` from a clean checkout of one commit for both revisions (release run 2026-12-25-signoff-l): setup, hold, slew, the clock checks, routing, DRC on the deck's windows, LVS, static IR drop, equivalence and our own checks pass on both routed revisions, and the ECO stage's retry of a stopped route in a new session ran and routed clean;
 - the hand-off views of both revisions (`make views`, each Liberty corner written in a session of its own), the LEF pin check (`make views-pins`) and the integration notes (doc/integration.rst), which agree with the release run;
-- CI: a clean-clone run of `.ci/run` on commit d0a124a passed 3 of 3 steps in 21 minutes on 12 threads, and no flow or test file changed after it.
+- CI: a clean-clone run of `.ci/run` on commit f96a2a8 passed 3 of 3 steps in 22 minutes on 12 threads, and no flow or test file changed after it.
 
 Open (the first two have rows in signoff/pending, the second under a key of our own):
 
