@@ -77,7 +77,8 @@ set_output_delay {*}$outside -max 420 $edram_outputs
 set_output_delay {*}$outside -min 0 $edram_outputs
 
 # AHB ports
-# hresetn is released synchronously to hclk, so it is timed as an AHB input.
+# hresetn is released synchronously to hclk, so its release is timed as an AHB input.
+# Its assertion may come at any time; the sign-off configuration gives its crossing reason.
 set fabric [at_mean_arrival hclk]
 
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]

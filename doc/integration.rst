@@ -48,7 +48,7 @@ Clocks and resets
      - low for at least 4 ``clk`` cycles
    * - ``hresetn``
      - fabric reset, active low
-     - asserted and released synchronously to ``hclk``, as AHB-Lite requires
+     - asserted at any time, released synchronously to ``hclk``, as AHB-Lite allows
 
 Each reset can be asserted alone, and the other domain keeps running.
 

@@ -18,7 +18,7 @@ Clocks and resets
    * - ``hclk``
      - fabric clock, 400 MHz, asynchronous to ``clk``. The AHB ports are sampled and driven on its rising edge.
    * - ``hresetn``
-     - fabric reset, active low. As AHB-Lite requires, it is asserted and released synchronously to ``hclk``.
+     - fabric reset, active low. It may be asserted at any time and is released synchronously to ``hclk``, as AHB-Lite allows.
 
 ``rst_n`` is synchronized to ``clk`` by two flip-flops on both edges, so the block sees its assertion 2 or 3 cycles late. At the first ``clk`` edge after the synchronized assertion, ``req_ready`` and ``rsp_valid`` are driven low, and one cycle later the core logic enters reset. These outputs therefore change only on a ``clk`` edge, never when ``rst_n`` falls. A beat transferred at that first edge is taken and then lost with the rest of the state.
 
@@ -31,7 +31,7 @@ A core reset alone does the following:
 * A leading WRITE or FILL beat with ``req_last`` set, the tail of a message that the reset cut, is taken and dropped.
 * An AHB access that is waiting on the core, or that arrives before the init walk ends, completes with an ERROR response.
 
-A fabric reset alone abandons the AHB access in progress. A write whose request had already crossed into the core may still take effect, because the core completes a request that it has seen and the result is then thrown away. A read has no side effect. The configuration and counters keep their values, and an access in the first cycle after ``hresetn`` rises is taken (it waits in its data phase until the abandoned request has finished crossing). While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
+A fabric reset alone abandons the AHB access in progress and never performs an earlier access again. A write whose request had already crossed into the core may still take effect, because the core completes a request that it has seen and the result is then thrown away. A read has no side effect. The configuration and counters keep their values, and an access in the first cycle after ``hresetn`` rises is taken (it waits in its data phase until the abandoned request has finished crossing). While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
 
 Ports
 -----

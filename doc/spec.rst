@@ -119,7 +119,7 @@ The pipeline model checks the rule that this queue replaced, in which each landi
 
 A corrected rewrite, from a demand read, a victim or scrub, is dropped if any write to its eDRAM line index was issued after its read. Every write command (WRITE, FILL or another rewrite) compares its index with all busy slots and marks the matching ones superseded. The mark is made one cycle after the write issues, which is soon enough because commands issue at most every other cycle. The rewrite encodes the patched line from its slot and is dropped instead if the slot is superseded. A corrected victim is rewritten as well, unless superseded, because its eDRAM line still holds the errors.
 
-``req_ready`` never waits on a miss-queue entry or a fill slot, because only a FILL can free those and FILLs arrive on the request channel. It can wait on the line register and on read slots, which a WRITE or FILL needs for admission, but these free themselves as reads return and responses leave. What holds ``req_ready`` low is listed in Admission and req_ready. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, then admission stops and ``req_ready`` falls as the port and skid registers fill, so every message that is taken has a place for its response. A READ or WRITE that cannot get the miss-queue entry, way or writeback slot it needs is answered with RETRY. A replay never is, because the requests behind it have already been ordered after it (P2), and a replayed READ that misses again becomes the new pending miss. We rely on the ring stop draining responses without waiting on requests.
+``req_ready`` never waits on a miss-queue entry or a fill slot, because only a FILL can free those and FILLs arrive on the request channel. It can wait on the line register and on read slots, which a WRITE or FILL needs for admission, but these free themselves as reads return and responses leave. What holds ``req_ready`` low is listed in Admission and req_ready. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, then admission stops and ``req_ready`` falls as the port and skid registers fill, so every message that is taken has a place for its response. A READ or WRITE that cannot get the miss-queue entry, way or writeback slot it needs is answered with RETRY. A replay that finds no way is not offered for admission again until a FILL's install or a replay's decision can have freed one, so ``req_ready`` never waits on it either. A replay is never answered with RETRY, because the requests behind it have already been ordered after it (P2), and a replayed READ that misses again becomes the new pending miss. We rely on the ring stop draining responses without waiting on requests.
 
 A line with errors is never discarded, since a later write may reach the eDRAM before a second read. Its 512 data bits stay in the landing slot reserved for it, and its syndrome waits in the correction queue. The check bits are not kept, because their errors are found from the syndrome and the rewrite encodes the corrected data afresh. The queue has one entry for each slot that a read can land in (the 8 read slots and the 8 writeback slots), so it cannot be full when a line arrives (P6). The base revision has one corrector. It serves the queue in arrival order and patches each result into the line's landing slot, and the response and the rewrite both read the corrected data from there. Admission stays stopped from the cycle after a nonzero zero flag is registered until the queue is empty, the corrector is idle and the last result is patched. The scheduler is not stopped, so a pending corrected rewrite always issues, and the deadlock in which the corrector waited for a rewrite that a stalled scheduler would not issue cannot arise (P3).
 
@@ -256,7 +256,7 @@ The two modes are functional (``scan_en`` 0, ``test_mode`` 0) and shift (both 1)
 
 The core reset goes through a two-flop synchronizer wrapper, outside the scan chains, for both its assertion and its release. The synchronizer's output clears the ``req_ready`` and ``rsp_valid`` output registers at the next edge, and a register after it drives the synchronous reset of the control flops one edge later. The outputs therefore drop at a clock edge and never inside the ring stop's setup window, and no beat is taken by logic in reset. The registered core reset is copied near each group of control flops to keep its fan-out within one stage. In ``test_mode`` the synchronizer's output is held inactive. We use synchronous resets because no ASAP7 scan flop has an asynchronous reset.
 
-``hresetn`` is a synchronous reset of the fabric flops with no synchronizer, because AHB-Lite already releases it synchronously to ``hclk``. It is timed as an ``hclk`` input.
+``hresetn`` is a synchronous reset of the fabric flops with no synchronizer, because AHB-Lite releases it synchronously to ``hclk``, and its release is timed as an ``hclk`` input. AHB-Lite lets it fall at any time, so its assertion is a crossing. It resets only the slave's phase and response flops and a flop of its own, and the request to the core is raised from flops alone. The transfer registers follow the access while the handshake is idle and freeze at the edge that raises the request, so a request always carries the access of its own data phase, whichever way the flops resolve an assertion inside their capture window. The sign-off configuration gives this reason for the assertion.
 
 All registers, configuration included, live in the core domain, and the AHB slave reaches them through a handshake (see AHB slave and registers). Every path between the two clocks ends at a synchronizer or carries a bus that is held stable while it crosses. Each is timed with a maximum delay of one ``clk`` period, without clock latency, which keeps the held data well ahead of its synchronized request, and has no hold check. No setup check between the clocks is removed.
 

@@ -60,12 +60,19 @@ module ahb_slave (
   assign malformed = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0);
 
   // The handshake is idle once the acknowledge of the last request has fallen.
+  // hresetn may fall at any time, so it reaches the request only through a
+  // flop, and raise is a function of flops alone.
   logic handshake_idle;
   logic raise;
   logic complete;
+  logic reset_seen_n;
+
+  always_ff @(posedge hclk) begin
+    reset_seen_n <= hresetn;
+  end
 
   assign handshake_idle = !transfer_request && !acknowledge_synced;
-  assign raise = hresetn && (phase == DATA) && ready_synced && handshake_idle;
+  assign raise = reset_seen_n && (phase == DATA) && ready_synced && handshake_idle;
   assign complete = (phase == WAIT) && ready_synced && acknowledge_synced;
 
   // Transfer phase and response
@@ -147,14 +154,18 @@ module ahb_slave (
     access_write <= ahb_hwrite;
   end
 
-  // Transfer held for the core. It changes only when the handshake is idle,
-  // because a request left over from a fabric reset may still be read by the
-  // core. Write data is stable for the whole data phase, so it is taken here.
+  // Transfer held for the core. It follows the access while the handshake is
+  // idle and freezes at the edge that raises the request, so a request always
+  // carries the access of its own data phase. Enabling it from raise instead
+  // would let the gate and the request flop sample raise differently. It
+  // never changes while a request, even one left over from a fabric reset,
+  // may still be read by the core. Write data is stable for the whole data
+  // phase.
   logic transfer_clock;
 
   clock_gate transfer_gate (
     .clk         (hclk),
-    .enable      (raise),
+    .enable      (handshake_idle),
     .test_enable (scan_en),
     .gated_clk   (transfer_clock)
   );

@@ -179,6 +179,9 @@ module bauska
   logic [2:0]        miss_queue_fill_way;
   logic              miss_queue_free_valid;
   logic [3:0]        miss_queue_free_index;
+  logic [2:0]        miss_queue_tail_way;
+  logic [7:0]        miss_queue_reserved;
+  logic              miss_queue_replay_stall;
 
   logic              decision_valid;
   logic [1:0]        decision_kind;
@@ -487,6 +490,8 @@ module bauska
     .miss_queue_fill_match       (miss_queue_fill_match),
     .miss_queue_fill_index       (miss_queue_fill_index),
     .miss_queue_fill_way         (miss_queue_fill_way),
+    .miss_queue_tail_way         (miss_queue_tail_way),
+    .miss_queue_reserved         (miss_queue_reserved),
     .miss_queue_free_valid       (miss_queue_free_valid),
     .miss_queue_free_index       (miss_queue_free_index),
     .wb_free_valid               (wb_free_valid),
@@ -522,6 +527,7 @@ module bauska
     .miss_queue_fill_entry       (miss_queue_fill_entry),
     .miss_queue_replay_done      (miss_queue_replay_done),
     .miss_queue_replay_again     (miss_queue_replay_again),
+    .miss_queue_replay_stall     (miss_queue_replay_stall),
     .line_write                  (line_write),
     .line_park                   (line_park),
     .line_fill_response          (line_fill_response),
@@ -545,6 +551,8 @@ module bauska
     .fill_way            (miss_queue_fill_way),
     .free_valid          (miss_queue_free_valid),
     .free_index          (miss_queue_free_index),
+    .tail_way            (miss_queue_tail_way),
+    .reserved_ways       (miss_queue_reserved),
     .decision_kind       (decision_kind),
     .decision_id         (decision_id),
     .decision_line       (decision_line),
@@ -559,6 +567,7 @@ module bauska
     .fill_entry          (miss_queue_fill_entry),
     .replay_done         (miss_queue_replay_done),
     .replay_again        (miss_queue_replay_again),
+    .replay_stall        (miss_queue_replay_stall),
     .park_done           (park_done),
     .park_entry          (park_entry),
     .fill_response_done  (fill_done),

@@ -20,6 +20,8 @@ module miss_queue
   output logic [2:0]  fill_way,
   output logic        free_valid,
   output logic [3:0]  free_index,
+  output logic [2:0]  tail_way,
+  output logic [7:0]  reserved_ways,
 
   // decision
   input  logic [1:0]  decision_kind,
@@ -36,6 +38,7 @@ module miss_queue
   input  logic [3:0]  fill_entry,
   input  logic        replay_done,
   input  logic        replay_again,
+  input  logic        replay_stall,
 
   // WRITE data parked in the entry's fill slot
   input  logic        park_done,
@@ -70,6 +73,7 @@ module miss_queue
   logic [15:0]       entry_ready;
   logic [15:0]       entry_parked;
   logic [15:0]       entry_replaying;
+  logic [15:0]       entry_stalled;
 
   // Compare
   logic [15:0] active;
@@ -107,6 +111,18 @@ module miss_queue
   end
 
   assign fill_way = entry_way[fill_index];
+  assign tail_way = entry_way[tail_index];
+
+  // Ways of the set kept for other lines: fill-pending for a pending miss, or
+  // held while the line's requests wait. The entry is the authority, since a
+  // double error can wipe the pending state from the tag entry.
+  always_comb begin
+    reserved_ways = 8'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (active[e] && !same_line[e] && (entry_line[e][9:0] == compare_line[9:0]))
+        reserved_ways[entry_way[e]] = 1'b1;
+    end
+  end
 
   // Replay choice, held until admitted
   logic [15:0] candidate;
@@ -115,7 +131,7 @@ module miss_queue
 
   always_comb begin
     for (int e = 0; e < 16; e++)
-      candidate[e] = (entry_state[e] == ENTRY_WAITING) && entry_ready[e] && !entry_replaying[e] && (!entry_write[e] || entry_parked[e]);
+      candidate[e] = (entry_state[e] == ENTRY_WAITING) && entry_ready[e] && !entry_replaying[e] && !entry_stalled[e] && (!entry_write[e] || entry_parked[e]);
     candidate_index = 4'd0;
     for (int e = 15; e >= 0; e--) begin
       if (candidate[e])
@@ -163,6 +179,7 @@ module miss_queue
       entry_ready <= '0;
       entry_parked <= '0;
       entry_replaying <= '0;
+      entry_stalled <= '0;
     end else begin
       if (replay_valid && replay_admit)
         entry_replaying[replay_entry] <= 1'b1;
@@ -192,6 +209,15 @@ module miss_queue
       // a replay that could not be performed waits for another turn
       if (replay_again)
         entry_replaying[decision_entry] <= 1'b0;
+
+      // A replay that found no way sits out until an install or a finished
+      // replay can have freed one. Otherwise it would be replayed at every
+      // slot and hold req_ready low, and the FILL that frees the way would
+      // never be taken.
+      if (fill || replay_done)
+        entry_stalled <= '0;
+      else if (replay_again && replay_stall)
+        entry_stalled[decision_entry] <= 1'b1;
 
       // a replayed READ that misses again heads its chain as a new pending miss
       if (allocate_pending) begin

@@ -33,6 +33,8 @@ module tag_pipeline
   input  logic        miss_queue_fill_match,
   input  logic [3:0]  miss_queue_fill_index,
   input  logic [2:0]  miss_queue_fill_way,
+  input  logic [2:0]  miss_queue_tail_way,
+  input  logic [7:0]  miss_queue_reserved,
 
   // free resources in the decision cycle
   input  logic        miss_queue_free_valid,
@@ -78,6 +80,7 @@ module tag_pipeline
   output logic [3:0]  miss_queue_fill_entry,
   output logic        miss_queue_replay_done,
   output logic        miss_queue_replay_again,
+  output logic        miss_queue_replay_stall,
 
   output logic        line_write,
   output logic        line_park,
@@ -377,9 +380,10 @@ module tag_pipeline
     assign hit[w] = way_valid[w] && (value[21:0] == stage2_line[31:10]);
   end
 
-  // Victim: lowest invalid way, else the PLRU way unless it is fill-pending,
-  // else the lowest way that is not fill-pending. It is chosen here, beside
-  // the tag compare, so that the decision starts from a registered victim.
+  // Victim: lowest free invalid way, else the PLRU way if it is free, else the
+  // lowest free way. A way is free when it is neither fill-pending nor kept by
+  // the miss queue for another line. It is chosen here, beside the tag
+  // compare, so that the decision starts from a registered victim.
   logic [6:0] field;
   logic       plru_top;
   logic       plru_middle;
@@ -389,6 +393,8 @@ module tag_pipeline
   logic [2:0] lowest_invalid;
   logic [2:0] lowest_settled;
   logic [2:0] chosen_victim;
+  logic [7:0] way_free;
+  logic [7:0] invalid_free;
 
   assign field = check_plru[7 * stage2_line[9:8] +: 7];
   assign plru_top = field[0];
@@ -396,19 +402,22 @@ module tag_pipeline
   assign plru_bottom = field[3 + {plru_top, plru_middle}];
   assign plru_way = {plru_top, plru_middle, plru_bottom};
 
+  assign way_free = ~way_pending & ~miss_queue_reserved;
+  assign invalid_free = way_invalid & ~miss_queue_reserved;
+
   always_comb begin
     lowest_invalid = 3'd0;
     lowest_settled = 3'd0;
     for (int w = 7; w >= 0; w--) begin
-      if (way_invalid[w])
+      if (invalid_free[w])
         lowest_invalid = 3'(w);
-      if (!way_pending[w])
+      if (way_free[w])
         lowest_settled = 3'(w);
     end
   end
 
-  assign any_invalid = |way_invalid;
-  assign chosen_victim = any_invalid ? lowest_invalid : !way_pending[plru_way] ? plru_way : lowest_settled;
+  assign any_invalid = |invalid_free;
+  assign chosen_victim = any_invalid ? lowest_invalid : way_free[plru_way] ? plru_way : lowest_settled;
 
   logic [1:0]       stage3_kind;
   logic             stage3_replay;
@@ -430,6 +439,7 @@ module tag_pipeline
   logic             stage3_fill_match;
   logic [3:0]       stage3_fill_index;
   logic [2:0]       stage3_fill_way;
+  logic [2:0]       stage3_tail_way;
   logic             stage3_clock;
 
   always_ff @(posedge clk) begin
@@ -458,7 +468,7 @@ module tag_pipeline
     stage3_double <= double_error;
     stage3_hit <= hit;
     stage3_valid_way <= way_valid;
-    stage3_any_settled <= ~&way_pending;
+    stage3_any_settled <= |way_free;
     stage3_victim <= chosen_victim;
     stage3_victim_dirty <= way_dirty[chosen_victim];
     stage3_field <= field;
@@ -468,6 +478,7 @@ module tag_pipeline
     stage3_fill_match <= miss_queue_fill_match;
     stage3_fill_index <= miss_queue_fill_index;
     stage3_fill_way <= miss_queue_fill_way;
+    stage3_tail_way <= miss_queue_tail_way;
   end
 
   // Set and tag of the message
@@ -738,13 +749,14 @@ module tag_pipeline
   assign miss_queue_allocate_waiting = wait_behind;
   assign miss_queue_target = (read_miss && stage3_replay) ? stage3_entry : miss_queue_free_index;
   assign miss_queue_link = stage3_tail_index;
-  assign miss_queue_way = victim;
+  assign miss_queue_way = wait_behind ? stage3_tail_way : victim;
   assign miss_queue_fill = fill_install;
   assign miss_queue_fill_entry = stage3_fill_index;
   // A replay is never answered with RETRY, because the requests behind it
   // are already ordered after it. It stays in the queue and is replayed again.
   assign miss_queue_replay_done = stage3_valid && stage3_replay && !read_miss && !retry;
   assign miss_queue_replay_again = stage3_valid && stage3_replay && retry;
+  assign miss_queue_replay_stall = !any_settled;
 
   assign line_write = write_hit || write_miss || fill_install;
   assign line_park = is_write && wait_behind;

@@ -133,7 +133,10 @@ module write_path
   // A replayed WRITE that is loaded but not yet admitted gives the line
   // register to a rewrite and loads again later. Its data is still in its
   // fill slot, and the rewrite may be what frees the read slot it waits for.
-  assign yield_line = (owner == OWNER_REPLAY) && !admitted && rewrite_valid;
+  // In the cycle of its admission the WRITE is already on its way to the
+  // tags, and admitted only rises at the next edge, so the admission itself
+  // keeps the register.
+  assign yield_line = (owner == OWNER_REPLAY) && !admitted && !replay_admit && rewrite_valid;
   assign release_line = !idle && ((decided && !write_pending && !park_pending && !response_pending) || rewrite_drop || (write_second && owner == OWNER_REWRITE) || yield_line);
 
   always_ff @(posedge clk) begin
