@@ -327,7 +327,7 @@ We estimate the mean instance at 0.155 um2. It sits between the two-input XORs o
 
 Utilization is standard-cell area, tap cells included and fill and decap excluded, divided by the core area less the macro outlines. The base's 48,000 instances come to about 7,440 um2, which we round to 7,500. At 48% this needs 15,600 um2 of cell rows, so the core is 13,231 + 15,600, about 28,900 um2. At 2.5:1 with the long side south, that is about 270 x 107 um. The final revision's 8% more logic (about 8,100 um2) in the same rows gives 52%. The outline is fixed from the measured base area at RTL freeze (see Sizing record). The routed base had 10,444 um2 of cells with taps, so at 48% the core less the macros is 21,758 um2 and the core 34,989 um2. At 2.5:1 that is 295.866 x 118.26 um (5,479 sites by 438 rows), and the die adds 2.16 um all round, 300.186 x 122.58 um. The final revision's 8% more logic then comes to about 52%.
 
-The targets that sign-off does not measure are judged by our own checks. The floorplan check takes utilization within 3 points of 48% on the routed database (in ``make signoff``), and within 3 points of 42.8% on the placed database in CI, because the clock tree and repair grew the cell area by 12.2% from placement to routing in run 2026-12-22-route-a, and ``make targets`` (on the routed database) takes the placed instance count within 5% of the planned 69,800 (79,500 for the final revision, see Sizing record), at most 32% of the cells in SLVT, and an outline between 2.3:1 and 2.7:1 with the long side south, as well as the insertion delay of the clock tree (see Clock tree, power grid and scan).
+The targets that sign-off does not measure are judged by our own checks. The floorplan check takes utilization within 3 points of 48% on the routed database (in ``make signoff``), and within 3 points of 42.8% on the placed database in CI, because the clock tree and repair grew the cell area by 12.2% from placement to routing in run 2026-12-22-route-a, and ``make targets`` (on the routed database) takes the placed instance count within 5% of the requirements' 48,000 (52,000 for the final revision), at most 32% of the cells in SLVT, and an outline between 2.3:1 and 2.7:1 with the long side south, as well as the insertion delay of the clock tree (see Clock tree, power grid and scan). Both revisions miss the placed instance count (see Sizing record).
 
 Macros
 ~~~~~~
@@ -697,7 +697,7 @@ The routed base of run 2026-12-24-signoff-e (commit 13af177, the ECO stage of co
      - 67,426
      - 10,634
 
-The planned size is therefore corrected to the measured base, 69,800 placed cells, and the final revision's to that figure plus its scrub engine. The final had 9,746 cells more than the base at global route on the same RTL (run 2026-12-24-final-grt-a, 79,551 against 69,805), so its planned size is 79,500. ``make targets`` holds each routed revision to its figure within 5%. The requirements' estimate of 48,000 and 52,000 left out the control logic, the 10,634 flops of the scan design and the buffers of the physical design, and the design is neither padded nor cut to meet it.
+The targets are the requirements' 48,000 placed instances for the base and 52,000 for the final revision (see Area for the check), and the design misses both. In the release run 2026-12-25-signoff-l (commit f11ac9b) the routed base has 69,812 placed cells and the final 79,425, 45.4% and 52.7% over, because the control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and ``CHIEN_POSITIONS`` is already at its floor of 16. The design is neither padded nor cut to meet the figures.
 
 The final revision's utilization is 54.7% routed, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%.
 

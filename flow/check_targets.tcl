@@ -94,9 +94,9 @@ foreach inst [$block getInsts] {
 }
 
 # placed instances
-# The planned size is the routed base of run 2026-12-24-signoff-e (69,805 cells),
-# and the final revision's, given as PLACED_TARGET, adds its scrub engine.
-set placed_target [setting PLACED_TARGET 69800]
+# The requirements give 48,000 for the base and 52,000 for the final revision, which
+# make signoff passes as PLACED_TARGET.
+set placed_target [setting PLACED_TARGET 48000]
 set placed_margin 5.0
 set placed_off [expr {100.0 * ($cells - $placed_target) / $placed_target}]
 verdict placed_instances [expr {abs($placed_off) <= $placed_margin}] \

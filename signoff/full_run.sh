@@ -50,7 +50,7 @@ revision() {
   if [ $variant != base ]; then
     label="$variant: "
     suffix=_$variant
-    targets=PLACED_TARGET=79500
+    targets=PLACED_TARGET=52000
     utilization=UTILIZATION_TARGET=52
   fi
   summary=build/signoff/full_run_$variant.txt
@@ -88,7 +88,7 @@ revision() {
   tail -1 $log | tee -a $summary
 
   # own checks
-  # The routed final revision is held to its own utilization and size, 52% and 79,500.
+  # The routed final revision is held to its own utilization and size, 52% and 52,000.
   if [ $variant = base ]; then
     step "four-state reset, RTL" make xprop
   fi

@@ -60,7 +60,7 @@ for fault in slvt insertion outline count; do
   fi
   grep '^targets_bad:' "$work/$fault.build.log"
 
-  target=${PLACED_TARGET:-69800}
+  target=${PLACED_TARGET:-48000}
   clean="PASS $item"
   if [ "$fault" = count ]; then
     target=$cells

@@ -5,7 +5,7 @@ Bauska-LLC is the controller of one 512 KB eDRAM slice of a 2 MB last-level cach
 
 <img src="runs/2026-12-25-signoff-l_layout.png" width="800" alt="routed base revision, run 2026-12-25-signoff-l">
 
-Release 1.0 is commit f11ac9b, tagged v1.0. The design is **not signed off**. `make signoff` on a clean checkout of f11ac9b (run record 2026-12-25-signoff-l) rebuilt both revisions from the RTL to GDS, ECO stages included, and each gave SIGNOFF OPEN: every layout, timing and electrical item passed at sign-off, and each revision is open only on the read-to-response bound (51 cycles in the backpressure run against 6), which its pending row lists with the five attempts made at it. In the same run our own checks passed on both revisions, the final's pins, macros and power grid matched the base's, the two LEFs had the same pins, the hand-off views of both were built and every bad-input case failed its check. `signoff run --release` was not run, since an item is open. Every figure in this README comes from that run of f11ac9b unless its row says otherwise.
+Release 1.0 is commit f11ac9b, tagged v1.0. The design is **not signed off**. `make signoff` on a clean checkout of f11ac9b (run record 2026-12-25-signoff-l) rebuilt both revisions from the RTL to GDS, ECO stages included, and each gave SIGNOFF OPEN: every layout, timing and electrical item passed at sign-off, and each revision is open only on the read-to-response bound (51 cycles in the backpressure run against 6), which its pending row lists with the five attempts made at it. In the same run our own checks passed on both revisions, except that the placed instance count of `make targets` now holds the requirements' figures and fails as listed under Open. The final's pins, macros and power grid matched the base's, the two LEFs had the same pins, the hand-off views of both were built and every bad-input case failed its check. `signoff run --release` was not run, since an item is open. Every figure in this README comes from that run of f11ac9b unless its row says otherwise.
 
 Targets and results
 -------------------
@@ -27,7 +27,7 @@ Sign-off figures come from `signoff run` in run 2026-12-25-signoff-l, and the ot
 | first read beat to first response beat | 6 cycles | 4 in the workload run; 51 at worst over all runs, in the backpressure run (open) | 4; 51 at worst (open) | bench, 2026-12-25-signoff-l, f11ac9b |
 | demand correction under continuous scrub | equal to the idle figure | | 0 cycles more (`bench_scrub_demand_delay_cycles`) | bench, 2026-12-25-signoff-l, f11ac9b |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.53% lines, 98.90% branches, 28 of 30 and 17 of 20 mutants | 99.56% lines, 99.01% branches, 28 of 30 and 18 of 20 mutants | 2026-12-25-signoff-l, f11ac9b |
-| placed instances | about 48,000 (base), 52,000 (final); planned 69,800 and 79,500 (see below) | 69,812 routed | 79,425 routed | `make targets`, 2026-12-25-signoff-l, f11ac9b |
+| placed instances | about 48,000 (base), 52,000 (final), within 5% | 69,812 routed (open, see below) | 79,425 routed (open) | `make targets`, 2026-12-25-signoff-l, f11ac9b |
 | utilization | 48% (base), 52% (final) | 48.6% routed | 54.7% routed (open, see below) | floorplan check, 2026-12-25-signoff-l, f11ac9b |
 | outline | about 2.5:1, long side south | 2.45:1, die 300.186 x 122.580 um | the same outline, pins, macros and grid (`make identity`) | `make targets`, 2026-12-25-signoff-l, f11ac9b |
 | pins | south: ring and eDRAM in column order; north: AHB, clocks, reset, scan | 1,197 south pins in column order, 124 north | identical, and the same LEF pins (`make views-pins`) | floorplan check, 2026-12-25-signoff-l, f11ac9b |
@@ -39,8 +39,6 @@ Sign-off figures come from `signoff run` in run 2026-12-25-signoff-l, and the ot
 | static IR drop | 2.5% per rail | VDD 1.51%, VSS 1.11% at the weak-line table (estimate: SRAM power from the specification's figures) | VDD 1.51%, VSS 1.11% (estimate) | 2026-12-25-signoff-l, f11ac9b |
 | power |  | 60.7 mW on the workload at 938 ps (estimate, typical-only SRAM views) | 62.1 mW on the workload (estimate) | 2026-12-25-signoff-l, f11ac9b |
 | equivalence, gate-level bench | pass | equiv and rtl pass; gatesim passes every run at four initial contents | the same | 2026-12-25-signoff-l, f11ac9b |
-
-The requirements estimate 48,000 placed instances for the base and 52,000 for the final. The routed base had 69,805 in run 2026-12-24-signoff-e and 69,812 in the release run 2026-12-25-signoff-l, with `CHIEN_POSITIONS` at its floor of 16, because the control logic, the 10,361 flops of the scan design (the base of the release run) and the clock, hold, port and repair buffers were not in that estimate. The planned size is therefore corrected to the measured base, 69,800, and the final's to that figure plus its scrub engine, 79,500 (the specification's Sizing record). The design is neither padded nor cut to meet the estimate.
 
 Using the repository
 --------------------
@@ -81,14 +79,15 @@ Closed:
 - the self-checking testbench of both revisions, with coverage and mutants in CI, the four-state reset simulation on the RTL and on each revision's routed netlist, and the gate-level bench at four initial contents;
 - both revisions built by the same scripts into the same outline, pins, macros and power grid (`make identity`, which fails on a moved pin);
 - the clock tree with our own root, leaf splitting, gate balancing, SRAM repeater chains and port register balancing, with the clock review CR-1 to CR-5 closed;
-- `make signoff` from a clean checkout of one commit for both revisions (release run 2026-12-25-signoff-l): setup, hold, slew, the clock checks, routing, DRC on the deck's windows, LVS, static IR drop, equivalence and our own checks pass on both routed revisions, and the ECO stage's retry of a stopped route in a new session ran and routed clean;
+- `make signoff` from a clean checkout of one commit for both revisions (release run 2026-12-25-signoff-l): setup, hold, slew, the clock checks, routing, DRC on the deck's windows, LVS, static IR drop, equivalence and our own checks but the placed instance count pass on both routed revisions, and the ECO stage's retry of a stopped route in a new session ran and routed clean;
 - the hand-off views of both revisions (`make views`, each Liberty corner written in a session of its own), the LEF pin check (`make views-pins`) and the integration notes (doc/integration.rst), which agree with the release run;
 - CI: a clean-clone run of `.ci/run` on commit f96a2a8 passed 3 of 3 steps in 22 minutes on 12 threads, and no flow or test file changed after it.
 
-Open (the first two have rows in signoff/pending, the second under a key of our own):
+Open (the first three have rows in signoff/pending, the second and third under keys of our own):
 
 - the read-to-response bound over every run: the workload run is at 4 cycles, and every run but backpressure is within 6. In the backpressure run a clean line behind two WBs whose victims are both being corrected waits 51 cycles, and a backlog that `rsp_ready` low leaves in the buffer while new lines keep landing gives 23. The fifth change to the response port is the last that fitted the base's placed area, and passing a waiting head is not in the pipeline model;
 - the final revision's utilization, 54.7% routed against 52%, within the floorplan check's 3 points: its cells cover 12.7% more area than the base's, where the plan assumed 8%. The scrub engine's solver and search come to 7.0% of the base's logic, and its one-line buffer and rewrite path add 5.3 points that the plan did not count. Three trials (run 2026-12-25-final-area-a) took the final to 54.2% with a serial scrub solver, 54.3% with a stepped Chien evaluation, and made it larger with the flow's area mapping. Together the first two would leave it near 53.6%. The serial solver moves the scrub result from 45 to 84 cycles, which the specification and two bench runs rest on, so it is left for the next drop of the final and is not in release 1.0;
+- the placed instance count, which `make targets` holds within 5% of the requirements' 48,000 (base) and 52,000 (final). The routed base has 69,812 and the final 79,425 (release run 2026-12-25-signoff-l, commit f11ac9b), 45.4% and 52.7% over, because the control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and `CHIEN_POSITIONS` is already at its floor of 16. The design is neither padded nor cut to meet the figures;
 - the scrub engine is not placed beside the corrector: each of four fences for the two correctors (run 2026-12-23-final-place-b) lost setup at placement against none (-3.8 to -45.6 ps against +30.1 ps), so the flow places them without a fence;
 - `signoff run --release`, which waits for the read bound.
 
