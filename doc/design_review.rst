@@ -134,11 +134,11 @@ The plan of the final revision's scrub engine was worked through in the same way
      - The scrub rewrite had no defined data source. With the engine enabled, scrub reads line X with two errors. The raw line lands in its slot and the corrected one sits in the scrub buffer, and the rewrite loads the line register from the slot, so the encoder makes the raw data a valid codeword. X keeps two wrong bits for good, and a later READ X returns them with ``rsp_err`` 0 and no count. Copying the scrub buffer into the slot instead adds users of the buffer port, and a line register load (priority 6) beats a patch start (priority 7), so a scrub line with errors 2 cycles ahead of an errored demand line delays it by about 2 cycles.
      - high
      - An engine-path scrub line only reserves its slot and never writes the buffer macro. The line register gets the scrub buffer flops as a second load source, so the buffer port keeps its users. Line error injection still applies to the rewrite.
-     - ``+test=scrub_engine +lat=10`` (rewritten line read back), ``+test=scrub_latency`` (scrub lines at offsets of -60 to +60 cycles)
+     - ``+test=scrub_engine +lat=10`` (rewritten line read back), ``+test=scrub_latency`` (scrub lines at every offset that can occur, Bauska-LLC specification, Final revision, Tests)
    * - FR-2
      - The acceptance figure failed a correct design and passed a faulty one. READs D1 and D2 back to back at L = 10, two errors each: with scrub stopped D2's latency is about 104 cycles, and under continuous scrub a waiting scrub request takes D2's slot, D2 arrives 2 cycles later on the same corrector schedule and measures about 102. Equality for every line therefore fails with no fault, while a real 2-cycle delay of D2 (FR-1) measures 104 in both runs and passes. With one scrub request in flight, scrub issues about every L + 10 cycles (L + 60 with errors), not in every other slot, so random traffic rarely reaches the windows where they meet.
      - high
-     - Errored demand lines of the idle and scrub runs are paired by order with identical errors. Equality is required only of isolated lines (queue empty, corrector idle, no other demand read in flight from 150 cycles before), and queued lines are checked against the corrector's schedule. ``bench_scrub_demand_delay_cycles`` is the largest difference over the isolated pairs, and the set-up places a scrub line with errors at every offset from -60 to +60 cycles.
+     - Errored demand lines of the idle and scrub runs are paired by order with identical errors. Equality is required only of isolated lines (queue empty, corrector idle, no other demand read in flight from 150 cycles before), and queued lines are checked against the corrector's schedule. ``bench_scrub_demand_delay_cycles`` is the largest difference over the isolated pairs, and the set-up places a scrub line with errors at every offset that can occur (Bauska-LLC specification, Final revision, Tests).
      - ``+test=scrub_latency``
    * - FR-3
      - A scrub line held its read slot through the whole correction, since a scrub slot was freed only when the line was clean or its rewrite done. At L = 10 the full rate needs all 8 read slots, an errored scrub line holds one about 50 cycles longer, and 7 slots give one line every 2.29 cycles, so READs queue, ``req_ready`` falls and an errored demand READ reaches its corrector late. Freeing the slot at capture alone is worse: a WRITE X during the correction then marks nothing and the stale rewrite overwrites it.

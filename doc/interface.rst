@@ -29,7 +29,7 @@ A core reset alone does the following:
 * After the synchronized release, the init walk invalidates every tag and clears the PLRU state and the weak-line table. It takes 320 cycles. ``req_ready`` stays low until it ends, and ``STATUS.init_done`` is then set.
 * ``edram_cmd_valid`` is low and ``edram_cmd_phase`` is 0 while the core is in reset. Read beats that the eDRAM returns for commands issued before the reset are ignored.
 * A leading WRITE or FILL beat with ``req_last`` set, the tail of a message that the reset cut, is taken and dropped.
-* An AHB access that is waiting on the core, or that arrives before the init walk ends, completes with an ERROR response.
+* An AHB access that is waiting on the core, or that arrives before the init walk ends or within 3 ``hclk`` cycles after it, completes with an ERROR response.
 
 A fabric reset alone abandons the AHB access in progress. A write whose request had already crossed into the core may still take effect, because the core completes a request that it has seen and the result is then thrown away. A read has no side effect. The configuration and counters keep their values, and an access in the first cycle after ``hresetn`` rises is taken (it waits in its data phase until the abandoned request has finished crossing). While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
 
@@ -247,7 +247,7 @@ Outcomes, for a request that finds no pending miss on its line:
      - none (dropped)
      - unchanged
 
-A READ or WRITE whose line has any entry in the miss queue (a pending miss, or an earlier request still waiting) waits in the miss queue behind it, and is performed after the FILL, in order. The miss queue has 16 entries, which the pending misses and the waiting requests share. A WRITE miss takes no entry. A request that has entered the miss queue is never answered with RETRY: if its replay finds a resource busy, it keeps its place and is replayed again.
+A READ or WRITE whose line has any entry in the miss queue (a pending miss, or an earlier request still waiting) waits in the miss queue behind it, and is performed after the FILL, in order. The miss queue has 16 entries, which the pending misses and the waiting requests share. A pending miss's entry is free for later lookups once its FILL's RDATA has entered the output queue (the ``rsp_*`` register and its two-entry skid), and a waiting request's entry once its replay is decided. A WRITE miss takes no entry. A request that has entered the miss queue is never answered with RETRY: if its replay finds a resource busy, it keeps its place and is replayed again.
 
 A READ or WRITE is answered with RETRY, and has no other effect, when it needs something that is not free:
 
@@ -260,7 +260,7 @@ Victim choice. The victim is the lowest-numbered invalid way of the set. If ther
 Ordering
 --------
 
-* Requests to one line are performed in the order in which they were taken, and their responses to that line leave in that order. For example, READ A, WRITE A, READ A give RDATA with the old data, WACK, and RDATA with the new data.
+* Requests to one line are performed in the order in which they were taken, and their responses to that line leave in that order. For example, READ A, WRITE A, READ A give RDATA with the old data, WACK, and RDATA with the new data. A RETRY may leave ahead of older responses to its line.
 * A WB leaves before the MISS or WACK of the request that caused it, and before any later MISS for the victim's line.
 * Responses to different lines may leave in any order. A clean line can overtake a line that is being corrected.
 * Two requests to different lines of one set are independent, except that they compete for the set's ways.
@@ -342,12 +342,12 @@ Every read with wrong bits is counted, a scrub read and a demand read of the sam
 Tags
 ----
 
-Each way's tag entry is 31 bits: the 22-bit tag in bits 21:0, the 3-bit state in bits 24:22 (invalid 0, clean 1, dirty 3, fill-pending 4) and a 6-bit SEC-DED check in bits 30:25. A lookup corrects a single wrong bit in any entry of its set, counts it in TAG_CORRECTIONS, and writes the corrected entry back, so the error is counted once. A double error, or any pattern whose Hamming syndrome names no bit of the entry (syndrome 31), cannot be corrected: the entry's way is made invalid (its data is lost and never written back), and TAG_UNCORRECTABLE counts it. If the lookup then hits in another way, it goes on as a hit. Otherwise a READ is answered with RDATA of zero data and ``rsp_err`` set, with no MISS, and a WRITE goes on as a miss and is answered with WACK with ``rsp_err`` set.
+Each way's tag entry is 31 bits: the 22-bit tag in bits 21:0, the 3-bit state in bits 24:22 (invalid 0, clean 1, dirty 3, fill-pending 4) and a 6-bit SEC-DED check in bits 30:25. A lookup corrects a single wrong bit in any entry of its set, counts it in TAG_CORRECTIONS, and writes the corrected entry back, so the error is counted once. A double error, or any pattern whose Hamming syndrome names no bit of the entry (syndrome 31), cannot be corrected: the entry's way is made invalid (its data is lost and never written back), and TAG_UNCORRECTABLE counts it. If the lookup then hits in another way, it goes on as a hit. Otherwise a READ is answered with RDATA of zero data and ``rsp_err`` set, with no MISS, and a WRITE goes on as a miss and is answered with WACK with ``rsp_err`` set. A replay that finds its own line's entry uncorrectable is answered by this rule, and later replays of the line miss as usual.
 
 Scrub
 -----
 
-With ``CONTROL.scrub_enable`` set and a nonzero ``SCRUB_RATE``, scrub puts one request into the pipeline every ``SCRUB_RATE`` cycles. It walks the line index from 0 to 8,191 and wraps. An invalid or fill-pending line is skipped without an eDRAM read. A valid line is read and decoded as a demand read is, with no response. A line with corrected bits is written back corrected, unless a write of that line was issued after its read, and counted as a demand line is. A line with two or more wrong bits (corrected or not) is entered into the weak-line table of 64 entries, and every 16th scrub slot revisits the oldest entry of the table instead of walking. A revisit that finds fewer than two wrong bits removes the entry. When the table is full, a new weak line is not entered.
+With ``CONTROL.scrub_enable`` set and a nonzero ``SCRUB_RATE``, scrub puts one request into the pipeline every ``SCRUB_RATE`` cycles. It walks the line index from 0 to 8,191 and wraps. An invalid or fill-pending line is skipped without an eDRAM read. A valid line is read and decoded as a demand read is, with no response. A line with corrected bits is written back corrected, unless a write of that line was issued after its read, and counted as a demand line is. A line with two or more wrong bits (corrected or not) is entered into the weak-line table of 64 entries, and every 16th scrub slot revisits the oldest entry of the table instead of walking. Scrub slots are counted from 0 after each core reset, skipped lines included, so slots 15, 31, 47 and so on revisit. A revisit slot walks instead when the oldest entry was entered in one of the two slots before it. A revisit that finds fewer than two wrong bits removes the entry. When the table is full, a new weak line is not entered. Clearing ``CONTROL.scrub_enable`` keeps the walk index, so the walk resumes at the next line.
 
 Scrub never changes the PLRU or the order of demand requests to a line.
 
@@ -356,7 +356,7 @@ In the final revision with ``CONTROL.scrub_engine_enable`` set, a scrub line wit
 Registers
 ---------
 
-The AHB slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses are served. Any other access, and any access while the core is in reset or in its init walk, completes with the two-cycle ERROR response and has no effect. Unmapped addresses read as 0, and writes to them and to read-only registers are ignored. Every access waits (``ahb_hreadyout`` low) until the core has performed it, so a read shows the value that the core uses, and a write is in effect when it completes.
+The AHB slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses are served. Any other access, and any access that a core reset answers with ERROR (see Clocks and resets), completes with the two-cycle ERROR response and has no effect. Unmapped addresses read as 0, and writes to them and to read-only registers are ignored. Every access waits (``ahb_hreadyout`` low) until the core has performed it, so a read shows the value that the core uses, and a write is in effect when it completes.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,7 @@ The AHB slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses (``ahb_hsize`` =
      - 0
      - bit 15 enable, bits 9:0 codeword position to flip in the next line written
 
-Error injection acts on the next write after it is armed. With ``INJECT.tag_armed`` set, the next tag entry written into a tag macro is XORed with ``INJECT_TAG`` and the bit clears. With ``INJECT.line_armed`` set, the next line written to the eDRAM (WRITE, FILL or corrected rewrite) has the codeword positions of the enabled ``INJECT_LINEn`` flipped, and the bit clears. A position above 552 flips nothing. Like every register write, a write to ``INJECT_LINEn`` is in effect when it completes. A line whose write command is issued while that write still waits may be flipped at the old position or at the new one, so the positions are written before ``INJECT`` arms the injection.
+Error injection acts on the next write after it is armed. With ``INJECT.tag_armed`` set, the next tag entry written into a tag macro is XORed with ``INJECT_TAG`` and the bit clears. With ``INJECT.line_armed`` set, the next line written to the eDRAM (WRITE, FILL or corrected rewrite) has the codeword positions of the enabled ``INJECT_LINEn`` flipped, and the bit clears. A position above 552 flips nothing, and a position enabled in two ``INJECT_LINEn`` registers is flipped once. Like every register write, a write to ``INJECT_LINEn`` is in effect when it completes. A line whose write command is issued while that write still waits may be flipped at the old position or at the new one, so the positions are written before ``INJECT`` arms the injection.
 
 Latency and throughput
 ----------------------

@@ -91,7 +91,7 @@ Miss queue and replay
 
 An entry is free, pending (a READ miss waiting for its FILL), waiting (a READ or WRITE behind a pending miss on its line) or filled (installed, its RDATA not yet sent). The entries of one line form a chain in arrival order. The pending miss heads it, each entry points to the next, and the last one carries a tail flag. A lookup compares its line with every pending or waiting entry at stage 3, and a READ or WRITE that matches is linked behind the tail. A WRITE that waits copies its data into its entry's fill slot before the line register is given back.
 
-The FILL's install marks the head filled and makes the next entry ready. A ready entry is replayed through the pipeline like a new request but skips the miss-queue check. A replayed WRITE is first loaded from its fill slot into the line register. The replay's decision frees the entry and makes the next one ready. A replayed READ that misses again (its line was evicted in between) becomes the new pending miss and keeps its chain. A filled entry is freed when its RDATA has left.
+The FILL's install marks the head filled and makes the next entry ready. A ready entry is replayed through the pipeline like a new request but skips the miss-queue check. A replayed WRITE is first loaded from its fill slot into the line register. The replay's decision frees the entry and makes the next one ready. A replayed READ that misses again (its line was evicted in between) becomes the new pending miss and keeps its chain. A filled entry is freed when its RDATA enters the output queue.
 
 A replay is never answered with RETRY, because the requests behind it are already ordered after it. A replay that misses when no way of its set is free of a pending fill, or whose dirty victim finds no writeback slot, stays in its entry with nothing sent and is replayed again later.
 

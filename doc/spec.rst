@@ -232,7 +232,7 @@ Weak-line table
 
 The weak-line table is a FIFO in the 64x28 macro. An entry holds the line index (13 bits), the error count of its last read (3 bits) and a revisit count (4 bits). The oldest entry is read ahead into a head register, from which the walker takes it for a revisit. A new entry is staged for a cycle and wins the macro's single port over the head read.
 
-A revisit takes the oldest entry out. If the line still has two or more wrong bits, uncorrectable included, the entry goes back in at the tail with its revisit count raised by 1 (it stops at 15), so the table is visited in rotation. Otherwise the entry is removed, and so is the entry of a revisited line that turns out to be invalid or fill-pending. Only one revisit is out at a time. The 16th slot walks instead when a revisit is still out or the oldest entry is not yet in the head register.
+A revisit takes the oldest entry out. If the line still has two or more wrong bits, uncorrectable included, the entry goes back in at the tail with its revisit count raised by 1 (it stops at 15), so the table is visited in rotation. Otherwise the entry is removed, and so is the entry of a revisited line that turns out to be invalid or fill-pending. Only one revisit is out at a time. The 16th slot walks instead when a revisit is still out or the oldest entry is not yet in the head register, which is so only when that entry was entered in one of the two slots before.
 
 An entry out on revisit keeps its place, so a new weak line is entered only when the table has room for it as well. Returning entries always find their place. New lines are not searched for in the table, so a line can be entered twice, for example when the walk reaches it again while its entry waits.
 
@@ -1058,7 +1058,7 @@ Equality is required only for isolated lines. A line is isolated when the correc
 
 ``bench_scrub_demand_delay_cycles`` is the largest difference, in either direction, between the scrub-run and idle-run latencies of an isolated pair, over all pairs. The final revision's goal holds it at 0.
 
-Continuous scrub means ``CONTROL`` with both bits set, ``SCRUB_RATE`` at 4 and errors in every scrubbed line. Because one scrub request is in flight at a time, that gives a scrub read about every L + 10 cycles for a clean line and about every L + 60 for a line with errors, not one in every other pipeline slot. A scrub line and an isolated demand line meet only in narrow windows, so the scrub run places a scrubbed line with errors at every offset from 60 cycles before to 60 cycles after each isolated demand line's beat 0.
+Continuous scrub means ``CONTROL`` with both bits set, ``SCRUB_RATE`` at 4 and errors in every scrubbed line. Because one scrub request is in flight at a time, that gives a scrub read about every L + 10 cycles for a clean line and about every L + 60 for a line with errors, not one in every other pipeline slot. A scrub line and an isolated demand line meet only in narrow windows, so the scrub run places a scrubbed line with errors at every offset from each isolated demand line's beat 0 that can occur (see Tests).
 
 Size
 ~~~~

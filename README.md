@@ -22,7 +22,7 @@ Sign-off figures come from `signoff run` in run 2026-12-25-signoff-l, and the ot
 | clock pin slew | 60 ps at TT (sign-off) | 35.2 ps | 49.3 ps | 2026-12-25-signoff-l, f11ac9b |
 | signal slew | 320 ps at SS | 315.4 ps | 305.8 ps | 2026-12-25-signoff-l, f11ac9b |
 | mean clock arrival over every clk register | 355 ps within 20 ps at SS (our own target) | 372.4 ps | 368.5 ps | `make targets` and sign-off, 2026-12-25-signoff-l, f11ac9b |
-| clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | 2.000 (engine off), and 2.000 with scrub errors under continuous scrub | bench, 2026-12-25-signoff-l, f11ac9b |
+| clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | 2.000 (engine off). Under continuous scrub with errors (both `CONTROL` bits set, `SCRUB_RATE` 4, eDRAM latency 10) clean READ hits get their RDATA at one line every 2.10 cycles (2.102 to 2.105 measured), because scrub reads and rewrites take array cycles of their own. The array then samples one command every 2.000 cycles, scrub reads and rewrites counted | bench, 2026-12-25-signoff-l, f11ac9b |
 | request to eDRAM command | 6 cycles | 5 | 5 | bench, 2026-12-25-signoff-l, f11ac9b |
 | first read beat to first response beat | 6 cycles | 4 in the workload run; 51 at worst over all runs, in the backpressure run (open) | 4; 51 at worst (open) | bench, 2026-12-25-signoff-l, f11ac9b |
 | demand correction under continuous scrub | equal to the idle figure | | 0 cycles more (`bench_scrub_demand_delay_cycles`) | bench, 2026-12-25-signoff-l, f11ac9b |
