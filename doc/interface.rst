@@ -342,7 +342,7 @@ Every read with wrong bits is counted, a scrub read and a demand read of the sam
 Tags
 ----
 
-Each way's tag entry is 31 bits: the 22-bit tag in bits 21:0, the 3-bit state in bits 24:22 (invalid 0, clean 1, dirty 3, fill-pending 4) and a 6-bit SEC-DED check in bits 30:25. A lookup corrects a single wrong bit in any entry of its set, counts it in TAG_CORRECTIONS, and writes the corrected entry back, so the error is counted once. A double error, or any pattern whose Hamming syndrome names no bit of the entry (syndrome 31), cannot be corrected: the entry's way is made invalid (its data is lost and never written back), and TAG_UNCORRECTABLE counts it. If the lookup then hits in another way, it goes on as a hit. Otherwise a READ is answered with RDATA of zero data and ``rsp_err`` set, with no MISS, and a WRITE goes on as a miss and is answered with WACK with ``rsp_err`` set. A replay that finds its own line's entry uncorrectable is answered by this rule, and later replays of the line miss as usual.
+Each way's tag entry is 31 bits: the 22-bit tag in bits 21:0, the 3-bit state in bits 24:22 (invalid 0, clean 1, dirty 3, fill-pending 4) and a 6-bit SEC-DED check in bits 30:25. A lookup corrects a single wrong bit in any entry of its set, counts it in TAG_CORRECTIONS, and writes the corrected entry back, so the error is counted once. A double error, or any pattern whose Hamming syndrome names no bit of the entry (syndrome 31), cannot be corrected: the entry's way is made invalid (its data is lost and never written back), and TAG_UNCORRECTABLE counts it. If the lookup then hits in another way, it goes on as a hit. Otherwise a READ is answered with RDATA of zero data and ``rsp_err`` set, with no MISS, and a WRITE goes on as a miss and is answered with WACK with ``rsp_err`` set. A replay that finds its own line's entry uncorrectable is answered by this rule, and later replays of the line miss as usual. A double error in a fill-pending entry leaves its pending miss in place. Its way stays kept for that miss, so no other miss is given it, and its FILL is installed there and answered with RDATA as usual.
 
 Scrub
 -----

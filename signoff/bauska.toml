@@ -115,7 +115,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["core_reset.reset_sync_stage0"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+reason = "asynchronous to clk at both edges; assertion and release both pass the two-flop reset synchronizer, which has no asynchronous clear"
+
+# AHB-Lite lets hresetn fall at any time; its release is synchronous and timed as an AHB input
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "assertion at any time resets only the slave's phase, response and reset_seen_n flops; the request to the core is raised from flops alone and the transfer registers follow the access until the request rises, so a request carries its own access however the flops resolve the assertion (specification, Clocks, resets and modes)"
 
 [[crossing]]
 scheme = "synchroniser"
