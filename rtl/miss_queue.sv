@@ -20,7 +20,6 @@ module miss_queue
   output logic [2:0]  fill_way,
   output logic        free_valid,
   output logic [3:0]  free_index,
-  output logic [2:0]  tail_way,
   output logic [7:0]  reserved_ways,
 
   // decision
@@ -77,6 +76,7 @@ module miss_queue
 
   // Compare
   logic [15:0] active;
+  logic [15:0] same_set;
   logic [15:0] same_line;
   logic [15:0] tail_hit;
   logic [15:0] fill_hit;
@@ -85,7 +85,8 @@ module miss_queue
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       active[e] = (entry_state[e] == ENTRY_PENDING) || (entry_state[e] == ENTRY_WAITING);
-      same_line[e] = active[e] && (entry_line[e] == compare_line);
+      same_set[e] = active[e] && (entry_line[e][9:0] == compare_line[9:0]);
+      same_line[e] = same_set[e] && (entry_line[e][31:10] == compare_line[31:10]);
       tail_hit[e] = same_line[e] && entry_tail[e];
       fill_hit[e] = same_line[e] && (entry_state[e] == ENTRY_PENDING) && (entry_id[e] == compare_id);
       free[e] = (entry_state[e] == ENTRY_FREE);
@@ -111,7 +112,6 @@ module miss_queue
   end
 
   assign fill_way = entry_way[fill_index];
-  assign tail_way = entry_way[tail_index];
 
   // Ways of the set kept for other lines: fill-pending for a pending miss, or
   // held while the line's requests wait. The entry is the authority, since a
@@ -119,7 +119,7 @@ module miss_queue
   always_comb begin
     reserved_ways = 8'd0;
     for (int e = 0; e < 16; e++) begin
-      if (active[e] && !same_line[e] && (entry_line[e][9:0] == compare_line[9:0]))
+      if (same_set[e] && !same_line[e])
         reserved_ways[entry_way[e]] = 1'b1;
     end
   end
