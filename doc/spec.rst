@@ -327,7 +327,7 @@ We estimate the mean instance at 0.155 um2. It sits between the two-input XORs o
 
 Utilization is standard-cell area, tap cells included and fill and decap excluded, divided by the core area less the macro outlines. The base's 48,000 instances come to about 7,440 um2, which we round to 7,500. At 48% this needs 15,600 um2 of cell rows, so the core is 13,231 + 15,600, about 28,900 um2. At 2.5:1 with the long side south, that is about 270 x 107 um. The final revision's 8% more logic (about 8,100 um2) in the same rows gives 52%. The outline is fixed from the measured base area at RTL freeze (see Sizing record). The routed base had 10,444 um2 of cells with taps, so at 48% the core less the macros is 21,758 um2 and the core 34,989 um2. At 2.5:1 that is 295.866 x 118.26 um (5,479 sites by 438 rows), and the die adds 2.16 um all round, 300.186 x 122.58 um. The final revision's 8% more logic then comes to about 52%.
 
-The targets that sign-off does not measure are judged by our own checks. The floorplan check takes utilization within 3 points of 48% on the routed database (in ``make signoff``), and within 3 points of 42.8% on the placed database in CI, because the clock tree and repair grew the cell area by 12.2% from placement to routing in run 2026-12-22-route-a, and ``make targets`` (on the routed database) takes the placed instance count within 5% of the requirements' 48,000 (52,000 for the final revision), at most 32% of the cells in SLVT, and an outline between 2.3:1 and 2.7:1 with the long side south, as well as the insertion delay of the clock tree (see Clock tree, power grid and scan). Both revisions miss the placed instance count (see Sizing record).
+The targets that sign-off does not measure are judged by our own checks. The floorplan check takes utilization within 3 points of 48% on the routed database (in ``make signoff``), and within 3 points of 45.3% on the placed database in CI, because the clock tree, hold repair and the later repairs grow the cell area by about 6% after placement (6.2% to global route in run 2026-12-23-grt-e, and 6.0% to the routed final of the release run, reproduced in run 2026-12-25-final-area-a), and ``make targets`` (on the routed database) takes the placed instance count within 5% of the requirements' 48,000 (52,000 for the final revision), at most 32% of the cells in SLVT, and an outline between 2.3:1 and 2.7:1 with the long side south, as well as the insertion delay of the clock tree (see Clock tree, power grid and scan). Both revisions miss the placed instance count (see Sizing record).
 
 Macros
 ~~~~~~

@@ -74,9 +74,11 @@ foreach inst $macros {
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 
-# The target is 48% on the routed base. The clock tree and repair grew the cell area
-# from placement to routing by 12.2% in run 2026-12-22-route-a (9,306 to 10,444 um2),
-# so a placed database is held to 48 / 1.122, or 42.8%.
+# The target is 48% on the routed base. The clock tree, hold repair and the later
+# repairs grow the cell area from placement by about 6%: 6.2% to global route in run
+# 2026-12-23-grt-e (49.8% to 52.9%) and 6.0% to the routed final of the release run,
+# reproduced in run 2026-12-25-final-area-a (11,225 to 11,902 um2 above the macros).
+# A placed database is therefore held to 48 / 1.06, or 45.3%.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -89,7 +91,7 @@ if {[info exists ::env(UTILIZATION_TARGET)]} {
 } elseif {$routed} {
   set utilization_target 48.0
 } else {
-  set utilization_target [expr {48.0 / 1.122}]
+  set utilization_target [expr {48.0 / 1.06}]
 }
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
   [format "%.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2), target %.1f%% within %.0f" \
