@@ -171,6 +171,7 @@ module bauska_tb;
     int index;
     logic decided_late;
     logic replayed;
+    logic zero_allowed;
     longint decided;
   } expect_t;
 
@@ -247,7 +248,12 @@ module bauska_tb;
   int error_count;
   string first_error;
 
+  // name of the directed case in progress, put ahead of its errors
+  string case_label = "";
+
   function automatic void fail(string text);
+    if (case_label != "")
+      text = {case_label, ": ", text};
     if (error_count < 40)
       $display("ERROR [edge %0d]: %s", edge_count + 1, text);
     if (error_count == 0)
@@ -349,6 +355,11 @@ module bauska_tb;
   logic [279:0] model_flips1 [8192];
   logic [6:0] model_plru [1024];
   int replays [logic [31:0]];
+
+  // Misses whose fill-pending way a double tag error made invalid, by id.
+  // The FILL still matches the miss, but the way may belong to a later miss
+  // by then, so the FILL answers its READ and installs nothing.
+  logic [31:0] orphan_miss [int];
 
   // expected register values, by the revision that the design is built as
 `ifdef FINAL_REVISION
@@ -459,6 +470,7 @@ module bauska_tb;
     for (int i = 0; i < 1024; i++)
       model_plru[i] = '0;
     replays.delete();
+    orphan_miss.delete();
     reg_control = '0;
     reg_scrub_rate = '0;
     reg_inject = '0;
@@ -504,18 +516,33 @@ module bauska_tb;
     return model_tag_errors[index] >= 2;
   endfunction
 
-  function automatic int find_victim(int set_index);
+  // A valid way is held while requests that waited on its line are still to
+  // be replayed. The model keeps a replay until its final response, so the
+  // slice may have performed it earlier, and a miss whose victim depends on
+  // it is decided at its first response.
+  function automatic logic way_held(int index, int set_index);
+    return (model_state[index] == STATE_CLEAN || model_state[index] == STATE_DIRTY)
+           && replays.exists({model_tag[index], set_index[9:0]});
+  endfunction
+
+  function automatic int choose_victim(int set_index, logic count_held);
     int choice;
     for (int way = 0; way < 8; way++)
       if (model_state[line_index(way, set_index)] == STATE_INVALID || way_lost(line_index(way, set_index)))
         return way;
     choice = plru_way(set_index);
-    if (model_state[line_index(choice, set_index)] != STATE_PENDING)
+    if (model_state[line_index(choice, set_index)] != STATE_PENDING
+        && !(count_held && way_held(line_index(choice, set_index), set_index)))
       return choice;
     for (int way = 0; way < 8; way++)
-      if (model_state[line_index(way, set_index)] != STATE_PENDING)
+      if (model_state[line_index(way, set_index)] != STATE_PENDING
+          && !(count_held && way_held(line_index(way, set_index), set_index)))
         return way;
     return -1;
+  endfunction
+
+  function automatic int find_victim(int set_index);
+    return choose_victim(set_index, 1'b1);
   endfunction
 
   function automatic int find_hit(logic [39:0] address);
@@ -546,6 +573,13 @@ module bauska_tb;
     return 1'b0;
   endfunction
 
+  function automatic logic orphan_line(logic [39:0] address);
+    foreach (orphan_miss[id])
+      if (orphan_miss[id] == line_of(address))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Lookup of a set: single tag errors are corrected and counted, double
   // errors invalidate their way. Returns whether a tag was lost.
   function automatic logic tag_lookup(int set_index);
@@ -558,6 +592,8 @@ module bauska_tb;
         count_tag_corrections++;
       end else if (model_tag_errors[index] >= 2) begin
         count_tag_uncorrectable++;
+        if (model_state[index] == STATE_PENDING)
+          orphan_miss[int'(model_pending_id[index])] = {model_tag[index], set_index[9:0]};
         model_state[index] = STATE_INVALID;
         lost = 1'b1;
       end
@@ -636,6 +672,8 @@ module bauska_tb;
     if (opcode == REQ_READ && (set_lost(set_index) || lost_now))
       return CLASS_DO;
     victim = find_victim(set_index);
+    if (victim != choose_victim(set_index, 1'b0))
+      return CLASS_UNSURE;
     if (victim < 0)
       return CLASS_RETRY;
     queue = (opcode == REQ_READ) ? queue_class() : 0;
@@ -665,6 +703,7 @@ module bauska_tb;
     entry.index = index;
     entry.decided_late = perform_late;
     entry.replayed = requests[id].replay || (opcode != RSP_WB && replays.exists(line_of(address)));
+    entry.zero_allowed = 1'b0;
     entry.decided = perform_late ? requests[id].taken : decision_edge;
     expected.push_back(entry);
     if (opcode != RSP_WB) begin
@@ -814,22 +853,27 @@ module bauska_tb;
 
     way = find_victim(set_index);
     if (way < 0) begin
-      fail($sformatf("model: no victim in set %0d for id %0d", set_index, id));
+      string kind;
+      kind = "WRITE";
+      if (opcode == REQ_READ)
+        kind = "READ";
+      fail($sformatf("%s id %0d for %h missed where every way of set %0d is fill-pending or held, so only RETRY may answer it",
+                     kind, id, address, set_index));
       return;
     end
     victim_index = line_index(way, set_index);
     if (model_state[victim_index] == STATE_DIRTY && !way_lost(victim_index)) begin
+      line_t victim_data;
+      logic victim_err;
+      logic victim_clean;
+      victim_data = model_data[victim_index];
+      victim_err = 1'b0;
       if (!maybe) begin
-        line_t victim_data;
-        logic victim_err;
-        logic victim_clean;
         read_outcome(victim_index, victim_data, victim_err, victim_clean);
-        if (victim_err)
-          fail($sformatf("bench put an uncorrectable error into dirty victim %0d", victim_index));
         expect_read(READ_VICTIM, victim_index);
       end
       expect_message(id, RSP_WB, address_of(int'(model_tag[victim_index]), set_index),
-                     model_data[victim_index], 1'b0, maybe, 1'b0, victim_index);
+                     victim_data, victim_err, maybe, 1'b0, victim_index);
       resource_add(writeback_use, id, {model_tag[victim_index], set_index[9:0]}, 1'b0, maybe);
     end
     model_tag[victim_index] = address[39:18];
@@ -856,14 +900,17 @@ module bauska_tb;
     int way;
     int index;
     int set_index;
-    int held;
+    waiting_t popped [$];
     set_index = set_of(address);
     way = find_pending(address);
-    if (way < 0)
+    if (way >= 0 && model_pending_id[line_index(way, set_index)] != id)
+      way = -1;
+    if (way < 0) begin
+      if (orphan_miss.exists(int'(id)) && orphan_miss[int'(id)] == line_of(address))
+        perform_orphan_fill(id, address, data);
       return;
+    end
     index = line_index(way, set_index);
-    if (model_pending_id[index] != id)
-      return;
     model_state[index] = STATE_CLEAN;
     model_data[index] = data;
     plru_use(set_index, way);
@@ -872,19 +919,38 @@ module bauska_tb;
     foreach (queue_use[i])
       if (queue_use[i].line == line_of(address))
         queue_use[i].fill_taken = 1'b1;
-    held = 0;
-    for (int i = 0; i < waiting.size(); i++) begin
-      if (waiting[i].line == line_of(address)) begin
-        logic [7:0] waiting_id;
-        logic waiting_maybe;
-        waiting_id = waiting[i].id;
-        waiting_maybe = waiting[i].maybe;
+    pop_waiting(line_of(address), popped);
+    foreach (popped[i]) begin
+      replays[line_of(address)] = i + 1;
+      perform_replay(popped[i].id, popped[i].maybe);
+    end
+  endfunction
+
+  // the requests that waited on a line, in order, out of the waiting list
+  function automatic void pop_waiting(logic [31:0] line, ref waiting_t popped [$]);
+    for (int i = 0; i < waiting.size(); i++)
+      if (waiting[i].line == line) begin
+        popped.push_back(waiting[i]);
         waiting.delete(i);
         i--;
-        held++;
-        replays[line_of(address)] = held;
-        perform_replay(waiting_id, waiting_maybe);
       end
+  endfunction
+
+  // FILL of a miss whose way a double tag error took away. Its READ gets the
+  // FILL's data, or zero data with rsp_err for the lost tag, and the line is
+  // not installed. Requests that waited on the line start again as new ones.
+  function automatic void perform_orphan_fill(logic [7:0] id, logic [39:0] address, line_t data);
+    waiting_t popped [$];
+    orphan_miss.delete(int'(id));
+    expect_message(id, RSP_RDATA, address, data, 1'b0, 1'b0, 1'b0, 0);
+    expected[expected.size() - 1].zero_allowed = 1'b1;
+    foreach (queue_use[i])
+      if (queue_use[i].id == id)
+        queue_use[i].fill_taken = 1'b1;
+    pop_waiting(line_of(address), popped);
+    foreach (popped[i]) begin
+      resource_drop(queue_use, popped[i].id);
+      perform(popped[i].id, popped[i].maybe);
     end
   endfunction
 
@@ -1023,6 +1089,11 @@ module bauska_tb;
   // their line index. The message's due holds the delay until then.
   send_t read_triggers [int];
 
+  // Messages sent a set number of edges after a message of their key line
+  // is taken, and the edge of the last such take
+  send_t take_triggers [logic [31:0]];
+  longint take_trigger_edge;
+
   // reads that no request expected, in order, and the beat 0 edges of those
   // taken while record_scrub_beats is set
   int scrub_reads [$];
@@ -1134,6 +1205,8 @@ module bauska_tb;
       return 1'b0;
     if (message.kind == SEND_FILL)
       return 1'b1;
+    if (orphan_line(message.address))
+      return 1'b0;
     if (serial && (outstanding_count() != 0 || fill_queue.size() != 0))
       return 1'b0;
     if (!id_free_exists())
@@ -1210,6 +1283,14 @@ module bauska_tb;
     end
     if (message.kind == SEND_RAW)
       return;
+    if (take_triggers.exists(line_of(message.address))) begin
+      send_t follower;
+      follower = take_triggers[line_of(message.address)];
+      follower.due = now + follower.due;
+      take_triggers.delete(line_of(message.address));
+      take_trigger_edge = now;
+      send_queue.push_front(follower);
+    end
     decision_edge = now;
     if (message.kind == SEND_FILL) begin
       last_fill_edge = now;
@@ -1478,12 +1559,16 @@ module bauska_tb;
                      entry.address, opcode_name(opcode), address));
       return;
     end
-    if (entry.err != err)
-      fail($sformatf("id %0d %s address %h: expected rsp_err %0d, seen %0d", id, opcode_name(opcode), address,
-                     entry.err, err));
-    if (entry.data != data)
-      fail($sformatf("id %0d %s address %h: data differs\n  expected %h\n  seen     %h", id, opcode_name(opcode),
-                     address, entry.data, data));
+    if (entry.zero_allowed && data == '0 && err) begin
+    end else if (entry.zero_allowed && entry.data == data) begin
+    end else begin
+      if (entry.err != err)
+        fail($sformatf("id %0d %s address %h: expected rsp_err %0d, seen %0d", id, opcode_name(opcode), address,
+                       entry.err, err));
+      if (entry.data != data)
+        fail($sformatf("id %0d %s address %h: data differs\n  expected %h\n  seen     %h", id, opcode_name(opcode),
+                       address, entry.data, data));
+    end
     if (!entry.decided_late)
       check_passing(entry, position);
     expected.delete(position);
@@ -2763,6 +2848,318 @@ module bauska_tb;
     gap_max = 2;
   endtask
 
+  // Wait until the response log holds a response of this kind for the
+  // line, or fail after limit cycles.
+  task automatic wait_logged(logic [2:0] opcode, logic [39:0] address, int limit, string what);
+    longint start;
+    start = edge_count;
+    while (log_find(opcode, address, -1) < 0 && edge_count - start < limit)
+      @(negedge clk);
+    if (log_find(opcode, address, -1) < 0)
+      fail($sformatf("%s: no %s for line %h in %0d cycles", what, opcode_name(opcode), address, limit));
+  endtask
+
+  // Take the FILL of a line out of the held FILLs, with the memory's data
+  task automatic take_fill(logic [39:0] address, int limit, output send_t fill, output logic found);
+    longint start;
+    start = edge_count;
+    found = 1'b0;
+    while (!found && edge_count - start < limit) begin
+      @(negedge clk);
+      foreach (fill_queue[i])
+        if (!found && line_of(fill_queue[i].address) == line_of(address)) begin
+          fill = fill_queue[i];
+          fill_queue.delete(i);
+          found = 1'b1;
+        end
+    end
+    if (!found) begin
+      fail($sformatf("READ %h gave no MISS in %0d cycles", address, limit));
+      return;
+    end
+    fill.data = memory_read(line_of(fill.address));
+    fill.due = 0;
+  endtask
+
+  // Take the FILL of a READ that missed and let the requests queued behind
+  // it settle. Without the FILL the traffic drains and the case ends.
+  task automatic hold_fill_of(logic [39:0] address, int settle, output send_t fill, output logic found);
+    take_fill(address, 400, fill, found);
+    if (!found) begin
+      hold_fills = 1'b0;
+      wait_idle(4000);
+      case_label = "";
+      return;
+    end
+    while (send_queue.size() != 0 || current_active)
+      @(negedge clk);
+    wait_edges(settle);
+  endtask
+
+  // First response of the request that read line address in the log, and
+  // the WB that the same request sent ahead of it (-1 if none)
+  function automatic void first_answer(logic [39:0] address, output int answer, output int writeback);
+    answer = -1;
+    writeback = -1;
+    foreach (response_log[i])
+      if (answer < 0 && response_log[i].opcode != RSP_WB && line_of(response_log[i].address) == line_of(address))
+        answer = i;
+    if (answer < 0)
+      return;
+    for (int i = 0; i < answer; i++)
+      if (response_log[i].opcode == RSP_WB && response_log[i].id == response_log[answer].id)
+        writeback = i;
+  endfunction
+
+  // Last RDATA of a line in the response log, or -1
+  function automatic int last_rdata(logic [39:0] address);
+    int found;
+    found = -1;
+    foreach (response_log[i])
+      if (response_log[i].opcode == RSP_RDATA && line_of(response_log[i].address) == line_of(address))
+        found = i;
+    return found;
+  endfunction
+
+  // WRITE X was answered, and a READ of X returns its data
+  task automatic read_back(logic [39:0] x_address, line_t written, int set_index);
+    int answer;
+    if (log_find(RSP_WACK, x_address, -1) < 0)
+      fail("WRITE X was never answered");
+    send(REQ_READ, x_address, '0);
+    wait_idle(3000);
+    answer = last_rdata(x_address);
+    if (answer < 0 || response_log[answer].data != written)
+      fail("READ X after WRITE X did not return WRITE X's data");
+    log_responses = 1'b0;
+    check_array($sformatf("after the held way case of set %0d", set_index));
+    case_label = "";
+  endtask
+
+  // A way is held while requests that waited on its line wait for their
+  // replay, and no miss may take it. Set S holds eight dirty lines with the
+  // PLRU at way 0. READ X misses into way 0 with WRITE X behind it, READ B
+  // misses into way 4, and READ hits of ways 5, 6 and 1 leave the PLRU at
+  // way 4. READ Y of the set follows FILL X by delay edges, while WRITE X is
+  // still to be replayed, so its victim is way 1 (or way 0 with X's new data
+  // once WRITE X has been replayed and answered).
+  task automatic held_way_dirty_set(int set_index, int delay);
+    logic [39:0] x_address;
+    logic [39:0] y_address;
+    logic [39:0] b_address;
+    logic [39:0] way_address [8];
+    line_t written;
+    send_t fill;
+    send_t y_message;
+    logic found;
+    int answer;
+    int writeback;
+    case_label = $sformatf("held way, dirty set %0d, READ Y offered %0d edges after FILL X", set_index, delay);
+    for (int way = 0; way < 8; way++) begin
+      way_address[way] = address_of(22'h6600 + way, set_index);
+      send(REQ_WRITE, way_address[way], random_line());
+    end
+    wait_idle(4000);
+    if (plru_way(set_index) != 0 || index_of(way_address[0]) != line_index(0, set_index))
+      fail("the set does not start with its lines in ways 0 to 7 and the PLRU at way 0");
+
+    x_address = address_of(22'h6610, set_index);
+    b_address = address_of(22'h6611, set_index);
+    y_address = address_of(22'h6612, set_index);
+    written = random_line();
+    response_log.delete();
+    log_responses = 1'b1;
+    hold_fills = 1'b1;
+    send(REQ_READ, x_address, '0);
+    send(REQ_WRITE, x_address, written);
+    send(REQ_READ, b_address, '0);
+    send(REQ_READ, way_address[5], '0);
+    send(REQ_READ, way_address[6], '0);
+    send(REQ_READ, way_address[1], '0);
+    hold_fill_of(x_address, 40, fill, found);
+    if (!found)
+      return;
+    if (find_pending(x_address) != 0 || find_pending(b_address) != 4 || plru_way(set_index) != 4)
+      fail($sformatf("before FILL X: X pending in way %0d, B in way %0d, PLRU at way %0d (expected 0, 4 and 4)",
+                     find_pending(x_address), find_pending(b_address), plru_way(set_index)));
+
+    // FILL X, and READ Y delay edges after it
+    allow_unsure = 1'b1;
+    send_behind_replays = 1'b1;
+    y_message = request_message(REQ_READ, y_address, '0, delay);
+    take_triggers[line_of(x_address)] = y_message;
+    send_queue.push_back(fill);
+    wait_logged(RSP_WACK, x_address, 600, "WRITE X after FILL X");
+    wait_logged(RSP_MISS, y_address, 600, "READ Y");
+    hold_fills = 1'b0;
+    wait_idle(3000);
+    allow_unsure = 1'b0;
+    send_behind_replays = 1'b0;
+
+    take_triggers.delete();
+    first_answer(y_address, answer, writeback);
+    if (answer >= 0) begin
+      case_label = $sformatf("held way, dirty set %0d, READ Y taken %0d edges after FILL X", set_index,
+                             response_log[answer].taken - take_trigger_edge);
+      if (response_log[answer].opcode == RSP_RETRY)
+        fail($sformatf("RETRY for READ Y %h, while way 1 was neither fill-pending nor held", y_address));
+      else if (writeback < 0)
+        fail($sformatf("%s for READ Y %h with no WB: every way that it may take holds a dirty line, so it took a way that was fill-pending or held",
+                       opcode_name(response_log[answer].opcode), y_address));
+      else if (line_of(response_log[writeback].address) == line_of(way_address[1]))
+        $display("held way, READ Y taken %0d edges after FILL X: victim way 1, as WRITE X was still to be replayed",
+                 response_log[answer].taken - take_trigger_edge);
+      else if (line_of(response_log[writeback].address) == line_of(x_address) && response_log[writeback].data == written
+               && log_find(RSP_WACK, x_address, -1) < writeback)
+        $display("held way, READ Y taken %0d edges after FILL X: victim way 0 after WRITE X was replayed",
+                 response_log[answer].taken - take_trigger_edge);
+      else
+        fail($sformatf("READ Y %h evicted line %h, neither way 1 nor way 0 after WRITE X", y_address,
+                       response_log[writeback].address));
+    end
+    read_back(x_address, written, set_index);
+  endtask
+
+  // Every way of set S but way 0 is fill-pending, with their FILLs held
+  // back. READ X misses into way 0 and WRITE X waits behind it. READ Y
+  // follows FILL X by delay edges, while WRITE X is still to be replayed,
+  // so every way is fill-pending or held and READ Y must get RETRY. Then
+  // the FILLs come and every request must be answered.
+  task automatic held_way_full_set(int set_index, int delay);
+    logic [39:0] x_address;
+    logic [39:0] y_address;
+    line_t written;
+    send_t fill;
+    logic found;
+    int answer;
+    int writeback;
+    case_label = $sformatf("held way, set %0d with seven ways fill-pending, READ Y offered %0d edges after FILL X",
+                           set_index, delay);
+    x_address = address_of(22'h6700, set_index);
+    y_address = address_of(22'h6710, set_index);
+    written = random_line();
+    response_log.delete();
+    log_responses = 1'b1;
+    hold_fills = 1'b1;
+    send(REQ_READ, x_address, '0);
+    send(REQ_WRITE, x_address, written);
+    for (int way = 1; way < 8; way++)
+      send(REQ_READ, address_of(22'h6700 + way, set_index), '0);
+    hold_fill_of(x_address, 40, fill, found);
+    if (!found)
+      return;
+    for (int way = 0; way < 8; way++)
+      if (model_state[line_index(way, set_index)] != STATE_PENDING)
+        fail($sformatf("before FILL X: way %0d is not fill-pending", way));
+
+    allow_unsure = 1'b1;
+    send_behind_replays = 1'b1;
+    take_triggers[line_of(x_address)] = request_message(REQ_READ, y_address, '0, delay);
+    send_queue.push_back(fill);
+    wait_logged(RSP_RDATA, x_address, 600, "FILL X");
+    wait_edges(60);
+    take_triggers.delete();
+    first_answer(y_address, answer, writeback);
+    if (answer >= 0)
+      case_label = $sformatf("held way, set %0d with seven ways fill-pending, READ Y taken %0d edges after FILL X",
+                             set_index, response_log[answer].taken - take_trigger_edge);
+    if (answer < 0)
+      fail("READ Y got no response while the other FILLs were held");
+    else if (response_log[answer].opcode == RSP_RETRY)
+      $display("held way, READ Y taken %0d edges after FILL X: RETRY, every way fill-pending or held",
+               response_log[answer].taken - take_trigger_edge);
+    else if (response_log[answer].opcode != RSP_MISS || writeback < 0
+             || line_of(response_log[writeback].address) != line_of(x_address)
+             || log_find(RSP_WACK, x_address, -1) < 0 || log_find(RSP_WACK, x_address, -1) > writeback)
+      fail($sformatf("READ Y %h got %s%s where every way was fill-pending or held, so only RETRY may answer it",
+                     y_address, (writeback < 0) ? "" : $sformatf("WB of %h and ", response_log[writeback].address),
+                     opcode_name(response_log[answer].opcode)));
+    else
+      $display("held way, READ Y taken %0d edges after FILL X: WB of X and MISS after WRITE X was replayed",
+               response_log[answer].taken - take_trigger_edge);
+
+    // the held FILLs free the ways, and every request is answered
+    hold_fills = 1'b0;
+    wait_idle(3000);
+    allow_unsure = 1'b0;
+    send_behind_replays = 1'b0;
+    read_back(x_address, written, set_index);
+  endtask
+
+  task automatic test_held_ways();
+    ready_percent = 100;
+    gap_max = 0;
+    fill_delay_max = 30;
+    if (case_wanted("held_dirty"))
+      for (int delay = 1; delay <= 7; delay++)
+        held_way_dirty_set(600 + delay, delay);
+    if (case_wanted("held_full"))
+      for (int delay = 1; delay <= 7; delay++)
+        held_way_full_set(610 + delay, delay);
+    gap_max = 2;
+  endtask
+
+  // A double tag error in a fill-pending entry makes its way invalid, and a
+  // later miss may take the way. The earlier miss's FILL must not install
+  // into it, so a WRITE of that line is kept. INJECT_TAG 0x00220000 flips
+  // two tag bits of the entry that READ X's miss writes into way 0.
+  task automatic test_pending_tag_error();
+    logic [39:0] x_address;
+    logic [39:0] y_address;
+    logic [39:0] z_address;
+    line_t written;
+    send_t fill_x;
+    send_t fill_z;
+    logic found;
+    int answer;
+    int set_index;
+    ready_percent = 100;
+    set_index = 620;
+    case_label = $sformatf("double tag error in the fill-pending way of set %0d", set_index);
+    x_address = address_of(22'h6800, set_index);
+    y_address = address_of(22'h6801, set_index);
+    z_address = address_of(22'h6802, set_index);
+    written = random_line();
+    response_log.delete();
+    log_responses = 1'b1;
+    hold_fills = 1'b1;
+    reg_write(12'h02C, 32'h00220000);
+    reg_write(12'h028, 32'h2);
+
+    // READ X misses into way 0, READ Y finds the double error, READ Z takes way 0
+    send(REQ_READ, x_address, '0);
+    take_fill(x_address, 400, fill_x, found);
+    if (found) begin
+      send(REQ_READ, y_address, '0);
+      wait_logged(RSP_RDATA, y_address, 400, "READ Y");
+      send(REQ_READ, z_address, '0);
+      take_fill(z_address, 400, fill_z, found);
+    end
+    if (!found) begin
+      hold_fills = 1'b0;
+      wait_idle(4000);
+      case_label = "";
+      return;
+    end
+
+    // FILL X, WRITE X, FILL Z, then READ X
+    send_queue.push_back(fill_x);
+    wait_logged(RSP_RDATA, x_address, 400, "FILL X");
+    send(REQ_WRITE, x_address, written);
+    wait_logged(RSP_WACK, x_address, 400, "WRITE X");
+    send_queue.push_back(fill_z);
+    wait_logged(RSP_RDATA, z_address, 400, "FILL Z");
+    send(REQ_READ, x_address, '0);
+    hold_fills = 1'b0;
+    wait_idle(3000);
+    answer = last_rdata(x_address);
+    if (answer < 0 || response_log[answer].data != written)
+      fail("READ X after WRITE X did not return WRITE X's data, so the acknowledged WRITE was lost");
+    log_responses = 1'b0;
+    check_counters("after a double tag error in a fill-pending way");
+    case_label = "";
+  endtask
+
   // long stops of the response channel under mixed traffic
   task automatic test_backpressure();
     test_same_line_writebacks();
@@ -2780,6 +3177,83 @@ module bauska_tb;
     ready_percent = 100;
     wait_idle(60000);
     test_all_slots();
+  endtask
+
+  // Clean READ hits offered on every edge, with rsp_ready low for low_cycles
+  // cycles and then high for good while the stream goes on. Lines that the
+  // stop left in the buffer wait for a pause in the returns, and those whose
+  // window had rsp_ready high throughout are recorded in the figure.
+  task automatic ready_stop_stream(int low_cycles, int stream_length);
+    logic [39:0] lines [64];
+    int checked_before;
+    int worst_before;
+    for (int n = 0; n < 64; n++)
+      lines[n] = address_of(22'h3000 + 7 * n, 16 * n + 3);
+    checked_before = response_checks;
+    worst_before = worst_read_response;
+    worst_read_response = 0;
+    for (int n = 0; n < stream_length; n++)
+      send(REQ_READ, lines[n % 64], '0);
+    wait_edges(40);
+    ready_forced_low = 1'b1;
+    wait_edges(low_cycles);
+    ready_forced_low = 1'b0;
+    wait_idle(20000);
+    $display("rsp_ready low for %0d cycles in a stream of %0d clean READ hits: %0d clean lines checked, worst %0d cycles",
+             low_cycles, stream_length, response_checks - checked_before, worst_read_response);
+    if (worst_before > worst_read_response)
+      worst_read_response = worst_before;
+  endtask
+
+  // Rounds of three READ misses of a set of dirty lines and a clean READ
+  // hit of set B, offered on every edge, with each MISS answered by its FILL
+  // a few cycles later.
+  task automatic miss_rounds(int rounds, int fill_delay);
+    int worst_before;
+    int first_set;
+    worst_before = worst_read_response;
+    worst_read_response = 0;
+    first_set = 300 + 10 * fill_delay;
+    for (int round = 0; round < rounds; round++)
+      for (int way = 0; way < 8; way++)
+        send(REQ_WRITE, address_of(22'h3D00 + way, first_set + round), random_line());
+    wait_idle(20000);
+    fill_delay_max = fill_delay;
+    for (int round = 0; round < rounds; round++) begin
+      for (int k = 0; k < 3; k++)
+        send(REQ_READ, address_of(22'h3D10 + k, first_set + round), '0);
+      send(REQ_READ, address_of(22'h3F00 + round % 4, 200), '0);
+    end
+    wait_idle(20000);
+    $display("read response at L = %0d, %0d rounds of three READ misses with dirty victims and a clean READ hit, FILLs 1 to %0d cycles after their MISS: worst %0d cycles",
+             latency, rounds, fill_delay + 1, worst_read_response);
+    if (worst_before > worst_read_response)
+      worst_read_response = worst_before;
+    fill_delay_max = 30;
+  endtask
+
+  // Clean lines over the read-to-response bound that the interface gives no
+  // exception for, recorded in the figure only. At L = 4 a stream at the
+  // full rate needs five of the eight read slots, so set-aside lines can hold
+  // the others and wait for a pause while the stream goes on.
+  task automatic test_read_response_figures();
+    restart(4);
+    ready_percent = 100;
+    gap_max = 0;
+    for (int n = 0; n < 64; n++)
+      send(REQ_WRITE, address_of(22'h3000 + 7 * n, 16 * n + 3), random_line());
+    wait_idle(8000);
+    for (int low_cycles = 10; low_cycles <= 60; low_cycles += 5)
+      ready_stop_stream(low_cycles, 100);
+    restart(9);
+    ready_percent = 100;
+    gap_max = 0;
+    for (int n = 0; n < 4; n++)
+      send(REQ_READ, address_of(22'h3F00 + n, 200), '0);
+    wait_idle(4000);
+    miss_rounds(40, 0);
+    miss_rounds(40, 4);
+    gap_max = 2;
   endtask
 
   // Two WBs of one line waiting together, in a set that is still as the init
@@ -3355,6 +3829,138 @@ module bauska_tb;
     wait_idle(4000);
     check_counters("after line injection");
     check_array("at the end of the error scenarios");
+  endtask
+
+  // A READ miss and a WRITE miss in a set of dirty lines whose first or both
+  // victims have one to five wrong bits, then four clean READ hits of another
+  // set. The WBs wait for their patches, and the clean lines behind the
+  // second WB are recorded in the read-to-response figure only.
+  task automatic test_corrected_victim_pair();
+    logic [39:0] clean_lines [4];
+    int set_index;
+    int worst;
+    ready_percent = 100;
+    gap_max = 0;
+    for (int n = 0; n < 4; n++) begin
+      clean_lines[n] = address_of(22'h5F00 + n, 990);
+      send(REQ_WRITE, clean_lines[n], random_line());
+    end
+    wait_idle(4000);
+    for (int round = 0; round < 10; round++) begin
+      int wrong;
+      int first_victim;
+      int second_victim;
+      string victims;
+      victims = (round >= 5) ? "both victims" : "the first victim";
+      wrong = 1 + round % 5;
+      set_index = 1000 + round;
+      for (int way = 0; way < 8; way++)
+        send(REQ_WRITE, address_of(22'h5E80 + way, set_index), random_line());
+      wait_idle(4000);
+      first_victim = line_index(find_victim(set_index), set_index);
+      second_victim = line_index(4, set_index);
+      flip_positions(first_victim, 70 + 31 * round, wrong, 47);
+      if (round >= 5)
+        flip_positions(second_victim, 210 + 17 * round, wrong, 53);
+      for (int n = 0; n < 4; n++)
+        response_cycles.delete(index_of(clean_lines[n]));
+      send(REQ_READ, address_of(22'h5E90 + round, set_index), '0);
+      send(REQ_WRITE, address_of(22'h5EA0 + round, set_index), random_line());
+      for (int n = 0; n < 4; n++)
+        send(REQ_READ, clean_lines[n], '0);
+      wait_idle(4000);
+      worst = -1;
+      for (int n = 0; n < 4; n++)
+        if (response_cycles.exists(index_of(clean_lines[n])) && response_cycles[index_of(clean_lines[n])] > worst)
+          worst = response_cycles[index_of(clean_lines[n])];
+      $display("read response at L = %0d, READ miss and WRITE miss with %s of %0d wrong bits, four clean READ hits behind: worst clean line %0d cycles",
+               latency, victims, wrong, worst);
+    end
+    check_counters("after WB pairs with wrong bits");
+    check_array("after WB pairs with wrong bits");
+  endtask
+
+  // FILL X take edges reached, relative to READ Z
+  int race_offsets [int];
+  logic trace_cases;
+
+  // A replayed WRITE gives the line register up to a corrected rewrite only
+  // before its admission. READ X misses and WRITE X waits behind it. READ Z
+  // of a line with two wrong bits is offered offset cycles before FILL X
+  // (after it when negative), so that Z's rewrite becomes ready near the
+  // admission of WRITE X's replay. A WRITE of line W, in one pass, and READ X
+  // follow, and READ X must return WRITE X's data.
+  task automatic rewrite_race_case(int offset, int number, logic with_write);
+    logic [39:0] x_address;
+    logic [39:0] z_address;
+    logic [39:0] w_address;
+    send_t fill;
+    send_t z_message;
+    logic found;
+    longint start;
+    x_address = address_of(22'h6A00 + number, 300 + number);
+    z_address = address_of(22'h6B00 + number % 200, number % 200);
+    w_address = address_of(22'h6C00 + number, 600 + number);
+    if (offset < 0)
+      case_label = $sformatf("replayed WRITE against a rewrite, READ Z offered %0d cycles after FILL X", -offset);
+    else
+      case_label = $sformatf("replayed WRITE against a rewrite, READ Z offered %0d cycles before FILL X", offset);
+    if (!with_write)
+      case_label = {case_label, " with no WRITE W"};
+    flip_positions(index_of(z_address), 100 + 3 * number, 2, 211);
+    hold_fills = 1'b1;
+    send(REQ_READ, x_address, '0);
+    send(REQ_WRITE, x_address, random_line());
+    hold_fill_of(x_address, 20, fill, found);
+    if (!found)
+      return;
+
+    start = edge_count + 4;
+    z_message = request_message(REQ_READ, z_address, '0, start + (offset < 0 ? -offset : 0));
+    fill.due = start + (offset < 0 ? 0 : offset);
+    if (offset < 0) begin
+      send_queue.push_back(fill);
+      send_queue.push_back(z_message);
+    end else begin
+      send_queue.push_back(z_message);
+      send_queue.push_back(fill);
+    end
+    if (with_write)
+      send_queue.push_back(request_message(REQ_WRITE, w_address, random_line(), 0));
+    send_queue.push_back(request_message(REQ_READ, x_address, '0, 0));
+    record_takes = 1'b1;
+    wait_idle(3000);
+    record_takes = 1'b0;
+    hold_fills = 1'b0;
+    if (taken_edge.exists(line_of(z_address))) begin
+      race_offsets[int'(last_fill_edge - taken_edge[line_of(z_address)])] = 1;
+      if (trace_cases)
+        $display("rewrite race case %0d: READ Z offered %0d before FILL X, FILL X taken %0d cycles after READ Z", number,
+                 offset, last_fill_edge - taken_edge[line_of(z_address)]);
+    end
+    case_label = "";
+  endtask
+
+  task automatic test_rewrite_race();
+    string reached;
+    restart(4);
+    ready_percent = 100;
+    gap_max = 0;
+    fill_delay_max = 30;
+    for (int number = 0; number <= 120; number++)
+      send(REQ_WRITE, address_of(22'h6B00 + number, number), random_line());
+    wait_idle(8000);
+    race_offsets.delete();
+    for (int number = 0; number <= 120; number++)
+      rewrite_race_case(80 - number, number, 1'b1);
+    for (int number = 0; number <= 120; number++)
+      rewrite_race_case(80 - number, 200 + number, 1'b0);
+    taken_edge.delete();
+    check_array("after replayed WRITEs against rewrites");
+    reached = "";
+    foreach (race_offsets[offset])
+      reached = {reached, $sformatf(" %0d", offset)};
+    $display("replayed WRITE against a rewrite: FILL X taken at%s cycles after READ Z", reached);
   endtask
 
   // Dirty victims with wrong bits, one in every writeback slot. rsp_ready
@@ -4154,6 +4760,111 @@ module bauska_tb;
     check_scrub_stall = 1'b0;
     $display("scrub corrections: req_ready low from beat 0 + 4 to the result in %0d of %0d lines",
              stall_lines - stall_lines_failed, stall_lines);
+  endtask
+
+  // The scrub variant of the replayed WRITE against a rewrite. READ X misses
+  // with WRITE X and READ X waiting behind it, and FILL X is sent offset
+  // cycles after the scrub read of a line with wrong bits. WRITE X's data
+  // must be written at X's line index and returned to the READ. Five such
+  // lines at a time fill fifteen of the sixteen miss-queue entries, each FILL
+  // following its own scrub line. In the final revision the scrub engine is
+  // enabled.
+  //
+  // Every fourth walk line has one to four wrong bits and the lines between
+  // are clean, which keeps each rewrite apart from the next. Two wrong bits
+  // in one block of Chien positions cost the search a cycle, so half of these
+  // lines end their correction a cycle later and reach both phases of the
+  // lookup cycle.
+  task automatic test_scrub_rewrite_race();
+    int walk_lines;
+    int armed;
+    int missed;
+    int offset;
+    int batch;
+    logic [39:0] x_address;
+    send_t fills [5];
+    logic found;
+    longint start;
+    string engine;
+    restart(latency);
+    ready_percent = 100;
+    gap_max = 0;
+    fill_delay_max = 30;
+    walk_lines = 760;
+    for (int s = 0; s < walk_lines; s++)
+      send(REQ_WRITE, address_of(22'h6D00, s), random_line());
+    wait_idle(8000);
+    for (int s = 0; s < walk_lines; s += 4)
+      case ((s / 4) % 4)
+        0: flip_list(s, '{100 + s % 300});
+        1: flip_list(s, '{320, 321});
+        2: flip_list(s, '{40, 200, 400 + s % 100});
+        default: flip_list(s, '{96, 97, 300, 500});
+      endcase
+    scrub_reads.delete();
+    reg_write(12'h008, 32'd4);
+    reg_write(12'h004, 32'h3);
+    missed = 0;
+    offset = 0;
+    armed = 0;
+    found = 1'b1;
+    while (offset <= 90 && found) begin
+      batch = (91 - offset < 5) ? 91 - offset : 5;
+      case_label = $sformatf("replayed WRITE against a scrub rewrite, FILL X %0d to %0d cycles after a scrub read", offset,
+                             offset + batch - 1);
+      hold_fills = 1'b1;
+      for (int j = 0; j < batch; j++) begin
+        x_address = address_of(22'h6E00 + offset + j, 800 + offset + j);
+        send(REQ_READ, x_address, '0);
+        send(REQ_WRITE, x_address, random_line());
+        send(REQ_READ, x_address, '0);
+      end
+      for (int j = 0; j < batch && found; j++)
+        take_fill(address_of(22'h6E00 + offset + j, 800 + offset + j), 3000, fills[j], found);
+      hold_fills = 1'b0;
+      if (!found)
+        break;
+
+      // the next lines with wrong bits that the walk has not read
+      armed = 0;
+      foreach (scrub_reads[i])
+        if (scrub_reads[i] + 2 > armed && scrub_reads[i] < walk_lines)
+          armed = scrub_reads[i] + 2;
+      armed = 4 * ((armed + 3) / 4);
+      if (armed + 4 * batch > walk_lines) begin
+        fail($sformatf("the %0d walk lines ran out at offset %0d", walk_lines, offset));
+        for (int j = 0; j < batch; j++)
+          send_queue.push_back(fills[j]);
+        wait_idle(3000);
+        break;
+      end
+      for (int j = 0; j < batch; j++) begin
+        fills[j].due = offset + j;
+        read_triggers[armed + 4 * j] = fills[j];
+      end
+      start = edge_count;
+      while (read_triggers.size() != 0 && edge_count - start < 4000)
+        @(negedge clk);
+      foreach (read_triggers[index]) begin
+        missed++;
+        send_queue.push_back(read_triggers[index]);
+      end
+      read_triggers.delete();
+      wait_idle(3000);
+      offset += batch;
+    end
+    case_label = "";
+    if (missed != 0)
+      fail($sformatf("scrub rewrite race: %0d FILLs found no scrub read to follow", missed));
+    engine = "disabled";
+    if (reg_control[1])
+      engine = "enabled";
+    reg_write(12'h004, 32'h0);
+    wait_idle(4000);
+    wait_edges(200);
+    settle_scrubbed("after replayed WRITEs against scrub rewrites");
+    $display("replayed WRITE against a scrub rewrite: FILL X 0 to %0d cycles after a scrub read, walk at line %0d, scrub engine %s",
+             offset - 1, armed, engine);
   endtask
 
   // Scrub lines with errors while READ hits are offered on every edge. The
@@ -5423,6 +6134,14 @@ module bauska_tb;
     settle_scrubbed("after the counter cases");
   endtask
 
+  // +case=NAME runs only the named directed case of a run, and the run's
+  // other scenarios are those of the empty name.
+  string only_case = "";
+
+  function automatic logic case_wanted(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
   // Each scenario runs in its own process. Verilator inlines every task into
   // its caller, and one process holding all of them takes minutes to compile.
   logic test_go;
@@ -5459,8 +6178,14 @@ module bauska_tb;
   initial begin
     wait (test_go);
     if (test_name == "retry") begin
-      test_retry();
-      test_tags();
+      if (case_wanted("")) begin
+        test_retry();
+        test_tags();
+      end
+      if (case_wanted("pending_tag"))
+        test_pending_tag_error();
+      if (case_wanted("held_dirty") || case_wanted("held_full"))
+        test_held_ways();
       test_done = 1'b1;
     end
   end
@@ -5468,7 +6193,10 @@ module bauska_tb;
   initial begin
     wait (test_go);
     if (test_name == "backpressure") begin
-      test_backpressure();
+      if (case_wanted(""))
+        test_backpressure();
+      if (case_wanted("read_response_figures"))
+        test_read_response_figures();
       test_done = 1'b1;
     end
   end
@@ -5484,10 +6212,16 @@ module bauska_tb;
   initial begin
     wait (test_go);
     if (test_name == "errors") begin
-      test_errors();
-      test_victim_rewrites();
-      test_set_aside_order();
-      test_injection_timing();
+      if (case_wanted("")) begin
+        test_errors();
+        test_victim_rewrites();
+        test_set_aside_order();
+        test_injection_timing();
+      end
+      if (case_wanted("victim_pairs"))
+        test_corrected_victim_pair();
+      if (case_wanted("rewrite_race"))
+        test_rewrite_race();
       test_done = 1'b1;
     end
   end
@@ -5495,7 +6229,10 @@ module bauska_tb;
   initial begin
     wait (test_go);
     if (test_name == "scrub") begin
-      test_scrub();
+      if (case_wanted(""))
+        test_scrub();
+      if (case_wanted("scrub_rewrite_race"))
+        test_scrub_rewrite_race();
       test_done = 1'b1;
     end
   end
@@ -5586,6 +6323,9 @@ module bauska_tb;
       fail($sformatf("eDRAM latency %0d is outside the array's 4 to 10", latency));
     edge_limit = 120000;
     trace = $test$plusargs("trace");
+    if ($value$plusargs("case=%s", only_case)) begin
+    end
+    trace_cases = $test$plusargs("trace_cases");
     keep_going = $test$plusargs("keep_going");
 
     // ports at rest
@@ -5688,6 +6428,8 @@ module bauska_tb;
     trigger_index = -1;
     heal_index = -1;
     read_triggers.delete();
+    take_triggers.delete();
+    take_trigger_edge = 0;
     scrub_reads.delete();
     scrub_read_edges.delete();
     scrub_read_edge = 0;
