@@ -64,7 +64,7 @@ Base architecture
      - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
      - medium
      - A correction stalls only admission to the request pipeline. The syndrome unit, the scheduler and the clean response path keep running, and a clean line of another address may overtake a corrected one.
-     - Every bench run measures every clean line against the read-to-response bound outside the interface's exceptions and prints ``rd_rsp_cycles``, the worst line (goal ``bench_max_rd_rsp_cycles`` 6 over all runs). ``+test=errors`` fails on a clean line over the bound behind a corrected one, and ``+test=read_response`` on a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10. Open, in one run: after the fourth and fifth changes to the response port (specification, RTL freeze) every run but ``+test=backpressure`` is within 6 cycles, with the workload at 4 (``signoff run --only lock,design,bench`` on commit e5f6d12). In the backpressure run two lines wait 51 cycles behind two WBs whose victims are both being corrected, and two lines 23 cycles behind a backlog that ``rsp_ready`` low leaves in the buffer while new lines keep landing (``bauska:goals`` in signoff/pending). Before those changes 82 lines in 5 of the 10 runs were over the bound, the worst at 98 cycles.
+     - Every bench run measures every clean line against the read-to-response bound outside the interface's exceptions and prints ``rd_rsp_cycles``, the worst line (goal ``bench_max_rd_rsp_cycles`` 6 over all runs). ``+test=errors`` fails on a clean line over the bound behind a corrected one, and ``+test=read_response`` on a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10. Open: the workload, basic, fullrate, random and read_response runs are within 6 cycles, the workload at 4, and three runs are over the bound (``bauska:goals`` in signoff/pending, specification, RTL freeze). In ``+test=backpressure`` a clean line set aside while ``rsp_ready`` was low waits 159 cycles in a stream of 100 clean READ hits at the full rate, because a read-out of the buffer starts only in a pause of the returns, and lines behind WBs whose victims are being corrected wait 51 cycles. In ``+test=errors`` clean lines behind a READ miss and a WRITE miss whose victims are being corrected wait 57 cycles, because a second waiting WB stops the entries that pass the first. The figures grow with the traffic, so the runs give no worst case of the design. Before the fourth and fifth changes to the response port 82 lines in 5 of the 10 runs were over the bound, the worst at 98 cycles.
    * - DR-11
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low

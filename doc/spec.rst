@@ -903,10 +903,11 @@ The last change adds no flop. Its compare is an 8-way multiplexer of the low 8 t
 
 The final revision's runs give the same figures before and after the change, with ``+test=read_response`` at 60 and then 6, ``+test=scrub_engine +lat=10`` at 5 and ``+test=scrub_latency`` at 4. Its workload with scrub errors still fails on its line rate alone (see Final revision runs).
 
-Two cases remain over the bound, each in a run that only records its figure:
+Three kinds of case remain over the bound, each in a run that only records its figure. The worst figure grows with the length of the traffic that causes it, so no bound of this design can be given.
 
-* Two WBs whose victims are being corrected, one behind the other (``+test=backpressure``, 51 cycles, two lines). The second WB stops the entries that pass the first, so a clean line behind both waits for the first patch. Passing the second as well needs a second skip count with registers for the entry after the one behind the head (its kind, id and line, its slot state and stage flags, and its eight read-slot compares, as the entry behind the head costs now), or the MISS or WACK of every waiting WB kept outside the queue (24 bits for each writeback slot, 192 flops). The floorplan check holds the placed base to 42.8% within 3 points, so at most 45.78% of the free core, and the placed base fills 45.7%. That leaves about 20 um2, or about fifty scan flops with no logic, and neither form fits.
-* A backlog that ``rsp_ready`` low leaves in the buffer while the lines behind it keep landing (``+test=backpressure``, two lines of 23 cycles, against 23 and 17 before). The backlog is the WBs of WRITE misses with dirty victims and the RDATA of reads that landed while ``rsp_ready`` was low, all read out of the buffer, and a new line lands every 4 cycles. A landing holds the macro port for two cycles, and a read-out, which needs two free cycles in a row, cannot start in the cycle before it either, so one read-out starts every 4 cycles, and with the one-beat WACKs the older responses fill little more than half the channel. The newer clean lines stand too far back in the queue to leave from the late stages, so older responses cannot keep the channel busy here and newer ones cannot take their place. Only holding admission until the backlog has drained would keep the new lines off the port, and that changes when ``req_ready`` falls. Admission held from a stalled ``rsp_ready`` until the queue was down to 4 entries still left one line over the bound in this run (5 idle edges in its window), so the rule of ``req_ready`` stays as it is.
+* A clean line set aside in the buffer while ``rsp_ready`` is low, in a stream of clean READ hits at the full rate that goes on after ``rsp_ready`` rises (``+test=backpressure``, 159 cycles in a stream of 100 READs at L = 4 after 10 cycles of ``rsp_ready`` low, and 41 to 43 cycles after 15 to 60 cycles low; 161 cycles with 200 READs, and 287 at L = 6, in runs outside the list). Landing beats own the buffer's single port, and a read-out needs two free cycles in a row, so a read-out starts only in a pause of the returns. The newer clean lines go straight out past the set-aside line (126 beats of later responses in the window of the 159-cycle line, with 19 idle edges), and it leaves only when the stream pauses.
+* WBs whose victims are being corrected (``+test=errors``, 57 cycles, with a READ miss and a WRITE miss whose victims have 1 to 5 wrong bits and four clean READ hits behind them at L = 10, and ``+test=backpressure``, 51 cycles, two lines). A waiting WB head lets later entries pass, but a second WB behind it stops the passing, so the clean lines behind both wait for the first patch, and that patch waits behind the corrections queued ahead of it. Passing the second WB as well needs a second skip count with registers for the entry after the one behind the head (its kind, id and line, its slot state and stage flags, and its eight read-slot compares, as the entry behind the head costs now), or the MISS or WACK of every waiting WB kept outside the queue (24 bits for each writeback slot, 192 flops). Neither has been built.
+* A backlog of WBs and landed RDATA that the lines behind it keep from the buffer port (``+test=backpressure``, 21 and 23 cycles after ``rsp_ready`` low, and 21 cycles in rounds of three READ misses with dirty victims and a clean READ hit at L = 9, with each FILL 1 to 5 cycles after its MISS). A landing holds the macro port for two cycles, and a read-out cannot start in the cycle before it either, so one read-out starts every 4 cycles, and with the one-beat MISS and WACK responses the older responses fill little more than half the channel. The newer clean lines stand too far back in the queue to leave from the late stages. Admission held from a stalled ``rsp_ready`` until the queue was down to 4 entries still left one line over the bound (5 idle edges in its window), so the rule of ``req_ready`` stays as it is.
 
 The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
 
