@@ -937,7 +937,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records clean lines over the read-to-response bound: streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS
    * - ``+test=retry``
      - 6
-     - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry whose way a later miss takes before the FILL comes, and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come)
+     - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry (a READ miss of the set before the FILL must take another way, and the FILL installs into the kept way), and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come)
    * - ``+test=errors``
      - 10, then 4
      - every error pattern alone, clean lines behind corrected ones, a clean READ among READs that wait for their line's corrected RDATA, corrected dirty victims, rewrites that meet WRITEs, injection timing, and a READ miss and a WRITE miss whose victims have 1 to 5 wrong bits with four clean READ hits behind (recorded only). After a core reset to L = 4, a READ of a line with two wrong bits is taken from 80 cycles before to 40 cycles after the FILL of a line whose WRITE waits behind its miss, with and without a WRITE of another line behind, and the waiting WRITE's data must be read back

@@ -171,7 +171,6 @@ module bauska_tb;
     int index;
     logic decided_late;
     logic replayed;
-    logic zero_allowed;
     longint decided;
   } expect_t;
 
@@ -356,11 +355,6 @@ module bauska_tb;
   logic [6:0] model_plru [1024];
   int replays [logic [31:0]];
 
-  // Misses whose fill-pending way a double tag error made invalid, by id.
-  // The FILL still matches the miss, but the way may belong to a later miss
-  // by then, so the FILL answers its READ and installs nothing.
-  logic [31:0] orphan_miss [int];
-
   // expected register values, by the revision that the design is built as
 `ifdef FINAL_REVISION
   localparam logic [31:0] REVISION_ID = 32'h000000B0;
@@ -470,7 +464,6 @@ module bauska_tb;
     for (int i = 0; i < 1024; i++)
       model_plru[i] = '0;
     replays.delete();
-    orphan_miss.delete();
     reg_control = '0;
     reg_scrub_rate = '0;
     reg_inject = '0;
@@ -511,7 +504,7 @@ module bauska_tb;
   endfunction
 
   // A way whose tag entry holds a double error counts as invalid from its
-  // next lookup on.
+  // next lookup on. A fill-pending way stays kept for its miss all the same.
   function automatic logic way_lost(int index);
     return model_tag_errors[index] >= 2;
   endfunction
@@ -528,7 +521,8 @@ module bauska_tb;
   function automatic int choose_victim(int set_index, logic count_held);
     int choice;
     for (int way = 0; way < 8; way++)
-      if (model_state[line_index(way, set_index)] == STATE_INVALID || way_lost(line_index(way, set_index)))
+      if (model_state[line_index(way, set_index)] == STATE_INVALID
+          || (way_lost(line_index(way, set_index)) && model_state[line_index(way, set_index)] != STATE_PENDING))
         return way;
     choice = plru_way(set_index);
     if (model_state[line_index(choice, set_index)] != STATE_PENDING
@@ -573,15 +567,10 @@ module bauska_tb;
     return 1'b0;
   endfunction
 
-  function automatic logic orphan_line(logic [39:0] address);
-    foreach (orphan_miss[id])
-      if (orphan_miss[id] == line_of(address))
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   // Lookup of a set: single tag errors are corrected and counted, double
-  // errors invalidate their way. Returns whether a tag was lost.
+  // errors invalidate their way. Returns whether a tag was lost. A
+  // fill-pending way keeps its state here, because the slice keeps its way
+  // for the pending miss in the miss queue and installs the FILL there.
   function automatic logic tag_lookup(int set_index);
     logic lost;
     int index;
@@ -592,9 +581,8 @@ module bauska_tb;
         count_tag_corrections++;
       end else if (model_tag_errors[index] >= 2) begin
         count_tag_uncorrectable++;
-        if (model_state[index] == STATE_PENDING)
-          orphan_miss[int'(model_pending_id[index])] = {model_tag[index], set_index[9:0]};
-        model_state[index] = STATE_INVALID;
+        if (model_state[index] != STATE_PENDING)
+          model_state[index] = STATE_INVALID;
         lost = 1'b1;
       end
       model_tag_errors[index] = 0;
@@ -703,7 +691,6 @@ module bauska_tb;
     entry.index = index;
     entry.decided_late = perform_late;
     entry.replayed = requests[id].replay || (opcode != RSP_WB && replays.exists(line_of(address)));
-    entry.zero_allowed = 1'b0;
     entry.decided = perform_late ? requests[id].taken : decision_edge;
     expected.push_back(entry);
     if (opcode != RSP_WB) begin
@@ -905,12 +892,18 @@ module bauska_tb;
     way = find_pending(address);
     if (way >= 0 && model_pending_id[line_index(way, set_index)] != id)
       way = -1;
-    if (way < 0) begin
-      if (orphan_miss.exists(int'(id)) && orphan_miss[int'(id)] == line_of(address))
-        perform_orphan_fill(id, address, data);
+    if (way < 0)
       return;
-    end
     index = line_index(way, set_index);
+
+    // An error in the fill-pending entry that no lookup has met yet is met
+    // by the FILL's own lookup, and the install writes a fresh entry.
+    if (model_tag_errors[index] == 1)
+      count_tag_corrections++;
+    else if (model_tag_errors[index] >= 2)
+      count_tag_uncorrectable++;
+    model_tag_errors[index] = 0;
+
     model_state[index] = STATE_CLEAN;
     model_data[index] = data;
     plru_use(set_index, way);
@@ -934,24 +927,6 @@ module bauska_tb;
         waiting.delete(i);
         i--;
       end
-  endfunction
-
-  // FILL of a miss whose way a double tag error took away. Its READ gets the
-  // FILL's data, or zero data with rsp_err for the lost tag, and the line is
-  // not installed. Requests that waited on the line start again as new ones.
-  function automatic void perform_orphan_fill(logic [7:0] id, logic [39:0] address, line_t data);
-    waiting_t popped [$];
-    orphan_miss.delete(int'(id));
-    expect_message(id, RSP_RDATA, address, data, 1'b0, 1'b0, 1'b0, 0);
-    expected[expected.size() - 1].zero_allowed = 1'b1;
-    foreach (queue_use[i])
-      if (queue_use[i].id == id)
-        queue_use[i].fill_taken = 1'b1;
-    pop_waiting(line_of(address), popped);
-    foreach (popped[i]) begin
-      resource_drop(queue_use, popped[i].id);
-      perform(popped[i].id, popped[i].maybe);
-    end
   endfunction
 
   // a request that waited on a line is now a hit
@@ -1205,8 +1180,6 @@ module bauska_tb;
       return 1'b0;
     if (message.kind == SEND_FILL)
       return 1'b1;
-    if (orphan_line(message.address))
-      return 1'b0;
     if (serial && (outstanding_count() != 0 || fill_queue.size() != 0))
       return 1'b0;
     if (!id_free_exists())
@@ -1559,16 +1532,12 @@ module bauska_tb;
                      entry.address, opcode_name(opcode), address));
       return;
     end
-    if (entry.zero_allowed && data == '0 && err) begin
-    end else if (entry.zero_allowed && entry.data == data) begin
-    end else begin
-      if (entry.err != err)
-        fail($sformatf("id %0d %s address %h: expected rsp_err %0d, seen %0d", id, opcode_name(opcode), address,
-                       entry.err, err));
-      if (entry.data != data)
-        fail($sformatf("id %0d %s address %h: data differs\n  expected %h\n  seen     %h", id, opcode_name(opcode),
-                       address, entry.data, data));
-    end
+    if (entry.err != err)
+      fail($sformatf("id %0d %s address %h: expected rsp_err %0d, seen %0d", id, opcode_name(opcode), address,
+                     entry.err, err));
+    if (entry.data != data)
+      fail($sformatf("id %0d %s address %h: data differs\n  expected %h\n  seen     %h", id, opcode_name(opcode),
+                     address, entry.data, data));
     if (!entry.decided_late)
       check_passing(entry, position);
     expected.delete(position);
@@ -3099,10 +3068,10 @@ module bauska_tb;
     gap_max = 2;
   endtask
 
-  // A double tag error in a fill-pending entry makes its way invalid, and a
-  // later miss may take the way. The earlier miss's FILL must not install
-  // into it, so a WRITE of that line is kept. INJECT_TAG 0x00220000 flips
-  // two tag bits of the entry that READ X's miss writes into way 0.
+  // A double tag error in a fill-pending entry leaves its miss pending, and
+  // the way stays kept for it. INJECT_TAG 0x00220000 flips two tag bits of
+  // the entry that READ X's miss writes into way 0. READ Z of the set must
+  // then miss into way 1, and FILL X installs into way 0, where WRITE X hits.
   task automatic test_pending_tag_error();
     logic [39:0] x_address;
     logic [39:0] y_address;
@@ -3126,7 +3095,7 @@ module bauska_tb;
     reg_write(12'h02C, 32'h00220000);
     reg_write(12'h028, 32'h2);
 
-    // READ X misses into way 0, READ Y finds the double error, READ Z takes way 0
+    // READ X misses into way 0, READ Y finds the double error, READ Z takes way 1
     send(REQ_READ, x_address, '0);
     take_fill(x_address, 400, fill_x, found);
     if (found) begin
@@ -3157,6 +3126,7 @@ module bauska_tb;
       fail("READ X after WRITE X did not return WRITE X's data, so the acknowledged WRITE was lost");
     log_responses = 1'b0;
     check_counters("after a double tag error in a fill-pending way");
+    check_array("after a double tag error in a fill-pending way");
     case_label = "";
   endtask
 
