@@ -93,7 +93,7 @@ An entry is free, pending (a READ miss waiting for its FILL), waiting (a READ or
 
 The FILL's install marks the head filled and makes the next entry ready. A ready entry is replayed through the pipeline like a new request but skips the miss-queue check. A replayed WRITE is first loaded from its fill slot into the line register. The replay's decision frees the entry and makes the next one ready. A replayed READ that misses again (its line was evicted in between) becomes the new pending miss and keeps its chain. A filled entry is freed when its RDATA enters the output queue.
 
-A replay is never answered with RETRY, because the requests behind it are already ordered after it. A replay whose dirty victim finds no writeback slot stays in its entry with nothing sent and is replayed again later. A replay that misses when its set has no way that is neither fill-pending nor held also stays in its entry, but it is not offered for admission again until a FILL's install or a replay's decision has changed the miss queue, since only these free a way. Until then it neither holds ``req_ready`` low nor claims the line register, so the FILL that frees the way can be taken. The miss queue, not the tag entry, says which ways are fill-pending or held: each entry keeps its way (a waiting request the way in which the tags hold its line, valid or fill-pending), and every lookup marks the ways of its set that entries of other lines keep.
+A replay is never answered with RETRY, because the requests behind it are already ordered after it. A replay whose dirty victim finds no writeback slot stays in its entry with nothing sent and is replayed again later. A replay that misses when its set has no way that is neither fill-pending nor held also stays in its entry, but it is not offered for admission again until a FILL's install or a replay's decision has changed the miss queue, since only these free a way. Until then it neither holds ``req_ready`` low nor claims the line register, so the FILL that frees the way can be taken. The miss queue, not the tag entry, says which ways are fill-pending or held: each entry keeps its way (a waiting request the way of the entry ahead of it), and every lookup marks the ways of its set that entries of other lines keep.
 
 Victim choice and the PLRU update are those of Bauska-LLC interface, Cache behaviour. A READ miss with a dirty victim reads the victim in its own command slot. A WRITE miss with a dirty victim reads the victim in its slot and queues its own write behind it.
 

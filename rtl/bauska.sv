@@ -179,6 +179,7 @@ module bauska
   logic [2:0]        miss_queue_fill_way;
   logic              miss_queue_free_valid;
   logic [3:0]        miss_queue_free_index;
+  logic [2:0]        miss_queue_tail_way;
   logic [7:0]        miss_queue_reserved;
   logic              miss_queue_replay_stall;
 
@@ -489,6 +490,7 @@ module bauska
     .miss_queue_fill_match       (miss_queue_fill_match),
     .miss_queue_fill_index       (miss_queue_fill_index),
     .miss_queue_fill_way         (miss_queue_fill_way),
+    .miss_queue_tail_way         (miss_queue_tail_way),
     .miss_queue_reserved         (miss_queue_reserved),
     .miss_queue_free_valid       (miss_queue_free_valid),
     .miss_queue_free_index       (miss_queue_free_index),
@@ -549,6 +551,7 @@ module bauska
     .fill_way            (miss_queue_fill_way),
     .free_valid          (miss_queue_free_valid),
     .free_index          (miss_queue_free_index),
+    .tail_way            (miss_queue_tail_way),
     .reserved_ways       (miss_queue_reserved),
     .decision_kind       (decision_kind),
     .decision_id         (decision_id),

@@ -20,6 +20,7 @@ module miss_queue
   output logic [2:0]  fill_way,
   output logic        free_valid,
   output logic [3:0]  free_index,
+  output logic [2:0]  tail_way,
   output logic [7:0]  reserved_ways,
 
   // decision
@@ -112,6 +113,13 @@ module miss_queue
   end
 
   assign fill_way = entry_way[fill_index];
+
+  // A line has one tail, so its way is an AND-OR of the tail hits
+  always_comb begin
+    tail_way = 3'd0;
+    for (int e = 0; e < 16; e++)
+      tail_way = tail_way | ({3{tail_hit[e]}} & entry_way[e]);
+  end
 
   // Ways of the set kept for other lines: fill-pending for a pending miss, or
   // held while the line's requests wait. The entry is the authority, since a

@@ -33,6 +33,7 @@ module tag_pipeline
   input  logic        miss_queue_fill_match,
   input  logic [3:0]  miss_queue_fill_index,
   input  logic [2:0]  miss_queue_fill_way,
+  input  logic [2:0]  miss_queue_tail_way,
   input  logic [7:0]  miss_queue_reserved,
 
   // free resources in the decision cycle
@@ -343,7 +344,6 @@ module tag_pipeline
   logic [7:0]       way_invalid;
   logic [7:0]       way_pending;
   logic [7:0]       way_dirty;
-  logic [7:0]       present;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
@@ -377,7 +377,6 @@ module tag_pipeline
     assign way_invalid[w] = double_error[w] || (value[24:22] == STATE_INVALID);
     assign way_pending[w] = !double_error[w] && (value[24:22] == STATE_PENDING);
     assign way_dirty[w] = !double_error[w] && (value[24:22] == STATE_DIRTY);
-    assign present[w] = !double_error[w] && (value[24:22] != STATE_INVALID) && (value[21:0] == stage2_line[31:10]);
     assign hit[w] = way_valid[w] && (value[21:0] == stage2_line[31:10]);
   end
 
@@ -418,18 +417,6 @@ module tag_pipeline
   end
 
   assign any_invalid = |invalid_free;
-
-  // Way of the message's own line, fill-pending or valid, kept by a request
-  // that waits behind it
-  logic [2:0] line_way;
-
-  always_comb begin
-    line_way = 3'd0;
-    for (int w = 7; w >= 0; w--) begin
-      if (present[w])
-        line_way = 3'(w);
-    end
-  end
   assign chosen_victim = any_invalid ? lowest_invalid : way_free[plru_way] ? plru_way : lowest_settled;
 
   logic [1:0]       stage3_kind;
@@ -452,7 +439,7 @@ module tag_pipeline
   logic             stage3_fill_match;
   logic [3:0]       stage3_fill_index;
   logic [2:0]       stage3_fill_way;
-  logic [2:0]       stage3_line_way;
+  logic [2:0]       stage3_tail_way;
   logic             stage3_clock;
 
   always_ff @(posedge clk) begin
@@ -491,7 +478,7 @@ module tag_pipeline
     stage3_fill_match <= miss_queue_fill_match;
     stage3_fill_index <= miss_queue_fill_index;
     stage3_fill_way <= miss_queue_fill_way;
-    stage3_line_way <= line_way;
+    stage3_tail_way <= miss_queue_tail_way;
   end
 
   // Set and tag of the message
@@ -762,7 +749,7 @@ module tag_pipeline
   assign miss_queue_allocate_waiting = wait_behind;
   assign miss_queue_target = (read_miss && stage3_replay) ? stage3_entry : miss_queue_free_index;
   assign miss_queue_link = stage3_tail_index;
-  assign miss_queue_way = wait_behind ? stage3_line_way : victim;
+  assign miss_queue_way = wait_behind ? stage3_tail_way : victim;
   assign miss_queue_fill = fill_install;
   assign miss_queue_fill_entry = stage3_fill_index;
   // A replay is never answered with RETRY, because the requests behind it
