@@ -938,7 +938,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records clean lines over the read-to-response bound: streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS
    * - ``+test=retry``
      - 6
-     - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry (a READ miss of the set before the FILL must take another way, and the FILL installs into the kept way), and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come)
+     - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry (a READ miss of the set before the FILL must take another way, and the FILL installs into the kept way), the same error with a READ of the line waiting behind its miss (a later READ miss of the set must still evict the way that the PLRU points to), and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come)
    * - ``+test=errors``
      - 10, then 4
      - every error pattern alone, clean lines behind corrected ones, a clean READ among READs that wait for their line's corrected RDATA, corrected dirty victims, rewrites that meet WRITEs, injection timing, and a READ miss and a WRITE miss whose victims have 1 to 5 wrong bits with four clean READ hits behind (recorded only). After a core reset to L = 4, a READ of a line with two wrong bits is taken from 80 cycles before to 40 cycles after the FILL of a line whose WRITE waits behind its miss, with and without a WRITE of another line behind, and the waiting WRITE's data must be read back
@@ -955,7 +955,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - from the seed
      - random traffic with ``rsp_ready`` stalls
 
-The directed cases at the end of a run can also be run alone with ``+case=NAME``, which leaves out the run's other scenarios: ``pending_tag``, ``held_dirty`` and ``held_full`` in ``+test=retry``, ``victim_pairs`` and ``rewrite_race`` in ``+test=errors``, ``scrub_rewrite_race`` in ``+test=scrub`` and ``read_response_figures`` in ``+test=backpressure``.
+The directed cases at the end of a run can also be run alone with ``+case=NAME``, which leaves out the run's other scenarios: ``pending_tag``, ``waiter_way``, ``held_dirty`` and ``held_full`` in ``+test=retry``, ``victim_pairs`` and ``rewrite_race`` in ``+test=errors``, ``scrub_rewrite_race`` in ``+test=scrub`` and ``read_response_figures`` in ``+test=backpressure``.
 
 Every run measures every clean line that it reads against the read-to-response bound and prints ``FIGURE rd_rsp_cycles``, its worst line. Sign-off takes ``bench_rd_rsp_cycles`` from the workload run and ``bench_max_rd_rsp_cycles`` over all runs, and both are held to the bound of 6 as goals. A line is left out only for the exceptions of Bauska-LLC interface, Latency and throughput: ``rsp_ready`` low at any edge from its beat 0 to its first RDATA beat, beats of older responses taken at every edge from 1 to 6 after its beat 0, or an older response to its own line whose last beat is taken 6 or more edges after its beat 0. A response is older than the line when the request or FILL whose take decided it was taken before the line's READ. A request replayed after a FILL counts from that FILL, and a RETRY or a request whose outcome the bench decides only at its first response counts from its own take. One beat of a later response among those six edges keeps the line in the check, because the line could have left ahead of it. Lines whose own read the bench cannot identify (a request whose outcome it can only decide at its first response) and lines cut by a core reset are counted and printed as well.
 

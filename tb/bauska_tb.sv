@@ -2905,6 +2905,17 @@ module bauska_tb;
     case_label = "";
   endtask
 
+  // Eight dirty lines in ways 0 to 7 of a set, with the PLRU back at way 0
+  task automatic dirty_set(int first_tag, int set_index, output logic [39:0] way_address [8]);
+    for (int way = 0; way < 8; way++) begin
+      way_address[way] = address_of(first_tag + way, set_index);
+      send(REQ_WRITE, way_address[way], random_line());
+    end
+    wait_idle(4000);
+    if (plru_way(set_index) != 0 || index_of(way_address[0]) != line_index(0, set_index))
+      fail("the set does not start with its lines in ways 0 to 7 and the PLRU at way 0");
+  endtask
+
   // A way is held while requests that waited on its line wait for their
   // replay, and no miss may take it. Set S holds eight dirty lines with the
   // PLRU at way 0. READ X misses into way 0 with WRITE X behind it, READ B
@@ -2924,13 +2935,7 @@ module bauska_tb;
     int answer;
     int writeback;
     case_label = $sformatf("held way, dirty set %0d, READ Y offered %0d edges after FILL X", set_index, delay);
-    for (int way = 0; way < 8; way++) begin
-      way_address[way] = address_of(22'h6600 + way, set_index);
-      send(REQ_WRITE, way_address[way], random_line());
-    end
-    wait_idle(4000);
-    if (plru_way(set_index) != 0 || index_of(way_address[0]) != line_index(0, set_index))
-      fail("the set does not start with its lines in ways 0 to 7 and the PLRU at way 0");
+    dirty_set(22'h6600, set_index, way_address);
 
     x_address = address_of(22'h6610, set_index);
     b_address = address_of(22'h6611, set_index);
@@ -3068,6 +3073,18 @@ module bauska_tb;
     gap_max = 2;
   endtask
 
+  // READ X misses with the responses logged and the FILLs held, and
+  // INJECT_TAG 0x00220000 flips two tag bits of its fill-pending entry
+  task automatic miss_with_tag_error(logic [39:0] x_address, output send_t fill_x, output logic found);
+    response_log.delete();
+    log_responses = 1'b1;
+    hold_fills = 1'b1;
+    reg_write(12'h02C, 32'h00220000);
+    reg_write(12'h028, 32'h2);
+    send(REQ_READ, x_address, '0);
+    take_fill(x_address, 400, fill_x, found);
+  endtask
+
   // A double tag error in a fill-pending entry leaves its miss pending, and
   // the way stays kept for it. INJECT_TAG 0x00220000 flips two tag bits of
   // the entry that READ X's miss writes into way 0. READ Z of the set must
@@ -3089,15 +3106,9 @@ module bauska_tb;
     y_address = address_of(22'h6801, set_index);
     z_address = address_of(22'h6802, set_index);
     written = random_line();
-    response_log.delete();
-    log_responses = 1'b1;
-    hold_fills = 1'b1;
-    reg_write(12'h02C, 32'h00220000);
-    reg_write(12'h028, 32'h2);
 
     // READ X misses into way 0, READ Y finds the double error, READ Z takes way 1
-    send(REQ_READ, x_address, '0);
-    take_fill(x_address, 400, fill_x, found);
+    miss_with_tag_error(x_address, fill_x, found);
     if (found) begin
       send(REQ_READ, y_address, '0);
       wait_logged(RSP_RDATA, y_address, 400, "READ Y");
@@ -3127,6 +3138,82 @@ module bauska_tb;
     log_responses = 1'b0;
     check_counters("after a double tag error in a fill-pending way");
     check_array("after a double tag error in a fill-pending way");
+    case_label = "";
+  endtask
+
+  // A request that waits behind a miss holds the miss's own way, also after
+  // a double tag error has wiped the fill-pending entry. Set S holds eight
+  // dirty lines, and a READ hit of way 0 leaves the PLRU at way 4. READ X
+  // misses into way 4 with INJECT_TAG 0x00220000 flipping two bits of its
+  // entry, READ Y of the set meets the error, and a second READ X waits
+  // behind X's miss. READ hits of ways 1, 2 and 5 bring the PLRU back to way
+  // 0, which is neither fill-pending nor held, so READ W must evict way 0.
+  task automatic test_waiter_way();
+    logic [39:0] way_address [8];
+    logic [39:0] x_address;
+    logic [39:0] y_address;
+    logic [39:0] w_address;
+    send_t fill_x;
+    logic found;
+    logic x_waiting;
+    int answer;
+    int writeback;
+    int set_index;
+    ready_percent = 100;
+    set_index = 630;
+    case_label = $sformatf("READ W of set %0d while a READ waits on a miss whose entry took a double tag error",
+                           set_index);
+    dirty_set(22'h6900, set_index, way_address);
+    send(REQ_READ, way_address[0], '0);
+    wait_idle(2000);
+
+    // READ X misses into way 4 with a double error in its entry
+    x_address = address_of(22'h6910, set_index);
+    y_address = address_of(22'h6911, set_index);
+    w_address = address_of(22'h6912, set_index);
+    miss_with_tag_error(x_address, fill_x, found);
+    if (!found) begin
+      hold_fills = 1'b0;
+      wait_idle(4000);
+      log_responses = 1'b0;
+      case_label = "";
+      return;
+    end
+
+    // READ Y meets the error, READ X waits, hits move the PLRU to way 0
+    send(REQ_READ, y_address, '0);
+    wait_logged(RSP_RDATA, y_address, 400, "READ Y");
+    send(REQ_READ, x_address, '0);
+    send(REQ_READ, way_address[1], '0);
+    send(REQ_READ, way_address[2], '0);
+    send(REQ_READ, way_address[5], '0);
+    wait_logged(RSP_RDATA, way_address[5], 400, "READ of way 5");
+    x_waiting = 1'b0;
+    foreach (waiting[i])
+      if (waiting[i].line == line_of(x_address))
+        x_waiting = 1'b1;
+    if (find_pending(x_address) != 4 || !x_waiting || plru_way(set_index) != 0)
+      fail($sformatf("before READ W: X pending in way %0d, %0s READ of X waiting, PLRU at way %0d (expected 4, one and 0)",
+                     find_pending(x_address), x_waiting ? "one" : "no", plru_way(set_index)));
+
+    // READ W evicts way 0
+    send(REQ_READ, w_address, '0);
+    wait_logged(RSP_MISS, w_address, 400, "READ W");
+    first_answer(w_address, answer, writeback);
+    if (answer >= 0 && (writeback < 0 || line_of(response_log[writeback].address) != line_of(way_address[0])))
+      fail($sformatf("READ W %h evicted %s, not way 0's line %h, which was neither fill-pending nor held",
+                     w_address, (writeback < 0) ? "no dirty line" : $sformatf("line %h", response_log[writeback].address),
+                     way_address[0]));
+
+    // FILL X answers both READs of X
+    send_queue.push_back(fill_x);
+    hold_fills = 1'b0;
+    wait_idle(3000);
+    if (log_count(RSP_RDATA, x_address) != 2)
+      fail($sformatf("%0d RDATA for the two READs of X after FILL X", log_count(RSP_RDATA, x_address)));
+    log_responses = 1'b0;
+    check_counters("after a READ waited on a miss whose entry took a double tag error");
+    check_array("after a READ waited on a miss whose entry took a double tag error");
     case_label = "";
   endtask
 
@@ -6154,6 +6241,8 @@ module bauska_tb;
       end
       if (case_wanted("pending_tag"))
         test_pending_tag_error();
+      if (case_wanted("waiter_way"))
+        test_waiter_way();
       if (case_wanted("held_dirty") || case_wanted("held_full"))
         test_held_ways();
       test_done = 1'b1;
