@@ -77,6 +77,8 @@ module miss_queue
 
   // Compare
   logic [15:0] active;
+  logic [15:0] set_equal;
+  logic [15:0] tag_equal;
   logic [15:0] same_set;
   logic [15:0] same_line;
   logic [15:0] tail_hit;
@@ -86,8 +88,8 @@ module miss_queue
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       active[e] = (entry_state[e] == ENTRY_PENDING) || (entry_state[e] == ENTRY_WAITING);
-      same_set[e] = active[e] && (entry_line[e][9:0] == compare_line[9:0]);
-      same_line[e] = same_set[e] && (entry_line[e][31:10] == compare_line[31:10]);
+      same_set[e] = active[e] && set_equal[e];
+      same_line[e] = same_set[e] && tag_equal[e];
       tail_hit[e] = same_line[e] && entry_tail[e];
       fill_hit[e] = same_line[e] && (entry_state[e] == ENTRY_PENDING) && (entry_id[e] == compare_id);
       free[e] = (entry_state[e] == ENTRY_FREE);
@@ -296,6 +298,8 @@ module miss_queue
     assign entry_write[e] = write;
     assign entry_id[e] = id;
     assign entry_line[e] = line;
+    assign set_equal[e] = (line[9:0] == compare_line[9:0]);
+    assign tag_equal[e] = (line[31:10] == compare_line[31:10]);
     assign entry_way[e] = target_way;
     assign entry_next[e] = next;
   end
