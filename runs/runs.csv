@@ -42,3 +42,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-25-final-area-a1,2026-12-25,ce1fc69,5_1_grt,2.24,0,10.02,0,,11799,78550,54.2,"final revision with a serial scrub solver (one multiplier, locator in 39 cycles) from the working copy, on 3 threads; 995.6 um2 over the base at synthesis against 1,197.1 and 50.7% at placement against 51.6% for the same commit unchanged; WNS from the flow after global-route repair; codec unit test passes, final bench 10 of 12 runs (two check the 45-cycle engine schedule); not adopted; not routed or signed off"
 2026-12-25-final-area-a2,2026-12-25,ce1fc69,5_1_grt,5.12,0,10.02,0,,11810,78744,54.3,"final revision with the scrub engine's Chien search evaluated by alpha^(-k) steps in chains of 8 offsets, from the working copy, on 3 threads; 1,160.5 um2 over the base at synthesis and 51.3% at placement; WNS from the flow after global-route repair; not adopted; not routed or signed off"
 2026-12-25-final-area-a3,2026-12-25,ce1fc69,3_place,-24.09,-565.5,-10.67,,,11643,79200,53.5,"final revision synthesized with ABC_AREA=1 for the whole block, on 3 threads; 1,573.1 um2 over the base at synthesis against 1,197.1, so larger; stopped after placement"
+2026-12-26-signoff-m0,2026-12-26,f2a4473,5_1_grt,-1.61,,9.45,0,,10046,71070,46.2,"make signoff of the first form of the RTL repairs; cell area and utilization at placement; stopped after the base's global route to take the shared set compare (ffd04e0), which gave no saving in the flow"
+2026-12-26-signoff-m,2026-12-26,ffd04e0,7_eco,5.0,0,4.8,0,0,10590,71135,49.3,"make signoff of the repaired RTL, base revision; sign-off figures at SS and FF from signoff run; SIGNOFF FAIL on the floorplan fault case (placed target of the time) and open on the goals row; ECO route passed at its third attempt; placed 46.4%"
+2026-12-26-signoff-m-final,2026-12-26,ffd04e0,5_1_grt,-0.06,,9.72,0,,11937,84786,54.9,"final revision of the same run on 7 threads; figures from the flow after global-route repair, cells and area above counted with taps and without fill; the run was stopped before its detailed route"
