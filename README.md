@@ -5,7 +5,7 @@ Bauska-LLC is the controller of one 512 KB eDRAM slice of a 2 MB last-level cach
 
 <img src="runs/2026-12-26-signoff-m_layout.png" width="800" alt="routed base revision, run 2026-12-26-signoff-m">
 
-The design is **not signed off**. The RTL at the head of this repository repairs five faults that release 1.0 (commit f11ac9b, tagged v1.0) had: a held way given to a new miss, a replayed WRITE that lost the line register to a corrected rewrite, a FILL installed into a way that a double tag error had freed, a replay that kept the port from the FILL it waited for, and a fabric reset whose assertion could make the core repeat an AHB write. `make signoff` on a clean checkout of commit ffd04e0 (run record 2026-12-26-signoff-m) rebuilt both revisions from the repaired RTL. The base went through its detailed route, ECO stage and sign-off, which gave SIGNOFF FAIL on one item, the floorplan fault case, whose clean placed base (46.4%) failed the check's placed target of that commit. Every layout, timing and electrical item passed (setup +5.0 ps, hold +4.8 ps), and the read-to-response goal is open as listed. Commit 9992f37 corrects the placed target from the growth of the later runs, and the fault case then passes on the same database. The run was stopped early in the final revision's detailed route, so the repaired final has reached global route only (setup -0.06 ps, no overflow, 54.9% utilization), and the final's routed figures below are still those of release run 2026-12-25-signoff-l of f11ac9b, from the RTL before the repairs. One repair came after ffd04e0 and has not been laid out: a request that waits behind a line keeps the way of the entry ahead of it, not the way that the tags show (commit 876882a, three flops and an AND-OR of three bits in the miss queue). `signoff run --release` was not run, since items are open.
+The design is **not signed off**. The RTL at the head of this repository repairs five faults that release 1.0 (commit f11ac9b, tagged v1.0) had: a held way given to a new miss, a replayed WRITE that lost the line register to a corrected rewrite, a FILL installed into a way that a double tag error had freed, a replay that kept the port from the FILL it waited for, and a fabric reset whose assertion could make the core repeat an AHB write. `make signoff` on a clean checkout of commit ffd04e0 (run record 2026-12-26-signoff-m) started both revisions from the repaired RTL. The base went through its detailed route, ECO stage and sign-off, which gave SIGNOFF FAIL on one item, the floorplan fault case, whose clean placed base (46.4%) failed the check's placed target of that commit. Every layout, timing and electrical item passed (setup +5.0 ps, hold +4.8 ps), and the read-to-response goal is open as listed. Commit 9992f37 corrects the placed target from the growth of the later runs, and the fault case then passes on the same database. The run was stopped early in the final revision's detailed route, so the repaired final has reached global route only (setup -0.06 ps, no overflow, 54.9% utilization), and the final's routed figures below are still those of release run 2026-12-25-signoff-l of f11ac9b, from the RTL before the repairs. Two RTL commits came after ffd04e0 and have not been laid out: a request that waits behind a line keeps the way of the entry ahead of it, not the way that the tags show (commit 876882a, three flops and an AND-OR of three bits in the miss queue), and the miss queue's compares are written so that Icarus compiles them, with the same logic (commit fba7d09). `signoff run --release` was not run, since items are open.
 
 Targets and results
 -------------------
@@ -82,14 +82,14 @@ Closed:
 - the clock tree with our own root, leaf splitting, gate balancing, SRAM repeater chains and port register balancing, with the clock review CR-1 to CR-5 closed;
 - `make signoff` of the repaired RTL for the base (run 2026-12-26-signoff-m, commit ffd04e0): setup, hold, slew, the clock checks, routing, DRC on the deck's windows, LVS, static IR drop, equivalence, the gate-level bench, crossings and power pass on the routed base, and so do the four-state reset of its netlist, the scan shift and the floorplan check. The floorplan fault case passes with the corrected placed target, and the four-state reset of the RTL, which failed to compile in the run, passes from commit fba7d09;
 - the hand-off views and the integration notes (doc/integration.rst), which agree with release run 2026-12-25-signoff-l and have not been rebuilt from the repaired RTL;
-- CI: a clean-clone run of `.ci/run` on commit 4027b9b passed 3 of 3 steps in 29 minutes on 4 threads beside the layout run, and only documents and run records changed after it.
+- CI: a clean-clone run of `.ci/run` on commit c7cdc11 passed 3 of 3 steps in 23 minutes on 12 threads (placed base 46.1% against 45.3% within 3 points), and only the README changed after it.
 
 Open (the first three have rows in signoff/pending, the second and third under keys of our own):
 
 - the read-to-response bound. The workload, basic, fullrate, random and read_response runs are within 6 cycles, the workload at 4, and three kinds of case are over it (specification, RTL freeze). A clean line set aside in the buffer while `rsp_ready` was low waits 159 cycles in a stream of 100 clean READ hits at the full rate after it rises (`+test=backpressure`), because landing beats own the buffer's single port and a read-out starts only in a pause of the returns while newer lines go straight out past it. Clean lines behind WBs whose victims are being corrected wait 57 cycles (`+test=errors`) and 51 (`+test=backpressure`), because a second waiting WB stops the entries that pass the first. A backlog of WBs and landed RDATA gives 21 to 23 cycles. These figures grow with the traffic, 287 cycles in a longer stream at L = 6 outside the bench's list, so the design has no known worst case;
 - the final revision's utilization against 52%: 54.9% at global route from the repaired RTL (run 2026-12-26-signoff-m) and 54.7% routed in release 1.0, within the floorplan check's 3 points. Its cells cover about 12.7% more area than the base's, where the plan assumed 8%. The scrub engine's solver and search come to 7.0% of the base's logic, and its one-line buffer and rewrite path add 5.3 points that the plan did not count. Three trials (run 2026-12-25-final-area-a) took the final to 54.2% with a serial scrub solver, 54.3% with a stepped Chien evaluation, and made it larger with the flow's area mapping. The serial solver moves the scrub result from 45 to 84 cycles, which the specification and two bench runs rest on;
 - the placed instance count, which `make targets` holds within 5% of the requirements' 48,000 (base) and 52,000 (final). The routed base has 71,135 (run 2026-12-26-signoff-m, ffd04e0) and the final 79,425 (release run 2026-12-25-signoff-l, f11ac9b), 48.2% and 52.7% over. The control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and `CHIEN_POSITIONS` is already at its floor of 16. The design is neither padded nor cut to meet the figures;
-- the final revision laid out and signed off from the repaired RTL, and both revisions from commit 876882a, whose miss-queue repair came after the run; the hand-off views from the repaired RTL;
+- the final revision laid out and signed off from the repaired RTL, both revisions laid out from the RTL at the head (commits 876882a and fba7d09 came after the run), and the hand-off views from the repaired RTL;
 - the scrub engine is not placed beside the corrector: each of four fences for the two correctors (run 2026-12-23-final-place-b) lost setup at placement against none (-3.8 to -45.6 ps against +30.1 ps), so the flow places them without a fence;
 - `signoff run --release`, which waits for the items above.
 
