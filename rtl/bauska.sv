@@ -199,6 +199,7 @@ module bauska
   logic [2:0]        response_kind;
   logic              response_err;
   logic              response_wb;
+  logic              eviction_ahead;
   logic              wb_allocate;
   logic [2:0]        wb_slot;
   logic [31:0]       wb_line;
@@ -218,6 +219,7 @@ module bauska
   logic              scrub_skip;
 
   logic              replay_valid;
+  logic              replay_coming;
   logic [3:0]        replay_entry;
   logic              replay_write;
   logic [7:0]        replay_id;
@@ -317,6 +319,7 @@ module bauska
   logic [4:0]        readout_slot;
   logic [255:0]      buffer_data;
   logic              response_room;
+  logic              response_behind;
   logic              deferred;
   logic [3:0]        deferred_slot;
   logic              response_done;
@@ -368,6 +371,9 @@ module bauska
   // Admission: one message a lookup cycle. A message already taken from the
   // ring goes first, then a replay, then scrub, and req_ready stays low while
   // a replay or scrub waits, so the port empties and they get the next slot.
+  // It also stays low while the response port is behind and from a lookup
+  // that may evict a dirty line. These hold the ring, not admission, so a
+  // READ already taken keeps its command bound.
   // A line with errors stops admission in the cycle after its zero flag is
   // registered. Each copy of the flag gates its own group of enables, so no
   // single flag drives them all.
@@ -448,9 +454,9 @@ module bauska
     .reset_request  (reset_request),
     .scan_en        (scan_en),
 `ifdef FINAL_REVISION
-    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && !scrub_waiting),
+    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && !replay_coming && !scrub_waiting && !response_behind && !eviction_ahead),
 `else
-    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && !scrub_eligible),
+    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && !replay_coming && !scrub_eligible && !response_behind && !eviction_ahead),
 `endif
     .req_valid      (req_valid),
     .req_opcode     (req_opcode),
@@ -515,6 +521,7 @@ module bauska
     .response_kind               (response_kind),
     .response_err                (response_err),
     .response_wb                 (response_wb),
+    .eviction_ahead              (eviction_ahead),
     .wb_allocate                 (wb_allocate),
     .wb_slot                     (wb_slot),
     .wb_line                     (wb_line),
@@ -573,6 +580,7 @@ module bauska
     .fill_response_done  (fill_done),
     .fill_response_entry (fill_entry),
     .replay_valid        (replay_valid),
+    .replay_coming       (replay_coming),
     .replay_entry        (replay_entry),
     .replay_write        (replay_write),
     .replay_id           (replay_id),
@@ -854,6 +862,7 @@ module bauska
     .reserve            (admit[5] && !choose_scrub),
     .decision_done      (response_decided),
     .room               (response_room),
+    .behind             (response_behind),
     .push               (response_valid),
     .push_kind          (response_kind),
     .push_err           (response_err),

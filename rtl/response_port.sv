@@ -27,6 +27,7 @@ module response_port
   input  logic              reserve,
   input  logic              decision_done,
   output logic              room,
+  output logic              behind,
 
   // decided responses
   input  logic              push,
@@ -505,11 +506,31 @@ module response_port
   assign clean_head_line = line_valid && line_first && line_clean && info_arriving;
 
   // The head's line is being corrected, or it has passed both late stages
-  // and its read-out waits for a pause in the returns while the output
-  // queue could take the next line, now or once one more beat has left. A
-  // line that can still leave from the second late stage in the next cycle
-  // keeps its place.
-  assign data_waits = (info_state == SLOT_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving) || (((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && port_busy && (two_now || (!info_late && !beat_later.valid && (committed <= 3'd2))));
+  // and its read-out waits for a pause in the returns. It is set aside
+  // whatever the output queue holds, so that while rsp_ready is low each
+  // line that lands is set aside as it reaches the head, and the lines
+  // still in flight find the head free when it rises. A line that can still
+  // leave from the second late stage keeps its place.
+  assign data_waits = (info_state == SLOT_CORRECTING) || (line_valid && line_first && !line_clean && info_arriving) || (((info_state == SLOT_CLEAN) || (info_state == SLOT_PATCHED)) && port_busy && (two_now || !info_late));
+
+  // The ring is held while a line waits in the buffer for a read-out or a
+  // head waits, so that the returns pause and the read-outs find the port.
+  // It is also held from the decision of a dirty eviction until its victim
+  // has come back clean or been patched, so that at most one later request
+  // can stand behind a WB that waits for its patch.
+  logic [7:0] victim_open;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++)
+      victim_open[r] = slot_busy[r] && !slot_response_done[r] && ((slot_state[r] == SLOT_WAIT) || (slot_state[r] == SLOT_CORRECTING));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      behind <= 1'b0;
+    else
+      behind <= (pending != 8'd0) || stuck || (victim_open != 8'd0) || (push && push_wb);
+  end
 
   // Choice of the cycle's action
   logic take_bypass;

@@ -66,6 +66,7 @@ module tag_pipeline
   output logic [2:0]  response_kind,
   output logic        response_err,
   output logic        response_wb,
+  output logic        eviction_ahead,
 
   output logic        wb_allocate,
   output logic [2:0]  wb_slot,
@@ -737,6 +738,10 @@ module tag_pipeline
 
   assign response_err = read_zero || (write_miss && any_double);
   assign response_wb = victim_read;
+
+  // A lookup that may evict a dirty line, from stage 3 flops alone, so that
+  // req_ready can fall at the edge of its decision
+  assign eviction_ahead = stage3_valid && ((stage3_kind == KIND_READ) || (stage3_kind == KIND_WRITE)) && (stage3_hit == 8'd0) && stage3_victim_dirty;
 
   assign wb_allocate = victim_read;
   assign wb_slot = wb_free_index;
