@@ -219,7 +219,6 @@ module bauska
   logic              scrub_skip;
 
   logic              replay_valid;
-  logic              replay_coming;
   logic [3:0]        replay_entry;
   logic              replay_write;
   logic [7:0]        replay_id;
@@ -447,6 +446,18 @@ module bauska
     end
   end
 
+  // A replay holds req_ready from its admission until the next replay of its
+  // chain is offered, so that no newer request is decided between two
+  // replays of one chain.
+  logic [3:0] replay_flight;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      replay_flight <= 4'd0;
+    else
+      replay_flight <= {replay_flight[2:0], admit[3] && choose_replay};
+  end
+
   // Request port
   request_port port (
     .clk            (clk),
@@ -454,9 +465,9 @@ module bauska
     .reset_request  (reset_request),
     .scan_en        (scan_en),
 `ifdef FINAL_REVISION
-    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && !replay_coming && !scrub_waiting && !response_behind && !eviction_ahead),
+    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && (replay_flight == 4'd0) && !scrub_waiting && !response_behind && !eviction_ahead),
 `else
-    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && !replay_coming && !scrub_eligible && !response_behind && !eviction_ahead),
+    .accept_enable  (init_done && !correction_busy && !errored_line[7] && !queue_hold && !rewrite_waiting && !replay_valid && (replay_flight == 4'd0) && !scrub_eligible && !response_behind && !eviction_ahead),
 `endif
     .req_valid      (req_valid),
     .req_opcode     (req_opcode),
@@ -580,7 +591,6 @@ module bauska
     .fill_response_done  (fill_done),
     .fill_response_entry (fill_entry),
     .replay_valid        (replay_valid),
-    .replay_coming       (replay_coming),
     .replay_entry        (replay_entry),
     .replay_write        (replay_write),
     .replay_id           (replay_id),

@@ -50,7 +50,6 @@ module miss_queue
 
   // replay
   output logic        replay_valid,
-  output logic        replay_coming,
   output logic [3:0]  replay_entry,
   output logic        replay_write,
   output logic [7:0]  replay_id,
@@ -151,19 +150,6 @@ module miss_queue
   end
 
   assign candidate_valid = |candidate;
-
-  // A replay in the pipeline whose chain goes on, or an entry that will be
-  // offered next, keeps the ring's next message out until the replay is
-  // offered, so the requests that joined the chain after its FILL are all
-  // performed before any newer request.
-  logic [15:0] chain_continues;
-
-  always_comb begin
-    for (int e = 0; e < 16; e++)
-      chain_continues[e] = (entry_state[e] == ENTRY_WAITING) && entry_replaying[e] && entry_has_next[e];
-  end
-
-  assign replay_coming = candidate_valid || (chain_continues != 16'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
