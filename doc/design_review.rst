@@ -59,12 +59,12 @@ Base architecture
      - Each read holds its landing slot from issue until its beats leave, so 8 read slots cap the rate once the eDRAM latency L grows past what they cover (at L = 15, one line every 2.5 cycles).
      - medium
      - The latency range of 4 to 10 cycles is part of the interface. A clean read frees its slot one edge after its beat 0 reaches the last return stage, so a slot is held for L + 6 cycles and 8 read slots give the full rate up to L = 10.
-     - ``+test=workload +lat=10``, which prints ``line_cycles`` 2.000 (goal ``bench_line_cycles`` 2.0 in the whole runs of 2026-12-22-route-a and 2026-12-23-signoff-b), also after lines have been held in all eight read slots. A clean line of its READ streams over the read-to-response bound fails the run. The run's ``rd_rsp_cycles`` (goal ``bench_rd_rsp_cycles`` 6) is 4 on commit e5f6d12 (``signoff run --only lock,design,bench``, both revisions); it was 17 before the fourth and fifth changes to the response port (specification, RTL freeze). The bound over every run stays open (``bauska:goals`` in signoff/pending).
+     - ``+test=workload +lat=10``, which prints ``line_cycles`` 2.000 (goal ``bench_line_cycles`` 2.0 in the whole runs of 2026-12-22-route-a and 2026-12-23-signoff-b), also after lines have been held in all eight read slots. A clean line of its READ streams over the read-to-response bound fails the run. The run's ``rd_rsp_cycles`` (goal ``bench_rd_rsp_cycles`` 6) is 4 on commit e5f6d12 (``signoff run --only lock,design,bench``, both revisions); it was 17 before the fourth and fifth changes to the response port (specification, RTL freeze). The bound over every run is met on the base and stays open on the final revision (``bauska-final:goals`` in signoff/pending).
    * - DR-10
      - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
      - medium
      - A correction stalls only admission to the request pipeline. The syndrome unit, the scheduler and the clean response path keep running, and a clean line of another address may overtake a corrected one.
-     - Every bench run measures every clean line against the read-to-response bound outside the interface's exceptions and prints ``rd_rsp_cycles``, the worst line (goal ``bench_max_rd_rsp_cycles`` 6 over all runs). ``+test=errors`` fails on a clean line over the bound behind a corrected one, and ``+test=read_response`` on a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10. Open: the workload, basic, fullrate, random and read_response runs are within 6 cycles, the workload at 4, and three runs are over the bound (``bauska:goals`` in signoff/pending, specification, RTL freeze). In ``+test=backpressure`` a clean line set aside while ``rsp_ready`` was low waits 159 cycles in a stream of 100 clean READ hits at the full rate, because a read-out of the buffer starts only in a pause of the returns, and lines behind WBs whose victims are being corrected wait 51 cycles. In ``+test=errors`` clean lines behind a READ miss and a WRITE miss whose victims are being corrected wait 57 cycles, because a second waiting WB stops the entries that pass the first. The figures grow with the traffic, so the runs give no worst case of the design. Before the fourth and fifth changes to the response port 82 lines in 5 of the 10 runs were over the bound, the worst at 98 cycles.
+     - Every bench run measures every clean line against the read-to-response bound outside the interface's exceptions and prints ``rd_rsp_cycles``, the worst line (goal ``bench_max_rd_rsp_cycles`` 6 over all runs). ``+test=errors`` fails on a clean line over the bound behind a corrected one, and ``+test=read_response`` on a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10. Every base run is within the bound, the worst line at 6 cycles, since ``req_ready`` is held while the response side is behind (specification, RTL freeze). ``+test=backpressure`` and ``+test=errors`` were at 159 and 57 cycles before that change, because a read-out of the buffer started only in a pause of the returns and a second waiting WB stopped the entries that passed the first. Open in the final revision alone (``bauska-final:goals`` in signoff/pending): ``+test=scrub_engine +lat=10`` records one line at 90 cycles, into which the bench injected wrong bits after judging it clean for its READ. Before the fourth and fifth changes to the response port 82 lines in 5 of the 10 runs were over the bound, the worst at 98 cycles.
    * - DR-11
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low

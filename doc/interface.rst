@@ -173,7 +173,7 @@ Request messages
 
 Every beat of a message carries the message's opcode, id and address, and the last beat has ``req_last`` set (so a READ always has it set). The beats of a two-beat message may be separated by idle cycles, but no beat of another message comes between them. A reserved opcode is taken and dropped, one beat at a time.
 
-The slice takes at most one message every two cycles. ``req_ready`` is low in the cycle after each one-beat message is taken, for the pipeline slots that replays, scrub or a second eDRAM command use, during a correction stall (base revision), during reset and the init walk, and while the response room is down to what requests already taken may still need. It never waits for a miss-queue entry or a buffer slot, because only a FILL can free those, and FILLs arrive on this channel.
+The slice takes at most one message every two cycles. ``req_ready`` is low in the cycle after each one-beat message is taken, for the pipeline slots that replays, scrub or a second eDRAM command use, during a correction stall (base revision), during reset and the init walk, while the response room is down to what requests already taken may still need, while a line waits in the slice to be sent after others have passed it, and from the decision of a miss that evicts a dirty line until that line has been read back without errors or corrected. It never waits for a miss-queue entry or a buffer slot, because only a FILL can free those, and FILLs arrive on this channel.
 
 The requester must follow these rules:
 

@@ -48,7 +48,7 @@ A WRITE miss with a dirty victim needs two eDRAM commands: the victim read in it
 
 A WRITE or FILL is also held until the line register is free and at least two read slots are free. Its beat 0 stays in the port register and its beat 1 in the skid register behind it, and both move into the line register at admission. The line register is therefore never held by a message from the port that has not been admitted. The read slots rule means that the one read that can be ahead of the write in the pipeline always gets its slot, so the write never waits behind it while holding the line register. Both rules keep the line register free for corrected rewrites, which may be what the waiting reads need. A replayed WRITE is loaded into the line register before its admission, so it gives the register up to a rewrite if one is waiting, and loads again later.
 
-``req_ready`` is a flop. Its next value is computed from the occupancy of the port and skid registers after the coming edge, and it is 1 only when the skid register will be empty. It also falls for one cycle after any beat with ``req_last``, so a READ is never caught in the skid register by the next READ. With READs offered on every edge this gives ready on every other edge and one READ every two cycles. It stays low while a complete WRITE waits in the port and skid registers, which covers the cycle after the WRITE's admission, so no READ is taken for the kept slot. ``req_ready`` is also held low while the core is in reset or in its init walk, during a correction stall, while a replay, a scrub request or a corrected rewrite waits for a lookup slot, and while the command queue holds admission. A scrub request holds it until ``scrub_busy`` is registered, one cycle after its admission, so in the base revision the lookup slot after a scrub admission carries no READ. With ``CONTROL.scrub_engine_enable`` set, the final revision ends the hold in the admission cycle itself, so a READ can take that slot and its command follows the scrub read by 2 edges. A READ taken from the ring with none of these pending is then admitted in the first lookup cycle after it, and its command is loaded three edges later, so the eDRAM samples it 5 or 6 cycles after the READ was taken.
+``req_ready`` is a flop. Its next value is computed from the occupancy of the port and skid registers after the coming edge, and it is 1 only when the skid register will be empty. It also falls for one cycle after any beat with ``req_last``, so a READ is never caught in the skid register by the next READ. With READs offered on every edge this gives ready on every other edge and one READ every two cycles. It stays low while a complete WRITE waits in the port and skid registers, which covers the cycle after the WRITE's admission, so no READ is taken for the kept slot. ``req_ready`` is also held low while the core is in reset or in its init walk, during a correction stall, while a replay, a scrub request or a corrected rewrite waits for a lookup slot, while the command queue holds admission, while the response port is behind (see Responses), and from stage 3 of a lookup that may evict a dirty line. A replay also holds it for four cycles from its admission, which reach the cycle in which the next replay of its chain is offered. Without that, a READ of another line could be taken in the two edges between a replay's decision and that offer and be decided between the two replays, so the requests that joined a chain after its FILL are now all performed before any newer request. These holds keep a request on the ring and never in the port register, so a READ that has been taken keeps its command bound. A scrub request holds it until ``scrub_busy`` is registered, one cycle after its admission, so in the base revision the lookup slot after a scrub admission carries no READ. With ``CONTROL.scrub_engine_enable`` set, the final revision ends the hold in the admission cycle itself, so a READ can take that slot and its command follows the scrub read by 2 edges. A READ taken from the ring with none of these pending is then admitted in the first lookup cycle after it, and its command is loaded three edges later, so the eDRAM samples it 5 or 6 cycles after the READ was taken.
 
 The zero flag of the syndrome comes in eight registered copies. Each copy blocks admission for one group of enables: the tag macro enables and stage 1 gate, the port register, the line register, the miss queue, the scrub walker, the response queue reservation, the scrub flag with the slot flags, and ``req_ready``.
 
@@ -223,24 +223,28 @@ Decisions push their responses into a response queue of 16 entries, in decision 
 
 Demand reads are issued in decision order, so their lines return in the order of their RDATA entries, and a small FIFO of their read slots tells the head which slot is its own. What the head waits on (its slot, the slot's state, whether its line arrives next and whether it must wait for an older response) is registered a cycle ahead, so the choice in each cycle starts from flops. The slot's state is registered with the return of the current cycle already applied, so a line whose beat 0 is in the last stage counts as clean or being corrected in the next cycle, not two cycles later. The entry behind the head is held in a register of its own, and the same registers are kept for it, taken with the demand read after the head's when the head is RDATA of a demand read. After a one-beat or zero-data response, the RDATA of a FILL, or a line set aside, the next head is served at once from them, so a run of MISS responses costs one cycle each. The exception is an entry to the line just set aside, which waits a cycle for the flag that holds it. After any other action of the head the port stays idle for one cycle while the registers catch up, which a two-beat message needs anyway.
 
-A READ miss with a dirty victim owes three beats (WB and MISS) in a lookup slot of two cycles, so in a stream of reads without a pause each one leaves the response channel one beat further behind the returns. Later clean lines land and wait in the late stages, and the second late stage covers two such beats. For example, take two READ misses with dirty victims and then two clean READ hits at eDRAM latency 4, with beat 0 of the first clean line sampled at edge 0. The WB and MISS of the first miss are taken at edges 0 to 2 and those of the second at edges 3 to 5. The first clean line lands, is taken from the second late stage in the cycle before edge 5 and has its first beat taken at edge 6. The second clean line follows at edges 8 and 9, also 6 cycles after its beat 0.
+A READ miss with a dirty victim owes three beats (WB and MISS) in a lookup slot of two cycles, so it leaves the response channel one beat further behind the returns. Later clean lines land and wait in the late stages, and the second late stage covers two such beats. For example, take two READ misses with dirty victims and then two clean READ hits at eDRAM latency 4, with beat 0 of the first clean line sampled at edge 0. The WB and MISS of the first miss are taken at edges 0 to 2 and those of the second at edges 3 to 5. The first clean line lands, is taken from the second late stage in the cycle before edge 5 and has its first beat taken at edge 6. The second clean line follows at edges 8 and 9, also 6 cycles after its beat 0.
 
-A third such miss in the stream puts three beats behind, and the first clean line after it finds an older beat at every edge of its window, which the interface allows. It has passed both late stages by the time the channel is free, and a read-out would wait for a pause in the returns, because the macro's one port is busy with the landing beats of the lines behind it. It is therefore set aside, so the clean lines behind it leave from the late stages within 6 cycles of their beat 0, and it is read out at the first pause.
+A third such miss would put the channel three beats behind, and the lines after it would pass both late stages and wait for read-outs that the landing beats of the lines behind them keep from the buffer port. The ring is therefore held from stage 3 of every lookup that may evict a dirty line until the victim has come back clean or has been patched (see Holding the ring below). The hold starts at the edge after that stage, so only the messages that the ring handed over before it can follow such a miss: one, or two when the miss itself waited a cycle in the port register. A clean line from the ring therefore follows at most two dirty misses without a pause, and it is never more than two beats behind the returns.
 
 A head RDATA is set aside in its slot, and the head moves on, in three cases:
 
 * its line is being corrected, or arrives with errors;
-* its clean or patched line has passed both late stages, the returns or a patch hold the buffer port, and the output queue could take the line behind it now or once one more beat has left;
+* its clean or patched line has passed both late stages while the returns or a patch hold the buffer port;
 * it waits for a set-aside RDATA of its own line address.
 
-In the second case the output queue need not have room for two beats at once. One beat will leave at the coming edge while ``rsp_ready`` is high, and the cycle of the set-aside adds none, so room after that beat is enough for the line behind, unless the head's own line is in the first late stage and can still leave from the second. For example, in ``+test=random +seed=1`` the backlog that ``rsp_ready`` low had left in the buffer kept the output queue from having room for two beats while the head waited for a pause in the returns, so the clean line behind it passed its late stages and left 9 cycles after its beat 0, with two idle edges in its window. The head is now set aside, and that line leaves from the second late stage after 6 cycles.
+In the second case the output queue need not have room. While ``rsp_ready`` is low, each line that lands is set aside as it reaches the head, one a cycle, so the head keeps up with the returns. When ``rsp_ready`` rises the head is the oldest response whose line is still to come, and that line goes straight out or from a late stage once the three beats of the output queue have left. For example, take a stream of clean READ hits at the full rate at L = 4 with ``rsp_ready`` low for 10 cycles. When the head waited for room before a line was set aside, the lines that had landed stayed at the head after ``rsp_ready`` rose, the lines still in flight passed their late stages behind them, and one of them then waited in the buffer while the stream went on and left 159 cycles after its beat 0. Every line of the stream now leaves within 6 cycles of its beat 0 or has ``rsp_ready`` low in its window.
 
 A set-aside line is sent ahead of the head as soon as its slot holds a clean or patched line and a read-out can start. The head waits while a set-aside line with the head's line address has not left, so responses to one line keep their order, and a line of another address overtakes it. An RDATA of the third case keeps a mask of the set-aside lines that held it, and it is sent only after all of them have left. One such RDATA is set aside at a time, and a second one waits at the head. For example, take READ A with two wrong bits, READ A again, a clean READ B and READ A once more. The first RDATA of A is set aside when its line arrives, the second is set aside with the first one's slot in its mask, RDATA B leaves 4 cycles after its beat 0, and the last RDATA of A waits at the head until both have left. Before the RDATA of the third case was set aside, RDATA B waited for the correction and left 61 cycles after its beat 0.
 
 A WB is never set aside. A head whose WB line is being corrected waits for it, which keeps the WB ahead of the MISS or WACK of its request and of any later MISS for its line. A WB is held only by the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. Both carry data read from the eDRAM in request order, so neither requester sees the other's effect.
 
-A head that waits and is no demand RDATA lets the entries behind it pass. It waits when it is a WB whose victim is being corrected, a WB whose victim has passed the late stages while the returns hold the buffer port, or a response held by a set-aside line. The decision is registered, and an entry passes only when it is no WB and shares a line with neither the head's request nor its victim. The set compare of the head and the entry behind it is already there, and for an entry of the head's set its tag is compared with the head's tag, and its low 8 tag bits with those of the WB slot's line, which is the victim's. A full compare with the victim's tag did not fit under the placed utilization limit, and an entry whose tag differs from the victim's only in its upper 14 bits merely waits for the head. The entry behind the head is served from its own registers, with the head left in place. In the cycle after an entry passes only the head can act, whose own registers are still valid, while the next entry is loaded into those registers. The places of the entries that passed stay counted until the head leaves, when they are freed together with it. The demand reads of the passing entries are the oldest in the read FIFO, because the waiting head has none, so the FIFO keeps its order. For example, a READ miss whose dirty victim has two wrong bits, followed by three clean READ hits of other sets, gave clean lines 63 cycles after their beat 0 while the WB waited for its patch. The hits now pass it and leave after 4 cycles. A clean READ hit of another way of the victim's set waited for the patch while only the sets were compared, so it left 60 cycles after its beat 0, and the clean lines of other sets behind it waited too. It now passes as well and leaves after 4 cycles. A second WB behind the waiting head stops the passing, so clean lines behind two WBs whose victims are being corrected still wait for the first patch.
+A head that waits and is no demand RDATA lets the entries behind it pass. It waits when it is a WB whose victim is being corrected, a WB whose victim has passed the late stages while the returns hold the buffer port, or a response held by a set-aside line. The decision is registered, and an entry passes only when it is no WB and shares a line with neither the head's request nor its victim. The set compare of the head and the entry behind it is already there, and for an entry of the head's set its tag is compared with the head's tag, and its low 8 tag bits with those of the WB slot's line, which is the victim's. A full compare with the victim's tag did not fit under the placed utilization limit, and an entry whose tag differs from the victim's only in its upper 14 bits merely waits for the head. The entry behind the head is served from its own registers, with the head left in place. In the cycle after an entry passes only the head can act, whose own registers are still valid, while the next entry is loaded into those registers. The places of the entries that passed stay counted until the head leaves, when they are freed together with it. The demand reads of the passing entries are the oldest in the read FIFO, because the waiting head has none, so the FIFO keeps its order. For example, a READ miss whose dirty victim has two wrong bits, followed by three clean READ hits of other sets, gave clean lines 63 cycles after their beat 0 while the WB waited for its patch. The hits now pass it and leave after 4 cycles. A clean READ hit of another way of the victim's set waited for the patch while only the sets were compared, so it left 60 cycles after its beat 0, and the clean lines of other sets behind it waited too. It now passes as well and leaves after 4 cycles. A second WB behind the waiting head still stops the passing. A request taken from the ring rarely stands behind two WBs whose victims are being corrected, though, because the ring is held until each victim is known to be clean or has been patched. It can only happen to the second of the two messages that follow a miss that waited a cycle in the port register, when the first of them is a dirty miss too and both victims need a patch. In the case of a READ miss and a WRITE miss whose victims have wrong bits, followed by four clean READ hits, the hits used to wait behind both WBs for the first patch and left up to 57 cycles after their beat 0. They are now taken once the victims are patched and leave after 4 cycles.
 
 The cycle after the WB beats of a MISS or WACK carries no new beat, since the second beat is still to enter the output queue. A demand RDATA of another line behind such a head passes in that cycle, and is set aside there if its line has landed or is being corrected, because it would have passed both late stages by the time the one-beat response is out of its way. Set aside after the one-beat response instead, it took a cycle of its own with no beat, and the channel lost an edge. For example, in a stream of READ misses with dirty victims at the full rate, a clean line set aside just after a MISS left one edge without a beat, so the next clean line lost the exception of six older beats and left 23 cycles after its beat 0. It now leaves within 6 cycles.
+
+Holding the ring. The response port keeps a registered flag (``behind``) that holds ``req_ready`` low. It is set while a set-aside line waits for its read-out, while a head other than a demand RDATA waits (a WB for its patch or for the buffer port, or a response held by a set-aside line), and from the decision of a dirty eviction until its victim has come back clean or has been patched. The tag pipeline's flag of a lookup at stage 3 that may evict a dirty line covers the decision cycle itself. With the ring held, the returns stop about L + 8 cycles after the last read was admitted, so the read-outs find the buffer port free and the waiting lines leave at one every two cycles. A dirty eviction holds the ring until its victim returns, about L + 6 cycles after its decision, so READ misses with dirty victims no longer follow each other at the full rate, while clean hits and clean misses are not held. In ``+test=fullrate`` the 900 messages take 8 us against 6 us without the hold.
+
+This is what bounds the read-to-response figure. A clean line meets the bound when it is served by its second late stage with room in the output queue. Only an older response whose data is not at hand can keep it from the head: a line in flight, which returns ahead of it, a line being corrected, which is set aside at once, a WB waiting for its patch, which the line passes, or a line that waits in the buffer for a read-out. A request from the ring is taken only when no set-aside line waits, no head waits and every dirty victim is back clean or patched, so of the responses that could keep it waiting only those of the one or two messages handed over before a hold began can be ahead of it. Apart from those two messages, the responses ahead need at most two beats for each lookup slot, so the channel is at most two beats behind the returns, which the second late stage covers. A line that returns after ``rsp_ready`` has been low finds the head free, because the lines that landed were set aside as they reached the head, and the output queue drains its three beats in three cycles once ``rsp_ready`` is high. Three cases are not covered. A replay is admitted whatever the flag says, so a replayed READ can find a line or a WB ahead of it in the buffer. A clean line of the victim's set whose low 8 tag bits equal the victim's waits for the WB's patch, because only those bits are compared. And the second message after a miss that waited a cycle in the port register waits for the first patch when both messages before it evict dirty lines with wrong bits. No run of the testbench reaches them.
 
 The output queue has three entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries and keeps a waiting beat in the insert schedule (see below). An entry that loads takes the beat behind it when that beat is there and the new beat otherwise, which the occupancy alone decides, so ``rsp_ready`` reaches the clock gates of the entries and the header flops of the insert schedule, and not the 256-bit multiplexers. The source of a new beat (return path, buffer, line register, late stage or zero) is decoded in eight groups of 32 bits, each from its own kept copies of the flops that say whether the following response is served, whether an entry passes, and whether a beat waits in the insert schedule. In run 2026-12-22-route-a a single decode steered all 256 bits along the south edge, where the data pins stand beside their columns, and its buffer tree and wire cost 83 ps of setup. The opcode, error and last flags of the entries are reset, as is the write flag of the command register, so that every control port is known from reset on, while the data fields are not. A message from the return path, the late stages, the line register or zero data starts only when the queue, counting the beats already scheduled, has room for both its beats without any leaving, because those sources do not hold their data. A read-out needs room only for its first word. Its second word may wait in the insert schedule while the queue is full, since the macro is not read again until it has entered, and so may a one-beat response. A read-out can therefore start while the second beat of the message before it is still to enter, so read-outs follow each other every two cycles, and a MISS or WACK follows the second word of its WB read-out without a gap. No beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.

@@ -903,11 +903,62 @@ The last change adds no flop. Its compare is an 8-way multiplexer of the low 8 t
 
 The final revision's runs give the same figures before and after the change, with ``+test=read_response`` at 60 and then 6, ``+test=scrub_engine +lat=10`` at 5 and ``+test=scrub_latency`` at 4. Its workload with scrub errors still fails on its line rate alone (see Final revision runs).
 
-Three kinds of case remain over the bound, each in a run that only records its figure. The worst figure grows with the length of the traffic that causes it, so no bound of this design can be given.
+Three kinds of case stayed over the bound after those changes, each growing with the traffic that caused it. A clean line set aside while ``rsp_ready`` was low waited for a pause in a stream of clean READ hits at the full rate that went on after ``rsp_ready`` rose (159 cycles in ``+test=backpressure``), because a read-out of the single-port buffer needs two cycles free of returns. Clean lines behind two WBs whose victims were being corrected waited for the first patch (57 cycles in ``+test=errors`` and 51 in ``+test=backpressure``), because a second WB stops the entries that pass a waiting head. And a backlog of WBs and landed RDATA in rounds of three READ misses with dirty victims kept the lines behind it from the late stages (21 to 23 cycles at L = 9). Each of them needs the newer requests to stop for a while, and the interface lets the slice hold them, so ``req_ready`` is now held instead of adding storage:
 
-* A clean line set aside in the buffer while ``rsp_ready`` is low, in a stream of clean READ hits at the full rate that goes on after ``rsp_ready`` rises (``+test=backpressure``, 159 cycles in a stream of 100 READs at L = 4 after 10 cycles of ``rsp_ready`` low, and 41 to 43 cycles after 15 to 60 cycles low; 161 cycles with 200 READs, and 287 at L = 6, in runs outside the list). Landing beats own the buffer's single port, and a read-out needs two free cycles in a row, so a read-out starts only in a pause of the returns. The newer clean lines go straight out past the set-aside line (126 beats of later responses in the window of the 159-cycle line, with 19 idle edges), and it leaves only when the stream pauses.
-* WBs whose victims are being corrected (``+test=errors``, 57 cycles, with a READ miss and a WRITE miss whose victims have 1 to 5 wrong bits and four clean READ hits behind them at L = 10, and ``+test=backpressure``, 51 cycles, two lines). A waiting WB head lets later entries pass, but a second WB behind it stops the passing, so the clean lines behind both wait for the first patch, and that patch waits behind the corrections queued ahead of it. Passing the second WB as well needs a second skip count with registers for the entry after the one behind the head (its kind, id and line, its slot state and stage flags, and its eight read-slot compares, as the entry behind the head costs now), or the MISS or WACK of every waiting WB kept outside the queue (24 bits for each writeback slot, 192 flops). Neither has been built.
-* A backlog of WBs and landed RDATA that the lines behind it keep from the buffer port (``+test=backpressure``, 21 and 23 cycles after ``rsp_ready`` low, and 21 cycles in rounds of three READ misses with dirty victims and a clean READ hit at L = 9, with each FILL 1 to 5 cycles after its MISS). A landing holds the macro port for two cycles, and a read-out cannot start in the cycle before it either, so one read-out starts every 4 cycles, and with the one-beat MISS and WACK responses the older responses fill little more than half the channel. The newer clean lines stand too far back in the queue to leave from the late stages. Admission held from a stalled ``rsp_ready`` until the queue was down to 4 entries still left one line over the bound (5 idle edges in its window), so the rule of ``req_ready`` stays as it is.
+* while a set-aside line waits for its read-out, or a head other than a demand RDATA waits (a registered flag of the response port);
+* from stage 3 of a lookup that may evict a dirty line until its victim has come back clean or has been patched;
+* for four cycles from the admission of each replay, until the next replay of its chain is offered.
+
+A clean or patched head that has passed both late stages while the buffer port is busy is also set aside whatever the output queue holds, so the lines that land while ``rsp_ready`` is low leave the head as they reach it. The third hold follows from the first two. With them, ``+test=basic`` took a READ of another line of a set in the two edges between two replays of one chain, and the testbench, whose model performs every request of a chain when its FILL is taken, expected another victim than the one the slice chose by its PLRU. Every request of a chain is now performed before any newer one. Responses in the pipeline description gives the argument for the bound and the three cases that it leaves open, none of which the runs reach.
+
+The holds act on the ring and not on admission, so a READ that has been taken keeps its command bound, and the workload run keeps one line every 2.000 cycles with ``req_cmd_cycles`` at 5. The cost is the throughput of dirty evictions, each of which holds the ring for about L + 6 cycles after its decision. The runs with many of them take longer in simulated time: ``+test=fullrate`` 8 us against 6 us, ``+test=random +seed=1`` 9 us against 7 us and ``+test=backpressure`` 30 us against 26 us. The holds add five flops (the response port's flag and a shift of four replay admissions beside the request port) and a few gates. A flat synthesis of the whole block with the ASAP7 libraries, in which the SRAM models become flops so that only the difference counts, gives the base 166,451.3 um2 against 166,447.2 before (+4.1 um2) and the final revision 167,394.0 um2 against 167,393.5 (+0.5 um2). Both are well inside the 0.1 points, about 22 um2, that the final has left under its utilization limit at global route, and neither revision has been laid out with the change. A first form took the replay hold from the miss queue's own entry flags. It made the miss queue alone 25.8 um2 larger (665.6 against 639.8 um2), because the synthesis of its replay choice changed, and the whole final 26.8 um2 larger, more than the final could afford.
+
+The worst clean line of each run before and after the change (``FIGURE rd_rsp_cycles``, base revision unless marked). The final revision gives the same figures as the base in the ten common runs, before and after. Before the change 73 lines of ``+test=backpressure`` and 40 of ``+test=errors`` were over the bound, and after it no line of the base is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``+test=basic``
+     - 6
+     - 5
+   * - ``+test=workload +lat=10`` (``bench_rd_rsp_cycles``)
+     - 4
+     - 4
+   * - ``+test=fullrate``
+     - 6
+     - 6
+   * - ``+test=backpressure``
+     - 159
+     - 6
+   * - ``+test=retry``
+     - 5
+     - 5
+   * - ``+test=errors``
+     - 57
+     - 4
+   * - ``+test=scrub``
+     - 4
+     - 4
+   * - ``+test=resets``
+     - 5
+     - 4
+   * - ``+test=read_response``
+     - 6
+     - 6
+   * - ``+test=random +seed=1``
+     - 6
+     - 6
+   * - ``+test=scrub_engine +lat=10`` (final revision)
+     - 5
+     - 90
+   * - ``+test=scrub_latency`` (final revision)
+     - 4
+     - 4
+
+In the final revision, ``+test=scrub_engine +lat=10`` now records one line at 90 cycles, against 5 before. The testbench injected three wrong bits into that line (index 15) in the edge at which its READ was taken, after it had judged the line clean for that READ, and the array read it six edges later. The slice found the errors, corrected the line and rewrote it, so its RDATA took the time of a correction, while the testbench counted it as a clean line. The run checks no bound and passes. Before the change that READ was taken at another edge than the injection. The final revision's ``bench_max_rd_rsp_cycles`` is therefore 90 from this one line, and the goal stays open in signoff/pending.
 
 The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
 
@@ -935,7 +986,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - messages offered on every edge, with WRITEs and READ misses that evict dirty lines
    * - ``+test=backpressure``
      - 8, then 4 and 9
-     - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records clean lines over the read-to-response bound: streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS
+     - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records the read-to-response figure, without failing on it, for streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS
    * - ``+test=retry``
      - 6
      - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry (a READ miss of the set before the FILL must take another way, and the FILL installs into the kept way), the same error with a READ of the line waiting behind its miss (a later READ miss of the set must still evict the way that the PLRU points to), and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come)
