@@ -516,8 +516,8 @@ module response_port
   // The ring is held while a line waits in the buffer for a read-out or a
   // head waits, so that the returns pause and the read-outs find the port.
   // It is also held from the decision of a dirty eviction until its victim
-  // has come back clean or been patched, so that at most one later request
-  // can stand behind a WB that waits for its patch.
+  // has come back clean or been patched, so that only the messages already
+  // taken from the ring can stand behind a WB that waits for its patch.
   logic [7:0] victim_open;
 
   always_comb begin
