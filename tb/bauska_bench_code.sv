@@ -131,6 +131,13 @@ package bauska_bench_code;
     return value;
   endfunction
 
+  // Two beats form a codeword when their check bits match their data bits.
+  // The code's distance is 10, so any 1 to 9 wrong bits in the coded
+  // columns break it, and spare columns do not count.
+  function automatic logic is_codeword(beat_t beat0, beat_t beat1);
+    return encode(data_of(beat0, beat1)) == check_of(beat0, beat1);
+  endfunction
+
   // spare columns of a beat as a mask
   function automatic beat_t spare_mask(int beat);
     beat_t value;

@@ -168,6 +168,7 @@ module bauska_tb;
     logic final_message;
     logic optional;
     logic measure;
+    logic array_read;
     int index;
     logic decided_late;
     logic replayed;
@@ -418,6 +419,20 @@ module bauska_tb;
   longint other_beat0_of [256];
   logic perform_late;
   int extra_reads;
+
+  // Whether each request's own read was a codeword when the array sampled
+  // its command, and whether the two beats at the read port were one (-1
+  // until they have been seen). Reads of requests still to return, by the
+  // edge of beat 0.
+  logic read_clean_of [256];
+  int returned_clean_of [256];
+  longint return_beat0 [$];
+  int return_id [$];
+  logic [279:0] returned_beat0;
+  logic returned_beat0_valid;
+  int classified_reads;
+  int reclassified_errored;
+  int reclassified_clean;
 
   // Edge of the request or FILL whose take decided the expectations being
   // made. A replay counts from its FILL, and a request decided at its first
@@ -677,7 +692,8 @@ module bauska_tb;
 
   // expectations
   function automatic void expect_message(logic [7:0] id, logic [2:0] opcode, logic [39:0] address, line_t data,
-                                         logic err, logic optional, logic measure, int index);
+                                         logic err, logic optional, logic measure, int index,
+                                         logic array_read = 1'b0);
     expect_t entry;
     order_t place;
     entry.id = id;
@@ -688,6 +704,7 @@ module bauska_tb;
     entry.final_message = (opcode == RSP_RDATA || opcode == RSP_WACK);
     entry.optional = optional;
     entry.measure = measure;
+    entry.array_read = array_read;
     entry.index = index;
     entry.decided_late = perform_late;
     entry.replayed = requests[id].replay || (opcode != RSP_WB && replays.exists(line_of(address)));
@@ -821,7 +838,7 @@ module bauska_tb;
       if (opcode == REQ_READ) begin
         read_outcome(index, data, err, clean);
         expect_read(int'(id), index);
-        expect_message(id, RSP_RDATA, address, data, err, maybe, clean, index);
+        expect_message(id, RSP_RDATA, address, data, err, maybe, clean, index, 1'b1);
         if (!maybe && clean && !replays.exists(line_of(address)))
           command_wait[index].push_back(requests[id].taken);
       end else begin
@@ -949,7 +966,7 @@ module bauska_tb;
     if (requests[id].opcode == REQ_READ) begin
       read_outcome(index, data, err, clean);
       expect_read(int'(id), index);
-      expect_message(id, RSP_RDATA, address, data, err, maybe, clean, index);
+      expect_message(id, RSP_RDATA, address, data, err, maybe, clean, index, 1'b1);
     end else begin
       model_data[index] = requests[id].data;
       model_state[index] = STATE_DIRTY;
@@ -1597,14 +1614,36 @@ module bauska_tb;
     // read to response
     if (reg_control[0])
       scrub_used = 1'b1;
-    if (opcode == RSP_RDATA && entry.measure)
-      read_response(id, address, entry.index, first_edge, entry.decided);
-    if (opcode == RSP_RDATA && !entry.measure) begin
-      if (record_corrections && read_beat0_of[id] >= 0 && read_index_of[id] == entry.index) begin
-        correction_beat0[line_of(address)] = read_beat0_of[id];
-        correction_first[line_of(address)] = first_edge;
+    if (opcode == RSP_RDATA) begin
+      string judged;
+      string found;
+      string outcome;
+      longint command;
+      logic clean;
+      int checked;
+      command = read_beat0_of[id] - edram.latency;
+      checked = response_checks;
+      clean = line_clean(id, address, entry);
+      if (clean) begin
+        read_response(id, address, entry.index, first_edge, entry.decided);
+      end else begin
+        if (record_corrections && read_beat0_of[id] >= 0 && read_index_of[id] == entry.index) begin
+          correction_beat0[line_of(address)] = read_beat0_of[id];
+          correction_first[line_of(address)] = first_edge;
+        end
+        read_beat0_of[id] = -1;
       end
-      read_beat0_of[id] = -1;
+      if (clean != entry.measure) begin
+        judged = entry.measure ? "clean" : "with wrong bits";
+        found = clean ? "clean" : "with wrong bits";
+        outcome = "left out of the figure";
+        if (response_checks != checked)
+          outcome = $sformatf("measured at %0d cycles", response_cycles[entry.index]);
+        else if (clean)
+          outcome = "left out as an exception";
+        $display("read to response: line %h (index %0d, RDATA id %0d) was %s when its READ was taken at edge %0d, and its read command sampled at edge %0d found it %s, so it is %s",
+                 address, entry.index, id, judged, requests[id].taken, command, found, outcome);
+      end
     end
     line_last_edge[line_of(address)] = now;
 
@@ -1640,6 +1679,36 @@ module bauska_tb;
       requests[id].valid = 1'b0;
       id_busy[id] = 1'b0;
     end
+  endfunction
+
+  // An RDATA is of a clean line when the codeword that the array returned
+  // for its own read had no wrong bit. The array decides that as it samples
+  // the read command, so bits flipped after the take and before that edge
+  // count, and every such decision must match the beats that the read port
+  // returned. A line whose own read the bench cannot identify keeps the
+  // model's judgement at the take.
+  function automatic logic line_clean(logic [7:0] id, logic [39:0] address, expect_t entry);
+    logic clean;
+    longint beat0;
+    beat0 = read_beat0_of[id];
+    if (!entry.array_read || beat0 < 0 || read_index_of[id] != entry.index)
+      return entry.measure;
+    clean = read_clean_of[id];
+    classified_reads++;
+    if (returned_clean_of[id] < 0)
+      fail($sformatf("RDATA id %0d for line %h: the read port did not return both beats of its read (beat 0 at edge %0d)",
+                     id, address, beat0));
+    else if (returned_clean_of[id] != int'(clean) && clean)
+      fail($sformatf("RDATA id %0d for line %h (index %0d) is classified clean, but the beats returned at edges %0d and %0d are no codeword",
+                     id, address, entry.index, beat0, beat0 + 1));
+    else if (returned_clean_of[id] != int'(clean))
+      fail($sformatf("RDATA id %0d for line %h (index %0d) is classified as read with wrong bits, but the beats returned at edges %0d and %0d are a codeword",
+                     id, address, entry.index, beat0, beat0 + 1));
+    if (clean && !entry.measure)
+      reclassified_clean++;
+    if (!clean && entry.measure)
+      reclassified_errored++;
+    return clean;
   endfunction
 
   // Read-to-response bound of a clean line. A line is left out only as the
@@ -1861,7 +1930,7 @@ module bauska_tb;
   // A read that no request expects is a scrub read, or the victim read of a
   // request whose outcome was open at the time. A demand READ of the same
   // line that is waiting for its RDATA keeps it as a second candidate.
-  function automatic void read_sampled(int index, longint beat0);
+  function automatic void read_sampled(int index, longint beat0, logic clean);
     int id;
     if (expected_reads[index].size() == 0) begin
       extra_reads++;
@@ -1883,9 +1952,36 @@ module bauska_tb;
       return;
     end
     id = expected_reads[index].pop_front();
-    if (id >= 0)
+    if (id >= 0) begin
       read_beat0_of[id] = beat0;
+      read_clean_of[id] = clean;
+      returned_clean_of[id] = -1;
+      return_beat0.push_back(beat0);
+      return_id.push_back(id);
+    end
   endfunction
+
+  // beats of the requests' own reads at the read port, as the slice samples them
+  always @(posedge clk) begin
+    longint now;
+    now = edge_count + 1;
+    while (return_beat0.size() != 0 && return_beat0[0] + 1 < now) begin
+      void'(return_beat0.pop_front());
+      void'(return_id.pop_front());
+      returned_beat0_valid = 1'b0;
+    end
+    if (return_beat0.size() != 0 && return_beat0[0] + 1 == now) begin
+      if (returned_beat0_valid && edram_rd_valid)
+        returned_clean_of[return_id[0]] = int'(is_codeword(returned_beat0, edram_rd_data));
+      void'(return_beat0.pop_front());
+      void'(return_id.pop_front());
+      returned_beat0_valid = 1'b0;
+    end
+    if (return_beat0.size() != 0 && return_beat0[0] == now) begin
+      returned_beat0 = edram_rd_data;
+      returned_beat0_valid = edram_rd_valid;
+    end
+  end
 
   // request-to-command figure, from the commands that the array sampled
   function automatic void command_step();
@@ -1893,9 +1989,11 @@ module bauska_tb;
       longint now;
       int index;
       logic write;
+      logic clean;
       now = edram.command_edge.pop_front();
       index = edram.command_index.pop_front();
       write = edram.command_write.pop_front();
+      clean = edram.command_clean.pop_front();
       if (trace)
         $display("TRACE %0d array %s line %0d", now, write ? "write" : "read", index);
       if (record_commands) begin
@@ -1907,7 +2005,7 @@ module bauska_tb;
         command_wait[index].delete();
         array_write_edge[index] = now;
       end else begin
-        read_sampled(index, now + edram.latency);
+        read_sampled(index, now + edram.latency, clean);
         if (read_triggers.exists(index)) begin
           send_t message;
           message = read_triggers[index];
@@ -6477,7 +6575,15 @@ module bauska_tb;
       read_beat0_of[n] = -1;
       read_index_of[n] = -1;
       other_beat0_of[n] = -1;
+      read_clean_of[n] = 1'b0;
+      returned_clean_of[n] = -1;
     end
+    return_beat0.delete();
+    return_id.delete();
+    returned_beat0_valid = 1'b0;
+    classified_reads = 0;
+    reclassified_errored = 0;
+    reclassified_clean = 0;
     check_request_command = 1'b0;
     check_read_response = 1'b0;
     stream_measure = 1'b0;
@@ -6574,6 +6680,8 @@ module bauska_tb;
     $display("read to response: excluded %0d with rsp_ready low, %0d behind six older beats, %0d behind a late response to the same line, %0d read not identified, %0d cut by a core reset (%0d reads no request expected, %0d checked lines with a second read of their line in the window)",
              excluded[EXCLUDE_READY], excluded[EXCLUDE_SIX_BEATS], excluded[EXCLUDE_SAME_LINE],
              excluded[EXCLUDE_UNMATCHED], excluded[EXCLUDE_RESET], extra_reads, shared_with_scrub);
+    $display("read to response: %0d RDATA classified by their own read, each as the read port returned it, %0d of them other than the model judged at the take (%0d read with wrong bits, %0d read clean)",
+             classified_reads, reclassified_errored + reclassified_clean, reclassified_errored, reclassified_clean);
     $display("responses that passed a waiting response of an earlier decision: %0d", passings_seen);
     $display("FIGURE rd_rsp_cycles %0d", worst_read_response);
     bench_running = 1'b0;

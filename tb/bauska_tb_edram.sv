@@ -48,6 +48,7 @@ module bauska_tb_edram (
   longint command_edge [$];
   int command_index [$];
   logic command_write [$];
+  logic command_clean [$];
   longint commands;
 
   int error_count;
@@ -75,6 +76,7 @@ module bauska_tb_edram (
     command_edge.delete();
     command_index.delete();
     command_write.delete();
+    command_clean.delete();
     commands = 0;
     latency = 10;
     write_open = 1'b0;
@@ -109,11 +111,7 @@ module bauska_tb_edram (
   endfunction
 
   function automatic logic stored_clean(int index);
-    logic [279:0] beat0;
-    logic [279:0] beat1;
-    beat0 = store[2 * index];
-    beat1 = store[2 * index + 1];
-    return encode(data_of(beat0, beat1)) == check_of(beat0, beat1);
+    return is_codeword(store[2 * index], store[2 * index + 1]);
   endfunction
 
   // Called at the falling edge before rising edge number edge. The mode is
@@ -124,6 +122,7 @@ module bauska_tb_edram (
     logic [279:0] beat1;
     logic [279:0] spare0;
     logic [279:0] spare1;
+    logic read_clean;
     int slot;
 
     // read port
@@ -177,11 +176,15 @@ module bauska_tb_edram (
     end
 
     // command sampled at this edge
+    // A read returns the line as stored now, so whether it is a codeword is
+    // decided here and not when its request was taken.
     if (cmd_valid && mode != 0) begin
+      read_clean = cmd_write || stored_clean(int'(cmd_addr));
       commands++;
       command_edge.push_back(now);
       command_index.push_back(int'(cmd_addr));
       command_write.push_back(cmd_write);
+      command_clean.push_back(read_clean);
       if (cmd_write) begin
         write_open = 1'b1;
         write_index = cmd_addr;
@@ -190,7 +193,7 @@ module bauska_tb_edram (
         read_beat0[cmd_addr].delete();
       end else begin
         read_count[cmd_addr]++;
-        if (!stored_clean(int'(cmd_addr)))
+        if (!read_clean)
           dirty_reads[cmd_addr]++;
         read_beat0[cmd_addr].push_back(now + latency);
         slot = int'((now + latency) % 64);
