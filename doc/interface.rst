@@ -264,7 +264,7 @@ Ordering
 * A WB leaves before the MISS or WACK of the request that caused it, and before any later MISS for the victim's line.
 * Responses to different lines may leave in any order. A clean line can overtake a line that is being corrected.
 * Two requests to different lines of one set are independent, except that they compete for the set's ways.
-* A FILL may arrive while later requests to its line wait. They are performed after the FILL's install, in order.
+* A FILL may arrive while later requests to its line wait. They are performed after the FILL's install, in order. Once the first of them has been performed, the others are all performed before any request that is taken from the ring after it, so no newer request of the set comes between them in the PLRU order or in the choice of a victim. A request taken before that may be performed before or after them.
 * A WRITE may install a line whose older dirty copy still waits in the writeback buffer. That WB leaves first, and two WBs of one line leave in the order of their evictions.
 
 Requests that arrive while a line of the set is in the writeback buffer see the cache as it is after the eviction: a READ of the victim's line misses, and its MISS leaves after the WB.

@@ -909,7 +909,7 @@ Three kinds of case stayed over the bound after those changes, each growing with
 * from stage 3 of a lookup that may evict a dirty line until its victim has come back clean or has been patched;
 * for four cycles from the admission of each replay, until the next replay of its chain is offered.
 
-A clean or patched head that has passed both late stages while the buffer port is busy is also set aside whatever the output queue holds, so the lines that land while ``rsp_ready`` is low leave the head as they reach it. The third hold follows from the first two. With them, ``+test=basic`` took a READ of another line of a set in the two edges between two replays of one chain, and the testbench, whose model performs every request of a chain when its FILL is taken, expected another victim than the one the slice chose by its PLRU. Every request of a chain is now performed before any newer one. Responses in the pipeline description gives the argument for the bound and the three cases that it leaves open, none of which the runs reach.
+A clean or patched head that has passed both late stages while the buffer port is busy is also set aside whatever the output queue holds, so the lines that land while ``rsp_ready`` is low leave the head as they reach it. The third hold follows from the first two. With them, ``+test=basic`` took a READ of another line of a set in the two edges between two replays of one chain, and the testbench, whose model performs every request of a chain when its FILL is taken, expected another victim than the one the slice chose by its PLRU. The interface now states that once the first request of a chain has been performed, the rest are performed before any request taken from the ring after it (Bauska-LLC interface, Ordering), and the hold keeps to that. Responses in the pipeline description gives the argument for the bound and the three cases that it leaves open, none of which the runs reach.
 
 The holds act on the ring and not on admission, so a READ that has been taken keeps its command bound, and the workload run keeps one line every 2.000 cycles with ``req_cmd_cycles`` at 5. The cost is the throughput of dirty evictions, each of which holds the ring for about L + 6 cycles after its decision. The runs with many of them take longer in simulated time: ``+test=fullrate`` 8 us against 6 us, ``+test=random +seed=1`` 9 us against 7 us and ``+test=backpressure`` 30 us against 26 us. The holds add five flops (the response port's flag and a shift of four replay admissions beside the request port) and a few gates. A flat synthesis of the whole block with the ASAP7 libraries, in which the SRAM models become flops so that only the difference counts, gives the base 166,451.3 um2 against 166,447.2 before (+4.1 um2) and the final revision 167,394.0 um2 against 167,393.5 (+0.5 um2). Both are well inside the 0.1 points, about 22 um2, that the final has left under its utilization limit at global route, and neither revision has been laid out with the change. A first form took the replay hold from the miss queue's own entry flags. It made the miss queue alone 25.8 um2 larger (665.6 against 639.8 um2), because the synthesis of its replay choice changed, and the whole final 26.8 um2 larger, more than the final could afford.
 
@@ -953,12 +953,12 @@ The worst clean line of each run before and after the change (``FIGURE rd_rsp_cy
      - 6
    * - ``+test=scrub_engine +lat=10`` (final revision)
      - 5
-     - 90
+     - 5
    * - ``+test=scrub_latency`` (final revision)
      - 4
      - 4
 
-In the final revision, ``+test=scrub_engine +lat=10`` now records one line at 90 cycles, against 5 before. The testbench injected three wrong bits into that line (index 15) in the edge at which its READ was taken, after it had judged the line clean for that READ, and the array read it six edges later. The slice found the errors, corrected the line and rewrote it, so its RDATA took the time of a correction, while the testbench counted it as a clean line. The run checks no bound and passes. Before the change that READ was taken at another edge than the injection. The final revision's ``bench_max_rd_rsp_cycles`` is therefore 90 from this one line, and the goal stays open in signoff/pending.
+In the final revision, ``+test=scrub_engine +lat=10`` first recorded one line at 90 cycles with the holds in place. The testbench had judged that line clean when its READ was taken, and injected three wrong bits into it in the same edge, six edges before the array sampled the read, so the slice corrected a line that the testbench measured as clean. The testbench now decides from what is stored when the array samples the read command, and checks that decision against the beats returned at the read port. The line then leaves the figure, and seven READs that the testbench's model had taken for lines with wrong bits, which the array returned as codewords, join it at 4 cycles, so the run's worst line is 5.
 
 The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
 
@@ -1008,7 +1008,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
 
 The directed cases at the end of a run can also be run alone with ``+case=NAME``, which leaves out the run's other scenarios: ``pending_tag``, ``waiter_way``, ``held_dirty`` and ``held_full`` in ``+test=retry``, ``victim_pairs`` and ``rewrite_race`` in ``+test=errors``, ``scrub_rewrite_race`` in ``+test=scrub`` and ``read_response_figures`` in ``+test=backpressure``.
 
-Every run measures every clean line that it reads against the read-to-response bound and prints ``FIGURE rd_rsp_cycles``, its worst line. Sign-off takes ``bench_rd_rsp_cycles`` from the workload run and ``bench_max_rd_rsp_cycles`` over all runs, and both are held to the bound of 6 as goals. A line is left out only for the exceptions of Bauska-LLC interface, Latency and throughput: ``rsp_ready`` low at any edge from its beat 0 to its first RDATA beat, beats of older responses taken at every edge from 1 to 6 after its beat 0, or an older response to its own line whose last beat is taken 6 or more edges after its beat 0. A response is older than the line when the request or FILL whose take decided it was taken before the line's READ. A request replayed after a FILL counts from that FILL, and a RETRY or a request whose outcome the bench decides only at its first response counts from its own take. One beat of a later response among those six edges keeps the line in the check, because the line could have left ahead of it. Lines whose own read the bench cannot identify (a request whose outcome it can only decide at its first response) and lines cut by a core reset are counted and printed as well.
+Every run measures every clean line that it reads against the read-to-response bound and prints ``FIGURE rd_rsp_cycles``, its worst line. Sign-off takes ``bench_rd_rsp_cycles`` from the workload run and ``bench_max_rd_rsp_cycles`` over all runs, and both are held to the bound of 6 as goals. A line is left out only for the exceptions of Bauska-LLC interface, Latency and throughput: ``rsp_ready`` low at any edge from its beat 0 to its first RDATA beat, beats of older responses taken at every edge from 1 to 6 after its beat 0, or an older response to its own line whose last beat is taken 6 or more edges after its beat 0. A response is older than the line when the request or FILL whose take decided it was taken before the line's READ. A request replayed after a FILL counts from that FILL, and a RETRY or a request whose outcome the bench decides only at its first response counts from its own take. One beat of a later response among those six edges keeps the line in the check, because the line could have left ahead of it. Lines whose own read the bench cannot identify (a request whose outcome it can only decide at its first response) and lines cut by a core reset are counted and printed as well. A line is clean when the codeword stored at its index has no wrong bit at the edge at which the array samples its read command, so wrong bits injected between the take and that edge count. Each such decision is checked against the two beats that the read port returns, and a disagreement fails the run.
 
 The ports do not tell a scrub read from a demand read of the same line. When both fall in a clean line's window, the bench measures from the later read unless the line left less than 4 edges after it, which no clean line can do. Such a line is checked, but it may be measured short by the distance between the two reads.
 

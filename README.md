@@ -5,7 +5,7 @@ Bauska-LLC is the controller of one 512 KB eDRAM slice of a 2 MB last-level cach
 
 <img src="runs/2026-12-26-signoff-m_layout.png" width="800" alt="routed base revision, run 2026-12-26-signoff-m">
 
-The design is **not signed off**. The RTL at the head of this repository repairs five faults that release 1.0 (commit f11ac9b, tagged v1.0) had: a held way given to a new miss, a replayed WRITE that lost the line register to a corrected rewrite, a FILL installed into a way that a double tag error had freed, a replay that kept the port from the FILL it waited for, and a fabric reset whose assertion could make the core repeat an AHB write. `make signoff` on a clean checkout of commit ffd04e0 (run record 2026-12-26-signoff-m) started both revisions from the repaired RTL. The base went through its detailed route, ECO stage and sign-off, which gave SIGNOFF FAIL on one item, the floorplan fault case, whose clean placed base (46.4%) failed the check's placed target of that commit. Every layout, timing and electrical item passed (setup +5.0 ps, hold +4.8 ps), and the read-to-response goal is open as listed. Commit 9992f37 corrects the placed target from the growth of the later runs, and the fault case then passes on the same database. The run was stopped early in the final revision's detailed route, so the repaired final has reached global route only (setup -0.06 ps, no overflow, 54.9% utilization), and the final's routed figures below are still those of release run 2026-12-25-signoff-l of f11ac9b, from the RTL before the repairs. Four RTL commits came after ffd04e0 and have not been laid out: a request that waits behind a line keeps the way of the entry ahead of it, not the way that the tags show (commit 876882a, three flops and an AND-OR of three bits in the miss queue), the miss queue's compares are written so that Icarus compiles them, with the same logic (commit fba7d09), and `req_ready` is held while the response side is behind (commits 25a5ac7 and e8753f5, five flops, +4.1 um2 on the base and +0.5 um2 on the final in a flat synthesis). `signoff run --release` was not run, since items are open.
+The design is **not signed off**. The RTL at the head of this repository repairs five faults that release 1.0 (commit f11ac9b, tagged v1.0) had: a held way given to a new miss, a replayed WRITE that lost the line register to a corrected rewrite, a FILL installed into a way that a double tag error had freed, a replay that kept the port from the FILL it waited for, and a fabric reset whose assertion could make the core repeat an AHB write. `make signoff` on a clean checkout of commit ffd04e0 (run record 2026-12-26-signoff-m) started both revisions from the repaired RTL. The base went through its detailed route, ECO stage and sign-off, which gave SIGNOFF FAIL on one item, the floorplan fault case, whose clean placed base (46.4%) failed the check's placed target of that commit. Every layout, timing and electrical item passed (setup +5.0 ps, hold +4.8 ps), and the read-to-response goal is open as listed. Commit 9992f37 corrects the placed target from the growth of the later runs, and the fault case then passes on the same database. The run was stopped early in the final revision's detailed route, so the repaired final has reached global route only (setup -0.06 ps, no overflow, 54.9% utilization), and the final's routed figures below are still those of release run 2026-12-25-signoff-l of f11ac9b, from the RTL before the repairs. Two RTL commits came after ffd04e0 and have not been laid out: a request that waits behind a line keeps the way of the entry ahead of it, not the way that the tags show (commit 876882a, three flops and an AND-OR of three bits in the miss queue), and the miss queue's compares are written so that Icarus compiles them, with the same logic (commit fba7d09). `signoff run --release` was not run, since items are open.
 
 Targets and results
 -------------------
@@ -24,7 +24,7 @@ The base revision's figures come from run 2026-12-26-signoff-m (commit ffd04e0, 
 | mean clock arrival over every clk register | 355 ps within 20 ps at SS (our own target) | 349.1 ps | 368.5 ps | `make targets` and sign-off |
 | clean line rate | one line every 2 cycles | 2.000 cycles a line at eDRAM latency 10 | 2.000 (engine off). Under continuous scrub with errors (both `CONTROL` bits set, `SCRUB_RATE` 4, eDRAM latency 10) clean READ hits get their RDATA at one line every 2.10 cycles (2.102 to 2.105 measured), because scrub reads and rewrites take array cycles of their own. The array then samples one command every 2.000 cycles, scrub reads and rewrites counted | bench, 4027b9b |
 | request to eDRAM command | 6 cycles | 5 | 5 | bench, 4027b9b |
-| first read beat to first response beat | 6 cycles | 4 in the workload run; 6 at worst over all runs | 4; 90 at worst, one line of the scrub_engine run that the bench judged clean before it injected errors into it (open, see below) | bench, e8753f5 |
+| first read beat to first response beat | 6 cycles | 4 in the workload run; 159 at worst over all runs, in the backpressure run (open, see below) | 4; 159 at worst (open) | bench, 4027b9b |
 | demand correction under continuous scrub | equal to the idle figure | | 0 cycles more (`bench_scrub_demand_delay_cycles`) | bench, 4027b9b |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.41% lines, 98.76% branches, 28 of 30 and 17 of 20 mutants (bench of 4027b9b) | 99.56% lines, 99.01% branches, 28 of 30 and 18 of 20 mutants (release bench) | sign-off |
 | placed instances | about 48,000 (base), 52,000 (final), within 5% | 71,135 routed (open, see below) | 79,425 routed (open) | `make targets` |
@@ -86,7 +86,7 @@ Closed:
 
 Open (the first three have rows in signoff/pending, the second and third under keys of our own):
 
-- the read-to-response bound in the final revision. Since commits 25a5ac7 and e8753f5 `req_ready` is held while the response side is behind (a line waiting in the buffer, a waiting head, a dirty eviction until its victim is back clean or patched), and every base run is within 6 cycles, where the backpressure run was at 159 and the errors run at 57 (specification, RTL freeze). The final revision gives the same figures, but its `+test=scrub_engine +lat=10` records one line at 90 cycles: the bench injected three wrong bits into it in the edge that took its READ, after judging it clean, and the slice corrected the line. The pipeline description names three cases that the holds leave open, which no run reaches;
+- the read-to-response bound. The workload, basic, fullrate, random and read_response runs are within 6 cycles, the workload at 4, and three kinds of case are over it (specification, RTL freeze). A clean line set aside in the buffer while `rsp_ready` was low waits 159 cycles in a stream of 100 clean READ hits at the full rate after it rises (`+test=backpressure`), because landing beats own the buffer's single port and a read-out starts only in a pause of the returns while newer lines go straight out past it. Clean lines behind WBs whose victims are being corrected wait 57 cycles (`+test=errors`) and 51 (`+test=backpressure`), because a second waiting WB stops the entries that pass the first. A backlog of WBs and landed RDATA gives 21 to 23 cycles. These figures grow with the traffic, 287 cycles in a longer stream at L = 6 outside the bench's list, so the design has no known worst case;
 - the final revision's utilization against 52%: 54.9% at global route from the repaired RTL (run 2026-12-26-signoff-m) and 54.7% routed in release 1.0, within the floorplan check's 3 points. Its cells cover about 12.7% more area than the base's, where the plan assumed 8%. The scrub engine's solver and search come to 7.0% of the base's logic, and its one-line buffer and rewrite path add 5.3 points that the plan did not count. Three trials (run 2026-12-25-final-area-a) took the final to 54.2% with a serial scrub solver, 54.3% with a stepped Chien evaluation, and made it larger with the flow's area mapping. The serial solver moves the scrub result from 45 to 84 cycles, which the specification and two bench runs rest on;
 - the placed instance count, which `make targets` holds within 5% of the requirements' 48,000 (base) and 52,000 (final). The routed base has 71,135 (run 2026-12-26-signoff-m, ffd04e0) and the final 79,425 (release run 2026-12-25-signoff-l, f11ac9b), 48.2% and 52.7% over. The control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and `CHIEN_POSITIONS` is already at its floor of 16. The design is neither padded nor cut to meet the figures;
 - the final revision laid out and signed off from the repaired RTL, both revisions laid out from the RTL at the head (commits 876882a and fba7d09 came after the run), and the hand-off views from the repaired RTL;
