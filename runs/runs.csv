@@ -45,3 +45,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-26-signoff-m0,2026-12-26,f2a4473,5_1_grt,-1.61,,9.45,0,,10046,71070,46.2,"make signoff of the first form of the RTL repairs; cell area and utilization at placement; stopped after the base's global route to take the shared set compare (ffd04e0), which gave no saving in the flow"
 2026-12-26-signoff-m,2026-12-26,ffd04e0,7_eco,5.0,0,4.8,0,0,10590,71135,49.3,"make signoff of the repaired RTL, base revision; sign-off figures at SS and FF from signoff run; SIGNOFF FAIL on the floorplan fault case (placed target of the time) and open on the goals row; ECO route passed at its third attempt; placed 46.4%"
 2026-12-26-signoff-m-final,2026-12-26,ffd04e0,5_1_grt,-0.06,,9.72,0,,11937,84786,54.9,"final revision of the same run on 7 threads; figures from the flow after global-route repair, cells and area above counted with taps and without fill; the run was stopped before its detailed route"
+2026-12-27-signoff-n,2026-12-27,87b3753,7_eco,5.7,0,4.8,0,0,10520,70601,49.0,"make signoff of the five repairs with the two later miss-queue commits, base revision; sign-off figures at SS and FF from signoff run; SIGNOFF OPEN on the read-to-response goal alone (159 cycles in that commit's bench); global route +0.10 ps with 283 hold buffers; detailed route on 14 threads 106 min in 9 passes; ECO 69 min: 99 SLVT swaps, 18 repaired cells, incremental route passed at the second attempt after a pin without an access point; mean clk arrival 346.3 ps"
+2026-12-27-signoff-n-final,2026-12-27,87b3753,7_eco,6.4,0,0.2,0,0,11764,79312,54.7,"final revision of the same run on 7 threads; sign-off figures at SS and FF from signoff run; SIGNOFF OPEN on the read-to-response goal alone; 51.7% at placement, global route +5.08 ps with 251 hold buffers; detailed route on 14 threads 72 min in 8 passes after waiting for the base's route lock; routed -40.48 ps in the ECO's timing, 469 SLVT swaps to +6.36 ps, no repair and no route, 8 min; hold +0.2 ps at FF; mean clk arrival 370.5 ps"
