@@ -5253,6 +5253,187 @@ module bauska_tb;
     check_array("after the resets");
   endtask
 
+  // Fabric reset in the data phase of a write that follows a read back to
+  // back. From the assertion on, the master drives other data on HWDATA (an
+  // idle transfer to CORRECTED_LINES in the counter cases), and the register
+  // must end with its old value or the written one.
+  localparam int FABRIC_KINDS = 4;
+  logic [39:0] bump_address;
+  int fabric_cases;
+  int fabric_written;
+  int fabric_kept;
+  int fabric_completed;
+
+  // one corrected line: CORRECTED_LINES + 1, CORRECTED_BITS + 2
+  task automatic bump_counters();
+    flip_positions(index_of(bump_address), 60, 2, 101);
+    send(REQ_READ, bump_address, '0);
+    wait_idle(4000);
+  endtask
+
+  task automatic fabric_reset_case(int kind, int cycle, real offset);
+    logic [11:0] target;
+    logic [11:0] read_address;
+    logic [31:0] old_value;
+    logic [31:0] written;
+    logic [31:0] new_value;
+    logic [31:0] mask;
+    logic [31:0] junk [2];
+    logic [31:0] read_data;
+    logic [31:0] value;
+    logic select;
+    logic completed;
+    int result;
+    realtime address_edge;
+    string name;
+    string when;
+
+    junk = '{32'h401e742e, 32'h1c3a5d96};
+    select = 1'b0;
+    read_address = 12'h008;
+    case (kind)
+      0: begin
+        name = "INJECT_TAG";
+        target = 12'h02C;
+        old_value = 32'h2f9b3eff;
+        written = 32'h5fbcc807;
+        new_value = written;
+        mask = 32'h7FFFFFFF;
+      end
+      1: begin
+        name = "CONTROL";
+        target = 12'h004;
+        old_value = 32'h0;
+        written = 32'h1;
+        new_value = written;
+        mask = CONTROL_BITS;
+      end
+      2: begin
+        name = "SCRUB_RATE";
+        target = 12'h008;
+        read_address = 12'h02C;
+        old_value = 32'h1234;
+        written = 32'h0567;
+        new_value = written;
+        mask = 32'hFFFF;
+      end
+      default: begin
+        name = "CORRECTED_BITS";
+        target = 12'h014;
+        written = 32'h5fbcc807;
+        new_value = 32'h0;
+        mask = 32'h0;
+        select = 1'b1;
+      end
+    endcase
+
+    // the old value, and for a counter an earlier write that must not come back
+    if (kind == 3) begin
+      reg_write(12'h010, 32'h0);
+      bump_counters();
+      old_value = register_value(target);
+    end else if (register_value(target) != old_value) begin
+      reg_write(target, old_value);
+    end
+    when = $sformatf("fabric reset %0.2f ns into hclk cycle %0d of the data phase of a write of %s behind a read",
+                     offset, cycle, name);
+
+    ahb.read_then_write(read_address, target, written, read_data, result);
+    if (result != 0)
+      fail($sformatf("%s: the read ended with result %0d", when, result));
+    else if (read_data !== register_value(read_address))
+      fail($sformatf("%s: read of 0x%03h returned 0x%08h, expected 0x%08h", when, read_address, read_data,
+                     register_value(read_address)));
+
+    @(posedge hclk);
+    address_edge = $realtime;
+    if (cycle * 2.5 + offset > 1.25) begin
+      #1.25;
+      ahb.data_phase_idle();
+      #(cycle * 2.5 + offset - 1.25);
+    end else begin
+      #(cycle * 2.5 + offset);
+    end
+    completed = ahb.complete_time > address_edge;
+    hresetn = 1'b0;
+    ahb.reset_bus(select, select ? 12'h010 : target, select, junk[0]);
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb.reset_bus(select, select ? 12'h010 : target, select, junk[1]);
+    @(posedge hclk);
+
+    // read back in the first cycle after hresetn rises
+    ahb_start(1'b0, target, 3'd2, 32'h0, 1'b1);
+    ahb_wait();
+    value = ahb_command_read;
+    fabric_cases++;
+    if (completed)
+      fabric_completed++;
+    if (ahb_command_result != 0) begin
+      fail($sformatf("%s: read of %s in the first cycle after hresetn rose ended with result %0d", when, name,
+                     ahb_command_result));
+    end else if (value === new_value && (value !== old_value || completed)) begin
+      register_written(target, written);
+      fabric_written++;
+    end else if (value === old_value && !completed) begin
+      fabric_kept++;
+    end else if (completed) begin
+      fail($sformatf("%s: the write completed before the reset, but %s reads 0x%08h, expected 0x%08h", when, name,
+                     value, new_value));
+    end else begin
+      string source;
+      source = "";
+      for (int n = 0; n < 2; n++)
+        if (value === (junk[n] & mask))
+          source = $sformatf(" (HWDATA of reset cycle %0d)", n);
+      fail($sformatf("%s: %s reads 0x%08h%s, expected the old 0x%08h or the written 0x%08h", when, name, value,
+                     source, old_value, new_value));
+    end
+
+    if (kind == 3)
+      reg_check(12'h010, {"CORRECTED_LINES after a ", when});
+    else
+      reg_check(kind == 2 ? 12'h004 : 12'h008, {"after a ", when});
+  endtask
+
+  task automatic test_fabric_reset_data();
+    int waited;
+    int result;
+    int last_cycle;
+    logic [31:0] read_data;
+    real offsets [5];
+    fabric_cases = 0;
+    fabric_written = 0;
+    fabric_kept = 0;
+    fabric_completed = 0;
+    offsets = '{0.05, 0.6, 1.25, 1.9, 2.45};
+    reg_write(12'h004, 32'h0);
+    reg_write(12'h008, 32'h0);
+    reg_write(12'h02C, 32'h2f9b3eff);
+    bump_address = address_of(22'h3C3C, 902);
+    send(REQ_WRITE, bump_address, random_line());
+    wait_idle(4000);
+
+    // length of the write's data phase without a reset
+    ahb.read_then_write(12'h008, 12'h02C, 32'h2f9b3eff, read_data, result);
+    ahb.finish_write(waited, result);
+    if (result != 0)
+      fail($sformatf("write of INJECT_TAG behind a read ended with result %0d", result));
+    last_cycle = waited + 3;
+
+    for (int kind = 0; kind < FABRIC_KINDS; kind++) begin
+      if (kind == 2)
+        reg_write(12'h004, 32'h0);
+      for (int cycle = 0; cycle <= last_cycle; cycle++)
+        foreach (offsets[n])
+          fabric_reset_case(kind, cycle, offsets[n]);
+    end
+    reg_write(12'h008, 32'h0);
+    check_all_registers("after fabric resets in a write's data phase");
+    $display("fabric resets in a write's data phase: %0d cases over hclk cycles 0 to %0d (the data phase waits %0d), %0d took the write, %0d kept the old value, %0d came after the write completed",
+             fabric_cases, last_cycle, waited, fabric_written, fabric_kept, fabric_completed);
+  endtask
+
   task automatic test_random();
     make_pool(6, 14, random_below(1024), 171);
     fill_delay_max = 50;
@@ -6398,6 +6579,7 @@ module bauska_tb;
     wait (test_go);
     if (test_name == "resets") begin
       test_resets();
+      test_fabric_reset_data();
       test_done = 1'b1;
     end
   end
