@@ -749,6 +749,10 @@ module bauska_tb;
   // line injection armed through INJECT_LINEn, applied to the next line written
   logic inject_line_expected;
 
+  // Set while a position moves under an armed injection. The array then
+  // takes either set of flips, and the case judges the line itself.
+  logic inject_line_moving = 1'b0;
+
   function automatic void line_written(int index);
     model_flips0[index] = '0;
     model_flips1[index] = '0;
@@ -2279,7 +2283,7 @@ module bauska_tb;
       12'h02C: reg_inject_tag = data & 32'h7FFFFFFF;
       12'h030, 12'h034, 12'h038, 12'h03C: begin
         reg_inject_line[address[3:2]] = data & 32'h83FF;
-        if (inject_line_expected) begin
+        if (inject_line_expected && !inject_line_moving) begin
           injection_flips(flips0, flips1);
           edram.expect_inject(flips0, flips1);
         end
@@ -4273,6 +4277,215 @@ module bauska_tb;
       reg_write(12'h030 + 4 * n, 32'h0);
     check_counters("after line injection at the tightest timing");
     check_array("after line injection at the tightest timing");
+  endtask
+
+  // columns that a list of codeword positions flips
+  function automatic void position_flips(int positions [$], output logic [279:0] flips0,
+                                         output logic [279:0] flips1);
+    flips0 = '0;
+    flips1 = '0;
+    foreach (positions[k])
+      for (int beat = 0; beat < 2; beat++)
+        for (int column = 0; column < 280; column++)
+          if (column_position[beat][column] == positions[k]) begin
+            if (beat == 0)
+              flips0[column] = 1'b1;
+            else
+              flips1[column] = 1'b1;
+          end
+  endfunction
+
+  function automatic string position_text(logic [279:0] flips0, logic [279:0] flips1);
+    int found [$];
+    string text;
+    for (int column = 0; column < 280; column++) begin
+      if (flips0[column])
+        found.push_back(column_position[0][column]);
+      if (flips1[column])
+        found.push_back(column_position[1][column]);
+    end
+    found.sort();
+    text = "";
+    foreach (found[i])
+      text = {text, (i == 0) ? "" : " ", (found[i] < 0) ? "spare" : $sformatf("%0d", found[i])};
+    return (text == "") ? "{}" : {"{", text, "}"};
+  endfunction
+
+  // edge number to the time of that rising edge of clk
+  function automatic realtime edge_time(longint number);
+    return (real'(number) - 0.5) * period_ns;
+  endfunction
+
+  // Commands of the moving-position cases by when they were issued: before
+  // the INJECT_LINE3 write's address phase, while it waited, after it
+  // completed. Those while it waited are split by the position taken.
+  int moving_cases [3];
+  int moving_old;
+  int moving_new;
+
+  // One case: INJECT_LINE3 moves from first to second while the injection
+  // is armed. The AHB write starts at the ahb_delay-th falling hclk edge and
+  // the WRITE is offered from the write_delay-th falling clk edge.
+  task automatic moving_position_case(logic [39:0] address, int others [$], int first, int second,
+                                      int ahb_delay, int write_delay);
+    int index;
+    int positions [$];
+    int edges;
+    int when;
+    longint previous;
+    longint command_edge;
+    logic started;
+    logic offered;
+    logic [279:0] old0;
+    logic [279:0] old1;
+    logic [279:0] new0;
+    logic [279:0] new1;
+    logic [279:0] seen0;
+    logic [279:0] seen1;
+    check_t check;
+    realtime start;
+    realtime command_time;
+    realtime address_time;
+    realtime complete_time;
+    string expected_text;
+
+    reg_write(12'h03C, 32'h8000 | first);
+    reg_write(12'h028, 32'h1);
+    positions = others;
+    positions.push_back(first);
+    position_flips(positions, old0, old1);
+    positions = others;
+    positions.push_back(second);
+    position_flips(positions, new0, new1);
+    edram.expect_inject_either(old0, old1, new0, new1);
+    inject_line_moving = 1'b1;
+    index = index_of(address);
+    previous = array_write_edge[index];
+    hold_sends = 1'b1;
+    send(REQ_WRITE, address, random_line());
+
+    start = $realtime;
+    started = 1'b0;
+    offered = 1'b0;
+    edges = 0;
+    while (!started || !offered) begin
+      @(negedge clk);
+      edges++;
+      if (!started && $realtime > start + (ahb_delay - 1) * 2.5 + 0.01) begin
+        ahb_start(1'b1, 12'h03C, 3'd2, 32'h8000 | second, 1'b0);
+        started = 1'b1;
+      end
+      if (edges == write_delay) begin
+        hold_sends = 1'b0;
+        offered = 1'b1;
+      end
+    end
+    ahb_wait();
+    inject_line_moving = 1'b0;
+    address_time = ahb.address_time;
+    complete_time = ahb.complete_time;
+    if (ahb_command_result != 0)
+      fail($sformatf("AHB write of INJECT_LINE3: expected OKAY, seen result %0d", ahb_command_result));
+    edges = 0;
+    while (array_write_edge[index] == previous && edges < 400) begin
+      @(negedge clk);
+      edges++;
+    end
+    wait_idle(4000);
+    if (array_write_edge[index] == previous) begin
+      fail($sformatf("WRITE offered %0d edges into the case was never written to line %0d", write_delay, index));
+      return;
+    end
+
+    command_edge = array_write_edge[index];
+    command_time = edge_time(command_edge);
+    if (command_time < address_time)
+      when = 0;
+    else if (command_time - period_ns > complete_time)
+      when = 2;
+    else
+      when = 1;
+    moving_cases[when]++;
+    check = encode(model_data[index]);
+    seen0 = edram.peek(index, 0) ^ beat_of(model_data[index], check, 0);
+    seen1 = edram.peek(index, 1) ^ beat_of(model_data[index], check, 1);
+    if (when == 1 && seen0 == old0 && seen1 == old1)
+      moving_old++;
+    if (when == 1 && seen0 == new0 && seen1 == new1)
+      moving_new++;
+    if (when == 0)
+      expected_text = position_text(old0, old1);
+    else if (when == 2)
+      expected_text = position_text(new0, new1);
+    else
+      expected_text = {position_text(old0, old1), " or ", position_text(new0, new1)};
+    if (!((when != 2 && seen0 == old0 && seen1 == old1) || (when != 0 && seen0 == new0 && seen1 == new1)))
+      fail($sformatf("INJECT_LINE3 moved from %0d to %0d while armed, write command at edge %0d, %0.3f ns after the AHB write's address phase and %0.3f ns before it completed: line %0d has positions %s flipped, expected %s",
+                     first, second, command_edge, command_time - address_time, complete_time - command_time,
+                     index, position_text(seen0, seen1), expected_text));
+    model_flips0[index] = seen0;
+    model_flips1[index] = seen1;
+  endtask
+
+  // Sweep the WRITE from a few cycles before the INJECT_LINE3 write to a
+  // few cycles after it. A WRITE offered at edge k has its command sampled
+  // about 6 edges later. Three start points of the AHB write, one hclk
+  // cycle apart, put the register write at either parity of
+  // edram_cmd_phase.
+  task automatic moving_position_sweep(logic [39:0] address, int others [$], int first, int second);
+    realtime length;
+    int first_delay;
+    int last_delay;
+    for (int n = 0; n < 3; n++)
+      moving_cases[n] = 0;
+    moving_old = 0;
+    moving_new = 0;
+    reg_write(12'h03C, 32'h8000 | first);
+    length = ahb.complete_time - ahb.address_time;
+    for (int ahb_delay = 4; ahb_delay <= 6; ahb_delay++) begin
+      first_delay = int'((ahb_delay * 2.5 + 1.25) / period_ns) - 10;
+      last_delay = int'((ahb_delay * 2.5 + 1.25 + length) / period_ns) + 2;
+      for (int write_delay = first_delay; write_delay <= last_delay; write_delay++)
+        moving_position_case(address, others, first, second, ahb_delay, write_delay);
+    end
+    if (moving_cases[0] == 0 || moving_cases[2] == 0)
+      fail($sformatf("INJECT_LINE3 moved from %0d to %0d: the sweep issued %0d write commands before the AHB write and %0d after it, and needs both",
+                     first, second, moving_cases[0], moving_cases[2]));
+    $display("INJECT_LINE3 moved from %0d to %0d: %0d write commands before the AHB write, %0d while it waited (%0d took the old position, %0d the new), %0d after",
+             first, second, moving_cases[0], moving_cases[1], moving_old, moving_new, moving_cases[2]);
+  endtask
+
+  // Positions 28 (check bit 28) and 352 are carried in beat 1 of the
+  // array, 45 and 290 in beat 0.
+  task automatic test_injection_moving();
+    logic [39:0] address;
+    int none [$];
+    int three [$];
+    case_label = "line injection with a moving position";
+    ready_percent = 100;
+    gap_max = 0;
+    address = address_of(22'h7E20, 700);
+    for (int n = 0; n < 4; n++)
+      reg_write(12'h030 + 4 * n, 32'h0);
+    send(REQ_WRITE, address, random_line());
+    wait_idle(4000);
+
+    moving_position_sweep(address, none, 28, 45);
+    moving_position_sweep(address, none, 45, 28);
+    three = '{5, 200, 452};
+    reg_write(12'h030, 32'h8000 | 5);
+    reg_write(12'h034, 32'h8000 | 200);
+    reg_write(12'h038, 32'h8000 | 452);
+    moving_position_sweep(address, three, 352, 290);
+
+    send(REQ_READ, address, '0);
+    wait_idle(4000);
+    for (int n = 0; n < 4; n++)
+      reg_write(12'h030 + 4 * n, 32'h0);
+    reg_check(12'h028, "INJECT after the moving-position cases");
+    check_counters("after the moving-position cases");
+    check_array("after the moving-position cases");
+    case_label = "";
   endtask
 
   // WB and MISS counts of a directed read-response case
@@ -6555,6 +6768,7 @@ module bauska_tb;
         test_victim_rewrites();
         test_set_aside_order();
         test_injection_timing();
+        test_injection_moving();
       end
       if (case_wanted("victim_pairs"))
         test_corrected_victim_pair();

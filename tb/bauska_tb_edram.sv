@@ -37,6 +37,11 @@ module bauska_tb_edram (
   logic [279:0] inject0;
   logic [279:0] inject1;
 
+  // a second injection that the next line may take instead
+  logic inject_either;
+  logic [279:0] other0;
+  logic [279:0] other1;
+
   // phase: 0 while the core is in reset, toggling while it runs
   logic phase_seen;
   logic last_phase;
@@ -86,6 +91,9 @@ module bauska_tb_edram (
     inject_armed = 1'b0;
     inject0 = '0;
     inject1 = '0;
+    inject_either = 1'b0;
+    other0 = '0;
+    other1 = '0;
     phase_seen = 1'b0;
     last_phase = 1'b0;
     rd_valid = 1'b0;
@@ -106,8 +114,17 @@ module bauska_tb_edram (
 
   function automatic void expect_inject(logic [279:0] flips0, logic [279:0] flips1);
     inject_armed = 1'b1;
+    inject_either = 1'b0;
     inject0 = flips0;
     inject1 = flips1;
+  endfunction
+
+  function automatic void expect_inject_either(logic [279:0] flips0, logic [279:0] flips1,
+                                               logic [279:0] second0, logic [279:0] second1);
+    expect_inject(flips0, flips1);
+    inject_either = 1'b1;
+    other0 = second0;
+    other1 = second1;
   endfunction
 
   function automatic logic stored_clean(int index);
@@ -137,9 +154,15 @@ module bauska_tb_edram (
       beat0 = write_beat0;
       beat1 = wr_data;
       if (write_checked && inject_armed) begin
-        beat0 = beat0 ^ inject0;
-        beat1 = beat1 ^ inject1;
+        if (inject_either && !is_codeword(beat0 ^ inject0, beat1 ^ inject1)) begin
+          beat0 = beat0 ^ other0;
+          beat1 = beat1 ^ other1;
+        end else begin
+          beat0 = beat0 ^ inject0;
+          beat1 = beat1 ^ inject1;
+        end
         inject_armed = 1'b0;
+        inject_either = 1'b0;
       end
       spare0 = spare_mask(0);
       spare1 = spare_mask(1);
