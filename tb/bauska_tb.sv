@@ -398,6 +398,8 @@ module bauska_tb;
   logic check_request_command;
   logic check_read_response;
   int response_cycles [int];
+  int line_response_cycles [logic [31:0]];
+  int line_left_out [logic [31:0]];
   longint command_wait [8192][$];
   longint array_write_edge [int];
 
@@ -1756,12 +1758,14 @@ module bauska_tb;
       reason = EXCLUDE_SIX_BEATS;
     if (reason >= 0) begin
       excluded[reason]++;
+      line_left_out[line_of(address)] = reason;
       return;
     end
 
     cycles = int'(first_edge - beat0);
     response_checks++;
     response_cycles[index] = cycles;
+    line_response_cycles[line_of(address)] = cycles;
     if (cycles > worst_read_response) begin
       worst_read_response = cycles;
       worst_line_text = $sformatf("line %h (index %0d, id %0d) %0d cycles, %s", address, index, id, cycles,
@@ -4852,6 +4856,292 @@ module bauska_tb;
       end
   endtask
 
+  // Clean lines behind responses that wait, in five cases (a) to (e). Their
+  // figures go into rd_rsp_cycles and are printed for each case, and every
+  // other check of the bench applies as usual. Cases (a) to (d) start with
+  // their first message taken in either phase of edram_cmd_phase, because a
+  // READ taken in the other phase waits a cycle in the port register.
+  int bound_next_set;
+  int bound_next_tag = 22'h100000;
+  int bound_worst [string];
+  int bound_wb_before;
+  int bound_miss_before;
+
+  function automatic int fresh_set();
+    return bound_next_set++;
+  endfunction
+
+  // Tags of one case are base + 0 to base + 255, so base + 256 has the low 8
+  // bits of base.
+  function automatic int fresh_tag();
+    bound_next_tag += 22'h200;
+    return bound_next_tag;
+  endfunction
+
+  // first edge from two ahead whose cycle has edram_cmd_phase at phase
+  function automatic longint phase_edge(int phase);
+    longint now;
+    now = edge_count + 1;
+    if (int'(edram_cmd_phase) == phase)
+      return now + 2;
+    return now + 3;
+  endfunction
+
+  function automatic void send_at(logic [1:0] opcode, logic [39:0] address, longint take);
+    send_queue.push_back(request_message(opcode, address, '0, take));
+  endfunction
+
+  // eight dirty lines in ways 0 to 7 of a set
+  function automatic void write_set(int set_index, int tags [8]);
+    for (int way = 0; way < 8; way++)
+      send(REQ_WRITE, address_of(tags[way], set_index), random_line());
+  endfunction
+
+  function automatic void expect_dirty_victim(int set_index, int way);
+    if (find_victim(set_index) != way || model_state[line_index(way, set_index)] != STATE_DIRTY)
+      fail($sformatf("victim of set %0d is way %0d, expected dirty way %0d", set_index, find_victim(set_index), way));
+  endfunction
+
+  function automatic void bound_start(string name, logic [39:0] clean_lines [$]);
+    case_label = {"read to response case ", name};
+    foreach (clean_lines[n]) begin
+      line_response_cycles.delete(line_of(clean_lines[n]));
+      line_left_out.delete(line_of(clean_lines[n]));
+    end
+    bound_wb_before = seen_messages[RSP_WB];
+    bound_miss_before = seen_messages[RSP_MISS];
+  endfunction
+
+  // The case's WB and MISS counts, then the worst figure of its clean lines,
+  // or -1 where the interface leaves every one of them out of the bound
+  function automatic int bound_figure(int wbs, int misses, logic [39:0] clean_lines [$]);
+    int worst;
+    if (seen_messages[RSP_WB] != bound_wb_before + wbs || seen_messages[RSP_MISS] != bound_miss_before + misses)
+      fail($sformatf("at L = %0d: %0d WB and %0d MISS, expected %0d and %0d", latency,
+                     seen_messages[RSP_WB] - bound_wb_before, seen_messages[RSP_MISS] - bound_miss_before, wbs,
+                     misses));
+    worst = -1;
+    foreach (clean_lines[n]) begin
+      logic [31:0] line;
+      line = line_of(clean_lines[n]);
+      if (line_response_cycles.exists(line)) begin
+        if (line_response_cycles[line] > worst)
+          worst = line_response_cycles[line];
+      end else if (!line_left_out.exists(line) || line_left_out[line] == EXCLUDE_UNMATCHED) begin
+        fail($sformatf("at L = %0d: clean line %h was not measured", latency, clean_lines[n]));
+      end
+    end
+    case_label = "";
+    return worst;
+  endfunction
+
+  // (a) A READ miss whose dirty victim in way 0 has four wrong bits, then a
+  // clean READ hit of way 5 of the same set, whose tag has the victim's low 8
+  // bits
+  task automatic victim_alias_case(int phase, output int figure);
+    int set_index;
+    int base;
+    int tags [8];
+    logic [39:0] hit;
+    set_index = fresh_set();
+    base = fresh_tag();
+    for (int way = 0; way < 8; way++)
+      tags[way] = base + way;
+    tags[5] = base + 256;
+    write_set(set_index, tags);
+    wait_idle(4000);
+    expect_dirty_victim(set_index, 0);
+    flip_positions(line_index(0, set_index), 70 + 11 * phase, 4, 53);
+
+    hit = address_of(tags[5], set_index);
+    bound_start("(a)", '{hit});
+    send_at(REQ_READ, address_of(base + 8, set_index), phase_edge(phase));
+    send(REQ_READ, hit, '0);
+    wait_idle(4000);
+    figure = bound_figure(1, 1, '{hit});
+  endtask
+
+  // (b) READ misses of two sets whose dirty victims have four and one wrong
+  // bits, then a clean READ hit of a third set
+  task automatic two_victims_case(int phase, output int figure);
+    int sets [3];
+    int base;
+    int tags [8];
+    logic [39:0] hit;
+    base = fresh_tag();
+    for (int way = 0; way < 8; way++)
+      tags[way] = base + way;
+    foreach (sets[k])
+      sets[k] = fresh_set();
+    write_set(sets[0], tags);
+    write_set(sets[1], tags);
+    hit = address_of(base + 8, sets[2]);
+    send(REQ_WRITE, hit, random_line());
+    wait_idle(4000);
+    for (int k = 0; k < 2; k++)
+      expect_dirty_victim(sets[k], 0);
+    flip_positions(line_index(0, sets[0]), 130 + 7 * phase, 4, 61);
+    flip_positions(line_index(0, sets[1]), 300 + 7 * phase, 1, 1);
+
+    bound_start("(b)", '{hit});
+    send_at(REQ_READ, address_of(base + 9, sets[0]), phase_edge(phase));
+    send(REQ_READ, address_of(base + 9, sets[1]), '0);
+    send(REQ_READ, hit, '0);
+    wait_idle(4000);
+    figure = bound_figure(2, 2, '{hit});
+  endtask
+
+  // (c) A READ miss whose dirty victim V in way 0 has one wrong bit, a READ
+  // of V's line, which misses and evicts way 4 (dirty, without wrong bits),
+  // and a clean READ hit of another set
+  task automatic victim_reread_case(int phase, output int figure);
+    int set_index;
+    int base;
+    int tags [8];
+    logic [39:0] hit;
+    set_index = fresh_set();
+    base = fresh_tag();
+    for (int way = 0; way < 8; way++)
+      tags[way] = base + way;
+    write_set(set_index, tags);
+    hit = address_of(base + 8, fresh_set());
+    send(REQ_WRITE, hit, random_line());
+    wait_idle(4000);
+    expect_dirty_victim(set_index, 0);
+    flip_positions(line_index(0, set_index), 200 + 5 * phase, 1, 1);
+
+    bound_start("(c)", '{hit});
+    send_at(REQ_READ, address_of(base + 9, set_index), phase_edge(phase));
+    send(REQ_READ, address_of(tags[0], set_index), '0);
+    send(REQ_READ, hit, '0);
+    wait_idle(4000);
+    figure = bound_figure(2, 2, '{hit});
+  endtask
+
+  // (d) READ X misses and a second READ X waits behind it. X's FILL is
+  // followed by READ misses of two sets whose dirty victims have one and
+  // four wrong bits, and the waiting READ is replayed as a clean hit.
+  task automatic replay_behind_victims_case(int phase, output int figure);
+    int sets [2];
+    int base;
+    int tags [8];
+    logic [39:0] x_address;
+    send_t fill;
+    logic found;
+    base = fresh_tag();
+    for (int way = 0; way < 8; way++)
+      tags[way] = base + way;
+    foreach (sets[k]) begin
+      sets[k] = fresh_set();
+      write_set(sets[k], tags);
+    end
+    x_address = address_of(base + 8, fresh_set());
+    wait_idle(4000);
+    for (int k = 0; k < 2; k++)
+      expect_dirty_victim(sets[k], 0);
+    flip_positions(line_index(0, sets[0]), 410 + 3 * phase, 1, 1);
+    flip_positions(line_index(0, sets[1]), 20 + 3 * phase, 4, 97);
+
+    bound_start("(d)", '{x_address});
+    hold_fills = 1'b1;
+    send(REQ_READ, x_address, '0);
+    send(REQ_READ, x_address, '0);
+    take_fill(x_address, 400, fill, found);
+    while (send_queue.size() != 0 || current_active)
+      @(negedge clk);
+    wait_edges(8);
+    if (found) begin
+      fill.due = phase_edge(phase);
+      send_queue.push_back(fill);
+      send(REQ_READ, address_of(base + 9, sets[0]), '0);
+      send(REQ_READ, address_of(base + 9, sets[1]), '0);
+      wait_edges(150);
+    end
+    hold_fills = 1'b0;
+    wait_idle(4000);
+    figure = bound_figure(2, 3, '{x_address});
+  endtask
+
+  // (e) With rsp_ready low, 16 messages are offered in groups of three: two
+  // READ hits of clean lines and a WRITE at place write_place of the group.
+  // The WRITEs hit, or with evict set they miss in a set of dirty lines and
+  // evict one. rsp_ready stays low for stall cycles, long after the slice
+  // has stopped taking messages, and rises in either phase. The last READ
+  // taken in the stall waits for a read slot until rsp_ready rises, and the
+  // lines set aside in the stall leave ahead of it and of the READs taken
+  // after the rise.
+  task automatic stalled_stream_case(int write_place, logic evict, int stall, output int figure);
+    logic [39:0] lines [16];
+    logic [39:0] reads [$];
+    int base;
+    int dirty_home;
+    int writes;
+    base = fresh_tag();
+    foreach (lines[n]) begin
+      lines[n] = address_of(base + n, fresh_set());
+      send(REQ_WRITE, lines[n], random_line());
+    end
+    dirty_home = fresh_set();
+    for (int way = 0; way < 8; way++)
+      send(REQ_WRITE, address_of(base + 32 + way, dirty_home), random_line());
+    wait_idle(4000);
+
+    writes = 0;
+    foreach (lines[n])
+      if (n % 3 != write_place)
+        reads.push_back(lines[n]);
+    bound_start("(e)", reads);
+    ready_forced_low = 1'b1;
+    foreach (lines[n]) begin
+      if (n % 3 != write_place) begin
+        send(REQ_READ, lines[n], '0);
+      end else if (evict) begin
+        send(REQ_WRITE, address_of(base + 64 + n, dirty_home), random_line());
+        writes++;
+      end else begin
+        send(REQ_WRITE, lines[n], random_line());
+      end
+    end
+    wait_edges(stall);
+    ready_forced_low = 1'b0;
+    wait_idle(4000);
+    figure = bound_figure(writes, 0, reads);
+  endtask
+
+  task automatic test_bound_cases();
+    int latencies [5] = '{4, 5, 8, 9, 10};
+    string names [5] = '{"(a)", "(b)", "(c)", "(d)", "(e)"};
+    foreach (latencies[k]) begin
+      restart(latencies[k]);
+      ready_percent = 100;
+      gap_max = 0;
+      bound_next_set = 860;
+      foreach (names[c]) begin
+        int worst;
+        worst = -1;
+        for (int variant = 0; variant < ((c == 4) ? 8 : 2); variant++) begin
+          int figure;
+          case (c)
+            0: victim_alias_case(variant, figure);
+            1: two_victims_case(variant, figure);
+            2: victim_reread_case(variant, figure);
+            3: replay_behind_victims_case(variant, figure);
+            default: stalled_stream_case(1 + variant % 2, variant[1], 150 + variant / 4, figure);
+          endcase
+          if (figure > worst)
+            worst = figure;
+        end
+        $display("read to response case %s at L = %0d: worst %0d cycles", names[c], latency, worst);
+        if (!bound_worst.exists(names[c]) || worst > bound_worst[names[c]])
+          bound_worst[names[c]] = worst;
+      end
+      check_counters($sformatf("after the bound cases at L = %0d", latency));
+      check_array($sformatf("after the bound cases at L = %0d", latency));
+    end
+    foreach (names[c])
+      $display("read to response case %s: worst %0d cycles at L = 4, 5, 8, 9 and 10", names[c], bound_worst[names[c]]);
+  endtask
+
   // tag errors through INJECT_TAG
   task automatic test_tags();
     logic [39:0] address;
@@ -6801,7 +7091,10 @@ module bauska_tb;
   initial begin
     wait (test_go);
     if (test_name == "read_response") begin
-      test_read_response();
+      if (case_wanted(""))
+        test_read_response();
+      if (case_wanted("") || case_wanted("bound"))
+        test_bound_cases();
       test_done = 1'b1;
     end
   end
@@ -6967,6 +7260,8 @@ module bauska_tb;
       ready_low_total[n] = 0;
     end
     line_last_edge.delete();
+    line_response_cycles.delete();
+    line_left_out.delete();
     for (int n = 0; n < 256; n++) begin
       read_beat0_of[n] = -1;
       read_index_of[n] = -1;
