@@ -400,6 +400,7 @@ module bauska_tb;
   int response_cycles [int];
   int line_response_cycles [logic [31:0]];
   int line_left_out [logic [31:0]];
+  string line_over_text [logic [31:0]];
   longint command_wait [8192][$];
   longint array_write_edge [int];
 
@@ -1778,6 +1779,7 @@ module bauska_tb;
       text = $sformatf("clean line %h (index %0d, RDATA id %0d) took %0d cycles from its first read beat to its first RDATA beat at L = %0d, bound 6: %s",
                        address, index, id, cycles, edram.latency, channel_summary(beat0, first_edge, decided));
       $display("read to response over 6 at edge %0d: %s", first_edge, text);
+      line_over_text[line_of(address)] = text;
       if (check_read_response)
         fail_bound(text);
     end
@@ -4907,14 +4909,17 @@ module bauska_tb;
     foreach (clean_lines[n]) begin
       line_response_cycles.delete(line_of(clean_lines[n]));
       line_left_out.delete(line_of(clean_lines[n]));
+      line_over_text.delete(line_of(clean_lines[n]));
     end
     bound_wb_before = seen_messages[RSP_WB];
     bound_miss_before = seen_messages[RSP_MISS];
   endfunction
 
   // The case's WB and MISS counts, then the worst figure of its clean lines,
-  // or -1 where the interface leaves every one of them out of the bound
-  function automatic int bound_figure(int wbs, int misses, logic [39:0] clean_lines [$]);
+  // or -1 where the interface leaves every one of them out of the bound. A
+  // line over 6 that no exception covers fails the run unless figure_only is
+  // set.
+  function automatic int bound_figure(int wbs, int misses, logic [39:0] clean_lines [$], logic figure_only = 1'b0);
     int worst;
     if (seen_messages[RSP_WB] != bound_wb_before + wbs || seen_messages[RSP_MISS] != bound_miss_before + misses)
       fail($sformatf("at L = %0d: %0d WB and %0d MISS, expected %0d and %0d", latency,
@@ -4927,6 +4932,8 @@ module bauska_tb;
       if (line_response_cycles.exists(line)) begin
         if (line_response_cycles[line] > worst)
           worst = line_response_cycles[line];
+        if (line_response_cycles[line] > 6 && !figure_only)
+          fail_bound(line_over_text[line]);
       end else if (!line_left_out.exists(line) || line_left_out[line] == EXCLUDE_UNMATCHED) begin
         fail($sformatf("at L = %0d: clean line %h was not measured", latency, clean_lines[n]));
       end
@@ -5118,6 +5125,8 @@ module bauska_tb;
       bound_next_set = 860;
       foreach (names[c]) begin
         int worst;
+        if (!bound_wanted(names[c]))
+          continue;
         worst = -1;
         for (int variant = 0; variant < ((c == 4) ? 8 : 2); variant++) begin
           int figure;
@@ -5139,7 +5148,8 @@ module bauska_tb;
       check_array($sformatf("after the bound cases at L = %0d", latency));
     end
     foreach (names[c])
-      $display("read to response case %s: worst %0d cycles at L = 4, 5, 8, 9 and 10", names[c], bound_worst[names[c]]);
+      if (bound_worst.exists(names[c]))
+        $display("read to response case %s: worst %0d cycles at L = 4, 5, 8, 9 and 10", names[c], bound_worst[names[c]]);
   endtask
 
   // tag errors through INJECT_TAG
@@ -6981,6 +6991,11 @@ module bauska_tb;
     return only_case == "" || only_case == name;
   endfunction
 
+  // +case=bound runs every case, and +case=bound_a only case (a)
+  function automatic logic bound_wanted(string name);
+    return only_case == "" || only_case == "bound" || only_case == {"bound_", name.substr(1, name.len() - 2)};
+  endfunction
+
   // Each scenario runs in its own process. Verilator inlines every task into
   // its caller, and one process holding all of them takes minutes to compile.
   logic test_go;
@@ -7093,7 +7108,7 @@ module bauska_tb;
     if (test_name == "read_response") begin
       if (case_wanted(""))
         test_read_response();
-      if (case_wanted("") || case_wanted("bound"))
+      if (case_wanted("") || only_case.substr(0, 4) == "bound")
         test_bound_cases();
       test_done = 1'b1;
     end
@@ -7262,6 +7277,7 @@ module bauska_tb;
     line_last_edge.delete();
     line_response_cycles.delete();
     line_left_out.delete();
+    line_over_text.delete();
     for (int n = 0; n < 256; n++) begin
       read_beat0_of[n] = -1;
       read_index_of[n] = -1;
