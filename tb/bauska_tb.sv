@@ -5452,14 +5452,6 @@ module bauska_tb;
     variants.push_back(variant_of(4, "rrmrrmrrcrrcrrrr", 1'b0, 0, 80));
     variants.push_back(variant_of(4, "rwrwrwrerererr", 1'b0, 0, 600));
 
-    // variants over the bound on this design
-    over["(d) X0 R1 R4 R2"] = 1'b1;
-    over["(d) X0 R1 R1 R1"] = 1'b1;
-    over["(d) X0 R2 R3 R4 R1"] = 1'b1;
-    over["(d) X0 R1 R0 R0"] = 1'b1;
-    over["(d) X0 R1 R4 H0"] = 1'b1;
-    over["(d) X0 R1 R4 m0"] = 1'b1;
-
     for (int step = 4; step <= 10; step++) begin
       restart(step);
       ready_percent = 100;
