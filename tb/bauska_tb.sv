@@ -1766,7 +1766,10 @@ module bauska_tb;
     cycles = int'(first_edge - beat0);
     response_checks++;
     response_cycles[index] = cycles;
-    line_response_cycles[line_of(address)] = cycles;
+    if (!line_response_cycles.exists(line_of(address)) || cycles > line_response_cycles[line_of(address)]) begin
+      line_response_cycles[line_of(address)] = cycles;
+      line_over_text.delete(line_of(address));
+    end
     if (cycles > worst_read_response) begin
       worst_read_response = cycles;
       worst_line_text = $sformatf("line %h (index %0d, id %0d) %0d cycles, %s", address, index, id, cycles,
@@ -1779,7 +1782,8 @@ module bauska_tb;
       text = $sformatf("clean line %h (index %0d, RDATA id %0d) took %0d cycles from its first read beat to its first RDATA beat at L = %0d, bound 6: %s",
                        address, index, id, cycles, edram.latency, channel_summary(beat0, first_edge, decided));
       $display("read to response over 6 at edge %0d: %s", first_edge, text);
-      line_over_text[line_of(address)] = text;
+      if (line_response_cycles[line_of(address)] == cycles)
+        line_over_text[line_of(address)] = text;
       if (check_read_response)
         fail_bound(text);
     end
@@ -4858,11 +4862,12 @@ module bauska_tb;
       end
   endtask
 
-  // Clean lines behind responses that wait, in five cases (a) to (e). Their
+  // Clean lines behind responses that wait, in six cases (a) to (f). Their
   // figures go into rd_rsp_cycles and are printed for each case, and every
-  // other check of the bench applies as usual. Cases (a) to (d) start with
-  // their first message taken in either phase of edram_cmd_phase, because a
-  // READ taken in the other phase waits a cycle in the port register.
+  // other check of the bench applies as usual. Cases (a) to (d) and (f)
+  // start with their first message taken in either phase of
+  // edram_cmd_phase, because a READ taken in the other phase waits a cycle
+  // in the port register.
   int bound_next_set;
   int bound_next_tag = 22'h100000;
   int bound_worst [string];
@@ -4915,7 +4920,8 @@ module bauska_tb;
     bound_miss_before = seen_messages[RSP_MISS];
   endfunction
 
-  // The case's WB and MISS counts, then the worst figure of its clean lines,
+  // The case's WB and MISS counts, then the worst figure of its clean lines
+  // (of each line, its worst RDATA in the case),
   // or -1 where the interface leaves every one of them out of the bound. A
   // line over 6 that no exception covers fails the run unless figure_only is
   // set.
@@ -5085,6 +5091,11 @@ module bauska_tb;
   //           wrong bits
   //   H0      clean READ hit of a fresh set
   //   Sk      clean READ hit of way 5 of the set of miss step k
+  //   Cn      READ hit of a fresh line with n wrong bits
+  //   Uk      WRITE hit of the line of step k
+  //   Ak      READ of the line of step k, a W or C step. It hits, and its
+  //           RDATA must follow the WACK of the line's last WRITE before it,
+  //           with that WRITE's data.
   //   w0      WRITE hit of a fresh line
   //   m0      READ miss of an empty set
   //   X0      first step only: READ X misses and a second READ X waits, and
@@ -5130,6 +5141,11 @@ module bauska_tb;
     logic [39:0] evicted;
     logic [1:0] opcodes [$];
     logic [39:0] addresses [$];
+    byte kinds [$];
+    line_t written [$];
+    int reread_of [$];
+    logic [39:0] corrected [$];
+    int corrected_bits [$];
     logic [39:0] x_address;
     logic hold;
     logic replay;
@@ -5191,6 +5207,30 @@ module bauska_tb;
           clean_lines.push_back(address);
           opcodes.push_back(REQ_READ);
         end
+        "C": begin
+          address = address_of(base + 64 + step, fresh_set());
+          send(REQ_WRITE, address, random_line());
+          corrected.push_back(address);
+          corrected_bits.push_back(count);
+          opcodes.push_back(REQ_READ);
+        end
+        "U": begin
+          address = addresses[count - 1];
+          opcodes.push_back(REQ_WRITE);
+        end
+        "A": begin
+          logic listed;
+          address = addresses[count - 1];
+          listed = 1'b0;
+          foreach (reread_of[k])
+            if (reread_of[k] == count - 1)
+              listed = 1'b1;
+          if (!listed) begin
+            clean_lines.push_back(address);
+            reread_of.push_back(count - 1);
+          end
+          opcodes.push_back(REQ_READ);
+        end
         "w": begin
           address = address_of(base + 64 + step, fresh_set());
           send(REQ_WRITE, address, random_line());
@@ -5212,6 +5252,7 @@ module bauska_tb;
         end
       endcase
       addresses.push_back(address);
+      kinds.push_back(kind);
 
       // the victim of a miss step, with its wrong bits
       if (kind == "R" || kind == "W" || kind == "V") begin
@@ -5234,8 +5275,12 @@ module bauska_tb;
         fail($sformatf("%s: victim %0d is not dirty", name, victim_ways[k]));
       flip_positions(victim_ways[k], 40 + 61 * k + 7 * phase, victim_bits[k], 97);
     end
+    foreach (corrected[k])
+      flip_positions(index_of(corrected[k]), 150 + 37 * k + 5 * phase, corrected_bits[k], 89);
 
     bound_start(name, clean_lines);
+    response_log.delete();
+    log_responses = reread_of.size() != 0;
     hold_fills = hold;
     if (replay) begin
       send(REQ_READ, x_address, '0);
@@ -5249,13 +5294,15 @@ module bauska_tb;
         send_queue.push_back(fill);
     end
     foreach (addresses[n]) begin
+      written.push_back('0);
       if (replay && n == 0)
         continue;
+      if (opcodes[n] == REQ_WRITE)
+        written[n] = random_line();
       if (n == 0 || (replay && n == 1))
-        send_queue.push_back(request_message(opcodes[n], addresses[n], (opcodes[n] == REQ_WRITE) ? random_line() : '0,
-                                             replay ? 0 : phase_edge(phase)));
+        send_queue.push_back(request_message(opcodes[n], addresses[n], written[n], replay ? 0 : phase_edge(phase)));
       else
-        send(opcodes[n], addresses[n], (opcodes[n] == REQ_WRITE) ? random_line() : '0);
+        send(opcodes[n], addresses[n], written[n]);
     end
     if (hold) begin
       while (send_queue.size() != 0 || current_active)
@@ -5264,6 +5311,65 @@ module bauska_tb;
       hold_fills = 1'b0;
     end
     wait_idle(4000);
+
+    // Each line read again answers its steps in plan order: a WRITE miss
+    // with its WB and then its WACK, and every READ with RDATA. An A step's
+    // RDATA follows the WACK of the line's last WRITE and carries its data.
+    foreach (reread_of[k]) begin
+      logic [31:0] line;
+      int rdatas [$];
+      int wacks [$];
+      int last_write;
+      int last_wack;
+      line = line_of(addresses[reread_of[k]]);
+      rdatas.delete();
+      wacks.delete();
+      foreach (response_log[i])
+        if (line_of(response_log[i].address) == line && response_log[i].opcode == RSP_RDATA)
+          rdatas.push_back(i);
+        else if (line_of(response_log[i].address) == line && response_log[i].opcode == RSP_WACK)
+          wacks.push_back(i);
+      last_write = -1;
+      last_wack = -1;
+      foreach (addresses[n]) begin
+        int answer;
+        if (line_of(addresses[n]) != line)
+          continue;
+        if (opcodes[n] == REQ_WRITE) begin
+          if (wacks.size() == 0) begin
+            fail($sformatf("at L = %0d: no WACK for the WRITE of %h at step %0d", latency, addresses[n], n + 1));
+            break;
+          end
+          answer = wacks.pop_front();
+          if (kinds[n] == "W") begin
+            int writeback;
+            writeback = -1;
+            foreach (response_log[i])
+              if (response_log[i].opcode == RSP_WB && response_log[i].id == response_log[answer].id)
+                writeback = i;
+            if (writeback < 0 || writeback > answer)
+              fail($sformatf("at L = %0d: WACK id %0d of line %h at edge %0d without its WB ahead of it", latency,
+                             response_log[answer].id, addresses[n], response_log[answer].at));
+          end
+          last_write = n;
+          last_wack = answer;
+        end else begin
+          if (rdatas.size() == 0) begin
+            fail($sformatf("at L = %0d: no RDATA for the READ of %h at step %0d", latency, addresses[n], n + 1));
+            break;
+          end
+          answer = rdatas.pop_front();
+          if (kinds[n] == "A" && last_write >= 0 && answer < last_wack)
+            fail($sformatf("at L = %0d: RDATA id %0d of line %h at edge %0d left before WACK id %0d at edge %0d",
+                           latency, response_log[answer].id, addresses[n], response_log[answer].at,
+                           response_log[last_wack].id, response_log[last_wack].at));
+          if (kinds[n] == "A" && last_write >= 0 && response_log[answer].data != written[last_write])
+            fail($sformatf("at L = %0d: RDATA id %0d of line %h does not carry the data of the WRITE of step %0d",
+                           latency, response_log[answer].id, addresses[n], last_write + 1));
+        end
+      end
+    end
+    log_responses = 1'b0;
     figure = bound_figure(wbs, misses, clean_lines, figure_only);
   endtask
 
@@ -5388,7 +5494,7 @@ module bauska_tb;
                                                 int count = 0);
     bound_variant_t variant;
     string letters;
-    letters = "abcde";
+    letters = "abcdef";
     variant.kind = kind;
     variant.plan = plan;
     variant.same_set = same_set;
@@ -5406,7 +5512,7 @@ module bauska_tb;
   endfunction
 
   task automatic test_bound_cases();
-    string names [5] = '{"(a)", "(b)", "(c)", "(d)", "(e)"};
+    string names [6] = '{"(a)", "(b)", "(c)", "(d)", "(e)", "(f)"};
     bound_variant_t variants [$];
     logic over [string];
     int variant_worst;
@@ -5446,11 +5552,26 @@ module bauska_tb;
     variants.push_back(variant_of(3, "X0 R1 R4 w0"));
     variants.push_back(variant_of(3, "X0 R1 R4 H0"));
     variants.push_back(variant_of(3, "X0 R1 R4 m0"));
+    variants.push_back(variant_of(5, "W1 A1 A1 H0"));
+    variants.push_back(variant_of(5, "W2 A1 A1 A1 H0"));
+    variants.push_back(variant_of(5, "W4 A1 S1"));
+    variants.push_back(variant_of(5, "W3 A1 A1 A1 S1"));
+    variants.push_back(variant_of(5, "C2 U1 A1 H0"));
+    variants.push_back(variant_of(5, "C4 U1 A1 A1 H0"));
+    variants.push_back(variant_of(5, "C2 U1 A1 A1 H0"));
+    variants.push_back(variant_of(5, "C4 U1 A1 A1 A1 H0"));
+    variants.push_back(variant_of(5, "C1 U1 A1 C3 H0"));
     variants.push_back(variant_of(4, "rrwrrerrcrrmrrwr", 1'b0, 0, 40));
     variants.push_back(variant_of(4, "rrwrrerrcrrmrrwr", 1'b0, 0, 1100));
     variants.push_back(variant_of(4, "rcrerrmrrnrrwrre", 1'b0, 0, 300));
     variants.push_back(variant_of(4, "rrmrrmrrcrrcrrrr", 1'b0, 0, 80));
     variants.push_back(variant_of(4, "rwrwrwrerererr", 1'b0, 0, 600));
+
+    // variants over the bound on this design
+    over["(f) C4 U1 A1 A1 H0"] = 1'b1;
+    over["(f) C2 U1 A1 A1 H0"] = 1'b1;
+    over["(f) C4 U1 A1 A1 A1 H0"] = 1'b1;
+    over["(f) C1 U1 A1 C3 H0"] = 1'b1;
 
     for (int step = 4; step <= 10; step++) begin
       restart(step);
@@ -5458,7 +5579,7 @@ module bauska_tb;
       gap_max = 0;
       bound_next_set = 860;
 
-      // the five cases
+      // the six cases
       foreach (names[c]) begin
         int worst;
         if (!bound_wanted(names[c].substr(1, 1)))
@@ -5471,7 +5592,11 @@ module bauska_tb;
             1: two_victims_case(variant, figure);
             2: victim_reread_case(variant, figure);
             3: replay_behind_victims_case(variant, figure);
-            default: stalled_stream_case(1 + variant % 2, variant[1], 150 + variant / 4, figure);
+            4: stalled_stream_case(1 + variant % 2, variant[1], 150 + variant / 4, figure);
+            // (f) WRITE X misses in a set of dirty lines whose victim has
+            // four wrong bits, READ X hits, and a clean READ hit of another
+            // set stands third behind WACK X and RDATA X
+            default: victim_plan_case("(f)", "W4 A1 H0", variant, 1'b0, figure);
           endcase
           if (figure > worst)
             worst = figure;
@@ -5481,7 +5606,7 @@ module bauska_tb;
           bound_worst[names[c]] = worst;
       end
 
-      // their variants, each in both phases, those of (a) to (d) at L = 4, 7
+      // their variants, each in both phases, all but those of (e) at L = 4, 7
       // and 10
       variant_worst = -1;
       foreach (variants[v]) begin
