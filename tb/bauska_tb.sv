@@ -4000,6 +4000,142 @@ module bauska_tb;
     check_array("at the end of the error scenarios");
   endtask
 
+  // A READ of a line with 2 to 4 wrong bits inside a stream of clean READ
+  // hits offered on every edge, at every L. The clean lines pass it while it
+  // is corrected. The slice must then stop taking requests until it has let
+  // the corrected line out, or the stream would hold it back for as long as
+  // the stream lasts.
+  localparam int STREAM_READS = 150;
+  localparam int STREAM_LINES = 16;
+
+  // A clean line leaves 6 cycles after its beat 0 at most, and a corrected
+  // one about 10 + 553/P cycles later, 45 at P = 16 (553/16 taken as 35).
+  // We allow 20 cycles over that for the word "about".
+  localparam int CORRECTED_BOUND = 6 + 10 + 35 + 20;
+
+  task automatic corrected_stream_case(logic [39:0] errored, logic [39:0] clean_lines [STREAM_LINES], int wrong_bits,
+                                       int position, int number, output int cycles);
+    logic ready_at [$];
+    longint first_beats [$];
+    longint start;
+    longint now;
+    longint beat0;
+    longint first;
+    longint passed;
+    longint window_start;
+    int left_in_stream;
+    int high_edges;
+    string what;
+    what = $sformatf("corrected line in a stream, case %0d (L = %0d, %0d wrong bits, READ %0d of %0d)", number,
+                     latency, wrong_bits, position, STREAM_READS);
+    cycles = -1;
+    correction_beat0.delete();
+    correction_first.delete();
+    record_corrections = 1'b1;
+    flip_positions(index_of(errored), 61 + 37 * number, wrong_bits, 97 + 2 * wrong_bits);
+    for (int n = 0; n < STREAM_READS; n++) begin
+      if (n == position)
+        send(REQ_READ, errored, '0);
+      else
+        send(REQ_READ, clean_lines[(n + number) % STREAM_LINES], '0);
+    end
+
+    // req_ready and the first RDATA beats, edge by edge
+    start = edge_count + 1;
+    first = -1;
+    left_in_stream = -1;
+    while (send_queue.size() != 0 || current_active || first < 0) begin
+      @(negedge clk);
+      now = edge_count + 1;
+      ready_at.push_back(req_ready);
+      if (rsp_valid && rsp_ready && rsp_opcode == RSP_RDATA && !rsp_last) begin
+        if (line_of(rsp_addr) == line_of(errored) && first < 0) begin
+          first = now;
+          left_in_stream = send_queue.size();
+        end else if (line_of(rsp_addr) != line_of(errored)) begin
+          first_beats.push_back(now);
+        end
+      end
+      if (now - start > 3000) begin
+        fail($sformatf("%s: the stream did not end within 3000 cycles", what));
+        break;
+      end
+    end
+    wait_idle(4000);
+    record_corrections = 1'b0;
+
+    if (!correction_beat0.exists(line_of(errored)) || first < 0) begin
+      fail($sformatf("%s: the line's RDATA was not seen as read with wrong bits", what));
+      return;
+    end
+    beat0 = correction_beat0[line_of(errored)];
+    cycles = int'(first - beat0);
+    if (cycles > CORRECTED_BOUND)
+      fail($sformatf("%s: first RDATA beat taken %0d cycles after its first read beat (edge %0d), bound %0d",
+                     what, cycles, beat0, CORRECTED_BOUND));
+    if (left_in_stream == 0)
+      fail($sformatf("%s: the stream had run dry when the line left, so it shows nothing", what));
+
+    // The first clean RDATA more than 6 edges after beat 0 comes from a later
+    // read, so it has passed the line. One edge is allowed for the req_ready
+    // flop, and from then until the line's first beat req_ready must be low.
+    passed = -1;
+    foreach (first_beats[i])
+      if (passed < 0 && first_beats[i] > beat0 + 6 && first_beats[i] < first)
+        passed = first_beats[i];
+    if (passed < 0) begin
+      fail($sformatf("%s: no clean line passed it", what));
+      return;
+    end
+    window_start = passed + 2;
+    high_edges = 0;
+    for (longint at = window_start; at < first; at++)
+      if (ready_at[at - start])
+        high_edges++;
+    if (high_edges != 0)
+      fail($sformatf("%s: req_ready high at %0d of the edges %0d to %0d, while the line waited after a clean line passed it at edge %0d",
+                     what, high_edges, window_start, first - 1, passed));
+  endtask
+
+  task automatic test_corrected_in_stream();
+    logic [39:0] errored;
+    logic [39:0] clean_lines [STREAM_LINES];
+    int positions [5];
+    int number;
+    int cycles;
+    int worst;
+    int best;
+    positions = '{0, 7, 24, 51, 80};
+    number = 0;
+    worst = 0;
+    best = 1000;
+    gap_max = 0;
+    errored = address_of(22'h6A00, 700);
+    for (int n = 0; n < STREAM_LINES; n++)
+      clean_lines[n] = address_of(22'h6B00 + n, 701 + n);
+    for (int new_latency = 4; new_latency <= 10; new_latency++) begin
+      restart(new_latency);
+      ready_percent = 100;
+      send(REQ_WRITE, errored, random_line());
+      for (int n = 0; n < STREAM_LINES; n++)
+        send(REQ_WRITE, clean_lines[n], random_line());
+      wait_idle(4000);
+      check_read_response = 1'b1;
+      for (int wrong_bits = 2; wrong_bits <= 4; wrong_bits++) begin
+        corrected_stream_case(errored, clean_lines, wrong_bits, positions[number % 5], number, cycles);
+        if (cycles >= 0 && cycles > worst)
+          worst = cycles;
+        if (cycles >= 0 && cycles < best)
+          best = cycles;
+        number++;
+      end
+      check_read_response = 1'b0;
+      check_counters($sformatf("after the corrected lines in streams at L = %0d", new_latency));
+      check_array($sformatf("after the corrected lines in streams at L = %0d", new_latency));
+    end
+    $display("corrected line in a stream: %0d cases, first RDATA beat %0d to %0d cycles after the first read beat, bound %0d",
+             number, best, worst, CORRECTED_BOUND);
+  endtask
   // A READ miss and a WRITE miss in a set of dirty lines whose first or both
   // victims have one to five wrong bits, then four clean READ hits of another
   // set. The WBs wait for their patches, and the clean lines behind the
@@ -7584,6 +7720,8 @@ module bauska_tb;
         test_corrected_victim_pair();
       if (case_wanted("rewrite_race"))
         test_rewrite_race();
+      if (case_wanted("corrected_stream"))
+        test_corrected_in_stream();
       test_done = 1'b1;
     end
   end
