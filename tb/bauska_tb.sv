@@ -4023,6 +4023,7 @@ module bauska_tb;
     longint first;
     longint passed;
     longint window_start;
+    longint first_high;
     int left_in_stream;
     int high_edges;
     string what;
@@ -4089,12 +4090,16 @@ module bauska_tb;
     end
     window_start = passed + 2;
     high_edges = 0;
+    first_high = -1;
     for (longint at = window_start; at < first; at++)
-      if (ready_at[at - start])
+      if (ready_at[at - start]) begin
         high_edges++;
+        if (first_high < 0)
+          first_high = at;
+      end
     if (high_edges != 0)
-      fail($sformatf("%s: req_ready high at %0d of the edges %0d to %0d, while the line waited after a clean line passed it at edge %0d",
-                     what, high_edges, window_start, first - 1, passed));
+      fail($sformatf("%s: req_ready high at %0d of the edges %0d to %0d (first at %0d, %0d after beat 0 at %0d), while the line waited after a clean line passed it at edge %0d",
+                     what, high_edges, window_start, first - 1, first_high, first_high - beat0, beat0, passed));
   endtask
 
   task automatic test_corrected_in_stream();
