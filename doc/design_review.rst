@@ -38,7 +38,7 @@ Base architecture
    * - DR-5
      - ``hresetn`` through a two-flop synchronizer. An AHB write in the first cycle after its release met fabric flops still in reset, completed OKAY and was lost.
      - medium
-     - ``hresetn`` is a synchronous reset with no synchronizer, because AHB-Lite releases it synchronously to ``hclk``, and its release is timed as an ``hclk`` input. Its assertion may come at any time, so the request to the core is raised from flops alone and the transfer registers follow the access until the request rises (specification, Clocks, resets and modes).
+     - ``hresetn`` is a synchronous reset with no synchronizer, because AHB-Lite releases it synchronously to ``hclk``, and its release is timed as an ``hclk`` input. Its assertion may come at any time, so the transfer registers take the data phase at one edge with a clock enable from flops alone, and the request rises at the next edge only while ``hresetn`` is still high (specification, Clocks, resets and modes).
      - ``+test=resets``
    * - DR-6
      - The single-port 64x256 had two writers in one cycle (a victim landing and an earlier miss's FILL beats), and a READ miss with a dirty victim needed 8 port cycles in the 4 that it holds the pipeline.

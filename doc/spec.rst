@@ -256,7 +256,7 @@ The two modes are functional (``scan_en`` 0, ``test_mode`` 0) and shift (both 1)
 
 The core reset goes through a two-flop synchronizer wrapper, outside the scan chains, for both its assertion and its release. The synchronizer's output clears the ``req_ready`` and ``rsp_valid`` output registers at the next edge, and a register after it drives the synchronous reset of the control flops one edge later. The outputs therefore drop at a clock edge and never inside the ring stop's setup window, and no beat is taken by logic in reset. The registered core reset is copied near each group of control flops to keep its fan-out within one stage. In ``test_mode`` the synchronizer's output is held inactive. We use synchronous resets because no ASAP7 scan flop has an asynchronous reset.
 
-``hresetn`` is a synchronous reset of the fabric flops with no synchronizer, because AHB-Lite releases it synchronously to ``hclk``, and its release is timed as an ``hclk`` input. AHB-Lite lets it fall at any time, so its assertion is a crossing. It resets only the slave's phase and response flops and a flop of its own, and the request to the core is raised from flops alone. The transfer registers follow the access while the handshake is idle and freeze at the edge that raises the request, so a request always carries the access of its own data phase, whichever way the flops resolve an assertion inside their capture window. The sign-off configuration gives this reason for the assertion.
+``hresetn`` is a synchronous reset of the fabric flops with no synchronizer, because AHB-Lite releases it synchronously to ``hclk``, and its release is timed as an ``hclk`` input. AHB-Lite lets it fall at any time, so its assertion is a crossing, and it reaches only the slave's phase and response flops, a flag that marks a captured access, and the request flop. The transfer registers follow the access while the handshake is idle, and the flag is set at the edge at which they take the data phase, but only with ``hresetn`` high there. The flag closes their clock gate, whose enable comes from flops alone, and the request rises at the next edge only if ``hresetn`` is still high. A request therefore never carries data that the bus drove while ``hresetn`` was low, and the request and its transfer registers cannot disagree, whichever way the flops resolve an assertion inside their capture window. This costs one ``hclk`` cycle in every access. The sign-off configuration gives this reason for the assertion.
 
 All registers, configuration included, live in the core domain, and the AHB slave reaches them through a handshake (see AHB slave and registers). Every path between the two clocks ends at a synchronizer or carries a bus that is held stable while it crosses. Each is timed with a maximum delay of one ``clk`` period, without clock latency, which keeps the held data well ahead of its synchronized request, and has no hold check. No setup check between the clocks is removed.
 
@@ -265,7 +265,7 @@ The synchronizer stages are kit flops instantiated by name, ``sync_stage0`` and 
 AHB slave and registers
 -----------------------
 
-The AHB slave forwards every good access to the core register file by a four-phase handshake. The request and acknowledge levels cross by two-flop synchronizers. The address, write flag and write data are held in ``hclk`` flops while the request is up, and the read data and error flag in ``clk`` flops while the acknowledge is up. The core takes a copy of the access when the synchronized request rises, decodes it in the next cycle and performs it in the cycle after. An access takes about 8 ``hclk`` cycles.
+The AHB slave forwards every good access to the core register file by a four-phase handshake. The request and acknowledge levels cross by two-flop synchronizers. The address, write flag and write data are held in ``hclk`` flops while the request is up, and the read data and error flag in ``clk`` flops while the acknowledge is up. The core takes a copy of the access when the synchronized request rises, decodes it in the next cycle and performs it in the cycle after. An access takes about 9 ``hclk`` cycles.
 
 Some accesses are answered by the fabric side alone, with the two-cycle ERROR and no crossing. These are a bad size or alignment, and any access while the synchronized ``core_ready`` is 0. ``core_ready`` is a core flop that is 0 from the first cycle of a core reset to the end of the init walk. If a core reset falls in mid-access, ``core_ready`` falls, and the fabric side drops its request and answers ERROR.
 

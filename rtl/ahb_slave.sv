@@ -60,19 +60,23 @@ module ahb_slave (
   assign malformed = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0);
 
   // The handshake is idle once the acknowledge of the last request has fallen.
-  // hresetn may fall at any time, so it reaches the request only through a
-  // flop, and raise is a function of flops alone.
+  // hresetn may fall at any time. The transfer registers take the data phase
+  // at one edge while loaded samples hresetn, and the request rises at the
+  // next edge only if hresetn is still high. The gate of those registers is
+  // then already shut by loaded, so hresetn reaches no enable of them, and a
+  // request never carries data from a cycle with hresetn low.
   logic handshake_idle;
+  logic loaded;
   logic raise;
   logic complete;
-  logic reset_seen_n;
-
-  always_ff @(posedge hclk) begin
-    reset_seen_n <= hresetn;
-  end
 
   assign handshake_idle = !transfer_request && !acknowledge_synced;
-  assign raise = reset_seen_n && (phase == DATA) && ready_synced && handshake_idle;
+
+  always_ff @(posedge hclk) begin
+    loaded <= hresetn && (phase == DATA) && ready_synced && handshake_idle && !loaded;
+  end
+
+  assign raise = hresetn && loaded && (phase == DATA) && ready_synced && handshake_idle;
   assign complete = (phase == WAIT) && ready_synced && acknowledge_synced;
 
   // Transfer phase and response
@@ -155,17 +159,15 @@ module ahb_slave (
   end
 
   // Transfer held for the core. It follows the access while the handshake is
-  // idle and freezes at the edge that raises the request, so a request always
-  // carries the access of its own data phase. Enabling it from raise instead
-  // would let the gate and the request flop sample raise differently. It
-  // never changes while a request, even one left over from a fabric reset,
-  // may still be read by the core. Write data is stable for the whole data
-  // phase.
+  // idle and freezes at the edge that sets loaded, so a request always carries
+  // the access of its own data phase. It never changes while a request, even
+  // one left over from a fabric reset, may still be read by the core. Write
+  // data is stable for the whole data phase.
   logic transfer_clock;
 
   clock_gate transfer_gate (
     .clk         (hclk),
-    .enable      (handshake_idle),
+    .enable      (handshake_idle && !loaded),
     .test_enable (scan_en),
     .gated_clk   (transfer_clock)
   );

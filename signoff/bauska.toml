@@ -122,7 +122,7 @@ reason = "asynchronous to clk at both edges; assertion and release both pass the
 scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
-reason = "assertion at any time resets only the slave's phase, response and reset_seen_n flops; the request to the core is raised from flops alone and the transfer registers follow the access until the request rises, so a request carries its own access however the flops resolve the assertion (specification, Clocks, resets and modes)"
+reason = "assertion at any time reaches only the slave's phase, response, loaded and request flops; the transfer registers take the data phase at the edge that sets loaded, behind a clock gate enabled from flops alone, and the request rises one edge later only with hresetn still high, so a request never carries data of a cycle with hresetn low and never disagrees with its transfer registers however the flops resolve the assertion (specification, Clocks, resets and modes)"
 
 [[crossing]]
 scheme = "synchroniser"
