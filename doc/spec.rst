@@ -285,7 +285,7 @@ The counters and the injection register follow these rules where events meet in 
    * - write to INJECT in the cycle of an injection done
      - the write wins, because it arms the next line or tag written
    * - write to INJECT_LINEn just before a line is written
-     - the write path's mask of codeword positions is loaded in the cycle after the register, so a line whose beat 0 is sent in that cycle still takes the old position (the access completes several cycles later)
+     - the write path's mask of codeword positions is loaded in the cycle after the register, or one cycle later if a write's beat 0 goes out in that cycle, so both beats of a line take one mask, old or new (the access completes several cycles later)
    * - LAST_UNCORRECTABLE
      - cleared only by a core reset
 

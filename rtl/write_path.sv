@@ -304,9 +304,22 @@ module write_path
   // Injection mask by codeword position, decoded in the cycle after an
   // INJECT_LINEn write and loaded through every reset cycle. The write beats
   // then take their flips from flops, and the decode stays out of their cycle.
+  // A new mask waits for the edge after a write's beat 0, so both beats of one
+  // line take their flips from the same mask.
   logic [CODE_BITS-1:0] decoded_flip;
   logic [CODE_BITS-1:0] flip;
   logic                 flip_clock;
+  logic                 flip_load;
+  logic                 flip_waiting;
+
+  assign flip_load = (line_inject_update || flip_waiting) && !(write_issue || rewrite_issue);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      flip_waiting <= 1'b0;
+    else
+      flip_waiting <= (line_inject_update || flip_waiting) && !flip_load;
+  end
 
   flip_mask inject_mask (
     .position_valid (line_inject_enable),
@@ -316,7 +329,7 @@ module write_path
 
   clock_gate flip_gate (
     .clk         (clk),
-    .enable      (reset || line_inject_update),
+    .enable      (reset || flip_load),
     .test_enable (scan_en),
     .gated_clk   (flip_clock)
   );
