@@ -465,6 +465,8 @@ Cycles are counted between sampling edges.
 
 The read-to-response bound holds whatever responses wait ahead of the line. A clean line behind a MISS, a WB or a line that is being corrected must also meet it. The one exception is a clean line whose window holds six beats of older responses, one taken at every edge from 1 to 6 after its beat 0 is sampled. Its RDATA then follows those beats, and the bound does not apply to it. Nor does it apply to a clean line that waits, by the order of requests to one line (see Ordering), for an older response to the same line. Three READ misses with dirty victims in one stream of reads without a pause can do this, because each owes three beats in two cycles.
 
+A READ's command waits while two or more lines that have already been read wait in the slice to be sent (after ``rsp_ready`` has been low, for example), so that its line does not land behind them. Such a READ is not a hit with no stall for the request-to-command bound.
+
 Scan
 ----
 

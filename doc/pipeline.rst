@@ -44,6 +44,8 @@ In each lookup cycle one message is admitted, chosen in this order: the message 
 * a corrected rewrite is ready to issue (its slot must stay free);
 * the response queue has no free place left for the message (scrub needs none).
 
+A replay is also not admitted while the response port's ``behind`` flag is set (see Responses), so that a replayed READ is decided only after the responses that wait ahead of it can leave.
+
 A WRITE miss with a dirty victim needs two eDRAM commands: the victim read in its own slot and then its write. The decision only learns this at stage 3, when the next message has already been admitted, so the lookup slot after every WRITE is kept empty and the queued write goes out in that slot's command cycle. The READs behind the WRITE keep their own command slots. A WRITE hit leaves the kept slot unused, which costs a stream of WRITEs nothing, because the next WRITE waits for the line register until the previous write has issued anyway. For example, with a WRITE admitted at edge 1, the slot at edge 3 is kept, the victim read is loaded into the command register at edge 4 and the write at edge 6, and a READ taken at edge 3 or 4 is admitted at edge 5 and has its command loaded at edge 8.
 
 A WRITE or FILL is also held until the line register is free and at least two read slots are free. Its beat 0 stays in the port register and its beat 1 in the skid register behind it, and both move into the line register at admission. The line register is therefore never held by a message from the port that has not been admitted. The read slots rule means that the one read that can be ahead of the write in the pipeline always gets its slot, so the write never waits behind it while holding the line register. Both rules keep the line register free for corrected rewrites, which may be what the waiting reads need. A replayed WRITE is loaded into the line register before its admission, so it gives the register up to a rewrite if one is waiting, and loads again later.
@@ -165,7 +167,7 @@ The command register is loaded at every edge that starts a phase-1 cycle. The ca
 #. the decided command, when nothing is queued and it can issue;
 #. a corrected rewrite whose line register is loaded and encoded.
 
-A read can issue only when a read slot is free (a victim read already holds its writeback slot), and a write only when the line register holds its encoded line. A decided command that cannot issue, and the write of a WRITE miss with a dirty victim, go into the command queue of four entries. The write behind a victim read goes out at the next command edge, in the slot kept empty after its WRITE. Admission stops while the queue holds two commands, or one command while the previous lookup slot was used, because a queued command goes first and would push the decided command of every later slot back by one. After that check only the two messages in stages 1 to 3 can add to the queue, at most two commands each, so four entries are enough. A queued command may pass an older one that waits, but never one to the same line index, so a write is not held up by a read to another line that waits for a slot.
+A read can issue only when a read slot is free and fewer than two landed lines wait in their read slots to be sent (see Responses), and a victim read, which already holds its writeback slot, at any time. A write can issue only when the line register holds its encoded line. A decided command that cannot issue, and the write of a WRITE miss with a dirty victim, go into the command queue of four entries. The write behind a victim read goes out at the next command edge, in the slot kept empty after its WRITE. Admission stops while the queue holds two commands, or one command while the previous lookup slot was used, because a queued command goes first and would push the decided command of every later slot back by one. After that check only the two messages in stages 1 to 3 can add to the queue, at most two commands each, so four entries are enough. A queued command may pass an older one that waits, but never one to the same line index, so a write is not held up by a read to another line that waits for a slot.
 
 A write's beat 0 is registered with the command and beat 1 at the next edge. The encoder runs on the line register in the cycle after it is loaded, and the check bits are registered, so a WRITE admitted at edge 0 has its check bits at edge 2, two edges before its command. Line error injection flips the beats from a register of 553 bits, one for each codeword position, which is decoded from ``INJECT_LINE0`` to ``INJECT_LINE3`` in the cycle after one of them is written. The column of each beat is then a multiplexer and an XOR after flops. The beat is selected by eight kept copies of the beat register, one for each group of 35 columns, because synthesis would merge a single one with the return slots' equal register of the write issue, which stands away from the write data register.
 
@@ -239,12 +241,16 @@ A set-aside line is sent ahead of the head as soon as its slot holds a clean or 
 
 A WB is never set aside. A head whose WB line is being corrected waits for it, which keeps the WB ahead of the MISS or WACK of its request and of any later MISS for its line. A WB is held only by the line of the request that caused it, so it may pass an older RDATA of its own line that is being corrected. Both carry data read from the eDRAM in request order, so neither requester sees the other's effect.
 
-A head that waits and is no demand RDATA lets the entries behind it pass. It waits when it is a WB whose victim is being corrected, a WB whose victim has passed the late stages while the returns hold the buffer port, or a response held by a set-aside line. The decision is registered, and an entry passes only when it is no WB and shares a line with neither the head's request nor its victim. The set compare of the head and the entry behind it is already there, and for an entry of the head's set its tag is compared with the head's tag, and its low 8 tag bits with those of the WB slot's line, which is the victim's. A full compare with the victim's tag did not fit under the placed utilization limit, and an entry whose tag differs from the victim's only in its upper 14 bits merely waits for the head. The entry behind the head is served from its own registers, with the head left in place. In the cycle after an entry passes only the head can act, whose own registers are still valid, while the next entry is loaded into those registers. The places of the entries that passed stay counted until the head leaves, when they are freed together with it. The demand reads of the passing entries are the oldest in the read FIFO, because the waiting head has none, so the FIFO keeps its order. For example, a READ miss whose dirty victim has two wrong bits, followed by three clean READ hits of other sets, gave clean lines 63 cycles after their beat 0 while the WB waited for its patch. The hits now pass it and leave after 4 cycles. A clean READ hit of another way of the victim's set waited for the patch while only the sets were compared, so it left 60 cycles after its beat 0, and the clean lines of other sets behind it waited too. It now passes as well and leaves after 4 cycles. A second WB behind the waiting head still stops the passing. A request taken from the ring rarely stands behind two WBs whose victims are being corrected, though, because the ring is held until each victim is known to be clean or has been patched. It can only happen to the second of the two messages that follow a miss that waited a cycle in the port register, when the first of them is a dirty miss too and both victims need a patch. In the case of a READ miss and a WRITE miss whose victims have wrong bits, followed by four clean READ hits, the hits used to wait behind both WBs for the first patch and left up to 57 cycles after their beat 0. They are now taken once the victims are patched and leave after 4 cycles.
+A head that waits and is no demand RDATA lets the entries behind it pass. It waits when it is a WB whose victim is being corrected, a WB whose victim has passed the late stages while the returns hold the buffer port, or a response held by a set-aside line. The decision is registered. An entry passes only when it is no WB and its line is not that of the head's request. A MISS, WACK, RETRY or RDATA of zero data must not be of the victim's line either. For an entry of the head's set its low 8 tag bits are compared with those of the WB slot's line, which is the victim's, since a full compare with the victim's tag did not fit under the placed utilization limit, so an entry whose tag differs from the victim's only in its upper 14 bits merely waits for the head. An RDATA of a hit or of a FILL skips that compare, because its line can be the victim's only after an install, which queues a response to that line between the two entries. The entry behind the head is served from its own registers, with the head left in place. In the cycle after an entry passes only the head can act, whose own registers are still valid, while the next entry is loaded into those registers. The places of the entries that passed stay counted until the head leaves, when they are freed together with it. The demand reads of the passing entries are the oldest in the read FIFO, because the waiting head has none, so the FIFO keeps its order. For example, a READ miss whose dirty victim has four wrong bits, followed by a clean READ hit of another way of the victim's set whose low 8 tag bits equal the victim's, gives the hit's RDATA 4 cycles after its beat 0 while the WB waits for its patch (case (a) of ``+test=read_response``).
+
+An entry behind a waiting head that cannot pass (a WB, or a response of the head's line or of the victim's line, or one held by a set-aside line) would keep every later entry waiting as well. A search therefore looks behind it, one entry a cycle, for a demand RDATA of another line, stepping over demand RDATAs of the line of the entry that cannot pass and over entries already sent ahead. The entries are read at the queue index that reloads the following registers, which the search moves back, and each is compared with the line of the entry behind the head. When an RDATA is found, the two swap places: the following registers are loaded with it, and it may pass both the head and the entry that cannot pass, while the entries between keep their places. Its compare with the head's line is the usual one once it sits in the registers. When it leaves, its queue entry is marked as sent ahead, the registers take the entry behind the head back, and the search goes on behind the marked place. A marked entry is dropped without a beat when it reaches the head or the place behind a waiting head. The RDATA's demand read leaves the read FIFO with it, and the reads of the demand RDATAs stepped over move up by one place. While a search or a swap holds the following registers, the head does not act, and both are undone in the cycle after the head stops waiting. For example, take two READ misses whose dirty victims have 4 and 1 wrong bits and then a clean READ hit of a third set, all taken before the ring hold begins. The hit is third, behind two WBs that wait for their patches, and its RDATA is taken 4 cycles after its beat 0 (case (b)). The same holds for a clean hit behind a miss for the first victim's own line (case (c)). Or take READ X with 4 wrong bits, WRITE X, two more READs of X and a clean READ hit Y: the WACK of X waits for the set-aside RDATA of X, the two RDATAs of X behind it may not pass it, and Y is found behind them and leaves 4 cycles after its beat 0 (case (f)). A replayed READ is held back while such responses wait (see Admission and req_ready), so it is decided only once they can leave, and its RDATA is taken 4 cycles after its beat 0 behind two or three such misses (case (d) and its variants).
 
 The cycle after the WB beats of a MISS or WACK carries no new beat, since the second beat is still to enter the output queue. A demand RDATA of another line behind such a head passes in that cycle, and is set aside there if its line has landed or is being corrected, because it would have passed both late stages by the time the one-beat response is out of its way. Set aside after the one-beat response instead, it took a cycle of its own with no beat, and the channel lost an edge. For example, in a stream of READ misses with dirty victims at the full rate, a clean line set aside just after a MISS left one edge without a beat, so the next clean line lost the exception of six older beats and left 23 cycles after its beat 0. It now leaves within 6 cycles.
 
 Holding the ring. The response port keeps a registered flag (``behind``) that holds ``req_ready`` low. It is set while a set-aside line waits for its read-out, while a head other than a demand RDATA waits (a WB for its patch or for the buffer port, or a response held by a set-aside line), and from the decision of a dirty eviction until its victim has come back clean or has been patched. The tag pipeline's flag of a lookup at stage 3 that may evict a dirty line covers the decision cycle itself. With the ring held, the returns stop about L + 8 cycles after the last read was admitted, so the read-outs find the buffer port free and the waiting lines leave at one every two cycles. A dirty eviction holds the ring until its victim returns, about L + 6 cycles after its decision, so READ misses with dirty victims no longer follow each other at the full rate, while clean hits and clean misses are not held. In ``+test=fullrate`` the 900 messages take 8 us against 6 us without the hold.
 
-This is what bounds the read-to-response figure. A clean line meets the bound when it is served by its second late stage with room in the output queue. Only an older response whose data is not at hand can keep it from the head: a line in flight, which returns ahead of it, a line being corrected, which is set aside at once, a WB waiting for its patch, which the line passes, or a line that waits in the buffer for a read-out. A request from the ring is taken only when no set-aside line waits, no head waits and every dirty victim is back clean or patched, so of the responses that could keep it waiting only those of the one or two messages handed over before a hold began can be ahead of it. Apart from those two messages, the responses ahead need at most two beats for each lookup slot, so the channel is at most two beats behind the returns, which the second late stage covers. A line that returns after ``rsp_ready`` has been low finds the head free, because the lines that landed were set aside as they reached the head, and the output queue drains its three beats in three cycles once ``rsp_ready`` is high. Three cases are not covered. A replay is admitted whatever the flag says, so a replayed READ can find a line or a WB ahead of it in the buffer. A clean line of the victim's set whose low 8 tag bits equal the victim's waits for the WB's patch, because only those bits are compared. And the second message after a miss that waited a cycle in the port register waits for the first patch when both messages before it evict dirty lines with wrong bits. No run of the testbench reaches them.
+Holding the reads. Lines that land while ``rsp_ready`` is low wait in their read slots, and those whose responses stand behind a MISS or WACK that waits for the channel are not set aside, since they have not reached the head. A READ whose command is issued after ``rsp_ready`` rises would land behind them, and their read-outs, which need two cycles free of returns, leave the channel idle while its own beats land. The response port therefore keeps a registered flag that is set while two or more read slots hold a landed clean or patched line whose response has not been sent, and the scheduler issues no read while it is set. For example, with mixed READs and WRITEs and ``rsp_ready`` low for 150 cycles, a READ taken during the stall has its line land once the lines ahead of it have nearly drained, and its RDATA is taken 5 cycles after its beat 0 at every L from 4 to 10 (case (e)). A single waiting line does not set the flag, because a line that leaves from a late stage waits in its slot for a cycle or two in ordinary streams.
+
+This is what bounds the read-to-response figure. A clean line meets the bound when it is served by its second late stage with room in the output queue. Only an older response whose data is not at hand can keep it from the head: a line in flight, which returns ahead of it, a line being corrected, which is set aside at once, a WB waiting for its patch, which the line passes, or a line that waits in the buffer for a read-out. A request from the ring is taken only when no set-aside line waits, no head waits and every dirty victim is back clean or patched, so of the responses that could keep it waiting only those of the one or two messages handed over before a hold began can be ahead of it. Apart from those two messages, the responses ahead need at most two beats for each lookup slot, so the channel is at most two beats behind the returns, which the second late stage covers. A line that returns after ``rsp_ready`` has been low finds at most one landed line ahead of it, because reads wait while two or more are left, and the output queue drains its three beats in three cycles once ``rsp_ready`` is high. The search passes an entry that cannot pass a waiting head, and the demand RDATAs of that entry's line behind it. A clean line still waits for the head when another kind of entry that cannot pass stands between it and the head, such as a second WB or a MISS of the victim's line behind the first one that cannot pass. With the ring and the replays held, only the one or two messages handed over before a hold began, and the messages taken before a corrected line lands, can stand there, and no run of the testbench reaches it.
 
 The output queue has three entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries and keeps a waiting beat in the insert schedule (see below). An entry that loads takes the beat behind it when that beat is there and the new beat otherwise, which the occupancy alone decides, so ``rsp_ready`` reaches the clock gates of the entries and the header flops of the insert schedule, and not the 256-bit multiplexers. The source of a new beat (return path, buffer, line register, late stage or zero) is decoded in eight groups of 32 bits, each from its own kept copies of the flops that say whether the following response is served, whether an entry passes, and whether a beat waits in the insert schedule. In run 2026-12-22-route-a a single decode steered all 256 bits along the south edge, where the data pins stand beside their columns, and its buffer tree and wire cost 83 ps of setup. The opcode, error and last flags of the entries are reset, as is the write flag of the command register, so that every control port is known from reset on, while the data fields are not. A message from the return path, the late stages, the line register or zero data starts only when the queue, counting the beats already scheduled, has room for both its beats without any leaving, because those sources do not hold their data. A read-out needs room only for its first word. Its second word may wait in the insert schedule while the queue is full, since the macro is not read again until it has entered, and so may a one-beat response. A read-out can therefore start while the second beat of the message before it is still to enter, so read-outs follow each other every two cycles, and a MISS or WACK follows the second word of its WB read-out without a gap. No beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.

@@ -699,7 +699,7 @@ The routed base of run 2026-12-24-signoff-e (commit 13af177, the ECO stage of co
 
 The targets are the requirements' 48,000 placed instances for the base and 52,000 for the final revision (see Area for the check), and the design misses both. In the release run 2026-12-25-signoff-l (commit f11ac9b) the routed base has 69,812 placed cells and the final 79,425, 45.4% and 52.7% over, because the control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and ``CHIEN_POSITIONS`` is already at its floor of 16. The design is neither padded nor cut to meet the figures.
 
-The final revision's utilization is 54.7% routed, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%.
+The final revision's utilization is 54.7% routed, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%. The check's margin of 3 points is also used up. With the holds on ``req_ready`` (commit 714c1e8) the flow's synthesis of the final came out 94 um2 larger than for the commit before them, although a flat synthesis of that change alone gives +0.5 um2, and global route reached 55.1% of the free core (run 2026-12-27-signoff-o). With the response port changes after them it reached 55.2% (run 2026-12-27-final-grt-a), 0.2 points over the limit of the floorplan check.
 
 RTL freeze
 ----------
@@ -909,7 +909,7 @@ Three kinds of case stayed over the bound after those changes, each growing with
 * from stage 3 of a lookup that may evict a dirty line until its victim has come back clean or has been patched;
 * for four cycles from the admission of each replay, until the next replay of its chain is offered.
 
-A clean or patched head that has passed both late stages while the buffer port is busy is also set aside whatever the output queue holds, so the lines that land while ``rsp_ready`` is low leave the head as they reach it. The third hold follows from the first two. With them, ``+test=basic`` took a READ of another line of a set in the two edges between two replays of one chain, and the testbench, whose model performs every request of a chain when its FILL is taken, expected another victim than the one the slice chose by its PLRU. The interface now states that once the first request of a chain has been performed, the rest are performed before any request taken from the ring after it (Bauska-LLC interface, Ordering), and the hold keeps to that. Responses in the pipeline description gives the argument for the bound and the three cases that it leaves open, none of which the runs reach.
+A clean or patched head that has passed both late stages while the buffer port is busy is also set aside whatever the output queue holds, so the lines that land while ``rsp_ready`` is low leave the head as they reach it. The third hold follows from the first two. With them, ``+test=basic`` took a READ of another line of a set in the two edges between two replays of one chain, and the testbench, whose model performs every request of a chain when its FILL is taken, expected another victim than the one the slice chose by its PLRU. The interface now states that once the first request of a chain has been performed, the rest are performed before any request taken from the ring after it (Bauska-LLC interface, Ordering), and the hold keeps to that. Responses in the pipeline description gives the argument for the bound and the case that it leaves open.
 
 The holds act on the ring and not on admission, so a READ that has been taken keeps its command bound, and the workload run keeps one line every 2.000 cycles with ``req_cmd_cycles`` at 5. The cost is the throughput of dirty evictions, each of which holds the ring for about L + 6 cycles after its decision. The runs with many of them take longer in simulated time: ``+test=fullrate`` 8 us against 6 us, ``+test=random +seed=1`` 9 us against 7 us and ``+test=backpressure`` 30 us against 26 us. The holds add five flops (the response port's flag and a shift of four replay admissions beside the request port) and a few gates. A flat synthesis of the whole block with the ASAP7 libraries, in which the SRAM models become flops so that only the difference counts, gives the base 166,451.3 um2 against 166,447.2 before (+4.1 um2) and the final revision 167,394.0 um2 against 167,393.5 (+0.5 um2). Both are well inside the 0.1 points, about 22 um2, that the final has left under its utilization limit at global route, and neither revision has been laid out with the change. A first form took the replay hold from the miss queue's own entry flags. It made the miss queue alone 25.8 um2 larger (665.6 against 639.8 um2), because the synthesis of its replay choice changed, and the whole final 26.8 um2 larger, more than the final could afford.
 
@@ -959,6 +959,15 @@ The worst clean line of each run before and after the change (``FIGURE rd_rsp_cy
      - 4
 
 In the final revision, ``+test=scrub_engine +lat=10`` first recorded one line at 90 cycles with the holds in place. The testbench had judged that line clean when its READ was taken, and injected three wrong bits into it in the same edge, six edges before the array sampled the read, so the slice corrected a line that the testbench measured as clean. The testbench now decides from what is stored when the array samples the read command, and checks that decision against the beats returned at the read port. The line then leaves the figure, and seven READs that the testbench's model had taken for lines with wrong bits, which the array returned as codewords, join it at 4 cycles, so the run's worst line is 5.
+
+The holds left clean lines over the bound in the kinds of case that ``+test=read_response`` builds as its cases (a) to (f) at every L from 4 to 10: a hit of the victim's set whose low 8 tag bits equal the victim's behind a WB waiting for its patch (60 cycles), a hit behind two misses whose dirty victims need a patch (59), a hit behind such a miss and a miss of the first victim's own line (61), a replayed hit behind two such misses (59), a READ taken while ``rsp_ready`` was low whose line landed behind the lines that had waited for the channel (17 cycles at L = 4, 13 at L = 8), and a hit behind the WACK and the RDATAs of a line whose first READ was being corrected (56 cycles). Four changes bring every one of them within the bound in both revisions, at 4 to 6 cycles:
+
+* an RDATA of a hit or of a FILL passes a waiting WB head without the compare with the victim's line, since its line can be the victim's only after an install that queued a response to that line between the two;
+* when the head waits and the entry behind it cannot pass, a search finds the first demand RDATA of another line behind it, stepping over demand RDATAs of that entry's line and entries already sent, and the RDATA takes that entry's place in the following registers, may pass both, and leaves its queue entry marked as sent ahead, to be dropped without a beat;
+* the scheduler issues no read while two or more landed lines wait in their read slots to be sent;
+* a replay is admitted only while the response port's ``behind`` flag is clear, because a replayed READ decided after three READ misses whose first victim needed a patch stood fourth in the response queue, behind three WBs, and waited for that patch (59 and 62 cycles).
+
+They add 16 flops and about 550 cells to the response port, whose synthesis alone with the ASAP7 libraries grows from 1,519.5 to 1,570.2 um2. That synthesis moves by about 20 um2 between equal forms of the same logic, so the figure is only a guide. A read FIFO of 16 places, which would have kept the demand read of an entry sent ahead until the entry was dropped, cost 29 um2 more and was replaced by taking the read out of the FIFO at once. Neither revision has been laid out with these changes, and the final revision's utilization is already over its limit at global route without them (see Sizing record).
 
 The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
 

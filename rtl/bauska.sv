@@ -319,6 +319,7 @@ module bauska
   logic [255:0]      buffer_data;
   logic              response_room;
   logic              response_behind;
+  logic              response_landed;
   logic              deferred;
   logic [3:0]        deferred_slot;
   logic              response_done;
@@ -396,7 +397,7 @@ module bauska
   // go out in an empty slot just before does not hold admission.
   assign queue_hold = backlog_deep || (backlog && slot_used);
   assign lookup_open = init_done && array_phase && !queue_hold && !slot_kept && !rewrite_waiting && !correction_busy;
-  assign replay_eligible = replay_valid && (!replay_write || (replay_loaded && read_free_two)) && response_room;
+  assign replay_eligible = replay_valid && (!replay_write || (replay_loaded && read_free_two)) && response_room && !response_behind;
   assign scrub_eligible = scrub_valid && !scrub_busy && !scrub_hold;
   assign port_eligible = message_valid && response_room && ((message_opcode == KIND_READ) || (port_line_free && read_free_two));
   assign choose_port = port_eligible;
@@ -617,7 +618,7 @@ module bauska
     .second_write       (second_write),
     .command_id         (decision_id),
     .command_line       (decision_line),
-    .read_free_valid    (read_free_valid),
+    .read_free_valid    (read_free_valid && !response_landed),
     .read_free_index    (read_free_index),
     .line_ready         (line_ready),
     .rewrite_ready      (rewrite_ready),
@@ -873,6 +874,7 @@ module bauska
     .decision_done      (response_decided),
     .room               (response_room),
     .behind             (response_behind),
+    .landed_waiting     (response_landed),
     .push               (response_valid),
     .push_kind          (response_kind),
     .push_err           (response_err),

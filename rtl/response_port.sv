@@ -28,6 +28,7 @@ module response_port
   input  logic              decision_done,
   output logic              room,
   output logic              behind,
+  output logic              landed_waiting,
 
   // decided responses
   input  logic              push,
@@ -114,6 +115,7 @@ module response_port
   // their own, so the choice of the cycle's action and the order check of the
   // next head start from flops rather than from a 16-way multiplexer.
   response_t  queue [16];
+  logic [2:0] queue_kind [16];
   logic [3:0] queue_head;
   logic [3:0] queue_tail;
   logic [4:0] queue_count;
@@ -133,6 +135,38 @@ module response_port
   logic       following_clock;
 
   assign pushed = {push_kind, push_err, push_wb, push_wb_slot, push_id, push_line};
+
+  // Swap. While the head waits and the entry behind it cannot pass, a demand
+  // RDATA further back takes the place of that entry in the following
+  // registers and may pass both. Between them may stand only demand RDATAs of
+  // the line of the entry that cannot pass and entries already sent ahead,
+  // which the search steps over, one a cycle. reach counts the places behind
+  // that entry, and reach_reads the demand RDATAs among them. If the RDATA
+  // leaves, its place in the queue is marked as sent ahead and is dropped
+  // without a beat when it is reached.
+  logic       swapped;
+  logic       swapped_demand;
+  logic       third_fits;
+  logic       swap;
+  logic       unswap;
+  logic       mark_ahead;
+  logic [3:0] reach;
+  logic [3:0] reach_reads;
+  logic [3:0] swapped_index;
+  logic       searching;
+  logic [3:0] reload_index;
+  response_t  after_following;
+
+  // While a search or a swap holds the following registers away from the
+  // entry behind the head, the head does not act, since a pop would load them
+  // from the wrong place.
+  assign searching = swapped || (reach != 4'd1);
+  assign reload_index = queue_head + skip + 4'd1 + (swapped ? 4'd0 : reach);
+
+  always_comb begin
+    after_following = queue[reload_index];
+    after_following.kind = queue_kind[reload_index];
+  end
   assign head_valid = (queue_count != 5'd0);
 
   // Entries that have passed a waiting head leave their places behind it
@@ -151,7 +185,7 @@ module response_port
       queue_head <= queue_head + (pop_head ? 4'd1 + skip : 4'd0);
       queue_tail <= queue_tail + 4'(push);
       queue_count <= queue_count + 5'(push) - (pop_head ? 5'd1 + 5'(skip) : 5'd0);
-      skip <= pop_head ? 4'd0 : skip + 4'(pop_following);
+      skip <= pop_head ? 4'd0 : skip + 4'(pop_following && !swapped);
       reserved <= reserved + 5'(reserve) - 5'(decision_done);
     end
   end
@@ -175,13 +209,23 @@ module response_port
 
   clock_gate queue_gate (
     .clk         (clk),
-    .enable      (push),
+    .enable      (push || mark_ahead),
     .test_enable (scan_en),
     .gated_clk   (queue_clock)
   );
 
+  // The kinds stand in an array of their own, because the mark writes the
+  // kind alone and Icarus cannot assign a member of an array element.
   always_ff @(posedge queue_clock) begin
-    queue[queue_tail] <= pushed;
+    if (push)
+      queue[queue_tail] <= pushed;
+  end
+
+  always_ff @(posedge queue_clock) begin
+    if (push)
+      queue_kind[queue_tail] <= push_kind;
+    if (mark_ahead)
+      queue_kind[swapped_index] <= RESPONSE_RDATA_AHEAD;
   end
 
   clock_gate head_gate (
@@ -200,7 +244,7 @@ module response_port
 
   clock_gate following_gate (
     .clk         (clk),
-    .enable      (pop || (push && (live == 5'd1))),
+    .enable      (pop || (push && (live == 5'd1)) || swap || unswap),
     .test_enable (scan_en),
     .gated_clk   (following_clock)
   );
@@ -209,17 +253,20 @@ module response_port
     if (push && (live == (pop ? 5'd2 : 5'd1)))
       following <= pushed;
     else
-      following <= queue[queue_head + 4'd2 + skip];
+      following <= after_following;
   end
 
-  // Demand reads in issue order, matching the RDATA entries of the queue
+  // Demand reads in issue order, matching the RDATA entries of the queue. An
+  // RDATA sent ahead of a demand RDATA takes its read out of the second place,
+  // and the read of the first moves up into it.
   logic [2:0] demand [8];
   logic [2:0] demand_head;
   logic [2:0] demand_tail;
   logic [3:0] demand_count;
   logic       demand_pop;
+  logic       demand_shift;
+  logic [3:0] demand_offset;
   logic [3:0] demand_return_slot;
-  logic [3:0] demand_second_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -233,13 +280,18 @@ module response_port
     end
   end
 
+  // An RDATA that leaves from a swap takes its read out of the FIFO at
+  // demand_offset, and the reads ahead of it move up by one place.
   always_ff @(posedge clk) begin
-    if (demand_issue)
-      demand[demand_tail] <= demand_slot;
+    for (int j = 0; j < 8; j++) begin
+      if (demand_issue && (demand_tail == 3'(j)))
+        demand[j] <= demand_slot;
+      else if (demand_shift && (3'(j) != demand_head) && ({1'b0, 3'(j) - demand_head} <= demand_offset))
+        demand[j] <= demand[3'(j) - 3'd1];
+    end
   end
 
   assign demand_return_slot = {1'b1, demand[demand_head]};
-  assign demand_second_slot = {1'b1, demand[demand_head + 3'd1]};
 
   // Second late stage. A clean line that landed while two older beats were
   // still owed leaves from here, since its buffer read-out would have to wait
@@ -387,8 +439,12 @@ module response_port
   logic       following_late_second;
   logic       following_demand_ready;
 
-  assign following_slot = following.wb ? {1'b0, following.wb_slot} : (head.kind == RESPONSE_RDATA_READ) ? demand_second_slot : demand_return_slot;
-  assign following_demand_ready = demand_count > 4'(head.kind == RESPONSE_RDATA_READ);
+  // The demand read of the entry behind the head comes after that of the
+  // head, or while swapped after that of the entry that the swap stepped over.
+  // A waiting head is never a demand RDATA, so only one of them can count.
+  assign demand_offset = 4'(head.kind == RESPONSE_RDATA_READ) + (swapped ? 4'(swapped_demand) + reach_reads : 4'd0);
+  assign following_slot = following.wb ? {1'b0, following.wb_slot} : {1'b1, demand[demand_head + demand_offset[2:0]]};
+  assign following_demand_ready = demand_count > demand_offset;
 
   always_comb begin
     following_blocked = 1'b0;
@@ -417,17 +473,69 @@ module response_port
   assign same_line = same_set && (following.line[31:10] == head.line[31:10]);
   // Only the low 8 bits of the victim's tag are compared, because the full
   // compare did not fit under the placed utilization limit. A false match
-  // only keeps the entry in its place.
-  assign victim_line = head.wb && same_set && (following.line[17:10] == victim_slot_line[17:10]);
+  // only keeps the entry in its place. An RDATA of a hit or a FILL skips the
+  // compare: its line can be the victim's only after an install that queued a
+  // response to that line between the two entries.
+  assign victim_line = head.wb && same_set && (following.line[17:10] == victim_slot_line[17:10]) && (following.kind != RESPONSE_RDATA_READ) && (following.kind != RESPONSE_RDATA_FILL);
   assign victim_read_out = ((state_ahead[head_slot] == SLOT_CLEAN) || (state_ahead[head_slot] == SLOT_PATCHED)) && !(line_valid && line_first && (line_slot == head_slot)) && !(late_valid && late_first && (late_slot == head_slot));
-  assign stuck = head_valid && (head.kind != RESPONSE_RDATA_READ) && (blocked || (wb_part && ((state_ahead[head_slot] == SLOT_CORRECTING) || (port_busy && victim_read_out))));
+  assign stuck = head_valid && (head.kind != RESPONSE_RDATA_READ) && (head.kind != RESPONSE_RDATA_AHEAD) && (blocked || (wb_part && ((state_ahead[head_slot] == SLOT_CORRECTING) || (port_busy && victim_read_out))));
   // The cycle after the WB beats of a MISS or WACK carries no new beat, so a
   // demand RDATA behind it may pass in that cycle to be set aside. Otherwise
   // it would be set aside only after the one-beat response, in a cycle of its
   // own, and leave an idle edge on the channel.
   logic wb_passed;
 
-  assign passing_next = (stuck || wb_passed) && (live >= 5'd2) && !following.wb && !same_line && !victim_line && !following_blocked && !pop;
+  assign passing_next = (stuck || wb_passed) && (live >= 5'd2) && ((following.kind == RESPONSE_RDATA_AHEAD) || (!following.wb && !same_line && !victim_line && !following_blocked)) && !pop;
+
+  // Each entry of the search is compared with the entry behind the head a
+  // cycle before the swap, and neither changes without a pop. Its compare with
+  // the head is same_line once it has taken the following registers.
+  logic following_stays;
+  logic search_on;
+  logic candidate_valid;
+  logic candidate_same;
+  logic candidate_ahead;
+  logic step_over;
+
+  assign following_stays = (following.kind != RESPONSE_RDATA_AHEAD) && (following.wb || same_line || victim_line || following_blocked);
+  assign search_on = !swapped && stuck && following_stays && !pop;
+  assign candidate_valid = (live > 5'(reach) + 5'd1) && (after_following.kind == RESPONSE_RDATA_READ) && !after_following.wb;
+  assign candidate_same = (after_following.line == following.line);
+  assign candidate_ahead = (live > 5'(reach) + 5'd1) && (after_following.kind == RESPONSE_RDATA_AHEAD);
+  assign step_over = search_on && ((candidate_valid && candidate_same) || candidate_ahead) && (reach != 4'd15);
+  assign swap = third_fits && search_on && !passing && !hold;
+  assign unswap = swapped && ((pop && passing) || (!stuck && !pop && !passing));
+  assign mark_ahead = swapped && pop && passing;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      third_fits <= 1'b0;
+      swapped <= 1'b0;
+      reach <= 4'd1;
+      reach_reads <= 4'd0;
+    end else begin
+      third_fits <= search_on && candidate_valid && !candidate_same && !swap;
+      swapped <= swap || (swapped && !unswap);
+      // After an RDATA has left from a swap the search goes on behind its
+      // place, where the entries behind it are already near their returns.
+      if (mark_ahead && (reach != 4'd15)) begin
+        reach <= reach + 4'd1;
+      end else if (unswap || (!swapped && !search_on)) begin
+        reach <= 4'd1;
+        reach_reads <= 4'd0;
+      end else if (step_over) begin
+        reach <= reach + 4'd1;
+        reach_reads <= reach_reads + 4'(!candidate_ahead);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (swap) begin
+      swapped_demand <= (following.kind == RESPONSE_RDATA_READ);
+      swapped_index <= reload_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -500,7 +608,7 @@ module response_port
   assign port_busy = readout_blocked || line_valid || (early_valid && early_first);
   assign readout_ok = !port_busy && !beat_later.valid && (committed <= 3'd2);
   assign two_now = !beat_next.valid && !beat_later.valid && (committed <= 3'd1);
-  assign ready = !hold && info_valid;
+  assign ready = !hold && info_valid && !(searching && !passing);
   assign served = passing ? following : head;
   assign one_beat = (served.kind == RESPONSE_MISS) || (served.kind == RESPONSE_RETRY) || (served.kind == RESPONSE_WACK);
   assign clean_head_line = line_valid && line_first && line_clean && info_arriving;
@@ -532,6 +640,24 @@ module response_port
       behind <= (pending != 8'd0) || stuck || (victim_open != 8'd0) || (push && push_wb);
   end
 
+  // Lines that have landed and wait in their read slots to be sent, as after
+  // rsp_ready was low. While two or more wait, the scheduler issues no read,
+  // so that a new line does not land behind them and miss its bound.
+  logic [3:0] landed_count;
+
+  always_comb begin
+    landed_count = 4'd0;
+    for (int r = 8; r < 16; r++)
+      landed_count = landed_count + 4'(slot_busy[r] && !slot_response_done[r] && ((slot_state[r] == SLOT_CLEAN) || (slot_state[r] == SLOT_PATCHED)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      landed_waiting <= 1'b0;
+    else
+      landed_waiting <= (landed_count >= 4'd2);
+  end
+
   // Choice of the cycle's action
   logic take_bypass;
   logic take_late;
@@ -544,6 +670,7 @@ module response_port
   logic take_one_beat;
   logic take_zero;
   logic take_fill;
+  logic take_skip;
 
   assign take_bypass = ready && info_line_data && clean_head_line && two_now;
   assign take_late = ready && !take_bypass && info_line_data && info_late && late_valid && late_first && two_now;
@@ -569,8 +696,11 @@ module response_port
   assign wb_passed = (take_bypass || take_late || take_late_second || take_head_readout) && info_wb_part && ((head.kind == RESPONSE_MISS) || (head.kind == RESPONSE_WACK)) && (following.kind == RESPONSE_RDATA_READ);
 
   assign bypass = take_bypass;
-  assign action = take_bypass || take_late || take_late_second || take_aside || take_head_readout || take_defer || take_held || take_one_beat || take_zero || take_fill;
-  assign simple_pop = take_one_beat || take_zero || take_fill;
+  // An entry sent ahead leaves without a beat, whatever waits on its line.
+  assign take_skip = !hold && !(searching && !passing) && (served.kind == RESPONSE_RDATA_AHEAD) && (passing ? (live >= 5'd2) : head_valid);
+
+  assign action = take_bypass || take_late || take_late_second || take_aside || take_head_readout || take_defer || take_held || take_one_beat || take_zero || take_fill || take_skip;
+  assign simple_pop = take_one_beat || take_zero || take_fill || take_skip;
 
   // After a line is set aside, the entry behind it is served at once unless
   // it belongs to the same line, since the flag that holds it is only set at
@@ -581,8 +711,9 @@ module response_port
 
   assign pop_head = pop && !passing;
   assign pop_following = pop && passing;
-  assign pop = ((take_bypass || take_late || take_late_second || take_head_readout) && !info_wb_part) || take_defer || take_held || take_one_beat || take_zero || take_fill;
+  assign pop = ((take_bypass || take_late || take_late_second || take_head_readout) && !info_wb_part) || take_defer || take_held || take_one_beat || take_zero || take_fill || take_skip;
   assign demand_pop = (take_bypass || take_late || take_late_second || take_head_readout || take_defer || take_held) && !info_wb_part && (served.kind == RESPONSE_RDATA_READ);
+  assign demand_shift = demand_pop && swapped && (demand_offset != 4'd0);
 
   // Set-aside lines that the held RDATA waits for. A bit clears once its
   // line has left, and the register is free once the held RDATA has left.
