@@ -153,6 +153,10 @@ module response_port
   logic [3:0] reach;
   logic [3:0] reach_reads;
   logic [3:0] swapped_index;
+  logic [31:0] stay_line;
+  logic       swap_fresh;
+  logic       next_fits;
+  logic       chain;
   logic       searching;
   logic [3:0] reload_index;
   response_t  after_following;
@@ -161,7 +165,11 @@ module response_port
   // entry behind the head, the head does not act, since a pop would load them
   // from the wrong place.
   assign searching = swapped || (reach != 4'd1);
-  assign reload_index = queue_head + skip + 4'd1 + (swapped ? 4'd0 : reach);
+  // While swapped the index points at the entry that the swap stepped over,
+  // so that undoing the swap reloads it, except in the cycle after a swap,
+  // which checks the entry right behind the swapped RDATA, and while that
+  // entry is known to fit, so that it can follow at once.
+  assign reload_index = swapped ? ((swap_fresh || next_fits) ? swapped_index + 4'd1 : queue_head + skip + 4'd1) : queue_head + skip + 4'd1 + reach;
 
   always_comb begin
     after_following = queue[reload_index];
@@ -495,27 +503,42 @@ module response_port
   logic candidate_valid;
   logic candidate_same;
   logic candidate_ahead;
+  logic [31:0] stay_compare;
   logic step_over;
 
   assign following_stays = (following.kind != RESPONSE_RDATA_AHEAD) && (following.wb || same_line || victim_line || following_blocked);
   assign search_on = !swapped && stuck && following_stays && !pop;
   assign candidate_valid = (live > 5'(reach) + 5'd1) && (after_following.kind == RESPONSE_RDATA_READ) && !after_following.wb;
-  assign candidate_same = (after_following.line == following.line);
+  assign stay_compare = swapped ? stay_line : following.line;
+  assign candidate_same = (after_following.line == stay_compare);
   assign candidate_ahead = (live > 5'(reach) + 5'd1) && (after_following.kind == RESPONSE_RDATA_AHEAD);
   assign step_over = search_on && ((candidate_valid && candidate_same) || candidate_ahead) && (reach != 4'd15);
   assign swap = third_fits && search_on && !passing && !hold;
-  assign unswap = swapped && ((pop && passing) || (!stuck && !pop && !passing));
+  // An RDATA that leaves from a swap is followed at once by the RDATA right
+  // behind it when that one fits as well (a chain). A swap is undone only
+  // while no such follower is lined up, since the index points at it then.
   assign mark_ahead = swapped && pop && passing;
+  assign chain = mark_ahead && next_fits;
+  assign unswap = swapped && ((mark_ahead && !next_fits) || (!stuck && !pop && !passing && !next_fits && !swap_fresh));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       third_fits <= 1'b0;
       swapped <= 1'b0;
+      swap_fresh <= 1'b0;
+      next_fits <= 1'b0;
       reach <= 4'd1;
       reach_reads <= 4'd0;
     end else begin
       third_fits <= search_on && candidate_valid && !candidate_same && !swap;
       swapped <= swap || (swapped && !unswap);
+      swap_fresh <= swap || chain;
+      if (unswap || chain || !swapped)
+        next_fits <= 1'b0;
+      else if (swap_fresh)
+        next_fits <= stuck && ((5'(reach) + 5'(skip) + 5'd2) < queue_count) && (after_following.kind == RESPONSE_RDATA_READ) && !after_following.wb && !candidate_same;
+      else if (!stuck)
+        next_fits <= 1'b0;
       // After an RDATA has left from a swap the search goes on behind its
       // place, where the entries behind it are already near their returns.
       if (mark_ahead && (reach != 4'd15)) begin
@@ -534,6 +557,9 @@ module response_port
     if (swap) begin
       swapped_demand <= (following.kind == RESPONSE_RDATA_READ);
       swapped_index <= reload_index;
+      stay_line <= following.line;
+    end else if (chain) begin
+      swapped_index <= swapped_index + 4'd1;
     end
   end
 
