@@ -5705,14 +5705,13 @@ module bauska_tb;
     variants.push_back(variant_of(5, "C4 U1 A1 A1 A1 A1 H0"));
     variants.push_back(variant_of(5, "C3 U1 A1 C2 A1 H0"));
     variants.push_back(variant_of(5, "C1 U1 A1 C3 H0 H0"));
+    variants.push_back(variant_of(5, "C1 U1 A1 C3 H0 H0 H0"));
+    variants.push_back(variant_of(5, "C1 U1 A1 C3 H0 C2 H0"));
     variants.push_back(variant_of(4, "rrwrrerrcrrmrrwr", 1'b0, 0, 40));
     variants.push_back(variant_of(4, "rrwrrerrcrrmrrwr", 1'b0, 0, 1100));
     variants.push_back(variant_of(4, "rcrerrmrrnrrwrre", 1'b0, 0, 300));
     variants.push_back(variant_of(4, "rrmrrmrrcrrcrrrr", 1'b0, 0, 80));
     variants.push_back(variant_of(4, "rwrwrwrerererr", 1'b0, 0, 600));
-
-    // variants over the bound on this design
-    over["(f) C1 U1 A1 C3 H0 H0"] = 1'b1;
 
     for (int step = 4; step <= 10; step++) begin
       restart(step);
