@@ -97,7 +97,7 @@ Every signal pin is registered inside the block. The port budgets are external d
 
 Every data input is modelled as driven by a BUFx4 and every output as loaded with 4 fF. Sign-off puts a BUFx4 on the clock pins as well, and the hand-off SDC does not, since the Liberty would count its delay into every arc. The setup uncertainty is 3% of the period and the hold uncertainty 8 ps, and the block's port registers stand within 47 ps (5% of the period) of the mean arrival. Run 2026-12-23-signoff-b found one of 1,509 at 47.3 ps.
 
-The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The mean is taken over every ``clk`` register, which is the reference of the block's constraints and sign-off. The block's own target for it is 355 ps within 20 ps at the slow corner, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In the release run 2026-12-25-signoff-l (commit f11ac9b, after the ECO stage) ``make targets`` measured 372.4 ps for the base with a BUFx4 on the ``clk`` pin, which is also sign-off's own mean there, and its 1,608 port registers stood within 33.2 ps of it. The final revision of the same run measured 368.5 ps, with its port registers within 27.0 ps. Runs 2026-12-24-signoff-h (commit e5f6d12), signoff-i (a56d0fe), 2026-12-25-signoff-j (cfb6a11) and signoff-k (f8e1166) had 346.1 ps, 368.5 ps, 373.7 ps and 371.7 ps for the base, so the tree moves by up to 28 ps from one build to the next, and the chip must take the figure of the release run. The tables give the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from each revision's views of run signoff-l. A chip that takes the final takes the second table.
+The budgets therefore rest on the mean arrival inside the block, which the chip must know at each corner. The mean is taken over every ``clk`` register, which is the reference of the block's constraints and sign-off. The block's own target for it is 355 ps within 20 ps at the slow corner, for both revisions, and the chip balances its four copies to the routed figure of the release run, not to the ends of that range. In the release run 2026-12-25-signoff-l (commit f11ac9b, after the ECO stage) ``make targets`` measured 372.4 ps for the base with a BUFx4 on the ``clk`` pin, which is also sign-off's own mean there, and its 1,608 port registers stood within 33.2 ps of it. The final revision of the same run measured 368.5 ps, with its port registers within 27.0 ps. Runs 2026-12-24-signoff-h (commit e5f6d12), signoff-i (a56d0fe), 2026-12-25-signoff-j (cfb6a11) and signoff-k (f8e1166) had 346.1 ps, 368.5 ps, 373.7 ps and 371.7 ps for the base, so the tree moves by up to 28 ps from one build to the next, and the chip must take the figure of the release run. Run 2026-12-27-signoff-o (commit 714c1e8) had 401.9 ps for the base, outside the block's own target, and that shift is open and not yet traced. The tables give the mean arrival over every register with an ideal edge at the pin, as the hand-off views see it, at the derated early and late ends, from each revision's views of run signoff-l. A chip that takes the final takes the second table.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ Views
 Timing views
 ~~~~~~~~~~~~
 
-On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of the views of runs 2026-12-23-signoff-c and 2026-12-24-signoff-h, ``rst_n`` aside, rounded up, and cover those of runs 2026-12-24-signoff-i (30.6 ps of setup and 35.9 ps of hold at slow, 26.3 and 24.6 at typical, 21.6 and 18.4 at fast) and 2026-12-25-signoff-j (32.5 and 35.2 at slow, 23.4 and 24.5 at typical, 22.3 and 18.8 at fast). The fast corner's hold margin was raised from 19 to 20 ps for run 2026-12-25-signoff-k, whose base views gained 32.2 and 35.0 ps at slow, 23.2 and 24.3 at typical and 22.9 and 19.3 at fast. In the release run 2026-12-25-signoff-l the base views gained 32.0 and 35.1 ps at slow, 23.0 and 24.6 at typical and 22.4 and 19.5 at fast, and the final views 32.7 and 34.1, 23.1 and 23.6, and 18.4 and 17.8, all inside the table. In run 2026-12-27-signoff-n (commit 87b3753) the base views gained 33.6 and 33.2 ps at slow, 24.0 and 23.1 at typical and 18.6 and 17.4 at fast, and the final views 31.6 and 36.5, 22.6 and 25.9, and 17.6 and 18.7, also inside it (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a).
+On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of the views of runs 2026-12-23-signoff-c and 2026-12-24-signoff-h, ``rst_n`` aside, rounded up, and cover those of runs 2026-12-24-signoff-i (30.6 ps of setup and 35.9 ps of hold at slow, 26.3 and 24.6 at typical, 21.6 and 18.4 at fast) and 2026-12-25-signoff-j (32.5 and 35.2 at slow, 23.4 and 24.5 at typical, 22.3 and 18.8 at fast). The fast corner's hold margin was raised from 19 to 20 ps for run 2026-12-25-signoff-k, whose base views gained 32.2 and 35.0 ps at slow, 23.2 and 24.3 at typical and 22.9 and 19.3 at fast. In the release run 2026-12-25-signoff-l the base views gained 32.0 and 35.1 ps at slow, 23.0 and 24.6 at typical and 22.4 and 19.5 at fast, and the final views 32.7 and 34.1, 23.1 and 23.6, and 18.4 and 17.8, all inside the table. In run 2026-12-27-signoff-n (commit 87b3753) the base views gained 33.6 and 33.2 ps at slow, 24.0 and 23.1 at typical and 18.6 and 17.4 at fast, and the final views 31.6 and 36.5, 22.6 and 25.9, and 17.6 and 18.7, also inside it (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a). In run 2026-12-27-signoff-o (commit 714c1e8) the base views gained 40.6 and 34.1 ps at slow, 30.2 and 24.7 at typical and 24.6 and 19.0 at fast, so the setup margins were raised to cover them, the largest at the ring inputs.
 
 .. list-table::
    :header-rows: 1
@@ -240,13 +240,13 @@ On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off
      - setup margin
      - hold margin
    * - slow
-     - 35 ps
+     - 41 ps
      - 37 ps
    * - typical
-     - 28 ps
+     - 31 ps
      - 26 ps
    * - fast
-     - 24 ps
+     - 25 ps
      - 20 ps
 
 Timed without a driving cell, the base of the release run 2026-12-25-signoff-l missed hold at the ring input ``req_data[213]`` by 2.0 ps at the slow corner and passed by 4.9 ps at typical and 4.6 ps at fast, and its final passed by 6.0, 4.7 and 1.7 ps (``req_data[161]``). Earlier runs ranged from a miss of 15.1 ps at slow (run signoff-c) to a pass of 7.5 ps at fast (signoff-k), so the figure moves with each build. It passes with the BUFx4 that sign-off's constraints assume. A chip that drives the ring inputs with less delay than a BUFx4 must check those hold paths.

@@ -243,7 +243,7 @@ A WB is never set aside. A head whose WB line is being corrected waits for it, w
 
 A head that waits and is no demand RDATA lets the entries behind it pass. It waits when it is a WB whose victim is being corrected, a WB whose victim has passed the late stages while the returns hold the buffer port, or a response held by a set-aside line. The decision is registered. An entry passes only when it is no WB and its line is not that of the head's request. A MISS, WACK, RETRY or RDATA of zero data must not be of the victim's line either. For an entry of the head's set its low 8 tag bits are compared with those of the WB slot's line, which is the victim's, since a full compare with the victim's tag did not fit under the placed utilization limit, so an entry whose tag differs from the victim's only in its upper 14 bits merely waits for the head. An RDATA of a hit or of a FILL skips that compare, because its line can be the victim's only after an install, which queues a response to that line between the two entries. The entry behind the head is served from its own registers, with the head left in place. In the cycle after an entry passes only the head can act, whose own registers are still valid, while the next entry is loaded into those registers. The places of the entries that passed stay counted until the head leaves, when they are freed together with it. The demand reads of the passing entries are the oldest in the read FIFO, because the waiting head has none, so the FIFO keeps its order. For example, a READ miss whose dirty victim has four wrong bits, followed by a clean READ hit of another way of the victim's set whose low 8 tag bits equal the victim's, gives the hit's RDATA 4 cycles after its beat 0 while the WB waits for its patch (case (a) of ``+test=read_response``).
 
-An entry behind a waiting head that cannot pass (a WB, or a response of the head's line or of the victim's line, or one held by a set-aside line) would keep every later entry waiting as well. A search therefore looks behind it, one entry a cycle, for a demand RDATA of another line, stepping over demand RDATAs of the line of the entry that cannot pass and over entries already sent ahead. The entries are read at the queue index that reloads the following registers, which the search moves back, and each is compared with the line of the entry behind the head. When an RDATA is found, the two swap places: the following registers are loaded with it, and it may pass both the head and the entry that cannot pass, while the entries between keep their places. Its compare with the head's line is the usual one once it sits in the registers. When it leaves, its queue entry is marked as sent ahead, the registers take the entry behind the head back, and the search goes on behind the marked place. A marked entry is dropped without a beat when it reaches the head or the place behind a waiting head. The RDATA's demand read leaves the read FIFO with it, and the reads of the demand RDATAs stepped over move up by one place. While a search or a swap holds the following registers, the head does not act, and both are undone in the cycle after the head stops waiting. For example, take two READ misses whose dirty victims have 4 and 1 wrong bits and then a clean READ hit of a third set, all taken before the ring hold begins. The hit is third, behind two WBs that wait for their patches, and its RDATA is taken 4 cycles after its beat 0 (case (b)). The same holds for a clean hit behind a miss for the first victim's own line (case (c)). Or take READ X with 4 wrong bits, WRITE X, two more READs of X and a clean READ hit Y: the WACK of X waits for the set-aside RDATA of X, the two RDATAs of X behind it may not pass it, and Y is found behind them and leaves 4 cycles after its beat 0 (case (f)). A replayed READ is held back while such responses wait (see Admission and req_ready), so it is decided only once they can leave, and its RDATA is taken 4 cycles after its beat 0 behind two or three such misses (case (d) and its variants).
+An entry behind a waiting head that cannot pass (a WB, or a response of the head's line or of the victim's line, or one held by a set-aside line) would keep every later entry waiting as well. A search therefore looks behind it, one entry a cycle, for a demand RDATA of another line, stepping over demand RDATAs of the line of the entry that cannot pass and over entries already sent ahead. The entries are read at the queue index that reloads the following registers, which the search moves back, and each is compared with the line of the entry behind the head. When an RDATA is found, the two swap places: the following registers are loaded with it, and it may pass both the head and the entry that cannot pass, while the entries between keep their places. Its compare with the head's line is the usual one once it sits in the registers. When it leaves, its queue entry is marked as sent ahead, the registers take the entry behind the head back, and the search goes on behind the marked place. The line of the entry stepped over is kept in a register of its own, and the cycle after each swap checks the entry right behind the swapped RDATA against it. When that entry is a demand RDATA of another line, the following registers take it as the swapped one leaves, without going back to the entry stepped over, so a second clean line that lands two cycles behind the first still finds the late stages (a variant of case (f) with two clean hits, 4 cycles). A swap is undone only while no such follower is lined up, because the reload index points at the follower then. A marked entry is dropped without a beat when it reaches the head or the place behind a waiting head. The RDATA's demand read leaves the read FIFO with it, and the reads of the demand RDATAs stepped over move up by one place. While a search or a swap holds the following registers, the head does not act, and both are undone in the cycle after the head stops waiting. For example, take two READ misses whose dirty victims have 4 and 1 wrong bits and then a clean READ hit of a third set, all taken before the ring hold begins. The hit is third, behind two WBs that wait for their patches, and its RDATA is taken 4 cycles after its beat 0 (case (b)). The same holds for a clean hit behind a miss for the first victim's own line (case (c)). Or take READ X with 4 wrong bits, WRITE X, two more READs of X and a clean READ hit Y: the WACK of X waits for the set-aside RDATA of X, the two RDATAs of X behind it may not pass it, and Y is found behind them and leaves 4 cycles after its beat 0 (case (f)). A replayed READ is held back while such responses wait (see Admission and req_ready), so it is decided only once they can leave, and its RDATA is taken 4 cycles after its beat 0 behind two or three such misses (case (d) and its variants).
 
 The cycle after the WB beats of a MISS or WACK carries no new beat, since the second beat is still to enter the output queue. A demand RDATA of another line behind such a head passes in that cycle, and is set aside there if its line has landed or is being corrected, because it would have passed both late stages by the time the one-beat response is out of its way. Set aside after the one-beat response instead, it took a cycle of its own with no beat, and the channel lost an edge. For example, in a stream of READ misses with dirty victims at the full rate, a clean line set aside just after a MISS left one edge without a beat, so the next clean line lost the exception of six older beats and left 23 cycles after its beat 0. It now leaves within 6 cycles.
 

@@ -699,7 +699,7 @@ The routed base of run 2026-12-24-signoff-e (commit 13af177, the ECO stage of co
 
 The targets are the requirements' 48,000 placed instances for the base and 52,000 for the final revision (see Area for the check), and the design misses both. In the release run 2026-12-25-signoff-l (commit f11ac9b) the routed base has 69,812 placed cells and the final 79,425, 45.4% and 52.7% over, because the control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and ``CHIEN_POSITIONS`` is already at its floor of 16. The design is neither padded nor cut to meet the figures.
 
-The final revision's utilization is 54.7% routed, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%. The check's margin of 3 points is also used up. With the holds on ``req_ready`` (commit 714c1e8) the flow's synthesis of the final came out 94 um2 larger than for the commit before them, although a flat synthesis of that change alone gives +0.5 um2, and global route reached 55.1% of the free core (run 2026-12-27-signoff-o). With the response port changes after them it reached 55.2% (run 2026-12-27-final-grt-a), 0.2 points over the limit of the floorplan check.
+The final revision's utilization is 54.7% routed, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%. The check's margin of 3 points is also used up. With the holds on ``req_ready`` (commit 714c1e8) the flow's synthesis of the final came out 94 um2 larger than for the commit before them, although a flat synthesis of that change alone gives +0.5 um2, and global route reached 55.1% of the free core (run 2026-12-27-signoff-o). With most of the response port changes after them it reached 55.2% (run 2026-12-27-final-grt-a), 0.2 points over the limit of the floorplan check, and the rest add about 50 um2 at synthesis.
 
 RTL freeze
 ----------
@@ -960,14 +960,15 @@ The worst clean line of each run before and after the change (``FIGURE rd_rsp_cy
 
 In the final revision, ``+test=scrub_engine +lat=10`` first recorded one line at 90 cycles with the holds in place. The testbench had judged that line clean when its READ was taken, and injected three wrong bits into it in the same edge, six edges before the array sampled the read, so the slice corrected a line that the testbench measured as clean. The testbench now decides from what is stored when the array samples the read command, and checks that decision against the beats returned at the read port. The line then leaves the figure, and seven READs that the testbench's model had taken for lines with wrong bits, which the array returned as codewords, join it at 4 cycles, so the run's worst line is 5.
 
-The holds left clean lines over the bound in the kinds of case that ``+test=read_response`` builds as its cases (a) to (f) at every L from 4 to 10: a hit of the victim's set whose low 8 tag bits equal the victim's behind a WB waiting for its patch (60 cycles), a hit behind two misses whose dirty victims need a patch (59), a hit behind such a miss and a miss of the first victim's own line (61), a replayed hit behind two such misses (59), a READ taken while ``rsp_ready`` was low whose line landed behind the lines that had waited for the channel (17 cycles at L = 4, 13 at L = 8), and a hit behind the WACK and the RDATAs of a line whose first READ was being corrected (56 cycles). Four changes bring every one of them within the bound in both revisions, at 4 to 6 cycles:
+The holds left clean lines over the bound in the kinds of case that ``+test=read_response`` builds as its cases (a) to (f) at every L from 4 to 10: a hit of the victim's set whose low 8 tag bits equal the victim's behind a WB waiting for its patch (60 cycles), a hit behind two misses whose dirty victims need a patch (59), a hit behind such a miss and a miss of the first victim's own line (61), a replayed hit behind two such misses (59), a READ taken while ``rsp_ready`` was low whose line landed behind the lines that had waited for the channel (17 cycles at L = 4, 13 at L = 8), and a hit behind the WACK and the RDATAs of a line whose first READ was being corrected (56 cycles). Five changes bring every one of them within the bound in both revisions, at 4 to 6 cycles:
 
 * an RDATA of a hit or of a FILL passes a waiting WB head without the compare with the victim's line, since its line can be the victim's only after an install that queued a response to that line between the two;
 * when the head waits and the entry behind it cannot pass, a search finds the first demand RDATA of another line behind it, stepping over demand RDATAs of that entry's line and entries already sent, and the RDATA takes that entry's place in the following registers, may pass both, and leaves its queue entry marked as sent ahead, to be dropped without a beat;
+* an RDATA that leaves from a swap is followed at once by the demand RDATA right behind it when that one may pass as well, because a second clean hit found only after the first had left and the swap was undone had passed its late stages (9 cycles at L = 7 and 10);
 * the scheduler issues no read while two or more landed lines wait in their read slots to be sent;
 * a replay is admitted only while the response port's ``behind`` flag is clear, because a replayed READ decided after three READ misses whose first victim needed a patch stood fourth in the response queue, behind three WBs, and waited for that patch (59 and 62 cycles).
 
-They add 16 flops and about 550 cells to the response port, whose synthesis alone with the ASAP7 libraries grows from 1,519.5 to 1,570.2 um2. That synthesis moves by about 20 um2 between equal forms of the same logic, so the figure is only a guide. A read FIFO of 16 places, which would have kept the demand read of an entry sent ahead until the entry was dropped, cost 29 um2 more and was replaced by taking the read out of the FIFO at once. Neither revision has been laid out with these changes, and the final revision's utilization is already over its limit at global route without them (see Sizing record).
+They add 50 flops and about 880 cells to the response port, whose synthesis alone with the ASAP7 libraries grows from 1,519.5 to 1,602.9 um2. That synthesis moves by about 20 um2 between equal forms of the same logic, so the figure is only a guide. A read FIFO of 16 places, which would have kept the demand read of an entry sent ahead until the entry was dropped, cost 29 um2 more and was replaced by taking the read out of the FIFO at once. Neither revision has been laid out with these changes, and the final revision's utilization is already over its limit at global route without them (see Sizing record).
 
 The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
 
@@ -1057,7 +1058,7 @@ The run keeps every array cycle busy (1,536 demand reads, 39 scrub reads and 39 
 Surviving mutants
 -----------------
 
-Sign-off's mutant run on the frozen RTL catches 28 of 30 mutants over all modules and 17 of 20 in control logic. Three survivors of the first run were caught by new bench runs (read slots given back after backpressure, corrected dirty victims in every writeback slot, and a WACK behind a line set aside for correction). The five that survive change no port behaviour that the interface bounds, for the reasons below.
+Sign-off's mutant run on the RTL at the head catches 28 of 30 mutants over all modules and 17 of 20 in control logic (CI run of commit 87578e1). Three survivors of the first run were caught by new bench runs (read slots given back after backpressure, corrected dirty victims in every writeback slot, and a WACK behind a line set aside for correction). The corrected line in a stream of ``+test=errors`` catches the one that drops the waiting lines from the response port's ``behind`` flag. The five that survive change no port behaviour that the interface bounds, for the reasons below.
 
 .. list-table::
    :header-rows: 1
