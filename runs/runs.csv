@@ -47,3 +47,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-26-signoff-m-final,2026-12-26,ffd04e0,5_1_grt,-0.06,,9.72,0,,11937,84786,54.9,"final revision of the same run on 7 threads; figures from the flow after global-route repair, cells and area above counted with taps and without fill; the run was stopped before its detailed route"
 2026-12-27-signoff-n,2026-12-27,87b3753,7_eco,5.7,0,4.8,0,0,10520,70601,49.0,"make signoff of the five repairs with the two later miss-queue commits, base revision; sign-off figures at SS and FF from signoff run; SIGNOFF OPEN on the read-to-response goal alone (159 cycles in that commit's bench); global route +0.10 ps with 283 hold buffers; detailed route on 14 threads 106 min in 9 passes; ECO 69 min: 99 SLVT swaps, 18 repaired cells, incremental route passed at the second attempt after a pin without an access point; mean clk arrival 346.3 ps"
 2026-12-27-signoff-n-final,2026-12-27,87b3753,7_eco,6.4,0,0.2,0,0,11764,79312,54.7,"final revision of the same run on 7 threads; sign-off figures at SS and FF from signoff run; SIGNOFF OPEN on the read-to-response goal alone; 51.7% at placement, global route +5.08 ps with 251 hold buffers; detailed route on 14 threads 72 min in 8 passes after waiting for the base's route lock; routed -40.48 ps in the ECO's timing, 469 SLVT swaps to +6.36 ps, no repair and no route, 8 min; hold +0.2 ps at FF; mean clk arrival 370.5 ps"
+2026-12-27-signoff-o,2026-12-27,714c1e8,7_eco,5.3,0,4.3,0,0,10694,70749,49.1,"make signoff of the holds on req_ready, base revision; sign-off figures at SS and FF from signoff run; SIGNOFF PASS on the bench of that commit; global route -0.42 ps with 368 hold buffers; detailed route on 14 threads 77 min in 9 passes; ECO 89 min: 387 SLVT swaps, 35 repaired cells, incremental route passed at the second attempt after a pin without an access point; routed targets fail on placed instances and on the mean clk arrival at 401.9 ps"
+2026-12-27-final-grt-a,2026-12-27,5fe878c,5_1_grt,5.65,,9.51,0,,12014,85170,55.2,"final revision on 3 threads beside run signoff-o, RTL of 5fe878c without the replay hold and the search of the response queue; global route repair +5.65 ps with 48 buffers and 265 hold buffers; fails the floorplan check's utilization at 55.2%; the same stage with SETUP_SLACK_MARGIN=0 gave 55.2% and -15.80 ps"
+2026-12-27-signoff-o-final,2026-12-27,714c1e8,6_final,-51.89,,4.54,0,,11983,,55.1,"final revision of the same run on 7 threads; global route +4.06 ps with 318 hold buffers at 55.1%; detailed route on 14 threads 78 min in 12 passes after waiting for the base's route lock; routed -51.89 ps in the ECO's timing, 368 SLVT swaps to +5.08 ps, 7 repaired cells, incremental route stopped on a pin without an access point and its second attempt was still running when the run was stopped; no sign-off; fails the floorplan check's utilization at 55.1%"

@@ -2,19 +2,19 @@ name,figure,value
 bauska-base,bench_line_cycles,2
 bauska-base,bench_rd_rsp_cycles,4
 bauska-base,bench_req_cmd_cycles,5
-bauska-base,cell_area_um2,10520.2
+bauska-base,cell_area_um2,10551
 bauska-base,core_area_um2,34989.1
 bauska-base,die_area_um2,36796.8
 bauska-base,excepted_endpoints,312
 bauska-base,exceptions,10
-bauska-base,hold_slack_ns,0.004797
+bauska-base,hold_slack_ns,0.004254
 bauska-base,max_delays_ns,0.938
 bauska-base,period_ns,0.938
-bauska-base,power_mw,60.7147
-bauska-base,setup_slack_ns,0.005667
-bauska-base,synth_cells,64977
-bauska-base,timed_endpoints,45811
-bauska-base,wire_length_um,792079
+bauska-base,power_mw,60.8392
+bauska-base,setup_slack_ns,0.005291
+bauska-base,synth_cells,64669
+bauska-base,timed_endpoints,45831
+bauska-base,wire_length_um,809356
 bauska-final,bench_line_cycles,2
 bauska-final,bench_rd_rsp_cycles,4
 bauska-final,bench_req_cmd_cycles,5
