@@ -1011,12 +1011,12 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - each reset alone in mid-traffic and mid-message, and an access in the first cycle after each reset ends
    * - ``+test=read_response``
      - 4 to 10
-     - a clean READ behind a READ miss with a dirty victim and a corrected line, streams of two or three such misses with their FILLs held until the stream has left, clean READs and a READ miss of other sets behind a READ miss whose dirty victim is corrected, the same with a clean READ hit of another way of the victim's set, and a FILL taken after each of the first six READs of a stream of three such misses and four clean READs, at every L
+     - a clean READ behind a READ miss with a dirty victim and a corrected line, streams of two or three such misses with their FILLs held until the stream has left, clean READs and a READ miss of other sets behind a READ miss whose dirty victim is corrected, the same with a clean READ hit of another way of the victim's set, and a FILL taken after each of the first six READs of a stream of three such misses and four clean READs, at every L. Then the directed cases (a) to (i) of clean READ hits behind responses that wait, each of which fails the run with a line of its own when one of its clean lines is over the bound. In case (g) READ X of a line with three wrong bits, WRITE X and READ X are followed by a MISS, a WACK of a WRITE hit or miss, or a WB and MISS of another line, and then by two clean READ hits, at 3, 6, 8, 10 and 12 edges after READ X and with each message moved by -1 to 3 edges. In case (h) two to four READs of a line with one or four wrong bits, all read before its rewrite, are followed by a clean READ hit. In case (i) clean READ hits are offered on every edge, some of them reading a group of one to five lines in turn, so that each finds the previous READ of its line still open, and the others lines of their own, with ``rsp_ready`` low for 1 to 30 edges at six places, for 27 edges soon after the stream starts and in random stalls of 1 to 6 edges. Case (i) judges every line of its own with ``rsp_ready`` high from its beat 0 to 6 edges after it. On the RTL of commit c8194ae cases (g), (h) and (i) miss the bound (worst 55, 103 and 21 cycles), so the run fails
    * - ``+test=random +seed=1``
      - from the seed
      - random traffic with ``rsp_ready`` stalls
 
-The directed cases at the end of a run can also be run alone with ``+case=NAME``, which leaves out the run's other scenarios: ``pending_tag``, ``waiter_way``, ``held_dirty`` and ``held_full`` in ``+test=retry``, ``victim_pairs`` and ``rewrite_race`` in ``+test=errors``, ``scrub_rewrite_race`` in ``+test=scrub`` and ``read_response_figures`` in ``+test=backpressure``.
+The directed cases at the end of a run can also be run alone with ``+case=NAME``, which leaves out the run's other scenarios: ``pending_tag``, ``waiter_way``, ``held_dirty`` and ``held_full`` in ``+test=retry``, ``victim_pairs`` and ``rewrite_race`` in ``+test=errors``, ``scrub_rewrite_race`` in ``+test=scrub``, ``read_response_figures`` in ``+test=backpressure``, and ``bound_a`` to ``bound_i`` (one case each, with the variants of (g) to (i)) and ``bound_variants`` (the variants of (a) to (f)) in ``+test=read_response``.
 
 Every run measures every clean line that it reads against the read-to-response bound and prints ``FIGURE rd_rsp_cycles``, its worst line. Sign-off takes ``bench_rd_rsp_cycles`` from the workload run and ``bench_max_rd_rsp_cycles`` over all runs, and both are held to the bound of 6 as goals. A line is left out only for the exceptions of Bauska-LLC interface, Latency and throughput: ``rsp_ready`` low at any edge from its beat 0 to its first RDATA beat, beats of older responses taken at every edge from 1 to 6 after its beat 0, or an older response to its own line whose last beat is taken 6 or more edges after its beat 0. A response is older than the line when the request or FILL whose take decided it was taken before the line's READ. A request replayed after a FILL counts from that FILL, and a RETRY or a request whose outcome the bench decides only at its first response counts from its own take. One beat of a later response among those six edges keeps the line in the check, because the line could have left ahead of it. Lines whose own read the bench cannot identify (a request whose outcome it can only decide at its first response) and lines cut by a core reset are counted and printed as well. A line is clean when the codeword stored at its index has no wrong bit at the edge at which the array samples its read command, so wrong bits injected between the take and that edge count. Each such decision is checked against the two beats that the read port returns, and a disagreement fails the run.
 

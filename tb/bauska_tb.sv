@@ -397,6 +397,7 @@ module bauska_tb;
   int responses_over;
   logic check_request_command;
   logic check_read_response;
+  logic judge_to_bound = 1'b0;
   int response_cycles [int];
   int line_response_cycles [logic [31:0]];
   int line_left_out [logic [31:0]];
@@ -1045,6 +1046,7 @@ module bauska_tb;
   // ring stop: response side
   int ready_percent;
   logic ready_forced_low;
+  logic ready_low_edges [longint];
   logic hold_after_first_beat;
   logic response_open;
   logic [2:0] open_opcode;
@@ -1122,6 +1124,12 @@ module bauska_tb;
   // edge at which each line's last request was taken, while record_takes is set
   logic record_takes;
   longint taken_edge [logic [31:0]];
+
+  // edges of the requests taken while log_takes is set, and the lines taken
+  // with an older request to them still open
+  logic log_takes = 1'b0;
+  longint take_log [$];
+  logic open_at_take [logic [31:0]];
 
   // every command that the array samples while record_commands is set
   logic record_commands;
@@ -1298,6 +1306,12 @@ module bauska_tb;
     requests_taken++;
     if (record_takes)
       taken_edge[line_of(message.address)] = now;
+    if (log_takes) begin
+      for (int n = 0; n < 256; n++)
+        if (requests[n].valid && n != id && line_of(requests[n].address) == line_of(message.address))
+          open_at_take[line_of(message.address)] = 1'b1;
+      take_log.push_back(now);
+    end
     requests[id].valid = 1'b1;
     requests[id].opcode = message.opcode;
     requests[id].address = message.address;
@@ -1722,10 +1736,14 @@ module bauska_tb;
   // interface allows (rsp_ready low in its window, six older beats at edges
   // 1 to 6, or a wait for an older response to its own line), or when the
   // bench cannot tell which read was its own. Every line over 6 is printed;
-  // the scenarios that set check_read_response also fail on it.
+  // the scenarios that set check_read_response also fail on it. With
+  // judge_to_bound set the window for rsp_ready ends 6 edges after beat 0,
+  // because a line still waiting there with rsp_ready high has missed the
+  // bound whatever happens later.
   function automatic void read_response(logic [7:0] id, logic [39:0] address, int index, longint first_edge,
                                         longint decided);
     longint beat0;
+    longint window_end;
     longint other;
     int cycles;
     int reason;
@@ -1748,10 +1766,13 @@ module bauska_tb;
       shared_with_scrub++;
     end
 
+    window_end = first_edge;
+    if (judge_to_bound && first_edge > beat0 + 6)
+      window_end = beat0 + 6;
     reason = -1;
     if (beat0 < 0 || read_index_of[id] != index || first_edge - beat0 >= CHANNEL_HISTORY)
       reason = EXCLUDE_UNMATCHED;
-    else if (ready_low_total[first_edge % CHANNEL_HISTORY] != ready_low_total[(beat0 - 1) % CHANNEL_HISTORY])
+    else if (ready_low_total[window_end % CHANNEL_HISTORY] != ready_low_total[(beat0 - 1) % CHANNEL_HISTORY])
       reason = EXCLUDE_READY;
     else if (line_last_edge.exists(line_of(address)) && line_last_edge[line_of(address)] > beat0 + 5)
       reason = EXCLUDE_SAME_LINE;
@@ -1863,12 +1884,13 @@ module bauska_tb;
       channel_age[now % CHANNEL_HISTORY] = AGE_UNKNOWN;
       return;
     end
-    if (ready_forced_low)
+    if (ready_forced_low || ready_low_edges.exists(now))
       rsp_ready = 1'b0;
     else if (hold_after_first_beat && response_open)
       rsp_ready = 1'b0;
     else
       rsp_ready = (random_below(100) < ready_percent);
+    ready_low_edges.delete(now);
     if (!rsp_ready)
       last_ready_low = now;
     if (!rsp_ready)
@@ -5618,6 +5640,343 @@ module bauska_tb;
     figure = bound_figure(wbs, misses, reads, figure_only);
   endtask
 
+  // Cases (g) to (i) put clean READ hits behind responses that cannot leave
+  // yet. Their lines are made resident and clean by READ misses and FILLs.
+  // Each case and variant keeps its worst figure over every latency and the
+  // text of its worst line, and fails the run with one line when that is
+  // over 6. The cases use sets from 0 up and restart the core before the
+  // sets run out, so every set starts empty.
+  string late_names [$];
+  string late_text [string];
+  int late_worst_now [string];
+
+  task automatic make_resident(logic [39:0] lines [$]);
+    foreach (lines[n])
+      send(REQ_READ, lines[n], '0);
+    wait_idle(4000);
+  endtask
+
+  task automatic sets_needed(int count);
+    if (bound_next_set + count <= 1024)
+      return;
+    restart(latency);
+    ready_percent = 100;
+    gap_max = 0;
+    bound_next_set = 0;
+  endtask
+
+  // The clean lines of a case have no older request to them open when taken.
+  function automatic void open_lines_check(logic [39:0] lines [$]);
+    foreach (lines[n])
+      if (open_at_take.exists(line_of(lines[n]))) begin
+        fail($sformatf("at L = %0d: clean line %h was taken with an older request to it still open", latency,
+                       lines[n]));
+        return;
+      end
+  endfunction
+
+  function automatic string take_offsets();
+    string text;
+    text = "taken at";
+    foreach (take_log[n])
+      text = {text, $sformatf(" +%0d", take_log[n] - take_log[0])};
+    return text;
+  endfunction
+
+  function automatic void late_note(string name, int figure, logic [39:0] lines [$], string how);
+    string text;
+    if (!bound_worst.exists(name)) begin
+      late_names.push_back(name);
+      bound_worst[name] = -1;
+    end
+    if (!late_worst_now.exists(name) || figure > late_worst_now[name])
+      late_worst_now[name] = figure;
+    if (figure <= bound_worst[name])
+      return;
+    bound_worst[name] = figure;
+    text = $sformatf("at L = %0d, %s", latency, how);
+    foreach (lines[n])
+      if (line_response_cycles.exists(line_of(lines[n])) && line_response_cycles[line_of(lines[n])] == figure
+          && line_over_text.exists(line_of(lines[n]))) begin
+        text = {text, ", ", line_over_text[line_of(lines[n])]};
+        break;
+      end
+    late_text[name] = text;
+  endfunction
+
+  // (g) READ X of a line with wrong bits, WRITE X, READ X, a message of
+  // another line and two clean READ hits of other sets, each taken at its
+  // offset from READ X. The corrected RDATA X is set aside, WACK X waits for
+  // it and the second RDATA X for the WACK, and the message between stands
+  // behind them:
+  //   m  READ miss of an empty set (MISS)
+  //   w  WRITE hit of another line (WACK)
+  //   e  WRITE miss of an empty set (WACK)
+  //   d  READ miss of a set of dirty lines whose victim has no wrong bit
+  //      (WB and MISS)
+  task automatic corrected_then_other_case(string name, byte between, int offsets [5], int wrong_bits, int phase);
+    int figure;
+    int base;
+    int x_index;
+    int reads_before;
+    logic [39:0] x_address;
+    logic [39:0] other;
+    logic [39:0] hits [$];
+    logic [39:0] resident [$];
+    logic between_write;
+    longint start;
+    sets_needed(5);
+    base = fresh_tag();
+    x_address = address_of(base, fresh_set());
+    for (int n = 0; n < 2; n++)
+      hits.push_back(address_of(base + 1 + n, fresh_set()));
+    resident = '{x_address, hits[0], hits[1]};
+    if (between == "d") begin
+      int tags [8];
+      int set_index;
+      set_index = fresh_set();
+      for (int way = 0; way < 8; way++)
+        tags[way] = base + 8 + way;
+      write_set(set_index, tags);
+      other = address_of(base + 16, set_index);
+    end else begin
+      other = address_of(base + 3, fresh_set());
+      if (between == "w")
+        resident.push_back(other);
+    end
+    make_resident(resident);
+    if (between == "d")
+      expect_dirty_victim(set_of(other), 0);
+    x_index = index_of(x_address);
+    flip_positions(x_index, 80 + 29 * phase + 3 * offsets[0], wrong_bits, 101);
+
+    bound_start(name, hits);
+    take_log.delete();
+    open_at_take.delete();
+    log_takes = 1'b1;
+    reads_before = edram.dirty_reads[x_index];
+    between_write = between == "w" || between == "e";
+    start = phase_edge(phase);
+    send_at(REQ_READ, x_address, start);
+    send_queue.push_back(request_message(REQ_WRITE, x_address, random_line(), start + offsets[0]));
+    send_at(REQ_READ, x_address, start + offsets[1]);
+    send_queue.push_back(request_message(between_write ? REQ_WRITE : REQ_READ, other,
+                                         between_write ? random_line() : '0, start + offsets[2]));
+    send_at(REQ_READ, hits[0], start + offsets[3]);
+    send_at(REQ_READ, hits[1], start + offsets[4]);
+    wait_idle(4000);
+    log_takes = 1'b0;
+    if (edram.dirty_reads[x_index] != reads_before + 1)
+      fail($sformatf("at L = %0d: line %h was read %0d times with wrong bits, expected once", latency, x_address,
+                     edram.dirty_reads[x_index] - reads_before));
+    open_lines_check(hits);
+    figure = bound_figure((between == "d") ? 1 : 0, (between == "m" || between == "d") ? 1 : 0, hits, 1'b1);
+    late_note(name, figure, hits, $sformatf("phase %0d, %s", phase, take_offsets()));
+  endtask
+
+  // (h) READs of a line with wrong bits one after another, then a clean READ
+  // hit of another set. Each READ of the line reads it before the rewrite,
+  // so every one of them is corrected in turn.
+  task automatic repeated_correction_case(string name, int reads, int wrong_bits, int phase);
+    int figure;
+    int base;
+    int x_index;
+    int reads_before;
+    logic [39:0] x_address;
+    logic [39:0] hit;
+    sets_needed(2);
+    base = fresh_tag();
+    x_address = address_of(base, fresh_set());
+    hit = address_of(base + 1, fresh_set());
+    make_resident('{x_address, hit});
+    x_index = index_of(x_address);
+    flip_positions(x_index, 200 + 41 * phase + 7 * reads, wrong_bits, 67);
+
+    bound_start(name, '{hit});
+    take_log.delete();
+    open_at_take.delete();
+    log_takes = 1'b1;
+    reads_before = edram.dirty_reads[x_index];
+    send_at(REQ_READ, x_address, phase_edge(phase));
+    for (int n = 1; n < reads; n++)
+      send(REQ_READ, x_address, '0);
+    send(REQ_READ, hit, '0);
+    wait_idle(4000);
+    log_takes = 1'b0;
+    if (edram.dirty_reads[x_index] != reads_before + reads)
+      fail($sformatf("at L = %0d: line %h was read %0d times with wrong bits, expected %0d", latency, x_address,
+                     edram.dirty_reads[x_index] - reads_before, reads));
+    open_lines_check('{hit});
+
+    // The model corrects the line at its first read, and the slice counts
+    // every read that found the wrong bits.
+    count_corrected_lines += reads - 1;
+    count_corrected_bits += (reads - 1) * wrong_bits;
+    figure = bound_figure(0, 0, '{hit}, 1'b1);
+    late_note(name, figure, '{hit}, $sformatf("phase %0d, %s", phase, take_offsets()));
+  endtask
+
+  // (g) with the later messages at 3, 6, 8, 10 and 12 edges after READ X,
+  // and with each of them moved by -1, 1, 2 or 3 edges together with the
+  // ones after it
+  task automatic corrected_then_other_cases();
+    byte kinds [4] = '{"m", "w", "e", "d"};
+    string kind_names [4] = '{"", " WACK of a WRITE hit", " WACK of a WRITE miss", " WB and MISS"};
+    int plan [5] = '{3, 6, 8, 10, 12};
+    int steps [4] = '{-1, 1, 2, 3};
+    if (!bound_wanted("g"))
+      return;
+    foreach (kinds[k])
+      for (int moved = -1; moved < 5; moved++)
+        foreach (steps[s]) begin
+          int offsets [5];
+          if (moved < 0 && s != 0)
+            continue;
+          offsets = plan;
+          for (int p = (moved < 0) ? 5 : moved; p < 5; p++)
+            offsets[p] += steps[s];
+          for (int phase = 0; phase < 2; phase++)
+            corrected_then_other_case({"(g)", kind_names[k]}, kinds[k], offsets, 3, phase);
+        end
+  endtask
+
+  // (h) with two to four READs of X, which has one or four wrong bits
+  task automatic repeated_correction_cases();
+    if (!bound_wanted("h"))
+      return;
+    for (int reads = 2; reads <= 4; reads++)
+      for (int wrong_bits = 1; wrong_bits <= 4; wrong_bits += 3)
+        for (int phase = 0; phase < 2; phase++) begin
+          string name;
+          name = "(h)";
+          if (reads != 3 || wrong_bits != 1)
+            name = $sformatf("(h) %0d READs of X, %0d wrong bits", reads, wrong_bits);
+          if (reads != 3 && wrong_bits == 1)
+            name = $sformatf("(h) %0d READs of X, 1 wrong bit", reads);
+          repeated_correction_case(name, reads, wrong_bits, phase);
+        end
+  endtask
+
+  // (i) Clean READ hits offered on every edge from the first take, with
+  // rsp_ready low in windows that start first[k] edges after that take and
+  // last length[k] edges. In every run of period READs the first
+  // group_reads read the lines of a group of group_size in turn, so each
+  // finds the previous READ of its line still open, and the others read
+  // lines of their own. Only those lines count for the case, and a line is
+  // judged when rsp_ready is high from its beat 0 to 6 edges after it.
+  // With every line of the stream read once, no stall of 1 to 30 edges at
+  // any place and latency keeps a line over the bound on this design.
+  logic [39:0] stream_pool [$];
+
+  task automatic stalled_hits_case(string name, int count, int group_size, int group_reads, int period,
+                                   int first [$], int length [$], int phase);
+    int figure;
+    string how;
+    logic [39:0] lines [$];
+    logic [39:0] judged [$];
+    int own;
+    longint start;
+    own = 0;
+    for (int n = 0; n < count; n++)
+      if (n % period < group_reads) begin
+        lines.push_back(stream_pool[n % group_size]);
+      end else begin
+        lines.push_back(stream_pool[group_size + own % (stream_pool.size() - group_size)]);
+        judged.push_back(lines[n]);
+        own++;
+      end
+    bound_start(name, lines);
+    take_log.delete();
+    open_at_take.delete();
+    log_takes = 1'b1;
+    judge_to_bound = 1'b1;
+    start = phase_edge(phase);
+    send_at(REQ_READ, lines[0], start);
+    for (int n = 1; n < count; n++)
+      send(REQ_READ, lines[n], '0);
+    foreach (first[k])
+      for (int e = 0; e < length[k]; e++)
+        ready_low_edges[start + first[k] + e] = 1'b1;
+    wait_idle(4000);
+    judge_to_bound = 1'b0;
+    log_takes = 1'b0;
+    open_lines_check(judged);
+    figure = bound_figure(0, 0, judged, 1'b1);
+    how = $sformatf("phase %0d, %0d READs of a group of %0d lines", phase, group_reads, group_size);
+    if (group_size == 1)
+      how = $sformatf("phase %0d, %0d READs of one line", phase, group_reads);
+    if (first.size() == 1)
+      how = {how, $sformatf(", rsp_ready low at +%0d to +%0d", first[0], first[0] + length[0] - 1)};
+    else
+      how = {how, $sformatf(" in every %0d, %0d windows of rsp_ready low", period, first.size())};
+    late_note(name, figure, judged, how);
+  endtask
+
+  task automatic stalled_hits_cases();
+    int first [$];
+    int length [$];
+    int stall_starts [6];
+    int count;
+    int at;
+    int unsigned draw;
+    if (!bound_wanted("i"))
+      return;
+    sets_needed(128);
+    stream_pool.delete();
+    for (int n = 0; n < 128; n++)
+      stream_pool.push_back(address_of(22'h2A00 + n, fresh_set()));
+    make_resident(stream_pool);
+
+    // A group of four lines, then READ R of a line of its own taken 4 edges
+    // before a stall of 7 edges, or R the last READ of the group
+    for (int phase = 0; phase < 2; phase++)
+      for (int once_from = 11; once_from <= 12; once_from++)
+        stalled_hits_case("(i)", 48, 4, once_from, 48, '{26}, '{7}, phase);
+
+    // groups of 1 to 5 lines, the first line of its own taken 0 to 5 edges
+    // before the stall
+    for (int group_size = 1; group_size <= 5; group_size++)
+      for (int stall = 26; stall <= 27; stall++)
+        for (int once_from = 11; once_from <= 13; once_from++)
+          for (int phase = 0; phase < 2; phase++)
+            stalled_hits_case("(i) groups of 1 to 5 lines", 48, group_size, once_from, 48, '{stall}, '{7}, phase);
+
+    // a stall of 1 to 30 edges at six places in the stream
+    stall_starts = '{12, 13, 26, 27, 40, 41};
+    for (int low = 1; low <= 30; low++)
+      foreach (stall_starts[k])
+        for (int phase = 0; phase < 2; phase++) begin
+          count = (stall_starts[k] + low + 48) / 2;
+          stalled_hits_case("(i) stalls of 1 to 30 edges", count, 4, stall_starts[k] / 2 - 1, count,
+                            '{stall_starts[k]}, '{low}, phase);
+        end
+
+    // a stall of 27 edges soon after the stream starts on an idle slice, with
+    // READs taken in the stall
+    for (int group_size = 1; group_size <= 4; group_size += 3)
+      for (int stall = 2; stall <= 6; stall++)
+        for (int once_from = 4; once_from <= 8; once_from++)
+          for (int phase = 0; phase < 2; phase++)
+            stalled_hits_case("(i) idle start, 27 edges", 40, group_size, once_from, 40, '{stall}, '{27}, phase);
+
+    // Random stalls of 1 to 6 edges, 4 to 40 edges apart, in runs of eight
+    // READs of a group of four lines and eight of lines of their own. The
+    // stalls come from a generator of their own, so the case sees the same
+    // ones when it runs alone.
+    first.delete();
+    length.delete();
+    draw = 32'h2545F491 + latency;
+    at = 20;
+    while (at < 760) begin
+      first.push_back(at);
+      draw = draw * 1664525 + 1013904223;
+      length.push_back(1 + (draw >> 16) % 6);
+      draw = draw * 1664525 + 1013904223;
+      at += length[$] + 4 + (draw >> 16) % 37;
+    end
+    stalled_hits_case("(i) random stalls", 400, 4, 8, 16, first, length, 0);
+  endtask
+
   // One variant of a case: its name, the case it varies, its plan or
   // pattern and, for (a), the hit's place. A variant that the interface
   // bounds but that misses the bound on this design is kept with its figure
@@ -5780,6 +6139,27 @@ module bauska_tb;
       check_counters($sformatf("after the bound cases at L = %0d", latency));
       check_array($sformatf("after the bound cases at L = %0d", latency));
     end
+
+    // cases (g) to (i), on sets of their own
+    for (int step = 4; step <= 10; step++) begin
+      if (!bound_wanted("g") && !bound_wanted("h") && !bound_wanted("i"))
+        break;
+      restart(step);
+      ready_percent = 100;
+      gap_max = 0;
+      bound_next_set = 0;
+      late_worst_now.delete();
+      corrected_then_other_cases();
+      repeated_correction_cases();
+      stalled_hits_cases();
+      foreach (late_names[n])
+        if (late_worst_now.exists(late_names[n]))
+          $display("read to response case %s at L = %0d: worst %0d cycles", late_names[n], latency,
+                   late_worst_now[late_names[n]]);
+      check_counters($sformatf("after the bound cases (g) to (i) at L = %0d", latency));
+      check_array($sformatf("after the bound cases (g) to (i) at L = %0d", latency));
+    end
+
     foreach (names[c])
       if (bound_worst.exists(names[c]))
         $display("read to response case %s: worst %0d cycles at L = 4 to 10", names[c], bound_worst[names[c]]);
@@ -5794,6 +6174,14 @@ module bauska_tb;
         $display("read to response case %s: worst %0d cycles at L = %s", variants[v].name,
                  bound_worst[variants[v].name], text);
       end
+    foreach (late_names[n]) begin
+      string name;
+      name = late_names[n];
+      $display("read to response case %s: worst %0d cycles at L = 4 to 10", name, bound_worst[name]);
+      if (bound_worst[name] > 6)
+        fail_bound($sformatf("read to response case %s: worst %0d cycles, over the bound of 6, %s", name,
+                             bound_worst[name], late_text[name]));
+    end
   endtask
 
   // tag errors through INJECT_TAG
@@ -7829,7 +8217,7 @@ module bauska_tb;
     end
     if (latency < 4 || latency > 10)
       fail($sformatf("eDRAM latency %0d is outside the array's 4 to 10", latency));
-    edge_limit = (test_name == "read_response") ? 250000 : 120000;
+    edge_limit = (test_name == "read_response") ? 2000000 : 120000;
     trace = $test$plusargs("trace");
     if ($value$plusargs("case=%s", only_case)) begin
     end
