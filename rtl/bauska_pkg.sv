@@ -42,7 +42,7 @@ package bauska_pkg;
   localparam logic [2:0] RESPONSE_MISS = 3'd4;
   localparam logic [2:0] RESPONSE_RETRY = 3'd5;
   localparam logic [2:0] RESPONSE_WACK = 3'd6;
-  // RDATA of a demand read sent ahead of the entry in front of it
+  // an entry sent ahead of the entries in front of it
   localparam logic [2:0] RESPONSE_RDATA_AHEAD = 3'd7;
 
   // return slot purposes

@@ -3,8 +3,9 @@
 // slot, the line register (a FILL's RDATA) or the queue entry itself. A head
 // RDATA whose data is not at hand is set aside in its slot so that later
 // lines can pass it, and any later response to the same line waits until it
-// has left. A waiting head of another kind lets later entries pass that
-// share a line with neither its request nor its victim.
+// has left. A waiting head of another kind, or a held RDATA while the held
+// register is taken, lets later entries pass that share a line with neither
+// its request nor its victim.
 // Beats enter a three-deep output queue headed by the rsp_* register.
 module response_port
   import bauska_pkg::*;
@@ -136,14 +137,12 @@ module response_port
 
   assign pushed = {push_kind, push_err, push_wb, push_wb_slot, push_id, push_line};
 
-  // Swap. While the head waits and the entry behind it cannot pass, a demand
-  // RDATA further back takes the place of that entry in the following
-  // registers and may pass both. Between them may stand only demand RDATAs of
-  // the line of the entry that cannot pass and entries already sent ahead,
-  // which the search steps over, one a cycle. reach counts the places behind
-  // that entry, and reach_reads the demand RDATAs among them. If the RDATA
-  // leaves, its place in the queue is marked as sent ahead and is dropped
-  // without a beat when it is reached.
+  // Swap. While the head waits and the entry behind it cannot pass, an entry
+  // further back that may pass both takes the place of that entry in the
+  // following registers. The search finds it, one entry a cycle. reach counts
+  // the places behind the entry that stays, and reach_reads the demand RDATAs
+  // among them. If the entry leaves, its place in the queue is marked as sent
+  // ahead and is dropped without a beat when it is reached.
   logic       swapped;
   logic       swapped_demand;
   logic       third_fits;
@@ -447,20 +446,23 @@ module response_port
   logic       following_late_second;
   logic       following_demand_ready;
 
-  // The demand read of the entry behind the head comes after that of the
-  // head, or while swapped after that of the entry that the swap stepped over.
-  // A waiting head is never a demand RDATA, so only one of them can count.
+  // The demand read of the entry behind the head comes after that of a head
+  // that is a demand RDATA, and while swapped also after those of the entry
+  // that the swap stepped over and of the demand RDATAs that the search passed.
   assign demand_offset = 4'(head.kind == RESPONSE_RDATA_READ) + (swapped ? 4'(swapped_demand) + reach_reads : 4'd0);
   assign following_slot = following.wb ? {1'b0, following.wb_slot} : {1'b1, demand[demand_head + demand_offset[2:0]]};
   assign following_demand_ready = demand_count > demand_offset;
 
-  always_comb begin
-    following_blocked = 1'b0;
+  // A set-aside line of this address that has not left
+  function automatic logic aside_holds(logic [31:0] line, logic [7:0] waiting, logic [15:0][31:0] lines);
+    aside_holds = 1'b0;
     for (int r = 0; r < 8; r++) begin
-      if (pending[r] && (slot_line[8 + r] == following.line))
-        following_blocked = 1'b1;
+      if (waiting[r] && (lines[8 + r] == line))
+        aside_holds = 1'b1;
     end
-  end
+  endfunction
+
+  assign following_blocked = aside_holds(following.line, pending, slot_line);
 
   // A head other than a demand RDATA that waits, for its victim's patch, for
   // a pause in the returns to read its victim out, or for a set-aside line of
@@ -486,7 +488,9 @@ module response_port
   // response to that line between the two entries.
   assign victim_line = head.wb && same_set && (following.line[17:10] == victim_slot_line[17:10]) && (following.kind != RESPONSE_RDATA_READ) && (following.kind != RESPONSE_RDATA_FILL);
   assign victim_read_out = ((state_ahead[head_slot] == SLOT_CLEAN) || (state_ahead[head_slot] == SLOT_PATCHED)) && !(line_valid && line_first && (line_slot == head_slot)) && !(late_valid && late_first && (late_slot == head_slot));
-  assign stuck = head_valid && (head.kind != RESPONSE_RDATA_READ) && (head.kind != RESPONSE_RDATA_AHEAD) && (blocked || (wb_part && ((state_ahead[head_slot] == SLOT_CORRECTING) || (port_busy && victim_read_out))));
+  // A demand RDATA held by a set-aside line of its own address waits at the
+  // head only while the held register is taken, and is stuck then too.
+  assign stuck = head_valid && (head.kind != RESPONSE_RDATA_AHEAD) && ((blocked && ((head.kind != RESPONSE_RDATA_READ) || held_valid)) || ((head.kind != RESPONSE_RDATA_READ) && wb_part && ((state_ahead[head_slot] == SLOT_CORRECTING) || (port_busy && victim_read_out))));
   // The cycle after the WB beats of a MISS or WACK carries no new beat, so a
   // demand RDATA behind it may pass in that cycle to be set aside. Otherwise
   // it would be set aside only after the one-beat response, in a cycle of its
@@ -495,24 +499,51 @@ module response_port
 
   assign passing_next = (stuck || wb_passed) && (live >= 5'd2) && ((following.kind == RESPONSE_RDATA_AHEAD) || (!following.wb && !same_line && !victim_line && !following_blocked)) && !pop;
 
-  // Each entry of the search is compared with the entry behind the head a
-  // cycle before the swap, and neither changes without a pop. Its compare with
-  // the head is same_line once it has taken the following registers.
+  // Each entry of the search is compared a cycle before the swap, and the
+  // entries that it is compared with do not change without a pop. A
+  // candidate has no WB part, shares a line with neither the head, the entry
+  // that stays nor the recorded entry, and is not held by a set-aside line.
+  // Any kind may be one while the head has no WB part and no WB part has
+  // been stepped over, else only a demand RDATA, whose line can never be a
+  // victim's that waits. The search steps over entries sent ahead, entries of
+  // the line that stays, and MISS and RETRY entries, since no hit or WACK of
+  // their line can be queued behind them. Any other entry that cannot pass is
+  // stepped over once its line is recorded, and one line can be recorded.
+  // That step waits a cycle for its registered verdict, since the compares
+  // with the set-aside lines are too slow for the step's own cycle.
   logic following_stays;
   logic search_on;
-  logic candidate_valid;
+  logic candidate_present;
+  logic candidate_kind;
   logic candidate_same;
+  logic candidate_other;
+  logic candidate_blocked;
+  logic candidate_fits;
   logic candidate_ahead;
+  logic candidate_free;
   logic [31:0] stay_compare;
   logic step_over;
+  logic record_step;
+  logic stepped_valid;
+  logic stepped_wb;
+  logic [31:0] stepped_line;
+  logic stepped_same;
 
   assign following_stays = (following.kind != RESPONSE_RDATA_AHEAD) && (following.wb || same_line || victim_line || following_blocked);
   assign search_on = !swapped && stuck && following_stays && !pop;
-  assign candidate_valid = (live > 5'(reach) + 5'd1) && (after_following.kind == RESPONSE_RDATA_READ) && !after_following.wb;
+  assign candidate_present = (live > 5'(reach) + 5'd1);
   assign stay_compare = swapped ? stay_line : following.line;
   assign candidate_same = (after_following.line == stay_compare);
-  assign candidate_ahead = (live > 5'(reach) + 5'd1) && (after_following.kind == RESPONSE_RDATA_AHEAD);
-  assign step_over = search_on && ((candidate_valid && candidate_same) || candidate_ahead) && (reach != 4'd15);
+  assign stepped_same = stepped_valid && (after_following.line == stepped_line);
+  assign candidate_other = !candidate_same && !stepped_same && (after_following.line != head.line);
+  assign candidate_kind = !after_following.wb && ((after_following.kind == RESPONSE_RDATA_READ) || (!head.wb && !stepped_wb && ((after_following.kind == RESPONSE_WACK) || (after_following.kind == RESPONSE_RDATA_FILL) || (after_following.kind == RESPONSE_RDATA_ZERO))));
+
+  assign candidate_blocked = aside_holds(after_following.line, pending, slot_line);
+
+  assign candidate_fits = candidate_present && candidate_kind && candidate_other && !candidate_blocked;
+  assign candidate_ahead = candidate_present && (after_following.kind == RESPONSE_RDATA_AHEAD);
+  assign candidate_free = candidate_ahead || candidate_same || (after_following.kind == RESPONSE_MISS) || (after_following.kind == RESPONSE_RETRY);
+  assign step_over = search_on && candidate_present && (candidate_free || record_step) && (reach != 4'd15);
   assign swap = third_fits && search_on && !passing && !hold;
   // An RDATA that leaves from a swap is followed at once by the RDATA right
   // behind it when that one fits as well (a chain). A swap is undone only
@@ -524,19 +555,23 @@ module response_port
   always_ff @(posedge clk) begin
     if (reset) begin
       third_fits <= 1'b0;
+      record_step <= 1'b0;
       swapped <= 1'b0;
       swap_fresh <= 1'b0;
       next_fits <= 1'b0;
       reach <= 4'd1;
       reach_reads <= 4'd0;
+      stepped_valid <= 1'b0;
+      stepped_wb <= 1'b0;
     end else begin
-      third_fits <= search_on && candidate_valid && !candidate_same && !swap;
+      third_fits <= search_on && candidate_fits && !swap;
+      record_step <= search_on && candidate_present && !candidate_free && !candidate_fits && (!stepped_valid || stepped_same) && !step_over;
       swapped <= swap || (swapped && !unswap);
       swap_fresh <= swap || chain;
       if (unswap || chain || !swapped)
         next_fits <= 1'b0;
       else if (swap_fresh)
-        next_fits <= stuck && ((5'(reach) + 5'(skip) + 5'd2) < queue_count) && (after_following.kind == RESPONSE_RDATA_READ) && !after_following.wb && !candidate_same;
+        next_fits <= stuck && ((5'(reach) + 5'(skip) + 5'd2) < queue_count) && candidate_kind && candidate_other && !candidate_blocked;
       else if (!stuck)
         next_fits <= 1'b0;
       // After an RDATA has left from a swap the search goes on behind its
@@ -546,11 +581,20 @@ module response_port
       end else if (unswap || (!swapped && !search_on)) begin
         reach <= 4'd1;
         reach_reads <= 4'd0;
+        stepped_valid <= 1'b0;
+        stepped_wb <= 1'b0;
       end else if (step_over) begin
         reach <= reach + 4'd1;
-        reach_reads <= reach_reads + 4'(!candidate_ahead);
+        reach_reads <= reach_reads + 4'(after_following.kind == RESPONSE_RDATA_READ);
+        stepped_valid <= stepped_valid || !candidate_free;
+        stepped_wb <= stepped_wb || after_following.wb;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_over && !candidate_free)
+      stepped_line <= after_following.line;
   end
 
   always_ff @(posedge clk) begin
@@ -714,7 +758,7 @@ module response_port
   assign take_defer_passing = hold && passing && info_valid && info_line_data && !info_wb_part && (info_state != SLOT_WAIT);
   // So is an RDATA held by a set-aside line of its own address, one at a
   // time. It leaves after every set-aside line that held it.
-  assign take_held = !hold && !held_valid && info_held && info_line_data && !info_wb_part && (served.kind == RESPONSE_RDATA_READ) && !take_bypass && !take_late && !take_late_second && !take_aside;
+  assign take_held = !hold && !(searching && !passing) && !held_valid && info_held && info_line_data && !info_wb_part && (served.kind == RESPONSE_RDATA_READ) && !take_bypass && !take_late && !take_late_second && !take_aside;
   assign take_one_beat = ready && !info_wb_part && one_beat && !beat_later.valid && (occupancy <= 2'd2) && (committed <= 3'd3);
   assign take_zero = ready && !take_late && !take_aside && !info_wb_part && (served.kind == RESPONSE_RDATA_ZERO) && two_now;
   assign take_fill = ready && !take_late && !take_aside && !info_wb_part && (served.kind == RESPONSE_RDATA_FILL) && two_now;
@@ -739,7 +783,7 @@ module response_port
   assign pop_following = pop && passing;
   assign pop = ((take_bypass || take_late || take_late_second || take_head_readout) && !info_wb_part) || take_defer || take_held || take_one_beat || take_zero || take_fill || take_skip;
   assign demand_pop = (take_bypass || take_late || take_late_second || take_head_readout || take_defer || take_held) && !info_wb_part && (served.kind == RESPONSE_RDATA_READ);
-  assign demand_shift = demand_pop && swapped && (demand_offset != 4'd0);
+  assign demand_shift = demand_pop && passing && (demand_offset != 4'd0);
 
   // Set-aside lines that the held RDATA waits for. A bit clears once its
   // line has left, and the register is free once the held RDATA has left.
