@@ -26,7 +26,7 @@ Every copy uses the same GDS and abstract. The pins stand on the north and south
 
 The south pins follow the eDRAM's column order, with column 0 at the west end. Each of the 280 columns has its write and read pins side by side, and ``req_data[i]`` and ``rsp_data[i]`` stand beside the column that holds data bit i of a beat (see Bauska-LLC interface, Line code). The control pins of the ring and the eDRAM stand in the middle of the edge. Each copy must therefore face its south edge to its own eDRAM array, with the array's column 0 at the block's west end. R0 serves an array below the block, and MX an array above it. MY and R180 reverse the column order and cannot be used.
 
-The block routes signals on M2 to M7 and its power grid on M8 and M9, and the abstract obstructs M1 to M9 over the full height and the core's width, which leaves only 2.16 um at the east and west edges, so no chip wire crosses the block. The supply pins are the M9 straps, 0.8 um wide and running the height of the core, with one VDD and one VSS strap in every 5.4 um. The chip joins them to its own grid (see Power).
+The block routes signals on M2 to M7 and its power grid on M8 and M9, and the abstract obstructs M1 to M9 over the full height and the core's width, which leaves only 1.08 um at the east and west edges, so no chip wire crosses the block. The supply pins are the M9 straps, 0.8 um wide and running the height of the core, with one VDD and one VSS strap in every 5.4 um. The chip joins them to its own grid (see Power).
 
 Clocks and resets
 -----------------

@@ -49,9 +49,14 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # placed 10,444 um2 of cells with taps, 52.5% of the first core. At 48% the core less
 # the macros (13,231 um2) needs 21,758 um2, so the core is 34,989 um2, which at 2.5:1
 # is 295.866 x 118.26 um (5,479 sites by 438 rows). The final revision's 8% more logic
-# then comes to about 52%. The die adds 2.16 um all round.
+# then comes to about 52%. The die added 2.16 um all round. The rows now reach to
+# 1.08 um from every die edge, 899 um2 more than that first core. The final's logic
+# had grown to 55.2% of the first core at global route (run 2026-12-27-final-grt-a),
+# over the 55% that the floorplan check allows, and with the rows extended at the
+# north and south alone it still came to 54.9% (run 2026-12-27-core-b). The pins keep
+# their places, since pins.tcl spreads them over the first core's width.
 export DIE_AREA = 0 0 300.186 122.580
-export CORE_AREA = 2.160 2.160 298.026 120.420
+export CORE_AREA = 1.080 1.080 299.106 121.500
 export FOOTPRINT_TCL = $(FLOW_SOURCE)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SOURCE)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl

@@ -18,7 +18,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.0 -pitch 5.4 -offset 1.0
+# The offset counts from the core's west edge, 1.08 um inside the die, and puts the
+# straps, which are the supply pins, where the first core's 1.0 um had them.
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.0 -pitch 5.4 -offset 2.08
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2

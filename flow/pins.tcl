@@ -43,7 +43,10 @@ proc place_row {names x_low x_high y} {
 }
 
 lassign [ord::get_die_area] die_left die_bottom die_right die_top
-lassign [ord::get_core_area] core_left core_bottom core_right core_top
+# The pins span the die less 2.16 um at each end, the width of the first core, so
+# they stay where they are when the rows change.
+set pin_left [expr {$die_left + 2.16}]
+set pin_right [expr {$die_right - 2.16}]
 
 # south edge
 set ::bit_of_column [dict create]
@@ -72,13 +75,13 @@ set south [concat [column_pins 0 139] $request_control $edram_control $response_
 if {[llength $south] != [llength [lsort -unique $south]] || [llength $south] != 1197} {
   error "south edge: [llength $south] pins listed, 1197 expected"
 }
-place_row $south $core_left $core_right $die_bottom
+place_row $south $pin_left $pin_right $die_bottom
 
 # north edge
 # clk takes the middle, with the core's reset and test pins to its west and the
 # fabric's pins to its east. Each core chain's ends stand above its share of the
 # width, since chains are stitched in vertical strips, and step aside from that group.
-set middle [expr {($core_left + $core_right) / 2}]
+set middle [expr {($pin_left + $pin_right) / 2}]
 place_row {clk} [expr {$middle - 0.5}] [expr {$middle + 0.5}] $die_top
 place_row {test_mode scan_en rst_n} [expr {$middle - 6}] [expr {$middle - 1}] $die_top
 
@@ -87,9 +90,9 @@ set fabric_end [expr {$middle + 1 + 0.48 * [llength $fabric]}]
 place_row $fabric [expr {$middle + 1}] $fabric_end $die_top
 
 set chains 15
-set strip [expr {($core_right - $core_left) / $chains}]
+set strip [expr {($pin_right - $pin_left) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set x [expr {$core_left + ($chain + 0.5) * $strip}]
+  set x [expr {$pin_left + ($chain + 0.5) * $strip}]
   if {$x > $middle - 8 && $x <= $middle} {
     set x [expr {$middle - 8}]
   } elseif {$x > $middle && $x < $fabric_end + 2} {
