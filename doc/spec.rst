@@ -325,14 +325,14 @@ We estimate the mean instance at 0.155 um2. It sits between the two-input XORs o
      - 11
      - 13,231
 
-Utilization is standard-cell area, tap cells included and fill and decap excluded, divided by the core area less the macro outlines. The base's 48,000 instances come to about 7,440 um2, which we round to 7,500. At 48% this needs 15,600 um2 of cell rows, so the core is 13,231 + 15,600, about 28,900 um2. At 2.5:1 with the long side south, that is about 270 x 107 um. The final revision's 8% more logic (about 8,100 um2) in the same rows gives 52%. The outline is fixed from the measured base area at RTL freeze (see Sizing record). The routed base had 10,444 um2 of cells with taps, so at 48% the core less the macros is 21,758 um2 and the core 34,989 um2. At 2.5:1 that is 295.866 x 118.26 um (5,479 sites by 438 rows), and the die adds 2.16 um all round, 300.186 x 122.58 um. The final revision's 8% more logic then comes to about 52%.
+Utilization is standard-cell area, tap cells included and fill and decap excluded, divided by the core area less the macro outlines. The base's 48,000 instances come to about 7,440 um2, which we round to 7,500. At 48% this needs 15,600 um2 of cell rows, so the core is 13,231 + 15,600, about 28,900 um2. At 2.5:1 with the long side south, that is about 270 x 107 um. The final revision's 8% more logic (about 8,100 um2) in the same rows gives 52%. The outline is fixed from the measured base area at RTL freeze (see Sizing record). The routed base had 10,444 um2 of cells with taps, so at 48% the core less the macros is 21,758 um2 and the core 34,989 um2. At 2.5:1 that is 295.866 x 118.26 um (5,479 sites by 438 rows), and the die adds 2.16 um all round, 300.186 x 122.58 um. The final revision's 8% more logic then comes to about 52%. The final revision came out at 12.7% more cell area than the base, and at 55.2% of that core at global route it passed the floorplan check's limit of 55%. The rows now reach to 1.08 um from every edge of the same die, so the core is 298.026 x 120.42 um (5,519 sites by 446 rows, 35,888 um2, 22,657 um2 less the macros). The pins and the M9 straps keep their places, because they are spread over the first core's width, and the tag macros follow the core's edges 1.08 um further out.
 
 The targets that sign-off does not measure are judged by our own checks. The floorplan check takes utilization within 3 points of 48% on the routed database (in ``make signoff``), and within 3 points of 45.3% on the placed database in CI, because the clock tree, hold repair and the later repairs grow the cell area by about 6% after placement (6.2% to global route in run 2026-12-23-grt-e, and 6.0% to the routed final of the release run, reproduced in run 2026-12-25-final-area-a), and ``make targets`` (on the routed database) takes the placed instance count within 5% of the requirements' 48,000 (52,000 for the final revision), at most 32% of the cells in SLVT, and an outline between 2.3:1 and 2.7:1 with the long side south, as well as the insertion delay of the clock tree (see Clock tree, power grid and scan). Both revisions miss the placed instance count (see Sizing record).
 
 Macros
 ~~~~~~
 
-The tag macros are 84 um tall, which leaves at most about 23 um below them. That band cannot also hold the codec trees, so the tags stand along the north edge in two groups, banks 0 and 1 at the west and banks 2 and 3 with the PLRU macro at the east. The fakerams have their pins on the west edge in R0. In each bank the ways 4 to 7 macro is placed to the west in MY and the ways 0 to 3 macro to the east in R0, so their pins face each other across one channel, which holds the bank's read registers and SEC-DED logic. The two groups take 142 um of macro width and about 40 um of pin channels, so the region between them is about 85 um wide.
+The tag macros are 84 um tall, which leaves at most about 23 um below them. That band cannot also hold the codec trees, so the tags stand along the north edge in two groups, banks 0 and 1 at the west and banks 2 and 3 with the PLRU macro at the east. The fakerams have their pins on the west edge in R0. In each bank the ways 4 to 7 macro is placed to the west in MY and the ways 0 to 3 macro to the east in R0, so their pins face each other across one channel, which holds the bank's read registers and SEC-DED logic. The two groups take 142 um of macro width and about 40 um of pin channels, so the region between them is about 87 um wide.
 
 That full-height middle region holds the roots of the codec trees, the corrector, the eDRAM scheduler and the miss queue. The 64x256 buffer and the weak-line table sit at its top corners, 48 um of its width, with the AHB slave between them under its north pins. The band under the tag macros holds the south port registers and the leaves of the trees. Only the narrow tag results (way, hit and state), the request address and the buffer's data cross the height of the block. The final revision's scrub engine was to go next to the corrector, in room kept from the first floorplan, but at the final's 54.5% that room is spread over the whole block and is not a place. Left to itself, the placer puts the scrub engine's solver and search in the south-west corner, the demand corrector beside it and up bank 0's pin channel, the correction queue in the south-east corner and the scrub buffer with the line data in the middle region (runs 2026-12-23-final-place-a and 2026-12-23-final-place-b). Both correctors meet the rest of the block through narrow buses, 41 syndrome bits in and about 45 result bits out, so a fence could hold them almost anywhere. The placer's fences are exclusive, though, and may not be filled beyond the placement density of 0.56, so the queue and both correctors need about 3,700 um2 that no other cell may use, and every such area in this floorplan holds something that needs its place. In the middle region a fence pushes out the line data, and in the south band it takes the rows of the syndrome trees' leaves and the buffers of the west columns' port data. At global route the best fence (the queue and both correctors without their result registers, in the south band from the west edge to x 137.6 um and above the 22 rows at the pins) missed setup by 48.4 ps with 389.5 ps in total and 2,564 more cells, against 52.5 ps and 161.0 ps without it. The final is therefore placed without a fence. The flow's corrector region script builds that fence only for ``make place VARIANT=final CORRECTOR_REGION=1``, and the base's placement does not change either way. At global route the final's setup repair aims 5 ps above zero, and the base's at zero. The hold repair, legalization and incremental route that follow it took back up to 1.7 ps and left the final just under zero without that margin, and with it the final ends at +3.9 ps (run 2026-12-24-final-grt-a). The flow's repair at global route mends slew first and timing after, and the setup and hold repair and the incremental routes that follow can bring slews back: run 2026-12-25-signoff-j ended its global route with 20 pins over the 320 ps limit (up to 351 ps, 27 loads of one BUFx3 over 144 um), which the detailed route kept and which made the ECO stage place and route again. A last ``repair_design`` with the same 20% slew margin therefore runs on the final global route where a pin is still over a limit, and the nets that it changes are routed again. It runs only then, since it buffers every net inside the margin without regard to timing: with no pin over a limit it mended 3 nets with 5 buffers on the base and left timing unchanged (run 2026-12-25-slew-a), but on the final revision it put two BUFx16f wire buffers on a tag macro's address net and took setup from +3.54 ps to -24.97 ps (run 2026-12-25-signoff-k).
 
@@ -699,7 +699,7 @@ The routed base of run 2026-12-24-signoff-e (commit 13af177, the ECO stage of co
 
 The targets are the requirements' 48,000 placed instances for the base and 52,000 for the final revision (see Area for the check), and the design misses both. In the release run 2026-12-25-signoff-l (commit f11ac9b) the routed base has 69,812 placed cells and the final 79,425, 45.4% and 52.7% over, because the control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and ``CHIEN_POSITIONS`` is already at its floor of 16. The design is neither padded nor cut to meet the figures.
 
-The final revision's utilization is 54.7% routed, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%. The check's margin of 3 points is also used up. With the holds on ``req_ready`` (commit 714c1e8) the flow's synthesis of the final came out 94 um2 larger than for the commit before them, although a flat synthesis of that change alone gives +0.5 um2, and global route reached 55.1% of the free core (run 2026-12-27-signoff-o). With most of the response port changes after them it reached 55.2% (run 2026-12-27-final-grt-a), 0.2 points over the limit of the floorplan check, and the rest add about 50 um2 at synthesis.
+The final revision's utilization was 54.7% routed in run 2026-12-27-signoff-n, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%. With the holds on ``req_ready`` (commit 714c1e8) the flow's synthesis of the final came out 94 um2 larger than for the commit before them, although a flat synthesis of that change alone gives +0.5 um2, and global route reached 55.1% of the free core (run 2026-12-27-signoff-o). With most of the response port changes after them it reached 55.2% (run 2026-12-27-final-grt-a), 0.2 points over the floorplan check's limit of 55%. The core therefore now reaches to 1.08 um from every edge of the same die, 899 um2 more (see Floorplan). With the rows extended at the north and south alone the final came to 54.2% at global route (run 2026-12-27-core-a), and to 54.9% with the response port repairs for cases (g) to (i) (run 2026-12-27-core-b), where the tree stage left twice the hold buffers. With the east and west edges as well it came to FINALC% and the base to BASEC% (run 2026-12-27-core-c).
 
 RTL freeze
 ----------
@@ -968,7 +968,12 @@ The holds left clean lines over the bound in the kinds of case that ``+test=read
 * the scheduler issues no read while two or more landed lines wait in their read slots to be sent;
 * a replay is admitted only while the response port's ``behind`` flag is clear, because a replayed READ decided after three READ misses whose first victim needed a patch stood fourth in the response queue, behind three WBs, and waited for that patch (59 and 62 cycles).
 
-They add 50 flops and about 880 cells to the response port, whose synthesis alone with the ASAP7 libraries grows from 1,519.5 to 1,602.9 um2. That synthesis moves by about 20 um2 between equal forms of the same logic, so the figure is only a guide. A read FIFO of 16 places, which would have kept the demand read of an entry sent ahead until the entry was dropped, cost 29 um2 more and was replaced by taking the read out of the FIFO at once. Neither revision has been laid out with these changes, and the final revision's utilization is already over its limit at global route without them (see Sizing record).
+They add 50 flops and about 880 cells to the response port, whose synthesis alone with the ASAP7 libraries grows from 1,519.5 to 1,602.9 um2. That synthesis moves by about 20 um2 between equal forms of the same logic, so the figure is only a guide. A read FIFO of 16 places, which would have kept the demand read of an entry sent ahead until the entry was dropped, cost 29 um2 more and was replaced by taking the read out of the FIFO at once. Three more kinds of case stayed over the bound with those changes, which ``+test=read_response`` builds as its cases (g) to (i): a clean hit behind the WACK and the RDATA of a line whose first READ was being corrected, with a MISS, a WACK of another line or a MISS with a WB between them (52 to 55 cycles), a clean hit behind three or four READs of one line with wrong bits (103 cycles), and a clean line after a stall of ``rsp_ready`` of a few cycles behind the second RDATA of a line whose first had been set aside (up to 21 cycles). Two changes bring them within the bound in both revisions, at 4 to 6 cycles:
+
+* a demand RDATA held by a set-aside line of its own address, which waits at the head while the held register is taken, lets later entries pass as any waiting head does, and the held register takes the head only while no search or swap holds the following registers;
+* the search also steps over MISS and RETRY entries and over one other entry that cannot pass once its line is recorded, and it may swap in a WACK or an RDATA of a FILL or of zero data while no WB part is on either side (see pipeline description, Responses).
+
+In the flow's synthesis they add 37 um2 to the base and 67 um2 to the final revision (run 2026-12-27-core-b). Neither revision has been laid out with these changes or those above.
 
 The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
 
@@ -1058,7 +1063,7 @@ The run keeps every array cycle busy (1,536 demand reads, 39 scrub reads and 39 
 Surviving mutants
 -----------------
 
-Sign-off's mutant run on the RTL at the head catches 28 of 30 mutants over all modules and 17 of 20 in control logic (CI run of commit 87578e1). Three survivors of the first run were caught by new bench runs (read slots given back after backpressure, corrected dirty victims in every writeback slot, and a WACK behind a line set aside for correction). The corrected line in a stream of ``+test=errors`` catches the one that drops the waiting lines from the response port's ``behind`` flag. The five that survive change no port behaviour that the interface bounds, for the reasons below.
+Sign-off's mutant run on the RTL at the head catches 28 of 30 mutants over all modules and 18 of 20 in control logic (CI run on a clean clone, RTL and bench of commit 2b90bc3). Three survivors of the first run were caught by new bench runs (read slots given back after backpressure, corrected dirty victims in every writeback slot, and a WACK behind a line set aside for correction). The corrected line in a stream of ``+test=errors`` catches the one that drops the waiting lines from the response port's ``behind`` flag. The four that survive change no port behaviour that the interface bounds, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -1073,10 +1078,8 @@ Sign-off's mutant run on the RTL at the head catches 28 of 30 mutants over all m
      - the extra buffer read happens only while a replayed WRITE loads in the cycle after a patch ends, when no patch can wait, so the word read is never captured
    * - ``parked[1]`` stuck at 1 in the write path
      - a WRITE's copy into its fill slot takes longer, so the next WRITE or FILL is admitted later, which ``req_ready`` may do
-   * - ``early_slot == following_slot`` stuck at 0
-     - the entry behind the head then leaves by the late stage, 5 cycles after its beat 0 instead of 4, within the read-to-response bound
 
-The final revision's mutant run (``signoff run signoff/bauska.toml -D variant=final -D design=design-final.json --only mutants`` on commit e5f6d12) caught 27 of 30 mutants over all modules and 18 of 20 in control logic. Four of its five survivors are in the table above (weak-line table bit 18, ``push_first``, ``parked[1]`` and ``early_slot == following_slot``). The fifth was ``engine_read`` stuck at 1 in the scrub corrector, which sends every scrub line with errors to the scrub engine even while the engine is disabled. Data, counters and order then stay as the interface gives them, so no base run saw it, but the disabled final no longer behaves as the base: a scrub correction stops no admission, and a demand correction no longer waits behind one. The case of scrub lines with the engine disabled (see Final revision, Tests) was added for it, and on that mutant ``+test=scrub_latency`` now fails with
+The final revision's mutant run (``signoff run signoff/bauska.toml -D variant=final -D design=design-final.json --only mutants`` on commit e5f6d12) caught 27 of 30 mutants over all modules and 18 of 20 in control logic. Three of its five survivors are in the table above (weak-line table bit 18, ``push_first`` and ``parked[1]``). The fourth, ``early_slot == following_slot`` stuck at 0 in the response port, lets the entry behind the head leave by the late stage, 5 cycles after its beat 0 instead of 4, within the read-to-response bound, and the base's mutant run at the head does not draw it. The fifth was ``engine_read`` stuck at 1 in the scrub corrector, which sends every scrub line with errors to the scrub engine even while the engine is disabled. Data, counters and order then stay as the interface gives them, so no base run saw it, but the disabled final no longer behaves as the base: a scrub correction stops no admission, and a demand correction no longer waits behind one. The case of scrub lines with the engine disabled (see Final revision, Tests) was added for it, and on that mutant ``+test=scrub_latency`` now fails with
 
 .. code-block:: text
 
