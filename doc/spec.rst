@@ -699,7 +699,7 @@ The routed base of run 2026-12-24-signoff-e (commit 13af177, the ECO stage of co
 
 The targets are the requirements' 48,000 placed instances for the base and 52,000 for the final revision (see Area for the check), and the design misses both. In the release run 2026-12-25-signoff-l (commit f11ac9b) the routed base has 69,812 placed cells and the final 79,425, 45.4% and 52.7% over, because the control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and ``CHIEN_POSITIONS`` is already at its floor of 16. The design is neither padded nor cut to meet the figures.
 
-The final revision's utilization was 54.7% routed in run 2026-12-27-signoff-n, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%. With the holds on ``req_ready`` (commit 714c1e8) the flow's synthesis of the final came out 94 um2 larger than for the commit before them, although a flat synthesis of that change alone gives +0.5 um2, and global route reached 55.1% of the free core (run 2026-12-27-signoff-o). With most of the response port changes after them it reached 55.2% (run 2026-12-27-final-grt-a), 0.2 points over the floorplan check's limit of 55%. The core therefore now reaches to 1.08 um from every edge of the same die, 899 um2 more (see Floorplan). With the rows extended at the north and south alone the final came to 54.2% at global route (run 2026-12-27-core-a), and to 54.9% with the response port repairs for cases (g) to (i) (run 2026-12-27-core-b), where the tree stage left twice the hold buffers. With the east and west edges as well it came to FINALC% and the base to BASEC% (run 2026-12-27-core-c).
+The final revision's utilization was 54.7% routed in run 2026-12-27-signoff-n, against the 52% that the plan gets from 8% more logic. In a synthesis that keeps the hierarchy, the scrub engine's solver and search come to 7.0% of the base's logic, near that 8%, and the scrub buffer and the rewrite path add 5.3 points. A scrub solver with one multiplier would save about 200 um2 (0.5 to 0.9 points, run 2026-12-25-final-area-a), but it would move the scrub engine's result from 45 to 84 cycles after the capture (see Final revision, Scrub engine path), so it is not part of this revision. At 52% the final could add about 610 um2 at synthesis, and the scrub buffer, the rewrite path and the 16-position search alone take 675 um2 in the hierarchical synthesis, so this content cannot reach 52%. With the holds on ``req_ready`` (commit 714c1e8) the flow's synthesis of the final came out 94 um2 larger than for the commit before them, although a flat synthesis of that change alone gives +0.5 um2, and global route reached 55.1% of the free core (run 2026-12-27-signoff-o). With most of the response port changes after them it reached 55.2% (run 2026-12-27-final-grt-a), 0.2 points over the floorplan check's limit of 55%. The core therefore now reaches to 1.08 um from every edge of the same die, 899 um2 more (see Floorplan). With the rows extended at the north and south alone the final came to 54.2% at global route (run 2026-12-27-core-a), and to 54.9% with the response port repairs for cases (g) to (i) (run 2026-12-27-core-b), where the tree stage left twice the hold buffers. With the east and west edges as well it came to 54.2% and the base to 48.6% (run 2026-12-27-core-c).
 
 RTL freeze
 ----------

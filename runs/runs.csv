@@ -50,3 +50,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-27-signoff-o,2026-12-27,714c1e8,7_eco,5.3,0,4.3,0,0,10694,70749,49.1,"make signoff of the holds on req_ready, base revision; sign-off figures at SS and FF from signoff run; SIGNOFF PASS on the bench of that commit; global route -0.42 ps with 368 hold buffers; detailed route on 14 threads 77 min in 9 passes; ECO 89 min: 387 SLVT swaps, 35 repaired cells, incremental route passed at the second attempt after a pin without an access point; routed targets fail on placed instances and on the mean clk arrival at 401.9 ps"
 2026-12-27-final-grt-a,2026-12-27,5fe878c,5_1_grt,5.65,,9.51,0,,12014,85170,55.2,"final revision on 3 threads beside run signoff-o, RTL of 5fe878c without the replay hold and the search of the response queue; global route repair +5.65 ps with 48 buffers and 265 hold buffers; fails the floorplan check's utilization at 55.2%; the same stage with SETUP_SLACK_MARGIN=0 gave 55.2% and -15.80 ps"
 2026-12-27-signoff-o-final,2026-12-27,714c1e8,6_final,-51.89,,4.54,0,,11983,,55.1,"final revision of the same run on 7 threads; global route +4.06 ps with 318 hold buffers at 55.1%; detailed route on 14 threads 78 min in 12 passes after waiting for the base's route lock; routed -51.89 ps in the ECO's timing, 368 SLVT swaps to +5.08 ps, 7 repaired cells, incremental route stopped on a pin without an access point and its second attempt was still running when the run was stopped; no sign-off; fails the floorplan check's utilization at 55.1%"
+2026-12-27-core-a,2026-12-27,c8194ae,5_1_grt,0.09,0,9.75,0,,10962,73129,48.9,"base on 7 threads, RTL of c8194ae with the core rows extended to 1.08 um from the north and south die edges (CORE_AREA 2.160 1.080 298.026 121.500); 348 hold buffers at global route; floorplan check passes; not routed"
+2026-12-27-core-a-final,2026-12-27,c8194ae,5_1_grt,-9.86,-25.88,9.98,0,,12145,81116,54.2,"final revision of the same trial on 7 threads; worst path responses.reach[3] to responses.following[34]; 937 hold buffers at the tree and 345 at global route; floorplan check passes at 54.2% against 55.2% in run final-grt-a; not routed"
+2026-12-27-core-b,2026-12-27,2b90bc3,5_1_grt,-19.43,-67.75,9.86,0,,10989,73163,49.1,"base on 4 threads, RTL of the committed response port repairs for cases (g) to (i), core of run core-a; worst path slots.slot_busy[12] into tag macro 6; 1001 hold buffers at the tree and 227 at global route; the first form of the repairs (search step decided in the entry's own cycle) gave -17.76 ps and TNS -306.60 ps into responses.reach_reads with 49.1% and 73679 cells; not routed"
+2026-12-27-core-b-final,2026-12-27,2b90bc3,5_1_grt,2.05,0,9.90,0,,12300,82830,54.9,"final revision of the same trial on 6 threads; 1519 hold buffers at the tree and 1092 at global route, twice run core-a's; floorplan check passes at 54.9%; the first form of the repairs gave -39.48 ps and TNS -413.95 ps (responses.skip to responses.reach) with 1118 hold buffers, 55.2% and 83632 cells; not routed"
