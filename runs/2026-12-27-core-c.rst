@@ -65,3 +65,24 @@ same RTL and 260 um2 more rows), and their cause has not been traced. The base's
 ECO stage, which took the routed final of run 2026-12-27-signoff-o from -51.89 ps
 to +5.08 ps. Whether the final routes in the wider core is what the detailed route
 below was started for.
+
+Detailed route of the final
+---------------------------
+
+``make route VARIANT=final route_threads=10`` went on from this global route at
+17:50, beside the clean-clone CI run on 4 threads. Pass 0 took 27 minutes at 27.6 GB
+and pass 1 35 minutes at 29.5 GB::
+
+    pass 0   Number of violations = 42141
+    pass 1   Number of violations = 9837
+
+    after pass 1        M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       37    183      0   1190      0    113      0     41      0    234      0     12
+    Short                0    483     14   1875      2     99      1     10      0     13      0      6
+    eolKeepOut           0   2682      0    525      0    553      0     82      0     18      0      0
+
+Pass 2 stood at 8,709 violations at 60% when the run was stopped for landing, so
+the route had not converged or failed. M3 holds most of the shorts and spacing
+violations, as in the base's first passes of run 2026-12-23-route-b. No routed
+timing, fill, extraction or sign-off check was run on it, and the whole run of the
+head is still to come.

@@ -54,3 +54,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-27-core-a-final,2026-12-27,c8194ae,5_1_grt,-9.86,-25.88,9.98,0,,12145,81116,54.2,"final revision of the same trial on 7 threads; worst path responses.reach[3] to responses.following[34]; 937 hold buffers at the tree and 345 at global route; floorplan check passes at 54.2% against 55.2% in run final-grt-a; not routed"
 2026-12-27-core-b,2026-12-27,2b90bc3,5_1_grt,-19.43,-67.75,9.86,0,,10989,73163,49.1,"base on 4 threads, RTL of the committed response port repairs for cases (g) to (i), core of run core-a; worst path slots.slot_busy[12] into tag macro 6; 1001 hold buffers at the tree and 227 at global route; the first form of the repairs (search step decided in the entry's own cycle) gave -17.76 ps and TNS -306.60 ps into responses.reach_reads with 49.1% and 73679 cells; not routed"
 2026-12-27-core-b-final,2026-12-27,2b90bc3,5_1_grt,2.05,0,9.90,0,,12300,82830,54.9,"final revision of the same trial on 6 threads; 1519 hold buffers at the tree and 1092 at global route, twice run core-a's; floorplan check passes at 54.9%; the first form of the repairs gave -39.48 ps and TNS -413.95 ps (responses.skip to responses.reach) with 1118 hold buffers, 55.2% and 83632 cells; not routed"
+2026-12-27-core-c,2026-12-27,2df399c,5_1_grt,-7.79,-8.00,8.20,0,,11017,73548,48.6,"base on 5 threads, RTL at the head with the core rows at 1.08 um from every die edge; worst path slots.slot_busy[2] into tag macro 1; 1516 hold buffers at the tree and 416 at global route; pins and M9 straps the same boxes as before; floorplan check passes; not routed"
+2026-12-27-core-c-final,2026-12-27,2df399c,5_2_route,2.57,0,9.10,0,8709,12290,82656,54.2,"final revision of the same trial on 6 threads; worst path tags.update_data[197] into tag macro 1; 890 hold buffers at the tree and 1134 at global route; floorplan check passes at 54.2%; WNS TNS hold from global route; detailed route on 10 threads: 42141 violations after pass 0 and 9837 after pass 1, stopped in pass 2 at 8709 for landing; no sign-off"
