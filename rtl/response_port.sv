@@ -503,12 +503,14 @@ module response_port
   // entries that it is compared with do not change without a pop. A
   // candidate has no WB part, shares a line with neither the head, the entry
   // that stays nor the recorded entry, and is not held by a set-aside line.
-  // Any kind may be one while the head has no WB part and no WB part has
-  // been stepped over, else only a demand RDATA, whose line can never be a
-  // victim's that waits. The search steps over entries sent ahead, entries of
-  // the line that stays, and MISS and RETRY entries, since no hit or WACK of
-  // their line can be queued behind them. Any other entry that cannot pass is
-  // stepped over once its line is recorded, and one line can be recorded.
+  // Any kind may be one while neither the head, the entry that stays nor an
+  // entry stepped over has a WB part, else only a demand RDATA, whose line
+  // can never be a victim's that waits. The search steps over entries sent
+  // ahead, entries of the line that stays, and MISS entries, since a later
+  // request to their line waits for the FILL, whose RDATA stands between.
+  // Any other entry that cannot pass, a RETRY among them, is stepped over
+  // once its line is recorded, and one line can be recorded. A WRITE miss
+  // right after a RETRY of its line queues its WACK behind the RETRY.
   // That step waits a cycle for its registered verdict, since the compares
   // with the set-aside lines are too slow for the step's own cycle.
   logic following_stays;
@@ -522,6 +524,8 @@ module response_port
   logic candidate_ahead;
   logic candidate_free;
   logic [31:0] stay_compare;
+  logic stay_wb;
+  logic stay_has_wb;
   logic step_over;
   logic record_step;
   logic stepped_valid;
@@ -533,16 +537,17 @@ module response_port
   assign search_on = !swapped && stuck && following_stays && !pop;
   assign candidate_present = (live > 5'(reach) + 5'd1);
   assign stay_compare = swapped ? stay_line : following.line;
+  assign stay_has_wb = swapped ? stay_wb : following.wb;
   assign candidate_same = (after_following.line == stay_compare);
   assign stepped_same = stepped_valid && (after_following.line == stepped_line);
   assign candidate_other = !candidate_same && !stepped_same && (after_following.line != head.line);
-  assign candidate_kind = !after_following.wb && ((after_following.kind == RESPONSE_RDATA_READ) || (!head.wb && !stepped_wb && ((after_following.kind == RESPONSE_WACK) || (after_following.kind == RESPONSE_RDATA_FILL) || (after_following.kind == RESPONSE_RDATA_ZERO))));
+  assign candidate_kind = !after_following.wb && ((after_following.kind == RESPONSE_RDATA_READ) || (!head.wb && !stay_has_wb && !stepped_wb && ((after_following.kind == RESPONSE_WACK) || (after_following.kind == RESPONSE_RETRY) || (after_following.kind == RESPONSE_RDATA_FILL) || (after_following.kind == RESPONSE_RDATA_ZERO))));
 
   assign candidate_blocked = aside_holds(after_following.line, pending, slot_line);
 
   assign candidate_fits = candidate_present && candidate_kind && candidate_other && !candidate_blocked;
   assign candidate_ahead = candidate_present && (after_following.kind == RESPONSE_RDATA_AHEAD);
-  assign candidate_free = candidate_ahead || candidate_same || (after_following.kind == RESPONSE_MISS) || (after_following.kind == RESPONSE_RETRY);
+  assign candidate_free = candidate_ahead || candidate_same || (after_following.kind == RESPONSE_MISS);
   assign step_over = search_on && candidate_present && (candidate_free || record_step) && (reach != 4'd15);
   assign swap = third_fits && search_on && !passing && !hold;
   // An RDATA that leaves from a swap is followed at once by the RDATA right
@@ -602,6 +607,7 @@ module response_port
       swapped_demand <= (following.kind == RESPONSE_RDATA_READ);
       swapped_index <= reload_index;
       stay_line <= following.line;
+      stay_wb <= following.wb;
     end else if (chain) begin
       swapped_index <= swapped_index + 4'd1;
     end

@@ -2,6 +2,7 @@
 # make signoff: both revisions rebuilt from a clean checkout of HEAD to GDS, then the
 # sign-off command and our own checks on each. Usage: full_run.sh [--here]
 # REVISIONS=base limits the run to the base, which the summary then marks as partial.
+# ROUTE_FIRST=final lets the final revision take the detailed route first.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,6 +23,11 @@ if [ "${1:-}" != "--here" ]; then
 fi
 
 revisions=${REVISIONS:-base final}
+route_first=${ROUTE_FIRST:-base}
+case " $revisions " in
+  *" $route_first "*) ;;
+  *) route_first=${revisions%% *} ;;
+esac
 mkdir -p build/signoff
 summary=build/signoff/full_run.txt
 : > $summary
@@ -62,8 +68,16 @@ revision() {
   # both corners takes about 23 GB even without a route (run 2026-12-24-eco-a), so it
   # can't run beside the other revision's detailed route either.
   step "${label}flow to global route" make grt VARIANT=$variant
+  # ROUTE_FIRST names the revision that routes first. The other one waits until the
+  # first holds the route lock, whichever finished its global route earlier.
+  if [ $variant != $route_first ]; then
+    while [ ! -f build/signoff/route_taken_$route_first ]; do
+      sleep 30
+    done
+  fi
   exec {route_lock}> build/signoff/route.lock
   flock $route_lock
+  touch build/signoff/route_taken_$variant
   step "${label}flow to GDS" make final VARIANT=$variant
   step "${label}ECO on the routed database" make eco VARIANT=$variant
 
@@ -115,6 +129,7 @@ signed_stage() {
 
 echo "commit $(git rev-parse HEAD), started $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $summary
 make flow-clean > /dev/null
+rm -f build/signoff/route_taken_*
 ( revision base design.json 8 ) > build/signoff/full_run_base.log 2>&1 &
 base_job=$!
 case " $revisions " in
