@@ -243,14 +243,14 @@ A WB is never set aside. A head whose WB line is being corrected waits for it, w
 
 A head that waits lets the entries behind it pass. It waits when it is a WB whose victim is being corrected, a WB whose victim has passed the late stages while the returns hold the buffer port, a response other than a demand RDATA held by a set-aside line, or a demand RDATA held by a set-aside line while the held register is taken. The decision is registered. An entry passes only when it is no WB and its line is not that of the head's request. A MISS, WACK, RETRY or RDATA of zero data must not be of the victim's line either. For an entry of the head's set its low 8 tag bits are compared with those of the WB slot's line, which is the victim's, since a full compare with the victim's tag did not fit under the placed utilization limit, so an entry whose tag differs from the victim's only in its upper 14 bits merely waits for the head. An RDATA of a hit or of a FILL skips that compare, because its line can be the victim's only after an install, which queues a response to that line between the two entries. The entry behind the head is served from its own registers, with the head left in place. In the cycle after an entry passes only the head can act, whose own registers are still valid, while the next entry is loaded into those registers. The places of the entries that passed stay counted until the head leaves, when they are freed together with it. A passing entry's demand read is taken out of the read FIFO behind that of a head which is a demand RDATA, and the head's read moves up by one place, so the FIFO keeps its order. For example, a READ miss whose dirty victim has four wrong bits, followed by a clean READ hit of another way of the victim's set whose low 8 tag bits equal the victim's, gives the hit's RDATA 4 cycles after its beat 0 while the WB waits for its patch (case (a) of ``+test=read_response``).
 
-An entry behind a waiting head that cannot pass (a WB, or a response of the head's line or of the victim's line, or one held by a set-aside line) would keep every later entry waiting as well. A search therefore looks behind it, one entry a cycle, for an entry that may pass both. A candidate has no WB part, its line differs from the head's, from that of the entry that cannot pass and from the recorded line (below), and no set-aside line holds it. A demand RDATA can always be one, since its line can never be that of a victim whose WB still waits. A WACK, or an RDATA of a FILL or of zero data, can be one only while neither the head nor any entry stepped over has a WB part. The search steps over entries of the line of the entry that cannot pass, over MISS and RETRY entries, since no hit or WACK of their line can be queued behind them while they wait, and over entries already sent ahead. Any other entry that is no candidate, such as a WACK with a WB or an RDATA held by a set-aside line of its own address, is stepped over once its line is recorded in a register, and the search stops at a second such line. The entries are read at the queue index that reloads the following registers, which the search moves back, and the compares are registered a cycle before the swap. When a candidate is found, the two swap places: the following registers are loaded with it, and it may pass both the head and the entry that cannot pass, while the entries between keep their places. When it leaves, its queue entry is marked as sent ahead, the registers take the entry behind the head back, and the search goes on behind the marked place. The line of the entry that cannot pass is kept in a register of its own, and the cycle after each swap checks the entry right behind the swapped one in the same way. When that entry is a candidate as well, the following registers take it as the swapped one leaves, without going back to the entry stepped over, so a second clean line that lands two cycles behind the first still finds the late stages (a variant of case (f) with two clean hits, 4 cycles). A swap is undone only while no such follower is lined up, because the reload index points at the follower then. A marked entry is dropped without a beat when it reaches the head or the place behind a waiting head. The RDATA's demand read leaves the read FIFO with it, and the reads of the demand RDATAs stepped over move up by one place. While a search or a swap holds the following registers, the head does not act, nor is it set aside as a held RDATA, and both are undone in the cycle after the head stops waiting. For example, take two READ misses whose dirty victims have 4 and 1 wrong bits and then a clean READ hit of a third set, all taken before the ring hold begins. The hit is third, behind two WBs that wait for their patches, and its RDATA is taken 4 cycles after its beat 0 (case (b)). The same holds for a clean hit behind a miss for the first victim's own line (case (c)). Or take READ X with 4 wrong bits, WRITE X, two more READs of X and a clean READ hit Y: the WACK of X waits for the set-aside RDATA of X, the two RDATAs of X behind it may not pass it, and Y is found behind them and leaves 4 cycles after its beat 0 (case (f)). With a MISS of an empty set, the WACK of a WRITE of another line, or a MISS with a WB between the RDATAs of X and the clean hit, the search steps over the MISS and the WB, or swaps the WACK in first, and the hit leaves 4 or 5 cycles after its beat 0 (case (g) and its variants, 52 to 55 cycles when the search stopped at any entry but an RDATA of X). A replayed READ is held back while such responses wait (see Admission and req_ready), so it is decided only once they can leave, and its RDATA is taken 4 cycles after its beat 0 behind two or three such misses (case (d) and its variants).
+An entry behind a waiting head that cannot pass (a WB, or a response of the head's line or of the victim's line, or one held by a set-aside line) would keep every later entry waiting as well. A search therefore looks behind it, one entry a cycle, for an entry that may pass both. A candidate has no WB part, its line differs from the head's, from that of the entry that cannot pass and from the recorded line (below), and no set-aside line holds it. A demand RDATA can always be one, since its line can never be that of a victim whose WB still waits. A WACK, a RETRY, or an RDATA of a FILL or of zero data, can be one only while neither the head, the entry that cannot pass nor any entry stepped over has a WB part, since a WRITE may install the line of a WB that still waits and its WACK must follow that WB. The search steps over entries of the line of the entry that cannot pass, over MISS entries, since a later request to their line waits for the FILL and the FILL's RDATA stands between, and over entries already sent ahead. Any other entry that is no candidate, such as a WACK with a WB, a RETRY while a WB waits, or an RDATA held by a set-aside line of its own address, is stepped over once its line is recorded in a register, and the search stops at a second such line. A RETRY's line is recorded because a WRITE miss right after it takes no miss-queue entry, so its WACK can stand behind the RETRY. The entries are read at the queue index that reloads the following registers, which the search moves back, and the compares are registered a cycle before the swap. When a candidate is found, the two swap places: the following registers are loaded with it, and it may pass both the head and the entry that cannot pass, while the entries between keep their places. When it leaves, its queue entry is marked as sent ahead, the registers take the entry behind the head back, and the search goes on behind the marked place. The line of the entry that cannot pass is kept in a register of its own, and the cycle after each swap checks the entry right behind the swapped one in the same way. When that entry is a candidate as well, the following registers take it as the swapped one leaves, without going back to the entry stepped over, so a second clean line that lands two cycles behind the first still finds the late stages (a variant of case (f) with two clean hits, 4 cycles). A swap is undone only while no such follower is lined up, because the reload index points at the follower then. A marked entry is dropped without a beat when it reaches the head or the place behind a waiting head. The RDATA's demand read leaves the read FIFO with it, and the reads of the demand RDATAs stepped over move up by one place. While a search or a swap holds the following registers, the head does not act, nor is it set aside as a held RDATA, and both are undone in the cycle after the head stops waiting. For example, take two READ misses whose dirty victims have 4 and 1 wrong bits and then a clean READ hit of a third set, all taken before the ring hold begins. The hit is third, behind two WBs that wait for their patches, and its RDATA is taken 4 cycles after its beat 0 (case (b)). The same holds for a clean hit behind a miss for the first victim's own line (case (c)). Or take READ X with 4 wrong bits, WRITE X, two more READs of X and a clean READ hit Y: the WACK of X waits for the set-aside RDATA of X, the two RDATAs of X behind it may not pass it, and Y is found behind them and leaves 4 cycles after its beat 0 (case (f)). With a MISS of an empty set, the WACK of a WRITE of another line, or a MISS with a WB between the RDATAs of X and the clean hit, the search steps over the MISS and the WB, or swaps the WACK in first, and the hit leaves 4 or 5 cycles after its beat 0 (case (g) and its variants, 52 to 55 cycles when the search stopped at any entry but an RDATA of X). A replayed READ is held back while such responses wait (see Admission and req_ready), so it is decided only once they can leave, and its RDATA is taken 4 cycles after its beat 0 behind two or three such misses (case (d) and its variants).
 
 The cycle after the WB beats of a MISS or WACK carries no new beat, since the second beat is still to enter the output queue. A demand RDATA of another line behind such a head passes in that cycle, and is set aside there if its line has landed or is being corrected, because it would have passed both late stages by the time the one-beat response is out of its way. Set aside after the one-beat response instead, it took a cycle of its own with no beat, and the channel lost an edge. For example, in a stream of READ misses with dirty victims at the full rate, a clean line set aside just after a MISS left one edge without a beat, so the next clean line lost the exception of six older beats and left 23 cycles after its beat 0. It now leaves within 6 cycles.
 
 Holding the ring. The response port keeps a registered flag (``behind``) that holds ``req_ready`` low. It is set while a set-aside line waits for its read-out, while a head waits (a WB for its patch or for the buffer port, or a response held by a set-aside line), and from the decision of a dirty eviction until its victim has come back clean or has been patched. The tag pipeline's flag of a lookup at stage 3 that may evict a dirty line covers the decision cycle itself. With the ring held, the returns stop about L + 8 cycles after the last read was admitted, so the read-outs find the buffer port free and the waiting lines leave at one every two cycles. A dirty eviction holds the ring until its victim returns, about L + 6 cycles after its decision, so READ misses with dirty victims no longer follow each other at the full rate, while clean hits and clean misses are not held. In ``+test=fullrate`` the 900 messages take 8 us against 6 us without the hold.
 
-Holding the reads. Lines that land while ``rsp_ready`` is low wait in their read slots, and those whose responses stand behind a MISS or WACK that waits for the channel are not set aside, since they have not reached the head. A READ whose command is issued after ``rsp_ready`` rises would land behind them, and their read-outs, which need two cycles free of returns, leave the channel idle while its own beats land. The response port therefore keeps a registered flag that is set while two or more read slots hold a landed clean or patched line whose response has not been sent, and the scheduler issues no read while it is set. For example, with mixed READs and WRITEs and ``rsp_ready`` low for 150 cycles, a READ taken during the stall has its line land once the lines ahead of it have nearly drained, and its RDATA is taken 5 cycles after its beat 0 at every L from 4 to 10 (case (e)). A single waiting line does not set the flag, because a line that leaves from a late stage waits in its slot for a cycle or two in ordinary streams.
+Holding the reads. Lines that land while ``rsp_ready`` is low wait in their read slots, and those whose responses stand behind a MISS or WACK that waits for the channel are not set aside, since they have not reached the head. A READ whose command is issued after ``rsp_ready`` rises would land behind them, and their read-outs, which need two cycles free of returns, leave the channel idle while its own beats land. The response port therefore keeps a registered flag that is set while two or more read slots hold a landed clean or patched line whose response has not been sent, and the scheduler issues no read while it is set. For example, with mixed READs and WRITEs and ``rsp_ready`` low for 150 cycles, a READ taken during the stall has its line land once the lines ahead of it have nearly drained, and its RDATA is taken 5 cycles after its beat 0 at every L from 4 to 10 (case (e)). A single waiting line does not set the flag, because a line that leaves from a late stage waits in its slot for a cycle or two in ordinary streams. Responses that need no read can also stand ahead of a line still to land: the WACKs, MISSes and WBs of messages taken while ``rsp_ready`` was low. The port therefore counts the beats of queued MISS, RETRY, WACK, WB and FILL or zero-data RDATA in a register, adds two for each landed line, and after ``rsp_ready`` has been low it sets the same flag while the sum is five or more, until the sum first falls below five. A read issued once the sum is below five lands at least four cycles later, when those beats have left. With ``rsp_ready`` high throughout, the channel keeps up and this hold never applies, so the request-to-command bound is untouched in streams without a stall. An RDATA at the head whose read has not been issued clears the flag, since the beats behind it cannot leave first. For example, with mixed READs and WRITEs at L = 7 and ``rsp_ready`` low for about 900 cycles, the WACKs taken in the stall went out after ``rsp_ready`` rose while the reads of later READs went on, and a clean hit waited behind them for a read-out and left 15 cycles after its beat 0. It now leaves within 6 (``+test=backpressure`` cases ``stall_mix`` and ``stall_random``).
 
-This is what bounds the read-to-response figure. A clean line meets the bound when it is served by its second late stage with room in the output queue. Only an older response whose data is not at hand can keep it from the head: a line in flight, which returns ahead of it, a line being corrected, which is set aside at once, a WB waiting for its patch, which the line passes, or a line that waits in the buffer for a read-out. A request from the ring is taken only when no set-aside line waits, no head waits and every dirty victim is back clean or patched, so of the responses that could keep it waiting only those of the one or two messages handed over before a hold began can be ahead of it. Apart from those two messages, the responses ahead need at most two beats for each lookup slot, so the channel is at most two beats behind the returns, which the second late stage covers. Lines that landed while ``rsp_ready`` was low are set aside as they reach the head, and an RDATA among them that waits for a set-aside line of its own address lets the later entries pass, so a line that returns after ``rsp_ready`` rises is not kept behind them, and the output queue drains its three beats in three cycles. For example, after READs that go round a group of two to five lines, a stall of 7 cycles left a second RDATA of a group line at the head behind its set-aside first one, and a later clean line waited for the read-outs and left up to 21 cycles after its beat 0. It now leaves within 6 (case (i)). The search passes an entry that cannot pass a waiting head, the entries of that entry's line, MISS and RETRY entries and one entry of another line behind it. A clean line still waits for the head when two entries of two other lines that are no candidates stand between it and the head, such as two WACKs with WBs, or when the search has stepped over 15 places. With the ring and the replays held, only the one or two messages handed over before a hold began, and the messages taken before a corrected line lands, can stand there, and no run of the testbench reaches it.
+This is what bounds the read-to-response figure. A clean line meets the bound when it is served by its second late stage with room in the output queue. Only an older response whose data is not at hand can keep it from the head: a line in flight, which returns ahead of it, a line being corrected, which is set aside at once, a WB waiting for its patch, which the line passes, or a line that waits in the buffer for a read-out. A request from the ring is taken only when no set-aside line waits, no head waits and every dirty victim is back clean or patched, so of the responses that could keep it waiting only those of the one or two messages handed over before a hold began can be ahead of it. Apart from those two messages, the responses ahead need at most two beats for each lookup slot, so the channel is at most two beats behind the returns, which the second late stage covers. Lines that landed while ``rsp_ready`` was low are set aside as they reach the head, and an RDATA among them that waits for a set-aside line of its own address lets the later entries pass, so a line that returns after ``rsp_ready`` rises is not kept behind them, and the output queue drains its three beats in three cycles. For example, after READs that go round a group of two to five lines, a stall of 7 cycles left a second RDATA of a group line at the head behind its set-aside first one, and a later clean line waited for the read-outs and left up to 21 cycles after its beat 0. It now leaves within 6 (case (i)). The search passes an entry that cannot pass a waiting head, the entries of that entry's line, MISS entries and one entry of another line behind it. A clean line still waits for the head when two entries of two other lines that are no candidates stand between it and the head, such as two WACKs with WBs, or when the search has stepped over 15 places. With the ring and the replays held, only the one or two messages handed over before a hold began, and the messages taken before a corrected line lands, can stand there, and no run of the testbench reaches it.
 
 The output queue has three entries, the first of which is the ``rsp_*`` register. ``rsp_ready`` only moves the entries and keeps a waiting beat in the insert schedule (see below). An entry that loads takes the beat behind it when that beat is there and the new beat otherwise, which the occupancy alone decides, so ``rsp_ready`` reaches the clock gates of the entries and the header flops of the insert schedule, and not the 256-bit multiplexers. The source of a new beat (return path, buffer, line register, late stage or zero) is decoded in eight groups of 32 bits, each from its own kept copies of the flops that say whether the following response is served, whether an entry passes, and whether a beat waits in the insert schedule. In run 2026-12-22-route-a a single decode steered all 256 bits along the south edge, where the data pins stand beside their columns, and its buffer tree and wire cost 83 ps of setup. The opcode, error and last flags of the entries are reset, as is the write flag of the command register, so that every control port is known from reset on, while the data fields are not. A message from the return path, the late stages, the line register or zero data starts only when the queue, counting the beats already scheduled, has room for both its beats without any leaving, because those sources do not hold their data. A read-out needs room only for its first word. Its second word may wait in the insert schedule while the queue is full, since the macro is not read again until it has entered, and so may a one-beat response. A read-out can therefore start while the second beat of the message before it is still to enter, so read-outs follow each other every two cycles, and a MISS or WACK follows the second word of its WB read-out without a gap. No beat of another message comes between the two beats of RDATA or WB. When ``rsp_ready`` stays low, the output queue fills first, then the response queue, and then admission stops and ``req_ready`` falls as the port and skid registers fill. Every message that is taken therefore has a place for its response.

@@ -971,9 +971,16 @@ The holds left clean lines over the bound in the kinds of case that ``+test=read
 They add 50 flops and about 880 cells to the response port, whose synthesis alone with the ASAP7 libraries grows from 1,519.5 to 1,602.9 um2. That synthesis moves by about 20 um2 between equal forms of the same logic, so the figure is only a guide. A read FIFO of 16 places, which would have kept the demand read of an entry sent ahead until the entry was dropped, cost 29 um2 more and was replaced by taking the read out of the FIFO at once. Three more kinds of case stayed over the bound with those changes, which ``+test=read_response`` builds as its cases (g) to (i): a clean hit behind the WACK and the RDATA of a line whose first READ was being corrected, with a MISS, a WACK of another line or a MISS with a WB between them (52 to 55 cycles), a clean hit behind three or four READs of one line with wrong bits (103 cycles), and a clean line after a stall of ``rsp_ready`` of a few cycles behind the second RDATA of a line whose first had been set aside (up to 21 cycles). Two changes bring them within the bound in both revisions, at 4 to 6 cycles:
 
 * a demand RDATA held by a set-aside line of its own address, which waits at the head while the held register is taken, lets later entries pass as any waiting head does, and the held register takes the head only while no search or swap holds the following registers;
-* the search also steps over MISS and RETRY entries and over one other entry that cannot pass once its line is recorded, and it may swap in a WACK or an RDATA of a FILL or of zero data while no WB part is on either side (see pipeline description, Responses).
+* the search also steps over MISS entries and over one other entry that cannot pass once its line is recorded, and it may swap in a WACK, a RETRY or an RDATA of a FILL or of zero data while neither the head, the entry that stays nor an entry stepped over has a WB part (see pipeline description, Responses).
 
-In the flow's synthesis they add 37 um2 to the base and 67 um2 to the final revision (run 2026-12-27-core-b). Neither revision has been laid out with these changes or those above.
+In the flow's synthesis they add 37 um2 to the base and 67 um2 to the final revision (run 2026-12-27-core-b).
+
+Two rules of Bauska-LLC interface, Ordering, and one more kind of case over the bound were then found at the ports, and ``+test=retry`` and ``+test=backpressure`` build them as the cases ``writeback_order``, ``retry_order``, ``stall_mix`` and ``stall_random``. The search swapped a WACK ahead of the entry that stayed when that entry's WB part was the WACK's own line, and ahead of a RETRY of its line that it had stepped over without recording it, since a WRITE miss right after a READ answered RETRY takes no miss-queue entry. After a stall of ``rsp_ready``, the WACKs, MISSes and WBs of the messages taken in the stall went out first while the reads of later READs went on, so a clean line that landed behind them missed its late stages and waited for a read-out (up to 21 cycles in ``stall_mix`` and 23 in ``stall_random`` on commit 045e77e). Two changes mend them:
+
+* a WACK, RETRY, FILL or zero-data RDATA is a candidate only while the entry that stays has no WB part either, and the search records the line of a RETRY that it steps over;
+* the response port counts the beats of queued responses that need no read, and once ``rsp_ready`` has been low the scheduler issues no read while they and the landed lines come to five beats or more (see pipeline description, Holding the reads).
+
+Neither revision has been laid out with these changes or those above.
 
 The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
 
@@ -1001,10 +1008,10 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - messages offered on every edge, with WRITEs and READ misses that evict dirty lines
    * - ``+test=backpressure``
      - 8, then 4 and 9
-     - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records the read-to-response figure, without failing on it, for streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS
+     - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records the read-to-response figure, without failing on it, for streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS. Then, at every L from 4 to 10, case ``stall_mix`` (a fixed mix of READs, WRITEs, misses with dirty victims and READs of a line just written, with ``rsp_ready`` low for 94 edges) and case ``stall_random`` (READ D, WRITE D, a WRITE of another line and a clean READ among READ misses, with ``rsp_ready`` low at random and then high), each of which fails the run on a clean line over the bound
    * - ``+test=retry``
      - 6
-     - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry (a READ miss of the set before the FILL must take another way, and the FILL installs into the kept way), the same error with a READ of the line waiting behind its miss (a later READ miss of the set must still evict the way that the PLRU points to), and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come)
+     - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry (a READ miss of the set before the FILL must take another way, and the FILL installs into the kept way), the same error with a READ of the line waiting behind its miss (a later READ miss of the set must still evict the way that the PLRU points to), and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come). At every L from 4 to 10, case ``writeback_order`` takes a READ X of a corrected line, WRITE X, a READ or WRITE miss M whose dirty victim is V and WRITE V, and fails if the WACK of V leaves before the WB of V, and case ``retry_order`` takes READ X of a corrected line, WRITE X, READ X, a READ R answered RETRY for a full miss queue and the WRITE miss R, and fails if the RETRY of R leaves after the WACK of R
    * - ``+test=errors``
      - 10, then 4
      - every error pattern alone, clean lines behind corrected ones, a clean READ among READs that wait for their line's corrected RDATA, corrected dirty victims, rewrites that meet WRITEs, injection timing, and a READ miss and a WRITE miss whose victims have 1 to 5 wrong bits with four clean READ hits behind (recorded only). After a core reset to L = 4, a READ of a line with two wrong bits is taken from 80 cycles before to 40 cycles after the FILL of a line whose WRITE waits behind its miss, with and without a WRITE of another line behind, and the waiting WRITE's data must be read back
@@ -1021,17 +1028,17 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - from the seed
      - random traffic with ``rsp_ready`` stalls
 
-The directed cases at the end of a run can also be run alone with ``+case=NAME``, which leaves out the run's other scenarios: ``pending_tag``, ``waiter_way``, ``held_dirty`` and ``held_full`` in ``+test=retry``, ``victim_pairs`` and ``rewrite_race`` in ``+test=errors``, ``scrub_rewrite_race`` in ``+test=scrub``, ``read_response_figures`` in ``+test=backpressure``, and ``bound_a`` to ``bound_i`` (one case each, with the variants of (g) to (i)) and ``bound_variants`` (the variants of (a) to (f)) in ``+test=read_response``.
+The directed cases at the end of a run can also be run alone with ``+case=NAME``, which leaves out the run's other scenarios: ``pending_tag``, ``waiter_way``, ``held_dirty``, ``held_full``, ``writeback_order`` and ``retry_order`` in ``+test=retry``, ``victim_pairs`` and ``rewrite_race`` in ``+test=errors``, ``scrub_rewrite_race`` in ``+test=scrub``, ``read_response_figures``, ``stall_mix`` and ``stall_random`` in ``+test=backpressure``, and ``bound_a`` to ``bound_i`` (one case each, with the variants of (g) to (i)) and ``bound_variants`` (the variants of (a) to (f)) in ``+test=read_response``.
 
 Every run measures every clean line that it reads against the read-to-response bound and prints ``FIGURE rd_rsp_cycles``, its worst line. Sign-off takes ``bench_rd_rsp_cycles`` from the workload run and ``bench_max_rd_rsp_cycles`` over all runs, and both are held to the bound of 6 as goals. A line is left out only for the exceptions of Bauska-LLC interface, Latency and throughput: ``rsp_ready`` low at any edge from its beat 0 to its first RDATA beat, beats of older responses taken at every edge from 1 to 6 after its beat 0, or an older response to its own line whose last beat is taken 6 or more edges after its beat 0. A response is older than the line when the request or FILL whose take decided it was taken before the line's READ. A request replayed after a FILL counts from that FILL, and a RETRY or a request whose outcome the bench decides only at its first response counts from its own take. One beat of a later response among those six edges keeps the line in the check, because the line could have left ahead of it. Lines whose own read the bench cannot identify (a request whose outcome it can only decide at its first response) and lines cut by a core reset are counted and printed as well. A line is clean when the codeword stored at its index has no wrong bit at the edge at which the array samples its read command, so wrong bits injected between the take and that edge count. Each such decision is checked against the two beats that the read port returns, and a disagreement fails the run.
 
 The ports do not tell a scrub read from a demand read of the same line. When both fall in a clean line's window, the bench measures from the later read unless the line left less than 4 edges after it, which no clean line can do. Such a line is checked, but it may be measured short by the distance between the two reads.
 
-Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines and the clean READ among READs of a corrected line in ``+test=errors``, and the cases of ``+test=read_response``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands. The directed cases of ``+test=read_response`` and ``+test=errors`` each also fail when their clean lines are not measured at all.
+Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines and the clean READ among READs of a corrected line in ``+test=errors``, the cases of ``+test=read_response``, and ``stall_mix`` and ``stall_random`` in ``+test=backpressure``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands. The directed cases of ``+test=read_response`` and ``+test=errors`` each also fail when their clean lines are not measured at all.
 
 In ``+test=scrub`` every scrub read of a line with errors must find ``req_ready`` low at every edge from 4 to 49 edges after its beat 0, which runs from the first ready computed after the line's zero flag to the corrector's earliest result (the line taken at beat 0 + 4, its result 45 cycles later), and the run's last case offers READ hits on every edge while the walk reads four lines with one wrong bit each. The ready at beat 0 + 3 was computed before the flag and the patch after the result has no fixed length, so neither is checked.
 
-Every run checks that the responses to one line leave in the order of their decisions, so an RDATA held by a set-aside RDATA of its line must leave after it. Every run also checks the passing of a waiting head. Only a demand RDATA is set aside, so a response that leaves while any other response of an earlier decision is still owed has passed a waiting head. A WB may pass any head but a WB of its own line, because WBs of one line leave in eviction order. Any other response may pass any head but one of its own line, and a WB head stands for the line of the request that caused it, whose MISS or WACK it precedes. Heads of other lines may be passed, because responses to different lines may leave in any order (Bauska-LLC interface, Ordering). A WB against the MISS or WACK of its own request and against a later MISS of its victim's line is checked when those leave. MISS, WACK and WB responses, and the RDATA of a FILL or of a READ whose tag could not be corrected, count as heads. A replayed request, or one taken while earlier requests to its line are still being replayed, is not taken as a head, and a request whose outcome the bench decides only at its first response is taken as neither, because the bench does not know when the slice decided them. Each run prints how many responses passed a waiting head.
+Every run checks that the responses to one line leave in the order of their decisions, so an RDATA held by a set-aside RDATA of its line must leave after it. Every run also checks the passing of a waiting head. Only a demand RDATA is set aside, so a response that leaves while any other response of an earlier decision is still owed has passed a waiting head. A WB may pass any head but a WB of its own line, because WBs of one line leave in eviction order. Any other response may pass any head but one of its own line, and a WB head stands for the line of the request that caused it, whose MISS or WACK it precedes. Heads of other lines may be passed, because responses to different lines may leave in any order (Bauska-LLC interface, Ordering). A WB against the MISS or WACK of its own request and against a later MISS of its victim's line is checked when those leave. MISS, WACK and WB responses, and the RDATA of a FILL or of a READ whose tag could not be corrected, count as heads. A replayed request, or one taken while earlier requests to its line are still being replayed, is not taken as a head, and a request whose outcome the bench decides only at its first response is taken as neither, because the bench does not know when the slice decided them. Each run prints how many responses passed a waiting head. Two more checks hold in every run: a WACK fails when a WB of its own line, decided for an earlier request, has not yet left, and a RETRY fails when it leaves after a response to its line whose request was taken after its own.
 
 Final revision runs
 ~~~~~~~~~~~~~~~~~~~

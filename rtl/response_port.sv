@@ -717,21 +717,13 @@ module response_port
   end
 
   // Lines that have landed and wait in their read slots to be sent, as after
-  // rsp_ready was low. While two or more wait, the scheduler issues no read,
-  // so that a new line does not land behind them and miss its bound.
+  // rsp_ready was low.
   logic [3:0] landed_count;
 
   always_comb begin
     landed_count = 4'd0;
     for (int r = 8; r < 16; r++)
       landed_count = landed_count + 4'(slot_busy[r] && !slot_response_done[r] && ((slot_state[r] == SLOT_CLEAN) || (slot_state[r] == SLOT_PATCHED)));
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      landed_waiting <= 1'b0;
-    else
-      landed_waiting <= (landed_count >= 4'd2);
   end
 
   // Choice of the cycle's action
@@ -790,6 +782,61 @@ module response_port
   assign pop = ((take_bypass || take_late || take_late_second || take_head_readout) && !info_wb_part) || take_defer || take_held || take_one_beat || take_zero || take_fill || take_skip;
   assign demand_pop = (take_bypass || take_late || take_late_second || take_head_readout || take_defer || take_held) && !info_wb_part && (served.kind == RESPONSE_RDATA_READ);
   assign demand_shift = demand_pop && passing && (demand_offset != 4'd0);
+
+  // Beats of queued responses that come from no read still to land: MISS,
+  // RETRY and WACK, zero-data and FILL RDATA, and WB parts.
+  logic [5:0] queued_beats;
+  logic [5:0] backlog_beats;
+  logic       head_unread;
+  logic       wb_sent;
+
+  function automatic logic [5:0] beats_at_hand(logic [2:0] kind);
+    case (kind)
+      RESPONSE_MISS, RESPONSE_RETRY, RESPONSE_WACK: beats_at_hand = 6'd1;
+      RESPONSE_RDATA_ZERO, RESPONSE_RDATA_FILL: beats_at_hand = 6'd2;
+      default: beats_at_hand = 6'd0;
+    endcase
+  endfunction
+
+  assign wb_sent = (take_bypass || take_late || take_late_second || take_head_readout) && info_wb_part;
+
+  // The beats that leave are counted a cycle late, since pop settles late in
+  // the cycle.
+  logic [2:0] sent_beats;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_beats <= 3'd0;
+      queued_beats <= 6'd0;
+    end else begin
+      sent_beats <= (pop ? 3'(beats_at_hand(served.kind)) : 3'd0) + {1'b0, wb_sent, 1'b0};
+      queued_beats <= queued_beats + (push ? beats_at_hand(push_kind) + {4'd0, push_wb, 1'b0} : 6'd0) - {3'd0, sent_beats};
+    end
+  end
+
+  // The scheduler issues no read while two or more landed lines wait. After
+  // rsp_ready has been low it also issues none while five or more beats
+  // wait, counting two for each landed line, since a read issued then would
+  // land behind them and miss its bound. With rsp_ready high throughout the
+  // channel keeps up, and a read must not wait. A head RDATA whose own read
+  // has not been issued lets the reads go, since the beats behind it cannot
+  // leave first.
+  logic backlog_high;
+  logic stall_drain;
+
+  assign backlog_beats = queued_beats + {1'b0, landed_count, 1'b0};
+  assign backlog_high = (backlog_beats >= 6'd5);
+  assign head_unread = head_valid && (head.kind == RESPONSE_RDATA_READ) && (demand_count == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall_drain <= 1'b0;
+      landed_waiting <= 1'b0;
+    end else begin
+      stall_drain <= !rsp_ready || (stall_drain && backlog_high);
+      landed_waiting <= (landed_count >= 4'd2) || (stall_drain && backlog_high && !head_unread);
+    end
+  end
 
   // Set-aside lines that the held RDATA waits for. A bit clears once its
   // line has left, and the register is free once the held RDATA has left.

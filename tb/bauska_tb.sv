@@ -1025,6 +1025,12 @@ module bauska_tb;
     return count;
   endfunction
 
+  // Newest request of each line whose response has left, for the order of
+  // a RETRY among the responses to its line
+  longint line_answered_take [logic [31:0]];
+  int line_answered_id [logic [31:0]];
+  logic [2:0] line_answered_opcode [logic [31:0]];
+
   // ring stop: request side
   send_t send_queue [$];
   send_t fill_queue [$];
@@ -1501,6 +1507,10 @@ module bauska_tb;
     end
 
     if (opcode == RSP_RETRY) begin
+      if (line_answered_take.exists(line_of(address)) && line_answered_take[line_of(address)] > requests[id].taken)
+        fail($sformatf("RETRY id %0d for line %h (taken at edge %0d) left after %s id %0d of a request to that line taken later, at edge %0d: only a RETRY may leave ahead of older responses to its line, never behind newer ones (Bauska-LLC interface, Ordering)",
+                       id, address, requests[id].taken, opcode_name(line_answered_opcode[line_of(address)]),
+                       line_answered_id[line_of(address)], line_answered_take[line_of(address)]));
       if (!requests[id].retry_allowed) begin
         fail($sformatf("RETRY to id %0d (%s %h) where the request must be performed", id,
                        requests[id].opcode == REQ_READ ? "READ" : "WRITE", requests[id].address));
@@ -1621,6 +1631,21 @@ module bauska_tb;
       foreach (expected[i])
         if (expected[i].opcode == RSP_WB && line_of(expected[i].address) == line_of(address))
           fail($sformatf("MISS id %0d for line %h before the WB of that line (id %0d)", id, address, expected[i].id));
+
+    // an older WB of the line before a WACK that installs it again
+    if (opcode == RSP_WACK)
+      foreach (expected[i])
+        if (expected[i].opcode == RSP_WB && line_of(expected[i].address) == line_of(address) && expected[i].id != id
+            && !expected[i].optional && expected[i].decided < entry.decided)
+          fail($sformatf("WACK id %0d for line %h (decided at edge %0d) before the WB of that line's older dirty copy (id %0d, decided at edge %0d): that WB must leave first (Bauska-LLC interface, Ordering)",
+                         id, address, entry.decided, expected[i].id, expected[i].decided));
+
+    if (opcode != RSP_WB && (!line_answered_take.exists(line_of(address))
+                             || requests[id].taken > line_answered_take[line_of(address)])) begin
+      line_answered_take[line_of(address)] = requests[id].taken;
+      line_answered_id[line_of(address)] = id;
+      line_answered_opcode[line_of(address)] = opcode;
+    end
 
     if (opcode == RSP_WB) begin
       memory[line_of(address)] = data;
@@ -2614,6 +2639,9 @@ module bauska_tb;
     waiting.delete();
     queue_use.delete();
     writeback_use.delete();
+    line_answered_take.delete();
+    line_answered_id.delete();
+    line_answered_opcode.delete();
     response_open = 1'b0;
     previous_valid = 1'b0;
     inject_line_expected = 1'b0;
@@ -6184,6 +6212,255 @@ module bauska_tb;
     end
   endtask
 
+  // Order of the responses to one line around a WB and a RETRY, at every L
+
+  // READ X of a line with two wrong bits and WRITE X, then a READ or WRITE
+  // miss M of set S that evicts dirty line V from way 0, and WRITE V, which
+  // misses again and evicts a clean way. V's WB must leave ahead of WACK V.
+  task automatic writeback_order_case(logic write_miss, int phase, int offsets [3]);
+    string kind;
+    int set_index;
+    int base;
+    logic [39:0] x_address;
+    logic [39:0] v_address;
+    logic [39:0] m_address;
+    logic [39:0] resident [$];
+    longint start;
+    set_index = fresh_set();
+    base = fresh_tag();
+    v_address = address_of(base, set_index);
+    m_address = address_of(base + 8, set_index);
+    x_address = address_of(base + 9, fresh_set());
+
+    // V dirty in way 0, clean lines in ways 1 to 7, PLRU back at way 0
+    send(REQ_WRITE, v_address, random_line());
+    for (int way = 1; way < 8; way++)
+      resident.push_back(address_of(base + way, set_index));
+    resident.push_back(x_address);
+    make_resident(resident);
+    expect_dirty_victim(set_index, 0);
+    flip_positions(index_of(x_address), 150 + 41 * phase + 7 * latency, 2, 59);
+
+    kind = "READ";
+    if (write_miss)
+      kind = "WRITE";
+    case_label = $sformatf("WB order, %s M offered %0d, %0d and %0d edges after READ X at L = %0d, phase %0d", kind,
+                           offsets[0], offsets[1], offsets[2], latency, phase);
+    response_log.delete();
+    log_responses = 1'b1;
+    start = phase_edge(phase);
+    send_at(REQ_READ, x_address, start);
+    send_queue.push_back(request_message(REQ_WRITE, x_address, random_line(), start + offsets[0]));
+    send_queue.push_back(request_message(write_miss ? REQ_WRITE : REQ_READ, m_address,
+                                         write_miss ? random_line() : '0, start + offsets[1]));
+    send_queue.push_back(request_message(REQ_WRITE, v_address, random_line(), start + offsets[2]));
+    wait_idle(4000);
+    log_responses = 1'b0;
+    if (log_count(RSP_WB, v_address) != 1 || log_count(RSP_WACK, v_address) != 1)
+      fail($sformatf("%0d WB and %0d WACK of line V %h, expected one of each", log_count(RSP_WB, v_address),
+                     log_count(RSP_WACK, v_address), v_address));
+    else if (log_find(RSP_WB, v_address, -1) < log_find(RSP_WACK, v_address, -1))
+      $display("%s: WB of V ahead of WACK V, READ X to WRITE V taken at +%0d", case_label,
+               response_log[log_find(RSP_WACK, v_address, -1)].taken - start);
+    else
+      $display("%s: WB of V behind WACK V, READ X to WRITE V taken at +%0d", case_label,
+               response_log[log_find(RSP_WACK, v_address, -1)].taken - start);
+    case_label = "";
+  endtask
+
+  // Sixteen READ misses with their FILLs held fill the miss queue. READ X
+  // of a line with three wrong bits, WRITE X and READ X again, then READ R
+  // of a line that is not resident, which only RETRY may answer, WRITE R,
+  // a WRITE miss that needs no entry, and a clean READ hit Y. The RETRY of R
+  // must leave ahead of WACK R.
+  task automatic retry_order_case(int phase, int offsets [5]);
+    int base;
+    int retry_at;
+    int wack_at;
+    logic [39:0] x_address;
+    logic [39:0] y_address;
+    logic [39:0] r_address;
+    longint start;
+    base = fresh_tag();
+    x_address = address_of(base, fresh_set());
+    y_address = address_of(base + 1, fresh_set());
+    r_address = address_of(base + 2, fresh_set());
+    make_resident('{x_address, y_address});
+    flip_positions(index_of(x_address), 210 + 43 * phase + 5 * latency, 3, 71);
+
+    // the miss queue full
+    hold_fills = 1'b1;
+    for (int n = 0; n < 16; n++)
+      send(REQ_READ, address_of(base + 16 + n, fresh_set()), '0);
+    while (send_queue.size() != 0 || current_active)
+      @(negedge clk);
+    wait_edges(10);
+
+    case_label = $sformatf("RETRY order, offered at +%0d +%0d +%0d +%0d +%0d at L = %0d, phase %0d", offsets[0],
+                           offsets[1], offsets[2], offsets[3], offsets[4], latency, phase);
+    response_log.delete();
+    log_responses = 1'b1;
+    start = phase_edge(phase);
+    send_at(REQ_READ, x_address, start);
+    send_queue.push_back(request_message(REQ_WRITE, x_address, random_line(), start + offsets[0]));
+    send_at(REQ_READ, x_address, start + offsets[1]);
+    send_at(REQ_READ, r_address, start + offsets[2]);
+    send_queue.push_back(request_message(REQ_WRITE, r_address, random_line(), start + offsets[3]));
+    send_at(REQ_READ, y_address, start + offsets[4]);
+    wait_logged(RSP_WACK, r_address, 400, "WRITE R");
+    wait_logged(RSP_RETRY, r_address, 400, "READ R");
+    hold_fills = 1'b0;
+    wait_idle(4000);
+    log_responses = 1'b0;
+    retry_at = log_find(RSP_RETRY, r_address, -1);
+    wack_at = log_find(RSP_WACK, r_address, -1);
+    if (retry_at >= 0 && wack_at >= 0)
+      $display("%s: RETRY of R at edge %0d, WACK R at edge %0d, WRITE R taken at +%0d", case_label,
+               response_log[retry_at].at, response_log[wack_at].at, response_log[wack_at].taken - start);
+    case_label = "";
+  endtask
+
+  // Each case in both phases, with its messages offered at the given edges
+  // after the first take or, with all zeros, back to back. The FILLs follow
+  // their MISSes at once and every L starts from a reset, so a case runs the
+  // same alone and in the whole test.
+  task automatic test_response_order();
+    for (int step = 4; step <= 10; step++) begin
+      restart(step);
+      ready_percent = 100;
+      gap_max = 0;
+      fill_delay_max = 0;
+      bound_next_set = 0;
+      for (int phase = 0; phase < 2; phase++) begin
+        if (case_wanted("writeback_order")) begin
+          writeback_order_case(1'b0, phase, '{3, 6, 9});
+          writeback_order_case(1'b1, phase, '{0, 0, 0});
+        end
+        if (case_wanted("retry_order")) begin
+          retry_order_case(phase, '{3, 7, 9, 12, 15});
+          retry_order_case(phase, '{0, 0, 0, 0, 0});
+        end
+      end
+    end
+    check_array("after the response order cases");
+    gap_max = 2;
+    fill_delay_max = 30;
+  endtask
+
+  // Read-to-response bound after rsp_ready has been low. The messages are
+  // offered back to back from the first take, one character a message:
+  //   r  clean READ hit
+  //   w  WRITE hit
+  //   a  READ hit of the line of the last w or b
+  //   b  WRITE hit of the line of the last r or a
+  //   e  WRITE miss that evicts a dirty line
+  //   m  READ miss that evicts a dirty line
+  //   n  READ miss of an empty set
+  // rsp_ready is low at the edges low_start to low_start + low_length - 1
+  // after the first take, each with low_percent chance from a generator of
+  // the case's own, and high from then on. Every clean line over 6 fails
+  // the run, and the figure is -1 when rsp_ready was low in the window of
+  // each of them.
+  task automatic ready_mix_case(string name, string pattern, int phase, int low_start, int low_length,
+                                int low_percent, int unsigned seed, output int figure);
+    logic [39:0] lines [$];
+    logic [39:0] reads [$];
+    logic [39:0] last_written;
+    logic [39:0] last_read;
+    int base;
+    int dirty_home;
+    int unsigned draw;
+    longint start;
+    sets_needed(pattern.len() + 1);
+    base = fresh_tag();
+    dirty_home = fresh_set();
+    for (int way = 0; way < 8; way++)
+      send(REQ_WRITE, address_of(base + 32 + way, dirty_home), random_line());
+    for (int n = 0; n < pattern.len(); n++) begin
+      logic [39:0] line;
+      case (pattern[n])
+        "e", "m": line = address_of(base + 64 + n, dirty_home);
+        "n": line = address_of(base + n, fresh_set());
+        "a": line = last_written;
+        "b": line = last_read;
+        default: begin
+          line = address_of(base + n, fresh_set());
+          send(REQ_WRITE, line, random_line());
+        end
+      endcase
+      if (pattern[n] == "r" || pattern[n] == "a") begin
+        reads.push_back(line);
+        last_read = line;
+      end
+      if (pattern[n] == "w" || pattern[n] == "b")
+        last_written = line;
+      lines.push_back(line);
+    end
+    wait_idle(4000);
+
+    bound_start(name, reads);
+    judge_to_bound = 1'b1;
+    start = phase_edge(phase);
+    foreach (lines[n])
+      send_queue.push_back(request_message((pattern[n] inside {"w", "b", "e"}) ? REQ_WRITE : REQ_READ, lines[n],
+                                           (pattern[n] inside {"w", "b", "e"}) ? random_line() : '0,
+                                           (n == 0) ? start : 0));
+    draw = seed;
+    for (int e = 0; e < low_length; e++) begin
+      draw = draw * 1664525 + 1013904223;
+      if ((draw >> 16) % 100 < low_percent)
+        ready_low_edges[start + low_start + e] = 1'b1;
+    end
+    wait_idle(8000);
+    judge_to_bound = 1'b0;
+    ready_low_edges.delete();
+
+    figure = -1;
+    foreach (reads[n]) begin
+      logic [31:0] line;
+      line = line_of(reads[n]);
+      if (line_response_cycles.exists(line)) begin
+        if (line_response_cycles[line] > figure)
+          figure = line_response_cycles[line];
+        if (line_response_cycles[line] > 6)
+          fail_bound(line_over_text[line]);
+      end
+    end
+    case_label = "";
+  endtask
+
+  // stall_mix: READs and WRITEs with a READ miss and a WRITE miss that evict
+  // dirty lines and READs of a line written just before, with rsp_ready low
+  // for 94 edges. stall_random: READ D, WRITE D and a WRITE of another line
+  // among READ misses, then clean READ C, with rsp_ready low at random and
+  // then high for good. As in the order cases, the FILLs follow their MISSes
+  // at once and every L starts from a reset.
+  task automatic test_stall_cases();
+    int figure;
+    for (int step = 4; step <= 10; step++) begin
+      restart(step);
+      ready_percent = 100;
+      gap_max = 0;
+      fill_delay_max = 0;
+      bound_next_set = 0;
+      if (case_wanted("stall_mix"))
+        for (int phase = 0; phase < 2; phase++) begin
+          ready_mix_case($sformatf("stall_mix, phase %0d", phase), "rerrwrmerwwmwnramarabrn", phase, 10, 94, 100, 1,
+                         figure);
+          $display("read to response case stall_mix at L = %0d, phase %0d: worst %0d cycles", latency, phase, figure);
+        end
+      if (case_wanted("stall_random")) begin
+        ready_mix_case("stall_random rmnrbwwrnrwnn", "rmnrbwwrnrwnn", 0, 13, 43, 92, 1869627812, figure);
+        $display("read to response case stall_random rmnrbwwrnrwnn at L = %0d: worst %0d cycles", latency, figure);
+        ready_mix_case("stall_random rnmmnrbwwwrnrrrwn", "rnmmnrbwwwrnrrrwn", 1, 7, 64, 99, 3136385156, figure);
+        $display("read to response case stall_random rnmmnrbwwwrnrrrwn at L = %0d: worst %0d cycles", latency, figure);
+      end
+    end
+    check_array("after the stall cases");
+    fill_delay_max = 30;
+    gap_max = 2;
+  endtask
+
   // tag errors through INJECT_TAG
   task automatic test_tags();
     logic [39:0] address;
@@ -8075,6 +8352,8 @@ module bauska_tb;
         test_waiter_way();
       if (case_wanted("held_dirty") || case_wanted("held_full"))
         test_held_ways();
+      if (case_wanted("writeback_order") || case_wanted("retry_order"))
+        test_response_order();
       test_done = 1'b1;
     end
   end
@@ -8086,6 +8365,8 @@ module bauska_tb;
         test_backpressure();
       if (case_wanted("read_response_figures"))
         test_read_response_figures();
+      if (case_wanted("stall_mix") || case_wanted("stall_random"))
+        test_stall_cases();
       test_done = 1'b1;
     end
   end
