@@ -1070,7 +1070,7 @@ The run keeps every array cycle busy (1,536 demand reads, 39 scrub reads and 39 
 Surviving mutants
 -----------------
 
-Sign-off's mutant run on the RTL at the head catches 28 of 30 mutants over all modules and 18 of 20 in control logic (CI run on a clean clone, RTL and bench of commit 2b90bc3). Three survivors of the first run were caught by new bench runs (read slots given back after backpressure, corrected dirty victims in every writeback slot, and a WACK behind a line set aside for correction). The corrected line in a stream of ``+test=errors`` catches the one that drops the waiting lines from the response port's ``behind`` flag. The four that survive change no port behaviour that the interface bounds, for the reasons below.
+Sign-off's mutant run on the RTL at the head catches 28 of 30 mutants over all modules and 18 of 20 in control logic (CI run on a clean clone, RTL and bench of commit 6538110). Three survivors of the first run were caught by new bench runs (read slots given back after backpressure, corrected dirty victims in every writeback slot, and a WACK behind a line set aside for correction). The corrected line in a stream of ``+test=errors`` catches the one that drops the waiting lines from the response port's ``behind`` flag. The four that survive change no port behaviour that the interface bounds, for the reasons below.
 
 .. list-table::
    :header-rows: 1
