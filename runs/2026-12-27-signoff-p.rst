@@ -22,8 +22,7 @@ added (commit 9ab4721), about ten times any other run. The routed netlist simula
 about 0.9 us a second, and the four runs of that plusarg had reached about edge
 1,010,000 of about 1,070,000 when the command's limit of 20 minutes ended them. The
 same plusarg passed on the synthesized netlist, and on the RTL. No run before this one
-had judged the bench of 9ab4721 at gate level. The run is split into parts as the next
-step (see below). The base revision's detailed route was still in its first passes when
+had judged the bench of 9ab4721 at gate level (see Next). The base revision's detailed route was still in its first passes when
 the run was stopped for landing, so the base has no routed result in this run.
 
 Final revision
@@ -97,8 +96,14 @@ revisions, were not reached.
 Next
 ----
 
-The gate-level limit needs ``+test=read_response`` to run in parts that each simulate
-well under 20 minutes of gate-level time, with nothing taken out. A whole run of the
-RTL at the head, which adds the hold of reads after a stall, then has to start at the
-beginning of a session, since this one took almost four hours to reach the final's
-sign-off with the final routed first.
+``+test=read_response`` has to fit the gate-level limit of 20 minutes with nothing taken
+out. A split into four runs selected by a plusarg (the scenarios and cases (a) to (f),
+cases (g) and (h), and case (i) at L = 4 to 7 and at 8 to 10) was tried on the bench of
+6538110 after this run. Every part passed on both revisions, but the design check then
+failed, since sign-off allows at most 12 bench runs and the split gives the base 13 and
+the final 15 (the final already has 12). The split was not committed. The run's own
+simulated time has to come down instead, or short runs have to share a process.
+
+A whole run of the RTL at the head, which adds the hold of reads after a stall, then has
+to start at the beginning of a session, since this one took almost four hours to reach
+the final's sign-off with the final routed first.

@@ -95,6 +95,7 @@ Open (the first three have rows in signoff/pending under keys of our own):
 - the placed instance count, which `make targets` holds within 5% of the requirements' 48,000 (base) and 52,000 (final). The routed base has 70,749 (run 2026-12-27-signoff-o) and the final 82,216 (run 2026-12-27-signoff-p), 47.4% and 58.1% over. The control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and `CHIEN_POSITIONS` is already at its floor of 16. The design is neither padded nor cut to meet the figures;
 - the mean clock arrival over the clk registers, our own target of 355 ps within 20 ps, at 401.9 ps on the routed base of run signoff-o, where it had moved between 346.1 and 373.7 ps from build to build before. The clock step does not control it, and the cause of this build's shift has not been traced;
 - both revisions laid out and signed off from the RTL at the head, with the views rebuilt from it. Run 2026-12-27-signoff-p (commit 79efae9, without the hold of reads after a stall) failed the final's gate-level bench on the time of `+test=read_response` alone, and its base did not finish;
+- the gate-level bench of `+test=read_response`, which simulates about 1 ms and ran out of the sign-off command's 20 minutes on the final's routed netlist near its end. Splitting it into four runs passes each part but breaks sign-off's limit of 12 bench runs (the final already has 12), so its simulated time has to come down without dropping a case, or short runs have to share a process (run record 2026-12-27-signoff-p);
 - the scrub engine is not placed beside the corrector: each of four fences for the two correctors (run 2026-12-23-final-place-b) lost setup at placement against none (-3.8 to -45.6 ps against +30.1 ps), so the flow places them without a fence;
 - `signoff run --release`, which waits for the items above.
 
