@@ -87,7 +87,7 @@ Closed:
 - the clock tree with our own root, leaf splitting, gate balancing, SRAM repeater chains and port register balancing, with the clock review CR-1 to CR-5 closed;
 - `make signoff` of the holds on `req_ready` (run 2026-12-27-signoff-o, commit 714c1e8): SIGNOFF PASS on the base, with every sign-off item passing (setup, hold, slew, the clock checks, routing, DRC on the deck's windows, LVS, static IR drop, equivalence, the gate-level bench, crossings, power, the goals and the floorplan fault case), and the four-state reset of the RTL and of its netlist, the scan shift and the floorplan check passing too.
 - the integration notes (doc/integration.rst), with the hand-off views of the base rebuilt in run 2026-12-27-signoff-o and those of the final in run 2026-12-27-signoff-n;
-- CI: a clean-clone run of `.ci/run` on commit 6406ddf passed 3 of 3 steps in 29 minutes on 4 threads, beside a detailed route on 10, and only the README and the run records changed after it.
+- CI: a clean-clone run of `.ci/run` on commit 6538110 passed 3 of 3 steps in 35 minutes on 4 threads, beside a detailed route on 14, and only the README, the specification's figures, signoff/pending and the run records changed after it.
 
 Open (the first three have rows in signoff/pending under keys of our own):
 
