@@ -89,7 +89,8 @@ Synthesis to global route took 44 minutes on 8 threads. Global route ended at
 hold buffers at the tree and 248 at global route, at 48.4% of the free core. The worst
 path runs from ``responses.queue_head[0]`` through the search's reload index and line
 compares into ``responses.record_step``. Its detailed route started at 02:58 UTC, when the final's sign-off released the route
-lock, and was stopped with the run for landing, so the base's ECO stage, sign-off, own
+lock, had 37,609 violations after pass 0 and 9,204 after pass 1, and was stopped with the
+run for landing in pass 2, so the base's ECO stage, sign-off, own
 checks and views, and the identity, LEF pin and bad-input checks that follow both
 revisions, were not reached.
 

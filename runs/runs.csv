@@ -56,5 +56,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-27-core-b-final,2026-12-27,2b90bc3,5_1_grt,2.05,0,9.90,0,,12300,82830,54.9,"final revision of the same trial on 6 threads; 1519 hold buffers at the tree and 1092 at global route, twice run core-a's; floorplan check passes at 54.9%; the first form of the repairs gave -39.48 ps and TNS -413.95 ps (responses.skip to responses.reach) with 1118 hold buffers, 55.2% and 83632 cells; not routed"
 2026-12-27-core-c,2026-12-27,2df399c,5_1_grt,-7.79,-8.00,8.20,0,,11017,73548,48.6,"base on 5 threads, RTL at the head with the core rows at 1.08 um from every die edge; worst path slots.slot_busy[2] into tag macro 1; 1516 hold buffers at the tree and 416 at global route; pins and M9 straps the same boxes as before; floorplan check passes; not routed"
 2026-12-27-core-c-final,2026-12-27,2df399c,5_2_route,2.57,0,9.10,0,8709,12290,82656,54.2,"final revision of the same trial on 6 threads; worst path tags.update_data[197] into tag macro 1; 890 hold buffers at the tree and 1134 at global route; floorplan check passes at 54.2%; WNS TNS hold from global route; detailed route on 10 threads: 42141 violations after pass 0 and 9837 after pass 1, stopped in pass 2 at 8709 for landing; no sign-off"
-2026-12-27-signoff-p,2026-12-27,79efae9,5_2_route,-12.05,-91.81,10.01,0,,10972,77736,48.4,"make signoff with the final routed first; base on 8 threads; worst path responses.queue_head[0] through the search's line compares into responses.record_step; 1862 hold buffers at the tree and 248 at global route; WNS TNS hold from global route and instances the flow's count with taps; detailed route stopped in its first passes for landing; no sign-off"
+2026-12-27-signoff-p,2026-12-27,79efae9,5_2_route,-12.05,-91.81,10.01,0,,10972,77736,48.4,"make signoff with the final routed first; base on 8 threads; worst path responses.queue_head[0] through the search's line compares into responses.record_step; 1862 hold buffers at the tree and 248 at global route; WNS TNS hold from global route and instances the flow's count with taps; detailed route 37609 violations after pass 0 and 9204 after pass 1, stopped in pass 2 for landing; no sign-off"
 2026-12-27-signoff-p-final,2026-12-27,79efae9,7_eco,6.25,0,0.45,0,0,12071,82216,53.9,"final revision routed first on 14 threads in 8 passes (42370 9181 8049 502 30 7 7 0); -45.21 ps routed, 536 SLVT swaps in the ECO stage and no reroute; SIGNOFF FAIL on gatesim alone (+test=read_response out of time at gate level); floorplan check passes; make targets fails on placed instances only"
