@@ -1014,7 +1014,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry (a READ miss of the set before the FILL must take another way, and the FILL installs into the kept way), the same error with a READ of the line waiting behind its miss (a later READ miss of the set must still evict the way that the PLRU points to), and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come). At every L from 4 to 10, case ``writeback_order`` takes a READ X of a corrected line, WRITE X, a READ or WRITE miss M whose dirty victim is V and WRITE V, and fails if the WACK of V leaves before the WB of V, and case ``retry_order`` takes READ X of a corrected line, WRITE X, READ X, a READ R answered RETRY for a full miss queue and the WRITE miss R, and fails if the RETRY of R leaves after the WACK of R
    * - ``+test=errors``
      - 10, then 4
-     - every error pattern alone, clean lines behind corrected ones, a clean READ among READs that wait for their line's corrected RDATA, corrected dirty victims, rewrites that meet WRITEs, injection timing, and a READ miss and a WRITE miss whose victims have 1 to 5 wrong bits with four clean READ hits behind (recorded only). After a core reset to L = 4, a READ of a line with two wrong bits is taken from 80 cycles before to 40 cycles after the FILL of a line whose WRITE waits behind its miss, with and without a WRITE of another line behind, and the waiting WRITE's data must be read back
+     - every error pattern of the reference model alone (1 to 5 wrong bits, flips in spare columns, and four wrong bits whose syndromes have S3 = S1^3, the only case in which the solver's last update scales locator term 4 by gamma), clean lines behind corrected ones, a clean READ among READs that wait for their line's corrected RDATA, corrected dirty victims, rewrites that meet WRITEs, injection timing, and a READ miss and a WRITE miss whose victims have 1 to 5 wrong bits with four clean READ hits behind (recorded only). After a core reset to L = 4, a READ of a line with two wrong bits is taken from 80 cycles before to 40 cycles after the FILL of a line whose WRITE waits behind its miss, with and without a WRITE of another line behind, and the waiting WRITE's data must be read back
    * - ``+test=scrub``
      - 9
      - weak lines and revisits, a rewrite dropped after a WRITE, a whole walk, scrub corrections under READ traffic, and FILLs sent 0 to 90 cycles after scrub reads of lines with 1 to 4 wrong bits, while a WRITE and a READ of each filled line wait behind its miss (with the scrub engine enabled in the final revision)
@@ -1070,7 +1070,7 @@ The run keeps every array cycle busy (1,536 demand reads, 39 scrub reads and 39 
 Surviving mutants
 -----------------
 
-Sign-off's mutant run on the RTL at the head catches 28 of 30 mutants over all modules and 18 of 20 in control logic (CI run on a clean clone, RTL and bench of commit 6538110). Three survivors of the first run were caught by new bench runs (read slots given back after backpressure, corrected dirty victims in every writeback slot, and a WACK behind a line set aside for correction). The corrected line in a stream of ``+test=errors`` catches the one that drops the waiting lines from the response port's ``behind`` flag. The four that survive change no port behaviour that the interface bounds, for the reasons below.
+Sign-off's mutant run on the RTL at the head catches 28 of 30 mutants over all modules and 18 of 20 in control logic (CI run on a clean clone, RTL and bench of commit 6538110). Three survivors of the first run were caught by new bench runs (read slots given back after backpressure, corrected dirty victims in every writeback slot, and a WACK behind a line set aside for correction). The corrected line in a stream of ``+test=errors`` catches the one that drops the waiting lines from the response port's ``behind`` flag. The four wrong bits with S3 = S1^3 in ``+test=errors`` (codeword positions 7, 30, 207 and 486) catch a mutant that leaves the update operand of locator term 4 at zero in the solver (``operand <= {4{gamma}}``). Such a line reaches degree 4 at step 2, so the mutant ends with a cubic locator of degree 4 and marks the line uncorrectable, which the run sees as ``rsp_err`` on a line with four wrong bits. Random four-bit patterns have this property about once in 1,024, and none of the earlier patterns had it. The four that survive change no port behaviour that the interface bounds, for the reasons below.
 
 .. list-table::
    :header-rows: 1

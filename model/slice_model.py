@@ -295,6 +295,8 @@ def error_patterns(generator):
     cases.append([21, 40, 41, 552])
     cases.append([0, 1, 2, 3, 20])
     cases.append([552, 551, 300, 41, 7])
+    # four errors with S3 = S1^3, so the locator reaches degree 4 at step 2
+    cases.append([7, 30, 207, 486])
     words = []
     for positions in cases:
         flips = [bch.POSITION_COLUMN[p] for p in positions]
