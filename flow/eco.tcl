@@ -157,6 +157,10 @@ if {$reroute} {
   # Nets that kept their wire are read as routed, so the first three passes route only
   # the others. Those passes still visit every tile of the die, and each costs about
   # as much memory as a pass of the full route.
+  # On 14 threads the route's workers came on top of the timing of both corners and
+  # passed 43 GB in the final's first pass (run 2026-12-29-final-eco-q), so the route
+  # takes 10.
+  set_thread_count 10
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $reports/7_eco_drc.rpt \

@@ -52,16 +52,36 @@ proc hold_room {cell} {
   return [output_slack $cell slack_min]
 }
 
-# Registers are swapped only to mend a slew, since a faster clock-to-output eats
-# into the shift paths' hold.
-proc swap_candidate {cell registers} {
+# the worst hold slack at a register's data and scan inputs
+proc input_hold_room {cell} {
+  set room 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $room} {
+      set room $slack
+    }
+  }
+  return $room
+}
+
+# A faster register shortens the hold paths that it launches, which the hold room
+# of its outputs covers, and its own hold time at FF grows by up to 4 ps (the scan
+# input of SDFHx1 from LVT to SLVT), so a register swapped for setup also needs 15 ps
+# of hold slack at its inputs, and synchronizers keep their cell. A register that
+# drives a pin over its slew limit is swapped on the hold room of its outputs alone.
+proc swap_candidate {cell {for_slew 0}} {
   global swapped slowed
   if {[dict exists $swapped [get_full_name $cell]] || [dict exists $slowed [get_full_name $cell]]} {
     return ""
   }
   set master [get_property $cell ref_name]
-  if {!$registers && [regexp {^(SDF|DFF)} $master]} {
-    return ""
+  if {!$for_slew && [regexp {^(SDF|DFF)} $master]} {
+    if {[regexp {^DFFASR} $master] || [input_hold_room $cell] < 15} {
+      return ""
+    }
   }
   set faster [faster_variant $master]
   if {$faster eq "" || [drives_clock $cell] || [hold_room $cell] < 15} {
@@ -103,7 +123,7 @@ for {set round 1} {$round <= 30} {incr round} {
     }
   }
   foreach name [dict keys $names] {
-    set faster [swap_candidate [get_cells $name] 0]
+    set faster [swap_candidate [get_cells $name]]
     if {$faster ne ""} {
       dict set swaps $name $faster
     }

@@ -1,6 +1,9 @@
 include = ["signoff/bauska.limits.toml", "signoff/bauska-$variant.goals.toml", "signoff/bauska-bounds.goals.toml"]
 name = "bauska-$variant"
 design = "$design"
+# The final's gate-level +test=read_response simulates about 1 ms and needs about
+# 21 minutes, over the 20 that one time-out allows.
+patience = 2
 
 [vars]
 # the final revision: -D variant=final -D design=design-final.json
