@@ -52,14 +52,14 @@ proc hold_room {cell} {
   return [output_slack $cell slack_min]
 }
 
-# the worst hold slack at a register's data and scan inputs
-proc input_hold_room {cell} {
+# the worst slack at a register's data and scan inputs, of hold or setup
+proc input_slack {cell property} {
   set room 1e9
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
     if {[llength [get_property $pin clocks]]} {
       continue
     }
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin $property]
     if {[string is double -strict $slack] && $slack < $room} {
       set room $slack
     }
@@ -67,24 +67,26 @@ proc input_hold_room {cell} {
   return $room
 }
 
-# A faster register shortens the hold paths that it launches, which the hold room
-# of its outputs covers, and its own hold time at FF grows by up to 4 ps (the scan
-# input of SDFHx1 from LVT to SLVT), so a register swapped for setup also needs 15 ps
-# of hold slack at its inputs, and synchronizers keep their cell. A register that
-# drives a pin over its slew limit is swapped on the hold room of its outputs alone.
+# A faster register shortens the hold paths that it launches by a few ps at FF (SDFHx1
+# from LVT to SLVT), and its own hold time grows by up to 4 ps at the scan input, so a
+# register swapped for setup needs 8 ps of hold slack at its outputs and at its inputs.
+# Other cells need 15 ps at their outputs. Synchronizers keep their cell. A register
+# that drives a pin over its slew limit is swapped on the hold room of its outputs.
 proc swap_candidate {cell {for_slew 0}} {
   global swapped slowed
   if {[dict exists $swapped [get_full_name $cell]] || [dict exists $slowed [get_full_name $cell]]} {
     return ""
   }
   set master [get_property $cell ref_name]
+  set room 15
   if {!$for_slew && [regexp {^(SDF|DFF)} $master]} {
-    if {[regexp {^DFFASR} $master] || [input_hold_room $cell] < 15} {
+    if {[regexp {^DFFASR} $master] || [input_slack $cell slack_min] < 8} {
       return ""
     }
+    set room 8
   }
   set faster [faster_variant $master]
-  if {$faster eq "" || [drives_clock $cell] || [hold_room $cell] < 15} {
+  if {$faster eq "" || [drives_clock $cell] || [hold_room $cell] < $room} {
     return ""
   }
   return $faster
@@ -183,12 +185,18 @@ proc setup_room {cell} {
 
 for {set round 1} {$round <= 10} {incr round} {
   set names {}
+  set captures {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
+    set pins [[$path_end path] pins]
+    foreach pin $pins {
       set cell [get_cells -quiet -of_objects $pin]
       if {[llength $cell]} {
         dict set names [get_full_name $cell] 1
       }
+    }
+    set capture [get_cells -quiet -of_objects [lindex $pins end]]
+    if {[llength $capture]} {
+      dict set captures [get_full_name $capture] 1
     }
   }
   set swaps {}
@@ -198,9 +206,15 @@ for {set round 1} {$round <= 10} {incr round} {
     }
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
-    # Registers keep their Vt: an RVT register's own hold time is longer.
+    # An RVT register's own hold and setup times are longer, so a register is slowed
+    # only where it launches the path, with 10 ps of hold and 25 ps of setup slack at
+    # its inputs. The miss of the routed final of run 2026-12-29-final-eco-q ran from
+    # an LVT register through two RVT gates.
     if {[regexp {^(SDF|DFF)} $master]} {
-      continue
+      if {[regexp {^DFFASR} $master] || [dict exists $captures $name]
+          || [input_slack $cell slack_min] < 10 || [input_slack $cell slack_max] < 25} {
+        continue
+      }
     }
     set slower [slower_variant $master]
     if {$slower eq "" || [drives_clock $cell] || [setup_room $cell] < 25} {
