@@ -58,3 +58,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-27-core-c-final,2026-12-27,2df399c,5_2_route,2.57,0,9.10,0,8709,12290,82656,54.2,"final revision of the same trial on 6 threads; worst path tags.update_data[197] into tag macro 1; 890 hold buffers at the tree and 1134 at global route; floorplan check passes at 54.2%; WNS TNS hold from global route; detailed route on 10 threads: 42141 violations after pass 0 and 9837 after pass 1, stopped in pass 2 at 8709 for landing; no sign-off"
 2026-12-27-signoff-p,2026-12-27,79efae9,5_2_route,-12.05,-91.81,10.01,0,,10972,77736,48.4,"make signoff with the final routed first; base on 8 threads; worst path responses.queue_head[0] through the search's line compares into responses.record_step; 1862 hold buffers at the tree and 248 at global route; WNS TNS hold from global route and instances the flow's count with taps; detailed route 37609 violations after pass 0 and 9204 after pass 1, stopped in pass 2 for landing; no sign-off"
 2026-12-27-signoff-p-final,2026-12-27,79efae9,7_eco,6.25,0,0.45,0,0,12071,82216,53.9,"final revision routed first on 14 threads in 8 passes (42370 9181 8049 502 30 7 7 0); -45.21 ps routed, 536 SLVT swaps in the ECO stage and no reroute; SIGNOFF FAIL on gatesim alone (+test=read_response out of time at gate level); floorplan check passes; make targets fails on placed instances only"
+2026-12-29-final-eco-q,2026-12-29,f436062,7_eco,4.57,0,0.04,0,0,12265,82568,54.1,"final revision of the RTL of 0498725 on 7 threads; global route -15.68 ps; detailed route on 14 threads in 9 passes (42450 10098 8800 717 77 26 16 16 0); -40.01 ps and -2.10 ps hold routed; ECO q3: 1329 SLVT and 22 RVT swaps with registers included, no reroute; sign-off passed every item that finished (slack 36 of 36) and gave no verdict, since the machine stopped with gatesim, mutants and drc running; floorplan check passes; make targets fails on placed instances only"

@@ -19,16 +19,16 @@ bauska-final,bench_line_cycles,2
 bauska-final,bench_rd_rsp_cycles,4
 bauska-final,bench_req_cmd_cycles,5
 bauska-final,bench_scrub_demand_delay_cycles,0
-bauska-final,cell_area_um2,12070.8
+bauska-final,cell_area_um2,12118.6
 bauska-final,core_area_um2,35888.3
 bauska-final,die_area_um2,36796.8
 bauska-final,excepted_endpoints,312
 bauska-final,exceptions,10
-bauska-final,hold_slack_ns,0.000453
+bauska-final,hold_slack_ns,4.4e-05
 bauska-final,max_delays_ns,0.938
 bauska-final,period_ns,0.938
-bauska-final,power_mw,62.4024
-bauska-final,setup_slack_ns,0.006252
-bauska-final,synth_cells,75926
-bauska-final,timed_endpoints,50039
-bauska-final,wire_length_um,908538
+bauska-final,power_mw,62.727
+bauska-final,setup_slack_ns,0.004569
+bauska-final,synth_cells,75975
+bauska-final,timed_endpoints,50077
+bauska-final,wire_length_um,913090
