@@ -6429,6 +6429,111 @@ module bauska_tb;
     case_label = "";
   endtask
 
+  // Messages of the held-read cases, one a character, each to a line written
+  // beforehand: r a clean READ hit, w a WRITE hit and c a clean READ hit of
+  // the line of the message before.
+  task automatic stall_case_lines(string pattern, output logic [39:0] lines [$]);
+    int base;
+    base = fresh_tag();
+    for (int n = 0; n < pattern.len(); n++)
+      if (pattern[n] == "c") begin
+        lines.push_back(lines[n - 1]);
+      end else begin
+        lines.push_back(address_of(base + n, fresh_set()));
+        send(REQ_WRITE, lines[n], random_line());
+      end
+  endtask
+
+  function automatic void stall_case_send(string pattern, logic [39:0] lines [$], longint due);
+    foreach (lines[n])
+      send_queue.push_back(request_message((pattern[n] == "w") ? REQ_WRITE : REQ_READ, lines[n],
+                                           (pattern[n] == "w") ? random_line() : '0, due));
+  endfunction
+
+  function automatic void stall_case_reads(string pattern, logic [39:0] lines [$], ref logic [39:0] reads [$]);
+    foreach (lines[n])
+      if (pattern[n] == "r")
+        reads.push_back(lines[n]);
+  endfunction
+
+  // stall_hold: with rsp_ready low, two clean READ hits and six WRITE hits
+  // are taken, then READ A, three WRITE hits, READ B and a WRITE hit. The
+  // queued beats hold the reads of A and B, and the WACKs behind A leave only
+  // after A's line. rsp_ready rises 159 edges after A is taken and is low
+  // again at 171 and 172.
+  task automatic stall_hold_case(output int figure);
+    string pattern;
+    logic [39:0] lines [$];
+    logic [39:0] reads [$];
+    logic [39:0] line_a;
+    longint start;
+    longint taken_a;
+    pattern = "rrwwwwwwrwwwrw";
+    sets_needed(pattern.len());
+    stall_case_lines(pattern, lines);
+    stall_case_reads(pattern, lines, reads);
+    line_a = lines[8];
+    wait_idle(4000);
+
+    bound_start("stall_hold", reads);
+    judge_to_bound = 1'b1;
+    taken_edge.delete();
+    record_takes = 1'b1;
+    ready_forced_low = 1'b1;
+    start = edge_count + 2;
+    stall_case_send(pattern, lines, start);
+
+    // rsp_ready is timed from the take of READ A, or from 400 edges on if
+    // the slice holds the ring through the stall
+    while (!taken_edge.exists(line_of(line_a)) && edge_count < start + 400)
+      @(negedge clk);
+    taken_a = taken_edge.exists(line_of(line_a)) ? taken_edge[line_of(line_a)] : edge_count;
+    for (longint e = edge_count; e <= taken_a + 158; e++)
+      ready_low_edges[e] = 1'b1;
+    ready_low_edges[taken_a + 171] = 1'b1;
+    ready_low_edges[taken_a + 172] = 1'b1;
+    ready_forced_low = 1'b0;
+    wait_idle(4000);
+    record_takes = 1'b0;
+    judge_to_bound = 1'b0;
+    ready_low_edges.delete();
+    figure = bound_figure(0, 0, reads);
+  endtask
+
+  // stall_overtake: in a stall of 150 edges the eight messages that open
+  // stall_hold are followed by READ P, four WRITE hits, READ Q and two READs
+  // of line X, and a WRITE hit, two clean READ hits and three WRITE hits are
+  // offered as rsp_ready rises. Q and X land while P and the WACKs are still
+  // owed, and responses to the messages taken after the stall leave before X.
+  task automatic stall_overtake_case(output int figure);
+    string stalled;
+    string after;
+    logic [39:0] stalled_lines [$];
+    logic [39:0] after_lines [$];
+    logic [39:0] reads [$];
+    longint start;
+    stalled = "rrwwwwwwrwwwwrrc";
+    after = "wrrwww";
+    sets_needed(stalled.len() + after.len());
+    stall_case_lines(stalled, stalled_lines);
+    stall_case_lines(after, after_lines);
+    stall_case_reads(stalled, stalled_lines, reads);
+    stall_case_reads(after, after_lines, reads);
+    wait_idle(4000);
+
+    bound_start("stall_overtake", reads);
+    judge_to_bound = 1'b1;
+    start = edge_count + 2;
+    for (int e = 0; e < 150; e++)
+      ready_low_edges[start + e] = 1'b1;
+    stall_case_send(stalled, stalled_lines, start);
+    stall_case_send(after, after_lines, start + 150);
+    wait_idle(4000);
+    judge_to_bound = 1'b0;
+    ready_low_edges.delete();
+    figure = bound_figure(0, 0, reads);
+  endtask
+
   // stall_mix: READs and WRITEs with a READ miss and a WRITE miss that evict
   // dirty lines and READs of a line written just before, with rsp_ready low
   // for 94 edges. stall_random: READ D, WRITE D and a WRITE of another line
@@ -6454,6 +6559,14 @@ module bauska_tb;
         $display("read to response case stall_random rmnrbwwrnrwnn at L = %0d: worst %0d cycles", latency, figure);
         ready_mix_case("stall_random rnmmnrbwwwrnrrrwn", "rnmmnrbwwwrnrrrwn", 1, 7, 64, 99, 3136385156, figure);
         $display("read to response case stall_random rnmmnrbwwwrnrrrwn at L = %0d: worst %0d cycles", latency, figure);
+      end
+      if (case_wanted("stall_hold") && step == 7) begin
+        stall_hold_case(figure);
+        $display("read to response case stall_hold at L = %0d: worst %0d cycles", latency, figure);
+      end
+      if (case_wanted("stall_overtake")) begin
+        stall_overtake_case(figure);
+        $display("read to response case stall_overtake at L = %0d: worst %0d cycles", latency, figure);
       end
     end
     check_array("after the stall cases");
@@ -8365,7 +8478,8 @@ module bauska_tb;
         test_backpressure();
       if (case_wanted("read_response_figures"))
         test_read_response_figures();
-      if (case_wanted("stall_mix") || case_wanted("stall_random"))
+      if (case_wanted("stall_mix") || case_wanted("stall_random") || case_wanted("stall_hold")
+          || case_wanted("stall_overtake"))
         test_stall_cases();
       test_done = 1'b1;
     end
