@@ -1008,7 +1008,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - messages offered on every edge, with WRITEs and READ misses that evict dirty lines
    * - ``+test=backpressure``
      - 8, then 4 to 10
-     - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records the read-to-response figure, without failing on it, for streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS. Then, at every L from 4 to 10, case ``stall_mix`` (a fixed mix of READs, WRITEs, misses with dirty victims and READs of a line just written, with ``rsp_ready`` low for 94 edges), case ``stall_random`` (READ D, WRITE D, a WRITE of another line and a clean READ among READ misses, with ``rsp_ready`` low at random and then high) and case ``stall_overtake``, and at L = 7 case ``stall_hold``, each of which fails the run on a clean line over the bound. The last two start with two clean READ hits and six WRITE hits taken while ``rsp_ready`` is low, whose queued beats hold the reads of the READs behind them. In ``stall_hold`` READ A, three WRITE hits, READ B and a WRITE hit follow, and ``rsp_ready`` is high from 159 edges after A is taken, except at 171 and 172, so B's line lands behind A's line and three WACKs. In ``stall_overtake`` READ P, four WRITE hits, READ Q and two READs of line X follow in a stall of 150 edges, and a WRITE hit, two clean READ hits and three WRITE hits are offered as it ends. Q and X land while P and the WACKs are still owed, and responses to the messages taken after the stall leave before X. On the RTL of commit 91d8ceb B takes 8 cycles, Q 12 and X 16 to 21, so the run fails
+     - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records the read-to-response figure, without failing on it, for streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS. At L = 4, 7 and 10 case ``stall_stream`` comes first, with seeds 889, 24 and 824 of its own (``+stream_seed=N`` sets another), so it repeats whether it runs alone or not. It offers 120 random READs and WRITEs over six sets of twelve lines, eight of them resident, so the stream holds hits, misses and dirty victims, and three resident lines with one to four wrong bits each get a READ among the first 60. ``rsp_ready`` is low for random spans of 1 to 399 edges, at least one of them 100 or more. The case fails on any clean line over the bound, and also when it measured no clean line, read no line with wrong bits or evicted no dirty line. On the RTL of commit 42cdf60 one clean line at each L takes 19, 14 and 18 cycles in both revisions, so the run fails. Then, at every L from 4 to 10, case ``stall_mix`` (a fixed mix of READs, WRITEs, misses with dirty victims and READs of a line just written, with ``rsp_ready`` low for 94 edges), case ``stall_random`` (READ D, WRITE D, a WRITE of another line and a clean READ among READ misses, with ``rsp_ready`` low at random and then high) and case ``stall_overtake``, and at L = 7 case ``stall_hold``, each of which fails the run on a clean line over the bound. The last two start with two clean READ hits and six WRITE hits taken while ``rsp_ready`` is low, whose queued beats hold the reads of the READs behind them. In ``stall_hold`` READ A, three WRITE hits, READ B and a WRITE hit follow, and ``rsp_ready`` is high from 159 edges after A is taken, except at 171 and 172, so B's line lands behind A's line and three WACKs. In ``stall_overtake`` READ P, four WRITE hits, READ Q and two READs of line X follow in a stall of 150 edges, and a WRITE hit, two clean READ hits and three WRITE hits are offered as it ends. Q and X land while P and the WACKs are still owed, and responses to the messages taken after the stall leave before X. On the RTL of commit 91d8ceb B takes 8 cycles, Q 12 and X 16 to 21, so the run fails
    * - ``+test=retry``
      - 6
      - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry (a READ miss of the set before the FILL must take another way, and the FILL installs into the kept way), the same error with a READ of the line waiting behind its miss (a later READ miss of the set must still evict the way that the PLRU points to), and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come). At every L from 4 to 10, case ``writeback_order`` takes a READ X of a corrected line, WRITE X, a READ or WRITE miss M whose dirty victim is V and WRITE V, and fails if the WACK of V leaves before the WB of V, and case ``retry_order`` takes READ X of a corrected line, WRITE X, READ X, a READ R answered RETRY for a full miss queue and the WRITE miss R, and fails if the RETRY of R leaves after the WACK of R
@@ -1028,13 +1028,13 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - from the seed
      - random traffic with ``rsp_ready`` stalls
 
-The directed cases at the end of a run can also be run alone with ``+case=NAME``, which leaves out the run's other scenarios: ``pending_tag``, ``waiter_way``, ``held_dirty``, ``held_full``, ``writeback_order`` and ``retry_order`` in ``+test=retry``, ``victim_pairs`` and ``rewrite_race`` in ``+test=errors``, ``scrub_rewrite_race`` in ``+test=scrub``, ``read_response_figures``, ``stall_mix``, ``stall_random``, ``stall_hold`` and ``stall_overtake`` in ``+test=backpressure``, and ``bound_a`` to ``bound_i`` (one case each, with the variants of (g) to (i)) and ``bound_variants`` (the variants of (a) to (f)) in ``+test=read_response``.
+The directed cases at the end of a run can also be run alone with ``+case=NAME``, which leaves out the run's other scenarios: ``pending_tag``, ``waiter_way``, ``held_dirty``, ``held_full``, ``writeback_order`` and ``retry_order`` in ``+test=retry``, ``victim_pairs`` and ``rewrite_race`` in ``+test=errors``, ``scrub_rewrite_race`` in ``+test=scrub``, ``read_response_figures``, ``stall_stream``, ``stall_mix``, ``stall_random``, ``stall_hold`` and ``stall_overtake`` in ``+test=backpressure``, and ``bound_a`` to ``bound_i`` (one case each, with the variants of (g) to (i)) and ``bound_variants`` (the variants of (a) to (f)) in ``+test=read_response``.
 
 Every run measures every clean line that it reads against the read-to-response bound and prints ``FIGURE rd_rsp_cycles``, its worst line. Sign-off takes ``bench_rd_rsp_cycles`` from the workload run and ``bench_max_rd_rsp_cycles`` over all runs, and both are held to the bound of 6 as goals. A line is left out only for the exceptions of Bauska-LLC interface, Latency and throughput: ``rsp_ready`` low at any edge from its beat 0 to its first RDATA beat, beats of older responses taken at every edge from 1 to 6 after its beat 0, or an older response to its own line whose last beat is taken 6 or more edges after its beat 0. A response is older than the line when the request or FILL whose take decided it was taken before the line's READ. A request replayed after a FILL counts from that FILL, and a RETRY or a request whose outcome the bench decides only at its first response counts from its own take. One beat of a later response among those six edges keeps the line in the check, because the line could have left ahead of it. Lines whose own read the bench cannot identify (a request whose outcome it can only decide at its first response) and lines cut by a core reset are counted and printed as well. A line is clean when the codeword stored at its index has no wrong bit at the edge at which the array samples its read command, so wrong bits injected between the take and that edge count. Each such decision is checked against the two beats that the read port returns, and a disagreement fails the run.
 
 The ports do not tell a scrub read from a demand read of the same line. When both fall in a clean line's window, the bench measures from the later read unless the line left less than 4 edges after it, which no clean line can do. Such a line is checked, but it may be measured short by the distance between the two reads.
 
-Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines and the clean READ among READs of a corrected line in ``+test=errors``, the cases of ``+test=read_response``, and ``stall_mix``, ``stall_random``, ``stall_hold`` and ``stall_overtake`` in ``+test=backpressure``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands. The directed cases of ``+test=read_response`` and ``+test=errors``, and ``stall_hold`` and ``stall_overtake``, each also fail when their clean lines are not measured at all.
+Every line over the bound is printed with its address, line index, id, cycles, L and what the response channel did in its window. It fails the run only in the scenarios built to meet the bound: the READ streams of ``+test=workload``, the errored line followed by clean lines and the clean READ among READs of a corrected line in ``+test=errors``, the cases of ``+test=read_response``, and ``stall_stream``, ``stall_mix``, ``stall_random``, ``stall_hold`` and ``stall_overtake`` in ``+test=backpressure``. Elsewhere it is left to the figure, because sign-off's mutant and gate-level checks need every run to pass on the design as it stands. The directed cases of ``+test=read_response`` and ``+test=errors``, and ``stall_stream``, ``stall_hold`` and ``stall_overtake``, each also fail when their clean lines are not measured at all.
 
 In ``+test=scrub`` every scrub read of a line with errors must find ``req_ready`` low at every edge from 4 to 49 edges after its beat 0, which runs from the first ready computed after the line's zero flag to the corrector's earliest result (the line taken at beat 0 + 4, its result 45 cycles later), and the run's last case offers READ hits on every edge while the walk reads four lines with one wrong bit each. The ready at beat 0 + 3 was computed before the flag and the patch after the result has no fixed length, so neither is checked.
 

@@ -6534,6 +6534,139 @@ module bauska_tb;
     figure = bound_figure(0, 0, reads);
   endtask
 
+  // stall_stream: random READs and WRITEs over six sets of twelve lines, of
+  // which eight a set are resident and three have one to four wrong bits, so
+  // the stream holds hits, misses, dirty victims and corrected lines, while
+  // rsp_ready is low for spans of a few edges to several hundred. The case
+  // draws from its own seed at a fixed eDRAM phase, so it repeats whether it
+  // runs alone or after the other cases. Every clean line over the bound
+  // fails the run, and so does a case with no clean line measured.
+  task automatic stall_stream_case(logic [31:0] seed, output int figure);
+    logic [63:0] saved_state;
+    int sets [6];
+    int base;
+    logic [39:0] pool [$];
+    logic [39:0] flipped [$];
+    int flipped_at [$];
+    int spacing;
+    int read_percent;
+    int stalled;
+    longint start;
+    longint at;
+    int requests_before;
+    int checks_before;
+    int over_before;
+    int corrected_before;
+    int messages_before [8];
+
+    // own draw from a fixed phase
+    while (edram_cmd_phase !== 1'b0)
+      @(negedge clk);
+    saved_state = random_state;
+    random_state = 64'h9E3779B97F4A7C15 ^ {seed, seed};
+    fill_delay_max = 20;
+
+    // pool: tags 0 to 4 written, 5 to 7 read in, 8 to 11 absent
+    sets_needed(6);
+    base = int'(random32() & 32'h3FFF00);
+    for (int s = 0; s < 6; s++)
+      sets[s] = fresh_set();
+    for (int s = 0; s < 6; s++)
+      for (int t = 0; t < 12; t++) begin
+        pool.push_back(address_of(base + t, sets[s]));
+        if (t < 5)
+          send(REQ_WRITE, pool[$], random_line());
+        else if (t < 8)
+          send(REQ_READ, pool[$], '0);
+      end
+    wait_idle(4000);
+
+    // Each line with wrong bits gets a READ somewhere in the first 60
+    // requests, so that corrected lines meet the stalls.
+    while (flipped.size() < 3) begin
+      logic [39:0] line;
+      int index;
+      line = pool[12 * random_below(6) + random_below(8)];
+      index = index_of(line);
+      if (model_flips0[index] == '0 && model_flips1[index] == '0) begin
+        flip_positions(index, random_below(553), 1 + random_below(4), 1 + random_below(60));
+        flipped.push_back(line);
+        flipped_at.push_back(random_below(60));
+      end
+    end
+
+    bound_start($sformatf("stall_stream, seed %0d", seed), pool);
+    requests_before = requests_taken;
+    checks_before = response_checks;
+    over_before = responses_over;
+    corrected_before = count_corrected_lines;
+    foreach (seen_messages[n])
+      messages_before[n] = seen_messages[n];
+    judge_to_bound = 1'b1;
+    check_read_response = 1'b1;
+    start = edge_count + 2;
+
+    // 120 requests, one every spacing edges at most
+    spacing = 2 + random_below(4);
+    read_percent = 40 + random_below(31);
+    for (int n = 0; n < 120; n++) begin
+      logic [39:0] line;
+      logic read;
+      line = pool[random_below(pool.size())];
+      read = (random_below(100) < read_percent);
+      foreach (flipped_at[k])
+        if (flipped_at[k] == n) begin
+          line = flipped[k];
+          read = 1'b1;
+        end
+      send_queue.push_back(request_message(read ? REQ_READ : REQ_WRITE, line, read ? '0 : random_line(),
+                                           start + spacing * n));
+    end
+
+    // rsp_ready low spans, of which the second is always long
+    stalled = 0;
+    at = start + 4 + random_below(40);
+    for (int span = 0; at < start + 650; span++) begin
+      int kind;
+      int length;
+      kind = (span == 1) ? 0 : random_below(100);
+      if (kind < 15)
+        length = 100 + random_below(300);
+      else if (kind < 45)
+        length = 10 + random_below(50);
+      else
+        length = 1 + random_below(8);
+      for (int e = 0; e < length; e++)
+        ready_low_edges[at + e] = 1'b1;
+      stalled += length;
+      at += length + 4 + random_below(50);
+    end
+    wait_idle(8000);
+    judge_to_bound = 1'b0;
+    check_read_response = 1'b0;
+    ready_low_edges.delete();
+    fill_delay_max = 0;
+    random_state = saved_state;
+
+    figure = -1;
+    foreach (pool[n])
+      if (line_response_cycles.exists(line_of(pool[n])) && line_response_cycles[line_of(pool[n])] > figure)
+        figure = line_response_cycles[line_of(pool[n])];
+    $display("read to response case stall_stream at L = %0d, seed %0d: %0d requests (%0d%% READ, one every %0d edges at most), RDATA %0d, MISS %0d, WB %0d, RETRY %0d, WACK %0d, %0d lines corrected, %0d edges with rsp_ready low, %0d clean lines measured, %0d over 6",
+             latency, seed, requests_taken - requests_before, read_percent, spacing,
+             seen_messages[RSP_RDATA] - messages_before[RSP_RDATA], seen_messages[RSP_MISS] - messages_before[RSP_MISS],
+             seen_messages[RSP_WB] - messages_before[RSP_WB], seen_messages[RSP_RETRY] - messages_before[RSP_RETRY],
+             seen_messages[RSP_WACK] - messages_before[RSP_WACK], count_corrected_lines - corrected_before, stalled,
+             response_checks - checks_before, responses_over - over_before);
+    if (response_checks == checks_before)
+      fail($sformatf("at L = %0d: no clean line was measured", latency));
+    if (count_corrected_lines == corrected_before)
+      fail($sformatf("at L = %0d: no line with wrong bits was read", latency));
+    if (seen_messages[RSP_WB] == messages_before[RSP_WB])
+      fail($sformatf("at L = %0d: no dirty line was evicted", latency));
+    case_label = "";
+  endtask
+
   // stall_mix: READs and WRITEs with a READ miss and a WRITE miss that evict
   // dirty lines and READs of a line written just before, with rsp_ready low
   // for 94 edges. stall_random: READ D, WRITE D and a WRITE of another line
@@ -6542,12 +6675,20 @@ module bauska_tb;
   // at once and every L starts from a reset.
   task automatic test_stall_cases();
     int figure;
+    int stream_seed;
     for (int step = 4; step <= 10; step++) begin
       restart(step);
       ready_percent = 100;
       gap_max = 0;
       fill_delay_max = 0;
       bound_next_set = 0;
+      if (case_wanted("stall_stream") && (step == 4 || step == 7 || step == 10)) begin
+        stream_seed = (step == 4) ? 889 : (step == 7) ? 24 : 824;
+        if ($value$plusargs("stream_seed=%d", stream_seed)) begin
+        end
+        stall_stream_case(stream_seed, figure);
+        $display("read to response case stall_stream at L = %0d: worst %0d cycles", latency, figure);
+      end
       if (case_wanted("stall_mix"))
         for (int phase = 0; phase < 2; phase++) begin
           ready_mix_case($sformatf("stall_mix, phase %0d", phase), "rerrwrmerwwmwnramarabrn", phase, 10, 94, 100, 1,
@@ -8479,7 +8620,7 @@ module bauska_tb;
       if (case_wanted("read_response_figures"))
         test_read_response_figures();
       if (case_wanted("stall_mix") || case_wanted("stall_random") || case_wanted("stall_hold")
-          || case_wanted("stall_overtake"))
+          || case_wanted("stall_overtake") || case_wanted("stall_stream"))
         test_stall_cases();
       test_done = 1'b1;
     end
