@@ -787,7 +787,7 @@ module response_port
   // RETRY and WACK, zero-data and FILL RDATA, and WB parts.
   logic [5:0] queued_beats;
   logic [5:0] backlog_beats;
-  logic       head_unread;
+  logic [5:0] push_beats;
   logic       wb_sent;
 
   function automatic logic [5:0] beats_at_hand(logic [2:0] kind);
@@ -799,6 +799,7 @@ module response_port
   endfunction
 
   assign wb_sent = (take_bypass || take_late || take_late_second || take_head_readout) && info_wb_part;
+  assign push_beats = push ? beats_at_hand(push_kind) + {4'd0, push_wb, 1'b0} : 6'd0;
 
   // The beats that leave are counted a cycle late, since pop settles late in
   // the cycle.
@@ -810,31 +811,110 @@ module response_port
       queued_beats <= 6'd0;
     end else begin
       sent_beats <= (pop ? 3'(beats_at_hand(served.kind)) : 3'd0) + {1'b0, wb_sent, 1'b0};
-      queued_beats <= queued_beats + (push ? beats_at_hand(push_kind) + {4'd0, push_wb, 1'b0} : 6'd0) - {3'd0, sent_beats};
+      queued_beats <= queued_beats + push_beats - {3'd0, sent_beats};
     end
   end
 
-  // The scheduler issues no read while two or more landed lines wait. After
-  // rsp_ready has been low it also issues none while five or more beats
-  // wait, counting two for each landed line, since a read issued then would
-  // land behind them and miss its bound. With rsp_ready high throughout the
-  // channel keeps up, and a read must not wait. A head RDATA whose own read
-  // has not been issued lets the reads go, since the beats behind it cannot
-  // leave first.
-  logic backlog_high;
-  logic stall_drain;
+  // Demand RDATAs whose reads have not issued, each with the beats pushed
+  // between the demand RDATA before it and itself. Reads issue in RDATA
+  // order, and the command queue holds at most four.
+  logic [5:0] unread_gap [4];
+  logic [1:0] unread_head;
+  logic [1:0] unread_tail;
+  logic [2:0] unread_count;
+  logic       unread_push;
+  logic       unread_pop;
+  logic       read_push;
+  logic [5:0] tail_gap;
+
+  assign read_push = push && (push_kind == RESPONSE_RDATA_READ);
+  assign unread_push = read_push && !(demand_issue && (unread_count == 3'd0));
+  assign unread_pop = demand_issue && (unread_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unread_head <= 2'd0;
+      unread_tail <= 2'd0;
+      unread_count <= 3'd0;
+      tail_gap <= 6'd0;
+    end else begin
+      unread_head <= unread_head + 2'(unread_pop);
+      unread_tail <= unread_tail + 2'(unread_push);
+      unread_count <= unread_count + 3'(unread_push) - 3'(unread_pop);
+      tail_gap <= read_push ? 6'd0 : tail_gap + push_beats;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unread_push)
+      unread_gap[unread_tail] <= tail_gap;
+  end
+
+  // Beats that need no read ahead of the next read's RDATA. When a read
+  // issues, the beats between its RDATA and the next one join them. The
+  // count goes below zero only when an entry behind that RDATA has passed it.
+  logic signed [6:0] ahead_read;
+  logic signed [6:0] ahead_kept;
+  logic signed [6:0] ahead_joined;
+  logic [5:0]        gap_next;
+  logic [5:0]        between_beats;
+  logic [3:0]        ready_cycles;
+  logic [2:0]        ready_lost;
+
+  // demand_issue and push settle late, so they enter last
+  assign gap_next = (unread_count >= 3'd2) ? unread_gap[unread_head + 2'd1] : (unread_count == 3'd1) ? tail_gap : 6'd0;
+  assign ahead_kept = ahead_read - 7'(sent_beats);
+  assign ahead_joined = ahead_kept + 7'(gap_next);
+  assign between_beats = (unread_count != 3'd0) ? unread_gap[unread_head] : tail_gap;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead_read <= 7'sd0;
+      ready_cycles <= 4'd15;
+      ready_lost <= 3'd7;
+    end else begin
+      if (demand_issue)
+        ahead_read <= ahead_joined + 7'((unread_count == 3'd1) ? push_beats : 6'd0);
+      else
+        ahead_read <= ahead_kept + 7'((unread_count == 3'd0) ? push_beats : 6'd0);
+      if (demand_issue)
+        ready_cycles <= 4'(rsp_ready);
+      else if (rsp_ready && (ready_cycles != 4'd15))
+        ready_cycles <= ready_cycles + 4'd1;
+      if (demand_issue)
+        ready_lost <= 3'(!rsp_ready);
+      else if (!rsp_ready && (ready_lost != 3'd7))
+        ready_lost <= ready_lost + 3'd1;
+    end
+  end
+
+  // Read hold. No read issues while two or more landed lines wait. After
+  // rsp_ready has been low, the next demand read also waits while five or
+  // more beats stand ahead of its RDATA, counting two for each line read and
+  // not sent, unless the cycles with rsp_ready high since the last read
+  // cover that line's two beats and the beats queued between the two RDATAs.
+  // Beats behind the RDATA are left out, since they cannot leave first. A
+  // landed line still queued counts twice. After a long stall of rsp_ready
+  // only the count applies.
+  logic [4:0] owed_lines;
+  logic       ahead_high;
+  logic       spaced;
+  logic       backlog_high;
+  logic       stall_drain;
 
   assign backlog_beats = queued_beats + {1'b0, landed_count, 1'b0};
   assign backlog_high = (backlog_beats >= 6'd5);
-  assign head_unread = head_valid && (head.kind == RESPONSE_RDATA_READ) && (demand_count == 4'd0);
+  assign owed_lines = {1'b0, demand_count} + {1'b0, landed_count};
+  assign ahead_high = (owed_lines >= 5'd3) || ((owed_lines == 5'd2) && (ahead_read >= 7'sd1)) || ((owed_lines == 5'd1) && (ahead_read >= 7'sd3)) || ((owed_lines == 5'd0) && (ahead_read >= 7'sd5));
+  assign spaced = !info_aside && (ready_lost != 3'd7) && ({2'd0, ready_cycles} > between_beats);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stall_drain <= 1'b0;
       landed_waiting <= 1'b0;
     end else begin
-      stall_drain <= !rsp_ready || (stall_drain && backlog_high);
-      landed_waiting <= (landed_count >= 4'd2) || (stall_drain && backlog_high && !head_unread);
+      stall_drain <= !rsp_ready || (stall_drain && (backlog_high || (unread_count != 3'd0)));
+      landed_waiting <= (landed_count >= 4'd2) || (stall_drain && ahead_high && !spaced);
     end
   end
 
