@@ -249,7 +249,11 @@ The cycle after the WB beats of a MISS or WACK carries no new beat, since the se
 
 Holding the ring. The response port keeps a registered flag (``behind``) that holds ``req_ready`` low. It is set while a set-aside line waits for its read-out, while a head waits (a WB for its patch or for the buffer port, or a response held by a set-aside line), and from the decision of a dirty eviction until its victim has come back clean or has been patched. The tag pipeline's flag of a lookup at stage 3 that may evict a dirty line covers the decision cycle itself. With the ring held, the returns stop about L + 8 cycles after the last read was admitted, so the read-outs find the buffer port free and the waiting lines leave at one every two cycles. A dirty eviction holds the ring until its victim returns, about L + 6 cycles after its decision, so READ misses with dirty victims no longer follow each other at the full rate, while clean hits and clean misses are not held. In ``+test=fullrate`` the 900 messages take 8 us against 6 us without the hold.
 
-Holding the reads. Lines that land while ``rsp_ready`` is low wait in their read slots, and those whose responses stand behind a MISS or WACK that waits for the channel are not set aside, since they have not reached the head. A READ whose command is issued after ``rsp_ready`` rises would land behind them, and their read-outs, which need two cycles free of returns, leave the channel idle while its own beats land. The response port therefore keeps a registered flag that is set while two or more read slots hold a landed clean or patched line whose response has not been sent, and the scheduler issues no read while it is set. For example, with mixed READs and WRITEs and ``rsp_ready`` low for 150 cycles, a READ taken during the stall has its line land once the lines ahead of it have nearly drained, and its RDATA is taken 5 cycles after its beat 0 at every L from 4 to 10 (case (e)). A single waiting line does not set the flag, because a line that leaves from a late stage waits in its slot for a cycle or two in ordinary streams. Responses that need no read can also stand ahead of a line still to land: the WACKs, MISSes and WBs of messages taken while ``rsp_ready`` was low. The port therefore counts the beats of queued MISS, RETRY, WACK, WB and FILL or zero-data RDATA in a register, adds two for each landed line, and after ``rsp_ready`` has been low it sets the same flag while the sum is five or more, until the sum first falls below five. A read issued once the sum is below five lands at least four cycles later, when those beats have left. With ``rsp_ready`` high throughout, the channel keeps up and this hold never applies, so the request-to-command bound is untouched in streams without a stall. An RDATA at the head whose read has not been issued clears the flag, since the beats behind it cannot leave first. For example, with mixed READs and WRITEs at L = 7 and ``rsp_ready`` low for about 900 cycles, the WACKs taken in the stall went out after ``rsp_ready`` rose while the reads of later READs went on, and a clean hit waited behind them for a read-out and left 15 cycles after its beat 0. It now leaves within 6 (``+test=backpressure`` cases ``stall_mix`` and ``stall_random``).
+Holding the reads. Lines that land while ``rsp_ready`` is low wait in their read slots, and those whose responses stand behind a MISS or WACK that waits for the channel are not set aside, since they have not reached the head. A READ whose command is issued after ``rsp_ready`` rises would land behind them, and their read-outs, which need two cycles free of returns, leave the channel idle while its own beats land. The response port therefore keeps a registered flag that is set while two or more read slots hold a landed clean or patched line whose response has not been sent, and the scheduler issues no read while it is set. For example, with mixed READs and WRITEs and ``rsp_ready`` low for 150 cycles, a READ taken during the stall has its line land once the lines ahead of it have nearly drained, and its RDATA is taken 5 cycles after its beat 0 at every L from 4 to 10 (case (e)). A single waiting line does not set the flag, because a line that leaves from a late stage waits in its slot for a cycle or two in ordinary streams. Responses that need no read can also stand ahead of a line still to land: the WACKs, MISSes and WBs of messages taken while ``rsp_ready`` was low. From the first cycle with ``rsp_ready`` low, the port therefore holds the reads until the line of the next demand read can leave as it lands. Demand reads issue in the order of their RDATAs, so the next read belongs to the oldest RDATA whose read has not issued. The port keeps those RDATAs in a FIFO of four places (the command queue holds no more), each with the beats pushed between the RDATA before it and itself: one for each MISS, RETRY and WACK, and two for each WB and each FILL or zero-data RDATA. A register (``ahead_read``) counts the beats that need no read ahead of the next read's RDATA. It falls as beats leave, and when a read issues, the beats between its RDATA and the next one join it. The read waits while that count, with two for each demand line read and not sent and two for each landed line, comes to five or more. A landed line that is still queued is counted twice, which only holds a read a little longer. Beats behind the RDATA are not counted, because nothing passes an RDATA whose read has not issued, so they cannot leave first. A read issued with fewer than five beats ahead lands at least five cycles later, by which time they have left.
+
+The count alone would hold a read whenever three lines are owed, which stops clean hits at the full rate. A read may therefore also go when the cycles with ``rsp_ready`` high since the previous demand read outnumber the beats queued between the two RDATAs, counted up to the cycle before the flag is registered. The previous line and the beats between then fill the channel until the new line lands, so a line that leaves within the bound is followed by one that does as well, and clean hits still issue every two cycles. This rule does not apply while a set-aside line waits for its read-out, so that the returns pause for it, nor after seven cycles of ``rsp_ready`` low since the previous read, because the lines that land in a stall lose their late stages. The hold ends once the beats that need no read, with two for each landed line, fall below five and no RDATA waits for its read. With ``rsp_ready`` high throughout it never applies, so the request-to-command bound is untouched in streams without a stall.
+
+For example, in case ``stall_hold`` of ``+test=backpressure`` at L = 7, READ A, three WRITE hits, READ B and a WRITE hit are taken behind the messages of a stall, and ``rsp_ready`` rises 159 cycles after A is taken. A's read issues once fewer than five beats stand ahead of its RDATA. B's read waits until the cycles with ``rsp_ready`` high since then outnumber the three WACKs between the two RDATAs, so the WACKs have left when B's line lands, and B's RDATA is taken 4 cycles after its beat 0. Lines that land while older beats are still owed would pass their late stages and wait for a read-out, which needs a pause in the returns. The hold keeps them from landing there, so in ``stall_overtake``, where two more READs of one line and READs taken as the stall ends follow, every clean line leaves 4 cycles after its beat 0 at every L from 4 to 10, and the clean lines of ``stall_mix`` and ``stall_random`` within 6.
 
 This is what bounds the read-to-response figure. A clean line meets the bound when it is served by its second late stage with room in the output queue. Only an older response whose data is not at hand can keep it from the head: a line in flight, which returns ahead of it, a line being corrected, which is set aside at once, a WB waiting for its patch, which the line passes, or a line that waits in the buffer for a read-out. A request from the ring is taken only when no set-aside line waits, no head waits and every dirty victim is back clean or patched, so of the responses that could keep it waiting only those of the one or two messages handed over before a hold began can be ahead of it. Apart from those two messages, the responses ahead need at most two beats for each lookup slot, so the channel is at most two beats behind the returns, which the second late stage covers. Lines that landed while ``rsp_ready`` was low are set aside as they reach the head, and an RDATA among them that waits for a set-aside line of its own address lets the later entries pass, so a line that returns after ``rsp_ready`` rises is not kept behind them, and the output queue drains its three beats in three cycles. For example, after READs that go round a group of two to five lines, a stall of 7 cycles left a second RDATA of a group line at the head behind its set-aside first one, and a later clean line waited for the read-outs and left up to 21 cycles after its beat 0. It now leaves within 6 (case (i)). The search passes an entry that cannot pass a waiting head, the entries of that entry's line, MISS entries and one entry of another line behind it. A clean line still waits for the head when two entries of two other lines that are no candidates stand between it and the head, such as two WACKs with WBs, or when the search has stepped over 15 places. With the ring and the replays held, only the one or two messages handed over before a hold began, and the messages taken before a corrected line lands, can stand there, and no run of the testbench reaches it.
 

@@ -980,6 +980,8 @@ Two rules of Bauska-LLC interface, Ordering, and one more kind of case over the 
 * a WACK, RETRY, FILL or zero-data RDATA is a candidate only while the entry that stays has no WB part either, and the search records the line of a RETRY that it steps over;
 * the response port counts the beats of queued responses that need no read, and once ``rsp_ready`` has been low the scheduler issues no read while they and the landed lines come to five beats or more (see pipeline description, Holding the reads).
 
+That count still let clean lines over the bound after a stall, which ``+test=backpressure`` builds as the cases ``stall_hold`` and ``stall_overtake`` (8 cycles at L = 7, and 12 to 21 at L = 4 to 10, on commit 42cdf60). It took in the beats queued behind an RDATA whose read it was holding, and once it let the reads go, they issued two cycles apart whatever stood between their RDATAs. It is replaced by a count of the beats ahead of the next read's RDATA, kept with the beats between each pair of RDATAs whose reads wait, and a read may go earlier only once the cycles with ``rsp_ready`` high since the previous read outnumber the beats between the two RDATAs (see pipeline description, Holding the reads). The change adds 51 flops to the response port, whose generic synthesis alone grows from 12,744 to 13,189 cells. Its inputs are the port's own flops, the push of a decision and the issue of a demand read, and none of it is on the response queue's search.
+
 Neither revision has been laid out with these changes or those above.
 
 The final revision changed three times after the freeze, in code that only its define builds. An engine rewrite held admission from the cycle its check bits were registered until the cycle after it issued, so it kept three lookup slots for the one it needed, and the workload with scrub errors left two array cycles idle after every rewrite (one line every 2.152 cycles). It now holds one lookup slot (see Final revision, Scrub engine path), which adds two flops. A flat synthesis of the base with generic cells gives the same netlist before and after the change, with every cell and wire named alike. Later, the scrub corrector's busy flag and rewrite request became flops of their own, loaded from its next state. At placement the engine's state flops in bank 1's pin channel had driven them through about 200 um of wire to admission, and that family held 70 of the final's 76 failing endpoints (-39.1 ps, run 2026-12-24-final-grt-a). The module is proved equal to its old form, and the base's synthesized netlist does not change. Last, with the engine enabled, a scrub request stops holding ``req_ready`` in its admission cycle, and an engine-path line gives its slot up one edge after its beat 0 reaches the last stage instead of two. The workload with scrub errors went from one line every 2.048 cycles to 2.000 (see Testbench, Final revision runs). The two new signals and their connections are written under the define itself, because plain aliases of them in the base's branch reordered the base's synthesis and gave a netlist of 87 more cells. As written, the base's synthesized netlist is the same as before once the source paths and lines in its attributes are set aside.
