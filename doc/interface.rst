@@ -465,7 +465,7 @@ Cycles are counted between sampling edges.
 
 The read-to-response bound holds whatever responses wait ahead of the line. A clean line behind a MISS, a WB or a line that is being corrected must also meet it. The one exception is a clean line whose window holds six beats of older responses, one taken at every edge from 1 to 6 after its beat 0 is sampled. Its RDATA then follows those beats, and the bound does not apply to it. Nor does it apply to a clean line that waits, by the order of requests to one line (see Ordering), for an older response to the same line. Three READ misses with dirty victims in one stream of reads without a pause can do this, because each owes three beats in two cycles.
 
-A READ's command waits while two or more lines that have already been read wait in the slice to be sent (after ``rsp_ready`` has been low, for example), so that its line does not land behind them. Once ``rsp_ready`` has been low, a READ's command also waits while five or more beats stand ahead of its RDATA. They are counted as one for each MISS, RETRY and WACK ahead of it, two for each WB and each RDATA of a FILL or of zero data ahead of it, two for each line that has been read and not yet sent, other than a line being corrected, and two more for each such line that has returned and is still queued. Responses behind its RDATA are not counted, since they cannot leave first. The command may go earlier when the cycles with ``rsp_ready`` high, counted from the cycle in which the previous READ's command was issued to the second cycle before this one's, outnumber the beats of the responses queued between the two RDATAs. This does not apply while a line waits in the slice for its read-out after later responses have passed it, nor once ``rsp_ready`` has been low in seven cycles since the previous READ's command. The wait ends when fewer than five beats that need no further read, with two for each line that has returned and not been sent, remain and no READ's command waits. Such a READ is not a hit with no stall for the request-to-command bound.
+A READ's command waits while two or more lines that have already been read wait in the slice to be sent (after ``rsp_ready`` has been low, for example), so that its line does not land behind them. Once ``rsp_ready`` has been low, a READ's command also waits while five or more beats stand ahead of its RDATA. They are counted as one for each MISS, RETRY and WACK ahead of it, two for each WB and each RDATA of a FILL or of zero data ahead of it, two for each line that has been read and not yet sent, other than a line being corrected, and two more for each such line that has returned and is still queued. Responses behind its RDATA are not counted, since they cannot leave first. The command may go earlier when the cycles with ``rsp_ready`` high, counted from the cycle in which the previous READ's command was issued to the second cycle before this one's, outnumber the beats of the responses queued between the two RDATAs. This does not apply while a response waits in the slice after later ones have passed it, or from the decision of a miss that evicts a dirty line until that line has been read back without errors or corrected (the times when ``req_ready`` is held for them, see Request messages), nor once ``rsp_ready`` has been low in seven cycles since the previous READ's command. The wait ends when fewer than five beats that need no further read, with two for each line that has returned and not been sent, remain and no READ's command waits. Such a READ is not a hit with no stall for the request-to-command bound.
 
 Scan
 ----

@@ -251,7 +251,7 @@ Holding the ring. The response port keeps a registered flag (``behind``) that ho
 
 Holding the reads. Lines that land while ``rsp_ready`` is low wait in their read slots, and those whose responses stand behind a MISS or WACK that waits for the channel are not set aside, since they have not reached the head. A READ whose command is issued after ``rsp_ready`` rises would land behind them, and their read-outs, which need two cycles free of returns, leave the channel idle while its own beats land. The response port therefore keeps a registered flag that is set while two or more read slots hold a landed clean or patched line whose response has not been sent, and the scheduler issues no read while it is set. For example, with mixed READs and WRITEs and ``rsp_ready`` low for 150 cycles, a READ taken during the stall has its line land once the lines ahead of it have nearly drained, and its RDATA is taken 5 cycles after its beat 0 at every L from 4 to 10 (case (e)). A single waiting line does not set the flag, because a line that leaves from a late stage waits in its slot for a cycle or two in ordinary streams. Responses that need no read can also stand ahead of a line still to land: the WACKs, MISSes and WBs of messages taken while ``rsp_ready`` was low. From the first cycle with ``rsp_ready`` low, the port therefore holds the reads until the line of the next demand read can leave as it lands. Demand reads issue in the order of their RDATAs, so the next read belongs to the oldest RDATA whose read has not issued. The port keeps those RDATAs in a FIFO of four places (the command queue holds no more), each with the beats pushed between the RDATA before it and itself: one for each MISS, RETRY and WACK, and two for each WB and each FILL or zero-data RDATA. A register (``ahead_read``) counts the beats that need no read ahead of the next read's RDATA. It falls as beats leave, and when a read issues, the beats between its RDATA and the next one join it. The read waits while that count, with two for each demand line read and not sent and two for each landed line, comes to five or more. A landed line that is still queued is counted twice, which only holds a read a little longer. Beats behind the RDATA are not counted, because nothing passes an RDATA whose read has not issued, so they cannot leave first. A read issued with fewer than five beats ahead lands at least five cycles later, by which time they have left.
 
-The count alone would hold a read whenever three lines are owed, which stops clean hits at the full rate. A read may therefore also go when the cycles with ``rsp_ready`` high since the previous demand read outnumber the beats queued between the two RDATAs, counted up to the cycle before the flag is registered. The previous line and the beats between then fill the channel until the new line lands, so a line that leaves within the bound is followed by one that does as well, and clean hits still issue every two cycles. This rule does not apply while a set-aside line waits for its read-out, so that the returns pause for it, nor after seven cycles of ``rsp_ready`` low since the previous read, because the lines that land in a stall lose their late stages. The hold ends once the beats that need no read, with two for each landed line, fall below five and no RDATA waits for its read. With ``rsp_ready`` high throughout it never applies, so the request-to-command bound is untouched in streams without a stall.
+The count alone would hold a read whenever three lines are owed, which stops clean hits at the full rate. A read may therefore also go when the cycles with ``rsp_ready`` high since the previous demand read outnumber the beats queued between the two RDATAs, counted up to the cycle before the flag is registered. The previous line and the beats between then fill the channel until the new line lands, so a line that leaves within the bound is followed by one that does as well, and clean hits still issue every two cycles. This rule does not apply while the port's ``behind`` flag holds the ring (a set-aside line, a waiting head or an open dirty victim), because a response that the previous RDATA passed, or a WB still waiting for its victim, stays ahead of the new line without being among the beats between the two RDATAs, and a set-aside line needs the returns to pause for its read-out. Nor does it apply after seven cycles of ``rsp_ready`` low since the previous read, because the lines that land in a stall lose their late stages. The hold ends once the beats that need no read, with two for each landed line, fall below five and no RDATA waits for its read. With ``rsp_ready`` high throughout it never applies, so the request-to-command bound is untouched in streams without a stall.
 
 For example, in case ``stall_hold`` of ``+test=backpressure`` at L = 7, READ A, three WRITE hits, READ B and a WRITE hit are taken behind the messages of a stall, and ``rsp_ready`` rises 159 cycles after A is taken. A's read issues once fewer than five beats stand ahead of its RDATA. B's read waits until the cycles with ``rsp_ready`` high since then outnumber the three WACKs between the two RDATAs, so the WACKs have left when B's line lands, and B's RDATA is taken 4 cycles after its beat 0. Lines that land while older beats are still owed would pass their late stages and wait for a read-out, which needs a pause in the returns. The hold keeps them from landing there, so in ``stall_overtake``, where two more READs of one line and READs taken as the stall ends follow, every clean line leaves 4 cycles after its beat 0 at every L from 4 to 10, and the clean lines of ``stall_mix`` and ``stall_random`` within 6.
 

@@ -894,8 +894,10 @@ module response_port
   // not sent, unless the cycles with rsp_ready high since the last read
   // cover that line's two beats and the beats queued between the two RDATAs.
   // Beats behind the RDATA are left out, since they cannot leave first. A
-  // landed line still queued counts twice. After a long stall of rsp_ready
-  // only the count applies.
+  // landed line still queued counts twice. Only the count applies after a
+  // long stall of rsp_ready, and while the ring is held: a response that
+  // the previous RDATA passed, or a WB whose victim is still open, stays
+  // ahead of the next line and is not among the beats between the RDATAs.
   logic [4:0] owed_lines;
   logic       ahead_high;
   logic       spaced;
@@ -906,7 +908,7 @@ module response_port
   assign backlog_high = (backlog_beats >= 6'd5);
   assign owed_lines = {1'b0, demand_count} + {1'b0, landed_count};
   assign ahead_high = (owed_lines >= 5'd3) || ((owed_lines == 5'd2) && (ahead_read >= 7'sd1)) || ((owed_lines == 5'd1) && (ahead_read >= 7'sd3)) || ((owed_lines == 5'd0) && (ahead_read >= 7'sd5));
-  assign spaced = !info_aside && (ready_lost != 3'd7) && ({2'd0, ready_cycles} > between_beats);
+  assign spaced = !behind && (ready_lost != 3'd7) && ({2'd0, ready_cycles} > between_beats);
 
   always_ff @(posedge clk) begin
     if (reset) begin
