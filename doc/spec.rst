@@ -980,7 +980,7 @@ Two rules of Bauska-LLC interface, Ordering, and one more kind of case over the 
 * a WACK, RETRY, FILL or zero-data RDATA is a candidate only while the entry that stays has no WB part either, and the search records the line of a RETRY that it steps over;
 * the response port counts the beats of queued responses that need no read, and once ``rsp_ready`` has been low the scheduler issues no read while they and the landed lines come to five beats or more (see pipeline description, Holding the reads).
 
-That count still let clean lines over the bound after a stall, which ``+test=backpressure`` builds as the cases ``stall_hold`` and ``stall_overtake`` (8 cycles at L = 7, and 12 to 21 at L = 4 to 10, on commit 42cdf60). It took in the beats queued behind an RDATA whose read it was holding, and once it let the reads go, they issued two cycles apart whatever stood between their RDATAs. It is replaced by a count of the beats ahead of the next read's RDATA, kept with the beats between each pair of RDATAs whose reads wait, and a read may go earlier only once the cycles with ``rsp_ready`` high since the previous read outnumber the beats between the two RDATAs and the response port's ``behind`` flag does not hold the ring (see pipeline description, Holding the reads). The change adds 51 flops to the response port, whose generic synthesis alone grows from 12,744 to 13,189 cells. Its inputs are the port's own flops, the push of a decision and the issue of a demand read, and none of it is on the response queue's search.
+That count still let clean lines over the bound after a stall, which ``+test=backpressure`` builds as the cases ``stall_hold`` and ``stall_overtake`` (8 cycles at L = 7, and 12 to 21 at L = 4 to 10, on commit 42cdf60). It took in the beats queued behind an RDATA whose read it was holding, and once it let the reads go, they issued two cycles apart whatever stood between their RDATAs. It is replaced by a count of the beats ahead of the next read's RDATA, kept with the beats between each pair of RDATAs whose reads wait, and a read may go earlier only once the cycles with ``rsp_ready`` high since the previous read outnumber the beats between the two RDATAs and the response port's ``behind`` flag does not hold the ring (see pipeline description, Holding the reads). The change adds 51 flops to the response port, whose generic synthesis alone grows from 12,744 to 13,193 cells. Its inputs are the port's own flops, the push of a decision and the issue of a demand read, and none of it is on the response queue's search.
 
 Neither revision has been laid out with these changes or those above.
 
