@@ -64,7 +64,7 @@ Base architecture
      - Clean lines behind a line being corrected were parked during the correction and left about 32 cycles after their first beat, against the read-to-response bound of 6.
      - medium
      - A correction stalls only admission to the request pipeline. The syndrome unit, the scheduler and the clean response path keep running, and a clean line of another address may overtake a corrected one.
-     - Every bench run measures every clean line against the read-to-response bound outside the interface's exceptions and prints ``rd_rsp_cycles``, the worst line (goal ``bench_max_rd_rsp_cycles`` 6 over all runs). ``+test=errors`` fails on a clean line over the bound behind a corrected one, and ``+test=read_response`` on a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10. Its cases (a) to (i) and their variants fail the run on a clean line over the bound behind a WB whose victim is corrected, behind two or three such responses or a miss of the victim's line, behind a replay's wait, behind the lines that landed while ``rsp_ready`` was low, behind the WACK and RDATAs of a line whose first READ is being corrected (also with a MISS, a WACK or a MISS with a WB between), behind repeated corrections of one line, and behind a second RDATA of a line set aside during a short stall of ``rsp_ready``. ``+test=backpressure`` cases ``stall_mix`` and ``stall_random`` fail the run on a clean line over the bound behind the WACKs, MISSes and WBs of messages taken while ``rsp_ready`` was low (up to 23 cycles on commit 045e77e). They stay within it with the holds on ``req_ready``, the search, swap and chain of the response queue, the passing of a held RDATA that waits at the head, the hold of reads behind landed lines and, after a stall, behind five or more beats of responses that need no read, and the hold of replays (specification, RTL freeze). ``+test=errors`` also fails when ``req_ready`` rises while a corrected line waits behind clean lines that passed it. Every run of both revisions is within the bound, the worst line at 6 cycles. A line counts as clean by what the array holds when it samples the read command, which the bench checks against the returned beats.
+     - Every bench run measures every clean line against the read-to-response bound outside the interface's exceptions and prints ``rd_rsp_cycles``, the worst line (goal ``bench_max_rd_rsp_cycles`` 6 over all runs). ``+test=errors`` fails on a clean line over the bound behind a corrected one, and ``+test=read_response`` on a clean line behind a READ miss with a dirty victim and a corrected line at every eDRAM latency from 4 to 10. Its cases (a) to (i) and their variants fail the run on a clean line over the bound behind a WB whose victim is corrected, behind two or three such responses or a miss of the victim's line, behind a replay's wait, behind the lines that landed while ``rsp_ready`` was low, behind the WACK and RDATAs of a line whose first READ is being corrected (also with a MISS, a WACK or a MISS with a WB between), behind repeated corrections of one line, and behind a second RDATA of a line set aside during a short stall of ``rsp_ready``. ``+test=backpressure`` cases ``stall_mix`` and ``stall_random`` fail the run on a clean line over the bound behind the WACKs, MISSes and WBs of messages taken while ``rsp_ready`` was low (up to 23 cycles on commit 045e77e). They stay within it with the holds on ``req_ready``, the search, swap and chain of the response queue, the passing of a held RDATA that waits at the head, the hold of reads behind landed lines and, after a stall, behind five or more beats ahead of the next read's RDATA, and the hold of replays (specification, RTL freeze). ``+test=backpressure`` cases ``stall_hold``, ``stall_overtake`` and ``stall_stream`` fail the run on a clean line over the bound after a stall of ``rsp_ready`` (8, 12 to 21 and 14 to 19 cycles on commit 71e57fe, where the hold counted the beats behind a held RDATA too) and stay within it. ``+test=errors`` also fails when ``req_ready`` rises while a corrected line waits behind clean lines that passed it. Every run of both revisions is within the bound, the worst line at 6 cycles. A line counts as clean by what the array holds when it samples the read command, which the bench checks against the returned beats.
    * - DR-11
      - The port budgets left out the 28 ps setup uncertainty and the 47 ps allowed skew of the port registers, overstating what a port path has.
      - low

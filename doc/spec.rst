@@ -980,7 +980,7 @@ Two rules of Bauska-LLC interface, Ordering, and one more kind of case over the 
 * a WACK, RETRY, FILL or zero-data RDATA is a candidate only while the entry that stays has no WB part either, and the search records the line of a RETRY that it steps over;
 * the response port counts the beats of queued responses that need no read, and once ``rsp_ready`` has been low the scheduler issues no read while they and the landed lines come to five beats or more (see pipeline description, Holding the reads).
 
-That count still let clean lines over the bound after a stall, which ``+test=backpressure`` builds as the cases ``stall_hold`` and ``stall_overtake`` (8 cycles at L = 7, and 12 to 21 at L = 4 to 10, on commit 42cdf60). It took in the beats queued behind an RDATA whose read it was holding, and once it let the reads go, they issued two cycles apart whatever stood between their RDATAs. It is replaced by a count of the beats ahead of the next read's RDATA, kept with the beats between each pair of RDATAs whose reads wait, and a read may go earlier only once the cycles with ``rsp_ready`` high since the previous read outnumber the beats between the two RDATAs and the response port's ``behind`` flag does not hold the ring (see pipeline description, Holding the reads). The change adds 51 flops to the response port, whose generic synthesis alone grows from 12,744 to 13,193 cells. Its inputs are the port's own flops, the push of a decision and the issue of a demand read, and none of it is on the response queue's search.
+That count still let clean lines over the bound after a stall, which ``+test=backpressure`` builds as the cases ``stall_hold`` and ``stall_overtake`` (8 cycles at L = 7, and 12 to 21 at L = 4 to 10, on commit 5501928). It took in the beats queued behind an RDATA whose read it was holding, and once it let the reads go, they issued two cycles apart whatever stood between their RDATAs. It is replaced by a count of the beats ahead of the next read's RDATA, kept with the beats between each pair of RDATAs whose reads wait, and a read may go earlier only once the cycles with ``rsp_ready`` high since the previous read outnumber the beats between the two RDATAs and the response port's ``behind`` flag does not hold the ring (see pipeline description, Holding the reads). The change adds 51 flops to the response port, whose generic synthesis alone grows from 12,744 to 13,193 cells. Its inputs are the port's own flops, the push of a decision and the issue of a demand read, and none of it is on the response queue's search.
 
 Neither revision has been laid out with these changes or those above.
 
@@ -1010,7 +1010,7 @@ The self-checking testbench drives the ring stop, the eDRAM array and an AHB-Lit
      - messages offered on every edge, with WRITEs and READ misses that evict dirty lines
    * - ``+test=backpressure``
      - 8, then 4 to 10
-     - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records the read-to-response figure, without failing on it, for streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS. At L = 4, 7 and 10 case ``stall_stream`` comes first, with seeds 889, 24 and 824 of its own (``+stream_seed=N`` sets another), so it repeats whether it runs alone or not. It offers 120 random READs and WRITEs over six sets of twelve lines, eight of them resident, so the stream holds hits, misses and dirty victims, and three resident lines with one to four wrong bits each get a READ among the first 60. ``rsp_ready`` is low for random spans of 1 to 399 edges, at least one of them 100 or more. The case fails on any clean line over the bound, and also when it measured no clean line, read no line with wrong bits or evicted no dirty line. On the RTL of commit 42cdf60 one clean line at each L takes 19, 14 and 18 cycles in both revisions, so the run fails. Then, at every L from 4 to 10, case ``stall_mix`` (a fixed mix of READs, WRITEs, misses with dirty victims and READs of a line just written, with ``rsp_ready`` low for 94 edges), case ``stall_random`` (READ D, WRITE D, a WRITE of another line and a clean READ among READ misses, with ``rsp_ready`` low at random and then high) and case ``stall_overtake``, and at L = 7 case ``stall_hold``, each of which fails the run on a clean line over the bound. The last two start with two clean READ hits and six WRITE hits taken while ``rsp_ready`` is low, whose queued beats hold the reads of the READs behind them. In ``stall_hold`` READ A, three WRITE hits, READ B and a WRITE hit follow, and ``rsp_ready`` is high from 159 edges after A is taken, except at 171 and 172, so B's line lands behind A's line and three WACKs. In ``stall_overtake`` READ P, four WRITE hits, READ Q and two READs of line X follow in a stall of 150 edges, and a WRITE hit, two clean READ hits and three WRITE hits are offered as it ends. Q and X land while P and the WACKs are still owed, and responses to the messages taken after the stall leave before X. On the RTL of commit 91d8ceb B takes 8 cycles, Q 12 and X 16 to 21, so the run fails
+     - two WBs of one line waiting together, ``rsp_ready`` low for hundreds of cycles under mixed traffic, and every landing slot in use at once. Its last case records the read-to-response figure, without failing on it, for streams of 100 clean READ hits at the full rate with ``rsp_ready`` low for 10 to 60 cycles at L = 4, and at L = 9 rounds of three READ misses with dirty victims and a clean READ hit, with each FILL 1 to 5 cycles after its MISS. At L = 4, 7 and 10 case ``stall_stream`` comes first, with seeds 889, 24 and 824 of its own (``+stream_seed=N`` sets another), so it repeats whether it runs alone or not. It offers 120 random READs and WRITEs over six sets of twelve lines, eight of them resident, so the stream holds hits, misses and dirty victims, and three resident lines with one to four wrong bits each get a READ among the first 60. ``rsp_ready`` is low for random spans of 1 to 399 edges, at least one of them 100 or more. The case fails on any clean line over the bound, and also when it measured no clean line, read no line with wrong bits or evicted no dirty line. On the RTL of commit 71e57fe, before the change to the hold of reads, one clean line at each L took 19, 14 and 18 cycles in both revisions, and on the RTL of the head the worst clean line takes 6, 5 and 5. Then, at every L from 4 to 10, case ``stall_mix`` (a fixed mix of READs, WRITEs, misses with dirty victims and READs of a line just written, with ``rsp_ready`` low for 94 edges), case ``stall_random`` (READ D, WRITE D, a WRITE of another line and a clean READ among READ misses, with ``rsp_ready`` low at random and then high) and case ``stall_overtake``, and at L = 7 case ``stall_hold``, each of which fails the run on a clean line over the bound. The last two start with two clean READ hits and six WRITE hits taken while ``rsp_ready`` is low, whose queued beats hold the reads of the READs behind them. In ``stall_hold`` READ A, three WRITE hits, READ B and a WRITE hit follow, and ``rsp_ready`` is high from 159 edges after A is taken, except at 171 and 172. On the RTL of commit 91d8ceb B's line landed behind A's line and three WACKs. In ``stall_overtake`` READ P, four WRITE hits, READ Q and two READs of line X follow in a stall of 150 edges, and a WRITE hit, two clean READ hits and three WRITE hits are offered as it ends. On the RTL of commit 91d8ceb Q and X landed while P and the WACKs were still owed, responses to the messages taken after the stall left before X, and B took 8 cycles, Q 12 and X 16 to 21. On the RTL of the head every clean line of both cases leaves 4 cycles after its beat 0
    * - ``+test=retry``
      - 6
      - RETRY for a full miss queue, a set with no free way and full writeback slots, then tag errors through ``INJECT_TAG``, a double tag error in a fill-pending entry (a READ miss of the set before the FILL must take another way, and the FILL installs into the kept way), the same error with a READ of the line waiting behind its miss (a later READ miss of the set must still evict the way that the PLRU points to), and a READ miss taken 3 to 7 edges after a FILL whose line has a WRITE waiting for its replay, in a set of dirty lines (the held way must not be its victim) and in a set whose other ways are all fill-pending (RETRY, then every request answered once the FILLs come). At every L from 4 to 10, case ``writeback_order`` takes a READ X of a corrected line, WRITE X, a READ or WRITE miss M whose dirty victim is V and WRITE V, and fails if the WACK of V leaves before the WB of V, and case ``retry_order`` takes READ X of a corrected line, WRITE X, READ X, a READ R answered RETRY for a full miss queue and the WRITE miss R, and fails if the RETRY of R leaves after the WACK of R
