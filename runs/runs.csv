@@ -59,3 +59,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-27-signoff-p,2026-12-27,79efae9,5_2_route,-12.05,-91.81,10.01,0,,10972,77736,48.4,"make signoff with the final routed first; base on 8 threads; worst path responses.queue_head[0] through the search's line compares into responses.record_step; 1862 hold buffers at the tree and 248 at global route; WNS TNS hold from global route and instances the flow's count with taps; detailed route 37609 violations after pass 0 and 9204 after pass 1, stopped in pass 2 for landing; no sign-off"
 2026-12-27-signoff-p-final,2026-12-27,79efae9,7_eco,6.25,0,0.45,0,0,12071,82216,53.9,"final revision routed first on 14 threads in 8 passes (42370 9181 8049 502 30 7 7 0); -45.21 ps routed, 536 SLVT swaps in the ECO stage and no reroute; SIGNOFF FAIL on gatesim alone (+test=read_response out of time at gate level); floorplan check passes; make targets fails on placed instances only"
 2026-12-29-final-eco-q,2026-12-29,f436062,7_eco,4.57,0,0.04,0,0,12265,82568,54.1,"final revision of the RTL of 0498725 on 7 threads; global route -15.68 ps; detailed route on 14 threads in 9 passes (42450 10098 8800 717 77 26 16 16 0); -40.01 ps and -2.10 ps hold routed; ECO q3: 1329 SLVT and 22 RVT swaps with registers included, no reroute; sign-off passed every item that finished (slack 36 of 36) and gave no verdict, since the machine stopped with gatesim, mutants and drc running; floorplan check passes; make targets fails on placed instances only"
+2026-12-30-signoff-r,2026-12-30,f436062,7_eco,4.57,0,0.04,0,0,12265,82568,54.1,"make signoff with the final routed first on a new machine; global route -15.68 ps, detailed route 4.0 h on 14 threads in the same 9 passes as final-eco-q, ECO 1329 SLVT and 22 RVT swaps with no reroute; cell area, instances and utilization from run final-eco-q, whose database this run repeated; sign-off started and stopped for landing, no verdict"
+2026-12-30-signoff-r-base,2026-12-30,f436062,5_1_grt,-2.16,-8.14,10.03,0,,10964,78264,,"base of the same run on 8 threads; 311 hold and 99 setup buffers at global route; instances the flow's count with taps; stopped waiting for the route lock, not routed"
