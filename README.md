@@ -5,7 +5,7 @@ Bauska-LLC is the controller of one 512 KB eDRAM slice of a 2 MB last-level cach
 
 <img src="runs/2026-12-29-final-eco-q_layout.png" width="800" alt="final revision after the ECO stage, run 2026-12-29-final-eco-q (the same database as run 2026-12-30-signoff-r)">
 
-The design is **not signed off**. The RTL at the head of this repository repairs the faults that release 1.0 (commit f11ac9b, tagged v1.0) had: a held way given to a new miss, a replayed WRITE that lost the line register to a corrected rewrite, a FILL installed into a way that a double tag error had freed, a replay that kept the port from the FILL it waited for, a fabric reset whose assertion could make the core repeat an AHB write or perform one with data that the bus drove during the reset, a line injection that a move of `INJECT_LINEn` split across the two beats of a write, clean lines over the read-to-response bound of 6 cycles behind responses that wait, also after a stall of `rsp_ready`, and a response queue search that let a WACK leave ahead of an older WB or RETRY of its own line. Every clean line of every bench run of both revisions leaves within the bound, the bench's cases (a) to (i), `stall_mix`, `stall_random`, `stall_hold`, `stall_overtake` and `stall_stream` included, and every response leaves in the order that the interface gives. The last repair, a hold of reads after a stall of `rsp_ready` that counts only the beats ahead of the next read's RDATA (commits 0c11cd7 and 36653e5), is in no layout yet. The others after commit 714c1e8 (the fabric reset's data, the injection mask, and the response queue's search, swap, holds and passing of an RDATA that waits at the head for a line of its own address) are laid out and signed off in the final revision alone, and the wider core rows with them.
+The design is **not signed off**. The RTL at the head of this repository repairs the faults that release 1.0 (commit f11ac9b, tagged v1.0) had: a held way given to a new miss, a replayed WRITE that lost the line register to a corrected rewrite, a FILL installed into a way that a double tag error had freed, a replay that kept the port from the FILL it waited for, a fabric reset whose assertion could make the core repeat an AHB write or perform one with data that the bus drove during the reset, a line injection that a move of `INJECT_LINEn` split across the two beats of a write, clean lines over the read-to-response bound of 6 cycles behind responses that wait, also after a stall of `rsp_ready`, and a response queue search that let a WACK leave ahead of an older WB or RETRY of its own line. Every clean line of every bench run of both revisions leaves within the bound, the bench's cases (a) to (i), `stall_mix`, `stall_random`, `stall_hold`, `stall_overtake` and `stall_stream` included, and every response leaves in the order that the interface gives. The last repair, a hold of reads after a stall of `rsp_ready` that counts only the beats ahead of the next read's RDATA (commits 0c11cd7 and 36653e5), is in no layout yet. The others after commit 714c1e8 (the fabric reset's data, the injection mask, and the response queue's search, swap, holds and passing of an RDATA that waits at the head for a line of its own address) are laid out, with the wider core rows, in the final revision of commit f436062 (runs 2026-12-29-final-eco-q and 2026-12-30-signoff-r), which has no sign-off verdict; no signed-off layout of either revision holds them.
 
 The last whole run, `make signoff` on a clean checkout of 714c1e8 (run record 2026-12-27-signoff-o), laid out the holds on `req_ready` but none of the later repairs. The base gave SIGNOFF PASS, its first, with setup +5.3 ps and hold +4.3 ps, on the bench of that commit, which did not yet have the cases that the later repairs meet. Two of our own routed targets fail on it: the placed instance count (listed) and the mean clock arrival at 401.9 ps against 355 ps within 20. The final revision of that run finished its detailed route (-51.89 ps before the ECO stage's SLVT swaps, +5.08 ps after them), but its ECO route had to start again after a pin without an access point and had not finished when this record was written, so its sign-off is not recorded. The final revision's utilization was over the floorplan check's limit of 55% at global route, 55.1% in that run and 55.2% with most of the later repairs (run 2026-12-27-final-grt-a). The core rows now reach to 1.08 um from every die edge of the same outline, with the pins and supply straps where they were.
 
