@@ -193,5 +193,5 @@ The clock tree was changed after the first whole runs: the root buffer under the
    * - CR-5
      - A clock gate's CLK pin arrives about 183 ps before its registers, so the enables of the gates, among them the eight copies of the registered zero flag, have about 600 ps of logic rather than the 785 ps that Timing budgets gives every core stage. No failing path has been shown.
      - low
-     - Timing budgets now gives the gate enables their own budget of about 600 ps. Sign-off times every gate enable at both corners, so a miss would show there. The zero flag copies now stand beside their compare in the south band, so their paths to the gates are longer, and at global route they kept 1.5 ps with the placement estimate (run 2026-12-25-flag-a); no routed run has them yet.
-     - sign-off timing (gate enable endpoints)
+     - Timing budgets now gives the gate enables their own budget of about 600 ps. Sign-off times every gate enable at both corners, so a miss would show there. The zero flag copies now stand beside their compare in the south band, so their paths to the gates are longer, and at global route they kept 1.5 ps with the placement estimate (run 2026-12-25-flag-a). Open: a gate enable fed from a ring input has less, since the input's budget of 375 ps starts at the registers' mean and the gate's clock comes about 225 ps before it, which leaves about 260 ps. In the base of run 2026-12-31-signoff-s the enable of response entry 1's gate, from ``rsp_ready`` through seven cells, missed setup at SS by 33.3 ps at sign-off after the ECO stage's incremental route, and it is the only miss of that layout.
+     - sign-off timing (gate enable endpoints); fails in run 2026-12-31-signoff-s

@@ -61,3 +61,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 2026-12-29-final-eco-q,2026-12-29,f436062,7_eco,4.57,0,0.04,0,0,12265,82568,54.1,"final revision of the RTL of 0498725 on 7 threads; global route -15.68 ps; detailed route on 14 threads in 9 passes (42450 10098 8800 717 77 26 16 16 0); -40.01 ps and -2.10 ps hold routed; ECO q3: 1329 SLVT and 22 RVT swaps with registers included, no reroute; sign-off passed every item that finished (slack 36 of 36) and gave no verdict, since the machine stopped with gatesim, mutants and drc running; floorplan check passes; make targets fails on placed instances only"
 2026-12-30-signoff-r,2026-12-30,f436062,7_eco,4.57,0,0.04,0,0,12265,82568,54.1,"make signoff with the final routed first on a new machine; global route -15.68 ps, detailed route 4.0 h on 14 threads in the same 9 passes as final-eco-q, ECO 1329 SLVT and 22 RVT swaps with no reroute; cell area, instances and utilization from run final-eco-q, whose database this run repeated; sign-off started and stopped for landing, no verdict"
 2026-12-30-signoff-r-base,2026-12-30,f436062,5_1_grt,-2.16,-8.14,10.03,0,,10964,78264,,"base of the same run on 8 threads; 311 hold and 99 setup buffers at global route; instances the flow's count with taps; stopped waiting for the route lock, not routed"
+2026-12-31-signoff-s,2026-12-31,55ea845,7_eco,-33.32,-33.32,5.09,0,0,11022,73481,48.6,"REVISIONS=base make signoff on 8 threads, the first layout of the RTL with the last hold of reads; global route +0.02 ps and +9.87 ps hold, no overflow, 78511 instances with taps; detailed route 103 min on 14 threads in 10 passes (39348 10232 8425 736 115 38 5 4 4 0); -40.32 ps routed; ECO 942 SLVT swaps to -15.06 ps, repair of 14 cells estimated at +5.50 ps, incremental route clean in its third attempt (936 667 657 33 1 0) and -33.37 ps after it; SIGNOFF FAIL on setup at SS alone (rsp_ready into responses.entries[1].entry_gate); instances from make targets"

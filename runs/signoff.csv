@@ -2,19 +2,19 @@ name,figure,value
 bauska-base,bench_line_cycles,2
 bauska-base,bench_rd_rsp_cycles,4
 bauska-base,bench_req_cmd_cycles,5
-bauska-base,cell_area_um2,10551
-bauska-base,core_area_um2,34989.1
+bauska-base,cell_area_um2,10875.2
+bauska-base,core_area_um2,35888.3
 bauska-base,die_area_um2,36796.8
 bauska-base,excepted_endpoints,312
 bauska-base,exceptions,10
-bauska-base,hold_slack_ns,0.004254
+bauska-base,hold_slack_ns,0.005088
 bauska-base,max_delays_ns,0.938
 bauska-base,period_ns,0.938
-bauska-base,power_mw,60.8392
-bauska-base,setup_slack_ns,0.005291
-bauska-base,synth_cells,64669
-bauska-base,timed_endpoints,45831
-bauska-base,wire_length_um,809356
+bauska-base,power_mw,61.5432
+bauska-base,setup_slack_ns,-0.033321
+bauska-base,synth_cells,67286
+bauska-base,timed_endpoints,46421
+bauska-base,wire_length_um,861465
 bauska-final,bench_line_cycles,2
 bauska-final,bench_rd_rsp_cycles,4
 bauska-final,bench_req_cmd_cycles,5
