@@ -231,7 +231,7 @@ Views
 Timing views
 ~~~~~~~~~~~~
 
-On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of the views of runs 2026-12-23-signoff-c and 2026-12-24-signoff-h, ``rst_n`` aside, rounded up, and cover those of runs 2026-12-24-signoff-i (30.6 ps of setup and 35.9 ps of hold at slow, 26.3 and 24.6 at typical, 21.6 and 18.4 at fast) and 2026-12-25-signoff-j (32.5 and 35.2 at slow, 23.4 and 24.5 at typical, 22.3 and 18.8 at fast). The fast corner's hold margin was raised from 19 to 20 ps for run 2026-12-25-signoff-k, whose base views gained 32.2 and 35.0 ps at slow, 23.2 and 24.3 at typical and 22.9 and 19.3 at fast. In the release run 2026-12-25-signoff-l the base views gained 32.0 and 35.1 ps at slow, 23.0 and 24.6 at typical and 22.4 and 19.5 at fast, and the final views 32.7 and 34.1, 23.1 and 23.6, and 18.4 and 17.8, all inside the table. In run 2026-12-27-signoff-n (commit 87b3753) the base views gained 33.6 and 33.2 ps at slow, 24.0 and 23.1 at typical and 18.6 and 17.4 at fast, and the final views 31.6 and 36.5, 22.6 and 25.9, and 17.6 and 18.7, also inside it (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a). In run 2026-12-27-signoff-o (commit 714c1e8) the base views gained 40.6 and 34.1 ps at slow, 30.2 and 24.7 at typical and 24.6 and 19.0 at fast, so the setup margins were raised to cover them, the largest at the ring inputs.
+On the ports that sign-off reports, ``rst_n`` aside, the SDCs reproduce sign-off's port timing of the block within 14 ps, and exactly on its worst hold ports. The Liberty does not match the block as closely. Timed as the chip would time it, it shows more slack than the block has. The timing models are written from a copy of the functional constraints without driving cells, so the input arcs no longer hold a BUFx4 that the chip times again, and the comparison uses that copy for both sides. The differences that remain come from the model's lack of an OCV derate and from its clock to output, which is the latest path and which the chip also uses for hold. Until the views are improved, the chip must add these margins on every path that starts or ends at a block pin. They are the largest differences of the views of runs 2026-12-23-signoff-c and 2026-12-24-signoff-h, ``rst_n`` aside, rounded up, and cover those of runs 2026-12-24-signoff-i (30.6 ps of setup and 35.9 ps of hold at slow, 26.3 and 24.6 at typical, 21.6 and 18.4 at fast) and 2026-12-25-signoff-j (32.5 and 35.2 at slow, 23.4 and 24.5 at typical, 22.3 and 18.8 at fast). The fast corner's hold margin was raised from 19 to 20 ps for run 2026-12-25-signoff-k, whose base views gained 32.2 and 35.0 ps at slow, 23.2 and 24.3 at typical and 22.9 and 19.3 at fast. In the release run 2026-12-25-signoff-l the base views gained 32.0 and 35.1 ps at slow, 23.0 and 24.6 at typical and 22.4 and 19.5 at fast, and the final views 32.7 and 34.1, 23.1 and 23.6, and 18.4 and 17.8, all inside the table. In run 2026-12-27-signoff-n (commit 87b3753) the base views gained 33.6 and 33.2 ps at slow, 24.0 and 23.1 at typical and 18.6 and 17.4 at fast, and the final views 31.6 and 36.5, 22.6 and 25.9, and 17.6 and 18.7, also inside it (the first views, of run signoff-b and with driving cells, needed up to 64 ps of hold margin, see run 2026-12-23-views-a). In run 2026-12-27-signoff-o (commit 714c1e8) the base views gained 40.6 and 34.1 ps at slow, 30.2 and 24.7 at typical and 24.6 and 19.0 at fast, so the setup margins were raised to cover them, the largest at the ring inputs. In run 2026-12-31-signoff-s (commit 55ea845) the base views gained 35.3 and 31.3 ps at slow, 25.1 and 23.4 at typical and 19.3 and 18.8 at fast, inside the table.
 
 .. list-table::
    :header-rows: 1
@@ -256,4 +256,4 @@ Estimates and open items
 
 The SRAMs have a typical Liberty only, which stands in at every corner with a 10% derate inside the block. Every figure that rests on it is an estimate, namely the block's internal setup and hold at SS and FF on paths through the macros, the power, and both IR drops. No port path passes through a macro, so the port budgets and the Liberty arcs do not rest on it.
 
-The block is not signed off. In run 2026-12-27-signoff-n (commit 87b3753), as in the release run 2026-12-25-signoff-l (commit f11ac9b), both revisions gave SIGNOFF OPEN, with every layout, timing and electrical item passing at sign-off and only the read-to-response bound open. The RTL at the head meets that bound in its bench and has not been laid out. IR drop and the gate-level bench pass. The views above come from each revision's database after its ECO stage, and the two revisions' LEF pins are alike (``make views-pins``). Antennas are not judged, since sign-off has no antenna rules for the kit.
+The block is not signed off. The base revision of the RTL at the head (run 2026-12-31-signoff-s, commit 55ea845) failed sign-off on one setup path at SS, 33.3 ps short from the ring input ``rsp_ready`` into the enable of a response entry's clock gate, with every other item passing, IR drop and the gate-level bench among them. The final revision of that RTL has not been laid out. The last signed-off layout is the base of commit 714c1e8 (run 2026-12-27-signoff-o, SIGNOFF PASS), which holds none of the later RTL repairs. The views handed off are the base's of run signoff-o and the final's of run 2026-12-27-signoff-n, each from its database after the ECO stage, and the two revisions' LEF pins are alike (``make views-pins``). Antennas are not judged, since sign-off has no antenna rules for the kit.

@@ -510,7 +510,7 @@ Timing budgets
 
 A core stage has 938 ps less 28 ps of setup uncertainty, 910 ps. The 5% derate takes about 43 ps of a full-length path, and a flop's clock-to-output and setup take about 80 ps, which leaves about 785 ps of logic, roughly 26 XOR2 levels at the slow corner. A stage that starts at a macro loses the SRAM's clock-to-output of 218 ps typical, 240 ps with the 10% derate, so the read registers stand in the pin channels and nothing else is placed in that stage.
 
-A clock gate's enable is captured at the gate's own CLK pin, which the tree reaches about 183 ps before the registers behind the gate. An enable path therefore has about 600 ps of logic rather than 785 ps, and the paths from the eight copies of the zero flag are among them. Sign-off times every gate enable at both corners, so a miss would show there.
+A clock gate's enable is captured at the gate's own CLK pin, which the tree reaches about 183 ps before the registers behind the gate. An enable path therefore has about 600 ps of logic rather than 785 ps, and the paths from the eight copies of the zero flag are among them. A ring input that feeds a gate enable has less still: its 375 ps budget counts from the registers' mean, so about 260 ps remain, and ``rsp_ready`` reaches the clock gates of the response entries this way (it missed by 33.3 ps after the ECO stage of run 2026-12-31-signoff-s). Sign-off times every gate enable at both corners, so a miss shows there.
 
 Port delays are measured from the mean clock arrival over every ``clk`` register, which the constraints reach at each corner through the register nearest to it. This mean is the one reference of the block's clock figures: the port budgets, the port register window, the insertion target and the integration notes all count from it. The port registers may arrive up to 47 ps (5% of the period) from the mean, and port paths must absorb that too.
 

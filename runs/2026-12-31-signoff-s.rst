@@ -93,6 +93,12 @@ targets``::
 The first is listed in signoff/pending. The mean arrival, 401.9 ps in run signoff-o, is
 within its target again.
 
+The base's hand-off views were built (7 minutes). Against the routed block their
+Liberty gains at most 35.3 ps of setup and 31.3 ps of hold at the slow corner, 25.1
+and 23.4 ps at typical and 19.3 and 18.8 ps at fast, within the integration notes'
+margins of 41, 31 and 25 ps of setup. They are not handed off, since the layout failed
+sign-off.
+
 .. image:: 2026-12-31-signoff-s_layout.png
    :width: 800
    :alt: routed base revision after the ECO stage, run 2026-12-31-signoff-s

@@ -5,11 +5,11 @@ Bauska-LLC is the controller of one 512 KB eDRAM slice of a 2 MB last-level cach
 
 <img src="runs/2026-12-31-signoff-s_layout.png" width="800" alt="base revision of commit 55ea845 after the ECO stage, run 2026-12-31-signoff-s">
 
-The design is **not signed off**. The RTL at the head of this repository repairs the faults that release 1.0 (commit f11ac9b, tagged v1.0) had: a held way given to a new miss, a replayed WRITE that lost the line register to a corrected rewrite, a FILL installed into a way that a double tag error had freed, a replay that kept the port from the FILL it waited for, a fabric reset whose assertion could make the core repeat an AHB write or perform one with data that the bus drove during the reset, a line injection that a move of `INJECT_LINEn` split across the two beats of a write, clean lines over the read-to-response bound of 6 cycles behind responses that wait, also after a stall of `rsp_ready`, and a response queue search that let a WACK leave ahead of an older WB or RETRY of its own line. Every clean line of every bench run of both revisions leaves within the bound, the bench's cases (a) to (i), `stall_mix`, `stall_random`, `stall_hold`, `stall_overtake` and `stall_stream` included, and every response leaves in the order that the interface gives. The last repair, a hold of reads after a stall of `rsp_ready` that counts only the beats ahead of the next read's RDATA (commits 0c11cd7 and 36653e5), is laid out in the base revision of commit 55ea845 alone (run 2026-12-31-signoff-s), with every repair before it, and sign-off failed that layout on setup. The repairs after commit 714c1e8 but that one (the fabric reset's data, the injection mask, and the response queue's search, swap, holds and passing of an RDATA that waits at the head for a line of its own address) are also laid out, with the wider core rows, in the final revision of commit f436062 (runs 2026-12-29-final-eco-q and 2026-12-30-signoff-r), which has no sign-off verdict. No signed-off layout of either revision holds them.
+The design is **not signed off**. The RTL at the head of this repository repairs the faults that release 1.0 (commit f11ac9b, tagged v1.0) had: a held way given to a new miss, a replayed WRITE that lost the line register to a corrected rewrite, a FILL installed into a way that a double tag error had freed, a replay that kept the port from the FILL it waited for, a fabric reset whose assertion could make the core repeat an AHB write or perform one with data that the bus drove during the reset, a line injection that a move of `INJECT_LINEn` split across the two beats of a write, clean lines over the read-to-response bound of 6 cycles behind responses that wait, also after a stall of `rsp_ready`, and a response queue search that let a WACK leave ahead of an older WB or RETRY of its own line. Every clean line of every bench run of both revisions leaves within the bound, the bench's cases (a) to (i), `stall_mix`, `stall_random`, `stall_hold`, `stall_overtake` and `stall_stream` included, and every response leaves in the order that the interface gives. The last repair, a hold of reads after a stall of `rsp_ready` that counts only the beats ahead of the next read's RDATA (commits 0c11cd7 and 36653e5), is laid out only in the base revision of commit 55ea845, and the others after commit 714c1e8 (the fabric reset's data, the injection mask, and the response queue's search, swap, holds and passing of an RDATA that waits at the head for a line of its own address) in that base and in the final revision of commit f436062. Sign-off failed the first and has given the second no verdict, so no signed-off layout of either revision holds them.
 
 The latest run, `REVISIONS=base make signoff` of commit 55ea845 (run record 2026-12-31-signoff-s), is the first layout of the RTL at the head. Its base gave **SIGNOFF FAIL** on setup at SS alone: -33.3 ps on one endpoint of 22,565, from the ring input `rsp_ready` into the enable of the clock gate of response entry 1. The ECO stage's repair had estimated that path at +5.5 ps or better, and the route of the nets of the two cells that it resized gave at least 38 ps of it back; at that commit the stage only swapped Vt after its route, and every data cell on the path was already SLVT. Hold was +5.09 ps at FF, and every other sign-off item passed, the gate-level bench on the routed netlist with `+test=read_response` among them. The final revision was left out of the run, since a whole run of both revisions takes about nine hours.
 
-For each revision, the last finished layout: the base's is that of run 2026-12-31-signoff-s above (55ea845, every repair, SIGNOFF FAIL on setup), and its last signed-off layout is of commit 714c1e8 (run 2026-12-27-signoff-o, SIGNOFF PASS), which holds none of the repairs after that commit. The final's is of commit f436062 (runs 2026-12-29-final-eco-q and 2026-12-30-signoff-r), which lacks the last hold of reads: setup +4.57 ps at SS and hold +0.04 ps at FF after the ECO stage's 1,329 SLVT and 22 RVT swaps, and **no sign-off verdict**, since run final-eco-q's sign-off was cut off by a machine stop after every item that had finished passed (slack 36 of 36 among them), and run signoff-r's had only started when it was stopped. `signoff run --release` was not run, since items are open.
+For each revision, the last finished layout: the base's is that of run 2026-12-31-signoff-s above (55ea845, every repair, SIGNOFF FAIL on setup), and its last signed-off layout is of commit 714c1e8 (run 2026-12-27-signoff-o, SIGNOFF PASS), which holds none of the repairs after that commit. The final's is of commit f436062 (runs 2026-12-29-final-eco-q and 2026-12-30-signoff-r), with the wider core rows and without the last hold of reads: setup +4.57 ps at SS and hold +0.04 ps at FF after the ECO stage's 1,329 SLVT and 22 RVT swaps, and no sign-off verdict, since run final-eco-q's sign-off was cut off by a machine stop after every item that had finished passed (slack 36 of 36 among them), and run signoff-r's had only started when it was stopped. `signoff run --release` was not run, since items are open.
 
 Targets and results
 -------------------
@@ -95,7 +95,7 @@ Open (the first two have rows in signoff/pending under keys of our own):
 - the final revision's utilization against 52%: 54.1% routed in the wider core (run 2026-12-30-signoff-r, commit f436062), within the floorplan check's 3 points, after 55.1% routed in the narrower core of run 2026-12-27-signoff-o. Its hold buffers move by several hundred from one build to the next (run 2026-12-27-core-b), which the floorplan check's margin has to absorb. The flow's synthesis of the final came out 94 um2 larger with the holds on `req_ready`, which a flat synthesis puts at +0.5 um2, and the later repairs add about 80 um2 at synthesis. Its cells cover about 12.7% more area than the base's, where the plan assumed 8%: the scrub engine's solver and search come to 7.0% of the base's logic, and its one-line buffer and rewrite path add 5.3 points. The one reduction found, a serial scrub solver (54.2% at global route in run 2026-12-25-final-area-a), moves the scrub result from 45 to 84 cycles, which the specification and two bench runs rest on, and has not been applied;
 - the placed instance count, which `make targets` holds within 5% of the requirements' 48,000 (base) and 52,000 (final). The routed base has 73,481 (run 2026-12-31-signoff-s) and the final 82,568 (run 2026-12-30-signoff-r), 53.1% and 58.8% over. The control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and `CHIEN_POSITIONS` is already at its floor of 16. The design is neither padded nor cut to meet the figures;
 - setup at SS on the base of the RTL at the head: -33.3 ps at sign-off in run 2026-12-31-signoff-s (commit 55ea845), on one endpoint, the enable of response entry 1's clock gate from the ring input `rsp_ready` (review finding CR-5). The ECO stage repairs with the placement's estimate on the nets that it changes and, after routing them, only swaps Vt, so what the route gives back stays; it also ends without failing on a negative slack. `repair_timing` on that routed database with its extracted parasitics mends the path by swapping two inputs of one gate (+5.67 ps in its own timing, a probe outside the flow), so the mend in view is a second repair round on the routed wires with its own incremental route;
-- the final revision of the RTL at the head, which has no layout. Its last finished layout is of commit f436062 (runs 2026-12-29-final-eco-q and 2026-12-30-signoff-r), without the last hold of reads, with setup +4.57 ps and hold +0.04 ps after the ECO stage and no sign-off verdict. The views of either revision are not rebuilt from the RTL at the head. A whole run of both revisions takes about nine hours, because the two detailed routes (1.7 hours for the base in run signoff-s, four for the final in run signoff-r), the ECO stages and the sign-off runs take turns for memory;
+- the final revision of the RTL at the head, which has no layout. Its last finished layout is of commit f436062 (runs 2026-12-29-final-eco-q and 2026-12-30-signoff-r), without the last hold of reads, with setup +4.57 ps and hold +0.04 ps after the ECO stage and no sign-off verdict. No hand-off views come from the RTL at the head: the base's views of run signoff-s were built from a layout that failed sign-off (they gain at most 35.3 ps of setup and 31.3 ps of hold at the slow corner against the block, within the integration notes' margins), so the integration notes keep those of runs signoff-o and signoff-n. A whole run of both revisions takes about nine hours, because the two detailed routes (1.7 hours for the base in run signoff-s, four for the final in run signoff-r), the ECO stages and the sign-off runs take turns for memory;
 - the gate-level bench of `+test=read_response` on the final revision's routed netlist, which simulates about 1 ms and ran out of the sign-off command's 20 minutes near its end in run 2026-12-27-signoff-p. Sign-off now gives each bench run twice that time (patience 2 in signoff/bauska.toml); on the routed base of run 2026-12-31-signoff-s every gate-level run passed with it, `+test=read_response` included, but no routed final has run it since;
 - the scrub engine is not placed beside the corrector: each of four fences for the two correctors (run 2026-12-23-final-place-b) lost setup at placement against none (-3.8 to -45.6 ps against +30.1 ps), so the flow places them without a fence;
 - `signoff run --release`, which waits for the items above.
