@@ -46,7 +46,30 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 set reroute [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 puts "eco: setup $setup ps, hold $hold ps, $electrical electrical violations after the swaps, reroute $reroute"
 
-if {$reroute} {
+# A cell's master and the net on each of its pins. A repair can resize a cell, add one,
+# or swap two inputs of a gate, and each of those needs the cell's nets routed again.
+proc cell_state {inst} {
+  set state [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
+
+# repair and route, at most twice
+# The first round repairs with the placement's estimate on the nets that it changes.
+# Where their route gives that back, a second round repairs again on the routed wires
+# and routes the cells that it changes. In the base of run 2026-12-31-signoff-s the
+# route of two resized cells' nets left -33.37 ps on the enable of a clock gate fed
+# from rsp_ready after the first round had estimated at least +5.50 ps, and the swaps
+# that follow the route found no cell to speed up. On that routed database with its
+# extracted parasitics, repair_timing mended the path in its own timing by swapping two
+# inputs of one gate.
+set round 0
+while {$reroute} {
+  incr round
+  set suffix [expr {$round == 1 ? "" : $round}]
   # fill out
   # Fill and decap cells were placed together under the FILLER_ prefix, and
   # remove_fillers takes only the fill, so the decaps would block detailed placement.
@@ -57,9 +80,9 @@ if {$reroute} {
   }
 
   # routed cells stay where they are
-  set masters {}
+  set states {}
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set states [$inst getName] [cell_state $inst]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -81,18 +104,18 @@ if {$reroute} {
   repair_design -slew_margin 5
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5
-  report_state repaired
+  report_state repaired$suffix
 
   # legalize new and resized cells
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $states $name] || [dict get $states $name] ne [cell_state $inst]} {
       lappend changed $inst
       $inst setPlacementStatus PLACED
     }
   }
-  puts "eco: [llength $changed] new or resized cells"
+  puts "eco: round $round, [llength $changed] new, resized or reconnected cells"
 
   # A new cell that abuts a kept one can leave the kept cell's pin without an access
   # point, which the router only finds when it rips up that pin's net (DRT-1231). One
@@ -151,6 +174,14 @@ if {$reroute} {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
+  }
+
+  # A second round whose repair changed no cell has nothing to route.
+  if {$round > 1 && ![llength $changed]} {
+    puts "eco: round $round changed no cell, so nothing is routed again"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    break
   }
 
   # incremental detailed route
@@ -220,13 +251,20 @@ if {$reroute} {
   exec $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
     [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
   read_parasitics $spef
-  report_state rerouted
+  report_state rerouted$suffix
 
   # Vt swaps on the rerouted database
   # The route of the repaired nets can still come out longer than their estimate.
   # Swaps keep every wire, so what they mend needs no second route.
   source [file join [file dirname [info script]] eco_swap.tcl]
-  report_state reswapped
+  report_state reswapped$suffix
+
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  set unmet [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+  puts "eco: round $round ended at setup $setup ps, hold $hold ps, $electrical electrical violations"
+  set reroute [expr {$unmet && $round < 2}]
 }
 
 # results

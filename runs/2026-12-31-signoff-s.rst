@@ -114,5 +114,11 @@ sign-off.
 Not run
 -------
 
-The final revision, and so the identity check of the two databases, the LEF pin
-comparison and the bad-input cases that read both revisions. ``signoff run --release``.
+The final revision beyond its floorplan, and so the identity check of the two routed
+databases, the final's views and the LEF pin comparison. ``signoff run --release``.
+
+The run did build the final's floorplan, and the two revisions' floorplans have the same
+pins, macros and grid. Each bad-input case passed: the four-state reset on a bad RTL,
+the scan shift on a cut chain, the routed targets, the floorplan check, and the identity
+and LEF pin checks on a moved pin. The run ended at 07:44 UTC, 5 hours 18 minutes after
+its start.
