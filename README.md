@@ -94,7 +94,7 @@ Open (the first two have rows in signoff/pending under keys of our own):
 
 - the final revision's utilization against 52%: 54.1% routed in the wider core (run 2026-12-30-signoff-r, commit f436062), within the floorplan check's 3 points, after 55.1% routed in the narrower core of run 2026-12-27-signoff-o. Its hold buffers move by several hundred from one build to the next (run 2026-12-27-core-b), which the floorplan check's margin has to absorb. The flow's synthesis of the final came out 94 um2 larger with the holds on `req_ready`, which a flat synthesis puts at +0.5 um2, and the later repairs add about 80 um2 at synthesis. Its cells cover about 12.7% more area than the base's, where the plan assumed 8%: the scrub engine's solver and search come to 7.0% of the base's logic, and its one-line buffer and rewrite path add 5.3 points. The one reduction found, a serial scrub solver (54.2% at global route in run 2026-12-25-final-area-a), moves the scrub result from 45 to 84 cycles, which the specification and two bench runs rest on, and has not been applied;
 - the placed instance count, which `make targets` holds within 5% of the requirements' 48,000 (base) and 52,000 (final). The routed base has 73,481 (run 2026-12-31-signoff-s) and the final 82,568 (run 2026-12-30-signoff-r), 53.1% and 58.8% over. The control logic, about 10,400 flops of the scan design and the clock, hold, port and repair buffers were not in the estimate, and `CHIEN_POSITIONS` is already at its floor of 16. The design is neither padded nor cut to meet the figures;
-- setup at SS on the base of the RTL at the head: -33.3 ps at sign-off in run 2026-12-31-signoff-s (commit 55ea845), on one endpoint, the enable of response entry 1's clock gate from the ring input `rsp_ready` (review finding CR-5). At that commit the ECO stage repaired with the placement's estimate on the nets that it changed and, after routing them, only swapped Vt, so what the route gave back stayed. The stage still ends without failing on a negative slack, which sign-off then reports, since a failed stage would leave sign-off the routed database without any ECO. `repair_timing` on that routed database with its extracted parasitics mends the path by swapping two inputs of one gate (+5.67 ps in its own timing, a probe outside the flow). The ECO stage now repairs a second time on the routed wires and routes the cells that it changes, swapped inputs included, when the first round leaves a miss (flow/eco.tcl). That stage has not run yet, and the route of a standalone copy of its second round on run signoff-s's database was still running when this was written;
+- setup at SS on the base of the RTL at the head: -33.3 ps at sign-off in run 2026-12-31-signoff-s (commit 55ea845), on one endpoint, the enable of response entry 1's clock gate from the ring input `rsp_ready` (review finding CR-5). At that commit the ECO stage repaired with the placement's estimate on the nets that it changed and, after routing them, only swapped Vt, so what the route gave back stayed. The stage still ends without failing on a negative slack, which sign-off then reports, since a failed stage would leave sign-off the routed database without any ECO. `repair_timing` on that routed database with its extracted parasitics mends the path by swapping two inputs of one gate (+5.67 ps in its own timing, a probe outside the flow). The ECO stage now repairs a second time on the routed wires and routes the cells that it changes, swapped inputs included, when the first round leaves a miss (flow/eco.tcl). That stage has not run yet, and it is not a mend: a standalone copy of its second round on run signoff-s's database routed clean, but setup came out at **-44.89 ps** after the new route (hold +5.08 ps), worse than before it, so the route of the swapped gate's nets again gave back more than the repair's estimate. The path from `rsp_ready` to the response entries' clock gates needs a cause found and mended, in the flow or in the design;
 - the final revision of the RTL at the head, which has no layout. Its last finished layout is of commit f436062 (runs 2026-12-29-final-eco-q and 2026-12-30-signoff-r), without the last hold of reads, with setup +4.57 ps and hold +0.04 ps after the ECO stage and no sign-off verdict. No hand-off views come from the RTL at the head: the base's views of run signoff-s were built from a layout that failed sign-off (they gain at most 35.3 ps of setup and 31.3 ps of hold at the slow corner against the block, within the integration notes' margins), so the integration notes keep those of runs signoff-o and signoff-n. A whole run of both revisions takes about nine hours, because the two detailed routes (1.7 hours for the base in run signoff-s, four for the final in run signoff-r), the ECO stages and the sign-off runs take turns for memory;
 - the gate-level bench of `+test=read_response` on the final revision's routed netlist, which simulates about 1 ms and ran out of the sign-off command's 20 minutes near its end in run 2026-12-27-signoff-p. Sign-off now gives each bench run twice that time (patience 2 in signoff/bauska.toml); on the routed base of run 2026-12-31-signoff-s every gate-level run passed with it, `+test=read_response` included, but no routed final has run it since;
 - the scrub engine is not placed beside the corrector: each of four fences for the two correctors (run 2026-12-23-final-place-b) lost setup at placement against none (-3.8 to -45.6 ps against +30.1 ps), so the flow places them without a fence;
