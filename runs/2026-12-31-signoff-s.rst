@@ -129,6 +129,6 @@ Probe after the run
 A standalone copy of the ECO stage's new second round (repair_timing on this routed
 database with its extracted parasitics, then an incremental route of the cells that it
 changed) swapped two inputs of ``_109662_`` (+5.67 ps in the repair's own timing) and
-routed clean in 6 passes (459 409 409 ... 1 0) in 62 minutes, but setup after the
+routed clean in 7 passes (459 409 409 6 1 1 0) in 62 minutes, but setup after the
 extraction of that route was -44.89 ps and hold +5.08 ps. So the second round, as
 written in flow/eco.tcl, does not mend this path.
